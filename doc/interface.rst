@@ -890,6 +890,23 @@ codeword packets     segmenter          link scheduler     ``link_desc_t``
 trace words          link scheduler     ``trace_capture``  ``trace_word_t``
 ==================== ================== ================== ===================
 
+Between the segmenters and the link scheduler both readies come from
+registers, so neither depends on a valid in the same cycle:
+
+* The scheduler holds one codeword descriptor per channel. A channel's
+  ``desc_ready`` is high exactly while its holding register is empty. A
+  descriptor taken at an edge is held from the next cycle, and the scheduler
+  chooses among the held descriptors only. The descriptor it picks in a cycle
+  leaves its register at the end of that cycle, so ``desc_ready`` rises in the
+  next cycle. Ticket order and earliest deadline first apply to the held
+  descriptors in the pick cycle.
+* The scheduler asks for the picked codeword's payload words with
+  ``payload_ready``, one channel at a time, starting the cycle after the pick.
+  It asks for exactly ``ceil(j / 8)`` words of a codeword of ``j`` bytes and
+  no word of any other channel until they have all arrived. A word arrives
+  in a cycle where the channel's ``payload_valid`` and ``payload_ready`` are
+  both high.
+
 A port flush aborts a frame only if ``flow_queue`` has not yet taken its last
 word from the port. A frame whose last word it has taken is committed, or
 dropped and counted as decided at its start word, as if no flush had come.

@@ -46,15 +46,42 @@ module link_scheduler
   logic advance;
   assign advance = !out_valid || link_ready;
 
+  // DESCRIPTOR SLOTS
+  // Each channel's next descriptor waits in a register here, so the choice
+  // and its pop stay inside the scheduler, and a segmenter sees a ready that
+  // comes from a register. A slot refills the cycle after its pick, and a
+  // packet lasts at least two cycles, so the next pick finds it filled.
+  link_desc_t slot [4];
+  logic [3:0] slot_valid;
+  logic       take;
+  logic [1:0] winner;
+
+  assign desc_ready = ~slot_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      slot_valid <= '0;
+    else
+      for (int c = 0; c < 4; c++)
+        if (!slot_valid[c])
+          slot_valid[c] <= desc_valid[c];
+        else if (take && winner == 2'(c))
+          slot_valid[c] <= 1'b0;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < 4; c++)
+      if (!slot_valid[c])
+        slot[c] <= desc[c];
+
   // ARBITRATION
   logic [3:0]  startable;
   logic [31:0] due [4];
 
   for (genvar c = 0; c < 4; c++) begin : head
     link_desc_t record;
-    assign record       = desc[c];
+    assign record       = slot[c];
     assign due[c]       = record.deadline;
-    assign startable[c] = desc_valid[c] && (!record.ticketed || record.ticket == next_ticket);
+    assign startable[c] = slot_valid[c] && (!record.ticketed || record.ticket == next_ticket);
 
     logic unused;
     assign unused = ^{record.channel, record.codeword, record.plan};
@@ -65,7 +92,6 @@ module link_scheduler
   endfunction
 
   logic       low_pick, high_pick, any_low, any_high;
-  logic [1:0] winner;
   logic       winner_valid;
   logic [31:0] low_deadline, high_deadline;
 
@@ -84,10 +110,24 @@ module link_scheduler
       winner = {1'b0, low_pick};
   end
 
-  link_desc_t  chosen;
+  link_desc_t chosen;
+  assign chosen = slot[winner];
+
+  // PAYLOAD QUEUE
+  // The packet's payload words are asked for by a registered ready and land
+  // in a two-word queue, so no path runs from a segmenter's FIFO through this
+  // unit and back within a cycle. Asking only while the queue will hold at
+  // most one word keeps a word arriving every cycle with no overflow.
+  logic [3:0]  request;
+  logic [8:0]  requests_left;
+  logic        arrive;
+  logic [63:0] queue [2];
+  logic [1:0]  queued;
   logic [63:0] incoming;
-  assign chosen   = desc[winner];
-  assign incoming = payload[channel];
+
+  assign payload_ready = request;
+  assign arrive        = |(request & payload_valid);
+  assign incoming      = queue[0];
 
   // HEADER
   logic [7:0] header [12];
@@ -121,8 +161,8 @@ module link_scheduler
 
   always_comb begin
     take_bytes = (unpulled > 11'd8) ? 4'd8 : unpulled[3:0];
-    pull = active && body && advance && unpulled != 11'd0 && payload_valid[channel];
-    emit = active && advance && (!body || unpulled == 11'd0 || payload_valid[channel]);
+    pull = active && body && advance && unpulled != 11'd0 && queued != 2'd0;
+    emit = active && advance && (!body || unpulled == 11'd0 || queued != 2'd0);
 
     word = '0;
     if (!body) begin
@@ -142,16 +182,39 @@ module link_scheduler
     finish = emit && word.last;
   end
 
-  logic take;
   assign take = winner_valid && (!active || finish);
 
-  always_comb begin
-    desc_ready = '0;
-    payload_ready = '0;
-    if (take)
-      desc_ready[winner] = 1'b1;
+  // A pick finds the queue empty, because every word of the packet before it
+  // was asked for and pulled.
+  logic [8:0] words_after;
+  logic [1:0] queued_after;
+
+  assign words_after  = requests_left - 9'(arrive);
+  assign queued_after = queued + 2'(arrive) - 2'(pull);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      request       <= '0;
+      requests_left <= '0;
+      queued        <= '0;
+    end else begin
+      queued <= queued_after;
+      if (take) begin
+        requests_left <= 9'({1'b0, chosen.codeword.bytes} + 12'd7 >> 3);
+        request       <= chosen.codeword.bytes != 11'd0 ? 4'(1) << winner : 4'd0;
+      end else begin
+        requests_left <= words_after;
+        request       <= (words_after != 9'd0 && queued_after <= 2'd1) ? 4'(1) << channel : 4'd0;
+      end
+    end
+
+  always_ff @(posedge clk) begin
     if (pull)
-      payload_ready[channel] = 1'b1;
+      queue[0] <= queued == 2'd2 ? queue[1] : payload[channel];
+    else if (arrive && queued == 2'd0)
+      queue[0] <= payload[channel];
+    if (arrive && queued_after == 2'd2)
+      queue[1] <= payload[channel];
   end
 
   // PACKET STATE
@@ -457,41 +520,51 @@ module link_scheduler
 
 `ifndef SYNTHESIS
   // ORDER CHECK
-  // Simulation only, from the ports alone. A codeword may start when its
-  // descriptor is valid and it is not a first codeword whose ticket is still
-  // to come. The one taken must be such a codeword, and no other may have an
-  // earlier deadline, or the same deadline on a lower channel.
-  logic [15:0] check_ticket;
+  // Simulation only, from the slots alone. A slot that empties was picked in
+  // the cycle before. Its codeword must have been allowed to start, and no
+  // other held codeword that could start may have had an earlier deadline,
+  // or the same deadline on a lower channel.
+  link_desc_t  check_slot [4];
+  logic [3:0]  check_valid;
+  logic [3:0]  picked;
   logic [1:0]  check_channel;
+  logic [15:0] check_ticket;
 
   function automatic logic may_start(input logic [1:0] c, input logic [15:0] ticket);
-    return desc_valid[c] && (!desc[c].ticketed || desc[c].ticket == ticket);
+    return check_valid[c] && (!check_slot[c].ticketed || check_slot[c].ticket == ticket);
   endfunction
+
+  assign picked = check_valid & ~slot_valid;
 
   always_comb begin
     check_channel = '0;
     for (int c = 3; c >= 0; c--)
-      if (desc_ready[c])
+      if (picked[c])
         check_channel = 2'(c);
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
+      check_valid  <= '0;
       check_ticket <= '0;
-    else if (desc_ready != '0) begin
-      assert ($onehot(desc_ready))
-        else $error("link order: channels %b taken at once", desc_ready);
-      assert (may_start(check_channel, check_ticket))
-        else $error("link order: channel %0d taken out of ticket order, ticket %0d due",
-                    check_channel, check_ticket);
-      for (int c = 0; c < 4; c++)
-        if (c != int'(check_channel) && may_start(2'(c), check_ticket))
-          assert ($signed(desc[c].deadline - desc[check_channel].deadline) > 0 ||
-                  (desc[c].deadline == desc[check_channel].deadline && c > int'(check_channel)))
-            else $error("link order: channel %0d taken while channel %0d may start with an earlier deadline",
-                        check_channel, c);
-      if (desc[check_channel].ticketed)
-        check_ticket <= check_ticket + 16'd1;
+    end else begin
+      check_valid <= slot_valid;
+      check_slot  <= slot;
+      if (picked != '0) begin
+        assert ($onehot(picked))
+          else $error("link order: channels %b taken at once", picked);
+        assert (may_start(check_channel, check_ticket))
+          else $error("link order: channel %0d taken out of ticket order, ticket %0d due",
+                      check_channel, check_ticket);
+        for (int c = 0; c < 4; c++)
+          if (c != int'(check_channel) && may_start(2'(c), check_ticket))
+            assert ($signed(check_slot[c].deadline - check_slot[check_channel].deadline) > 0 ||
+                    (check_slot[c].deadline == check_slot[check_channel].deadline && c > int'(check_channel)))
+              else $error("link order: channel %0d taken while channel %0d may start with an earlier deadline",
+                          check_channel, c);
+        if (check_slot[check_channel].ticketed)
+          check_ticket <= check_ticket + 16'd1;
+      end
     end
 `endif
 

@@ -591,7 +591,7 @@ module segmenter import packer_pkg::*; #(
                        ticket:   cut_ticket,
                        plan:     cut_plan};
 
-  sync_fifo #(.WIDTH(DESC_WIDTH), .DEPTH(DESC_DEPTH), .OUTPUT_STAGE(1)) desc_fifo (
+  sync_fifo #(.WIDTH(DESC_WIDTH), .DEPTH(DESC_DEPTH)) desc_fifo (
     .clk,
     .rst_n,
     .enable     (1'b1),
