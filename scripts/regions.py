@@ -3,12 +3,17 @@
 # to 41 and bank 6 (RGMII, oscillator) at rows 47 to 92. The SDRAM banks 0 and
 # 1 run along the top edge. Block RAM rows are at y 22, 46, 70 and 82, so each
 # region holds at least one of them for its units' FIFOs.
+# The bridge pins lie on the right edge at rows 35 to 44. The trace gets a
+# narrower box of its own inside the SDRAM strip, because spread along the
+# whole strip its chunk builder routed a third of its cycle in wire.
 # name, x0, y0, x1, y1 (inclusive), instance prefixes
 REGIONS = [
     ("link", 1, 8, 26, 42, ("link.",)),
     ("rgmii", 1, 43, 30, 80, ("mac0.", "mac1.")),
     ("resets", 1, 43, 30, 94, ("clocks.",)),
-    ("sdram", 4, 1, 122, 24, ("sdram.", "trace.")),
+    ("trace", 40, 1, 100, 24, ("trace.",)),
+    ("sdram", 4, 1, 122, 24, ("sdram.",)),
+    ("bridge", 98, 26, 125, 56, ("bridge.", "bridge_pins.", "flash.")),
 ]
 
 # Cells already tied to a pin site or a clock resource keep that site.
@@ -33,9 +38,8 @@ for name, *_ in REGIONS:
     listed = ", ".join(f"{kinds[kind]} {kind}" for kind in sorted(kinds)) or "no cells"
     print(f"region {name}: {listed}")
 
-# The SDRAM and trace logic is not built yet, so its region may be empty.
-# Every other region must hold cells, or its prefixes no longer match the
-# netlist and the run would go on unconstrained.
-for name in ("link", "rgmii", "resets"):
+# Every region must hold cells, or its prefixes no longer match the netlist
+# and the run would go on unconstrained.
+for name, *_ in REGIONS:
     if not counts[name]:
         raise SystemExit(f"regions.py: region {name} matched no cell")
