@@ -1,4 +1,4 @@
-// Four segmenter models feed link_scheduler; every pick and every packet is checked.
+// Four segmenter models feed link_scheduler; every pick, payload request and packet is checked.
 `timescale 1ns/1ps
 module link_scheduler_tb;
   import packer_pkg::*;
@@ -53,7 +53,10 @@ module link_scheduler_tb;
   } trace_part_t;
 
   trace_part_t trace_expected [4][$];
+  logic [63:0] words_due [4][$];   // payload words not yet taken, by channel
   int      stall_percent = 0;
+  int      slow_percent = 0;
+  int      slow_words = 0;
   int      link_stall_percent = 0;
   int      made = 0;
 
@@ -102,6 +105,12 @@ module link_scheduler_tb;
         packet.desc.ticketed = ticketed && i == 0;
         packet.desc.ticket = ticketed ? 16'(ticket) : 16'($urandom);
         for (int b = 0; b < bytes; b++) packet.payload.push_back(8'($urandom));
+        for (int w = 0; w < (bytes + 7) / 8; w++) begin
+          logic [63:0] data = '0;
+          for (int b = 0; b < 8 && 8 * w + b < bytes; b++)
+            data[8*b +: 8] = packet.payload[8*w+b];
+          words_due[channel].push_back(data);
+        end
         part_payload = {part_payload, packet.payload};
         queue[channel].push_back(packet);
         made++;
@@ -152,52 +161,49 @@ module link_scheduler_tb;
   endfunction
 
   // SEGMENTER MODELS
-  // Descriptors and payload words are driven at the falling edge, and ready
-  // is read a moment later because it follows valid within the cycle.
-  packet_t taken [$];
-  int      payload_words [4];
+  // A model drives at the falling edge and then reads the registered ready
+  // of the same cycle, which tells it whether the next rising edge takes its
+  // word. Descriptors and payload words are offered apart and held until taken.
+  task automatic wait_ready(input int c, input bit word);
+    #1;
+    while (!(word ? payload_ready[c] : desc_ready[c])) begin
+      @(negedge clk);
+      #1;
+    end
+  endtask
 
   for (genvar c = 0; c < 4; c++) begin : segmenter
     initial begin
       desc[c] = '0;
+      wait (rst_n);
+      forever begin
+        @(negedge clk);
+        desc_valid[c] = queue[c].size() != 0 && $urandom_range(99) >= stall_percent;
+        if (!desc_valid[c]) continue;
+        desc[c] = queue[c][0].desc;
+        wait_ready(c, 0);
+        void'(queue[c].pop_front());
+      end
+    end
+
+    // A slow word is offered only some cycles after payload_ready is seen,
+    // as from a FIFO head that is still being read.
+    initial begin
       payload[c] = '0;
       wait (rst_n);
-      @(negedge clk);
       forever begin
-        packet_t packet;
-        int      words;
-        if (queue[c].size() == 0) begin
-          @(negedge clk);
-          continue;
-        end
-        packet = queue[c][0];
-        desc[c] = packet.desc;
-        desc_valid[c] = 1;
-        #1;
-        while (!desc_ready[c]) begin
-          @(negedge clk);
-          #1;
-        end
         @(negedge clk);
-        desc_valid[c] = 0;
-        void'(queue[c].pop_front());
-        words = (packet.payload.size() + 7) / 8;
-        for (int w = 0; w < words; w++) begin
-          automatic logic [63:0] data = '0;
-          for (int b = 0; b < 8 && w * 8 + b < packet.payload.size(); b++)
-            data[8*b +: 8] = packet.payload[w*8+b];
-          while ($urandom_range(99) < stall_percent) @(negedge clk);
-          payload[c] = data;
-          payload_valid[c] = 1;
-          #1;
-          while (!payload_ready[c]) begin
-            @(negedge clk);
-            #1;
-          end
-          @(negedge clk);
-          payload_valid[c] = 0;
-          payload_words[c]++;
+        payload_valid[c] = 0;
+        if (words_due[c].size() == 0 || $urandom_range(99) < stall_percent) continue;
+        if ($urandom_range(99) < slow_percent) begin
+          wait_ready(c, 1);
+          repeat ($urandom_range(1, 4)) @(negedge clk);
+          slow_words++;
         end
+        payload[c] = words_due[c][0];
+        payload_valid[c] = 1;
+        wait_ready(c, 1);
+        void'(words_due[c].pop_front());
       end
     end
   end
@@ -205,34 +211,63 @@ module link_scheduler_tb;
   always @(negedge clk) link_ready = $urandom_range(99) >= link_stall_percent;
 
   // PICK CHECK
-  int next_ticket = 0;
-  int picks = 0;
+  // A descriptor is held from the edge that takes it. A held channel's
+  // desc_ready rising again shows the pick, which was made in the cycle
+  // before, so the order is checked against the descriptors held then.
+  int          cycle = 0;               // cycle whose port values the checks read
+  int          cycles_running = 0;      // cycles since reset ended
+  logic [3:0]  held = 0;
+  link_desc_t  held_desc [4];
+  int          held_from [4];
+  int          next_ticket = 0;
+  int          picks = 0, contested = 0;
+  packet_t     picked [$];
 
-  function automatic bit startable(input int c);
-    return desc_valid[c] && (!desc[c].ticketed || int'(desc[c].ticket) == next_ticket);
+  function automatic bit startable(input int c, input int pick_cycle);
+    return held[c] && held_from[c] <= pick_cycle &&
+           (!held_desc[c].ticketed || int'(held_desc[c].ticket) == next_ticket);
   endfunction
 
-  always @(posedge clk) if (rst_n && desc_ready != 0) begin
-    automatic int chosen = -1;
-    for (int c = 0; c < 4; c++) if (desc_ready[c]) begin
-      if (chosen >= 0) fail("two descriptors taken at once");
-      chosen = c;
-    end
-    if (!startable(chosen)) fail($sformatf("channel %0d taken out of ticket order", chosen));
-    for (int c = 0; c < 4; c++) if (c != chosen && startable(c)) begin
-      automatic int difference = int'(desc[c].deadline - desc[chosen].deadline);
+  task automatic check_pick(input int chosen);
+    automatic int pick_cycle = cycle - 1;
+    if (held_from[chosen] > pick_cycle)
+      fail($sformatf("desc_ready %0d high in the first cycle its descriptor is held", chosen));
+    else if (!startable(chosen, pick_cycle))
+      fail($sformatf("channel %0d picked out of ticket order, ticket %0d due", chosen, next_ticket));
+    for (int c = 0; c < 4; c++) if (c != chosen && startable(c, pick_cycle)) begin
+      automatic int difference = int'(held_desc[c].deadline - held_desc[chosen].deadline);
       if (difference < 0 || (difference == 0 && c < chosen))
-        fail($sformatf("channel %0d taken before channel %0d with an earlier deadline", chosen, c));
+        fail($sformatf("channel %0d picked while channel %0d held an earlier deadline", chosen, c));
+      contested++;
     end
-    if (desc[chosen].ticketed) next_ticket++;
-    begin
-      packet_t packet;
-      packet.desc = desc[chosen];
-      packet.payload = {};
-      taken.push_back(packet);
+    if (held_desc[chosen].ticketed) next_ticket++;
+  endtask
+
+  // PAYLOAD CHECK
+  // Picked codewords owe ceil(j / 8) words each, asked for in pick order.
+  typedef struct {
+    int channel;
+    int words;
+  } request_t;
+
+  request_t    requests [$];
+  int          payload_words = 0, payload_waits = 0;
+
+  task automatic check_payload();
+    if ($countones(payload_ready) > 1) fail($sformatf("payload_ready %b on two channels", payload_ready));
+    for (int c = 0; c < 4; c++) if (payload_ready[c]) begin
+      if (requests.size() == 0)
+        fail($sformatf("payload_ready %0d high with no word owed", c));
+      else if (requests[0].channel != c)
+        fail($sformatf("payload_ready %0d high while channel %0d owes %0d words", c, requests[0].channel,
+                       requests[0].words));
+      else if (payload_valid[c]) begin
+        payload_words++;
+        if (--requests[0].words == 0) void'(requests.pop_front());
+      end else
+        payload_waits++;
     end
-    picks++;
-  end
+  endtask
 
   // OUTPUT CHECK
   bytes_t      stream;
@@ -263,11 +298,11 @@ module link_scheduler_tb;
     return 1;
   endfunction
 
-  // The payload of a taken packet is only known to the segmenter model, so
+  // The payload of a picked packet is only known to the segmenter model, so
   // the reference keeps every made packet by channel in making order.
   packet_t made_by_channel [4][$];
 
-  always @(posedge clk) begin
+  task automatic check_output();
     if (rst_n) begin
       for (int c = 0; c < 4; c++) begin
         if (grant_done[c]) seen_done[c]++;
@@ -289,10 +324,10 @@ module link_scheduler_tb;
         packet_t expected;
         bytes_t  reference;
         int      channel;
-        if (taken.size() == 0) begin
-          fail("packet that was never taken");
+        if (picked.size() == 0) begin
+          fail("packet that was never picked");
         end else begin
-          expected = taken.pop_front();
+          expected = picked.pop_front();
           channel = int'(expected.desc.channel);
           reference = header_of(expected.desc);
           begin
@@ -316,6 +351,45 @@ module link_scheduler_tb;
         received++;
       end
     end
+  endtask
+
+  // The checks read the port values of the cycle that the edge ends, in
+  // this order, so a pick is known before its payload words and its packet.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cycles_running = 0;
+      if (payload_ready != 0) fail($sformatf("payload_ready %b high in reset", payload_ready));
+    end else begin
+      automatic logic [3:0] rising = held & desc_ready;
+      if ($countones(rising) > 1) fail($sformatf("desc_ready %b shows two picks in one cycle", rising));
+      for (int c = 0; c < 4; c++) if (rising[c]) begin
+        automatic packet_t packet;
+        automatic int      words = (int'(held_desc[c].codeword.bytes) + 7) / 8;
+        check_pick(c);
+        packet.desc = held_desc[c];
+        packet.payload = {};
+        picked.push_back(packet);
+        if (words > 0) requests.push_back('{channel: c, words: words});
+        held[c] = 0;
+        picks++;
+      end
+
+      // The register is still empty in the first cycle out of reset.
+      if (cycles_running > 0)
+        for (int c = 0; c < 4; c++) if (!held[c] && !desc_ready[c])
+          fail($sformatf("desc_ready %0d low with its holding register empty", c));
+      cycles_running++;
+
+      check_payload();
+
+      for (int c = 0; c < 4; c++) if (desc_valid[c] && desc_ready[c]) begin
+        held[c] = 1;
+        held_desc[c] = desc[c];
+        held_from[c] = cycle + 1;
+      end
+    end
+    check_output();
+    cycle++;
   end
 
   // TRACE CHECK
@@ -362,9 +436,11 @@ module link_scheduler_tb;
     forever begin
       repeat (100000) @(posedge clk);
       if (received == last_received) begin
-        fail($sformatf("no progress: %0d of %0d packets, next ticket %0d, heads %b", received, made, next_ticket, desc_valid));
+        fail($sformatf("no progress: %0d of %0d packets, next ticket %0d, held %b, %0d codewords owe words",
+                       received, made, next_ticket, held, requests.size()));
         for (int c = 0; c < 4; c++)
-          $display("  channel %0d: %0d queued, head ticketed %b ticket %0d", c, queue[c].size(), desc[c].ticketed, desc[c].ticket);
+          $display("  channel %0d: %0d queued, %0d words due, held ticketed %b ticket %0d", c, queue[c].size(),
+                   words_due[c].size(), held_desc[c].ticketed, held_desc[c].ticket);
         $finish;
       end
       last_received = received;
@@ -394,8 +470,9 @@ module link_scheduler_tb;
     end
     wait (received == made);
 
-    // stalls on both sides
+    // stalls on both sides, slow payload heads
     stall_percent = 30;
+    slow_percent = 30;
     link_stall_percent = 30;
     begin
       automatic int made_before = made;
@@ -415,6 +492,7 @@ module link_scheduler_tb;
     end
     // a burst of small parts at full rate, longer than the trace buffer holds
     stall_percent = 0;
+    slow_percent = 0;
     link_stall_percent = 0;
     begin
       automatic int lost_before = trace_lost;
@@ -433,7 +511,13 @@ module link_scheduler_tb;
       if (trace_lost == lost_before) fail("the small-part burst lost no trace part");
     end
 
+    if (requests.size() != 0)
+      fail($sformatf("%0d codewords still owe payload words, the first %0d on channel %0d", requests.size(),
+                     requests[0].words, requests[0].channel));
+    if (held != 0) fail($sformatf("descriptors %b still held", held));
+    if (picks != made) fail($sformatf("%0d picks for %0d packets", picks, made));
     for (int c = 0; c < 4; c++) begin
+      if (words_due[c].size() != 0) fail($sformatf("channel %0d: %0d payload words never taken", c, words_due[c].size()));
       if (trace_expected[c].size() != 0)
         fail($sformatf("channel %0d: %0d parts never traced", c, trace_expected[c].size()));
       if (seen_done[c] != expected_done[c]) fail($sformatf("channel %0d: %0d grant_done, %0d expected", c, seen_done[c], expected_done[c]));
@@ -442,6 +526,9 @@ module link_scheduler_tb;
     end
     $display("link_scheduler: %0d packets, %0d picks, %0d tickets, %0d late, %0d errors",
              received, picks, next_ticket, total_late, errors);
+    $display("order: %0d startable descriptors passed over at a pick", contested);
+    $display("payload: %0d words, %0d offered only when asked, %0d cycles asked and not offered",
+             payload_words, slow_words, payload_waits);
     $display("trace: %0d words, %0d parts, %0d parts lost", trace_words, trace_parts, trace_lost);
     if (trace_parts == 0) fail("no part traced");
     if (errors == 0) $display("PASS");
