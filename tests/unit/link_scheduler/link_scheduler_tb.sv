@@ -79,6 +79,10 @@ module link_scheduler_tb;
       bytes_t      part_payload = {};
       int          first_packet = queue[channel].size();
       base[channel] += 32'($urandom_range(0, 1600));
+
+      // Channels of one numerology share frame starts, so deadlines can tie.
+      if ($urandom_range(0, 3) == 0) base[channel] = base[$urandom_range(0, 3)];
+
       for (int i = 0; i < codewords; i++) begin
         packet_t packet;
         int      bytes;
@@ -220,7 +224,7 @@ module link_scheduler_tb;
   link_desc_t  held_desc [4];
   int          held_from [4];
   int          next_ticket = 0;
-  int          picks = 0, contested = 0;
+  int          picks = 0, contested = 0, tied = 0;
   packet_t     picked [$];
 
   function automatic bit startable(input int c, input int pick_cycle);
@@ -236,9 +240,12 @@ module link_scheduler_tb;
       fail($sformatf("channel %0d picked out of ticket order, ticket %0d due", chosen, next_ticket));
     for (int c = 0; c < 4; c++) if (c != chosen && startable(c, pick_cycle)) begin
       automatic int difference = int'(held_desc[c].deadline - held_desc[chosen].deadline);
-      if (difference < 0 || (difference == 0 && c < chosen))
+      if (difference < 0)
         fail($sformatf("channel %0d picked while channel %0d held an earlier deadline", chosen, c));
+      else if (difference == 0 && c < chosen)
+        fail($sformatf("channel %0d picked while lower channel %0d held the same deadline", chosen, c));
       contested++;
+      if (difference == 0) tied++;
     end
     if (held_desc[chosen].ticketed) next_ticket++;
   endtask
@@ -259,7 +266,7 @@ module link_scheduler_tb;
       if (requests.size() == 0)
         fail($sformatf("payload_ready %0d high with no word owed", c));
       else if (requests[0].channel != c)
-        fail($sformatf("payload_ready %0d high while channel %0d owes %0d words", c, requests[0].channel,
+        fail($sformatf("payload_ready %0d high with words of channel %0d still due (%0d)", c, requests[0].channel,
                        requests[0].words));
       else if (payload_valid[c]) begin
         payload_words++;
@@ -526,7 +533,7 @@ module link_scheduler_tb;
     end
     $display("link_scheduler: %0d packets, %0d picks, %0d tickets, %0d late, %0d errors",
              received, picks, next_ticket, total_late, errors);
-    $display("order: %0d startable descriptors passed over at a pick", contested);
+    $display("order: %0d startable descriptors passed over at a pick, %0d of them on a tied deadline", contested, tied);
     $display("payload: %0d words, %0d offered only when asked, %0d cycles asked and not offered",
              payload_words, slow_words, payload_waits);
     $display("trace: %0d words, %0d parts, %0d parts lost", trace_words, trace_parts, trace_lost);
