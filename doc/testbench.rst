@@ -622,11 +622,56 @@ on and checks only the offsets that the decoder resynchronizes on.
 The latest-deadline-first fault is now caught directly by the order check in
 ``link_scheduler``. ``make order-fault`` (``scripts/order_fault.sh``) plants
 it in a copy of the RTL, turning the pick between the two channel pairs
-round, and requires the check's message in two runs. The unit bench stops with
-``link order: channel 3 taken while channel 1 may start with an earlier
-deadline`` and ``long_grant_deadlines`` with ``link order: channel 2 taken
-while channel 1 may start with an earlier deadline``, at 1.439 ms of simulated
-time. The unmodified RTL passes the short set with the check in.
+round, and requires the check's message in two runs. On commit efa77f6 the
+unit bench stops with ``link order: channel 0 taken while channel 3 may start
+with an earlier deadline``, and the bench's own pick check reports the same
+pick at the same edge. ``long_grant_deadlines`` stops with ``link order:
+channel 2 taken while channel 1 may start with an earlier deadline``, at 1.439
+ms of simulated time. The unmodified RTL passes the short set with the check
+in.
+
+The unit bench of ``link_scheduler`` checks the handshake with the segmenters
+from the ports alone. A descriptor is held from the edge that takes it, and a
+held channel's ``desc_ready`` rising again marks a pick in the cycle before.
+That pick is checked for ticket order and earliest deadline first against the
+descriptors held in its cycle. Every picked codeword must be asked for exactly
+``ceil(j / 8)`` payload words on its own channel before another channel is
+asked. In the stalled run the segmenter models offer 30% of the payload words
+only 1 to 4 cycles after ``payload_ready`` asks, as a FIFO head still being
+read would, and in every run a quarter of the parts share another channel's
+deadline. On commit efa77f6 the bench passes 17,946 packets, with 17,383
+startable descriptors passed over at a pick, 612 of them on a tied deadline.
+We planted the faults below in copies of ``link_scheduler.sv`` of commit
+f2a9c26. The RTL's own order check was compiled out for the first four, so the
+bench alone had to report them.
+
+=============================================== ==================================================
+Fault                                           First failure
+=============================================== ==================================================
+the later deadline wins between the pairs       channel 0 picked while channel 3 held an earlier
+                                                deadline
+tickets ignored                                 channel 1 picked out of ticket order, ticket 0 due
+equal deadlines go to the higher channel        channel 3 picked while lower channel 2 held the
+                                                same deadline
+a pick also empties its pair partner's register desc_ready 1100 shows two picks in one cycle
+``desc_ready`` stays high a cycle after a take  desc_ready 0 high in the first cycle its descriptor
+                                                is held
+``desc_ready`` drops after a cycle with no      desc_ready 0 low with its holding register empty
+offer
+one payload word too many                       payload_ready 3 high with no word owed
+``payload_ready`` raised in the pick cycle      payload_ready 3 high with no word owed
+a codeword's last word asked on the pair's      payload_ready 2 high with words of channel 3 still
+other channel                                   due (1)
+the previous channel asked along with a new one payload_ready 0011 on two channels
+``payload_ready`` leaves reset at 0001          payload_ready 0001 high in reset
+``payload_ready`` waits for ``payload_valid``   no progress, 1 codeword owes words
+one payload word too few                        no progress, 1 codeword owes words
+=============================================== ==================================================
+
+The last two stall the run, because a slow word is never offered or a packet
+never gets its last bytes, so the bench's time-out reports them. The checks at
+the end of the run for words still owed, descriptors still held and the count
+of picks were not seen to fail alone.
 
 The first three faults were planted before the shell's top level existed, on
 an equivalent wiring of the same units, and before ``grant_refusals`` was
@@ -816,6 +861,9 @@ derived bound, ``make rate`` took 13 minutes with six runs at once. ``dr6-50k``,
 Not covered
 -----------
 
+* The segmenter models of the ``link_scheduler`` unit bench offer nothing
+  during reset. The scheduler's ``desc_ready`` is high then, and a descriptor
+  offered in reset is lost, which is listed in the README.
 * The usb reset is driven only in ``usb_reset_flash``. It starts 1024
   ``usb_clk`` cycles after the bridge's last chip access and lasts about 1 us,
   so the case sends its read ID 17.6 us after the interrupted read and relies

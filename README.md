@@ -65,7 +65,7 @@ changes that `runs/pnr-full-6.md` asks for.
 |---|---|---|
 | Every unit at full size, in the top level on its pins: main path, trace capture and SDRAM controller, PAUSE transmit, MDIO, flash access | 64 flows, 2,048 blocks, 4 channels, 16M x 32 SDRAM ring | RTL |
 | Reference model unit tests | 72 passed, 0 failed | `make model-test`, on commit 722381c |
-| Unit testbenches | 15 passed, 0 failed | `make unit`, on commit 722381c |
+| Unit testbenches | 15 passed, 0 failed | `make unit`, on commit efa77f6 |
 | Top-level testbench, short set (CI) | 57 passed, 0 failed, four of them damaged cases that must be caught | `make sim-short`, on commit 722381c |
 | Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 116680e |
 | RTL line coverage of the short set | 95.9% (4,874 of 5,080 lines) | `make coverage`, on commit 116680e |
@@ -163,6 +163,13 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   were replaced (`runs/murphi.md`). Only the `flow_queue` unit testbench
   checks them. The pipeline model takes 157 to 293 s under load against the
   300 s limit of `make model`.
+- **Descriptors offered during reset are lost.** The link scheduler's
+  `desc_ready` is high while the core is in reset, since it shows only that
+  a holding register is empty, and a descriptor offered then is not kept.
+  The specification's rule that no port accepts a transfer while the logic
+  behind it is in reset does not allow this. The segmenters share the
+  scheduler's reset, so none offers then, and the unit testbench offers
+  nothing before reset ends.
 - **Reorder bound against the sequence space.** The far end's reorder bound
   can exceed the 2,048 that a 12-bit sequence number can order when a flow
   has many parts per frame and windows above one period. The interface makes
