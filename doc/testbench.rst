@@ -862,8 +862,9 @@ Not covered
 -----------
 
 * The segmenter models of the ``link_scheduler`` unit bench offer nothing
-  during reset. The scheduler's ``desc_ready`` is high then, and a descriptor
-  offered in reset is lost, which is listed in the README.
+  during reset. The bench checks instead that both readies stay low in
+  reset, which commit f2a9c26 broke (``desc_ready 1111 high in reset``) and
+  the scheduler's registered ready mends.
 * The usb reset is driven only in ``usb_reset_flash``. It starts 1024
   ``usb_clk`` cycles after the bridge's last chip access and lasts about 1 us,
   so the case sends its read ID 17.6 us after the interrupted read and relies

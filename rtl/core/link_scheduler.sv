@@ -51,26 +51,33 @@ module link_scheduler
   // and its pop stay inside the scheduler, and a segmenter sees a ready that
   // comes from a register. A slot refills the cycle after its pick, and a
   // packet lasts at least two cycles, so the next pick finds it filled.
+  // The ready is a register of its own, low in reset, so nothing is taken
+  // before the first cycle out of reset.
   link_desc_t slot [4];
   logic [3:0] slot_valid;
+  logic [3:0] slot_next;
   logic       take;
   logic [1:0] winner;
 
-  assign desc_ready = ~slot_valid;
+  always_comb
+    for (int c = 0; c < 4; c++)
+      if (!slot_valid[c])
+        slot_next[c] = desc_valid[c] && desc_ready[c];
+      else
+        slot_next[c] = !(take && winner == 2'(c));
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       slot_valid <= '0;
-    else
-      for (int c = 0; c < 4; c++)
-        if (!slot_valid[c])
-          slot_valid[c] <= desc_valid[c];
-        else if (take && winner == 2'(c))
-          slot_valid[c] <= 1'b0;
+      desc_ready <= '0;
+    end else begin
+      slot_valid <= slot_next;
+      desc_ready <= ~slot_next;
+    end
 
   always_ff @(posedge clk)
     for (int c = 0; c < 4; c++)
-      if (!slot_valid[c])
+      if (desc_ready[c])
         slot[c] <= desc[c];
 
   // ARBITRATION

@@ -366,6 +366,7 @@ module link_scheduler_tb;
     if (!rst_n) begin
       cycles_running = 0;
       if (payload_ready != 0) fail($sformatf("payload_ready %b high in reset", payload_ready));
+      if (desc_ready != 0) fail($sformatf("desc_ready %b high in reset", desc_ready));
     end else begin
       automatic logic [3:0] rising = held & desc_ready;
       if ($countones(rising) > 1) fail($sformatf("desc_ready %b shows two picks in one cycle", rising));

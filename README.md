@@ -163,13 +163,6 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   were replaced (`runs/murphi.md`). Only the `flow_queue` unit testbench
   checks them. The pipeline model takes 157 to 293 s under load against the
   300 s limit of `make model`.
-- **Descriptors offered during reset are lost.** The link scheduler's
-  `desc_ready` is high while the core is in reset, since it shows only that
-  a holding register is empty, and a descriptor offered then is not kept.
-  The specification's rule that no port accepts a transfer while the logic
-  behind it is in reset does not allow this. The segmenters share the
-  scheduler's reset, so none offers then, and the unit testbench offers
-  nothing before reset ends.
 - **Reorder bound against the sequence space.** The far end's reorder bound
   can exceed the 2,048 that a 12-bit sequence number can order when a flow
   has many parts per frame and windows above one period. The interface makes
