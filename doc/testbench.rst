@@ -192,7 +192,9 @@ the order that the link scheduler starts them:
   number and ``R`` are taken from the record and checked against the segment
   header and the pad that came over the link,
 * the stored bytes equal the first ``4 + R`` bytes of the part's segment, from
-  the model in exact mode and from the link otherwise,
+  the model in exact mode and from the link otherwise, and in a case without a
+  core or link reset every codeword of a part read back must have come over
+  the link,
 * a part is missing only behind a loss record that counts it, names the first
   part lost and, in exact mode, the bytes that the lost parts held, or behind
   a lap where the case expects one,
@@ -244,7 +246,8 @@ bytes placed equal C             every part's codeword payloads add up to the
 codewords follow the plan        code, byte count, frame, index and the three
                                  flags of every packet equal the model's plan
 payload bit for bit              in exact mode, every payload equals the
-                                 model's packet
+                                 model's packet of the same channel, tag,
+                                 frame and codeword index
 segments in order                header CRC-8, each flow's segments start on
                                  the link in sequence order without a gap,
                                  parts below 4 bytes all zero
@@ -328,6 +331,16 @@ exactly the bound that the specification derives for the packet's payload
 A passing case also prints the least time any packet had to spare at the pins
 and the most segments the far end held ahead of a missing one, against the
 case's reorder depth.
+
+Grant tags are 16 bits, so a long run uses each tag again on the same
+channel, about 65,000 grants later in the rate runs. The model's packet that
+a payload is compared with, and the link packets of a traced part, are
+therefore found by channel, tag, the frame of the codeword's first bit and
+codeword index, and plan records by channel, tag and part frame. A case may
+use a tag again in a later frame, even while the earlier grant is still
+waiting, but two grants of one channel must not have codewords with the same
+tag in one frame. The scoreboard fails such a case at its start, because its
+packets cannot be told apart.
 
 A case runs in exact mode unless timing decides which frames a reservation
 takes: a case with events, or one in which the model notes a frame reaching
@@ -437,6 +450,9 @@ Case                           Covers
                                2.1 Gb/s (DR-10, short form)
 ``spanning_grant_rate``        each frame's part of a long grant reserves what
                                has arrived by its own release
+``tag_reuse``                  four tags from 0xFFFE through 0x0001 for three
+                               grants a frame on two channels, each tag used
+                               again in the next frame, exact mode
 ``pad_tail``                   0 to 5 bytes left after the last frame, empty
                                flow segments of 7 and 13 bytes, C of 1
 ``grant_refusals``             grant refusal reasons 1 to 4, table refusal
@@ -509,6 +525,10 @@ Case                           Covers
 ``trace_loss_records``         8-chunk ring in stop mode read slowly, parts of
                                one to four minislots on four channels, loss
                                records at every position in a chunk (DR-5)
+``trace_tag_wrap``             tags from 0xFFC0 through 0xFFFF to 0x003F and
+                               again on four channels at full grant load, each
+                               part matched to its own grant's link packets
+                               (DR-10 after the tag wrap)
 ============================== ===============================================
 
 ``reorder_long_frames`` failed before commit 80b7405 with 27, 29 and 38 late
@@ -634,6 +654,21 @@ written. A training run of 4095 words and an SDRAM clock enable left high
 were caught by ``grant_without_codeword``, and a payload bit flipped with
 ``+corrupt`` is also caught in cases that are not exact, by the far end's FCS
 check (``line_rate_short_grants``, ``receive_clock_loss``).
+
+Before the frame was added to their keys, the testbench kept the link payloads for the trace
+check and the model's packets for the exact payload check by channel, tag and
+codeword index only. Once a tag came back, a traced part was compared with the
+payloads of the later grant that shared its tag, and an exact payload with the
+packets of the earlier one. ``trace_tag_wrap`` with that testbench fails with
+"channel 0: record of tag 0xFFC0 has sequence 0, its segment 128" and
+"stored bytes of tag 0xFFC0 frame 100 differ from the link at byte 0", and
+``tag_reuse`` with "ch0 tag 0xFFFE codeword 0 payload differs from the model
+at byte 1". Both pass once the frame is part of the key. With the key's frame
+changed on purpose (bit 15 flipped), ``trace_tag_wrap`` fails with "part of
+tag 0xFFC0 frame 100 has a codeword that never came over the link". Without
+that check, a part whose packets are not found is passed over. ``tag_reuse`` with its third tag
+of every frame set to the first fails at its start with "ch0 tag 0xFFFE is
+used by two grants in frame 100".
 
 Full-load rate runs
 -------------------

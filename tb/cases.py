@@ -76,13 +76,14 @@ def reference_tables(channel, iucs, bank=1, at=None, minislots=None):
 
 # Grants of one channel in minislot order, each sent well before its release.
 class Grants:
-    def __init__(self, channel, lines, lead_time=40.0):
+    def __init__(self, channel, lines, lead_time=40.0, tags=None):
         self.channel = channel
         self.lines = lines
         self.lead_time = lead_time
         self.next_frame = channel.frame
         self.next_minislot = 0
-        self.tag = 0x100 * (channel.number + 1)
+        self.first_tag, self.tag_count = (0x100 * (channel.number + 1), 0x10000) if tags is None else tags
+        self.tag = self.first_tag
 
     def add(self, flow, iuc, length, frame=None, start=None, at=None, gap=0):
         channel = self.channel
@@ -95,8 +96,8 @@ class Grants:
         frame, start = self.next_frame, self.next_minislot
         when = channel.release(frame) - self.lead_time if at is None else at
         self.lines.append(f"grant {channel.number} flow {flow} iuc {iuc} start {start} length {length} "
-                          f"frame {frame & 0xFFFF} tag 0x{self.tag:04X} at {max(when, 1.0):.3f}")
-        self.tag += 1
+                          f"frame {frame & 0xFFFF} tag 0x{self.tag & 0xFFFF:04X} at {max(when, 1.0):.3f}")
+        self.tag = self.first_tag + (self.tag - self.first_tag + 1) % self.tag_count
         self.next_minislot = start + length
         while self.next_minislot >= channel.minislots:
             self.next_minislot -= channel.minislots
@@ -412,6 +413,24 @@ def flow_limit():
     write("flow_limit", lines)
 
 
+def tag_reuse():
+    channels = [Channel(0), Channel(1, start=330)]
+    lines = ["# Four tags per channel from 0xFFFE through 0x0001 for three grants a frame, so each",
+             "# tag comes back in the next frame. Every packet must be checked against its own grant."]
+    lines += setup(channels, [13])
+    lines += ["", "# TRAFFIC",
+              "traffic 0 length 300 vlan 3 count 20 seed 171 at 20",
+              "traffic 1 length 500 vlan 5 count 12 seed 172 at 20",
+              "", "# GRANTS"]
+    for channel, flow in zip(channels, (3, 5)):
+        grants = Grants(channel, lines, tags=(0xFFFE, 4))
+        for frame in range(channel.frame, channel.frame + 4):
+            grants.add(flow, 13, 12, frame=frame)
+            grants.add(flow, 13, 12, gap=4)
+            grants.add(flow, 13, 12, gap=4)
+    write("tag_reuse", lines)
+
+
 def pad_tail():
     channel = Channel(0)
     lines = ["# Segments left with 0 to 5 bytes after their last whole frame, and grants of an",
@@ -630,7 +649,7 @@ def eth_reset_traffic():
 
 # TRACE
 def trace_load(name, frames, comment, trace, readback="readback 512", pattern=((2, 85),), channels=4,
-               flows_per_port=2, events=(), expect=(), idle_frames=(), traffic_frames=None):
+               flows_per_port=2, events=(), expect=(), idle_frames=(), traffic_frames=None, tags=None):
     """Four channels at full grant load with the trace running. `pattern` gives
     (minislots, grants) pairs that repeat across each frame. Frames in
     `idle_frames` get no grants."""
@@ -657,7 +676,7 @@ def trace_load(name, frames, comment, trace, readback="readback 512", pattern=((
     # the grant rate itself (31.4 MB/s at the smallest parts).
     per_frame = sum(count for _, count in pattern)
     for channel in channels:
-        grants = Grants(channel, lines)
+        grants = Grants(channel, lines, tags=tags)
         for frame in range(channel.frame, channel.frame + frames):
             if frame - channel.frame in idle_frames:
                 continue
@@ -757,6 +776,11 @@ def trace_cases():
                 "11.4 chunks), interleaved by earliest deadline first, the trace in stop mode",
                 "over the whole ring and read back continuously. No part may be lost."],
                ["trace start stop"], pattern=((90, 2),))
+    trace_load("trace_tag_wrap", 3,
+               ["Grant tags run from 0xFFC0 through 0xFFFF to 0x003F and start again, so every",
+                "channel reuses each tag a frame later, as a long run does once its 16-bit tags",
+                "wrap. Each part must be matched to its own grant's codewords."],
+               ["trace start stop"], tags=(0xFFC0, 128))
 
 
 def main():
@@ -780,6 +804,7 @@ def main():
     core_reset("core_reset_port_silent", 1)
     spanning_grant_rate()
     flow_limit()
+    tag_reuse()
     pad_tail()
     grant_refusals()
     pause_overload("pause_overload", 0xFFFF, False)

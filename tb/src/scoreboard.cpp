@@ -27,7 +27,10 @@ Scoreboard::Scoreboard(const packer::Case& spec, const packer::CaseResult& expec
     grants_[{result.grant.channel, result.grant.tag}].push_back(state);
   }
   for (const auto& packet : expected_.packets)
-    model_packets_.emplace(std::make_tuple(packet.channel, packet.tag, packet.index), &packet);
+    if (!model_packets_.emplace(std::make_tuple(packet.channel, packet.tag, packet.frame, packet.index), &packet)
+             .second)
+      fail(grant_name(packet.channel, packet.tag) + " is used by two grants in frame " +
+           std::to_string(packet.frame) + ", which the checks cannot tell apart");
   reorder_limit_ = packer::reorder_bound(spec_, expected_);
   reassembler_.reorder_limit = reorder_limit_;
 }
@@ -205,7 +208,7 @@ void Scoreboard::arrival(const LinkReceiver::Arrival& arrival) {
 
   // PAYLOAD
   if (exact_) {
-    auto model = model_packets_.find(std::make_tuple(packet.channel, packet.tag, packet.index));
+    auto model = model_packets_.find(std::make_tuple(packet.channel, packet.tag, packet.frame, packet.index));
     if (model == model_packets_.end()) {
       fail(name + " codeword " + std::to_string(packet.index) + " missing from the model's packets");
     } else if (model->second->payload != packet.payload) {

@@ -102,7 +102,8 @@ class Scoreboard {
   const packer::Case& spec_;
   const packer::CaseResult& expected_;
   std::map<std::pair<int, uint16_t>, std::vector<GrantState>> grants_;
-  std::map<std::tuple<int, uint16_t, uint16_t>, const packer::LinkPacket*> model_packets_;
+  // By channel, tag, frame and index, so grants that share a tag stay apart.
+  std::map<std::tuple<int, uint16_t, uint16_t, uint16_t>, const packer::LinkPacket*> model_packets_;
   std::vector<Window> windows_;
   std::vector<std::pair<int, Window>> frame_windows_;
   std::vector<packer::DeliveredFrame> delivered_;

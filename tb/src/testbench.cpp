@@ -216,7 +216,7 @@ class Testbench {
   std::unique_ptr<RateProbe> rate_;
   SdramModel sdram_;
   TraceHost trace_;
-  TraceHost::Payloads payloads_;     // every packet's payload, by channel, tag and codeword index
+  TraceHost::Payloads payloads_;     // every packet's payload
   int64_t origin_cycles_ = 0;
   std::vector<packer::WireFrame> wire_[2];
   std::vector<packer::WireFrame> sent_;
@@ -347,7 +347,8 @@ Testbench::Testbench(int argc, char** argv, const Options& options, const packer
     scoreboard_.arrival(arrival);
     if (rate_)
       rate_->arrival(arrival, scoreboard_.origin());
-    payloads_[{arrival.packet.channel, arrival.packet.tag, arrival.packet.index}] = arrival.packet.payload;
+    payloads_[{arrival.packet.channel, arrival.packet.tag, arrival.packet.frame, arrival.packet.index}] =
+        arrival.packet.payload;
   });
   if (options.rate_poll > 0)
     rate_.reset(new RateProbe(simulation_, spec, expected));
@@ -1244,8 +1245,8 @@ void Testbench::trace_checks() {
   for (int i = 0; i < 3; i++)
     if (read(uint16_t(0x8004 + i), data, status) && status == 0)
       counters[i] = data;
-  for (const auto& text : trace_.check(spec_, expected_, scoreboard_.exact(), payloads_, counters[0], counters[1],
-                                       counters[2], scoreboard_.origin()))
+  for (const auto& text : trace_.check(spec_, expected_, scoreboard_.exact(), payloads_, !link_reset_ && !core_reset_,
+                                       counters[0], counters[1], counters[2], scoreboard_.origin()))
     fail(text);
   std::printf("trace: %llu bytes read back, %llu records, %lld captured, %lld lost, %lld laps, %llu answers "
               "dropped at an eth reset\n",

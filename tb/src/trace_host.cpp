@@ -281,8 +281,8 @@ uint64_t TraceHost::records() const {
 
 // CHECKS
 std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer::CaseResult& expected, bool exact,
-                                          const Payloads& payloads, int64_t captured, int64_t lost, int64_t laps,
-                                          uint64_t case_origin) {
+                                          const Payloads& payloads, bool link_whole, int64_t captured,
+                                          int64_t lost, int64_t laps, uint64_t case_origin) {
   std::vector<std::string> failures;
   auto fail = [&](const std::string& text) {
     if (failures.size() < 40)
@@ -414,13 +414,17 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
         std::vector<uint8_t> link;
         bool complete = true;
         for (int i = planned.first_codeword; i < planned.first_codeword + planned.codewords; i++) {
-          auto payload = payloads.find({channel, grant.grant.tag, uint16_t(i)});
+          const packer::Codeword& codeword = grant.plan.codewords[size_t(i)];
+          auto payload = payloads.find({channel, grant.grant.tag, uint16_t(codeword.frame), uint16_t(i)});
           if (payload == payloads.end()) {
             complete = false;
             break;
           }
           link.insert(link.end(), payload->second.begin(), payload->second.end());
         }
+        if (!complete && link_whole)
+          fail(name + "part of tag " + hex(want.tag) + " frame " + std::to_string(want.frame) +
+               " has a codeword that never came over the link");
         size_t stored = want.segment ? 4 + want.reserved : 0;
         std::vector<uint8_t> reference;
         if (exact && want.segment)
@@ -434,8 +438,8 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
                                  [](uint8_t byte) { return byte == 0; });
           packer::SegmentHeader header;
           if (!pad)
-            fail(name + "part of tag " + hex(want.tag) + " carries flow bytes past the record's " +
-                 std::to_string(want.reserved));
+            fail(name + "part of tag " + hex(want.tag) + " frame " + std::to_string(want.frame) +
+                 " carries flow bytes past the record's " + std::to_string(want.reserved));
           else if (want.segment && packer::decode_segment_header(link.data(), header) &&
                    header.sequence != entry.plan.sequence)
             fail(name + "record of tag " + hex(want.tag) + " has sequence " + std::to_string(entry.plan.sequence) +

@@ -19,7 +19,9 @@
 // and with the segments that came over the link.
 class TraceHost {
  public:
-  using Payloads = std::map<std::tuple<int, uint16_t, uint16_t>, std::vector<uint8_t>>;
+  // By channel, tag, frame of the codeword's first bit and codeword index.
+  // The frame tells apart grants of one channel that share a tag.
+  using Payloads = std::map<std::tuple<int, uint16_t, uint16_t, uint16_t>, std::vector<uint8_t>>;
 
   TraceHost(Simulation& simulation, UsbChip& usb);
 
@@ -49,10 +51,11 @@ class TraceHost {
   uint64_t reads_answered() const { return answered_; }
 
   // Checks after the last TRACE_DATA. `captured`, `lost` and `laps` are the
-  // trace registers read at the end, or -1 when unreadable.
+  // trace registers read at the end, or -1 when unreadable. `link_whole` says
+  // that no reset could drop a packet, so every traced part's codewords came.
   std::vector<std::string> check(const packer::Case& spec, const packer::CaseResult& expected, bool exact,
-                                 const Payloads& payloads, int64_t captured, int64_t lost, int64_t laps,
-                                 uint64_t case_origin);
+                                 const Payloads& payloads, bool link_whole, int64_t captured, int64_t lost,
+                                 int64_t laps, uint64_t case_origin);
 
   uint64_t bytes_read() const { return bytes_read_; }
   // TRACE_DATA answers dropped because an eth reset may have cut them.
