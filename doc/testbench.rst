@@ -843,6 +843,12 @@ through 7,312 to 10,129 laps of the 1,024-chunk ring. ``dr6-50k`` and
 length. ``dr10`` was not run again. The record script still counts a lap as
 a trace miss, although these runs lap the ring on purpose.
 
+On commit 177e4d1 ``dr10`` at full length met every rate figure but failed
+on 40 trace failures once its tags had wrapped, a fault of the testbench's
+payload key described above. On commit 41c4eac it passes every check of its
+record with the same figures, reading back 9,797 of its 349,872 parts
+(``runs/trace-tag-wrap.md``).
+
 On commit 5964a58, without PAUSE transmit and before the late check used the
 derived bound, ``make rate`` took 13 minutes with six runs at once. ``dr6-50k``,
 ``dr6-25k``, ``dr10`` (full length) and ``dr4`` passed and ``r1`` dropped

@@ -65,13 +65,13 @@ changes that `runs/pnr-full-6.md` asks for.
 |---|---|---|
 | Every unit at full size, in the top level on its pins: main path, trace capture and SDRAM controller, PAUSE transmit, MDIO, flash access | 64 flows, 2,048 blocks, 4 channels, 16M x 32 SDRAM ring | RTL |
 | Reference model unit tests | 72 passed, 0 failed | `make model-test`, on commit 722381c |
-| Unit testbenches | 15 passed, 0 failed | `make unit`, on commit 722381c |
-| Top-level testbench, short set (CI) | 57 passed, 0 failed, four of them damaged cases that must be caught | `make sim-short`, on commit 722381c |
+| Unit testbenches | 15 passed, 0 failed | `make unit`, on commit 41c4eac |
+| Top-level testbench, short set (CI) | 59 passed, 0 failed, four of them damaged cases that must be caught | `make sim-short`, on commit 41c4eac |
 | Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 116680e |
 | RTL line coverage of the short set | 95.9% (4,874 of 5,080 lines) | `make coverage`, on commit 116680e |
 | Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, on commit 722381c |
 | Full-length rate runs, both ports at line rate, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost | `make rate`, `runs/rate-*.md`, on commit 60d1d4b |
-| DR-10 rate run, 75-byte mean parts | port rates, grants at 2.097 Gb/s, no drop, no PAUSE, no late codeword and no trace part lost hold at full length; the trace checker's 40 failures on wrapped grant tags are a listed miss | `runs/rate-dr10.md` |
+| DR-10 rate run at full length, 75-byte mean parts | port rates, grants at 2.097 Gb/s, no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost, no scoreboard or trace failure | `make rate` (dr10), `runs/rate-dr10.md`, on commit 41c4eac |
 | Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; every cyclic prefix timed alone | `make rate-drift`, `runs/rate-dr9.md`, on commits 1bcf61d and 1301ace |
 | Deadline at the pins | every codeword checked against its deadline plus the derived link latency | short set, `tests/unit/link_latency` |
 | Earliest-deadline-first order | assertion at the link scheduler, caught on a planted fault | `make order-fault` |
@@ -149,13 +149,8 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   free blocks for both ports, which replaced the envelope's 8 KiB margin, so
   full load is specified up to 454 us frames. DR-6 at 446.25 us ran without
   PAUSE (peak 1,649 blocks against the mark at 1,760), 111 blocks clear.
-- **DR-10 rate run:** at full length (commit 177e4d1) every rate figure
-  holds, but the trace checker reports 40 failures ("part of tag 0x0 carries
-  flow bytes past the record's 61") once the 16-bit grant tags wrap, about
-  65,000 grants in. Whether the checker or the design is at fault is not
-  found yet (`runs/rate-dr10.md`).
-- **Figures from earlier RTL:** the rate runs come from commits 60d1d4b and
-  177e4d1, before the timing changes of c60bb25. The combined flash image was built on
+- **Figures from earlier RTL:** the rate runs other than DR-10 come from
+  commit 60d1d4b, before the timing changes of c60bb25. The combined flash image was built on
   the main image of commit ccd5685, which missed timing
   (`runs/flash-image.md`).
 - **Retirement of a merged record** is not caught by the Murphi pipeline
@@ -175,8 +170,15 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
 - **Trace checks not covered:** a core reset with capture on, the core time
   in loss records, a read pointer moved past the write pointer in stop mode
   (the interface does not yet say what it does), and lapping cases checked
-  only up to their first lap. The testbench's bridge chip has no USB-side
-  limit (about 54 MB/s against the specification's assumed 35 MB/s).
+  only up to their first lap. The rate runs capture in overwrite mode, so
+  DR-10 reads back 9,797 of its 349,872 parts. The testbench's bridge chip
+  has no USB-side limit (about 54 MB/s against the specification's assumed
+  35 MB/s).
+- **Grant tags in the testbench.** The testbench tells grants of one channel
+  that share a tag apart by frame (`runs/trace-tag-wrap.md`), so a case must
+  not use a tag twice in one frame of a channel. A GRANT_REFUSED names only
+  the channel and tag, and the scoreboard matches it to every grant with that
+  tag.
 - **Assumed I/O figures:** the DELAYG step of the bridge inputs, the clock
   insertion delays, the SDRAM's tAC, tOH and board round trip (read capture
   has 1.08 ns of setup margin), the PHY latencies and cable delay behind the

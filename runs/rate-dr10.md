@@ -1,15 +1,10 @@
 # Rate run dr10: DR-10, mean parts of 75 bytes
 
-We ran `make rate` (dr10, scale 1) on commit 177e4d1 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.0 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 74.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.010 times its arrivals.
+We ran `make rate` (dr10, scale 1) on commit 41c4eac in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.0 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 74.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.010 times its arrivals.
 
-The run took 16.5 minutes of wall time and 829 MB of memory. The testbench said:
+The run took 7.9 minutes of wall time and 848 MB of memory. The testbench said:
 
-    FAIL dr10: trace: channel 0: part of tag 0x0 carries flow bytes past the record's 61 (40 failures, 119.909 ms in 966 s)
-    trace: channel 0: stored bytes of tag 0x0 frame 100 differ from the link at byte 2
-    trace: channel 0: part of tag 0x1 carries flow bytes past the record's 61
-    trace: channel 0: stored bytes of tag 0x1 frame 100 differ from the link at byte 2
-    trace: channel 0: part of tag 0x2 carries flow bytes past the record's 61
-    trace: channel 0: stored bytes of tag 0x2 frame 100 differ from the link at byte 2
+    PASS dr10: 119.909 ms in 463 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 30.568 us to spare at the pins, 0 of 98 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -34,7 +29,7 @@ The run took 16.5 minutes of wall time and 829 MB of memory. The testbench said:
 | Far end's reorder depth used, limit | 0, 98 |
 | Parts checked, off capacity | 349872, 0 |
 | Frames rebuilt by the far end | 30584 |
-| Scoreboard failures | 40 |
+| Scoreboard failures | 0 |
 | PAUSE frames at the stations (zero quanta not counted) | 0 |
 | Time the stations were paused, us | 0.000 |
 | Trace parts captured, lost | 349872, 0 |
@@ -42,7 +37,7 @@ The run took 16.5 minutes of wall time and 829 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | FAIL dr10: trace: channel 0: part of tag 0x0 carries flow bytes past the record's 61 (40 failures, 119.909 ms in 966 s) | no |
+| testbench result | PASS dr10: 119.909 ms in 463 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 30.568 us to spare at the pins, 0 of 98 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |
@@ -50,11 +45,11 @@ The run took 16.5 minutes of wall time and 829 MB of memory. The testbench said:
 | frames dropped | 0 in the MACs, 0 in the queue | yes |
 | late codewords | 0 counted, 0 at the pins | yes |
 | parts off capacity | 0 of 349872 | yes |
-| scoreboard failures | 40 | no |
+| scoreboard failures | 0 | yes |
 | queue polls answered | 10041 of 10041 | yes |
 | queue steady | peak 486 then 488 blocks | yes |
 | register reads | 0 failed | yes |
 | trace without loss | 349872 parts captured, 0 lost, 64138 laps | yes |
 | no PAUSE | 0 frames at the stations, 0 counted | yes |
 
-The run missed on testbench result, scoreboard failures.
+Every check held.
