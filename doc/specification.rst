@@ -952,6 +952,9 @@ FPGA. The ``read count`` bytes follow with MOSI low and are stored in a
 edge. Only then does the decoder send FLASH_DATA, as one burst from the
 buffer, and the encoder holds core refusals back until its last byte is on
 its way. Select stays high for at least 9 cycles (150 ns) between transfers.
+The buffer is read ahead into a four-byte queue that the decoder empties, so
+the decoder's ready reaches neither the buffer's read enable nor its
+counters, and the queue still delivers one byte a cycle.
 
 The decoder holds later commands from the FLASH opcode until FLASH_DATA has
 left it. That takes 16 cycles per byte shifted, two cycles per FLASH_DATA

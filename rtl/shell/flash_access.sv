@@ -44,6 +44,7 @@ module flash_access (
   logic [2:0] bit_index;
   logic       out_read;
   logic [9:0] read_left;
+  logic [2:0] claimed;                 // bytes fetched from the buffer and not yet taken
   logic       answer_start;
 
   // PIN REGISTERS
@@ -182,7 +183,7 @@ module flash_access (
         end
 
         ANSWER:
-          if (read_left == 10'd0 && (!read_valid || read_ready))
+          if (read_left == 10'd0 && claimed == 3'd0)
             state <= IDLE;
 
         default:
@@ -228,33 +229,65 @@ module flash_access (
     if (sample && sample_read && sample_last)
       buffer[store_address] <= {in_shift, miso_captured};
 
-  logic [8:0] answer_address;
-  logic       pull;
+  // ANSWER QUEUE
+  // The buffer is read ahead into a small queue, and a byte is fetched only
+  // while every byte already fetched has a place in it. The decoder's ready,
+  // which comes from across the die, then reaches the queue alone and not the
+  // buffer's read enable or the answer counters.
+  localparam int QUEUE_BYTES = 4;      // three fetches in flight keep one byte a cycle
 
-  assign pull = state == ANSWER && read_left != 10'd0 && (!read_valid || read_ready);
+  logic [8:0] answer_address;
+  logic       fetch, fetched, take;
+  logic [7:0] fetched_data;
+
+  logic [8*QUEUE_BYTES-1:0] queue;     // oldest byte in bits 7:0
+  logic [QUEUE_BYTES-1:0]   queued;    // thermometer
+  logic [8*QUEUE_BYTES-1:0] moved;
+  logic [QUEUE_BYTES-1:0]   moved_valid, joined;
+
+  assign fetch      = state == ANSWER && read_left != 10'd0 && claimed != 3'(QUEUE_BYTES);
+  assign take       = queued[0] && read_ready;
+  assign read_valid = queued[0];
+  assign read_data  = queue[7:0];
 
   always_ff @(posedge clk)
-    if (pull)
-      read_data <= buffer[answer_address];
+    if (fetch)
+      fetched_data <= buffer[answer_address];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       read_left      <= '0;
       answer_address <= '0;
-      read_valid     <= 1'b0;
+      claimed        <= '0;
+      fetched        <= 1'b0;
     end else begin
       if (state == FINISH) begin
         read_left      <= read_total;
         answer_address <= '0;
-      end else if (pull) begin
+      end else if (fetch) begin
         read_left      <= read_left - 10'd1;
         answer_address <= answer_address + 9'd1;
       end
+      claimed <= claimed + 3'(fetch) - 3'(take);
+      fetched <= fetch;
+    end
 
-      if (pull)
-        read_valid <= 1'b1;
-      else if (read_ready)
-        read_valid <= 1'b0;
+  // A taken byte moves the rest on by one place, and a fetched byte joins
+  // behind the last one that stays.
+  always_comb begin
+    moved       = take ? queue >> 8 : queue;
+    moved_valid = take ? queued >> 1 : queued;
+    joined      = fetched ? ~moved_valid & {moved_valid[QUEUE_BYTES-2:0], 1'b1} : '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue  <= '0;
+      queued <= '0;
+    end else begin
+      queued <= moved_valid | joined;
+      for (int i = 0; i < QUEUE_BYTES; i++)
+        queue[8*i +: 8] <= moved_valid[i] ? moved[8*i +: 8] : fetched_data;
     end
 
 endmodule

@@ -88,18 +88,23 @@ module flash_access_tb;
 
   // HOST SIDE
   logic [7:0] answer [$];
+  time        answer_time [$];
   logic       answered;
 
   always @(posedge clk) begin
-    if (read_valid && read_ready)
+    if (read_valid && read_ready) begin
       answer.push_back(read_data);
+      answer_time.push_back($time);
+    end
     if (done)
       answered <= 1'b1;
   end
 
   // One FLASH transfer with the host feeding bytes and taking the answer
-  // with random stalls.
-  task automatic transfer(input int writes, input int reads, input logic [7:0] first_seed);
+  // with random stalls, or with none when steady, in which case the answer
+  // must leave one byte a cycle.
+  task automatic transfer(input int writes, input int reads, input logic [7:0] first_seed,
+                          input bit steady = 1'b0);
     logic [7:0] sent [$];
     int fed = 0;
     time started;
@@ -107,6 +112,7 @@ module flash_access_tb;
       sent.push_back(8'($urandom));
     seed = first_seed;
     answer.delete();
+    answer_time.delete();
     answered = 1'b0;
 
     @(negedge clk);
@@ -122,7 +128,7 @@ module flash_access_tb;
     while (fed < writes || answer.size() < reads || !answered) begin
       write_valid = fed < writes && $urandom_range(0, 3) != 0;
       write_data  = fed < writes ? sent[fed] : 8'h00;
-      read_ready  = $urandom_range(0, 3) != 0;
+      read_ready  = steady || $urandom_range(0, 3) != 0;
       @(posedge clk);
       if (write_valid && write_ready)
         fed++;
@@ -156,6 +162,11 @@ module flash_access_tb;
       end
     if (!flash_cs_n)
       error("flash still selected after the transfer");
+    // The clock toggles every CYCLE / 2, which rounds the period down.
+    if (steady && reads > 1 && answer_time.size() == reads &&
+        answer_time[reads - 1] - answer_time[0] != (reads - 1) * 2 * (CYCLE / 2))
+      error($sformatf("%0d answer bytes took %0d cycles with the host always ready", reads,
+                      (answer_time[reads - 1] - answer_time[0]) / (2 * (CYCLE / 2)) + 1));
   endtask
 
   // TEST
@@ -172,6 +183,7 @@ module flash_access_tb;
     transfer(1, 1, 8'h40);          // read status
     transfer(260, 0, 8'h50);        // page program, the largest write
     transfer(4, 512, 8'h60);        // the largest read
+    transfer(4, 256, 8'h68, 1'b1);  // a page read at full rate
     if (fastest < 33000)
       error($sformatf("SPI clock period %0t ps, faster than 30 MHz", fastest));
 
