@@ -110,7 +110,7 @@ asic-synth:
 FALLBACK_LPF := constraints/fallback.lpf
 FALLBACK_RTL := rtl/core/packer_pkg.sv rtl/shell/cdc_sync.sv rtl/shell/cdc_pointers.sv rtl/shell/cdc_fifo.sv \
                 rtl/shell/clock_reset_domain.sv $(sort $(wildcard rtl/shell/host_bridge*.sv)) \
-                rtl/shell/flash_access.sv rtl/fallback/top_fallback.sv
+                rtl/shell/flash_access.sv rtl/shell/config_flash.sv rtl/fallback/top_fallback.sv
 
 fallback:
 	@mkdir -p $(BUILD)/fallback

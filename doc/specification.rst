@@ -1083,7 +1083,8 @@ Fallback image
 ~~~~~~~~~~~~~~
 
 ``rtl/fallback/top_fallback.sv`` holds the bridge's pin cells, ``host_bridge``,
-``flash_access`` and a small register target, all on ``usb_clk``, on the same
+``config_flash`` (``flash_access`` with its ``USRMCLK`` cell, as in the main
+image) and a small register target, all on ``usb_clk``, on the same
 sites as the main image (``constraints/fallback.lpf``, written by
 ``scripts/pins.py`` from the same pin table). It needs no PLL. A power-on
 reset counts 16 oscillator cycles after configuration or after the button is

@@ -15,6 +15,7 @@ set sources {
   rtl/shell/host_bridge_encoder.sv
   rtl/shell/host_bridge.sv
   rtl/shell/flash_access.sv
+  rtl/shell/config_flash.sv
   rtl/shell/top_cells.sv
   rtl/fallback/top_fallback.sv
 }

@@ -437,21 +437,7 @@ module top
   );
 
   // CONFIGURATION FLASH
-  // The flash clock pin is reached only through USRMCLK, whose tristate
-  // input must come from logic rather than a constant.
-  logic flash_clock, flash_clock_off;
-
-  flash_access flash (
-    .clk(usb_clkout), .rst_n(usb_rst_n),
-    .start_valid(flash_start_valid), .write_count(flash_write_count), .read_count(flash_read_count),
-    .start_ready(flash_start_ready),
-    .write_valid(flash_write_valid), .write_data(flash_write_data), .write_ready(flash_write_ready),
-    .done(flash_done), .read_valid(flash_read_valid), .read_data(flash_read_data),
-    .read_ready(flash_read_ready),
-    .flash_clock, .flash_clock_off, .flash_cs_n, .flash_mosi, .flash_miso
-  );
-
-  USRMCLK flash_clock_pin (.USRMCLKI(flash_clock), .USRMCLKTS(flash_clock_off));
+  config_flash flash (.clk(usb_clkout), .rst_n(usb_rst_n), .*);
 
   // LEDS
   assign led = {!in_reset_mirror[3], !in_reset_mirror[1], !in_reset_mirror[0], control_rst_n};

@@ -189,7 +189,6 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
 - **Release items not done:** the netlist smoke test, the four-state Icarus
   run of the whole design, and a report of the crossings' routed delays
   beyond the synchronizer bound above.
-- **Repeated code not mended:** the flash access and `USRMCLK` wiring of
-  the fallback top level and the main one (one small wrapper module could
-  serve both), the near-identical input and output register models in
-  `tb/primitives`, and the SDRAM model self-test's repeated timing cases.
+- **Repeated code not mended:** the near-identical input and output register
+  models in `tb/primitives`, and the SDRAM model self-test's repeated timing
+  cases.
