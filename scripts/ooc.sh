@@ -11,7 +11,8 @@ top=$2
 shift 2
 mkdir -p "$out"
 
-yosys -q -l "$out/synth.log" -p "read_slang $* --top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/stat.txt stat"
+# An out-of-context run has no I/O cells, so registers meant for them stay in the fabric.
+yosys -q -l "$out/synth.log" -p "read_slang $* --top $top; synth_ecp5 -nowidelut -top $top; setattr -unset syn_useioff a:syn_useioff; write_json $out/$top.json; tee -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq "${FREQ:-66.7}" --seed "${SEED:-1}" \
   --json "$out/$top.json" --report "$out/report.json" -l "$out/pnr.log"
