@@ -86,6 +86,7 @@ module trace_capture_chunks
   logic [6:0]  room_words [4];     // words left in the open chunk, 0 if none
   logic [3:0]  at_end;             // position is 63
   logic [5:0]  first [4];          // word of the first record start, 0 if none
+  logic [3:0]  started;            // first is not zero
   logic [31:0] chunk_count [4];
   logic [15:0] quiet [4];          // cycles since the channel's last write
   logic [3:0]  stale;              // quiet for IDLE_CYCLES
@@ -513,7 +514,7 @@ module trace_capture_chunks
   end
 
   // SLOT RAM
-  // Written a cycle after the choice. A chunk reaches the writer two cycles
+  // Written a cycle after the choice. A chunk reaches the writer three cycles
   // after its last word, so the write has landed by then.
   (* ram_style = "block" *) logic [63:0] memory [SLOTS * 64];
   logic        memory_write;
@@ -542,19 +543,23 @@ module trace_capture_chunks
 
   // CHUNK QUEUE
   // Every slot is free, open or queued once, so the queue cannot overflow. A
-  // closed chunk enters it a cycle later, with its header. Its slot, position,
-  // first record and count are read then, and the count and first record
-  // start again only after that.
+  // closed chunk's slot, position, first record and count are read a cycle
+  // later into its entry with the header, and the count and first record
+  // start again only after that. The entry enters the queue a cycle later
+  // still, so the queue's write enable and data come straight from registers
+  // and not through the choice of channel.
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic [4:0]  queue_count;
   logic [3:0]  closed;             // one-hot, closed a cycle ago
   logic        closed_full;
-  logic        queue_push;
+  logic        staged;             // an entry waits for the queue
+  logic [74:0] staged_entry;
   logic [1:0]  queue_channel;
   logic [3:0]  queue_slot;
   logic [6:0]  queue_used;
   logic [5:0]  queue_first;
+  logic        queue_started;
   logic [31:0] queue_number;
   logic [74:0] queue_entry [SLOTS];
   logic [15:0] queue_offset;
@@ -563,34 +568,42 @@ module trace_capture_chunks
     if (!rst_n) begin
       closed      <= '0;
       closed_full <= 1'b0;
+      staged      <= 1'b0;
     end else begin
       for (int c = 0; c < 4; c++)
         closed[c] <= chunk_full[c] || close_channel[c];
       closed_full <= chunk_full != '0;
+      staged      <= closed != '0;
     end
 
+  // Closed is one-hot, so the channel's fields are merged rather than chosen.
+  logic [5:0] queue_position;
+
   always_comb begin
-    queue_push    = closed != '0;
-    queue_channel = '0;
-    queue_slot    = '0;
-    queue_used    = '0;
-    queue_first   = '0;
-    queue_number  = '0;
-    for (int c = 0; c < 4; c++)
-      if (closed[c]) begin
-        queue_channel = 2'(c);
-        queue_slot    = slot[c];
-        queue_used    = closed_full ? 7'd64 : 7'(position[c]);
-        queue_first   = first[c];
-        queue_number  = chunk_count[c];
-      end
-    queue_offset = queue_first == '0 ? 16'hFFFF : {7'd0, queue_first, 3'd0};
+    queue_channel  = '0;
+    queue_slot     = '0;
+    queue_position = '0;
+    queue_first    = '0;
+    queue_started  = 1'b0;
+    queue_number   = '0;
+    for (int c = 0; c < 4; c++) begin
+      queue_channel  |= 2'(c) & {2{closed[c]}};
+      queue_slot     |= slot[c] & {4{closed[c]}};
+      queue_position |= position[c] & {6{closed[c]}};
+      queue_first    |= first[c] & {6{closed[c]}};
+      queue_started  |= started[c] && closed[c];
+      queue_number   |= chunk_count[c] & {32{closed[c]}};
+    end
+    queue_used   = closed_full ? 7'd64 : 7'(queue_position);
+    queue_offset = queue_started ? {7'd0, queue_first, 3'd0} : 16'hFFFF;
   end
 
   always_ff @(posedge clk)
-    if (queue_push)
-      queue_entry[queue_write] <= {queue_slot, queue_used,
-                                   swap_bytes({8'h7C, 6'd0, queue_channel, queue_offset, queue_number})};
+    staged_entry <= {queue_slot, queue_used, swap_bytes({8'h7C, 6'd0, queue_channel, queue_offset, queue_number})};
+
+  always_ff @(posedge clk)
+    if (staged)
+      queue_entry[queue_write] <= staged_entry;
 
   assign chunk_valid  = queue_count != '0;
   assign chunk_slot   = queue_entry[queue_read][74:71];
@@ -603,11 +616,11 @@ module trace_capture_chunks
       queue_read  <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_push)
+      if (staged)
         queue_write <= queue_write + 4'd1;
       if (chunk_taken)
         queue_read <= queue_read + 4'd1;
-      queue_count <= queue_count + 5'(queue_push) - 5'(chunk_taken);
+      queue_count <= queue_count + 5'(staged) - 5'(chunk_taken);
     end
 
   // LOSSES
@@ -751,14 +764,10 @@ module trace_capture_chunks
   logic [4:0] removed;
 
   always_comb begin
-    release_channel = '0;
-    for (int c = 0; c < 4; c++) begin
-      if (current.channel[c] && (stopped[c] || input_word[c] && pass[c] && current.word.last ||
-                                 doing_sequence && sequence_end && admitted && current.word.last))
-        release_channel[c] = 1'b1;
-      if (flush_channel[c])
-        release_channel[c] = 1'b1;
-    end
+    for (int c = 0; c < 4; c++)
+      release_channel[c] = input_word[c] && pass[c] && (!room[c] || current.word.last) ||
+                           sequencing[c] && sequence_end && admitted && current.word.last ||
+                           flush_channel[c];
     released = '0;
     for (int c = 0; c < 4; c++)
       if (releasing[c])
@@ -812,6 +821,7 @@ module trace_capture_chunks
       position      <= '{default: '0};
       room_words    <= '{default: '0};
       first         <= '{default: '0};
+      started       <= '0;
       chunk_count   <= '{default: '0};
       quiet         <= '{default: '0};
       stale         <= '0;
@@ -873,12 +883,16 @@ module trace_capture_chunks
       for (int c = 0; c < 4; c++) begin
         if (closed[c]) begin
           first[c]       <= '0;
+          started[c]     <= 1'b0;
           chunk_count[c] <= chunk_count[c] + 32'd1;
         end
-        if (allocate[c])
-          first[c] <= write_start ? 6'd1 : 6'd0;
-        else if (write[c] && write_start && first[c] == '0)
-          first[c] <= position[c];
+        if (allocate[c]) begin
+          first[c]   <= write_start ? 6'd1 : 6'd0;
+          started[c] <= write_start;
+        end else if (write[c] && write_start && !started[c]) begin
+          first[c]   <= position[c];
+          started[c] <= 1'b1;
+        end
       end
 
       for (int c = 0; c < 4; c++)
