@@ -1100,16 +1100,17 @@ are left at the device's default for unused I/O.
 =========================================== ========== ======= ===== =====
 Unit                                        LUT4       FF      CCU2C EBR
 =========================================== ========== ======= ===== =====
-``flash_access`` out of context             162        129     25    1
+``flash_access`` out of context             204        168     25    1
 ``host_bridge`` with the FLASH arm          738        676     111   3
 ``host_bridge`` before the FLASH arm        673        644     88    3
-fallback image                              683        558     113   1
+fallback image                              761        620     121   1
 =========================================== ========== ======= ===== =====
 
 All four rows are ``synth_ecp5`` counts, the unit rows from the runs of
-``runs/ooc-flash.md`` (the bridge with the FLASH arm on commit c6d3053, the
-others on ccd5685) and the last from ``make fallback`` on commit c6d3053. The bridge's three EBRs are its command FIFO, which the fallback
-does not keep.
+``runs/ooc-flash.md`` (``flash_access`` with its answer queue on commit
+d59010c, the bridge with the FLASH arm on c6d3053 and the bridge before it on
+ccd5685) and the last from ``make fallback`` on commit d59010c. The bridge's
+three EBRs are its command FIFO, which the fallback does not keep.
 
 Checked here and left for the board
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,10 +54,12 @@ the core generically with the ASIC wrappers, and plants the faults of
 ## Status
 
 The figures below come from the commits their rows name. Run records are in
-`runs/`. The RTL of the main image (`rtl/core`, `rtl/shell`) has not changed
-since commit c60bb25, which the last place and route below ran on. Commit
+`runs/`. The last place and route below ran on commit c60bb25. Commit
 75e1cfc, the first complete design, differs from it only in the three timing
-changes that `runs/pnr-full-6.md` asks for.
+changes that `runs/pnr-full-6.md` asks for. Since c60bb25 the flash access
+reads its buffer through an answer queue and the trace chunk builder
+registers its chunk queue's entry (`runs/ooc-flash.md`,
+`runs/ooc-trace.md`), and no place and route has run on that RTL.
 
 ### Met
 
@@ -77,9 +79,9 @@ changes that `runs/pnr-full-6.md` asks for.
 | Earliest-deadline-first order | assertion at the link scheduler, caught on a planted fault | `make order-fault` |
 | Far end's reorder window | set to the bound the specification derives for each case | short set, `reorder_depth` |
 | Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md` |
-| New shell units out of context at their clock plus a third | SDRAM controller, transmitters, MDIO, flash access, trace ring | `runs/ooc-sdram.md`, `runs/ooc-ethtx.md`, `runs/ooc-flash.md`, `runs/ooc-trace.md` |
+| New shell units out of context at their clock plus a third | SDRAM controller, transmitters, MDIO, flash access, trace ring, trace chunk builder (171.8 to 175.7 MHz on seeds 1 to 4, commit d59010c) | `runs/ooc-sdram.md`, `runs/ooc-ethtx.md`, `runs/ooc-flash.md`, `runs/ooc-trace.md` |
 | Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 and 3.8 million states, 13 of 13 planted faults caught | `make model`, `runs/murphi.md`, on branch commit 21c9871 |
-| Whole design and fallback image synthesize and pack | 67,032 LUT4 and 181 EBRs placed (commit c60bb25), fallback 1,003 LUT4 and 1 EBR | `make pack`, `make fallback` |
+| Whole design and fallback image synthesize and pack | 67,032 LUT4 and 181 EBRs placed (commit c60bb25), fallback 1,085 LUT4 and 1 EBR (commit d59010c) | `make pack`, `make fallback` |
 | Pins checked against the device database | 116 ports | `make pins` |
 | CI on a clean clone with an empty HOME | passed in 11 minutes | `.ci/run` on commit 722381c |
 
@@ -118,17 +120,15 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   1 (`runs/pnr-full-7.md`) those paths are gone but core_clk reaches 39.0
   MHz, eth_clk 87.8 and usb_clk 53.1 on new paths that are again routing
   across a congested die: 67,032 LUT4s, 80% of the device, about 15,000 more
-  than the main path alone. The next steps are regions for the segmenters
-  and the link scheduler together and for the flash access with the bridge,
-  a register stage on the scheduler's pop, and fewer LUTs in the trace and
-  the queue manager. The other seeds of both runs were stopped with router2's
-  overuse rising, so no four-seed run of the complete design is done.
-- **The trace chunk builder misses its clock plus a third out of context.**
-  `trace_capture_chunks` reaches 168.0 and 162.8 MHz on seeds 1 and 2
-  against 166 MHz (`runs/ooc-trace.md`, commit ea935f2), after three
-  restructurings that took it from 44 MHz. It meets its own 125 MHz clock
-  with 30% in hand. Its worst paths run from the part sequence and the loss
-  pipeline into the free-slot map, three quarters of their delay routing.
+  than the main path alone. Commits 42ef200 and d59010c take the decoder's
+  ready off the flash read buffer's enable and register the trace chunk
+  queue's write, the usb_clk and eth_clk paths of that run, with no place and
+  route yet.
+  The next steps are regions for the segmenters and the link scheduler
+  together and for the flash access with the bridge, a register stage on the
+  scheduler's pop, and fewer LUTs in the trace and the queue manager. The
+  other seeds of both runs were stopped with router2's overuse rising, so no
+  four-seed run of the complete design is done.
 - **Hold is bounded only in part.** nextpnr 0.11.1 runs a hold analysis on
   the ECP5 but applies the clock offset with the wrong sign between related
   clocks and has no clock term inside one clock, so its count says nothing

@@ -59,7 +59,52 @@ Out of context the two ends sit together, so the run above did not show it. Comm
 
 The worst `flash_access` path (seed 1) runs from the capture strobe through the read buffer's hand-over into a clock enable, 1.12 ns of logic and 3.18 ns of routing.
 
+## The answer queue
+
+The complete design's place and route on commit c60bb25 (`runs/pnr-full-7.md`, seed 1) missed usb_clk on a path between the read buffer and the decoder:
+
+```
+usb_clk:  flash.buffer read register -> flash.pull
+          2.73 ns logic, 16.09 ns routing
+```
+
+`pull` read the buffer and stepped the answer counters in the cycle that the decoder's `read_ready` allowed it, and the buffer's output register went straight to the decoder's response register. In that placement the flash access sits far from the bridge, so each of these cycles crossed the die. Commit 42ef200 reads the buffer ahead into a four-byte queue of flip-flops. A byte is fetched while fewer than four are fetched and not taken, so the read enable and the counters see only `flash_access` registers, and the decoder's ready reaches only the queue. `read_valid` and `read_data` are queue registers. With the decoder always ready the queue still gives a byte a cycle, which the unit bench now requires (it reports 383 cycles for 256 bytes when the queue is cut to two bytes). The decoder takes a byte every two cycles, as before.
+
+We ran `flash_access` through `scripts/ooc.sh`, which now removes `syn_useioff` itself (commit f806b6e), on seeds 1 to 3 at 80 MHz:
+
+```
+FREQ=80 SEED=1 scripts/ooc.sh OUT flash_access rtl/shell/flash_access.sv
+```
+
+| `flash_access` | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | LUT4 | CCU2C | FF | EBR |
+|---|---|---|---|---|---|---|---|
+| before, commit 22ae756 | 233.0 | 222.3 | 240.2 | 162 | 25 | 129 | 1 |
+| with the answer queue, commit d59010c | 161.3 | 163.2 | 162.7 | 204 | 25 | 168 | 1 |
+
+The figures before the change are those of commit ccd5685 again, since the unit had not changed. The queue costs 42 LUT4s and 39 flip-flops. Its worst path now runs from the buffer's output, whose clock-to-output time is most of it, through the queue's shift choice:
+
+```
+clk-to-q  4.26  4.26 Source buffer.0.0.DOB7
+setup     0.00  6.13 Source buffer.0.0_DOB7_LUT4_C_Z_TRELLIS_FF_Q.DI
+4.62 ns logic, 1.50 ns routing
+```
+
+That is twice the 80 MHz target, and the path stays inside the unit.
+
+Out of context the decoder is not there, so we also walked the fan-in of the buffer's read port in the netlist of `make pack` back to the first registers, by their source lines, once on commit 22ae756 and once on d59010c:
+
+| Read port of the buffer | Commit 22ae756 | Commit d59010c |
+|---|---|---|
+| enable: registers in its fan-in | 11 of `host_bridge_decoder`, 14 of `flash_access`, 1 other | 16 of `flash_access` |
+| enable: LUT levels | 4 | 4 |
+| address | `flash_access` counter | `flash_access` counter |
+
+The walk was a one-off script over the netlist and is not part of the flow.
+
+Commit 7af4d4f puts `flash_access` and its `USRMCLK` cell into `config_flash`, which both top levels now instantiate. `make fallback` synthesizes the fallback image to 761 LUT4s, 121 CCU2Cs, 620 flip-flops and one EBR, against 720, 121 and 581 on commit 22ae756, and the flash's select, data and MISO registers are still packed into their I/O cells.
+
 ## Not checked here
 
 * nextpnr reports no hold analysis for these runs.
 * The pin registers ran in the fabric, not in their I/O cells, and the `USRMCLK` path is not in the run.
+* No place and route of the complete design has run with the answer queue, so its effect on the usb_clk path across the die is not measured. An out-of-context run cannot show that path.

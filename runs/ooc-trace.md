@@ -21,6 +21,8 @@ FREQ=166 SEED=1 scripts/ooc.sh OUT trace_capture_ring rtl/shell/trace_capture_ri
 | `trace_capture_chunks` | ab6a383 | 163.3 | 148.8 | 166 |
 | `trace_capture_chunks` | 9004ef0 | 160.4 | 156.4 | 166 |
 | `trace_capture_chunks` | ea935f2, admission on room | 168.0 | 162.8 | 166 |
+| `trace_capture_chunks` | 22ae756, rerun | 168.0 | 162.8 | 166 |
+| `trace_capture_chunks` | d59010c, registered queue entry | 173.0 | 171.8 | 166 |
 | `trace_capture_ring` | cb7a181 | 179.8 | 155.6 | 166 |
 | `trace_capture_ring` | 02a142c, rerun | 179.8 | 155.6 | 166 |
 | `trace_capture_ring` | eba655d | 190.0 | 197.9 | 166 |
@@ -81,6 +83,39 @@ Info: Max frequency for clock 'clk': 160.36 MHz (FAIL at 166.00 MHz)
 Info: 1.65 ns logic, 4.58 ns routing
 ```
 
+## The chunk queue's write
+
+The complete design's place and route on commit c60bb25 (`runs/pnr-full-7.md`, seed 1) missed eth_clk inside the chunk builder:
+
+```
+eth_clk:  trace.chunks idle pick -> trace.chunks chunk queue entry CE
+          1.65 ns logic, 9.74 ns routing
+```
+
+The names are those that `autoname` gave the cells, and the netlist shows what they stand for. The chunk queue is 16 distributed RAM cells, and their write enable was the OR of the four `closed` flags, each of which also selected about 50 bits of the entry's fields (slot, used words, first record, chunk count). A closed chunk's entry was chosen and written in the same cycle, so the RAM's write enable and data sat behind a channel choice with a fanout of about 50 per flag. The same structure is the worst path of the rerun on seed 2 out of context, from `closed` through the first record's zero test into the RAM's write data.
+
+Commit d59010c builds the entry into a register in the cycle after the close and writes it into the queue a cycle later, so the RAM's write enable (`staged`) and data are registers. A chunk now reaches the writer three cycles after its last word instead of two. Its slot stays busy meanwhile, so the buffer counts and `busy` are unchanged. The entry's fields are merged on the one-hot `closed` instead of through a priority chain, a per-channel flag `started` replaces the first record's zero test, and the slot release term drops a channel match that its one-hot terms already hold.
+
+| `trace_capture_chunks` | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|---|
+| before, commit 22ae756 | 168.0 | 162.8 | 158.0 | 165.4 | 3,098 | 410 | 2,391 |
+| registered queue entry, commit d59010c | 173.0 | 171.8 | 175.6 | 175.7 | 3,085 | 410 | 2,448 |
+
+Figures are MHz from `FREQ=166 SEED=n scripts/ooc.sh` as above, up to three runs side by side. The builder now meets 166 MHz on all four seeds, and the entry register adds 57 flip-flops. Its worst path on seeds 1 and 2 is the input stage's `advance`, which loads both stages of about 90 bits each:
+
+```
+Info: Max frequency for clock 'clk': 172.98 MHz (PASS at 166.00 MHz)
+Info: 1.12 ns logic, 4.67 ns routing
+```
+
+In the netlist of `make pack`, the fan-in of the queue's write enable, address and data reaches registers through 5 LUT levels on commit 22ae756 and through none on d59010c, by the same one-off walk as in `runs/ooc-flash.md`. The complete design packs into 66,746 LUT4s and 50,925 flip-flops on d59010c, against 67,032 and 50,829 on 22ae756, whose RTL is that of c60bb25.
+
+Three further changes were tried on the way and not kept:
+
+* The free-slot map cleared from a registered one-hot copy of the slot to open, on top of the queue entry: 161.5, 163.1, 165.4 and 161.2 MHz on seeds 1 to 4. The channels' writes still reached the map's 16 clock enables.
+* The map cleared a cycle late and read through a mask of the slot just opened: 160.8 and 151.4 MHz on seeds 1 and 2, its worst path then running through the mask and the lowest-free search.
+* The same with the lowest and second lowest free slots found by carry chains: 124.6 and 122.2 MHz.
+
 ## Not checked here
 
 * The three trace cases (`trace_full_load`, `trace_interleaved`, `trace_overwrite_lap`) were run after each step, against a testbench that was being changed in the same worktree at the time. The other trace cases, the short set and the unit benches were not run for the steps up to 68dda91.
@@ -89,4 +124,6 @@ Info: 1.65 ns logic, 4.58 ns routing
 
 * nextpnr reports no hold analysis.
 * The bridge side of the read-back and the core side were not timed out of context.
-* No full place and route includes the trace yet.
+* The complete design's place and route includes the trace from `runs/pnr-full-6.md` on.
+* No place and route of the complete design has run with the registered queue entry (d59010c), so the eth_clk path across the die is not measured.
+* The `started` flag changes how a chunk header's first-record offset is formed, which the trace checks do not compare (above). It rests on `first` never being set to zero once a record starts, since a start in an open chunk is written at word 2 or later and one that opens a chunk at word 1. The short set at d59010c passes 57 of 57.
