@@ -952,6 +952,9 @@ FPGA. The ``read count`` bytes follow with MOSI low and are stored in a
 edge. Only then does the decoder send FLASH_DATA, as one burst from the
 buffer, and the encoder holds core refusals back until its last byte is on
 its way. Select stays high for at least 9 cycles (150 ns) between transfers.
+The buffer is read ahead into a four-byte queue that the decoder empties, so
+the decoder's ready reaches neither the buffer's read enable nor its
+counters, and the queue still delivers one byte a cycle.
 
 The decoder holds later commands from the FLASH opcode until FLASH_DATA has
 left it. That takes 16 cycles per byte shifted, two cycles per FLASH_DATA
@@ -1080,7 +1083,8 @@ Fallback image
 ~~~~~~~~~~~~~~
 
 ``rtl/fallback/top_fallback.sv`` holds the bridge's pin cells, ``host_bridge``,
-``flash_access`` and a small register target, all on ``usb_clk``, on the same
+``config_flash`` (``flash_access`` with its ``USRMCLK`` cell, as in the main
+image) and a small register target, all on ``usb_clk``, on the same
 sites as the main image (``constraints/fallback.lpf``, written by
 ``scripts/pins.py`` from the same pin table). It needs no PLL. A power-on
 reset counts 16 oscillator cycles after configuration or after the button is
@@ -1096,16 +1100,17 @@ are left at the device's default for unused I/O.
 =========================================== ========== ======= ===== =====
 Unit                                        LUT4       FF      CCU2C EBR
 =========================================== ========== ======= ===== =====
-``flash_access`` out of context             162        129     25    1
+``flash_access`` out of context             204        168     25    1
 ``host_bridge`` with the FLASH arm          738        676     111   3
 ``host_bridge`` before the FLASH arm        673        644     88    3
-fallback image                              683        558     113   1
+fallback image                              761        620     121   1
 =========================================== ========== ======= ===== =====
 
 All four rows are ``synth_ecp5`` counts, the unit rows from the runs of
-``runs/ooc-flash.md`` (the bridge with the FLASH arm on commit c6d3053, the
-others on ccd5685) and the last from ``make fallback`` on commit c6d3053. The bridge's three EBRs are its command FIFO, which the fallback
-does not keep.
+``runs/ooc-flash.md`` (``flash_access`` with its answer queue on commit
+d59010c, the bridge with the FLASH arm on c6d3053 and the bridge before it on
+ccd5685) and the last from ``make fallback`` on commit d59010c. The bridge's
+three EBRs are its command FIFO, which the fallback does not keep.
 
 Checked here and left for the board
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
