@@ -23,15 +23,55 @@ for name, x0, y0, x1, y1, prefixes in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 counts = {name: {} for name, *_ in REGIONS}
-for cell_name, cell in ctx.cells:
-    if cell.type not in LOGIC:
-        continue
+def region_of(cell_name):
     for name, _, _, _, _, prefixes in REGIONS:
         if cell_name.startswith(prefixes):
-            ctx.constrainCellToRegion(cell_name, name)
-            kinds = counts[name]
-            kinds[cell.type] = kinds.get(cell.type, 0) + 1
-            break
+            return name
+    return None
+
+
+# LUT AND FLIP-FLOP PAIRS
+# Synthesis merges equal logic across units, so a LUT named in one unit can
+# feed the D input of a flip-flop in another. The packer keeps such a LUT in
+# the flip-flop's slice, so both must share a region, or the legaliser finds
+# no place for the pair and never stops. Each group of cells joined that way
+# takes one region, or none where its names disagree.
+group = {}
+
+
+def root(cell_name):
+    while group.get(cell_name, cell_name) != cell_name:
+        cell_name = group[cell_name]
+    return cell_name
+
+
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or "DI" not in cell.ports:
+        continue
+    net = cell.ports["DI"].net
+    if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
+        continue
+    group[root(cell_name)] = root(net.driver.cell.name)
+
+members = {}
+for cell_name, cell in ctx.cells:
+    if cell.type in LOGIC:
+        members.setdefault(root(cell_name), []).append((cell_name, cell.type))
+
+split = 0
+for cells in members.values():
+    wanted = {region_of(cell_name) for cell_name, _ in cells}
+    if len(wanted) != 1:
+        split += len(cells)
+        continue
+    name = wanted.pop()
+    if name is None:
+        continue
+    for cell_name, kind in cells:
+        ctx.constrainCellToRegion(cell_name, name)
+        counts[name][kind] = counts[name].get(kind, 0) + 1
+
+print(f"region none: {split} cells left free, their LUT and flip-flop pairs span two units")
 
 for name, *_ in REGIONS:
     kinds = counts[name]
