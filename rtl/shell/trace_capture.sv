@@ -48,11 +48,14 @@ module trace_capture
 );
 
   // ETH RESET
-  // The eth side takes its reset through a stage of its own beside it, so
-  // the reset net from the controller ends at one register.
-  logic eth_local_rst_n;
+  // The chunk builder, the ring and the rest of the eth side each take their
+  // reset through a stage of their own beside them, so the reset net from the
+  // controller ends at three registers and no stage drives across the unit.
+  logic eth_local_rst_n, chunks_rst_n, ring_rst_n;
 
   reset_stage eth_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(eth_local_rst_n));
+  reset_stage chunks_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(chunks_rst_n));
+  reset_stage ring_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(ring_rst_n));
 
   // CORE SIDE
   // Words go into the crossing whole parts at a time. The FIFO covers the
@@ -150,7 +153,7 @@ module trace_capture
   logic [9:0]  read_address;
 
   trace_capture_chunks chunks (
-    .clk (eth_clk), .rst_n (eth_local_rst_n),
+    .clk (eth_clk), .rst_n (chunks_rst_n),
     .word_valid, .word, .word_ready, .word_flush (!eth_fifo_rst_n),
     .core_time (core_time_eth), .capture, .clear, .flush, .flush_pending, .busy,
     .part_captured, .parts_lost,
@@ -159,7 +162,7 @@ module trace_capture
   );
 
   trace_capture_ring ring (
-    .clk (eth_clk), .rst_n (eth_local_rst_n),
+    .clk (eth_clk), .rst_n (ring_rst_n),
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_done, .reg_rdata, .reg_status,
     .capture, .clear, .flush, .flush_pending, .busy, .part_captured, .parts_lost,
     .chunk_valid, .chunk_slot, .chunk_header, .chunk_used, .chunk_taken, .ring_space,
