@@ -478,6 +478,7 @@ struct Readback {
   int bytes = 0;
   double every = 0;
   int skip = 0;              // chunks the host moves its read pointer on, instead of a pace
+  int ahead = 0;             // chunks past the write pointer the host asks its read pointer to move to
 };
 
 // One timed line of a case. Items at one time keep their file order.
@@ -640,11 +641,13 @@ std::vector<uint8_t> trace_part_bytes(const PlanRecord& record, const std::vecto
 // Parts of one channel in the order the link scheduler starts them.
 std::vector<const PartResult*> channel_parts(const CaseResult& result, int channel);
 
-// One channel's stream items cut into chunks from chunk `first_count` on.
-// An item never starts in a chunk after `flush_after` items, which ends that
-// chunk with fill, as a flush does.
+// One channel's stream items cut into chunks from chunk `first_count` on,
+// the first item at byte `first_offset` of the first chunk. An item never
+// starts in a chunk after `flush_after` items, which ends that chunk with
+// fill, as a flush does.
 std::vector<uint8_t> trace_chunks(int channel, const std::vector<std::vector<uint8_t>>& items,
-                                  uint32_t first_count = 0, const std::vector<size_t>& flush_after = {});
+                                  uint32_t first_count = 0, const std::vector<size_t>& flush_after = {},
+                                  size_t first_offset = trace_chunk_header_bytes);
 
 // Host side: rebuilds every channel's stream from chunks in ring order. After
 // a gap in a channel's chunk counts it finds its place again at the first
@@ -673,6 +676,8 @@ class TraceDecoder {
   const std::vector<std::string>& errors() const { return errors_; }
   uint64_t chunks() const { return chunks_; }
   uint64_t gaps() const { return gaps_; }
+  // Chunk counts passed over at gaps, over every channel and capture.
+  uint64_t skipped() const { return skipped_; }
   // Fill seen in a channel's stream, as the number of its entries before it
   // and the capture enable it belongs to.
   const std::vector<std::pair<size_t, int>>& fills(int channel) const { return channels_[channel].fills; }
@@ -697,6 +702,7 @@ class TraceDecoder {
   std::vector<std::string> errors_;
   uint64_t chunks_ = 0;
   uint64_t gaps_ = 0;
+  uint64_t skipped_ = 0;
   int epoch_ = 0;
 };
 

@@ -521,8 +521,11 @@ Case parse_case_text(const std::string& text, const std::string& name)
       } else if (action == "skip") {
         item.kind = item_readback;
         item.readback.skip = int(line.integer("chunks", 1, 131071));
+      } else if (action == "ahead") {
+        item.kind = item_readback;
+        item.readback.ahead = int(line.integer("chunks", 1, 131071));
       } else {
-        line.fail("trace takes ring, start, mode, flush, off or skip");
+        line.fail("trace takes ring, start, mode, flush, off, skip or ahead");
       }
       spec.items.push_back(item);
     } else if (keyword == "readback") {

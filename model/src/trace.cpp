@@ -204,11 +204,11 @@ std::vector<const PartResult*> channel_parts(const CaseResult& result, int chann
 
 // CHUNKS
 std::vector<uint8_t> trace_chunks(int channel, const std::vector<std::vector<uint8_t>>& items, uint32_t first_count,
-                                  const std::vector<size_t>& flush_after)
+                                  const std::vector<size_t>& flush_after, size_t first_offset)
 {
   const size_t room = trace_chunk_bytes - trace_chunk_header_bytes;
   std::vector<uint8_t> chunks;
-  std::vector<uint8_t> body;
+  std::vector<uint8_t> body(first_offset - trace_chunk_header_bytes, 0);
   uint16_t first = trace_no_record;
   uint32_t count = first_count;
 
@@ -295,11 +295,13 @@ void TraceDecoder::chunk(const uint8_t* bytes)
     stream.seen = true;
     resync = header.count != 0;
     stream.synced = !resync;
+    skipped_ += header.count;
   } else if (header.count < stream.next_count) {
     error(where + " follows chunk " + std::to_string(stream.next_count - 1));
     return;
   } else if (header.count > stream.next_count) {
     resync = true;
+    skipped_ += header.count - stream.next_count;
   } else if (!stream.synced) {
     resync = true;
   }

@@ -245,6 +245,7 @@ TEST(decoder_finds_its_place_after_a_gap)
   decoder.finish();
   CHECK(decoder.errors().empty());
   CHECK_EQUAL(decoder.gaps(), 1u);
+  CHECK_EQUAL(decoder.skipped(), 1u);
   const std::vector<TraceEntry>& entries = decoder.entries(2);
   CHECK_EQUAL(entries.size(), before + stream.items.size() - after);
   if (entries.size() != before + stream.items.size() - after)
@@ -254,6 +255,29 @@ TEST(decoder_finds_its_place_after_a_gap)
   CHECK(entries[before].after_gap);
   for (size_t i = before; i < entries.size(); i++)
     CHECK(entries[i].plan == stream.records[after + i - before]);
+}
+
+// The items from the first record that starts in chunk 6, cut again from
+// chunk count 6 at that record's offset, give chunk 6 from that offset on and
+// every chunk after it.
+TEST(chunks_cut_again_after_a_gap)
+{
+  Stream stream = make_stream(40);
+  std::vector<uint8_t> chunks = trace_chunks(2, stream.items);
+  size_t after = 0;
+  while (after < stream.items.size() && stream.starts[after] < 6 * 504)
+    after++;
+  CHECK(after < stream.items.size());
+  size_t offset = 8 + stream.starts[after] - 6 * 504;
+  CHECK_EQUAL(size_t(chunks[6 * 512 + 2] << 8 | chunks[6 * 512 + 3]), offset);
+
+  std::vector<std::vector<uint8_t>> rest(stream.items.begin() + long(after), stream.items.end());
+  std::vector<uint8_t> made = trace_chunks(2, rest, 6, {}, offset);
+  CHECK_EQUAL(made.size() + 6 * 512, chunks.size());
+  if (made.size() + 6 * 512 != chunks.size())
+    return;
+  CHECK(std::equal(made.begin(), made.begin() + 8, chunks.begin() + 6 * 512));
+  CHECK(std::equal(made.begin() + long(offset), made.end(), chunks.begin() + 6 * 512 + long(offset)));
 }
 
 TEST(decoder_catches_damage)
@@ -368,10 +392,10 @@ TEST(trace_case_lines)
 {
   Case spec = parse_case_text("trace ring 16 at 5\ntrace start overwrite\ntrace flush at 6\ntrace mode stop\n"
                               "trace off at 7\nreadback 512 every 20 at 8\nreadback off at 9\nexpect loss\n"
-                              "expect laps\n");
+                              "expect laps\ntrace ahead 3 at 10\n");
   CHECK(spec.expect_loss && spec.expect_laps);
-  CHECK_EQUAL(spec.items.size(), 7u);
-  if (spec.items.size() != 7u)
+  CHECK_EQUAL(spec.items.size(), 8u);
+  if (spec.items.size() != 8u)
     return;
   const uint32_t data[] = {16, 3, 7, 1, 0};
   for (int i = 0; i < 5; i++) {
@@ -383,9 +407,12 @@ TEST(trace_case_lines)
   CHECK_EQUAL(spec.items[5].readback.bytes, 512);
   CHECK_EQUAL(spec.items[5].readback.every, 20.0);
   CHECK_EQUAL(spec.items[6].readback.bytes, 0);
+  CHECK_EQUAL(spec.items[7].kind, int(item_readback));
+  CHECK_EQUAL(spec.items[7].readback.ahead, 3);
+  CHECK_EQUAL(spec.items[7].readback.bytes, 0);
 
   const char* broken[] = {"trace start fast\n", "trace rewind\n", "readback 12\n", "readback 1024\n",
-                          "readback 64 each 3\n", "expect silence\n"};
+                          "readback 64 each 3\n", "expect silence\n", "trace ahead 0\n"};
   for (const char* text : broken) {
     bool refused = false;
     try {
