@@ -25,6 +25,7 @@ class Scoreboard {
   // Simulated time of core cycle 0 of the case, and its uncertainty.
   void set_origin(uint64_t origin, uint64_t uncertainty) { origin_ = origin; uncertainty_ = uncertainty; }
   uint64_t origin() const { return origin_; }
+  uint64_t uncertainty() const { return uncertainty_; }
   uint64_t cycle_time(int64_t cycles) const { return origin_ + uint64_t(cycles * 20000); }
 
   // Payload compared byte for byte with the model's packets.

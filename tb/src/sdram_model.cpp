@@ -427,6 +427,7 @@ void SdramModel::write_slot(uint64_t now) {
       target.written[column] |= uint8_t(1 << byte);
     }
   target.data[column] = (target.data[column] & ~mask) | (in.dq & mask);
+  target.written_at[column] = now;
   Bank& state = banks_[write_.bank];
   state.last_write = edge_index_;
   state.wrote = true;
@@ -482,6 +483,10 @@ void SdramModel::schedule_read(uint64_t now) {
   if (!complete)
     error(now, "read of bank " + std::to_string(read_burst.bank) + " row " + std::to_string(read_burst.row) + " column " +
                    std::to_string(column) + ", never written");
+  else if (source.written_at[column] < written_after_)
+    error(now, "read of bank " + std::to_string(read_burst.bank) + " row " + std::to_string(read_burst.row) + " column " +
+                   std::to_string(column) + ", a word written at " + microseconds_text(source.written_at[column]) +
+                   ", before the restart at " + microseconds_text(written_after_));
   counts_.read_words++;
   counts_.busy_edges++;
   if (!driving_)

@@ -88,6 +88,10 @@ class SdramModel {
   // a word with a byte never written.
   bool peek(int bank, int row, int column, uint32_t& value) const;
 
+  // From now on a read of a word last written before `time`, the restart of
+  // what the reads are for, is an error like a read of a byte never written.
+  void require_written_after(uint64_t time) { written_after_ = time; }
+
   struct Counts {
     uint64_t activates = 0;
     uint64_t reads = 0;            // READ commands
@@ -139,6 +143,7 @@ class SdramModel {
   struct Row {
     std::array<uint32_t, columns> data{};
     std::array<uint8_t, columns> written{};   // a bit per byte
+    std::array<uint64_t, columns> written_at{};
   };
 
   void edge(uint64_t now);
@@ -199,6 +204,7 @@ class SdramModel {
   bool contention_ = false;
 
   std::unordered_map<uint32_t, std::unique_ptr<Row>> memory_;
+  uint64_t written_after_ = 0;
   Counts counts_;
   std::vector<std::string> errors_;
   uint64_t error_count_ = 0;

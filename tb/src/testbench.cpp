@@ -348,7 +348,7 @@ Testbench::Testbench(int argc, char** argv, const Options& options, const packer
     if (rate_)
       rate_->arrival(arrival, scoreboard_.origin());
     payloads_[{arrival.packet.channel, arrival.packet.tag, arrival.packet.frame, arrival.packet.index}] =
-        arrival.packet.payload;
+        TraceHost::LinkPayload{arrival.packet.payload, arrival.last};
   });
   if (options.rate_poll > 0)
     rate_.reset(new RateProbe(simulation_, spec, expected));
@@ -526,7 +526,11 @@ void Testbench::schedule_items() {
     if (bytes.size() == 7 && bytes[0] == 0x20) {
       uint16_t address = uint16_t(bytes[1] << 8 | bytes[2]);
       uint32_t data = uint32_t(bytes[3]) << 24 | uint32_t(bytes[4]) << 16 | uint32_t(bytes[5]) << 8 | bytes[6];
-      usb_.register_write(time, address, data, [this, address, data](const UsbChip::Response& response) {
+      usb_.register_write(time, address, data, [this, time, address, data](const UsbChip::Response& response) {
+        // Capture restarts the ring, so from then on every word read back
+        // must be one written after the enable was sent.
+        if (address == 0x8000 && response.status == 0 && (data & 1) && !trace_.enabled())
+          sdram_.require_written_after(time);
         if (address == 0x8000 && response.status == 0)
           trace_.control_written(data);
         if (address == 0x8001 && response.status == 0)
@@ -629,6 +633,7 @@ void Testbench::schedule_event(const packer::Item& item) {
       }
       if (event.domain == "core") {
         core_reset_ = true;
+        trace_.core_reset(time, until);
         recovery_due_.push_back(until);
         scoreboard_.add_loss_window({time - microseconds(50), until});
         scoreboard_.add_frame_loss(-1, {time - microseconds(reach), until + microseconds(50)});
@@ -735,6 +740,7 @@ bool Testbench::recover_core() {
     }
   }
   scoreboard_.add_loss_window({0, simulation_.now() + microseconds(setup_margin)});
+  trace_.rebase(origin_cycles, (sampled - asked));
   return true;
 }
 
@@ -1241,18 +1247,20 @@ void Testbench::trace_checks() {
   if (empty < 2)
     fail("trace: ring not read to its end in 100 ms");
 
-  int64_t counters[3] = {-1, -1, -1};
-  for (int i = 0; i < 3; i++)
-    if (read(uint16_t(0x8004 + i), data, status) && status == 0)
-      counters[i] = data;
+  TraceHost::Counters counters;
+  int64_t* fields[] = {&counters.captured, &counters.lost, &counters.laps, &counters.write_pointer};
+  const uint16_t addresses[] = {0x8004, 0x8005, 0x8006, 0x8002};
+  for (int i = 0; i < 4; i++)
+    if (read(addresses[i], data, status) && status == 0)
+      *fields[i] = data;
   for (const auto& text : trace_.check(spec_, expected_, scoreboard_.exact(), payloads_, !link_reset_ && !core_reset_,
-                                       counters[0], counters[1], counters[2], scoreboard_.origin()))
+                                       counters, scoreboard_.origin()))
     fail(text);
-  std::printf("trace: %llu bytes read back, %llu records, %lld captured, %lld lost, %lld laps, %llu answers "
-              "dropped at an eth reset\n",
+  std::printf("trace: %llu bytes read back, %llu records, %lld captured, %lld lost, %lld laps, write pointer "
+              "%lld, %llu answers dropped at an eth reset\n",
               (unsigned long long)trace_.bytes_read(), (unsigned long long)trace_.records(),
-              (long long)counters[0], (long long)counters[1], (long long)counters[2],
-              (unsigned long long)trace_.discarded());
+              (long long)counters.captured, (long long)counters.lost, (long long)counters.laps,
+              (long long)counters.write_pointer, (unsigned long long)trace_.discarded());
 }
 
 void Testbench::final_checks() {
@@ -1485,7 +1493,7 @@ int Testbench::run() {
   int64_t origin_cycles = 0;
   if (scoreboard_.failures().empty() && anchor(setup_margin, origin_cycles) && setup(origin_cycles, false)) {
     origin_cycles_ = origin_cycles;
-    trace_.set_origin(origin_cycles);
+    trace_.set_origin(origin_cycles, scoreboard_.uncertainty());
     schedule_items();
     double end = spec_.end;
     if (end <= 0) {

@@ -8,6 +8,11 @@ namespace {
 
 constexpr double start_margin = 5.0;   // microseconds between enabling capture and a release that it must see
 
+// Longest time from the scheduler's start of a part to its record on the eth
+// side: 1,022 words in the trace buffer at one a core cycle (20.44 us) and 512
+// in the trace FIFO at two in three eth_clk cycles (6.14 us), rounded up.
+constexpr double trace_latency = 27.0;
+
 std::string hex(uint32_t value) {
   char text[16];
   std::snprintf(text, sizeof text, "0x%X", value);
@@ -57,6 +62,12 @@ void TraceHost::schedule(const packer::Readback& readback, uint64_t time) {
         skip();
       return;
     }
+    if (readback.ahead > 0) {
+      ahead_chunks_ = readback.ahead;
+      if (asked_.empty())
+        move_ahead();
+      return;
+    }
     bytes_ = readback.bytes;
     every_ = readback.every;
     uint64_t generation = ++generation_;
@@ -100,6 +111,49 @@ void TraceHost::skip() {
     }
     if (bytes_ > 0 && asked_.empty())
       issue();
+  });
+}
+
+// The host asks for its read pointer at the start of a chunk past the write
+// pointer, which it reads first. A case does this only before the writer has
+// gone round the ring, so the chunk is not written since capture was enabled
+// and the write must be refused. If it is taken, the host reads on from
+// there, so that whatever the ring returns is checked.
+void TraceHost::move_ahead() {
+  int chunks = ahead_chunks_;
+  ahead_chunks_ = 0;
+  moving_ = true;
+  usb_.register_read(simulation_.now(), 0x8002, [this, chunks](const UsbChip::Response& read) {
+    uint64_t write = read.data;
+    uint64_t chunk = write + uint64_t(chunks);
+    if (read.status != 0 || chunk >= ring_chunks_) {
+      moving_ = false;
+      errors_.push_back(read.status != 0 ? "write pointer unreadable, status " + std::to_string(read.status)
+                                         : "a read pointer " + std::to_string(chunks) + " chunks past the write "
+                                           "pointer at chunk " + std::to_string(write) + " lies past the ring's end");
+      if (bytes_ > 0 && asked_.empty())
+        issue();
+      return;
+    }
+    uint64_t pointer = chunk * packer::trace_chunk_bytes;
+    auto answered = [this, write, chunk, pointer](const UsbChip::Response& response) {
+      moving_ = false;
+      if (response.status == 4) {
+        aheads_refused_++;
+      } else {
+        errors_.push_back("read pointer at chunk " + std::to_string(chunk) + ", past the write pointer at chunk " +
+                          std::to_string(write) + " and not written since capture was enabled, ended with status " +
+                          std::to_string(response.status) + " instead of 4");
+        if (response.status == 0) {
+          skips_++;
+          offset_ = pointer;
+          chunk_.clear();
+        }
+      }
+      if (bytes_ > 0 && asked_.empty())
+        issue();
+    };
+    usb_.register_write(simulation_.now(), 0x8003, uint32_t(pointer), answered);
   });
 }
 
@@ -154,10 +208,16 @@ void TraceHost::data(const UsbChip::Response& response) {
       keep_chunk(chunk_.data());
       decoder_.chunk(chunk_.data());
       chunk_.clear();
+      if (!epochs_.empty())
+        epochs_.back().chunks++;
+      for (int channel = 0; channel < packer::channel_count; channel++)
+        read_times_[size_t(channel)].resize(decoder_.entries(channel).size(), simulation_.now());
     }
   }
   if (skip_chunks_ > 0 && asked_.empty())
     skip();
+  else if (ahead_chunks_ > 0 && asked_.empty())
+    move_ahead();
   else if (bytes_ > 0 && every_ == 0 && asked_.empty())
     issue();
 }
@@ -170,7 +230,7 @@ void TraceHost::control_written(uint32_t value) {
     if (!epochs_.empty() && !epochs_.back().cut)
       compare_chunks(int(epochs_.size()));
     stream_chunks_ = {};
-    stream_broken_ = {};
+    stream_counts_ = {};
     decoder_.restart();
     offset_ = 0;
     if (!chunk_.empty())
@@ -189,87 +249,160 @@ void TraceHost::eth_reset(uint64_t from, uint64_t until) {
     enabled_ = false;
     chunk_.clear();
     decoder_.end_streams();
-    stream_broken_.fill(true);
   });
+}
+
+void TraceHost::rebase(int64_t core_cycles, uint64_t uncertainty) {
+  uncertainty_ = std::max(uncertainty_, uncertainty);
+  for (auto reset = core_resets_.rbegin(); reset != core_resets_.rend(); ++reset)
+    if (reset->until <= simulation_.now()) {
+      reset->origin = core_cycles;
+      reset->recovered = simulation_.now();
+      reset->based = true;
+      return;
+    }
+}
+
+// Core cycles at case time 0 for a part released at `time`.
+int64_t TraceHost::origin_at(uint64_t time) const {
+  int64_t origin = origin_cycles_;
+  for (const CoreReset& reset : core_resets_)
+    if (reset.based && time >= reset.until)
+      origin = reset.origin;
+  return origin;
+}
+
+// A core reset clears the parts that the core has not started and drops the
+// trace words still in the scheduler's trace buffer and the trace FIFO, none
+// of them counted. A part may be missing for that reason when it never
+// started on the link and its grant was sent before the host had set the core
+// up again, or when it started later than the trace latency before the reset.
+bool TraceHost::dropped_by_reset(uint64_t grant_sent, const LinkPayload* first) const {
+  for (const CoreReset& reset : core_resets_) {
+    if (!first && grant_sent < (reset.based ? reset.recovered : reset.until))
+      return true;
+    if (first && first->arrival + microseconds(trace_latency) >= reset.from && first->arrival < reset.until)
+      return true;
+  }
+  return false;
 }
 
 // HEADERS AND FILL
 // The records and segments that the decoder found are cut into chunks again
 // by the model, which gives every chunk header's first-record offset and
-// chunk count and every byte of fill as they must be. A channel is compared
-// up to its first gap, and a capture ended by an eth reset is not compared.
+// chunk count and every byte of fill as they must be. Each run of records
+// that the decoder read without losing its place is compared on its own,
+// from the record it found its place at, and a capture ended by an eth reset
+// is not compared.
 void TraceHost::keep_chunk(const uint8_t* bytes) {
   packer::ChunkHeader header;
   if (!packer::decode_chunk_header(bytes, header) || header.channel < 0 || header.channel >= packer::channel_count)
     return;
-  std::vector<uint8_t>& kept = stream_chunks_[size_t(header.channel)];
-  if (stream_broken_[size_t(header.channel)] || header.count != kept.size() / packer::trace_chunk_bytes) {
-    stream_broken_[size_t(header.channel)] = true;
-    return;
-  }
-  kept.insert(kept.end(), bytes, bytes + packer::trace_chunk_bytes);
+  stream_chunks_[size_t(header.channel)].insert(stream_chunks_[size_t(header.channel)].end(), bytes,
+                                                bytes + packer::trace_chunk_bytes);
+  stream_counts_[size_t(header.channel)].push_back(header.count);
 }
 
 void TraceHost::compare_chunks(int epoch) {
   for (int channel = 0; channel < packer::channel_count; channel++) {
     const std::vector<packer::TraceEntry>& entries = decoder_.entries(channel);
-    const std::vector<uint8_t>& kept = stream_chunks_[size_t(channel)];
-    bool broken = stream_broken_[size_t(channel)];
-    uint32_t kept_chunks = uint32_t(kept.size() / packer::trace_chunk_bytes);
-    std::vector<std::vector<uint8_t>> items;
-    size_t first = entries.size();
+    std::vector<size_t> starts;
+    size_t end = 0;
     for (size_t i = 0; i < entries.size(); i++) {
-      if (entries[i].epoch != epoch || broken && entries[i].chunk >= kept_chunks)
+      if (entries[i].epoch != epoch)
         continue;
-      first = std::min(first, i);
-      if (entries[i].kind == packer::trace_loss) {
-        auto bytes = packer::encode_loss_record(entries[i].loss);
-        items.emplace_back(bytes.begin(), bytes.end());
-      } else {
-        items.push_back(packer::trace_part_bytes(entries[i].plan, entries[i].segment));
-      }
+      if (starts.empty() || entries[i].after_gap)
+        starts.push_back(i);
+      end = i + 1;
     }
-    std::vector<size_t> flush_after;
-    for (const auto& fill : decoder_.fills(channel))
-      if (fill.second == epoch && fill.first > first)
-        flush_after.push_back(fill.first - first - 1);
-    std::vector<uint8_t> made = packer::trace_chunks(channel, items, 0, flush_after);
-
-    // Before a gap the record that the gap cut off is missing, so the last
-    // chunk made, which closes early, is left out.
-    std::string name = "channel " + std::to_string(channel) + " chunk ";
-    size_t chunks = std::min(kept.size(), made.size()) / packer::trace_chunk_bytes;
-    size_t made_chunks = made.size() / packer::trace_chunk_bytes;
-    if (broken && made_chunks > 0)
-      chunks = std::min(chunks, made_chunks - 1);
-    for (size_t chunk = 0; chunk < chunks; chunk++) {
-      const uint8_t* got = kept.data() + chunk * packer::trace_chunk_bytes;
-      const uint8_t* want = made.data() + chunk * packer::trace_chunk_bytes;
-      chunks_compared_++;
-      packer::ChunkHeader got_header, want_header;
-      packer::decode_chunk_header(got, got_header);
-      packer::decode_chunk_header(want, want_header);
-      if (got_header.first_record != want_header.first_record || got_header.count != want_header.count) {
-        errors_.push_back(name + std::to_string(chunk) + ": header gives first record " +
-                          std::to_string(got_header.first_record) + " and count " + std::to_string(got_header.count) +
-                          ", the records read back put them at " + std::to_string(want_header.first_record) +
-                          " and " + std::to_string(want_header.count));
-        break;
-      }
-      size_t at = 0;
-      while (at < size_t(packer::trace_chunk_bytes) && got[at] == want[at])
-        at++;
-      if (at < size_t(packer::trace_chunk_bytes)) {
-        errors_.push_back(name + std::to_string(chunk) + ": byte " + std::to_string(at) + " is " +
-                          hex(got[at]) + ", the records read back make it " + hex(want[at]));
-        break;
-      }
+    const std::vector<uint32_t>& counts = stream_counts_[size_t(channel)];
+    for (size_t run = 0; run < starts.size(); run++) {
+      bool closed = run + 1 == starts.size();
+      size_t until = closed ? end : starts[run + 1];
+      size_t first_chunk = 0, end_chunk = counts.size();
+      while (first_chunk < counts.size() && counts[first_chunk] != entries[starts[run]].chunk)
+        first_chunk++;
+      for (size_t chunk = first_chunk + 1; chunk < counts.size(); chunk++)
+        if (counts[chunk] != counts[chunk - 1] + 1) {
+          end_chunk = chunk;
+          break;
+        }
+      if (first_chunk < counts.size())
+        compare_run(channel, epoch, starts[run], until, first_chunk, end_chunk, closed);
     }
-    if (!broken && kept.size() != made.size())
-      errors_.push_back(name.substr(0, name.size() - 7) + ": " + std::to_string(kept.size() / packer::trace_chunk_bytes) +
-                        " chunks read back without a gap, the records read back fill " +
-                        std::to_string(made.size() / packer::trace_chunk_bytes));
   }
+}
+
+// Entries `from` to `until` of a channel against the chunks read back from
+// `first_chunk` to `end_chunk`. A run cut off by a gap misses the record that
+// ran into the gap, so its last chunk made again is compared only up to the
+// end of the records before it.
+void TraceHost::compare_run(int channel, int epoch, size_t from, size_t until, size_t first_chunk, size_t end_chunk,
+                            bool closed) {
+  const std::vector<packer::TraceEntry>& entries = decoder_.entries(channel);
+  const uint8_t* kept = stream_chunks_[size_t(channel)].data();
+  packer::ChunkHeader sync;
+  packer::decode_chunk_header(kept + first_chunk * packer::trace_chunk_bytes, sync);
+  size_t offset = entries[from].after_gap ? sync.first_record : packer::trace_chunk_header_bytes;
+  if (offset < size_t(packer::trace_chunk_header_bytes) || offset >= size_t(packer::trace_chunk_bytes))
+    return;
+
+  std::vector<std::vector<uint8_t>> items;
+  for (size_t i = from; i < until; i++) {
+    if (entries[i].kind == packer::trace_loss) {
+      auto bytes = packer::encode_loss_record(entries[i].loss);
+      items.emplace_back(bytes.begin(), bytes.end());
+    } else {
+      items.push_back(packer::trace_part_bytes(entries[i].plan, entries[i].segment));
+    }
+  }
+  std::vector<size_t> flush_after;
+  for (const auto& fill : decoder_.fills(channel))
+    if (fill.second == epoch && fill.first > from && fill.first <= until)
+      flush_after.push_back(fill.first - from - 1);
+  std::vector<uint8_t> made = packer::trace_chunks(channel, items, entries[from].chunk, flush_after, offset);
+  const size_t room = packer::trace_chunk_bytes - packer::trace_chunk_header_bytes;
+  size_t end = offset - packer::trace_chunk_header_bytes;
+  for (size_t item = 0; item < items.size(); item++) {
+    end += items[item].size();
+    if (std::find(flush_after.begin(), flush_after.end(), item) != flush_after.end())
+      end = (end + room - 1) / room * room;
+  }
+
+  std::string name = "channel " + std::to_string(channel) + " chunk ";
+  size_t made_chunks = made.size() / packer::trace_chunk_bytes;
+  size_t chunks = std::min(end_chunk - first_chunk, made_chunks);
+  for (size_t chunk = 0; chunk < chunks; chunk++) {
+    const uint8_t* got = kept + (first_chunk + chunk) * packer::trace_chunk_bytes;
+    const uint8_t* want = made.data() + chunk * packer::trace_chunk_bytes;
+    bool open = !closed && chunk + 1 == made_chunks;
+    size_t limit = open && end % room ? packer::trace_chunk_header_bytes + end % room : packer::trace_chunk_bytes;
+    chunks_compared_++;
+    packer::ChunkHeader got_header, want_header;
+    packer::decode_chunk_header(got, got_header);
+    packer::decode_chunk_header(want, want_header);
+    if (open && want_header.first_record == packer::trace_no_record)
+      want_header.first_record = got_header.first_record;
+    std::string where = name + std::to_string(want_header.count);
+    if (got_header.first_record != want_header.first_record || got_header.count != want_header.count) {
+      errors_.push_back(where + ": header gives first record " + std::to_string(got_header.first_record) +
+                        " and count " + std::to_string(got_header.count) + ", the records read back put them at " +
+                        std::to_string(want_header.first_record) + " and " + std::to_string(want_header.count));
+      return;
+    }
+    size_t at = chunk == 0 ? offset : size_t(packer::trace_chunk_header_bytes);
+    while (at < limit && got[at] == want[at])
+      at++;
+    if (at < limit) {
+      errors_.push_back(where + ": byte " + std::to_string(at) + " is " + hex(got[at]) +
+                        ", the records read back make it " + hex(want[at]));
+      return;
+    }
+  }
+  if (closed && end_chunk - first_chunk != made_chunks)
+    errors_.push_back("channel " + std::to_string(channel) + ": " + std::to_string(end_chunk - first_chunk) +
+                      " chunks read back without a gap from chunk " + std::to_string(entries[from].chunk) +
+                      ", the records read back fill " + std::to_string(made_chunks));
 }
 
 uint64_t TraceHost::records() const {
@@ -281,8 +414,8 @@ uint64_t TraceHost::records() const {
 
 // CHECKS
 std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer::CaseResult& expected, bool exact,
-                                          const Payloads& payloads, bool link_whole, int64_t captured,
-                                          int64_t lost, int64_t laps, uint64_t case_origin) {
+                                          const Payloads& payloads, bool link_whole, const Counters& counters,
+                                          uint64_t case_origin) {
   std::vector<std::string> failures;
   auto fail = [&](const std::string& text) {
     if (failures.size() < 40)
@@ -302,15 +435,46 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
     return failures;
   }
 
-  // A part cut short by zero words counts as lost, not captured.
-  uint64_t last_epoch_plans = 0, last_epoch_cut = 0, loss_records = 0, loss_parts = 0, trailing = 0, lapped = 0;
+  std::map<int, double> grant_times;
+  for (const auto& item : spec.items)
+    if (item.kind == packer::item_grant)
+      grant_times[item.line] = item.time;
+  // Simulated time to the design's core cycles, for parts released at `release`.
+  auto cycles_at = [&](uint64_t time, uint64_t release) {
+    return (int64_t(time) - int64_t(case_origin)) / 20000 + origin_at(release);
+  };
+  int64_t slack = int64_t(uncertainty_ / 20000) + 50;   // anchor and synchronizer, core cycles
+
+  // The counters clear only at an eth reset, so they cover the captures since
+  // the last one. A part cut short by zero words counts as lost, not captured.
+  size_t counted = 0;
+  for (size_t epoch = 0; epoch < epochs_.size(); epoch++)
+    if (epochs_[epoch].cut)
+      counted = epoch + 1;
+  uint64_t plans = 0, cut_parts = 0, loss_records = 0, loss_parts = 0, trailing = 0, lapped = 0;
+  uint64_t times_checked = 0, reset_dropped = 0;
   for (int channel = 0; channel < packer::channel_count; channel++) {
     std::vector<const packer::PartResult*> parts = packer::channel_parts(expected, channel);
     std::vector<packer::PlanRecord> records;
+    std::vector<uint64_t> releases;
+    std::vector<const LinkPayload*> firsts;   // the part's first codeword from the link
+    std::vector<bool> excused;                // may be missing, dropped uncounted by a core reset
     std::map<std::pair<uint16_t, uint16_t>, size_t> index;
     for (size_t i = 0; i < parts.size(); i++) {
-      records.push_back(packer::plan_record(expected, *parts[i], origin_cycles_));
+      const packer::GrantResult& grant = expected.grants[size_t(parts[i]->grant)];
+      const packer::Part& planned = grant.plan.parts[size_t(parts[i]->part)];
+      releases.push_back(case_origin + uint64_t(std::max<int64_t>(parts[i]->release, 0)) * 20000);
+      records.push_back(packer::plan_record(expected, *parts[i], origin_at(releases.back())));
       index[{records.back().tag, records.back().frame}] = i;
+      const LinkPayload* first = nullptr;
+      if (planned.codewords > 0) {
+        const packer::Codeword& codeword = grant.plan.codewords[size_t(planned.first_codeword)];
+        auto found = payloads.find({channel, grant.grant.tag, uint16_t(codeword.frame), uint16_t(planned.first_codeword)});
+        if (found != payloads.end())
+          first = &found->second;
+      }
+      firsts.push_back(first);
+      excused.push_back(dropped_by_reset(case_origin + microseconds(grant_times[grant.line]), first));
     }
     if (damaged_part_ >= 0 && size_t(damaged_part_) < records.size()) {
       records[size_t(damaged_part_)].deadline ^= 1;
@@ -318,17 +482,20 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
     }
     std::string name = "channel " + std::to_string(channel) + ": ";
     const std::vector<packer::TraceEntry>& entries = decoder_.entries(channel);
+    auto part_name = [&](int64_t i) {
+      return "tag " + hex(records[size_t(i)].tag) + " frame " + std::to_string(records[size_t(i)].frame);
+    };
 
     for (size_t epoch = 0; epoch < epochs_.size(); epoch++) {
       const Epoch& span = epochs_[epoch];
       bool last = epoch + 1 == epochs_.size();
-      bool strict_start = !parts.empty() &&
-                          span.start + microseconds(start_margin) <
-                              case_origin + uint64_t(std::max<int64_t>(parts[0]->release, 0)) * 20000;
+      bool counts = epoch >= counted;
+      bool strict_start = !parts.empty() && span.start + microseconds(start_margin) < releases[0];
       bool strict_end = last && !span.cut;
       int64_t next = -1;                    // model part after the last one matched
       const packer::TraceEntry* loss = nullptr;
       int64_t damaged = -1;                 // part whose bytes ran out, named by the next loss record
+      int64_t maybe_cut = -1;               // part ending in zero words past what the link carried
       for (const packer::TraceEntry& entry : entries) {
         if (entry.epoch != int(epoch) + 1)
           continue;
@@ -337,6 +504,7 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
         if (entry.after_gap) {
           loss = nullptr;
           damaged = -1;
+          maybe_cut = -1;
         }
         if (entry.kind == packer::trace_loss) {
           loss_records++;
@@ -345,8 +513,8 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
           loss = &entry;
           continue;
         }
-        if (last)
-          last_epoch_plans++;
+        if (counts)
+          plans++;
         auto found = index.find({entry.plan.tag, entry.plan.frame});
         if (found == index.end() || int64_t(found->second) < next) {
           fail(name + "record of tag " + hex(entry.plan.tag) + " frame " + std::to_string(entry.plan.frame) +
@@ -355,39 +523,92 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
         }
         int64_t at = int64_t(found->second);
         int64_t from = next >= 0 ? next : strict_start ? 0 : at;
+        int64_t must = 0, may = 0, first_must = at;
+        for (int64_t i = from; i < at; i++) {
+          if (excused[size_t(i)]) {
+            may++;
+          } else {
+            must++;
+            first_must = std::min(first_must, i);
+          }
+        }
         if (loss) {
-          int64_t first = damaged >= 0 ? damaged : from;
-          int64_t count = at - from + (damaged >= 0 ? 1 : 0);
-          loss_parts += loss->loss.parts;
-          if (int64_t(loss->loss.parts) != count)
+          // LOSS RECORD
+          // A part whose bytes end in zeros past what the link carried was
+          // cut short if the loss record names it.
+          if (damaged < 0 && maybe_cut >= 0 && loss->loss.tag == records[size_t(maybe_cut)].tag &&
+              loss->loss.frame == records[size_t(maybe_cut)].frame) {
+            damaged = maybe_cut;
+            if (counts)
+              cut_parts++;
+          }
+          int64_t low = must + (damaged >= 0 ? 1 : 0), high = low + may;
+          if (counts)
+            loss_parts += loss->loss.parts;
+          int64_t named = -1;
+          if (damaged >= 0)
+            named = loss->loss.tag == records[size_t(damaged)].tag && loss->loss.frame == records[size_t(damaged)].frame
+                        ? damaged : -1;
+          else
+            for (int64_t i = from; i < at && named < 0; i++) {
+              if (loss->loss.tag == records[size_t(i)].tag && loss->loss.frame == records[size_t(i)].frame)
+                named = i;
+              else if (!excused[size_t(i)])
+                break;
+            }
+          bool counted_right = int64_t(loss->loss.parts) >= low && int64_t(loss->loss.parts) <= high;
+          if (!counted_right)
             fail(name + "loss record counts " + std::to_string(loss->loss.parts) + " parts, " +
-                 std::to_string(count) + " are missing before tag " + hex(entry.plan.tag));
-          else if (count > 0 && (loss->loss.tag != records[size_t(first)].tag ||
-                                 loss->loss.frame != records[size_t(first)].frame))
+                 (low == high ? std::to_string(low) : std::to_string(low) + " to " + std::to_string(high)) +
+                 " are missing before tag " + hex(entry.plan.tag));
+          else if (loss->loss.parts > 0 && named < 0)
             fail(name + "loss record names tag " + hex(loss->loss.tag) + " frame " +
-                 std::to_string(loss->loss.frame) + ", the first part lost is tag " +
-                 hex(records[size_t(first)].tag) + " frame " + std::to_string(records[size_t(first)].frame));
-          if (exact && int64_t(loss->loss.parts) == count) {
+                 std::to_string(loss->loss.frame) + ", the first part lost is " +
+                 part_name(damaged >= 0 ? damaged : from));
+          if (counted_right)
+            reset_dropped += uint64_t(high - int64_t(loss->loss.parts));
+          if (exact && may == 0 && int64_t(loss->loss.parts) == low) {
+            int64_t first = damaged >= 0 ? damaged : from;
             uint64_t bytes = 0;
-            for (int64_t i = first; i < first + count; i++)
+            for (int64_t i = first; i < first + low; i++)
               bytes += uint64_t(records[size_t(i)].stored_bytes());
             if (loss->loss.bytes != bytes)
               fail(name + "loss record counts " + std::to_string(loss->loss.bytes) + " bytes lost, the parts held " +
                    std::to_string(bytes));
           }
+
+          // LOSS TIME
+          // The eth side takes the core time when it decides the part
+          // behind the record, which is after the part's release and at
+          // most the trace latency after its first codeword reached the
+          // pins, and before the host read the record.
+          uint64_t latest_time = read_times_[size_t(channel)][size_t(loss - entries.data())];
+          if (firsts[size_t(at)])
+            latest_time = std::min(latest_time, firsts[size_t(at)]->arrival + microseconds(trace_latency));
+          int64_t earliest = parts[size_t(at)]->release + origin_at(releases[size_t(at)]) - slack;
+          int64_t latest = cycles_at(latest_time, releases[size_t(at)]) + slack;
+          times_checked++;
+          if (latest < earliest || uint32_t(loss->loss.time - uint32_t(earliest)) > uint64_t(latest - earliest))
+            fail(name + "loss record before tag " + hex(entry.plan.tag) + " gives core time " +
+                 std::to_string(loss->loss.time) + ", the part was decided between " +
+                 std::to_string(earliest + slack) + " and " + std::to_string(latest - slack));
           loss = nullptr;
           damaged = -1;
         } else if (damaged >= 0) {
-          fail(name + "part of tag " + hex(records[size_t(damaged)].tag) +
-               " was cut short and no loss record names it");
+          fail(name + "part of " + part_name(damaged) + " was cut short and no loss record names it");
           damaged = -1;
-        } else if (at > from) {
+        } else if (must > 0) {
           if (entry.after_gap)
             lapped += uint64_t(at - from);
           else
-            fail(name + std::to_string(at - from) + " parts from tag " + hex(records[size_t(from)].tag) +
-                 " frame " + std::to_string(records[size_t(from)].frame) + " missing without a loss record");
+            fail(name + std::to_string(must) + " parts from " + part_name(first_must) +
+                 " missing without a loss record");
+        } else if (at > from && entry.after_gap) {
+          lapped += uint64_t(at - from);
+        } else {
+          reset_dropped += uint64_t(may);
         }
+        maybe_cut = -1;
         next = at + 1;
 
         // RECORD
@@ -408,7 +629,8 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
 
         // STORED BYTES
         // The link's payloads of the part give its segment whatever the
-        // timing, and the model's segment must match in exact mode.
+        // timing, and the model's segment must match in exact mode. After a
+        // reset only the codewords that came before it are there to compare.
         const packer::GrantResult& grant = expected.grants[size_t(part.grant)];
         const packer::Part& planned = grant.plan.parts[size_t(part.part)];
         std::vector<uint8_t> link;
@@ -420,19 +642,24 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
             complete = false;
             break;
           }
-          link.insert(link.end(), payload->second.begin(), payload->second.end());
+          link.insert(link.end(), payload->second.bytes.begin(), payload->second.bytes.end());
         }
         if (!complete && link_whole)
           fail(name + "part of tag " + hex(want.tag) + " frame " + std::to_string(want.frame) +
                " has a codeword that never came over the link");
         size_t stored = want.segment ? 4 + want.reserved : 0;
+        bool partial = false;
         std::vector<uint8_t> reference;
-        if (exact && want.segment)
+        if (exact && want.segment) {
           reference.assign(part.segment.begin(), part.segment.begin() + long(stored));
-        else if (complete && link.size() >= stored)
+        } else if (complete && link.size() >= stored) {
           reference.assign(link.begin(), link.begin() + long(stored));
-        else
+        } else if (!complete && !link_whole && want.segment) {
+          reference.assign(link.begin(), link.begin() + long(std::min(stored, link.size())));
+          partial = true;
+        } else {
           continue;
+        }
         if (!exact && complete) {
           bool pad = std::all_of(link.begin() + long(std::min(stored, link.size())), link.end(),
                                  [](uint8_t byte) { return byte == 0; });
@@ -445,73 +672,96 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
             fail(name + "record of tag " + hex(want.tag) + " has sequence " + std::to_string(entry.plan.sequence) +
                  ", its segment " + std::to_string(header.sequence));
         }
-        if (entry.segment != reference) {
-          size_t at_byte = 0;
-          while (at_byte < std::min(entry.segment.size(), reference.size()) &&
-                 entry.segment[at_byte] == reference[at_byte])
-            at_byte++;
-          bool zero_tail = std::all_of(entry.segment.begin() + long(at_byte), entry.segment.end(),
-                                       [](uint8_t byte) { return byte == 0; });
-          if (zero_tail && entry.segment.size() == reference.size()) {
+        size_t compared = std::min(entry.segment.size(), reference.size());
+        size_t at_byte = 0;
+        while (at_byte < compared && entry.segment[at_byte] == reference[at_byte])
+          at_byte++;
+        auto zero_from = [&](size_t byte) {
+          return std::all_of(entry.segment.begin() + long(std::min(byte, entry.segment.size())), entry.segment.end(),
+                             [](uint8_t value) { return value == 0; });
+        };
+        bool differs = at_byte < compared || (!partial && entry.segment.size() != reference.size());
+        if (differs) {
+          if (zero_from(at_byte) && (partial || entry.segment.size() == reference.size())) {
             damaged = at;
-            if (last)
-              last_epoch_cut++;
-          }
-          else
+            if (counts)
+              cut_parts++;
+          } else {
             fail(name + "stored bytes of tag " + hex(want.tag) + " frame " + std::to_string(want.frame) +
                  " differ from the " + (exact ? "model" : "link") + " at byte " + std::to_string(at_byte));
+          }
+        } else if (partial && entry.segment.size() > reference.size() && !entry.segment.empty() &&
+                   zero_from((entry.segment.size() - 1) / 8 * 8)) {
+          maybe_cut = at;
         }
       }
       if (loss)
         fail(name + "loss record with no part after it");
       if (damaged >= 0)
-        fail(name + "part of tag " + hex(records[size_t(damaged)].tag) + " was cut short and no loss record names it");
+        fail(name + "part of " + part_name(damaged) + " was cut short and no loss record names it");
       if (strict_end && next < int64_t(parts.size())) {
         int64_t from = next >= 0 ? next : strict_start ? 0 : int64_t(parts.size());
         if (from < int64_t(parts.size())) {
           if (spec.expect_loss)
             trailing += uint64_t(int64_t(parts.size()) - from);
           else
-            fail(name + std::to_string(int64_t(parts.size()) - from) + " parts from tag " +
-                 hex(records[size_t(from)].tag) + " frame " + std::to_string(records[size_t(from)].frame) +
+            fail(name + std::to_string(int64_t(parts.size()) - from) + " parts from " + part_name(from) +
                  " never reached the trace");
         }
       }
     }
   }
+  std::printf("trace: %llu loss record times checked, %llu parts cut short, %llu dropped uncounted by a core reset, "
+              "%llu chunks missing from the counts\n",
+              (unsigned long long)times_checked, (unsigned long long)cut_parts, (unsigned long long)reset_dropped,
+              (unsigned long long)decoder_.skipped());
 
   // COUNTERS AND EXPECTATIONS
+  int64_t captured = counters.captured, lost = counters.lost, laps = counters.laps;
   if (!spec.expect_loss && (loss_records > 0 || lost != 0))
     fail(std::to_string(loss_records) + " loss records and " + std::to_string(lost) +
          " parts counted lost where none may be");
   if (spec.expect_loss && loss_records == 0)
     fail("no loss record where the case expects loss");
-  if (spec.expect_loss && lost >= 0 && uint64_t(lost) != loss_parts + trailing)
+  // A lap can overwrite loss records before the host reads them.
+  if (spec.expect_loss && lost >= 0 &&
+      (spec.expect_laps ? uint64_t(lost) < loss_parts + trailing : uint64_t(lost) != loss_parts + trailing))
     fail("parts lost register " + std::to_string(lost) + ", loss records name " + std::to_string(loss_parts) +
          " and " + std::to_string(trailing) + " more never reached the trace");
   if (spec.expect_laps) {
     if (laps <= 0 || decoder_.gaps() == 0)
       fail("the writer was to lap the read pointer: laps register " + std::to_string(laps) + ", " +
            std::to_string(decoder_.gaps()) + " gaps in the chunk counts");
+    else if (skips_ == 0 && decoder_.skipped() > uint64_t(laps))
+      fail("laps register " + std::to_string(laps) + ", " + std::to_string(decoder_.skipped()) +
+           " chunks missing from the channels' counts");
   } else if (skips_ > 0) {
     // Chunks the host skipped leave gaps, and parts missing at a gap are
     // not lost.
     if (laps != 0 || decoder_.gaps() == 0)
       fail("laps register " + std::to_string(laps) + ", " + std::to_string(decoder_.gaps()) +
            " gaps in the chunk counts after " + std::to_string(skips_) + " read pointer moves");
-    if (captured >= 0 && uint64_t(captured) < last_epoch_plans - last_epoch_cut)
-      fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(last_epoch_plans) +
+    if (captured >= 0 && uint64_t(captured) < plans - cut_parts)
+      fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(plans) +
            " plan records read back");
   } else {
     if (laps != 0 || decoder_.gaps() != 0 || lapped != 0)
       fail("laps register " + std::to_string(laps) + ", " + std::to_string(decoder_.gaps()) +
            " gaps in the chunk counts where the ring may not lap");
-    if (captured >= 0 && uint64_t(captured) != last_epoch_plans - last_epoch_cut)
-      fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(last_epoch_plans) +
-           " plan records read back, " + std::to_string(last_epoch_cut) + " of them cut short");
+    if (captured >= 0 && uint64_t(captured) != plans - cut_parts)
+      fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(plans) +
+           " plan records read back, " + std::to_string(cut_parts) + " of them cut short");
   }
-  if (captured < 0 || lost < 0 || laps < 0)
+  // Every chunk written is read back or lapped once, so in one capture the
+  // chunks read and the laps add up to the write pointer, modulo the ring.
+  if (epochs_.size() == 1 && !epochs_[0].cut && skips_ == 0 && laps >= 0 && counters.write_pointer >= 0 &&
+      (epochs_[0].chunks + uint64_t(laps)) % ring_chunks_ != uint64_t(counters.write_pointer))
+    fail("write pointer " + std::to_string(counters.write_pointer) + ", " + std::to_string(epochs_[0].chunks) +
+         " chunks read back and " + std::to_string(laps) + " laps in a ring of " + std::to_string(ring_chunks_));
+  if (captured < 0 || lost < 0 || laps < 0 || counters.write_pointer < 0)
     fail("trace counters unreadable");
+  if (aheads_refused_ > 0)
+    std::printf("trace: %d read pointer writes past the write pointer refused\n", aheads_refused_);
 
   // FILL
   // A chunk closed early by a flush or an idle channel is zero-filled, and the
