@@ -360,16 +360,28 @@ def domain_resets():
     write("domain_resets", lines)
 
 
-def core_reset(name, silent_port):
+def core_reset(name, silent_port, trace=False):
     channels = [Channel(0, minislots=256, start=300), Channel(1, minislots=256, start=320)]
     lines = ["# The core is reset in mid-traffic. The host sets the channels up again and later"
              " grants must be served."]
     if silent_port is not None:
         lines.append(f"# Port {silent_port} has lost RXC when the reset comes.")
+    if trace:
+        lines += ["# The trace captures in stop mode and is read back throughout. The reset comes while",
+                  "# each channel's part of frame 102 is on the link, so that part is finished with zero",
+                  "# words and named by the loss record in front of the channel's next part. Each",
+                  "# channel's grant for frame 104 is sent before the reset, which clears it, so its",
+                  "# part is missing from the trace uncounted. The records after the reset carry the",
+                  "# new core time. Traffic is shorter than in core_reset, so that the ring is read",
+                  "# back in a few milliseconds."]
     lines += setup(channels, [13])
+    if trace:
+        lines += ["# Read-back is paced, so that the host's set-up after the reset is not held behind it.",
+                  "expect loss", "", "# TRACE", "trace start stop at 10", "readback 512 every 40 at 12"]
+    counts, end = ((120, 100), 1300) if trace else ((300, 260), 1900)
     lines += ["", "# TRAFFIC",
-              "traffic 0 length 512 vlan 3 count 300 gap 300 seed 121 at 20",
-              "traffic 1 length 700 vlan 4 count 260 gap 400 seed 122 at 20",
+              f"traffic 0 length 512 vlan 3 count {counts[0]} gap 300 seed 121 at 20",
+              f"traffic 1 length 700 vlan 4 count {counts[1]} gap 400 seed 122 at 20",
               "", "# EVENTS"]
     if silent_port is not None:
         lines.append(f"rxc {silent_port} stop at 350.2")
@@ -378,9 +390,11 @@ def core_reset(name, silent_port):
     for channel, flow in zip(channels, (3, 4)):
         grants = Grants(channel, lines)
         frame = channel.frame
-        while channel.frame_start(frame) < 1900:
+        while channel.frame_start(frame) < end:
             if not 440 < channel.release(frame) - 40 < 800:
                 grants.add(flow, 13, 200, frame=frame, start=0)
+            elif trace and frame == 104:
+                grants.add(flow, 13, 200, frame=frame, start=0, at=400)
             frame += 1
     write(name, lines)
 
@@ -781,6 +795,32 @@ def trace_cases():
                 "channel reuses each tag a frame later, as a long run does once its 16-bit tags",
                 "wrap. Each part must be matched to its own grant's codewords."],
                ["trace start stop"], tags=(0xFFC0, 128))
+    trace_load("trace_overwrite_interleaved", 3,
+               ["A ring of 16 chunks read slowly while four channels send parts of 37 to 1,800",
+                "bytes. Frame 100 fills the ring in stop mode, so parts are lost behind loss",
+                "records. Capture then turns to overwrite mode, and the writer laps the read pointer",
+                "again and again. Every stretch read back between two laps is compared chunk for",
+                "chunk from the record at which the host found its place."],
+               ["trace ring 16", "trace start stop"], readback="readback 512 every 25",
+               pattern=((1, 6), (3, 6), (14, 2), (2, 10)), events=("trace mode overwrite at 330",),
+               expect=("expect loss", "expect laps"))
+    for mode in ("stop", "overwrite"):
+        trace_pointer_ahead(mode)
+
+
+def trace_pointer_ahead(mode):
+    name = f"trace_pointer_ahead_{mode}"
+    trace_load(name, 6,
+               [f"A read pointer past the write pointer in {mode} mode. A first capture writes",
+                "frames 100 and 101 into a ring of 16 chunks and is read back whole, and frames 102",
+                "and 103 pass while capture is off. Capture is enabled again, and while frame 104's",
+                "parts are written the host, which has stopped reading, writes its read pointer",
+                "four chunks past the write pointer, into chunks that still hold the first capture.",
+                "The write must be refused, and no word older than the second enable may be read",
+                "back."],
+               ["trace ring 16", "trace start stop"], pattern=((4, 8),), channels=2, traffic_frames=2,
+               events=("trace off at 450", f"trace start {mode} at 700", "readback off at 700",
+                       "trace ahead 4 at 797", "readback 512 at 800"))
 
 
 def main():
@@ -802,6 +842,7 @@ def main():
     domain_resets()
     core_reset("core_reset", None)
     core_reset("core_reset_port_silent", 1)
+    core_reset("trace_core_reset", None, trace=True)
     spanning_grant_rate()
     flow_limit()
     tag_reuse()
