@@ -275,6 +275,24 @@ void broken() {
     expect_error(bench, "read never written", "never written");
   }
   {
+    // A word written before the restart is stale, one written after it is not.
+    Bench bench;
+    bench.initialize();
+    bench.cycle(activate, 3, 7);
+    bench.idle(3);
+    bench.cycle(write, 3, 0, true, 1);
+    bench.idle(10);
+    bench.model->require_written_after(bench.now);
+    bench.cycle(write, 3, 16, true, 2);
+    bench.idle(10);
+    bench.cycle(read, 3, 16);
+    bench.idle(10);
+    expect_clean(bench, "read of a word written after the restart");
+    bench.cycle(read, 3, 0);
+    bench.idle(10);
+    expect_error(bench, "read of a word written before the restart", "before the restart");
+  }
+  {
     Bench bench;
     bench.initialize();
     bench.cycle(activate, 0, 1);
