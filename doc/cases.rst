@@ -186,6 +186,13 @@ Line                                  Meaning
 ``trace skip <chunks>``               the host moves its read pointer to the
                                       start of a chunk that many chunks on,
                                       once no TRACE_READ is in flight
+``trace ahead <chunks>``              the host reads the write pointer and
+                                      asks for its read pointer at the start
+                                      of the chunk that many chunks past it,
+                                      once no TRACE_READ is in flight, and
+                                      expects status 4, since a case does
+                                      this only before the writer has gone
+                                      round the ring
 ``readback <bytes> [every <time>]``   the host sends a TRACE_READ of that many
                                       bytes (8 to 512, a multiple of 8) every
                                       so many microseconds, or each as soon as

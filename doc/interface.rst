@@ -645,8 +645,13 @@ Bits      Width   Loss record (kind 0x4)
 Capture never stalls the packer. A part that finds no room in the capture
 buffer is dropped whole, from its record to its last byte, and counted. Before
 the channel's next captured part, one loss record tells how much was lost and
-where it began. A lost part counts 16 bytes and, if it has a segment, its
-``4 + R`` bytes zero-filled to a whole word. A loss record is written only
+where it began. Its core time is taken when that part is admitted, as the eth
+side sees core time through its synchronizer. It therefore lies between the
+part's release and 27 us after the scheduler starts the part, which is the
+longest a record waits in the scheduler's trace buffer (1,022 words at one a
+core cycle) and the trace FIFO (512 words at two in three ``eth_clk``
+cycles). A lost part counts 16 bytes and, if it has a segment, its ``4 + R``
+bytes zero-filled to a whole word. A loss record is written only
 together with the part behind it, so parts lost after a channel's last
 captured part get no loss record and are counted only in register 0x8005.
 
@@ -656,8 +661,19 @@ while the ring has chunks that are neither unread nor already spoken for by
 the buffer. It is then written whole. If the buffer still runs out inside an
 admitted part, which takes a part that outgrows the ring's room in stop mode,
 the rest of the part is written as zero words up to the length that its
-record gives, so the stream stays in step, and the part counts as lost. A core
-reset ends the parts in flight in the same way.
+record gives, so the stream stays in step, and the part counts as lost.
+
+A core reset ends the parts in flight in the same way. A part whose record the
+eth side has begun is finished with zero words, or only counted if just its
+first record word had arrived, and the channel's next loss record names it.
+The reset also clears the core's side of the trace FIFO and the scheduler's
+trace buffer, so a part whose record was still there, and every part that the
+core had not started, leaves no trace and no count. A record can only still
+be there if the scheduler started its part less than the 27 us above before
+the reset.
+Capture and the streams go on through a core reset, and the deadlines and
+loss record times after it follow the core's new time, which starts again at
+0.
 
 Ring and read pointer
 ~~~~~~~~~~~~~~~~~~~~~
@@ -678,7 +694,9 @@ pointer and moves it on by the count returned.
 * In overwrite mode the writer goes on. When it starts writing the chunk that
   holds the read pointer, the read pointer moves to the start of the next
   chunk and the lap count rises. The host finds its place again from that
-  chunk's header.
+  chunk's header. Each lap stands for one chunk that was overwritten before
+  the host had read all of it, so in one capture read in whole chunks, the
+  chunks read and the laps add up to the write pointer, modulo the ring size.
 * Enabling capture clears both pointers and the chunk counts and starts every
   stream afresh. Ring size writes are refused (status 4) while capture is
   enabled. Disabling capture ends at a part boundary and flushes each
@@ -686,7 +704,18 @@ pointer and moves it on by the count returned.
   last of these chunks is written, which in stop mode with a full ring waits
   until the host reads.
 * The read pointer can be written while capture runs. A value that is not a
-  multiple of 8 or not inside the ring is refused (status 4).
+  multiple of 8, not inside the ring, or in a chunk that has not been written
+  since capture was enabled is refused (status 4). Those chunks lie past the
+  write pointer until the writer first reaches the end of the ring, so
+  TRACE_READ never returns bytes that the current capture did not write.
+* A read pointer that is taken makes the chunks from its chunk round to the
+  write pointer count as unread, and reads go on from it. Past the write
+  pointer, after the writer's first pass round the ring, these chunks hold
+  older records of the same capture, which are returned again. In stop mode
+  the writer then stops before the read pointer's chunk, and in overwrite mode
+  it goes on and laps the read pointer when it reaches that chunk. A read
+  pointer in the write pointer's chunk leaves nothing to read until that chunk
+  is written, unless the ring is full, which it then stays.
 
 The SDRAM holds 131,072 chunks (64 MiB). The ring starts on every enable, so
 data left from an earlier capture is never read as new.
@@ -825,6 +854,14 @@ capture disabled, stop mode, ring full      capture runs until the host has read
 mode change while capture runs              takes effect at the writer's next chunk
 ring size write while capture runs          refused (status 4)
 read pointer write while a read is pending  applies after the pending TRACE_DATA
+read pointer write into an unwritten chunk  refused (status 4), nothing changes
+read pointer ahead of the writer, stop mode the chunks from it to the write pointer count
+                                            as unread, the writer stops before its chunk
+read pointer ahead of the writer, overwrite the same, and the writer laps it when it
+                                            reaches its chunk
+core reset while capture runs               parts begun on the eth side end in zero words
+                                            and a loss record, the core's other parts are
+                                            dropped uncounted, capture goes on
 MDIO command while the master is busy       refused (status 4)
 PAUSE request while a PAUSE frame is sent   the frame ends, the next one follows the
                                             request's state

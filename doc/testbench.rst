@@ -146,7 +146,8 @@ following fails the case:
   0.8 ns after the edge that takes it,
 * a WRITE while read data is on the bus, or the FPGA driving DQ while the
   part does,
-* a read of a byte never written.
+* a read of a byte never written, or of a word written before the testbench
+  last enabled trace capture, whose ring then starts afresh.
 
 Read data appears tLZ after the edge before its slot as random bits, turns
 into the word tAC (5.4 ns) after that edge and back into random bits tOH (2.5
@@ -178,7 +179,10 @@ streams whenever the host enables it.
 The host keeps at most one TRACE_READ of its own pace outstanding. A
 ``trace skip`` line moves the read pointer to the start of a chunk further on
 once no read is in flight, and the decoder finds its place again at the next
-chunk header.
+chunk header. A ``trace ahead`` line reads the write pointer and asks for the
+read pointer at a chunk that many chunks past it. The cases do this before the
+writer has gone round the ring, so the write must end with status 4. If it is
+taken, the host reads on from there.
 
 At the end of a case the host disables capture and reads while it waits for
 bits 2 and 3 of 0x8007 to clear, because in stop mode with a full ring the
@@ -196,25 +200,50 @@ the order that the link scheduler starts them:
   core or link reset every codeword of a part read back must have come over
   the link,
 * a part is missing only behind a loss record that counts it, names the first
-  part lost and, in exact mode, the bytes that the lost parts held, or behind
-  a lap where the case expects one,
+  part lost and, in exact mode, the bytes that the lost parts held, behind a
+  lap where the case expects one, or where a core reset dropped it as below,
 * a loss record has a part behind it, and in a case that expects loss the
   parts missing after a channel's last record make up the rest of the parts
-  lost register,
+  lost register, or at most that where the case also laps, since a lap can
+  overwrite loss records,
+* a loss record's core time lies between the release of the part behind it
+  and 27 us after that part's first codeword reached the pins, the trace
+  latency of the interface note, and not after the host read the record. The
+  uncertainty of the core time anchor and 1 us are added on both sides,
 * a part whose stored bytes end in zero words where the link carried data was
   cut short, counts as lost and must be named by the next loss record,
 * capture that was enabled before the first release holds the channel's first
   part, and the last capture holds every part to the channel's last,
-* the parts captured, parts lost and laps registers agree with what was read,
-  and after a ``trace skip`` the laps register stays 0,
+* the parts captured and parts lost registers agree with what was read in the
+  captures since the last eth reset, which clears them, and after a
+  ``trace skip`` the laps register stays 0,
+* in a case that laps, the laps register is at least the number of chunk
+  counts missing from the channels' streams. In one capture the chunks read
+  and the laps add up to the write pointer, modulo the ring size, since every
+  chunk written is either read whole or lapped once,
 * a zero-filled chunk end followed by more records of the same capture (a
   flush or an idle channel) appears in each channel exactly as often as the
   case's ``expect fills`` says, 0 by default,
 * the records and segments decoded from a channel, cut into chunks again by
   the model with fill where the decoder found it, equal the chunks read back
-  byte for byte, header offset and chunk count included. This runs from a
-  channel's chunk 0 to its first gap in the chunk counts, so in a case that
-  laps only the chunks read before the first lap are compared.
+  byte for byte, header offset and chunk count included. Each run of records
+  that the decoder read without losing its place is compared on its own, from
+  the record at which it found its place after a gap, and a run that a gap
+  cuts off is compared up to the end of its last whole record.
+
+A core reset ends the parts that the eth side has begun with zero words and a
+loss record, and drops uncounted the parts whose trace words were still in the
+core, as the interface note says. A part may therefore be missing without a
+loss record when none of its codewords came over the link and its grant was
+sent before the host had set the core up again, or when its first codeword
+reached the pins during the reset or less than the trace latency before it.
+A part read back whose stored bytes agree with the codewords that did come and
+then end in zero words was cut short when the next loss record names it. That
+loss record counts at least the parts that had to be counted and at most
+those and the parts that the reset may have dropped, and names one of them.
+Records of parts released after the reset carry deadlines in the core time
+that the host reads once the core is back, and so do the times of loss
+records behind them.
 
 An eth reset ends every stream. The answer to a TRACE_READ sent before the
 reset and finished after it may have been cut into zero bytes, so the host
@@ -425,111 +454,125 @@ design's timing.
 ``tb/cases.py`` writes the testbench's case files. The cases and what they
 cover:
 
-============================== ===============================================
-Case                           Covers
-============================== ===============================================
-``short_frames``               64-byte frames at line rate on both ports
-``bad_frames``                 bad FCS, runts, oversize frames, error symbols,
-                               a raised maximum length
-``flow_limit``                 a flow without grants at its block limit while
-                               another flow keeps flowing
-``flow_on_four_channels``      one flow granted on all four channels in the
-                               same frames, deadlines tied
-``host_stalls``                the host stops reading, RXF# gaps
-``small_grants``               1- to 4-minislot grants of QPSK to 256-QAM in
-                               traffic, C of 0, 1, 13 and more (DR-2)
-``bank_change_pending``        activation at frame N with grants for N-1 to
-                               N+1 and one spanning N-1 and N (DR-3)
-``activation_refused``         activation not later than an accepted grant's
-                               last frame, and while one is pending
-``long_grant_deadlines``       a grant over four frames on channel 0 with load
-                               on channels 1 to 3 (DR-4, short form)
-``numerologies``               four numerologies, fractional periods, frame
-                               number wrap, receiver 100 ppm off (DR-9, short)
-``line_rate_short_grants``     both ports at line rate, 105-byte grants at
-                               2.1 Gb/s (DR-10, short form)
-``spanning_grant_rate``        each frame's part of a long grant reserves what
-                               has arrived by its own release
-``tag_reuse``                  four tags from 0xFFFE through 0x0001 for three
-                               grants a frame on two channels, each tag used
-                               again in the next frame, exact mode
-``pad_tail``                   0 to 5 bytes left after the last frame, empty
-                               flow segments of 7 and 13 bytes, C of 1
-``grant_refusals``             grant refusal reasons 1 to 4, table refusal
-                               reasons 1 to 3
-``receive_clock_loss``         RXC of port 0 stops mid-frame and returns after
-                               1.2 ms (DR-1)
-``domain_resets``              rx0, rx1, link and eth each reset alone in
-                               mid-traffic (DR-1)
-``core_reset``                 core reset in mid-traffic and recovery
-``core_reset_port_silent``     core reset while port 1 has no RXC
-``reorder_depth``              one flow overtaken 90 segments deep: channel
-                               0's long parts on frames twice as long as
-                               those of channels 1 to 3, which each carry 30
-                               small parts of the flow per frame
-``reorder_long_frames``        the same with channel 0's frames three times
-                               as long, so that dozens of small parts of the
-                               flow are reserved while one long part is read
-``early_free_whole_frames``    one flow fills three quarters of the queue,
-                               then each channel's part takes a whole frame
-                               of it, read for about 270 us at the link's
-                               pace. Register 0x1002 is past 1,024 halfway
-                               through the reads and 1,943 after them
-``pause_overload``             port 0 at line rate into a flow drained at
-                               0.4 Gb/s, paused and released with the reset
-                               quanta, no frame lost
-``pause_both_ports``           both ports at line rate, both paused at once,
-                               quanta 0x0100 refreshed every 65.5 us
-``pause_receive_clock_lost``   ``pause_overload`` while port 1 has lost RXC
-                               and must send no PAUSE
-``eth_reset_traffic``          eth reset alone while port 0 is paused and an
-                               MDIO read runs, registers read through it, the
-                               next MDIO read answered
-``mdio_registers``             identifiers, a write read back, a missing PHY,
-                               a PHY held in reset, the link poll through
-                               PHY 1's link going down and up
-``flash_page``                 read ID, two sector erases, a page program and
-                               a part page that wraps, read back, status polls
-``usb_reset_flash``            usb reset inside a 512-byte flash read, a read
-                               ID taken in the first cycles after it
+================================== ===============================================
+Case                               Covers
+================================== ===============================================
+``short_frames``                   64-byte frames at line rate on both ports
+``bad_frames``                     bad FCS, runts, oversize frames, error symbols,
+                                   a raised maximum length
+``flow_limit``                     a flow without grants at its block limit while
+                                   another flow keeps flowing
+``flow_on_four_channels``          one flow granted on all four channels in the
+                                   same frames, deadlines tied
+``host_stalls``                    the host stops reading, RXF# gaps
+``small_grants``                   1- to 4-minislot grants of QPSK to 256-QAM in
+                                   traffic, C of 0, 1, 13 and more (DR-2)
+``bank_change_pending``            activation at frame N with grants for N-1 to
+                                   N+1 and one spanning N-1 and N (DR-3)
+``activation_refused``             activation not later than an accepted grant's
+                                   last frame, and while one is pending
+``long_grant_deadlines``           a grant over four frames on channel 0 with load
+                                   on channels 1 to 3 (DR-4, short form)
+``numerologies``                   four numerologies, fractional periods, frame
+                                   number wrap, receiver 100 ppm off (DR-9, short)
+``line_rate_short_grants``         both ports at line rate, 105-byte grants at
+                                   2.1 Gb/s (DR-10, short form)
+``spanning_grant_rate``            each frame's part of a long grant reserves what
+                                   has arrived by its own release
+``tag_reuse``                      four tags from 0xFFFE through 0x0001 for three
+                                   grants a frame on two channels, each tag used
+                                   again in the next frame, exact mode
+``pad_tail``                       0 to 5 bytes left after the last frame, empty
+                                   flow segments of 7 and 13 bytes, C of 1
+``grant_refusals``                 grant refusal reasons 1 to 4, table refusal
+                                   reasons 1 to 3
+``receive_clock_loss``             RXC of port 0 stops mid-frame and returns after
+                                   1.2 ms (DR-1)
+``domain_resets``                  rx0, rx1, link and eth each reset alone in
+                                   mid-traffic (DR-1)
+``core_reset``                     core reset in mid-traffic and recovery
+``core_reset_port_silent``         core reset while port 1 has no RXC
+``reorder_depth``                  one flow overtaken 90 segments deep: channel
+                                   0's long parts on frames twice as long as
+                                   those of channels 1 to 3, which each carry 30
+                                   small parts of the flow per frame
+``reorder_long_frames``            the same with channel 0's frames three times
+                                   as long, so that dozens of small parts of the
+                                   flow are reserved while one long part is read
+``early_free_whole_frames``        one flow fills three quarters of the queue,
+                                   then each channel's part takes a whole frame
+                                   of it, read for about 270 us at the link's
+                                   pace. Register 0x1002 is past 1,024 halfway
+                                   through the reads and 1,943 after them
+``pause_overload``                 port 0 at line rate into a flow drained at
+                                   0.4 Gb/s, paused and released with the reset
+                                   quanta, no frame lost
+``pause_both_ports``               both ports at line rate, both paused at once,
+                                   quanta 0x0100 refreshed every 65.5 us
+``pause_receive_clock_lost``       ``pause_overload`` while port 1 has lost RXC
+                                   and must send no PAUSE
+``eth_reset_traffic``              eth reset alone while port 0 is paused and an
+                                   MDIO read runs, registers read through it, the
+                                   next MDIO read answered
+``mdio_registers``                 identifiers, a write read back, a missing PHY,
+                                   a PHY held in reset, the link poll through
+                                   PHY 1's link going down and up
+``flash_page``                     read ID, two sector erases, a page program and
+                                   a part page that wraps, read back, status polls
+``usb_reset_flash``                usb reset inside a 512-byte flash read, a read
+                                   ID taken in the first cycles after it
 
-``trace_full_load``            four channels at 2.1 Gb/s in 105-byte parts,
-                               stop mode, continuous read-back, no loss (DR-5)
-``trace_stop_loss``            16-chunk ring in stop mode, the host stops
-                               reading for 150 us, loss records (DR-5)
-``trace_interleaved``          parts of 37 to 1,800 bytes interleaved across
-                               four channels, decoded per channel (R-6)
-``trace_overwrite_lap``        8-chunk ring in overwrite mode read slowly,
-                               laps and resynchronization (R-6)
-``trace_smallest_parts``       75.25-byte mean parts at 2.1 Gb/s, no loss (S-1)
-``trace_readback_grant_rate``  the same grants with read-back without pause,
-                               no grant refused or late (DR-8)
-``trace_eth_reset``            eth reset alone with capture and SDRAM busy,
-                               register reads and TRACE_READs through it,
-                               capture enabled again afterwards and frame
-                               104 captured whole
-``trace_flush_bit``            flush bit between two frames, one early chunk
-                               end per channel
-``trace_idle_flush``           a channel idle for about 600 us, one early
-                               chunk end per channel from the idle flush and
-                               none from the 110 us gaps between frames
-``trace_registers``            ring size write and two bad read pointers
-                               refused while capture runs, a read pointer
-                               moved two chunks on
-``trace_zero_fill``            an admitted part of 23 chunks outgrows a
-                               4-chunk ring and the buffer in stop mode, zero
-                               words, a loss record naming it
-``trace_large_parts``          parts of 90 minislots (up to 11.4 chunks) on
-                               four channels at full grant load, stop mode,
-                               no loss (DR-5)
-``trace_loss_records``         8-chunk ring in stop mode read slowly, parts of
-                               one to four minislots on four channels, loss
-                               records at every position in a chunk (DR-5)
-``trace_tag_wrap``             tags from 0xFFC0 through 0xFFFF to 0x003F and
-                               again on four channels at full grant load, each
-                               part matched to its own grant's link packets
-                               (DR-10 after the tag wrap)
-============================== ===============================================
+``trace_full_load``                four channels at 2.1 Gb/s in 105-byte parts,
+                                   stop mode, continuous read-back, no loss (DR-5)
+``trace_stop_loss``                16-chunk ring in stop mode, the host stops
+                                   reading for 150 us, loss records (DR-5)
+``trace_interleaved``              parts of 37 to 1,800 bytes interleaved across
+                                   four channels, decoded per channel (R-6)
+``trace_overwrite_lap``            8-chunk ring in overwrite mode read slowly,
+                                   laps and resynchronization (R-6)
+``trace_smallest_parts``           75.25-byte mean parts at 2.1 Gb/s, no loss (S-1)
+``trace_readback_grant_rate``      the same grants with read-back without pause,
+                                   no grant refused or late (DR-8)
+``trace_eth_reset``                eth reset alone with capture and SDRAM busy,
+                                   register reads and TRACE_READs through it,
+                                   capture enabled again afterwards and frame
+                                   104 captured whole
+``trace_flush_bit``                flush bit between two frames, one early chunk
+                                   end per channel
+``trace_idle_flush``               a channel idle for about 600 us, one early
+                                   chunk end per channel from the idle flush and
+                                   none from the 110 us gaps between frames
+``trace_registers``                ring size write and two bad read pointers
+                                   refused while capture runs, a read pointer
+                                   moved two chunks on
+``trace_zero_fill``                an admitted part of 23 chunks outgrows a
+                                   4-chunk ring and the buffer in stop mode, zero
+                                   words, a loss record naming it
+``trace_large_parts``              parts of 90 minislots (up to 11.4 chunks) on
+                                   four channels at full grant load, stop mode,
+                                   no loss (DR-5)
+``trace_loss_records``             8-chunk ring in stop mode read slowly, parts of
+                                   one to four minislots on four channels, loss
+                                   records at every position in a chunk (DR-5)
+``trace_tag_wrap``                 tags from 0xFFC0 through 0xFFFF to 0x003F and
+                                   again on four channels at full grant load, each
+                                   part matched to its own grant's link packets
+                                   (DR-10 after the tag wrap)
+``trace_core_reset``               ``core_reset`` with capture on in stop mode:
+                                   each channel's part of frame 102 cut short by
+                                   the reset and named by a loss record with the
+                                   new core time, each channel's grant for frame
+                                   104 cleared before its part started
+``trace_overwrite_interleaved``    a 16-chunk ring read slowly, parts of 37 to
+                                   1,800 bytes on four channels, loss in stop mode
+                                   and then 54 laps in overwrite mode, every run
+                                   between laps compared chunk for chunk
+``trace_pointer_ahead_stop``       a first capture round a 16-chunk ring, then a
+                                   second in stop mode in which the host asks for
+                                   its read pointer four chunks past the write
+                                   pointer, which must be refused
+``trace_pointer_ahead_overwrite``  the same in overwrite mode
+================================== ===============================================
 
 ``reorder_long_frames`` failed before commit 80b7405 with 27, 29 and 38 late
 codewords on channels 1 to 3 while the link was lightly loaded. Channel 0's
@@ -636,8 +679,9 @@ also reports both faults, wherever a chunk is read without a gap before it.
 The first fault hits every channel's chunk 0, so it is missed only by a case
 that laps before the host reads, as ``trace_overwrite_lap`` does. The second
 needs a loss record that ends a chunk, which no case reached before
-``trace_loss_records``. A case that laps compares nothing from its first gap
-on and checks only the offsets that the decoder resynchronizes on.
+``trace_loss_records``. With that checker a case that lapped compared nothing
+from its first gap on. The runs after each gap are compared since commit
+003ba9d, as described below.
 
 The latest-deadline-first fault is now caught directly by the order check in
 ``link_scheduler``. ``make order-fault`` (``scripts/order_fault.sh``) plants
@@ -714,6 +758,72 @@ tag 0xFFC0 frame 100 has a codeword that never came over the link". Without
 that check, a part whose packets are not found is passed over. ``tag_reuse`` with its third tag
 of every frame set to the first fails at its start with "ch0 tag 0xFFFE is
 used by two grants in frame 100".
+
+On commit c092e1f, with the checks for core resets, loss record times, laps
+and read pointers past the write pointer, the short set passes 61 of 63 with
+``make sim-short`` six cases at a time. ``trace_core_reset`` takes 19 to 22 s
+and the other new cases 6 to 8 s. The two misses are
+``trace_pointer_ahead_stop`` and ``trace_pointer_ahead_overwrite``. The RTL
+takes a read pointer four chunks past the write pointer (status 0), TRACE_READ
+then returns the first capture's chunks, and the SDRAM model reports "read of
+bank 3 row 0 column 128, a word written at 1547.3320 us, before the restart at
+1858.5000 us", for 1,152 words, the 9 chunks from the read pointer to the
+ring's end. The second capture's first chunks then come back a second time.
+The writer counts all these chunks as unread, so in stop mode it stops after
+four chunks and 4 parts are lost, and in overwrite mode it goes on. A copy of
+``trace_capture_ring`` that refuses such a pointer, as the interface note asks,
+passes both cases and six other trace cases, ``trace_core_reset`` among them.
+The unit testbenches pass, 15 of 15, on the same commit.
+
+=============================== ============= ============== ============
+Case                            Chunks        Loss record    Laps
+                                compared      times checked
+=============================== ============= ============== ============
+``trace_overwrite_lap``         15 (0 before) 0              23
+``trace_overwrite_interleaved`` 31            2              54
+``trace_loss_records``          16            17             0
+``trace_core_reset``            246           2              0
+=============================== ============= ============== ============
+
+We planted the faults below in copies of the RTL of commit ffcb720, which
+commit c092e1f does not change, and ran the named cases with the testbench of
+c092e1f.
+
+=============================================== ================================= ==================================================
+Fault                                           Cases run, result                 First failure
+=============================================== ================================= ==================================================
+the flush of a core reset counts no part as     ``trace_core_reset`` fails        no loss record where the case expects loss, then
+lost                                                                              "parts captured register 9, 11 plan records read
+                                                                                  back, 0 of them cut short"
+the synchronized core time is used as a Gray    ``trace_loss_records``,           ``trace_loss_records``: "loss record before tag
+count without decoding                          ``trace_stop_loss``,              0x11E gives core time 113648, the part was decided
+                                                ``trace_core_reset`` and          between 77080 and 78521"
+                                                ``trace_overwrite_interleaved``
+                                                fail
+the loss record keeps the core time of the last ``trace_loss_records``,           ``trace_loss_records``: "loss record before tag
+part decided with no loss pending               ``trace_stop_loss``,              0x11E gives core time 73570, the part was decided
+                                                ``trace_core_reset`` and          between 77080 and 78521"
+                                                ``trace_zero_fill`` fail,
+                                                ``trace_overwrite_interleaved``
+                                                passes
+a lap is counted only at an odd write pointer   ``trace_overwrite_lap`` and       ``trace_overwrite_lap``: "laps register 11, 23
+                                                ``trace_overwrite_interleaved``   chunks missing from the channels' counts" and
+                                                fail                              "write pointer 6, 15 chunks read back and 11 laps
+                                                                                  in a ring of 8"
+a loss record's reserved bits set to 0x1        ``trace_loss_records`` and        ``trace_overwrite_interleaved``: "channel 3 chunk
+                                                ``trace_overwrite_interleaved``   0: byte 8 is 0x41, the records read back make it
+                                                fail                              0x40"
+a record that opens a chunk is given offset 16  ``trace_overwrite_interleaved``   ``trace_overwrite_interleaved``: "channel 0 chunk
+instead of 8                                    fails, ``trace_overwrite_lap``    0: header gives first record 16 and count 0, the
+                                                passes                            records read back put them at 8 and 0"
+=============================================== ================================= ==================================================
+
+The lap count and the loss record times had no check before, and the first
+fault was caught only because the case expects loss. The last two faults are
+caught by the chunk comparison, but in chunks read before the first lap, and
+the decoder reports the last one as well. ``trace_overwrite_lap`` reads no
+chunk that a record opens, so the last fault passes it. No fault was found
+that only a run after a lap shows.
 
 Full-load rate runs
 -------------------
@@ -922,16 +1032,31 @@ Not covered
   from the host instead of the specification's assumed 35 MB/s.
   ``trace_readback_grant_rate`` therefore shows grants and read-back sharing
   the bridge, but not the read-back squeezed to what 35 MB/s leaves.
-* A core reset with capture on is not driven by any case. The trace checker
-  has no rule yet for the parts that a core reset drops before the link.
+* ``trace_core_reset`` drops uncounted only parts whose grants the reset
+  cleared. No case catches a part whose record is still in the scheduler's
+  trace buffer or the trace FIFO at a core reset, so that half of the rule
+  for dropped parts is not exercised.
 * The access after a reset ends is the first that the bridge makes once the
   register crossing reports the domain back (reads every 2 us), not one timed
   to the first ``eth_clk`` cycle.
-* A read pointer moved past the write pointer in stop mode is not driven, and
-  the interface does not yet say what it does.
+* A read pointer past the write pointer is driven only before the writer's
+  first pass round the ring, where it must be refused. A move ahead of the
+  writer after that pass, which the interface allows, is not driven.
 * A case that laps the read pointer reads whole chunks. With smaller reads
   the host cannot tell where a lap moved its pointer inside a chunk.
-* The core time in a loss record is not checked.
+* After a lap the checker takes the first record offset of the chunk where
+  the decoder finds its place on trust, and compares nothing before it. A
+  header that pointed past the first record starting in that chunk would
+  hide that record as lapped.
+* The laps register must cover the chunk counts missing from the streams but
+  may exceed them, because a channel's last chunks can be lapped with no
+  later chunk of that channel to show the gap. The write pointer check holds
+  only for a case with one capture.
+* A loss record's core time is checked against a window from its part's
+  release to the trace latency after the part's first codeword reached the
+  pins, 1,400 to 3,600 core cycles (28 to 72 us) wide in the planted fault
+  runs. A time taken from another part of the same frame can fall inside it,
+  as the stale time fault does in ``trace_overwrite_interleaved``.
 * A core reset recovery re-creates one activation per channel. A case with
   several activations before a core reset is not supported.
 * The full-length rate runs are ``make rate`` and the 100,000-frame timebase

@@ -64,9 +64,9 @@ changes that `runs/pnr-full-6.md` asks for.
 | Item | Figure | From |
 |---|---|---|
 | Every unit at full size, in the top level on its pins: main path, trace capture and SDRAM controller, PAUSE transmit, MDIO, flash access | 64 flows, 2,048 blocks, 4 channels, 16M x 32 SDRAM ring | RTL |
-| Reference model unit tests | 72 passed, 0 failed | `make model-test`, on commit 722381c |
-| Unit testbenches | 15 passed, 0 failed | `make unit`, on commit 41c4eac |
-| Top-level testbench, short set (CI) | 59 passed, 0 failed, four of them damaged cases that must be caught | `make sim-short`, on commit 41c4eac |
+| Reference model unit tests | 73 passed, 0 failed | `make model-test`, on commit ab1bce6 |
+| Unit testbenches | 15 passed, 0 failed | `make unit`, on commit c092e1f |
+| Top-level testbench, short set (CI) | 61 passed, four of them damaged cases that must be caught, and 2 failed (the read pointer cases under known issues) | `make sim-short`, on commit c092e1f |
 | Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 116680e |
 | RTL line coverage of the short set | 95.9% (4,874 of 5,080 lines) | `make coverage`, on commit 116680e |
 | Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, on commit 722381c |
@@ -167,13 +167,32 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   release and at full grant load issues at most one page program or read per
   0.8 ms. The host keeps one TRACE_READ outstanding. The design does not
   enforce either.
-- **Trace checks not covered:** a core reset with capture on, the core time
-  in loss records, a read pointer moved past the write pointer in stop mode
-  (the interface does not yet say what it does), and lapping cases checked
-  only up to their first lap. The rate runs capture in overwrite mode, so
-  DR-10 reads back 9,797 of its 349,872 parts. The testbench's bridge chip
-  has no USB-side limit (about 54 MB/s against the specification's assumed
-  35 MB/s).
+- **A read pointer past the write pointer is taken.** Until the writer first
+  goes round the ring, the chunks past the write pointer hold nothing of the
+  current capture, and the interface refuses a read pointer there (status 4).
+  `trace_capture_ring` takes it and counts every chunk from it round to the
+  write pointer as unread, so TRACE_READ returns an earlier capture's words,
+  or words never written, as new. `trace_pointer_ahead_stop` and
+  `trace_pointer_ahead_overwrite` fail on commit c092e1f. The write ends with
+  status 0, the SDRAM model reports 1,152 words written before the second
+  enable, and in stop mode 4 parts are lost while the writer waits for the
+  host to read through those chunks. Capture does not hang and no unread
+  chunk is overwritten. The proposed fix is a flag in `trace_capture_ring`,
+  cleared on enable and set when the write pointer wraps to chunk 0, and a
+  refusal of a read pointer whose chunk lies above the write pointer while the
+  flag is clear. The refusal is decoded a cycle after the write arrives, and
+  before the wrap the write pointer only grows, so the decision still holds
+  when the write applies. A copy of the RTL with that change passes both
+  cases and six other trace cases. The RTL is unchanged.
+- **Trace checks still open.** A case that laps reads whole chunks, and after
+  a lap the checker trusts the first record offset of the chunk where it finds
+  its place. A loss record's core time is checked only within a window of 28
+  to 72 us. A part whose record a core reset catches in the trace buffer or
+  the trace FIFO is allowed for but not driven, and neither is a read pointer
+  moved ahead of the writer after its first pass round the ring. The rate
+  runs capture in overwrite mode, so DR-10 reads back 9,797 of its 349,872
+  parts. The testbench's bridge chip has no USB-side limit (about 54 MB/s
+  against the specification's assumed 35 MB/s).
 - **Grant tags in the testbench.** The testbench tells grants of one channel
   that share a tag apart by frame (`runs/trace-tag-wrap.md`), so a case must
   not use a tag twice in one frame of a channel. A GRANT_REFUSED names only
