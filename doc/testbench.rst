@@ -773,7 +773,9 @@ The writer counts all these chunks as unread, so in stop mode it stops after
 four chunks and 4 parts are lost, and in overwrite mode it goes on. A copy of
 ``trace_capture_ring`` that refuses such a pointer, as the interface note asks,
 passes both cases and six other trace cases, ``trace_core_reset`` among them.
-The unit testbenches pass, 15 of 15, on the same commit.
+The unit testbenches pass, 15 of 15, on the same commit. The refusal was
+then added to ``trace_capture_ring``, and with it the short set passes 63 of
+63.
 
 =============================== ============= ============== ============
 Case                            Chunks        Loss record    Laps

@@ -317,6 +317,7 @@ module trace_capture_ring (
   logic        answer;
   logic [16:0] pointer_chunk;
   logic [17:0] distance;            // from the write pointer a cycle ago
+  logic        wrapped;             // the writer has passed the ring's end since enable
 
   always_comb begin
     value    = '0;
@@ -337,7 +338,8 @@ module trace_capture_ring (
       8'h03: begin
         value    = {6'd0, read_chunk, read_offset};
         writable = 1'b1;
-        refused  = access_data[2:0] != '0 || access_data[31:9] >= 23'(ring_size);
+        refused  = access_data[2:0] != '0 || access_data[31:9] >= 23'(ring_size) ||
+                   !wrapped && access_data[25:9] > write_chunk;
       end
       8'h04: value = captured;
       8'h05: value = lost;
@@ -421,6 +423,7 @@ module trace_capture_ring (
       read_chunk  <= '0;
       read_offset <= '0;
       filled      <= '0;
+      wrapped     <= 1'b0;
     end else begin
       clear    <= 1'b0;
       flush    <= 1'b0;
@@ -447,6 +450,7 @@ module trace_capture_ring (
             read_chunk  <= '0;
             read_offset <= '0;
             filled      <= '0;
+            wrapped     <= 1'b0;
           end
         RUNNING:
           if (!enable)
@@ -460,6 +464,8 @@ module trace_capture_ring (
       // request can only follow it.
       if (chunk_taken) begin
         write_chunk <= write_after;
+        if (write_after == '0)
+          wrapped <= 1'b1;
         if (full) begin
           read_chunk  <= write_after;
           read_offset <= '0;

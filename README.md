@@ -167,23 +167,6 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   release and at full grant load issues at most one page program or read per
   0.8 ms. The host keeps one TRACE_READ outstanding. The design does not
   enforce either.
-- **A read pointer past the write pointer is taken.** Until the writer first
-  goes round the ring, the chunks past the write pointer hold nothing of the
-  current capture, and the interface refuses a read pointer there (status 4).
-  `trace_capture_ring` takes it and counts every chunk from it round to the
-  write pointer as unread, so TRACE_READ returns an earlier capture's words,
-  or words never written, as new. `trace_pointer_ahead_stop` and
-  `trace_pointer_ahead_overwrite` fail on commit c092e1f. The write ends with
-  status 0, the SDRAM model reports 1,152 words written before the second
-  enable, and in stop mode 4 parts are lost while the writer waits for the
-  host to read through those chunks. Capture does not hang and no unread
-  chunk is overwritten. The proposed fix is a flag in `trace_capture_ring`,
-  cleared on enable and set when the write pointer wraps to chunk 0, and a
-  refusal of a read pointer whose chunk lies above the write pointer while the
-  flag is clear. The refusal is decoded a cycle after the write arrives, and
-  before the wrap the write pointer only grows, so the decision still holds
-  when the write applies. A copy of the RTL with that change passes both
-  cases and six other trace cases. The RTL is unchanged.
 - **Trace checks still open.** A case that laps reads whole chunks, and after
   a lap the checker trusts the first record offset of the chunk where it finds
   its place. A loss record's core time is checked only within a window of 28
