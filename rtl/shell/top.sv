@@ -305,6 +305,17 @@ module top
   assign answer_rdata[LINK]  = link_reg_rdata;
   assign answer_status[LINK] = link_reg_status;
 
+  // ETH RESET STAGES
+  // Each eth unit takes its reset through a stage of its own beside it, as the
+  // trace and the SDRAM controller do inside. A request reaches these units
+  // through a synchronizer, so the extra cycle of reset is never seen.
+  logic eth_registers_rst_n, tx0_rst_n, tx1_rst_n, management_rst_n;
+
+  reset_stage eth_registers_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(eth_registers_rst_n));
+  reset_stage tx0_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(tx0_rst_n));
+  reset_stage tx1_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(tx1_rst_n));
+  reset_stage management_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(management_rst_n));
+
   // ETH TARGET
   logic [3:0]  eth_sub_valid, eth_sub_done;
   logic        eth_sub_write;
@@ -313,7 +324,7 @@ module top
   logic [2:0]  eth_sub_status [4];
 
   eth_target #(.PRESENT(4'b1111)) eth_registers (
-    .clk(eth_clk), .rst_n(eth_rst_n),
+    .clk(eth_clk), .rst_n(eth_registers_rst_n),
     .reg_valid(request_valid[ETH]), .reg_write(request_write[ETH]), .reg_addr(request_addr[ETH]),
     .reg_wdata(request_wdata[ETH]), .reg_done(answer_done[ETH]), .reg_rdata(answer_rdata[ETH]),
     .reg_status(answer_status[ETH]),
@@ -324,7 +335,7 @@ module top
 
   // ETHERNET TRANSMIT
   rgmii_tx #(.RESET_ADDRESS(48'h02_00_00_00_00_01)) tx0 (
-    .clk(eth_clk), .rst_n(eth_rst_n),
+    .clk(eth_clk), .rst_n(tx0_rst_n),
     .fifo_pause(fifo_pause[0]), .queue_pause, .receive_in_reset(in_reset_mirror[0]),
     .reg_valid(eth_sub_valid[1]), .reg_write(eth_sub_write), .reg_addr(eth_sub_addr[3:0]),
     .reg_wdata(eth_sub_wdata), .reg_done(eth_sub_done[1]), .reg_rdata(eth_sub_rdata[1]),
@@ -333,7 +344,7 @@ module top
   );
 
   rgmii_tx #(.RESET_ADDRESS(48'h02_00_00_00_00_02)) tx1 (
-    .clk(eth_clk), .rst_n(eth_rst_n),
+    .clk(eth_clk), .rst_n(tx1_rst_n),
     .fifo_pause(fifo_pause[1]), .queue_pause, .receive_in_reset(in_reset_mirror[1]),
     .reg_valid(eth_sub_valid[2]), .reg_write(eth_sub_write), .reg_addr(eth_sub_addr[3:0]),
     .reg_wdata(eth_sub_wdata), .reg_done(eth_sub_done[2]), .reg_rdata(eth_sub_rdata[2]),
@@ -347,7 +358,7 @@ module top
   BB mdio_buffer (.I(mdio_out), .T(!mdio_drive), .O(mdio_in), .B(phy_mdio));
 
   mdio_master management (
-    .clk(eth_clk), .rst_n(eth_rst_n), .control_rst_n,
+    .clk(eth_clk), .rst_n(management_rst_n), .control_rst_n,
     .reg_valid(eth_sub_valid[3]), .reg_write(eth_sub_write), .reg_addr(eth_sub_addr[3:0]),
     .reg_wdata(eth_sub_wdata), .reg_done(eth_sub_done[3]), .reg_rdata(eth_sub_rdata[3]),
     .reg_status(eth_sub_status[3]),
