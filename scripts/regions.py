@@ -3,16 +3,15 @@
 # to 41 and bank 6 (RGMII, oscillator) at rows 47 to 92. The SDRAM banks 0 and
 # 1 run along the top edge. Block RAM rows are at y 22, 46, 70 and 82, so each
 # region holds at least one of them for its units' FIFOs.
-# The bridge pins lie on the right edge at rows 35 to 44. The trace gets a
-# narrower box of its own inside the SDRAM strip, because spread along the
-# whole strip its chunk builder routed a third of its cycle in wire.
+# The bridge pins lie on the right edge at rows 35 to 44. The trace shares
+# the SDRAM strip, because a box of its own (x 40 to 100) left the router
+# with its overuse rising again on seed 1.
 # name, x0, y0, x1, y1 (inclusive), instance prefixes
 REGIONS = [
     ("link", 1, 8, 26, 42, ("link.",)),
     ("rgmii", 1, 43, 30, 80, ("mac0.", "mac1.")),
     ("resets", 1, 43, 30, 94, ("clocks.",)),
-    ("trace", 40, 1, 100, 24, ("trace.",)),
-    ("sdram", 4, 1, 122, 24, ("sdram.",)),
+    ("sdram", 4, 1, 122, 24, ("sdram.", "trace.")),
     ("bridge", 98, 26, 125, 56, ("bridge.", "bridge_pins.", "flash.")),
 ]
 
