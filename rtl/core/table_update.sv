@@ -33,8 +33,7 @@ module table_update (
   logic [5:0]             row;
   logic [3:0]             iuc;
   logic [14:0][5:0]       staging;
-  logic [15:0][15:0][5:0] cells;      // data cells per pattern and subcarrier
-  logic [95:0]            head;       // pattern at the head of the file
+  logic [95:0]            head;       // pattern being summed
   logic [15:0]            carriers;   // subcarriers of the channel's Q
 
   // RAM ADDRESSES
@@ -52,23 +51,19 @@ module table_update (
   assign pilot     = misc_data[5:0];
   assign available = (pilot >= depth) ? 6'd0 : depth - pilot;
 
-  assign head     = cells[0];
   assign carriers = wide ? 16'hFFFF : 16'h00FF;
 
   // PATTERN FILE
-  // Loading and rotation both shift the file by one pattern, so only the
-  // incoming pattern needs a multiplexer.
-  logic        shift;
-  logic [95:0] incoming;
+  // Data cells per pattern and subcarrier, read asynchronously so that the
+  // FPGA build maps the file to distributed RAM. It has no reset, because
+  // every derivation loads all sixteen patterns before it sums any.
+  logic [95:0] patterns [16];
 
-  assign shift    = (state == PILOTS && count[3:0] == 4'd15) || state == SUM;
-  assign incoming = (state == PILOTS) ? {available, staging} : cells[0];
+  always_ff @(posedge clk)
+    if (phase && state == PILOTS && count[3:0] == 4'd15)
+      patterns[count[7:4]] <= {available, staging};
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      cells <= '0;
-    else if (phase && shift)
-      cells <= {incoming, cells[15:1]};
+  assign head = patterns[count[3:0]];
 
   // DERIVATION
   always_ff @(posedge clk or negedge rst_n)
@@ -111,8 +106,7 @@ module table_update (
           end
         end
 
-        // The pattern file rotates once, so every lane sees all sixteen
-        // patterns and the file is back in order afterwards.
+        // One pattern a cycle, so every lane sees all sixteen.
         SUM: begin
           count <= count + 8'd1;
           if (count[3:0] == 4'd15) begin
@@ -142,7 +136,8 @@ module table_update (
 
   // LANES
   // Each lane counts D for all sixteen patterns of its minislot, then writes
-  // the count of every IUC's pattern back with its load and pattern.
+  // the count of every IUC's pattern back with its load and pattern. The
+  // counts have no reset, since a row's sums are all written before its reads.
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     logic [15:0]  usable;
     logic [9:0]   counts [16];         // D per pattern
@@ -166,20 +161,17 @@ module table_update (
       sum = 10'(halves[0]) + 10'(halves[1]);
     end
 
+    always_ff @(posedge clk)
+      if (phase && state == SUM)
+        counts[count[3:0]] <= sum;
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         usable <= '0;
         word   <= '0;
-        for (int pattern = 0; pattern < 16; pattern++)
-          counts[pattern] <= '0;
       end else if (phase) begin
         if (state == EXCLUDE && count[1:0] == 2'(lane))
           usable <= ~misc_data & carriers;
-        if (state == SUM) begin
-          for (int pattern = 0; pattern < 15; pattern++)
-            counts[pattern] <= counts[pattern + 1];
-          counts[15] <= sum;
-        end
         if (state == READ)
           word <= {counts[lane_rdata[lane][7:4]], lane_rdata[lane][7:0]};
       end
