@@ -1273,7 +1273,8 @@ void depth_session(Bench& bench)
 }
 
 // A core reset clears every table, so bank 0 holds zeros and bank 1 needs
-// only the entries that a case writes.
+// only the entries that a case writes. IUC 2 gets a bit loading but no
+// codeword parameters, so its grants must find every code disabled.
 void reset_session(Bench& bench)
 {
   bench.session = "reset tables";
@@ -1299,22 +1300,24 @@ void reset_session(Bench& bench)
   bench.run_until_idle(200000);
   bench.finish_flights(10000);
 
-  for (int m = 0; m < max_minislots; m++)
+  for (int m = 0; m < max_minislots; m++) {
     bench.program.push_back({1, table_loading, 1 * 256 + m, uint32_t(12 | (m % 2) * 5 << 4)});
+    bench.program.push_back({1, table_loading, 2 * 256 + m, 12});
+  }
   CodewordParameters parameters;
   parameters.enable[code_long] = true;
   bench.program.push_back({1, table_codewords, 1, encode_codeword_parameters(parameters)});
   bench.request_activation(201);
   bench.run_until_idle(1000);
   bench.wait_derivation(100000);
-  for (int i = 0; i < 4; i++) {
+  for (int i = 0; i < 8; i++) {
     Grant grant;
     grant.channel = channel_number;
     grant.flow = 4;
-    grant.iuc = 1;
-    grant.start = i * 8;
+    grant.iuc = 1 + i / 4;
+    grant.start = i % 4 * 8;
     grant.length = 8;
-    grant.frame = 201;
+    grant.frame = 201 + i / 4;
     grant.tag = uint16_t(0x7100 + i);
     bench.grants.push_back(grant);
   }
@@ -1323,7 +1326,7 @@ void reset_session(Bench& bench)
   bench.finish_flights(10000);
   if (checks.failed != failed)
     std::printf("reset tables: the tables a case leaves unwritten were not zero after reset\n");
-  std::printf("reset tables: 8 grants\n");
+  std::printf("reset tables: 12 grants\n");
 }
 
 }  // namespace
