@@ -302,7 +302,7 @@ module capacity_engine import packer_pkg::*; (
     logic        bank;
   } slot_t;
 
-  slot_t [SLOTS-1:0] slots;
+  slot_t             slots [SLOTS];  // distributed RAM, no reset
   slot_t             incoming;
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
@@ -325,18 +325,19 @@ module capacity_engine import packer_pkg::*; (
   assign frame_bank  = slots[read_pointer].bank;
   assign pop         = run && frame_valid && frame_ready;
 
+  always_ff @(posedge clk)
+    if (push)
+      slots[write_pointer] <= incoming;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      slots         <= '0;
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
       reserved      <= '0;
     end else if (run) begin
-      if (push) begin
-        slots[write_pointer] <= incoming;
-        write_pointer        <= write_pointer + 2'd1;
-      end
+      if (push)
+        write_pointer <= write_pointer + 2'd1;
       if (pop)
         read_pointer <= read_pointer + 2'd1;
       stored   <= stored + 3'(push) - 3'(pop);
