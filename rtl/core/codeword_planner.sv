@@ -735,8 +735,9 @@ module codeword_planner_fifo #(
   logic [BITS:0] read_pointer;
   logic [BITS:0] next_read;
 
-  // A word shows at the head two cycles after its push, because a read of
-  // the address being written returns the old word.
+  // A word shows at the head two cycles after its push. The read of the
+  // address being written is undefined, and its word is never shown, because
+  // head_valid is still clear in the cycle after it.
   assign next_read  = read_pointer + (BITS + 1)'(pop);
   assign head_valid = visible_pointer != read_pointer;
   assign empty      = write_pointer == read_pointer;
@@ -754,7 +755,7 @@ module codeword_planner_fifo #(
       read_pointer    <= next_read;
     end
 
-  ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) ram (
+  ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OLD_ON_COLLISION(1'b0)) ram (
     .clk,
     .we    (push && run),
     .waddr (write_pointer[BITS-1:0]),
