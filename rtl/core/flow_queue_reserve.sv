@@ -260,7 +260,7 @@ module flow_queue_reserve import packer_pkg::*; (
   logic [R-1:0] record_held;     // a block waits for the record's own read
   logic [3:0]   record_next [R];
   logic [10:0]  record_last [R];
-  logic [10:0]  record_hold [R];
+  logic [10:0]  record_hold [R];  // distributed RAM, written only by merges
 
   logic [R-1:0] previous_match;
   logic [3:0]   previous_id;
@@ -414,6 +414,12 @@ module flow_queue_reserve import packer_pkg::*; (
   assign release_block   = retire_first ? extent_read.start :
                            retire_held  ? record_hold[retire_id] : record_last[merge_into];
 
+  // A held block is read only while its record's held flag is set, and the
+  // merge that sets the flag writes the block, so the memory needs no reset.
+  always_ff @(posedge clk)
+    if (merge && merge_hold)
+      record_hold[merge_into] <= record_last[merge_into];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       record_valid   <= '0;
@@ -430,7 +436,6 @@ module flow_queue_reserve import packer_pkg::*; (
         record_flow[i] <= '0;
         record_next[i] <= '0;
         record_last[i] <= '0;
-        record_hold[i] <= '0;
       end
     end else begin
       if (done_valid)
@@ -464,10 +469,8 @@ module flow_queue_reserve import packer_pkg::*; (
         record_last[merge_into]   <= record_last[merge_from];
         if (merge_past)
           record_single[merge_into] <= 1'b0;
-        if (merge_hold) begin
+        if (merge_hold)
           record_held[merge_into] <= 1'b1;
-          record_hold[merge_into] <= record_last[merge_into];
-        end
       end
 
       if (retire_load) begin
