@@ -248,9 +248,9 @@ module flow_queue_reserve import packer_pkg::*; (
     end
 
   // RECORDS
-  // Flags, flows and last blocks stay in registers for the searches and merges
-  // below. First blocks and flows for retirement sit in a small memory that is
-  // read one cycle ahead.
+  // Flags and flows stay in registers for the searches and merges below. First
+  // blocks and flows for retirement sit in a small memory that is read one
+  // cycle ahead, and last and held blocks in memories read at once.
   logic [R-1:0] record_valid;
   logic [R-1:0] record_done;
   logic [R-1:0] record_oldest;   // no earlier live record of its flow
@@ -259,7 +259,6 @@ module flow_queue_reserve import packer_pkg::*; (
   logic [R-1:0] record_single;   // last block is the first block
   logic [R-1:0] record_held;     // a block waits for the record's own read
   logic [3:0]   record_next [R];
-  logic [10:0]  record_last [R];
   logic [10:0]  record_hold [R];  // distributed RAM, written only by merges
 
   logic [R-1:0] previous_match;
@@ -408,17 +407,40 @@ module flow_queue_reserve import packer_pkg::*; (
       merge_into   <= merge_pick;
     end
 
+  // LAST BLOCKS
+  // A walk can finish in the cycle of a merge, so a record's last block has two
+  // memories, one written at DECIDE and by merges and one by walks, and a flag
+  // per record tells which holds the latest value. Should both writes name one
+  // record, the merge's flag write comes last and wins.
+  logic [10:0]  last_decided [R];
+  logic [10:0]  last_walked [R];
+  logic [R-1:0] last_by_walk;
+  logic [10:0]  last_from;
+  logic [10:0]  last_into;
+
+  assign last_from = last_by_walk[merge_from] ? last_walked[merge_from] : last_decided[merge_from];
+  assign last_into = last_by_walk[merge_into] ? last_walked[merge_into] : last_decided[merge_into];
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE)
+      last_decided[free_id] <= end_block;
+    else if (merge)
+      last_decided[merge_into] <= last_from;
+    if (walk_finish)
+      last_walked[walk_id] <= walk_next;
+  end
+
   // RELEASE
   assign release_request = retire_release || (merge_pending && !merge_cancel && state != DECIDE && merge_release);
   assign release_flow    = retire_release ? extent_read.flow : record_flow[merge_into];
   assign release_block   = retire_first ? extent_read.start :
-                           retire_held  ? record_hold[retire_id] : record_last[merge_into];
+                           retire_held  ? record_hold[retire_id] : last_into;
 
   // A held block is read only while its record's held flag is set, and the
   // merge that sets the flag writes the block, so the memory needs no reset.
   always_ff @(posedge clk)
     if (merge && merge_hold)
-      record_hold[merge_into] <= record_last[merge_into];
+      record_hold[merge_into] <= last_into;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -429,13 +451,13 @@ module flow_queue_reserve import packer_pkg::*; (
       record_known   <= '0;
       record_single  <= '0;
       record_held    <= '0;
+      last_by_walk   <= '0;
       retire_pending <= 1'b0;
       retire_second  <= 1'b0;
       retire_id      <= '0;
       for (int i = 0; i < R; i++) begin
         record_flow[i] <= '0;
         record_next[i] <= '0;
-        record_last[i] <= '0;
       end
     end else begin
       if (done_valid)
@@ -450,7 +472,7 @@ module flow_queue_reserve import packer_pkg::*; (
         record_single[free_id] <= end_known && end_block == loaded_head_block;
         record_held[free_id]   <= 1'b0;
         record_flow[free_id]   <= request_flow;
-        record_last[free_id]   <= end_block;
+        last_by_walk[free_id]  <= 1'b0;
         if (previous_any) begin
           record_newest[previous_id] <= 1'b0;
           record_next[previous_id]   <= free_id;
@@ -459,14 +481,14 @@ module flow_queue_reserve import packer_pkg::*; (
 
       if (walk_finish) begin
         record_known[walk_id] <= 1'b1;
-        record_last[walk_id]  <= walk_next;
+        last_by_walk[walk_id] <= 1'b1;
       end
 
       if (merge) begin
         record_valid[merge_from]  <= 1'b0;
         record_newest[merge_into] <= record_newest[merge_from];
         record_next[merge_into]   <= record_next[merge_from];
-        record_last[merge_into]   <= record_last[merge_from];
+        last_by_walk[merge_into]  <= 1'b0;
         if (merge_past)
           record_single[merge_into] <= 1'b0;
         if (merge_hold)
