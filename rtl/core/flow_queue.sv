@@ -265,7 +265,8 @@ module flow_queue import packer_pkg::*; (
   logic [5:0]  reserve_release_flow;
   logic [10:0] reserve_release_block;
   logic        reserve_release_accept;
-  logic [5:0]  record_flow [RESERVATIONS];
+  logic [3:0]  flow_query [CHANNELS];
+  logic [5:0]  queried_flow [CHANNELS];
 
   flow_queue_reserve reserve (
     .clk                (clk),
@@ -295,7 +296,8 @@ module flow_queue import packer_pkg::*; (
     .release_flow       (reserve_release_flow),
     .release_block      (reserve_release_block),
     .release_accept     (reserve_release_accept),
-    .record_flow        (record_flow)
+    .flow_query         (flow_query),
+    .queried_flow       (queried_flow)
   );
 
   // RELEASES
@@ -323,6 +325,10 @@ module flow_queue import packer_pkg::*; (
   logic [2:0]  free_source;
   logic        free_done;
 
+  always_comb
+    for (int r = 0; r < CHANNELS; r++)
+      flow_query[r] = read_req[r].id;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       read_release        <= 1'b0;
@@ -337,7 +343,7 @@ module flow_queue import packer_pkg::*; (
       read_release <= 1'b0;
       for (int r = 0; r < CHANNELS; r++) begin
         if (read_valid[r] && read_ready[r])
-          reader_flow[r] <= record_flow[read_req[r].id];
+          reader_flow[r] <= queried_flow[r];
         if (release_block[r]) begin
           read_release        <= 1'b1;
           read_release_block  <= released_block[r];

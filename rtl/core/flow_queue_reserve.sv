@@ -34,7 +34,8 @@ module flow_queue_reserve import packer_pkg::*; (
   output logic [10:0]  release_block,
   input  logic         release_accept,
 
-  output logic [5:0]   record_flow [RESERVATIONS]
+  input  logic [3:0]   flow_query [CHANNELS],   // record ids
+  output logic [5:0]   queried_flow [CHANNELS]
 );
 
   localparam int R = RESERVATIONS;
@@ -258,6 +259,7 @@ module flow_queue_reserve import packer_pkg::*; (
   logic [R-1:0] record_known;    // last block found
   logic [R-1:0] record_single;   // last block is the first block
   logic [R-1:0] record_held;     // a block waits for the record's own read
+  logic [5:0]   record_flow [R];
   logic [3:0]   record_next [R];
   logic [10:0]  record_hold [R];  // distributed RAM, written only by merges
 
@@ -430,9 +432,25 @@ module flow_queue_reserve import packer_pkg::*; (
       last_walked[walk_id] <= walk_next;
   end
 
+  // FLOWS BY ID
+  // A copy of the record flows in distributed RAM serves the lookups by id,
+  // one memory per read, so only the search above reads the registers.
+  logic [5:0] flow_of [R];
+  logic [5:0] flow_into;
+
+  always_ff @(posedge clk)
+    if (state == DECIDE)
+      flow_of[free_id] <= request_flow;
+
+  assign flow_into = flow_of[merge_into];
+
+  always_comb
+    for (int r = 0; r < CHANNELS; r++)
+      queried_flow[r] = flow_of[flow_query[r]];
+
   // RELEASE
   assign release_request = retire_release || (merge_pending && !merge_cancel && state != DECIDE && merge_release);
-  assign release_flow    = retire_release ? extent_read.flow : record_flow[merge_into];
+  assign release_flow    = retire_release ? extent_read.flow : flow_into;
   assign release_block   = retire_first ? extent_read.start :
                            retire_held  ? record_hold[retire_id] : last_into;
 
