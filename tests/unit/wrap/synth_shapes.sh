@@ -5,20 +5,23 @@ root=$1
 out=$2
 status=0
 
-for shape in "sdp 72 512 0 2" "sdp 72 512 1 2" "sdp 9 2048 0 1" "sdp 18 1024 0 1" "sdp 36 512 0 1" \
-             "sdp 64 2048 0 8" "tdp 18 1024 0 1" "tdp 9 2048 0 1" "tdp 36 512 0 2"; do
+# kind, width, depth, old-on-collision, block RAMs, zero-unread (sdp only)
+for shape in "sdp 72 512 0 2 0" "sdp 72 512 1 2 0" "sdp 9 2048 0 1 0" "sdp 9 2048 0 1 1" "sdp 18 1024 0 1 0" \
+             "sdp 36 512 0 1 0" "sdp 64 2048 0 8 0" "tdp 18 1024 0 1 0" "tdp 9 2048 0 1 0" "tdp 36 512 0 2 0"; do
   set -- $shape
-  kind=$1 width=$2 depth=$3 bypass=$4 blocks=$5
-  log=$out/${kind}_${width}x${depth}_$bypass.log
+  kind=$1 width=$2 depth=$3 bypass=$4 blocks=$5 zero=$6
+  log=$out/${kind}_${width}x${depth}_$bypass$zero.log
   extra=""
-  [ "$kind" = sdp ] && extra="-G OLD_ON_COLLISION=$bypass"
+  [ "$kind" = sdp ] && extra="-G OLD_ON_COLLISION=$bypass -G ZERO_UNREAD=$zero"
   yosys -q -l "$log" -p "read_slang $root/rtl/wrap/fpga/ram_$kind.sv --top ram_$kind -G WIDTH=$width -G DEPTH=$depth $extra; synth_ecp5 -top ram_$kind; stat" > /dev/null
   found=$(grep -E '^ +[0-9]+ +DP16KD$' "$log" | tail -1 | awk '{print $1}')
-  if [ "${found:-0}" -ne "$blocks" ]; then
-    echo "ram_$kind ${width}x$depth: ${found:-0} DP16KD, expected $blocks"
+  luts=$(grep -E '^ +[0-9]+ +LUT4$' "$log" | tail -1 | awk '{print $1}')
+  # The cleared read register must come from the block's output reset.
+  if [ "${found:-0}" -ne "$blocks" ] || { [ "$zero" = 1 ] && [ "${luts:-0}" -gt 1 ]; }; then
+    echo "ram_$kind ${width}x$depth zero-unread $zero: ${found:-0} DP16KD and ${luts:-0} LUT4, expected $blocks and no logic"
     status=1
   else
-    echo "ram_$kind ${width}x$depth old-on-collision $bypass: $found DP16KD"
+    echo "ram_$kind ${width}x$depth old-on-collision $bypass zero-unread $zero: $found DP16KD"
   fi
 done
 

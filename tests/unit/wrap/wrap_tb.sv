@@ -14,7 +14,7 @@ module wrap_tb;
   // SIMPLE DUAL PORT
   logic        we, re;
   logic [8:0]  waddr, raddr;
-  logic [71:0] wdata, rdata_old, rdata_bare;
+  logic [71:0] wdata, rdata_old, rdata_bare, rdata_zero;
 
   ram_sdp #(.WIDTH(72), .DEPTH(512)) sdp_old (
     .clk, .we, .waddr, .wdata, .re, .raddr, .rdata(rdata_old)
@@ -24,9 +24,14 @@ module wrap_tb;
     .clk, .we, .waddr, .wdata, .re, .raddr, .rdata(rdata_bare)
   );
 
+  ram_sdp #(.WIDTH(72), .DEPTH(512), .OLD_ON_COLLISION(1'b0), .ZERO_UNREAD(1'b1)) sdp_zero (
+    .clk, .we, .waddr, .wdata, .re, .raddr, .rdata(rdata_zero)
+  );
+
   logic [71:0] sdp_model [512];
   logic [71:0] sdp_expected;
   logic        sdp_collided;
+  logic        sdp_read;
 
   // TRUE DUAL PORT
   logic        a_we, b_we;
@@ -136,6 +141,7 @@ module wrap_tb;
         sdp_expected = sdp_model[raddr];
         sdp_collided = we && waddr == raddr;
       end
+      sdp_read = re;
       a_expected = tdp_model[a_addr];
       b_expected = tdp_model[b_addr];
       tdp_collided = a_addr == b_addr && (a_we || b_we);
@@ -160,6 +166,10 @@ module wrap_tb;
       if (!sdp_collided && rdata_bare !== sdp_expected) begin
         errors++;
         $display("sdp bare: cycle %0d read %h expected %h", cycle, rdata_bare, sdp_expected);
+      end
+      if (sdp_read ? !sdp_collided && rdata_zero !== sdp_expected : rdata_zero !== '0) begin
+        errors++;
+        $display("sdp zero: cycle %0d read %h expected %h", cycle, rdata_zero, sdp_read ? sdp_expected : '0);
       end
       if (!tdp_collided && (a_rdata !== a_expected || b_rdata !== b_expected)) begin
         errors++;
