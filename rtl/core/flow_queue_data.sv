@@ -63,7 +63,6 @@ module flow_queue_data import packer_pkg::*; (
   logic [10:0]      read_row;
   logic [BANKS-1:0] read_enable;
   logic             issued_valid;
-  logic [2:0]       issued_bank;
   logic [1:0]       issued_reader;
   logic             issued_last;
   logic [3:0]       issued_id;
@@ -80,7 +79,6 @@ module flow_queue_data import packer_pkg::*; (
 
   always_ff @(posedge clk) begin
     read_row      <= read_address[10:0];
-    issued_bank   <= read_address[13:11];
     issued_reader <= read_reader;
     issued_last   <= read_last;
     issued_id     <= read_id;
@@ -89,12 +87,13 @@ module flow_queue_data import packer_pkg::*; (
 
   // MEMORIES
   // A read can meet a write only in lanes past the flow's committed tail,
-  // which no reservation covers, so the collision bypass is left out.
+  // which no reservation covers, so the collision bypass is left out. A bank
+  // that was not read outputs zeros.
   logic [8:0] bank_data [BANKS][LANES];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      ram_sdp #(.WIDTH(9), .DEPTH(2048), .OLD_ON_COLLISION(1'b0)) lane_memory (
+      ram_sdp #(.WIDTH(9), .DEPTH(2048), .OLD_ON_COLLISION(1'b0), .ZERO_UNREAD(1'b1)) lane_memory (
         .clk   (clk),
         .we    (lane_enable[lane][bank]),
         .waddr (lane_row[lane]),
@@ -107,8 +106,9 @@ module flow_queue_data import packer_pkg::*; (
   end
 
   // BANK SELECT
+  // Only the bank that was read holds anything but zeros, so the banks are
+  // ORed rather than selected.
   logic       selected_valid;
-  logic [2:0] selected_bank;
   logic [1:0] selected_reader;
   logic       selected_last;
   logic [3:0] selected_id;
@@ -116,11 +116,15 @@ module flow_queue_data import packer_pkg::*; (
   logic [63:0] selected_data;
   logic [7:0]  selected_flags;
 
-  always_comb
-    for (int lane = 0; lane < LANES; lane++) begin
-      selected_data[8*lane +: 8] = bank_data[selected_bank][lane][7:0];
-      selected_flags[lane]       = bank_data[selected_bank][lane][8] && selected_lanes[lane];
-    end
+  always_comb begin
+    selected_data  = '0;
+    selected_flags = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        selected_data[8*lane +: 8] |= bank_data[bank][lane][7:0];
+        selected_flags[lane]       |= bank_data[bank][lane][8] && selected_lanes[lane];
+      end
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -134,7 +138,6 @@ module flow_queue_data import packer_pkg::*; (
     end
 
   always_ff @(posedge clk) begin
-    selected_bank   <= issued_bank;
     selected_reader <= issued_reader;
     selected_last   <= issued_last;
     selected_id     <= issued_id;
