@@ -471,6 +471,50 @@ grant of many codewords takes one cycle per codeword when that is longer. The
 link needs at least 16 core cycles for a short codeword's packet, so the
 planner stays ahead of it.
 
+Channel and queue resources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register files that are read at one or a few addresses at a time are kept in
+distributed RAM, with an asynchronous read as before:
+
+* The pattern file of ``table_update`` (16 patterns of 16 six-bit cell
+  counts) and each lane's counts per pattern. Every derivation writes both in
+  full before it reads them, so they need no reset.
+* The 32 codeword parameter words of ``channel_tables``. The sweep that clears
+  the table RAMs after a reset also writes them with zeros, and no grant or
+  table write is taken before it ends.
+* The four frame record slots of ``capacity_engine``.
+* The held blocks, the last blocks and a copy of the record flows in
+  ``flow_queue_reserve``, the copy for the lookups by reservation id. A walk
+  can finish in the cycle of a merge, so the last blocks have one memory for
+  DECIDE and merges, one for walks and a flag per record naming the newer one.
+
+The eight banks of each queue data lane are ORed rather than selected, since
+``ram_sdp`` with ``ZERO_UNREAD`` clears the read register of every bank that
+was not read, which the EBR's output reset does at no cost.
+
+Synthesis of each unit alone (``synth_ecp5 -nowidelut``) gives the following
+for commit 22ae756 and commit 1cad492. LUT4 counts include two for every
+carry cell. A distributed RAM cell holds 16 words of 4 bits and packs into
+four LUTs and a write-port slice.
+
+==================================== =============== =============== ========== ====
+Unit                                 LUT4s           Flip-flops      RAM cells  EBRs
+==================================== =============== =============== ========== ====
+``channel_pipeline``                 5,751 to 4,066  5,632 to 2,105  0 to 70    13
+of which ``table_update``            1,689 to 1,072  2,431 to 255    0 to 36    0
+of which ``channel_tables``          1,235 to 427    1,224 to 232    0 to 16    9
+of which ``capacity_engine``         1,154 to 934    684 to 404      0 to 18    0
+of which ``codeword_planner``        1,711 to 1,657  1,292 to 1,213  0          4
+``flow_queue``                       6,662 to 5,230  2,861 to 2,519  93 to 118  72
+of which ``flow_queue_reserve``      2,702 to 1,742  918 to 582      17 to 42   2
+of which ``flow_queue_data``         850 to 642      362 to 356      0          64
+==================================== =============== =============== ========== ====
+
+The whole design of commit 1cad492 packs into 60,441 of the device's 83,640
+LUTs, 36,379 flip-flops, 697 distributed RAM cells and 181 EBRs, against
+67,032 LUTs, 50,829 flip-flops and 392 cells on commit 22ae756.
+
 SDRAM
 -----
 
@@ -1370,6 +1414,16 @@ Wrapper           ASIC build                             FPGA build
 ``clock_gate``    latch-based clock gate                 clock passed through, logic's clock enable
 ``clock_divider`` divide-by-two flop                     ``core_clk`` with a phase enable
 ================= ====================================== ==========================================
+
+Small register files such as the pattern file of ``table_update`` are plain
+arrays without a wrapper. The FPGA build maps them to distributed RAM and the
+ASIC build to flip-flops with read multiplexers. The generic ASIC synthesis
+of commit 1cad492 gives 27,843 flip-flops and 131,020 cells, against 27,555
+and 117,201 on commit 22ae756. Most of the growth is the read multiplexer of
+the pattern file, which the rotating shift register before it did not need,
+and the second last-block memory and the copy of the record flows add
+flip-flops. A ``ram_sdp`` with ``ZERO_UNREAD`` gates the macro output with
+the registered read enable in the ASIC build.
 
 ``table_update`` runs on the divided clock. Every signal between it and the
 rest of the core changes only in the ``core_clk`` cycle that ends on a

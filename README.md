@@ -65,21 +65,21 @@ changes that `runs/pnr-full-6.md` asks for.
 |---|---|---|
 | Every unit at full size, in the top level on its pins: main path, trace capture and SDRAM controller, PAUSE transmit, MDIO, flash access | 64 flows, 2,048 blocks, 4 channels, 16M x 32 SDRAM ring | RTL |
 | Reference model unit tests | 72 passed, 0 failed | `make model-test`, on commit 722381c |
-| Unit testbenches | 15 passed, 0 failed | `make unit`, on commit 722381c |
-| Top-level testbench, short set (CI) | 57 passed, 0 failed, four of them damaged cases that must be caught | `make sim-short`, on commit 722381c |
+| Unit testbenches | 15 passed, 0 failed | `make unit`, on commits 722381c and 1cad492 |
+| Top-level testbench, short set (CI) | 57 passed, 0 failed, four of them damaged cases that must be caught | `make sim-short`, on commits 722381c and 1cad492 |
 | Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 116680e |
 | RTL line coverage of the short set | 95.9% (4,874 of 5,080 lines) | `make coverage`, on commit 116680e |
-| Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, on commit 722381c |
+| Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, on commits 722381c and 1cad492 |
 | Full-length rate runs, both ports at line rate, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost | `make rate`, `runs/rate-*.md`, on commit 60d1d4b |
 | DR-10 rate run, 75-byte mean parts | port rates, grants at 2.097 Gb/s, no drop, no PAUSE, no late codeword and no trace part lost hold at full length; the trace checker's 40 failures on wrapped grant tags are a listed miss | `runs/rate-dr10.md` |
 | Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; every cyclic prefix timed alone | `make rate-drift`, `runs/rate-dr9.md`, on commits 1bcf61d and 1301ace |
 | Deadline at the pins | every codeword checked against its deadline plus the derived link latency | short set, `tests/unit/link_latency` |
 | Earliest-deadline-first order | assertion at the link scheduler, caught on a planted fault | `make order-fault` |
 | Far end's reorder window | set to the bound the specification derives for each case | short set, `reorder_depth` |
-| Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md` |
+| Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz; after the LUT savings `channel_pipeline` 90.2 and 94.2 MHz, `flow_queue` 92.1 and 94.7 MHz on seeds 1 and 2 | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md`, `runs/lut-savings.md` |
 | New shell units out of context at their clock plus a third | SDRAM controller, transmitters, MDIO, flash access, trace ring | `runs/ooc-sdram.md`, `runs/ooc-ethtx.md`, `runs/ooc-flash.md`, `runs/ooc-trace.md` |
 | Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 and 3.8 million states, 13 of 13 planted faults caught | `make model`, `runs/murphi.md`, on branch commit 21c9871 |
-| Whole design and fallback image synthesize and pack | 67,032 LUT4 and 181 EBRs placed (commit c60bb25), fallback 1,003 LUT4 and 1 EBR | `make pack`, `make fallback` |
+| Whole design and fallback image synthesize and pack | 60,441 LUT4, 36,379 flip-flops and 181 EBRs placed (commit 1cad492, 67,032 LUT4 on c60bb25), fallback 1,003 LUT4 and 1 EBR | `make pack`, `make fallback`, `runs/lut-savings.md` |
 | Pins checked against the device database | 116 ports | `make pins` |
 | CI on a clean clone with an empty HOME | passed in 11 minutes | `.ci/run` on commit 722381c |
 
@@ -122,7 +122,9 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   and the link scheduler together and for the flash access with the bridge,
   a register stage on the scheduler's pop, and fewer LUTs in the trace and
   the queue manager. The other seeds of both runs were stopped with router2's
-  overuse rising, so no four-seed run of the complete design is done.
+  overuse rising, so no four-seed run of the complete design is done. Commit
+  1cad492 takes the design to 60,441 LUT4s and 36,379 flip-flops
+  (`runs/lut-savings.md`), and it has not been placed and routed.
 - **The trace chunk builder misses its clock plus a third out of context.**
   `trace_capture_chunks` reaches 168.0 and 162.8 MHz on seeds 1 and 2
   against 166 MHz (`runs/ooc-trace.md`, commit ea935f2), after three
@@ -138,7 +140,7 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   reset recovery and removal, FIFO RAM data and register-crossing data fields
   are not bounded by it.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
-  while the device still has room: the whole design takes 67,032 LUT4s
+  while the device still has room: the whole design takes 60,441 LUT4s
   against the table's 51,100 and 181 EBRs against 126. The queue
   manager's memory is twice the table's (derived in the specification), the
   trace is four streams with their own state and a 1,024-word buffer in the
