@@ -85,28 +85,31 @@ changes that `runs/pnr-full-6.md` asks for.
 
 ### Full place and route
 
-| Clock | Target MHz | Commit c60bb25, seed 1 | Commit 75e1cfc, seed 4 | Commit 6dc7ecf, worst of seeds 1 to 4 |
-|---|---|---|---|---|
-| core_clk | 50 | 39.0, missed | 47.0, missed | 54.6 |
-| eth_clk | 125 | 87.8, missed | 68.4, missed | 162.6 |
-| usb_clk | 60 | 53.1, missed | 56.6, missed | 76.7 |
-| rx0_clk | 125 | 153.7 | 146.7 | 148.9 |
-| rx1_clk | 125 | 142.7 | 159.5 | 150.8 |
-| link_clk | 125 | 134.5 | 144.1 | 132.8 |
+| Clock | Target MHz | Commit 1cad492, seed 1 | Commit c60bb25, seed 1 | Commit 75e1cfc, seed 4 | Commit 6dc7ecf, worst of seeds 1 to 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 51.8 | 39.0, missed | 47.0, missed | 54.6 |
+| eth_clk | 125 | 80.8, missed | 87.8, missed | 68.4, missed | 162.6 |
+| usb_clk | 60 | 66.4 | 53.1, missed | 56.6, missed | 76.7 |
+| rx0_clk | 125 | 144.1 | 153.7 | 146.7 | 148.9 |
+| rx1_clk | 125 | 154.2 | 142.7 | 159.5 | 150.8 |
+| link_clk | 125 | 147.3 | 134.5 | 144.1 | 132.8 |
 
 Commit 75e1cfc is the complete design (`runs/pnr-full-6.md`): 66,775 LUT4,
 50,648 flip-flops, 181 of 208 EBRs and 116 I/O. Seed 4 routed, and seeds 1
 to 3 were stopped in router2 with their overuse rising. Commit c60bb25 makes
 the three changes its critical paths asked for (`runs/pnr-full-7.md`).
 Its seed 1 routed after about 220 router2 iterations, and seeds 2 to 4 were
-stopped when the design was landed. Commit 6dc7ecf is the main path alone, before the trace,
+stopped when the design was landed. Commit 1cad492 is c60bb25 with about
+6,600 fewer LUTs in the channel pipelines and the queue manager
+(`runs/lut-savings.md`); its seed 1 routed after 103 iterations and seed 2
+was stopped at iteration 214. Commit 6dc7ecf is the main path alone, before the trace,
 SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
 (`runs/pnr-full-5.md`). Earlier runs are in `runs/pnr-full-1.md` to
 `runs/pnr-full-4.md`.
 
 ### Known issues
 
-- **The complete design misses three clocks.** On commit 75e1cfc, seed 4,
+- **The complete design misses clocks.** On commit 75e1cfc, seed 4,
   core_clk reaches 47.0 MHz, eth_clk 68.4 and usb_clk 56.6
   (`runs/pnr-full-6.md`). Each path crosses the die between units that meet
   their clocks out of context: the eth reset shared one inverter between the
@@ -124,7 +127,10 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   the queue manager. The other seeds of both runs were stopped with router2's
   overuse rising, so no four-seed run of the complete design is done. Commit
   1cad492 takes the design to 60,441 LUT4s and 36,379 flip-flops
-  (`runs/lut-savings.md`), and it has not been placed and routed.
+  (`runs/lut-savings.md`). Its seed 1 routed after 103 router2 iterations
+  and meets core_clk (51.8 MHz) and usb_clk (66.4 MHz), but eth_clk reaches
+  80.8 MHz on a routing path in the trace chunk builder, and its seed 2 was
+  stopped at iteration 214 with overuse rising.
 - **The trace chunk builder misses its clock plus a third out of context.**
   `trace_capture_chunks` reaches 168.0 and 162.8 MHz on seeds 1 and 2
   against 166 MHz (`runs/ooc-trace.md`, commit ea935f2), after three

@@ -59,6 +59,35 @@ channel_pipeline: engine mask -> multiplier B3 -> P11 -> product register, 7.51 
 flow_queue:       reserve merge_from -> merge decision -> record_hold write enable, 2.46 ns logic, 8.40 ns routing
 ```
 
+## Place and route
+
+`scripts/pnr.sh` on the netlist of commit 1cad492, seeds 1 and 2 side by
+side. Seed 1 routed after 103 router2 iterations (238 s of routing, 14 min in
+all), against about 220 for seed 1 of c60bb25:
+
+| Clock | Target MHz | c60bb25, seed 1 | 1cad492, seed 1 |
+|---|---|---|---|
+| core_clk | 50 | 39.0, missed | 51.8 |
+| eth_clk | 125 | 87.8, missed | 80.8, missed |
+| usb_clk | 60 | 53.1, missed | 66.4 |
+| rx0_clk | 125 | 153.7 | 144.1 |
+| rx1_clk | 125 | 142.7 | 154.2 |
+| link_clk | 125 | 134.5 | 147.3 |
+
+```
+hold: 0 violation(s) reported by nextpnr after routing
+66 synchronizers, 0 with a problem
+eth_clk:  trace.chunks queue_push -> chunk queue, 1.65 ns logic, 10.72 ns routing
+core_clk: channel[1].builder.desc_fifo -> channel[0].builder.desc_fifo head CE, 3.47 ns logic, 15.83 ns routing
+```
+
+The core and usb clocks now meet on this seed. The eth_clk miss is again
+routing in the trace chunk builder, and the worst core path is still the
+segmenters' descriptor queues through the link scheduler, with 3% margin.
+Seed 2 brought its overuse down to 62 wires by iteration 100, then rose
+again from iteration 160 to 7,321 wires at iteration 214, where we stopped
+it, as seeds 2 to 4 of `pnr-full-7.md` were stopped.
+
 ## Checks
 
 On commit 1cad492: `make unit` 15 passed, `make sim-short` 57 passed, 0
@@ -84,8 +113,8 @@ seen parameters that survive a reset.
 
 ## Not checked
 
-- No full place and route of the complete design was run, so the effect on
-  router2's congestion and on the three missed clocks is not known.
+- Seeds 3 and 4 were not run, and seed 2 did not finish, so there is still
+  no four-seed run of the complete design.
 - The rate runs, the long set and coverage were not run.
 - The generic ASIC synthesis grew from 117,201 to 131,020 cells (27,555 to
   27,843 flip-flops), almost all of it the read multiplexer of
