@@ -71,44 +71,47 @@ registers its chunk queue's entry (`runs/ooc-flash.md`,
 | Top-level testbench, short set (CI) | 61 passed, four of them damaged cases that must be caught, and 2 failed (the read pointer cases under known issues) | `make sim-short`, on commit c092e1f |
 | Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 116680e |
 | RTL line coverage of the short set | 95.9% (4,874 of 5,080 lines) | `make coverage`, on commit 116680e |
-| Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, on commit 722381c |
+| Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, on commits 722381c and 1cad492 |
 | Full-length rate runs, both ports at line rate, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost | `make rate`, `runs/rate-*.md`, on commit 60d1d4b |
 | DR-10 rate run at full length, 75-byte mean parts | port rates, grants at 2.097 Gb/s, no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost, no scoreboard or trace failure | `make rate` (dr10), `runs/rate-dr10.md`, on commit 41c4eac |
 | Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; every cyclic prefix timed alone | `make rate-drift`, `runs/rate-dr9.md`, on commits 1bcf61d and 1301ace |
 | Deadline at the pins | every codeword checked against its deadline plus the derived link latency | short set, `tests/unit/link_latency` |
 | Earliest-deadline-first order | assertion at the link scheduler, caught on a planted fault | `make order-fault` |
 | Far end's reorder window | set to the bound the specification derives for each case | short set, `reorder_depth` |
-| Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md` |
+| Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz; after the LUT savings `channel_pipeline` 90.2 and 94.2 MHz, `flow_queue` 92.1 and 94.7 MHz on seeds 1 and 2 | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md`, `runs/lut-savings.md` |
 | New shell units out of context at their clock plus a third | SDRAM controller, transmitters, MDIO, flash access, trace ring, trace chunk builder (171.8 to 175.7 MHz on seeds 1 to 4, commit d59010c) | `runs/ooc-sdram.md`, `runs/ooc-ethtx.md`, `runs/ooc-flash.md`, `runs/ooc-trace.md` |
 | Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 and 3.8 million states, 13 of 13 planted faults caught | `make model`, `runs/murphi.md`, on branch commit 21c9871 |
-| Whole design and fallback image synthesize and pack | 67,032 LUT4 and 181 EBRs placed (commit c60bb25), fallback 1,085 LUT4 and 1 EBR (commit d59010c) | `make pack`, `make fallback` |
+| Whole design and fallback image synthesize and pack | 60,441 LUT4, 36,379 flip-flops and 181 EBRs placed (commit 1cad492, 67,032 LUT4 on c60bb25), fallback 1,003 LUT4 and 1 EBR | `make pack`, `make fallback`, `runs/lut-savings.md` |
 | Pins checked against the device database | 116 ports | `make pins` |
 | CI on a clean clone with an empty HOME | passed in 11 minutes | `.ci/run` on commit 722381c |
 
 ### Full place and route
 
-| Clock | Target MHz | Commit c60bb25, seed 1 | Commit 75e1cfc, seed 4 | Commit 6dc7ecf, worst of seeds 1 to 4 |
-|---|---|---|---|---|
-| core_clk | 50 | 39.0, missed | 47.0, missed | 54.6 |
-| eth_clk | 125 | 87.8, missed | 68.4, missed | 162.6 |
-| usb_clk | 60 | 53.1, missed | 56.6, missed | 76.7 |
-| rx0_clk | 125 | 153.7 | 146.7 | 148.9 |
-| rx1_clk | 125 | 142.7 | 159.5 | 150.8 |
-| link_clk | 125 | 134.5 | 144.1 | 132.8 |
+| Clock | Target MHz | Commit 1cad492, seed 1 | Commit c60bb25, seed 1 | Commit 75e1cfc, seed 4 | Commit 6dc7ecf, worst of seeds 1 to 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 51.8 | 39.0, missed | 47.0, missed | 54.6 |
+| eth_clk | 125 | 80.8, missed | 87.8, missed | 68.4, missed | 162.6 |
+| usb_clk | 60 | 66.4 | 53.1, missed | 56.6, missed | 76.7 |
+| rx0_clk | 125 | 144.1 | 153.7 | 146.7 | 148.9 |
+| rx1_clk | 125 | 154.2 | 142.7 | 159.5 | 150.8 |
+| link_clk | 125 | 147.3 | 134.5 | 144.1 | 132.8 |
 
 Commit 75e1cfc is the complete design (`runs/pnr-full-6.md`): 66,775 LUT4,
 50,648 flip-flops, 181 of 208 EBRs and 116 I/O. Seed 4 routed, and seeds 1
 to 3 were stopped in router2 with their overuse rising. Commit c60bb25 makes
 the three changes its critical paths asked for (`runs/pnr-full-7.md`).
 Its seed 1 routed after about 220 router2 iterations, and seeds 2 to 4 were
-stopped when the design was landed. Commit 6dc7ecf is the main path alone, before the trace,
+stopped when the design was landed. Commit 1cad492 is c60bb25 with about
+6,600 fewer LUTs in the channel pipelines and the queue manager
+(`runs/lut-savings.md`); its seed 1 routed after 103 iterations and seed 2
+was stopped at iteration 214. Commit 6dc7ecf is the main path alone, before the trace,
 SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
 (`runs/pnr-full-5.md`). Earlier runs are in `runs/pnr-full-1.md` to
 `runs/pnr-full-4.md`.
 
 ### Known issues
 
-- **The complete design misses three clocks.** On commit 75e1cfc, seed 4,
+- **The complete design misses clocks.** On commit 75e1cfc, seed 4,
   core_clk reaches 47.0 MHz, eth_clk 68.4 and usb_clk 56.6
   (`runs/pnr-full-6.md`). Each path crosses the die between units that meet
   their clocks out of context: the eth reset shared one inverter between the
@@ -129,6 +132,11 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   scheduler's pop, and fewer LUTs in the trace and the queue manager. The
   other seeds of both runs were stopped with router2's overuse rising, so no
   four-seed run of the complete design is done.
+  Commit 1cad492 takes the design to 60,441 LUT4s and 36,379 flip-flops
+  (`runs/lut-savings.md`). Its seed 1 routed after 103 router2 iterations
+  and meets core_clk (51.8 MHz) and usb_clk (66.4 MHz), but eth_clk reaches
+  80.8 MHz on a routing path in the trace chunk builder, and its seed 2 was
+  stopped at iteration 214 with overuse rising.
 - **Hold is bounded only in part.** nextpnr 0.11.1 runs a hold analysis on
   the ECP5 but applies the clock offset with the wrong sign between related
   clocks and has no clock term inside one clock, so its count says nothing
@@ -138,7 +146,7 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   reset recovery and removal, FIFO RAM data and register-crossing data fields
   are not bounded by it.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
-  while the device still has room: the whole design takes 67,032 LUT4s
+  while the device still has room: the whole design takes 60,441 LUT4s
   against the table's 51,100 and 181 EBRs against 126. The queue
   manager's memory is twice the table's (derived in the specification), the
   trace is four streams with their own state and a 1,024-word buffer in the
