@@ -1033,9 +1033,16 @@ commands hold the decoder for under 2 us each.
 Flash interface timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Select and MOSI leave output registers in their I/O cells. The flash clock
-leaves a fabric register through ``USRMCLK``, whose path to the pin is not in
-the timing database, so we assume 2 to 9 ns (a). MISO is captured by an input
+The flash pins and ``USRMCLK`` lie at the lower left corner of the die and the
+flash access sits with the bridge at the right edge, so select, MOSI, the
+flash clock and its enable each pass one register stage on the way out and
+MISO two on the way in. The outputs move together, and the pins see the
+waveform the state machine makes two ``usb_clk`` cycles later. A bit is
+shifted in five cycles after the high phase that clocks it, and the state
+machine stays in its finish state four cycles longer, until the last bit is
+stored. Select and MOSI leave output registers in their I/O cells. The flash
+clock leaves a fabric register through ``USRMCLK``, whose path to the pin is
+not in the timing database, so we assume 2 to 9 ns (a). MISO is captured by an input
 register in its I/O cell on every edge, and the edge that ends a bit's high
 phase holds that bit. It is a whole clock period after the falling edge that
 launched the bit, and it launches the next falling edge itself. Figures are
@@ -1067,7 +1074,7 @@ MOSI setup before the rising clock  14.96     2.0        12.96
 MOSI hold after the rising clock    10.00     5.0        5.00
 select setup before the first rise  48.3      5.0        43.3
 select hold after the last rise     26.7      5.0        21.7
-select high between transfers       150       100        50
+select high between transfers       216.7     100        116.7
 =================================== ========= ========== =======
 
 The hold of the captured MISO rests on the shortest ``USRMCLK`` path, and the

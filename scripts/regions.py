@@ -6,14 +6,26 @@
 # The bridge pins lie on the right edge at rows 35 to 44. The trace shares
 # the SDRAM strip, because a box of its own (x 40 to 100) left the router
 # with its overuse rising again on seed 1.
+# The transmitters and the MDIO master sit with the RGMII pins below the
+# receivers. The link scheduler gets a box beside the link, because left free
+# its holding registers spread toward the four segmenters and its pick routed
+# 16 ns of its 20 ns cycle.
 # name, x0, y0, x1, y1 (inclusive), instance prefixes
 REGIONS = [
     ("link", 1, 8, 26, 42, ("link.",)),
     ("rgmii", 1, 43, 30, 80, ("mac0.", "mac1.")),
     ("resets", 1, 43, 30, 94, ("clocks.",)),
+    ("ethernet", 1, 43, 30, 94, ("tx0.", "tx1.", "management.")),
+    ("scheduler", 27, 8, 56, 42, ("core.scheduler.",)),
     ("sdram", 4, 1, 122, 24, ("sdram.", "trace.")),
     ("bridge", 98, 26, 125, 56, ("bridge.", "bridge_pins.", "flash.")),
 ]
+
+# The flash access's stages toward its pins and USRMCLK in the far corner
+# stay free, so the placer can put them on the way.
+FREE = tuple(f"flash.access.{name}" for name in
+             ("select_stage", "data_stage", "clock_stage", "clock_off_stage",
+              "flash_clock", "miso_stage"))
 
 # Cells already tied to a pin site or a clock resource keep that site.
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
@@ -23,6 +35,8 @@ for name, x0, y0, x1, y1, prefixes in REGIONS:
 
 counts = {name: {} for name, *_ in REGIONS}
 def region_of(cell_name):
+    if cell_name.startswith(FREE):
+        return None
     for name, _, _, _, _, prefixes in REGIONS:
         if cell_name.startswith(prefixes):
             return name

@@ -51,16 +51,48 @@ module flash_access (
   // Select and data out sit in the I/O cells, and MISO is captured in its
   // I/O cell on every edge. The edge that ends a bit's high phase captures
   // that bit, a whole clock period after the falling edge that launched it.
-  (* syn_useioff *) logic select_n, data_out, miso_captured;
+  //
+  // The flash pins and USRMCLK lie in the far corner of the die from the
+  // bridge, so select, data, the clock and its enable pass a stage on their
+  // way out and MISO two on its way in, each hop half the die. The outputs
+  // move together, so the pins see the same waveform two cycles later, and
+  // the capture is taken four cycles later than the state that clocks it.
+  localparam int CAPTURE_DELAY = 5;    // cycles from a high phase to its bit in reach
 
-  assign flash_cs_n = select_n;
-  assign flash_mosi = data_out;
+  (* syn_useioff *) logic select_pin, data_pin, miso_captured;
+  logic select_n, data_out, clock_next, clock_off_next;
+  logic select_stage, data_stage, clock_stage, clock_off_stage;
+  logic miso_stage, miso_near;
+
+  assign flash_cs_n = select_pin;
+  assign flash_mosi = data_pin;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      miso_captured <= 1'b0;
-    else
-      miso_captured <= flash_miso;
+    if (!rst_n) begin
+      select_stage    <= 1'b1;
+      data_stage      <= 1'b0;
+      clock_stage     <= 1'b0;
+      clock_off_stage <= 1'b1;
+      select_pin      <= 1'b1;
+      data_pin        <= 1'b0;
+      flash_clock     <= 1'b0;
+      flash_clock_off <= 1'b1;
+      miso_captured   <= 1'b0;
+      miso_stage      <= 1'b0;
+      miso_near       <= 1'b0;
+    end else begin
+      select_stage    <= select_n;
+      data_stage      <= data_out;
+      clock_stage     <= clock_next;
+      clock_off_stage <= clock_off_next;
+      select_pin      <= select_stage;
+      data_pin        <= data_stage;
+      flash_clock     <= clock_stage;
+      flash_clock_off <= clock_off_stage;
+      miso_captured   <= flash_miso;
+      miso_stage      <= miso_captured;
+      miso_near       <= miso_stage;
+    end
 
   // NEXT BYTE
   // The byte after the one being shifted is fetched while it shifts, so
@@ -106,6 +138,7 @@ module flash_access (
   // Every bit takes a low and a high phase of one usb_clk cycle each, which
   // gives the 30 MHz clock. MOSI changes only at the start of a low phase.
   logic [3:0] guard;
+  logic [2:0] finish_wait;
   logic       all_sent;
 
   assign all_sent    = !next_valid && writes_left == 9'd0 && reads_left == 10'd0;
@@ -116,15 +149,19 @@ module flash_access (
       state           <= IDLE;
       select_n        <= 1'b1;
       data_out        <= 1'b0;
-      flash_clock     <= 1'b0;
-      flash_clock_off <= 1'b1;
+      clock_next      <= 1'b0;
+      clock_off_next  <= 1'b1;
       out             <= '0;
       out_read        <= 1'b0;
       bit_index       <= '0;
       read_total      <= '0;
       guard           <= '0;
+      finish_wait     <= '0;
     end else begin
-      flash_clock_off <= 1'b0;
+      clock_off_next <= 1'b0;
+
+      if (state != FINISH)
+        finish_wait <= 3'(CAPTURE_DELAY - 1);
 
       // Select is low from WAIT to the end of FINISH.
       if (state != IDLE && state != ANSWER)
@@ -151,12 +188,12 @@ module flash_access (
             state <= FINISH;
 
         LOW: begin
-          flash_clock <= 1'b1;
-          state       <= HIGH;
+          clock_next <= 1'b1;
+          state      <= HIGH;
         end
 
         HIGH: begin
-          flash_clock <= 1'b0;
+          clock_next <= 1'b0;
           if (bit_index != 3'd0) begin
             out        <= out << 1;
             data_out   <= out[6];
@@ -174,12 +211,15 @@ module flash_access (
           end
         end
 
-        // The last bit is stored during this cycle, so select rises one
-        // period after the last falling clock edge.
+        // Select rises one period after the last falling clock edge. The
+        // state waits here until the last bit captured has been stored.
         FINISH: begin
-          select_n   <= 1'b1;
-          data_out   <= 1'b0;
-          state      <= ANSWER;
+          select_n <= 1'b1;
+          data_out <= 1'b0;
+          if (finish_wait != '0)
+            finish_wait <= finish_wait - 3'd1;
+          else
+            state <= ANSWER;
         end
 
         ANSWER:
@@ -194,26 +234,32 @@ module flash_access (
   assign done = state == ANSWER && answer_start;
 
   // CAPTURE
-  // A bit captured at the end of a high phase is shifted in one cycle later.
-  logic       sample, sample_read, sample_last;
-  logic [6:0] in_shift;
-  logic [8:0] store_address;
+  // A bit captured at the end of a high phase reaches the shift register
+  // CAPTURE_DELAY cycles after that phase.
+  logic                     sample, sample_read, sample_last;
+  logic [CAPTURE_DELAY-1:0] high_seen, read_seen, last_seen;
+  logic [6:0]               in_shift;
+  logic [8:0]               store_address;
+
+  assign sample      = high_seen[CAPTURE_DELAY-1];
+  assign sample_read = read_seen[CAPTURE_DELAY-1];
+  assign sample_last = last_seen[CAPTURE_DELAY-1];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      sample        <= 1'b0;
-      sample_read   <= 1'b0;
-      sample_last   <= 1'b0;
+      high_seen     <= '0;
+      read_seen     <= '0;
+      last_seen     <= '0;
       in_shift      <= '0;
       store_address <= '0;
       answer_start  <= 1'b0;
     end else begin
-      sample       <= state == HIGH;
-      sample_read  <= out_read;
-      sample_last  <= bit_index == 3'd0;
-      answer_start <= state == FINISH;
+      high_seen    <= {high_seen[CAPTURE_DELAY-2:0], state == HIGH};
+      read_seen    <= {read_seen[CAPTURE_DELAY-2:0], out_read};
+      last_seen    <= {last_seen[CAPTURE_DELAY-2:0], bit_index == 3'd0};
+      answer_start <= state == FINISH && finish_wait == '0;
       if (sample)
-        in_shift <= {in_shift[5:0], miso_captured};
+        in_shift <= {in_shift[5:0], miso_near};
       if (state == IDLE)
         store_address <= '0;
       else if (sample && sample_read && sample_last)
@@ -227,7 +273,7 @@ module flash_access (
 
   always_ff @(posedge clk)
     if (sample && sample_read && sample_last)
-      buffer[store_address] <= {in_shift, miso_captured};
+      buffer[store_address] <= {in_shift, miso_near};
 
   // ANSWER QUEUE
   // The buffer is read ahead into a small queue, and a byte is fetched only
