@@ -1,10 +1,10 @@
 # Rate run dr4: DR-4, 4,095-minislot grants over 17 frames
 
-We ran `make rate` (dr4, scale 1) on commit 60d1d4b in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 513 frames of 191.25 us on four channels, 98.1 ms of traffic. The generator planned 2.0959 Gb/s of payload capacity in mean parts of 1,999.4 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.043 times its arrivals.
+We ran `make rate` (dr4, scale 1) on commit 80e1b96 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 513 frames of 191.25 us on four channels, 98.1 ms of traffic. The generator planned 2.0959 Gb/s of payload capacity in mean parts of 1,999.4 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.043 times its arrivals.
 
-The run took 13.6 minutes of wall time and 417 MB of memory. The testbench said:
+The run took 8.3 minutes of wall time and 421 MB of memory. The testbench said:
 
-    PASS dr4: 117.658 ms in 809 s, checked, 76295 packets, 25704115 payload bytes, 30052 frames rebuilt, 20.700 us to spare at the pins, 1 of 7 segments ahead
+    PASS dr4: 117.659 ms in 495 s, checked, 76295 packets, 25704115 payload bytes, 30052 frames rebuilt, 20.700 us to spare at the pins, 1 of 7 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -19,7 +19,7 @@ The run took 13.6 minutes of wall time and 417 MB of memory. The testbench said:
 | Largest queue occupancy, blocks | 805 |
 | Largest queue occupancy, bytes | 51520 |
 | Mean queue occupancy, blocks | 518.1 |
-| Peak in each tenth of the run, blocks | 805 710 716 709 721 711 716 721 717 718 |
+| Peak in each tenth of the run, blocks | 805 710 716 708 721 711 716 721 718 718 |
 | Peak in the first and second half after the fill, blocks | 721, 721 |
 | Frames committed, ports 0 and 1 | 15026, 15026 |
 | Frames dropped, MACs and queue | 0, 0 |
@@ -37,7 +37,7 @@ The run took 13.6 minutes of wall time and 417 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS dr4: 117.658 ms in 809 s, checked, 76295 packets, 25704115 payload bytes, 30052 frames rebuilt, 20.700 us to spare at the pins, 1 of 7 segments ahead | yes |
+| testbench result | PASS dr4: 117.659 ms in 495 s, checked, 76295 packets, 25704115 payload bytes, 30052 frames rebuilt, 20.700 us to spare at the pins, 1 of 7 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |

@@ -1,10 +1,10 @@
 # Rate run overload: Overload, grants at 90% of the arrivals
 
-We ran `make rate` (overload, scale 1) on commit 60d1d4b in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 40 frames of 135 us on four channels, 5.5 ms of traffic. The generator planned 1.7673 Gb/s of payload capacity in mean parts of 1,864.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 0.891 times its arrivals.
+We ran `make rate` (overload, scale 1) on commit 80e1b96 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 40 frames of 135 us on four channels, 5.5 ms of traffic. The generator planned 1.7673 Gb/s of payload capacity in mean parts of 1,864.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 0.891 times its arrivals.
 
-The run took 2.7 minutes of wall time and 28 MB of memory. The testbench said:
+The run took 1.9 minutes of wall time and 30 MB of memory. The testbench said:
 
-    FAIL overload: flow 16 port 0 frame due at 6295.244 us was dropped or never rebuilt (2 failures, 25.072 ms in 162 s)
+    FAIL overload: flow 16 port 0 frame due at 6295.244 us was dropped or never rebuilt (2 failures, 25.073 ms in 112 s)
     100 frames sent under PAUSE never rebuilt
 
 | Figure | Value |
@@ -19,8 +19,8 @@ The run took 2.7 minutes of wall time and 28 MB of memory. The testbench said:
 | Link packets | 1280 |
 | Largest queue occupancy, blocks | 1816 |
 | Largest queue occupancy, bytes | 116224 |
-| Mean queue occupancy, blocks | 1139.5 |
-| Peak in each tenth of the run, blocks | 450 638 916 1116 1375 1570 1763 1788 1816 1796 |
+| Mean queue occupancy, blocks | 1139.4 |
+| Peak in each tenth of the run, blocks | 450 638 916 1116 1376 1570 1763 1788 1816 1796 |
 | Peak in the first and second half after the fill, blocks | 1570, 1816 |
 | Frames committed, ports 0 and 1 | 792, 792 |
 | Frames dropped, MACs and queue | 0, 0 |
@@ -38,7 +38,7 @@ The run took 2.7 minutes of wall time and 28 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | FAIL overload: flow 16 port 0 frame due at 6295.244 us was dropped or never rebuilt (2 failures, 25.072 ms in 162 s) | no |
+| testbench result | FAIL overload: flow 16 port 0 frame due at 6295.244 us was dropped or never rebuilt (2 failures, 25.073 ms in 112 s) | no |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 0.96512 of the line | no |
 | port 1 at line rate | 0.96512 of the line | no |
