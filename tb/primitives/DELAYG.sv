@@ -13,8 +13,19 @@ module DELAYG #(
   output Z
 );
 
-  if (DEL_MODE == "USER_DEFINED" && DEL_VALUE > 0) begin : stepped
-    assign #(DEL_VALUE * 25) Z = A;
+  // The mode is decoded by a case, because Icarus aborts on an == between
+  // string constants of different lengths.
+  function automatic integer steps();
+    case (DEL_MODE)
+      "USER_DEFINED": return DEL_VALUE;
+      default:        return 0;
+    endcase
+  endfunction
+
+  localparam integer STEPS = steps();
+
+  if (STEPS > 0) begin : stepped
+    assign #(STEPS * 25) Z = A;
   end else begin : matched
     assign Z = A;
   end

@@ -79,19 +79,35 @@ module EHXPLLL #(
   localparam integer LOCK_CYCLES = 32;
 
   // FEEDBACK DIVIDER
+  // Settings are decoded with case and != only, because Icarus aborts on an ==
+  // between string constants of different lengths.
   function automatic integer feedback_divider();
-    if (FEEDBK_PATH == "CLKOS" || FEEDBK_PATH == "INT_OS")
-      return CLKOS_DIV;
-    if (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2")
-      return CLKOS2_DIV;
-    if (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3")
-      return CLKOS3_DIV;
-    return CLKOP_DIV;
+    case (FEEDBK_PATH)
+      "CLKOS", "INT_OS":   return CLKOS_DIV;
+      "CLKOS2", "INT_OS2": return CLKOS2_DIV;
+      "CLKOS3", "INT_OS3": return CLKOS3_DIV;
+      default:             return CLKOP_DIV;
+    endcase
   endfunction
 
-  localparam bit EXTERNAL_FEEDBACK = FEEDBK_PATH == "CLKOP" || FEEDBK_PATH == "CLKOS" ||
-                                     FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "CLKOS3" ||
-                                     FEEDBK_PATH == "USERCLOCK";
+  function automatic bit external_feedback();
+    case (FEEDBK_PATH)
+      "CLKOP", "CLKOS", "CLKOS2", "CLKOS3", "USERCLOCK": return 1'b1;
+      default:                                          return 1'b0;
+    endcase
+  endfunction
+
+  function automatic integer internal_feedback();
+    case (FEEDBK_PATH)
+      "INT_OS":  return 1;
+      "INT_OS2": return 2;
+      "INT_OS3": return 3;
+      default:   return 0;
+    endcase
+  endfunction
+
+  localparam bit EXTERNAL_FEEDBACK = external_feedback();
+  localparam integer INTERNAL_FEEDBACK = internal_feedback();
 
   // REFERENCE MEASUREMENT
   realtime last_edge;
@@ -213,16 +229,16 @@ module EHXPLLL #(
   initial run_output(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, 3);
 
   // OUTPUTS
-  assign CLKOP = CLKOP_ENABLE == "ENABLED" ? op : 1'b0;
-  assign CLKOS = CLKOS_ENABLE == "ENABLED" ? os : 1'b0;
-  assign CLKOS2 = CLKOS2_ENABLE == "ENABLED" ? os2 : 1'b0;
-  assign CLKOS3 = CLKOS3_ENABLE == "ENABLED" ? os3 : 1'b0;
+  assign CLKOP = CLKOP_ENABLE != "ENABLED" ? 1'b0 : op;
+  assign CLKOS = CLKOS_ENABLE != "ENABLED" ? 1'b0 : os;
+  assign CLKOS2 = CLKOS2_ENABLE != "ENABLED" ? 1'b0 : os2;
+  assign CLKOS3 = CLKOS3_ENABLE != "ENABLED" ? 1'b0 : os3;
   assign LOCK = locked;
   assign INTLOCK = locked;
   assign REFCLK = CLKI;
-  assign CLKINTFB = FEEDBK_PATH == "INT_OS" ? os :
-                    FEEDBK_PATH == "INT_OS2" ? os2 :
-                    FEEDBK_PATH == "INT_OS3" ? os3 : op;
+  assign CLKINTFB = INTERNAL_FEEDBACK == 1 ? os :
+                    INTERNAL_FEEDBACK == 2 ? os2 :
+                    INTERNAL_FEEDBACK == 3 ? os3 : op;
 
 endmodule
 /* verilator lint_on UNUSEDSIGNAL */
