@@ -19,7 +19,7 @@ export TMPDIR := /tmp
 
 .PHONY: test checks heavy model-test docs pins lint lint-core lint-asic lint-top unit sim-short \
         sim-long rate-drift rate coverage synth pack pnr seeds asic-synth ooc model faults clean fallback \
-        flash-image
+        flash-image four-state
 
 # CI SET
 # Quick checks first, then the long stages side by side.
@@ -99,6 +99,11 @@ rate-drift:
 # records in runs/rate-<name>.md.
 rate:
 	BUILD=$(abspath $(BUILD)) tests/rate/run.sh
+
+# RELEASE CHECKS
+# The top level's RTL in Icarus with X kept, through reset and 60 us after it.
+four-state:
+	tests/four_state/run.sh $(abspath $(BUILD))/four-state
 
 # ASIC BUILD
 asic-synth:
