@@ -19,7 +19,7 @@ export TMPDIR := /tmp
 
 .PHONY: test checks heavy model-test docs pins lint lint-core lint-asic lint-top unit sim-short \
         sim-long rate-drift rate coverage synth pack pnr seeds asic-synth ooc model faults clean fallback \
-        flash-image four-state
+        flash-image netlist-smoke four-state
 
 # CI SET
 # Quick checks first, then the long stages side by side.
@@ -101,6 +101,18 @@ rate:
 	BUILD=$(abspath $(BUILD)) tests/rate/run.sh
 
 # RELEASE CHECKS
+# One short case of the top-level testbench on the synthesized netlist, which
+# the cell models of yosys and tb/netlist simulate in Verilator.
+NETLIST_CASE := tests/cases/short_frames.case
+
+# An unchanged netlist is not written again, so its testbench build is kept.
+netlist-smoke: synth
+	@mkdir -p $(BUILD)/netlist
+	yosys -q -p "read_json $(BUILD)/synth/top.json; write_verilog -noattr $(BUILD)/netlist/written.v"
+	cmp -s $(BUILD)/netlist/written.v $(BUILD)/netlist/top.v || mv $(BUILD)/netlist/written.v $(BUILD)/netlist/top.v
+	NETLIST_FILE=$(abspath $(BUILD))/netlist/top.v BUILD=$(abspath $(BUILD))/tb TIMEOUT=3600 \
+	  tb/run.sh --netlist --case $(NETLIST_CASE)
+
 # The top level's RTL in Icarus with X kept, through reset and 60 us after it.
 four-state:
 	tests/four_state/run.sh $(abspath $(BUILD))/four-state

@@ -8,7 +8,19 @@ PACKAGES   := $(ROOT)/rtl/core/packer_pkg.sv $(ROOT)/rtl/core/link_pkg.sv
 CORE       := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard $(ROOT)/rtl/core/*.sv)))
 DESIGN     := $(CORE) $(sort $(wildcard $(ROOT)/rtl/wrap/fpga/*.sv)) $(sort $(wildcard $(ROOT)/rtl/shell/*.sv))
 
-ifeq ($(COVERAGE),1)
+# NETLIST BUILD
+# The synthesized netlist runs on the cell models of yosys. That library leaves
+# the block RAM an empty black box, has no multiplier, and tests T against Z in
+# its I/O buffer, which Verilator rejects, so tb/netlist models these three.
+# They are read first, and Verilator keeps the first of two declarations.
+NETLIST_FILE ?= $(ROOT)/build/netlist/top.v
+
+ifeq ($(NETLIST),1)
+  CELLS   := $(shell yosys-config --datdir)/ecp5
+  DESIGN  := $(sort $(wildcard netlist/*.sv)) $(CELLS)/cells_sim.v $(abspath $(NETLIST_FILE))
+  OBJECTS := $(BUILD)/netlist-obj
+  NETLIST_FLAGS := -Wno-MODDUP +define+NO_INCLUDES +incdir+$(CELLS)
+else ifeq ($(COVERAGE),1)
   OBJECTS := $(BUILD)/coverage-obj
 else
   OBJECTS := $(BUILD)/obj
@@ -22,7 +34,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -j $(JOBS) --top-module harness \
   --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
   --x-assign unique --x-initial unique \
   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(abspath src)" -O3 \
-  --Mdir $(OBJECTS) -o testbench $(if $(filter 1,$(COVERAGE)),--coverage-line)
+  --Mdir $(OBJECTS) -o testbench $(if $(filter 1,$(COVERAGE)),--coverage-line) $(NETLIST_FLAGS)
 
 .PHONY: binary short long coverage clean
 
@@ -51,4 +63,4 @@ coverage:
 	  $(BUILD)/coverage/merged.info
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/coverage-obj $(BUILD)/coverage
+	rm -rf $(BUILD)/obj $(BUILD)/coverage-obj $(BUILD)/coverage $(BUILD)/netlist-obj $(BUILD)/netlist-logs

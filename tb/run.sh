@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tb/run.sh --short | --long | --list <file> | --case <file> [testbench arguments]
+# Usage: tb/run.sh [--coverage | --netlist] --short | --long | --list <file> | --case <file> [testbench arguments]
 set -u
 cd "$(dirname "$0")"
 root=$(cd .. && pwd)
@@ -16,6 +16,7 @@ while [ $# -gt 0 ]; do
     --long) list=long.list ;;
     --list) shift; list=$1 ;;
     --coverage) make_flags+=(COVERAGE=1) ;;
+    --netlist) make_flags+=(NETLIST=1) ;;
     --case)
       shift
       entries+=("$*")
@@ -38,13 +39,16 @@ fi
 
 # BUILD
 make -s BUILD="$build" "${make_flags[@]}" binary || { echo "0 passed, ${#entries[@]} failed"; exit 1; }
+logs=$build/logs
 if [[ " ${make_flags[*]} " == *" COVERAGE=1 "* ]]; then
   binary=$build/coverage-obj/testbench
   mkdir -p "$build/coverage"
+elif [[ " ${make_flags[*]} " == *" NETLIST=1 "* ]]; then
+  binary=$build/netlist-obj/testbench
+  logs=$build/netlist-logs
 else
   binary=$build/obj/testbench
 fi
-logs=$build/logs
 mkdir -p "$logs"
 
 # CASES
