@@ -366,6 +366,12 @@ Command                                   Runs
 ``make sim-long``                         the long set, outside CI
 ``tb/run.sh --case <file> [arguments]``   one case
 ``tb/run.sh --list <file>``               the cases of a list
+``make netlist-smoke``                    ``short_frames`` on the synthesized
+                                          netlist, outside CI
+``tb/run.sh --netlist --case <file>``     one case on the netlist that
+                                          ``NETLIST_FILE`` names
+``make four-state``                       the four-state run in Icarus,
+                                          outside CI
 ========================================= =====================================
 
 Each case prints one line, and the set ends with ``N passed, M failed``. A
@@ -812,6 +818,154 @@ On commit 5964a58, without PAUSE transmit and before the late check used the
 derived bound, ``make rate`` took 13 minutes with six runs at once. ``dr6-50k``,
 ``dr6-25k``, ``dr10`` (full length) and ``dr4`` passed and ``r1`` dropped
 4,327 frames.
+
+Netlist smoke test
+------------------
+
+``make netlist-smoke`` runs one case of the testbench on the synthesized
+netlist of the whole design in place of the RTL. The netlist is the flat
+``build/synth/top.json`` that ``make synth`` writes and ``make pack`` packs,
+written out as Verilog by yosys without a further pass. Verilator builds it
+with the harness, the board models and the scoreboard of the RTL build, and
+``tb/run.sh --netlist`` runs it with the same checks and the same 3,600 s
+limit as any case.
+
+The cells are simulated by these models:
+
+===================================== =========================================
+Cells                                 Model
+===================================== =========================================
+LUT4, CCU2C, TRELLIS_FF,              ``cells_sim.v`` of the installed yosys
+TRELLIS_DPR16X4                       (``yosys-config --datdir``), read in
+                                      place and not copied
+EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYG,  ``tb/primitives``, as in the RTL build
+IDDRX1F, ODDRX1F, ODDRX2F, USRMCLK
+DP16KD, MULT18X18D, TRELLIS_IO        ``tb/netlist``
+===================================== =========================================
+
+The cell library of yosys declares DP16KD as an empty black box and has no
+MULT18X18D, and its TRELLIS_IO tests T against Z, which Verilator cannot do on
+a top-level pin. Our models are read first, and Verilator keeps the first of
+two declarations of a module. The DP16KD model was written from the FPGA
+Libraries Reference Guide and the ECP5 Memory Usage Guide for the modes that
+synthesis of this design uses: widths of 4, 9, 18 and 36 bits with both ports
+alike, byte enables on the low address bits at 18 and 36 bits, the 36-bit
+mode writing on port A and reading on port B, NOREG, and no initial content.
+It stops the simulation on any other setting. The MULT18X18D model covers
+only the combinational product that the netlist uses.
+
+The case is ``short_frames``: both ports at line rate with 64-byte frames into
+two flows, twelve grants of 32 minislots on two channels and 36 packets over
+the link, checked byte for byte in exact mode. It is the shortest case of the
+short set with grants, both ports and the link, and simulates 1.804 ms, of
+which the first millisecond waits for the receive clocks.
+
+=============================== ===============================================
+Figure                          Value
+=============================== ===============================================
+netlist                         46,836 LUT4, 6,739 CCU2C, 50,353 TRELLIS_FF,
+                                392 TRELLIS_DPR16X4, 181 DP16KD, 28 MULT18X18D
+Verilator build                 21 to 28 min with four compile jobs, 5.2 GB
+case on the netlist             88 to 106 s
+case on the RTL                 5 to 7 s
+=============================== ===============================================
+
+The netlist is written again only when it changes, so a second run keeps the
+build. The case's log is in ``build/tb/netlist-logs/``.
+
+The target fails when it cannot run. A missing tool or netlist stops the
+build, and a crash, a case without a result line or a time-out fails the case.
+To see the check fail, we inverted the INIT of one LUT4 of the link framer's
+CRC term (``link.framer.term_LUT4_Z``, 16'hfffc to 16'h0003) in a copy of the
+netlist and ran the case on that copy with ``NETLIST_FILE``. The receiver
+rejected the packets on their payload CRC, and the case failed with "link
+counted 36 packets, receiver 0".
+
+The run is a functional simulation with zero delays. It leaves out:
+
+* timing, for which the place and route runs stand,
+* X, since Verilator has two states and every cell model starts at its
+  initial value (flip-flops at their set or reset value, RAM at zero),
+* the simulation-only link order check of ``link_scheduler``, which synthesis
+  drops,
+* everything that ``short_frames`` does not drive: resets after power-up,
+  receive clock loss, the trace and SDRAM read-back, PAUSE, MDIO and the flash.
+
+Four-state run
+--------------
+
+``make four-state`` runs the RTL of the whole top level in Icarus Verilog with
+X kept and requires that no control output is unknown once reset has ended.
+Icarus 13 stops on the RTL itself, in ten files, on statements it cannot parse
+and on packed array parameters. Yosys therefore elaborates the RTL with
+``read_slang`` as synthesis does (``scripts/four_state.tcl``), keeps the
+processes, maps no technology, turns its bitwise multiplexer cells into gates
+and writes Verilog for Icarus. The vendor cells stay instances and come from
+``tb/primitives``, except USRMCLK, whose model shows its pin through a package
+that Icarus cannot assign. A bare cell in ``tests/four_state`` stands in for
+it, and its two inputs are checked in place of the pin.
+
+The testbench (``tests/four_state/four_state.sv``) drives the 25 MHz
+oscillator, holds the reset button for 2 us, runs both receive clocks from time
+0 (port 1 125 ppm fast) and the bridge's 60 MHz clock. The bridge chip has
+nothing to send and room for every byte, and drives the data bus only while
+OE# is low. MDIO has its pull-up, and the SDRAM and the flash never drive. No
+register is written, so the trace stays off and the SDRAM controller only
+initializes and refreshes. Reset has ended when every domain is out of reset,
+the state in which register 0x0002 reads 0, which the receive and bridge
+clocks' 1 ms of presence reach at 1,002.076 us. From then on every change of a
+checked output is checked 1 ps later for 60 us, and from 5 us after reset
+each port receives four good frames (64 to 364 bytes on port 0, 1,518 to 618
+bytes on port 1). The run fails unless both MACs commit all four.
+
+=========================================== ===================================
+Outputs                                     Checked
+=========================================== ===================================
+``rgmii0_txc``, ``rgmii0_tx_ctl``           X or Z, always
+``rgmii1_txc``, ``rgmii1_tx_ctl``           X or Z, always
+``rgmii0_txd``, ``rgmii1_txd``              X or Z while that port's TX_CTL is
+                                            high
+``phy_mdc``, ``phy_mdio`` with its pull-up  X or Z, always
+``phy0_reset_n``, ``phy1_reset_n``          X or Z, always
+``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``    X or Z, always
+``usb_siwu_n``                              X or Z, always
+``usb_data``                                X only, Z being a released bus
+``lvds_clk``, ``lvds_data``                 X or Z, always, because the lanes
+                                            have no enable and carry idle words
+SDRAM clock, CKE and command pins           X or Z, always
+``sdram_dqm``, ``sdram_ba``, ``sdram_a``    X or Z, always
+``sdram_dq``                                X only
+``flash_cs_n``                              X or Z, always
+``flash_mosi``                              X or Z while CS# is low
+flash clock at USRMCLK                      X or Z on USRMCLKTS, and on
+                                            USRMCLKI while USRMCLKTS is low
+``led``                                     X or Z, always
+=========================================== ===================================
+
+No output port is left out. The data lines are checked only while their
+enables are on, and the two bidirectional buses for X alone.
+
+On commit 7ac11c3 the run passes in 5 min 26 s, 15,001 checks from 1,002.076
+to 1,062.076 us with no unknown output. To see the check fail, we removed the
+reset of ``reset_hold`` in a copy of ``mdio_master``, a register that sets the
+PHY reset pins. The run failed with ``unknown: phy0_reset_n, phy1_reset_n at
+1002.076 us`` and every one of its 15,001 checks finding an unknown output. A
+missing tool, a failed elaboration or compile, a run without a result line or
+one past 3,600 s fails as well.
+
+The run leaves out:
+
+* outputs before reset has ended,
+* X on inputs. With RXF# left floating the run still passed, because the
+  processes that yosys writes, like the RTL, take the else branch of an ``if``
+  on X. The run therefore shows registers without a reset, not how X on a pin
+  spreads,
+* the host, grants, the trace, SDRAM reads, PAUSE, MDIO transfers, the flash
+  and every reset after power-up, none of which the run drives,
+* the simulation-only assertions, which the elaboration drops.
+
+Icarus's ``$isunknown`` reports a concatenation of known bits as unknown, so
+the checks use a reduction instead.
 
 Not covered
 -----------

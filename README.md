@@ -48,6 +48,8 @@ the core generically with the ASIC wrappers, and plants the faults of
 | `make model` | the Murphi models (Debian package `rumur`) |
 | `make flash-image SEED=n` | both bitstreams and the combined flash image, with its layout check |
 | `make order-fault` | the earliest-deadline-first check against a planted fault |
+| `make netlist-smoke` | `short_frames` of the top-level testbench on the synthesized netlist |
+| `make four-state` | the whole RTL in Icarus with X kept, no control output unknown after reset |
 
 `build/` holds every output and can be a link to a cache folder.
 
@@ -68,6 +70,8 @@ changes that `runs/pnr-full-6.md` asks for.
 | Unit testbenches | 15 passed, 0 failed | `make unit`, on commit 722381c |
 | Top-level testbench, short set (CI) | 57 passed, 0 failed, four of them damaged cases that must be caught | `make sim-short`, on commit 722381c |
 | Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 116680e |
+| Netlist smoke test | `short_frames` passes on the synthesized netlist of the whole design as on the RTL (1.804 ms, 36 packets, 130.664 us to spare at the pins) | `make netlist-smoke`, `runs/netlist-smoke.md`, on commit 0d3fac0 |
+| Four-state run of the whole RTL in Icarus | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,001 checks | `make four-state`, `runs/four-state.md`, on commit 7ac11c3 |
 | RTL line coverage of the short set | 95.9% (4,874 of 5,080 lines) | `make coverage`, on commit 116680e |
 | Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, on commit 722381c |
 | Full-length rate runs, both ports at line rate, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost | `make rate`, `runs/rate-*.md`, on commit 60d1d4b |
@@ -186,9 +190,15 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
 - **Needs a board, not checked:** that the device boots the fallback image
   when the main image fails its check, the flash's size and type (the layout
   assumes 128 Mbit), and the fallback with a real bridge chip.
-- **Release items not done:** the netlist smoke test, the four-state Icarus
-  run of the whole design, and a report of the crossings' routed delays
+- **Release items not done:** a report of the crossings' routed delays
   beyond the synchronizer bound above.
+- **The netlist and four-state checks are narrow.** The netlist smoke test
+  runs one case with zero delays and two-state values. The four-state run
+  drives no host traffic and checks nothing before reset has ended, and
+  because the RTL's processes take the else branch of an `if` on X, it shows
+  registers without a reset rather than X arriving at a pin (a floating RXF#
+  still passes). The top-level testbench document describes both in its
+  sections Netlist smoke test and Four-state run.
 - **Repeated code not mended:** the flash access and `USRMCLK` wiring of
   the fallback top level and the main one (one small wrapper module could
   serve both), the near-identical input and output register models in
