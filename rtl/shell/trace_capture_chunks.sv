@@ -235,7 +235,7 @@ module trace_capture_chunks
   logic [3:0] flush_channel;
   logic [2:0] step;                // of a part's sequence
   logic       sequence_loss;       // the sequence writes a loss record
-  logic       sequence_end;
+  logic       sequence_end;        // registered, from the step and loss it follows
   logic       sequence_consume;
   logic       sequence_write;      // the step writes a record word
   logic       write_start;         // a record begins with this word
@@ -331,10 +331,16 @@ module trace_capture_chunks
   logic [3:0] boundary;
 
   always_comb begin
-    sequence_end     = step == (sequence_loss ? 3'd6 : 3'd4);
     sequence_consume = step == 3'd3 && !admitted || sequence_end && admitted;
     consume          = doing_input || doing_sequence && sequence_consume;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n)
+      assert (sequence_end == (step == (sequence_loss ? 3'd6 : 3'd4)))
+        else $error("trace chunks: sequence end %b at step %0d, loss %b", sequence_end, step, sequence_loss);
+`endif
 
   // Flush, fill and close, worked out every cycle and used only after two
   // cycles without an operation, so nothing they depend on has changed.
@@ -838,6 +844,7 @@ module trace_capture_chunks
       lowest_taken  <= 1'b0;
       step          <= '0;
       sequence_loss <= 1'b0;
+      sequence_end  <= 1'b0;
       part_captured <= 1'b0;
       parts_lost    <= '0;
     end else begin
@@ -908,7 +915,9 @@ module trace_capture_chunks
 
       // Part sequence
       if (doing_sequence) begin
-        step <= sequence_consume ? 3'd0 : step + 3'd1;
+        step         <= sequence_consume ? 3'd0 : step + 3'd1;
+        sequence_end <= (sequence_consume ? 3'd0 : step + 3'd1) ==
+                        ((step == 3'd0 ? current_loss : sequence_loss) ? 3'd6 : 3'd4);
         if (step == 3'd0) begin
           sequence_loss <= current_loss;
           loss_time     <= core_time;
