@@ -164,6 +164,7 @@ checks: timing-test hold-probe
 
 timing-test:
 	python3 scripts/test_timing.py
+	python3 scripts/test_routed_margins.py
 
 hold-probe:
 	tests/hold/run.sh $(abspath $(BUILD))/hold
