@@ -26,6 +26,9 @@ python3 scripts/timing.py "$out/report.json" --log="$out/nextpnr.log" || exit 1
 python3 scripts/crossing_delays.py "$out/top.sdf" > "$out/crossings.txt" \
   || { cat "$out/crossings.txt"; echo "pnr seed $seed: crossing delays failed"; exit 1; }
 tail -1 "$out/crossings.txt"
+python3 scripts/routed_margins.py "$out/top.sdf" "$out/routed.json" > "$out/margins.txt" \
+  || { grep FAIL "$out/margins.txt"; tail -1 "$out/margins.txt"; echo "pnr seed $seed: routed margins failed"; exit 1; }
+tail -1 "$out/margins.txt"
 python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || exit 1
 grep -A1 "Critical path report" "$out/nextpnr.log" > /dev/null || { echo "pnr seed $seed: no critical path section"; exit 1; }
 echo "pnr seed $seed: nextpnr exit $status"
