@@ -1072,7 +1072,10 @@ select high between transfers       150       100        50
 
 The hold of the captured MISO rests on the shortest ``USRMCLK`` path, and the
 hold of MOSI on the longest. Both are assumptions to be measured on the
-board. nextpnr treats the global clock as ideal, so the clock tree's skew
+board. The tables leave out the flash clock's own register and its route to
+``USRMCLK``, which took 5.0 to 6.6 ns in the runs of commit 80e1b96. With
+them, MOSI misses its hold by up to 2.22 ns (Pins and banks, section Routed
+margins). nextpnr treats the global clock as ideal, so the clock tree's skew
 between the fabric register and the I/O cells is not in these figures.
 
 Flash layout
@@ -1393,17 +1396,53 @@ constant input, asynchronous set   6        5.027            -
 PLL lock                           1        7.734            -
 ================================== ======== ================ ============
 
-The bound leaves out:
+``scripts/routed_margins.py`` runs after it and fails the run on a negative
+margin. It follows every routed path from a register, a block RAM output or a
+LUT RAM write clock through the logic, with the delays of the SDF and the
+cells and settings of the routed netlist. Besides the input captures (Pins
+and banks, section Routed margins), it bounds resets and crossing data.
 
-* The input capture of the RGMII and bridge pins. nextpnr's SDF gives the
-  global clock 0 ps into every I/O register and fixed 100 and 500 ps inside
-  it, so these paths rest on the pin plan's budget and its assumed figures.
-* The release of asynchronous resets and sets (recovery and removal), which
-  the SDF does not time.
-* The data of the FIFO RAMs and the held fields of the register crossings,
-  which are read two or more destination cycles after a synchronized pointer
-  or request says they are written. We did not measure their routes.
-* The SDRAM read capture, which is not built.
+* An asynchronous set or reset released by a register of its own clock must
+  arrive its recovery time (0.29 ns at most in a slice) and 0.30 ns (a) of
+  clock skew before the next edge, and the skew after the edge that
+  releases it. nextpnr also times the recovery side as a setup path.
+* A set or reset released from another clock or a pin is accepted only into
+  a reset synchronizer, that is a stage that loads a constant, or one that
+  loads such a stage under the same reset. The clock loss detector's count is
+  the one exception. It runs free, so bits that leave reset on different
+  edges only move its first beat.
+* A path from one clock into a register of another must end in a
+  synchronizer's first stage or belong to a listed crossing. The register
+  access fields and the trace read count are taken on the edge after their
+  request's second synchronizer stage, and the refusal FIFO's LUT RAM is read
+  on the edge after its write pointer's second stage. Each therefore has two
+  destination cycles, less the path, the register's setup and the skew on
+  either side.
+* The block RAM FIFOs have no routed path between their ports. Each block is
+  written no later than the edge that moves its write pointer and read two
+  or more read cycles later, and the check requires every block with ports
+  on two clocks to be one of them.
+
+On the routed SDF of commit 80e1b96, seeds 1 to 4:
+
+================================= ============= ==================
+Paths                             Worst margin  Negative on seeds
+================================= ============= ==================
+reset recovery, eth_clk           -1.12 ns      1 and 2
+reset recovery, other clocks      1.07 ns       none
+reset removal                     0.52 ns       none
+register access fields            12.35 ns      none
+trace read count                  13.33 ns      none
+refusal FIFO LUT RAM              31.67 ns      none
+================================= ============= ==================
+
+The eth_clk recovery paths also fail nextpnr's setup analysis in those runs,
+where eth_clk misses its target. The bounds leave
+out the hold side of crossing data, which rests on the handshake holding the
+fields until the answer arrives, and the timing between the two ports of a
+block RAM, which the timing database does not give. The clock insertion of
+every global clock stays 0 ns as nextpnr models it, with the assumed skew on
+top.
 
 ASIC build
 ----------

@@ -387,6 +387,58 @@ the fabric adds 0.35 to 1.06 ns of routing in a trial place and route of the
 bridge pins. That only widens the hold margin and leaves at least 4.9 ns for
 setup.
 
+Routed margins
+--------------
+
+After every place and route, ``scripts/routed_margins.py`` works out the
+setup and hold margin of each input capture above from the routed design, and
+a negative margin fails the run. The capture register, its clock and the
+``DELAYG`` setting come from the routed netlist, and the routes into and out
+of the I/O cells from the SDF that nextpnr writes. Buffers and I/O registers
+come from the timing database. The figures marked (a) here and in the
+specification's SDRAM pin timing and flash interface timing complete each
+budget. The flash's select and MOSI are checked as well, because the flash
+samples them on a clock that nextpnr routes through the fabric.
+
+nextpnr gives every global clock 0 ns in the SDF. The clock insertion of a
+capture from a PCLK pin therefore stays the 2.5 to 3.0 ns (a) of the bridge
+table, and we allow 0.30 ns (a) of skew between any two cells on one global
+clock. The check only confirms that each capture register is clocked by the
+global buffer of its own clock. A listed pin without its register in the I/O
+cell fails, and so does a delay setting without a delayed path.
+
+The RGMII capture needs 41 to 94 ``DELAYG`` steps against the PHY's 1.2 ns
+window. Fewer fail hold and more fail setup, and 68 steps leave 0.68 ns on
+each side. ``SCLK_CENTERED`` gives 39 steps in nextpnr, which misses hold by
+0.05 ns. The routed netlist has no delay at all, because the synthesis front
+end passes the cell library's default ``DEL_VALUE`` of 0 on with the mode,
+and nextpnr takes a given value over the mode.
+
+The flash clock leaves a register in the fabric and reaches ``USRMCLK``
+after 5.0 to 6.6 ns of routing in the runs below. We add that ahead of the assumed 2 to 9 ns of
+``USRMCLK`` itself, and MOSI then changes before the flash's assumed 5 ns of
+hold have passed.
+
+Worst margins in ns on the routed SDF of commit 80e1b96, seeds 1 to 4:
+
+============================== ======= =======
+Capture                        Setup   Hold
+============================== ======= =======
+RGMII receive, 10 inputs       2.37    -1.02
+Bridge inputs, 10              5.56    0.99
+SDRAM read data, 32            0.93    2.57
+Flash MISO                     7.67    7.79
+Flash select, at the flash     48.26   14.44
+Flash MOSI, at the flash       17.93   -2.22
+============================== ======= =======
+
+The MDIO read sample reaches its fabric register after at most 2.3 ns of
+routing in those runs, far inside its 100 ns, and is not bounded by the
+check. The outputs to the SDRAM and the PHYs leave I/O cell registers next
+to their forwarded clocks, so only the I/O cells' own fixed delays, alike on
+clock and data, enter their budgets. The run record "Hold analysis of
+nextpnr-ecp5" keeps these runs and the bad inputs that the check failed on.
+
 Pin table
 ---------
 

@@ -30,7 +30,8 @@ The test command, which CI runs, is
     make test
 
 It checks the documents and the pin plan, runs the reference model's unit
-tests, the timing parser's tests and the hold probe, lints the core in the
+tests, the tests of the timing parser and of the routed margin check, and the
+hold probe, lints the core in the
 FPGA and ASIC builds and the whole top level, runs fifteen unit testbenches
 and the short top-level set in Verilator against the reference model,
 synthesizes and packs the whole design and the fallback image, synthesizes
@@ -137,14 +138,25 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   and meets core_clk (51.8 MHz) and usb_clk (66.4 MHz), but eth_clk reaches
   80.8 MHz on a routing path in the trace chunk builder, and its seed 2 was
   stopped at iteration 214 with overuse rising.
-- **Hold is bounded only in part.** nextpnr 0.11.1 runs a hold analysis on
-  the ECP5 but applies the clock offset with the wrong sign between related
-  clocks and has no clock term inside one clock, so its count says nothing
-  (`runs/hold-method.md`, `make hold-probe`). `scripts/crossing_delays.py`
-  bounds the synchronizer first stages and Gray-bus skew of every crossing
-  from the routed SDF of each run. The RGMII, bridge and SDRAM input captures,
-  reset recovery and removal, FIFO RAM data and register-crossing data fields
-  are not bounded by it.
+- **Three routed margins are negative, and hold rests partly on assumed
+  figures.** nextpnr 0.11.1 runs a hold analysis on the ECP5 but applies the
+  clock offset with the wrong sign between related clocks and has no clock
+  term inside one clock, so its count says nothing (`runs/hold-method.md`,
+  `make hold-probe`). After each place and route, `scripts/crossing_delays.py`
+  bounds the synchronizer first stages and Gray-bus skew of every crossing,
+  and `scripts/routed_margins.py` bounds the input captures against the pin
+  plan's budgets, reset recovery and removal and the data of every crossing.
+  On the four seeds of commit 80e1b96 the RGMII captures miss hold by 1.02 ns,
+  because the front end hands nextpnr the cell library's `DEL_VALUE` of 0 with
+  `SCLK_CENTERED` and the inputs get no delay. They need 41 to 94 delay steps
+  in `USER_DEFINED` mode (68 balance the margins), an RTL change. The flash
+  clock's route from its fabric register to `USRMCLK` (5.0 to 6.6 ns) makes
+  MOSI miss its hold at the flash by up to 2.22 ns. A register kept next to
+  `USRMCLK` would turn that route into a timed usb_clk path. The eth_clk
+  resets miss recovery by 0.36 and 1.12 ns on seeds 1 and 2, which is part of
+  that clock's miss. Until these are fixed `make pnr` fails on every seed. The
+  clock insertion of the global clocks stays assumed (nextpnr gives it 0 ns),
+  and the block RAMs' cross-port timing and the MDIO sample are not bounded.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
   while the device still has room: the whole design takes 60,441 LUT4s
   against the table's 51,100 and 181 EBRs against 126. The queue
@@ -191,16 +203,14 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   tag.
 - **Assumed I/O figures:** the DELAYG step of the bridge inputs, the clock
   insertion delays, the SDRAM's tAC, tOH and board round trip (read capture
-  has 1.08 ns of setup margin), the PHY latencies and cable delay behind the
+  has 0.93 ns of setup margin in the routed design), the PHY latencies and cable delay behind the
   PAUSE marks and the flash's timing are assumed and marked (a) in the pin
-  plan and the specification. The RGMII capture relies on DELAYG in
-  SCLK_CENTERED mode, which no run measures.
+  plan and the specification.
 - **Needs a board, not checked:** that the device boots the fallback image
   when the main image fails its check, the flash's size and type (the layout
   assumes 128 Mbit), and the fallback with a real bridge chip.
-- **Release items not done:** the netlist smoke test, the four-state Icarus
-  run of the whole design, and a report of the crossings' routed delays
-  beyond the synchronizer bound above.
+- **Release items not done:** the netlist smoke test and the four-state
+  Icarus run of the whole design.
 - **Repeated code not mended:** the near-identical input and output register
   models in `tb/primitives`, and the SDRAM model self-test's repeated timing
   cases.

@@ -108,3 +108,102 @@ The SDF gives the global clock 0 ps into every I/O register and fixed
 cannot be bounded from it. Reset recovery and removal, the FIFO RAM data and
 the register crossings' held fields are not measured either, and the SDRAM
 read capture is not built.
+
+## Input captures, resets and crossing data
+
+The last section left the input captures, the resets and the data of the
+crossings unbounded, because the SDF alone cannot show them. We now read the
+routed netlist beside it. It gives each I/O cell's mode and `DELAYG` setting
+and each register's reset mode and RTL source, and the SDF gives the routes.
+`scripts/routed_margins.py` follows every path from a register, a block RAM
+output or a LUT RAM write clock through the logic and bounds the three
+classes. `scripts/pnr.sh` runs it after `crossing_delays.py` on every seed. It
+takes about 20 seconds for a 130 MB SDF and its 220 MB netlist. We developed
+it on the routed SDF of commit 845f310, seed 2, and then ran it on the routed
+SDF of commit 80e1b96, seeds 1 to 4. Both ran the settings of `pnr.sh`, but
+not the new `pnr.sh` itself, so the check ran on their outputs afterwards.
+
+```
+RGMII receive  rgmii0_rxd[0]    IDDRX1F 0     0.976  1.026     2.369   -1.021  FAIL negative margin
+bridge input   usb_rxf_n        IREG 127      4.246  4.295     5.555    0.988  ok
+SDRAM read     sdram_dq[0]      IREG 0        0.971  1.020     0.927    2.571  ok
+flash input    flash_mosi       OREG          2.937  3.811    18.353   -1.657  FAIL negative margin
+clocks.readback_eth_rst_n_TRELLIS_FF_Q                   eth_clk        88      -1.121      1.859  FAIL negative margin
+register access fields   usb_clkout  eth_clk       64    2.824    12.345  ok
+worst margins in ns: input setup 0.927, input hold -1.657, reset recovery -1.121, reset removal 0.517, crossing data 12.345; 12 failed
+```
+
+| Worst margin | Before | Commit 845f310, seed 2 | Commit 80e1b96, seeds 1 to 4 |
+|---|---|---|---|
+| RGMII capture, hold | not bounded | -1.02 ns | -1.02 ns |
+| bridge inputs, hold | pin plan only, 0.84 ns | 0.99 ns | 0.99 ns |
+| SDRAM read, setup | pin plan only, 1.08 ns | 0.93 ns | 0.93 ns |
+| flash MOSI at the flash, hold | specification only, 5.00 ns | -2.27 ns | -2.22 ns |
+| reset recovery | not bounded | -5.31 ns, eth_clk | -1.12 ns, eth_clk |
+| reset removal | not bounded | 0.66 ns | 0.52 ns |
+| crossing data | not bounded | 13.18 ns | 12.35 ns |
+
+Three causes lie behind the negative margins.
+
+The RGMII inputs get no delay at all. The synthesis front end reads the cell
+library's `DELAYG` with its default `DEL_VALUE` of 0 and passes that on with
+`DEL_MODE` `SCLK_CENTERED`, and nextpnr takes a given value over the mode. We
+placed and routed `rgmii_mac_capture` alone on the port 0 sites twice. As
+built, all five I/O cells have `DELAY.DEL_VALUE` 0. With the parameter removed
+before `synth_ecp5` (`setparam -unset DEL_VALUE t:DELAYG r:DEL_MODE=SCLK_CENTERED %i`)
+they have 39, nextpnr's value for the mode. Even 39 steps miss hold by 0.05 ns
+against the pin plan's clock insertion, and the margins balance at 68 steps in
+`USER_DEFINED` mode, as the bridge inputs already do. That is an RTL change and
+is not made here.
+
+The flash clock leaves `flash_access` in the fabric beside the bridge and is
+routed to `USRMCLK` in the corner of the die, 5.0 to 6.6 ns on the four seeds
+and 6.0 to 6.7 ns on the run of commit 845f310. The specification's flash budget
+counted only `USRMCLK`'s own assumed 2 to 9 ns, so MOSI's 5 ns of hold at the
+flash is lost. MISO only gains hold from the longer clock and keeps 7.67 ns of
+setup.
+
+The eth_clk recovery misses are nextpnr's own setup failures. On the run of
+commit 845f310 its eth_clk critical path is the reset path that the check puts at -5.31
+ns, that is the same 13.01 ns with 0.3 ns of skew added:
+
+```
+Info:   clk-to-q  0.40  0.40 Source clocks.eth_domain.rst_n_TRELLIS_FF_Q.Q
+Info:    routing  4.78  5.17 Net eth_rst_n (20,44) -> (98,9)
+Info:      logic  0.18  5.35 Source crossing[4].register_crossing.target_rst_n_LUT4_D.F
+Info:    routing  7.37  12.72 Net crossing[4].register_crossing.target_rst_n_LUT4_D_Z (98,9) -> (6,79)
+Info:      setup  0.29  13.01 Source tx0.tx_enable_TRELLIS_FF_Q.LSR
+```
+
+Releases from another clock go into 24 reset synchronizer stages and into the
+nine bits of the three clock loss detectors' counts, which run free. The
+crossing data are 473 bits in twelve groups, one of them the refusal FIFO's
+LUT RAM, with 12.3 ns or more to spare against two destination cycles. The 24
+block RAMs with ports on two clocks all belong to the listed FIFOs. All five
+runs give these same counts.
+
+We saw the check fail on these bad inputs:
+
+| Bad input | Result |
+|---|---|
+| one register access field routed in 20 ns, doctored SDF | `register access fields usb_clkout eth_clk 64 20.395 -5.226 FAIL negative margin` |
+| the pad-to-I/O-cell arc of `sdram_dq[5]` removed | `FAIL sdram.dq_bit[5].buffer does not reach an I/O cell` |
+| an unknown line in the SDF | `unparsed line: (INTERCONNECT a b (1:2:3))`, exit 1 |
+| `DEL_VALUE` 0 planted on `usb_rxf_n` in the netlist | hold -2.187 ns, where the pin plan puts the undelayed input at -2.34 ns without the I/O cell's own 0.15 ns |
+| the `DELAYG` steps left out of the hold side, in a copy of the script | `scripts/test_routed_margins.py` fails 1 of 13 cases |
+| every reset release taken as a synchronizer, in a copy of the script | the same test fails 1 of 13 cases |
+
+The unit test (`make timing-test`, in `make test`) builds a small routed
+design with every listed capture and crossing and plants a missing delay, a
+long flash clock route, a late reset, a release into logic, an unlisted
+crossing and block RAM, a crossing with no path, a missing pin, a register
+outside its I/O cell, an unparsed line, an SDF without interconnect and a
+netlist from another run.
+
+Not checked: the clock insertion of every global clock, which the SDF gives
+as 0 ns and which stays the pin plan's assumption with 0.30 ns of skew; the
+timing between the two ports of a block RAM; the hold side of crossing data,
+which the handshakes hold; the MDIO read sample, which is listed with its
+2.1 to 7.8 ns of routing but not bounded. The check matches crossings by the
+RTL source of their registers, so a renamed source file makes it fail rather
+than pass.
