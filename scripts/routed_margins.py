@@ -11,7 +11,7 @@ LPF = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "constraint
 
 # ASSUMED FIGURES (a)
 # Taken from the pin plan and the specification's pin timing, in ps. The
-# clock tree figure is the bridge's, which holds for any PCLK pin.
+# bridge's clock tree figure serves every PCLK pin.
 CLOCK_TREE = (2500, 3000)            # PCLK pin to an I/O cell's clock
 DELAY_STEP = 25                      # one DELAYG step
 GLOBAL_SKEW = 300                    # between two cells on one global clock
@@ -27,8 +27,8 @@ FLASH_INPUT = {"flash_mosi": (2000, 5000), "flash_cs_n": (5000, 5000)}   # setup
 
 # HANDSHAKE CYCLES
 # usb_clk cycles between the flash's launching edge and the capturing or
-# changing edge, from flash_access: the bit is captured when its high phase
-# ends, MOSI changes with the falling clock a cycle after the rise, select
+# changing edge, from flash_access. A bit is captured when its high phase
+# ends, MOSI changes with the falling clock a cycle after the rise, and select
 # falls three cycles before the first rise and rises two after the last.
 MISO_CYCLES = 2
 FLASH_SETUP_CYCLES = {"flash_mosi": 1, "flash_cs_n": 3}
@@ -37,19 +37,18 @@ FLASH_HOLD_CYCLES = {"flash_mosi": 1, "flash_cs_n": 2}
 # First stages named as crossing_delays.py finds them are bounded there.
 FIRST_STAGE = re.compile(r"^.*meta_TRELLIS_FF_Q(?:_\d+)?$")
 
-# Data that crosses beside a synchronized request or pointer. Each is taken
-# at least two destination cycles after its launch: the request or pointer
-# passes two registers, and the data register loads on the edge after the
-# second. (capture source, launch source) are RTL files or, for LUT RAM,
-# the instance path of the memory.
+# Data that crosses beside a synchronized request or pointer. The request or
+# pointer passes two registers and the data register loads on the edge after
+# the second, so the data has two destination cycles. The sources are RTL
+# files, or for LUT RAM the capture's name and the memory's instance path.
 CROSSING_FIELDS = [
     ("register access fields", "reg_crossing.sv", "reg_crossing.sv", 2),
     ("trace read count", "trace_capture_ring.sv", "trace_capture_readback.sv", 2),
     ("FIFO RAM in LUTs", "ram_data", ".distributed.memory", 2),
 ]
 BLOCK_RAM_FIFOS = [
-    ("cdc_fifo block RAM", re.compile(r"\.block\.memory"), 2),
-    ("MAC frame FIFO lane", re.compile(r"^mac[01]\.fifo\.lanes\[\d+\]\.memory"), 2),
+    ("cdc_fifo block RAM", re.compile(r"\.block\.memory")),
+    ("MAC frame FIFO lane", re.compile(r"^mac[01]\.fifo\.lanes\[\d+\]\.memory")),
 ]
 
 # The watched clock's count restarts from wherever its bits leave reset, which
@@ -566,6 +565,8 @@ def crossing_fields(sdf, design, arrivals, periods):
                 if matched:
                     rule = (name, cycles)
                     break
+            # The timing database, and nextpnr's SDF after it, give a slice's M
+            # input its time as hold with no setup, so the larger one is used.
             margin = None
             if rule:
                 margin = rule[1] * periods[clock] - most - max(setup, hold) - 2 * GLOBAL_SKEW
@@ -578,7 +579,7 @@ def crossing_fields(sdf, design, arrivals, periods):
         clocks = {arrivals.clock_of.get(f"{instance}/{pin}") for pin in ("CLKA", "CLKB")} - {None}
         if len(clocks) < 2:
             continue
-        rule = next(((name, cycles) for name, pattern, cycles in BLOCK_RAM_FIFOS if pattern.search(instance)), None)
+        rule = next((name for name, pattern in BLOCK_RAM_FIFOS if pattern.search(instance)), None)
         blocks.append((instance, " and ".join(sorted(clocks)), rule))
     return rows, blocks, inputs
 
@@ -645,10 +646,10 @@ def report_crossings(fields, blocks, inputs):
             failed += 1
     for instance, clocks, rule in sorted(blocks):
         print(f"{instance:40s} {clocks:28s} "
-              f"{f'{rule[0]}, written no later than its pointer moves' if rule else 'FAIL not a listed crossing'}")
+              f"{f'{rule}, written no later than its pointer moves' if rule else 'FAIL not a listed crossing'}")
         failed += rule is None
-    for name, _, _ in BLOCK_RAM_FIFOS:
-        if not any(rule and rule[0] == name for _, _, rule in blocks):
+    for name, _ in BLOCK_RAM_FIFOS:
+        if not any(rule == name for _, _, rule in blocks):
             print(f"FAIL no block RAM found for {name}")
             failed += 1
     for capture, source, most in inputs:
