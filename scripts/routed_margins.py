@@ -499,12 +499,20 @@ def flash_input(sdf, database, port, pad, outputs, periods):
 
 
 # RESETS
-def synchronizer_stage(sdf, instance):
+def asynchronous(design, instance, pin):
+    if pin == "LSR":
+        return design.parameter(instance, "SRMODE") == "ASYNC"
+    return pin in ("RSTA", "RSTB") and design.parameter(instance, "RESETMODE") == "ASYNC"
+
+
+def synchronizer_stage(sdf, instance, pin):
     # A reset synchronizer stage loads a constant, or the stage before it
     # when that stage shares its reset.
-    reset = sdf.driver(f"{instance}/LSR")[0]
-    for pin in ("M", "DI"):
-        sources = sdf.into.get(f"{instance}/{pin}")
+    if sdf.kinds.get(instance) != "TRELLIS_FF":
+        return False
+    reset = sdf.driver(f"{instance}/{pin}")[0]
+    for data in ("M", "DI"):
+        sources = sdf.into.get(f"{instance}/{data}")
         if not sources:
             continue
         source = sources[0][0].rsplit("/", 1)[0]
@@ -520,10 +528,10 @@ def resets(sdf, design, arrivals, periods):
     crossings = []
     domains, needed = set(), set()
     for instance, pin, clock, setup, hold in arrivals.capture_pins():
-        if pin != "LSR" or design.parameter(instance, "SRMODE") != "ASYNC":
+        if not asynchronous(design, instance, pin):
             continue
         needed.add(clock)
-        for launch, (least, most, origin) in arrivals.at.get(f"{instance}/LSR", {}).items():
+        for launch, (least, most, origin) in arrivals.at.get(f"{instance}/{pin}", {}).items():
             if launch == clock:
                 key = origin.rsplit("/", 1)[0]
                 group = groups.setdefault(key, [clock, 0, None, None])
@@ -537,7 +545,7 @@ def resets(sdf, design, arrivals, periods):
             sources = design.source(instance)
             reason = next((text for name, text in FREE_RUNNING if name in sources), None)
             if reason is None:
-                reason = "reset synchronizer" if synchronizer_stage(sdf, instance) else None
+                reason = "reset synchronizer" if synchronizer_stage(sdf, instance, pin) else None
             crossings.append((instance, clock, launch, origin, reason))
     return groups, crossings, needed - domains
 
@@ -546,7 +554,7 @@ def resets(sdf, design, arrivals, periods):
 def crossing_fields(sdf, design, arrivals, periods):
     rows, inputs = [], []
     for instance, pin, clock, setup, hold in arrivals.capture_pins():
-        if pin == "LSR" and design.parameter(instance, "SRMODE") == "ASYNC":
+        if asynchronous(design, instance, pin):
             continue
         for launch, (least, most, origin) in arrivals.at.get(f"{instance}/{pin}", {}).items():
             if launch == clock or pin == "M" and FIRST_STAGE.match(instance):
