@@ -120,8 +120,9 @@ output or a LUT RAM write clock through the logic and bounds the three
 classes. `scripts/pnr.sh` runs it after `crossing_delays.py` on every seed. It
 takes about 20 seconds for a 130 MB SDF and its 220 MB netlist. We developed
 it on the routed SDF of commit 845f310, seed 2, and then ran it on the routed
-SDF of commit 80e1b96, seeds 1 to 4. Both ran the settings of `pnr.sh`, but
-not the new `pnr.sh` itself, so the check ran on their outputs afterwards.
+SDF of commit 80e1b96, seeds 1 to 4. Those runs were made before the check
+joined `pnr.sh`, and it ran on their outputs afterwards. No new run of the
+complete design was made for this record.
 
 ```
 RGMII receive  rgmii0_rxd[0]    IDDRX1F 0     0.976  1.026     2.369   -1.021  FAIL negative margin
