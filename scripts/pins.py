@@ -292,8 +292,9 @@ Interface           Budget
 RGMII receive       RGMII-ID PHY, data centred on RXC with 1.2 ns setup and
                     hold at the pins (a). RXC enters a PCLK pin and the
                     global clock. Each data and control input passes a
-                    ``DELAYG`` in ``SCLK_CENTERED`` mode, which matches the
-                    clock injection delay, before its ``IDDRX1F``.
+                    ``DELAYG`` of 68 steps in ``USER_DEFINED`` mode, which
+                    centres the window on the clock after its injection
+                    delay, before its ``IDDRX1F``.
 RGMII transmit      TXD and TX_CTL leave ``ODDRX1F`` cells on ``eth_clk``,
                     and TXC leaves one more ``ODDRX1F`` driven high for the
                     rising half and low for the falling half, so clock and
@@ -409,15 +410,17 @@ cell fails, and so does a delay setting without a delayed path.
 
 The RGMII capture needs 41 to 94 ``DELAYG`` steps against the PHY's 1.2 ns
 window. Fewer fail hold and more fail setup, and 68 steps leave 0.68 ns on
-each side. ``SCLK_CENTERED`` gives 39 steps in nextpnr, which misses hold by
-0.05 ns. The routed netlist has no delay at all, because the synthesis front
-end passes the cell library's default ``DEL_VALUE`` of 0 on with the mode,
-and nextpnr takes a given value over the mode.
+each side, so the inputs use 68 steps in ``USER_DEFINED`` mode.
+``SCLK_CENTERED`` gives 39 steps in nextpnr, which misses hold by 0.05 ns,
+and the runs of commit 80e1b96 had no delay at all, because the synthesis
+front end passes the cell library's default ``DEL_VALUE`` of 0 on with the
+mode and nextpnr takes a given value over the mode.
 
 The flash clock leaves a register in the fabric and reaches ``USRMCLK``
-after 5.0 to 6.6 ns of routing in the runs below. We add that ahead of the assumed 2 to 9 ns of
-``USRMCLK`` itself, and MOSI then changes before the flash's assumed 5 ns of
-hold have passed.
+after 5.0 to 6.6 ns of routing in the runs of commit 80e1b96. We add that
+ahead of the assumed 2 to 9 ns of ``USRMCLK`` itself, and MOSI then changed
+before the flash's assumed 5 ns of hold had passed. The register is now held
+in a box beside ``USRMCLK``.
 
 Worst margins in ns on the routed SDF of commit 80e1b96, seeds 1 to 4:
 

@@ -22,14 +22,16 @@ REGIONS = [
     ("scheduler", 27, 8, 56, 42, ("core.scheduler.",)),
     ("sdram_control", 70, 1, 115, 20, ("sdram.sequencer.", "trace.ring.", "trace.readback.", "trace.toggle_sync.")),
     ("sdram", 4, 1, 122, 24, ("sdram.", "trace.")),
+    ("flash_clock", 1, 88, 6, 94, ("flash.access.flash_clock",)),
     ("bridge", 98, 26, 125, 56, ("bridge.", "bridge_pins.", "flash.")),
 ]
 
 # The flash access's stages toward its pins and USRMCLK in the far corner
-# stay free, so the placer can put them on the way.
+# stay free, so the placer can put them on the way. The flash clock's own
+# register sits beside USRMCLK (X0/Y95), because its route to the cell adds
+# to the clock's delay at the flash and so takes from MOSI's hold there.
 FREE = tuple(f"flash.access.{name}" for name in
-             ("select_stage", "data_stage", "clock_stage", "clock_off_stage",
-              "flash_clock", "miso_stage"))
+             ("select_stage", "data_stage", "clock_stage", "clock_off_stage", "miso_stage"))
 
 # Cells already tied to a pin site or a clock resource keep that site.
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")

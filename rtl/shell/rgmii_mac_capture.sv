@@ -12,10 +12,14 @@ module rgmii_mac_capture (
 
   assign pins = {rx_ctl, rxd};
 
-  // The PHY centres data on RXC, and the input delay in SCLK_CENTERED mode
-  // matches the data to the clock's injection delay through the PCLK pin.
+  // The PHY centres data on RXC, and a fixed delay of 68 steps puts that
+  // centre on the clock after its injection delay through the PCLK pin. The
+  // SCLK_CENTERED mode is not used, because synthesis passes the library's
+  // default value of 0 along with it and nextpnr takes the value.
+  localparam int INPUT_DELAY = 68;
+
   for (genvar i = 0; i < 5; i++) begin : bit_capture
-    DELAYG #(.DEL_MODE("SCLK_CENTERED")) delay (
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY)) delay (
       .A (pins[i]),
       .Z (delayed[i])
     );
