@@ -5,10 +5,8 @@
 # region holds at least one of them for its units' FIFOs.
 # The bridge pins lie on the right edge at rows 35 to 44. The trace shares
 # the SDRAM strip, because a box of its own (x 40 to 100) left the router
-# with its overuse rising again on seed 1.
-# The SDRAM sequencer, the trace ring and its read-back get a smaller box
-# inside the strip near the command pins, because spread along the strip
-# their paths took 1.2 to 2 ns a hop.
+# with its overuse rising again on seed 1, and a box for the SDRAM sequencer
+# and the trace ring near the command pins did the same on all four seeds.
 # The transmitters and the MDIO master sit with the RGMII pins below the
 # receivers. The link scheduler gets a box beside the link, because left free
 # its holding registers spread toward the four segmenters and its pick routed
@@ -20,7 +18,6 @@ REGIONS = [
     ("resets", 1, 43, 30, 94, ("clocks.",)),
     ("ethernet", 1, 43, 30, 94, ("tx0.", "tx1.", "management.")),
     ("scheduler", 27, 8, 56, 42, ("core.scheduler.",)),
-    ("sdram_control", 70, 1, 115, 20, ("sdram.sequencer.", "trace.ring.", "trace.readback.", "trace.toggle_sync.")),
     ("sdram", 4, 1, 122, 24, ("sdram.", "trace.")),
     ("flash_clock", 1, 88, 6, 94, ("flash.access.flash_clock",)),
     ("bridge", 98, 26, 125, 56, ("bridge.", "bridge_pins.", "flash.")),

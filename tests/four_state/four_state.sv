@@ -184,8 +184,8 @@ module four_state;
     if (driven_unknown(sdram_dq)) report("sdram_dq", $realtime);
     if (unknown_bits(flash_cs_n)) report("flash_cs_n", $realtime);
     if (!flash_cs_n && unknown_bits(flash_mosi)) report("flash_mosi", $realtime);
-    if (unknown_bits(dut.flash_clock_pin.USRMCLKTS) ||
-        (!dut.flash_clock_pin.USRMCLKTS && unknown_bits(dut.flash_clock_pin.USRMCLKI)))
+    if (unknown_bits(dut.\flash.clock_pin .USRMCLKTS) ||
+        (!dut.\flash.clock_pin .USRMCLKTS && unknown_bits(dut.\flash.clock_pin .USRMCLKI)))
       report("flash clock (USRMCLK)", $realtime);
     if (unknown_bits(led)) report("led", $realtime);
     if (found)
@@ -197,7 +197,7 @@ module four_state;
            phy_mdc, phy_mdio, phy0_reset_n, phy1_reset_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n,
            usb_data, lvds_clk, lvds_data, sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
            sdram_we_n, sdram_dqm, sdram_ba, sdram_a, sdram_dq, flash_cs_n, flash_mosi,
-           dut.flash_clock_pin.USRMCLKTS, dut.flash_clock_pin.USRMCLKI, led, checking)
+           dut.\flash.clock_pin .USRMCLKTS, dut.\flash.clock_pin .USRMCLKI, led, checking)
     if (checking)
       #1 check_outputs();
 
