@@ -236,7 +236,7 @@ module trace_capture_chunks
   logic [2:0] step;                // of a part's sequence
   logic       sequence_loss;       // the sequence writes a loss record
   logic       sequence_end;        // registered, from the step and loss it follows
-  logic       sequence_consume;
+  logic       sequence_consume;    // registered, the step consumes the word
   logic       sequence_write;      // the step writes a record word
   logic       write_start;         // a record begins with this word
 
@@ -330,16 +330,16 @@ module trace_capture_chunks
   logic [1:0] idle_pick;
   logic [3:0] boundary;
 
-  always_comb begin
-    sequence_consume = step == 3'd3 && !admitted || sequence_end && admitted;
-    consume          = doing_input || doing_sequence && sequence_consume;
-  end
+  assign consume = doing_input || doing_sequence && sequence_consume;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n)
-    if (rst_n)
+    if (rst_n) begin
       assert (sequence_end == (step == (sequence_loss ? 3'd6 : 3'd4)))
         else $error("trace chunks: sequence end %b at step %0d, loss %b", sequence_end, step, sequence_loss);
+      assert (sequence_consume == (step == 3'd3 && !admitted || sequence_end && admitted))
+        else $error("trace chunks: sequence consume %b at step %0d, admitted %b", sequence_consume, step, admitted);
+    end
 `endif
 
   // Flush, fill and close, worked out every cycle and used only after two
@@ -611,7 +611,6 @@ module trace_capture_chunks
     if (staged)
       queue_entry[queue_write] <= staged_entry;
 
-  assign chunk_valid  = queue_count != '0;
   assign chunk_slot   = queue_entry[queue_read][74:71];
   assign chunk_used   = queue_entry[queue_read][70:64];
   assign chunk_header = queue_entry[queue_read][63:0];
@@ -621,13 +620,22 @@ module trace_capture_chunks
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
+      chunk_valid <= 1'b0;
     end else begin
       if (staged)
         queue_write <= queue_write + 4'd1;
       if (chunk_taken)
         queue_read <= queue_read + 4'd1;
       queue_count <= queue_count + 5'(staged) - 5'(chunk_taken);
+      chunk_valid <= staged || queue_count > 5'(chunk_taken);
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n)
+      assert (chunk_valid == (queue_count != '0))
+        else $error("trace chunks: chunk valid %b with %0d queued", chunk_valid, queue_count);
+`endif
 
   // LOSSES
   // A loss is noted in the cycle of its operation, its byte count is worked
@@ -845,6 +853,7 @@ module trace_capture_chunks
       step          <= '0;
       sequence_loss <= 1'b0;
       sequence_end  <= 1'b0;
+      sequence_consume <= 1'b0;
       part_captured <= 1'b0;
       parts_lost    <= '0;
     end else begin
@@ -918,6 +927,11 @@ module trace_capture_chunks
         step         <= sequence_consume ? 3'd0 : step + 3'd1;
         sequence_end <= (sequence_consume ? 3'd0 : step + 3'd1) ==
                         ((step == 3'd0 ? current_loss : sequence_loss) ? 3'd6 : 3'd4);
+
+        // Step 3 of a refused part, or the end of an admitted one. The
+        // decision is taken at step 2, and the end comes after step 3 or 5.
+        sequence_consume <= !sequence_consume &&
+                            (step == 3'd2 && !fits || admitted && step == (sequence_loss ? 3'd5 : 3'd3));
         if (step == 3'd0) begin
           sequence_loss <= current_loss;
           loss_time     <= core_time;
