@@ -202,14 +202,38 @@ module trace_capture_chunks
   logic             taken;          // a slot taken without a reservation last cycle
   logic             spare;          // a free slot that no part has reserved
 
-  always_comb begin
-    lowest = '0;
-    second = '0;
-    for (int s = SLOTS - 1; s >= 0; s--)
-      if (free[s]) begin
-        second = lowest;
-        lowest = 4'(s);
+  // Found, several, lowest and second lowest of eight slots
+  function automatic logic [7:0] lowest_two(input logic [7:0] map);
+    logic [2:0] least, other;
+    logic       found, several;
+
+    least   = '0;
+    other   = '0;
+    found   = 1'b0;
+    several = 1'b0;
+    for (int s = 7; s >= 0; s--)
+      if (map[s]) begin
+        several = found;
+        found   = 1'b1;
+        other   = least;
+        least   = 3'(s);
       end
+    return {found, several, least, other};
+  endfunction
+
+  // The halves are searched apart and merged, which is shallower than one
+  // priority chain over sixteen slots.
+  always_comb begin
+    logic [7:0] low_half, high_half;
+    logic [3:0] high_lowest, high_second;
+
+    low_half    = lowest_two(free[7:0]);
+    high_half   = lowest_two(free[15:8]);
+    high_lowest = high_half[7] ? {1'b1, high_half[5:3]} : 4'd0;
+    high_second = high_half[6] ? {1'b1, high_half[2:0]} : 4'd0;
+    lowest      = low_half[7] ? {1'b0, low_half[5:3]} : high_lowest;
+    second      = low_half[6] ? {1'b0, low_half[2:0]} :
+                  low_half[7] ? high_lowest : high_second;
   end
 
   assign free_slot = lowest_taken ? second_free : lowest_free;
