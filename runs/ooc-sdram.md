@@ -42,8 +42,34 @@ Info: Max frequency for clock '$glbnet$clk_25m$TRELLIS_IO_IN': 201.78 MHz (PASS 
 
 `sdram_ctrl` as a whole synthesizes to 142 LUT4s, 23 carry cells, 296 flip-flops (120 of them in the I/O cells), one `ODDRX1F` and no block RAM.
 
+## Registered counter tests
+
+In the complete design of commit 32f39f1 the sequencer's command decision was the worst eth_clk path of seed 2, 9 LUTs with 1.65 ns of logic and 8.32 ns of routing. The decision waited for the zero tests of `wait_count` (14 bits), the open bank's `bank_wait`, `turnaround` and `remaining`. From commit f29d7a6 on, each test is a register (`wait_done`, `bank_free`, `turnaround_done` and `last`), set from the value that its counter takes in the same cycle, so the decision starts from flip-flops. The commands at the pins are unchanged cycle for cycle. A simulation assertion compares each register with the expression it replaces. In scratch copies we planted each register one count off, and every copy stopped the `sdram_ctrl` bench on its assertion:
+
+```
+%Error: sdram_ctrl_sequencer.sv:258: Assertion failed in TOP.sdram_ctrl_bench.dut.sequencer: sdram sequencer: wait done 1 with wait count 1
+%Error: sdram_ctrl_sequencer.sv:265: Assertion failed in TOP.sdram_ctrl_bench.dut.sequencer: sdram sequencer: turnaround done 0 at 2
+```
+
+We timed the sequencer against a stricter 200 MHz, seeds 1 and 2 side by side, with `FREQ=200` in the command above. The levels are the most LUT4s between two flip-flops in the synthesized netlist. A carry chain counts once where it is entered and not along its carry.
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) | LUT levels | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|
+| 40eb76d, before | 229.4 | 241.8 | 4 | 142 | 23 | 176 |
+| f29d7a6, registered tests | 261.4 | 263.2 | 3 | 151 | 23 | 183 |
+
+The worst path is now a counter's carry chain:
+
+```
+Info: Max frequency for clock 'clk': 261.44 MHz (PASS at 200.00 MHz)
+Info: 1.77 ns logic, 2.05 ns routing
+```
+
+Out of context the request comes from ports, so the path through the trace ring's request into the command decision cannot be seen there. We therefore also walked the netlist of the complete design's synthesis (the flow of `make synth`) with a one-off script that is not part of the flow. The deepest path into the sequencer's command registers fell from 9 LUT levels on 40eb76d to 7 on 68311bd and stays at 7 on e3551f4. Both commits also hold the trace changes described in "Out-of-context timing of the trace capture's eth side". No place and route of the complete design has run with these changes.
+
 ## Not checked here
 
 * nextpnr reports no hold analysis.
 * The pin timing (clock forwarding, command setup and hold at the part, the read window at the input registers) is outside nextpnr's analysis. It is the budget in the specification's SDRAM section, with assumed board and part figures.
 * No full place and route includes the controller yet. A synthesis and pack-only run of the whole design, on the working tree after commit fe3906a with the trace capture's top level (not yet committed) that instantiates `sdram`, packed all 57 SDRAM pin registers into I/O cells (`SIOLOGIC: 57/141`).
+* At e3551f4 the `sdram_ctrl` bench passes in `make unit` and the short set passes 63 of 63. Seeds 3 and 4 were not run at 200 MHz.

@@ -116,6 +116,52 @@ Three further changes were tried on the way and not kept:
 * The map cleared a cycle late and read through a mask of the slot just opened: 160.8 and 151.4 MHz on seeds 1 and 2, its worst path then running through the mask and the lowest-free search.
 * The same with the lowest and second lowest free slots found by carry chains: 124.6 and 122.2 MHz.
 
+## Logic depth on eth_clk
+
+The complete design of commit 32f39f1 (run record "Scheduler box, Ethernet box and the flash pins pipelined") missed eth_clk on all four seeds, at 100.3 to 112.9 MHz. Its worst paths stay within a few slices but run through 9 to 13 cells, and in the congested design each LUT level with its local route costs 0.6 to 0.7 ns, so an eth_clk path should keep to about 9 levels. Out of context the chunk builder and the ring look shallower (at most 6 levels), because the paths between them and the SDRAM sequencer start and end at ports there. We therefore counted levels on the netlist of the complete design's synthesis (the flow of `make synth`): the most LUT4s between two eth_clk flip-flops, where a carry chain counts once where it is entered and not along its carry. The count is a one-off script and is not part of the flow.
+
+The changes, in order:
+
+* Commit bd52267 keeps the end of a part's sequence as a register, worked out with the step it follows.
+* Commit 68311bd does the same for the sequence's consume decision, which the step and the admission decision set at steps 2, 3 and 5. The input stage's `advance` is then one LUT4 of four registers, and the choice of the next operation starts from flip-flops. Its fanout of about 180 loads in the two stages was left as it is. `chunk_valid` becomes a register too, set from the queue count and this cycle's entry and take, so the ring's writer start no longer waits for a zero test of the count.
+* Commit e3551f4 searches each half of the free-slot map for its lowest and second lowest free slot and merges the two, in place of one priority chain over sixteen slots. A SAT miter in yosys proved the two searches equal, and it failed on a merge that passes over the higher half's lowest slot when the lower half holds a single free one.
+* Commit f29d7a6 registers the sequencer's counter tests (see "Out-of-context timing of the SDRAM controller").
+
+Both new registers of the chunk builder have a simulation assertion against the expression they replace. In scratch copies, swapping the end steps of the consume register and letting `chunk_valid` ignore a taken chunk each stopped `trace_stop_loss` on its assertion:
+
+```
+%Error: trace_capture_chunks.sv:341: Assertion failed in harness.harness.fpga.trace.chunks: trace chunks: sequence consume 0 at step 4, admitted 1
+%Error: trace_capture_chunks.sv:637: Assertion failed in harness.harness.fpga.trace.chunks: trace chunks: chunk valid 1 with 0 queued
+```
+
+Every eth_clk flip-flop of the complete design, by the LUT levels in front of it:
+
+| Commit | Deepest path | Endpoints at 11 | At 10 | At 9 | Ring fetch enable | LUT4 | FF |
+|---|---|---|---|---|---|---|---|
+| 40eb76d, before | 11 | 6 | 21 | 15 | 7 | 38,751 | 36,038 |
+| 68311bd | 10 | 0 | 3 | 6 | 6 | 38,732 | 36,047 |
+| e3551f4 | 9 | 0 | 0 | 17 | 6 | 38,764 | 36,047 |
+
+At e3551f4 most of the 17 paths at 9 levels run through a channel's write (`write`) into the slot bookkeeping, and one runs through the Gray decode of the core time. The flip-flops carry the names that `autoname` gave them, so the paths were followed by their nets rather than by name.
+
+Out of context at 200 MHz, seeds 1 and 2 side by side (`FREQ=200` in the commands above):
+
+| Block | Commit | Seed 1 (MHz) | Seed 2 (MHz) | LUT levels |
+|---|---|---|---|---|
+| `trace_capture_chunks` | 40eb76d, before | 172.3 | 166.8 | 6 |
+| `trace_capture_chunks` | 68311bd | 182.4 | 182.7 | 6 |
+| `trace_capture_chunks` | e3551f4 | 170.4 | 166.9 | 6 |
+| `trace_capture_ring` | 40eb76d, unchanged since | 190.1 | 190.2 | 5 |
+
+Out of context the chunk builder's worst paths are 4 to 6 cells deep with 3.7 to 4.9 ns of routing, so their figures follow placement more than depth. The RTL of e3551f4 with other names for the search's local variables gave 178.8 and 177.9 MHz. The ring's RTL did not change. Its gain is in the complete design, where its writer start used to wait for the chunk builder's queue count.
+
+```
+Info: Max frequency for clock 'clk': 170.44 MHz (FAIL at 200.00 MHz)
+Info: 1.29 ns logic, 4.57 ns routing
+```
+
+We also tried a ring writer start that uses only the terms of `pointer_write` left when the writer is idle. It gave 191.6 and 189.7 MHz out of context and 9 more LUT4s, so it was not kept.
+
 ## Not checked here
 
 * The three trace cases (`trace_full_load`, `trace_interleaved`, `trace_overwrite_lap`) were run after each step, against a testbench that was being changed in the same worktree at the time. The other trace cases, the short set and the unit benches were not run for the steps up to 68dda91.
@@ -127,3 +173,5 @@ Three further changes were tried on the way and not kept:
 * The complete design's place and route includes the trace from `runs/pnr-full-6.md` on.
 * No place and route of the complete design has run with the registered queue entry (d59010c), so the eth_clk path across the die is not measured.
 * The `started` flag changes how a chunk header's first-record offset is formed, which the trace checks do not compare (above). It rests on `first` never being set to zero once a record starts, since a start in an open chunk is written at word 2 or later and one that opens a chunk at word 1. The short set at d59010c passes 57 of 57.
+* No place and route of the complete design has run on commits 68311bd to e3551f4, so whether eth_clk now meets 125 MHz across the die is not measured. The levels above come from synthesis only.
+* At e3551f4 the short set passes 63 of 63, with the 19 trace cases, `make unit` passes its 15 benches and `make lint` is clean. The long set was not run.
