@@ -1,6 +1,6 @@
 # Rate run overload: Overload, grants at 90% of the arrivals
 
-We ran `make rate` (overload, scale 1) on commit 80e1b96 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 40 frames of 135 us on four channels, 5.5 ms of traffic. The generator planned 1.7673 Gb/s of payload capacity in mean parts of 1,864.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 0.891 times its arrivals.
+We ran `make rate` (overload, scale 1) on commit f72ee5c in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 40 frames of 135 us on four channels, 5.5 ms of traffic. The generator planned 1.7673 Gb/s of payload capacity in mean parts of 1,864.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 0.891 times its arrivals.
 
 The run took 1.9 minutes of wall time and 30 MB of memory. The testbench said:
 
