@@ -75,12 +75,6 @@ module sdram_ctrl_sequencer (
   logic [1:0]  bank_wait [4];   // cycles until each bank may open
   logic [2:0]  turnaround;
 
-  // Zero tests of the counters, registered so the command decision starts
-  // from flip-flops
-  logic        wait_done;       // wait_count is zero
-  logic [3:0]  bank_free;       // bank_wait is zero
-  logic        turnaround_done; // turnaround is 2 or less
-
   // Request being served
   logic        writing;
   logic [1:0]  bank;
@@ -89,17 +83,18 @@ module sdram_ctrl_sequencer (
   logic [6:0]  column_low;
   logic [7:0]  remaining;
   logic [1:0]  gap_count;
-  logic        last;            // remaining is one
+  logic        last;
 
   logic [READ_LATENCY-1:0] read_pipe;
 
   logic banks_idle, bank_open_allowed;
 
-  assign banks_idle = bank_free == '1;
+  assign last       = remaining == 8'd1;
+  assign banks_idle = bank_wait[0] == '0 && bank_wait[1] == '0 && bank_wait[2] == '0 && bank_wait[3] == '0;
 
   // A write's first WRITE comes at least two cycles after its ACTIVE, so the
   // write may open while two cycles of turnaround are left.
-  assign bank_open_allowed = wait_done && bank_free[bank] && (!writing || turnaround_done);
+  assign bank_open_allowed = wait_count == '0 && bank_wait[bank] == '0 && (!writing || turnaround <= 3'd2);
 
   assign request_ready = state == IDLE && !refresh_due;
   assign write_next    = writing && ((state == GAP && gap_count == '0) || (state == COLUMN && !last));
@@ -109,21 +104,17 @@ module sdram_ctrl_sequencer (
     if (!rst_n) begin
       state          <= POWER_UP;
       wait_count     <= 14'(POWER_UP_CYCLES - 1);
-      wait_done      <= 1'b0;
       refreshes_left <= '0;
       refresh_timer  <= '0;
       refresh_due    <= 1'b0;
       bank_wait      <= '{default: '0};
-      bank_free      <= '1;
       turnaround     <= '0;
-      turnaround_done <= 1'b1;
       writing        <= 1'b0;
       bank           <= '0;
       row            <= '0;
       column_high    <= '0;
       column_low     <= '0;
       remaining      <= '0;
-      last           <= 1'b0;
       gap_count      <= '0;
       command        <= INHIBIT;
       address        <= '0;
@@ -139,15 +130,11 @@ module sdram_ctrl_sequencer (
 
       if (wait_count != '0)
         wait_count <= wait_count - 1'b1;
-      wait_done <= wait_count <= 14'd1;
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < 4; b++)
         if (bank_wait[b] != '0)
           bank_wait[b] <= bank_wait[b] - 1'b1;
-        bank_free[b] <= bank_wait[b] <= 2'd1;
-      end
       if (turnaround != '0)
         turnaround <= turnaround - 1'b1;
-      turnaround_done <= turnaround <= 3'd3;
 
       if (refresh_timer != 10'(REFRESH_INTERVAL))
         refresh_timer <= refresh_timer + 1'b1;
@@ -156,21 +143,19 @@ module sdram_ctrl_sequencer (
       case (state)
         // POWER-UP SEQUENCE
         POWER_UP:
-          if (wait_done) begin
+          if (wait_count == '0) begin
             command        <= PRECHARGE;
             address        <= 13'h0400;   // A10, all banks
             wait_count     <= 14'(RP_CYCLES - 1);
-            wait_done      <= RP_CYCLES == 1;
             refreshes_left <= 4'(INIT_REFRESHES);
             state          <= INIT_REFRESH;
           end
 
         INIT_REFRESH:
-          if (wait_done) begin
+          if (wait_count == '0) begin
             if (refreshes_left != '0) begin
               command        <= AUTO_REFRESH;
               wait_count     <= 14'(RFC_CYCLES - 1);
-              wait_done      <= RFC_CYCLES == 1;
               refreshes_left <= refreshes_left - 1'b1;
               refresh_timer  <= '0;
               refresh_due    <= 1'b0;
@@ -179,7 +164,6 @@ module sdram_ctrl_sequencer (
               address      <= MODE;
               command_bank <= '0;
               wait_count   <= 14'(MRD_CYCLES - 1);
-              wait_done    <= MRD_CYCLES == 1;
               mask         <= 1'b0;
               ready        <= 1'b1;
               state        <= IDLE;
@@ -197,7 +181,6 @@ module sdram_ctrl_sequencer (
             bank        <= request_address[8:7];
             column_low  <= request_address[6:0];
             remaining   <= request_length;
-            last        <= request_length == 8'd1;
             gap_count   <= request_length < 8'(RAS_COLUMNS) ? 2'(RAS_COLUMNS - request_length) : 2'd0;
             state       <= OPEN;
           end
@@ -224,23 +207,18 @@ module sdram_ctrl_sequencer (
           drive      <= writing;
           column_low <= column_low + 1'b1;
           remaining  <= remaining - 1'b1;
-          last       <= remaining == 8'd2;
           if (last) begin
             bank_wait[bank] <= writing ? 2'(WRITE_RECOVERY - 1) : 2'(READ_RECOVERY - 1);
-            bank_free[bank] <= 1'b0;
-            if (!writing) begin
-              turnaround      <= 3'(TURNAROUND - 1);
-              turnaround_done <= TURNAROUND <= 3;
-            end
+            if (!writing)
+              turnaround <= 3'(TURNAROUND - 1);
             state <= IDLE;
           end
         end
 
         REFRESH:
-          if (wait_done && banks_idle) begin
+          if (wait_count == '0 && banks_idle) begin
             command       <= AUTO_REFRESH;
             wait_count    <= 14'(RFC_CYCLES - 1);
-            wait_done     <= RFC_CYCLES == 1;
             refresh_timer <= '0;
             refresh_due   <= 1'b0;
             state         <= IDLE;
@@ -250,21 +228,6 @@ module sdram_ctrl_sequencer (
           state <= IDLE;
       endcase
     end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk or negedge rst_n)
-    if (rst_n) begin
-      assert (wait_done == (wait_count == '0))
-        else $error("sdram sequencer: wait done %b with wait count %0d", wait_done, wait_count);
-      assert (last == (remaining == 8'd1))
-        else $error("sdram sequencer: last %b with %0d remaining", last, remaining);
-      for (int b = 0; b < 4; b++)
-        assert (bank_free[b] == (bank_wait[b] == '0))
-          else $error("sdram sequencer: bank %0d free %b with wait %0d", b, bank_free[b], bank_wait[b]);
-      assert (turnaround_done == (turnaround <= 3'd2))
-        else $error("sdram sequencer: turnaround done %b at %0d", turnaround_done, turnaround);
-    end
-`endif
 
   // DATA STAGE
   // write_next comes one cycle ahead of each WRITE, so write_data holds the

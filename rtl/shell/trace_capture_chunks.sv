@@ -202,38 +202,14 @@ module trace_capture_chunks
   logic             taken;          // a slot taken without a reservation last cycle
   logic             spare;          // a free slot that no part has reserved
 
-  // Found, several, lowest and second lowest of eight slots
-  function automatic logic [7:0] lowest_two(input logic [7:0] map);
-    logic [2:0] least, other;
-    logic       found, several;
-
-    least   = '0;
-    other   = '0;
-    found   = 1'b0;
-    several = 1'b0;
-    for (int s = 7; s >= 0; s--)
-      if (map[s]) begin
-        several = found;
-        found   = 1'b1;
-        other   = least;
-        least   = 3'(s);
-      end
-    return {found, several, least, other};
-  endfunction
-
-  // The halves are searched apart and merged, which is shallower than one
-  // priority chain over sixteen slots.
   always_comb begin
-    logic [7:0] low_half, high_half;
-    logic [3:0] high_lowest, high_second;
-
-    low_half    = lowest_two(free[7:0]);
-    high_half   = lowest_two(free[15:8]);
-    high_lowest = high_half[7] ? {1'b1, high_half[5:3]} : 4'd0;
-    high_second = high_half[6] ? {1'b1, high_half[2:0]} : 4'd0;
-    lowest      = low_half[7] ? {1'b0, low_half[5:3]} : high_lowest;
-    second      = low_half[6] ? {1'b0, low_half[2:0]} :
-                  low_half[7] ? high_lowest : high_second;
+    lowest = '0;
+    second = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (free[s]) begin
+        second = lowest;
+        lowest = 4'(s);
+      end
   end
 
   assign free_slot = lowest_taken ? second_free : lowest_free;
@@ -260,7 +236,7 @@ module trace_capture_chunks
   logic [2:0] step;                // of a part's sequence
   logic       sequence_loss;       // the sequence writes a loss record
   logic       sequence_end;        // registered, from the step and loss it follows
-  logic       sequence_consume;    // registered, the step consumes the word
+  logic       sequence_consume;
   logic       sequence_write;      // the step writes a record word
   logic       write_start;         // a record begins with this word
 
@@ -354,16 +330,16 @@ module trace_capture_chunks
   logic [1:0] idle_pick;
   logic [3:0] boundary;
 
-  assign consume = doing_input || doing_sequence && sequence_consume;
+  always_comb begin
+    sequence_consume = step == 3'd3 && !admitted || sequence_end && admitted;
+    consume          = doing_input || doing_sequence && sequence_consume;
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n)
-    if (rst_n) begin
+    if (rst_n)
       assert (sequence_end == (step == (sequence_loss ? 3'd6 : 3'd4)))
         else $error("trace chunks: sequence end %b at step %0d, loss %b", sequence_end, step, sequence_loss);
-      assert (sequence_consume == (step == 3'd3 && !admitted || sequence_end && admitted))
-        else $error("trace chunks: sequence consume %b at step %0d, admitted %b", sequence_consume, step, admitted);
-    end
 `endif
 
   // Flush, fill and close, worked out every cycle and used only after two
@@ -635,6 +611,7 @@ module trace_capture_chunks
     if (staged)
       queue_entry[queue_write] <= staged_entry;
 
+  assign chunk_valid  = queue_count != '0;
   assign chunk_slot   = queue_entry[queue_read][74:71];
   assign chunk_used   = queue_entry[queue_read][70:64];
   assign chunk_header = queue_entry[queue_read][63:0];
@@ -644,22 +621,13 @@ module trace_capture_chunks
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
-      chunk_valid <= 1'b0;
     end else begin
       if (staged)
         queue_write <= queue_write + 4'd1;
       if (chunk_taken)
         queue_read <= queue_read + 4'd1;
       queue_count <= queue_count + 5'(staged) - 5'(chunk_taken);
-      chunk_valid <= staged || queue_count > 5'(chunk_taken);
     end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk or negedge rst_n)
-    if (rst_n)
-      assert (chunk_valid == (queue_count != '0))
-        else $error("trace chunks: chunk valid %b with %0d queued", chunk_valid, queue_count);
-`endif
 
   // LOSSES
   // A loss is noted in the cycle of its operation, its byte count is worked
@@ -877,7 +845,6 @@ module trace_capture_chunks
       step          <= '0;
       sequence_loss <= 1'b0;
       sequence_end  <= 1'b0;
-      sequence_consume <= 1'b0;
       part_captured <= 1'b0;
       parts_lost    <= '0;
     end else begin
@@ -951,11 +918,6 @@ module trace_capture_chunks
         step         <= sequence_consume ? 3'd0 : step + 3'd1;
         sequence_end <= (sequence_consume ? 3'd0 : step + 3'd1) ==
                         ((step == 3'd0 ? current_loss : sequence_loss) ? 3'd6 : 3'd4);
-
-        // Step 3 of a refused part, or the end of an admitted one. The
-        // decision is taken at step 2, and the end comes after step 3 or 5.
-        sequence_consume <= !sequence_consume &&
-                            (step == 3'd2 && !fits || admitted && step == (sequence_loss ? 3'd5 : 3'd3));
         if (step == 3'd0) begin
           sequence_loss <= current_loss;
           loss_time     <= core_time;

@@ -73,3 +73,5 @@ Out of context the request comes from ports, so the path through the trace ring'
 * The pin timing (clock forwarding, command setup and hold at the part, the read window at the input registers) is outside nextpnr's analysis. It is the budget in the specification's SDRAM section, with assumed board and part figures.
 * No full place and route includes the controller yet. A synthesis and pack-only run of the whole design, on the working tree after commit fe3906a with the trace capture's top level (not yet committed) that instantiates `sdram`, packed all 57 SDRAM pin registers into I/O cells (`SIOLOGIC: 57/141`).
 * At e3551f4 the `sdram_ctrl` bench passes in `make unit` and the short set passes 63 of 63. Seeds 3 and 4 were not run at 200 MHz.
+
+The changes of commits 68311bd, e3551f4 and f29d7a6 were taken out of the design again after the place and route of the complete design in `pnr-full-12.md`, which routed two seeds of four with no eth_clk gain.

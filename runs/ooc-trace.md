@@ -175,3 +175,5 @@ We also tried a ring writer start that uses only the terms of `pointer_write` le
 * The `started` flag changes how a chunk header's first-record offset is formed, which the trace checks do not compare (above). It rests on `first` never being set to zero once a record starts, since a start in an open chunk is written at word 2 or later and one that opens a chunk at word 1. The short set at d59010c passes 57 of 57.
 * No place and route of the complete design has run on commits 68311bd to e3551f4, so whether eth_clk now meets 125 MHz across the die is not measured. The levels above come from synthesis only.
 * At e3551f4 the short set passes 63 of 63, with the 19 trace cases, `make unit` passes its 15 benches and `make lint` is clean. The long set was not run.
+
+The changes of commits 68311bd, e3551f4 and f29d7a6 were taken out of the design again after the place and route of the complete design in `pnr-full-12.md`, which routed two seeds of four with no eth_clk gain.
