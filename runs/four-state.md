@@ -41,3 +41,12 @@ Not checked here:
 * outputs before reset ends,
 * the host, grants, the trace and SDRAM reads, PAUSE, MDIO transfers, the flash and every reset after power-up, none of which the run drives,
 * the simulation-only assertions, which the elaboration drops.
+
+## Run on the final RTL
+
+The flash access and `USRMCLK` moved into the `config_flash` wrapper, so the
+check reaches the cell as `\flash.clock_pin` in the flattened netlist. With
+that the run on the RTL of commit 92f14cc passed (4 min 42 s of Icarus):
+
+    reset ended at 1002.076 us
+    PASS four_state: no unknown output from 1002.076 to 1062.076 us, 15002 checks, 4 frames per port (282 s)

@@ -54,3 +54,13 @@ That model tests T against Z, so `tb/netlist` has a TRELLIS_IO model of its own,
 * The link order check of `link_scheduler`, which synthesis drops.
 * Any other case. Resets after power-up, receive clock loss, the trace and SDRAM read-back, PAUSE, MDIO and the flash do not run in `short_frames`.
 * The DP16KD model on its own. It is trusted because 181 block RAMs carry every frame and packet of the case, not through a test of its own.
+
+## Run on the final RTL
+
+We ran `make netlist-smoke` again on the netlist of commit 92f14cc (38,751
+LUT4, 6,739 CCU2C, 36,038 flip-flops, 697 TRELLIS_DPR16X4, 181 DP16KD), the
+design's RTL after the LUT savings, the scheduler's registered handshake and
+the I/O fixes. The netlist build took 32 minutes on a machine shared with
+four place and route runs, and the case passed with the RTL's figures:
+
+    PASS short_frames: 1.804 ms in 85 s, exact, 36 packets, 24108 payload bytes, 300 frames rebuilt, 130.664 us to spare at the pins, 0 of 3 segments ahead
