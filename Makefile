@@ -2,7 +2,7 @@
 BUILD    := build
 STAGE    := scripts/stage
 DEVICE   := --85k --package CABGA381 --speed 8
-SEED     ?= 1
+SEED     ?= 3
 JOBS     ?= 12
 
 PACKAGES  := rtl/core/packer_pkg.sv rtl/core/link_pkg.sv

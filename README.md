@@ -31,8 +31,8 @@ The test command, which CI runs, is
 
 It checks the documents and the pin plan, runs the reference model's unit
 tests, the tests of the timing parser and of the routed margin check, and the
-hold probe, lints the core in the
-FPGA and ASIC builds and the whole top level, runs fifteen unit testbenches
+hold probe, lints the core in the FPGA and ASIC builds and the whole top
+level, runs fifteen unit testbenches
 and the short top-level set in Verilator against the reference model,
 synthesizes and packs the whole design and the fallback image, synthesizes
 the core generically with the ASIC wrappers, and plants the faults of
@@ -40,7 +40,7 @@ the core generically with the ASIC wrappers, and plants the faults of
 
 | Target | Does |
 |---|---|
-| `make pnr SEED=n`, `make seeds` | full place and route on one seed, or on seeds 1 to 4 side by side |
+| `make pnr SEED=n`, `make seeds` | full place and route on one seed (3 unless given), or on seeds 1 to 4 side by side, each with its routed delay checks |
 | `make ooc` | out-of-context timing of the core units |
 | `make sim-long` | the long testbench set |
 | `make coverage` | RTL line coverage of the short set |
@@ -57,126 +57,129 @@ the core generically with the ASIC wrappers, and plants the faults of
 ## Status
 
 The figures below come from the commits their rows name. Run records are in
-`runs/`. The last place and route below ran on commit c60bb25. Commit
-75e1cfc, the first complete design, differs from it only in the three timing
-changes that `runs/pnr-full-6.md` asks for. Since c60bb25 the flash access
-reads its buffer through an answer queue and the trace chunk builder
-registers its chunk queue's entry (`runs/ooc-flash.md`,
-`runs/ooc-trace.md`), and no place and route has run on that RTL.
+`runs/`. The design's RTL (`rtl/`) is that of commit 92f14cc, and every
+figure marked "final RTL" was made on it. The committed place and route seed
+is 3 (`SEED` in the `Makefile`).
 
 ### Met
 
 | Item | Figure | From |
 |---|---|---|
 | Every unit at full size, in the top level on its pins: main path, trace capture and SDRAM controller, PAUSE transmit, MDIO, flash access | 64 flows, 2,048 blocks, 4 channels, 16M x 32 SDRAM ring | RTL |
-| Reference model unit tests | 73 passed, 0 failed | `make model-test`, on commit ab1bce6 |
-| Unit testbenches | 15 passed, 0 failed | `make unit`, on commit c092e1f |
-| Top-level testbench, short set (CI) | 61 passed, four of them damaged cases that must be caught, and 2 failed (the read pointer cases under known issues) | `make sim-short`, on commit c092e1f |
-| Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 116680e |
-| Netlist smoke test | `short_frames` passes on the synthesized netlist of the whole design as on the RTL (1.804 ms, 36 packets, 130.664 us to spare at the pins) | `make netlist-smoke`, `runs/netlist-smoke.md`, on commit 0d3fac0 |
-| Four-state run of the whole RTL in Icarus | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,001 checks | `make four-state`, `runs/four-state.md`, on commit 7ac11c3 |
-| RTL line coverage of the short set | 95.9% (4,874 of 5,080 lines) | `make coverage`, on commit 116680e |
-| Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, on commits 722381c and 1cad492 |
-| Full-length rate runs, both ports at line rate, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost | `make rate`, `runs/rate-*.md`, on commit 60d1d4b |
-| DR-10 rate run at full length, 75-byte mean parts | port rates, grants at 2.097 Gb/s, no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost, no scoreboard or trace failure | `make rate` (dr10), `runs/rate-dr10.md`, on commit 41c4eac |
-| Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; every cyclic prefix timed alone | `make rate-drift`, `runs/rate-dr9.md`, on commits 1bcf61d and 1301ace |
+| Reference model unit tests | 73 passed, 0 failed | `make model-test`, final RTL (CI on commit 6447ff3) |
+| Unit testbenches | 15 passed, 0 failed | `make unit`, final RTL (CI on commit 6447ff3) |
+| Top-level testbench, short set (CI) | 63 passed, 0 failed, four of them damaged cases that must be caught | `make sim-short`, final RTL (CI on commit 6447ff3) |
+| Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 6447ff3 |
+| RTL line coverage of the short set | 96.2% (4,983 of 5,179 lines) | `make coverage`, on commit 6447ff3 |
+| Netlist smoke test | `short_frames` passes on the synthesized netlist of the whole design as on the RTL (1.804 ms, 36 packets, 130.664 us to spare at the pins) | `make netlist-smoke`, `runs/netlist-smoke.md`, final RTL |
+| Four-state run of the whole RTL in Icarus | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,002 checks | `make four-state`, `runs/four-state.md`, final RTL |
+| Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, final RTL (CI on commit 6447ff3) |
+| Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-10 (75-byte mean parts), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost, no scoreboard failure; the overload run fails as it must | `make rate`, `runs/rate-*.md`, final RTL (commit 6447ff3) |
+| Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; every cyclic prefix timed alone | `make rate-drift`, `runs/rate-dr9.md`, final RTL (commit 6447ff3) |
 | Deadline at the pins | every codeword checked against its deadline plus the derived link latency | short set, `tests/unit/link_latency` |
-| Earliest-deadline-first order | assertion at the link scheduler, caught on a planted fault | `make order-fault` |
+| Earliest-deadline-first order | assertion on the link scheduler's holding registers and a port-level check in its unit testbench, each caught on a planted fault | `make order-fault` (2 of 2 caught, final RTL), `tests/unit/link_scheduler` |
 | Far end's reorder window | set to the bound the specification derives for each case | short set, `reorder_depth` |
 | Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz; after the LUT savings `channel_pipeline` 90.2 and 94.2 MHz, `flow_queue` 92.1 and 94.7 MHz on seeds 1 and 2 | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md`, `runs/lut-savings.md` |
 | New shell units out of context at their clock plus a third | SDRAM controller, transmitters, MDIO, flash access, trace ring, trace chunk builder (171.8 to 175.7 MHz on seeds 1 to 4, commit d59010c) | `runs/ooc-sdram.md`, `runs/ooc-ethtx.md`, `runs/ooc-flash.md`, `runs/ooc-trace.md` |
-| Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 and 3.8 million states, 13 of 13 planted faults caught | `make model`, `runs/murphi.md`, on branch commit 21c9871 |
-| Whole design and fallback image synthesize and pack | 60,441 LUT4, 36,379 flip-flops and 181 EBRs placed (commit 1cad492, 67,032 LUT4 on c60bb25), fallback 1,003 LUT4 and 1 EBR | `make pack`, `make fallback`, `runs/lut-savings.md` |
+| Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 and 3.8 million states, 13 of 13 planted faults caught | `make model`, `runs/murphi.md`, on branch commit 21c9871 and on commit 1cad492 |
+| Whole design placed | 59,781 LUTs (71%), 35,905 flip-flops, 181 of 208 EBRs, 28 multipliers, 116 I/O | `make seeds`, `runs/pnr-full-11.md`, final RTL |
+| Fallback image synthesizes and packs | 1,068 LUT4 and 1 EBR | `make fallback`, final RTL (CI on commit 6447ff3) |
 | Pins checked against the device database | 116 ports | `make pins` |
-| CI on a clean clone with an empty HOME | passed in 11 minutes | `.ci/run` on commit 722381c |
+| Input captures in the routed delays | RGMII 0.669 ns setup and 0.679 ns hold, bridge, SDRAM read data and flash MISO positive, MOSI and select at the flash positive, on all four seeds | `scripts/routed_margins.py`, `runs/pnr-full-11.md`, final RTL |
+| Crossings in the routed delays | 67 synchronizers bounded, crossing data 11.6 ns or more in hand, reset removal 0.56 ns or more | `scripts/crossing_delays.py`, `scripts/routed_margins.py`, final RTL |
+| CI on a clean clone with an empty HOME | passed in 6 minutes | `.ci/run` on commit 6447ff3 |
 
 ### Full place and route
 
-| Clock | Target MHz | Commit 1cad492, seed 1 | Commit c60bb25, seed 1 | Commit 75e1cfc, seed 4 | Commit 6dc7ecf, worst of seeds 1 to 4 |
-|---|---|---|---|---|---|
-| core_clk | 50 | 51.8 | 39.0, missed | 47.0, missed | 54.6 |
-| eth_clk | 125 | 80.8, missed | 87.8, missed | 68.4, missed | 162.6 |
-| usb_clk | 60 | 66.4 | 53.1, missed | 56.6, missed | 76.7 |
-| rx0_clk | 125 | 144.1 | 153.7 | 146.7 | 148.9 |
-| rx1_clk | 125 | 154.2 | 142.7 | 159.5 | 150.8 |
-| link_clk | 125 | 147.3 | 134.5 | 144.1 | 132.8 |
+All four seeds of the final RTL placed and routed (`runs/pnr-full-11.md`,
+commit 4edff9d, 101 to 154 router2 iterations). Every clock but eth_clk
+meets on all four.
 
-Commit 75e1cfc is the complete design (`runs/pnr-full-6.md`): 66,775 LUT4,
-50,648 flip-flops, 181 of 208 EBRs and 116 I/O. Seed 4 routed, and seeds 1
-to 3 were stopped in router2 with their overuse rising. Commit c60bb25 makes
-the three changes its critical paths asked for (`runs/pnr-full-7.md`).
-Its seed 1 routed after about 220 router2 iterations, and seeds 2 to 4 were
-stopped when the design was landed. Commit 1cad492 is c60bb25 with about
-6,600 fewer LUTs in the channel pipelines and the queue manager
-(`runs/lut-savings.md`); its seed 1 routed after 103 iterations and seed 2
-was stopped at iteration 214. Commit 6dc7ecf is the main path alone, before the trace,
-SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
-(`runs/pnr-full-5.md`). Earlier runs are in `runs/pnr-full-1.md` to
-`runs/pnr-full-4.md`.
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 52.6 | 54.6 | 51.6 | 54.5 |
+| eth_clk | 125 | 101.2, missed | 103.1, missed | 112.6, missed | 103.9, missed |
+| usb_clk | 60 | 69.9 | 65.4 | 64.1 | 61.8 |
+| rx0_clk | 125 | 137.4 | 167.5 | 163.3 | 145.5 |
+| rx1_clk | 125 | 156.0 | 160.1 | 156.5 | 150.4 |
+| link_clk | 125 | 169.1 | 148.0 | 138.2 | 136.2 |
+| reset recovery, worst (ns) | | -1.339 | -1.515 | -0.425 | -1.479 |
+
+Earlier runs, best seed of each:
+
+| Clock | Target MHz | Commit 32f39f1 (`pnr-full-10.md`) | Commit 80e1b96 (`pnr-full-9.md`) | Commit c60bb25 (`pnr-full-7.md`) | Commit 6dc7ecf, main path alone (`pnr-full-5.md`) |
+|---|---|---|---|---|---|
+| core_clk | 50 | 56.8 | 50.2 | 39.0, missed | 54.6 |
+| eth_clk | 125 | 112.9, missed | 110.1, missed | 87.8, missed | 162.6 |
+| usb_clk | 60 | 73.3 | 62.1 | 53.1, missed | 76.7 |
+| rx0_clk | 125 | 162.5 | 145.6 | 153.7 | 148.9 |
+| rx1_clk | 125 | 174.9 | 156.4 | 142.7 | 150.8 |
+| link_clk | 125 | 161.2 | 154.1 | 134.5 | 132.8 |
+
+`runs/pnr-full-8.md` records the region fault that stalled the placer, and
+`runs/pnr-full-12.md` a try at shallower eth_clk logic that routed two seeds
+of four with no gain and was taken out again.
 
 ### Known issues
 
-- **The complete design misses clocks.** On commit 75e1cfc, seed 4,
-  core_clk reaches 47.0 MHz, eth_clk 68.4 and usb_clk 56.6
-  (`runs/pnr-full-6.md`). Each path crosses the die between units that meet
-  their clocks out of context: the eth reset shared one inverter between the
-  SDRAM's I/O registers and the trace's chunk registers, the link scheduler
-  wrote its trace buffer's RAM straight from a carry chain, and the bridge
-  encoder took read-back bytes in the same cycle as the pins' ready. Commit
-  c60bb25 gives the trace and the SDRAM local reset stages, the buffer a
-  registered write port and the encoder a holding register, and on its seed
-  1 (`runs/pnr-full-7.md`) those paths are gone but core_clk reaches 39.0
-  MHz, eth_clk 87.8 and usb_clk 53.1 on new paths that are again routing
-  across a congested die: 67,032 LUT4s, 80% of the device, about 15,000 more
-  than the main path alone. Commits 42ef200 and d59010c take the decoder's
-  ready off the flash read buffer's enable and register the trace chunk
-  queue's write, the usb_clk and eth_clk paths of that run, with no place and
-  route yet.
-  The next steps are regions for the segmenters and the link scheduler
-  together and for the flash access with the bridge, a register stage on the
-  scheduler's pop, and fewer LUTs in the trace and the queue manager. The
-  other seeds of both runs were stopped with router2's overuse rising, so no
-  four-seed run of the complete design is done.
-  Commit 1cad492 takes the design to 60,441 LUT4s and 36,379 flip-flops
-  (`runs/lut-savings.md`). Its seed 1 routed after 103 router2 iterations
-  and meets core_clk (51.8 MHz) and usb_clk (66.4 MHz), but eth_clk reaches
-  80.8 MHz on a routing path in the trace chunk builder, and its seed 2 was
-  stopped at iteration 214 with overuse rising.
-- **Three routed margins are negative, and hold rests partly on assumed
+- **eth_clk misses on every seed.** The complete design reaches 101.2 to
+  112.6 MHz against 125 on the four seeds of the final RTL
+  (`runs/pnr-full-11.md`), and its resets miss recovery by up to 1.5 ns. The
+  other five clocks meet on all four seeds. The worst paths run inside and
+  between the trace chunk builder, the trace ring and the SDRAM sequencer,
+  which share the SDRAM strip along the top edge, with three quarters of
+  each path in wire, and the resets of the chunk builder's stage fan out to
+  2,257 flip-flops. What was tried, each with its record: local reset stages
+  for every eth unit (`pnr-full-8.md`, `pnr-full-9.md`), which removed the
+  reset paths of 12 ns; a box of its own for the trace and one for the
+  SDRAM sequencer and ring, both taken out again because router2's overuse
+  rose on most seeds (`pnr-full-8.md`, `pnr-full-11.md`); the transmitters
+  and the MDIO master beside their pins (`pnr-full-10.md`); and registered
+  decisions that left no eth_clk path deeper than nine LUTs, which routed
+  two seeds of four with no gain and was taken out again (`pnr-full-12.md`).
+  The trace chunk builder met 171.8 to 175.7 MHz out of context. What is left
+  to try is fewer flip-flops with a reset in the chunk builder, a reset tree
+  with a stage per group of its registers, and a slower clock for the
+  trace's eth side and the SDRAM, which at 100 MHz would still move
+  3.08 Gb/s against the requirements' 2.8 but departs from the clock plan.
+- **nextpnr's hold count says nothing, and hold rests partly on assumed
   figures.** nextpnr 0.11.1 runs a hold analysis on the ECP5 but applies the
   clock offset with the wrong sign between related clocks and has no clock
-  term inside one clock, so its count says nothing (`runs/hold-method.md`,
-  `make hold-probe`). After each place and route, `scripts/crossing_delays.py`
-  bounds the synchronizer first stages and Gray-bus skew of every crossing,
-  and `scripts/routed_margins.py` bounds the input captures against the pin
+  term inside one clock (`runs/hold-method.md`, `make hold-probe`). After
+  each place and route, `scripts/crossing_delays.py` bounds the synchronizer
+  first stages and Gray-bus skew of every crossing, and
+  `scripts/routed_margins.py` bounds the input captures against the pin
   plan's budgets, reset recovery and removal and the data of every crossing.
-  On the four seeds of commit 80e1b96 the RGMII captures miss hold by 1.02 ns,
-  because the front end hands nextpnr the cell library's `DEL_VALUE` of 0 with
-  `SCLK_CENTERED` and the inputs get no delay. They need 41 to 94 delay steps
-  in `USER_DEFINED` mode (68 balance the margins), an RTL change. The flash
-  clock's route from its fabric register to `USRMCLK` (5.0 to 6.6 ns) makes
-  MOSI miss its hold at the flash by up to 2.22 ns. A register kept next to
-  `USRMCLK` would turn that route into a timed usb_clk path. The eth_clk
-  resets miss recovery by 0.36 and 1.12 ns on seeds 1 and 2, which is part of
-  that clock's miss. Until these are fixed `make pnr` fails on every seed. The
-  clock insertion of the global clocks stays assumed (nextpnr gives it 0 ns),
-  and the block RAMs' cross-port timing and the MDIO sample are not bounded.
+  On the final RTL only the eth_clk reset recoveries fail. The clock
+  insertion of the global clocks stays assumed (nextpnr gives it 0 ns), and
+  the block RAMs' cross-port timing and the MDIO read sample (at most 2.3 ns
+  of routing against 100 ns) are not bounded. `make pnr` fails while
+  eth_clk misses.
+- **The bridge decoder can spread outside its box.** Cells that share a LUT
+  and flip-flop pair with another unit are left free of regions
+  (`scripts/regions.py`, 768 cells on the final netlist). Some of the
+  bridge decoder's are among them, and on one seed of `pnr-full-12.md` a
+  decoder path took 15.4 ns of wire and missed usb_clk. On the final RTL's
+  four seeds usb_clk holds 1.8 MHz or more in hand.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
-  while the device still has room: the whole design takes 60,441 LUT4s
-  against the table's 51,100 and 181 EBRs against 126. The queue
-  manager's memory is twice the table's (derived in the specification), the
-  trace is four streams with their own state and a 1,024-word buffer in the
-  link scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8, derived
-  in the specification's trace resources), and the early free grew
-  `flow_queue` by about 1,040 LUT4s.
+  while the device still has room: the whole design places 59,781 LUTs
+  against the table's 51,100 and 181 EBRs against 126. The queue manager's
+  memory is twice the table's (derived in the specification), the trace is
+  four streams with their own state and a 1,024-word buffer in the link
+  scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8, derived in
+  the specification's trace resources), and the early free grew
+  `flow_queue` by about 1,040 LUT4s. Moving register files into distributed
+  RAM grew the generic ASIC synthesis of the core from 117,201 to 131,020
+  cells, mostly the read multiplexer of `table_update`'s pattern file
+  (`runs/lut-savings.md`).
 - **The envelope's margin is the PAUSE headroom.** The PAUSE marks need 194
   free blocks for both ports, which replaced the envelope's 8 KiB margin, so
   full load is specified up to 454 us frames. DR-6 at 446.25 us ran without
   PAUSE (peak 1,649 blocks against the mark at 1,760), 111 blocks clear.
-- **Figures from earlier RTL:** the rate runs other than DR-10 come from
-  commit 60d1d4b, before the timing changes of c60bb25. The combined flash image was built on
-  the main image of commit ccd5685, which missed timing
-  (`runs/flash-image.md`).
+- **Figures from earlier RTL:** the combined flash image was built on the
+  main image of commit ccd5685, which missed timing (`runs/flash-image.md`),
+  and the flash access has since gained its pin stages. The out-of-context
+  figures come from the commits their records name.
 - **Retirement of a merged record** is not caught by the Murphi pipeline
   model when its rules are broken: four candidate faults went uncaught and
   were replaced (`runs/murphi.md`). Only the `flow_queue` unit testbench
@@ -205,11 +208,12 @@ SDRAM, transmit, MDIO and flash units, and met every clock on all four seeds
   not use a tag twice in one frame of a channel. A GRANT_REFUSED names only
   the channel and tag, and the scoreboard matches it to every grant with that
   tag.
-- **Assumed I/O figures:** the DELAYG step of the bridge inputs, the clock
-  insertion delays, the SDRAM's tAC, tOH and board round trip (read capture
-  has 0.93 ns of setup margin in the routed design), the PHY latencies and cable delay behind the
+- **Assumed I/O figures:** the DELAYG step of the bridge and RGMII inputs,
+  the clock insertion delays, the RGMII PHY's data window, the SDRAM's tAC,
+  tOH and board round trip, the PHY latencies and cable delay behind the
   PAUSE marks and the flash's timing are assumed and marked (a) in the pin
-  plan and the specification.
+  plan and the specification. The routed margins of the input captures rest
+  on them.
 - **Needs a board, not checked:** that the device boots the fallback image
   when the main image fails its check, the flash's size and type (the layout
   assumes 128 Mbit), and the fallback with a real bridge chip.

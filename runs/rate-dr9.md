@@ -37,3 +37,12 @@ rerun above passes. The design was not at fault.
 
 Not run: the serializer and pin sampling over 100,000 frames, and any other
 numerology through the framer.
+
+## Run on the final RTL
+
+We ran `make rate-drift` again on commit 6447ff3, after the link's reset
+stages and crossing pointers were folded into shared modules. All 30 runs
+passed in 13 min 41 s, six at a time: the run through the framer kept a
+spread of 180 units (0.70 core cycles) over 100,002 frames, every
+timebase-alone run started every frame in its due cycle, and the skewed
+period was caught (spread 308 units after 202 frames).
