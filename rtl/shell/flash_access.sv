@@ -55,8 +55,9 @@ module flash_access (
   // The flash pins and USRMCLK lie in the far corner of the die from the
   // bridge, so select, data, the clock and its enable pass a stage on their
   // way out and MISO two on its way in, each hop half the die. The outputs
-  // move together, so the pins see the same waveform two cycles later, and
-  // the capture is taken four cycles later than the state that clocks it.
+  // move together, so the pins see the same waveform two cycles later, and a
+  // captured bit reaches the shift register five cycles after the high phase
+  // that clocks it, four more than without the stages.
   localparam int CAPTURE_DELAY = 5;    // cycles from a high phase to its bit in reach
 
   (* syn_useioff *) logic select_pin, data_pin, miso_captured;

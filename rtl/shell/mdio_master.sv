@@ -26,6 +26,26 @@ module mdio_master #(
   output logic        phy1_reset_n
 );
 
+  // REGISTER STAGE
+  // The eth register bus comes from its crossing on the far side of the
+  // die, so it is registered here, beside the registers it reaches.
+  logic        access;
+  logic        access_write;
+  logic [3:0]  access_addr;
+  logic [31:0] access_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      access <= 1'b0;
+    else
+      access <= reg_valid;
+
+  always_ff @(posedge clk) begin
+    access_write <= reg_write;
+    access_addr  <= reg_addr;
+    access_data  <= reg_wdata;
+  end
+
   localparam int FRAME_BITS = 64;
   localparam int TURNAROUND = 46;       // first bit the master leaves to a reading PHY
   localparam int FIRST_DATA = 48;
@@ -96,7 +116,7 @@ module mdio_master #(
   always_comb begin
     value  = '0;
     status = 3'd0;
-    case (reg_addr)
+    case (access_addr)
       4'h0: value = command;
       4'h1: value = {busy, 14'd0, no_answer, read_data};
       4'h2: value = {30'd0, reset_hold};
@@ -104,13 +124,13 @@ module mdio_master #(
       4'h4: value = {polled, 29'd0, link_up};
       default: status = 3'd3;
     endcase
-    if (reg_write && status == 3'd0 && (reg_addr == 4'h1 || reg_addr == 4'h4 || (reg_addr == 4'h0 && busy)))
+    if (access_write && status == 3'd0 && (access_addr == 4'h1 || access_addr == 4'h4 || (access_addr == 4'h0 && busy)))
       status = 3'd4;
   end
 
   logic take_command;
 
-  assign take_command = reg_valid && reg_write && status == 3'd0 && reg_addr == 4'h0;
+  assign take_command = access && access_write && status == 3'd0 && access_addr == 4'h0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -125,14 +145,14 @@ module mdio_master #(
       poll_address[0] <= '0;
       poll_address[1] <= '0;
     end else begin
-      reg_done <= reg_valid;
-      if (reg_valid) begin
-        reg_rdata  <= reg_write ? '0 : value;
+      reg_done <= access;
+      if (access) begin
+        reg_rdata  <= access_write ? '0 : value;
         reg_status <= status;
       end
 
       if (take_command) begin
-        command      <= reg_wdata;
+        command      <= access_data;
         host_pending <= 1'b1;
         no_answer    <= 1'b0;
         read_data    <= '0;
@@ -144,10 +164,10 @@ module mdio_master #(
         read_data <= host_data;
       end
 
-      if (reg_valid && reg_write && status == 3'd0 && reg_addr == 4'h3) begin
-        poll_enable     <= reg_wdata[0];
-        poll_address[0] <= reg_wdata[12:8];
-        poll_address[1] <= reg_wdata[20:16];
+      if (access && access_write && status == 3'd0 && access_addr == 4'h3) begin
+        poll_enable     <= access_data[0];
+        poll_address[0] <= access_data[12:8];
+        poll_address[1] <= access_data[20:16];
       end
     end
 
@@ -159,8 +179,8 @@ module mdio_master #(
       phy0_reset_n <= 1'b0;
       phy1_reset_n <= 1'b0;
     end else begin
-      if (reg_valid && reg_write && status == 3'd0 && reg_addr == 4'h2)
-        reset_hold <= reg_wdata[1:0];
+      if (access && access_write && status == 3'd0 && access_addr == 4'h2)
+        reset_hold <= access_data[1:0];
       phy0_reset_n <= !reset_hold[0];
       phy1_reset_n <= !reset_hold[1];
     end

@@ -25,6 +25,26 @@ module rgmii_tx #(
   output logic [3:0]  rgmii_txd
 );
 
+  // REGISTER STAGE
+  // The eth register bus comes from its crossing on the far side of the
+  // die, so it is registered here, beside the registers it reaches.
+  logic        access;
+  logic        access_write;
+  logic [3:0]  access_addr;
+  logic [31:0] access_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      access <= 1'b0;
+    else
+      access <= reg_valid;
+
+  always_ff @(posedge clk) begin
+    access_write <= reg_write;
+    access_addr  <= reg_addr;
+    access_data  <= reg_wdata;
+  end
+
   localparam int FRAME_BYTES = 72;   // preamble to FCS
   localparam int GAP_BYTES   = 12;
 
@@ -52,7 +72,7 @@ module rgmii_tx #(
   always_comb begin
     value  = '0;
     status = 3'd0;
-    case (reg_addr)
+    case (access_addr)
       4'h0: value = {quanta, 15'd0, enable};
       4'h1: value = {16'd0, source_address[47:32]};
       4'h2: value = source_address[31:0];
@@ -61,7 +81,7 @@ module rgmii_tx #(
       4'h5: value = {29'd0, queue_mark, fifo_mark, paused};
       default: status = 3'd3;
     endcase
-    if (reg_write && status == 3'd0 && reg_addr > 4'h2)
+    if (access_write && status == 3'd0 && access_addr > 4'h2)
       status = 3'd4;
   end
 
@@ -74,16 +94,16 @@ module rgmii_tx #(
       quanta         <= 16'hFFFF;
       source_address <= RESET_ADDRESS;
     end else begin
-      reg_done <= reg_valid;
-      if (reg_valid) begin
-        reg_rdata  <= reg_write ? '0 : value;
+      reg_done <= access;
+      if (access) begin
+        reg_rdata  <= access_write ? '0 : value;
         reg_status <= status;
       end
-      if (reg_valid && reg_write && status == 3'd0)
-        case (reg_addr)
-          4'h0: {quanta, enable} <= {reg_wdata[31:16], reg_wdata[0]};
-          4'h1: source_address[47:32] <= reg_wdata[15:0];
-          4'h2: source_address[31:0] <= reg_wdata;
+      if (access && access_write && status == 3'd0)
+        case (access_addr)
+          4'h0: {quanta, enable} <= {access_data[31:16], access_data[0]};
+          4'h1: source_address[47:32] <= access_data[15:0];
+          4'h2: source_address[31:0] <= access_data;
           default: ;
         endcase
     end

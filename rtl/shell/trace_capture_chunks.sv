@@ -154,37 +154,39 @@ module trace_capture_chunks
     if (!rst_n) begin
       current_valid  <= 1'b0;
       next_valid     <= 1'b0;
-      current        <= '0;
-      next           <= '0;
       after_start    <= '0;
       record_segment <= '0;
-      record_length  <= '{default: '0};
-      record_words   <= '{default: '0};
-      loss_words     <= '{default: '0};
     end else begin
       if (advance) begin
-        current       <= next_valid ? next : incoming;
         current_valid <= next_valid || take;
         next_valid    <= 1'b0;
-      end else if (take) begin
-        next       <= incoming;
+      end else if (take)
         next_valid <= 1'b1;
-      end
 
-      if (take && incoming.second) begin
-        record_words[word.channel] <= incoming_record_words;
-        loss_words[word.channel]   <= incoming_loss_words;
-      end
       if (take && !word.lost) begin
         after_start[word.channel] <= word.start;
-        if (word.start) begin
+        if (word.start)
           record_segment[word.channel] <= word.data[1];
-          record_length[word.channel]  <= {word.data[52:48], word.data[63:56]};
-        end
       end
       if (word_flush)
         after_start <= '0;
     end
+
+  // Words and lengths are read only behind their valid flags and modes, so
+  // they take no reset.
+  always_ff @(posedge clk) begin
+    if (advance)
+      current <= next_valid ? next : incoming;
+    else if (take)
+      next <= incoming;
+
+    if (take && incoming.second) begin
+      record_words[word.channel] <= incoming_record_words;
+      loss_words[word.channel]   <= incoming_loss_words;
+    end
+    if (take && !word.lost && word.start)
+      record_length[word.channel] <= {word.data[52:48], word.data[63:56]};
+  end
 
   // SLOTS
   // Unreserved slots are counted exactly, but a slot taken without a
@@ -234,6 +236,7 @@ module trace_capture_chunks
   logic [3:0] close_channel;
   logic [3:0] flush_channel;
   logic [2:0] step;                // of a part's sequence
+  logic [2:0] step_next;
   logic       sequence_loss;       // the sequence writes a loss record
   logic       sequence_end;        // registered, from the step and loss it follows
   logic       sequence_consume;
@@ -287,26 +290,25 @@ module trace_capture_chunks
     return (words[15] || words == '0) ? 5'd0 : 5'd1;
   endfunction
 
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      channel_beyond[c] <= (loss_pending[c] ? loss_words[c] : record_words[c]) - 16'(room_words[c]);
+    ring_left <= 7'(ring_space) + 7'(unreserved) - 7'(SLOTS);
+    for (int c = 0; c < 4; c++)
+      channel_need[c] <= slots_for(channel_beyond[c]);
+    need_slots <= need;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      channel_beyond <= '{default: '0};
-      ring_left      <= '0;
-      channel_need   <= '{default: '0};
       channel_fits   <= '0;
-      need_slots     <= '0;
       admitted       <= 1'b0;
       sequence_write <= 1'b0;
       write_start    <= 1'b0;
       admitting      <= 1'b0;
     end else begin
       for (int c = 0; c < 4; c++)
-        channel_beyond[c] <= (loss_pending[c] ? loss_words[c] : record_words[c]) - 16'(room_words[c]);
-      ring_left <= 7'(ring_space) + 7'(unreserved) - 7'(SLOTS);
-      for (int c = 0; c < 4; c++) begin
-        channel_need[c] <= slots_for(channel_beyond[c]);
         channel_fits[c] <= unreserved >= 5'(ADMIT_FREE) && ring_at_least[1'(slots_for(channel_beyond[c]))];
-      end
-      need_slots <= need;
       if (doing_sequence && step == 3'd2)
         admitted <= fits;
       sequence_write <= (doing_sequence ? !sequence_consume && step >= 3'd2 : step >= 3'd3) &&
@@ -333,13 +335,18 @@ module trace_capture_chunks
   always_comb begin
     sequence_consume = step == 3'd3 && !admitted || sequence_end && admitted;
     consume          = doing_input || doing_sequence && sequence_consume;
+    step_next        = sequence_consume ? 3'd0 : step + 3'd1;
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n)
-    if (rst_n)
+    if (rst_n) begin
       assert (sequence_end == (step == (sequence_loss ? 3'd6 : 3'd4)))
         else $error("trace chunks: sequence end %b at step %0d, loss %b", sequence_end, step, sequence_loss);
+      for (int c = 0; c < 4; c++)
+        assert (started[c] == (first[c] != '0))
+          else $error("trace chunks: channel %0d started %b with first record at %0d", c, started[c], first[c]);
+    end
 `endif
 
   // Flush, fill and close, worked out every cycle and used only after two
@@ -497,16 +504,11 @@ module trace_capture_chunks
   logic [63:0] copy_loss_first, copy_loss_second, copy_held;
   logic        write_loss_first, write_loss_second, write_held, write_current;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      copy_loss_first  <= '0;
-      copy_loss_second <= '0;
-      copy_held        <= '0;
-    end else begin
-      copy_loss_first  <= swap_bytes({8'h40, loss_parts[channel], loss_bytes[channel]});
-      copy_loss_second <= swap_bytes({loss_tag[channel], loss_frame[channel], loss_time});
-      copy_held        <= held[channel];
-    end
+  always_ff @(posedge clk) begin
+    copy_loss_first  <= swap_bytes({8'h40, loss_parts[channel], loss_bytes[channel]});
+    copy_loss_second <= swap_bytes({loss_tag[channel], loss_frame[channel], loss_time});
+    copy_held        <= held[channel];
+  end
 
   always_comb begin
     write_loss_first  = doing_sequence && sequence_loss && step == 3'd3;
@@ -528,17 +530,17 @@ module trace_capture_chunks
   logic [63:0] memory_data;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      memory_write   <= 1'b0;
-      memory_address <= '0;
-      memory_data    <= '0;
-    end else begin
+    if (!rst_n)
+      memory_write <= 1'b0;
+    else
       memory_write <= write != '0;
-      memory_data  <= write_data;
-      for (int c = 0; c < 4; c++)
-        if (doing_fill ? idle_channel[c] : current.channel[c])
-          memory_address <= open[c] ? {slot[c], position[c]} : {free_slot, 6'd1};
-    end
+
+  always_ff @(posedge clk) begin
+    memory_data <= write_data;
+    for (int c = 0; c < 4; c++)
+      if (doing_fill ? idle_channel[c] : current.channel[c])
+        memory_address <= open[c] ? {slot[c], position[c]} : {free_slot, 6'd1};
+  end
 
   always_ff @(posedge clk)
     if (memory_write)
@@ -611,10 +613,18 @@ module trace_capture_chunks
     if (staged)
       queue_entry[queue_write] <= staged_entry;
 
-  assign chunk_valid  = queue_count != '0;
-  assign chunk_slot   = queue_entry[queue_read][74:71];
-  assign chunk_used   = queue_entry[queue_read][70:64];
-  assign chunk_header = queue_entry[queue_read][63:0];
+  // The queue's head reaches the writer from registers, because the writer
+  // sits by the SDRAM sequencer, away from the buffer. The writer's take
+  // arrives a cycle after its start and the head follows two cycles later,
+  // while the writer is still busy with the chunk it took.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      chunk_valid <= 1'b0;
+    else
+      chunk_valid <= queue_count != '0;
+
+  always_ff @(posedge clk)
+    {chunk_slot, chunk_used, chunk_header} <= queue_entry[queue_read];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -702,59 +712,48 @@ module trace_capture_chunks
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      noted_valid   <= 1'b0;
-      noted_part    <= 1'b0;
-      noted_channel <= '0;
-      noted_start   <= 1'b0;
-      noted_low     <= '0;
-      noted_lost    <= 1'b0;
-      noted_bytes   <= '0;
-      noted_whole   <= 1'b0;
-      noted_dropped <= 1'b0;
-      noted_sixteen <= 1'b0;
-      noted_flush   <= 1'b0;
-      flush_amount  <= '{default: '0};
-      loss_valid    <= 1'b0;
-      loss_part     <= 1'b0;
-      loss_channel  <= '0;
-      loss_amount   <= '0;
-      loss_name     <= '0;
+      noted_valid <= 1'b0;
+      loss_valid  <= 1'b0;
     end else begin
-      noted_valid   <= event_valid;
-      noted_part    <= event_part;
-      noted_channel <= event_channel;
-      noted_start   <= event_start;
-      noted_low     <= current.word.data[31:0];
-      noted_lost    <= event_data;
-      noted_bytes   <= current.word.data[63:32];
-      noted_whole   <= event_whole;
-      noted_dropped <= event_dropped;
-      noted_sixteen <= event_sixteen;
-      noted_flush   <= event_flush;
-
-      for (int c = 0; c < 4; c++)
-        case (mode[c])
-          HELD:    flush_amount[c] <= 32'd16;
-          PASS:    flush_amount[c] <= {13'd0, whole[c], 3'd0};
-          DROP:    flush_amount[c] <= {14'd0, dropped[c], 3'd0};
-          default: flush_amount[c] <= '0;
-        endcase
-
-      loss_valid   <= noted_valid;
-      loss_part    <= noted_part;
-      loss_channel <= noted_channel;
-      if (noted_lost)
-        loss_name <= {noted_low[15:0], noted_low[31:16]};
-      else if (noted_start)
-        loss_name <= part_name({noted_bytes, noted_low});
-      else
-        loss_name <= part_name(held[noted_channel]);
-      loss_amount  <= noted_bytes & {32{noted_lost}} |
-                      {13'd0, whole[noted_channel], 3'd0} & {32{noted_whole}} |
-                      {14'd0, dropped[noted_channel], 3'd0} & {32{noted_dropped}} |
-                      32'd16 & {32{noted_sixteen}} |
-                      flush_amount[noted_channel] & {32{noted_flush}};
+      noted_valid <= event_valid;
+      loss_valid  <= noted_valid;
     end
+
+  // The event's fields are read only behind its valid flags.
+  always_ff @(posedge clk) begin
+    noted_part    <= event_part;
+    noted_channel <= event_channel;
+    noted_start   <= event_start;
+    noted_low     <= current.word.data[31:0];
+    noted_lost    <= event_data;
+    noted_bytes   <= current.word.data[63:32];
+    noted_whole   <= event_whole;
+    noted_dropped <= event_dropped;
+    noted_sixteen <= event_sixteen;
+    noted_flush   <= event_flush;
+
+    for (int c = 0; c < 4; c++)
+      case (mode[c])
+        HELD:    flush_amount[c] <= 32'd16;
+        PASS:    flush_amount[c] <= {13'd0, whole[c], 3'd0};
+        DROP:    flush_amount[c] <= {14'd0, dropped[c], 3'd0};
+        default: flush_amount[c] <= '0;
+      endcase
+
+    loss_part    <= noted_part;
+    loss_channel <= noted_channel;
+    if (noted_lost)
+      loss_name <= {noted_low[15:0], noted_low[31:16]};
+    else if (noted_start)
+      loss_name <= part_name({noted_bytes, noted_low});
+    else
+      loss_name <= part_name(held[noted_channel]);
+    loss_amount  <= noted_bytes & {32{noted_lost}} |
+                    {13'd0, whole[noted_channel], 3'd0} & {32{noted_whole}} |
+                    {14'd0, dropped[noted_channel], 3'd0} & {32{noted_dropped}} |
+                    32'd16 & {32{noted_sixteen}} |
+                    flush_amount[noted_channel] & {32{noted_flush}};
+  end
 
   // RESERVATIONS
   // Slots come back to the count when a part ends, is stopped or is flushed
@@ -813,18 +812,11 @@ module trace_capture_chunks
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       mode          <= '{default: IDLE};
-      held          <= '{default: '0};
-      left          <= '{default: '0};
-      whole         <= '{default: '0};
-      owed          <= '{default: '0};
       owing         <= '0;
       at_end        <= '0;
-      dropped       <= '{default: '0};
       reserve       <= '{default: '0};
       reserved      <= '0;
       open          <= '0;
-      slot          <= '{default: '0};
-      position      <= '{default: '0};
       room_words    <= '{default: '0};
       first         <= '{default: '0};
       started       <= '0;
@@ -835,9 +827,6 @@ module trace_capture_chunks
       loss_pending  <= '{default: 1'b0};
       loss_parts    <= '{default: '0};
       loss_bytes    <= '{default: '0};
-      loss_tag      <= '{default: '0};
-      loss_frame    <= '{default: '0};
-      loss_time     <= '0;
       free          <= '1;
       lowest_free   <= '0;
       second_free   <= 4'd1;
@@ -877,12 +866,9 @@ module trace_capture_chunks
             reserved[c] <= reserve[c] != 4'd1;
           end
           open[c]       <= !chunk_full[c];
-          position[c]   <= open[c] ? position[c] + 6'd1 : 6'd2;
           room_words[c] <= open[c] ? room_words[c] - 7'd1 : 7'd62;
           at_end[c]     <= open[c] && position[c] == 6'd62;
           quiet[c]      <= '0;
-          if (allocate[c])
-            slot[c] <= free_slot;
         end
 
       // A closed chunk's first record is read by the queue a cycle later, so
@@ -915,13 +901,10 @@ module trace_capture_chunks
 
       // Part sequence
       if (doing_sequence) begin
-        step         <= sequence_consume ? 3'd0 : step + 3'd1;
-        sequence_end <= (sequence_consume ? 3'd0 : step + 3'd1) ==
-                        ((step == 3'd0 ? current_loss : sequence_loss) ? 3'd6 : 3'd4);
-        if (step == 3'd0) begin
+        step         <= step_next;
+        sequence_end <= step_next == ((step == 3'd0 ? current_loss : sequence_loss) ? 3'd6 : 3'd4);
+        if (step == 3'd0)
           sequence_loss <= current_loss;
-          loss_time     <= core_time;
-        end
       end
 
       // Channel modes, one-hot by the channel worked on
@@ -929,14 +912,10 @@ module trace_capture_chunks
         if (sequencing[c] && step == 3'd3) begin
           if (admitted) begin
             mode[c]     <= PASS;
-            left[c]     <= current.words;
-            whole[c]    <= record_words[c];
             reserve[c]  <= 4'(need_slots) - 4'(allocate[c]);
             reserved[c] <= 4'(need_slots) != 4'(allocate[c]);
-          end else begin
-            mode[c]    <= current.word.last ? IDLE : DROP;
-            dropped[c] <= 15'd2;
-          end
+          end else
+            mode[c] <= current.word.last ? IDLE : DROP;
         end
 
         // The loss record is written, so the accumulators start again.
@@ -950,48 +929,33 @@ module trace_capture_chunks
           mode[c] <= IDLE;
 
         if (starting[c]) begin
-          held[c] <= current.word.data;
           if (!capture)
             mode[c] <= SKIP;
-          else if (owing[c]) begin
-            mode[c]    <= DROP;
-            dropped[c] <= 15'd1;
-          end else
+          else if (owing[c])
+            mode[c] <= DROP;
+          else
             mode[c] <= HELD;
         end
 
-        if (input_word[c]) begin
-          if (current.word.last)
-            mode[c] <= IDLE;
-          if (dropping[c])
-            dropped[c] <= dropped[c] + 15'd1;
-        end
-
-        if (write[c] && input_word[c])
-          left[c] <= left[c] - 15'd1;
+        if (input_word[c] && current.word.last)
+          mode[c] <= IDLE;
 
         // Out of slots mid-part: the rest of the part becomes zero words.
         if (stopped[c]) begin
           if (!current.word.last)
             mode[c] <= ABORT;
-          owed[c]  <= left[c];
           owing[c] <= left[c] != '0;
         end
 
         // The core side was reset: parts in flight end here, a channel a cycle.
         if (flush_channel[c]) begin
-          if (pass[c]) begin
-            owed[c]  <= left[c];
+          if (pass[c])
             owing[c] <= left[c] != '0;
-          end
           mode[c] <= IDLE;
         end
 
-        if (fill_channel[c]) begin
-          owed[c] <= owed[c] - 15'd1;
-          if (owed[c] == 15'd1)
-            owing[c] <= 1'b0;
-        end
+        if (fill_channel[c] && owed[c] == 15'd1)
+          owing[c] <= 1'b0;
       end
 
       part_captured <= finished != '0;
@@ -1011,8 +975,6 @@ module trace_capture_chunks
       // part can be decided.
       for (int c = 0; c < 4; c++)
         if (loss_valid && loss_channel == 2'(c)) begin
-          if (loss_part && !loss_pending[c])
-            {loss_tag[c], loss_frame[c]} <= loss_name;
           if (loss_part) begin
             loss_pending[c] <= 1'b1;
             loss_parts[c]   <= loss_parts[c] + 24'd1;
@@ -1022,5 +984,48 @@ module trace_capture_chunks
 
       parts_lost <= 3'(loss_valid && loss_part);
     end
+
+  // Part and chunk fields are read only in the modes and states that wrote
+  // them, so they take no reset.
+  always_ff @(posedge clk) begin
+    if (doing_sequence && step == 3'd0)
+      loss_time <= core_time;
+
+    for (int c = 0; c < 4; c++) begin
+      if (write[c]) begin
+        position[c] <= open[c] ? position[c] + 6'd1 : 6'd2;
+        if (allocate[c])
+          slot[c] <= free_slot;
+      end
+
+      if (sequencing[c] && step == 3'd3) begin
+        if (admitted) begin
+          left[c]  <= current.words;
+          whole[c] <= record_words[c];
+        end else
+          dropped[c] <= 15'd2;
+      end
+
+      if (starting[c]) begin
+        held[c] <= current.word.data;
+        if (capture && owing[c])
+          dropped[c] <= 15'd1;
+      end
+
+      if (input_word[c] && dropping[c])
+        dropped[c] <= dropped[c] + 15'd1;
+
+      if (write[c] && input_word[c])
+        left[c] <= left[c] - 15'd1;
+
+      if (stopped[c] || flush_channel[c] && pass[c])
+        owed[c] <= left[c];
+      if (fill_channel[c])
+        owed[c] <= owed[c] - 15'd1;
+
+      if (loss_valid && loss_channel == 2'(c) && loss_part && !loss_pending[c])
+        {loss_tag[c], loss_frame[c]} <= loss_name;
+    end
+  end
 
 endmodule

@@ -141,6 +141,7 @@ module trace_capture_ring (
   logic        pointer_write;       // a host read pointer write applies this cycle
   logic        pointer_written;
   logic        writer_start;
+  logic        chunk_requested;     // the SDRAM takes the chunk's write
   logic        writer_wants;
   logic        writer_was_idle;
   logic        reader_was_idle;
@@ -163,30 +164,23 @@ module trace_capture_ring (
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      writer       <= WRITER_IDLE;
-      write_slot   <= '0;
-      write_used   <= '0;
-      write_index  <= '0;
-      write_data   <= '0;
-      taken        <= 1'b0;
-      pair_high    <= '0;
-      fetch        <= '0;
-      slot_return  <= 1'b0;
-      returned_slot <= '0;
+      writer      <= WRITER_IDLE;
+      write_index <= '0;
+      taken       <= 1'b0;
+      fetch       <= '0;
+      slot_return <= 1'b0;
+      chunk_taken <= 1'b0;
     end else begin
       taken       <= write_next && writer == WRITER_DATA;
       slot_return <= 1'b0;
+      chunk_taken <= writer_start;
 
       case (writer)
         WRITER_IDLE:
           if (writer_start) begin
-            writer       <= WRITER_REQUEST;
-            write_slot   <= chunk_slot;
-            write_used   <= chunk_used;
-            write_index  <= '0;
-            write_data   <= chunk_header[31:0];
-            pair_high    <= chunk_header[63:32];
-            fetch        <= 6'd1;
+            writer      <= WRITER_REQUEST;
+            write_index <= '0;
+            fetch       <= 6'd1;
           end
 
         WRITER_REQUEST:
@@ -196,23 +190,35 @@ module trace_capture_ring (
         default:
           if (taken) begin
             write_index <= write_index + 7'd1;
-            if (!write_index[0])
-              write_data <= pair_high;
-            else begin
-              pair_high  <= 7'(fetch) < write_used ? read_data[63:32] : '0;
-              write_data <= 7'(fetch) < write_used ? read_data[31:0] : '0;
-              fetch      <= fetch + 6'd1;
-            end
+            if (write_index[0])
+              fetch <= fetch + 6'd1;
             if (write_index == 7'd127) begin
-              writer        <= WRITER_IDLE;
-              slot_return   <= 1'b1;
-              returned_slot <= write_slot;
+              writer      <= WRITER_IDLE;
+              slot_return <= 1'b1;
             end
           end
       endcase
     end
 
-  assign chunk_taken = writer == WRITER_REQUEST && request_ready;
+  // The chunk's fields and words are read only while the writer has it.
+  always_ff @(posedge clk)
+    if (writer_start) begin
+      write_slot <= chunk_slot;
+      write_used <= chunk_used;
+      write_data <= chunk_header[31:0];
+      pair_high  <= chunk_header[63:32];
+    end else if (writer == WRITER_DATA && taken) begin
+      if (!write_index[0])
+        write_data <= pair_high;
+      else begin
+        pair_high  <= 7'(fetch) < write_used ? read_data[63:32] : '0;
+        write_data <= 7'(fetch) < write_used ? read_data[31:0] : '0;
+      end
+      if (write_index == 7'd127)
+        returned_slot <= write_slot;
+    end
+
+  assign chunk_requested = writer == WRITER_REQUEST && request_ready;
 
   // READER
   // A count is sent whatever the FIFO's state. If the bridge side is being
@@ -373,39 +379,41 @@ module trace_capture_ring (
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      access       <= 1'b0;
-      access_write <= 1'b0;
-      access_addr  <= '0;
-      access_data  <= '0;
+      access          <= 1'b0;
       decoded         <= 1'b0;
-      decoded_value   <= '0;
-      decoded_status  <= '0;
       decoded_pointer <= 1'b0;
       reg_done        <= 1'b0;
-      reg_rdata       <= '0;
-      reg_status      <= '0;
     end else begin
       reg_done <= answer;
       if (access && !decoded) begin
         decoded         <= 1'b1;
-        decoded_value   <= value;
-        decoded_status  <= status;
         decoded_pointer <= access_write && access_addr == 8'h03 && status == 3'd0;
       end
       if (answer) begin
         access          <= 1'b0;
         decoded         <= 1'b0;
         decoded_pointer <= 1'b0;
-        reg_rdata  <= access_write ? '0 : decoded_value;
-        reg_status <= decoded_status;
       end
-      if (reg_valid) begin
-        access       <= 1'b1;
-        access_write <= reg_write;
-        access_addr  <= reg_addr;
-        access_data  <= reg_wdata;
-      end
+      if (reg_valid)
+        access <= 1'b1;
     end
+
+  // Fields and answers are read only behind the flags above.
+  always_ff @(posedge clk) begin
+    if (access && !decoded) begin
+      decoded_value  <= value;
+      decoded_status <= status;
+    end
+    if (answer) begin
+      reg_rdata  <= access_write ? '0 : decoded_value;
+      reg_status <= decoded_status;
+    end
+    if (reg_valid) begin
+      access_write <= reg_write;
+      access_addr  <= reg_addr;
+      access_data  <= reg_wdata;
+    end
+  end
 
   // CONTROL, POINTERS AND COUNTERS
   always_ff @(posedge clk or negedge rst_n)
@@ -462,7 +470,7 @@ module trace_capture_ring (
 
       // A chunk counts as written from its request on, because a read
       // request can only follow it.
-      if (chunk_taken) begin
+      if (chunk_requested) begin
         write_chunk <= write_after;
         if (write_after == '0)
           wrapped <= 1'b1;
