@@ -240,6 +240,9 @@ Where the interface leaves room, the model takes the following rules.
 * The frame header count is the port's committed count before the frame, so
   the first frame after reset carries 0. Sequence numbers also start at 0.
 * An activation is pending until core time reaches the start of its frame.
+  The design also keeps it pending until the new bank is derived, about
+  143 us after the ACTIVATE, and the cases write every ACTIVATE earlier than
+  that before its frame.
 * An accepted grant holds each bank it touches until the deadline of its
   last part. Until then table writes to that bank are refused, and so is an
   ACTIVATE while that bank is the shadow bank. The design holds the bank

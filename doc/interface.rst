@@ -92,6 +92,12 @@ Reason Check
 6      ends at most 4096 frames after its first frame
 ====== ==================================================================
 
+When several checks fail, the lowest reason is given. Check 4 compares with
+the last grant accepted on the channel since the core's reset, also when the
+channel has been disabled and enabled again in between. The checks of a grant
+end 9 core cycles after the core takes it from the command FIFO, and only then
+do the channel's counters (0x009 and 0x00A) and the ACTIVATE check see it.
+
 A grant whose minislots lie in a bank that ``table_update`` is still deriving
 waits in the capacity engine until the derivation ends.
 
@@ -328,9 +334,19 @@ Register status: 0 done, 1 domain in reset, 2 no answer within 1024
 reasons: 1 bank locked, 2 bad select or index, 3 value out of range.
 TRACE_READ and FLASH are described with the trace and the flash below.
 
-Responses leave in the order their commands were decoded. Host-to-device
-traffic has priority over read-back, which moves in bursts of at most 512
-bytes.
+The decoder's own responses (acknowledges, read data, TRACE_DATA, FLASH_DATA,
+BAD_COMMAND and the refusals it makes while the core is in reset) leave in
+the order their commands were decoded. A refusal from the core leaves as soon
+as it reaches the bridge, ahead of a decoder response that waits at the same
+time but never inside one, so it can follow the responses to later commands.
+The decoder holds one response at a time. A command with a response waits
+until the response before it has left, and the commands behind it wait too.
+Grants and table writes have no decoder response while the core runs, so
+they go on while a TRACE_DATA leaves.
+
+Host-to-device traffic has priority at the pins. The bridge writes responses
+in bursts of at most 512 bytes and ends a burst after the byte in progress
+once ``RXF#`` shows bytes from the host, reads them, and then goes on.
 
 Tables
 ~~~~~~
@@ -351,6 +367,14 @@ Codeword parameters: bits 2:0 enable short, medium and long, bits 10:4
 ``smax`` short (0 to 104), bits 20:11 ``smax`` medium (0 to 629), bits 31:21
 ``smax`` long (0 to 1799). At reset every IUC has no code enabled.
 
+A write with the profile bit set, a table above 3 or an index past its table
+(4,095 for table 0, 255 for tables 1 and 2, 15 for table 3) is refused with
+reason 2. A load above 12 or an ``smax`` past its range gives reason 3. Both
+are given ahead of reason 1, whatever the bank's state. Data bits outside a
+table's fields, bit 3 of the codeword parameters among them, are ignored.
+For 2,048 core cycles after a core reset the tables are cleared, and a table
+write waits in the command FIFO with the commands behind it.
+
 Banks and activation
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -361,8 +385,11 @@ bank for every frame it sums, so a grant that spans F uses both.
 
 * ACTIVATE is refused (status 4) unless F is later than the last frame of
   every grant already accepted on the channel, no activation is pending and
-  no accepted grant still uses the shadow bank. An activation is pending until
-  frame F starts.
+  no accepted grant still uses the shadow bank. An accepted ACTIVATE starts
+  the derivation of the new bank at once, which takes about 7,170 core cycles
+  (143 us). The activation is pending until frame F has started and the
+  derivation has ended, whichever comes later, and bit 0 of the channel's
+  status register shows the new bank from then on.
 * A table write is refused (reason 1) to the active bank, to a bank named by a
   pending activation, and to a bank that an accepted grant still uses.
 * A grant accepted after ACTIVATE uses the new bank for frames from F on.
@@ -383,10 +410,24 @@ Target Domain     Content
 0x8    eth        trace, SDRAM, Ethernet transmit, MDIO and PHY resets
 0x9    link       link control and counters
 0xA    usb        bridge counters
+0xB-F  none       no registers, every access answered at once with status 3
 ====== ========== ============================================================
 
-A register access to a domain in reset, or one that gets no answer, ends with
-its status and changes nothing. Registers not listed read 0 with status 3.
+The rules below hold for every target unless its table says otherwise.
+
+* An access to a register not listed ends with status 3 and changes nothing.
+  A write to a read-only register ends with status 4 and changes nothing.
+* Read data is 0 whenever the status is not 0. Bits that a table leaves out
+  read 0 and are ignored when written.
+* Counters are 32 bits wide, wrap, and are not cleared by reading.
+* Every register returns to its reset value, and every counter to 0, when its
+  domain is reset. The PHY reset holds of 0x8032 belong to the control domain
+  and are the one exception.
+* An access to a domain in reset ends at once with status 1 and changes
+  nothing.
+* An access that gets no answer ends with status 2, but the target may still
+  complete it afterwards. The bridge starts the next access to that target
+  only once it has.
 
 Control (0x0xxx)
 ~~~~~~~~~~~~~~~~
@@ -420,6 +461,9 @@ asks for one usb reset of fixed length instead.
   afterwards. Refusals that the bridge has not yet sent are lost.
 * If the chip has no room for the acknowledge throughout the 1024 cycles, the
   reset starts all the same and the write gets no answer.
+* Every write to 0x0001 sets bits 4:0 from its data, the one that asks for a
+  usb reset included. A write with bit 5 clear does not cancel a usb reset
+  that is pending.
 
 Core (0x1xxx)
 ~~~~~~~~~~~~~
@@ -427,23 +471,34 @@ Core (0x1xxx)
 ======= ========= ===========================================================
 Address Access    Content
 ======= ========= ===========================================================
-0x1000  R         core time, cycles, bits 31:0 (reading it latches 0x1001)
-0x1001  R         core time, bits 47:32
+0x1000  R         core time, core cycles since the core's reset, bits 31:0.
+                  Reading it latches bits 47:32 for 0x1001.
+0x1001  R         core time, bits 47:32, as latched by the last read of
+                  0x1000 (0 until the first)
 0x1002  R         free blocks
 0x1003  R         frames dropped for a flow limit
 0x1004  R         frames dropped for no free block
-0x1005  RW        queue low-free mark in blocks, both ports PAUSE below it
-0x1006  RW        queue resume mark in blocks, PAUSE ends at or above it
-0x1100+ RW        flow f block limit (0x1100 + f), 12 bits, 2048 at reset
-0x1140+ R         flow f queued bytes (0x1140 + f)
+0x1005  RW        queue low-free mark in blocks, both ports PAUSE below it,
+                  224 at reset
+0x1006  RW        queue resume mark in blocks, PAUSE ends at or above it,
+                  288 at reset
+0x1100+ RW        flow f block limit (0x1100 + f), bits 11:0, 2048 at reset
+0x1140+ R         flow f queued bytes (0x1140 + f): committed bytes not yet
+                  reserved, frame headers included
 ======= ========= ===========================================================
 
 A frame whose blocks would take its flow past the flow's limit, or that finds
-too few free blocks, is dropped whole and counted. The queue marks reset to
-the values derived in the specification, and a mark above 2,048 is refused
-(status 4). While the free list is rebuilt the core asks for no PAUSE. Every flow holds its tail
-block from reset on, so an empty queue has 1,984 free blocks and a flow's
-limit counts its tail block.
+too few free blocks, is dropped whole and counted. The specification derives
+the marks' reset values. A mark above 2,048 is refused (status 4), and a
+resume mark below the low-free mark acts as the low-free mark. A flow limit
+write is never refused. A limit below the blocks that the flow already holds
+drops every new frame of the flow until the flow holds no more than the
+limit, and queued frames stay. Every flow holds its tail block from reset on, so an empty queue
+has 1,984 free blocks and a flow's limit counts its tail block.
+
+The free list is rebuilt for 2,048 core cycles after a core reset. Meanwhile
+the core asks for no PAUSE, and every access from 0x1002 to 0x1FFF answers
+with status 1.
 
 Channel (0x2xxx to 0x5xxx, channel c at 0x2000 + 0x1000 c)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,9 +513,11 @@ Offset  Access    Content
 0x004   RW        start frame number, 16 bits
 0x005   RW        modulator lead, core cycles, 20 bits
 0x006   RW        release window, core cycles, 24 bits, at least one period
-0x007   RW        ACTIVATE: write the frame at which the shadow bank starts
+0x007   RW        ACTIVATE: write the frame at which the shadow bank starts.
+                  Reads the frame of the last accepted activation.
 0x008   R         0 active bank, 1 activation pending, 2 derivation running,
-                  31:16 current frame
+                  31:16 current frame (start frame less 1 until the first
+                  frame starts)
 0x009   R         grants accepted
 0x00A   R         grants refused
 0x00B   R         parts released
@@ -469,12 +526,27 @@ Offset  Access    Content
 
 The frame period must be ``K * (Nfft + Ncp) * 125``, with Nfft 2048 at 50 kHz
 and 4096 at 25 kHz, which is exact in 1/256 core cycles because a sample of the
-102.4 MHz clock lasts 125/256 core cycles. Writing the start time arms the
-timebase, which starts frame ``start frame`` when core time reaches it. The
-host writes bits 55:32 first, because the write of bits 31:0 arms.
-Geometry and timebase writes are refused while the channel is enabled, and
-enabling is refused unless K is 6 to 36 (6 to 18 with Q of 16), M is 16 to
-256 and the window is at least one period.
+102.4 MHz clock lasts 125/256 core cycles. The host writes the period and
+the timebase while the channel is disabled and then enables it.
+
+* Writing either half of the start time arms the timebase. The start time
+  and start frame are taken when the channel is enabled, so the halves can
+  be written in either order. The enabled timebase starts frame ``start
+  frame`` in the core cycle whose time holds the start time, and each later
+  frame one period on.
+* Disabling the channel disarms the timebase. A channel enabled again
+  without a start time write in between starts no frame and releases no
+  part.
+* A start time already past when the channel is enabled makes the missed
+  frames start, and their parts release, one after another within a core
+  cycle or two each, until the timebase has caught up.
+* Writes of 0x001 to 0x006 are refused while the channel is enabled. While
+  it is enabled, a write of 0x000 is refused unless bits 16:1 equal the
+  current ones, so the channel is disabled by writing its geometry back with
+  bit 0 clear.
+* Enabling is refused unless K is 6 to 36 (6 to 18 with Q of 16), M is 16 to
+  256, the period is not 0 and the window is at least one period. A window
+  write below the current period is refused too.
 
 MAC (0x6xxx, 0x7xxx)
 ~~~~~~~~~~~~~~~~~~~~
@@ -483,21 +555,31 @@ MAC (0x6xxx, 0x7xxx)
 Offset  Access    Content
 ======= ========= ===========================================================
 0x000   RW        5:0 default flow
-0x001   RW        maximum frame length, 1522 at reset
+0x001   RW        maximum frame length in bytes, bits 10:0, 1522 at reset,
+                  above 2,000 refused (status 4)
 0x002   R         frames committed
 0x003   R         frames dropped: runt
 0x004   R         frames dropped: too long
 0x005   R         frames dropped: bad FCS or error symbol
 0x006   R         frames dropped: frame FIFO full
-0x007   RW        frame FIFO high mark in bytes, PAUSE at or above it
-0x008   RW        frame FIFO low mark in bytes, zero-quanta PAUSE below it
+0x007   RW        frame FIFO high mark in bytes, PAUSE at or above it,
+                  13,312 at reset
+0x008   RW        frame FIFO low mark in bytes, zero-quanta PAUSE below it,
+                  4,096 at reset
 ======= ========= ===========================================================
 
-The marks' reset values are derived in the specification, and a mark above
-16,384 is refused (status 4). A port asks its transmitter for PAUSE while its
-frame FIFO holds at least the high mark and until it holds less than the low
-mark. The FIFO's fill counts every word written and not yet read, the frame
-still arriving included, at 8 bytes a word.
+The specification derives the marks' reset values. A mark above 16,384 is
+refused (status 4). A port asks its transmitter for PAUSE while its frame
+FIFO holds at least the high mark and until it holds less than the low mark,
+and a low mark above the high mark acts as the high mark. The FIFO's fill
+counts every word written and not yet read, the frame still arriving
+included, at 8 bytes a word.
+
+These registers belong to the port's receive domain. A reset of that domain,
+which a lost ``RXC`` also causes, returns them to their reset values and
+clears the counters, so the host writes its settings again once 0x0002 shows
+the domain out of reset. A default flow or maximum length written while a
+frame arrives may or may not apply to that frame.
 
 Link (0x9xxx)
 ~~~~~~~~~~~~~
@@ -505,12 +587,15 @@ Link (0x9xxx)
 ======= ========= ===========================================================
 Offset  Access    Content
 ======= ========= ===========================================================
-0x000   RW        0 retrain (self-clearing)
+0x000   RW        0 retrain: writing 1 starts training, which reads 1 while
+                  training words are sent, after a link reset included
 0x001   R         packets sent
 0x002   R         idle words sent
 ======= ========= ===========================================================
 
-Late codewords are counted in each channel's register 0x00C.
+A retrain written while a packet is sent takes effect after the packet's last
+word, and one written during training starts the 4096 words again. Late
+codewords are counted in each channel's register 0x00C.
 
 Ethernet, trace and SDRAM (0x8xxx)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,10 +604,12 @@ Ethernet, trace and SDRAM (0x8xxx)
 Address Access    Content
 ======= ========= ===========================================================
 0x8000  RW        trace control: 0 capture enable, 1 overwrite mode (0 stop
-                  mode), 2 flush (self-clearing)
+                  mode), 2 flush (self-clearing, reads 1 while the flush is
+                  pending). Every write sets all three bits.
 0x8001  RW        ring size in chunks, 4 to 131,072, 131,072 at reset
 0x8002  R         write pointer: index of the next chunk to be written
-0x8003  RW        read pointer: byte offset in the ring, a multiple of 8
+0x8003  RW        read pointer: byte offset in the ring, a multiple of 8,
+                  read as chunk times 512 plus offset in the chunk
 0x8004  R         parts captured
 0x8005  R         parts lost
 0x8006  R         laps: times the writer passed the read pointer
@@ -537,16 +624,22 @@ Address Access    Content
 0x8015  R         port 0 status: 0 pausing, 1 FIFO mark set, 2 queue mark set
 0x8020+ ...       port 1, same layout at 0x8020 to 0x8025
 0x8030  RW        MDIO command, written to start: 31 read (0 write),
-                  25:21 PHY address, 20:16 register, 15:0 write data
-0x8031  R         MDIO result: 31 busy, 16 no answer, 15:0 read data
+                  25:21 PHY address, 20:16 register, 15:0 write data.
+                  Reads back the whole word last written.
+0x8031  R         MDIO result: 31 busy, 16 no answer, 15:0 read data (0
+                  after a write frame). A write to 0x8030 clears 16 and 15:0.
 0x8032  RW        PHY resets: 0 hold PHY 0 in reset, 1 hold PHY 1 in reset
 0x8033  RW        link poll: 0 enable, 12:8 PHY 0 address, 20:16 PHY 1 address
 0x8034  R         link status: 0 PHY 0 link up, 1 PHY 1 link up, 31 polled
 ======= ========= ===========================================================
 
-Ring size, capture enable and mode are described with the trace. A write to
-0x8030 while the MDIO master is busy is refused (status 4). The source
-addresses reset to 02:00:00:00:00:01 and 02:00:00:00:00:02.
+Ring size, capture enable, mode and the read pointer are described with the
+trace. The counters 0x8004 to 0x8006 are not cleared when capture is enabled,
+so they count from the last eth reset. A write to 0x8030 while the MDIO
+master is busy is refused (status 4). The source addresses reset to
+02:00:00:00:00:01 and 02:00:00:00:00:02. A PAUSE frame takes its quanta and
+source address when it starts, so a frame already under way is sent with
+the values it started with.
 
 Bridge (0xAxxx)
 ~~~~~~~~~~~~~~~
@@ -554,9 +647,12 @@ Bridge (0xAxxx)
 ======= ========= ===========================================================
 Offset  Access    Content
 ======= ========= ===========================================================
-0x000   R         commands decoded
-0x001   R         bad commands
-0x002   R         refusals sent
+0x000   R         commands decoded: every known opcode, NOP included, and
+                  a FLASH command once its transfer starts
+0x001   R         bad commands: unknown opcodes and FLASH commands with
+                  counts out of range
+0x002   R         refusals sent: GRANT_REFUSED and TABLE_REFUSED, the
+                  bridge's own included
 ======= ========= ===========================================================
 
 While the core is in reset, the bridge itself refuses grants and table
@@ -696,18 +792,27 @@ pointer and moves it on by the count returned.
   chunk and the lap count rises. The host finds its place again from that
   chunk's header. Each lap stands for one chunk that was overwritten before
   the host had read all of it, so in one capture read in whole chunks, the
-  chunks read and the laps add up to the write pointer, modulo the ring size.
+  chunks read and the laps counted during it add up to the write pointer,
+  modulo the ring size.
 * Enabling capture clears both pointers and the chunk counts and starts every
-  stream afresh. Ring size writes are refused (status 4) while capture is
-  enabled. Disabling capture ends at a part boundary and flushes each
+  stream afresh. Disabling capture ends at a part boundary and flushes each
   channel's open chunk. Capture counts as running (bit 2 of 0x8007) until the
   last of these chunks is written, which in stop mode with a full ring waits
-  until the host reads.
+  until the host reads. Capture enabled again before then starts afresh once
+  they are written. Ring size writes are refused (status 4) while capture is
+  enabled or still running.
 * The read pointer can be written while capture runs. A value that is not a
   multiple of 8, not inside the ring, or in a chunk that has not been written
   since capture was enabled is refused (status 4). Those chunks lie past the
   write pointer until the writer first reaches the end of the ring, so
-  TRACE_READ never returns bytes that the current capture did not write.
+  TRACE_READ never returns bytes that the current capture did not write. The
+  write pointer's own chunk is accepted.
+* A read pointer write is answered once it applies, which is when neither a
+  chunk write nor a TRACE_READ is in progress on the eth side, and no chunk
+  write starts in the cycle after it. It therefore never meets a lap or a
+  read. If the writer runs chunk after chunk for longer than the bridge
+  waits (1024 ``usb_clk`` cycles), the write ends with status 2 and still
+  applies afterwards.
 * A read pointer that is taken makes the chunks from its chunk round to the
   write pointer count as unread, and reads go on from it. Past the write
   pointer, after the writer's first pass round the ring, these chunks hold
@@ -728,9 +833,10 @@ the bytes that follow, which are the ring's bytes in address order. Host to
 device traffic goes first: a TRACE_DATA waits while the chip has commands for
 the bridge, and the host asks for at most 512 bytes at a time.
 
-The host keeps at most one TRACE_READ outstanding. The decoder takes the
-commands behind a second one only after the first TRACE_DATA has left, so a
-second read would hold grants behind it for a whole burst.
+The host keeps at most one TRACE_READ outstanding. A command with a response
+that follows a TRACE_READ, a second TRACE_READ among them, waits in the
+decoder until the TRACE_DATA has left, and holds the grants behind it for as
+long.
 
 Ethernet transmit
 -----------------
@@ -818,60 +924,89 @@ answers TRACE_READ with count 0.
 Where requests meet
 -------------------
 
-=========================================== ==================================================
-Case                                        Outcome
-=========================================== ==================================================
-two parts of one flow due in one cycle      reserved in deadline order, ties to the lower
-                                            channel, and given consecutive sequence numbers
-two reservations of one flow being read     both read at once, a block they share freed
-                                            after both have read it
-commits of one flow from both ports         serialized whole frames, order between the
-                                            ports free
-reservation and commit on one flow          the reservation sees only frames whose last
-                                            word was committed before it
-reservation and block free on one flow      independent, the free never passes the
-                                            reserve head
-table write against a grant in flight       refused (reason 1) while the grant uses the bank
-ACTIVATE against grants already accepted    refused unless F is later than their last frame
-grant FIFO full                             grant refused (reason 5), later grants go on
-core register access behind queued commands waits until the core has taken them
-register access to a domain in reset        status 1 at once, nothing changes
-domain enters reset during an access        status 1, the write may or may not have landed
-access in the first cycle after reset       served normally
-host command against read-back              the command goes first, read-back resumes after
-                                            the current burst of at most 512 bytes
-trace capture against host read-back        capture goes first on the SDRAM, read-back
-                                            waits for the chunk being written
-writer reaches the read pointer, stop mode  the writer holds the chunk back, parts are
-                                            lost and a loss record follows
-writer reaches the read pointer, overwrite  read pointer moves to the next chunk start,
-                                            laps rise, host resynchronizes there
-read of the chunk being written             never: reads end at the write pointer
-read burst and a lap of its chunk           the burst returns the old chunk whole, then
-                                            the read pointer moves on
-capture disabled, stop mode, ring full      capture runs until the host has read enough
-                                            for the flushed chunks
-mode change while capture runs              takes effect at the writer's next chunk
-ring size write while capture runs          refused (status 4)
-read pointer write while a read is pending  applies after the pending TRACE_DATA
-read pointer write into an unwritten chunk  refused (status 4), nothing changes
-read pointer ahead of the writer, stop mode the chunks from it to the write pointer count
-                                            as unread, the writer stops before its chunk
-read pointer ahead of the writer, overwrite the same, and the writer laps it when it
-                                            reaches its chunk
-core reset while capture runs               parts begun on the eth side end in zero words
-                                            and a loss record, the core's other parts are
-                                            dropped uncounted, capture goes on
-MDIO command while the master is busy       refused (status 4)
-PAUSE request while a PAUSE frame is sent   the frame ends, the next one follows the
-                                            request's state
-FLASH command against grants behind it      the grants wait in the chip until the SPI
-                                            transfer ends and its FLASH_DATA has left
-usb reset during a FLASH transfer           select rises at once, no FLASH_DATA, the next
-                                            command after the reset is served normally
-two parts due on the link in one cycle      ticket order for first codewords, then earliest
-                                            deadline, ties to the lower channel
-=========================================== ==================================================
+============================================ ==================================================
+Case                                         Outcome
+============================================ ==================================================
+two parts of one flow due in one cycle       reserved in deadline order, ties to the lower
+                                             channel, and given consecutive sequence numbers
+two reservations of one flow being read      both read at once, a block they share freed after
+                                             both have read it
+commits of one flow from both ports          serialized whole frames, order between the ports
+                                             free
+reservation and commit on one flow           the reservation sees only frames whose last word
+                                             was committed before it
+reservation and block free on one flow       independent, the free never passes the reserve
+                                             head
+flow limit write against admissions          frames decided after the write see the new limit,
+                                             queued frames stay
+PAUSE mark write while PAUSE is asked        the request follows the new marks from the next
+                                             comparison
+MAC setting written while a frame arrives    the frame may see the old or the new value
+table write against a grant in flight        refused (reason 1) while the grant uses the bank
+ACTIVATE against grants already accepted     refused unless F is later than their last frame
+grant FIFO full                              grant refused (reason 5), later grants go on
+core register access behind queued commands  waits until the core has taken them
+counter read behind grants just taken        a grant still in its checks (9 core cycles) may
+                                             not be counted yet
+core refusal against a decoder response      the refusal goes first unless the response has
+                                             begun, and never splits one
+command with a response after TRACE_READ     waits until the TRACE_DATA has left, with the
+                                             commands behind it
+host bytes while a response is written       the bridge ends its burst after the byte in
+                                             progress, reads the host bytes, then goes on
+register access to a domain in reset         status 1 at once, nothing changes
+domain enters reset during an access         status 1, the write may or may not have landed
+access in the first cycle after reset        served normally
+access that gets no answer                   status 2, the target may still complete it, and
+                                             the next access to that target waits for it
+core reset with commands in the FIFO         they are dropped without a refusal, and refusals
+                                             not yet sent are dropped
+usb reset during a register access           no answer, the target may still complete the
+                                             access
+usb reset during a response                  the response is cut off where it stands
+usb reset asked while one is pending         one reset, a write of bit 5 as 0 cancels nothing
+retrain written while a packet is sent       the packet ends first, then 4096 training words
+trace capture against host read-back         capture goes first on the SDRAM, read-back waits
+                                             while a chunk is written or ready to be
+writer reaches the read pointer, stop mode   the writer holds the chunk back, parts are lost
+                                             and a loss record follows
+writer reaches the read pointer, overwrite   read pointer moves to the next chunk start, laps
+                                             rise, host resynchronizes there
+read of the chunk being written              never: reads end at the write pointer
+read burst and a lap of its chunk            the burst returns the old chunk whole, then the
+                                             read pointer moves on
+capture disabled, stop mode, ring full       capture runs until the host has read enough for
+                                             the flushed chunks
+capture enabled while last chunks drain      the new capture starts once they are written
+mode change while capture runs               takes effect at the writer's next chunk
+ring size write while capture runs           refused (status 4), also until the last chunks are
+                                             written
+read pointer write while a read is pending   applies after the pending TRACE_DATA
+read pointer write against the writer        applies between chunk writes, never during a lap
+read pointer write into an unwritten chunk   refused (status 4), nothing changes
+read pointer ahead of writer, stop mode      the chunks from it to the write pointer count as
+                                             unread, the writer stops before its chunk
+read pointer ahead of writer, overwrite      the same, and the writer laps it when it reaches
+                                             its chunk
+core reset while capture runs                parts begun on the eth side end in zero words and
+                                             a loss record, the core's other parts are dropped
+                                             uncounted, capture goes on
+eth reset during a TRACE_READ                count 0, or the TRACE_DATA already begun is
+                                             finished with zero bytes
+MDIO command while the master is busy        refused (status 4)
+MDIO command against the link poll           the host frame goes first, after a poll frame
+                                             already running
+PAUSE request while a PAUSE frame is sent    the frame ends, the next one follows the request's
+                                             state
+transmit register write during PAUSE frame   the frame keeps the quanta and address it started
+                                             with
+FLASH command against grants behind it       the grants wait in the chip until the SPI transfer
+                                             ends and its FLASH_DATA has left
+usb reset during a FLASH transfer            select rises at once, no FLASH_DATA, the next
+                                             command after the reset is served normally
+two parts due on the link in one cycle       ticket order for first codewords, then earliest
+                                             deadline, ties to the lower channel
+============================================ ==================================================
 
 Clocks and resets
 -----------------
@@ -881,16 +1016,17 @@ Clock     MHz   Source                       Logic
 ========= ===== ============================ =====================================
 rx0_clk   125   ``rgmii0_rxc``               port 0 receive, FIFO write side
 rx1_clk   125   ``rgmii1_rxc``               port 1 receive, FIFO write side
-eth_clk   125   PLL                          control domain, Ethernet transmit, trace
+eth_clk   125   PLL                          control domain, Ethernet transmit,
+                                             MDIO, trace, SDRAM
 core_clk  50    PLL                          packer core
 link_eclk 250   PLL, ECLKSYNCB               ODDRX2F gearing
 link_clk  125   CLKDIVF of ``link_eclk``     link framer
-usb_clk   60    ``usb_clkout``               host bridge
+usb_clk   60    ``usb_clkout``               host bridge, flash access
 ========= ===== ============================ =====================================
 
 The control domain (``clock_reset``'s reset controller, the receive-clock loss
-detectors and the control registers) runs on ``eth_clk`` and is reset only at
-power-on and PLL lock. Every other domain has a reset from it, asserted
+detectors and the control registers) runs on ``eth_clk`` and is reset only while
+the reset button is pressed or the PLL is unlocked. Every other domain has a reset from it, asserted
 asynchronously and released on its own clock.
 
 A reset of one side of a crossing FIFO flushes the other side. The controller
@@ -901,7 +1037,11 @@ report is waived. A FIFO port whose far side is in reset reads as empty or
 full.
 
 A receive clock counts as lost after 2 us without an edge and as back after
-1 ms of edges. While lost, the port's domain is held in reset.
+1 ms of edges. While lost, the port's domain is held in reset. The bridge's
+``CLKOUT`` is watched in the same way, and while it is lost the usb domain is
+held in reset, so the bridge answers nothing until ``CLKOUT`` has run for
+1 ms. After power-on every receive clock and ``CLKOUT`` counts as lost until
+it has run for 1 ms.
 
 Internal interfaces
 -------------------
