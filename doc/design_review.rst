@@ -4,10 +4,11 @@ Design review
 The plan was read against the requirements by readers who had no part in it,
 working concrete cases through it and recomputing its budgets. Every fault
 below was shown with a failing case. A second round after the interfaces were
-fixed added the R rows, and writing the specification and the RTL added the S rows. The
-test column names the case file in ``tests/cases/``, the unit testbench in
-``tests/unit/`` or the run in ``runs/`` that covers the row. Its status is in
-the README.
+fixed added the R rows, and writing the specification and the RTL added the S
+rows. The test column names the case file in ``tests/cases/``, the unit
+testbench in ``tests/unit/``, the make target or the run record in ``runs/``
+that covers the row. Rate runs are those of ``make rate``, each with its
+record ``runs/rate-<name>.md``. The status of every test is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -74,30 +75,32 @@ the README.
      - high
      - 128 KiB of queue data in 64 EBRs, full load specified up to 450 us
        frames, the conflict with the requirements' 40 RAMs recorded.
-     - ``numerologies_long`` (277.5 us frames), rate runs ``dr6-50k`` (one
-       PAUSE at the start, see the README) and ``dr6-25k``
+     - ``numerologies_long`` (277.5 us frames), rate runs ``dr6-50k`` and
+       ``dr6-25k``
    * - DR-7
      - Read as coded bits, 2.1 Gb/s of grants carries 1.867 Gb/s of payload,
        below the 1.982 Gb/s that the ports deliver.
      - medium
      - Capacity is payload bytes, and the specification records both readings.
-     - ``line_rate_short_grants_long`` reports port rate and capacity, and
-       every rate run reports coded bits, capacity and port rate
+     - every rate run reports the port rate, the grants' coded bits and their
+       payload capacity side by side. ``line_rate_short_grants_long`` carries
+       both ports at line rate but reports no rates.
    * - DR-8
      - A 64 KB read-back burst blocks grants on the bridge for 1.9 ms.
      - medium
      - Host-to-device traffic first, read-back bursts of at most 512 bytes.
      - ``host_stalls``, ``trace_readback_grant_rate`` (continuous read-back at
        the highest grant rate, no grant refused or late),
-       ``tests/unit/host_bridge`` (grants read within 7 cycles while a
-       TRACE_DATA goes out)
+       ``tests/unit/host_bridge`` (host bytes wait at most 16 ``usb_clk``
+       cycles while a TRACE_DATA goes out)
    * - DR-9
      - At 50 kHz, K = 9 and Ncp = 128 a frame is 9,562.5 core cycles, so a
        period in whole cycles drifts a frame in 3.7 s.
      - high
      - Timebase in 1/256 core cycles, exact for the 102.4 MHz sample clock.
        Link packets carry frame numbers.
-     - ``numerologies``, ``numerologies_long``
+     - ``numerologies``, ``numerologies_long``, drift run ``make
+       rate-drift`` (``runs/rate-dr9.md``)
    * - DR-10
      - With an 8-byte header, 100-byte mean grants at 2.1 Gb/s leave less than
        the ports deliver.
@@ -113,7 +116,6 @@ the README.
      - Each frame's part of a grant is released, reserved and headed on its
        own.
      - ``spanning_grant_rate``, ``grant_across_frames``, rate run ``r1``
-       (fails, see the README)
    * - R-2
      - A core reset while port 1's RXC is stopped waits for port 1's FIFO to
        acknowledge on a clock that never runs, and the loss detector that
@@ -192,7 +194,9 @@ the README.
      - high
      - A fixed input delay on every bridge input, with the budget in the pin
        plan (assumed figures marked).
-     - budget in the pin plan, not measured
+     - budget in the pin plan, bounded after every place and route by
+       ``scripts/routed_margins.py`` (``make pnr``) on the assumed chip
+       timing and clock insertion, not measured on a board
    * - S-6
      - A port flush while a frame's last word waits in the queue's input
        buffer aborts a frame that the MAC FIFO already handed over, and the
@@ -218,8 +222,9 @@ the README.
        light load.
      - high
      - A read record that is not its flow's oldest hands its last block to the
-       record before it and frees its record. The pipeline model checks the
-       merge.
+       record before it and frees its record. The pipeline model runs with
+       the merge, but faults planted in it went uncaught there, and only the
+       ``flow_queue`` unit testbench catches them.
      - ``reorder_long_frames``, ``tests/unit/flow_queue``
    * - S-9
      - Rate run r1 grants three whole 400 us frames on every channel with both
