@@ -34,6 +34,7 @@ heavy: sim-short pack asic-synth unit faults fallback
 # DOCUMENTS AND PINS
 docs:
 	python3 scripts/check_docs.py doc/*.rst
+	python3 scripts/handoff_tables.py --check
 
 pins:
 	python3 scripts/pins.py --check
@@ -166,6 +167,16 @@ flash-image: fallback
 	head -c 64 /dev/zero | dd of=$(BUILD)/flash/damaged.img bs=1 seek=$$(($(GOLDEN_ADDR) + 256)) conv=notrunc status=none
 	! python3 scripts/flash_layout.py $(BUILD)/flash/damaged.img $(BUILD)/flash/main.bit $(BUILD)/flash/fallback.bit
 
+# HAND-OFF TABLES
+# The run-dependent tables of doc/clocks.rst and doc/floorplan.rst, written
+# from the place and route of SEED on the checked-out commit. PICTURE is that
+# run's placement picture as committed in runs/.
+.PHONY: handoff-tables
+handoff-tables:
+	@test -n "$(PICTURE)" || { echo "handoff-tables: give PICTURE=runs/<record>-seed$(SEED).png"; exit 1; }
+	python3 scripts/handoff_tables.py $(BUILD)/pnr-$(SEED) --seed $(SEED) --commit $$(git rev-parse --short HEAD) \
+	  --picture $(PICTURE)
+
 # UNIT TIMING
 ooc:
 	scripts/ooc_all.sh $(BUILD)/ooc $(SEED)
@@ -182,6 +193,7 @@ checks: timing-test hold-probe
 timing-test:
 	python3 scripts/test_timing.py
 	python3 scripts/test_routed_margins.py
+	python3 scripts/test_handoff_tables.py
 
 hold-probe:
 	tests/hold/run.sh $(abspath $(BUILD))/hold

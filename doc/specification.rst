@@ -1258,78 +1258,9 @@ is silent therefore ends, and the other port, the link and the registers keep
 running. When RXC has toggled for 1 ms, the port leaves reset and joins at the
 next preamble.
 
-Clock crossings
-~~~~~~~~~~~~~~~
-
-Every signal that changes clock domain passes one of the crossings below.
-Multi-bit values cross only as Gray-coded counts or through a FIFO.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Crossing
-     - Domains
-     - Method
-   * - MAC frame FIFO
-     - rx0, rx1 to core
-     - dual-clock RAM, Gray write and read pointers, far-side alive flags through two-flop synchronizers
-   * - command FIFO
-     - usb to core
-     - ``cdc_fifo``, Gray pointers
-   * - refusal FIFO
-     - core to usb
-     - ``cdc_fifo``, Gray pointers
-   * - commands taken
-     - core to usb
-     - 10-bit Gray count through ``cdc_sync``
-   * - packet FIFO
-     - core to link
-     - ``cdc_fifo``, plus a Gray count of whole packets
-   * - register accesses
-     - usb to each target
-     - ``reg_crossing``, held request level and Gray-coded target state
-   * - reset holds
-     - control to all
-     - asserted at once, released through each domain's synchronizer
-   * - reset reports
-     - all to control
-     - two-flop synchronizers
-   * - clock loss detectors
-     - rx0, rx1, usb to control
-     - bit 2 of a 3-bit count on the watched clock, through a two-flop synchronizer
-   * - PLL lock
-     - PLL to control
-     - two-flop synchronizer
-   * - FIFO pause levels
-     - rx0, rx1 to eth
-     - a register level per port through ``cdc_sync`` in ``rgmii_tx``
-   * - queue pause level
-     - core to eth
-     - a register level through ``cdc_sync`` in each ``rgmii_tx``
-   * - domain in reset
-     - control to usb
-     - asynchronous set of ``reg_crossing``, and a mirror sampled through two flops by the bridge
-   * - edge clock stop, divider reset
-     - control to link
-     - static after power-on, released before the link domain
-   * - trace FIFO
-     - core to eth
-     - ``cdc_fifo`` of 32 words, Gray pointers
-   * - core time for loss records
-     - core to eth
-     - 32-bit Gray count through ``cdc_sync``
-   * - trace read request
-     - usb to eth
-     - toggle through ``cdc_sync``; the byte count is held from the toggle until the answer arrives, so it has settled for two ``eth_clk`` cycles when it is taken
-   * - read-back FIFO
-     - eth to usb
-     - ``cdc_fifo`` of 256 words, Gray pointers
-   * - eth domain in reset
-     - control to usb
-     - two-flop synchronizer, for the TRACE_READ answer during a reset
-   * - fallback power-on reset
-     - oscillator to usb, fallback image only
-     - asserted at once, released through ``clock_reset_domain`` on ``usb_clk``
+Every signal that changes clock domain passes one of the crossings listed in
+the clock and reset plan, which gives each one's synchronizer and its bound
+in the routed delays.
 
 No port accepts a transfer while the logic behind it is in reset. A FIFO
 whose far side is in reset reads as full or empty, a register access to a
@@ -1381,75 +1312,10 @@ hold is met. ``scripts/timing.py`` still reports the count for every run and
 refuses a log that lacks its routing, timing and end lines. The experiment is
 recorded in ``runs/hold-method.md``.
 
-Crossings in the routed delays
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``scripts/pnr.sh`` has nextpnr write the routed delays as SDF, and
-``scripts/crossing_delays.py`` lists for every synchronizer's first register
-the delay from the launching edge (clock-to-out plus route, least and most)
-and the skew across the bits of a bus. It fails when logic rather than a
-register drives a first stage, or when a bus's skew reaches 8 ns, the
-shortest register clock period of the design. A constant input (a first stage
-that crosses through its asynchronous set) and the PLL's lock output are
-accepted and named. On seed 2 of the netlist of the third full run, the 51
-first stages pass:
-
-================================== ======== ================ ============
-First stages                       Count    Most delay (ns)  Skew (ns)
-================================== ======== ================ ============
-Gray pointers and counts (buses)   21       1.386            0.692 at most
-single-bit levels                  23       4.249            -
-constant input, asynchronous set   6        5.027            -
-PLL lock                           1        7.734            -
-================================== ======== ================ ============
-
-``scripts/routed_margins.py`` runs after it and fails the run on a negative
-margin. It follows every routed path from a register, a block RAM output or a
-LUT RAM write clock through the logic, with the delays of the SDF and the
-cells and settings of the routed netlist. Besides the input captures (Pins
-and banks, section Routed margins), it bounds resets and crossing data.
-
-* An asynchronous set or reset released by a register of its own clock must
-  arrive its recovery time (0.29 ns at most in a slice) and 0.30 ns (a) of
-  clock skew before the next edge, and the skew after the edge that
-  releases it. nextpnr also times the recovery side as a setup path.
-* A set or reset released from another clock or a pin is accepted only into
-  a reset synchronizer, that is a stage that loads a constant, or one that
-  loads such a stage under the same reset. The clock loss detector's count is
-  the one exception. It runs free, so bits that leave reset on different
-  edges only move its first beat.
-* A path from one clock into a register of another must end in a
-  synchronizer's first stage or belong to a listed crossing. The register
-  access fields and the trace read count are taken on the edge after their
-  request's second synchronizer stage, and the refusal FIFO's LUT RAM is read
-  on the edge after its write pointer's second stage. Each therefore has two
-  destination cycles, less the path, the register's setup and the skew on
-  either side.
-* The block RAM FIFOs have no routed path between their ports. Each block is
-  written no later than the edge that moves its write pointer and read two
-  or more read cycles later, and the check requires every block with ports
-  on two clocks to be one of them.
-
-On the routed SDF of commit 80e1b96, seeds 1 to 4:
-
-================================= ============= ==================
-Paths                             Worst margin  Negative on seeds
-================================= ============= ==================
-reset recovery, eth_clk           -1.12 ns      1 and 2
-reset recovery, other clocks      1.07 ns       none
-reset removal                     0.52 ns       none
-register access fields            12.35 ns      none
-trace read count                  13.33 ns      none
-refusal FIFO LUT RAM              31.67 ns      none
-================================= ============= ==================
-
-The eth_clk recovery paths also fail nextpnr's setup analysis in those runs,
-where eth_clk misses its target. The bounds leave
-out the hold side of crossing data, which rests on the handshake holding the
-fields until the answer arrives, and the timing between the two ports of a
-block RAM, which the timing database does not give. The clock insertion of
-every global clock stays 0 ns as nextpnr models it, with the assumed skew on
-top.
+The routed delays bound the crossings and resets instead, after every place
+and route, as the clock and reset plan describes (sections Routed recovery
+and removal and Routed bounds), and the input captures as the pin plan does
+(section Routed margins).
 
 ASIC build
 ----------
