@@ -15,9 +15,11 @@ SystemVerilog that also builds for the FPGA.
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | units, rates, sizes, table set, special cases, resets, crossings, timing, flash layout, ASIC build |
+| `doc/specification.rst` | units, rates, sizes, table set, special cases, what a domain reset does, hold analysis, flash layout, ASIC build |
 | `doc/interface.rst` | formats, host protocol, tables, registers, trace records, where requests meet |
 | `doc/pins.rst` | pin, bank and I/O standard of every port, interface timing budgets |
+| `doc/clocks.rst` | clock plan (sources, PLL settings, networks, insertion delays, relations), reset plan (power-up, release order, reset tree, routed recovery and removal), every clock crossing with its synchronizer and routed bound |
+| `doc/floorplan.rst` | regions and why each sits where it does, utilization by region and for the device, placement picture |
 | `doc/design_review.rst` | faults found in the plan and while building, fixes and their tests |
 | `doc/cases.rst` | the case-file format of `tests/cases/` |
 | `doc/models.rst` | the Murphi models |
@@ -29,8 +31,9 @@ The test command, which CI runs, is
 
     make test
 
-It checks the documents and the pin plan, runs the reference model's unit
-tests, the tests of the timing parser and of the routed margin check, and the
+It checks the documents, the generated tables of the hand-off documents and
+the pin plan, runs the reference model's unit tests, the tests of the timing
+parser, of the routed margin check and of the hand-off table writer, and the
 hold probe, lints the core in the FPGA and ASIC builds and the whole top
 level, runs fifteen unit testbenches
 and the short top-level set in Verilator against the reference model,
@@ -51,6 +54,7 @@ the core generically with the ASIC wrappers, and plants the faults of
 | `make order-fault` | the earliest-deadline-first check against a planted fault |
 | `make netlist-smoke` | `short_frames` of the top-level testbench on the synthesized netlist |
 | `make four-state` | the whole RTL in Icarus with X kept, no control output unknown after reset |
+| `make handoff-tables SEED=n PICTURE=runs/<record>-seed<n>.png` | the run-dependent tables of `doc/clocks.rst` and `doc/floorplan.rst` (`doc/generated/`) from `build/pnr-<n>` |
 
 `build/` holds every output and can be a link to a cache folder.
 
