@@ -240,3 +240,16 @@ record ``runs/rate-<name>.md``. The status of every test is in the README.
        merge, and follows no link. The pipeline model checks the early free,
        with planted faults 7 and 8.
      - ``early_free_whole_frames``, ``tests/unit/flow_queue``, rate run r1
+   * - S-10
+     - A grant is taken by its intake eight core cycles before its checks end.
+       An ACTIVATE sent right behind it waits only for the take, and on the
+       shortest register path it can reach the channel's tables while the
+       grant is still being checked, so it is compared with the previous
+       grant's last frame and may be accepted against the rule. Found by
+       counting cycles along the register path.
+     - medium
+     - The bridge counts a command as taken ten core cycles after the core
+       accepts it, so a core register access waits until every earlier grant
+       has been decided.
+     - No case reaches the window, which is a few nanoseconds wide.
+       ``activation_refused`` and the short set run with the delay.

@@ -307,8 +307,8 @@ Opcode Name            Fields after the opcode                 Response
 
 Grants and table writes of one channel reach the core in the order sent.
 A REG_WRITE or REG_READ of a core target (0x1 to 0x5) goes to its target
-only after the core has taken every grant and table write sent before it,
-unless the core is in reset. Accesses to other targets never wait, so a host
+only after the core has taken every grant and table write sent before it
+and has accepted or refused every such grant, unless the core is in reset. Accesses to other targets never wait, so a host
 that sends no core access ahead of it can reach the reset register while the
 core is stuck.
 Unknown opcodes produce BAD_COMMAND and the decoder goes on with the next

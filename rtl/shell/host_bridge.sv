@@ -173,8 +173,9 @@ module host_bridge
   // The core side counts the commands it accepts and returns the count in
   // Gray code. The FIFO read pointer is not enough, because it moves when a
   // word is fetched from the RAM, before the core accepts it. Ten bits cover
-  // the 514 commands that can be in flight, 512 in the RAM, one in its read
-  // register and one in the registered output that the core side sees.
+  // the 524 commands that can be in flight, 512 in the RAM, one in its read
+  // register, one in the registered output that the core side sees and ten
+  // accepted but not yet counted.
   localparam int COUNT_BITS = 10;
 
   logic [COUNT_BITS-1:0] sent, sent_gray, taken, taken_gray, taken_seen;
@@ -188,13 +189,25 @@ module host_bridge
       sent_gray <= (sent + 1'b1) ^ ((sent + 1'b1) >> 1);
     end
 
+  // A grant's checks end eight core cycles after the intake accepts it, and
+  // only then does an activation see its last frame. The count therefore
+  // moves CHECK_CYCLES after the acceptance, so a core register access that
+  // waits for it finds every earlier grant decided.
+  localparam int CHECK_CYCLES = 10;
+
+  logic [CHECK_CYCLES-1:0] accepted;
+
   always_ff @(posedge core_clk or negedge core_fifo_rst_n)
     if (!core_fifo_rst_n) begin
+      accepted   <= '0;
       taken      <= '0;
       taken_gray <= '0;
-    end else if (command_valid && command_ready) begin
-      taken      <= taken + 1'b1;
-      taken_gray <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);
+    end else begin
+      accepted <= {accepted[CHECK_CYCLES-2:0], command_valid && command_ready};
+      if (accepted[CHECK_CYCLES-1]) begin
+        taken      <= taken + 1'b1;
+        taken_gray <= (taken + 1'b1) ^ ((taken + 1'b1) >> 1);
+      end
     end
 
   cdc_sync #(.WIDTH(COUNT_BITS)) taken_sync (
