@@ -24,6 +24,7 @@ USRMCLK_PATH = (2000, 9000)          # USRMCLK input to the flash's clock pin
 FLASH_OUTPUT = (0, 7000)             # flash clock low to MISO
 FLASH_TRACE = (0, 500)
 FLASH_INPUT = {"flash_mosi": (2000, 5000), "flash_cs_n": (5000, 5000)}   # setup, hold
+MDIO_TRACE = (0, 500)                # each way
 
 # HANDSHAKE CYCLES
 # usb_clk cycles between the flash's launching edge and the capturing or
@@ -33,6 +34,15 @@ FLASH_INPUT = {"flash_mosi": (2000, 5000), "flash_cs_n": (5000, 5000)}   # setup
 MISO_CYCLES = 2
 FLASH_SETUP_CYCLES = {"flash_mosi": 1, "flash_cs_n": 3}
 FLASH_HOLD_CYCLES = {"flash_mosi": 1, "flash_cs_n": 2}
+
+# MDIO READ
+# mdio_master samples the pin on every eth_clk edge and keeps the sample
+# taken on the edge that raises MDC. A PHY answers 0 to 300 ns after it sees
+# MDC rise (IEEE 802.3 clause 22, MDIO timing), so each bit is sampled one
+# MDC period after the rise it answers, and the next bit can start to
+# arrive once that edge's own rise has gone out and back.
+MDIO_CYCLES = 50                     # eth_clk cycles per MDC period
+PHY_MDIO_OUTPUT = (0, 300000)
 
 # First stages named as crossing_delays.py finds them are bounded there.
 FIRST_STAGE = re.compile(r"^.*meta_TRELLIS_FF_Q(?:_\d+)?$")
@@ -47,9 +57,19 @@ CROSSING_FIELDS = [
     ("FIFO RAM in LUTs", "ram_data", ".distributed.memory", 2),
 ]
 BLOCK_RAM_FIFOS = [
-    ("cdc_fifo block RAM", re.compile(r"\.block\.memory")),
-    ("MAC frame FIFO lane", re.compile(r"^mac[01]\.fifo\.lanes\[\d+\]\.memory")),
+    ("cdc_fifo block RAM", re.compile(r"^(.+)\.block\.memory")),
+    ("MAC frame FIFO lane", re.compile(r"^(mac[01]\.fifo)\.lanes\[\d+\]\.memory")),
 ]
+
+# BLOCK RAM PORTS
+# A block RAM FIFO publishes a word by its Gray write pointer, which leaves
+# its register no earlier than the edge that writes the word. The reader
+# reads the word on the edge after its second synchronizer stage, and the
+# writer writes a freed word three or more write edges after its first stage
+# takes the read pointer, which moves on the edge that reads the word.
+POINTER_STAGE = re.compile(r"^(.+)\.pointers\.(write|read)_pointer_sync\.meta_TRELLIS_FF_(?:Q|DI)(?:_\d+)?$")
+READ_CYCLES = 2
+WRITE_CYCLES = 3
 
 # The watched clock's count restarts from wherever its bits leave reset, which
 # only moves the first beat that the loss detector sees.
@@ -61,13 +81,44 @@ INTERFACES = [
     ("SDRAM read", re.compile(r"^sdram_dq\[\d+\]$"), 32),
     ("flash MISO", re.compile(r"^flash_miso$"), 1),
     ("flash input", re.compile(r"^flash_(mosi|cs_n)$"), 2),
+    ("MDIO read", re.compile(r"^phy_mdio$"), 1),
 ]
 
 CLOCK_CELLS = ("DCCA", "TRELLIS_ECLKBUF", "ECLKSYNCB", "CLKDIVF", "EHXPLLL")
 CLOCK_OUTPUTS = ("CLKO", "ECLKO", "CDIVX", "CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
+CLOCK_PINS = re.compile(r"^(CLK[AB0-3]?|WCK|ECLK)$")
 REGISTER_OUTPUTS = re.compile(r"^(Q|DO[AB]\d+|INFF|RXDATA\d|P\d+|IOLDO|IOLTO)$")
-SEQUENTIAL_CELLS = ("TRELLIS_FF", "DP16KD", "IOLOGIC", "SIOLOGIC", "MULT18X18D")
+IO_REGISTERS = ("IOLOGIC", "SIOLOGIC")
 CONSTANTS = ("$PACKER_GND", "$PACKER_VCC")
+
+# Every cell type that nextpnr may write for this design. Any other stops the
+# check, because its paths would be passed over.
+CELL_TYPES = ("top", "TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO",
+              "USRMCLK") + IO_REGISTERS + CLOCK_CELLS
+
+# Pins where a routed path leaves the hold check, with the reason. Every
+# other pin that a launched path reaches must be timed in the SDF.
+OUTSIDE = {
+    ("TRELLIS_IO", "I"): "output to a pin, in the pin plan's budgets",
+    ("TRELLIS_IO", "T"): "output enable of a pin, in the pin plan's budgets",
+    ("USRMCLK", "PADDO"): "flash clock, bounded with the flash inputs",
+    ("USRMCLK", "PADDT"): "output enable of the flash clock, which no register samples",
+    ("IOLOGIC", "PADDI"): "pin into its I/O cell, bounded with the input captures",
+    ("SIOLOGIC", "PADDI"): "pin into its I/O cell, bounded with the input captures",
+    ("IOLOGIC", "INDD"): "delayed pin, bounded with the input captures",
+    ("IOLOGIC", "IOLDO"): "I/O register to its pin, in the pin plan's budgets",
+    ("SIOLOGIC", "IOLDO"): "I/O register to its pin, in the pin plan's budgets",
+    ("SIOLOGIC", "IOLTO"): "I/O register to its pin's output enable, in the pin plan's budgets",
+    ("DCCA", "CLKI"): "clock network",
+    ("EHXPLLL", "CLKI"): "clock network",
+    ("ECLKSYNCB", "STOP"): "edge clock stop, static after power-on",
+    ("CLKDIVF", "RST"): "divider reset, static after power-on",
+}
+
+# A LUT RAM write port passes each input to one output, and an output whose
+# input is not connected carries nothing.
+RAM_WRITE_INPUTS = {"WADO3": "A0", "WADO2": "C0", "WADO1": "B0", "WADO0": "D0",
+                    "WDO3": "B1", "WDO2": "D1", "WDO1": "A1", "WDO0": "C1"}
 
 
 class Failure(Exception):
@@ -130,6 +181,8 @@ class Sdf:
                 match = CELLTYPE.match(line)
                 if match:
                     kind = match.group(1)
+                    if kind not in CELL_TYPES:
+                        raise Failure(f"{path}:{number}: cell type {kind} is not known to the check")
                     continue
                 match = INSTANCE.match(line)
                 if match:
@@ -222,6 +275,19 @@ class Database:
         entry = self.entry(cell, type="SetupHold", pin=pin)
         return entry["setup"][2], entry["hold"][2]
 
+    def io_entries(self, **wanted):
+        return [entry for cell, entries in self.cells.items() if cell.startswith("IOLOGIC:") for entry in entries
+                if all(entry.get(key) == value for key, value in wanted.items())]
+
+    def io_launch(self, pin):
+        entries = self.io_entries(type="IOPath", from_pin="CLK", to_pin=pin)
+        if not entries:
+            raise Failure(f"timing database has no I/O register clock to {pin}")
+        return min(min(entry["rising"][0], entry["falling"][0]) for entry in entries)
+
+    def io_hold(self, pin):
+        return max((entry["hold"][2] for entry in self.io_entries(type="SetupHold", pin=pin)), default=0)
+
 
 def read_periods(path):
     periods = {}
@@ -263,11 +329,17 @@ class Arrivals:
             if kind in CLOCK_CELLS:
                 continue
             for (start, end), delay in paths.items():
-                clock = self.clock_of.get(f"{instance}/{start}")
-                if clock is None or end == "INDD":
+                if not CLOCK_PINS.match(start) or end == "INDD":
                     continue
+                clock = self.clock_of.get(f"{instance}/{start}")
+                if clock is None:
+                    raise Failure(f"{instance}/{start} launches {end} but is not on a clock network")
                 if not REGISTER_OUTPUTS.match(end):
                     raise Failure(f"{instance}: clocked output {end} is not a known register output")
+                # nextpnr writes a fixed 500 ps for an I/O register, so the
+                # database's figure is taken when it is shorter.
+                if kind in IO_REGISTERS:
+                    delay = (min(delay[0], database.io_launch(end)), delay[1])
                 self.launch[f"{instance}/{end}"] = (clock, *delay)
             if kind == "TRELLIS_COMB" and f"{instance}/WCK" in self.clock_of:
                 self.launch[f"{instance}/F"] = (self.clock_of[f"{instance}/WCK"], *lut_ram_write)
@@ -282,38 +354,65 @@ class Arrivals:
             for sink, least, most in sinks:
                 if sink not in self.clock_of:
                     self.next[source].append((sink, least, most))
+        self.through = set()
         for instance, paths in sdf.paths.items():
-            if sdf.kinds[instance] in SEQUENTIAL_CELLS + CLOCK_CELLS:
+            if sdf.kinds[instance] in CLOCK_CELLS:
                 continue
             for (start, end), (least, most) in paths.items():
-                if f"{instance}/{start}" not in self.clock_of:
+                if not CLOCK_PINS.match(start):
                     self.next[f"{instance}/{start}"].append((f"{instance}/{end}", least, most))
+                    self.through.add(f"{instance}/{end}")
 
-        self.at = collections.defaultdict(dict)   # pin: clock: [least, most, launch of most]
+        self.at = collections.defaultdict(dict)   # pin: clock: [least, most, launch of most, launch of least]
         for pin in self.order():
             if pin in self.launch:
                 clock, least, most = self.launch[pin]
-                self.merge(pin, clock, least, most, pin)
+                self.merge(pin, clock, least, most, pin, pin)
             for sink, least, most in self.next.get(pin, ()):
-                for clock, (early, late, origin) in self.at.get(pin, {}).items():
-                    self.merge(sink, clock, early + least, late + most, origin)
+                for clock, (early, late, latest, earliest) in self.at.get(pin, {}).items():
+                    self.merge(sink, clock, early + least, late + most, latest, earliest)
 
-        # Logic that reads a pin must give it a delay to its outputs.
-        driving = {source.rsplit("/", 1)[0] for source in sdf.out}
-        for pin in self.at:
-            instance, _, name = pin.rpartition("/")
-            if (sdf.kinds.get(instance) in ("TRELLIS_COMB", "TRELLIS_RAMW") and instance in driving
-                    and pin in sdf.into and pin not in self.next and name not in sdf.checks.get(instance, {})):
-                raise Failure(f"{pin} has no delay through its cell in the SDF")
-
-    def merge(self, pin, clock, least, most, origin):
+    def merge(self, pin, clock, least, most, latest, earliest):
         old = self.at[pin].get(clock)
         if old is None:
-            self.at[pin][clock] = [least, most, origin]
+            self.at[pin][clock] = [least, most, latest, earliest]
             return
-        old[0] = min(old[0], least)
+        if least < old[0]:
+            old[0], old[3] = least, earliest
         if most > old[1]:
-            old[1], old[2] = most, origin
+            old[1], old[2] = most, latest
+
+    def untimed(self):
+        # Every pin that a launched path reaches must go on through its cell,
+        # be checked against a clock, or be one of the listed ends. An output
+        # that drives nothing and a cell that drives nothing end a path too.
+        driving = {source.rsplit("/", 1)[0] for source in self.sdf.out}
+        outside, missing = collections.Counter(), []
+        for pin in self.at:
+            instance, _, name = pin.rpartition("/")
+            kind = self.sdf.kinds.get(instance)
+            if pin in self.next or name in self.sdf.checks.get(instance, {}):
+                continue
+            if (kind, name) in OUTSIDE:
+                outside[kind, name] += 1
+            elif pin not in self.launch and pin not in self.through and instance in driving:
+                missing.append(f"{pin} ({kind}) is reached by a launched path and has no timing in the SDF")
+
+        # Every output that drives a pin must be launched by a clock or reached
+        # through its cell.
+        for source in self.sdf.out:
+            instance, _, name = source.rpartition("/")
+            kind = self.sdf.kinds.get(instance)
+            if (source in self.launch or source in self.through or instance in CONSTANTS
+                    or kind in CLOCK_CELLS and name in CLOCK_OUTPUTS):
+                continue
+            if kind == "TRELLIS_RAMW" and f"{instance}/{RAM_WRITE_INPUTS.get(name)}" not in self.sdf.into:
+                continue
+            if (kind, name) in OUTSIDE:
+                outside[kind, name] += 1
+            else:
+                missing.append(f"{source} ({kind}) drives a pin and has no delay to it in the SDF")
+        return outside, missing
 
     def order(self):
         done, active, postorder = set(), set(), []
@@ -404,6 +503,9 @@ def input_captures(sdf, design, database, periods):
                 if label == "flash input":
                     rows.append(flash_input(sdf, database, port, pad, outputs, periods))
                     continue
+                if label == "MDIO read":
+                    rows.append(mdio_read(sdf, design, database, port, pad, periods))
+                    continue
                 buffer = buffers[standard]
                 iol, mode, taps, early, late, setup, hold = capture_register(sdf, design, database, pad)
                 early += buffer[0]
@@ -459,14 +561,19 @@ def flash_clock(sdf):
     pins = [instance for instance, kind in sdf.kinds.items() if kind == "USRMCLK"]
     if len(pins) != 1:
         raise Failure(f"{len(pins)} USRMCLK cells")
-    driver, least, most = sdf.driver(f"{pins[0]}/PADDO")
+    early, late = register_output(sdf, f"{pins[0]}/PADDO", "USRMCLK", "usb_clkout")
+    return early + USRMCLK_PATH[0] + FLASH_TRACE[0], late + USRMCLK_PATH[1] + FLASH_TRACE[1]
+
+
+def register_output(sdf, pin, name, expected):
+    # Clock, clock to output and route of the fabric register that drives a pin.
+    driver, least, most = sdf.driver(pin)
     register = driver.rsplit("/", 1)[0]
     if sdf.kinds.get(register) != "TRELLIS_FF":
-        raise Failure(f"USRMCLK is driven by {driver}, not by a register")
-    clock = clock_path(sdf, register, "usb_clkout")
+        raise Failure(f"{name} is driven by {driver}, not by a register")
+    clock = clock_path(sdf, register, expected)
     launch = sdf.path(register, "CLK", "Q")
-    return (clock[0] + launch[0] + least + USRMCLK_PATH[0] + FLASH_TRACE[0],
-            clock[1] + launch[1] + most + USRMCLK_PATH[1] + FLASH_TRACE[1])
+    return clock[0] + launch[0] + least, clock[1] + launch[1] + most
 
 
 def flash_miso(sdf, iol, early, late, setup, hold, periods):
@@ -496,6 +603,34 @@ def flash_input(sdf, database, port, pad, outputs, periods):
     setup_margin = FLASH_SETUP_CYCLES[port] * period + clock_early - late - need_setup - GLOBAL_SKEW
     hold_margin = FLASH_HOLD_CYCLES[port] * period + early - clock_late - need_hold - GLOBAL_SKEW
     return ("flash input", port, "OREG", early, late, setup_margin, hold_margin, None)
+
+
+def mdio_read(sdf, design, database, port, pad, periods):
+    # MDC leaves a fabric register, and the pin comes back into one.
+    sinks = sdf.out.get(f"{pad}/O", [])
+    if len(sinks) != 1 or sdf.kinds.get(sinks[0][0].rsplit("/", 1)[0]) != "TRELLIS_FF":
+        raise Failure(f"{port} does not go to exactly one fabric register")
+    sample_pin, route_least, route_most = sinks[0]
+    sample, _, data_pin = sample_pin.rpartition("/")
+    capture = clock_path(sdf, sample, "eth_clk")
+    _, setup, hold = sdf.checks.get(sample, {}).get(data_pin, (None, None, None))
+    if hold is None:
+        raise Failure(f"{sample_pin} has no setup or hold in the SDF")
+
+    clock_pad = design.pad.get("phy_mdc")
+    if clock_pad is None:
+        raise Failure("no phy_mdc pad")
+    mdc = register_output(sdf, f"{clock_pad}/I", "phy_mdc", "eth_clk")
+
+    standard = design.cells[pad]["attributes"].get("IO_TYPE")
+    output = database.delay(f"PIO:IOTYPE={standard}", "PADDO", "PAD")
+    buffer = database.delay(f"PIO:IOTYPE={standard}", "PAD", "PADDI")
+    early = mdc[0] + output[0] + 2 * MDIO_TRACE[0] + PHY_MDIO_OUTPUT[0] + buffer[0] + route_least
+    late = mdc[1] + output[1] + 2 * MDIO_TRACE[1] + PHY_MDIO_OUTPUT[1] + buffer[1] + route_most
+    period = periods["eth_clk"]
+    setup_margin = MDIO_CYCLES * period + capture[0] - GLOBAL_SKEW - late - max(setup, hold)
+    hold_margin = early - capture[1] - GLOBAL_SKEW - hold
+    return ("MDIO read", port, "fabric", early, late, setup_margin, hold_margin, None)
 
 
 # RESETS
@@ -531,7 +666,7 @@ def resets(sdf, design, arrivals, periods):
         if not asynchronous(design, instance, pin):
             continue
         needed.add(clock)
-        for launch, (least, most, origin) in arrivals.at.get(f"{instance}/{pin}", {}).items():
+        for launch, (least, most, origin, _) in arrivals.at.get(f"{instance}/{pin}", {}).items():
             if launch == clock:
                 key = origin.rsplit("/", 1)[0]
                 group = groups.setdefault(key, [clock, 0, None, None])
@@ -556,7 +691,7 @@ def crossing_fields(sdf, design, arrivals, periods):
     for instance, pin, clock, setup, hold in arrivals.capture_pins():
         if asynchronous(design, instance, pin):
             continue
-        for launch, (least, most, origin) in arrivals.at.get(f"{instance}/{pin}", {}).items():
+        for launch, (least, most, origin, _) in arrivals.at.get(f"{instance}/{pin}", {}).items():
             if launch == clock or pin == "M" and FIRST_STAGE.match(instance):
                 continue
             if launch == "pin":
@@ -580,16 +715,118 @@ def crossing_fields(sdf, design, arrivals, periods):
                 margin = rule[1] * periods[clock] - most - max(setup, hold) - 2 * GLOBAL_SKEW
             rows.append((rule[0] if rule else None, f"{instance}/{pin}", launcher, launch, clock, most, margin))
 
-    blocks = []
+    return rows, inputs
+
+
+# HOLD INSIDE EACH CLOCK
+# Least clock to output and data path against the capture's hold and the
+# skew of one global clock. Asynchronous sets and resets are bounded as
+# removal above. The SDF gives each slice pin either a setup or a hold time
+# and zero for the other, so the margin with the larger of the two as hold
+# is printed beside it. An I/O register's hold is the larger of the SDF's
+# and the database's.
+def hold_paths(sdf, design, arrivals, database):
+    worst, stricter, counts, failures = {}, {}, collections.Counter(), []
+    for instance, pin, clock, setup, hold in arrivals.capture_pins():
+        entry = arrivals.at.get(f"{instance}/{pin}", {}).get(clock)
+        if entry is None or asynchronous(design, instance, pin):
+            continue
+        least, _, _, origin = entry
+        if sdf.kinds[instance] in IO_REGISTERS:
+            hold = max(hold, database.io_hold(pin))
+        launch = arrivals.launch[origin][1]
+        margin = least - hold - GLOBAL_SKEW
+        row = (margin, origin, f"{instance}/{pin}", launch, least - launch, hold)
+        counts[clock] += 1
+        if clock not in worst or margin < worst[clock][0]:
+            worst[clock] = row
+        if sdf.kinds[instance] in ("TRELLIS_FF", "TRELLIS_COMB"):
+            other = least - max(setup, hold) - GLOBAL_SKEW
+            stricter[clock] = min(stricter.get(clock, other), other)
+        if margin < 0:
+            failures.append((clock, *row))
+    return worst, stricter, counts, failures
+
+
+# BLOCK RAM PORTS
+def block_ram_ports(sdf, arrivals, database, periods):
+    # The cross-port time of a block RAM is in neither the SDF nor the timing
+    # database. A write is taken as done one least EBR cycle (two of the
+    # database's least pulse widths) after its edge (a), and a read once its
+    # output is valid, the SDF's clock to output (a).
+    width = database.entry("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", type="Width",
+                           clock=["posedge", "CLKA"])["width"][2]
+    write_done = 2 * width
+
+    stages = collections.defaultdict(list)
+    for instance, kind in sdf.kinds.items():
+        match = POINTER_STAGE.match(instance) if kind == "TRELLIS_FF" else None
+        if match:
+            stages[match.group(1), match.group(2)].append(instance)
+
+    def stage_clock(prefix, side):
+        clocks = {arrivals.clock_of.get(f"{instance}/CLK") for instance in stages.get((prefix, side), [])}
+        return clocks.pop() if len(clocks) == 1 else None
+
+    def published(prefix, side, launch):
+        # Least time from the pointer's launching edge to its first stage,
+        # less that stage's hold.
+        least = None
+        for instance in stages.get((prefix, side), []):
+            for pin, (_, _, hold) in sdf.checks.get(instance, {}).items():
+                entry = arrivals.at.get(f"{instance}/{pin}", {}).get(launch)
+                if entry and pin in ("M", "DI"):
+                    least = entry[0] - hold if least is None else min(least, entry[0] - hold)
+        return least
+
+    one_clock, fifos, errors = {}, {}, []
     for instance, kind in sdf.kinds.items():
         if kind != "DP16KD":
             continue
-        clocks = {arrivals.clock_of.get(f"{instance}/{pin}") for pin in ("CLKA", "CLKB")} - {None}
-        if len(clocks) < 2:
+        clocks = [arrivals.clock_of.get(f"{instance}/{pin}") for pin in ("CLKA", "CLKB")]
+        outputs = [(arrivals.clock_of.get(f"{instance}/{start}"), most)
+                   for (start, end), (_, most) in sdf.paths.get(instance, {}).items()
+                   if start in ("CLKA", "CLKB") and f"{instance}/{end}" in sdf.out]
+        if None in clocks or not outputs:
+            errors.append(f"{instance} has {'no clock' if None in clocks else 'no clock to output'} in the SDF")
             continue
-        rule = next((name for name, pattern in BLOCK_RAM_FIFOS if pattern.search(instance)), None)
-        blocks.append((instance, " and ".join(sorted(clocks)), rule))
-    return rows, blocks, inputs
+        if clocks[0] == clocks[1]:
+            clock = clocks[0]
+            need = max(write_done, max(most for _, most in outputs))
+            margin = periods[clock] - GLOBAL_SKEW - need
+            count, worst = one_clock.get(clock, (0, margin))
+            one_clock[clock] = (count + 1, min(worst, margin))
+            continue
+
+        rule = next(((name, pattern.match(instance).group(1)) for name, pattern in BLOCK_RAM_FIFOS
+                     if pattern.match(instance)), None)
+        if rule is None:
+            errors.append(f"{instance} ({' and '.join(sorted(clocks))}) is not a listed crossing")
+            continue
+        name, prefix = rule
+        read_clock = stage_clock(prefix, "write")
+        write_clock = stage_clock(prefix, "read")
+        if sorted([str(read_clock), str(write_clock)]) != sorted(clocks):
+            errors.append(f"{instance} has no pointer synchronizers of {prefix} between its clocks")
+            continue
+        read_out = max((most for clock, most in outputs if clock == read_clock), default=None)
+        write_pointer = published(prefix, "write", write_clock)
+        read_pointer = published(prefix, "read", read_clock)
+        if read_out is None or write_pointer is None or read_pointer is None:
+            errors.append(f"{instance} has no read output or no pointer path of {prefix} in the SDF")
+            continue
+        write_read = write_pointer + READ_CYCLES * periods[read_clock] - 2 * GLOBAL_SKEW
+        read_write = read_pointer + WRITE_CYCLES * periods[write_clock] - 2 * GLOBAL_SKEW
+        margins = (write_read - write_done, read_write - read_out)
+        old = fifos.get(prefix)
+        if old:
+            margins = (min(old[6], margins[0]), min(old[7], margins[1]))
+        fifos[prefix] = (name, write_clock, read_clock, (old[3] if old else 0) + 1, write_read, read_write, *margins)
+    found = {row[0] for row in fifos.values()}
+    for name, _ in BLOCK_RAM_FIFOS:
+        if name not in found:
+            errors.append(f"no block RAM found for {name}")
+    return one_clock, fifos, errors
 
 
 # REPORT
@@ -633,7 +870,7 @@ def report_resets(groups, crossings, unreset):
     return failed
 
 
-def report_crossings(fields, blocks, inputs):
+def report_crossings(fields, inputs):
     failed = 0
     print("CROSSING DATA")
     print(f"{'crossing':24s} {'from':11s} {'to':11s} {'bits':>4s} {'most ns':>8s} {'margin ns':>9s}  result")
@@ -652,17 +889,54 @@ def report_crossings(fields, blocks, inputs):
         if not any(key[0] == name for key in grouped):
             print(f"FAIL no path found for {name}")
             failed += 1
-    for instance, clocks, rule in sorted(blocks):
-        print(f"{instance:40s} {clocks:28s} "
-              f"{f'{rule}, written no later than its pointer moves' if rule else 'FAIL not a listed crossing'}")
-        failed += rule is None
-    for name, _ in BLOCK_RAM_FIFOS:
-        if not any(rule == name for _, _, rule in blocks):
-            print(f"FAIL no block RAM found for {name}")
-            failed += 1
     for capture, source, most in inputs:
         print(f"{capture:40s} pin {source}, {ns(most)} ns of routing, not a listed capture")
     return failed
+
+
+def report_hold(worst, stricter, counts, failures, outside, untimed):
+    print("HOLD INSIDE EACH CLOCK")
+    print(f"{'clock':11s} {'pins':>6s} {'launch ns':>9s} {'data ns':>8s} {'hold ns':>8s} {'margin ns':>9s} "
+          f"{'larger ns':>9s}  result")
+    for clock in sorted(worst, key=lambda name: worst[name][0]):
+        margin, origin, capture, launch, data, hold = worst[clock]
+        print(f"{clock:11s} {counts[clock]:6d} {ns(launch):>9s} {ns(data):>8s} {ns(hold):>8s} {ns(margin):>9s} "
+              f"{ns(stricter[clock]):>9s}  {verdict(margin)}")
+        print(f"    from {origin}")
+        print(f"    to   {capture}")
+    paths = [f"{row[0]} {ns(row[1])} ns: {row[2]} to {row[3]}" for row in sorted(failures, key=lambda row: row[1])]
+    print_failures(paths, "paths with a negative margin")
+    for (kind, pin), count in sorted(outside.items()):
+        print(f"outside the check: {count:5d} x {kind}/{pin}, {OUTSIDE[kind, pin]}")
+    print_failures(untimed, "pins without timing")
+    return len(failures) + len(untimed)
+
+
+def print_failures(lines, rest):
+    for line in lines[:20]:
+        print(f"FAIL {line}")
+    if len(lines) > 20:
+        print(f"FAIL and {len(lines) - 20} more {rest}")
+
+
+def report_block_rams(one_clock, fifos, errors):
+    failed = 0
+    print("BLOCK RAM PORTS")
+    print(f"{'clock':11s} {'blocks':>6s} {'margin ns':>9s}  result")
+    for clock in sorted(one_clock, key=lambda name: one_clock[name][1]):
+        count, margin = one_clock[clock]
+        failed += margin < 0
+        print(f"{clock:11s} {count:6d} {ns(margin):>9s}  {verdict(margin)}")
+    print(f"{'FIFO':24s} {'write':11s} {'read':11s} {'blocks':>6s} {'to read ns':>10s} {'margin ns':>9s} "
+          f"{'to write ns':>11s} {'margin ns':>9s}  result")
+    for prefix in sorted(fifos, key=lambda name: min(fifos[name][6:])):
+        name, write, read, count, write_read, read_write, write_margin, read_margin = fifos[prefix]
+        failed += min(write_margin, read_margin) < 0
+        print(f"{prefix:24s} {write:11s} {read:11s} {count:6d} {ns(write_read):>10s} {ns(write_margin):>9s} "
+              f"{ns(read_write):>11s} {ns(read_margin):>9s}  {verdict(write_margin, read_margin)}")
+    for line in errors:
+        print(f"FAIL {line}")
+    return failed + len(errors)
 
 
 def main():
@@ -684,24 +958,36 @@ def main():
                 raise Failure(f"clock {clock} has no FREQUENCY line in {arguments.lpf}")
         captures, missing = input_captures(sdf, design, database, periods)
         groups, reset_crossings, unreset = resets(sdf, design, arrivals, periods)
-        fields, blocks, inputs = crossing_fields(sdf, design, arrivals, periods)
+        fields, inputs = crossing_fields(sdf, design, arrivals, periods)
+        worst, stricter, counts, failures = hold_paths(sdf, design, arrivals, database)
+        outside, untimed = arrivals.untimed()
+        one_clock, fifos, errors = block_ram_ports(sdf, arrivals, database, periods)
     except Failure as error:
         sys.exit(f"routed_margins.py: {error}")
 
+    bounded_pads = {design.pad[row[1]] for row in captures if row[1] in design.pad}
+    inputs = [row for row in inputs if row[1] not in bounded_pads]
     failed = report_captures(captures, missing)
     print()
     failed += report_resets(groups, reset_crossings, unreset)
     print()
-    failed += report_crossings(fields, blocks, inputs)
+    failed += report_crossings(fields, inputs)
+    print()
+    failed += report_hold(worst, stricter, counts, failures, outside, untimed)
+    print()
+    failed += report_block_rams(one_clock, fifos, errors)
 
     bounded = [row for row in captures if row[7] is None]
     listed = [row[6] for row in fields if row[6] is not None]
+    rams = [row[1] for row in one_clock.values()] + [margin for row in fifos.values() for margin in row[6:]]
     print()
     print(f"worst margins in ns: input setup {ns(min((row[5] for row in bounded), default=0))}, "
           f"input hold {ns(min((row[6] for row in bounded), default=0))}, "
           f"reset recovery {ns(min((group[2] for group in groups.values()), default=0))}, "
           f"reset removal {ns(min((group[3] for group in groups.values()), default=0))}, "
-          f"crossing data {ns(min(listed, default=0))}; {failed} failed")
+          f"crossing data {ns(min(listed, default=0))}, "
+          f"hold inside clocks {ns(min((row[0] for row in worst.values()), default=0))}, "
+          f"block RAM ports {ns(min(rams, default=0))}; {failed} failed")
     sys.exit(1 if failed else 0)
 
 

@@ -18,10 +18,11 @@ REGISTER = ("(IOPATH CLK Q (329:362:395) (329:362:395))",
 
 # SYNTHETIC ROUTED DESIGN
 # A small netlist with every listed capture, a reset per clock, a reset
-# synchronizer, a free-running count and one of each listed crossing, written
-# as nextpnr writes its SDF and routed JSON.
+# synchronizer, a free-running count, one of each listed crossing and block
+# RAM FIFO and a block RAM on one clock, written as nextpnr writes its SDF and
+# routed JSON.
 class Design:
-    def __init__(self, rgmii_taps=68, flash_route=1000, reset_route=2000):
+    def __init__(self, rgmii_taps=68, flash_route=1000, reset_route=2000, mdc_route=2500):
         self.cells, self.arcs, self.json_cells, self.ports, self.bit = {}, [], {}, {}, 100
         for clock, pad in CLOCKS.items():
             buffer = f"$gbuf${clock}$TRELLIS_IO_IN" if pad else f"$gbuf${clock}"
@@ -83,8 +84,16 @@ class Design:
         self.register("bridge.refusal_fifo.pointers.write_pointer_sync.meta_TRELLIS_FF_Q", "usb_clkout")
         self.arc("core_clk_logic.state_TRELLIS_FF_Q/Q",
                  "bridge.refusal_fifo.pointers.write_pointer_sync.meta_TRELLIS_FF_Q/M", 900)
-        self.block("trace.trace_fifo.block.memory.0.0", "core_clk", "eth_clk")
-        self.block("mac0.fifo.lanes[0].memory.0.0", "rgmii0_rxc", "core_clk")
+        self.fifo("trace.trace_fifo", "trace.trace_fifo.block.memory.0.0", "core_clk", "eth_clk")
+        self.fifo("mac0.fifo", "mac0.fifo.lanes[0].memory.0.0", "rgmii0_rxc", "core_clk")
+        self.block("core.buffer.memory.0.0", "core_clk", "core_clk")
+
+        self.pad("phy_mdc", "LVCMOS25")
+        self.register("phy_mdc_TRELLIS_FF_Q", "eth_clk")
+        self.arc("phy_mdc_TRELLIS_FF_Q/Q", "phy_mdc$tr_io/I", mdc_route)
+        self.pad("phy_mdio", "LVCMOS25")
+        self.register("management.mdio_sample_TRELLIS_FF_Q", "eth_clk")
+        self.arc("phy_mdio$tr_io/O", "management.mdio_sample_TRELLIS_FF_Q/M", 2000)
 
     def cell(self, name, kind, lines, parameters=None, attributes=None, connections=None):
         self.cells[name] = (kind, lines)
@@ -138,11 +147,22 @@ class Design:
         self.arc(f"{iol}/IOLDO", f"{port}$tr_io/IOLDO", 100)
         self.clock(iol, clock)
 
-    def block(self, name, write, read):
-        self.cell(name, "DP16KD", ["(IOPATH CLKB DOB0 (4246:4254:4263) (4246:4254:4263))",
+    def block(self, name, write, read, read_out=4263):
+        self.cell(name, "DP16KD", [f"(IOPATH CLKB DOB0 (4246:4254:{read_out}) (4246:4254:{read_out}))",
                                    "(SETUPHOLD (posedge DIA0) (posedge CLKA) (179:179:179) (30:30:30))"])
         self.clock(name, write, "CLKA")
         self.clock(name, read, "CLKB")
+        self.register(f"{name}_data_TRELLIS_FF_Q", read)
+        self.arc(f"{name}/DOB0", f"{name}_data_TRELLIS_FF_Q/M", 600)
+
+    def fifo(self, prefix, block, write, read):
+        # Gray pointers each way, one bit, and the block between the clocks.
+        self.block(block, write, read)
+        for side, launch, capture in (("write", write, read), ("read", read, write)):
+            self.register(f"{prefix}.{side}_gray_TRELLIS_FF_Q", launch)
+            self.register(f"{prefix}.pointers.{side}_pointer_sync.meta_TRELLIS_FF_Q", capture)
+            self.arc(f"{prefix}.{side}_gray_TRELLIS_FF_Q/Q", f"{prefix}.pointers.{side}_pointer_sync.meta_TRELLIS_FF_Q/M",
+                     700)
 
     def sdf(self):
         escape = lambda name: "".join(f"\\{c}" if c in "[]$" else c for c in name)
@@ -190,6 +210,16 @@ class MarginTest(unittest.TestCase):
         self.assertRegex(output, r"sdram_dq\[31\] +IREG 0 +0\.971 +1\.020 +0\.927 +2\.571  ok")
         self.assertRegex(output, r"register access fields +usb_clkout +eth_clk +1 +1\.995 +13\.174  ok")
         self.assertIn("free-running beat count", output)
+        self.assertRegex(output, r"MDIO read +phy_mdio +fabric +7\.391 308\.537 +90\.932 +6\.860  ok")
+        self.assertRegex(output, r"core_clk +3 +0\.329 +0\.400 +0\.231 +0\.198 +0\.198  ok\n"
+                                 r" +from clocks\.core_domain\.settle_TRELLIS_FF_Q/Q\n"
+                                 r" +to +clocks\.core_domain\.rst_n_TRELLIS_FF_Q/M")
+        self.assertRegex(output, r"eth_clk +33 +0\.364 +0\.800 +0\.231 +0\.633 +0\.633  ok")
+        self.assertRegex(output, r"trace\.trace_fifo +core_clk +eth_clk +1 +16\.198 +12\.514 +60\.198 +55\.935  ok")
+        self.assertRegex(output, r"mac0\.fifo +rgmii0_rxc +core_clk +1 +40\.198 +36\.514 +24\.198 +19\.935  ok")
+        self.assertRegex(output, r"core_clk +1 +15\.437  ok")
+        self.assertIn("outside the check:     1 x TRELLIS_IO/I, output to a pin", output)
+        self.assertNotIn("not a listed capture", output)
         self.assertIn("0 failed", output)
 
     def test_rgmii_without_delay(self):
@@ -266,6 +296,109 @@ class MarginTest(unittest.TestCase):
         status, output = run(design)
         self.assertEqual(status, 1, output)
         self.assertIn("no interconnect section", output)
+
+    def test_short_path_inside_a_clock(self):
+        design = Design()
+        design.register("core_clk_logic.copy_TRELLIS_FF_Q", "core_clk")
+        design.arc("core_clk_logic.state_TRELLIS_FF_Q/Q", "core_clk_logic.copy_TRELLIS_FF_Q/M", 100)
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertRegex(output, r"core_clk +4 +0\.329 +0\.100 +0\.231 +-0\.102 +-0\.102  FAIL negative margin\n"
+                                 r" +from core_clk_logic\.state_TRELLIS_FF_Q/Q\n"
+                                 r" +to +core_clk_logic\.copy_TRELLIS_FF_Q/M")
+        self.assertIn("FAIL core_clk -0.102 ns: core_clk_logic.state_TRELLIS_FF_Q/Q to core_clk_logic.copy_TRELLIS_FF_Q/M",
+                      output)
+
+    def test_short_path_through_a_multiplier(self):
+        design = Design()
+        design.cell("core.product_MULT18X18D", "MULT18X18D", ["(IOPATH A0 P0 (0:0:0) (0:0:0))"])
+        design.register("core_clk_logic.product_TRELLIS_FF_Q", "core_clk")
+        design.arc("core_clk_logic.state_TRELLIS_FF_Q/Q", "core.product_MULT18X18D/A0", 50)
+        design.arc("core.product_MULT18X18D/P0", "core_clk_logic.product_TRELLIS_FF_Q/DI", 50)
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL core_clk -0.103 ns: core_clk_logic.state_TRELLIS_FF_Q/Q to "
+                      "core_clk_logic.product_TRELLIS_FF_Q/DI", output)
+
+    def test_io_register_launch_from_the_database(self):
+        # nextpnr's 500 ps would pass, the database's 364 ps does not.
+        design = Design()
+        design.register("bridge.early_TRELLIS_FF_Q", "usb_clkout")
+        design.arc("usb_data[0]$tr_io$IOL/INFF", "bridge.early_TRELLIS_FF_Q/M", 100)
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertRegex(output, r"usb_clkout +12 +0\.364 +0\.100 +0\.231 +-0\.067 +-0\.067  FAIL negative margin")
+
+    def test_pin_without_timing(self):
+        design = Design()
+        design.cells["core_clk_reset.rst_n_LUT4_D"] = ("TRELLIS_COMB", [])
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL core_clk_reset.rst_n_LUT4_D/D (TRELLIS_COMB) is reached by a launched path and has no "
+                      "timing in the SDF", output)
+
+    def test_register_without_clock_to_out(self):
+        design = Design()
+        design.cells["core_clk_logic.state_TRELLIS_FF_Q"] = ("TRELLIS_FF", REGISTER[1:])
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL core_clk_logic.state_TRELLIS_FF_Q/Q (TRELLIS_FF) drives a pin and has no delay to it",
+                      output)
+
+    def test_register_clocked_from_logic(self):
+        design = Design()
+        design.arcs = [arc for arc in design.arcs if arc[1] != "eth_clk_logic.state_TRELLIS_FF_Q/CLK"]
+        design.arc("eth_clk_reset.rst_n_LUT4_D/F", "eth_clk_logic.state_TRELLIS_FF_Q/CLK", 300)
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertIn("eth_clk_logic.state_TRELLIS_FF_Q/CLK launches Q but is not on a clock network", output)
+
+    def test_unknown_cell_type(self):
+        design = Design()
+        design.cell("core.delay", "DELAYF", [])
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertIn("cell type DELAYF is not known to the check", output)
+
+    def test_block_ram_read_slower_than_its_clock(self):
+        design = Design()
+        design.block("core.slow.memory.0.0", "core_clk", "core_clk", read_out=25000)
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertRegex(output, r"core_clk +2 +-5\.300  FAIL negative margin")
+
+    def test_fifo_block_read_slower_than_the_writer(self):
+        design = Design()
+        design.cells.pop("trace.trace_fifo.block.memory.0.0")
+        design.json_cells.pop("trace.trace_fifo.block.memory.0.0")
+        design.block("trace.trace_fifo.block.memory.0.0", "core_clk", "eth_clk", read_out=61000)
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertRegex(output, r"trace\.trace_fifo +core_clk +eth_clk +\d+ +16\.198 +12\.514 +60\.198 +-0\.802  "
+                                 r"FAIL negative margin")
+
+    def test_fifo_block_without_its_pointers(self):
+        design = Design()
+        stage = "mac0.fifo.pointers.write_pointer_sync.meta_TRELLIS_FF_Q"
+        design.cells.pop(stage)
+        design.json_cells.pop(stage)
+        design.arcs = [arc for arc in design.arcs if not arc[1].startswith(stage)]
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL mac0.fifo.lanes[0].memory.0.0 has no pointer synchronizers of mac0.fifo", output)
+        self.assertIn("FAIL no block RAM found for MAC frame FIFO lane", output)
+
+    def test_mdc_routed_past_the_sample(self):
+        status, output = run(Design(mdc_route=95000))
+        self.assertEqual(status, 1, output)
+        self.assertRegex(output, r"MDIO read +phy_mdio +fabric +99\.891 401\.037 +-1\.568 +99\.360  FAIL negative margin")
+
+    def test_mdio_missing(self):
+        design = Design()
+        design.arcs = [arc for arc in design.arcs if not arc[0].startswith("phy_mdio")]
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL phy_mdio does not go to exactly one fabric register", output)
 
     def test_netlist_of_another_run(self):
         status, output = run(Design(), routed=json.dumps({"modules": {"top": {"ports": {}, "cells": {}}}}))
