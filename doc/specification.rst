@@ -1379,7 +1379,8 @@ Every clock of the design runs on a global network inside its own domain, and
 all crossings join unrelated clocks, so a clean hold count does not show that
 hold is met. ``scripts/timing.py`` still reports the count for every run and
 refuses a log that lacks its routing, timing and end lines. The experiment is
-recorded in ``runs/hold-method.md``.
+recorded in ``runs/hold-method.md``. Hold is bounded from the routed delays
+instead, as the following sections describe.
 
 Crossings in the routed delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1406,8 +1407,10 @@ PLL lock                           1        7.734            -
 ``scripts/routed_margins.py`` runs after it and fails the run on a negative
 margin. It follows every routed path from a register, a block RAM output or a
 LUT RAM write clock through the logic, with the delays of the SDF and the
-cells and settings of the routed netlist. Besides the input captures (Pins
-and banks, section Routed margins), it bounds resets and crossing data.
+cells and settings of the routed netlist. Besides the input captures and the
+MDIO read sample (Pins and banks, section Routed margins), it bounds resets
+and crossing data as listed here, and hold inside each clock and the block
+RAM ports as the next two sections describe.
 
 * An asynchronous set or reset released by a register of its own clock must
   arrive its recovery time (0.29 ns at most in a slice) and 0.30 ns (a) of
@@ -1425,10 +1428,8 @@ and banks, section Routed margins), it bounds resets and crossing data.
   on the edge after its write pointer's second stage. Each therefore has two
   destination cycles, less the path, the register's setup and the skew on
   either side.
-* The block RAM FIFOs have no routed path between their ports. Each block is
-  written no later than the edge that moves its write pointer and read two
-  or more read cycles later, and the check requires every block with ports
-  on two clocks to be one of them.
+* A block RAM with ports on two clocks must belong to one of the crossing
+  FIFOs, whose ports are bounded as described under Block RAM ports below.
 
 On the routed SDF of commit 80e1b96, seeds 1 to 4:
 
@@ -1444,12 +1445,114 @@ refusal FIFO LUT RAM              31.67 ns      none
 ================================= ============= ==================
 
 The eth_clk recovery paths also fail nextpnr's setup analysis in those runs,
-where eth_clk misses its target. The bounds leave
-out the hold side of crossing data, which rests on the handshake holding the
-fields until the answer arrives, and the timing between the two ports of a
-block RAM, which the timing database does not give. The clock insertion of
-every global clock stays 0 ns as nextpnr models it, with the assumed skew on
-top.
+where eth_clk misses its target. The bounds leave out the hold side of
+crossing data, which rests on the handshake holding the fields until the
+answer arrives. The clock insertion of every global clock stays 0 ns as
+nextpnr models it, with the assumed skew on top.
+
+Hold inside each clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/routed_margins.py`` also bounds the hold side of every path that
+starts and ends in one clock. It carries the least arrival time from every
+launching point through the routed netlist. A path starts at the clock to
+output of a slice flip-flop, a block RAM output, an I/O cell register or a
+LUT RAM write (which reaches the RAM's read output), and it adds each route
+and the least delay of every LUT, carry and multiplier on the way. At every
+pin that a clock samples, the margin is the least arrival less the pin's
+hold time and 0.30 ns (a) of skew between two cells on one global clock.
+Asynchronous sets and resets are left to the removal bound above.
+
+Two figures differ from the SDF as written:
+
+* nextpnr gives every I/O cell register a fixed 500 ps clock to output, so
+  the timing database's 281 ps (``IDDRX1F``) or 364 ps (``IREG``) is used
+  where it is shorter. An I/O cell's hold is the larger of the SDF's and the
+  database's.
+* The SDF gives each slice pin a setup or a hold time and zero for the
+  other. The check takes the hold time as given and prints beside it the
+  margin with the larger of the two as hold.
+
+The check fails on a cell type that it does not know, on a pin that a
+launched path reaches without a delay onward or a timing check, and on an
+output that drives a pin without being launched or reached. Its output
+lists where paths leave it: pins and I/O cell outputs (the pin plan's
+budgets), pins into I/O cells and the flash clock (the input captures), the
+clock network, and the static reset of the link clock divider and stop of
+its edge clock. Every register of the design is clocked on the rising edge.
+A falling-edge launch or capture would add half a period to a margin, which
+the check leaves out.
+
+On the routed SDF of seed 3 of the final RTL (the design of commit 92f14cc,
+built at commit f218350):
+
+========== ======= ======= ==============================================
+Clock      Pins    Worst   Path
+========== ======= ======= ==============================================
+core_clk   69,611  0.017   read address register into the block RAM of
+                           channel 1's grant FIFO, 0.074 ns of route
+eth_clk    8,362   0.059   flip-flop to a neighbouring flip-flop, 0.261 ns
+usb_clk    3,076   0.059   flip-flop to a neighbouring flip-flop, 0.261 ns
+link_clk   1,519   0.059   flip-flop to a neighbouring flip-flop, 0.261 ns
+rx0_clk    1,787   0.059   flip-flop to a neighbouring flip-flop, 0.261 ns
+rx1_clk    1,787   0.059   flip-flop to a neighbouring flip-flop, 0.261 ns
+========== ======= ======= ==============================================
+
+Margins are in ns. With the larger of setup and hold taken as a slice pin's
+hold, no slice margin falls below 0.059 ns. Every margin rests on the
+assumed skew. 787 pins keep less than 0.1 ns, and a skew above 0.317 ns on
+core_clk or 0.359 ns on the other clocks would fail hold.
+
+Block RAM ports
+~~~~~~~~~~~~~~~
+
+A block RAM's two ports meet only in its array, so no routed path joins them,
+and neither the SDF nor the timing database gives the time from a write on
+one port to a read of the same word on the other. We bound how far apart the
+two edges can come from the routed delays, and take a write as complete one
+least EBR cycle after its edge (3.684 ns, twice the database's least pulse
+width) (a) and a read as complete once its output is valid (the SDF's clock
+to output, 4.263 ns at most) (a).
+
+* On one clock, the design never takes a word read at the edge that writes
+  it. The ``ram_sdp`` callers that clear ``OLD_ON_COLLISION`` and the
+  ``ram_tdp`` callers must never read such a word, and the wrappers give X in
+  simulation if they do. For every other memory, synthesis delays the write
+  by a cycle and bypasses a read of the word being written. This is a rule of
+  the RTL and not a routed figure. The closest write and read of one word
+  are therefore a period apart, less the skew, which must cover the larger
+  of the two times.
+* Between clocks, the blocks are those of ``cdc_fifo`` and the MAC frame
+  FIFO. The Gray write pointer that publishes a word leaves its register no
+  earlier than the edge that writes the word, and the reader reads the word
+  on the edge after its second synchronizer stage. The read follows the
+  write by at least the pointer's least path to the first stage, less that
+  stage's hold and the skew on either side, plus two read periods. A word is
+  written again only three or more write edges after the first stage on the
+  write side takes the read pointer, which moves on the edge that reads the
+  word.
+
+The check fails on a block with ports on two clocks that is not one of these
+FIFOs or whose pointer synchronizers it does not find. On the routed SDF of
+seed 3 of the final RTL:
+
+===================== ======================= ====== ============ ============
+Blocks                Clocks                  Count  Write, read  Read, write
+===================== ======================= ====== ============ ============
+one clock             eth_clk                 4      3.437        3.437
+one clock             usb_clk                 1      12.104       12.104
+one clock             core_clk                152    15.437       15.437
+trace FIFO            core_clk to eth_clk     2      12.120       55.669
+packet FIFO           core_clk to link_clk    2      12.125       55.541
+MAC frame FIFO 0      rx0_clk to core_clk     8      36.249       19.541
+MAC frame FIFO 1      rx1_clk to core_clk     8      36.248       19.543
+read-back FIFO        eth_clk to usb_clk      1      29.587       19.693
+command FIFO          usb_clk to core_clk     3      36.248       45.675
+===================== ======================= ====== ============ ============
+
+Margins are in ns, and a block on one clock has one margin for both orders.
+The bound rests on the two assumed array times, which a data sheet figure
+for the block's cross-port timing would replace.
 
 ASIC build
 ----------

@@ -435,12 +435,36 @@ Flash select, at the flash     48.26   14.44
 Flash MOSI, at the flash       17.93   -2.22
 ============================== ======= =======
 
-The MDIO read sample reaches its fabric register after at most 2.3 ns of
-routing in those runs, far inside its 100 ns, and is not bounded by the
-check. The outputs to the SDRAM and the PHYs leave I/O cell registers next
-to their forwarded clocks, so only the I/O cells' own fixed delays, alike on
-clock and data, enter their budgets. The run record "Hold analysis of
-nextpnr-ecp5" keeps these runs and the bad inputs that the check failed on.
+The outputs to the SDRAM and the PHYs leave I/O cell registers next to their
+forwarded clocks, so only the I/O cells' own fixed delays, alike on clock and
+data, enter their budgets. The run record "Hold analysis of nextpnr-ecp5"
+keeps these runs and the bad inputs that the check failed on.
+
+The check also bounds the MDIO read sample. MDC leaves a fabric register on
+``eth_clk``, and a fabric register samples MDIO on every ``eth_clk`` edge and
+keeps the sample of the edge that raises MDC. A PHY answers 0 to 300 ns
+after MDC rises at its pin (IEEE 802.3 clause 22, MDIO timing). A bit must
+therefore arrive within one MDC period (50 ``eth_clk`` cycles) of the rise
+that it answers, and the next bit must not arrive before the sampling rise
+has gone out and come back. The routes come from the SDF, the LVCMOS25
+buffers from the timing database, and each way has 0 to 0.5 ns (a) of
+trace. The figures, in ns, come from the routed SDF of seed 3 of the final
+RTL (the design of commit 92f14cc, built at commit f218350):
+
+=========================================================== ======= =======
+Path                                                        Hold    Setup
+=========================================================== ======= =======
+MDC register clock to output and route to the pin (SDF)     2.79    3.29
+Output buffer, LVCMOS25, timing database                    1.74    1.77
+Trace to the PHY and back (a)                               0.00    1.00
+PHY output after MDC rises, IEEE 802.3 clause 22            0.00    300.00
+Input buffer, LVCMOS25, timing database                     0.83    0.88
+Route from the pin to the sample register (SDF)             1.93    2.21
+Data at the register after the MDC edge                     7.28    309.14
+MDC period                                                          400.00
+Skew, register hold and setup                               0.53    0.53
+Margin                                                      6.75    90.33
+=========================================================== ======= =======
 
 Pin table
 ---------

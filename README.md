@@ -87,6 +87,7 @@ is 3 (`SEED` in the `Makefile`).
 | Pins checked against the device database | 116 ports | `make pins` |
 | Input captures in the routed delays | RGMII 0.669 ns setup and 0.679 ns hold, bridge, SDRAM read data and flash MISO positive, MOSI and select at the flash positive, on all four seeds | `scripts/routed_margins.py`, `runs/pnr-full-11.md`, final RTL |
 | Crossings in the routed delays | 67 synchronizers bounded, crossing data 11.6 ns or more in hand, reset removal 0.56 ns or more | `scripts/crossing_delays.py`, `scripts/routed_margins.py`, final RTL |
+| Hold inside each clock, block RAM ports and MDIO read in the routed delays | 86,142 sampled pins, 0.017 ns or more (core_clk) and 0.059 ns or more on the other clocks; 181 block RAMs, 3.437 ns or more; MDIO 90.33 ns setup, 6.75 ns hold | `scripts/routed_margins.py`, `runs/hold-method.md`, final RTL, seed 3 |
 | CI on a clean clone with an empty HOME | passed in 6 minutes | `.ci/run` on commit 6447ff3 |
 
 ### Full place and route
@@ -149,12 +150,17 @@ of four with no gain and was taken out again.
   each place and route, `scripts/crossing_delays.py` bounds the synchronizer
   first stages and Gray-bus skew of every crossing, and
   `scripts/routed_margins.py` bounds the input captures against the pin
-  plan's budgets, reset recovery and removal and the data of every crossing.
-  On the final RTL only the eth_clk reset recoveries fail. The clock
-  insertion of the global clocks stays assumed (nextpnr gives it 0 ns), and
-  the block RAMs' cross-port timing and the MDIO read sample (at most 2.3 ns
-  of routing against 100 ns) are not bounded. `make pnr` fails while
-  eth_clk misses.
+  plan's budgets, the MDIO read sample, reset recovery and removal, the data
+  of every crossing, the hold of every path inside each clock and the time
+  between the two ports of every block RAM. On the final RTL only the eth_clk
+  reset recoveries fail. The MDIO sample, hold inside a clock and the block
+  RAM ports were checked on seed 3 alone. There hold inside a clock keeps
+  only 0.017 ns on core_clk and 0.059 ns on the other clocks, and all of it
+  rests on the assumed 0.30 ns of skew on a global clock, whose insertion
+  nextpnr gives as 0 ns. The block RAM bound assumes that a write is
+  complete one least EBR cycle (3.684 ns) after its edge and a read once its
+  output is valid, because no cross-port time is given for the block.
+  `make pnr` fails while eth_clk misses.
 - **The bridge decoder can spread outside its box.** Cells that share a LUT
   and flip-flop pair with another unit are left free of regions
   (`scripts/regions.py`, 768 cells on the final netlist). Some of the

@@ -208,3 +208,139 @@ which the handshakes hold; the MDIO read sample, which is listed with its
 2.1 to 7.8 ns of routing but not bounded. The check matches crossings by the
 RTL source of their registers, so a renamed source file makes it fail rather
 than pass.
+
+## Hold inside each clock, block RAM ports and the MDIO read
+
+The check left hold inside a clock to nextpnr, whose analysis cannot fail
+there, and did not bound the block RAMs' cross-port timing or the MDIO read
+sample. `scripts/routed_margins.py` now carries the least arrival of every
+launching clock through the routed netlist beside the greatest. A path
+starts at a slice flip-flop's clock to output, a block RAM output, an I/O
+cell register or a LUT RAM write, and adds each route and the least delay of
+every LUT, carry and multiplier. The multipliers were passed over before, so
+a path through one reached no register. At every pin that a clock samples
+(asynchronous sets and resets aside, which removal covers) the margin is the
+least arrival less the pin's hold time and the 0.30 ns (a) of skew already
+assumed for one global clock.
+
+Assumptions and choices:
+
+- Every global clock arrives at 0 ns, as nextpnr writes it, with 0.30 ns (a)
+  of skew between any two cells on it.
+- nextpnr writes 500 ps for every I/O register's clock to output, so the
+  timing database's 281 ps (`IDDRX1F`) or 364 ps (`IREG`) is taken instead.
+  An I/O register's hold is the larger of the SDF's (0) and the database's.
+- A slice pin has a setup or a hold time in the SDF and zero for the other.
+  The check fails on the hold as given and prints the margin with the larger
+  of the two as hold beside it.
+- An unknown cell type stops the check. A pin that a launched path reaches
+  without a delay onward or a timing check fails, and so does an output that
+  drives a pin without being launched or reached. The pins where a path
+  leaves the check are counted in its output with their reason.
+- A block RAM write is taken as complete one least EBR cycle after its edge
+  (3.684 ns, twice the database's least pulse width) (a), and a read once
+  its output is valid (the SDF's clock to output, 4.263 ns at most) (a).
+  Neither the SDF nor the database gives a cross-port time.
+- A FIFO block's read follows the write that it reads by at least the Gray
+  write pointer's least path to its first stage, less that stage's hold,
+  plus two read periods, less the skew on each side. A freed word is written
+  again at least three write periods after the read pointer reaches its
+  first stage. The pointers move no earlier than the write and with the
+  read (`cdc_fifo`, `rgmii_mac_fifo`, `cdc_pointers`).
+- The MDIO read takes the PHY's 0 to 300 ns from IEEE 802.3 clause 22 (MDIO
+  timing) and 0 to 0.5 ns (a) of board trace each way.
+
+We ran it on the routed outputs of seed 3 of the final RTL (the design of
+commit 92f14cc, built at commit f218350, seed 3 of `runs/pnr-full-11.md`).
+No new place and route was made. The whole check took 15 to 19 s and 1.1 GB
+(SDF 7.2 s, netlist 3.4 s, propagation 6.0 s, the new checks 1.6 s).
+
+```
+MDIO read      phy_mdio         fabric        7.277 309.138    90.331    6.746  ok
+
+HOLD INSIDE EACH CLOCK
+clock         pins launch ns  data ns  hold ns margin ns larger ns  result
+core_clk     69611     0.329    0.074    0.086     0.017     0.059  ok
+    from core.channel[1].intake.grant_fifo.read_address_TRELLIS_FF_Q_6/Q
+    to   core.channel[1].intake.grant_fifo.ram.memory.0.0/ADB6
+eth_clk       8362     0.329    0.261    0.231     0.059     0.059  ok
+    from management.data_in_TRELLIS_FF_Q_7/Q
+    to   management.data_in_TRELLIS_FF_Q_8/M
+usb_clkout    3076     0.329    0.261    0.231     0.059     0.059  ok
+    from trace.readback_fifo.pointers.write_pointer_sync.meta_TRELLIS_FF_Q_4/Q
+    to   trace.readback_fifo.pointers.writer_alive_sync.meta_TRELLIS_FF_DI_Q_LUT4_Z_D_LUT4_Z_1_A_LUT4_C_Z_TRELLIS_FF_Q/M
+link_clk      1519     0.329    0.261    0.231     0.059     0.059  ok
+    from link.packet_fifo.pointers.write_pointer_sync.meta_TRELLIS_FF_Q_2/Q
+    to   link.packet_fifo.pointers.reader_up_LUT4_C_Z_LUT4_Z_2_D_LUT4_Z_D_TRELLIS_FF_Q/M
+rgmii1_rxc    1787     0.329    0.261    0.231     0.059     0.059  ok
+    from mac1.decoded_value_TRELLIS_FF_Q_7/Q
+    to   mac1.set_value_TRELLIS_FF_Q_6/M
+rgmii0_rxc    1787     0.329    0.261    0.231     0.059     0.059  ok
+    from mac0.decoded_value_TRELLIS_FF_Q_12/Q
+    to   mac0.set_value_TRELLIS_FF_Q_11/M
+
+BLOCK RAM PORTS
+clock       blocks margin ns  result
+eth_clk          4     3.437  ok
+usb_clkout       1    12.104  ok
+core_clk       152    15.437  ok
+FIFO                     write       read        blocks to read ns margin ns to write ns margin ns  result
+trace.trace_fifo         core_clk    eth_clk          2     15.804    12.120      59.932    55.669  ok
+link.packet_fifo         core_clk    link_clk         2     15.809    12.125      59.804    55.541  ok
+mac0.fifo                rgmii0_rxc  core_clk         8     39.933    36.249      23.804    19.541  ok
+mac1.fifo                rgmii1_rxc  core_clk         8     39.932    36.248      23.806    19.543  ok
+trace.readback_fifo      eth_clk     usb_clkout       1     33.271    29.587      23.956    19.693  ok
+bridge.command_fifo      usb_clkout  core_clk         3     39.932    36.248      49.938    45.675  ok
+
+worst margins in ns: input setup 0.669, input hold 0.679, reset recovery -0.425, reset removal 0.753, crossing data 12.285, hold inside clocks 0.017, block RAM ports 3.437; 2 failed
+```
+
+The two failures are the eth_clk reset recoveries of `runs/pnr-full-11.md`,
+unchanged. No hold margin inside a clock is negative, and no pin went
+without timing. The report also counts the ends that leave the check (left
+out above): 19 outputs to pins and 78 I/O register outputs, their output
+enables, the pins into I/O cells, the flash clock and its enable, the clock
+network, and the divider reset and edge clock stop of the link clock. The
+input captures, resets and crossing data are as before, with the same
+counts, so no path through a multiplier crossed a clock or carried a reset.
+
+| Worst margin, seed 3 | Before | Now |
+|---|---|---|
+| hold inside core_clk | not bounded (nextpnr cannot fail it) | 0.017 ns |
+| hold inside the other five clocks | not bounded | 0.059 ns |
+| block RAMs on one clock | not bounded | 3.437 ns (eth_clk) |
+| block RAM FIFOs between clocks | written no later than the pointer, not bounded | 12.120 ns (trace FIFO, write to read) |
+| MDIO read | 2.2 ns of routing listed, not bounded | 90.331 ns setup, 6.746 ns hold |
+
+The margins inside a clock are small, and all rest on the assumed skew.
+787 sampled pins keep less than 0.1 ns, mostly slice `M` inputs loaded
+straight from a neighbouring flip-flop (0.329 + 0.261 - 0.231 - 0.300). A
+skew above 0.317 ns on core_clk, or above 0.359 ns on the other clocks,
+would fail hold, and nextpnr gives us no figure for it. With the larger of
+setup and hold taken as a slice pin's hold, no slice margin falls below
+0.059 ns.
+
+We saw each new check fail:
+
+| Bad input | Result |
+|---|---|
+| the route `management.data_in_TRELLIS_FF_Q_7/Q` to `_8/M` set to 0 in a copy of the seed 3 SDF | `eth_clk 8362 0.329 0.000 0.231 -0.202 -0.202 FAIL negative margin`, 3 failed |
+| the clock to output of the MDC register removed from a copy of the seed 3 SDF | `FAIL phy_mdc_TRELLIS_FF_Q/Q (TRELLIS_FF) drives a pin and has no delay to it in the SDF`, and the MDIO row fails |
+| each of the following broken in a copy of the script: least arrival replaced by greatest, multipliers not followed, the database's I/O clock to output left out, the untimed pins dropped, the block RAM read time left out, 100 ns added to the MDIO setup | `scripts/test_routed_margins.py` fails 4, 1, 2, 2, 2 and 2 of 25 cases |
+
+The unit test gains planted cases for each new check: a short path inside a
+clock, a short path through a multiplier, an I/O register whose margin is
+negative only with the database's clock to output, a LUT without a delay, a
+register without a clock to output, a register clocked from logic, an
+unknown cell type, a block RAM read slower than its clock, a FIFO block
+read slower than its writer, a FIFO block without its pointer synchronizers,
+an MDC routed past the sample and an MDIO pin without its register.
+
+Not checked:
+
+- the clock insertion and skew of the global clocks, which stay assumed,
+- the cross-port time of the block RAM array, for which the bound uses the
+  two assumed times above,
+- the rule that no block on one clock is read at the edge that writes the
+  same word, which belongs to the RTL,
+- seeds 1, 2 and 4, whose routed outputs are no longer kept.
