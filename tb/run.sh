@@ -53,13 +53,18 @@ mkdir -p "$logs"
 
 # CASES
 # Each entry is a case file, its arguments, and "expect-fail" for a case whose
-# damage the scoreboard must catch.
+# damage the scoreboard must catch, or "expect-fail=<text>" where the first
+# failure must also contain that text, which names the check that must catch it.
 run_one() {
   local index=$1 entry=$2
-  local words=($entry) case_file args=() expect=pass name
+  local words=($entry) case_file args=() expect=pass catch= name
   case_file=${words[0]}
   for word in "${words[@]:1}"; do
-    if [ "$word" = expect-fail ]; then expect=fail; else args+=("$word"); fi
+    case "$word" in
+      expect-fail) expect=fail ;;
+      expect-fail=*) expect=fail; catch=${word#expect-fail=} ;;
+      *) args+=("$word") ;;
+    esac
   done
   name=$(basename "$case_file" .case)
   [ $expect = fail ] && name=$name-damaged
@@ -80,6 +85,8 @@ run_one() {
   if [ $expect = fail ]; then
     if [[ $result == PASS* ]]; then
       result="FAIL $name: the damaged payload went unnoticed"
+    elif [ $status -eq 1 ] && [ -n "$catch" ] && [[ $result != *"$catch"* ]]; then
+      result="FAIL $name: not caught by the check that names $catch (${result#FAIL $name: })"
     elif [ $status -eq 1 ]; then
       result="PASS $name: caught (${result#FAIL $name: })"
     fi

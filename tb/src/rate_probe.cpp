@@ -226,6 +226,10 @@ void RateProbe::report(const std::string& name, const Scoreboard& scoreboard, co
   std::printf("trace_parts_lost %u\n", value(0x8005));
   std::printf("trace_laps %u\n", value(0x8006));
   std::printf("trace_bytes_read %llu\n", (unsigned long long)trace_bytes_);
+  std::printf("trace_chunks_written %llu\n", (unsigned long long)written_.chunks);
+  std::printf("trace_chunks_compared %llu\n", (unsigned long long)written_.compared);
+  std::printf("trace_records_checked %llu\n", (unsigned long long)written_.records);
+  std::printf("trace_write_failures %llu\n", (unsigned long long)written_.failures);
 
   uint32_t late = 0, released = 0;
   for (int channel = 0; channel < packer::channel_count; channel++) {

@@ -34,6 +34,11 @@ class RateProbe {
 
   // Bytes the host read back from the trace.
   void trace_read(uint64_t bytes) { trace_bytes_ = bytes; }
+  // Chunks that the SDRAM controller wrote, those compared with the records
+  // cut into chunks again, records checked and failures of that check.
+  void trace_written(uint64_t chunks, uint64_t compared, uint64_t records, uint64_t failures) {
+    written_ = {chunks, compared, records, failures};
+  }
 
   // Every queue sample as "microseconds blocks" lines, written with the report.
   void write_samples(const std::string& path) { samples_path_ = path; }
@@ -72,6 +77,9 @@ class RateProbe {
   uint64_t poll_from_ = 0;
   uint64_t poll_until_ = 0;
   uint64_t trace_bytes_ = 0;
+  struct {
+    uint64_t chunks = 0, compared = 0, records = 0, failures = 0;
+  } written_;
   uint64_t pause_frames_ = 0;
   uint64_t zero_frames_ = 0;
   uint64_t paused_ = 0;                  // picoseconds

@@ -433,6 +433,8 @@ void SdramModel::write_slot(uint64_t now) {
   state.wrote = true;
   counts_.write_words++;
   counts_.busy_edges++;
+  if (write_listener_)
+    write_listener_(write_.bank, write_.row, column, in.dq, mask, now);
 }
 
 // READ DATA
@@ -523,7 +525,6 @@ void SdramModel::refresh_checks(uint64_t now) {
 // only suspend it, but the controller is in reset and takes no more words,
 // and its PRECHARGE ALL ends the burst before any command that could collide.
 void SdramModel::clock_enable_fell(uint64_t now) {
-  (void)now;
   cut_reads(edge_index_);
   write_.open = false;
   memory_.clear();
@@ -533,6 +534,8 @@ void SdramModel::clock_enable_fell(uint64_t now) {
   for (Bank& state : banks_)
     if (state.active)
       state.left_open = true;
+  if (lost_listener_)
+    lost_listener_(now);
 }
 
 void SdramModel::finish(uint64_t now) {

@@ -84,6 +84,12 @@ class SdramModel {
   void on_error(std::function<void(const std::string&)> listener) { listener_ = std::move(listener); }
   uint64_t error_count() const { return error_count_; }
 
+  // Every word that a WRITE stores, with the bytes that DQM let through, and
+  // the fall of CKE, at which the content counts as lost.
+  using WriteListener = std::function<void(int bank, int row, int column, uint32_t data, uint32_t mask, uint64_t time)>;
+  void on_write(WriteListener listener) { write_listener_ = std::move(listener); }
+  void on_content_lost(std::function<void(uint64_t time)> listener) { lost_listener_ = std::move(listener); }
+
   // Contents, for a testbench that looks behind the host's reads. False for
   // a word with a byte never written.
   bool peek(int bank, int row, int column, uint32_t& value) const;
@@ -209,4 +215,6 @@ class SdramModel {
   std::vector<std::string> errors_;
   uint64_t error_count_ = 0;
   std::function<void(const std::string&)> listener_;
+  WriteListener write_listener_;
+  std::function<void(uint64_t time)> lost_listener_;
 };

@@ -48,6 +48,7 @@ struct Options {
   double flash_busy_scale = 1.0;
   std::string trace_dump;            // file for every chunk read back
   int trace_damage = -1;             // part whose model record is damaged
+  int64_t trace_write_flip = -1;     // chunk written whose first plan record reaches the check damaged
 };
 
 constexpr uint64_t core_period = 20000;          // picoseconds
@@ -117,6 +118,8 @@ bool parse_options(int argc, char** argv, Options& options) {
       options.rate_samples = value("+rate_samples=");
     else if (arg.rfind("+trace_damage=", 0) == 0)
       options.trace_damage = std::stoi(value("+trace_damage="));
+    else if (arg.rfind("+trace_write_flip=", 0) == 0)
+      options.trace_write_flip = std::stoll(value("+trace_write_flip="));
     else if (arg.rfind("+trace_dump=", 0) == 0)
       options.trace_dump = value("+trace_dump=");
     else if (arg.rfind("+coverage=", 0) == 0)
@@ -327,6 +330,18 @@ Testbench::Testbench(int argc, char** argv, const Options& options, const packer
                                                [this](bool level) { simulation_.pins().flash_miso = level; }},
                               options.flash_busy_scale));
   simulation_.after_eval([this] { sdram_.evaluate(simulation_.now()); });
+
+  // TRACE AS WRITTEN
+  // The specification's address mapping: word address bits 23:11 are the
+  // row, 10:9 column bits 8:7, 8:7 the bank and 6:0 column bits 6:0.
+  sdram_.on_write([this](int bank, int row, int column, uint32_t data, uint32_t mask, uint64_t time) {
+    uint32_t address = uint32_t(row) << 11 | uint32_t(column >> 7) << 9 | uint32_t(bank) << 7 | uint32_t(column & 0x7F);
+    trace_.word_written(address, data, mask, time);
+  });
+  sdram_.on_content_lost([this](uint64_t) { trace_.content_lost(); });
+  if (options.trace_write_flip >= 0)
+    trace_.damage_written(uint64_t(options.trace_write_flip));
+
   usb_.set_gaps(options.usb_gap_bytes, options.usb_gap_cycles);
   if (!options.trace_dump.empty())
     trace_.dump_to(options.trace_dump);
@@ -526,6 +541,8 @@ void Testbench::schedule_items() {
     if (bytes.size() == 7 && bytes[0] == 0x20) {
       uint16_t address = uint16_t(bytes[1] << 8 | bytes[2]);
       uint32_t data = uint32_t(bytes[3]) << 24 | uint32_t(bytes[4]) << 16 | uint32_t(bytes[5]) << 8 | bytes[6];
+      if (address == 0x8000)
+        simulation_.at(time, [this, data] { trace_.control_sent(data); });
       usb_.register_write(time, address, data, [this, time, address, data](const UsbChip::Response& response) {
         // Capture restarts the ring, so from then on every word read back
         // must be one written after the enable was sent.
@@ -533,6 +550,8 @@ void Testbench::schedule_items() {
           sdram_.require_written_after(time);
         if (address == 0x8000 && response.status == 0)
           trace_.control_written(data);
+        else if (address == 0x8000)
+          trace_.control_refused(data);
         if (address == 0x8001 && response.status == 0)
           trace_.ring_written(data);
         if (response.status == 4)
@@ -1518,6 +1537,8 @@ int Testbench::run() {
     simulation_.run_until(simulation_.now() + microseconds(10.0));
     if (trace_.used())
       trace_checks();
+    else if (trace_.chunks_written() > 0)
+      fail("trace: " + std::to_string(trace_.chunks_written()) + " chunks written with capture never enabled");
     final_checks();
     if (rate_) {
       uint64_t frames = 0, zero_frames = 0, held = 0;
@@ -1528,6 +1549,8 @@ int Testbench::run() {
       }
       rate_->pauses(frames, zero_frames, held);
       rate_->trace_read(trace_.bytes_read());
+      rate_->trace_written(trace_.written().chunks, trace_.written().checked,
+                           trace_.written().plans + trace_.written().losses, trace_.written().failures);
       rate_->report(options_.name, scoreboard_, [this](uint16_t address, uint32_t& data) {
         int status = -1;
         return read(address, data, status) && status == 0;

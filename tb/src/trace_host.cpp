@@ -205,13 +205,8 @@ void TraceHost::data(const UsbChip::Response& response) {
       if (!dump_path_.empty())
         std::ofstream(dump_path_, std::ios::app | std::ios::binary)
             .write(reinterpret_cast<const char*>(chunk_.data()), long(chunk_.size()));
-      keep_chunk(chunk_.data());
-      decoder_.chunk(chunk_.data());
+      read_.chunk(chunk_.data(), simulation_.now());
       chunk_.clear();
-      if (!epochs_.empty())
-        epochs_.back().chunks++;
-      for (int channel = 0; channel < packer::channel_count; channel++)
-        read_times_[size_t(channel)].resize(decoder_.entries(channel).size(), simulation_.now());
     }
   }
   if (skip_chunks_ > 0 && asked_.empty())
@@ -223,32 +218,41 @@ void TraceHost::data(const UsbChip::Response& response) {
 }
 
 // CAPTURE STATE
+void TraceHost::control_sent(uint32_t value) {
+  if (value & 1)
+    enables_in_flight_++;
+}
+
 void TraceHost::control_written(uint32_t value) {
   bool enable = value & 1;
-  if (enable && !enabled_) {
+  bool fresh = enable && !enabled_;
+  if (fresh) {
     used_ = true;
-    if (!epochs_.empty() && !epochs_.back().cut)
-      compare_chunks(int(epochs_.size()));
-    stream_chunks_ = {};
-    stream_counts_ = {};
-    decoder_.restart();
+    read_.start(simulation_.now());
     offset_ = 0;
     if (!chunk_.empty())
       errors_.push_back("capture enabled again with " + std::to_string(chunk_.size()) + " bytes of a chunk unread");
     chunk_.clear();
-    epochs_.push_back(Epoch{simulation_.now(), false});
   }
   enabled_ = enable;
+  if (enable)
+    enables_in_flight_ = std::max(enables_in_flight_ - 1, 0);
+  release_held(fresh);
+}
+
+void TraceHost::control_refused(uint32_t value) {
+  if (value & 1)
+    enables_in_flight_ = std::max(enables_in_flight_ - 1, 0);
+  release_held(false);
 }
 
 void TraceHost::eth_reset(uint64_t from, uint64_t until) {
   resets_.emplace_back(from, until);
   simulation_.at(from, [this] {
-    if (enabled_ && !epochs_.empty())
-      epochs_.back().cut = true;
+    read_.eth_reset(enabled_);
+    cut_pending_ = cut_pending_ || enabled_;
     enabled_ = false;
     chunk_.clear();
-    decoder_.end_streams();
   });
 }
 
@@ -294,7 +298,7 @@ bool TraceHost::dropped_by_reset(uint64_t grant_sent, const LinkPayload* first) 
 // that the decoder read without losing its place is compared on its own,
 // from the record it found its place at, and a capture ended by an eth reset
 // is not compared.
-void TraceHost::keep_chunk(const uint8_t* bytes) {
+void TraceStreams::keep_chunk(const uint8_t* bytes) {
   packer::ChunkHeader header;
   if (!packer::decode_chunk_header(bytes, header) || header.channel < 0 || header.channel >= packer::channel_count)
     return;
@@ -303,7 +307,7 @@ void TraceHost::keep_chunk(const uint8_t* bytes) {
   stream_counts_[size_t(header.channel)].push_back(header.count);
 }
 
-void TraceHost::compare_chunks(int epoch) {
+void TraceStreams::compare_chunks(int epoch) {
   for (int channel = 0; channel < packer::channel_count; channel++) {
     const std::vector<packer::TraceEntry>& entries = decoder_.entries(channel);
     std::vector<size_t> starts;
@@ -337,7 +341,7 @@ void TraceHost::compare_chunks(int epoch) {
 // `first_chunk` to `end_chunk`. A run cut off by a gap misses the record that
 // ran into the gap, so its last chunk made again is compared only up to the
 // end of the records before it.
-void TraceHost::compare_run(int channel, int epoch, size_t from, size_t until, size_t first_chunk, size_t end_chunk,
+void TraceStreams::compare_run(int channel, int epoch, size_t from, size_t until, size_t first_chunk, size_t end_chunk,
                             bool closed) {
   const std::vector<packer::TraceEntry>& entries = decoder_.entries(channel);
   const uint8_t* kept = stream_chunks_[size_t(channel)].data();
@@ -386,7 +390,7 @@ void TraceHost::compare_run(int channel, int epoch, size_t from, size_t until, s
     std::string where = name + std::to_string(want_header.count);
     if (got_header.first_record != want_header.first_record || got_header.count != want_header.count) {
       errors_.push_back(where + ": header gives first record " + std::to_string(got_header.first_record) +
-                        " and count " + std::to_string(got_header.count) + ", the records read back put them at " +
+                        " and count " + std::to_string(got_header.count) + ", the records " + side_ + " put them at " +
                         std::to_string(want_header.first_record) + " and " + std::to_string(want_header.count));
       return;
     }
@@ -395,46 +399,68 @@ void TraceHost::compare_run(int channel, int epoch, size_t from, size_t until, s
       at++;
     if (at < limit) {
       errors_.push_back(where + ": byte " + std::to_string(at) + " is " + hex(got[at]) +
-                        ", the records read back make it " + hex(want[at]));
+                        ", the records " + side_ + " make it " + hex(want[at]));
       return;
     }
   }
   if (closed && end_chunk - first_chunk != made_chunks)
     errors_.push_back("channel " + std::to_string(channel) + ": " + std::to_string(end_chunk - first_chunk) +
-                      " chunks read back without a gap from chunk " + std::to_string(entries[from].chunk) +
-                      ", the records read back fill " + std::to_string(made_chunks));
+                      " chunks " + side_ + " without a gap from chunk " + std::to_string(entries[from].chunk) +
+                      ", the records " + side_ + " fill " + std::to_string(made_chunks));
 }
 
-uint64_t TraceHost::records() const {
+uint64_t TraceStreams::records() const {
   uint64_t count = 0;
   for (int channel = 0; channel < packer::channel_count; channel++)
     count += decoder_.entries(channel).size();
   return count;
 }
 
-// CHECKS
-std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer::CaseResult& expected, bool exact,
-                                          const Payloads& payloads, bool link_whole, const Counters& counters,
-                                          uint64_t case_origin) {
-  std::vector<std::string> failures;
-  auto fail = [&](const std::string& text) {
-    if (failures.size() < 40)
-      failures.push_back("trace: " + text);
-  };
-  decoder_.finish();
-  if (!epochs_.empty() && !epochs_.back().cut)
-    compare_chunks(int(epochs_.size()));
-  std::printf("trace: %llu chunks compared with the records read back cut into chunks again\n",
-              (unsigned long long)chunks_compared_);
+// STREAMS
+void TraceStreams::start(uint64_t time) {
+  if (!captures_.empty() && !captures_.back().cut)
+    compare_chunks(int(captures_.size()));
+  stream_chunks_ = {};
+  stream_counts_ = {};
+  decoder_.restart();
+  captures_.push_back(Capture{time, false, 0});
+}
+
+void TraceStreams::eth_reset(bool capturing) {
+  if (capturing && !captures_.empty())
+    captures_.back().cut = true;
+  decoder_.end_streams();
+}
+
+void TraceStreams::chunk(const uint8_t* bytes, uint64_t time) {
+  keep_chunk(bytes);
+  decoder_.chunk(bytes);
+  if (!captures_.empty())
+    captures_.back().chunks++;
+  for (int channel = 0; channel < packer::channel_count; channel++)
+    seen_[size_t(channel)].resize(decoder_.entries(channel).size(), time);
+}
+
+void TraceStreams::report(const std::function<void(const std::string&)>& fail) const {
   for (const auto& text : errors_)
     fail(text);
   for (const auto& text : decoder_.errors())
     fail(text);
-  if (epochs_.empty()) {
-    fail("capture was never enabled");
-    return failures;
-  }
+}
 
+void TraceStreams::finish() {
+  decoder_.finish();
+  if (!captures_.empty() && !captures_.back().cut)
+    compare_chunks(int(captures_.size()));
+}
+
+// MATCH WITH THE MODEL
+// Each channel's records of each capture against the model's parts of that
+// channel in the order that the link scheduler starts them.
+TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Case& spec,
+                                  const packer::CaseResult& expected, bool exact, const Payloads& payloads,
+                                  bool link_whole, uint64_t case_origin, bool damaged,
+                                  const std::function<void(const std::string&)>& fail) {
   std::map<int, double> grant_times;
   for (const auto& item : spec.items)
     if (item.kind == packer::item_grant)
@@ -448,10 +474,11 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
   // The counters clear only at an eth reset, so they cover the captures since
   // the last one. A part cut short by zero words counts as lost, not captured.
   size_t counted = 0;
-  for (size_t epoch = 0; epoch < epochs_.size(); epoch++)
-    if (epochs_[epoch].cut)
+  const std::vector<TraceStreams::Capture>& captures = streams.captures();
+  for (size_t epoch = 0; epoch < captures.size(); epoch++)
+    if (captures[epoch].cut)
       counted = epoch + 1;
-  uint64_t plans = 0, cut_parts = 0, loss_records = 0, loss_parts = 0, trailing = 0, lapped = 0;
+  uint64_t plans = 0, examined = 0, cut_parts = 0, loss_records = 0, loss_parts = 0, trailing = 0, lapped = 0;
   uint64_t times_checked = 0, reset_dropped = 0;
   for (int channel = 0; channel < packer::channel_count; channel++) {
     std::vector<const packer::PartResult*> parts = packer::channel_parts(expected, channel);
@@ -476,19 +503,19 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
       firsts.push_back(first);
       excused.push_back(dropped_by_reset(case_origin + microseconds(grant_times[grant.line]), first));
     }
-    if (damaged_part_ >= 0 && size_t(damaged_part_) < records.size()) {
+    if (damaged && damaged_part_ >= 0 && size_t(damaged_part_) < records.size()) {
       records[size_t(damaged_part_)].deadline ^= 1;
       damaged_part_ = -1;
     }
     std::string name = "channel " + std::to_string(channel) + ": ";
-    const std::vector<packer::TraceEntry>& entries = decoder_.entries(channel);
+    const std::vector<packer::TraceEntry>& entries = streams.decoder().entries(channel);
     auto part_name = [&](int64_t i) {
       return "tag " + hex(records[size_t(i)].tag) + " frame " + std::to_string(records[size_t(i)].frame);
     };
 
-    for (size_t epoch = 0; epoch < epochs_.size(); epoch++) {
-      const Epoch& span = epochs_[epoch];
-      bool last = epoch + 1 == epochs_.size();
+    for (size_t epoch = 0; epoch < captures.size(); epoch++) {
+      const TraceStreams::Capture& span = captures[epoch];
+      bool last = epoch + 1 == captures.size();
       bool counts = epoch >= counted;
       bool strict_start = !parts.empty() && span.start + microseconds(start_margin) < releases[0];
       bool strict_end = last && !span.cut;
@@ -515,6 +542,7 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
         }
         if (counts)
           plans++;
+        examined++;
         auto found = index.find({entry.plan.tag, entry.plan.frame});
         if (found == index.end() || int64_t(found->second) < next) {
           fail(name + "record of tag " + hex(entry.plan.tag) + " frame " + std::to_string(entry.plan.frame) +
@@ -582,7 +610,7 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
           // behind the record, which is after the part's release and at
           // most the trace latency after its first codeword reached the
           // pins, and before the host read the record.
-          uint64_t latest_time = read_times_[size_t(channel)][size_t(loss - entries.data())];
+          uint64_t latest_time = streams.seen_at(channel, size_t(loss - entries.data()));
           if (firsts[size_t(at)])
             latest_time = std::min(latest_time, firsts[size_t(at)]->arrival + microseconds(trace_latency));
           int64_t earliest = parts[size_t(at)]->release + origin_at(releases[size_t(at)]) - slack;
@@ -711,68 +739,102 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
       }
     }
   }
+  return Tally{plans, examined, cut_parts, loss_records, loss_parts, trailing, lapped, times_checked, reset_dropped};
+}
+
+// CHECKS
+std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer::CaseResult& expected, bool exact,
+                                          const Payloads& payloads, bool link_whole, const Counters& counters,
+                                          uint64_t case_origin) {
+  std::vector<std::string> failures;
+  auto fail = [&](const std::string& text) {
+    if (failures.size() < 40)
+      failures.push_back("trace: " + text);
+  };
+  read_.finish();
+  std::printf("trace: %llu chunks compared with the records read back cut into chunks again\n",
+              (unsigned long long)read_.chunks_compared());
+  for (const auto& text : errors_)
+    fail(text);
+  read_.report(fail);
+  if (read_.captures().empty()) {
+    fail("capture was never enabled");
+    return failures;
+  }
+
+  Tally tally = match(read_, spec, expected, exact, payloads, link_whole, case_origin, true, fail);
   std::printf("trace: %llu loss record times checked, %llu parts cut short, %llu dropped uncounted by a core reset, "
               "%llu chunks missing from the counts\n",
-              (unsigned long long)times_checked, (unsigned long long)cut_parts, (unsigned long long)reset_dropped,
-              (unsigned long long)decoder_.skipped());
+              (unsigned long long)tally.times_checked, (unsigned long long)tally.cut_parts,
+              (unsigned long long)tally.reset_dropped, (unsigned long long)read_.decoder().skipped());
 
   // COUNTERS AND EXPECTATIONS
   int64_t captured = counters.captured, lost = counters.lost, laps = counters.laps;
-  if (!spec.expect_loss && (loss_records > 0 || lost != 0))
-    fail(std::to_string(loss_records) + " loss records and " + std::to_string(lost) +
+  if (!spec.expect_loss && (tally.loss_records > 0 || lost != 0))
+    fail(std::to_string(tally.loss_records) + " loss records and " + std::to_string(lost) +
          " parts counted lost where none may be");
-  if (spec.expect_loss && loss_records == 0)
+  if (spec.expect_loss && tally.loss_records == 0)
     fail("no loss record where the case expects loss");
   // A lap can overwrite loss records before the host reads them.
   if (spec.expect_loss && lost >= 0 &&
-      (spec.expect_laps ? uint64_t(lost) < loss_parts + trailing : uint64_t(lost) != loss_parts + trailing))
-    fail("parts lost register " + std::to_string(lost) + ", loss records name " + std::to_string(loss_parts) +
-         " and " + std::to_string(trailing) + " more never reached the trace");
+      (spec.expect_laps ? uint64_t(lost) < tally.loss_parts + tally.trailing
+                        : uint64_t(lost) != tally.loss_parts + tally.trailing))
+    fail("parts lost register " + std::to_string(lost) + ", loss records name " + std::to_string(tally.loss_parts) +
+         " and " + std::to_string(tally.trailing) + " more never reached the trace");
   if (spec.expect_laps) {
-    if (laps <= 0 || decoder_.gaps() == 0)
+    if (laps <= 0 || read_.decoder().gaps() == 0)
       fail("the writer was to lap the read pointer: laps register " + std::to_string(laps) + ", " +
-           std::to_string(decoder_.gaps()) + " gaps in the chunk counts");
-    else if (skips_ == 0 && decoder_.skipped() > uint64_t(laps))
-      fail("laps register " + std::to_string(laps) + ", " + std::to_string(decoder_.skipped()) +
+           std::to_string(read_.decoder().gaps()) + " gaps in the chunk counts");
+    else if (skips_ == 0 && read_.decoder().skipped() > uint64_t(laps))
+      fail("laps register " + std::to_string(laps) + ", " + std::to_string(read_.decoder().skipped()) +
            " chunks missing from the channels' counts");
   } else if (skips_ > 0) {
     // Chunks the host skipped leave gaps, and parts missing at a gap are
     // not lost.
-    if (laps != 0 || decoder_.gaps() == 0)
-      fail("laps register " + std::to_string(laps) + ", " + std::to_string(decoder_.gaps()) +
+    if (laps != 0 || read_.decoder().gaps() == 0)
+      fail("laps register " + std::to_string(laps) + ", " + std::to_string(read_.decoder().gaps()) +
            " gaps in the chunk counts after " + std::to_string(skips_) + " read pointer moves");
-    if (captured >= 0 && uint64_t(captured) < plans - cut_parts)
-      fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(plans) +
+    if (captured >= 0 && uint64_t(captured) < tally.plans - tally.cut_parts)
+      fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(tally.plans) +
            " plan records read back");
   } else {
-    if (laps != 0 || decoder_.gaps() != 0 || lapped != 0)
-      fail("laps register " + std::to_string(laps) + ", " + std::to_string(decoder_.gaps()) +
+    if (laps != 0 || read_.decoder().gaps() != 0 || tally.lapped != 0)
+      fail("laps register " + std::to_string(laps) + ", " + std::to_string(read_.decoder().gaps()) +
            " gaps in the chunk counts where the ring may not lap");
-    if (captured >= 0 && uint64_t(captured) != plans - cut_parts)
-      fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(plans) +
-           " plan records read back, " + std::to_string(cut_parts) + " of them cut short");
+    if (captured >= 0 && uint64_t(captured) != tally.plans - tally.cut_parts)
+      fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(tally.plans) +
+           " plan records read back, " + std::to_string(tally.cut_parts) + " of them cut short");
   }
   // Every chunk written is read back or lapped once, so in one capture the
   // chunks read and the laps add up to the write pointer, modulo the ring.
-  if (epochs_.size() == 1 && !epochs_[0].cut && skips_ == 0 && laps >= 0 && counters.write_pointer >= 0 &&
-      (epochs_[0].chunks + uint64_t(laps)) % ring_chunks_ != uint64_t(counters.write_pointer))
-    fail("write pointer " + std::to_string(counters.write_pointer) + ", " + std::to_string(epochs_[0].chunks) +
+  const std::vector<TraceStreams::Capture>& captures = read_.captures();
+  if (captures.size() == 1 && !captures[0].cut && skips_ == 0 && laps >= 0 && counters.write_pointer >= 0 &&
+      (captures[0].chunks + uint64_t(laps)) % ring_chunks_ != uint64_t(counters.write_pointer))
+    fail("write pointer " + std::to_string(counters.write_pointer) + ", " + std::to_string(captures[0].chunks) +
          " chunks read back and " + std::to_string(laps) + " laps in a ring of " + std::to_string(ring_chunks_));
   if (captured < 0 || lost < 0 || laps < 0 || counters.write_pointer < 0)
     fail("trace counters unreadable");
   if (aheads_refused_ > 0)
     std::printf("trace: %d read pointer writes past the write pointer refused\n", aheads_refused_);
 
-  // FILL
-  // A chunk closed early by a flush or an idle channel is zero-filled, and the
-  // channel's next record starts in its next chunk. Fill at the end of a
-  // capture is the flush of disabling it.
+  check_fills(read_, spec, fail);
+
+  check_written(spec, expected, exact, payloads, link_whole, counters, case_origin, failures);
+  return failures;
+}
+
+// FILL
+// A chunk closed early by a flush or an idle channel is zero-filled, and the
+// channel's next record starts in its next chunk. Fill at the end of a
+// capture is the flush of disabling it.
+void TraceHost::check_fills(const TraceStreams& streams, const packer::Case& spec,
+                            const std::function<void(const std::string&)>& fail) const {
   for (int channel = 0; channel < packer::channel_count; channel++) {
-    const std::vector<packer::TraceEntry>& entries = decoder_.entries(channel);
+    const std::vector<packer::TraceEntry>& entries = streams.decoder().entries(channel);
     if (entries.empty())
       continue;
     int inside = 0;
-    for (const auto& fill : decoder_.fills(channel))
+    for (const auto& fill : streams.decoder().fills(channel))
       for (size_t i = fill.first; i < entries.size(); i++)
         if (entries[i].epoch == fill.second) {
           inside++;
@@ -782,5 +844,155 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
       fail("channel " + std::to_string(channel) + ": " + std::to_string(inside) +
            " chunks closed early inside the stream, the case expects " + std::to_string(spec.expect_fills));
   }
-  return failures;
+}
+
+
+// WRITE SIDE
+// The SDRAM model hands over every word that a WRITE stores. A chunk's 128
+// words are put together in any order and go to the checks when the last
+// one arrives, with the chunk's bytes in address order, byte 0 on DQ 7:0.
+void TraceHost::word_written(uint32_t address, uint32_t data, uint32_t mask, uint64_t time) {
+  auto error = [this](const std::string& text) {
+    if (write_errors_.size() < 20)
+      write_errors_.push_back(text);
+  };
+  const uint32_t words = packer::trace_chunk_bytes / 4;
+  uint32_t index = address / words, word = address % words;
+  if (mask != 0xFFFFFFFFu)
+    error("word " + std::to_string(word) + " of ring chunk " + std::to_string(index) + " written with mask " +
+          hex(~mask));
+  if (assembly_.index >= 0 && assembly_.index != int64_t(index)) {
+    error("ring chunk " + std::to_string(assembly_.index) + " left with " + std::to_string(assembly_.written.count()) +
+          " of 128 words written when ring chunk " + std::to_string(index) + " began");
+    assembly_ = Assembly();
+  }
+  assembly_.index = index;
+  if (assembly_.written[word])
+    error("word " + std::to_string(word) + " of ring chunk " + std::to_string(index) + " written twice");
+  assembly_.written.set(word);
+  assembly_.words[word] = data;
+  if (!assembly_.written.all())
+    return;
+
+  std::vector<uint8_t> bytes(packer::trace_chunk_bytes);
+  for (size_t i = 0; i < bytes.size(); i++)
+    bytes[i] = uint8_t(assembly_.words[i / 4] >> (8 * (i % 4)));
+  assembly_ = Assembly();
+  uint64_t number = chunks_written_++;
+
+  // PLANTED FAULT
+  packer::ChunkHeader header;
+  if (flip_chunk_ >= 0 && number >= uint64_t(flip_chunk_) && packer::decode_chunk_header(bytes.data(), header) &&
+      header.first_record + packer::trace_record_bytes <= packer::trace_chunk_bytes &&
+      header.first_record >= packer::trace_chunk_header_bytes &&
+      packer::trace_record_kind(bytes.data() + header.first_record) == packer::trace_plan) {
+    bytes[header.first_record + packer::trace_record_bytes - 1] ^= 1;
+    std::printf("trace: deadline bit 0 of the first record in chunk %llu written (ring chunk %u, channel %d) "
+                "inverted for the check\n", (unsigned long long)number, index, header.channel);
+    flip_chunk_ = -1;
+  }
+
+  if (enables_in_flight_ > 0)
+    held_.push_back(Held{index, std::move(bytes), time});
+  else
+    chunk_written(index, bytes.data(), time);
+}
+
+// The eth reset as the SDRAM sees it: CKE falls, a chunk being written is
+// cut off and the streams end.
+void TraceHost::content_lost() {
+  release_held(false);
+  if (assembly_.index >= 0)
+    partial_chunks_++;
+  assembly_ = Assembly();
+  written_.eth_reset(cut_pending_);
+  cut_pending_ = false;
+  written_ring_ = packer::trace_ring_chunks;
+}
+
+// The writer takes the ring's chunks in turn from chunk 0 of each capture.
+void TraceHost::chunk_written(uint32_t index, const uint8_t* bytes, uint64_t time) {
+  if (written_.captures().empty()) {
+    if (write_errors_.size() < 20)
+      write_errors_.push_back("ring chunk " + std::to_string(index) + " written before capture was enabled");
+    return;
+  }
+  uint64_t pointer = written_.captures().back().chunks % written_ring_;
+  if (index != pointer && misplaced_capture_ != written_.captures().size() && write_errors_.size() < 20) {
+    misplaced_capture_ = written_.captures().size();
+    write_errors_.push_back("chunk " + std::to_string(written_.captures().back().chunks) + " of capture " +
+                            std::to_string(written_.captures().size()) + " written at ring chunk " +
+                            std::to_string(index) + ", the write pointer was at " + std::to_string(pointer));
+  }
+  written_.chunk(bytes, time);
+}
+
+// A new capture's first chunk goes to ring chunk 0. Chunks held before it
+// are the flush of the capture before.
+void TraceHost::release_held(bool restart) {
+  std::vector<Held> held = std::move(held_);
+  held_.clear();
+  size_t first_new = held.size();
+  for (size_t i = 0; restart && i < held.size() && first_new == held.size(); i++)
+    if (held[i].index == 0)
+      first_new = i;
+  for (size_t i = 0; i < first_new; i++)
+    chunk_written(held[i].index, held[i].bytes.data(), held[i].time);
+  if (restart)
+    written_.start(simulation_.now());
+  for (size_t i = first_new; i < held.size(); i++)
+    chunk_written(held[i].index, held[i].bytes.data(), held[i].time);
+}
+
+// Every chunk written is in the streams, so no chunk count may be missing,
+// every part must be there or be counted lost, and the registers must agree
+// with the records exactly.
+void TraceHost::check_written(const packer::Case& spec, const packer::CaseResult& expected, bool exact,
+                              const Payloads& payloads, bool link_whole, const Counters& counters,
+                              uint64_t case_origin, std::vector<std::string>& failures) {
+  uint64_t count = 0;
+  auto fail = [&](const std::string& text) {
+    count++;
+    if (failures.size() < 40)
+      failures.push_back("trace as written: " + text);
+  };
+  release_held(false);
+  written_.finish();
+  if (assembly_.index >= 0)
+    fail("ring chunk " + std::to_string(assembly_.index) + " left with " + std::to_string(assembly_.written.count()) +
+         " of 128 words written");
+  for (const auto& text : write_errors_)
+    fail(text);
+  written_.report(fail);
+  if (written_.decoder().gaps() != 0)
+    fail(std::to_string(written_.decoder().gaps()) + " gaps in the chunk counts, " +
+         std::to_string(written_.decoder().skipped()) + " counts never written");
+
+  Tally tally = match(written_, spec, expected, exact, payloads, link_whole, case_origin, false, fail);
+
+  int64_t captured = counters.captured, lost = counters.lost;
+  if (tally.loss_records > 0 && !spec.expect_loss)
+    fail(std::to_string(tally.loss_records) + " loss records written where none may be");
+  if (captured >= 0 && uint64_t(captured) != tally.plans - tally.cut_parts)
+    fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(tally.plans) +
+         " plan records written, " + std::to_string(tally.cut_parts) + " of them cut short");
+  if (lost >= 0 && uint64_t(lost) != tally.loss_parts + tally.trailing)
+    fail("parts lost register " + std::to_string(lost) + ", loss records written name " +
+         std::to_string(tally.loss_parts) + " and " + std::to_string(tally.trailing) +
+         " more never reached the trace");
+  const std::vector<TraceStreams::Capture>& captures = written_.captures();
+  if (!captures.empty() && !captures.back().cut && counters.write_pointer >= 0 &&
+      captures.back().chunks % written_ring_ != uint64_t(counters.write_pointer))
+    fail("write pointer " + std::to_string(counters.write_pointer) + ", " +
+         std::to_string(captures.back().chunks) + " chunks written in the last capture, ring of " +
+         std::to_string(written_ring_));
+  check_fills(written_, spec, fail);
+
+  written_figures_ = Written{chunks_written_, written_.chunks_compared(), tally.plans_compared, tally.loss_records,
+                             count};
+  std::printf("trace as written: %llu chunks, %llu compared with the records cut into chunks again, %llu plan "
+              "records and %llu loss records checked, %llu cut off by an eth reset, %llu failures\n",
+              (unsigned long long)chunks_written_, (unsigned long long)written_.chunks_compared(),
+              (unsigned long long)tally.plans_compared, (unsigned long long)tally.loss_records,
+              (unsigned long long)partial_chunks_, (unsigned long long)count);
 }

@@ -1,6 +1,7 @@
 #pragma once
 
 #include <array>
+#include <bitset>
 #include <cstdint>
 #include <deque>
 #include <functional>
@@ -13,10 +14,63 @@
 #include "simulation.h"
 #include "usb_chip.h"
 
+// Trace chunks as one side sees them, decoded per channel by the model's
+// decoder and kept, so that the records can be cut into chunks again and
+// compared: the host's read-back in ring order, or the SDRAM controller's
+// chunk writes in the order they are written.
+class TraceStreams {
+ public:
+  // `side` names the side in messages: "read back" or "written".
+  explicit TraceStreams(const char* side) : side_(side) {}
+
+  struct Capture {
+    uint64_t start = 0;         // answer to the write that enabled capture
+    bool cut = false;           // ended by an eth reset
+    uint64_t chunks = 0;        // whole chunks seen
+  };
+
+  // Capture enabled: the chunks of the capture before it are compared and
+  // every stream starts afresh.
+  void start(uint64_t time);
+  // An eth reset ends every stream, and the capture if it was running.
+  void eth_reset(bool capturing);
+  void chunk(const uint8_t* bytes, uint64_t time);
+  // A record left open is reported and the last capture is compared.
+  void finish();
+
+  const packer::TraceDecoder& decoder() const { return decoder_; }
+  const std::vector<Capture>& captures() const { return captures_; }
+  // Time at which a channel's decoded entry was complete.
+  uint64_t seen_at(int channel, size_t entry) const { return seen_[size_t(channel)][entry]; }
+  // Errors of the chunk comparisons and of the decoder.
+  void report(const std::function<void(const std::string&)>& fail) const;
+  uint64_t records() const;
+  // Chunks compared byte for byte with the decoded records cut into chunks again.
+  uint64_t chunks_compared() const { return chunks_compared_; }
+
+ private:
+  void keep_chunk(const uint8_t* bytes);
+  void compare_chunks(int epoch);
+  void compare_run(int channel, int epoch, size_t from, size_t until, size_t first_chunk, size_t end_chunk,
+                   bool closed);
+
+  std::string side_;
+  packer::TraceDecoder decoder_;
+  std::vector<Capture> captures_;
+  // Each channel's chunks of the current capture with their counts.
+  std::array<std::vector<uint8_t>, packer::channel_count> stream_chunks_{};
+  std::array<std::vector<uint32_t>, packer::channel_count> stream_counts_{};
+  std::array<std::vector<uint64_t>, packer::channel_count> seen_{};
+  std::vector<std::string> errors_;
+  uint64_t chunks_compared_ = 0;
+};
+
 // The host's side of the trace: TRACE_READ at the pace a case asks for,
 // chunks put together from TRACE_DATA in ring order and decoded per channel,
 // and every record and stored byte compared with the reference model's parts
-// and with the segments that came over the link.
+// and with the segments that came over the link. The chunks that the SDRAM
+// controller writes are put together from the SDRAM model's write words and
+// go through the same checks, where the writer's order leaves no gap.
 class TraceHost {
  public:
   // A codeword's payload from the link and the time its packet's last word
@@ -34,10 +88,16 @@ class TraceHost {
   // Read-back items of the case at their simulated times.
   void schedule(const packer::Readback& readback, uint64_t time);
 
-  // A write of the trace control register has been answered with status 0.
+  // A write of the trace control register has been sent, and it has been
+  // answered with status 0 or refused.
+  void control_sent(uint32_t value);
   void control_written(uint32_t value);
+  void control_refused(uint32_t value);
   // A write of the ring size has been answered with status 0.
-  void ring_written(uint32_t chunks) { ring_chunks_ = chunks; }
+  void ring_written(uint32_t chunks) {
+    ring_chunks_ = chunks;
+    written_ring_ = chunks;
+  }
   // The eth domain's reset: capture stops and its registers clear.
   void eth_reset(uint64_t from, uint64_t until);
   // A core reset: parts not yet through the trace FIFO are dropped uncounted,
@@ -46,6 +106,13 @@ class TraceHost {
   // has read the new core time and set the core up again.
   void core_reset(uint64_t from, uint64_t until) { core_resets_.push_back({from, until, 0, 0, false}); }
   void rebase(int64_t core_cycles, uint64_t uncertainty);
+
+  // A word that the SDRAM took in a WRITE, at its 32-bit word address, with
+  // the bytes that DQM let through.
+  void word_written(uint32_t address, uint32_t data, uint32_t mask, uint64_t time);
+  // CKE has fallen: the eth reset as the SDRAM sees it.
+  void content_lost();
+  uint64_t chunks_written() const { return chunks_written_; }
 
   // Core cycles at case time 0, and the uncertainty of simulated time
   // against them, in picoseconds.
@@ -58,6 +125,10 @@ class TraceHost {
   // The scoreboard's self-test: the model's record of this part of the first
   // channel with parts gets a wrong deadline, which the check must catch.
   void damage(int part) { damaged_part_ = part; }
+  // The write side's self-test: the first plan record that begins in this
+  // chunk written, or in a later one, reaches the check with bit 0 of its
+  // deadline inverted.
+  void damage_written(uint64_t chunk) { flip_chunk_ = int64_t(chunk); }
   bool used() const { return used_; }
   bool enabled() const { return enabled_; }
   bool reading_done() const { return asked_.empty(); }
@@ -84,17 +155,21 @@ class TraceHost {
   uint64_t bytes_read() const { return bytes_read_; }
   // TRACE_DATA answers dropped because an eth reset may have cut them.
   uint64_t discarded() const { return discarded_; }
-  uint64_t records() const;
+  uint64_t records() const { return read_.records(); }
   // Chunks compared byte for byte with the decoded records cut into chunks again.
-  uint64_t chunks_compared() const { return chunks_compared_; }
+  uint64_t chunks_compared() const { return read_.chunks_compared(); }
+
+  // Write side figures, complete once `check` has run.
+  struct Written {
+    uint64_t chunks = 0;        // whole chunks written
+    uint64_t checked = 0;       // chunks compared with the records cut into chunks again
+    uint64_t plans = 0;         // plan records compared with the model
+    uint64_t losses = 0;        // loss records checked
+    uint64_t failures = 0;
+  };
+  const Written& written() const { return written_figures_; }
 
  private:
-  struct Epoch {
-    uint64_t start = 0;         // answer to the write that enabled capture
-    bool cut = false;           // ended by an eth reset
-    uint64_t chunks = 0;        // whole chunks read back
-  };
-
   struct CoreReset {
     uint64_t from = 0;
     uint64_t until = 0;
@@ -103,23 +178,41 @@ class TraceHost {
     bool based = false;
   };
 
+  // Figures of one side's match against the model.
+  struct Tally {
+    uint64_t plans = 0;         // plan records since the last eth reset
+    uint64_t plans_compared = 0;
+    uint64_t cut_parts = 0;
+    uint64_t loss_records = 0;
+    uint64_t loss_parts = 0;
+    uint64_t trailing = 0;      // parts missing after a channel's last record, where loss is expected
+    uint64_t lapped = 0;
+    uint64_t times_checked = 0;
+    uint64_t reset_dropped = 0;
+  };
+
   void issue();
   void tick(uint64_t generation);
-  void keep_chunk(const uint8_t* bytes);
-  void compare_chunks(int epoch);
-  void compare_run(int channel, int epoch, size_t from, size_t until, size_t first_chunk, size_t end_chunk,
-                   bool closed);
   void skip();
   void move_ahead();
   void data(const UsbChip::Response& response);
   int64_t origin_at(uint64_t time) const;
   bool dropped_by_reset(uint64_t grant_sent, const LinkPayload* first) const;
+  Tally match(const TraceStreams& streams, const packer::Case& spec, const packer::CaseResult& expected, bool exact,
+              const Payloads& payloads, bool link_whole, uint64_t case_origin, bool damaged,
+              const std::function<void(const std::string&)>& fail);
+  void check_fills(const TraceStreams& streams, const packer::Case& spec,
+                   const std::function<void(const std::string&)>& fail) const;
+  void check_written(const packer::Case& spec, const packer::CaseResult& expected, bool exact,
+                     const Payloads& payloads, bool link_whole, const Counters& counters, uint64_t case_origin,
+                     std::vector<std::string>& failures);
+  void chunk_written(uint32_t index, const uint8_t* bytes, uint64_t time);
+  void release_held(bool restart);
 
   Simulation& simulation_;
   UsbChip& usb_;
-  packer::TraceDecoder decoder_;
+  TraceStreams read_{"read back"};
   std::vector<uint8_t> chunk_;
-  std::vector<Epoch> epochs_;
   std::vector<std::pair<uint64_t, uint64_t>> resets_;
   std::deque<uint64_t> asked_;   // send time of each TRACE_READ not yet answered
   uint64_t discarded_ = 0;
@@ -142,13 +235,32 @@ class TraceHost {
   uint64_t answered_ = 0;
   std::vector<std::string> errors_;
   std::vector<CoreReset> core_resets_;
-  // Each channel's chunks of the current capture with their counts, to be
-  // compared with the chunks that the decoded records make again.
-  std::array<std::vector<uint8_t>, packer::channel_count> stream_chunks_{};
-  std::array<std::vector<uint32_t>, packer::channel_count> stream_counts_{};
-  // Time at which each of a channel's decoded entries was read back.
-  std::array<std::vector<uint64_t>, packer::channel_count> read_times_{};
-  uint64_t chunks_compared_ = 0;
   std::string dump_path_;
   int damaged_part_ = -1;
+
+  // WRITE SIDE
+  struct Assembly {
+    int64_t index = -1;          // chunk being put together, -1 for none
+    std::array<uint32_t, 128> words{};
+    std::bitset<128> written;
+  };
+  struct Held {
+    uint32_t index = 0;
+    std::vector<uint8_t> bytes;
+    uint64_t time = 0;
+  };
+  TraceStreams written_{"written"};
+  Assembly assembly_;
+  // Chunks finished while a write that sets the enable bit is in flight, so
+  // that those of a new capture go to it and a late flush to the old one.
+  std::vector<Held> held_;
+  int enables_in_flight_ = 0;
+  uint64_t chunks_written_ = 0;
+  uint64_t written_ring_ = packer::trace_ring_chunks;
+  bool cut_pending_ = false;     // the capture was running when an eth reset began
+  uint64_t partial_chunks_ = 0;  // chunks cut off by an eth reset
+  std::vector<std::string> write_errors_;
+  size_t misplaced_capture_ = 0;   // capture whose first chunk out of place has been reported
+  int64_t flip_chunk_ = -1;
+  Written written_figures_;
 };

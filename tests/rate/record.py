@@ -21,7 +21,8 @@ KEYS = ("port0_frame_gbps port1_frame_gbps port0_queue_gbps port1_queue_gbps por
         "port0_line_use port1_line_use grant_coded_gbps grant_capacity_gbps grant_flow_gbps link_payload_gbps link_packets "
         "queue_polls queue_samples queue_poll_errors queue_peak_blocks queue_peak_bytes queue_peak_at_us "
         "queue_mean_blocks queue_peak_tenths queue_peak_early_blocks queue_peak_late_blocks port0_committed port1_committed "
-        "trace_parts_captured trace_parts_lost trace_laps trace_bytes_read mac_drops queue_drops pause_frames pause_frames_counted paused_us parts_released parts_model late_codewords deadline_margin_min_us "
+        "trace_parts_captured trace_parts_lost trace_laps trace_bytes_read trace_chunks_written trace_chunks_compared "
+        "trace_records_checked trace_write_failures mac_drops queue_drops pause_frames pause_frames_counted paused_us parts_released parts_model late_codewords deadline_margin_min_us "
         "deadline_margin_packet pin_bound_margin_min_us reorder_most_ahead reorder_limit parts_checked parts_off_capacity codewords_late_at_pins scoreboard_failures "
         "frames_rebuilt read_errors").split()
 
@@ -70,6 +71,12 @@ def checks(values, result):
     rows.append(("trace without loss", f"{values['trace_parts_captured']} parts captured, "
                  f"{values['trace_parts_lost']} lost, {values['trace_laps']} laps",
                  values["trace_parts_lost"] == "0" and number("trace_parts_captured") > 0))
+    rows.append(("trace checked as written", f"{values['trace_chunks_written']} chunks, "
+                 f"{values['trace_chunks_compared']} compared again, {values['trace_records_checked']} records, "
+                 f"{values['trace_write_failures']} failures",
+                 values["trace_write_failures"] == "0" and number("trace_chunks_written") > 0
+                 and values["trace_chunks_compared"] == values["trace_chunks_written"]
+                 and number("trace_records_checked") >= number("trace_parts_captured")))
     rows.append(("no PAUSE", f"{values['pause_frames']} frames at the stations, {values['pause_frames_counted']} "
                  f"counted", values["pause_frames"] == "0" and values["pause_frames_counted"] == "0"))
     return rows
@@ -140,6 +147,8 @@ def main():
         ("PAUSE frames at the stations (zero quanta not counted)", "pause_frames"),
         ("Time the stations were paused, us", "paused_us"),
         ("Trace parts captured, lost", None), ("Trace bytes read back", "trace_bytes_read"),
+        ("Trace chunks written, compared with the records cut into chunks again", None),
+        ("Trace records checked as written, failures", None),
     ]
     for label, key in shown:
         if label.startswith("Peak in the first"):
@@ -152,6 +161,10 @@ def main():
             value = f"{values.get('reorder_most_ahead', '?')}, {values.get('reorder_limit', '?')}"
         elif label.startswith("Trace parts"):
             value = f"{values.get('trace_parts_captured', '?')}, {values.get('trace_parts_lost', '?')}"
+        elif label.startswith("Trace chunks written"):
+            value = f"{values.get('trace_chunks_written', '?')}, {values.get('trace_chunks_compared', '?')}"
+        elif label.startswith("Trace records checked"):
+            value = f"{values.get('trace_records_checked', '?')}, {values.get('trace_write_failures', '?')}"
         elif label.startswith("Parts checked"):
             value = f"{values.get('parts_checked', '?')}, {values.get('parts_off_capacity', '?')}"
         else:
