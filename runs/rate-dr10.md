@@ -1,10 +1,10 @@
 # Rate run dr10: DR-10, mean parts of 75 bytes
 
-We ran `make rate` (dr10, scale 1) on commit 6447ff3 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.0 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 74.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.010 times its arrivals.
+We ran `make rate` (dr10, scale 1) on commit f24d829 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.0 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 74.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.010 times its arrivals.
 
-The run took 10.9 minutes of wall time and 867 MB of memory. The testbench said:
+The run took 11.6 minutes of wall time and 978 MB of memory. The testbench said:
 
-    PASS dr10: 119.910 ms in 640 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 30.568 us to spare at the pins, 0 of 98 segments ahead
+    PASS dr10: 119.910 ms in 681 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 30.568 us to spare at the pins, 0 of 98 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -34,10 +34,12 @@ The run took 10.9 minutes of wall time and 867 MB of memory. The testbench said:
 | Time the stations were paused, us | 0.000 |
 | Trace parts captured, lost | 349872, 0 |
 | Trace bytes read back | 873984 |
+| Trace chunks written, compared with the records cut into chunks again | 65845, 65845 |
+| Trace records checked as written, failures | 349872, 0 |
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS dr10: 119.910 ms in 640 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 30.568 us to spare at the pins, 0 of 98 segments ahead | yes |
+| testbench result | PASS dr10: 119.910 ms in 681 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 30.568 us to spare at the pins, 0 of 98 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |
@@ -50,6 +52,7 @@ The run took 10.9 minutes of wall time and 867 MB of memory. The testbench said:
 | queue steady | peak 486 then 483 blocks | yes |
 | register reads | 0 failed | yes |
 | trace without loss | 349872 parts captured, 0 lost, 64138 laps | yes |
+| trace checked as written | 65845 chunks, 65845 compared again, 349872 records, 0 failures | yes |
 | no PAUSE | 0 frames at the stations, 0 counted | yes |
 
 Every check held.

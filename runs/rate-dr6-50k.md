@@ -1,10 +1,10 @@
 # Rate run dr6-50k: DR-6 at 50 kHz, 446.25 us frames
 
-We ran `make rate` (dr6-50k, scale 1) on commit 6447ff3 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 224 frames of 446.25 us on four channels, 99.4 ms of traffic. The generator planned 2.0941 Gb/s of payload capacity in mean parts of 7,300.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.054 times its arrivals.
+We ran `make rate` (dr6-50k, scale 1) on commit f24d829 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 224 frames of 446.25 us on four channels, 99.4 ms of traffic. The generator planned 2.0941 Gb/s of payload capacity in mean parts of 7,300.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.054 times its arrivals.
 
-The run took 10.3 minutes of wall time and 426 MB of memory. The testbench said:
+The run took 10.7 minutes of wall time and 477 MB of memory. The testbench said:
 
-    PASS dr6-50k: 119.415 ms in 613 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.624 us to spare at the pins, 0 of 1 segments ahead
+    PASS dr6-50k: 119.415 ms in 639 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.624 us to spare at the pins, 0 of 1 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -34,10 +34,12 @@ The run took 10.3 minutes of wall time and 426 MB of memory. The testbench said:
 | Time the stations were paused, us | 0.000 |
 | Trace parts captured, lost | 3584, 0 |
 | Trace bytes read back | 2214400 |
+| Trace chunks written, compared with the records cut into chunks again | 48460, 48460 |
+| Trace records checked as written, failures | 3584, 0 |
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS dr6-50k: 119.415 ms in 613 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.624 us to spare at the pins, 0 of 1 segments ahead | yes |
+| testbench result | PASS dr6-50k: 119.415 ms in 639 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.624 us to spare at the pins, 0 of 1 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |
@@ -50,6 +52,7 @@ The run took 10.3 minutes of wall time and 426 MB of memory. The testbench said:
 | queue steady | peak 1589 then 1591 blocks | yes |
 | register reads | 0 failed | yes |
 | trace without loss | 3584 parts captured, 0 lost, 44135 laps | yes |
+| trace checked as written | 48460 chunks, 48460 compared again, 3584 records, 0 failures | yes |
 | no PAUSE | 0 frames at the stations, 0 counted | yes |
 
 Every check held.
