@@ -252,6 +252,53 @@ unfinished at the end of what the host read before the reset. TRACE_READs sent
 while the eth domain is held in reset must carry no bytes. The bytes read back
 can be written to a file with ``+trace_dump``.
 
+Trace as written
+~~~~~~~~~~~~~~~~
+
+The host reads only what the ring still holds, so in a case that laps, most
+chunks are never read. We therefore also check every chunk that the SDRAM
+controller writes. The SDRAM model hands each word that a WRITE stores to the
+trace host with its bank, row and column, and the specification's address
+mapping gives the word address back. A chunk is complete when all 128 of its
+words have come, in any order. Its bytes are in address order with byte 0 on
+DQ 7:0, as TRACE_DATA returns them.
+
+Each chunk goes to a second decoder of the model's kind and through the same
+match against the model and the link as the read-back: plan records field by
+field, stored bytes, loss records, parts cut short, the core reset rules,
+fill, and the records cut into chunks again against every chunk byte for
+byte. The writer's order leaves no gap, so the write side asks for more:
+
+* every channel's chunk counts run from 0 without a gap in each capture, so a
+  chunk missing, written twice or out of order fails,
+* the n-th chunk of a capture is written to ring chunk n modulo the ring size,
+  and at the end the write pointer register equals the last capture's chunks
+  modulo the ring,
+* the parts captured register equals the plan records written less those cut
+  short, and the parts lost register equals the parts that the loss records
+  name plus those missing after each channel's last record, whether or not
+  the ring lapped,
+* every word of a chunk is written once with no byte masked, a chunk is left
+  unfinished only by an eth reset, and no chunk is written before capture is
+  first enabled.
+
+A wrong, missing, duplicated or extra record anywhere in the run therefore
+fails the case, lapped or not. A capture starts on the write side when the
+write that enables it is answered, as for the host. Chunks that finish while
+such a write is in flight are held back, and those before the first one at
+ring chunk 0 go to the capture before, as its flush. The write side takes an
+eth reset at the fall of CKE, where a chunk still being written is dropped.
+
+The check runs in every case that enables capture, so in all trace cases of
+the short set and in every rate run, and a case that never enables capture
+fails if a chunk is written. Each case prints the chunks written, those
+compared again, the plan and loss records checked, the chunks cut off by an
+eth reset and the failures on one line, which starts with "trace as written"
+as the failures do. The write side does not compare
+the bytes that the host reads with those written. Both are compared with the
+model, and the SDRAM model fails a read of a word that the current capture
+did not write.
+
 Case time
 ---------
 
@@ -442,16 +489,23 @@ Argument                    Effect
 ``+flash_busy_scale=<f>``   factor on the flash busy times, 1 by default
 ``+trace_damage=<part>``    give that part of the first traced channel a wrong
                             deadline in the model's record
+``+trace_write_flip=<n>``   invert bit 0 of the deadline of the first plan
+                            record that begins in chunk n written or a later
+                            one, as the write side's check receives it
 ``+trace_dump=<file>``      write every chunk read back to a file
 =========================== ===================================================
 
-The short set has four damaged cases, marked ``expect-fail`` in
+The short set has five damaged cases, marked ``expect-fail`` in
 ``tb/short.list``, which the runner counts as passed only if the testbench
-fails them. ``short_frames`` with ``+corrupt=3`` shows that the scoreboard sees
+fails them. With ``expect-fail=<text>`` the first failure must also contain
+the text, which names the check that has to catch it. ``short_frames`` with ``+corrupt=3`` shows that the scoreboard sees
 a damaged payload. ``pause_overload`` with ``+ignore_pause`` shows that a
 station that goes on sending under PAUSE loses frames at the flow limit.
 ``trace_interleaved`` with ``+trace_damage=3`` shows that the trace checker
-sees a wrong record. ``line_rate_short_grants`` with ``+pin_delay_us=68``
+sees a wrong record. ``trace_overwrite_lap`` with ``+trace_write_flip=20``
+must fail with "written:", and does with "trace as written: channel 0: record
+of tag 0x118 frame 101: deadline 84081, model 84080". The bit is flipped only
+at the write side's input, so the read-back cannot see it. ``line_rate_short_grants`` with ``+pin_delay_us=68``
 shows that the late check at the pins sees a slow link path. That case passes
 with 62.608 us to spare, so 63 us already fails it (late by 0.048 us at its
 first packet), and the listed 68 us leaves room for small changes of the
@@ -833,6 +887,45 @@ the decoder reports the last one as well. ``trace_overwrite_lap`` reads no
 chunk that a record opens, so the last fault passes it. No fault was found
 that only a run after a lap shows.
 
+On commit f24d829 the short set passes, 64 of 64 with the five damaged cases,
+run with ``make sim-short`` four cases at a time. Every trace case checks all
+of its chunks as written, and the read-back's lines in every log are the same
+as before the write side was added.
+
+=============================== ======= ========== ======= =============
+Case                            Chunks  Plan       Loss    Chunks read
+                                written records    records back, laps
+=============================== ======= ========== ======= =============
+``trace_overwrite_lap``         38      80         0       15, 23
+``trace_overwrite_interleaved`` 87      239        5       33, 54
+``trace_stop_loss``             24      51         7       24, 0
+``trace_loss_records``          16      47         18      16, 0
+``trace_core_reset``            246     11         2       246, 0
+``trace_eth_reset``             56      118        0       34, 0
+=============================== ======= ========== ======= =============
+
+In ``trace_eth_reset`` the 36 chunks of the capture that the reset ends are
+decoded and matched, but not compared again, as on the host side. To see the
+check fail on more than the planted bit, we changed the testbench of commit
+f24d829 for the purpose so that one chunk written was dropped or handed over
+twice before the check, and ran ``trace_overwrite_lap``. Each run failed.
+
+=================================== ===============================================================
+Change                              Failures
+=================================== ===============================================================
+chunk 20 dropped                    "chunk 20 of capture 1 written at ring chunk 5, the write
+                                    pointer was at 4", "1 gaps in the chunk counts", "parts
+                                    captured register 80, 76 plan records written"
+chunk 20 twice                      "channel 0 chunk 11 follows chunk 11", "12 chunks written
+                                    without a gap from chunk 0, the records written fill 19"
+last chunk (37) dropped             "channel 1: the last record is cut off at chunk 17",
+                                    "channel 1: 1 parts from tag 0x227 frame 101 never reached
+                                    the trace"
+=================================== ===============================================================
+
+Dropping chunk 10 of ``trace_stop_loss`` failed in the same way ("parts
+captured register 51, 48 plan records written"). The change was not kept.
+
 Full-load rate runs
 -------------------
 
@@ -852,9 +945,11 @@ Every run has the same load:
 * PHY 0 runs at +100 ppm, PHY 1 at -100 ppm and the link receiver at +100 ppm.
 * PAUSE is enabled on both ports with quanta 0xFFFF and the stations honour
   it, so the scoreboard runs paced and a full queue shows as PAUSE, not drops.
-* The trace captures in stop mode and the host reads it back with one
-  TRACE_READ of 512 bytes outstanding at a time. The testbench compares what
-  it reads with the model and the link.
+* The trace captures in overwrite mode into a 1,024-chunk ring, and the host
+  reads it back with a TRACE_READ of 512 bytes at a fixed pace, so the writer
+  laps the host and most chunks are never read. The testbench compares what
+  it reads with the model and the link, and every chunk written as well
+  (Trace as written above).
 * Each flow takes frames from one port only, so commit order never depends on
   which port wins.
 * All four channels share one frame grid, so the parts of every channel for a
@@ -917,6 +1012,8 @@ frames dropped                    MAC counters 0x003 to 0x006 of both ports, que
                                   0x1003 and 0x1004
 trace                             parts captured and lost and laps (0x8004 to 0x8006), bytes the
                                   host read back
+trace as written                  chunks written, chunks compared with the records cut into chunks
+                                  again, plan and loss records checked, failures of that check
 PAUSE                             frames with non-zero quanta taken by the stations and the
                                   design's counters 0x8013 and 0x8023, and the time the stations
                                   held back (the zero-quanta frame after each enable not counted)
@@ -936,8 +1033,10 @@ stopped without the block fails the run.
 * Both ports used at least 99.9% of their line.
 * The grants total 2.08 to 2.1 Gb/s of payload capacity.
 * No frame was dropped or paused, no codeword was late, no part was off its
-  capacity, the trace lost no part and never lapped, and the scoreboard found
-  nothing.
+  capacity, the trace lost no part, and the scoreboard found nothing.
+* The trace check as written failed nowhere, compared every chunk written
+  again and checked at least as many records as the parts captured register
+  counts.
 * The largest occupancy of the second half is at most 128 blocks (8 KiB, the
   specification's margin) above that of the first.
 
@@ -1011,6 +1110,26 @@ on 40 trace failures once its tags had wrapped, a fault of the testbench's
 payload key described above. On commit 41c4eac it passes every check of its
 record with the same figures, reading back 9,797 of its 349,872 parts
 (``runs/trace-tag-wrap.md``).
+
+On commit f24d829, the final RTL with the trace checked as written,
+``dr6-50k`` and ``dr10`` pass every check of their records at full length,
+two at a time in 11.7 minutes. The host reads a few percent of the chunks, and
+the write side checks all of them.
+
+========== ======= ========= ====== ========= ======== ==================
+Run        Chunks  Chunks    Laps   Plan      Failures Wall time, memory
+           written read back        records
+========== ======= ========= ====== ========= ======== ==================
+dr6-50k    48,460  4,325     44,135 3,584     0        10.7 min, 477 MB
+dr10       65,845  1,707     64,138 349,872   0        11.6 min, 978 MB
+========== ======= ========= ====== ========= ======== ==================
+
+Every chunk written was also compared with the records cut into chunks again,
+and the parts captured register equals the plan records in both. ``dr10``
+decodes 9,792 records from what the host reads. Against the records of
+commit 6447ff3 the check adds about 0.4 to 0.7 minutes and 50 to 110 MB. The
+other four runs were not run again with it, and their records are still
+those of commit 6447ff3.
 
 On commit 5964a58, without PAUSE transmit and before the late check used the
 derived bound, ``make rate`` took 13 minutes with six runs at once. ``dr6-50k``,
@@ -1200,14 +1319,23 @@ Not covered
   writer after that pass, which the interface allows, is not driven.
 * A case that laps the read pointer reads whole chunks. With smaller reads
   the host cannot tell where a lap moved its pointer inside a chunk.
-* After a lap the checker takes the first record offset of the chunk where
-  the decoder finds its place on trust, and compares nothing before it. A
-  header that pointed past the first record starting in that chunk would
-  hide that record as lapped.
+* After a lap the read-back's checker takes the first record offset of the
+  chunk where the decoder finds its place on trust, and compares nothing
+  before it. A header that pointed past the first record starting in that
+  chunk would hide that record as lapped there. The write side compares every
+  header, so such a header fails the case on that side.
 * The laps register must cover the chunk counts missing from the streams but
   may exceed them, because a channel's last chunks can be lapped with no
-  later chunk of that channel to show the gap. The write pointer check holds
-  only for a case with one capture.
+  later chunk of that channel to show the gap. The write side does not check
+  the laps register. The read-back's write pointer check holds only for a
+  case with one capture, the write side's for the last capture of any case
+  unless an eth reset ends it.
+* The bytes that the host reads are not compared with the chunk written at
+  the same place, only each of them with the model.
+* The write side tells a new capture's chunks from the flush of the capture
+  before by the enable write in flight and ring chunk 0. A flush still being
+  written when the next enable is sent, which no case does, would be counted
+  to the new capture and fail it.
 * A loss record's core time is checked against a window from its part's
   release to the trace latency after the part's first codeword reached the
   pins, 1,400 to 3,600 core cycles (28 to 72 us) wide in the planted fault

@@ -68,13 +68,14 @@ is 3 (`SEED` in the `Makefile`).
 | Every unit at full size, in the top level on its pins: main path, trace capture and SDRAM controller, PAUSE transmit, MDIO, flash access | 64 flows, 2,048 blocks, 4 channels, 16M x 32 SDRAM ring | RTL |
 | Reference model unit tests | 73 passed, 0 failed | `make model-test`, final RTL (CI on commit 6447ff3) |
 | Unit testbenches | 15 passed, 0 failed | `make unit`, final RTL (CI on commit 6447ff3) |
-| Top-level testbench, short set (CI) | 63 passed, 0 failed, four of them damaged cases that must be caught | `make sim-short`, final RTL (CI on commit 6447ff3) |
+| Top-level testbench, short set (CI) | 64 passed, 0 failed, five of them damaged cases that must be caught | `make sim-short`, final RTL (commit f24d829) |
 | Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 6447ff3 |
 | RTL line coverage of the short set | 96.2% (4,983 of 5,179 lines) | `make coverage`, on commit 6447ff3 |
 | Netlist smoke test | `short_frames` passes on the synthesized netlist of the whole design as on the RTL (1.804 ms, 36 packets, 130.664 us to spare at the pins) | `make netlist-smoke`, `runs/netlist-smoke.md`, final RTL |
 | Four-state run of the whole RTL in Icarus | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,002 checks | `make four-state`, `runs/four-state.md`, final RTL |
 | Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, final RTL (CI on commit 6447ff3) |
-| Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-10 (75-byte mean parts), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost, no scoreboard failure; the overload run fails as it must | `make rate`, `runs/rate-*.md`, final RTL (commit 6447ff3) |
+| Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-10 (75-byte mean parts), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost, no scoreboard failure; the overload run fails as it must | `make rate`, `runs/rate-*.md`, final RTL (commit 6447ff3; DR-6 at 446.25 us and DR-10 again on commit f24d829) |
+| Every trace chunk written checked against the model in the rate runs | DR-10: 65,845 chunks and all 349,872 plan records in order, of which the host reads back 1,707 chunks; DR-6 at 446.25 us: 48,460 chunks and 3,584 records; no failure | `make rate`, `runs/rate-dr10.md`, `runs/rate-dr6-50k.md`, final RTL (commit f24d829) |
 | Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; every cyclic prefix timed alone | `make rate-drift`, `runs/rate-dr9.md`, final RTL (commit 6447ff3) |
 | Deadline at the pins | every codeword checked against its deadline plus the derived link latency | short set, `tests/unit/link_latency` |
 | Earliest-deadline-first order | assertion on the link scheduler's holding registers and a port-level check in its unit testbench, each caught on a planted fault | `make order-fault` (2 of 2 caught, final RTL), `tests/unit/link_scheduler` |
@@ -194,15 +195,22 @@ of four with no gain and was taken out again.
   release and at full grant load issues at most one page program or read per
   0.8 ms. The host keeps one TRACE_READ outstanding. The design does not
   enforce either.
-- **Trace checks still open.** A case that laps reads whole chunks, and after
-  a lap the checker trusts the first record offset of the chunk where it finds
-  its place. A loss record's core time is checked only within a window of 28
-  to 72 us. A part whose record a core reset catches in the trace buffer or
-  the trace FIFO is allowed for but not driven, and neither is a read pointer
-  moved ahead of the writer after its first pass round the ring. The rate
-  runs capture in overwrite mode, so DR-10 reads back 9,797 of its 349,872
-  parts. The testbench's bridge chip has no USB-side limit (about 54 MB/s
-  against the specification's assumed 35 MB/s).
+- **Trace checks still open.** Every chunk that the SDRAM controller writes
+  is now checked against the model in every case that captures, so the rate
+  runs no longer rest on the loss counter, although DR-10 reads back only
+  1,707 of its 65,845 chunks. Still open: a case that laps reads whole chunks,
+  and the read-back, unlike the write side, trusts the first record offset of
+  the chunk where it finds its place after a lap. The bytes read are compared
+  with the model, not with the chunk written at that place. A loss record's
+  core time is checked only within a window of 28 to 72 us. A part whose
+  record a core reset catches in the trace buffer or the trace FIFO is allowed
+  for but not driven, and neither is a read pointer moved ahead of the writer
+  after its first pass round the ring. DR-6 at 277.5 us, DR-4, R-1 and the
+  overload run have not been run with the write side's check. The write
+  side's planted fault damages a record at the check's input, and no RTL
+  fault that only a lapped chunk would show has been planted. The testbench's
+  bridge chip has no USB-side limit (about 54 MB/s against the
+  specification's assumed 35 MB/s).
 - **Grant tags in the testbench.** The testbench tells grants of one channel
   that share a tag apart by frame (`runs/trace-tag-wrap.md`), so a case must
   not use a tag twice in one frame of a channel. A GRANT_REFUSED names only
