@@ -57,6 +57,12 @@ module trace_capture
   reset_stage chunks_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(chunks_rst_n));
   reset_stage ring_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(ring_rst_n));
 
+  // The read-back crossing's eth port reset comes from the controller on the
+  // far side of the die, so it too passes a stage beside the trace.
+  logic readback_rst_n;
+
+  reset_stage readback_reset (.clk(eth_clk), .source_rst_n(eth_readback_rst_n), .rst_n(readback_rst_n));
+
   // CORE SIDE
   // Words go into the crossing whole parts at a time. The FIFO covers the
   // bursts in which the eth side takes words more slowly than the core writes
@@ -116,10 +122,10 @@ module trace_capture
   logic [15:3] request_held;
   logic        read_request;
 
-  cdc_sync toggle_sync (.clk(eth_clk), .rst_n(eth_readback_rst_n), .d(request_toggle), .q(toggle_seen));
+  cdc_sync toggle_sync (.clk(eth_clk), .rst_n(readback_rst_n), .d(request_toggle), .q(toggle_seen));
 
-  always_ff @(posedge eth_clk or negedge eth_readback_rst_n)
-    if (!eth_readback_rst_n)
+  always_ff @(posedge eth_clk or negedge readback_rst_n)
+    if (!readback_rst_n)
       toggle_last <= 1'b0;
     else
       toggle_last <= toggle_seen;
@@ -131,7 +137,7 @@ module trace_capture
 
   cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(8), .USE_EBR(1)) readback_fifo (
     .wr_clk   (eth_clk),
-    .wr_rst_n (eth_readback_rst_n),
+    .wr_rst_n (readback_rst_n),
     .wr_valid (out_valid),
     .wr_data  (out_data),
     .wr_ready (),
@@ -167,7 +173,7 @@ module trace_capture
     .capture, .clear, .flush, .flush_pending, .busy, .part_captured, .parts_lost,
     .chunk_valid, .chunk_slot, .chunk_header, .chunk_used, .chunk_taken, .ring_space,
     .read_address, .read_data, .slot_return, .returned_slot,
-    .readback_rst_n (eth_readback_rst_n), .read_request, .read_count (request_held),
+    .readback_rst_n (readback_rst_n), .read_request, .read_count (request_held),
     .out_valid, .out_data,
     .request_valid (sdram_request_valid), .request_ready (sdram_request_ready),
     .request_write (sdram_request_write), .request_address (sdram_request_address),

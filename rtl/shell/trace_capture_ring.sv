@@ -200,9 +200,13 @@ module trace_capture_ring (
       endcase
     end
 
-  // The chunk's fields and words are read only while the writer has it.
+  // The chunk's fields and words are read only while the writer has it. They
+  // load on the registered take, a cycle after the start and still before
+  // the SDRAM asks for the first word, so their enables come from registers
+  // and not from the start decision, because the placer puts these registers
+  // by the chunk buffer's block RAM, away from the writer's control.
   always_ff @(posedge clk)
-    if (writer_start) begin
+    if (chunk_taken) begin
       write_slot <= chunk_slot;
       write_used <= chunk_used;
       write_data <= chunk_header[31:0];
