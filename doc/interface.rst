@@ -152,6 +152,14 @@ codewords' payload bytes, so the parts' capacities add up to ``C``.
   modulator lead. Every codeword of a part has the part's deadline.
 * A part is released at its deadline less the channel's release window. The
   window is at least one frame period.
+* A part that reaches the channel's release queue after its release instant
+  has passed is released as soon as it is at the head of the queue, and is
+  counted in the channel's register 0x00D. The count rises when the planner
+  hands the part over while the latest frame whose release instant has
+  passed is the part's frame or a later one. Check 3 compares only the
+  grant's first frame with the release instant when the grant is checked, so
+  a grant that passes it shortly before that instant, or that then waits
+  behind other grants in the grant FIFO, can still reach the queue late.
 * A codeword is late when the link scheduler hands its last word to the link
   after its deadline. The link counts late codewords per channel.
 * The last bit of a codeword's packet leaves the LVDS pins at most
@@ -201,6 +209,18 @@ of one numerology and windows of one period that is ``7 G - 1``, 1,791 at
 most. The host keeps ``N`` below 2,048, which the 12-bit sequence number can
 still order, and within the far end's buffer. A segment further ahead than
 the far end holds ends its wait for the missing one.
+
+The link scheduler counts the breaches of the 2,048 limit that actually
+happen. A segment is counted, in register 0x00E of its own channel, when its
+first packet is sent while another channel is still sending a segment of the
+same flow whose sequence number lies 2,048 to 4,095 below it, modulo 4,096.
+A segment is being sent from its first packet until its last packet has been
+sent. Because a flow's segments start in sequence order, the first segment
+that is 2,048 ahead of an unfinished one is always counted, whatever the
+cause (windows, grants or late codewords). Segments further ahead than 4,095
+are not counted again. The count does not depend on ``N`` or on the far
+end's buffer, and a host that keeps ``N`` below 2,048 with no late codeword
+never raises it.
 
 Segment
 ~~~~~~~
@@ -465,6 +485,10 @@ Offset  Access    Content
 0x00A   R         grants refused
 0x00B   R         parts released
 0x00C   R         late codewords
+0x00D   R         parts that reached the release queue after their release
+                  instant
+0x00E   R         segments started 2,048 or more ahead of an unfinished
+                  segment of their flow
 ======= ========= ===========================================================
 
 The frame period must be ``K * (Nfft + Ncp) * 125``, with Nfft 2048 at 50 kHz
@@ -475,6 +499,10 @@ host writes bits 55:32 first, because the write of bits 31:0 arms.
 Geometry and timebase writes are refused while the channel is enabled, and
 enabling is refused unless K is 6 to 36 (6 to 18 with Q of 16), M is 16 to
 256 and the window is at least one period.
+
+The counters 0x009 to 0x00E are 0 after a core reset and wrap at 2^32.
+Registers 0x00D and 0x00E are described with parts and deadlines and with
+the reorder bound above.
 
 MAC (0x6xxx, 0x7xxx)
 ~~~~~~~~~~~~~~~~~~~~
@@ -557,11 +585,14 @@ Offset  Access    Content
 0x000   R         commands decoded
 0x001   R         bad commands
 0x002   R         refusals sent
+0x003   R         TRACE_READ commands taken while an earlier TRACE_DATA was
+                  being sent
 ======= ========= ===========================================================
 
-While the core is in reset, the bridge itself refuses grants and table
-writes with reason 1, so a grant that waits in the decoder never holds up
-the register write that releases the core.
+The bridge counters are 0 after a usb reset and wrap at 2^32. While the core
+is in reset, the bridge itself refuses grants and table writes with reason 1,
+so a grant that waits in the decoder never holds up the register write that
+releases the core.
 
 Trace
 -----
@@ -732,6 +763,15 @@ The host keeps at most one TRACE_READ outstanding. The decoder takes the
 commands behind a second one only after the first TRACE_DATA has left, so a
 second read would hold grants behind it for a whole burst.
 
+The bridge counts such a second read in register 0xA003. A TRACE_DATA is
+being sent from the moment the decoder hands it to the encoder until its last
+byte has been written to the chip. A TRACE_READ whose opcode the decoder takes
+in that time is counted once, and it is still answered, after the earlier
+TRACE_DATA and in order. A second TRACE_READ that the decoder only reaches
+after the earlier TRACE_DATA has been written holds nothing up, and it is
+neither counted nor told apart from a read that the host sent after the
+answer had arrived.
+
 Ethernet transmit
 -----------------
 
@@ -840,6 +880,10 @@ domain enters reset during an access        status 1, the write may or may not h
 access in the first cycle after reset       served normally
 host command against read-back              the command goes first, read-back resumes after
                                             the current burst of at most 512 bytes
+TRACE_READ while a TRACE_DATA is being sent answered after it and counted in 0xA003, the
+                                            commands behind it wait for the earlier answer
+part reaches the release queue after its    released at once, counted in the channel's
+release instant                             0x00D
 trace capture against host read-back        capture goes first on the SDRAM, read-back
                                             waits for the chunk being written
 writer reaches the read pointer, stop mode  the writer holds the chunk back, parts are

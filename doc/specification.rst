@@ -459,6 +459,16 @@ burst stops at 512 bytes (15 us), so a grant waits at most one burst behind a
 read. A FLASH command holds the decoder for up to 223 us, and the flash
 section below gives the lead that grants need around it.
 
+The one-burst limit holds only while the host keeps one TRACE_READ
+outstanding, since a second read makes the decoder wait in its response state
+until the first TRACE_DATA has been sent. The decoder checks this when it
+takes a TRACE_READ opcode. If the encoder is still sending an earlier
+TRACE_DATA, the read is counted in register 0xA003. The test is registered
+before it reaches the counter, which keeps it off the decoder's usb_clk
+paths. A second read that the decoder reaches only after the first answer has
+been written to the chip is served as a lone read and holds nothing up, so
+it is not counted.
+
 Channel pipeline
 ~~~~~~~~~~~~~~~~
 
@@ -905,6 +915,35 @@ count.
 The bound needs no codeword to be late. A part released late (for example
 behind a full release queue) is not bounded by it.
 
+The design cannot check ``N`` itself, because ``G_c`` depends on grants the
+host has not yet sent. It checks the outcome instead, in the link scheduler,
+where every segment's start and end pass. For each channel the scheduler keeps
+the flow and sequence number of the segment it is sending, with a valid bit
+that is set by the segment's first codeword and cleared by its last. When it
+picks the first codeword of a segment, it compares the new sequence number
+with that of every other channel's unfinished segment of the same flow, and
+counts the new segment in its channel's register 0x00E if the difference
+modulo 4,096 is 2,048 or more. The comparison runs in the cycle after the
+pick, from the packet registers, and a packet lasts at least two cycles, so
+the next pick always sees the updated state.
+
+* Every unfinished segment is older than the one that starts, because first
+  codewords start in ticket order, and a flow's tickets and sequence numbers
+  are given out together.
+* While a segment is unfinished, the later segments of its flow start one
+  sequence number at a time, so the distance reaches exactly 2,048 before it
+  can exceed it, and the modular difference cannot miss the first breach. A
+  segment 4,096 or more ahead would read as close, but the count has risen
+  by then.
+* The far end can misorder only a segment that ends 2,048 or more ahead of a
+  missing one. The missing one started first and had not ended, so the later
+  segment was counted at its start. The count can also rise for a segment
+  that ends after the older one, which the far end orders correctly. It then
+  shows a host that broke the bound without a misorder following.
+
+This costs 19 flip-flops per channel and a 32-bit counter in each channel's
+registers, next to the late codewords.
+
 Timebase
 ~~~~~~~~
 
@@ -1029,6 +1068,30 @@ command takes all of it while it runs. The host then issues at most one page
 program or page read per 0.8 ms, which the flash's own page program time of
 about 0.7 ms (a) nearly imposes anyway. Status polls and the other short
 commands hold the decoder for under 2 us each.
+
+The 250 us lead cannot be checked where it is broken. The decoder sees a grant
+only when it takes it from the chip, and neither the time at which the host
+sent it nor how long it waited in the chip's buffer reaches the FPGA. The
+lead is also a margin rather than a rule of the core, since a grant sent
+closer to its release is served normally while no FLASH command holds the
+decoder. What a breach leads to is seen, in two places:
+
+* A grant that reaches its channel after the release instant of its first
+  frame is refused with reason 3.
+* A grant that passes check 3 can still be planned too late. It waits in the
+  grant FIFO behind up to 511 others, each of which takes at least 12 core
+  cycles in the capacity engine and planner (about 123 us for a full FIFO),
+  and its own parts follow. A part that reaches the release queue when its
+  release instant has passed is released at once and counted in the
+  channel's register 0x00D. The intake compares the part's frame with the
+  latest frame whose release instant has passed, the same comparison that
+  makes a part due, as the planner hands the part over.
+
+Every part of an accepted grant therefore reaches the release queue before
+its release instant or is counted. A part counted in 0x00D has had less than
+its window to be released and sent, so its codewords may be late (0x00C),
+and it is outside the reorder bound above. The comparison is registered in
+the intake, and the count sits with the channel's other counters.
 
 Flash interface timing
 ~~~~~~~~~~~~~~~~~~~~~~
