@@ -157,9 +157,10 @@ codewords' payload bytes, so the parts' capacities add up to ``C``.
   counted in the channel's register 0x00D. The count rises when the planner
   hands the part over while the latest frame whose release instant has
   passed is the part's frame or a later one. Check 3 compares only the
-  grant's first frame with the release instant when the grant is checked, so
-  a grant that passes it shortly before that instant, or that then waits
-  behind other grants in the grant FIFO, can still reach the queue late.
+  grant's first frame with the release instant when the grant is checked. A
+  grant that passes it can still reach the queue late when it passed shortly
+  before that instant, waited behind other grants in the grant FIFO, or
+  waited in the capacity engine for the derivation of its bank.
 * A codeword is late when the link scheduler hands its last word to the link
   after its deadline. The link counts late codewords per channel.
 * The last bit of a codeword's packet leaves the LVDS pins at most

@@ -941,7 +941,8 @@ the next pick always sees the updated state.
   that ends after the older one, which the far end orders correctly. It then
   shows a host that broke the bound without a misorder following.
 
-This costs 19 flip-flops per channel and a 32-bit counter in each channel's
+This costs 20 flip-flops per channel, a comparison of the flow and the
+sequence number for each channel and a 32-bit counter in each channel's
 registers, next to the late codewords.
 
 Timebase
@@ -1081,11 +1082,11 @@ decoder. What a breach leads to is seen, in two places:
 * A grant that passes check 3 can still be planned too late. It waits in the
   grant FIFO behind up to 511 others, each of which takes at least 12 core
   cycles in the capacity engine and planner (about 123 us for a full FIFO),
-  and its own parts follow. A part that reaches the release queue when its
-  release instant has passed is released at once and counted in the
-  channel's register 0x00D. The intake compares the part's frame with the
-  latest frame whose release instant has passed, the same comparison that
-  makes a part due, as the planner hands the part over.
+  and in the capacity engine while its bank is derived. A part that reaches
+  the release queue when its release instant has passed is released at once
+  and counted in the channel's register 0x00D. The intake compares the
+  part's frame with the latest frame whose release instant has passed, the
+  same comparison that makes a part due, as the planner hands the part over.
 
 Every part of an accepted grant therefore reaches the release queue before
 its release instant or is counted. A part counted in 0x00D has had less than
