@@ -20,6 +20,7 @@ module link_scheduler
 
   output logic [3:0]  grant_done,
   output logic [3:0]  late,
+  output logic [3:0]  reorder_breach,
 
   output logic        trace_valid,
   output trace_word_t trace_word
@@ -305,6 +306,41 @@ module link_scheduler
         grant_done[out_channel] <= out_grant_last;
         late[out_channel]       <= !overdue[31] && overdue != 32'd0;
       end
+    end
+
+  // REORDER CHECK
+  // Each channel's unfinished segment is compared with the first codeword of
+  // every segment that starts after it. The check runs from the packet
+  // registers in the cycle after the pick, and the next pick comes a cycle
+  // later at the earliest, so it always sees this update.
+  logic        started;
+  logic [3:0]  sending;
+  logic [5:0]  sending_flow [4];
+  logic [11:0] sending_sequence [4];
+  logic [3:0]  ahead;
+
+  always_comb
+    for (int c = 0; c < 4; c++)
+      ahead[c] = sending[c] && 2'(c) != channel && sending_flow[c] == codeword.flow &&
+                 12'(plan.sequence_number - sending_sequence[c]) >= 12'd2048;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      started          <= 1'b0;
+      sending          <= '0;
+      sending_flow     <= '{default: '0};
+      sending_sequence <= '{default: '0};
+      reorder_breach   <= '0;
+    end else begin
+      started        <= take;
+      reorder_breach <= '0;
+      if (started && codeword.first_of_part) begin
+        sending[channel]          <= plan.segment && !codeword.last_of_part;
+        sending_flow[channel]     <= codeword.flow;
+        sending_sequence[channel] <= plan.sequence_number;
+        reorder_breach[channel]   <= plan.segment && ahead != '0;
+      end else if (started && codeword.last_of_part)
+        sending[channel] <= 1'b0;
     end
 
   // TRACE

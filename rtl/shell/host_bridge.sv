@@ -98,7 +98,7 @@ module host_bridge
   logic        usb_command_valid, usb_command_ready;
   command_t    usb_command;
   logic        response_valid, response_ready, response_hold, response_trace, refusal_sent;
-  logic        commands_queued;
+  logic        commands_queued, trace_sending;
   logic [63:0] response;
   logic [3:0]  response_length;
 
@@ -119,6 +119,7 @@ module host_bridge
     .response_trace  (response_trace),
     .response_ready  (response_ready),
     .refusal_sent    (refusal_sent),
+    .trace_sending   (trace_sending),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -166,7 +167,8 @@ module host_bridge
     .readback_ready  (readback_ready),
     .tx_valid        (tx_valid),
     .tx_data         (tx_data),
-    .tx_ready        (tx_ready)
+    .tx_ready        (tx_ready),
+    .trace_sending   (trace_sending)
   );
 
   // COMMANDS IN FLIGHT

@@ -21,6 +21,7 @@ module host_bridge_decoder
   output logic        response_trace,   // TRACE_DATA, its bytes follow from the read-back port
   input  logic        response_ready,
   input  logic        refusal_sent,     // a core refusal left the encoder
+  input  logic        trace_sending,    // the encoder still sends a TRACE_DATA
 
   output logic        reg_valid,
   output logic        reg_write,
@@ -83,7 +84,8 @@ module host_bridge_decoder
   logic [63:0] fields;
   logic [3:0]  needed;
   logic [10:0] waited;
-  logic [31:0] commands, bad_commands, refusals;
+  logic [31:0] commands, bad_commands, refusals, trace_overlaps;
+  logic        trace_overlap;
 
   logic [15:0] address;
   logic        core_target;
@@ -173,6 +175,7 @@ module host_bridge_decoder
         12'h000: local_data = commands;
         12'h001: local_data = bad_commands;
         12'h002: local_data = refusals;
+        12'h003: local_data = trace_overlaps;
         default: local_status = 3'd3;
       endcase
     else
@@ -201,6 +204,8 @@ module host_bridge_decoder
       commands        <= '0;
       bad_commands    <= '0;
       refusals        <= '0;
+      trace_overlaps  <= '0;
+      trace_overlap   <= 1'b0;
       response_valid  <= 1'b0;
       response        <= '0;
       response_length <= '0;
@@ -216,6 +221,10 @@ module host_bridge_decoder
       reg_valid <= 1'b0;
       reg_abort <= 1'b0;
       refusals  <= refusals + {31'd0, refusal_sent} + {31'd0, local_refusal};
+
+      // A second TRACE_READ is counted a cycle late, off the decode path.
+      trace_overlap  <= state == OPCODE && rx_valid && rx_data == COMMAND_TRACE_READ && trace_sending;
+      trace_overlaps <= trace_overlaps + {31'd0, trace_overlap};
 
       case (state)
         OPCODE:

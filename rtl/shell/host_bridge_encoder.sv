@@ -26,7 +26,9 @@ module host_bridge_encoder
 
   output logic        tx_valid,
   output logic [7:0]  tx_data,
-  input  logic        tx_ready
+  input  logic        tx_ready,
+
+  output logic        trace_sending     // a TRACE_DATA is not yet wholly written
 );
 
   localparam logic [7:0] RESPONSE_GRANT_REFUSED   = 8'hB1;
@@ -61,6 +63,7 @@ module host_bridge_encoder
   assign streaming              = left == 4'd0 && (stream == STREAM_COUNT_HIGH || stream == STREAM_COUNT_LOW ||
                                                    stream == STREAM_BYTES);
   assign readback_request_valid = stream == STREAM_REQUEST;
+  assign trace_sending          = stream != STREAM_NONE || held_valid;
   assign readback_ready         = streaming && !held_valid;
 
   assign tx_valid = left != 4'd0 || held_valid;

@@ -1267,6 +1267,34 @@ void Testbench::final_checks() {
   scoreboard_.final_checks();
   uint32_t data = 0;
   int status = -1;
+
+  // HOST RULE COUNTERS
+  // A segment can only start 2,048 ahead of an unfinished one when the
+  // case's reorder bound allows it or a codeword is late. A part released
+  // after its release instant moves no deadline, so the bound still holds.
+  uint32_t late_parts = 0, reordered = 0;
+  bool counters_read = true;
+  for (int channel = 0; channel < packer::channel_count; channel++) {
+    uint32_t parts = 0, segments = 0;
+    if (!spec_.channels[channel].present)
+      continue;
+    if (read(packer::channel_register(channel, 0x00D), parts, status) && status == 0 &&
+        read(packer::channel_register(channel, 0x00E), segments, status) && status == 0) {
+      late_parts += parts;
+      reordered += segments;
+    } else {
+      counters_read = false;
+      fail("host rule counters of channel " + std::to_string(channel) + " unreadable");
+    }
+  }
+  if (counters_read) {
+    std::printf("host rules: %u parts planned after their release, %u segments started 2048 ahead, bound %d\n",
+                late_parts, reordered, scoreboard_.reorder_limit());
+    if (reordered != 0 && scoreboard_.reorder_limit() < 2048 && !link_reset_ && !core_reset_)
+      fail("counted " + std::to_string(reordered) + " segments started 2048 ahead with a reorder bound of " +
+           std::to_string(scoreboard_.reorder_limit()));
+  }
+
   for (int channel = 0; channel < packer::channel_count; channel++) {
     if (!spec_.channels[channel].present)
       continue;

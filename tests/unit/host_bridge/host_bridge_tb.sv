@@ -251,6 +251,26 @@ module host_bridge_tb;
     expected_responses.push_back(response);
   endfunction
 
+  function automatic bytes_t trace_read(input logic [15:0] requested);
+    int     count = readback_count(requested);
+    bytes_t answer = {8'hC0, 8'(count >> 8), 8'(count)};
+    for (int i = 0; i < count; i++) begin
+      answer.push_back(expected_sequence);
+      expected_sequence++;
+    end
+    known_commands++;
+    expect_response(answer);
+    return {8'h40, requested[15:8], requested[7:0]};
+  endfunction
+
+  function automatic bytes_t read_local(input logic [11:0] offset, input logic [31:0] value);
+    sent_commands++;
+    known_commands++;
+    expect_response({8'hA1, 8'hA0 | 8'(offset[11:8]), offset[7:0], 8'd0, value[31:24], value[23:16], value[15:8],
+                     value[7:0]});
+    return {8'h21, 8'hA0 | 8'(offset[11:8]), offset[7:0]};
+  endfunction
+
   function automatic bytes_t make_command(input bit core_down, input int chosen = -1);
     bytes_t   bytes;
     int       kind = chosen >= 0 ? chosen : $urandom_range(0, 99);
@@ -304,11 +324,12 @@ module host_bridge_tb;
       bytes = {8'h21, address[15:8], address[7:0]};
       known_commands++;
       if (address[15:12] == 4'hA) begin
-        status = address[11:0] <= 12'h002 ? 3'd0 : 3'd3;
+        status = address[11:0] <= 12'h003 ? 3'd0 : 3'd3;
         value = address[11:0] == 12'h000 ? 32'(known_commands) :
                 address[11:0] == 12'h001 ? 32'(bad_commands) : 32'd0;
-        // the refusal count depends on timing and is read at the end
-        if (address[11:0] == 12'h002) begin
+        // the refusal and overlapping read counts depend on timing and are
+        // read in their own steps
+        if (address[11:0] == 12'h002 || address[11:0] == 12'h003) begin
           bytes = {8'h21, 8'hA0, 8'h00};
           value = 32'(known_commands);
         end
@@ -324,16 +345,7 @@ module host_bridge_tb;
                       ordered(address, commands_sent));
       if (address[15:12] < 4'hA) access_commands.push_back(ordered(address, commands_sent));
     end else if (kind < 93) begin
-      logic [15:0] requested = 16'($urandom_range(0, 700));
-      int          count = readback_count(requested);
-      bytes_t      answer = {8'hC0, 8'(count >> 8), 8'(count)};
-      for (int i = 0; i < count; i++) begin
-        answer.push_back(expected_sequence);
-        expected_sequence++;
-      end
-      bytes = {8'h40, requested[15:8], requested[7:0]};
-      known_commands++;
-      expect_response(answer);
+      bytes = trace_read(16'($urandom_range(0, 700)));
     end else if (kind < 97) begin
       bytes = {8'h00};
       known_commands++;
@@ -487,6 +499,22 @@ module host_bridge_tb;
     if (longest_host_wait > 16)
       fail($sformatf("host bytes waited %0d cycles behind read-back", longest_host_wait));
 
+    // One TRACE_READ at a time counts nothing. A second one sent at once is
+    // counted and answered after the first, and so is a third that comes
+    // while the second answer is still going out.
+    to_device = {to_device, read_local(12'h003, 0)};
+    settle(20000);
+    sent_commands += 2;
+    to_device = {to_device, trace_read(512), trace_read(512)};
+    settle(20000);
+    to_device = {to_device, read_local(12'h003, 1)};
+    settle(20000);
+    sent_commands += 3;
+    to_device = {to_device, trace_read(512), trace_read(512), trace_read(64)};
+    settle(20000);
+    to_device = {to_device, read_local(12'h003, 3)};
+    settle(20000);
+
     // mixed commands, TXE# pulses, core stalls and refusals from the core
     txe_high_percent = 20;
     command_stall_percent = 30;
@@ -588,6 +616,7 @@ module host_bridge_tb;
     bad_commands = 0;
     local_refusals = 0;
     refusals_seen = 0;
+    to_device = {to_device, read_local(12'h003, 0)};
     send_commands(500, 0, 20);
     settle(200000);
 

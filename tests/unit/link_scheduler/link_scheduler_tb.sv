@@ -20,7 +20,7 @@ module link_scheduler_tb;
   logic [63:0] payload [4];
   logic        link_valid, link_ready = 1;
   link_word_t  link_word;
-  logic [3:0]  grant_done, late;
+  logic [3:0]  grant_done, late, reorder_breach;
   logic        trace_valid;
   trace_word_t trace_word;
 
@@ -62,6 +62,8 @@ module link_scheduler_tb;
 
   int          ticket = 0;
   logic [31:0] base [4];
+  logic [11:0] flow_sequence [64];
+  initial foreach (flow_sequence[f]) flow_sequence[f] = 12'($urandom);
   initial for (int c = 0; c < 4; c++) base[c] = TIME_START[31:0] + 32'($urandom_range(0, 2000));
 
   // Small parts are one codeword of 9 to 12 bytes with every byte reserved,
@@ -72,7 +74,9 @@ module link_scheduler_tb;
       int  codewords = small_parts ? 1 : $urandom_range(1, 4);
       bit  ticketed = $urandom_range(0, 9) < 8;
       logic [15:0] tag = 16'($urandom);
-      logic [5:0]  flow = 6'($urandom);
+      // Most parts use four flows, so segments of one flow are often sent on
+      // two channels at once, at distances around the reorder limit.
+      logic [5:0]  flow = $urandom_range(0, 3) == 0 ? 6'($urandom) : 6'($urandom_range(0, 3));
       int  first_index = $urandom_range(1) ? 0 : $urandom_range(1, 300);
       logic [15:0] frame = 16'($urandom);
       part_plan_t  plan = '0;
@@ -124,7 +128,13 @@ module link_scheduler_tb;
       // The plan rides on the part's first codeword only.
       plan.last_of_grant   = queue[channel][$].desc.codeword.last_of_grant;
       plan.segment         = part_payload.size() >= 4 && (small_parts || $urandom_range(0, 9) < 8);
-      plan.sequence_number = 12'($urandom);
+      case ($urandom_range(0, 5))
+        0:       flow_sequence[flow] += 12'd2047;
+        1:       flow_sequence[flow] += 12'd2048;
+        2:       flow_sequence[flow] += 12'($urandom);
+        default: flow_sequence[flow] += 12'd1;
+      endcase
+      plan.sequence_number = flow_sequence[flow];
       plan.reserved_bytes  = !plan.segment ? 17'd0 :
                              small_parts ? 17'(part_payload.size() - 4) : 17'($urandom_range(0, part_payload.size() - 4));
       plan.full_long       = 6'($urandom);
@@ -250,6 +260,39 @@ module link_scheduler_tb;
     if (held_desc[chosen].ticketed) next_ticket++;
   endtask
 
+  // REORDER CHECK
+  // The pulse follows a first codeword's pick by two cycles, one after the
+  // cycle in which the pick shows.
+  logic [3:0]  sending = 0;
+  logic [5:0]  sending_flow [4];
+  logic [11:0] sending_sequence [4];
+  logic [3:0]  reorder_next = 0;
+  int          reorder_seen = 0, reorder_passed = 0;
+
+  task automatic check_reorder();
+    if (reorder_breach != reorder_next)
+      fail($sformatf("reorder_breach %b, expected %b", reorder_breach, reorder_next));
+    reorder_next = 0;
+  endtask
+
+  task automatic expect_reorder(input int chosen, input link_desc_t d);
+    if (d.codeword.first_of_part) begin
+      if (d.plan.segment)
+        for (int c = 0; c < 4; c++)
+          if (c != chosen && sending[c] && sending_flow[c] == d.codeword.flow) begin
+            if (12'(d.plan.sequence_number - sending_sequence[c]) >= 12'd2048)
+              reorder_next[chosen] = 1;
+            else
+              reorder_passed++;
+          end
+      if (reorder_next[chosen]) reorder_seen++;
+      sending[chosen]          = d.plan.segment && !d.codeword.last_of_part;
+      sending_flow[chosen]     = d.codeword.flow;
+      sending_sequence[chosen] = d.plan.sequence_number;
+    end else if (d.codeword.last_of_part)
+      sending[chosen] = 0;
+  endtask
+
   // PAYLOAD CHECK
   // Picked codewords owe ceil(j / 8) words each, asked for in pick order.
   typedef struct {
@@ -370,10 +413,12 @@ module link_scheduler_tb;
     end else begin
       automatic logic [3:0] rising = held & desc_ready;
       if ($countones(rising) > 1) fail($sformatf("desc_ready %b shows two picks in one cycle", rising));
+      check_reorder();
       for (int c = 0; c < 4; c++) if (rising[c]) begin
         automatic packet_t packet;
         automatic int      words = (int'(held_desc[c].codeword.bytes) + 7) / 8;
         check_pick(c);
+        expect_reorder(c, held_desc[c]);
         packet.desc = held_desc[c];
         packet.payload = {};
         picked.push_back(packet);
@@ -538,7 +583,10 @@ module link_scheduler_tb;
     $display("payload: %0d words, %0d offered only when asked, %0d cycles asked and not offered",
              payload_words, slow_words, payload_waits);
     $display("trace: %0d words, %0d parts, %0d parts lost", trace_words, trace_parts, trace_lost);
+    $display("reorder: %0d segments started 2048 or more ahead, %0d comparisons below it", reorder_seen,
+             reorder_passed);
     if (trace_parts == 0) fail("no part traced");
+    if (reorder_seen == 0 || reorder_passed == 0) fail("reorder check not exercised both ways");
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;

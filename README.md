@@ -188,12 +188,36 @@ of four with no gain and was taken out again.
 - **Reorder bound against the sequence space.** The far end's reorder bound
   can exceed the 2,048 that a 12-bit sequence number can order when a flow
   has many parts per frame and windows above one period. The interface makes
-  the host keep it below 2,048, and nothing in the design enforces it.
+  the host keep it below 2,048. The design does not refuse the grants that
+  break it, because the bound depends on grants not yet sent, but the link
+  scheduler counts every segment that starts 2,048 or more sequence numbers
+  ahead of an unfinished segment of its flow (channel register 0x00E). The
+  count can also rise for a segment that ends after the older one, which the
+  far end still orders.
 - **Bridge sharing rules on the host.** A FLASH command holds the decoder
   for up to 223 us, so the host sends grants at least 250 us before their
   release and at full grant load issues at most one page program or read per
-  0.8 ms. The host keeps one TRACE_READ outstanding. The design does not
-  enforce either.
+  0.8 ms. The lead itself is not checked, since the design never sees when
+  the host sent a grant, and the FLASH rate is not checked either. What a
+  short lead leads to is reported: a grant that reaches its channel after its
+  first frame's release instant is refused with reason 3, and a part that
+  reaches the release queue after its release instant is counted (channel
+  register 0x00D). The host keeps one TRACE_READ outstanding. A TRACE_READ
+  that the decoder takes while an earlier TRACE_DATA is still being sent is
+  counted (register 0xA003) and still answered. One sent early but reached
+  after the earlier answer has left holds nothing up and is not counted.
+  The unit testbenches of the link scheduler and the host bridge check 0x00E
+  and 0xA003 against their own models. The top-level testbench requires 0x00E
+  to read 0 wherever the case's reorder depth is below 2,048, and prints
+  0x00D without checking it. No top-level case drives a breach of 0x00E or
+  0xA003, and no test compares 0x00D with an expected count.
+- **Parts planned after their release in the short set.** Register 0x00D
+  reads non-zero in most cases of the short set: the first grants of a case
+  wait in the capacity engine for the derivation of the bank activated at
+  the start, and the full-rate cases send grants so close to their release
+  that they are planned after it (833 parts in `line_rate_short_grants`).
+  These parts are released late, with less than their window, and no
+  codeword is late in any of them.
 - **Trace checks still open.** A case that laps reads whole chunks, and after
   a lap the checker trusts the first record offset of the chunk where it finds
   its place. A loss record's core time is checked only within a window of 28
