@@ -208,7 +208,8 @@ of four with no gain and was taken out again.
   after the earlier answer has left holds nothing up and is not counted.
   The unit testbenches of the link scheduler and the host bridge check 0x00E
   and 0xA003 against their own models. The top-level testbench requires 0x00E
-  to read 0 wherever the case's reorder depth is below 2,048, and prints
+  to read 0 wherever the case's reorder depth is below 2,048 and no core or
+  link reset ran, and prints
   0x00D without checking it. No top-level case drives a breach of 0x00E or
   0xA003, and no test compares 0x00D with an expected count.
 - **Parts planned after their release in the short set.** Register 0x00D
