@@ -199,12 +199,30 @@ of four with no gain and was taken out again.
 - **Reorder bound against the sequence space.** The far end's reorder bound
   can exceed the 2,048 that a 12-bit sequence number can order when a flow
   has many parts per frame and windows above one period. The interface makes
-  the host keep it below 2,048, and nothing in the design enforces it.
+  the host keep it below 2,048. The design does not refuse the grants that
+  break it, because the bound depends on grants not yet sent, but the link
+  scheduler counts every segment that starts 2,048 or more sequence numbers
+  ahead of an unfinished segment of its flow (channel register 0x00E). The
+  count can also rise for a segment that ends after the older one, which the
+  far end still orders.
 - **Bridge sharing rules on the host.** A FLASH command holds the decoder
   for up to 223 us, so the host sends grants at least 250 us before their
   release and at full grant load issues at most one page program or read per
-  0.8 ms. The host keeps one TRACE_READ outstanding. The design does not
-  enforce either.
+  0.8 ms. The lead itself is not checked, since the design never sees when
+  the host sent a grant, and the FLASH rate is not checked either. What a
+  short lead leads to is reported: a grant that reaches its channel after its
+  first frame's release instant is refused with reason 3, and a part that
+  reaches the release queue after its release instant is counted (channel
+  register 0x00D). The host keeps one TRACE_READ outstanding. A TRACE_READ
+  that the decoder takes while an earlier TRACE_DATA is still being sent is
+  counted (register 0xA003) and still answered. One sent early but reached
+  after the earlier answer has left holds nothing up and is not counted.
+  The unit testbenches of the link scheduler and the host bridge check 0x00E
+  and 0xA003 against their own models. The top-level testbench requires 0x00E
+  to read 0 wherever the case's reorder depth is below 2,048 and no core or
+  link reset ran, and prints
+  0x00D without checking it. No top-level case drives a breach of 0x00E or
+  0xA003, and no test compares 0x00D with an expected count.
 - **Trace checks still open.** Every chunk that the SDRAM controller writes
   is now checked against the model in every case that captures, so the rate
   runs no longer rest on the loss counter, although DR-10 reads back only
