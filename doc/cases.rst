@@ -197,6 +197,10 @@ Line                                  Meaning
                                       bytes (8 to 512, a multiple of 8) every
                                       so many microseconds, or each as soon as
                                       the last one is answered
+``readback <bytes> pair``             the host sends two TRACE_READs of that
+                                      many bytes at once, once no TRACE_READ
+                                      is in flight, and then reads on at the
+                                      pace before
 ``readback off``                      the host stops reading
 ``expect loss``                       the trace must lose parts and say so
 ``expect laps``                       the writer must lap the read pointer
@@ -224,7 +228,14 @@ Line                  Meaning
 ``settle <time>``     time from the last byte of a frame to its place in the
                       queue, 10 us if absent
 ``end <time>``        end of the run, left to the testbench if absent
+``expect misorder``   a segment starts 2,048 or more sequence numbers ahead of
+                      an unfinished segment of its flow, which a case does only
+                      to break the host's reorder bound
 ===================== =========================================================
+
+Without ``expect misorder`` such a segment fails the case. With it the case
+fails unless one is seen, and the far end's drops of the segments that read
+as behind the missing one are expected.
 
 Model rules
 -----------
@@ -253,6 +264,23 @@ Where the interface leaves room, the model takes the following rules.
 * A flow's blocks are counted over its unreserved bytes, from the block of
   the first unreserved byte to the tail block, and blocks return as soon as
   they are reserved.
+* A FLASH command holds the bridge decoder for the specification's
+  ``16 (W + R) + 2 (R + 3) + 10`` usb_clk cycles from the time it is sent, and
+  a table write, register write or grant sent during the hold is taken when
+  the hold ends. A flash action goes out at its own time, after the previous
+  action's holds and after its ``after`` delay, and its commands hold the
+  decoder back to back. Erase and program are write enable and the command
+  alone. Their status polls depend on the flash, and so does everything after
+  a usb reset, so the flash actions that follow them are noted and hold
+  nothing.
+* The bridge takes at most one host byte per usb_clk cycle. A grant reaches
+  its channel no earlier than its bytes allow, and the channel pipeline takes
+  at least 12 cycles and a quarter cycle per minislot in the capacity engine,
+  then one cycle per codeword in the planner, grant after grant. A part is
+  handed over with its last codeword. A part handed over at or after its
+  release instant even at that pace is late, is released then, and counts in
+  the channel's register 0x00D. The design can count more, because a grant
+  also waits while its bank is derived, which the model does not time.
 
 Cases should keep traffic clear of the releases of its flow by more than
 ``settle``, avoid frames of one flow ending on both ports within a few
@@ -267,8 +295,9 @@ Model output
 the leftover bits, the bank whose codeword parameters applied, every codeword
 (code, bytes, frame, bit offset) and every part. ``packer_model run <case>``
 prints the same grants, every part with its release, deadline, ticket,
-sequence and reserved bytes, refusals, notes and drop counters as lines that
-begin with ``#``, then one line per link packet.
+sequence and reserved bytes (and the hand-over cycle of a late part),
+refusals, notes and drop counters as lines that begin with ``#``, then one
+line per link packet.
 
 ::
 

@@ -182,7 +182,9 @@ once no read is in flight, and the decoder finds its place again at the next
 chunk header. A ``trace ahead`` line reads the write pointer and asks for the
 read pointer at a chunk that many chunks past it. The cases do this before the
 writer has gone round the ring, so the write must end with status 4. If it is
-taken, the host reads on from there.
+taken, the host reads on from there. A ``readback <bytes> pair`` line breaks
+the rule of one read on purpose. Two reads go out at once when none is in
+flight, both answers are read in order, and the pace goes on after them.
 
 At the end of a case the host disables capture and reads while it waits for
 bits 2 and 3 of 0x8007 to clear, because in stop mode with a full ring the
@@ -339,7 +341,25 @@ flash                            each FLASH command selects the flash exactly
                                  end, and reads equal what the case wrote
 register checks                  a ``check`` line's register reads its value
                                  under its mask with status 0
+segments far ahead               register 0x00E of each channel equals the
+                                 segments that the link showed starting 2,048
+                                 or more ahead of a segment of their flow still
+                                 under way on another channel, and there are
+                                 none unless the case expects misorder
+parts planned late               register 0x00D of each channel is at least
+                                 the model's late parts and at most the
+                                 channel's parts
+TRACE_READs counted              bridge register 0xA003 is at least the pairs
+                                 whose first answer carried bytes and at most
+                                 the reads sent while another was unanswered
 ================================ ==============================================
+
+The link keeps the order in which the scheduler picks codewords, so the
+testbench follows each channel's segment from its first packet to its last
+and compares every segment that starts with those still under way, as the
+scheduler does. A core reset clears the channel counters and a link reset
+drops packets, so neither channel count is compared in a case with one. The
+model's late parts are described with the model rules in the case-file note.
 
 Table refusals are compared one by one, select, index and reason, in the
 order they come back.

@@ -358,6 +358,9 @@ class Reassembler {
   uint64_t pad_bytes() const { return pad_bytes_; }
   // Most sequence numbers by which a held segment was ahead of a missing one.
   int most_ahead() const { return most_ahead_; }
+  // Segments that read as behind the next expected one, because they came
+  // twice or 2,048 or more ahead of it, and were dropped.
+  uint64_t misordered() const { return misordered_; }
 
   // Accept any first sequence number of a flow instead of 0. It is taken from
   // the first segment to start, because segments start in sequence order.
@@ -397,6 +400,7 @@ class Reassembler {
   uint64_t segments_ = 0;
   uint64_t pad_bytes_ = 0;
   int most_ahead_ = 0;
+  uint64_t misordered_ = 0;
 };
 
 // CASE FILES
@@ -479,6 +483,7 @@ struct Readback {
   double every = 0;
   int skip = 0;              // chunks the host moves its read pointer on, instead of a pace
   int ahead = 0;             // chunks past the write pointer the host asks its read pointer to move to
+  bool pair = false;         // two TRACE_READs at once, then the pace before
 };
 
 // One timed line of a case. Items at one time keep their file order.
@@ -505,6 +510,7 @@ struct Case {
   bool expect_loss = false;  // the trace must lose parts and say so in loss records
   bool expect_laps = false;  // the trace writer must lap the host's read pointer
   int expect_fills = 0;      // zero-filled chunk ends inside each channel's stream
+  bool expect_misorder = false;   // a segment starts 2,048 or more ahead of an unfinished one of its flow
   std::vector<Item> items;   // sorted by time, stable
 };
 
@@ -550,6 +556,8 @@ struct PartResult {
   int part = 0;
   int64_t release = 0;       // core cycles
   int64_t deadline = 0;
+  int64_t handed = 0;        // earliest core cycle at which the planner can hand the part over
+  bool late = false;         // reaches the release queue after its release instant even then
   bool ticketed = false;
   int ticket = 0;
   Reservation reservation;
@@ -565,6 +573,9 @@ struct CaseResult {
   std::vector<std::string> table_refusals;
   std::vector<std::string> register_refusals;
   std::vector<std::string> notes;
+  // Parts per channel that reach the release queue after their release
+  // instant even at the channel pipeline's fastest pace (register 0x00D).
+  std::array<int, channel_count> late_parts{};
   std::array<Mac, port_count> macs{Mac(0), Mac(1)};
   FlowQueue queue;
 };

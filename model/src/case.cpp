@@ -537,9 +537,13 @@ Case parse_case_text(const std::string& text, const std::string& name)
         if (item.readback.bytes % 8)
           line.fail("read-back bytes must be a multiple of 8");
         if (!line.done()) {
-          if (line.word("keyword") != "every")
-            line.fail("expected 'every'");
-          item.readback.every = line.real("interval");
+          std::string key = line.word("keyword");
+          if (key == "pair")
+            item.readback.pair = true;
+          else if (key == "every")
+            item.readback.every = line.real("interval");
+          else
+            line.fail("expected 'every' or 'pair'");
         }
       }
       spec.items.push_back(item);
@@ -551,8 +555,10 @@ Case parse_case_text(const std::string& text, const std::string& name)
         spec.expect_laps = true;
       else if (what == "fills")
         spec.expect_fills = int(line.integer("fills", 1, 1000));
+      else if (what == "misorder")
+        spec.expect_misorder = true;
       else
-        line.fail("expect takes loss, laps or fills");
+        line.fail("expect takes loss, laps, fills or misorder");
     } else if (keyword == "stall") {
       item.kind = item_event;
       item.event.kind = event_host_stall;

@@ -89,6 +89,8 @@ int main(int argc, char** argv)
     if (record.ticketed)
       std::printf(" ticket %d sequence %u reserved %zu", record.ticket, record.reservation.sequence,
                   record.reservation.bytes.size());
+    if (record.late)
+      std::printf(" late, handed over at %lld", (long long)record.handed);
     std::printf("\n");
   }
   for (const std::string& text : result.table_refusals)

@@ -167,6 +167,7 @@ void Reassembler::segment(int channel, int flow, const std::vector<uint8_t>& seg
     return;
   }
   if (ahead >= sequence_space / 2) {
+    misordered_++;
     error(format("flow %d: sequence %d arrived twice or after its gap, expected %d", flow, header.sequence,
                  state.expected));
     return;

@@ -14,6 +14,9 @@ namespace {
 // Times are whole picoseconds so that core cycles, wire bytes and case times compare exactly.
 constexpr int64_t cycle_time = 20000;
 
+// The bridge takes at most one host byte per usb_clk cycle.
+constexpr double usb_cycle = 1e6 / 60.0;
+
 int64_t picoseconds(double microseconds)
 {
   return std::llround(microseconds * 1e6);
@@ -47,7 +50,22 @@ struct ChannelState {
   ChannelTables tables;
   std::vector<AcceptedGrant> grants;
   int64_t near_frame = 0;
+  int64_t engine_free = 0;    // quarter core cycles
+  int64_t planner_free = 0;   // core cycles
 };
+
+// Bridge decoder held by a FLASH command, picoseconds.
+struct Hold {
+  int64_t from = 0;
+  int64_t until = 0;
+};
+
+// The specification's hold of a FLASH command that shifts `written` bytes
+// out and `read` bytes in, from its opcode until FLASH_DATA has left.
+int64_t flash_hold(int written, int read)
+{
+  return std::llround((16.0 * (written + read) + 2.0 * (read + 3) + 10.0) * usb_cycle);
+}
 
 struct Model {
   const Case& spec;
@@ -67,6 +85,9 @@ struct Model {
   std::vector<PacketOrder> packets;
   std::vector<std::vector<int64_t>> appended{flow_count};
   std::vector<std::pair<int, int64_t>> releases;   // flow, time
+  std::vector<Hold> holds;
+  int64_t bridge_free = 0;                         // picoseconds
+  std::vector<int64_t> taken;                      // earliest time the bridge can hand each item on
 
   Model(const Case& spec, CaseResult& result) : spec(spec), result(result) {}
 
@@ -218,7 +239,7 @@ struct Model {
   }
 
   // GRANTS
-  void accept(const Item& item, int64_t now)
+  void accept(const Item& item, int64_t now, int64_t taken_at)
   {
     ChannelState& channel = channels[item.grant.channel];
     GrantResult entry;
@@ -259,13 +280,29 @@ struct Model {
       accepted.banks.insert(frame.bank);
     accepted.banks.insert(entry.plan.bank);
 
+    // INTAKE PACE
+    // The fastest the pipeline can go: 12 cycles and a quarter cycle per
+    // minislot in the capacity engine, then one cycle per codeword in the
+    // planner, which hands a part over once its last codeword is planned.
     const Plan& plan = result.grants[number].plan;
+    int64_t arrival = (taken_at + cycle_time - 1) / cycle_time;
+    int64_t engine_start = std::max(arrival * 4, channel.engine_free);
+    channel.engine_free = engine_start + 48 + grant.length;
+    int64_t plan_start = std::max((channel.engine_free + 3) / 4, channel.planner_free);
+    channel.planner_free = plan_start + std::max<int64_t>(1, int64_t(plan.codewords.size()));
+
     for (size_t part = 0; part < plan.parts.size(); part++) {
       PartResult record;
       record.grant = number;
       record.part = int(part);
       record.deadline = frame_deadline(channel.timebase, plan.parts[part].frame);
       record.release = record.deadline - int64_t(channel.timebase.window);
+      record.handed = plan_start + plan.parts[part].first_codeword + std::max(plan.parts[part].codewords, 1);
+      if (record.handed >= record.release) {
+        record.late = true;
+        record.release = record.handed;
+        result.late_parts[grant.channel]++;
+      }
       accepted.held_until = record.deadline * cycle_time;
       result.parts.push_back(record);
       schedule(record.release * cycle_time, stage_release, record.deadline, int64_t(grant.channel) << 40 | serial++,
@@ -341,11 +378,19 @@ struct Model {
     for (size_t index = 0; index < frames.size(); index++)
       schedule(picoseconds(frames[index].end), stage_receive, 0, serial++, int(index));
 
+    place_flash();
+    taken.assign(spec.items.size(), 0);
     for (size_t index = 0; index < spec.items.size(); index++) {
       const Item& item = spec.items[index];
       if (item.kind == item_traffic)
         continue;
-      schedule(picoseconds(item.time), stage_host, 0, serial++, int(index));
+      int64_t time = behind_flash(picoseconds(item.time));
+      int bytes = command_bytes(item);
+      if (bytes > 0) {
+        bridge_free = std::max(bridge_free, time) + std::llround(bytes * usb_cycle);
+        taken[index] = bridge_free;
+      }
+      schedule(time, stage_host, 0, serial++, int(index));
     }
 
     int64_t end = spec.end > 0 ? picoseconds(spec.end) : INT64_MAX;
@@ -358,7 +403,7 @@ struct Model {
       case stage_receive: receive(step.index); break;
       case stage_append: append(step.index, step.time); break;
       case stage_release: release(step.index, step.time); break;
-      case stage_host: host(spec.items[step.index], step.time); break;
+      case stage_host: host(spec.items[step.index], step.time, taken[step.index]); break;
       }
     }
 
@@ -376,14 +421,87 @@ struct Model {
     check_margins();
   }
 
-  void host(const Item& item, int64_t now)
+  // HOST BRIDGE
+  // Each flash action is placed at its own time, or when the one before has
+  // answered, and its FLASH commands hold the decoder back to back. Status
+  // polls after a program or erase, and a usb reset, depend on the flash, so
+  // the actions after them are not placed.
+  void place_flash()
+  {
+    int64_t free = 0, last_start = 0;
+    bool placed = true;
+    for (const Item& item : spec.items) {
+      if (item.kind == item_event && item.event.kind == event_reset && item.event.domain == "usb")
+        placed = false;
+      if (item.kind != item_board || item.board.kind != board_flash)
+        continue;
+      const BoardAction& action = item.board;
+      if (!placed) {
+        char text[128];
+        std::snprintf(text, sizeof text, "line %d: flash action not placed, its start depends on the flash",
+                      item.line);
+        result.notes.push_back(text);
+        continue;
+      }
+      std::vector<std::pair<int, int>> commands;   // bytes written, bytes read
+      const std::string& operation = action.operation;
+      if (operation == "id")
+        commands = {{1, 3}};
+      else if (operation == "status")
+        commands = {{1, 1}};
+      else if (operation == "wren" || operation == "wrdi")
+        commands = {{1, 0}};
+      else if (operation == "read")
+        commands = {{4, action.count}};
+      else if (operation == "raw")
+        commands = {{int(action.bytes.size()), action.count}};
+      else if (operation == "erase")
+        commands = {{1, 0}, {4, 0}};
+      else if (operation == "program")
+        commands = {{1, 0}, {4 + action.count, 0}};
+      int64_t start = std::max({picoseconds(item.time), free, last_start + picoseconds(action.after)});
+      int64_t time = start;
+      for (const auto& command : commands) {
+        int64_t hold = flash_hold(command.first, command.second);
+        holds.push_back({time, time + hold});
+        time += hold;
+      }
+      last_start = start;
+      free = action.wait ? time : start;
+      if (operation == "erase" || operation == "program")
+        placed = false;
+    }
+  }
+
+  // A host command sent while a FLASH command holds the decoder is taken
+  // when the hold ends.
+  int64_t behind_flash(int64_t time) const
+  {
+    for (const Hold& hold : holds)
+      if (time > hold.from && time < hold.until)
+        time = hold.until;
+    return time;
+  }
+
+  static int command_bytes(const Item& item)
+  {
+    switch (item.kind) {
+    case item_table: return 8;
+    case item_activate:
+    case item_register: return 7;
+    case item_grant: return 9;
+    default: return 0;
+    }
+  }
+
+  void host(const Item& item, int64_t now, int64_t taken_at)
   {
     char text[128];
     switch (item.kind) {
     case item_table: write_table(item.table, now, item.line); break;
     case item_activate: activate(item.channel, item.frame, now, item.line); break;
     case item_register: write_register(item, now); break;
-    case item_grant: accept(item, now); break;
+    case item_grant: accept(item, now, taken_at); break;
     case item_readback:
       break;
     case item_event:

@@ -193,3 +193,22 @@ TEST(reassembler_window)
   far_end.finish();
   CHECK_EQUAL(far_end.errors().size(), 2u);
 }
+
+// Segment 0 starts and never ends while 1 to 2,048 end. Segments 1 to 2,047
+// are held, but 2,048 lies half the sequence space ahead of the missing 0 and
+// reads as behind it, so it is dropped as misordered. Segment 0 then gives
+// everything held, and nothing is missing at the end.
+TEST(reassembler_half_space_ahead_is_misordered)
+{
+  Reassembler far_end;
+  for (int sequence = 1; sequence <= 2048; sequence++)
+    far_end.packet(segment_packet(1 + sequence % 3, uint16_t(sequence), 0, 70, true));
+  CHECK_EQUAL(far_end.misordered(), 1u);
+  CHECK_EQUAL(far_end.most_ahead(), 2047);
+  CHECK(far_end.errors().size() == 1 &&
+        far_end.errors()[0] == "flow 5: sequence 2048 arrived twice or after its gap, expected 0");
+  far_end.packet(segment_packet(0, 0, 0, 70, true));
+  far_end.finish();
+  CHECK_EQUAL(far_end.errors().size(), 1u);
+  CHECK_EQUAL(far_end.misordered(), 1u);
+}

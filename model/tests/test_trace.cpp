@@ -412,7 +412,8 @@ TEST(trace_case_lines)
   CHECK_EQUAL(spec.items[7].readback.bytes, 0);
 
   const char* broken[] = {"trace start fast\n", "trace rewind\n", "readback 12\n", "readback 1024\n",
-                          "readback 64 each 3\n", "expect silence\n", "trace ahead 0\n"};
+                          "readback 64 each 3\n", "expect silence\n", "trace ahead 0\n", "readback 256 twice\n",
+                          "readback pair\n", "expect misorders\n"};
   for (const char* text : broken) {
     bool refused = false;
     try {

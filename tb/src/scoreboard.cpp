@@ -98,6 +98,7 @@ void Scoreboard::restart(bool any_sequence) {
   reassembler_.any_first_sequence = any_sequence;
   any_sequence_ = any_sequence;
   sequence_known_.fill(false);
+  sending_ = {};
   for (auto& entry : grants_)
     for (auto& state : entry.second)
       if (state.packets < expected_packets(state.result->plan))
@@ -132,6 +133,7 @@ void Scoreboard::refusal(int channel, uint16_t tag, int reason, uint64_t time) {
 void Scoreboard::arrival(const LinkReceiver::Arrival& arrival) {
   const packer::LinkPacket& packet = arrival.packet;
   packets_++;
+  track_segment(packet, arrival.last);
   payload_bytes_ += packet.payload.size();
   std::string name = grant_name(packet.channel, packet.tag);
   char text[200];
@@ -240,16 +242,56 @@ void Scoreboard::arrival(const LinkReceiver::Arrival& arrival) {
   // FAR END
   size_t errors_before = reassembler_.errors().size();
   size_t frames_before = reassembler_.frames().size();
+  uint64_t misordered_before = reassembler_.misordered();
   reassembler_.packet(packet);
-  for (size_t i = errors_before; i < reassembler_.errors().size(); i++)
+  bool misordered = reassembler_.misordered() > misordered_before;
+  if (misordered)
+    misordered_++;
+  for (size_t i = errors_before; i < reassembler_.errors().size(); i++) {
+    if (misordered && misorder_expected_ && i + 1 == reassembler_.errors().size())
+      continue;
     if (!in_window(arrival.last))
       fail("far end: " + reassembler_.errors()[i]);
+  }
   for (size_t i = frames_before; i < reassembler_.frames().size(); i++)
     if (!reassembler_.frames()[i].fcs_good)
       fail("far end rebuilt a frame of flow " + std::to_string(reassembler_.frames()[i].flow) + " with a bad FCS");
 
   grant->next_index++;
   grant->packets++;
+}
+
+// The link scheduler compares each segment's first codeword with the
+// segments that the other channels are still sending. The link keeps the
+// scheduler's order, so the same comparison on the packets as they arrive
+// gives its count.
+void Scoreboard::track_segment(const packer::LinkPacket& packet, uint64_t time) {
+  size_t channel = size_t(packet.channel);
+  packer::SegmentHeader header;
+  if (packet.code != packer::code_none && packet.first_of_part &&
+      packet.payload.size() >= packer::segment_header_bytes &&
+      packer::decode_segment_header(packet.payload.data(), header)) {
+    bool ahead = false;
+    for (size_t other = 0; other < sending_.size(); other++) {
+      const Sending& older = sending_[other];
+      if (other == channel || !older.valid || older.flow != packet.flow ||
+          ((header.sequence - older.sequence) & 0xFFF) < 0x800)
+        continue;
+      if (!ahead && first_far_ahead_.empty()) {
+        char text[200];
+        std::snprintf(text, sizeof text, "flow %d sequence %d started on channel %d at %.3f us while channel %zu "
+                      "was still sending sequence %d", packet.flow, header.sequence, packet.channel,
+                      double(time) / picoseconds_per_microsecond, other, older.sequence);
+        first_far_ahead_ = text;
+      }
+      ahead = true;
+    }
+    if (ahead)
+      far_ahead_[channel]++;
+    sending_[channel] = Sending{true, packet.flow, header.sequence};
+  }
+  if (packet.last_of_part)
+    sending_[channel].valid = false;
 }
 
 // A part's first codeword waits for every earlier ticket, so a flow's

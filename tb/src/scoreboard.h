@@ -84,6 +84,16 @@ class Scoreboard {
   // Frame header and frame bytes of a flow rebuilt by the far end, after finish.
   uint64_t flow_bytes(int flow) const;
 
+  // Segments that started on a channel while another channel was still
+  // sending a segment of their flow 2,048 to 4,095 sequence numbers behind,
+  // the count of the channel's register 0x00E, and the first of them as text.
+  uint32_t far_ahead(int channel) const { return far_ahead_[size_t(channel)]; }
+  const std::string& first_far_ahead() const { return first_far_ahead_; }
+  // The case breaks the reorder bound on purpose, so the far end's drops of
+  // segments that read as behind the missing one are its expected outcome.
+  void expect_misorder() { misorder_expected_ = true; }
+  uint64_t misordered() const { return misordered_; }
+
  private:
   struct GrantState {
     const packer::GrantResult* result = nullptr;
@@ -110,6 +120,17 @@ class Scoreboard {
   std::vector<packer::DeliveredFrame> delivered_;
   std::set<std::pair<int, uint16_t>> refused_seen_;
   packer::Reassembler reassembler_;
+  struct Sending {
+    bool valid = false;
+    int flow = 0;
+    uint16_t sequence = 0;
+  };
+  void track_segment(const packer::LinkPacket& packet, uint64_t time);
+  std::array<Sending, packer::channel_count> sending_{};
+  std::array<uint32_t, packer::channel_count> far_ahead_{};
+  std::string first_far_ahead_;
+  bool misorder_expected_ = false;
+  uint64_t misordered_ = 0;
   std::array<int, packer::flow_count> sequence_{};     // last segment started
   std::array<bool, packer::flow_count> sequence_known_{};
   bool any_sequence_ = false;

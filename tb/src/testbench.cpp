@@ -56,6 +56,12 @@ constexpr double receive_clock_wait = 3000.0;    // microseconds for both receiv
 
 const char* reset_domains[] = {"rx0", "rx1", "eth", "core", "link"};
 
+std::string hex_text(uint16_t value) {
+  char text[8];
+  std::snprintf(text, sizeof text, "%04X", value);
+  return text;
+}
+
 int domain_bit(const std::string& domain) {
   for (int bit = 0; bit < 5; bit++)
     if (domain == reset_domains[bit])
@@ -255,6 +261,8 @@ class Testbench {
   std::array<std::vector<std::pair<uint64_t, uint64_t>>, 2> clock_stops_;
   std::array<uint64_t, 2> source_address_{{0x020000000001ull, 0x020000000002ull}};
   size_t flash_skipped_ = 0;                            // transfers without an answer, cut by a usb reset
+  std::string host_counts_;                             // host rule counters as read at the end
+  bool host_raised_ = false;
 };
 
 Testbench::Testbench(int argc, char** argv, const Options& options, const packer::Case& spec,
@@ -334,6 +342,8 @@ Testbench::Testbench(int argc, char** argv, const Options& options, const packer
     trace_.damage(options.trace_damage);
   usb_.set_verbose(options.verbose);
   scoreboard_.set_exact(options.exact == 1);
+  if (spec.expect_misorder)
+    scoreboard_.expect_misorder();
   paced_ = packer::pause_enabled(spec);
   if (paced_)
     scoreboard_.set_paced({{expected.macs[0].settings.default_flow, expected.macs[1].settings.default_flow}});
@@ -1275,6 +1285,49 @@ void Testbench::final_checks() {
     else if (data != 0 && !link_reset_ && !core_reset_)
       fail("channel " + std::to_string(channel) + " counted " + std::to_string(data) + " late codewords");
 
+    // Register 0x00E counts exactly the segments that the link showed
+    // starting 2,048 or more ahead of an unfinished one of their flow. 0x00D
+    // counts at least the parts that the model finds planned late at the
+    // pipeline's fastest pace, and more if a derivation or a busy pipeline
+    // holds a grant longer. A core reset clears both, and a link reset drops
+    // packets that the first needs.
+    char text[200];
+    if (!link_reset_ && !core_reset_) {
+      uint32_t want = scoreboard_.far_ahead(channel);
+      if (!read(packer::channel_register(channel, 0x00E), data, status) || status != 0) {
+        std::snprintf(text, sizeof text, "register 0x%04X unreadable, status %d, the link showed %u",
+                      packer::channel_register(channel, 0x00E), status, want);
+        fail(text);
+      } else {
+        host_counts_ += " 0x" + hex_text(packer::channel_register(channel, 0x00E)) + "=" + std::to_string(data);
+        host_raised_ = host_raised_ || data > 0;
+        if (data != want) {
+          std::snprintf(text, sizeof text, "channel %d counted %u segments 2,048 or more ahead of an unfinished one, "
+                        "the link showed %u", channel, data, want);
+          fail(text);
+        }
+      }
+    }
+    if (!core_reset_) {
+      int least = expected_.late_parts[size_t(channel)];
+      int most = int(std::count_if(expected_.parts.begin(), expected_.parts.end(), [&](const packer::PartResult& part) {
+        return expected_.grants[size_t(part.grant)].grant.channel == channel;
+      }));
+      if (!read(packer::channel_register(channel, 0x00D), data, status) || status != 0) {
+        std::snprintf(text, sizeof text, "register 0x%04X unreadable, status %d, expected %d to %d",
+                      packer::channel_register(channel, 0x00D), status, least, most);
+        fail(text);
+      } else {
+        host_counts_ += " 0x" + hex_text(packer::channel_register(channel, 0x00D)) + "=" + std::to_string(data);
+        host_raised_ = host_raised_ || data > 0;
+        if (int64_t(data) < least || int64_t(data) > most) {
+          std::snprintf(text, sizeof text, "channel %d counted %u parts that reached the release queue late, "
+                        "expected %d to %d", channel, data, least, most);
+          fail(text);
+        }
+      }
+    }
+
     if (lossy_)
       continue;
     int accepted = 0, refused = 0;
@@ -1290,6 +1343,41 @@ void Testbench::final_checks() {
              std::to_string(refused));
     } else {
       fail("grant counters of channel " + std::to_string(channel) + " unreadable");
+    }
+  }
+
+  // A segment far ahead of an unfinished one is a breach of the host's
+  // reorder bound, which only a case that expects it may show.
+  if (!link_reset_ && !core_reset_) {
+    uint32_t far_ahead = 0;
+    for (int channel = 0; channel < packer::channel_count; channel++)
+      far_ahead += scoreboard_.far_ahead(channel);
+    if (spec_.expect_misorder && far_ahead == 0)
+      fail("the case expects a segment to start 2,048 or more ahead of an unfinished one of its flow, the link "
+           "showed none");
+    else if (!spec_.expect_misorder && far_ahead > 0)
+      fail(scoreboard_.first_far_ahead() + ", 2,048 or more behind, which the case does not expect");
+  }
+
+  // The bridge counts a TRACE_READ taken while an earlier answer is being
+  // sent. It must count the second read of every pair whose first answer
+  // carried bytes, and can count no read that the host sent with none
+  // outstanding. A usb reset clears the count.
+  {
+    uint32_t reads = 0;
+    uint64_t least = usb_reset_ ? 0 : trace_.pairs_counted(), most = trace_.reads_overlapping();
+    if (!read(0xA003, reads, status) || status != 0) {
+      fail("bridge register 0xA003 unreadable, status " + std::to_string(status) + ", expected " +
+           std::to_string(least) + " to " + std::to_string(most));
+    } else {
+      host_counts_ += " 0xA003=" + std::to_string(reads);
+      host_raised_ = host_raised_ || reads > 0;
+    }
+    if (status == 0 && (reads < least || reads > most)) {
+      char text[200];
+      std::snprintf(text, sizeof text, "bridge counted %u TRACE_READs taken while an answer was being sent, "
+                    "expected %llu to %llu", reads, (unsigned long long)least, (unsigned long long)most);
+      fail(text);
     }
   }
 
@@ -1519,6 +1607,9 @@ int Testbench::run() {
     if (trace_.used())
       trace_checks();
     final_checks();
+    if (host_raised_ || spec_.expect_misorder)
+      std::printf("host rules:%s, %llu segments dropped as misordered by the far end\n", host_counts_.c_str(),
+                  (unsigned long long)scoreboard_.misordered());
     if (rate_) {
       uint64_t frames = 0, zero_frames = 0, held = 0;
       for (const auto& phy : phys_) {

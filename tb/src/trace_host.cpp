@@ -68,6 +68,13 @@ void TraceHost::schedule(const packer::Readback& readback, uint64_t time) {
         move_ahead();
       return;
     }
+    if (readback.pair) {
+      pairs_++;
+      pair_bytes_ = readback.bytes;
+      if (asked_.empty())
+        issue();
+      return;
+    }
     bytes_ = readback.bytes;
     every_ = readback.every;
     uint64_t generation = ++generation_;
@@ -86,8 +93,20 @@ void TraceHost::tick(uint64_t generation) {
 }
 
 void TraceHost::issue() {
-  if (!moving_)
+  if (moving_)
+    return;
+  if (pairs_ > 0)
+    send_pair();
+  else if (bytes_ > 0)
     read_now(bytes_);
+}
+
+// Two TRACE_READs at once, so the bridge takes the second while it sends the
+// first answer. Both are answered in order.
+void TraceHost::send_pair() {
+  pairs_--;
+  read_now(pair_bytes_, true);
+  read_now(pair_bytes_);
 }
 
 // The host moves its read pointer to the start of a chunk further on, which
@@ -109,7 +128,7 @@ void TraceHost::skip() {
       offset_ = pointer;
       chunk_.clear();
     }
-    if (bytes_ > 0 && asked_.empty())
+    if (asked_.empty())
       issue();
   });
 }
@@ -131,7 +150,7 @@ void TraceHost::move_ahead() {
       errors_.push_back(read.status != 0 ? "write pointer unreadable, status " + std::to_string(read.status)
                                          : "a read pointer " + std::to_string(chunks) + " chunks past the write "
                                            "pointer at chunk " + std::to_string(write) + " lies past the ring's end");
-      if (bytes_ > 0 && asked_.empty())
+      if (asked_.empty())
         issue();
       return;
     }
@@ -150,15 +169,17 @@ void TraceHost::move_ahead() {
           chunk_.clear();
         }
       }
-      if (bytes_ > 0 && asked_.empty())
+      if (asked_.empty())
         issue();
     };
     usb_.register_write(simulation_.now(), 0x8003, uint32_t(pointer), answered);
   });
 }
 
-void TraceHost::read_now(int bytes) {
-  asked_.push_back(simulation_.now());
+void TraceHost::read_now(int bytes, bool pair) {
+  if (!asked_.empty())
+    overlapping_++;
+  asked_.push_back(Asked{simulation_.now(), pair});
   usb_.write(simulation_.now(), {0x40, uint8_t(bytes >> 8), uint8_t(bytes)});
 }
 
@@ -170,8 +191,10 @@ void TraceHost::data(const UsbChip::Response& response) {
   answered_++;
   last_count_ = response.bytes.size();
   uint64_t asked = 0;
+  bool pair = false;
   if (!asked_.empty()) {
-    asked = asked_.front();
+    asked = asked_.front().time;
+    pair = asked_.front().pair;
     asked_.pop_front();
   }
 
@@ -187,10 +210,12 @@ void TraceHost::data(const UsbChip::Response& response) {
     errors_.push_back("TRACE_DATA of " + std::to_string(response.bytes.size()) + " bytes while eth is in reset");
   if (cut) {
     discarded_++;
-    if (bytes_ > 0 && every_ == 0 && asked_.empty())
+    if ((pairs_ > 0 || (bytes_ > 0 && every_ == 0)) && asked_.empty())
       issue();
     return;
   }
+  if (pair && !response.bytes.empty())
+    pairs_counted_++;
   if (response.bytes.size() % 8)
     errors_.push_back("TRACE_DATA count " + std::to_string(response.bytes.size()) + " is not a multiple of 8");
   if (response.bytes.size() > 512)
@@ -218,7 +243,7 @@ void TraceHost::data(const UsbChip::Response& response) {
     skip();
   else if (ahead_chunks_ > 0 && asked_.empty())
     move_ahead();
-  else if (bytes_ > 0 && every_ == 0 && asked_.empty())
+  else if ((pairs_ > 0 || (bytes_ > 0 && every_ == 0)) && asked_.empty())
     issue();
 }
 

@@ -63,9 +63,15 @@ class TraceHost {
   bool reading_done() const { return asked_.empty(); }
 
   // Reads one TRACE_READ now, whatever the pace.
-  void read_now(int bytes);
+  void read_now(int bytes, bool pair = false);
   uint64_t last_count() const { return last_count_; }
   uint64_t reads_answered() const { return answered_; }
+
+  // TRACE_READs sent while an earlier one was unanswered, the most that the
+  // bridge can count in 0xA003, and the second reads of pairs whose first
+  // answer carried bytes, which it must count.
+  uint64_t reads_overlapping() const { return overlapping_; }
+  uint64_t pairs_counted() const { return pairs_counted_; }
 
   // Trace registers read at the end, -1 where unreadable.
   struct Counters {
@@ -104,6 +110,7 @@ class TraceHost {
   };
 
   void issue();
+  void send_pair();
   void tick(uint64_t generation);
   void keep_chunk(const uint8_t* bytes);
   void compare_chunks(int epoch);
@@ -121,7 +128,15 @@ class TraceHost {
   std::vector<uint8_t> chunk_;
   std::vector<Epoch> epochs_;
   std::vector<std::pair<uint64_t, uint64_t>> resets_;
-  std::deque<uint64_t> asked_;   // send time of each TRACE_READ not yet answered
+  struct Asked {
+    uint64_t time = 0;
+    bool pair = false;          // first read of a pair
+  };
+  std::deque<Asked> asked_;      // each TRACE_READ not yet answered
+  int pairs_ = 0;                // pairs waiting for the reads in flight
+  int pair_bytes_ = 0;
+  uint64_t overlapping_ = 0;
+  uint64_t pairs_counted_ = 0;
   uint64_t discarded_ = 0;
   uint64_t ring_chunks_ = 131072;
   uint64_t offset_ = 0;          // read pointer as the host keeps it, bytes since capture was enabled

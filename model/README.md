@@ -22,6 +22,6 @@ A parse error prints the file, line and reason and exits with status 1.
 
 ## Scope
 
-The model is exact for one run without resets. It does not follow domain resets, receive-clock loss or host stalls, and it notes them in its output. Timing inside the design is reduced to one rule: a frame is in the queue a fixed settle time after its last byte, and each part reserves at its release instant. Packet order across channels is nominal, because the link also keeps the ticket order of first codewords. Block counts for the flow limit assume that reserved blocks return at once.
+The model is exact for one run without resets. It does not follow domain resets, receive-clock loss or host stalls, and it notes them in its output. Timing inside the design is reduced to a few rules. A frame is in the queue a fixed settle time after its last byte, and each part reserves at its release instant. A FLASH command holds the bridge decoder for the specification's time. Each channel pipeline plans at its fastest pace, which finds the parts that must reach the release queue late. Packet order across channels is nominal, because the link also keeps the ticket order of first codewords. Block counts for the flow limit assume that reserved blocks return at once.
 
 For the trace, the model gives every part's plan record and the bytes the part puts in its channel's stream, cuts a stream into chunks, and holds the host-side decoder that rebuilds each channel's stream from chunks read out of the ring. Which parts a capture loses, and where chunks are flushed, depend on timing inside the design, so the testbench checks those against the records and counters rather than the model.
