@@ -327,6 +327,14 @@ File                                 Checks
 ``bank_activation_mid_grant.case``   a grant whose frames lie in both banks
 ``flow_reassembly.case``             both ports, drops, one flow on two
                                      channels and far-end reassembly
+``reorder_bound_breach.case``        a segment of 265 us of link time still
+                                     sent while the flow reaches 2,304 more
+                                     segments, 257 counted in 0x00E
+``flash_grant_lead.case``            grants behind a page program, one
+                                     refused with reason 3 and one planned
+                                     late and counted in 0x00D
+``trace_read_pair.case``             two TRACE_READs at once, the second
+                                     counted in 0xA003
 ==================================== =========================================
 
 The expected figures of each case are worked by hand in its comments and in

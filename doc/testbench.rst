@@ -598,6 +598,22 @@ Case                               Covers
                                    its read pointer four chunks past the write
                                    pointer, which must be refused
 ``trace_pointer_ahead_overwrite``  the same in overwrite mode
+``reorder_bound_breach``           the host breaks the reorder bound. Channel
+                                   0's whole frame of pad (59 codewords, 265 us
+                                   on the link) is released first with a window
+                                   of 1,150 us, and channels 1 to 3 send 2,304
+                                   parts of the same flow with earlier
+                                   deadlines meanwhile. 257 segments start 2,048
+                                   or more ahead of it, 1, 128 and 128 on
+                                   channels 1 to 3, and the far end drops them
+``flash_grant_lead``               grants sent behind a page program with less
+                                   than the 250 us lead, one refused with reason
+                                   3 and a whole frame of 790 short codewords
+                                   planned after its release instant, released
+                                   at once and counted in 0x200D
+``trace_read_pair``                two TRACE_READs at once with unread chunks in
+                                   the ring, the second counted in 0xA003 and
+                                   answered after the first
 ================================== ===============================================
 
 ``reorder_long_frames`` failed before commit 80b7405 with 27, 29 and 38 late
@@ -1249,3 +1265,14 @@ Not covered
 * The order check reads the scheduler's ports, so it cannot see a codeword
   that its segmenter holds back. Its own ticket count restarts with the
   scheduler's reset only.
+* The model knows only the channel pipeline's fastest pace and not how long
+  the derivation of a bank lasts, so register 0x00D is checked against the
+  parts that must be late and against the channel's parts. Only
+  ``flash_grant_lead`` states its count exactly. In the rest of the short set
+  every part is handed over 19 us or more before its release instant at that
+  pace, and a part that a derivation holds past it counts without a check.
+* A segment 4,096 or more sequence numbers ahead of an unfinished one, which
+  the count reads as close and must not count again, is not driven.
+* Register 0xA003 is compared with a range wherever the host sends reads
+  with another outstanding other than in a pair, as the reads every 2 us
+  through an eth reset do.

@@ -823,6 +823,70 @@ def trace_pointer_ahead(mode):
                        "trace ahead 4 at 797", "readback 512 at 800"))
 
 
+# HOST RULES
+def reorder_bound_breach():
+    channels = [Channel(0, symbols=36, minislots=256, start=1460, extra_window=340)]
+    channels += [Channel(number, minislots=256, start=410 + 45 * number) for number in (1, 2, 3)]
+    lines = ["# The host breaks the reorder bound. Channel 0's whole frame of flow 9, 59 codewords of",
+             "# pad and 265 us on the link, is released at 300 us with a window of 1,150 us. Channels 1",
+             "# to 3 release 128 parts of the flow every 135 us from 305 us on, 45 us apart, which keep",
+             "# the link busy with earlier deadlines, so the long segment (sequence 0) is still being",
+             "# sent when the small ones reach sequence 2,304. Sequence 2,048 is the last part of",
+             "# channel 1's frame 105, then come channel 2's and channel 3's parts of frame 105. Each",
+             "# is counted on its own channel, and the far end drops sequences 2,048 on as behind the",
+             "# missing 0."]
+    lines += setup(channels, [13])
+    lines += ["expect misorder", "", "# GRANTS"]
+    Grants(channels[0], lines).add(9, 13, 256, frame=100, start=0, at=250)
+    for channel in channels[1:]:
+        grants = Grants(channel, lines)
+        for frame in range(channel.frame, channel.frame + 6):
+            for index in range(128):
+                at = channel.release(frame) - 20.0 - channel.period * (1 - index / 128)
+                grants.add(9, 13, 2, frame=frame if index == 0 else None, start=0 if index == 0 else None, at=at)
+    lines += ["", "# COUNTS", "check 0x200E 0 at 1400", "check 0x300E 1", "check 0x400E 128", "check 0x500E 128"]
+    write("reorder_bound_breach", lines)
+
+
+def flash_grant_lead():
+    large = Channel(0, symbols=36, minislots=256, start=1004, extra_window=5)
+    small = Channel(1, start=290)
+    lines = ["# Grants sent while a page program holds the bridge decoder, with less than the 250 us",
+             "# lead that the host keeps around FLASH. Write enable and the program hold it from 100 to",
+             "# 170.1 us (32 and 4,176 usb_clk cycles). Channel 1's grant for frame 100, released at",
+             "# 140 us, then arrives late and is refused with reason 3. Channel 0's grant for the whole",
+             "# of frame 100, released at 179 us, passes check 3 at about 170.3 us, but its part of 790",
+             "# short codewords is planned until 187.6 us at the earliest, so it reaches the release",
+             "# queue late, is released at once and counted in 0x200D. Channel 1's grant for frame 102",
+             "# keeps the lead and one for frame 103 is sent 35 us ahead with the decoder free, and",
+             "# both are served."]
+    lines += [large.line(), small.line(), "", "# TABLES",
+              "loading 0 1 13 0-255 12 0", "codes 0 1 13 s 104 0 0", "activate 0 100"]
+    lines += reference_tables(small, [13]) + ["activate 1 100"]
+    lines += ["", "# TRAFFIC",
+              "traffic 0 length 1000 vlan 3 count 10 seed 341 at 20",
+              "traffic 1 length 300 vlan 5 count 6 seed 342 at 20",
+              "", "# FLASH AND GRANTS",
+              "flash program 0x040000 256 seed 343 at 100",
+              "grant 0 flow 3 iuc 13 start 0 length 256 frame 100 tag 0x0100 at 101",
+              "grant 1 flow 5 iuc 13 start 0 length 8 frame 100 tag 0x0200",
+              "grant 1 flow 5 iuc 13 start 0 length 8 frame 102 tag 0x0201",
+              "flash read 0x040000 256 at 300",
+              f"grant 1 flow 5 iuc 13 start 0 length 8 frame 103 tag 0x0202 at {small.release(103) - 35:g}",
+              "", "# COUNTS", "check 0x200D 1 at 900", "check 0x300D 0", "end 1000"]
+    write("flash_grant_lead", lines)
+
+
+def trace_read_pair():
+    trace_load("trace_read_pair", 2,
+               ["The host sends two TRACE_READs at once while the ring holds unread chunks, so the",
+                "bridge takes the second while it sends the first answer. It counts it in 0xA003 and",
+                "answers it after the first, and the grants sent behind it are served."],
+               ["trace start stop"], pattern=((4, 20),), channels=2,
+               events=("readback off at 300", "readback 512 pair at 340", "readback 512 at 341",
+                       "check 0xA003 1 at 500"))
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     short_frames()
@@ -858,6 +922,9 @@ def main():
     usb_reset_flash()
     eth_reset_traffic()
     trace_cases()
+    reorder_bound_breach()
+    flash_grant_lead()
+    trace_read_pair()
 
 
 if __name__ == "__main__":
