@@ -305,10 +305,6 @@ refusals                         every GRANT_REFUSED matches the model's reason,
 counters                         MAC, queue drop and grant counters equal the
                                  model's, and a flow's committed bytes are
                                  rebuilt, queued or split by one reservation
-host rules                       every channel's registers 0x00D and 0x00E are
-                                 read and printed, and 0x00E must read 0 when
-                                 the case's reorder depth is below 2,048 and
-                                 no core or link reset ran
 link                             training runs of 4096 words, nothing but idle
                                  words between packets, the packet counter
                                  equals the packets received

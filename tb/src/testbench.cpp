@@ -262,7 +262,6 @@ class Testbench {
   std::array<uint64_t, 2> source_address_{{0x020000000001ull, 0x020000000002ull}};
   size_t flash_skipped_ = 0;                            // transfers without an answer, cut by a usb reset
   std::string host_counts_;                             // host rule counters as read at the end
-  bool host_raised_ = false;
 };
 
 Testbench::Testbench(int argc, char** argv, const Options& options, const packer::Case& spec,
@@ -1277,34 +1276,6 @@ void Testbench::final_checks() {
   scoreboard_.final_checks();
   uint32_t data = 0;
   int status = -1;
-
-  // HOST RULE COUNTERS
-  // A segment can only start 2,048 ahead of an unfinished one when the
-  // case's reorder bound allows it or a codeword is late. A part released
-  // after its release instant moves no deadline, so the bound still holds.
-  uint32_t late_parts = 0, reordered = 0;
-  bool counters_read = true;
-  for (int channel = 0; channel < packer::channel_count; channel++) {
-    uint32_t parts = 0, segments = 0;
-    if (!spec_.channels[channel].present)
-      continue;
-    if (read(packer::channel_register(channel, 0x00D), parts, status) && status == 0 &&
-        read(packer::channel_register(channel, 0x00E), segments, status) && status == 0) {
-      late_parts += parts;
-      reordered += segments;
-    } else {
-      counters_read = false;
-      fail("host rule counters of channel " + std::to_string(channel) + " unreadable");
-    }
-  }
-  if (counters_read) {
-    std::printf("host rules: %u parts planned after their release, %u segments started 2048 ahead, bound %d\n",
-                late_parts, reordered, scoreboard_.reorder_limit());
-    if (reordered != 0 && scoreboard_.reorder_limit() < 2048 && !link_reset_ && !core_reset_)
-      fail("counted " + std::to_string(reordered) + " segments started 2048 ahead with a reorder bound of " +
-           std::to_string(scoreboard_.reorder_limit()));
-  }
-
   for (int channel = 0; channel < packer::channel_count; channel++) {
     if (!spec_.channels[channel].present)
       continue;
@@ -1328,7 +1299,6 @@ void Testbench::final_checks() {
         fail(text);
       } else {
         host_counts_ += " 0x" + hex_text(packer::channel_register(channel, 0x00E)) + "=" + std::to_string(data);
-        host_raised_ = host_raised_ || data > 0;
         if (data != want) {
           std::snprintf(text, sizeof text, "channel %d counted %u segments 2,048 or more ahead of an unfinished one, "
                         "the link showed %u", channel, data, want);
@@ -1347,7 +1317,6 @@ void Testbench::final_checks() {
         fail(text);
       } else {
         host_counts_ += " 0x" + hex_text(packer::channel_register(channel, 0x00D)) + "=" + std::to_string(data);
-        host_raised_ = host_raised_ || data > 0;
         if (int64_t(data) < least || int64_t(data) > most) {
           std::snprintf(text, sizeof text, "channel %d counted %u parts that reached the release queue late, "
                         "expected %d to %d", channel, data, least, most);
@@ -1399,7 +1368,6 @@ void Testbench::final_checks() {
            std::to_string(least) + " to " + std::to_string(most));
     } else {
       host_counts_ += " 0xA003=" + std::to_string(reads);
-      host_raised_ = host_raised_ || reads > 0;
     }
     if (status == 0 && (reads < least || reads > most)) {
       char text[200];
@@ -1635,9 +1603,8 @@ int Testbench::run() {
     if (trace_.used())
       trace_checks();
     final_checks();
-    if (host_raised_ || spec_.expect_misorder)
-      std::printf("host rules:%s, %llu segments dropped as misordered by the far end\n", host_counts_.c_str(),
-                  (unsigned long long)scoreboard_.misordered());
+    std::printf("host rules:%s, %llu segments dropped as misordered by the far end\n", host_counts_.c_str(),
+                (unsigned long long)scoreboard_.misordered());
     if (rate_) {
       uint64_t frames = 0, zero_frames = 0, held = 0;
       for (const auto& phy : phys_) {

@@ -207,17 +207,27 @@ of four with no gain and was taken out again.
   counted (register 0xA003) and still answered. One sent early but reached
   after the earlier answer has left holds nothing up and is not counted.
   The unit testbenches of the link scheduler and the host bridge check 0x00E
-  and 0xA003 against their own models. The top-level testbench requires 0x00E
-  to read 0 wherever the case's reorder depth is below 2,048, and prints
-  0x00D without checking it. No top-level case drives a breach of 0x00E or
-  0xA003, and no test compares 0x00D with an expected count.
+  and 0xA003 against their own models. In every top-level case the testbench
+  compares 0x00E with the segments that the link shows starting 2,048 or
+  more ahead of an unfinished one, 0xA003 with the TRACE_READs that the host
+  sent with another outstanding, and 0x00D only with a lower bound, the parts
+  that the model finds late at the channel pipeline's fastest pace.
+  `reorder_bound_breach`, `flash_grant_lead` and `trace_read_pair` each break
+  one rule and state the counts they expect.
 - **Parts planned after their release in the short set.** Register 0x00D
   reads non-zero in most cases of the short set: the first grants of a case
   wait in the capacity engine for the derivation of the bank activated at
   the start, and the full-rate cases send grants so close to their release
   that they are planned after it (833 parts in `line_rate_short_grants`).
   These parts are released late, with less than their window, and no
-  codeword is late in any of them.
+  codeword is late in any of them. A lead alone does not keep the count at 0
+  either. Only about 17 parts of one channel's frame reach the release queue
+  ahead of their release instant, and the rest are counted however early
+  their grants came. One frame of 24, 64 or 128 two-minislot grants, each
+  sent 150 to 200 us ahead, reads 7, 47 and 111 on the RTL of commit
+  ef93288, and `reorder_bound_breach`, whose grants keep 20 us or more, reads
+  666 on each of channels 1 to 3. So at full grant load 0x00D cannot tell a
+  host that broke the FLASH lead from a busy frame.
 - **Trace checks still open.** A case that laps reads whole chunks, and after
   a lap the checker trusts the first record offset of the chunk where it finds
   its place. A loss record's core time is checked only within a window of 28
