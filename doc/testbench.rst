@@ -869,6 +869,59 @@ the decoder reports the last one as well. ``trace_overwrite_lap`` reads no
 chunk that a record opens, so the last fault passes it. No fault was found
 that only a run after a lap shows.
 
+The host rule cases were written from the interface note before the
+detections existed. On the RTL of commit 3d4fc9c, which has none, the short
+set with the testbench of commit 1624a75 passed only its four damaged cases.
+Every other case failed on registers 0x00D, 0x00E and 0xA003 reading status
+3 and on nothing else, so no existing case shows a segment far ahead or a
+second TRACE_READ. The link already showed the breaches of
+``reorder_bound_breach``, 1, 128 and 128 segments on channels 1 to 3, as the
+case works them out. With the detections of commit ef93288 merged, the short
+set passes 66 of 66 with the testbench of commit 611ee22, four cases at a
+time in 2 min 52 s, and the three cases take 7 to 9 s each.
+
+================================ ==============================================
+Case                             Counters at the end
+================================ ==============================================
+``reorder_bound_breach``         0x300E 1, 0x400E 128, 0x500E 128, 257 segments
+                                 dropped by the far end, 666 parts of each of
+                                 channels 1 to 3 in 0x00D
+``flash_grant_lead``             0x200D 1, channel 1's grant for frame 100
+                                 refused with reason 3
+``trace_read_pair``              0xA003 1
+================================ ==============================================
+
+The 666 parts are those of each frame past about the 17th of the channel,
+which reach the release queue after their release instant although their
+grants came 20 us or more ahead. A frame of one channel with 24, 64 or 128
+grants of two minislots, sent every 0.5 us from 200 us before its release
+instant, reads 7, 47 and 111 on the same RTL, and one of 8 or 16 reads 0.
+
+We planted one fault per counter, all three in one copy of the RTL of commit
+ef93288, and ran the three cases and ``short_frames`` with the same
+testbench. Each case failed on its own counter alone, twice, on its
+``check`` line and on the testbench's comparison, and ``short_frames``
+passed.
+
+============================================= ==============================================
+Fault                                         First failure of the case's own comparison
+============================================= ==============================================
+a segment counts from 2,049 ahead             ``reorder_bound_breach``: "channel 1 counted 0
+                                              segments 2,048 or more ahead of an unfinished
+                                              one, the link showed 1"
+a part counts only when a later frame's       ``flash_grant_lead``: "channel 0 counted 0 parts
+release instant has passed                    that reached the release queue late, expected 1
+                                              to 1"
+0xA003 never counts                           ``trace_read_pair``: "bridge counted 0
+                                              TRACE_READs taken while an answer was being
+                                              sent, expected 1 to 1"
+============================================= ==============================================
+
+Without ``expect misorder``, ``reorder_bound_breach`` fails on the far end's
+drops and on "flow 9 sequence 2048 started on channel 1 at 2197.860 us while
+channel 0 was still sending sequence 0". With ``expect misorder`` added,
+``short_frames`` fails because the link shows no such segment.
+
 Full-load rate runs
 -------------------
 
