@@ -1323,7 +1323,8 @@ Not covered
   parts that must be late and against the channel's parts. Only
   ``flash_grant_lead`` states its count exactly. In the rest of the short set
   every part is handed over 19 us or more before its release instant at that
-  pace, and a part that a derivation holds past it counts without a check.
+  pace, and a part that a derivation or a full release queue holds past it
+  counts without a check.
 * A segment 4,096 or more sequence numbers ahead of an unfinished one, which
   the count reads as close and must not count again, is not driven.
 * Register 0xA003 is compared with a range wherever the host sends reads
