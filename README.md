@@ -209,9 +209,10 @@ of four with no gain and was taken out again.
   The unit testbenches of the link scheduler and the host bridge check 0x00E
   and 0xA003 against their own models. In every top-level case the testbench
   compares 0x00E with the segments that the link shows starting 2,048 or
-  more ahead of an unfinished one, 0xA003 with the TRACE_READs that the host
-  sent with another outstanding, and 0x00D only with a lower bound, the parts
-  that the model finds late at the channel pipeline's fastest pace.
+  more ahead of an unfinished one, unless a core or link reset ran, 0xA003
+  with the TRACE_READs that the host sent with another outstanding, and
+  0x00D only with a lower bound, the parts that the model finds late at the
+  channel pipeline's fastest pace, unless a core reset ran.
   `reorder_bound_breach`, `flash_grant_lead` and `trace_read_pair` each break
   one rule and state the counts they expect.
 - **Parts planned after their release in the short set.** Register 0x00D
