@@ -878,7 +878,9 @@ second TRACE_READ. The link already showed the breaches of
 ``reorder_bound_breach``, 1, 128 and 128 segments on channels 1 to 3, as the
 case works them out. With the detections of commit ef93288 merged, the short
 set passes 66 of 66 with the testbench of commit 611ee22, four cases at a
-time in 2 min 52 s, and the three cases take 7 to 9 s each.
+time in 2 min 52 s, and the three cases take 7 to 9 s each. The long set
+passes 12 of 12 with the same testbench and RTL, so its cases show no
+segment far ahead and no second TRACE_READ either.
 
 ================================ ==============================================
 Case                             Counters at the end
