@@ -182,7 +182,9 @@ once no read is in flight, and the decoder finds its place again at the next
 chunk header. A ``trace ahead`` line reads the write pointer and asks for the
 read pointer at a chunk that many chunks past it. The cases do this before the
 writer has gone round the ring, so the write must end with status 4. If it is
-taken, the host reads on from there.
+taken, the host reads on from there. A ``readback <bytes> pair`` line breaks
+the rule of one read on purpose. Two reads go out at once when none is in
+flight, both answers are read in order, and the pace goes on after them.
 
 At the end of a case the host disables capture and reads while it waits for
 bits 2 and 3 of 0x8007 to clear, because in stop mode with a full ring the
@@ -350,10 +352,6 @@ refusals                         every GRANT_REFUSED matches the model's reason,
 counters                         MAC, queue drop and grant counters equal the
                                  model's, and a flow's committed bytes are
                                  rebuilt, queued or split by one reservation
-host rules                       every channel's registers 0x00D and 0x00E are
-                                 read and printed, and 0x00E must read 0 when
-                                 the case's reorder depth is below 2,048 and
-                                 no core or link reset ran
 link                             training runs of 4096 words, nothing but idle
                                  words between packets, the packet counter
                                  equals the packets received
@@ -390,7 +388,25 @@ flash                            each FLASH command selects the flash exactly
                                  end, and reads equal what the case wrote
 register checks                  a ``check`` line's register reads its value
                                  under its mask with status 0
+segments far ahead               register 0x00E of each channel equals the
+                                 segments that the link showed starting 2,048
+                                 or more ahead of a segment of their flow still
+                                 under way on another channel, and there are
+                                 none unless the case expects misorder
+parts planned late               register 0x00D of each channel is at least
+                                 the model's late parts and at most the
+                                 channel's parts
+TRACE_READs counted              bridge register 0xA003 is at least the pairs
+                                 whose first answer carried bytes and at most
+                                 the reads sent while another was unanswered
 ================================ ==============================================
+
+The link keeps the order in which the scheduler picks codewords, so the
+testbench follows each channel's segment from its first packet to its last
+and compares every segment that starts with those still under way, as the
+scheduler does. A core reset clears the channel counters and a link reset
+drops packets, so neither channel count is compared in a case with one. The
+model's late parts are described with the model rules in the case-file note.
 
 Table refusals are compared one by one, select, index and reason, in the
 order they come back.
@@ -636,6 +652,22 @@ Case                               Covers
                                    its read pointer four chunks past the write
                                    pointer, which must be refused
 ``trace_pointer_ahead_overwrite``  the same in overwrite mode
+``reorder_bound_breach``           the host breaks the reorder bound. Channel
+                                   0's whole frame of pad (59 codewords, 265 us
+                                   on the link) is released first with a window
+                                   of 1,150 us, and channels 1 to 3 send 2,304
+                                   parts of the same flow with earlier
+                                   deadlines meanwhile. 257 segments start 2,048
+                                   or more ahead of it, 1, 128 and 128 on
+                                   channels 1 to 3, and the far end drops them
+``flash_grant_lead``               grants sent behind a page program with less
+                                   than the 250 us lead, one refused with reason
+                                   3 and a whole frame of 790 short codewords
+                                   planned after its release instant, released
+                                   at once and counted in 0x200D
+``trace_read_pair``                two TRACE_READs at once with unread chunks in
+                                   the ring, the second counted in 0xA003 and
+                                   answered after the first
 ================================== ===============================================
 
 ``reorder_long_frames`` failed before commit 80b7405 with 27, 29 and 38 late
@@ -929,6 +961,61 @@ last chunk (37) dropped             "channel 1: the last record is cut off at ch
 
 Dropping chunk 10 of ``trace_stop_loss`` failed in the same way ("parts
 captured register 51, 48 plan records written"). The change was not kept.
+
+The host rule cases were written from the interface note before the
+detections existed. On the RTL of commit 3d4fc9c, which has none, the short
+set with the testbench of commit 1624a75 passed only its four damaged cases.
+Every other case failed on registers 0x00D, 0x00E and 0xA003 reading status
+3 and on nothing else, so no existing case shows a segment far ahead or a
+second TRACE_READ. The link already showed the breaches of
+``reorder_bound_breach``, 1, 128 and 128 segments on channels 1 to 3, as the
+case works them out. With the detections of commit ef93288 merged, the short
+set passes 66 of 66 with the testbench of commit 611ee22, four cases at a
+time in 2 min 52 s, and the three cases take 7 to 9 s each. The long set
+passes 12 of 12 with the same testbench and RTL, so its cases show no
+segment far ahead and no second TRACE_READ either.
+
+================================ ==============================================
+Case                             Counters at the end
+================================ ==============================================
+``reorder_bound_breach``         0x300E 1, 0x400E 128, 0x500E 128, 257 segments
+                                 dropped by the far end, 666 parts of each of
+                                 channels 1 to 3 in 0x00D
+``flash_grant_lead``             0x200D 1, channel 1's grant for frame 100
+                                 refused with reason 3
+``trace_read_pair``              0xA003 1
+================================ ==============================================
+
+The 666 parts are those of each frame past about the 17th of the channel,
+which reach the release queue after their release instant although their
+grants came 20 us or more ahead. A frame of one channel with 24, 64 or 128
+grants of two minislots, sent every 0.5 us from 200 us before its release
+instant, reads 7, 47 and 111 on the same RTL, and one of 8 or 16 reads 0.
+
+We planted one fault per counter, all three in one copy of the RTL of commit
+ef93288, and ran the three cases and ``short_frames`` with the same
+testbench. Each case failed on its own counter alone, twice, on its
+``check`` line and on the testbench's comparison, and ``short_frames``
+passed.
+
+============================================= ==============================================
+Fault                                         First failure of the case's own comparison
+============================================= ==============================================
+a segment counts from 2,049 ahead             ``reorder_bound_breach``: "channel 1 counted 0
+                                              segments 2,048 or more ahead of an unfinished
+                                              one, the link showed 1"
+a part counts only when a later frame's       ``flash_grant_lead``: "channel 0 counted 0 parts
+release instant has passed                    that reached the release queue late, expected 1
+                                              to 1"
+0xA003 never counts                           ``trace_read_pair``: "bridge counted 0
+                                              TRACE_READs taken while an answer was being
+                                              sent, expected 1 to 1"
+============================================= ==============================================
+
+Without ``expect misorder``, ``reorder_bound_breach`` fails on the far end's
+drops and on "flow 9 sequence 2048 started on channel 1 at 2197.860 us while
+channel 0 was still sending sequence 0". With ``expect misorder`` added,
+``short_frames`` fails because the link shows no such segment.
 
 Full-load rate runs
 -------------------
@@ -1361,3 +1448,15 @@ Not covered
 * The order check reads the scheduler's ports, so it cannot see a codeword
   that its segmenter holds back. Its own ticket count restarts with the
   scheduler's reset only.
+* The model knows only the channel pipeline's fastest pace and not how long
+  the derivation of a bank lasts, so register 0x00D is checked against the
+  parts that must be late and against the channel's parts. Only
+  ``flash_grant_lead`` states its count exactly. In the rest of the short set
+  every part is handed over 19 us or more before its release instant at that
+  pace, and a part that a derivation or a full release queue holds past it
+  counts without a check.
+* A segment 4,096 or more sequence numbers ahead of an unfinished one, which
+  the count reads as close and must not count again, is not driven.
+* Register 0xA003 is compared with a range wherever the host sends reads
+  with another outstanding other than in a pair, as the reads every 2 us
+  through an eth reset do.

@@ -218,11 +218,14 @@ of four with no gain and was taken out again.
   counted (register 0xA003) and still answered. One sent early but reached
   after the earlier answer has left holds nothing up and is not counted.
   The unit testbenches of the link scheduler and the host bridge check 0x00E
-  and 0xA003 against their own models. The top-level testbench requires 0x00E
-  to read 0 wherever the case's reorder depth is below 2,048 and no core or
-  link reset ran, and prints
-  0x00D without checking it. No top-level case drives a breach of 0x00E or
-  0xA003, and no test compares 0x00D with an expected count.
+  and 0xA003 against their own models. In every top-level case the testbench
+  compares 0x00E with the segments that the link shows starting 2,048 or
+  more ahead of an unfinished one, unless a core or link reset ran, 0xA003
+  with the TRACE_READs that the host sent with another outstanding, and
+  0x00D only with a lower bound, the parts that the model finds late at the
+  channel pipeline's fastest pace, unless a core reset ran.
+  `reorder_bound_breach`, `flash_grant_lead` and `trace_read_pair` each break
+  one rule and state the counts they expect.
 - **Trace checks still open.** Every chunk that the SDRAM controller writes
   is now checked against the model in every case that captures, so the rate
   runs no longer rest on the loss counter, although DR-10 reads back only
