@@ -36,7 +36,6 @@ module channel_regs (
   input  logic [31:0] refused_count,
   input  logic        part_released,
   input  logic        late_codeword,
-  input  logic        late_part,
   input  logic        reorder_breach
 );
 
@@ -54,7 +53,6 @@ module channel_regs (
   localparam logic [11:0] REFUSED     = 12'h00A;
   localparam logic [11:0] RELEASED    = 12'h00B;
   localparam logic [11:0] LATE        = 12'h00C;
-  localparam logic [11:0] LATE_PARTS  = 12'h00D;
   localparam logic [11:0] REORDER     = 12'h00E;
 
   localparam logic [2:0] STATUS_DONE    = 3'd0;
@@ -111,7 +109,6 @@ module channel_regs (
   logic [15:0] activated_frame;
   logic [31:0] released_count;
   logic [31:0] late_count;
-  logic [31:0] late_part_count;
   logic [31:0] reorder_count;
 
   always_comb begin
@@ -131,7 +128,6 @@ module channel_regs (
       REFUSED:     read_value = refused_count;
       RELEASED:    read_value = released_count;
       LATE:        read_value = late_count;
-      LATE_PARTS:  read_value = late_part_count;
       REORDER:     read_value = reorder_count;
       default:     read_status = STATUS_MISSING;
     endcase
@@ -218,15 +214,12 @@ module channel_regs (
     if (!rst_n) begin
       released_count  <= '0;
       late_count      <= '0;
-      late_part_count <= '0;
       reorder_count   <= '0;
     end else begin
       if (part_released)
         released_count <= released_count + 32'd1;
       if (late_codeword)
         late_count <= late_count + 32'd1;
-      if (late_part)
-        late_part_count <= late_part_count + 32'd1;
       if (reorder_breach)
         reorder_count <= reorder_count + 32'd1;
     end

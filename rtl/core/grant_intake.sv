@@ -34,8 +34,7 @@ module grant_intake import packer_pkg::*; #(
   input  logic        due_ready,
 
   output logic [31:0] accepted_count,
-  output logic [31:0] refused_count,
-  output logic        late_part         // a part queued after its release instant
+  output logic [31:0] refused_count
 );
 
   localparam int GRANT_DEPTH = 512;
@@ -208,16 +207,6 @@ module grant_intake import packer_pkg::*; #(
   assign part_ready = part_stored != 5'(PART_DEPTH);
   assign part_push  = part_valid && part_ready;
   assign part_pop   = due_valid && due_ready;
-
-  // LATE PLANNING
-  logic [15:0] part_after_release;
-  assign part_after_release = part.frame - release_frame;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      late_part <= 1'b0;
-    else
-      late_part <= part_push && $signed(part_after_release) <= 0;
 
   sync_fifo #(.WIDTH(PART_WIDTH), .DEPTH(PART_DEPTH)) part_fifo (
     .clk,

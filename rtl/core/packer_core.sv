@@ -113,7 +113,6 @@ module packer_core
   logic [3:0]  payload_ready;
   logic [3:0]  grant_done;
   logic [3:0]  late;
-  logic [3:0]  late_part;
   logic [3:0]  reorder_breach;
 
   logic        source_valid [SOURCES];
@@ -234,7 +233,7 @@ module packer_core
       .current_frame (current_frame[c]),
       .accepted_count (accepted_count[c]), .refused_count (refused_count[c]),
       .part_released (release_valid[c] && release_ready[c]),
-      .late_codeword (late[c]), .late_part (late_part[c]), .reorder_breach (reorder_breach[c])
+      .late_codeword (late[c]), .reorder_breach (reorder_breach[c])
     );
 
     timebase timing (
@@ -255,7 +254,7 @@ module packer_core
       .part_valid (part_valid[c]), .part (part[c]), .part_ready (part_ready[c]),
       .release_tick (release_tick[c]), .release_frame (release_frame[c]),
       .due_valid (due_valid[c]), .due_part (due_part[c]), .due_ready (due_ready[c]),
-      .accepted_count (accepted_count[c]), .refused_count (refused_count[c]), .late_part (late_part[c])
+      .accepted_count (accepted_count[c]), .refused_count (refused_count[c])
     );
 
     channel_pipeline #(.CHANNEL (c)) pipeline (
