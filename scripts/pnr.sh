@@ -9,7 +9,10 @@ mkdir -p "$out"
 
 # The shell units are held beside their banks by scripts/regions.py, which
 # prints what it constrained on standard output.
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+# A placement that has not finished in PNR_TIMEOUT seconds (90 minutes unless
+# set) is stopped: one seed's simulated annealing refinement has been seen to
+# stop making progress, and a release run must not wait on it for ever.
+timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$build/synth/top.json" --lpf constraints/top.lpf \
   --pre-place scripts/regions.py \
   --placer static --router router2 --seed "$seed" \
@@ -17,6 +20,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --sdf "$out/top.sdf" \
   --log "$out/nextpnr.log" > "$out/stdout.log" 2>&1
 status=$?
+[ $status -eq 124 ] && { echo "pnr seed $seed: nextpnr stopped after ${PNR_TIMEOUT:-5400} s"; tail -2 "$out/nextpnr.log"; exit 1; }
 grep "^region " "$out/stdout.log" || { echo "pnr seed $seed: no region report, nextpnr exit $status"; exit 1; }
 
 # A timing miss makes nextpnr exit non-zero after writing its report, so the
@@ -26,10 +30,11 @@ python3 scripts/timing.py "$out/report.json" --log="$out/nextpnr.log" || exit 1
 python3 scripts/crossing_delays.py "$out/top.sdf" > "$out/crossings.txt" \
   || { cat "$out/crossings.txt"; echo "pnr seed $seed: crossing delays failed"; exit 1; }
 tail -1 "$out/crossings.txt"
+python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || exit 1
+python3 scripts/net_fanout.py "$out/top.sdf" --clock eth_clk > "$out/fanout.txt" || exit 1
+grep -A1 "Critical path report" "$out/nextpnr.log" > /dev/null || { echo "pnr seed $seed: no critical path section"; exit 1; }
 python3 scripts/routed_margins.py "$out/top.sdf" "$out/routed.json" > "$out/margins.txt" \
   || { grep FAIL "$out/margins.txt"; tail -1 "$out/margins.txt"; echo "pnr seed $seed: routed margins failed"; exit 1; }
 tail -1 "$out/margins.txt"
-python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || exit 1
-grep -A1 "Critical path report" "$out/nextpnr.log" > /dev/null || { echo "pnr seed $seed: no critical path section"; exit 1; }
 echo "pnr seed $seed: nextpnr exit $status"
 exit $status
