@@ -31,9 +31,9 @@ Synthesis before and after (`make synth`, whole design):
 
 We ran `make seeds` from 05:35. Seeds 1, 3 and 4 routed after 70 to 80
 router2 iterations. Seed 2 stopped making progress in the simulated
-annealing refinement after the static placer (no line after iteration 5 for
-more than 20 minutes, against about 15 s an iteration on the other seeds),
-and it was stopped. `scripts/pnr.sh` now stops nextpnr after 90 minutes and
+annealing refinement after the static placer: no line came after iteration
+5 for 33 minutes, against about 15 s an iteration on the other seeds, and we
+stopped it. `scripts/pnr.sh` now stops nextpnr after 90 minutes and
 reports the seed as failed.
 
 ## Clocks
