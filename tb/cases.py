@@ -854,12 +854,14 @@ def flash_grant_lead():
     lines = ["# Grants sent while a page program holds the bridge decoder, with less than the 250 us",
              "# lead that the host keeps around FLASH. Write enable and the program hold it from 100 to",
              "# 170.1 us (32 and 4,176 usb_clk cycles). Channel 1's grant for frame 100, released at",
-             "# 140 us, then arrives late and is refused with reason 3. Channel 0's grant for the whole",
-             "# of frame 100, released at 179 us, passes check 3 at about 170.3 us, but its part of 790",
-             "# short codewords is planned until 187.6 us at the earliest, so it reaches the release",
-             "# queue late, is released at once and counted in 0x200D. Channel 1's grant for frame 102",
-             "# keeps the lead and one for frame 103 is sent 35 us ahead with the decoder free, and",
-             "# both are served."]
+             "# 140 us, then arrives late and is refused with reason 3, which the scoreboard compares",
+             "# with the model and 0x300A counts. A design that took it would fail on the missing",
+             "# GRANT_REFUSED, on both grant counters and on packets that the model does not send.",
+             "# Channel 0's grant for the whole of frame 100, released at 179 us, passes check 3 at",
+             "# about 170.3 us, but its part of 790 short codewords is planned until 187.6 us at the",
+             "# earliest. It is released at once and counted nowhere, and its codewords still leave",
+             "# in time. Channel 1's grant for frame 102 keeps the lead and one for frame 103 is sent",
+             "# 35 us ahead with the decoder free, and both are served."]
     lines += [large.line(), small.line(), "", "# TABLES",
               "loading 0 1 13 0-255 12 0", "codes 0 1 13 s 104 0 0", "activate 0 100"]
     lines += reference_tables(small, [13]) + ["activate 1 100"]
@@ -873,7 +875,8 @@ def flash_grant_lead():
               "grant 1 flow 5 iuc 13 start 0 length 8 frame 102 tag 0x0201",
               "flash read 0x040000 256 at 300",
               f"grant 1 flow 5 iuc 13 start 0 length 8 frame 103 tag 0x0202 at {small.release(103) - 35:g}",
-              "", "# COUNTS", "check 0x200D 1 at 900", "check 0x300D 0", "end 1000"]
+              "", "# COUNTS", "check 0x2009 1 at 900", "check 0x200A 0", "check 0x200C 0",
+              "check 0x3009 2", "check 0x300A 1", "check 0x300C 0", "end 1000"]
     write("flash_grant_lead", lines)
 
 

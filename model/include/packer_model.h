@@ -573,9 +573,6 @@ struct CaseResult {
   std::vector<std::string> table_refusals;
   std::vector<std::string> register_refusals;
   std::vector<std::string> notes;
-  // Parts per channel that reach the release queue after their release
-  // instant even at the channel pipeline's fastest pace (register 0x00D).
-  std::array<int, channel_count> late_parts{};
   std::array<Mac, port_count> macs{Mac(0), Mac(1)};
   FlowQueue queue;
 };

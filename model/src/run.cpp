@@ -301,7 +301,6 @@ struct Model {
       if (record.handed >= record.release) {
         record.late = true;
         record.release = record.handed;
-        result.late_parts[grant.channel]++;
       }
       accepted.held_until = record.deadline * cycle_time;
       result.parts.push_back(record);

@@ -69,7 +69,8 @@ TEST(grant_behind_flash_read)
   CHECK(before && before->refused == 0);
   CHECK(held && held->refused == 3);
   CHECK(later && later->refused == 0);
-  CHECK_EQUAL(result.late_parts[0], 0);
+  for (const PartResult& part : result.parts)
+    CHECK(!part.late);
 
   // Without the read the same grant is in time.
   std::string plain = std::string(small_channel) +
@@ -123,13 +124,11 @@ TEST(part_planned_after_release)
     CHECK(late.parts[0].late);
     CHECK_EQUAL(late.parts[0].release, 5874);
   }
-  CHECK_EQUAL(late.late_parts[0], 1);
 
   // Released at 120 us, 126 cycles after the fastest hand-over, the part
-  // counts only if the design is slower.
+  // keeps its release instant.
   CaseResult close = large_grant(120);
   CHECK(!close.parts.empty() && !close.parts[0].late && close.parts[0].release == 6000);
-  CHECK_EQUAL(close.late_parts[0], 0);
 }
 
 // PARSER

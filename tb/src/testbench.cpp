@@ -1304,11 +1304,8 @@ void Testbench::final_checks() {
       fail("channel " + std::to_string(channel) + " counted " + std::to_string(data) + " late codewords");
 
     // Register 0x00E counts exactly the segments that the link showed
-    // starting 2,048 or more ahead of an unfinished one of their flow. 0x00D
-    // counts at least the parts that the model finds planned late at the
-    // pipeline's fastest pace, and more if a derivation or a busy pipeline
-    // holds a grant longer. A core reset clears both, and a link reset drops
-    // packets that the first needs.
+    // starting 2,048 or more ahead of an unfinished one of their flow. A core
+    // reset clears it, and a link reset drops packets that it needs.
     char text[200];
     if (!link_reset_ && !core_reset_) {
       uint32_t want = scoreboard_.far_ahead(channel);
@@ -1321,24 +1318,6 @@ void Testbench::final_checks() {
         if (data != want) {
           std::snprintf(text, sizeof text, "channel %d counted %u segments 2,048 or more ahead of an unfinished one, "
                         "the link showed %u", channel, data, want);
-          fail(text);
-        }
-      }
-    }
-    if (!core_reset_) {
-      int least = expected_.late_parts[size_t(channel)];
-      int most = int(std::count_if(expected_.parts.begin(), expected_.parts.end(), [&](const packer::PartResult& part) {
-        return expected_.grants[size_t(part.grant)].grant.channel == channel;
-      }));
-      if (!read(packer::channel_register(channel, 0x00D), data, status) || status != 0) {
-        std::snprintf(text, sizeof text, "register 0x%04X unreadable, status %d, expected %d to %d",
-                      packer::channel_register(channel, 0x00D), status, least, most);
-        fail(text);
-      } else {
-        host_counts_ += " 0x" + hex_text(packer::channel_register(channel, 0x00D)) + "=" + std::to_string(data);
-        if (int64_t(data) < least || int64_t(data) > most) {
-          std::snprintf(text, sizeof text, "channel %d counted %u parts that reached the release queue late, "
-                        "expected %d to %d", channel, data, least, most);
           fail(text);
         }
       }
