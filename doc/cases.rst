@@ -281,9 +281,10 @@ Where the interface leaves room, the model takes the following rules.
   at least 12 cycles and a quarter cycle per minislot in the capacity engine,
   then one cycle per codeword in the planner, grant after grant. A part is
   handed over with its last codeword. A part handed over at or after its
-  release instant even at that pace is late, is released then, and counts in
-  the channel's register 0x00D. The design can count more, because a grant
-  also waits while its bank is derived, which the model does not time.
+  release instant even at that pace is late and is released then. The design
+  can hand over more parts late, because a grant also waits while its bank
+  is derived and while the release queue is full, which the model does not
+  time.
 
 Cases should keep traffic clear of the releases of its flow by more than
 ``settle``, avoid frames of one flow ending on both ports within a few
@@ -334,8 +335,9 @@ File                                 Checks
                                      sent while the flow reaches 2,304 more
                                      segments, 257 counted in 0x00E
 ``flash_grant_lead.case``            grants behind a page program, one
-                                     refused with reason 3 and one planned
-                                     late and counted in 0x00D
+                                     refused with reason 3 and counted in
+                                     0x300A, and one planned after its
+                                     release instant and released at once
 ``trace_read_pair.case``             two TRACE_READs at once, the second
                                      counted in 0xA003
 ==================================== =========================================

@@ -159,14 +159,13 @@ codewords' payload bytes, so the parts' capacities add up to ``C``.
 * A part is released at its deadline less the channel's release window. The
   window is at least one frame period.
 * A part that reaches the channel's release queue after its release instant
-  has passed is released as soon as it is at the head of the queue, and is
-  counted in the channel's register 0x00D. The count rises when the planner
-  hands the part over while the latest frame whose release instant has
-  passed is the part's frame or a later one. Check 3 compares only the
-  grant's first frame with the release instant when the grant is checked. A
-  grant that passes it can still reach the queue late when it passed shortly
-  before that instant, waited behind other grants in the grant FIFO, or
-  waited in the capacity engine for the derivation of its bank.
+  has passed is released as soon as it is at the head of the queue. Check 3
+  compares only the grant's first frame with the release instant when the
+  grant is checked. A grant that passes it can still reach the queue late
+  when it passed shortly before that instant, waited behind other grants in
+  the grant FIFO, or waited in the capacity engine for the derivation of its
+  bank. Such a part is not counted by itself. Only a codeword of it that
+  leaves after its deadline is counted, as a late codeword.
 * A codeword is late when the link scheduler hands its last word to the link
   after its deadline. The link counts late codewords per channel.
 * The last bit of a codeword's packet leaves the LVDS pins at most
@@ -543,8 +542,6 @@ Offset  Access    Content
 0x00A   R         grants refused
 0x00B   R         parts released
 0x00C   R         late codewords
-0x00D   R         parts that reached the release queue after their release
-                  instant
 0x00E   R         segments started 2,048 or more ahead of an unfinished
                   segment of their flow
 ======= ========= ===========================================================
@@ -573,9 +570,9 @@ the timebase while the channel is disabled and then enables it.
   256, the period is not 0 and the window is at least one period. A window
   write below the current period is refused too.
 
-The counters 0x009 to 0x00E are 0 after a core reset and wrap at 2^32.
-Registers 0x00D and 0x00E are described with parts and deadlines and with
-the reorder bound above.
+The counters 0x009 to 0x00C and 0x00E are 0 after a core reset and wrap at
+2^32. Register 0x00E is described with the reorder bound above. Offset 0x00D
+holds no register and answers status 3.
 
 MAC (0x6xxx, 0x7xxx)
 ~~~~~~~~~~~~~~~~~~~~
@@ -1044,7 +1041,9 @@ PAUSE request while a PAUSE frame is sent    the frame ends, the next one follow
 transmit register write during PAUSE frame   the frame keeps the quanta and address it started
                                              with
 FLASH command against grants behind it       the grants wait in the chip until the SPI transfer
-                                             ends and its FLASH_DATA has left
+                                             ends and its FLASH_DATA has left, and one whose
+                                             first frame's release instant has passed by then
+                                             is refused (reason 3)
 usb reset during a FLASH transfer            select rises at once, no FLASH_DATA, the next
                                              command after the reset is served normally
 two parts due on the link in one cycle       ticket order for first codewords, then earliest

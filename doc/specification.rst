@@ -1075,24 +1075,27 @@ only when it takes it from the chip, and neither the time at which the host
 sent it nor how long it waited in the chip's buffer reaches the FPGA. The
 lead is also a margin rather than a rule of the core, since a grant sent
 closer to its release is served normally while no FLASH command holds the
-decoder. What a breach leads to is seen, in two places:
+decoder. What a short lead leads to is reported instead:
 
 * A grant that reaches its channel after the release instant of its first
-  frame is refused with reason 3.
-* A grant that passes check 3 can still be planned too late. It waits in the
-  grant FIFO behind up to 511 others, each of which takes at least 12 core
-  cycles in the capacity engine and planner (about 123 us for a full FIFO),
-  and in the capacity engine while its bank is derived. A part that reaches
-  the release queue when its release instant has passed is released at once
-  and counted in the channel's register 0x00D. The intake compares the
-  part's frame with the latest frame whose release instant has passed, the
-  same comparison that makes a part due, as the planner hands the part over.
+  frame is refused with reason 3. The host receives GRANT_REFUSED, and the
+  channel counts the grant in its refused count (0x00A).
+* A codeword that still leaves after its deadline is counted in the
+  channel's late-codeword register (0x00C).
 
-Every part of an accepted grant therefore reaches the release queue before
-its release instant or is counted. A part counted in 0x00D has had less than
-its window to be released and sent, so its codewords may be late (0x00C),
-and it is outside the reorder bound above. The comparison is registered in
-the intake, and the count sits with the channel's other counters.
+A grant that passes check 3 can still be planned too late. It waits in the
+grant FIFO behind up to 511 others, each of which takes at least 12 core
+cycles in the capacity engine and planner (about 123 us for a full FIFO),
+and in the capacity engine while its bank is derived. Its parts that reach
+the release queue after their release instant are released at once and are
+not counted by themselves. Such a part has had less than its window to be
+released and sent, and it is outside the reorder bound above.
+
+We do not count these parts, because the count would not single out a short
+lead. The release queue holds 16 parts, so only about 17 parts of a
+channel's frame can be planned ahead of their release instant, and the later
+parts of a busy frame are handed over after it however early the host sends
+their grants. The testbench note gives the counts that showed this.
 
 Flash interface timing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -347,8 +347,9 @@ link order                       a simulation-only check in ``link_scheduler``
                                  has an earlier deadline, or the same deadline
                                  on a lower channel
 refusals                         every GRANT_REFUSED matches the model's reason,
-                                 and the counts of refused table writes and
-                                 register writes match
+                                 every grant that the model refuses is
+                                 refused, and the counts of refused table
+                                 writes and register writes match
 counters                         MAC, queue drop and grant counters equal the
                                  model's, and a flow's committed bytes are
                                  rebuilt, queued or split by one reservation
@@ -393,9 +394,6 @@ segments far ahead               register 0x00E of each channel equals the
                                  or more ahead of a segment of their flow still
                                  under way on another channel, and there are
                                  none unless the case expects misorder
-parts planned late               register 0x00D of each channel is at least
-                                 the model's late parts and at most the
-                                 channel's parts
 TRACE_READs counted              bridge register 0xA003 is at least the pairs
                                  whose first answer carried bytes and at most
                                  the reads sent while another was unanswered
@@ -404,9 +402,8 @@ TRACE_READs counted              bridge register 0xA003 is at least the pairs
 The link keeps the order in which the scheduler picks codewords, so the
 testbench follows each channel's segment from its first packet to its last
 and compares every segment that starts with those still under way, as the
-scheduler does. A core reset clears the channel counters and a link reset
-drops packets, so neither channel count is compared in a case with one. The
-model's late parts are described with the model rules in the case-file note.
+scheduler does. A core reset clears the count and a link reset drops
+packets, so 0x00E is not compared in a case with either.
 
 Table refusals are compared one by one, select, index and reason, in the
 order they come back.
@@ -662,9 +659,9 @@ Case                               Covers
                                    channels 1 to 3, and the far end drops them
 ``flash_grant_lead``               grants sent behind a page program with less
                                    than the 250 us lead, one refused with reason
-                                   3 and a whole frame of 790 short codewords
-                                   planned after its release instant, released
-                                   at once and counted in 0x200D
+                                   3 and counted in 0x300A, and a whole frame of
+                                   790 short codewords planned after its release
+                                   instant and released at once
 ``trace_read_pair``                two TRACE_READs at once with unread chunks in
                                    the ring, the second counted in 0xA003 and
                                    answered after the first
@@ -965,7 +962,7 @@ captured register 51, 48 plan records written"). The change was not kept.
 The host rule cases were written from the interface note before the
 detections existed. On the RTL of commit 3d4fc9c, which has none, the short
 set with the testbench of commit 1624a75 passed only its four damaged cases.
-Every other case failed on registers 0x00D, 0x00E and 0xA003 reading status
+Every other case failed on the new channel and bridge counters reading status
 3 and on nothing else, so no existing case shows a segment far ahead or a
 second TRACE_READ. The link already showed the breaches of
 ``reorder_bound_breach``, 1, 128 and 128 segments on channels 1 to 3, as the
@@ -979,18 +976,11 @@ segment far ahead and no second TRACE_READ either.
 Case                             Counters at the end
 ================================ ==============================================
 ``reorder_bound_breach``         0x300E 1, 0x400E 128, 0x500E 128, 257 segments
-                                 dropped by the far end, 666 parts of each of
-                                 channels 1 to 3 in 0x00D
-``flash_grant_lead``             0x200D 1, channel 1's grant for frame 100
-                                 refused with reason 3
+                                 dropped by the far end
+``flash_grant_lead``             channel 1's grant for frame 100 refused with
+                                 reason 3
 ``trace_read_pair``              0xA003 1
 ================================ ==============================================
-
-The 666 parts are those of each frame past about the 17th of the channel,
-which reach the release queue after their release instant although their
-grants came 20 us or more ahead. A frame of one channel with 24, 64 or 128
-grants of two minislots, sent every 0.5 us from 200 us before its release
-instant, reads 7, 47 and 111 on the same RTL, and one of 8 or 16 reads 0.
 
 We planted one fault per counter, all three in one copy of the RTL of commit
 ef93288, and ran the three cases and ``short_frames`` with the same
@@ -1004,9 +994,6 @@ Fault                                         First failure of the case's own co
 a segment counts from 2,049 ahead             ``reorder_bound_breach``: "channel 1 counted 0
                                               segments 2,048 or more ahead of an unfinished
                                               one, the link showed 1"
-a part counts only when a later frame's       ``flash_grant_lead``: "channel 0 counted 0 parts
-release instant has passed                    that reached the release queue late, expected 1
-                                              to 1"
 0xA003 never counts                           ``trace_read_pair``: "bridge counted 0
                                               TRACE_READs taken while an answer was being
                                               sent, expected 1 to 1"
@@ -1016,6 +1003,33 @@ Without ``expect misorder``, ``reorder_bound_breach`` fails on the far end's
 drops and on "flow 9 sequence 2048 started on channel 1 at 2197.860 us while
 channel 0 was still sending sequence 0". With ``expect misorder`` added,
 ``short_frames`` fails because the link shows no such segment.
+
+The third fault was in a count of parts planned after their release instant
+(channel register 0x00D), which ``flash_grant_lead`` caught in the same way.
+That register was taken out in commit cd406eb, because it did not single out
+a short grant lead. Parts are planned after their release instant under load
+however early their grants come, since only about 17 parts of a channel's
+frame fit the release queue ahead of it. In ``reorder_bound_breach`` it read
+666 on each of channels 1 to 3 with grants 20 us or more ahead, and one frame
+of 24, 64 or 128 two-minislot grants, sent every 0.5 us from 200 us before
+its release instant, read 7, 47 and 111.
+
+With the testbench of commit 9f45bdc on the RTL of commit cd406eb, the short
+set passes 66 of 67 with ``make sim-short`` four cases at a time in 3 min
+5 s, and every damaged case is caught. ``flash_grant_lead`` passes in exact
+mode with 798 packets. On a copy of the same RTL whose intake never refuses
+with reason 3, the case fails on "grant ch1 tag 0x0200 not refused, model
+refuses it with reason 3", on the grant's packets matching no open grant, on
+its ``check`` lines of 0x3009 and 0x300A and on the testbench's grant
+counters.
+
+``short_frames`` fails and stays in the set as a miss. It fails in the same
+way on every commit from 6f37e7b on, in which the bridge counts a command as
+taken ten core cycles after the core accepts it, and passes on the commit
+before. Flow 5 rebuilds 149 of port 1's 150 frames, and channel 1's payloads
+differ from the model's. With port 1's traffic started at 60 us instead of
+20 us the case passes, which points at the default flow write reaching the
+port after the first frame. This was not traced further.
 
 Full-load rate runs
 -------------------
@@ -1448,13 +1462,12 @@ Not covered
 * The order check reads the scheduler's ports, so it cannot see a codeword
   that its segmenter holds back. Its own ticket count restarts with the
   scheduler's reset only.
-* The model knows only the channel pipeline's fastest pace and not how long
-  the derivation of a bank lasts, so register 0x00D is checked against the
-  parts that must be late and against the channel's parts. Only
-  ``flash_grant_lead`` states its count exactly. In the rest of the short set
-  every part is handed over 19 us or more before its release instant at that
-  pace, and a part that a derivation or a full release queue holds past it
-  counts without a check.
+* A part planned after its release instant is counted nowhere, and the
+  model knows only the channel pipeline's fastest pace, not how long the
+  derivation of a bank lasts or how long a full release queue holds the
+  planner. Such a part is therefore checked only through its packets and the
+  late codeword register. A short grant lead is checked only where it ends
+  in a refusal with reason 3 or in a late codeword.
 * A segment 4,096 or more sequence numbers ahead of an unfinished one, which
   the count reads as close and must not count again, is not driven.
 * Register 0xA003 is compared with a range wherever the host sends reads

@@ -208,24 +208,40 @@ of four with no gain and was taken out again.
 - **Bridge sharing rules on the host.** A FLASH command holds the decoder
   for up to 223 us, so the host sends grants at least 250 us before their
   release and at full grant load issues at most one page program or read per
-  0.8 ms. The lead itself is not checked, since the design never sees when
-  the host sent a grant, and the FLASH rate is not checked either. What a
-  short lead leads to is reported: a grant that reaches its channel after its
-  first frame's release instant is refused with reason 3, and a part that
-  reaches the release queue after its release instant is counted (channel
-  register 0x00D). The host keeps one TRACE_READ outstanding. A TRACE_READ
-  that the decoder takes while an earlier TRACE_DATA is still being sent is
-  counted (register 0xA003) and still answered. One sent early but reached
-  after the earlier answer has left holds nothing up and is not counted.
+  0.8 ms. The host also keeps one TRACE_READ outstanding. What the design
+  detects of each rule:
+  - The grant lead itself is not checked, since the design never sees when
+    the host sent a grant or how long it waited in the bridge chip. What a
+    short lead leads to is reported. A grant that reaches its channel after
+    its first frame's release instant is refused with reason 3
+    (GRANT_REFUSED, counted in the channel's refused count 0x00A), and a
+    codeword that still leaves late is counted in the channel's late
+    codeword register 0x00C. A grant that passes check 3 yet whose parts are
+    planned after their release instant is released at once and is not
+    counted by itself. A count of such parts (0x00D) was taken out in
+    commit cd406eb, because under load the later parts of a busy frame are
+    planned after their release instant however early the host sends them.
+  - The FLASH rate is not checked. Its breach shows only as a short grant
+    lead, with the outcomes above.
+  - A TRACE_READ that the decoder takes while an earlier TRACE_DATA is
+    still being sent is counted (register 0xA003) and still answered. One
+    sent early but reached after the earlier answer has left holds nothing
+    up and is not counted.
+
   The unit testbenches of the link scheduler and the host bridge check 0x00E
   and 0xA003 against their own models. In every top-level case the testbench
-  compares 0x00E with the segments that the link shows starting 2,048 or
-  more ahead of an unfinished one, unless a core or link reset ran, 0xA003
-  with the TRACE_READs that the host sent with another outstanding, and
-  0x00D only with a lower bound, the parts that the model finds late at the
-  channel pipeline's fastest pace, unless a core reset ran.
+  compares every GRANT_REFUSED with the model's reason, 0xA003 with the
+  TRACE_READs that the host sent with another outstanding and, unless a core
+  or link reset ran, 0x00E with the segments that the link shows starting
+  2,048 or more ahead of an unfinished one and 0x00C with 0.
   `reorder_bound_breach`, `flash_grant_lead` and `trace_read_pair` each break
   one rule and state the counts they expect.
+- **`short_frames` fails since commit 6f37e7b.** With the bridge counting
+  a command as taken ten core cycles after the core accepts it, flow 5
+  rebuilds 149 of port 1's 150 frames and channel 1's payloads differ from
+  the model's. The case passes on the commit before, and with port 1's
+  traffic started at 60 us instead of 20 us. The short set passes 66 of 67
+  on the RTL of commit cd406eb (`doc/testbench.rst`).
 - **Trace checks still open.** Every chunk that the SDRAM controller writes
   is now checked against the model in every case that captures, so the rate
   runs no longer rest on the loss counter, although DR-10 reads back only
