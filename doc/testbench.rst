@@ -1023,13 +1023,14 @@ refuses it with reason 3", on the grant's packets matching no open grant, on
 its ``check`` lines of 0x3009 and 0x300A and on the testbench's grant
 counters.
 
-``short_frames`` fails and stays in the set as a miss. It fails in the same
-way on every commit from 6f37e7b on, in which the bridge counts a command as
-taken ten core cycles after the core accepts it, and passes on the commit
-before. Flow 5 rebuilds 149 of port 1's 150 frames, and channel 1's payloads
-differ from the model's. With port 1's traffic started at 60 us instead of
-20 us the case passes, which points at the default flow write reaching the
-port after the first frame. This was not traced further.
+``short_frames`` failed on every commit from 6f37e7b on, in which the bridge
+counts a command as taken ten core cycles after the core accepts it, and
+passed on the commit before. Flow 5 rebuilt 149 of port 1's 150 frames. The
+case's setup writes now land about 21 us in, and its traffic started at
+20 us, so port 1's first frame arrived before the default flow write and went
+to the old default flow, as the interface says it must. On the RTL of commit
+cd406eb the case fails with its traffic at 20 us and passes at 22, 25 and
+30 us. Its traffic now starts at 30 us.
 
 Full-load rate runs
 -------------------

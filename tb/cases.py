@@ -126,8 +126,10 @@ def short_frames():
     channels = [Channel(0), Channel(1, start=330)]
     lines = setup(channels, [13])
     lines += ["default_flow 1 5", "", "# TRAFFIC",
-              "traffic 0 length 64 vlan 3 count 150 seed 11 at 20",
-              "traffic 1 length 64 count 150 seed 12 at 20",
+              "# The setup writes land about 21 us in, and a frame that arrives",
+              "# before the default flow write goes to the old default flow.",
+              "traffic 0 length 64 vlan 3 count 150 seed 11 at 30",
+              "traffic 1 length 64 count 150 seed 12 at 30",
               "", "# GRANTS"]
     for channel, flow in zip(channels, (3, 5)):
         grants = Grants(channel, lines)

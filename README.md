@@ -236,12 +236,6 @@ of four with no gain and was taken out again.
   2,048 or more ahead of an unfinished one and 0x00C with 0.
   `reorder_bound_breach`, `flash_grant_lead` and `trace_read_pair` each break
   one rule and state the counts they expect.
-- **`short_frames` fails since commit 6f37e7b.** With the bridge counting
-  a command as taken ten core cycles after the core accepts it, flow 5
-  rebuilds 149 of port 1's 150 frames and channel 1's payloads differ from
-  the model's. The case passes on the commit before, and with port 1's
-  traffic started at 60 us instead of 20 us. The short set passes 66 of 67
-  on the RTL of commit cd406eb (`doc/testbench.rst`).
 - **Trace checks still open.** Every chunk that the SDRAM controller writes
   is now checked against the model in every case that captures, so the rate
   runs no longer rest on the loss counter, although DR-10 reads back only
