@@ -1105,16 +1105,34 @@ it, and its two inputs are checked in place of the pin.
 
 The testbench (``tests/four_state/four_state.sv``) drives the 25 MHz
 oscillator, holds the reset button for 2 us, runs both receive clocks from time
-0 (port 1 125 ppm fast) and the bridge's 60 MHz clock. The bridge chip has
-nothing to send and room for every byte, and drives the data bus only while
-OE# is low. MDIO has its pull-up, and the SDRAM and the flash never drive. No
-register is written, so the trace stays off and the SDRAM controller only
-initializes and refreshes. Reset has ended when every domain is out of reset,
-the state in which register 0x0002 reads 0, which the receive and bridge
-clocks' 1 ms of presence reach at 1,002.076 us. From then on every change of a
-checked output is checked 1 ps later for 60 us, and from 5 us after reset
-each port receives four good frames (64 to 364 bytes on port 0, 1,518 to 618
-bytes on port 1). The run fails unless both MACs commit all four.
+0 (port 1 125 ppm fast) and the bridge's 60 MHz clock. MDIO has its pull-up,
+and the SDRAM and the flash never drive. Reset has ended when every domain is
+out of reset, the state in which register 0x0002 reads 0, which the receive
+and bridge clocks' 1 ms of presence reach at 1,002.076 us. From then on every
+change of a checked output is checked 1 ps later for 60 us, and from 5 us
+after reset each port receives four good frames (64 to 364 bytes on port 0,
+1,518 to 618 bytes on port 1). The run fails unless both MACs commit all four.
+
+The bridge chip is a small model in the testbench, in synchronous 245 FIFO
+mode as in the top-level testbench. It takes RD#, OE#, WR# and the data bus
+as they stand at each CLKOUT rise, changes RXF# and its data 5 ns later,
+drives the bus only while OE# is low and always has room for a byte. At the
+same instant as the frames, the host sends four commands, and the bytes that
+come back must be exactly these, with no bit unknown and none more:
+
+================================================ ================================
+Command                                          Response
+================================================ ================================
+REG_READ 0x0000 (identity, control domain)       REG_READ_DATA, status 0,
+                                                 0x0FD3A001
+REG_WRITE 0x1100 (flow 0 block limit, core) 1000 REG_WRITE_ACK, status 0
+REG_READ 0x1100                                  REG_READ_DATA, status 0, 1000
+GRANT on channel 0, tag 0x1234                   GRANT_REFUSED, reason 1
+================================================ ================================
+
+Channel 0 is not enabled, so the grant passes the bridge and the core's
+grant intake and is refused there. No other register is written, so the
+trace stays off and the SDRAM controller only initializes and refreshes.
 
 =========================================== ===================================
 Outputs                                     Checked
@@ -1143,23 +1161,29 @@ flash clock at USRMCLK                      X or Z on USRMCLKTS, and on
 No output port is left out. The data lines are checked only while their
 enables are on, and the two bidirectional buses for X alone.
 
-On commit 7ac11c3 the run passes in 5 min 26 s, 15,001 checks from 1,002.076
-to 1,062.076 us with no unknown output. To see the check fail, we removed the
-reset of ``reset_hold`` in a copy of ``mdio_master``, a register that sets the
-PHY reset pins. The run failed with ``unknown: phy0_reset_n, phy1_reset_n at
-1002.076 us`` and every one of its 15,001 checks finding an unknown output. A
-missing tool, a failed elaboration or compile, a run without a result line or
-one past 3,600 s fails as well.
+To see the check fail, we removed the reset of ``reset_hold`` in a copy of
+``mdio_master``, a register that sets the PHY reset pins. The run failed with
+``unknown: phy0_reset_n, phy1_reset_n at 1002.076 us`` and every one of its
+15,001 checks finding an unknown output. The host's checks failed on two
+planted inputs. With the low nibble of the block limit's last data byte
+unknown on the bus, the X went through the register and came back in the
+read-back (``host: response byte 19 is ex, expected e8``), and the bridge
+drove it onto ``usb_data``. With RXF# left floating, which passed before
+the host traffic was added, the bridge read nothing and the run failed on
+``host: 0 response bytes, expected 25``. A missing tool, a failed
+elaboration or compile, a run without a result line or one past 3,600 s
+fails as well. The results are in the run record of the four-state run.
 
 The run leaves out:
 
 * outputs before reset has ended,
-* X on inputs. With RXF# left floating the run still passed, because the
-  processes that yosys writes, like the RTL, take the else branch of an ``if``
-  on X. The run therefore shows registers without a reset, not how X on a pin
-  spreads,
-* the host, grants, the trace, SDRAM reads, PAUSE, MDIO transfers, the flash
-  and every reset after power-up, none of which the run drives,
+* X on the other inputs. The processes that yosys writes, like the RTL, take
+  the else branch of an ``if`` on X, so an unknown control input shows only
+  where it changes what the run checks, as the floating RXF# does through
+  the missing responses,
+* the trace, SDRAM reads, PAUSE, MDIO transfers, the flash, accepted grants
+  and their codewords and every reset after power-up, none of which the run
+  drives,
 * the simulation-only assertions, which the elaboration drops.
 
 Icarus's ``$isunknown`` reports a concatenation of known bits as unknown, so

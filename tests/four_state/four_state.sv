@@ -19,15 +19,15 @@ module four_state;
   initial #2us reset_button_n = 1'b1;
 
   // BOARD
-  // The bridge chip has nothing to send and room for every byte, and drives
-  // the data bus only while OE# is low. MDIO has its pull-up. The SDRAM and
-  // the flash never drive, because nothing is read from them.
+  // MDIO has its pull-up. The SDRAM and the flash never drive, because
+  // nothing is read from them.
   logic        rgmii0_rxc, rgmii0_rx_ctl, rgmii1_rxc, rgmii1_rx_ctl;
   logic [3:0]  rgmii0_rxd, rgmii1_rxd;
   wire         rgmii0_txc, rgmii0_tx_ctl, rgmii1_txc, rgmii1_tx_ctl;
   wire  [3:0]  rgmii0_txd, rgmii1_txd;
   wire         phy_mdc, phy_mdio, phy0_reset_n, phy1_reset_n;
   wire  [7:0]  usb_data;
+  logic        usb_rxf_n, usb_txe_n;
   wire         usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
   wire         lvds_clk;
   wire  [5:0]  lvds_data;
@@ -39,7 +39,6 @@ module four_state;
   wire         flash_cs_n, flash_mosi;
   wire  [3:0]  led;
 
-  assign usb_data = usb_oe_n ? 8'bz : 8'h00;
   pullup (phy_mdio);
 
   top dut (
@@ -47,7 +46,7 @@ module four_state;
     .rgmii0_rxc, .rgmii0_rx_ctl, .rgmii0_rxd, .rgmii0_txc, .rgmii0_tx_ctl, .rgmii0_txd,
     .rgmii1_rxc, .rgmii1_rx_ctl, .rgmii1_rxd, .rgmii1_txc, .rgmii1_tx_ctl, .rgmii1_txd,
     .phy_mdc, .phy_mdio, .phy0_reset_n, .phy1_reset_n,
-    .usb_clkout, .usb_data, .usb_rxf_n(1'b1), .usb_txe_n(1'b0),
+    .usb_clkout, .usb_data, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .lvds_clk, .lvds_data,
     .sdram_dq, .sdram_dqm, .sdram_a, .sdram_ba, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n,
@@ -101,6 +100,90 @@ module four_state;
       run_port(1, 7999);
     join_none
   end
+
+  // BRIDGE CHIP
+  // Synchronous 245 FIFO mode. The chip takes RD#, OE#, WR# and the bus as
+  // they stand at each CLKOUT rise and changes its outputs 5 ns later. It
+  // drives the bus only while OE# is low and always has room for a byte.
+  localparam realtime CHIP_DELAY = 5ns;
+
+  logic [7:0] host_bytes [0:63];
+  logic [7:0] device_bytes [0:63];
+  logic [7:0] chip_data = 8'h00;
+  int         host_head = 0;
+  int         host_tail = 0;
+  int         device_count = 0;
+
+  assign usb_data = usb_oe_n ? 8'bz : chip_data;
+
+  initial begin
+    usb_rxf_n = 1'b1;
+    usb_txe_n = 1'b0;
+  end
+
+  always @(posedge usb_clkout) begin
+    if (!usb_rxf_n && !usb_rd_n && !usb_oe_n)
+      host_head++;
+    if (!usb_txe_n && !usb_wr_n) begin
+      if (device_count < 64)
+        device_bytes[device_count] = usb_data;
+      device_count++;
+    end
+    #(CHIP_DELAY);
+    usb_rxf_n = host_head == host_tail;
+    chip_data = host_head == host_tail ? 8'h00 : host_bytes[host_head];
+  end
+
+  task automatic host_send(input logic [7:0] value);
+    host_bytes[host_tail] = value;
+    host_tail++;
+  endtask
+
+  // HOST TRAFFIC
+  // The identity read and the flow 0 block limit's write and read-back cross
+  // into the control and core domains. The grant names channel 0, which is
+  // not enabled, so the core must refuse it with reason 1.
+  localparam logic [31:0] IDENTITY    = 32'h0FD3_A001;
+  localparam logic [31:0] BLOCK_LIMIT = 32'd1000;
+  localparam logic [63:0] GRANT       = {2'd0, 6'd0, 4'd5, 8'd0, 12'd1, 16'd0, 16'h1234};
+  localparam int          RESPONSES   = 8 + 4 + 8 + 5;
+
+  logic [7:0] expected_bytes [0:RESPONSES - 1];
+
+  task automatic host_command(input logic [71:0] command, input int length);
+    for (int i = length - 1; i >= 0; i--)
+      host_send(command[8 * i +: 8]);
+  endtask
+
+  task automatic host_traffic();
+    logic [8 * RESPONSES - 1:0] expected;
+    host_command({8'h21, 16'h0000}, 3);
+    host_command({8'h20, 16'h1100, BLOCK_LIMIT}, 7);
+    host_command({8'h21, 16'h1100}, 3);
+    host_command({8'h10, GRANT}, 9);
+
+    expected = {8'hA1, 16'h0000, 8'd0, IDENTITY,
+                8'hA0, 16'h1100, 8'd0,
+                8'hA1, 16'h1100, 8'd0, BLOCK_LIMIT,
+                8'hB1, 8'd0, GRANT[15:0], 8'd1};
+    for (int i = 0; i < RESPONSES; i++)
+      expected_bytes[i] = expected[8 * (RESPONSES - 1 - i) +: 8];
+  endtask
+
+  // Every response byte must be known and as expected, and nothing more may come.
+  function automatic int response_errors();
+    int errors = 0;
+    if (device_count != RESPONSES) begin
+      $display("host: %0d response bytes, expected %0d", device_count, RESPONSES);
+      errors++;
+    end
+    for (int i = 0; i < RESPONSES && i < device_count; i++)
+      if (device_bytes[i] !== expected_bytes[i]) begin
+        $display("host: response byte %0d is %h, expected %h", i, device_bytes[i], expected_bytes[i]);
+        errors++;
+      end
+    return errors;
+  endfunction
 
   // FRAMES
   // Preamble, SFD, DA 02:00:00:00:00:01, SA 02:00:00:00:00:02, EtherType
@@ -224,6 +307,7 @@ module four_state;
     $display("reset ended at %0.3f us", reset_end / 1us);
 
     #(TRAFFIC);
+    host_traffic();
     for (int f = 0; f < FRAMES; f++) begin
       send_frame(0, 64 + 100 * f, f);
       send_frame(1, 1518 - 300 * f, 16 + f);
@@ -235,9 +319,13 @@ module four_state;
                dut.\mac0.committed , dut.\mac1.committed , FRAMES);
       $finish;
     end
+    if (response_errors() != 0) begin
+      $display("FAIL four_state: the bridge's responses differ from those expected");
+      $finish;
+    end
     if (unknown == 0)
-      $display("PASS four_state: no unknown output from %0.3f to %0.3f us, %0d checks, %0d frames per port",
-               reset_end / 1us, $realtime / 1us, checks, FRAMES);
+      $display("PASS four_state: no unknown output from %0.3f to %0.3f us, %0d checks, %0d frames per port, %0d host response bytes",
+               reset_end / 1us, $realtime / 1us, checks, FRAMES, RESPONSES);
     else
       $display("FAIL four_state: %0d of %0d checks found an unknown output from %0.3f to %0.3f us",
                unknown, checks, reset_end / 1us, $realtime / 1us);
