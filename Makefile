@@ -19,7 +19,7 @@ export TMPDIR := /tmp
 
 .PHONY: test checks heavy model-test docs pins lint lint-core lint-asic lint-top unit sim-short \
         sim-long rate-drift rate coverage synth pack pnr seeds asic-synth ooc model faults clean fallback \
-        flash-image netlist-smoke four-state
+        flash-image netlist-smoke four-state release
 
 # CI SET
 # Quick checks first, then the long stages side by side.
@@ -83,9 +83,10 @@ pack: synth
 pnr: synth
 	$(STAGE) pnr-$(SEED) "$(BUILD)/synth/top.json $(LPF) scripts/pnr.sh scripts/regions.py" scripts/pnr.sh $(BUILD) $(SEED)
 
-# Committed seed and three others, side by side
+# Committed seed and three others, side by side. A seed that misses timing
+# does not stop the others.
 seeds: synth
-	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+	$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
@@ -166,12 +167,27 @@ flash-image: fallback
 	head -c 64 /dev/zero | dd of=$(BUILD)/flash/damaged.img bs=1 seek=$$(($(GOLDEN_ADDR) + 256)) conv=notrunc status=none
 	! python3 scripts/flash_layout.py $(BUILD)/flash/damaged.img $(BUILD)/flash/main.bit $(BUILD)/flash/fallback.bit
 
+# RELEASE
+# Every run above from an empty build folder and a clean checkout, with the
+# summary in runs/release-<commit>.md. WAIVE names a clock that the README
+# lists as not met, FORCE=1 accepts local changes, DRY_RUN=1 prints the steps.
+release:
+	SEED=$(SEED) JOBS=$(JOBS) WAIVE=$(WAIVE) FORCE=$(FORCE) DRY_RUN=$(DRY_RUN) STEPS="$(STEPS)" scripts/release.sh
+
+# The summary writer on stub outputs, in CI with the quick checks
+.PHONY: release-test
+checks: release-test
+
+release-test:
+	python3 scripts/test_release_summary.py
+
 # UNIT TIMING
 ooc:
 	scripts/ooc_all.sh $(BUILD)/ooc $(SEED)
 
 # MURPHI MODELS
 model:
+	@command -v rumur > /dev/null || { echo "model: rumur not found, install the Debian package rumur"; exit 1; }
 	$(MAKE) -C model/murphi model BUILD=$(abspath $(BUILD))/murphi
 
 # TIMING AND ORDER CHECKS

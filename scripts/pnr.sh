@@ -23,13 +23,18 @@ grep "^region " "$out/stdout.log" || { echo "pnr seed $seed: no region report, n
 # figures are printed first and the status is returned afterwards.
 [ -f "$out/report.json" ] || { echo "pnr seed $seed: no report, nextpnr exit $status"; exit 1; }
 python3 scripts/timing.py "$out/report.json" --log="$out/nextpnr.log" || exit 1
+
+# A failed delay check is reported and the other checks still run, so every
+# seed leaves its complete set of results.
+checks=0
 python3 scripts/crossing_delays.py "$out/top.sdf" > "$out/crossings.txt" \
-  || { cat "$out/crossings.txt"; echo "pnr seed $seed: crossing delays failed"; exit 1; }
+  || { cat "$out/crossings.txt"; echo "pnr seed $seed: crossing delays failed"; checks=1; }
 tail -1 "$out/crossings.txt"
 python3 scripts/routed_margins.py "$out/top.sdf" "$out/routed.json" > "$out/margins.txt" \
-  || { grep FAIL "$out/margins.txt"; tail -1 "$out/margins.txt"; echo "pnr seed $seed: routed margins failed"; exit 1; }
+  || { grep FAIL "$out/margins.txt"; echo "pnr seed $seed: routed margins failed"; checks=1; }
 tail -1 "$out/margins.txt"
 python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || exit 1
 grep -A1 "Critical path report" "$out/nextpnr.log" > /dev/null || { echo "pnr seed $seed: no critical path section"; exit 1; }
 echo "pnr seed $seed: nextpnr exit $status"
+[ $checks -eq 0 ] || exit 1
 exit $status

@@ -51,7 +51,9 @@ short: binary
 long: binary
 	BUILD=$(BUILD) ./run.sh --list long.list
 
-# Line coverage of the design's RTL over the short set.
+# Line coverage of the design's RTL over the short set, at least COVERAGE_BAR percent.
+COVERAGE_BAR ?= 90
+
 coverage:
 	$(MAKE) COVERAGE=1 binary
 	rm -f $(BUILD)/coverage/*.dat
@@ -59,7 +61,9 @@ coverage:
 	verilator_coverage --write-info $(BUILD)/coverage/merged.info $(BUILD)/coverage/*.dat
 	awk -F'[:,]' '/^SF:/ { keep = index($$2, "/rtl/") > 0 } \
 	  keep && /^DA:/ { lines++; if ($$3 > 0) hit++ } \
-	  END { printf "RTL line coverage %d of %d, %.1f%%\n", hit, lines, 100 * hit / lines }' \
+	  END { if (!lines) { print "no RTL lines in the coverage data"; exit 1 } \
+	        printf "RTL line coverage %d of %d, %.1f%%, bar $(COVERAGE_BAR)%%\n", hit, lines, 100 * hit / lines; \
+	        if (100 * hit < $(COVERAGE_BAR) * lines) { print "coverage below the bar"; exit 1 } }' \
 	  $(BUILD)/coverage/merged.info
 
 clean:

@@ -30,8 +30,8 @@ The test command, which CI runs, is
     make test
 
 It checks the documents and the pin plan, runs the reference model's unit
-tests, the tests of the timing parser and of the routed margin check, and the
-hold probe, lints the core in the FPGA and ASIC builds and the whole top
+tests, the tests of the timing parser, of the routed margin check and of the release
+summary writer, and the hold probe, lints the core in the FPGA and ASIC builds and the whole top
 level, runs fifteen unit testbenches
 and the short top-level set in Verilator against the reference model,
 synthesizes and packs the whole design and the fallback image, synthesizes
@@ -50,9 +50,41 @@ the core generically with the ASIC wrappers, and plants the faults of
 | `make flash-image SEED=n` | both bitstreams and the combined flash image, with its layout check |
 | `make order-fault` | the earliest-deadline-first check against a planted fault |
 | `make netlist-smoke` | `short_frames` of the top-level testbench on the synthesized netlist |
-| `make four-state` | the whole RTL in Icarus with X kept, no control output unknown after reset |
+| `make four-state` | the whole RTL in Icarus with X kept and host traffic through the bridge, no control output unknown after reset |
+| `make release` | every run that a release needs, from an empty build folder, with its summary |
 
 `build/` holds every output and can be a link to a cache folder.
+
+## Release
+
+A release needs the full-size runs from a clean checkout. `make release`
+(`scripts/release.sh`) empties the build folder and runs, in this order:
+`make test`, `make seeds`, `make rate`, `make rate-drift`, `make sim-long`,
+`make coverage` (at least 90% of the RTL lines), `make netlist-smoke`,
+`make four-state`, `make model` and `make flash-image` on the committed
+seed. It stops at the first step that fails. The four seeds are placed and
+routed side by side, and a seed that misses timing does not stop the others.
+The seeds pass when every clock meets and no routed margin fails on the
+committed seed and on at least one of the other three.
+
+`scripts/release_summary.py` then writes `runs/release-<commit>.md` with each
+step's result, wall time and key figures: the Fmax of every clock on every
+seed, the worst routed margins, the utilization, the rate run verdicts, the
+long set's counts, the coverage, the netlist smoke and four-state results,
+the Murphi state counts and times and the flash layout check. The step logs
+stay in `build/release/`, and so do the rate run records, because the
+release must leave the checkout as it found it. The writer fails on a step
+output that it cannot parse, and `make release-test` tries it on stub
+outputs, among them a damaged copy of each.
+
+A checkout with local changes is refused unless `FORCE=1` is given, and the
+summary then names the commit "plus local changes". A clock that the known
+issues below list as missed fails the release unless it is waived by name,
+as in `make release WAIVE=eth_clk`, which also passes over that clock's
+routed margin failures. The summary then states the miss with its figures.
+Every other failure stops the release. `DRY_RUN=1` prints the commands, and
+`STEPS="test four-state"` runs a subset, whose summary goes to
+`build/release/summary.md` because it is no release.
 
 ## Status
 
