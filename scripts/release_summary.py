@@ -144,13 +144,27 @@ def last(pattern, text, what):
     return found[-1]
 
 
+# The command line that each count follows in the output of make test
+TEST_COUNTS = {"scripts/check_docs.py": "documents", "make -C model test": "reference model unit tests",
+               "tests/unit/run.sh": "unit testbenches", "run.sh --list short.list": "short set",
+               "scripts/faults.py run": "planted faults"}
+
+
 def parse_test(text):
-    counts = COUNT.findall(text)
-    if len(counts) < 3:
-        raise Unparsed(f"{len(counts)} 'passed, failed' lines, expected those of the unit, short and fault runs")
-    if any(int(failed) for _, failed in counts):
-        raise Unparsed("a 'passed, failed' line counts failures")
-    return [f"{passed} passed, {failed} failed" for passed, failed in counts]
+    counts, label = {}, None
+    for line in text.splitlines():
+        label = next((name for marker, name in TEST_COUNTS.items() if marker in line), label)
+        count = COUNT.match(line)
+        if count:
+            if label is None or label in counts:
+                raise Unparsed(f"count '{line}' follows no test command of its own")
+            counts[label] = (int(count.group(1)), int(count.group(2)))
+    for needed in ("unit testbenches", "short set", "planted faults"):
+        if needed not in counts:
+            raise Unparsed(f"no count for the {needed}")
+    if any(failed for _, failed in counts.values()):
+        raise Unparsed("a count has failures")
+    return [f"{label}: {passed} passed, {failed} failed" for label, (passed, failed) in counts.items()]
 
 
 def parse_rate(text, build):

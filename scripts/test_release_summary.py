@@ -17,7 +17,11 @@ CELLS = {"TRELLIS_COMB": (59802, 83640), "TRELLIS_FF": (35914, 83640), "DP16KD":
 # STUB STEP OUTPUTS
 # The last lines of each step, as its tools print them.
 LOGS = {
-    "test": "15 passed, 0 failed\n63 passed, 0 failed\nfaults: 400 s, logs in build/faults\n11 passed, 0 failed\n",
+    "test": "python3 scripts/check_docs.py doc/*.rst\n7 passed, 0 failed\nBUILD=build/unit tests/unit/run.sh\n"
+            "wrap: pass, 4 passed, 0 failed, 22 s\n15 passed, 0 failed\n"
+            "BUILD=build/tb ./run.sh --list short.list\n63 passed, 0 failed\n"
+            "python3 scripts/faults.py run --build build/faults\nfaults: 400 s, logs in build/faults\n"
+            "11 passed, 0 failed\n",
     "seeds": "make seeds exit 2\n",
     "rate": "".join(f"PASS {name}: all checks\n" for name in ("dr6-50k", "dr4"))
             + "PASS overload: as expected\n3 passed, 0 failed\n",
@@ -118,7 +122,7 @@ with tempfile.TemporaryDirectory() as scratch:
     expect("summary written", result.returncode == 0, result.stderr)
     for figure in ("| eth_clk | 125.0 | 101.2, missed | 103.1, missed | 112.6, missed | 103.9, missed |",
                    "with eth_clk waived as missed", "96.2% (4983 of 5179 lines)", "12 passed, 0 failed",
-                   "messages: 19,996,990 states", "2 planted faults caught", "PASS four_state: no unknown",
+                   "messages: 19,996,990 states", "short set: 63 passed, 0 failed", "2 planted faults caught", "PASS four_state: no unknown",
                    "matches the layout", "| dr4 | PASS all checks | PASS dr4: 1 ms |", "| TRELLIS_COMB | 59,802 |",
                    "reset recovery -0.400", "release bar (seed 3 and one other, waiving eth_clk): met"):
         expect("summary figure", figure in text, figure)
@@ -138,6 +142,7 @@ with tempfile.TemporaryDirectory() as scratch:
         "four-state without result": ("release/four-state.log", lambda text: text.splitlines()[0] + "\n"),
         "flash without verdict": ("release/flash-image.log", lambda text: text.replace("matches", "has")),
         "test with a failure": ("release/test.log", lambda text: text.replace("63 passed, 0", "62 passed, 1")),
+        "test without the short set": ("release/test.log", lambda text: text.replace("--list short.list", "")),
         "step table line cut": ("release/steps.tsv", lambda text: text.replace("\tmake model", "")),
     }
     for name, (path, damage) in damages.items():
