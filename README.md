@@ -102,9 +102,9 @@ is 3 (`SEED` in the `Makefile`).
 | Unit testbenches | 15 passed, 0 failed | `make unit`, final RTL (CI on commit 6447ff3) |
 | Top-level testbench, short set (CI) | 63 passed, 0 failed, four of them damaged cases that must be caught | `make sim-short`, final RTL (CI on commit 6447ff3) |
 | Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 6447ff3 |
-| RTL line coverage of the short set | 96.2% (4,983 of 5,179 lines) | `make coverage`, on commit 6447ff3 |
+| RTL line coverage of the short set | 96.2% (4,983 of 5,179 lines), bar 90% | `make coverage`, on commit 6447ff3 and through `make release` on commit 281eaae |
 | Netlist smoke test | `short_frames` passes on the synthesized netlist of the whole design as on the RTL (1.804 ms, 36 packets, 130.664 us to spare at the pins) | `make netlist-smoke`, `runs/netlist-smoke.md`, final RTL |
-| Four-state run of the whole RTL in Icarus | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,002 checks | `make four-state`, `runs/four-state.md`, final RTL |
+| Four-state run of the whole RTL in Icarus, with host traffic through the bridge | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,076 checks, a register write and read-back and a refused grant answered exactly (25 bytes) | `make four-state`, `runs/four-state.md`, final RTL (commit 281eaae) |
 | Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, final RTL (CI on commit 6447ff3) |
 | Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-10 (75-byte mean parts), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost, no scoreboard failure; the overload run fails as it must | `make rate`, `runs/rate-*.md`, final RTL (commit 6447ff3) |
 | Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; every cyclic prefix timed alone | `make rate-drift`, `runs/rate-dr9.md`, final RTL (commit 6447ff3) |
@@ -251,11 +251,15 @@ of four with no gain and was taken out again.
   assumes 128 Mbit), and the fallback with a real bridge chip.
 - **The netlist and four-state checks are narrow.** The netlist smoke test
   runs one case with zero delays and two-state values. The four-state run
-  drives no host traffic and checks nothing before reset has ended, and
-  because the RTL's processes take the else branch of an `if` on X, it shows
-  registers without a reset rather than X arriving at a pin (a floating RXF#
-  still passes). The top-level testbench document describes both in its
-  sections Netlist smoke test and Four-state run.
+  sends the host's commands only as far as a register write and read-back
+  and a refused grant, and checks nothing before reset has ended. Because
+  the RTL's processes take the else branch of an `if` on X, X on a control
+  pin shows only where it changes what the run checks (a floating RXF# now
+  fails through the missing responses). The top-level testbench document
+  describes both in its sections Netlist smoke test and Four-state run.
+- **No release has been run.** `make release` was tried on its cheap steps
+  only, and its place and route and rate run steps only on stub outputs
+  (`runs/release-trial.md`).
 - **Repeated code not mended:** the near-identical input and output register
   models in `tb/primitives`, and the SDRAM model self-test's repeated timing
   cases.

@@ -50,3 +50,35 @@ that the run on the RTL of commit 92f14cc passed (4 min 42 s of Icarus):
 
     reset ended at 1002.076 us
     PASS four_state: no unknown output from 1002.076 to 1062.076 us, 15002 checks, 4 frames per port (282 s)
+
+## Host traffic through the bridge
+
+The testbench now has its own bridge chip in synchronous 245 FIFO mode.
+At the same instant as the frames, 5 us after reset, the host reads the
+identity, writes 1000 to flow 0's block limit (0x1100) and reads it back,
+and sends a grant on channel 0, which is not enabled. Every response byte
+must be known and as expected. The run on commit 281eaae, made by
+`make release STEPS="test coverage four-state model"`, passed in 5 min 15 s
+for the target, 283 s of it in Icarus:
+
+    reset ended at 1002.076 us
+    PASS four_state: no unknown output from 1002.076 to 1062.076 us, 15076 checks, 4 frames per port, 25 host response bytes (283 s)
+
+The host's checks were seen to fail on two inputs, each planted in a copy of
+the testbench of commit e53d6e5 and run on the same elaborated RTL:
+
+| Run | Result |
+|---|---|
+| RTL and testbench as committed (commit 281eaae) | pass, 15,076 checks, 25 response bytes as expected |
+| low nibble of the block limit's last data byte unknown on the bus | fail, `host: response byte 19 is ex, expected e8` |
+| RXF# left floating | fail, `host: 0 response bytes, expected 25` |
+
+In the first, the X went through the register and the crossing into the
+core and came back in the read-back, and `usb_data` was reported unknown
+from 1007.290 us, both while the chip drove it and while the bridge sent the
+read-back. The floating RXF#, which passed before the host traffic was added,
+now fails, because the bridge never reads the commands.
+
+Not checked here: accepted grants and their codewords, table writes,
+TRACE_READ, FLASH and a usb reset, and X on any input that does not change
+what the run checks.
