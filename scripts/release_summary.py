@@ -224,9 +224,13 @@ def parse_model(text):
     return figures
 
 
+# The target checks the image and then a damaged copy, which must fail, so
+# only the lines between the first check's command and its verdict count.
 def parse_flash(text):
-    places = re.findall(r"^(?:\S.{13} at 0x[0-9a-f]+: .*|jump command   at .*)$", text, re.M)
     verdict = last(r"^flash_layout: \S+ matches the layout$", text, "layout verdict")
+    checked = text[:text.index(verdict)]
+    checked = checked[checked.rfind("scripts/flash_layout.py"):]
+    places = re.findall(r"^(?:\S.{13} at 0x[0-9a-f]+: .*|jump command   at .*)$", checked, re.M)
     if not places:
         raise Unparsed("no image lines from the layout check")
     return places + [verdict]

@@ -36,10 +36,14 @@ LOGS = {
              "\t3768038 states, 9725307 rules fired in 78s.\nflow_queue: exit 0 after 78 s\n"
              "messages_fault1: caught after 12 states, 30 rules fired in 0s. Invariant failed\n"
              "flow_queue_fault1: caught after 99 states, 300 rules fired in 1s. Invariant failed\n",
-    "flash-image": "main image     at 0x000000: 1000 bytes, 0 rewritten, next 0x000400\n"
-                   "golden image   at 0x300000: 500 bytes, 1 rewritten, next 0x300200\n"
+    "flash-image": "python3 scripts/flash_layout.py build/flash/flash.img build/flash/main.bit\n"
+                   "main           at 0x000000: 1000 bytes, 0 rewritten, next 0x300000\n"
+                   "fallback       at 0x300000: 500 bytes, 1 rewritten, next 0x600000\n"
                    "jump command   at 0x7fff00: golden image at 0x300000\n"
-                   "flash_layout: build/flash/flash.img matches the layout\n",
+                   "flash_layout: build/flash/flash.img matches the layout\n"
+                   "! python3 scripts/flash_layout.py build/flash/damaged.img build/flash/main.bit\n"
+                   "main           at 0x000000: 1000 bytes, 0 rewritten, next 0x300000\n"
+                   "flash_layout: fallback: no sync word\n",
 }
 
 
@@ -123,7 +127,7 @@ with tempfile.TemporaryDirectory() as scratch:
     for figure in ("| eth_clk | 125.0 | 101.2, missed | 103.1, missed | 112.6, missed | 103.9, missed |",
                    "with eth_clk waived as missed", "96.2% (4983 of 5179 lines)", "12 passed, 0 failed",
                    "messages: 19,996,990 states", "short set: 63 passed, 0 failed", "2 planted faults caught", "PASS four_state: no unknown",
-                   "matches the layout", "| dr4 | PASS all checks | PASS dr4: 1 ms |", "| TRELLIS_COMB | 59,802 |",
+                   "matches the layout", "fallback       at 0x300000", "| dr4 | PASS all checks | PASS dr4: 1 ms |", "| TRELLIS_COMB | 59,802 |",
                    "reset recovery -0.400", "release bar (seed 3 and one other, waiving eth_clk): met"):
         expect("summary figure", figure in text, figure)
 
