@@ -33,8 +33,9 @@ The test command, which CI runs, is
 
 It checks the documents, the generated tables of the hand-off documents and
 the pin plan, runs the reference model's unit tests, the tests of the timing
-parser, of the routed margin check and of the hand-off table writer, and the
-hold probe, lints the core in the FPGA and ASIC builds and the whole top
+parser, of the routed margin check, of the hand-off table writer and of the
+release summary writer, and the hold probe, lints the core in the FPGA and
+ASIC builds and the whole top
 level, runs fifteen unit testbenches
 and the short top-level set in Verilator against the reference model,
 synthesizes and packs the whole design and the fallback image, synthesizes
@@ -53,10 +54,42 @@ the core generically with the ASIC wrappers, and plants the faults of
 | `make flash-image SEED=n` | both bitstreams and the combined flash image, with its layout check |
 | `make order-fault` | the earliest-deadline-first check against a planted fault |
 | `make netlist-smoke` | `short_frames` of the top-level testbench on the synthesized netlist |
-| `make four-state` | the whole RTL in Icarus with X kept, no control output unknown after reset |
+| `make four-state` | the whole RTL in Icarus with X kept and host traffic through the bridge, no control output unknown after reset |
 | `make handoff-tables SEED=n PICTURE=runs/<record>-seed<n>.png` | the run-dependent tables of `doc/clocks.rst` and `doc/floorplan.rst` (`doc/generated/`) from `build/pnr-<n>` |
+| `make release` | every run that a release needs, from an empty build folder, with its summary |
 
 `build/` holds every output and can be a link to a cache folder.
+
+## Release
+
+A release needs the full-size runs from a clean checkout. `make release`
+(`scripts/release.sh`) empties the build folder and runs, in this order:
+`make test`, `make seeds`, `make rate`, `make rate-drift`, `make sim-long`,
+`make coverage` (at least 90% of the RTL lines), `make netlist-smoke`,
+`make four-state`, `make model` and `make flash-image` on the committed
+seed. It stops at the first step that fails. The four seeds are placed and
+routed side by side, and a seed that misses timing does not stop the others.
+The seeds pass when every clock meets and no routed margin fails on the
+committed seed and on at least one of the other three.
+
+`scripts/release_summary.py` then writes `runs/release-<commit>.md` with each
+step's result, wall time and key figures: the Fmax of every clock on every
+seed, the worst routed margins, the utilization, the rate run verdicts, the
+long set's counts, the coverage, the netlist smoke and four-state results,
+the Murphi state counts and times and the flash layout check. The step logs
+stay in `build/release/`, and so do the rate run records, because the
+release must leave the checkout as it found it. The writer fails on a step
+output that it cannot parse, and `make release-test` tries it on stub
+outputs, among them a damaged copy of each.
+
+A checkout with local changes is refused unless `FORCE=1` is given, and the
+summary then names the commit "plus local changes". A clock that the known
+issues below list as missed fails the release unless it is waived by name,
+as in `make release WAIVE=eth_clk`, which also passes over that clock's
+routed margin failures. The summary then states the miss with its figures.
+Every other failure stops the release. `DRY_RUN=1` prints the commands, and
+`STEPS="test four-state"` runs a subset, whose summary goes to
+`build/release/summary.md` because it is no release.
 
 ## Status
 
@@ -74,9 +107,9 @@ is 3 (`SEED` in the `Makefile`).
 | Unit testbenches | 15 passed, 0 failed | `make unit`, final RTL (CI on commit 6447ff3) |
 | Top-level testbench, short set (CI) | 64 passed, 0 failed, five of them damaged cases that must be caught | `make sim-short`, final RTL (commit f24d829) |
 | Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 6447ff3 |
-| RTL line coverage of the short set | 96.2% (4,983 of 5,179 lines) | `make coverage`, on commit 6447ff3 |
+| RTL line coverage of the short set | 96.2% (4,983 of 5,179 lines), bar 90% | `make coverage`, on commit 6447ff3 and through `make release` on commit 281eaae |
 | Netlist smoke test | `short_frames` passes on the synthesized netlist of the whole design as on the RTL (1.804 ms, 36 packets, 130.664 us to spare at the pins) | `make netlist-smoke`, `runs/netlist-smoke.md`, final RTL |
-| Four-state run of the whole RTL in Icarus | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,002 checks | `make four-state`, `runs/four-state.md`, final RTL |
+| Four-state run of the whole RTL in Icarus, with host traffic through the bridge | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,076 checks, a register write and read-back and a refused grant answered exactly (25 bytes) | `make four-state`, `runs/four-state.md`, final RTL (commit 281eaae) |
 | Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, final RTL (CI on commit 6447ff3) |
 | Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-10 (75-byte mean parts), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost, no scoreboard failure; the overload run fails as it must | `make rate`, `runs/rate-*.md`, final RTL (commit 6447ff3; DR-6 at 446.25 us and DR-10 again on commit f24d829) |
 | Every trace chunk written checked against the model in the rate runs | DR-10: 65,845 chunks and all 349,872 plan records in order, of which the host reads back 1,707 chunks; DR-6 at 446.25 us: 48,460 chunks and 3,584 records; no failure | `make rate`, `runs/rate-dr10.md`, `runs/rate-dr6-50k.md`, final RTL (commit f24d829) |
@@ -268,11 +301,15 @@ of four with no gain and was taken out again.
   assumes 128 Mbit), and the fallback with a real bridge chip.
 - **The netlist and four-state checks are narrow.** The netlist smoke test
   runs one case with zero delays and two-state values. The four-state run
-  drives no host traffic and checks nothing before reset has ended, and
-  because the RTL's processes take the else branch of an `if` on X, it shows
-  registers without a reset rather than X arriving at a pin (a floating RXF#
-  still passes). The top-level testbench document describes both in its
-  sections Netlist smoke test and Four-state run.
+  sends the host's commands only as far as a register write and read-back
+  and a refused grant, and checks nothing before reset has ended. Because
+  the RTL's processes take the else branch of an `if` on X, X on a control
+  pin shows only where it changes what the run checks (a floating RXF# now
+  fails through the missing responses). The top-level testbench document
+  describes both in its sections Netlist smoke test and Four-state run.
+- **No release has been run.** `make release` was tried on its cheap steps
+  only, and its place and route and rate run steps only on stub outputs
+  (`runs/release-trial.md`).
 - **Repeated code not mended:** the near-identical input and output register
   models in `tb/primitives`, and the SDRAM model self-test's repeated timing
   cases.
