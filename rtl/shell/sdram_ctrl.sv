@@ -29,11 +29,12 @@ module sdram_ctrl (
 );
 
   // LOCAL RESET
-  // The controller and its pin registers take the eth reset through a stage
-  // of their own beside the SDRAM pins.
-  logic local_rst_n;
+  // The sequencer and the pin registers take the eth reset through stages of
+  // their own, because the pins run along the whole top edge.
+  logic local_rst_n, pins_rst_n;
 
   reset_stage controller_reset (.clk, .source_rst_n(rst_n), .rst_n(local_rst_n));
+  reset_stage pins_reset (.clk, .source_rst_n(rst_n), .rst_n(pins_rst_n));
 
   logic        clock_enable, mask, drive;
   logic [3:0]  command;
@@ -51,9 +52,11 @@ module sdram_ctrl (
   // PIN REGISTERS
   // Every output leaves a register in its I/O cell. The cells are placed
   // explicitly because synthesis would merge the identical mask and
-  // tristate registers into one, which cannot sit in 36 I/O cells.
+  // tristate registers into one, which cannot sit in 36 I/O cells. Only the
+  // control pins and the tristate enables take the reset. Address, bank and
+  // data registers load the sequencer's reset values on the first edge.
   logic reset;
-  assign reset = !local_rst_n;
+  assign reset = !pins_rst_n;
 
   OFS1P3DX cke_register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(clock_enable), .Q(sdram_cke));
   OFS1P3BX cs_register  (.SCLK(clk), .SP(1'b1), .PD(reset), .D(command[3]), .Q(sdram_cs_n));
@@ -62,11 +65,11 @@ module sdram_ctrl (
   OFS1P3BX we_register  (.SCLK(clk), .SP(1'b1), .PD(reset), .D(command[0]), .Q(sdram_we_n));
 
   for (genvar i = 0; i < 13; i++) begin : address_pin
-    OFS1P3DX register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(address[i]), .Q(sdram_a[i]));
+    OFS1P3DX register (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(address[i]), .Q(sdram_a[i]));
   end
 
   for (genvar i = 0; i < 2; i++) begin : bank_pin
-    OFS1P3DX register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(command_bank[i]), .Q(sdram_ba[i]));
+    OFS1P3DX register (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(command_bank[i]), .Q(sdram_ba[i]));
   end
 
   for (genvar i = 0; i < 4; i++) begin : mask_pin
@@ -81,9 +84,9 @@ module sdram_ctrl (
   logic [31:0] dq_out, dq_tristate, dq_pin;
 
   for (genvar i = 0; i < 32; i++) begin : dq_bit
-    OFS1P3DX out_register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(write_word[i]), .Q(dq_out[i]));
+    OFS1P3DX out_register (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(write_word[i]), .Q(dq_out[i]));
     OFS1P3BX tristate_register (.SCLK(clk), .SP(1'b1), .PD(reset), .D(!drive), .Q(dq_tristate[i]));
-    IFS1P3DX in_register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(dq_pin[i]), .Q(read_word[i]));
+    IFS1P3DX in_register (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(dq_pin[i]), .Q(read_word[i]));
     BB buffer (.I(dq_out[i]), .T(dq_tristate[i]), .O(dq_pin[i]), .B(sdram_dq[i]));
   end
 

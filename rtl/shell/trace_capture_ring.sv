@@ -159,6 +159,7 @@ module trace_capture_ring (
   logic        taken;
   logic [31:0] pair_high;            // upper half of the 64-bit word on write_data
   logic [5:0]  fetch;                // slot word after it
+  logic        fetch_used;           // fetch is below write_used
 
   assign read_address = {write_slot, fetch};
 
@@ -168,6 +169,7 @@ module trace_capture_ring (
       write_index <= '0;
       taken       <= 1'b0;
       fetch       <= '0;
+      fetch_used  <= 1'b0;
       slot_return <= 1'b0;
       chunk_taken <= 1'b0;
     end else begin
@@ -181,6 +183,7 @@ module trace_capture_ring (
             writer      <= WRITER_REQUEST;
             write_index <= '0;
             fetch       <= 6'd1;
+            fetch_used  <= 1'b1;
           end
 
         WRITER_REQUEST:
@@ -190,8 +193,10 @@ module trace_capture_ring (
         default:
           if (taken) begin
             write_index <= write_index + 7'd1;
-            if (write_index[0])
-              fetch <= fetch + 6'd1;
+            if (write_index[0]) begin
+              fetch      <= fetch + 6'd1;
+              fetch_used <= 7'(fetch) + 7'd1 < write_used;
+            end
             if (write_index == 7'd127) begin
               writer      <= WRITER_IDLE;
               slot_return <= 1'b1;
@@ -215,8 +220,8 @@ module trace_capture_ring (
       if (!write_index[0])
         write_data <= pair_high;
       else begin
-        pair_high  <= 7'(fetch) < write_used ? read_data[63:32] : '0;
-        write_data <= 7'(fetch) < write_used ? read_data[31:0] : '0;
+        pair_high  <= fetch_used ? read_data[63:32] : '0;
+        write_data <= fetch_used ? read_data[31:0] : '0;
       end
       if (write_index == 7'd127)
         returned_slot <= write_slot;
