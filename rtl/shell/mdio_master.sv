@@ -34,17 +34,10 @@ module mdio_master #(
   logic [3:0]  access_addr;
   logic [31:0] access_data;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      access <= 1'b0;
-    else
-      access <= reg_valid;
-
-  always_ff @(posedge clk) begin
-    access_write <= reg_write;
-    access_addr  <= reg_addr;
-    access_data  <= reg_wdata;
-  end
+  reg_stage register_stage (
+    .clk, .rst_n, .reg_valid, .reg_write, .reg_addr, .reg_wdata,
+    .access, .access_write, .access_addr, .access_data
+  );
 
   localparam int FRAME_BITS = 64;
   localparam int TURNAROUND = 46;       // first bit the master leaves to a reading PHY

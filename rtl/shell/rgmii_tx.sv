@@ -33,17 +33,10 @@ module rgmii_tx #(
   logic [3:0]  access_addr;
   logic [31:0] access_data;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      access <= 1'b0;
-    else
-      access <= reg_valid;
-
-  always_ff @(posedge clk) begin
-    access_write <= reg_write;
-    access_addr  <= reg_addr;
-    access_data  <= reg_wdata;
-  end
+  reg_stage register_stage (
+    .clk, .rst_n, .reg_valid, .reg_write, .reg_addr, .reg_wdata,
+    .access, .access_write, .access_addr, .access_data
+  );
 
   localparam int FRAME_BYTES = 72;   // preamble to FCS
   localparam int GAP_BYTES   = 12;

@@ -1,7 +1,7 @@
 ROOT  ?= ../../..
 BUILD ?= $(ROOT)/build/unit/mdio_master
 
-RTL = $(ROOT)/rtl/shell/mdio_master.sv
+RTL = $(ROOT)/rtl/shell/reg_stage.sv $(ROOT)/rtl/shell/mdio_master.sv
 SOURCES = $(RTL) mdio_master_tb.sv
 
 test: $(BUILD)/V

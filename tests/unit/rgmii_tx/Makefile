@@ -1,7 +1,7 @@
 ROOT  ?= ../../..
 BUILD ?= $(ROOT)/build/unit/rgmii_tx
 
-RTL = $(ROOT)/rtl/shell/cdc_sync.sv $(ROOT)/rtl/shell/rgmii_tx.sv
+RTL = $(ROOT)/rtl/shell/cdc_sync.sv $(ROOT)/rtl/shell/reg_stage.sv $(ROOT)/rtl/shell/rgmii_tx.sv
 SOURCES = $(ROOT)/tb/primitives/ODDRX1F.sv $(RTL) rgmii_tx_tb.sv
 
 test: $(BUILD)/V

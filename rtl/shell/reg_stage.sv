@@ -1,0 +1,32 @@
+// Register bus stage placed beside the registers it reaches.
+module reg_stage #(
+  parameter int ADDR_WIDTH = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  reg_valid,
+  input  logic                  reg_write,
+  input  logic [ADDR_WIDTH-1:0] reg_addr,
+  input  logic [31:0]           reg_wdata,
+
+  output logic                  access,
+  output logic                  access_write,
+  output logic [ADDR_WIDTH-1:0] access_addr,
+  output logic [31:0]           access_data
+);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      access <= 1'b0;
+    else
+      access <= reg_valid;
+
+  // The fields are read only with access.
+  always_ff @(posedge clk) begin
+    access_write <= reg_write;
+    access_addr  <= reg_addr;
+    access_data  <= reg_wdata;
+  end
+
+endmodule
