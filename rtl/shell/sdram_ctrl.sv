@@ -52,9 +52,10 @@ module sdram_ctrl (
   // PIN REGISTERS
   // Every output leaves a register in its I/O cell. The cells are placed
   // explicitly because synthesis would merge the identical mask and
-  // tristate registers into one, which cannot sit in 36 I/O cells. Only the
-  // control pins and the tristate enables take the reset. Address, bank and
-  // data registers load the sequencer's reset values on the first edge.
+  // tristate registers into one, which cannot sit in 36 I/O cells. Address
+  // and bank registers take no reset and load the sequencer's reset values
+  // on the first edge. A DQ pin's three registers share its I/O cell's one
+  // reset input, so they all take the reset.
   logic reset;
   assign reset = !pins_rst_n;
 
@@ -84,9 +85,9 @@ module sdram_ctrl (
   logic [31:0] dq_out, dq_tristate, dq_pin;
 
   for (genvar i = 0; i < 32; i++) begin : dq_bit
-    OFS1P3DX out_register (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(write_word[i]), .Q(dq_out[i]));
+    OFS1P3DX out_register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(write_word[i]), .Q(dq_out[i]));
     OFS1P3BX tristate_register (.SCLK(clk), .SP(1'b1), .PD(reset), .D(!drive), .Q(dq_tristate[i]));
-    IFS1P3DX in_register (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(dq_pin[i]), .Q(read_word[i]));
+    IFS1P3DX in_register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(dq_pin[i]), .Q(read_word[i]));
     BB buffer (.I(dq_out[i]), .T(dq_tristate[i]), .O(dq_pin[i]), .B(sdram_dq[i]));
   end
 
