@@ -2,6 +2,8 @@ RUMUR   ?= rumur
 CC      ?= cc
 CFLAGS  ?= -O2 -mcx16
 TIMEOUT ?= 300
+# verifier threads, 0 for every hardware thread
+THREADS ?= 0
 BUILD   ?= ../../build/murphi
 
 MODELS := messages flow_queue
@@ -32,9 +34,10 @@ $(BUILD):
 	mkdir -p $@
 
 # DESIGN RUNS
-# A run passes when it ends without error and every cover was reached.
+# A run passes when it ends without error and every cover was reached. Rumur
+# counts a cover that was never reached as an error.
 $(MODELS): %: %.m | $(BUILD)
-	$(RUMUR) --deadlock-detection $(DEADLOCK_$*) --output $(BUILD)/$*.c $<
+	$(RUMUR) --deadlock-detection $(DEADLOCK_$*) --threads $(THREADS) --output $(BUILD)/$*.c $<
 	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
 	@start=$$(date +%s); \
 	status=0; timeout $(TIMEOUT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1 || status=$$?; \
@@ -42,10 +45,8 @@ $(MODELS): %: %.m | $(BUILD)
 	grep -E "states, .* rules fired" $(BUILD)/$*.log | tail -1; \
 	echo "$*: exit $$status after $$((end - start)) s"; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$*.log; then \
+	  grep "cover .* not hit" $(BUILD)/$*.log; \
 	  echo "$*: FAILED, see $(BUILD)/$*.log"; exit 1; \
-	fi; \
-	if grep -q "cover .* hit 0 times" $(BUILD)/$*.log; then \
-	  grep "cover .* hit 0 times" $(BUILD)/$*.log; echo "$*: FAILED, a cover was never reached"; exit 1; \
 	fi
 
 # PLANTED FAULTS
@@ -57,7 +58,8 @@ faults: $(addprefix $(BUILD)/,$(addsuffix .caught,$(FAULTS)))
 $(BUILD)/%.caught: $(MODELS:=.m) | $(BUILD)
 	sed -e "s/^  FAULT: 0;/  FAULT: $(call fault_of,$*);/" $(call model_of,$*).m > $(BUILD)/$*.m
 	grep -q "^  FAULT: $(call fault_of,$*);" $(BUILD)/$*.m
-	$(RUMUR) --deadlock-detection $(DEADLOCK_$(call model_of,$*)) --output $(BUILD)/$*.c $(BUILD)/$*.m
+	$(RUMUR) --deadlock-detection $(DEADLOCK_$(call model_of,$*)) --threads $(THREADS) \
+	  --output $(BUILD)/$*.c $(BUILD)/$*.m
 	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
 	@status=0; timeout $(TIMEOUT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1 || status=$$?; \
 	if [ $$status -eq 124 ] || ! grep -q "error(s) found" $(BUILD)/$*.log; then \

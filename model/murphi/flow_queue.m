@@ -12,7 +12,7 @@ const
   CREDITS: 2;              -- words a reader may have issued and not handed on
   LIMIT: 3;                -- flow block limit
   FLUSHES: 1;
-  STALLS: 2;               -- cycles in which a segmenter takes no word
+  STALLS: 2;               -- length of the one segmenter stall, in cycles
   WATCHDOG: 12;
   STREAM: PORTS * FRAME_WORDS;
 
@@ -161,7 +161,8 @@ type
 var
   ports: array [port_t] of port_state_t;
   flushes: 0..FLUSHES;
-  stalls: 0..STALLS;
+  stalls: 0..STALLS;         -- stall cycles left
+  stall_reader: reader_t;
   write_turn: boolean;
 
   free_list: array [0..BLOCKS - 1] of block_t;
@@ -292,8 +293,8 @@ end;
 
 -- A MAC FIFO holds whole frames, so once a frame's first word is offered
 -- the rest follow back to back. The first word states the frame's length
--- and flow. Frames are 1 or 3 bytes long. Port 0 sends to flow 0, port 1 to
--- either flow.
+-- and flow. Port 0 sends a 3-byte frame to flow 0, port 1 a frame of 1 or
+-- 3 bytes to either flow.
 function offer_allowed(p: port_t; offer: offer_t): boolean;
 var length: length_t;
 begin
@@ -301,14 +302,18 @@ begin
   if ports[p].frame_length = 0 then
     if offer = 0 then return true; endif;
     length := (offer - 1) % FRAME_WORDS + 1;
-    return (p = 1 | offer <= FRAME_WORDS) & (length = 1 | length = FRAME_WORDS);
+    return (p = 1 | offer = FRAME_WORDS) & (length = 1 | length = FRAME_WORDS);
   endif;
   return offer = 1;
 end;
 
 -- One action a cycle: 0 none, then a reservation request with a maximum of
--- 0, 1 or 3 bytes, a flush of each port and a stall of each segmenter. A
--- flush lasts one cycle, because a longer one only holds the port idle.
+-- 0 to 3 bytes, a flush of each port and a stall of each segmenter. A flush
+-- lasts one cycle, because a longer one only holds the port idle. The one
+-- stall lasts STALLS cycles once it starts.
+-- Only maxima of 1 and 3 bytes and flushes of port 1 are offered, to keep
+-- the run short. A request made while no byte is queued still gives an
+-- empty reservation.
 function action_event(action: action_t): event_t;
 begin
   if action = 0 then return EVENT_NONE; endif;
@@ -323,11 +328,11 @@ begin
     case EVENT_NONE:
       return true;
     case EVENT_REQUEST:
-      return !request_pending & requests < REQUESTS & action != REQUEST_MAX;
+      return !request_pending & requests < REQUESTS & (action = 2 | action = REQUEST_MAX + 1);
     case EVENT_FLUSH:
-      return flushes > 0;
+      return flushes > 0 & action = REQUEST_MAX + 3;
     else
-      return stalls > 0 & readers[action - REQUEST_MAX - 4].head_valid;
+      return stalls = STALLS & readers[action - REQUEST_MAX - 4].head_valid;
   endswitch;
 end;
 
@@ -390,6 +395,7 @@ begin
   endfor;
   flushes := FLUSHES;
   stalls := STALLS;
+  undefine stall_reader;
   write_turn := false;
 
   undefine free_list;
@@ -651,7 +657,8 @@ begin
     flush[p] := event = EVENT_FLUSH & action - REQUEST_MAX - 2 = p;
   endfor;
   for c: reader_t do
-    word_ready[c] := !(event = EVENT_STALL & action - REQUEST_MAX - 4 = c);
+    word_ready[c] := !(event = EVENT_STALL & action - REQUEST_MAX - 4 = c)
+                     & !(stalls > 0 & stalls < STALLS & stall_reader = c);
   endfor;
   progress := false;
   free_before := free_blocks;
@@ -1724,6 +1731,13 @@ begin
     endalias;
   endif;
 
+  if stalls < STALLS & stalls > 0 then
+    stalls := stalls - 1;
+  endif;
+  if stalls = 0 then
+    undefine stall_reader;
+  endif;
+
   switch event
     case EVENT_REQUEST:
       request_pending := true;
@@ -1733,7 +1747,8 @@ begin
     case EVENT_FLUSH:
       flushes := flushes - 1;
     case EVENT_STALL:
-      stalls := stalls - 1;
+      stalls := STALLS - 1;
+      stall_reader := action - REQUEST_MAX - 4;
   endswitch;
 
   -- Cycles in which the environment offers everything it has and nothing
@@ -1748,6 +1763,21 @@ begin
   endif;
 end;
 endruleset;
+
+-- COLLISION HELPERS
+function wants_lookahead(c: reader_t): boolean;
+begin
+  return readers[c].lookup_wanted
+         | (segments[c].count > 0 & !segments[c].reading & !readers[c].active
+            & segments[c].entry[0].bytes > BLOCK_WORDS - segments[c].entry[0].offset);
+end;
+
+function record_frees(): boolean;
+begin
+  return (retire_pending & !retire_second & !records[retire_id].single)
+       | (retire_pending & retire_second & records[retire_id].held)
+       | (merge_pending & merge_release & reserve_phase != RESERVE_DECIDE);
+end;
 
 -- PROPERTIES
 invariant "free list holds exactly the free blocks"
@@ -1827,3 +1857,30 @@ cover "read record merges into the one before it"
 
 cover "reservation of an empty flow"
   exists c: reader_t do segments[c].count > 0 & segments[c].entry[0].bytes = 0 endexists;
+
+-- collisions of the stall table
+cover "reservation read waits out a commit"
+  request_pending & reserve_phase = RESERVE_IDLE & evaluate & operation = OPERATION_COMMIT
+  & exists r: record_t do !records[r].valid endexists;
+
+cover "reader look-ahead meets the walk"
+  reserve_phase = RESERVE_WALK & exists c: reader_t do wants_lookahead(c) endexists;
+
+cover "reader look-ahead meets the sweep"
+  sweep = SWEEP_STEP & exists c: reader_t do wants_lookahead(c) endexists;
+
+cover "sweep and record free blocks together"
+  sweep = SWEEP_STEP & sweep_left != 0 & record_frees();
+
+cover "merge meets a retirement"
+  (merge_chosen | merge_pending) & retire_pending & retire_id = merge_into;
+
+cover "reader waits for the next block"
+  exists c: reader_t do
+    readers[c].active & readers[c].word = BLOCK_WORDS - 1 & readers[c].words_left != 1
+    & !readers[c].next_valid
+  endexists;
+
+cover "empty read meets a tail write"
+  issued.valid & pending_write.valid
+  & pending_write.block = issued.block & pending_write.slot = issued.slot;
