@@ -9,10 +9,10 @@ mkdir -p "$out"
 
 # The shell units are held beside their banks by scripts/regions.py, which
 # prints what it constrained on standard output.
-# A placement that has not finished in PNR_TIMEOUT seconds (60 minutes unless
+# A placement that has not finished in PNR_TIMEOUT seconds (45 minutes unless
 # set) is stopped: one seed's simulated annealing refinement has been seen to
 # stop making progress, and a release run must not wait on it for ever.
-timeout "${PNR_TIMEOUT:-3600}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+timeout "${PNR_TIMEOUT:-2700}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$build/synth/top.json" --lpf constraints/top.lpf \
   --pre-place scripts/regions.py \
   --placer static --router router2 --seed "$seed" \
@@ -20,7 +20,7 @@ timeout "${PNR_TIMEOUT:-3600}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --sdf "$out/top.sdf" \
   --log "$out/nextpnr.log" > "$out/stdout.log" 2>&1
 status=$?
-[ $status -eq 124 ] && { echo "pnr seed $seed: nextpnr stopped after ${PNR_TIMEOUT:-3600} s"; tail -2 "$out/nextpnr.log"; exit 1; }
+[ $status -eq 124 ] && { echo "pnr seed $seed: nextpnr stopped after ${PNR_TIMEOUT:-2700} s"; tail -2 "$out/nextpnr.log"; exit 1; }
 grep "^region " "$out/stdout.log" || { echo "pnr seed $seed: no region report, nextpnr exit $status"; exit 1; }
 
 # A timing miss makes nextpnr exit non-zero after writing its report, so the

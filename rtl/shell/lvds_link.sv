@@ -596,7 +596,13 @@ module link_framer
     end
 
   // REGISTERS
-  assign retrain = request_valid && request_write && request_addr == 12'h000 && request_retrain;
+  // The retrain decode is registered too, beside the output stage, because
+  // the request registers sit toward the crossing at the link's far corner.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      retrain <= 1'b0;
+    else
+      retrain <= request_valid && request_write && request_addr == 12'h000 && request_retrain;
 
   logic unused;
   assign unused = ^{reg_wdata[31:1]};
