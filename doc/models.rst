@@ -146,14 +146,15 @@ append to the flow's tail. This is legal because no reserved byte lies in it,
 and the model allows it.
 
 The model has two flows, five blocks of two bytes and one byte per word. Port
-0 sends one frame to flow 0 and port 1 one frame to either flow, of 1 or 3
-bytes, starting at any cycle. Three reservations with a maximum of 0, 1 or 3
-bytes are requested at any cycle, all on flow 0, and go to the two readers in
-turn. There are two records, a flow limit of three blocks, one flush of one
-cycle on either port at any time, and up to two cycles in which a segmenter
-takes no word. Frames of 1 and 3 bytes in 2-byte blocks cover a frame that
-fits the tail, one that crosses into a new block, one that ends exactly at a
-block end and one that takes two new blocks.
+0 sends one 3-byte frame to flow 0 and port 1 one frame of 1 or 3 bytes to
+either flow, each starting at any cycle. Three reservations with a maximum of
+1 or 3 bytes are requested at any cycle, all on flow 0, and go to the two
+readers in turn. There are two records and a flow limit of three blocks. Port
+1 may be flushed once for one cycle at any time, and one segmenter may stall
+once for two cycles in a row, taking no word. These frames give flow 0 every
+layout case in 2-byte blocks. Port 1's 1-byte frame fits the empty tail, port
+0's frame after it takes two new blocks, port 0's frame alone crosses into a
+new block, and port 1's 1-byte frame after that ends exactly at a block end.
 
 Deadlock is found by a watchdog. It counts the cycles in which the
 environment offers everything it has and nothing moves, and 12 such cycles
@@ -163,6 +164,66 @@ ownership, data and reservation checks as in the message model apply. At the
 end the flow table's block counts must equal the blocks each flow holds, and
 each flow must hold only the blocks from the one with its next unreserved
 byte to its tail, so a block that is never freed is an error.
+
+Size of the pipeline model
+--------------------------
+
+At first the pipeline model also let port 0 send a 1-byte frame and be
+flushed, requested maxima of 0 bytes and let either segmenter stall for two
+single cycles at any time. It reached 3,774,951 states (commit f218350) and
+came close to the limit of ``make model`` on a loaded machine. We took those
+four choices out of the environment, which leaves 953,277 states. No
+invariant, assertion or cover was removed, and every planted fault is still
+caught. The cut leaves out:
+
+* a 1-byte frame on port 0, so two 1-byte frames of flow 0 and a lone 1-byte
+  frame of port 0 are not modelled. Port 1's 1-byte frame before or after
+  port 0's frame still gives every layout case, and two 1-byte frames would
+  end at a block end just as port 0's and port 1's frames do.
+* a flush of port 0. Both ports have the same append logic, and a flush of
+  port 1 aborts a frame of either flow in every phase of its append while
+  port 0 appends, waits for the flow or is done. An abort on the port that
+  the round-robin arbiters serve first after clearing, and runs in which
+  port 0 sends nothing, are not modelled.
+* reservations with a maximum of 0 bytes. A request made while flow 0 has no
+  queued byte still gives an empty reservation, and only such a reservation
+  can meet a write, because its masked word is the flow's tail. An empty
+  reservation of a flow with queued bytes reads a committed word, which is
+  never written.
+* stalls in two single cycles or on both segmenters. The one stall holds a
+  segmenter for two cycles in a row, which delays its reader as much as two
+  single cycles do. Planted fault 1 needs that delay for the retirement to
+  free the first block while the reader is still in it.
+
+The remaining size still makes requests collide. Every stall of the table
+above that the model reached before the cut it reaches after it, and each has
+a cover that the run must hit.
+
+===================================== =============================================
+Collision                             Cover
+===================================== =============================================
+two ports open one flow               second port waits for the flow
+retirement and a reservation          retirement waits out a reservation of its flow
+reservation read and a commit         reservation read waits out a commit
+walk, sweep and reader look-ahead     walk and sweep want the links together,
+                                      reader look-ahead meets the walk,
+                                      reader look-ahead meets the sweep
+sweep's and record's freed blocks     sweep and record free blocks together
+merge and retirement                  merge meets a retirement
+reader at the end of a block          reader waits for the next block
+empty read and a write to the tail    empty read meets a tail write
+===================================== =============================================
+
+Five stalls are reached at neither size. Copies of the model with a cover
+for each failed on all five before and after the cut, so the model does not
+check them:
+
+* a reader's and a record's freed block in one cycle
+* a reader's freed block while the sweep pushes
+* a merge that waits out DECIDE
+* both ports asking the free list for a block in one cycle
+* a reader's count of another flow holding back a word, since every
+  reservation is of flow 0
 
 Running
 -------
@@ -174,22 +235,23 @@ reaches every ``cover`` statement, and a run that cannot finish in time
 fails. Then every planted fault is switched on in a copy of its model, and
 each of those runs must end in an error. The two design runs go one after
 the other, and ``make -j`` builds and runs the fault copies in parallel.
+``THREADS`` sets the threads of every verifier, and the default of 0 uses
+every hardware thread. ``TIMEOUT`` sets the limit.
 
 ================ ============ ============== ======== ======================
 Model            States       Rules fired    Time     Result
 ================ ============ ============== ======== ======================
-``messages``     19,996,990   89,691,363     195 s    no error, 4 covers hit
-``flow_queue``   3,774,951    9,793,144      157 s    no error, 15 covers hit
+``messages``     19,996,990   89,691,363     270 s    no error, 4 covers hit
+``flow_queue``   953,277      2,043,837      69 s     no error, 22 covers hit
 ================ ============ ============== ======== ======================
 
-The times were taken on 15 threads of a shared machine at a load of 25 to
-35, with the limit raised to 900 s. The runs and the cuts that brought both
-models under five minutes are recorded in ``runs/murphi.md``. Both rows are
-the models with the early free, in which a reader frees the blocks it has
-passed. The same ``flow_queue`` model took 261 s and 293 s in two earlier
-runs at a load of about 50, close to the 300 s limit, and 345 s before the
-early free, when the machine was loaded about 2.5 times over. Unloaded, the
-message model took 85 s and the pipeline model 78 s before the record merge.
+Both rows come from ``make model THREADS=3 TIMEOUT=900`` on commit 4f4d0a5,
+on 3 threads of a shared machine at a load of about 7. The message model
+needs more than 300 s on 3 threads, hence the raised limit. Its 15-thread
+runs took 85 to 195 s. On 3 threads the pipeline model took 265 to 266 s
+before the cut and 66 to 71 s after it, at loads of 7 to 16. Before the cut it
+took 157 to 293 s on 15 threads at loads of 25 to 50. The cut model was not
+run on 15 threads. ``runs/murphi.md`` records the runs.
 
 Decisions
 ---------
@@ -276,33 +338,37 @@ case named.
 Model      Fault Change                               Caught by                          Test
 ========== ===== ==================================== ================================== ======================================
 messages   1     a reader also frees its              block on the free list is used     ``tests/unit/flow_queue``
-                 reservation's first block            (18,728 states)
+                 reservation's first block            (228,717 states)
 messages   2     a part below 4 bytes takes a ticket  segment out of sequence            ``small_grants.case``
-                 and a sequence number                (224,016 states)
+                 and a sequence number                (495,633 states)
 messages   3     two ports append to one flow at      flow block counts agree            ``flow_reassembly.case``
-                 once                                 (594 states)
-messages   4     the retirement also frees the block  read of an undefined value, a      ``block_end_abort.case``
-                 of the next unreserved byte          freed tail's link (19,257 states)
+                 once                                 (292 states)
+messages   4     the retirement also frees the block  block on the free list is used     ``block_end_abort.case``
+                 of the next unreserved byte          (3,737 states)
 messages   5     the link ignores ticket order        segment out of sequence            ``ticket_before_deadline.case``
-                                                      (223,613 states)
+                                                      (223,121 states)
 flow_queue 1     a reservation counts as read after   read of a block not held by the    ``flow_on_four_channels.case``
-                 its first word, with two segmenter   flow (304,496 states)
-                 stall cycles
+                 its first word                       flow (594,818 states)
 flow_queue 2     retirement during DECIDE             watchdog, a record is never        ``reservation_retire_collision.case``
-                                                      oldest again (11,007 states)
+                                                      oldest again (10,672 states)
 flow_queue 3     admission ignores the other port     frame committed out of stream      ``flow_reassembly.case``
-                                                      order (19,917 states)
+                                                      order (137,490 states)
 flow_queue 4     a popped block is linked after the   reader follows a link never        ``line_rate_short_grants.case``
-                 other port's block                   written (465,494 states)
+                 other port's block                   written (177,570 states)
 flow_queue 5     the reservation reads the tables in  committed view read meets its      ``line_rate_short_grants.case``
-                 a commit cycle                       write (6,358 states)
+                 a commit cycle                       write (16,135 states)
 flow_queue 6     a retirement leaves out the block    every read block is freed          ``tests/unit/flow_queue``
-                 its record holds                     (76,584 states)
+                 its record holds                     (56,011 states)
 flow_queue 7     a reader also frees its              record frees a block of another    ``tests/unit/flow_queue``
-                 reservation's first block            owner (8,061 states)
+                 reservation's first block            owner (122,000 states)
 flow_queue 8     a retirement frees the first block   record frees a block of another    ``tests/unit/flow_queue``
-                 also when the record never left it   owner (6,044 states)
+                 also when the record never left it   owner (2,546 states)
 ========== ===== ==================================== ================================== ======================================
+
+The states and messages are those of the run of commit 4f4d0a5 on 3 threads.
+Another run may stop on another assertion of the same fault, as fault 4 of
+the message model did on a read of a freed tail's undefined link, and fault 8
+of the pipeline model on a write into a block it does not hold.
 
 ``ticket_before_deadline.case`` gives channel 0 a longer release window, so
 its part of flow 5 takes ticket 0 although channel 1's part, released 0.2 us
@@ -334,8 +400,10 @@ The pipeline model leaves out:
   flow by more than two readers
 * eight-byte words, byte shifts and lane masks (one byte per word)
 * frames whose last flag disagrees with their length
-* segmenters that stall for more than two cycles in all, and flushes longer
-  than one cycle, which only hold a port idle
+* a 1-byte frame on port 0, flushes of port 0, and flushes longer than one
+  cycle, which only hold a port idle
+* more than one segmenter stall, and stalls other than two cycles in a row
+* reservation maxima other than 1 and 3 bytes
 * credits beyond two per reader and sixteen records
 * reservations of more than three bytes, so a reader frees a block only at
   the end of a reservation that ends at a block end, never one that it leaves

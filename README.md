@@ -81,7 +81,7 @@ is 3 (`SEED` in the `Makefile`).
 | Far end's reorder window | set to the bound the specification derives for each case | short set, `reorder_depth` |
 | Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz; after the LUT savings `channel_pipeline` 90.2 and 94.2 MHz, `flow_queue` 92.1 and 94.7 MHz on seeds 1 and 2 | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md`, `runs/lut-savings.md` |
 | New shell units out of context at their clock plus a third | SDRAM controller, transmitters, MDIO, flash access, trace ring, trace chunk builder (171.8 to 175.7 MHz on seeds 1 to 4, commit d59010c) | `runs/ooc-sdram.md`, `runs/ooc-ethtx.md`, `runs/ooc-flash.md`, `runs/ooc-trace.md` |
-| Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 and 3.8 million states, 13 of 13 planted faults caught | `make model`, `runs/murphi.md`, on branch commit 21c9871 and on commit 1cad492 |
+| Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 million and 953,277 states (270 s and 69 s on 3 threads), 22 of 22 pipeline covers hit, 13 of 13 planted faults caught | `make model THREADS=3 TIMEOUT=900`, `runs/murphi.md`, on commit 4f4d0a5 |
 | Whole design placed | 59,781 LUTs (71%), 35,905 flip-flops, 181 of 208 EBRs, 28 multipliers, 116 I/O | `make seeds`, `runs/pnr-full-11.md`, final RTL |
 | Fallback image synthesizes and packs | 1,068 LUT4 and 1 EBR | `make fallback`, final RTL (CI on commit 6447ff3) |
 | Pins checked against the device database | 116 ports | `make pins` |
@@ -183,8 +183,12 @@ of four with no gain and was taken out again.
 - **Retirement of a merged record** is not caught by the Murphi pipeline
   model when its rules are broken: four candidate faults went uncaught and
   were replaced (`runs/murphi.md`). Only the `flow_queue` unit testbench
-  checks them. The pipeline model takes 157 to 293 s under load against the
-  300 s limit of `make model`.
+  checks them. The pipeline model was cut to 953,277 states (69 s on 3
+  threads) by leaving out a 1-byte frame and a flush on port 0, reservation
+  maxima of 0 bytes and split stalls. It has not been run on 15 threads or
+  under heavy load, and five stalls of `flow_queue` are reached at neither
+  size (`doc/models.rst`). The message model needs more than 300 s on 3
+  threads.
 - **Reorder bound against the sequence space.** The far end's reorder bound
   can exceed the 2,048 that a 12-bit sequence number can order when a flow
   has many parts per frame and windows above one period. The interface makes

@@ -142,3 +142,122 @@ Planted faults 6 to 8 of the pipeline model were drawn for the early free. Four 
 | the joint block is freed or held also when it is the earlier record's first block | merge in three cycles | no error, 3,774,951 states, the design's count |
 
 The last two never differ from the design at this size: no reader frees a block in the cycle in which a record does, and no record that never left its first block is joined by a later one that ran past it. The first two need a long read of the earlier reservation while the later one is read and retired, which three-byte reservations with two stall cycles hardly give. The unit testbench of `flow_queue` catches the RTL form of all four: the second by the first flow's data in its early-free phase, the others by the free count at its audits (a merge into a retiring record leaves 29 blocks unfreed by the first audit). The replacements, a retirement that leaves out its held block and one that frees its first block also when the record never left it, are caught.
+
+## Pipeline model cut
+
+The pipeline model of commit f218350 reached 3,774,951 states and took 157 to 293 s on 15 threads under load, against the 300 s limit. We cut it to 953,277 states by taking four choices out of its environment: port 0 sends only a 3-byte frame and is never flushed, reservations ask for 1 or 3 bytes (no longer 0), and the one segmenter stall lasts two cycles in a row instead of two single cycles on either segmenter. No invariant, assertion or cover went, and seven covers were added, one for each collision of the stall table that the model reaches. The reasons for each cut are in `doc/models.rst`.
+
+The runs below were copies of the model, generated and compiled as the `Makefile` does, with the thread count given. Only 3 cores were available to these runs, so none ran on 15 threads.
+
+| Run | Change from commit f218350 | States | Threads | Time | Kept |
+|---|---|---|---|---|---|
+| c0 | none | 3,774,951 | 3 | 266 s | |
+| c1 | no maximum of 0 bytes | 2,666,293 | 1 | 576 s | yes |
+| c2 | port 0 never flushed | 2,818,488 | 1 | 612 s | yes |
+| c3 | one stall of two cycles | 2,847,297 | 1 | 624 s | yes |
+| c4 | stalls of segmenter 0 only | 3,521,001 | 1 | 771 s | no |
+| c5 | no flush that changes nothing | 3,773,121 | 1 | 783 s | no |
+| c6 | a request only when it is read in the next cycle or must wait | 3,456,340 | 1 | 735 s | no |
+| c7 | c1, c2 and c3 | 1,467,996 | 3 | 97 s | |
+| c8 | c7 and port 0 sends only a 3-byte frame | 953,277 | 3 | 69 s | yes |
+| c9 | c1, c3 and port 0 sends only a 3-byte frame | 1,384,960 | 2 | 144 s | no |
+| c10 | c8 and port 1's frame of flow 1 only 3 bytes | 791,779 | 1 | 165 s | no |
+
+Run c5 shows that a flush that changes nothing adds hardly any state (1,830), only fired rules. Runs c4 and c6 saved too little for what they leave out, and c10 would have lost the short frame of flow 1 for another 17%. Every planted fault of the pipeline model was caught in c7 (1 thread) and in c8 (3 threads) before the cut was committed.
+
+### Collisions at both sizes
+
+Copies of both sizes carried the committed covers and five more for stalls that the model might miss. The run of each copy explores every state, so these counts do not depend on the threads.
+
+| Cover | Before the cut | After the cut |
+|---|---|---|
+| reservation walks the links | 29,972 | 12,443 |
+| retirement waits out a reservation of its flow | 249,906 | 49,178 |
+| second port waits for the flow | 78,738 | 26,050 |
+| two ports append at once | 10,340 | 3,979 |
+| aborted frame returns blocks | 376,685 | 65,489 |
+| flush during admission | 155,091 | 34,409 |
+| both readers in flight | 9,935 | 4,723 |
+| reader crosses into the next block | 37,966 | 15,112 |
+| walk and sweep want the links together | 532 | 332 |
+| reader frees a block it has read | 1,652 | 516 |
+| merge holds the joint block for the earlier read | 80 | 24 |
+| retirement frees a held block | 340 | 70 |
+| reservation waits for a free record | 335,226 | 92,146 |
+| read record merges into the one before it | 35,080 | 12,753 |
+| reservation of an empty flow | 1,657,850 | 384,361 |
+| reservation read waits out a commit | 54,756 | 11,524 |
+| reader look-ahead meets the walk | 1,324 | 96 |
+| reader look-ahead meets the sweep | 667 | 378 |
+| sweep and record free blocks together | 755 | 375 |
+| merge meets a retirement | 5,502 | 1,872 |
+| reader waits for the next block | 17,220 | 7,089 |
+| empty read meets a tail write | 20,406 | 4,790 |
+| a reader's and a record's freed block in one cycle | not hit | not hit |
+| a reader's freed block while the sweep pushes | not hit | not hit |
+| a merge waits out DECIDE | not hit | not hit |
+| both ports ask the free list for a block | not hit | not hit |
+| a reader's count holds back a word | not hit | not hit |
+
+The last five stalls are not checked by the model at either size. The copy of the cut model with those five covers was also run through the `Makefile`'s design target, which failed as it must:
+
+```
+	953277 states, 2043837 rules fired in 66s.
+flow_queue: exit 1 after 66 s
+	cover "probe reader and record free blocks together" not hit
+	...
+flow_queue: FAILED, see .../flow_queue.log
+```
+
+Rumur counts an unreached cover as an error and exits with 1. The target's second check, a search for `hit 0 times`, could never fire because Rumur prints `not hit`. The failure branch now lists the unreached covers instead.
+
+### Fault runs on few threads
+
+Fault 2 of the pipeline model ends on the watchdog, which needs twelve idle cycles after every request is made, so its trace is among the longest. On commit f218350 it was caught after 8,152 and 11,007 states on 15 threads, but after 1,266,145 states (82 s) on 3 threads, and not within 600 s on 1 thread. In the cut model it was caught after 1,881,544 states on 1 thread (c7, 381 s, more than the design's own state count because of the watchdog's counts) and after 10,672 states on 3 threads in the final run. A fault run's time therefore depends on the threads much more than a design run's does.
+
+### Final run
+
+```
+make model THREADS=3 TIMEOUT=900
+```
+
+on commit 4f4d0a5, 3 threads, load about 7. The message model needs more than 300 s on 3 threads, hence the raised limit. The whole target took 10 min 20 s, most of it in the fifteen compilations.
+
+```
+	19996990 states, 89691363 rules fired in 270s.
+messages: exit 0 after 271 s
+	953277 states, 2043837 rules fired in 69s.
+flow_queue: exit 0 after 69 s
+```
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| messages | 19,996,990 | 89,691,363 | 270 s | no error, all 4 covers hit |
+| flow_queue | 953,277 | 2,043,837 | 69 s | no error, all 22 covers hit |
+
+```
+messages_fault1: caught after 228717 states, 857395 rules fired in 2s. Assertion failed: ... block on the free list is used
+messages_fault2: caught after 495633 states, 1834018 rules fired in 5s. Assertion failed: ... segment out of sequence
+messages_fault3: caught after 292 states, 439 rules fired in 0s. invariant "flow block counts agree" failed
+messages_fault4: caught after 3737 states, 9400 rules fired in 1s. Assertion failed: ... block on the free list is used
+messages_fault5: caught after 223121 states, 828805 rules fired in 2s. Assertion failed: ... segment out of sequence
+flow_queue_fault1: caught after 594818 states, 1287138 rules fired in 42s. Assertion failed: ... read of a block not held by the flow
+flow_queue_fault2: caught after 10672 states, 19148 rules fired in 0s. Assertion failed: ... no progress: deadlock
+flow_queue_fault3: caught after 137490 states, 251990 rules fired in 8s. Assertion failed: ... frame committed out of stream order
+flow_queue_fault4: caught after 177570 states, 349902 rules fired in 11s. Assertion failed: ... reader follows a link never written
+flow_queue_fault5: caught after 16135 states, 29008 rules fired in 1s. Assertion failed: ... committed view read meets its write
+flow_queue_fault6: caught after 56011 states, 100525 rules fired in 4s. invariant "every read block is freed" failed
+flow_queue_fault7: caught after 122000 states, 227297 rules fired in 7s. Assertion failed: ... record frees a block of another owner
+flow_queue_fault8: caught after 2546 states, 4529 rules fired in 0s. Assertion failed: ... record frees a block of another owner
+```
+
+All 13 planted faults are caught, the 8 of the pipeline model within 42 s each.
+
+| Pipeline model | States | Time on 3 threads | Load |
+|---|---|---|---|
+| before the cut (f218350) | 3,774,951 | 265 to 266 s | 7 to 15 |
+| after the cut (4f4d0a5) | 953,277 | 66 to 71 s | 7 to 16 |
+
+On 3 threads the time hardly changed with the load, because 15 cores carried it. The cut takes 75% of the states and about 74% of the time. If the 15-thread time shrinks in the same proportion, the 293 s of the worst loaded run would become about 76 s. That is an estimate: the cut model was not run on 15 threads or under a heavy load.
+
+Not checked: the cut model on 15 threads, a run at a load above 16, and the five stalls listed above at either size.
