@@ -209,7 +209,8 @@ Each stage is a register with an asynchronous reset that loads a constant,
 so a reset is asserted at once at every stage and released one cycle later
 at each. The local stages sit beside the logic they feed (``reset_stage``,
 kept through synthesis), so no reset net from the controller has to cross
-the die.
+the die. A stage holds its reset high-true and drives the reset pins straight
+from its register, with no inverting LUT between them.
 
 =============================================== =========== ====================== ========================================
 Stage                                           Clock       Source                 Feeds
@@ -226,7 +227,10 @@ Stage                                           Clock       Source              
 ``tx1_reset``, ``management_reset``
 ``trace.eth_reset``, ``chunks_reset``,          ``eth_clk`` eth domain reset       trace eth side, chunk builder, ring
 ``ring_reset``
-``sdram.controller_reset``                      ``eth_clk`` eth domain reset       SDRAM controller and its pin registers
+``trace.readback_reset``                        ``eth_clk`` read-back eth port     eth side of the read-back crossing,
+                                                            reset                  ring reader, read request toggle
+``sdram.controller_reset``                      ``eth_clk`` eth domain reset       SDRAM sequencer
+``sdram.pins_reset``                            ``eth_clk`` eth domain reset       SDRAM control, mask and DQ pin registers
 ``link.framer_reset``                           link        link domain reset      framer
 ``link.fifo_read_reset``                        link        FIFO read port reset   read side of the packet FIFO
 ``link.packet_reset``                           link        either of the two      packet state
@@ -253,7 +257,14 @@ synchronizer. These are left without a reset by rule:
   scheduler's holding queue,
 * the request fields of ``reg_crossing``, because a usb reset that drops a
   request must leave the fields as they were while the target may still be
-  taking them.
+  taking them,
+* the fields of the trace chunk builder and ring that are read only in the
+  mode or state that wrote them (input words, part and chunk fields, the
+  loss event pipeline, the chunk being written, register access fields), and
+  the fields of the register stages in the transmitters and the MDIO master,
+* the SDRAM address and bank pin registers, which load the sequencer's reset
+  values on the first edge. A DQ pin's output, tristate and input registers
+  share their I/O cell's one reset input, so all three take the reset.
 
 Synthesis also maps some clears that the RTL writes as logic onto a
 flip-flop's set or reset input, which then acts synchronously. Those are not

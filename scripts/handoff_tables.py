@@ -98,6 +98,7 @@ def crossing_of_data(rule, source, sink):
 
 
 def crossing_of_block(instance):
+    instance = instance.split(" ")[0] + "."
     names = [name for name, _, _, prefixes in CROSSINGS if prefixes and instance.startswith(prefixes)]
     if len(names) != 1:
         raise Failure(f"block RAM {instance} belongs to {len(names)} listed crossings, not one")
@@ -219,6 +220,9 @@ def read_crossings(path):
 
 
 SECTIONS = ("INPUT CAPTURES", "RESETS", "CROSSING DATA")
+# Sections that the tables here do not use. Their failures still count.
+OTHER_SECTIONS = ("HOLD INSIDE EACH CLOCK", "BLOCK RAM PORTS", "MDIO READ")
+PORT_FIFO_ROW = re.compile(r"^(\S+)\s+(\S+)\s+(\S+)\s+(\d+)\s+-?[\d.]+\s+(-?[\d.]+)\s+-?[\d.]+\s+(-?[\d.]+)\s+(ok|FAIL .*)$")
 CAPTURE_ROW = re.compile(r"^.{14} \S+\s+.{12} .*(ok|FAIL .*)$")
 RESET_ROW = re.compile(r"^(\S+)\s+(\S+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(ok|FAIL .*)$")
 RESET_RELEASE = re.compile(r"^(\S+)\s+(\S+)\s+released from (\S+) by (\S+): (.*)$")
@@ -234,12 +238,14 @@ def read_margins(path):
     margins = {"resets": [], "releases": [], "data": [], "blocks": [], "inputs": [], "worst": None,
                "failures": {section: [] for section in SECTIONS}}
     section = None
+    seen = set()
     for number, line in enumerate(lines, 1):
         where = f"{path}:{number}"
         if not line.strip():
             continue
-        if line in SECTIONS:
+        if line in SECTIONS or line in OTHER_SECTIONS:
             section = line
+            seen.add(line)
             continue
         worst = WORST.match(line)
         if worst:
@@ -247,6 +253,15 @@ def read_margins(path):
             continue
         if section is None:
             raise Failure(f"{where}: line before the first section: {line[:100]}")
+        fifo = PORT_FIFO_ROW.match(line) if section == "BLOCK RAM PORTS" else None
+        if fifo:
+            name, write, read, blocks, to_read, to_write, result = fifo.groups()
+            margins["blocks"].append((f"{name} ({blocks} block{'' if blocks == '1' else 's'})", f"{write} and {read}",
+                                      f"{to_read} ns in hand to read, {to_write} ns to write, {result}"))
+        if section in OTHER_SECTIONS:
+            if " FAIL" in line or line.startswith("FAIL"):
+                margins["failures"].setdefault(section, []).append(line)
+            continue
         if section == "INPUT CAPTURES":
             if not (line.startswith("interface ") or line.startswith("FAIL ") or CAPTURE_ROW.match(line)):
                 raise Failure(f"{where}: unparsed line: {line[:100]}")
@@ -286,8 +301,9 @@ def read_margins(path):
             raise Failure(f"{where}: unparsed line: {line[:100]}")
         if "FAIL" in line and (data or block):
             margins["failures"][section].append(line)
-    if section != "CROSSING DATA":
-        raise Failure(f"{path}: sections missing, the last is {section}")
+    missing = [name for name in SECTIONS if name not in seen]
+    if missing:
+        raise Failure(f"{path}: sections missing: {', '.join(missing)}")
     if margins["worst"] is None:
         raise Failure(f"{path}: no worst margins line")
     if not margins["resets"] or not margins["data"]:

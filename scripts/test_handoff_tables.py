@@ -56,6 +56,12 @@ FIFO RAM in LUTs         core_clk    usb_clkout    33    0.835    31.667  ok
 trace.trace_fifo.block.memory.0.0        core_clk and eth_clk         cdc_fifo block RAM, written no later than its pointer moves
 management.mdio_sample_TRELLIS_FF_Q/M    pin mdio_buffer, 2.211 ns of routing, not a listed capture
 
+BLOCK RAM PORTS
+clock       blocks margin ns  result
+core_clk       152    15.437  ok
+FIFO                     write       read        blocks to read ns margin ns to write ns margin ns  result
+trace.trace_fifo         core_clk    eth_clk          2     15.937    12.253      59.937    55.674  ok
+
 worst margins in ns: input setup 0.669, input hold 0.679, reset recovery -0.270, reset removal 1.126, crossing data 12.285; 1 failed
 """
 
@@ -188,7 +194,7 @@ class TablesTest(unittest.TestCase):
         text = MARGINS.split("RESETS")[0] + "CROSSING DATA" + MARGINS.split("CROSSING DATA")[1]
         status, output = self.generate(Run().write(self.folder, **{"margins.txt": text}))
         self.assertEqual(status, 1, output)
-        self.assertIn("no reset or crossing data rows", output)
+        self.assertIn("sections missing: RESETS", output)
 
     def test_unparsed_crossing_line(self):
         text = Run().crossings().replace("trace.time_sync.meta ", "trace.time_sync.meta ?? ")
