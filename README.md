@@ -93,67 +93,91 @@ Every other failure stops the release. `DRY_RUN=1` prints the commands, and
 
 ## Status
 
-The figures below come from the commits their rows name. Run records are in
-`runs/`. The design's RTL (`rtl/`) is that of commit 92f14cc, and every
-figure marked "final RTL" was made on it. The committed place and route seed
-is 3 (`SEED` in the `Makefile`).
+Release 1.0 has not passed. `make release WAIVE=eth_clk` ran on commit
+6fdd84a from a clean checkout and stopped at the netlist smoke test
+(`runs/release-6fdd84a.md`). The design's RTL (`rtl/`) is that of commit
+6fdd84a; later commits change only documents, scripts and run records. The
+figures below come from the commits their rows name, and a row that names
+6fdd84a comes from that release run. The committed place and route seed is
+3 (`SEED` in the `Makefile`).
+
+### Release run on commit 6fdd84a
+
+| Step | Result | Figure |
+|---|---|---|
+| `make test` | pass | documents 9, model unit tests 78, planted faults 11, short set 67, unit testbenches 15, all passed |
+| `make seeds` | pass, waiving eth_clk | seeds 1, 3 and 4 meet every clock but eth_clk with no routed margin failing; seed 2 stopped after 45 min when router2 diverged |
+| `make rate` | pass | DR-6 at 50 and 25 kHz, DR-10, DR-4 and R-1 pass every check; the overload run fails as it must |
+| `make rate-drift` | pass | spread 0.70 core cycles over 100,002 frames |
+| `make sim-long` | pass | 12 of 12 |
+| `make coverage` | pass | 96.3% (5,009 of 5,203 lines), bar 90% |
+| `make netlist-smoke` | **fail** | `short_frames`: flow 5 port 1 frame 95 differs from the model's queue order; the RTL passes |
+| `make four-state`, `make model`, `make flash-image` | not run | the release stops at the first failure; four-state was run by hand afterwards (below) |
 
 ### Met
+
+Rows that name an earlier commit than 6fdd84a were not repeated on its RTL.
 
 | Item | Figure | From |
 |---|---|---|
 | Every unit at full size, in the top level on its pins: main path, trace capture and SDRAM controller, PAUSE transmit, MDIO, flash access | 64 flows, 2,048 blocks, 4 channels, 16M x 32 SDRAM ring | RTL |
-| Reference model unit tests | 73 passed, 0 failed | `make model-test`, final RTL (CI on commit 6447ff3) |
-| Unit testbenches | 15 passed, 0 failed | `make unit`, final RTL (CI on commit 6447ff3) |
-| Top-level testbench, short set (CI) | 64 passed, 0 failed, five of them damaged cases that must be caught | `make sim-short`, final RTL (commit f24d829) |
-| Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, on commit 6447ff3 |
-| RTL line coverage of the short set | 96.2% (4,983 of 5,179 lines), bar 90% | `make coverage`, on commit 6447ff3 and through `make release` on commit 281eaae |
-| Netlist smoke test | `short_frames` passes on the synthesized netlist of the whole design as on the RTL (1.804 ms, 36 packets, 130.664 us to spare at the pins) | `make netlist-smoke`, `runs/netlist-smoke.md`, final RTL |
-| Four-state run of the whole RTL in Icarus, with host traffic through the bridge | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,076 checks, a register write and read-back and a refused grant answered exactly (25 bytes) | `make four-state`, `runs/four-state.md`, final RTL (commit 281eaae) |
-| Planted faults caught | 11 of 11 active rows (17 drawn, 6 shown equivalent) | `make faults`, final RTL (CI on commit 6447ff3) |
-| Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 (446.25 and 277.5 us frames), DR-10 (75-byte mean parts), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no trace part lost, no scoreboard failure; the overload run fails as it must | `make rate`, `runs/rate-*.md`, final RTL (commit 6447ff3; DR-6 at 446.25 us and DR-10 again on commit f24d829) |
-| Every trace chunk written checked against the model in the rate runs | DR-10: 65,845 chunks and all 349,872 plan records in order, of which the host reads back 1,707 chunks; DR-6 at 446.25 us: 48,460 chunks and 3,584 records; no failure | `make rate`, `runs/rate-dr10.md`, `runs/rate-dr6-50k.md`, final RTL (commit f24d829) |
-| Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; every cyclic prefix timed alone | `make rate-drift`, `runs/rate-dr9.md`, final RTL (commit 6447ff3) |
+| Reference model unit tests | 78 passed, 0 failed | `make test`, release run on 6fdd84a |
+| Unit testbenches | 15 passed, 0 failed | `make test`, release run on 6fdd84a |
+| Top-level testbench, short set (CI) | 67 passed, 0 failed, among them damaged cases that must be caught | `make test`, release run on 6fdd84a |
+| Planted faults caught | 11 of 11 active rows | `make test`, release run on 6fdd84a |
+| Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, release run on 6fdd84a |
+| RTL line coverage of the short set | 96.3% (5,009 of 5,203 lines), bar 90% | `make coverage`, release run on 6fdd84a |
+| Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 at 50 kHz (109.6 us to spare at the pins) and 25 kHz, DR-10 (349,872 parts, 30.6 us to spare), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no scoreboard failure; the overload run fails as it must | `make rate`, release run on 6fdd84a (the records stayed in its build folder; `runs/rate-*.md` are those of commits 6447ff3 and f24d829) |
+| Every trace chunk written checked against the model | DR-6 at 50 kHz and DR-10 check every chunk that the SDRAM controller writes; on commit f24d829 DR-10 checked 65,845 chunks and all 349,872 plan records | `make rate`, release run on 6fdd84a; counts from `runs/rate-dr10.md` (commit f24d829) |
+| Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; a skewed period is caught | `make rate-drift`, release run on 6fdd84a |
 | Deadline at the pins | every codeword checked against its deadline plus the derived link latency | short set, `tests/unit/link_latency` |
-| Earliest-deadline-first order | assertion on the link scheduler's holding registers and a port-level check in its unit testbench, each caught on a planted fault | `make order-fault` (2 of 2 caught, final RTL), `tests/unit/link_scheduler` |
+| Earliest-deadline-first order | assertion on the link scheduler's holding registers and a port-level check in its unit testbench, each caught on a planted fault | `make order-fault` (2 of 2 caught, commit 92f14cc), `tests/unit/link_scheduler` |
 | Far end's reorder window | set to the bound the specification derives for each case | short set, `reorder_depth` |
 | Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz; after the LUT savings `channel_pipeline` 90.2 and 94.2 MHz, `flow_queue` 92.1 and 94.7 MHz on seeds 1 and 2 | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md`, `runs/lut-savings.md` |
 | New shell units out of context at their clock plus a third | SDRAM controller, transmitters, MDIO, flash access, trace ring, trace chunk builder (171.8 to 175.7 MHz on seeds 1 to 4, commit d59010c) | `runs/ooc-sdram.md`, `runs/ooc-ethtx.md`, `runs/ooc-flash.md`, `runs/ooc-trace.md` |
 | Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 million and 953,277 states (270 s and 69 s on 3 threads), 22 of 22 pipeline covers hit, 13 of 13 planted faults caught | `make model THREADS=3 TIMEOUT=900`, `runs/murphi.md`, on commit 4f4d0a5 |
-| Whole design placed | 59,781 LUTs (71%), 35,905 flip-flops, 181 of 208 EBRs, 28 multipliers, 116 I/O | `make seeds`, `runs/pnr-full-11.md`, final RTL |
-| Fallback image synthesizes and packs | 1,068 LUT4 and 1 EBR | `make fallback`, final RTL (CI on commit 6447ff3) |
-| Pins checked against the device database | 116 ports | `make pins` |
-| Input captures in the routed delays | RGMII 0.669 ns setup and 0.679 ns hold, bridge, SDRAM read data and flash MISO positive, MOSI and select at the flash positive, on all four seeds | `scripts/routed_margins.py`, `runs/pnr-full-11.md`, final RTL |
-| Crossings in the routed delays | 67 synchronizers bounded, crossing data 11.6 ns or more in hand, reset removal 0.56 ns or more | `scripts/crossing_delays.py`, `scripts/routed_margins.py`, final RTL |
-| Hold inside each clock, block RAM ports and MDIO read in the routed delays | 86,142 sampled pins, 0.017 ns or more (core_clk) and 0.059 ns or more on the other clocks; 181 block RAMs, 3.437 ns or more; MDIO 90.33 ns setup, 6.75 ns hold | `scripts/routed_margins.py`, `runs/hold-method.md`, final RTL, seed 3 |
-| CI on a clean clone with an empty HOME | passed in 6 minutes | `.ci/run` on commit 6447ff3 |
+| Whole design placed | 59,971 LUTs (72%), 36,211 flip-flops, 181 of 208 EBRs, 28 multipliers, 116 I/O; synthesis 38,671 LUT4, 6,844 CCU2C, 701 distributed RAMs, 36,344 flip-flops | `make seeds`, release run on 6fdd84a, seed 3 |
+| Fallback image synthesizes and packs | passes; 1,068 LUT4 and 1 EBR on commit 6447ff3 | `make test`, release run on 6fdd84a |
+| Pins checked against the device database | 116 ports | `make test` |
+| Input captures in the routed delays | RGMII 0.669 ns setup and 0.679 ns hold, bridge, SDRAM read data and flash positive on seeds 1, 3 and 4 | `scripts/routed_margins.py`, release run on 6fdd84a |
+| Resets and crossings in the routed delays | reset recovery 0.673 ns or more, removal 0.256 ns or more, crossing data 12.206 ns or more in hand on seeds 1, 3 and 4 | `scripts/crossing_delays.py`, `scripts/routed_margins.py`, release run on 6fdd84a |
+| Hold inside each clock, block RAM ports and MDIO read in the routed delays | 0.017 ns or more inside a clock, 3.437 ns or more between block RAM ports, on seeds 1, 3 and 4 | `scripts/routed_margins.py`, `runs/hold-method.md`, release run on 6fdd84a |
+| Four-state run of the whole RTL in Icarus, with host traffic through the bridge | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,076 checks, 4 frames per port, 25 host response bytes | `make four-state` by hand on commit 115cec9 (RTL of 6fdd84a) after the release stopped, `runs/release-6fdd84a.md` |
+| CI on a clean clone with an empty HOME | passed | `.ci/run` on commit 115cec9 |
 
 ### Full place and route
 
-All four seeds of the final RTL placed and routed (`runs/pnr-full-11.md`,
-commit 4edff9d, 101 to 154 router2 iterations). Every clock but eth_clk
-meets on all four.
+The release run on commit 6fdd84a (`runs/release-6fdd84a.md`, placement
+picture `runs/release-6fdd84a-seed3.png`). Every clock but eth_clk meets on
+seeds 1, 3 and 4, with no routed margin failing. On seed 2 router2 diverged
+and `scripts/pnr.sh` stopped it after 45 minutes.
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
 |---|---|---|---|---|---|
-| core_clk | 50 | 52.6 | 54.6 | 51.6 | 54.5 |
-| eth_clk | 125 | 101.2, missed | 103.1, missed | 112.6, missed | 103.9, missed |
-| usb_clk | 60 | 69.9 | 65.4 | 64.1 | 61.8 |
-| rx0_clk | 125 | 137.4 | 167.5 | 163.3 | 145.5 |
-| rx1_clk | 125 | 156.0 | 160.1 | 156.5 | 150.4 |
-| link_clk | 125 | 169.1 | 148.0 | 138.2 | 136.2 |
-| reset recovery, worst (ns) | | -1.339 | -1.515 | -0.425 | -1.479 |
+| core_clk | 50 | 50.3 | none | 50.4 | 51.6 |
+| eth_clk | 125 | 113.0, missed | none | 109.5, missed | 114.6, missed |
+| usb_clk | 60 | 76.9 | none | 67.6 | 61.9 |
+| rx0_clk | 125 | 140.1 | none | 148.2 | 159.6 |
+| rx1_clk | 125 | 148.7 | none | 132.3 | 167.2 |
+| link_clk | 125 | 159.8 | none | 160.5 | 150.8 |
+| reset recovery, worst (ns) | | 0.673 | none | 1.442 | 0.843 |
+
+Against `runs/pnr-full-11.md` (commit 4edff9d), the eth_clk resets went
+from failing recovery by up to 1.5 ns to 0.673 ns or more in hand, and the
+best eth_clk figure from 112.6 to 114.6 MHz. `runs/pnr-full-13.md` and
+`runs/pnr-full-14.md` record the runs between, and `runs/release-attempts.md`
+the two release tries that stopped before this one.
 
 Earlier runs, best seed of each:
 
-| Clock | Target MHz | Commit 32f39f1 (`pnr-full-10.md`) | Commit 80e1b96 (`pnr-full-9.md`) | Commit c60bb25 (`pnr-full-7.md`) | Commit 6dc7ecf, main path alone (`pnr-full-5.md`) |
-|---|---|---|---|---|---|
-| core_clk | 50 | 56.8 | 50.2 | 39.0, missed | 54.6 |
-| eth_clk | 125 | 112.9, missed | 110.1, missed | 87.8, missed | 162.6 |
-| usb_clk | 60 | 73.3 | 62.1 | 53.1, missed | 76.7 |
-| rx0_clk | 125 | 162.5 | 145.6 | 153.7 | 148.9 |
-| rx1_clk | 125 | 174.9 | 156.4 | 142.7 | 150.8 |
-| link_clk | 125 | 161.2 | 154.1 | 134.5 | 132.8 |
+| Clock | Target MHz | Commit 32f39f1 (`pnr-full-10.md`) | Commit 80e1b96 (`pnr-full-9.md`) | Commit c60bb25 (`pnr-full-7.md`) | Commit 6dc7ecf, main path alone (`pnr-full-5.md`) |Commit 4edff9d (`pnr-full-11.md`) |
+|---|---|---|---|---|---|---|
+| core_clk | 50 | 56.8 | 50.2 | 39.0, missed | 54.6 |54.6 |
+| eth_clk | 125 | 112.9, missed | 110.1, missed | 87.8, missed | 162.6 |112.6, missed |
+| usb_clk | 60 | 73.3 | 62.1 | 53.1, missed | 76.7 | 69.9 |
+| rx0_clk | 125 | 162.5 | 145.6 | 153.7 | 148.9 | 167.5 |
+| rx1_clk | 125 | 174.9 | 156.4 | 142.7 | 150.8 | 160.1 |
+| link_clk | 125 | 161.2 | 154.1 | 134.5 | 132.8 | 169.1 |
 
 `runs/pnr-full-8.md` records the region fault that stalled the placer, and
 `runs/pnr-full-12.md` a try at shallower eth_clk logic that routed two seeds
@@ -161,26 +185,52 @@ of four with no gain and was taken out again.
 
 ### Known issues
 
-- **eth_clk misses on every seed.** The complete design reaches 101.2 to
-  112.6 MHz against 125 on the four seeds of the final RTL
-  (`runs/pnr-full-11.md`), and its resets miss recovery by up to 1.5 ns. The
-  other five clocks meet on all four seeds. The worst paths run inside and
-  between the trace chunk builder, the trace ring and the SDRAM sequencer,
-  which share the SDRAM strip along the top edge, with three quarters of
-  each path in wire, and the resets of the chunk builder's stage fan out to
-  2,257 flip-flops. What was tried, each with its record: local reset stages
-  for every eth unit (`pnr-full-8.md`, `pnr-full-9.md`), which removed the
-  reset paths of 12 ns; a box of its own for the trace and one for the
-  SDRAM sequencer and ring, both taken out again because router2's overuse
-  rose on most seeds (`pnr-full-8.md`, `pnr-full-11.md`); the transmitters
-  and the MDIO master beside their pins (`pnr-full-10.md`); and registered
-  decisions that left no eth_clk path deeper than nine LUTs, which routed
-  two seeds of four with no gain and was taken out again (`pnr-full-12.md`).
-  The trace chunk builder met 171.8 to 175.7 MHz out of context. What is left
-  to try is fewer flip-flops with a reset in the chunk builder, a reset tree
-  with a stage per group of its registers, and a slower clock for the
-  trace's eth side and the SDRAM, which at 100 MHz would still move
-  3.08 Gb/s against the requirements' 2.8 but departs from the clock plan.
+- **eth_clk misses on every seed.** The release run on commit 6fdd84a
+  reaches 113.0, 109.5 and 114.6 MHz against 125 on seeds 1, 3 and 4
+  (`runs/release-6fdd84a.md`); the best figure on any run is 118.8 MHz on
+  seed 3 of commit 503a641 (`runs/release-attempts.md`). The other five
+  clocks meet, and every eth_clk reset now meets recovery and removal. What
+  is left are paths of 1.5 to 2 ns of logic and 7 to 8 ns of wire inside
+  and between the trace chunk builder, the trace ring's fetch and the SDRAM
+  sequencer, which share the SDRAM strip along the top edge: the chunk
+  builder's choice of operation spreads over 8 to 9 LUTs, and the ring's
+  fetch path ends on the clock enables of wide registers
+  (`runs/pnr-full-14.md`, section Critical paths of eth_clk). What was tried,
+  each with its record: local reset stages for every eth unit
+  (`pnr-full-8.md`, `pnr-full-9.md`); a box of its own for the trace and one
+  for the SDRAM sequencer and ring, taken out again because router2's
+  overuse rose (`pnr-full-8.md`, `pnr-full-11.md`); the transmitters and the
+  MDIO master beside their pins (`pnr-full-10.md`); registered decisions that
+  left no path deeper than nine LUTs, taken out again (`pnr-full-12.md`);
+  reset stages driving their pins from a high-true flip-flop, no reset on
+  data registers (the chunk builder's reset net from 2,257 to 675
+  flip-flops, the ring's from 499 to 312), registered hand-over between the
+  chunk queue and the ring, and register stages on the eth register bus
+  beside each consumer (`pnr-full-13.md`); the ring's words loaded on the
+  registered take and a registered fetch count (`pnr-full-14.md`,
+  `release-attempts.md`). The trace chunk builder met 171.8 to 175.7 MHz out
+  of context. A global network for a reset was not needed once the resets
+  met. A slower clock for the trace's eth side and the SDRAM is outside the
+  clock plan and was not tried.
+- **The placer or router stalls on some seeds.** On about one seed in four
+  the placer's refinement or router2 runs on without converging (seed 2 of
+  `pnr-full-13.md`, seeds 1 and 4 of the second try in
+  `release-attempts.md`, seed 2 of the release run). `scripts/pnr.sh` stops
+  a seed after 45 minutes (`PNR_TIMEOUT`), and the seed counts as failed.
+- **The netlist smoke test fails on the RTL of 6fdd84a.** `short_frames`
+  on the synthesized netlist reports that frame 95 of flow 5 on port 1
+  differs from the model's queue order, while the RTL passes; the release
+  stopped there, and a second run on a new machine failed the same way
+  (`runs/release-6fdd84a.md`). The two runs' verbose logs are the same line
+  for line, so the difference lies in the bytes of the rebuilt frames, and
+  the netlist passed with the case's traffic moved from 30 to 40 us. The
+  cause has not been found. The netlist last passed on commit 0d3fac0
+  (`runs/netlist-smoke.md`), before the chunk builder and ring lost the
+  resets of their data registers, so a register read before it is written
+  is one candidate. The four-state run, made by hand on the same RTL after
+  the release stopped, passes, so no such read reaches a control output in
+  its 60 us after reset. Four-state, the Murphi models and the combined
+  flash image were not run by the release.
 - **nextpnr's hold count says nothing, and hold rests partly on assumed
   figures.** nextpnr 0.11.1 runs a hold analysis on the ECP5 but applies the
   clock offset with the wrong sign between related clocks and has no clock
@@ -190,21 +240,19 @@ of four with no gain and was taken out again.
   `scripts/routed_margins.py` bounds the input captures against the pin
   plan's budgets, the MDIO read sample, reset recovery and removal, the data
   of every crossing, the hold of every path inside each clock and the time
-  between the two ports of every block RAM. On the final RTL only the eth_clk
-  reset recoveries fail. The MDIO sample, hold inside a clock and the block
-  RAM ports were checked on seed 3 alone. There hold inside a clock keeps
-  only 0.017 ns on core_clk and 0.059 ns on the other clocks, and all of it
+  between the two ports of every block RAM. In the release run none of them
+  fails on seeds 1, 3 and 4. Hold inside a clock keeps only 0.017 ns, and all of it
   rests on the assumed 0.30 ns of skew on a global clock, whose insertion
   nextpnr gives as 0 ns. The block RAM bound assumes that a write is
   complete one least EBR cycle (3.684 ns) after its edge and a read once its
   output is valid, because no cross-port time is given for the block.
-  `make pnr` fails while eth_clk misses.
+  `make pnr` fails while eth_clk misses, unless `WAIVE=eth_clk` is given.
 - **The bridge decoder can spread outside its box.** Cells that share a LUT
   and flip-flop pair with another unit are left free of regions
-  (`scripts/regions.py`, 768 cells on the final netlist). Some of the
+  (`scripts/regions.py`, 768 cells on the netlist of commit 92f14cc). Some of the
   bridge decoder's are among them, and on one seed of `pnr-full-12.md` a
-  decoder path took 15.4 ns of wire and missed usb_clk. On the final RTL's
-  four seeds usb_clk holds 1.8 MHz or more in hand.
+  decoder path took 15.4 ns of wire and missed usb_clk. On the
+  release run's seeds usb_clk holds 1.9 MHz or more in hand.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
   while the device still has room: the whole design places 59,781 LUTs
   against the table's 51,100 and 181 EBRs against 126. The queue manager's
@@ -222,7 +270,8 @@ of four with no gain and was taken out again.
   PAUSE (peak 1,649 blocks against the mark at 1,760), 111 blocks clear.
 - **Figures from earlier RTL:** the combined flash image was built on the
   main image of commit ccd5685, which missed timing (`runs/flash-image.md`),
-  and the flash access has since gained its pin stages. The out-of-context
+  and the flash access has since gained its pin stages. The netlist smoke
+  test last passed on commit 0d3fac0 and the Murphi models on 4f4d0a5. The out-of-context
   figures come from the commits their records name.
 - **Retirement of a merged record** is not caught by the Murphi pipeline
   model when its rules are broken: four candidate faults went uncaught and
@@ -311,9 +360,12 @@ of four with no gain and was taken out again.
   pin shows only where it changes what the run checks (a floating RXF# now
   fails through the missing responses). The top-level testbench document
   describes both in its sections Netlist smoke test and Four-state run.
-- **No release has been run.** `make release` was tried on its cheap steps
-  only, and its place and route and rate run steps only on stub outputs
-  (`runs/release-trial.md`).
+- **Weaknesses found by reading, not mended:** a channel enabled again
+  without a new start time accepts grants that are never released; the MAC
+  settings are lost when a receive clock drops out; the hand-off tables'
+  region code repeats that of `scripts/regions.py`, and cells outside every
+  box are not shown by region; the oscillator and bridge clock tolerances
+  are assumed.
 - **Repeated code not mended:** the near-identical input and output register
   models in `tb/primitives`, and the SDRAM model self-test's repeated timing
   cases.
