@@ -112,7 +112,7 @@ figures below come from the commits their rows name, and a row that names
 | `make sim-long` | pass | 12 of 12 |
 | `make coverage` | pass | 96.3% (5,009 of 5,203 lines), bar 90% |
 | `make netlist-smoke` | **fail** | `short_frames`: flow 5 port 1 frame 95 differs from the model's queue order; the RTL passes |
-| `make four-state`, `make model`, `make flash-image` | not run | the release stops at the first failure; four-state was run by hand afterwards (below) |
+| `make four-state`, `make model`, `make flash-image` | not run | the release stops at the first failure; four-state and the models were run by hand afterwards (below) |
 
 ### Met
 
@@ -136,6 +136,7 @@ Rows that name an earlier commit than 6fdd84a were not repeated on its RTL.
 | Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz; after the LUT savings `channel_pipeline` 90.2 and 94.2 MHz, `flow_queue` 92.1 and 94.7 MHz on seeds 1 and 2 | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md`, `runs/lut-savings.md` |
 | New shell units out of context at their clock plus a third | SDRAM controller, transmitters, MDIO, flash access, trace ring, trace chunk builder (171.8 to 175.7 MHz on seeds 1 to 4, commit d59010c) | `runs/ooc-sdram.md`, `runs/ooc-ethtx.md`, `runs/ooc-flash.md`, `runs/ooc-trace.md` |
 | Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 million and 953,277 states (270 s and 69 s on 3 threads), 22 of 22 pipeline covers hit, 13 of 13 planted faults caught | `make model THREADS=3 TIMEOUT=900`, `runs/murphi.md`, on commit 4f4d0a5 |
+| Murphi models run again | no error, 19,996,990 and 953,277 states (105 s and 27 s on 8 threads), 13 of 13 planted faults caught; the make target took 5 min 25 s | `make model THREADS=8` by hand on commit c7f1bb4, whose models are those of 4f4d0a5 |
 | Whole design placed | 59,971 LUTs (72%), 36,211 flip-flops, 181 of 208 EBRs, 28 multipliers, 116 I/O; synthesis 38,671 LUT4, 6,844 CCU2C, 701 distributed RAMs, 36,344 flip-flops | `make seeds`, release run on 6fdd84a, seed 3 |
 | Fallback image synthesizes and packs | passes; 1,068 LUT4 and 1 EBR on commit 6447ff3 | `make test`, release run on 6fdd84a |
 | Pins checked against the device database | 116 ports | `make test` |
@@ -271,7 +272,7 @@ of four with no gain and was taken out again.
 - **Figures from earlier RTL:** the combined flash image was built on the
   main image of commit ccd5685, which missed timing (`runs/flash-image.md`),
   and the flash access has since gained its pin stages. The netlist smoke
-  test last passed on commit 0d3fac0 and the Murphi models on 4f4d0a5. The out-of-context
+  test last passed on commit 0d3fac0. The out-of-context
   figures come from the commits their records name.
 - **Retirement of a merged record** is not caught by the Murphi pipeline
   model when its rules are broken: four candidate faults went uncaught and

@@ -149,3 +149,10 @@ On the same machine we then ran `make four-state` on commit 115cec9 (RTL of
     PASS four_state: no unknown output from 1002.076 to 1062.076 us, 15076 checks, 4 frames per port, 25 host response bytes (218 s)
 
 This is a run by hand after the release stopped, not a step of the release.
+
+## Murphi models by hand
+
+`make model THREADS=8` on commit c7f1bb4 (models unchanged since 4f4d0a5)
+took 5 min 25 s and passed: messages 19,996,990 states in 105 s, the
+`flow_queue` pipeline 953,277 states in 27 s, and 13 of 13 planted faults
+caught. This too is a run by hand, not a step of the release.
