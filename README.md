@@ -223,9 +223,14 @@ of four with no gain and was taken out again.
   differs from the model's queue order, while the RTL passes; the release
   stopped there, and a second run on a new machine failed the same way
   (`runs/release-6fdd84a.md`). The two runs' verbose logs are the same line
-  for line, so the difference lies in the bytes of the rebuilt frames, and
-  the netlist passed with the case's traffic moved from 30 to 40 us. The
-  cause has not been found. The netlist last passed on commit 0d3fac0
+  for line, and the netlist passed with the case's traffic moved from 30 to
+  40 us. A dump of the frames rebuilt (a print added to the scoreboard for
+  one run and not kept) shows that the netlist loses frames 95 and 96 of
+  flow 5 on port 1 (148 of 150 rebuilt) and delivers the rest in order. The
+  cause has not been found; the link packets are the same in number and
+  time, so the loss lies in the bytes of a segment, and block RAM read
+  during write, which the netlist's DP16KD model (READBEFOREWRITE) and the
+  RTL's inferred memories may treat differently, is one candidate. The netlist last passed on commit 0d3fac0
   (`runs/netlist-smoke.md`), before the chunk builder and ring lost the
   resets of their data registers, so a register read before it is written
   is one candidate. The four-state run, made by hand on the same RTL after

@@ -156,3 +156,16 @@ This is a run by hand after the release stopped, not a step of the release.
 took 5 min 25 s and passed: messages 19,996,990 states in 105 s, the
 `flow_queue` pipeline 953,277 states in 27 s, and 13 of 13 planted faults
 caught. This too is a run by hand, not a step of the release.
+
+## Which frames the netlist loses
+
+For one run on the netlist binary of 115cec9 we added a print to the
+scoreboard's queue-order check (not kept in the repository) that names, for
+each frame rebuilt from the mismatch on, its place in the model's order. The
+netlist rebuilds 148 of flow 5's 150 frames on port 1: frames 95 and 96 are
+missing (frame 95 left the testbench's PHY at 1,252.340 us of simulated
+time), and every later frame arrives in order. The number and times of the
+link packets match the RTL's, so the loss is in the bytes of a segment.
+Block RAM read during write, where the netlist uses the DP16KD model in
+READBEFOREWRITE mode and the RTL its inferred memories, is one candidate
+that has not been checked.
