@@ -144,7 +144,7 @@ Rows that name an earlier commit than 6fdd84a were not repeated on its RTL.
 | Resets and crossings in the routed delays | reset recovery 0.673 ns or more, removal 0.256 ns or more, crossing data 12.206 ns or more in hand on seeds 1, 3 and 4 | `scripts/crossing_delays.py`, `scripts/routed_margins.py`, release run on 6fdd84a |
 | Hold inside each clock, block RAM ports and MDIO read in the routed delays | 0.017 ns or more inside a clock, 3.437 ns or more between block RAM ports, on seeds 1, 3 and 4 | `scripts/routed_margins.py`, `runs/hold-method.md`, release run on 6fdd84a |
 | Four-state run of the whole RTL in Icarus, with host traffic through the bridge | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,076 checks, 4 frames per port, 25 host response bytes | `make four-state` by hand on commit 115cec9 (RTL of 6fdd84a) after the release stopped, `runs/release-6fdd84a.md` |
-| CI on a clean clone with an empty HOME | passed | `.ci/run` on commit 115cec9 |
+| CI on a clean clone with an empty HOME | passed in 6 min 29 s | `.ci/run` on commit 236db43 |
 
 ### Full place and route
 
@@ -171,10 +171,10 @@ the two release tries that stopped before this one.
 
 Earlier runs, best seed of each:
 
-| Clock | Target MHz | Commit 32f39f1 (`pnr-full-10.md`) | Commit 80e1b96 (`pnr-full-9.md`) | Commit c60bb25 (`pnr-full-7.md`) | Commit 6dc7ecf, main path alone (`pnr-full-5.md`) |Commit 4edff9d (`pnr-full-11.md`) |
+| Clock | Target MHz | Commit 32f39f1 (`pnr-full-10.md`) | Commit 80e1b96 (`pnr-full-9.md`) | Commit c60bb25 (`pnr-full-7.md`) | Commit 6dc7ecf, main path alone (`pnr-full-5.md`) | Commit 4edff9d (`pnr-full-11.md`) |
 |---|---|---|---|---|---|---|
-| core_clk | 50 | 56.8 | 50.2 | 39.0, missed | 54.6 |54.6 |
-| eth_clk | 125 | 112.9, missed | 110.1, missed | 87.8, missed | 162.6 |112.6, missed |
+| core_clk | 50 | 56.8 | 50.2 | 39.0, missed | 54.6 | 54.6 |
+| eth_clk | 125 | 112.9, missed | 110.1, missed | 87.8, missed | 162.6 | 112.6, missed |
 | usb_clk | 60 | 73.3 | 62.1 | 53.1, missed | 76.7 | 69.9 |
 | rx0_clk | 125 | 162.5 | 145.6 | 153.7 | 148.9 | 167.5 |
 | rx1_clk | 125 | 174.9 | 156.4 | 142.7 | 150.8 | 160.1 |
@@ -222,18 +222,18 @@ of four with no gain and was taken out again.
   on the synthesized netlist reports that frame 95 of flow 5 on port 1
   differs from the model's queue order, while the RTL passes; the release
   stopped there, and a second run on a new machine failed the same way
-  (`runs/release-6fdd84a.md`). The two runs' verbose logs are the same line
-  for line, and the netlist passed with the case's traffic moved from 30 to
-  40 us. A dump of the frames rebuilt (a print added to the scoreboard for
+  (`runs/release-6fdd84a.md`). The netlist's and the RTL's verbose logs are
+  the same line for line, and the netlist passed with the case's traffic
+  moved from 30 to 40 us. A dump of the frames rebuilt (a print added to the scoreboard for
   one run and not kept) shows that the netlist loses frames 95 and 96 of
   flow 5 on port 1 (148 of 150 rebuilt) and delivers the rest in order. The
   cause has not been found; the link packets are the same in number and
-  time, so the loss lies in the bytes of a segment, and block RAM read
-  during write, which the netlist's DP16KD model (READBEFOREWRITE) and the
-  RTL's inferred memories may treat differently, is one candidate. The netlist last passed on commit 0d3fac0
-  (`runs/netlist-smoke.md`), before the chunk builder and ring lost the
-  resets of their data registers, so a register read before it is written
-  is one candidate. The four-state run, made by hand on the same RTL after
+  time, so the loss lies in the bytes of a segment. Two candidates are
+  unchecked: block RAM read during write, which the netlist's DP16KD model
+  (READBEFOREWRITE) and the RTL's inferred memories may treat differently,
+  and a register read before it is written, since the netlist last passed
+  on commit 0d3fac0 (`runs/netlist-smoke.md`), before the chunk builder and
+  ring lost the resets of their data registers. The four-state run, made by hand on the same RTL after
   the release stopped, passes, so no such read reaches a control output in
   its 60 us after reset. Four-state, the Murphi models and the combined
   flash image were not run by the release.
@@ -247,21 +247,21 @@ of four with no gain and was taken out again.
   plan's budgets, the MDIO read sample, reset recovery and removal, the data
   of every crossing, the hold of every path inside each clock and the time
   between the two ports of every block RAM. In the release run none of them
-  fails on seeds 1, 3 and 4. Hold inside a clock keeps only 0.017 ns, and all of it
-  rests on the assumed 0.30 ns of skew on a global clock, whose insertion
+  fails on seeds 1, 3 and 4. Hold inside a clock keeps only 0.017 ns, and
+  all of it rests on the assumed 0.30 ns of skew on a global clock, whose insertion
   nextpnr gives as 0 ns. The block RAM bound assumes that a write is
   complete one least EBR cycle (3.684 ns) after its edge and a read once its
   output is valid, because no cross-port time is given for the block.
   `make pnr` fails while eth_clk misses, unless `WAIVE=eth_clk` is given.
 - **The bridge decoder can spread outside its box.** Cells that share a LUT
   and flip-flop pair with another unit are left free of regions
-  (`scripts/regions.py`, 768 cells on the netlist of commit 92f14cc). Some of the
-  bridge decoder's are among them, and on one seed of `pnr-full-12.md` a
-  decoder path took 15.4 ns of wire and missed usb_clk. On the
-  release run's seeds usb_clk holds 1.9 MHz or more in hand.
+  (`scripts/regions.py`, 768 cells on the netlist of commit 92f14cc). Some
+  of the bridge decoder's are among them, and on one seed of
+  `pnr-full-12.md` a decoder path took 15.4 ns of wire and missed usb_clk.
+  On the release run's seeds usb_clk holds 1.9 MHz or more in hand.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
-  while the device still has room: the whole design places 59,781 LUTs
-  against the table's 51,100 and 181 EBRs against 126. The queue manager's
+  while the device still has room: the whole design places 59,971 LUTs
+  (release run, seed 3) against the table's 51,100 and 181 EBRs against 126. The queue manager's
   memory is twice the table's (derived in the specification), the trace is
   four streams with their own state and a 1,024-word buffer in the link
   scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8, derived in
@@ -277,8 +277,8 @@ of four with no gain and was taken out again.
 - **Figures from earlier RTL:** the combined flash image was built on the
   main image of commit ccd5685, which missed timing (`runs/flash-image.md`),
   and the flash access has since gained its pin stages. The netlist smoke
-  test last passed on commit 0d3fac0. The out-of-context
-  figures come from the commits their records name.
+  test last passed on commit 0d3fac0. The out-of-context figures come from
+  the commits their records name.
 - **Retirement of a merged record** is not caught by the Murphi pipeline
   model when its rules are broken: four candidate faults went uncaught and
   were replaced (`runs/murphi.md`). Only the `flow_queue` unit testbench
@@ -368,10 +368,10 @@ of four with no gain and was taken out again.
   describes both in its sections Netlist smoke test and Four-state run.
 - **Weaknesses found by reading, not mended:** a channel enabled again
   without a new start time accepts grants that are never released; the MAC
-  settings are lost when a receive clock drops out; the hand-off tables'
-  region code repeats that of `scripts/regions.py`, and cells outside every
-  box are not shown by region; the oscillator and bridge clock tolerances
-  are assumed.
+  settings are lost when a receive clock drops out; cells outside every box
+  are not shown by region in the hand-off tables; the oscillator and bridge
+  clock tolerances are assumed.
 - **Repeated code not mended:** the near-identical input and output register
-  models in `tb/primitives`, and the SDRAM model self-test's repeated timing
-  cases.
+  models in `tb/primitives`, the SDRAM model self-test's repeated timing
+  cases, and the region code of `scripts/handoff_tables.py`, which repeats
+  that of `scripts/regions.py`.

@@ -136,9 +136,9 @@ same on the netlist and the RTL, and the difference lies in the bytes of the
 frames rebuilt at the far end, which the verbose log does not print. Earlier
 in the release session the same netlist binary passed with the case's
 traffic moved to 40 us and failed with it at 20 and 30 us, while the RTL
-passed at 22, 25 and 30 us. The cause was not found: which frame the netlist
-delivers in place of frame 95, and why, was not read out. Four-state, the
-Murphi models and the flash image were not run on this RTL.
+passed at 22, 25 and 30 us. The cause was not found. Which frames the
+netlist loses is read out below. Four-state and the Murphi models were run
+by hand afterwards (below); the flash image was not built on this RTL.
 
 ## Four-state run by hand
 
