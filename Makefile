@@ -1,6 +1,6 @@
 # Top-level flow. build/ holds every output.
 BUILD    := build
-STAGE    := scripts/stage
+STAGE    := STAGE_STAMPS=$(BUILD)/stamps scripts/stage
 DEVICE   := --85k --package CABGA381 --speed 8
 SEED     ?= 3
 JOBS     ?= 12
@@ -72,7 +72,7 @@ coverage:
 synth:
 	@mkdir -p $(BUILD)/synth
 	$(STAGE) synth "$(FPGA_RTL) scripts/synth.tcl" \
-	  yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl
+	  SYNTH_BUILD=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl
 	python3 scripts/utilization.py synth $(BUILD)/synth/yosys.log
 
 pack: synth
@@ -122,7 +122,7 @@ four-state:
 # ASIC BUILD
 asic-synth:
 	@mkdir -p $(BUILD)/asic
-	yosys -q -l $(BUILD)/asic/yosys.log -c scripts/asic_synth.tcl
+	ASIC_BUILD=$(BUILD)/asic yosys -q -l $(BUILD)/asic/yosys.log -c scripts/asic_synth.tcl
 	python3 scripts/utilization.py asic $(BUILD)/asic/yosys.log
 
 # FALLBACK IMAGE

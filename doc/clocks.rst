@@ -300,7 +300,8 @@ Crossings
 ---------
 
 Every signal that changes clock domain passes one of the crossings below.
-Multi-bit values cross only as Gray-coded counts or through a FIFO. The
+Multi-bit values cross only as Gray-coded counts that move at most one step
+per edge of their own clock, or through a FIFO. The
 synchronizer column names the first stages as they appear in the routed
 netlist.
 
@@ -313,8 +314,9 @@ netlist.
      - Synchronizer
    * - MAC frame FIFO
      - rx0, rx1 to core
-     - dual-clock RAM, Gray write and read pointers, far-side alive flags
-       through two-flop synchronizers
+     - dual-clock RAM, Gray write and read pointers that move one step per
+       edge (the write pointer follows each commit a word per edge),
+       far-side alive flags through two-flop synchronizers
      - ``mac<n>.fifo.pointers``
    * - command FIFO
      - usb to core

@@ -253,3 +253,21 @@ record ``runs/rate-<name>.md``. The status of every test is in the README.
        has been decided.
      - No case reaches the window, which is a few nanoseconds wide.
        ``activation_refused`` and the short set run with the delay.
+   * - S-11
+     - Each MAC frame FIFO published its write pointer as the Gray code of
+       the committed count, which moves by a whole frame at a commit. Several
+       bits then change on one edge, the read side's synchronizer can take
+       some of them old and some new, and the reader can see a pointer that
+       is neither and take words that are not written yet. Found by reading
+       the crossing.
+     - high
+     - The published count follows the committed count one word per receive
+       edge, faster than the reader takes words. ``cdc_pointers`` asserts in
+       simulation that each Gray pointer changes at most one bit per edge of
+       its own clock.
+     - The assertion, which stops ``short_frames`` on the earlier RTL with
+       "write pointer moved from 000 to 00d in one edge"; every simulation of
+       the top level and the ``rgmii_mac`` and ``cdc_fifo`` unit testbenches
+       run with it. A zero-delay simulation takes all bits of a register on
+       one edge, so no test shows a torn pointer; the assertion checks the
+       rule instead.

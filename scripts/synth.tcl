@@ -1,5 +1,8 @@
 yosys -import
 
+# The Makefile names the output folder.
+set build $::env(SYNTH_BUILD)
+
 set core [lsort [glob rtl/core/*.sv]]
 set packages {rtl/core/packer_pkg.sv rtl/core/link_pkg.sv}
 foreach package $packages { set core [lsearch -all -inline -not -exact $core $package] }
@@ -27,5 +30,5 @@ synth_ecp5 -nowidelut -top top
 setattr -mod -unset keep_hierarchy *
 flatten
 opt_clean
-write_json build/synth/top.json
-tee -o build/synth/stat.txt stat
+write_json $build/top.json
+tee -o $build/stat.txt stat

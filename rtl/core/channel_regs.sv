@@ -137,7 +137,7 @@ module channel_regs (
   logic activating;
   logic known;
 
-  assign known = reg_addr <= REORDER;
+  assign known = reg_addr <= REORDER && reg_addr != 12'h00D;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -84,6 +84,30 @@ module cdc_pointers #(
   // because the flush that follows discards it.
   assign rd_valid = held && writer_alive;
 
+`ifndef SYNTHESIS
+  // A Gray pointer may move one step per edge of its own clock, or a
+  // synchronizer can take some of its bits old and some new.
+  logic [DEPTH_LOG2:0] write_gray_before, read_gray_before;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n)
+      write_gray_before <= '0;
+    else begin
+      assert ($countones(write_gray ^ write_gray_before) <= 1)
+        else $error("cdc pointers: write pointer moved from %h to %h in one edge", write_gray_before, write_gray);
+      write_gray_before <= write_gray;
+    end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n)
+    if (!rd_rst_n)
+      read_gray_before <= '0;
+    else begin
+      assert ($countones(read_gray ^ read_gray_before) <= 1)
+        else $error("cdc pointers: read pointer moved from %h to %h in one edge", read_gray_before, read_gray);
+      read_gray_before <= read_gray;
+    end
+`endif
+
   // CROSSINGS
   cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_sync (
     .clk(wr_clk), .rst_n(wr_rst_n), .d(read_gray), .q(read_gray_seen)

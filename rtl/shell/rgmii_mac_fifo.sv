@@ -32,6 +32,7 @@ module rgmii_mac_fifo
   logic [DEPTH_LOG2-1:0] frame_start;
   logic [DEPTH_LOG2:0] committed;
   logic [DEPTH_LOG2:0] committed_late;   // matches the two write stages
+  logic [DEPTH_LOG2:0] published;        // follows committed_late a word an edge
   logic [DEPTH_LOG2:0] committed_gray;
   logic [DEPTH_LOG2:0] read_gray_seen;
   logic [DEPTH_LOG2:0] read_half;        // each half decoded on its own
@@ -69,6 +70,7 @@ module rgmii_mac_fifo
       frame_start    <= '0;
       committed      <= '0;
       committed_late <= '0;
+      published      <= '0;
       committed_gray <= '0;
     end else begin
       if (rewind)
@@ -82,8 +84,15 @@ module rgmii_mac_fifo
       if (commit)
         committed <= next;
 
+      // A commit moves the pointer by a whole frame, which in Gray code can
+      // change several bits at once, and a synchronizer may then take some
+      // of them old and some new. The published count steps one word an
+      // edge instead, faster than the reader takes words, so the reader
+      // is not held up after the first word.
       committed_late <= committed;
-      committed_gray <= committed_late ^ (committed_late >> 1);
+      if (published != committed_late)
+        published <= published + 1'b1;
+      committed_gray <= published ^ (published >> 1);
     end
 
   // POINTERS

@@ -150,7 +150,6 @@ module DP16KD #(
   assign data[0] = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   assign data[1] = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
 
-  wire [1:0] clock = {CLKB, CLKA};
   wire [1:0] reset = {RSTB, RSTA};
   wire [1:0] clear = RESETMODE == "ASYNC" ? reset : 2'b00;
   wire [1:0] write = {WEB && WIDTH != 36, WEA};
@@ -166,8 +165,12 @@ module DP16KD #(
   assign word[1] = wide[1][WIDTH-1:0];
 
   // ARRAY
-  // Writes are nonblocking, so a read at the same instant on the other port
-  // returns the old word whichever clock event runs first.
+  // A write lands in the array at once, because Verilator keeps the flag of
+  // a nonblocking array write in a region that a second clock edge at the
+  // same instant clears, and the write was lost. The output latch changes
+  // 1 ps after the edge, so the registers that take it on that edge still
+  // see the old word. The design reads no word on one port at the instant
+  // the other port writes it.
   logic [WIDTH-1:0] memory [DEPTH];
   logic [WIDTH-1:0] out [2];
 
@@ -189,26 +192,38 @@ module DP16KD #(
   endfunction
 
   // PORTS
+  // Each port is clocked by its own pin.
+  wire [13-LOW:0]  row [2];
+  wire [LANES-1:0] bytes [2];
+
   for (genvar p = 0; p < 2; p++) begin : port
-    localparam string MODE = p == 0 ? WRITEMODE_A : WRITEMODE_B;
-
-    wire [13-LOW:0]  row = address[p][13:LOW];
-    wire [LANES-1:0] bytes = LANES == 1 ? LANES'(1) : address[p][LANES-1:0];
-
-    always @(posedge clock[p] or posedge clear[p])
-      if (clear[p] || reset[p])
-        out[p] <= '0;
-      else if (enable[p]) begin
-        if (write[p]) begin
-          memory[row] <= merge(memory[row], word[p], bytes);
-          if (MODE == "WRITETHROUGH")
-            out[p] <= merge(memory[row], word[p], bytes);
-          else if (MODE == "READBEFOREWRITE")
-            out[p] <= memory[row];
-        end else
-          out[p] <= memory[row];
-      end
+    assign row[p]   = address[p][13:LOW];
+    assign bytes[p] = LANES == 1 ? LANES'(1) : address[p][LANES-1:0];
   end
+
+`define DP16KD_PORT(p, MODE) \
+      if (clear[p] || reset[p]) \
+        out[p] <= #1 '0; \
+      else if (enable[p]) begin \
+        logic [WIDTH-1:0] old; \
+        old = memory[row[p]]; \
+        if (write[p]) begin \
+          memory[row[p]] = merge(old, word[p], bytes[p]); \
+          if (MODE == "WRITETHROUGH") \
+            out[p] <= #1 merge(old, word[p], bytes[p]); \
+          else if (MODE == "READBEFOREWRITE") \
+            out[p] <= #1 old; \
+        end else \
+          out[p] <= #1 old; \
+      end
+
+  always @(posedge CLKA or posedge clear[0])
+    `DP16KD_PORT(0, WRITEMODE_A)
+
+  always @(posedge CLKB or posedge clear[1])
+    `DP16KD_PORT(1, WRITEMODE_B)
+
+`undef DP16KD_PORT
 
   // OUTPUTS
   wire [35:0] shown = WIDTH == 36 ? 36'(out[1]) : {18'(out[1]), 18'(out[0])};

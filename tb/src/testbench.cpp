@@ -463,7 +463,7 @@ void Testbench::host_protocol() {
   if (usb_.trace_data()[trace].count != 0)
     fail("TRACE_DATA carries bytes before capture was ever enabled");
 
-  static const uint16_t missing[] = {0x8040, 0xB000, 0x2FFF, 0x9003, 0x1007};
+  static const uint16_t missing[] = {0x8040, 0xB000, 0x2FFF, 0x200D, 0x9003, 0x1007};
   for (uint16_t address : missing) {
     uint32_t data = 0;
     int status = -1;
@@ -471,6 +471,11 @@ void Testbench::host_protocol() {
       char text[96];
       std::snprintf(text, sizeof text, "read of missing register 0x%04X gave status %d data 0x%X", address, status,
                     data);
+      fail(text);
+    }
+    if (!write(address, 0, status) || status != 3) {
+      char text[96];
+      std::snprintf(text, sizeof text, "write of missing register 0x%04X gave status %d", address, status);
       fail(text);
     }
   }
