@@ -210,6 +210,7 @@ timing-test:
 	python3 scripts/test_timing.py
 	python3 scripts/test_routed_margins.py
 	python3 scripts/test_handoff_tables.py
+	python3 scripts/test_check_registers.py && python3 scripts/check_registers.py
 
 hold-probe:
 	tests/hold/run.sh $(abspath $(BUILD))/hold

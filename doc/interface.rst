@@ -458,7 +458,7 @@ Address Access    Content
 0x0000  R         identity 0x0FD3A001
 0x0001  RW        domain reset bits, set to hold: 0 rx0, 1 rx1, 2 eth, 3 core,
                   4 link. Bit 5 usb is self-clearing and reads 1 while its
-                  reset is pending.
+                  reset is pending. 0 at reset.
 0x0002  R         domains in reset, same bit order, 5 usb
 0x0003  R         0 PLL locked, 1 rx0 clock present, 2 rx1 clock present
 0x0004  R         rx0 clock losses
@@ -488,24 +488,25 @@ asks for one usb reset of fixed length instead.
 Core (0x1xxx)
 ~~~~~~~~~~~~~
 
-======= ========= ===========================================================
-Address Access    Content
-======= ========= ===========================================================
-0x1000  R         core time, core cycles since the core's reset, bits 31:0.
-                  Reading it latches bits 47:32 for 0x1001.
-0x1001  R         core time, bits 47:32, as latched by the last read of
-                  0x1000 (0 until the first)
-0x1002  R         free blocks
-0x1003  R         frames dropped for a flow limit
-0x1004  R         frames dropped for no free block
-0x1005  RW        queue low-free mark in blocks, both ports PAUSE below it,
-                  224 at reset
-0x1006  RW        queue resume mark in blocks, PAUSE ends at or above it,
-                  288 at reset
-0x1100+ RW        flow f block limit (0x1100 + f), bits 11:0, 2048 at reset
-0x1140+ R         flow f queued bytes (0x1140 + f): committed bytes not yet
-                  reserved, frame headers included
-======= ========= ===========================================================
+============= ====== ===========================================================
+Address       Access Content
+============= ====== ===========================================================
+0x1000        R      core time, core cycles since the core's reset, bits 31:0.
+                     Reading it latches bits 47:32 for 0x1001.
+0x1001        R      core time, bits 47:32, as latched by the last read of
+                     0x1000 (0 until the first)
+0x1002        R      free blocks
+0x1003        R      frames dropped for a flow limit
+0x1004        R      frames dropped for no free block
+0x1005        RW     queue low-free mark in blocks, both ports PAUSE below it,
+                     224 at reset
+0x1006        RW     queue resume mark in blocks, PAUSE ends at or above it,
+                     288 at reset
+0x1100-0x113F RW     block limit of flow f at 0x1100 + f, bits 11:0, 2048 at
+                     reset
+0x1140-0x117F R      queued bytes of flow f at 0x1140 + f: committed bytes not
+                     yet reserved, frame headers included
+============= ====== ===========================================================
 
 A frame whose blocks would take its flow past the flow's limit, or that finds
 too few free blocks, is dropped whole and counted. The specification derives
@@ -570,9 +571,10 @@ the timebase while the channel is disabled and then enables it.
   256, the period is not 0 and the window is at least one period. A window
   write below the current period is refused too.
 
-The counters 0x009 to 0x00C and 0x00E are 0 after a core reset and wrap at
-2^32. Register 0x00E is described with the reorder bound above. Offset 0x00D
-holds no register and answers status 3.
+Registers 0x000 to 0x007 are 0 after a core reset, so the channel starts
+disabled and unarmed. The counters 0x009 to 0x00C and 0x00E are 0 after a core
+reset and wrap at 2^32. Register 0x00E is described with the reorder bound
+above. Offset 0x00D holds no register and answers status 3.
 
 MAC (0x6xxx, 0x7xxx)
 ~~~~~~~~~~~~~~~~~~~~
@@ -580,7 +582,7 @@ MAC (0x6xxx, 0x7xxx)
 ======= ========= ===========================================================
 Offset  Access    Content
 ======= ========= ===========================================================
-0x000   RW        5:0 default flow
+0x000   RW        5:0 default flow, 0 at reset
 0x001   RW        maximum frame length in bytes, bits 10:0, 1522 at reset,
                   above 2,000 refused (status 4)
 0x002   R         frames committed
@@ -631,11 +633,12 @@ Address Access    Content
 ======= ========= ===========================================================
 0x8000  RW        trace control: 0 capture enable, 1 overwrite mode (0 stop
                   mode), 2 flush (self-clearing, reads 1 while the flush is
-                  pending). Every write sets all three bits.
+                  pending). Every write sets all three bits. 0 at reset.
 0x8001  RW        ring size in chunks, 4 to 131,072, 131,072 at reset
 0x8002  R         write pointer: index of the next chunk to be written
 0x8003  RW        read pointer: byte offset in the ring, a multiple of 8,
-                  read as chunk times 512 plus offset in the chunk
+                  read as chunk times 512 plus offset in the chunk, 0 at
+                  reset
 0x8004  R         parts captured
 0x8005  R         parts lost
 0x8006  R         laps: times the writer passed the read pointer
@@ -648,14 +651,21 @@ Address Access    Content
 0x8013  R         port 0 PAUSE frames sent with non-zero quanta
 0x8014  R         port 0 PAUSE frames sent with zero quanta
 0x8015  R         port 0 status: 0 pausing, 1 FIFO mark set, 2 queue mark set
-0x8020+ ...       port 1, same layout at 0x8020 to 0x8025
+0x8020  RW        port 1 transmit, as 0x8010
+0x8021  RW        port 1 source address, bits 47:32
+0x8022  RW        port 1 source address, bits 31:0
+0x8023  R         port 1 PAUSE frames sent with non-zero quanta
+0x8024  R         port 1 PAUSE frames sent with zero quanta
+0x8025  R         port 1 status, as 0x8015
 0x8030  RW        MDIO command, written to start: 31 read (0 write),
                   25:21 PHY address, 20:16 register, 15:0 write data.
-                  Reads back the whole word last written.
+                  Reads back the whole word last accepted, 0 at reset.
 0x8031  R         MDIO result: 31 busy, 16 no answer, 15:0 read data (0
                   after a write frame). A write to 0x8030 clears 16 and 15:0.
-0x8032  RW        PHY resets: 0 hold PHY 0 in reset, 1 hold PHY 1 in reset
-0x8033  RW        link poll: 0 enable, 12:8 PHY 0 address, 20:16 PHY 1 address
+0x8032  RW        PHY resets: 0 hold PHY 0 in reset, 1 hold PHY 1 in reset,
+                  0 after a control domain reset
+0x8033  RW        link poll: 0 enable, 12:8 PHY 0 address, 20:16 PHY 1
+                  address, 0 at reset
 0x8034  R         link status: 0 PHY 0 link up, 1 PHY 1 link up, 31 polled
 ======= ========= ===========================================================
 
@@ -830,6 +840,12 @@ pointer and moves it on by the count returned.
   until the host reads. Capture enabled again before then starts afresh once
   they are written. Ring size writes are refused (status 4) while capture is
   enabled or still running.
+* Writing 1 to the flush bit of 0x8000 makes every channel close its open
+  chunk at its next part boundary, zero-filled, so the host can read records
+  that would otherwise wait in a part-filled chunk. A channel without an open
+  chunk has nothing to close. The bit (and bit 3 of 0x8007) reads 1 until
+  every channel has closed its chunk, and each closed chunk is then written
+  like any other. A write with the bit clear does not cancel a pending flush.
 * The read pointer can be written while capture runs. A value that is not a
   multiple of 8, not inside the ring, or in a chunk that has not been written
   since capture was enabled is refused (status 4). Those chunks lie past the
@@ -975,6 +991,9 @@ reservation and commit on one flow           the reservation sees only frames wh
                                              was committed before it
 reservation and block free on one flow       independent, the free never passes the reserve
                                              head
+queued bytes read against queue updates      the read falls between two queue operations, so it
+                                             counts a commit or a reservation of the flow whole
+                                             or not at all
 flow limit write against admissions          frames decided after the write see the new limit,
                                              queued frames stay
 PAUSE mark write while PAUSE is asked        the request follows the new marks from the next
@@ -986,6 +1005,8 @@ grant FIFO full                              grant refused (reason 5), later gra
 core register access behind queued commands  waits until the core has taken them
 counter read behind grants just taken        a grant still in its checks (9 core cycles) may
                                              not be counted yet
+counter read as the counter moves            the read returns the value before or after the
+                                             count, the order is free
 core refusal against a decoder response      the refusal goes first unless the response has
                                              begun, and never splits one
 command with a response after TRACE_READ     waits until the TRACE_DATA has left, with the
@@ -999,6 +1020,8 @@ domain enters reset during an access         status 1, the write may or may not 
 access in the first cycle after reset        served normally
 access that gets no answer                   status 2, the target may still complete it, and
                                              the next access to that target waits for it
+reset bit cleared while the clock is lost    the domain stays in reset until the clock has run
+                                             for 1 ms
 core reset with commands in the FIFO         they are dropped without a refusal, and refusals
                                              not yet sent are dropped
 usb reset during a register access           no answer, the target may still complete the
@@ -1019,6 +1042,9 @@ capture disabled, stop mode, ring full       capture runs until the host has rea
                                              the flushed chunks
 capture enabled while last chunks drain      the new capture starts once they are written
 mode change while capture runs               takes effect at the writer's next chunk
+flush written while a flush is pending       every channel closes the chunk it then has open,
+                                             as for a first flush, and the bit reads 1 until
+                                             all have
 ring size write while capture runs           refused (status 4), also until the last chunks are
                                              written
 read pointer write while a read is pending   applies after the pending TRACE_DATA
@@ -1036,6 +1062,11 @@ eth reset during a TRACE_READ                count 0, or the TRACE_DATA already 
 MDIO command while the master is busy        refused (status 4)
 MDIO command against the link poll           the host frame goes first, after a poll frame
                                              already running
+link poll write while a poll frame runs      the frame ends with the PHY address it started
+                                             with, and its result is kept only if the poll is
+                                             enabled when it ends
+eth reset during an MDIO frame               the frame stops where it stands, with MDC low and
+                                             MDIO released
 PAUSE request while a PAUSE frame is sent    the frame ends, the next one follows the request's
                                              state
 transmit register write during PAUSE frame   the frame keeps the quanta and address it started
