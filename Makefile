@@ -72,7 +72,7 @@ coverage:
 synth:
 	@mkdir -p $(BUILD)/synth
 	$(STAGE) synth "$(FPGA_RTL) scripts/synth.tcl" \
-	  SYNTH_BUILD=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl
+	  env SYNTH_BUILD=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl
 	python3 scripts/utilization.py synth $(BUILD)/synth/yosys.log
 
 pack: synth
