@@ -1,8 +1,7 @@
 # Release attempts that stopped
 
-`make release WAIVE=eth_clk` stops at the first step that fails. Two
-attempts stopped before the one whose summary is in `runs/`, and each led to
-a fix.
+`make release WAIVE=eth_clk` stops at the first step that fails. The
+attempts below stopped early, and each led to a fix.
 
 ## Commit c89af1f: pack refused the SDRAM data pins
 
@@ -57,3 +56,18 @@ into the framer's training and stall logic. Commit 6fdd84a registers the
 retrain decode beside the output stage, so that path is one route from a
 register. `scripts/pnr.sh` now stops a seed after 45 minutes, since a
 normal seed ends in about 25.
+
+## Commit 6624bb3: the synthesis stage could not start
+
+`make test` failed after 254 s:
+
+```
+scripts/stage: line 16: SYNTH_BUILD=build/synth: No such file or directory
+make[2]: *** [Makefile:74: synth] Error 127
+```
+
+The synthesis scripts had just been given their output folder through the
+environment, and the variable was written in front of the command that
+`scripts/stage` runs as a list of words, where the shell does not read it
+as an assignment. The change had been tried with `env` in front and was
+edited afterwards without a run. Commit 7b23585 puts `env` back.
