@@ -361,7 +361,8 @@ bridge                           no RD# without OE#, no WR# while OE# is low,
 host protocol                    at power-up a NOP gives nothing, an unknown
                                  opcode gives BAD_COMMAND with that opcode,
                                  TRACE_READ gives TRACE_DATA of count 0, and
-                                 reads of missing registers give status 3
+                                 reads and writes of missing registers give
+                                 status 3
 idle pins                        the bridge's SIWU# at its idle level, and the
                                  four LEDs lit while the PLL is locked, both
                                  receive clocks are present and the core runs
@@ -1274,7 +1275,13 @@ Libraries Reference Guide and the ECP5 Memory Usage Guide for the modes that
 synthesis of this design uses: widths of 4, 9, 18 and 36 bits with both ports
 alike, byte enables on the low address bits at 18 and 36 bits, the 36-bit
 mode writing on port A and reading on port B, NOREG, and no initial content.
-It stops the simulation on any other setting. The MULT18X18D model covers
+It stops the simulation on any other setting. A write lands in the array at
+once and the output latch changes 1 ps after the edge. With nonblocking array
+writes, Verilator lost a write when another clock's edge fell at the same
+instant, because it clears the pending write's flag in a second pass of its
+active region. A read on one port of the word that the other port writes at
+the same instant returns the new word, where the block leaves it undefined.
+The design never makes that read. The MULT18X18D model covers
 only the combinational product that the netlist uses.
 
 The case is ``short_frames``: both ports at line rate with 64-byte frames into
