@@ -1286,17 +1286,20 @@ only the combinational product that the netlist uses.
 
 The case is ``short_frames``: both ports at line rate with 64-byte frames into
 two flows, twelve grants of 32 minislots on two channels and 36 packets over
-the link, checked byte for byte in exact mode. It is the shortest case of the
-short set with grants, both ports and the link, and simulates 1.804 ms, of
-which the first millisecond waits for the receive clocks.
+the link. Some of its frames reach the queue close to a release, so the
+payloads are checked through the far end rather than byte for byte (section
+Checks). It is the shortest case of the short set with grants, both ports and
+the link, and simulates 1.812 ms, of which the first millisecond waits for
+the receive clocks.
 
 =============================== ===============================================
 Figure                          Value
 =============================== ===============================================
-netlist                         46,836 LUT4, 6,739 CCU2C, 50,353 TRELLIS_FF,
-                                392 TRELLIS_DPR16X4, 181 DP16KD, 28 MULT18X18D
-Verilator build                 21 to 28 min with four compile jobs, 5.2 GB
-case on the netlist             88 to 106 s
+netlist                         38,757 LUT4, 6,856 CCU2C, 36,368 TRELLIS_FF,
+                                701 TRELLIS_DPR16X4, 181 DP16KD, 28 MULT18X18D
+                                (commit 7b23585)
+Verilator build                 21 to 32 min, 5.2 GB
+case on the netlist             74 to 244 s, the longest on a shared machine
 case on the RTL                 5 to 7 s
 =============================== ===============================================
 

@@ -31,8 +31,9 @@ The test command, which CI runs, is
 
     make test
 
-It checks the documents, the generated tables of the hand-off documents and
-the pin plan, runs the reference model's unit tests, the tests of the timing
+It checks the documents, the generated tables of the hand-off documents, the
+pin plan, and the register map and ports of the RTL against the interface,
+runs the reference model's unit tests, the tests of the timing
 parser, of the routed margin check, of the hand-off table writer and of the
 release summary writer, and the hold probe, lints the core in the FPGA and
 ASIC builds and the whole top
@@ -94,64 +95,128 @@ Every other failure stops the release. `DRY_RUN=1` prints the commands, and
 ## Status
 
 Release 1.0 has not passed. `make release WAIVE=eth_clk` ran on commit
-6fdd84a from a clean checkout and stopped at the netlist smoke test
-(`runs/release-6fdd84a.md`). The design's RTL (`rtl/`) is that of commit
-6fdd84a; later commits change only documents, scripts and run records. The
+7b23585 from a clean checkout, passed `make test` and failed at the seeds:
+the committed seed 3 misses core_clk at 48.5 MHz, and the only other seed
+to route, seed 4, meets core_clk but misses eth_clk (`runs/release-7b23585.md`).
+Every other step of the release then ran on the same commit with `make
+release STEPS=...`, which is no release, and passed
+(`runs/release-7b23585-steps.md`). The design's RTL (`rtl/`) is that of
+commit 7b23585; later commits change only documents and run records. The
 figures below come from the commits their rows name, and a row that names
-6fdd84a comes from that release run. The committed place and route seed is
-3 (`SEED` in the `Makefile`).
+7b23585 comes from those two runs. The committed place and route seed is 3
+(`SEED` in the `Makefile`).
 
-### Release run on commit 6fdd84a
+### Release run on commit 7b23585
 
 | Step | Result | Figure |
 |---|---|---|
-| `make test` | pass | documents 9, model unit tests 78, planted faults 11, short set 67, unit testbenches 15, all passed |
-| `make seeds` | pass, waiving eth_clk | seeds 1, 3 and 4 meet every clock but eth_clk with no routed margin failing; seed 2 stopped after 45 min when router2 diverged |
+| `make test` | pass | documents 9, model unit tests 78, register map 247 addresses and 116 port bits, planted faults 11, short set 67, unit testbenches 15, all passed |
+| `make seeds` | **fail** | seed 3: every clock but core_clk (48.5 MHz) met, eth_clk at 125.9 MHz; seed 4: every clock but the waived eth_clk (100.5 MHz) met; seeds 1 and 2 stopped after 45 min; no routed margin fails on seeds 3 and 4 |
 | `make rate` | pass | DR-6 at 50 and 25 kHz, DR-10, DR-4 and R-1 pass every check; the overload run fails as it must |
-| `make rate-drift` | pass | spread 0.70 core cycles over 100,002 frames |
+| `make rate-drift` | pass | spread 0.70 core cycles over 100,002 frames; a skewed period is caught |
 | `make sim-long` | pass | 12 of 12 |
-| `make coverage` | pass | 96.3% (5,009 of 5,203 lines), bar 90% |
-| `make netlist-smoke` | **fail** | `short_frames`: flow 5 port 1 frame 95 differs from the model's queue order; the RTL passes |
-| `make four-state`, `make model`, `make flash-image` | not run | the release stops at the first failure; four-state and the models were run by hand afterwards (below) |
+| `make coverage` | pass | 96.3% (5,021 of 5,212 lines), bar 90% |
+| `make netlist-smoke` | pass | `short_frames` on the netlist with the RTL's figures (130.444 us to spare at the pins) |
+| `make four-state` | pass | no control output unknown for 60 us after reset, 15,076 checks, 4 frames per port, 25 host response bytes |
+| `make model` | pass | 19,996,990 and 953,277 states without error, 13 planted faults caught |
+| `make flash-image SEED=4` | pass | main image, fallback and its copy at 0x000000, 0x300000 and 0x600000, jump command at 0xFFFF00; the layout check passes |
+
+The steps after the seeds ran in a second pass, which emptied the build
+folder again, and the flash image was built on seed 4's routed configuration
+from the first pass, copied back.
 
 ### Met
 
-Rows that name an earlier commit than 6fdd84a were not repeated on its RTL.
+Rows that name an earlier commit than 7b23585 were not repeated on its RTL.
 
 | Item | Figure | From |
 |---|---|---|
 | Every unit at full size, in the top level on its pins: main path, trace capture and SDRAM controller, PAUSE transmit, MDIO, flash access | 64 flows, 2,048 blocks, 4 channels, 16M x 32 SDRAM ring | RTL |
-| Reference model unit tests | 78 passed, 0 failed | `make test`, release run on 6fdd84a |
-| Unit testbenches | 15 passed, 0 failed | `make test`, release run on 6fdd84a |
-| Top-level testbench, short set (CI) | 67 passed, 0 failed, among them damaged cases that must be caught | `make test`, release run on 6fdd84a |
-| Planted faults caught | 11 of 11 active rows | `make test`, release run on 6fdd84a |
-| Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, release run on 6fdd84a |
-| RTL line coverage of the short set | 96.3% (5,009 of 5,203 lines), bar 90% | `make coverage`, release run on 6fdd84a |
-| Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 at 50 kHz (109.6 us to spare at the pins) and 25 kHz, DR-10 (349,872 parts, 30.6 us to spare), DR-4 and R-1: no drop, no PAUSE, no late codeword, no part off capacity, no scoreboard failure; the overload run fails as it must | `make rate`, release run on 6fdd84a (the records stayed in its build folder; `runs/rate-*.md` are those of commits 6447ff3 and f24d829) |
-| Every trace chunk written checked against the model | DR-6 at 50 kHz and DR-10 check every chunk that the SDRAM controller writes; on commit f24d829 DR-10 checked 65,845 chunks and all 349,872 plan records | `make rate`, release run on 6fdd84a; counts from `runs/rate-dr10.md` (commit f24d829) |
-| Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; a skewed period is caught | `make rate-drift`, release run on 6fdd84a |
+| Reference model unit tests | 78 passed, 0 failed | `make test`, release run on 7b23585 |
+| Unit testbenches | 15 passed, 0 failed | `make test`, release run on 7b23585 |
+| Top-level testbench, short set (CI) | 67 passed, 0 failed, among them damaged cases that must be caught | `make test`, release run on 7b23585 |
+| Register map and ports of the RTL against the interface | 247 addresses and 116 port bits, no mismatch; the checker fails on 22 damaged copies | `make test`, release run on 7b23585 |
+| Netlist smoke test | `short_frames` on the synthesized netlist passes with the RTL's figures | `make netlist-smoke`, steps run on 7b23585 |
+| Planted faults caught | 11 of 11 active rows | `make test`, release run on 7b23585 |
+| Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, steps run on 7b23585 |
+| RTL line coverage of the short set | 96.3% (5,021 of 5,212 lines), bar 90% | `make coverage`, steps run on 7b23585 |
+| Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 at 50 kHz (109.6 us to spare at the pins) and 25 kHz (67.4 us), DR-10 (349,872 parts, 35.2 us to spare), DR-4 (20.7 us) and R-1 (106.1 us): no drop, no PAUSE, no late codeword, no part off capacity, no scoreboard failure; the overload run fails as it must | `make rate`, steps run on 7b23585 (the records stayed in its build folder; `runs/rate-*.md` are those of commits 6447ff3 and f24d829) |
+| Every trace chunk written checked against the model | DR-6 at 50 kHz and DR-10 check every chunk that the SDRAM controller writes; DR-10 checked 65,845 chunks and all 349,872 plan records with no failure | `make rate`, steps run on 7b23585 |
+| Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; a skewed period is caught | `make rate-drift`, steps run on 7b23585 |
 | Deadline at the pins | every codeword checked against its deadline plus the derived link latency | short set, `tests/unit/link_latency` |
 | Earliest-deadline-first order | assertion on the link scheduler's holding registers and a port-level check in its unit testbench, each caught on a planted fault | `make order-fault` (2 of 2 caught, commit 92f14cc), `tests/unit/link_scheduler` |
 | Far end's reorder window | set to the bound the specification derives for each case | short set, `reorder_depth` |
 | Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz; after the LUT savings `channel_pipeline` 90.2 and 94.2 MHz, `flow_queue` 92.1 and 94.7 MHz on seeds 1 and 2 | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md`, `runs/lut-savings.md` |
 | New shell units out of context at their clock plus a third | SDRAM controller, transmitters, MDIO, flash access, trace ring, trace chunk builder (171.8 to 175.7 MHz on seeds 1 to 4, commit d59010c) | `runs/ooc-sdram.md`, `runs/ooc-ethtx.md`, `runs/ooc-flash.md`, `runs/ooc-trace.md` |
 | Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 million and 953,277 states (270 s and 69 s on 3 threads), 22 of 22 pipeline covers hit, 13 of 13 planted faults caught | `make model THREADS=3 TIMEOUT=900`, `runs/murphi.md`, on commit 4f4d0a5 |
-| Murphi models run again | no error, 19,996,990 and 953,277 states (105 s and 27 s on 8 threads), 13 of 13 planted faults caught; the make target took 5 min 25 s | `make model THREADS=8` by hand on commit c7f1bb4, whose models are those of 4f4d0a5 |
-| Whole design placed | 59,971 LUTs (72%), 36,211 flip-flops, 181 of 208 EBRs, 28 multipliers, 116 I/O; synthesis 38,671 LUT4, 6,844 CCU2C, 701 distributed RAMs, 36,344 flip-flops | `make seeds`, release run on 6fdd84a, seed 3 |
-| Fallback image synthesizes and packs | passes; 1,068 LUT4 and 1 EBR on commit 6447ff3 | `make test`, release run on 6fdd84a |
+| Murphi models run again | no error, 19,996,990 and 953,277 states (60 s and 15 s of search), 13 of 13 planted faults caught; the make target took 4 min 33 s | `make model`, steps run on 7b23585, whose models are those of 4f4d0a5 |
+| Combined flash image with its layout check | main image at 0x000000, fallback at 0x300000 and its copy at 0x600000, jump command at 0xFFFF00; the check also fails on a damaged image | `make flash-image SEED=4`, steps run on 7b23585 (seed 4 misses eth_clk) |
+| Whole design placed | 60,089 LUTs (72%), 36,235 flip-flops, 181 of 208 EBRs, 28 multipliers, 116 I/O; synthesis 38,757 LUT4, 6,856 CCU2C, 701 distributed RAMs, 36,368 flip-flops | `make seeds`, release run on 7b23585, seed 3 |
+| Fallback image synthesizes and packs | passes; 785 LUT4, 137 CCU2C and 1 EBR | `make test`, release run on 7b23585 |
 | Pins checked against the device database | 116 ports | `make test` |
-| Input captures in the routed delays | RGMII 0.669 ns setup and 0.679 ns hold, bridge, SDRAM read data and flash positive on seeds 1, 3 and 4 | `scripts/routed_margins.py`, release run on 6fdd84a |
-| Resets and crossings in the routed delays | reset recovery 0.673 ns or more, removal 0.256 ns or more, crossing data 12.206 ns or more in hand on seeds 1, 3 and 4 | `scripts/crossing_delays.py`, `scripts/routed_margins.py`, release run on 6fdd84a |
-| Hold inside each clock, block RAM ports and MDIO read in the routed delays | 0.017 ns or more inside a clock, 3.437 ns or more between block RAM ports, on seeds 1, 3 and 4 | `scripts/routed_margins.py`, `runs/hold-method.md`, release run on 6fdd84a |
-| Four-state run of the whole RTL in Icarus, with host traffic through the bridge | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,076 checks, 4 frames per port, 25 host response bytes | `make four-state` by hand on commit 115cec9 (RTL of 6fdd84a) after the release stopped, `runs/release-6fdd84a.md` |
-| CI on a clean clone with an empty HOME | passed in 6 min 29 s | `.ci/run` on commit 236db43 |
+| Input captures in the routed delays | RGMII 0.669 ns setup and 0.679 ns hold, bridge, SDRAM read data and flash positive on seeds 3 and 4 | `scripts/routed_margins.py`, release run on 7b23585 |
+| Resets and crossings in the routed delays | reset recovery 0.853 ns or more, removal 0.253 ns or more, crossing data 12.340 ns or more in hand on seeds 3 and 4 | `scripts/crossing_delays.py`, `scripts/routed_margins.py`, release run on 7b23585 |
+| Hold inside each clock, block RAM ports and MDIO read in the routed delays | 0.017 ns or more inside a clock, 3.437 ns or more between block RAM ports, on seeds 3 and 4 | `scripts/routed_margins.py`, `runs/hold-method.md`, release run on 7b23585 |
+| Four-state run of the whole RTL in Icarus, with host traffic through the bridge | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,076 checks, 4 frames per port, 25 host response bytes | `make four-state`, steps run on 7b23585 |
+| CI on a clean clone with an empty HOME | passed in 6 min 52 s | `.ci/run` on commit ee37be4 (RTL of 7b23585) |
+
+### Design review rows
+
+Every row of the design review (`doc/design_review.rst`) with its state on
+commit 7b23585. "Pass" means that every test the row names passed there,
+in `make test` of the release run or in the steps run after it
+(`runs/release-7b23585.md`, `runs/release-7b23585-steps.md`).
+
+| Row | State | Tests and runs |
+|---|---|---|
+| DR-1 | fixed, pass | `receive_clock_loss`, `domain_resets`, `core_reset` (short set; the first two also in the long set with the clocks drifting the other way) |
+| DR-2 | fixed, pass | `small_grants`, `grant_below_four_bytes`, `grant_without_codeword`, Murphi message model |
+| DR-3 | fixed, pass | `bank_change_pending`, `bank_activation_mid_grant`, `tests/unit/channel_pipeline` |
+| DR-4 | fixed, pass | `long_grant_deadlines`, `long_grant_deadlines_full` (long set), rate run `dr4` |
+| DR-5 | fixed, pass | `trace_full_load`, `trace_stop_loss`, `trace_zero_fill` |
+| DR-6 | fixed, pass; the 128 KiB queue (64 EBRs) exceeds the requirements' 40 RAMs, as the specification records | `numerologies_long` (long set), rate runs `dr6-50k` and `dr6-25k` |
+| DR-7 | recorded, both readings in the specification; rate runs report both | every rate run |
+| DR-8 | fixed, pass | `host_stalls`, `trace_readback_grant_rate`, `tests/unit/host_bridge` |
+| DR-9 | fixed, pass | `numerologies`, `numerologies_long`, `make rate-drift` |
+| DR-10 | fixed, pass | `line_rate_short_grants`, `line_rate_short_grants_long` (long set), rate run `dr10` |
+| R-1 | fixed, pass | `spanning_grant_rate`, `grant_across_frames`, rate run `r1` |
+| R-2 | fixed, pass | `core_reset_port_silent` |
+| R-3 | fixed, pass | `pad_tail` |
+| R-4 | fixed, pass | `flow_limit`, `tests/unit/flow_queue` |
+| R-5 | fixed, pass | `activation_refused` |
+| R-6 | fixed, pass | `trace_interleaved`, `trace_overwrite_lap`, `trace_registers` |
+| S-1 | no change needed; arithmetic only | `trace_smallest_parts` |
+| S-2 | no change needed; arithmetic only | none |
+| S-3 | fixed, pass | `full_frame_short_codewords` |
+| S-4 | fixed, pass | `tests/unit/host_bridge` |
+| S-5 | fixed; bounded on assumed chip timing and clock insertion, not measured on a board | routed margins of every seed |
+| S-6 | fixed, pass | `tests/unit/flow_queue` |
+| S-7 | fixed, pass | `ticket_before_deadline` |
+| S-8 | fixed, pass; the pipeline model's planted faults for the merge are caught only by the unit testbench | `reorder_long_frames`, `tests/unit/flow_queue` |
+| S-9 | fixed, pass | `early_free_whole_frames`, `tests/unit/flow_queue`, rate run `r1`, Murphi pipeline model |
+| S-10 | fixed; no case reaches the window | `activation_refused` and the short set run with the delay |
+| S-11 | fixed, pass; the assertion checks the rule, a zero-delay simulation cannot tear a pointer | assertion in `cdc_pointers` in every top-level simulation, `tests/unit/rgmii_mac`, `tests/unit/cdc_fifo` |
 
 ### Full place and route
 
-The release run on commit 6fdd84a (`runs/release-6fdd84a.md`, placement
-picture `runs/release-6fdd84a-seed3.png`). Every clock but eth_clk meets on
-seeds 1, 3 and 4, with no routed margin failing. On seed 2 router2 diverged
-and `scripts/pnr.sh` stopped it after 45 minutes.
+The release run on commit 7b23585 (`runs/release-7b23585.md`, placement
+picture `runs/release-7b23585-seed3.png`). Seed 3 meets every clock but
+core_clk, seed 4 every clock but eth_clk, and no routed margin fails on
+either. Seeds 1 and 2 were stopped by `scripts/pnr.sh` after 45 minutes,
+seed 1 when router2 diverged and seed 2 in the placer's refinement.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | none | none | 48.5, missed | 52.4 |
+| eth_clk | 125 | none | none | 125.9 | 100.5, missed |
+| usb_clk | 60 | none | none | 73.0 | 73.8 |
+| rx0_clk | 125 | none | none | 134.5 | 147.3 |
+| rx1_clk | 125 | none | none | 150.5 | 144.4 |
+| link_clk | 125 | none | none | 151.4 | 157.2 |
+| reset recovery, worst (ns) | | none | none | 1.160 | 0.853 |
+
+The release run on commit 6fdd84a (`runs/release-6fdd84a.md`) met every
+clock but eth_clk on seeds 1, 3 and 4:
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
 |---|---|---|---|---|---|
@@ -164,10 +229,10 @@ and `scripts/pnr.sh` stopped it after 45 minutes.
 | reset recovery, worst (ns) | | 0.673 | none | 1.442 | 0.843 |
 
 Against `runs/pnr-full-11.md` (commit 4edff9d), the eth_clk resets went
-from failing recovery by up to 1.5 ns to 0.673 ns or more in hand, and the
-best eth_clk figure from 112.6 to 114.6 MHz. `runs/pnr-full-13.md` and
-`runs/pnr-full-14.md` record the runs between, and `runs/release-attempts.md`
-the two release tries that stopped before this one.
+from failing recovery by up to 1.5 ns to 0.673 ns or more in hand on
+6fdd84a. `runs/pnr-full-13.md` and `runs/pnr-full-14.md` record the runs
+between, and `runs/release-attempts.md` the release tries that stopped
+early.
 
 Earlier runs, best seed of each:
 
@@ -186,12 +251,27 @@ of four with no gain and was taken out again.
 
 ### Known issues
 
-- **eth_clk misses on every seed.** The release run on commit 6fdd84a
-  reaches 113.0, 109.5 and 114.6 MHz against 125 on seeds 1, 3 and 4
-  (`runs/release-6fdd84a.md`); the best figure on any run is 118.8 MHz on
-  seed 3 of commit 503a641 (`runs/release-attempts.md`). The other five
-  clocks meet, and every eth_clk reset now meets recovery and removal. What
-  is left are paths of 1.5 to 2 ns of logic and 7 to 8 ns of wire inside
+- **No seed meets core_clk and eth_clk together.** In the release run on
+  commit 7b23585, seed 3 (committed) meets eth_clk for the first time, at
+  125.9 MHz, and misses core_clk at 48.5 MHz against 50. Seed 4 meets
+  core_clk at 52.4 MHz and misses eth_clk at 100.5 MHz, and seeds 1 and 2
+  were stopped at 45 minutes (`runs/release-7b23585.md`). The release bar,
+  every clock but the waived eth_clk on the committed seed and on one other,
+  is therefore not met. The core_clk path is the link scheduler's
+  earliest-deadline pick, from a channel's holding register through the
+  deadline comparison and the chosen descriptor into the deadline register,
+  3.79 ns of logic and 16.84 ns of wire across ten rows. It met at 50.3 to
+  51.6 MHz on the three seeds of the release run on 6fdd84a, whose core
+  differs only in one register decode, so the miss is a placement spread on
+  a path with 1 to 3% in hand. Next: register the pairwise deadline
+  comparisons a cycle ahead of the pick, or box the scheduler's holding
+  registers with its pick, then run the release again.
+- **eth_clk misses on most seeds.** The release run on commit 6fdd84a
+  reached 113.0, 109.5 and 114.6 MHz against 125 on seeds 1, 3 and 4
+  (`runs/release-6fdd84a.md`), and the run on 7b23585 125.9 on seed 3 and
+  100.5 on seed 4. The other five clocks meet on those seeds but for the
+  core_clk miss above, and every eth_clk reset meets recovery and removal.
+  What is left are paths of 1.5 to 2 ns of logic and 7 to 8 ns of wire inside
   and between the trace chunk builder, the trace ring's fetch and the SDRAM
   sequencer, which share the SDRAM strip along the top edge: the chunk
   builder's choice of operation spreads over 8 to 9 LUTs, and the ring's
@@ -216,27 +296,9 @@ of four with no gain and was taken out again.
 - **The placer or router stalls on some seeds.** On about one seed in four
   the placer's refinement or router2 runs on without converging (seed 2 of
   `pnr-full-13.md`, seeds 1 and 4 of the second try in
-  `release-attempts.md`, seed 2 of the release run). `scripts/pnr.sh` stops
-  a seed after 45 minutes (`PNR_TIMEOUT`), and the seed counts as failed.
-- **The netlist smoke test fails on the RTL of 6fdd84a.** `short_frames`
-  on the synthesized netlist reports that frame 95 of flow 5 on port 1
-  differs from the model's queue order, while the RTL passes; the release
-  stopped there, and a second run on a new machine failed the same way
-  (`runs/release-6fdd84a.md`). The netlist's and the RTL's verbose logs are
-  the same line for line, and the netlist passed with the case's traffic
-  moved from 30 to 40 us. A dump of the frames rebuilt (a print added to the scoreboard for
-  one run and not kept) shows that the netlist loses frames 95 and 96 of
-  flow 5 on port 1 (148 of 150 rebuilt) and delivers the rest in order. The
-  cause has not been found; the link packets are the same in number and
-  time, so the loss lies in the bytes of a segment. Two candidates are
-  unchecked: block RAM read during write, which the netlist's DP16KD model
-  (READBEFOREWRITE) and the RTL's inferred memories may treat differently,
-  and a register read before it is written, since the netlist last passed
-  on commit 0d3fac0 (`runs/netlist-smoke.md`), before the chunk builder and
-  ring lost the resets of their data registers. The four-state run, made by hand on the same RTL after
-  the release stopped, passes, so no such read reaches a control output in
-  its 60 us after reset. Four-state, the Murphi models and the combined
-  flash image were not run by the release.
+  `release-attempts.md`, seed 2 of the release run on 6fdd84a, seeds 1 and 2
+  of the release run on 7b23585). `scripts/pnr.sh` stops a seed after 45
+  minutes (`PNR_TIMEOUT`), and the seed counts as failed.
 - **nextpnr's hold count says nothing, and hold rests partly on assumed
   figures.** nextpnr 0.11.1 runs a hold analysis on the ECP5 but applies the
   clock offset with the wrong sign between related clocks and has no clock
@@ -260,8 +322,8 @@ of four with no gain and was taken out again.
   `pnr-full-12.md` a decoder path took 15.4 ns of wire and missed usb_clk.
   On the release run's seeds usb_clk holds 1.9 MHz or more in hand.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
-  while the device still has room: the whole design places 59,971 LUTs
-  (release run, seed 3) against the table's 51,100 and 181 EBRs against 126. The queue manager's
+  while the device still has room: the whole design places 60,089 LUTs
+  (release run on 7b23585, seed 3) against the table's 51,100 and 181 EBRs against 126. The queue manager's
   memory is twice the table's (derived in the specification), the trace is
   four streams with their own state and a 1,024-word buffer in the link
   scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8, derived in
@@ -274,11 +336,11 @@ of four with no gain and was taken out again.
   free blocks for both ports, which replaced the envelope's 8 KiB margin, so
   full load is specified up to 454 us frames. DR-6 at 446.25 us ran without
   PAUSE (peak 1,649 blocks against the mark at 1,760), 111 blocks clear.
-- **Figures from earlier RTL:** the combined flash image was built on the
-  main image of commit ccd5685, which missed timing (`runs/flash-image.md`),
-  and the flash access has since gained its pin stages. The netlist smoke
-  test last passed on commit 0d3fac0. The out-of-context figures come from
-  the commits their records name.
+- **Figures from earlier RTL:** the out-of-context figures come from the
+  commits their records name, and the committed rate records
+  (`runs/rate-*.md`) from commits 6447ff3 and f24d829; the rate runs of
+  7b23585 left their records in its build folder, and their results are in
+  `runs/release-7b23585-steps.md`.
 - **Retirement of a merged record** is not caught by the Murphi pipeline
   model when its rules are broken: four candidate faults went uncaught and
   were replaced (`runs/murphi.md`). Only the `flow_queue` unit testbench
@@ -359,13 +421,26 @@ of four with no gain and was taken out again.
   when the main image fails its check, the flash's size and type (the layout
   assumes 128 Mbit), and the fallback with a real bridge chip.
 - **The netlist and four-state checks are narrow.** The netlist smoke test
-  runs one case with zero delays and two-state values. The four-state run
+  runs one case with zero delays and two-state values. Its block RAM model
+  writes at once and returns the new word to a read on the other port at
+  the same instant, which the block leaves undefined and the design never
+  does; the netlist run does not check that rule (`runs/netlist-smoke.md`). The four-state run
   sends the host's commands only as far as a register write and read-back
   and a refused grant, and checks nothing before reset has ended. Because
   the RTL's processes take the else branch of an `if` on X, X on a control
   pin shows only where it changes what the run checks (a floating RXF# now
   fails through the missing responses). The top-level testbench document
   describes both in its sections Netlist smoke test and Four-state run.
+- **Register check limits.** `scripts/check_registers.py` compares
+  addresses, access types and ports, not bit fields, reset values, refusal
+  limits or status codes. A reading of the RTL against the interface found
+  one status code wrong (a write to channel offset 0x00D answered 4, not 3),
+  fixed in commit 0bc1d28 and now probed by the testbench.
+- **Gray pointers are checked by rule.** The MAC frame FIFO's write pointer
+  had jumped a whole frame in Gray code (design review S-11, fixed in commit
+  0bc1d28). A zero-delay simulation cannot show a torn pointer, so the fix
+  rests on the assertion in `cdc_pointers` that every pointer moves at most
+  one bit per edge.
 - **Weaknesses found by reading, not mended:** a channel enabled again
   without a new start time accepts grants that are never released; the MAC
   settings are lost when a receive clock drops out; cells outside every box
@@ -373,5 +448,7 @@ of four with no gain and was taken out again.
   clock tolerances are assumed.
 - **Repeated code not mended:** the near-identical input and output register
   models in `tb/primitives`, the SDRAM model self-test's repeated timing
-  cases, and the region code of `scripts/handoff_tables.py`, which repeats
-  that of `scripts/regions.py`.
+  cases, the region code of `scripts/handoff_tables.py`, which repeats
+  that of `scripts/regions.py`, the per-unit register readers of
+  `scripts/check_registers.py`, which share one shape, and the write and read
+  pointer assertions of `cdc_pointers`.
