@@ -195,6 +195,17 @@ and a 4-byte CRC) and up to 2 bytes of fill to the word. A short codeword of
 per core cycle (400 MB/s) toward the 375 MB/s framer, so the link, not the
 core, sets the pace.
 
+The scheduler holds one descriptor per channel and picks among them in one
+core cycle. The six deadline comparisons between the four held descriptors,
+and each one's ticket test, are made a cycle ahead from the values the
+holding registers and the ticket counter take at the edge, and kept in
+flip-flops. The pick is then a few LUTs from registers, followed by the
+multiplexer that loads the picked descriptor. A descriptor that refills a
+holding register arrives with its comparisons, so the pick is the same in
+every cycle as a comparison made in the pick cycle would give. The order
+check in the RTL (simulation only) compares each pick with the held
+descriptors themselves, not with the stored comparisons.
+
 Modulator lead budget
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -289,11 +300,13 @@ chunk buffer     ``eth_clk``     16 chunks of 512 bytes, 4 EBRs            open 
 read-back FIFO   eth to usb      256 words of 33 bits, 1 EBR               one read of 512 bytes and its count
 ================ =============== ========================================= ==========================================
 
-The trace buffer sits in ``link_scheduler``. A part's trace can be one word
-longer than its link packets (a 105-byte short codeword takes 15 link words
-and 16 trace words), and the trace port moves one word a cycle, so while the
-scheduler sends a link word every cycle the trace falls behind by up to a word
-per part. That lasts until the 512-word link FIFO is full. With 105-byte parts
+The trace buffer sits in ``link_scheduler``. Its gather works one core cycle
+behind the packet state, from registered copies of every signal it reads, so
+the trace adds a cycle of latency and changes nothing else. A part's trace
+can be one word longer than its link packets (a 105-byte short codeword takes
+15 link words and 16 trace words), and the trace port moves one word a cycle,
+so while the scheduler sends a link word every cycle the trace falls behind
+by up to a word per part. That lasts until the 512-word link FIFO is full. With 105-byte parts
 the framer needs 16.4 core cycles a part (123 bytes at 375 MB/s) and the
 scheduler 15, so the link FIFO gains 1.28 words a part and is full after 400
 parts, when the trace buffer holds 400 words. From then on a part takes 16.4

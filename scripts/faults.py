@@ -625,12 +625,23 @@ def copy_tree(destination):
     (destination / "build").mkdir()
 
 
+def check_environment():
+    # A check runs in its own copy of the tree and builds there. A make that
+    # started this script passes its command-line variables (BUILD among them)
+    # down through MAKEFLAGS, which would send every copy's build into one
+    # shared folder, so those are dropped.
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "BUILD")}
+    environment["TMPDIR"] = "/tmp"
+    return environment
+
+
 def run_check(command, tree, log, timeout):
     start = time.monotonic()
     with log.open("w") as handle:
         process = subprocess.Popen(["bash", "-c", command], cwd=tree, stdout=handle,
                                    stderr=subprocess.STDOUT, start_new_session=True,
-                                   env=dict(os.environ, TMPDIR="/tmp"))
+                                   env=check_environment())
         try:
             status = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:

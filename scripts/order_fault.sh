@@ -10,8 +10,8 @@ cd "$root"
 # MUTATED COPY
 # The pick between the two channel pairs is turned round, so the later
 # deadline wins.
-anchor='if (any_high && (!any_low || earlier(high_deadline, low_deadline)))'
-fault='if (any_high && (!any_low || earlier(low_deadline, high_deadline)))'
+anchor='if (any_high && (!any_low || high_first))'
+fault='if (any_high && (!any_low || !high_first))'
 mutant=$build/link_scheduler.sv
 grep -qF "$anchor" rtl/core/link_scheduler.sv || { echo "order fault: anchor line not found"; exit 1; }
 python3 - "$anchor" "$fault" rtl/core/link_scheduler.sv "$mutant" <<'PY'

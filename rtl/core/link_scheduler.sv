@@ -82,44 +82,70 @@ module link_scheduler
         slot[c] <= desc[c];
 
   // ARBITRATION
-  logic [3:0]  startable;
-  logic [31:0] due [4];
-
-  for (genvar c = 0; c < 4; c++) begin : head
-    link_desc_t record;
-    assign record       = slot[c];
-    assign due[c]       = record.deadline;
-    assign startable[c] = slot_valid[c] && (!record.ticketed || record.ticket == next_ticket);
-
-    logic unused;
-    assign unused = ^{record.channel, record.codeword, record.plan};
-  end
+  // The pick is the earliest deadline among the slots that may start, ties to
+  // the lower channel, found as a match of channels 0 and 1 against 2 and 3.
+  // Its deadline comparisons and each slot's ticket test are made a cycle
+  // ahead, from the values the slots and the ticket counter take at the
+  // edge, and held in flip-flops, so the pick itself is a few LUTs from
+  // registers. A slot that refills finds its comparisons ready with it.
+  link_desc_t  slot_after [4];   // each slot's value after this edge
+  logic [15:0] ticket_after;
+  logic [3:0]  ticket_ok;        // the slot's codeword may start by ticket
+  logic        before_10, before_32;                       // within each half
+  logic        before_20, before_21, before_30, before_31; // across the halves
 
   function automatic logic earlier(input logic [31:0] a, input logic [31:0] b);
     return $signed(a - b) < 0;
   endfunction
 
-  logic       low_pick, high_pick, any_low, any_high;
+  always_comb
+    for (int c = 0; c < 4; c++)
+      slot_after[c] = desc_ready[c] ? desc[c] : slot[c];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      ticket_ok[c] <= !slot_after[c].ticketed || slot_after[c].ticket == ticket_after;
+    before_10 <= earlier(slot_after[1].deadline, slot_after[0].deadline);
+    before_32 <= earlier(slot_after[3].deadline, slot_after[2].deadline);
+    before_20 <= earlier(slot_after[2].deadline, slot_after[0].deadline);
+    before_21 <= earlier(slot_after[2].deadline, slot_after[1].deadline);
+    before_30 <= earlier(slot_after[3].deadline, slot_after[0].deadline);
+    before_31 <= earlier(slot_after[3].deadline, slot_after[1].deadline);
+  end
+
+  logic [3:0] startable;
+  logic       low_pick, high_pick, any_low, any_high, high_first;
   logic       winner_valid;
-  logic [31:0] low_deadline, high_deadline;
+
+  assign startable = slot_valid & ticket_ok;
 
   always_comb begin
-    low_pick  = startable[1] && (!startable[0] || earlier(due[1], due[0]));
-    high_pick = startable[3] && (!startable[2] || earlier(due[3], due[2]));
+    low_pick  = startable[1] && (!startable[0] || before_10);
+    high_pick = startable[3] && (!startable[2] || before_32);
     any_low   = startable[0] || startable[1];
     any_high  = startable[2] || startable[3];
-    low_deadline  = low_pick  ? due[1] : due[0];
-    high_deadline = high_pick ? due[3] : due[2];
+    case ({high_pick, low_pick})
+      2'b00:   high_first = before_20;
+      2'b01:   high_first = before_21;
+      2'b10:   high_first = before_30;
+      default: high_first = before_31;
+    endcase
 
     winner_valid = any_low || any_high;
-    if (any_high && (!any_low || earlier(high_deadline, low_deadline)))
+    if (any_high && (!any_low || high_first))
       winner = {1'b1, high_pick};
     else
       winner = {1'b0, low_pick};
   end
 
+  for (genvar c = 0; c < 4; c++) begin : head
+    logic unused;
+    assign unused = ^{slot_after[c].channel, slot_after[c].codeword, slot_after[c].plan};
+  end
+
   link_desc_t chosen;
-  assign chosen = slot[winner];
+  assign chosen       = slot[winner];
+  assign ticket_after = next_ticket + 16'(take && chosen.ticketed);
 
   // PAYLOAD QUEUE
   // The packet's payload words are asked for by a registered ready and land
@@ -360,6 +386,48 @@ module link_scheduler
   // four words plus four for the two cycles in which none was visible, so it
   // holds at most ADMIT + 8 < DEPTH words. A part that finds the buffer at or
   // above ADMIT is replaced by one lost word.
+  //
+  // The trace logic works a cycle behind the packet state, from copies of the
+  // signals it reads, so its gather stays off the scheduler's own paths and
+  // its registers can sit beside the buffer. Every signal it reads is
+  // delayed alike, so it sees the same sequence one cycle later.
+  logic        stage_emit;
+  logic        stage_body;
+  logic        stage_pull;
+  logic [1:0]  stage_channel;
+  logic [3:0]  stage_take_bytes;
+  logic [63:0] stage_incoming;
+  codeword_t   stage_codeword;
+  part_plan_t  stage_plan;
+  logic [22:0] stage_deadline;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stage_emit       <= 1'b0;
+      stage_body       <= 1'b0;
+      stage_pull       <= 1'b0;
+      stage_channel    <= '0;
+      stage_take_bytes <= '0;
+      stage_codeword   <= '0;
+      stage_plan       <= '0;
+      stage_deadline   <= '0;
+    end else begin
+      stage_emit       <= emit;
+      stage_body       <= body;
+      stage_pull       <= pull;
+      stage_channel    <= channel;
+      stage_take_bytes <= take_bytes;
+      stage_codeword   <= codeword;
+      stage_plan       <= plan;
+      stage_deadline   <= deadline[22:0];
+    end
+
+  always_ff @(posedge clk)
+    stage_incoming <= incoming;
+
+  logic stage_unused;  // the copy holds the whole codeword, the trace reads a few fields
+  assign stage_unused = ^stage_codeword;
+
   localparam int DEPTH = 1024;
   localparam int ADMIT = DEPTH - 10;
   localparam int BITS  = $clog2(DEPTH);
@@ -400,27 +468,27 @@ module link_scheduler
   logic [1:0]        pushes;
 
   always_comb begin
-    plan_record = {4'h1, codeword.index == 16'd0, plan.last_of_grant, plan.segment, plan.sequence_number,
-              codeword.tag, codeword.frame, plan.reserved_bytes, plan.full_long, plan.full_medium,
-              plan.full_short, plan.shortened_code, plan.shortened_bytes, deadline[22:0]};
-    segment_bytes = plan.segment ? 18'(plan.reserved_bytes) + 18'd4 : 18'd0;
+    plan_record = {4'h1, stage_codeword.index == 16'd0, stage_plan.last_of_grant, stage_plan.segment, stage_plan.sequence_number,
+              stage_codeword.tag, stage_codeword.frame, stage_plan.reserved_bytes, stage_plan.full_long, stage_plan.full_medium,
+              stage_plan.full_short, stage_plan.shortened_code, stage_plan.shortened_bytes, stage_deadline[22:0]};
+    segment_bytes = stage_plan.segment ? 18'(stage_plan.reserved_bytes) + 18'd4 : 18'd0;
     part_bytes    = 32'd16 + 32'({segment_bytes[17:3] + 15'(segment_bytes[2:0] != 3'd0), 3'd0});
-    opening       = emit && !body && codeword.first_of_part;
+    opening       = stage_emit && !stage_body && stage_codeword.first_of_part;
     admit         = buffer_count < (BITS + 1)'(ADMIT);
 
     // Segment bytes of this pull
-    gather = pull && admitted[channel] && segment_left[channel] != 18'd0;
-    used   = (18'(take_bytes) < segment_left[channel]) ? take_bytes : 4'(segment_left[channel]);
+    gather = stage_pull && admitted[stage_channel] && segment_left[stage_channel] != 18'd0;
+    used   = (18'(stage_take_bytes) < segment_left[stage_channel]) ? stage_take_bytes : 4'(segment_left[stage_channel]);
     for (int lane = 0; lane < 8; lane++)
-      masked[8*lane +: 8] = 4'(lane) < used ? incoming[8*lane +: 8] : 8'd0;
-    joined = (120'(masked) << {carried[channel], 3'd0}) | 120'(carry[channel]);
-    total  = 4'(carried[channel]) + used;
-    done   = 18'(used) == segment_left[channel];
+      masked[8*lane +: 8] = 4'(lane) < used ? stage_incoming[8*lane +: 8] : 8'd0;
+    joined = (120'(masked) << {carried[stage_channel], 3'd0}) | 120'(carry[stage_channel]);
+    total  = 4'(carried[stage_channel]) + used;
+    done   = 18'(used) == segment_left[stage_channel];
 
     push_full  = gather && total >= 4'd8;
     push_flush = gather && done && total != 4'd8;
-    full_word  = '{channel: channel, start: 1'b0, last: done && total == 4'd8, lost: 1'b0, data: joined[63:0]};
-    flush_word = '{channel: channel, start: 1'b0, last: 1'b1, lost: 1'b0,
+    full_word  = '{channel: stage_channel, start: 1'b0, last: done && total == 4'd8, lost: 1'b0, data: joined[63:0]};
+    flush_word = '{channel: stage_channel, start: 1'b0, last: 1'b1, lost: 1'b0,
                    data: total > 4'd8 ? 64'(joined[119:64]) : joined[63:0]};
 
     // Words pushed this cycle, in stream order
@@ -428,11 +496,11 @@ module link_scheduler
     pushed = '{default: '0};
     if (opening) begin
       pushes    = 2'd1;
-      pushed[0] = admit ? '{channel: channel, start: 1'b1, last: 1'b0, lost: 1'b0,
+      pushed[0] = admit ? '{channel: stage_channel, start: 1'b1, last: 1'b0, lost: 1'b0,
                             data: swap_bytes(plan_record[127:64])}
-                        : '{channel: channel, start: 1'b1, last: 1'b1, lost: 1'b1,
-                            data: {part_bytes, codeword.frame, codeword.tag}};
-    end else if (emit && body) begin
+                        : '{channel: stage_channel, start: 1'b1, last: 1'b1, lost: 1'b1,
+                            data: {part_bytes, stage_codeword.frame, stage_codeword.tag}};
+    end else if (stage_emit && stage_body) begin
       if (second_due) begin
         pushed[0] = second;
         pushes    = 2'd1;
@@ -458,28 +526,28 @@ module link_scheduler
       second       <= '0;
     end else begin
       if (opening) begin
-        admitted[channel]     <= admit;
-        segment_left[channel] <= segment_bytes;
-        carried[channel]      <= '0;
-        carry[channel]        <= '0;
+        admitted[stage_channel]     <= admit;
+        segment_left[stage_channel] <= segment_bytes;
+        carried[stage_channel]      <= '0;
+        carry[stage_channel]        <= '0;
         second_due            <= admit;
-        second                <= '{channel: channel, start: 1'b0, last: !plan.segment, lost: 1'b0,
+        second                <= '{channel: stage_channel, start: 1'b0, last: !stage_plan.segment, lost: 1'b0,
                                    data: swap_bytes(plan_record[63:0])};
-      end else if (emit && body)
+      end else if (stage_emit && stage_body)
         second_due <= 1'b0;
 
       if (gather) begin
-        segment_left[channel] <= segment_left[channel] - 18'(used);
+        segment_left[stage_channel] <= segment_left[stage_channel] - 18'(used);
         if (total >= 4'd8) begin
-          carry[channel]   <= joined[119:64];
-          carried[channel] <= 3'(total - 4'd8);
+          carry[stage_channel]   <= joined[119:64];
+          carried[stage_channel] <= 3'(total - 4'd8);
         end else begin
-          carry[channel]   <= joined[55:0];
-          carried[channel] <= 3'(total);
+          carry[stage_channel]   <= joined[55:0];
+          carried[stage_channel] <= 3'(total);
         end
         if (done) begin
-          carry[channel]   <= '0;
-          carried[channel] <= '0;
+          carry[stage_channel]   <= '0;
+          carried[stage_channel] <= '0;
         end
       end
     end

@@ -85,8 +85,8 @@ module cdc_pointers #(
   assign rd_valid = held && writer_alive;
 
 `ifndef SYNTHESIS
-  // A Gray pointer may move one step per edge of its own clock, or a
-  // synchronizer can take some of its bits old and some new.
+  // A Gray pointer must move at most one step per edge of its own clock, or
+  // a synchronizer can take some of its bits old and some new.
   logic [DEPTH_LOG2:0] write_gray_before, read_gray_before;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)

@@ -191,8 +191,9 @@ module host_bridge
       sent_gray <= (sent + 1'b1) ^ ((sent + 1'b1) >> 1);
     end
 
-  // A grant's checks end eight core cycles after the intake accepts it, and
-  // only then does an activation see its last frame. The count therefore
+  // A grant's checks end 9 core cycles after the intake accepts it (their
+  // decision is written at the eighth edge and seen from the ninth cycle),
+  // and only then does an activation see its last frame. The count therefore
   // moves CHECK_CYCLES after the acceptance, so a core register access that
   // waits for it finds every earlier grant decided.
   localparam int CHECK_CYCLES = 10;

@@ -6,7 +6,8 @@
 // write enables, and at 36 bits port A writes with ADA[3:0] as byte enables
 // and data DIB:DIA while port B reads onto DOB:DOA. CE, the chip select
 // decode and WE gate each port, a read lands in the output latch at the clock
-// edge (NOREG), and RST clears that latch. Only what synthesis of this design
+// edge (NOREG; this model moves it 1 ps after the edge, see ARRAY below), and
+// RST clears that latch. Only what synthesis of this design
 // uses is modelled: both ports of one width, NOREG, no initial content and
 // uninverted clocks. Anything else stops the simulation.
 `timescale 1ps / 1ps
