@@ -1295,9 +1295,9 @@ the receive clocks.
 =============================== ===============================================
 Figure                          Value
 =============================== ===============================================
-netlist                         38,757 LUT4, 6,856 CCU2C, 36,368 TRELLIS_FF,
+netlist                         38,759 LUT4, 6,907 CCU2C, 36,591 TRELLIS_FF,
                                 701 TRELLIS_DPR16X4, 181 DP16KD, 28 MULT18X18D
-                                (commit 7b23585)
+                                (commit d1963a1)
 Verilator build                 21 to 32 min, 5.2 GB
 case on the netlist             74 to 244 s, the longest on a shared machine
 case on the RTL                 5 to 7 s

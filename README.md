@@ -94,78 +94,79 @@ Every other failure stops the release. `DRY_RUN=1` prints the commands, and
 
 ## Status
 
-Release 1.0 has not passed. `make release WAIVE=eth_clk` ran on commit
-7b23585 from a clean checkout, passed `make test` and failed at the seeds:
-the committed seed 3 misses core_clk at 48.5 MHz, and the only other seed
-to route, seed 4, meets core_clk but misses eth_clk (`runs/release-7b23585.md`).
-Every other step of the release then ran on the same commit with `make
-release STEPS=...`, which is no release, and passed
-(`runs/release-7b23585-steps.md`). The design's RTL (`rtl/`) is that of
-commit 7b23585; later commits change only documents and run records. The
-figures below come from the commits their rows name, and a row that names
-7b23585 comes from those two runs. The committed place and route seed is 3
-(`SEED` in the `Makefile`).
+Release 1.0 is commit d1963a1. `make release WAIVE=eth_clk` ran on it from a
+clean checkout and passed every step (`runs/release-d1963a1.md`, placement
+picture `runs/release-d1963a1-seed3.png`). core_clk, usb_clk, link_clk and
+both receive clocks meet on all four seeds, and no routed margin fails on
+any of them. eth_clk misses on all four seeds, at 109.5, 115.9, 112.4 and
+97.7 MHz against 125; the release went past it only because `WAIVE` named
+it, and the known issues below give its cause and what was tried. The
+design's RTL (`rtl/`) is that of d1963a1; later commits change only
+documents and run records. A row below that names d1963a1 comes from that
+release run, and other rows name their own commit. The committed place and
+route seed is 3 (`SEED` in the `Makefile`).
 
-### Release run on commit 7b23585
+### Release 1.0, commit d1963a1
 
 | Step | Result | Figure |
 |---|---|---|
 | `make test` | pass | documents 9, model unit tests 78, register map 247 addresses and 116 port bits, planted faults 11, short set 67, unit testbenches 15, all passed |
-| `make seeds` | **fail** | seed 3: every clock but core_clk (48.5 MHz) met, eth_clk at 125.9 MHz; seed 4: every clock but the waived eth_clk (100.5 MHz) met; seeds 1 and 2 stopped after 45 min; no routed margin fails on seeds 3 and 4 |
+| `make seeds` | pass, eth_clk waived | every clock but eth_clk met on seeds 1 to 4, core_clk at 59.2, 58.9, 61.8 and 53.5 MHz; eth_clk missed at 109.5, 115.9, 112.4 and 97.7 MHz; no routed margin fails on any seed |
 | `make rate` | pass | DR-6 at 50 and 25 kHz, DR-10, DR-4 and R-1 pass every check; the overload run fails as it must |
 | `make rate-drift` | pass | spread 0.70 core cycles over 100,002 frames; a skewed period is caught |
 | `make sim-long` | pass | 12 of 12 |
-| `make coverage` | pass | 96.3% (5,021 of 5,212 lines), bar 90% |
+| `make coverage` | pass | 96.4% (5,057 of 5,248 lines), bar 90% |
 | `make netlist-smoke` | pass | `short_frames` on the netlist with the RTL's figures (130.444 us to spare at the pins) |
 | `make four-state` | pass | no control output unknown for 60 us after reset, 15,076 checks, 4 frames per port, 25 host response bytes |
 | `make model` | pass | 19,996,990 and 953,277 states without error, 13 planted faults caught |
-| `make flash-image SEED=4` | pass | main image, fallback and its copy at 0x000000, 0x300000 and 0x600000, jump command at 0xFFFF00; the layout check passes |
+| `make flash-image SEED=3` | pass | main image, fallback and its copy at 0x000000, 0x300000 and 0x600000, jump command at 0xFFFF00; the layout check passes |
 
-The steps after the seeds ran in a second pass, which emptied the build
-folder again, and the flash image was built on seed 4's routed configuration
-from the first pass, copied back.
+The whole release took 1 h 38 min of wall time. Commit d1963a1 changed the
+link scheduler after the release attempt on 7b23585, whose committed seed
+missed core_clk at 48.5 MHz: its deadline comparisons are made a cycle ahead
+of the pick and its trace gather a cycle behind the packet state
+(`runs/ooc-scheduler-pick.md`).
 
 ### Met
 
-Rows that name an earlier commit than 7b23585 were not repeated on its RTL.
+Rows that name an earlier commit than d1963a1 were not repeated on its RTL.
 
 | Item | Figure | From |
 |---|---|---|
 | Every unit at full size, in the top level on its pins: main path, trace capture and SDRAM controller, PAUSE transmit, MDIO, flash access | 64 flows, 2,048 blocks, 4 channels, 16M x 32 SDRAM ring | RTL |
-| Reference model unit tests | 78 passed, 0 failed | `make test`, release run on 7b23585 |
-| Unit testbenches | 15 passed, 0 failed | `make test`, release run on 7b23585 |
-| Top-level testbench, short set (CI) | 67 passed, 0 failed, among them damaged cases that must be caught | `make test`, release run on 7b23585 |
-| Register map and ports of the RTL against the interface | 247 addresses and 116 port bits, no mismatch; the checker fails on 22 damaged copies | `make test`, release run on 7b23585 |
-| Netlist smoke test | `short_frames` on the synthesized netlist passes with the RTL's figures | `make netlist-smoke`, steps run on 7b23585 |
-| Planted faults caught | 11 of 11 active rows | `make test`, release run on 7b23585 |
-| Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, steps run on 7b23585 |
-| RTL line coverage of the short set | 96.3% (5,021 of 5,212 lines), bar 90% | `make coverage`, steps run on 7b23585 |
-| Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 at 50 kHz (109.6 us to spare at the pins) and 25 kHz (67.4 us), DR-10 (349,872 parts, 35.2 us to spare), DR-4 (20.7 us) and R-1 (106.1 us): no drop, no PAUSE, no late codeword, no part off capacity, no scoreboard failure; the overload run fails as it must | `make rate`, steps run on 7b23585 (the records stayed in its build folder; `runs/rate-*.md` are those of commits 6447ff3 and f24d829) |
-| Every trace chunk written checked against the model | DR-6 at 50 kHz and DR-10 check every chunk that the SDRAM controller writes; DR-10 checked 65,845 chunks and all 349,872 plan records with no failure | `make rate`, steps run on 7b23585 |
-| Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; a skewed period is caught | `make rate-drift`, steps run on 7b23585 |
+| Reference model unit tests | 78 passed, 0 failed | `make test`, release run on d1963a1 |
+| Unit testbenches | 15 passed, 0 failed | `make test`, release run on d1963a1 |
+| Top-level testbench, short set (CI) | 67 passed, 0 failed, among them damaged cases that must be caught | `make test`, release run on d1963a1 |
+| Register map and ports of the RTL against the interface | 247 addresses and 116 port bits, no mismatch; the checker fails on 22 damaged copies | `make test`, release run on d1963a1 |
+| Netlist smoke test | `short_frames` on the synthesized netlist passes with the RTL's figures | `make netlist-smoke`, release run on d1963a1 |
+| Planted faults caught | 11 of 11 active rows | `make test`, release run on d1963a1 |
+| Top-level testbench, long set | 12 passed, 0 failed | `make sim-long`, release run on d1963a1 |
+| RTL line coverage of the short set | 96.4% (5,057 of 5,248 lines), bar 90% | `make coverage`, release run on d1963a1 |
+| Full-length rate runs, both ports at line rate with clocks 100 ppm apart, grants at 2.1 Gb/s, trace capturing and read back, PAUSE on | DR-6 at 50 kHz (109.6 us to spare at the pins) and 25 kHz (67.4 us), DR-10 (349,872 parts, 35.2 us to spare), DR-4 (20.7 us) and R-1 (106.1 us): no drop, no PAUSE, no late codeword, no part off capacity, no scoreboard failure; the overload run fails as it must | `make rate`, release run on d1963a1 (the records stayed in its build folder; `runs/rate-*.md` are those of commits 6447ff3 and f24d829) |
+| Every trace chunk written checked against the model | DR-6 at 50 kHz and DR-10 check every chunk that the SDRAM controller writes; DR-10 checked 65,845 chunks and all 349,872 plan records with no failure | `make rate`, release run on d1963a1 |
+| Drift of the frame count over 100,000 frames (DR-9), timebase and framer | spread 0.70 core cycles, not growing; a skewed period is caught | `make rate-drift`, release run on d1963a1 |
 | Deadline at the pins | every codeword checked against its deadline plus the derived link latency | short set, `tests/unit/link_latency` |
-| Earliest-deadline-first order | assertion on the link scheduler's holding registers and a port-level check in its unit testbench, each caught on a planted fault | `make order-fault` (2 of 2 caught, commit 92f14cc), `tests/unit/link_scheduler` |
+| Earliest-deadline-first order | assertion on the link scheduler's holding registers and a port-level check in its unit testbench, each caught on a planted fault | `make order-fault` (2 of 2 caught, on the tree of commit d1963a1), `tests/unit/link_scheduler` |
 | Far end's reorder window | set to the bound the specification derives for each case | short set, `reorder_depth` |
-| Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz; after the LUT savings `channel_pipeline` 90.2 and 94.2 MHz, `flow_queue` 92.1 and 94.7 MHz on seeds 1 and 2 | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md`, `runs/lut-savings.md` |
+| Core units out of context at their clock plus a third | 9 of 9, `flow_queue` with the early free 87.9 to 96.9 MHz; after the LUT savings `channel_pipeline` 90.2 and 94.2 MHz, `flow_queue` 92.1 and 94.7 MHz on seeds 1 and 2; `link_scheduler` with the registered pick 81.2 to 84.9 MHz on seeds 1 to 4 (commit d1963a1) | `runs/ooc-all.md` (commit 4b593be), `runs/ooc-flow_queue.md`, `runs/lut-savings.md`, `runs/ooc-scheduler-pick.md` |
 | New shell units out of context at their clock plus a third | SDRAM controller, transmitters, MDIO, flash access, trace ring, trace chunk builder (171.8 to 175.7 MHz on seeds 1 to 4, commit d59010c) | `runs/ooc-sdram.md`, `runs/ooc-ethtx.md`, `runs/ooc-flash.md`, `runs/ooc-trace.md` |
 | Murphi models, messages and `flow_queue` pipeline with the early free | no error, 20.0 million and 953,277 states (270 s and 69 s on 3 threads), 22 of 22 pipeline covers hit, 13 of 13 planted faults caught | `make model THREADS=3 TIMEOUT=900`, `runs/murphi.md`, on commit 4f4d0a5 |
-| Murphi models run again | no error, 19,996,990 and 953,277 states (60 s and 15 s of search), 13 of 13 planted faults caught; the make target took 4 min 33 s | `make model`, steps run on 7b23585, whose models are those of 4f4d0a5 |
-| Combined flash image with its layout check | main image at 0x000000, fallback at 0x300000 and its copy at 0x600000, jump command at 0xFFFF00; the check also fails on a damaged image | `make flash-image SEED=4`, steps run on 7b23585 (seed 4 misses eth_clk) |
-| Whole design placed | 60,089 LUTs (72%), 36,235 flip-flops, 181 of 208 EBRs, 28 multipliers, 116 I/O; synthesis 38,757 LUT4, 6,856 CCU2C, 701 distributed RAMs, 36,368 flip-flops | `make seeds`, release run on 7b23585, seed 3 |
-| Fallback image synthesizes and packs | passes; 785 LUT4, 137 CCU2C and 1 EBR | `make test`, release run on 7b23585 |
+| Murphi models run again | no error, 19,996,990 and 953,277 states (58 s and 14 s of search), 13 of 13 planted faults caught; the make target took 4 min 44 s | `make model`, release run on d1963a1, whose models are those of 4f4d0a5 |
+| Combined flash image with its layout check | main image at 0x000000, fallback at 0x300000 and its copy at 0x600000, jump command at 0xFFFF00; the check also fails on a damaged image | `make flash-image SEED=3`, release run on d1963a1 (seed 3 misses the waived eth_clk) |
+| Whole design placed | 60,205 LUTs (72%), 36,458 flip-flops, 181 of 208 EBRs, 28 multipliers, 116 I/O; synthesis 38,759 LUT4, 6,907 CCU2C, 701 distributed RAMs, 36,591 flip-flops | `make seeds`, release run on d1963a1, seed 3 |
+| Fallback image synthesizes and packs | passes; 785 LUT4, 137 CCU2C and 1 EBR | `make test`, release run on d1963a1 |
 | Pins checked against the device database | 116 ports | `make test` |
-| Input captures in the routed delays | RGMII 0.669 ns setup and 0.679 ns hold, bridge, SDRAM read data and flash positive on seeds 3 and 4 | `scripts/routed_margins.py`, release run on 7b23585 |
-| Resets and crossings in the routed delays | reset recovery 0.853 ns or more, removal 0.253 ns or more, crossing data 12.340 ns or more in hand on seeds 3 and 4 | `scripts/crossing_delays.py`, `scripts/routed_margins.py`, release run on 7b23585 |
-| Hold inside each clock, block RAM ports and MDIO read in the routed delays | 0.017 ns or more inside a clock, 3.437 ns or more between block RAM ports, on seeds 3 and 4 | `scripts/routed_margins.py`, `runs/hold-method.md`, release run on 7b23585 |
-| Four-state run of the whole RTL in Icarus, with host traffic through the bridge | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,076 checks, 4 frames per port, 25 host response bytes | `make four-state`, steps run on 7b23585 |
+| Input captures in the routed delays | RGMII 0.669 ns setup and 0.679 ns hold, bridge, SDRAM read data and flash positive on all four seeds | `scripts/routed_margins.py`, release run on d1963a1 |
+| Resets and crossings in the routed delays | reset recovery 0.249 ns or more, removal 0.256 ns or more, crossing data 11.987 ns or more in hand on all four seeds | `scripts/crossing_delays.py`, `scripts/routed_margins.py`, release run on d1963a1 |
+| Hold inside each clock, block RAM ports and MDIO read in the routed delays | 0.017 ns or more inside a clock, 3.437 ns or more between block RAM ports, on all four seeds | `scripts/routed_margins.py`, `runs/hold-method.md`, release run on d1963a1 |
+| Four-state run of the whole RTL in Icarus, with host traffic through the bridge | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,076 checks, 4 frames per port, 25 host response bytes | `make four-state`, release run on d1963a1 |
 | CI on a clean clone with an empty HOME | passed in 6 min 52 s | `.ci/run` on commit ee37be4 (RTL of 7b23585) |
 
 ### Design review rows
 
 Every row of the design review (`doc/design_review.rst`) with its state on
-commit 7b23585. "Pass" means that every test the row names passed there,
-in `make test` of the release run or in the steps run after it
-(`runs/release-7b23585.md`, `runs/release-7b23585-steps.md`).
+commit d1963a1. "Pass" means that every test the row names passed in the
+release run on that commit (`runs/release-d1963a1.md`).
 
 | Row | State | Tests and runs |
 |---|---|---|
@@ -199,11 +200,27 @@ in `make test` of the release run or in the steps run after it
 
 ### Full place and route
 
-The release run on commit 7b23585 (`runs/release-7b23585.md`, placement
-picture `runs/release-7b23585-seed3.png`). Seed 3 meets every clock but
-core_clk, seed 4 every clock but eth_clk, and no routed margin fails on
-either. Seeds 1 and 2 were stopped by `scripts/pnr.sh` after 45 minutes,
-seed 1 when router2 diverged and seed 2 in the placer's refinement.
+The release run on commit d1963a1 (`runs/release-d1963a1.md`, placement
+picture `runs/release-d1963a1-seed3.png`). All four seeds routed, in
+13 min 47 s side by side, and meet every clock but eth_clk, with no routed
+margin failing.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 59.2 | 58.9 | 61.8 | 53.5 |
+| eth_clk | 125 | 109.5, missed | 115.9, missed | 112.4, missed | 97.7, missed |
+| usb_clk | 60 | 71.3 | 70.3 | 74.2 | 74.0 |
+| rx0_clk | 125 | 155.2 | 151.4 | 138.5 | 154.7 |
+| rx1_clk | 125 | 157.9 | 131.9 | 163.3 | 144.4 |
+| link_clk | 125 | 152.9 | 146.2 | 146.2 | 134.6 |
+| reset recovery, worst (ns) | | 0.249 | 0.843 | 1.285 | 0.726 |
+
+The release attempt on commit 7b23585 (`runs/release-7b23585.md`, placement
+picture `runs/release-7b23585-seed3.png`) failed at the seeds: seed 3 missed
+core_clk on the link scheduler's pick, seed 4 met every clock but eth_clk,
+and seeds 1 and 2 were stopped by `scripts/pnr.sh` after 45 minutes, seed 1
+when router2 diverged and seed 2 in the placer's refinement. Its other steps
+ran on the same commit afterwards and passed (`runs/release-7b23585-steps.md`).
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
 |---|---|---|---|---|---|
@@ -251,31 +268,21 @@ of four with no gain and was taken out again.
 
 ### Known issues
 
-- **No seed meets core_clk and eth_clk together.** In the release run on
-  commit 7b23585, seed 3 (committed) meets eth_clk for the first time, at
-  125.9 MHz, and misses core_clk at 48.5 MHz against 50. Seed 4 meets
-  core_clk at 52.4 MHz and misses eth_clk at 100.5 MHz, and seeds 1 and 2
-  were stopped at 45 minutes (`runs/release-7b23585.md`). The release bar,
-  every clock but the waived eth_clk on the committed seed and on one other,
-  is therefore not met. The core_clk path is the link scheduler's
-  earliest-deadline pick, from a channel's holding register through the
-  deadline comparison and the chosen descriptor into the deadline register,
-  3.79 ns of logic and 16.84 ns of wire across ten rows. It met at 50.3 to
-  51.6 MHz on the three seeds of the release run on 6fdd84a, whose core
-  differs only in one register decode, so the miss is a placement spread on
-  a path with 1 to 3% in hand. Next: register the pairwise deadline
-  comparisons a cycle ahead of the pick, or box the scheduler's holding
-  registers with its pick, then run the release again.
-- **eth_clk misses on most seeds.** The release run on commit 6fdd84a
-  reached 113.0, 109.5 and 114.6 MHz against 125 on seeds 1, 3 and 4
-  (`runs/release-6fdd84a.md`), and the run on 7b23585 125.9 on seed 3 and
-  100.5 on seed 4. The other five clocks meet on those seeds but for the
-  core_clk miss above, and every eth_clk reset meets recovery and removal.
-  What is left are paths of 1.5 to 2 ns of logic and 7 to 8 ns of wire inside
-  and between the trace chunk builder, the trace ring's fetch and the SDRAM
-  sequencer, which share the SDRAM strip along the top edge: the chunk
-  builder's choice of operation spreads over 8 to 9 LUTs, and the ring's
-  fetch path ends on the clock enables of wide registers
+- **eth_clk misses on every seed (waived in release 1.0).** The release run
+  on commit d1963a1 reached 109.5, 115.9, 112.4 and 97.7 MHz against 125 on
+  seeds 1 to 4 (`runs/release-d1963a1.md`); earlier, the run on 6fdd84a reached 113.0,
+  109.5 and 114.6 MHz and the attempt on 7b23585 125.9 on seed 3 and 100.5 on
+  seed 4. The other five clocks meet on every seed of the release, and every
+  eth_clk reset meets recovery and removal. The worst eth_clk paths of the
+  release are the trace chunk builder's operation choice (seeds 1 and 2: from
+  the sequence's step through whether the sequence consumes its word, the
+  choice and the one-hot operation registers, nine LUTs and 6.5 to 7 ns of
+  wire), the Gray decode of the core time after its synchronizer (seed 3, a
+  chain of ten LUTs) and the eth register bus from its crossing through the
+  target decode to the trace (seed 4, 2.2 and 2.3 ns on two nets). Earlier
+  runs found paths of 1.5 to 2 ns of logic and 7 to 8 ns of wire inside and
+  between the trace chunk builder, the trace ring's fetch and the SDRAM
+  sequencer, which share the SDRAM strip along the top edge
   (`runs/pnr-full-14.md`, section Critical paths of eth_clk). What was tried,
   each with its record: local reset stages for every eth unit
   (`pnr-full-8.md`, `pnr-full-9.md`); a box of its own for the trace and one
@@ -289,15 +296,21 @@ of four with no gain and was taken out again.
   chunk queue and the ring, and register stages on the eth register bus
   beside each consumer (`pnr-full-13.md`); the ring's words loaded on the
   registered take and a registered fetch count (`pnr-full-14.md`,
-  `release-attempts.md`). The trace chunk builder met 171.8 to 175.7 MHz out
-  of context. A global network for a reset was not needed once the resets
+  `release-attempts.md`); on d1963a1, a two-stage Gray decode, a registered
+  eth register target and the sequence's consume in a register of its own,
+  each removing its path while the next chunk builder path of eight or nine
+  LUTs took its place at 106.8 to 119.6 MHz, so they were not committed
+  (`runs/eth-trace-stages.md`). The chunk builder's operation choice and
+  write decisions need to be split over two cycles as a whole. The trace
+  chunk builder met 171.8 to 175.7 MHz out of context. A global network for a reset was not needed once the resets
   met. A slower clock for the trace's eth side and the SDRAM is outside the
   clock plan and was not tried.
 - **The placer or router stalls on some seeds.** On about one seed in four
   the placer's refinement or router2 runs on without converging (seed 2 of
   `pnr-full-13.md`, seeds 1 and 4 of the second try in
   `release-attempts.md`, seed 2 of the release run on 6fdd84a, seeds 1 and 2
-  of the release run on 7b23585). `scripts/pnr.sh` stops a seed after 45
+  of the release attempt on 7b23585, seeds 1 and 3 of both trees in
+  `runs/eth-trace-stages.md`; none in the release run on d1963a1). `scripts/pnr.sh` stops a seed after 45
   minutes (`PNR_TIMEOUT`), and the seed counts as failed.
 - **nextpnr's hold count says nothing, and hold rests partly on assumed
   figures.** nextpnr 0.11.1 runs a hold analysis on the ECP5 but applies the
@@ -309,7 +322,7 @@ of four with no gain and was taken out again.
   plan's budgets, the MDIO read sample, reset recovery and removal, the data
   of every crossing, the hold of every path inside each clock and the time
   between the two ports of every block RAM. In the release run none of them
-  fails on seeds 1, 3 and 4. Hold inside a clock keeps only 0.017 ns, and
+  fails on any seed. Hold inside a clock keeps only 0.017 ns, and
   all of it rests on the assumed 0.30 ns of skew on a global clock, whose insertion
   nextpnr gives as 0 ns. The block RAM bound assumes that a write is
   complete one least EBR cycle (3.684 ns) after its edge and a read once its
@@ -322,8 +335,9 @@ of four with no gain and was taken out again.
   `pnr-full-12.md` a decoder path took 15.4 ns of wire and missed usb_clk.
   On the release run's seeds usb_clk holds 1.9 MHz or more in hand.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
-  while the device still has room: the whole design places 60,089 LUTs
-  (release run on 7b23585, seed 3) against the table's 51,100 and 181 EBRs against 126. The queue manager's
+  while the device still has room: the whole design places 60,205 LUTs
+  (release run on d1963a1, seed 3) against the table's 51,100 and 181 EBRs
+  against 126. The queue manager's
   memory is twice the table's (derived in the specification), the trace is
   four streams with their own state and a 1,024-word buffer in the link
   scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8, derived in
@@ -339,8 +353,8 @@ of four with no gain and was taken out again.
 - **Figures from earlier RTL:** the out-of-context figures come from the
   commits their records name, and the committed rate records
   (`runs/rate-*.md`) from commits 6447ff3 and f24d829; the rate runs of
-  7b23585 left their records in its build folder, and their results are in
-  `runs/release-7b23585-steps.md`.
+  the release on d1963a1 left their records in its build folder, and their
+  results are in `runs/release-d1963a1.md`.
 - **Retirement of a merged record** is not caught by the Murphi pipeline
   model when its rules are broken: four candidate faults went uncaught and
   were replaced (`runs/murphi.md`). Only the `flow_queue` unit testbench

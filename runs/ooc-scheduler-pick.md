@@ -47,9 +47,20 @@ levels). Synthesized alone, the unit takes 4,294 `TRELLIS_COMB` cells and
 2,137 flip-flops on seed 1 of the last row.
 
 The same tree passed `make order-fault` (2 of 2 caught), the unit bench of
-`link_scheduler` and the short set of 67 cases in `make test`. The full
-device has not been placed with these changes in this record; the release
-run of the commit that carries them does that.
+`link_scheduler` and the short set of 67 cases in `make test`, and the
+commit that carries them is d1963a1.
+
+## Full device
+
+The release run on d1963a1 (`runs/release-d1963a1.md`) met core_clk on all
+four seeds, at 59.2, 58.9, 61.8 and 53.5 MHz, where the attempt on 7b23585
+reached 48.5 (seed 3) and 52.4 (seed 4) and the run on 6fdd84a 50.3 to 51.6.
+The scheduler no longer holds the worst core_clk path of seeds 3 and 4:
+on seed 3 (61.8 MHz) it runs from the read request of channel 0's part
+builder into `flow_queue`'s reservation pipeline (3.72 ns of logic), on
+seed 4 (53.5 MHz) from channel 0's registers through the capacity engine's
+grant end and span test into the grant FIFO's read (4.40 ns of logic, 3.16
+and 2.57 ns on two of its nets). Seeds 1 and 2 were not read.
 
 ## A fault in the fault check
 
