@@ -160,7 +160,7 @@ Rows that name an earlier commit than d1963a1 were not repeated on its RTL.
 | Resets and crossings in the routed delays | reset recovery 0.249 ns or more, removal 0.256 ns or more, crossing data 11.987 ns or more in hand on all four seeds | `scripts/crossing_delays.py`, `scripts/routed_margins.py`, release run on d1963a1 |
 | Hold inside each clock, block RAM ports and MDIO read in the routed delays | 0.017 ns or more inside a clock, 3.437 ns or more between block RAM ports, on all four seeds | `scripts/routed_margins.py`, `runs/hold-method.md`, release run on d1963a1 |
 | Four-state run of the whole RTL in Icarus, with host traffic through the bridge | no control output unknown from the end of reset (1,002.076 us) to 60 us after it, 15,076 checks, 4 frames per port, 25 host response bytes | `make four-state`, release run on d1963a1 |
-| CI on a clean clone with an empty HOME | passed in 6 min 52 s | `.ci/run` on commit ee37be4 (RTL of 7b23585) |
+| CI on a clean clone with an empty HOME | passed in 6 min 13 s | `.ci/run` on commit b4d97bd (RTL of d1963a1) |
 
 ### Design review rows
 
