@@ -306,10 +306,10 @@ the trace adds a cycle of latency and changes nothing else. A part's trace
 can be one word longer than its link packets (a 105-byte short codeword takes
 15 link words and 16 trace words), and the trace port moves one word a cycle,
 so while the scheduler sends a link word every cycle the trace falls behind
-by up to a word per part. That lasts until the 512-word link FIFO is full. With 105-byte parts
-the framer needs 16.4 core cycles a part (123 bytes at 375 MB/s) and the
-scheduler 15, so the link FIFO gains 1.28 words a part and is full after 400
-parts, when the trace buffer holds 400 words. From then on a part takes 16.4
+by up to a word per part. That lasts until the 512-word link FIFO is full.
+With 105-byte parts the framer needs 16.4 core cycles a part (123 bytes at
+375 MB/s) and the scheduler 15, so the link FIFO gains 1.28 words a part and
+is full after 400 parts, when the trace buffer holds 400 words. From then on a part takes 16.4
 cycles and the buffer drains by 0.4 words a part. A part of one codeword with
 4 payload bytes takes 2 link words and 3 trace words, but the four channel
 pipelines together add a part at most every 3 cycles, and the core holds
