@@ -271,3 +271,72 @@ record ``runs/rate-<name>.md``. The status of every test is in the README.
        run with it. A zero-delay simulation takes all bits of a register on
        one edge, so no test shows a torn pointer; the assertion checks the
        rule instead.
+
+Release 2
+---------
+
+The second release moves every decision of the trace from ``eth_clk`` into
+``core_clk`` and adds a second profile per IUC. Both changes were read in the
+same way before the work, and the rows below are what that read showed. The
+cases and rate runs named here are in the short set and ``make rate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR2-1
+     - 400 us frames, 2.1 Gb/s in 105-byte parts, 1,000 parts released at
+       once. A chunk builder that spends one cycle more than a part's words
+       takes 17 cycles for a 16-word part while the link sends a part every
+       15 to 16.4 cycles, so the trace buffer reaches its admission limit of
+       1,014 words near part 866 and about 13% of the frame's parts are lost,
+       about 37% if chunk headers take a write cycle too. The earlier
+       figure was a whole-frame average.
+     - high
+     - The builder decides a part while its record streams in and writes up
+       to two words a cycle into a two-bank chunk buffer, so a part of ``w``
+       words takes ``w`` cycles and the port never waits. Chunk headers
+       travel with the hand-over command. The specification derives the
+       trace buffer's peak, 400 words at 105-byte parts and 412 at 75-byte
+       parts.
+     - rate runs ``trace-105`` and ``trace-75``, each with no lost part,
+       every chunk checked against the model and the trace buffer's peak
+       reported
+   * - DR2-2
+     - Stop mode, write pointer at chunk 50,000, read pointer at 40,000, the
+       host holds the eth reset for 1 ms. The SDRAM loses its content, but a
+       ring kept in the core clock still counts 10,000 chunks as unread and
+       TRACE_READ returns bytes that this capture never wrote. Hand-overs
+       flushed by the reset leave holes in the streams.
+     - high
+     - The flush of the trace's crossings by the eth reset ends the ring.
+       The trace domain restarts the ring and every stream as an enable of
+       capture does, with loss records for the parts that were open, and it
+       counts a chunk as written only when its slot has come back.
+     - ``trace_eth_reset_stop``, ``trace_eth_reset_overwrite``
+   * - DR2-3
+     - Capture runs and the host sets the core reset. With the trace
+       registers in the core domain, capture would stop, the pointers and
+       counts would clear, the trace from before the reset could no longer
+       be read, and register target 0x8 would span two domains. The first
+       release's interface keeps capture running through a core reset.
+     - high
+     - The trace's logic on ``core_clk`` is a reset domain of its own,
+       released by power-on and its own reset bit, with its own register
+       target 0xB.
+     - ``trace_core_reset_capture``, ``trace_reset``
+   * - DR2-4
+     - Ring of four chunks, the eth side writing chunk 0, the read pointer at
+       chunk 2. A read of chunk 2 and the writes of chunks 1 and 2 cross on
+       two separate FIFOs and the eth side serves the writes first, so the
+       read returns the next lap's chunk. In overwrite mode no lap is
+       counted, and in stop mode an unread chunk is overwritten.
+     - high
+     - One command FIFO carries chunk writes and reads, and the eth side
+       serves them in the order in which the ring issued them.
+     - ``trace_ring_order_stop``, ``trace_ring_order_overwrite``

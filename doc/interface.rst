@@ -427,10 +427,11 @@ Target Domain     Content
 0x1    core       queue settings and counters, flow limits
 0x2-5  core       channel 0 to 3: geometry, timebase, banks, counters
 0x6-7  rx0, rx1   MAC settings and counters
-0x8    eth        trace, SDRAM, Ethernet transmit, MDIO and PHY resets
+0x8    eth        Ethernet transmit, MDIO and PHY resets
 0x9    link       link control and counters
 0xA    usb        bridge counters
-0xB-F  none       no registers, every access answered at once with status 3
+0xB    trace      trace capture, ring and read pointer
+0xC-F  none       no registers, every access answered at once with status 3
 ====== ========== ============================================================
 
 The rules below hold for every target unless its table says otherwise.
@@ -457,9 +458,9 @@ Address Access    Content
 ======= ========= ===========================================================
 0x0000  R         identity 0x0FD3A001
 0x0001  RW        domain reset bits, set to hold: 0 rx0, 1 rx1, 2 eth, 3 core,
-                  4 link. Bit 5 usb is self-clearing and reads 1 while its
-                  reset is pending. 0 at reset.
-0x0002  R         domains in reset, same bit order, 5 usb
+                  4 link, 6 trace. Bit 5 usb is self-clearing and reads 1
+                  while its reset is pending. 0 at reset.
+0x0002  R         domains in reset, same bit order, 5 usb, 6 trace
 0x0003  R         0 PLL locked, 1 rx0 clock present, 2 rx1 clock present
 0x0004  R         rx0 clock losses
 0x0005  R         rx1 clock losses
@@ -481,8 +482,8 @@ asks for one usb reset of fixed length instead.
   afterwards. Refusals that the bridge has not yet sent are lost.
 * If the chip has no room for the acknowledge throughout the 1024 cycles, the
   reset starts all the same and the write gets no answer.
-* Every write to 0x0001 sets bits 4:0 from its data, the one that asks for a
-  usb reset included. A write with bit 5 clear does not cancel a usb reset
+* Every write to 0x0001 sets bits 4:0 and 6 from its data, the one that asks
+  for a usb reset included. A write with bit 5 clear does not cancel a usb reset
   that is pending.
 
 Core (0x1xxx)
@@ -625,25 +626,12 @@ A retrain written while a packet is sent takes effect after the packet's last
 word, and one written during training starts the 4096 words again. Late
 codewords are counted in each channel's register 0x00C.
 
-Ethernet, trace and SDRAM (0x8xxx)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Ethernet (0x8xxx)
+~~~~~~~~~~~~~~~~~
 
 ======= ========= ===========================================================
 Address Access    Content
 ======= ========= ===========================================================
-0x8000  RW        trace control: 0 capture enable, 1 overwrite mode (0 stop
-                  mode), 2 flush (self-clearing, reads 1 while the flush is
-                  pending). Every write sets all three bits. 0 at reset.
-0x8001  RW        ring size in chunks, 4 to 131,072, 131,072 at reset
-0x8002  R         write pointer: index of the next chunk to be written
-0x8003  RW        read pointer: byte offset in the ring, a multiple of 8,
-                  read as chunk times 512 plus offset in the chunk, 0 at
-                  reset
-0x8004  R         parts captured
-0x8005  R         parts lost
-0x8006  R         laps: times the writer passed the read pointer
-0x8007  R         0 SDRAM ready, 1 ring full (stop mode halted),
-                  2 capture running, 3 flush pending
 0x8010  RW        port 0 transmit: 0 PAUSE enable (0 at reset), 31:16 pause
                   quanta (0xFFFF at reset)
 0x8011  RW        port 0 source address, bits 47:32
@@ -669,9 +657,9 @@ Address Access    Content
 0x8034  R         link status: 0 PHY 0 link up, 1 PHY 1 link up, 31 polled
 ======= ========= ===========================================================
 
-Ring size, capture enable, mode and the read pointer are described with the
-trace. The counters 0x8004 to 0x8006 are not cleared when capture is enabled,
-so they count from the last eth reset. A write to 0x8030 while the MDIO
+Addresses 0x8000 to 0x8007 held the trace registers in the first release and
+now answer with status 3 like every other unlisted address. A write to
+0x8030 while the MDIO
 master is busy is refused (status 4). The source addresses reset to
 02:00:00:00:00:01 and 02:00:00:00:00:02. A PAUSE frame takes its quanta and
 source address when it starts, so a frame already under way is sent with
@@ -697,6 +685,37 @@ The bridge counters are 0 after a usb reset and wrap at 2^32. While the core
 is in reset, the bridge itself refuses grants and table writes with reason 1,
 so a grant that waits in the decoder never holds up the register write that
 releases the core.
+
+Trace (0xBxxx)
+~~~~~~~~~~~~~~
+
+The trace registers live in the trace domain, on ``core_clk`` with a reset of
+their own, so they stay readable and capture goes on through a core reset.
+
+======= ========= ===========================================================
+Address Access    Content
+======= ========= ===========================================================
+0xB000  RW        trace control: 0 capture enable, 1 overwrite mode (0 stop
+                  mode), 2 flush (self-clearing, reads 1 while the flush is
+                  pending). Every write sets all three bits. 0 at reset.
+0xB001  RW        ring size in chunks, 4 to 131,072, 131,072 at reset
+0xB002  R         write pointer: index of the next chunk to be written
+0xB003  RW        read pointer: byte offset in the ring, a multiple of 8,
+                  read as chunk times 512 plus offset in the chunk, 0 at
+                  reset
+0xB004  R         parts captured
+0xB005  R         parts lost
+0xB006  R         laps: times the writer passed the read pointer
+0xB007  R         0 SDRAM ready, 1 ring full (stop mode halted),
+                  2 capture running, 3 flush pending
+0xB008  R         ring restarts: times an eth reset ended the ring
+======= ========= ===========================================================
+
+Ring size, capture enable, mode and the read pointer are described with the
+trace. The counters 0xB004 to 0xB006 and 0xB008 are not cleared when capture
+is enabled or the ring restarts, so they count from the last trace reset.
+Bit 0 of 0xB007 is the SDRAM controller's ready as the trace domain sees it
+through a synchronizer, and it is 0 while the eth domain is in reset.
 
 Trace
 -----
@@ -728,7 +747,7 @@ Bytes  Chunk header
 
 Everything in a stream is a whole number of 8-byte words, so records start on
 8-byte boundaries. A chunk that is written out before it is full (a flush, or
-the channel idle for 65,536 ``eth_clk`` cycles) is zero-filled after its last
+the channel idle for 32,768 ``core_clk`` cycles) is zero-filled after its last
 record, and a record kind of 0x0 means that the rest of the chunk is fill. The
 channel's next record then starts in its next chunk.
 
@@ -780,15 +799,14 @@ Bits      Width   Loss record (kind 0x4)
 Capture never stalls the packer. A part that finds no room in the capture
 buffer is dropped whole, from its record to its last byte, and counted. Before
 the channel's next captured part, one loss record tells how much was lost and
-where it began. Its core time is taken when that part is admitted, as the eth
-side sees core time through its synchronizer. It therefore lies between the
-part's release and 27 us after the scheduler starts the part, which is the
-longest a record waits in the scheduler's trace buffer (1,022 words at one a
-core cycle) and the trace FIFO (512 words at two in three ``eth_clk``
-cycles). A lost part counts 16 bytes and, if it has a segment, its ``4 + R``
+where it began. Its core time is the core's own time in the cycle in which
+that part is admitted. It therefore lies between the part's release and
+20.5 us after the scheduler starts the part, which is the longest a record
+waits in the scheduler's trace buffer (1,024 words at one a core cycle). A
+lost part counts 16 bytes and, if it has a segment, its ``4 + R``
 bytes zero-filled to a whole word. A loss record is written only
 together with the part behind it, so parts lost after a channel's last
-captured part get no loss record and are counted only in register 0x8005.
+captured part get no loss record and are counted only in register 0xB005.
 
 A part is decided when its record arrives, whatever its length. It is
 admitted while the capture buffer has room to take more and, in stop mode,
@@ -798,52 +816,70 @@ admitted part, which takes a part that outgrows the ring's room in stop mode,
 the rest of the part is written as zero words up to the length that its
 record gives, so the stream stays in step, and the part counts as lost.
 
-A core reset ends the parts in flight in the same way. A part whose record the
-eth side has begun is finished with zero words, or only counted if just its
-first record word had arrived, and the channel's next loss record names it.
-The reset also clears the core's side of the trace FIFO and the scheduler's
-trace buffer, so a part whose record was still there, and every part that the
-core had not started, leaves no trace and no count. A record can only still
-be there if the scheduler started its part less than the 27 us above before
-the reset.
-Capture and the streams go on through a core reset, and the deadlines and
-loss record times after it follow the core's new time, which starts again at
-0.
+A core reset ends the parts in flight in the same way. The trace domain is
+not reset with the core. A part whose record the chunk builder has begun is
+finished with zero words, or only counted if just its first record word had
+arrived, and the channel's next loss record names it. The reset clears the
+scheduler's trace buffer, so a part whose record was still there, and every
+part that the core had not started, leaves no trace and no count. A record
+can only still be there if the scheduler started its part less than the
+20.5 us above before the reset. Capture, the streams, the ring and the trace
+registers go on through a core reset, and the deadlines and loss record
+times after it follow the core's new time, which starts again at 0.
+
+An eth reset loses the SDRAM's content, so it ends the ring. Once the reset
+has flushed the trace's crossings, the trace domain restarts the ring as an
+enable of capture does: both pointers and every channel's chunk count return
+to 0, the chunks not yet written are discarded, and a part in flight on a
+channel ends and counts as lost, so the channel's next captured part comes
+after a loss record in a fresh stream. Register 0xB008 counts the restart.
+Capture stays enabled and its mode, the ring size and the counters keep
+their values. No chunk written before the restart is ever reported as
+written after it, and a TRACE_READ that meets the reset gets count 0, or is
+finished with zero bytes if its TRACE_DATA has begun. Chunks are written
+again once the SDRAM controller has run its power-up sequence (103 us), and
+until then the buffer fills and parts are lost with loss records as in a
+full ring.
 
 Ring and read pointer
 ~~~~~~~~~~~~~~~~~~~~~
 
 The ring holds the ring size register's number of chunks from SDRAM address
-0, chunk ``c`` at 32-bit word address ``128 c``. The write pointer is the index of the next chunk to be written, and only
-chunks written to the end count as written. The read pointer is a byte offset
-in the ring. The host reads with TRACE_READ, which returns bytes from the read
-pointer and moves it on by the count returned.
+0, chunk ``c`` at 32-bit word address ``128 c``. The trace domain keeps the
+ring. It hands each full chunk to the eth side to be written, and the eth
+side writes chunks and serves TRACE_READs in exactly the order in which the
+ring issued them. A chunk counts as written once the eth side has reported
+it in SDRAM, and the write pointer is the index of the next chunk to be
+written in that sense. The read pointer is a byte offset in the ring. The
+host reads with TRACE_READ, which returns bytes from the read pointer and
+moves it on by the count returned.
 
 * A TRACE_READ returns at most 512 bytes, never crosses a chunk boundary and
   never reaches into a chunk that is not yet written. Its count is rounded
   down to a multiple of 8. When nothing is readable, TRACE_DATA has count 0.
-* In stop mode the writer holds a full chunk back while the next chunk to be
-  written is the one that holds the read pointer and the ring holds unread
-  chunks, so nothing unread is overwritten. The buffer then fills and parts
+* In stop mode the ring holds a full chunk back while the next chunk to be
+  handed over is the one that holds the read pointer and the ring holds
+  unread chunks, so nothing unread is overwritten. The buffer then fills and parts
   are lost, with loss records.
-* In overwrite mode the writer goes on. When it starts writing the chunk that
+* In overwrite mode the ring goes on. When it hands over the chunk that
   holds the read pointer, the read pointer moves to the start of the next
-  chunk and the lap count rises. The host finds its place again from that
+  chunk and the lap count rises. A TRACE_READ issued before that hand-over
+  returns the chunk's old bytes, because the eth side serves it first. The host finds its place again from that
   chunk's header. Each lap stands for one chunk that was overwritten before
   the host had read all of it, so in one capture read in whole chunks, the
   chunks read and the laps counted during it add up to the write pointer,
   modulo the ring size.
 * Enabling capture clears both pointers and the chunk counts and starts every
   stream afresh. Disabling capture ends at a part boundary and flushes each
-  channel's open chunk. Capture counts as running (bit 2 of 0x8007) until the
+  channel's open chunk. Capture counts as running (bit 2 of 0xB007) until the
   last of these chunks is written, which in stop mode with a full ring waits
   until the host reads. Capture enabled again before then starts afresh once
   they are written. Ring size writes are refused (status 4) while capture is
   enabled or still running.
-* Writing 1 to the flush bit of 0x8000 makes every channel close its open
+* Writing 1 to the flush bit of 0xB000 makes every channel close its open
   chunk at its next part boundary, zero-filled, so the host can read records
   that would otherwise wait in a part-filled chunk. A channel without an open
-  chunk has nothing to close. The bit (and bit 3 of 0x8007) reads 1 until
+  chunk has nothing to close. The bit (and bit 3 of 0xB007) reads 1 until
   every channel has closed its chunk, and each closed chunk is then written
   like any other. A write with the bit clear does not cancel a pending flush.
 * The read pointer can be written while capture runs. A value that is not a
@@ -852,12 +888,10 @@ pointer and moves it on by the count returned.
   write pointer until the writer first reaches the end of the ring, so
   TRACE_READ never returns bytes that the current capture did not write. The
   write pointer's own chunk is accepted.
-* A read pointer write is answered once it applies, which is when neither a
-  chunk write nor a TRACE_READ is in progress on the eth side, and no chunk
-  write starts in the cycle after it. It therefore never meets a lap or a
-  read. If the writer runs chunk after chunk for longer than the bridge
-  waits (1024 ``usb_clk`` cycles), the write ends with status 2 and still
-  applies afterwards.
+* A read pointer write applies in the trace domain between two hand-overs or
+  reads of the ring and is answered at once, so it never meets a lap or a
+  read. A TRACE_READ that the ring issued before it returns the bytes it was
+  issued for.
 * A read pointer that is taken makes the chunks from its chunk round to the
   write pointer count as unread, and reads go on from it. Past the write
   pointer, after the writer's first pass round the ring, these chunks hold
@@ -1029,8 +1063,8 @@ usb reset during a register access           no answer, the target may still com
 usb reset during a response                  the response is cut off where it stands
 usb reset asked while one is pending         one reset, a write of bit 5 as 0 cancels nothing
 retrain written while a packet is sent       the packet ends first, then 4096 training words
-trace capture against host read-back         capture goes first on the SDRAM, read-back waits
-                                             while a chunk is written or ready to be
+trace capture against host read-back         chunk writes and reads are served in the order
+                                             the ring issued them
 writer reaches the read pointer, stop mode   the writer holds the chunk back, parts are lost
                                              and a loss record follows
 writer reaches the read pointer, overwrite   read pointer moves to the next chunk start, laps
@@ -1038,6 +1072,8 @@ writer reaches the read pointer, overwrite   read pointer moves to the next chun
 read of the chunk being written              never: reads end at the write pointer
 read burst and a lap of its chunk            the burst returns the old chunk whole, then the
                                              read pointer moves on
+read issued while chunks close on channels   served before every chunk that the ring hands
+                                             over after it, in both modes
 capture disabled, stop mode, ring full       capture runs until the host has read enough for
                                              the flushed chunks
 capture enabled while last chunks drain      the new capture starts once they are written
@@ -1047,18 +1083,27 @@ flush written while a flush is pending       every channel closes the chunk it t
                                              all have
 ring size write while capture runs           refused (status 4), also until the last chunks are
                                              written
-read pointer write while a read is pending   applies after the pending TRACE_DATA
-read pointer write against the writer        applies between chunk writes, never during a lap
+read pointer write while a read is pending   applies at once, the pending TRACE_DATA returns
+                                             the bytes it was issued for
+read pointer write against the writer        applies between two hand-overs, never during a
+                                             lap
 read pointer write into an unwritten chunk   refused (status 4), nothing changes
 read pointer ahead of writer, stop mode      the chunks from it to the write pointer count as
                                              unread, the writer stops before its chunk
 read pointer ahead of writer, overwrite      the same, and the writer laps it when it reaches
                                              its chunk
-core reset while capture runs                parts begun on the eth side end in zero words and
-                                             a loss record, the core's other parts are dropped
-                                             uncounted, capture goes on
-eth reset during a TRACE_READ                count 0, or the TRACE_DATA already begun is
+core reset while capture runs                parts begun in the chunk builder end in zero
+                                             words and a loss record, the core's other parts
+                                             are dropped uncounted, capture goes on and the
+                                             trace registers stay readable
+eth reset while capture runs                 the ring restarts with both pointers at 0, open
+                                             parts end as lost with loss records, 0xB008
+                                             rises, capture stays enabled
+eth or trace reset during a TRACE_READ       count 0, or the TRACE_DATA already begun is
                                              finished with zero bytes
+trace reset while capture runs               capture, ring, streams and trace registers
+                                             return to reset, chunks not yet written are
+                                             dropped, the packer is not held
 MDIO command while the master is busy        refused (status 4)
 MDIO command against the link poll           the host frame goes first, after a poll frame
                                              already running
@@ -1090,8 +1135,8 @@ Clock     MHz   Source                       Logic
 rx0_clk   125   ``rgmii0_rxc``               port 0 receive, FIFO write side
 rx1_clk   125   ``rgmii1_rxc``               port 1 receive, FIFO write side
 eth_clk   125   PLL                          control domain, Ethernet transmit,
-                                             MDIO, trace, SDRAM
-core_clk  50    PLL                          packer core
+                                             MDIO, SDRAM, chunk writes and reads
+core_clk  50    PLL                          packer core, trace domain
 link_eclk 250   PLL, ECLKSYNCB               ODDRX2F gearing
 link_clk  125   CLKDIVF of ``link_eclk``     link framer
 usb_clk   60    ``usb_clkout``               host bridge, flash access
@@ -1100,7 +1145,9 @@ usb_clk   60    ``usb_clkout``               host bridge, flash access
 The control domain (``clock_reset``'s reset controller, the receive-clock loss
 detectors and the control registers) runs on ``eth_clk`` and is reset only while
 the reset button is pressed or the PLL is unlocked. Every other domain has a reset from it, asserted
-asynchronously and released on its own clock.
+asynchronously and released on its own clock. The trace domain shares
+``core_clk`` with the core but has a reset of its own, which only power-on
+and its bit in 0x0001 assert.
 
 A reset of one side of a crossing FIFO flushes the other side. The controller
 holds the far side's FIFO port in reset until that side reports, on its own

@@ -291,30 +291,58 @@ buffer only has to cover the SDRAM's gaps.
 Capture buffers
 ~~~~~~~~~~~~~~~
 
-================ =============== ========================================= ==========================================
-Buffer           Clock           Size                                      Covers
-================ =============== ========================================= ==========================================
-trace buffer     ``core_clk``    1,024 words, two RAM banks of 512 x 69    link bursts of parts longer in the trace
-trace FIFO       core to eth     512 words, 2 EBRs                         bursts of short parts
-chunk buffer     ``eth_clk``     16 chunks of 512 bytes, 4 EBRs            open chunks, refresh and read-back gaps
-read-back FIFO   eth to usb      256 words of 33 bits, 1 EBR               one read of 512 bytes and its count
-================ =============== ========================================= ==========================================
+Every decision of the trace is made on ``core_clk``, in the trace domain. The
+chunk builder, the ring, the loss records and the trace registers sit there,
+and the eth side only moves words between the chunk buffer, the SDRAM and the
+read-back FIFO.
+
+================ ================ ========================================= ==========================================
+Buffer           Clock            Size                                      Covers
+================ ================ ========================================= ==========================================
+trace buffer     ``core_clk``     1,024 words, two RAM banks of 512 x 69    link bursts of parts longer in the trace
+chunk buffer     core to eth      16 chunks of 63 words, two banks of       open chunks, hand-over, refresh and
+                                  512 x 64, 4 EBRs                          read-back gaps
+command FIFO     core to eth      32 entries, distributed RAM               every chunk write and read the ring issues
+return FIFO      eth to core      32 entries, distributed RAM               slots of chunks written to SDRAM
+read-back FIFO   eth to usb       256 words of 33 bits, 1 EBR               one read of 512 bytes and its count
+================ ================ ========================================= ==========================================
 
 The trace buffer sits in ``link_scheduler``. Its gather works one core cycle
 behind the packet state, from registered copies of every signal it reads, so
-the trace adds a cycle of latency and changes nothing else. A part's trace
-can be one word longer than its link packets (a 105-byte short codeword takes
-15 link words and 16 trace words), and the trace port moves one word a cycle,
-so while the scheduler sends a link word every cycle the trace falls behind
-by up to a word per part. That lasts until the 512-word link FIFO is full.
-With 105-byte parts the framer needs 16.4 core cycles a part (123 bytes at
-375 MB/s) and the scheduler 15, so the link FIFO gains 1.28 words a part and
-is full after 400 parts, when the trace buffer holds 400 words. From then on a part takes 16.4
-cycles and the buffer drains by 0.4 words a part. A part of one codeword with
-4 payload bytes takes 2 link words and 3 trace words, but the four channel
-pipelines together add a part at most every 3 cycles, and the core holds
-about 150 parts ahead of the scheduler in its release queues and segmenter
-outputs (an estimate from their depths).
+the trace adds a cycle of latency and changes nothing else. The trace port
+moves one word a cycle, and the chunk builder takes a word in every cycle in
+which the port offers one, so a part of ``w`` words takes ``w`` cycles and the
+port never waits.
+
+The buffer fills only while the scheduler sends parts whose trace is longer
+than their link words. A part of one codeword with ``j`` payload bytes and a
+segment takes ``ceil((12 + j) / 8)`` scheduler words, one a core cycle, and
+``2 + ceil(j / 8)`` trace words, and the framer sends its ``ceil((16 + j) / 3)``
+link words at 2.5 a core cycle. While the 512-word link FIFO has room, the
+scheduler sends a part in as many cycles as it has words, the trace buffer
+gains one word a part and the link FIFO gains the rest of the framer's lag.
+Once the link FIFO is full, the framer paces the parts and the trace buffer
+drains.
+
+========================== ========= ========== ============= ============= ========== =========
+Part                       Scheduler Trace      Framer        Link FIFO     Peak       Drain
+                           words     words      core cycles   gain a part   words      a part
+========================== ========= ========== ============= ============= ========== =========
+105 bytes, one short code  15        16         16.4          1.28          400        0.4
+75 bytes, the bridge floor 11        12         12.4          1.24          412        0.4
+========================== ========= ========== ============= ============= ========== =========
+
+The peak is the number of parts that fill the link FIFO, one trace word each.
+The longest frame at full load (450 us) releases 2.1 Gb/s of grants at once,
+1,575 parts of 75 bytes or 1,125 of 105 bytes, so a frame reaches the peak
+but the peak does not grow with the frame. The four channel pipelines
+together add a part at most every 3 core cycles, and the core holds about 150
+parts ahead of the scheduler in its release queues and segmenter outputs (an
+estimate from their depths), so the scheduler is never starved while it
+builds the peak. Both peaks stay well below the admission limit of 1,014
+words. A builder that spent one cycle more per part would instead gain a
+word a part on top, and the 105-byte frame would reach the limit near part
+866. The rate runs report the buffer's peak.
 
 The trace buffer cannot overflow. A part is admitted only while the buffer
 holds fewer than 1,014 words. In any span of cycles an admitted part pushes at
@@ -325,31 +353,31 @@ fewer than 1,014 words the buffer therefore gains at most four words and four
 for the two cycles in which no word was ready to pop, 1,022 in all. A part
 that finds the buffer fuller is replaced by one lost word.
 
-The eth side chooses each cycle's operation in the cycle before, from
-registers only, so that it closes at ``eth_clk`` with a third in hand. This
-costs it some throughput, which the following bounds allow for.
+The chunk builder never holds the port, so it must write faster than the
+port whenever it has more to write than the words that arrive:
 
-* A word takes one cycle. Two words wait in front of the operation, and a word
-  that arrives while that stage is empty waits a cycle before its operation
-  is chosen, so a long run of words moves at two words in three cycles at
-  worst, against the 0.4 words a cycle that the core can send.
-* A part takes a cycle for its first record word, a cycle without an
-  operation while the channel's mode settles, three cycles to decide, and two
-  to write the record, the second of which takes record word 1. A loss record
-  ahead of it adds two more.
-* A flush, fill or close waits for two cycles without an operation, and the
-  cycle after it has none.
+* Record word 0 of a part waits in a register of its channel until word 1
+  brings the part's length. The builder decides the part in that cycle and
+  writes both words in the next one.
+* A loss record goes into the stream ahead of the part that it precedes, two
+  words that did not come through the port.
+* Each bank of the chunk buffer takes one word a cycle. A word's bank is its
+  position in the chunk plus the chunk's count in its stream, modulo 2, so
+  the consecutive words of one stream lie in alternate banks, across chunk
+  boundaries as well.
 
-A part of two words therefore takes 7 ``eth_clk`` cycles, and 9 with a loss
-record ahead of it, against the 5 in which the core can send it. The core
-sends parts that short in a row only while the trace buffer empties, at most
-1,022 words or 2,555 ``eth_clk`` cycles, during which the trace FIFO gains at
-most 2,555 x (0.4 - 2 / 9) = 454 words. It holds 512, so it fills only while
-one of its ports is in reset. Otherwise the channel pipelines deliver a part
-at most every 3 core cycles, 7.5 ``eth_clk`` cycles, which is more than the 7
-that a part of two words takes. A part of three words (7.5 cycles from the
-core, 8 here) falls behind by half a cycle, which over the same 2,555 cycles
-leaves at most 66 words in the FIFO.
+The builder therefore writes up to two words a cycle, one into each bank. A
+channel with words waiting writes two of them a cycle, so it gains a word on
+the port every cycle and its wait of two record words and a loss record is
+gone after four cycles. Words of different channels that meet on one bank in
+one cycle write one after the other, and the port's one word a cycle keeps the
+total waiting from growing. Each channel holds at most four waiting words.
+
+A chunk's header travels with its hand-over command, not through the chunk
+buffer, so a chunk boundary costs the builder no cycle. Each slot keeps a
+chunk's 63 stream words. A chunk closed before it is full (a flush or an idle
+channel) is handed over with its count of words, and the eth side writes zero
+words after them.
 
 The chunk buffer holds each channel's open chunk and the full chunks that wait
 for the SDRAM. It is sized by rates, not by the longest part, because a part
@@ -371,29 +399,50 @@ can hold about 97 KB (193 chunks) and moves to SDRAM while it arrives.
   most 58 words arrive, less than a chunk. Between gaps the writer gains 0.083
   words a cycle, so it makes up those 58 words in 700 cycles, before the next
   refresh.
+* A hand-over crosses the command FIFO in at most 6 ``eth_clk`` cycles and a
+  returned slot crosses back in at most 4 core cycles, about 130 ns together,
+  against 1.05 us for a chunk's write. It holds at most one slot more than a
+  write in the SDRAM alone would.
 * The four open chunks can fill in the same few cycles. While the SDRAM takes
   chunks, at most five full chunks therefore wait or are being written (the
-  four and one held through a gap), and with the four open ones at most nine
-  slots are busy.
+  four and one held through a gap), one more waits for its return, and with
+  the four open ones at most ten slots are busy.
 
-A part is admitted while at least four of the sixteen slots are free and not
+A part is admitted while at least three of the sixteen slots are free and not
 reserved. It reserves one slot when its record words, with a loss record if
 one is due, do not fit in its channel's open chunk, and takes the rest of its
 slots as it goes. The other channels' parts hold at most three reservations,
-so while the SDRAM takes chunks at least 16 - 9 - 3 = 4 slots are free and
+so while the SDRAM takes chunks at least 16 - 10 - 3 = 3 slots are free and
 unreserved, and no part is refused. A part that runs past its reservation
-finds a free slot, because at most 9 + 4 = 13 slots are busy or reserved. The
-buffer therefore cannot run out while the SDRAM takes chunks, whatever the
-length of the parts.
+finds a free slot, because at most 10 + 4 = 14 slots are busy or reserved.
+The buffer therefore cannot run out while the SDRAM takes chunks, whatever
+the length of the parts.
+
+Every chunk write holds a slot until its return, and the ring issues a read
+only for the one TRACE_READ that the bridge lets through at a time, so at most
+17 commands are ever in the command FIFO and at most 16 slots in the return
+FIFO. Both FIFOs have 32 entries, and neither can fill.
 
 In stop mode the SDRAM takes nothing once the ring is full. The ring's room
-is the ring size less the chunks written and not yet read, and a part is
+is the ring size less the chunks handed over and not yet read, and a part is
 admitted only while it exceeds the slots that are busy or reserved by more
-than the slot that the part reserves. A chunk counts as written from its
-request on, before its slot is free again, so the room reads one low while a
-chunk is written. A part longer than the ring's room and the free slots
-together still runs into a full buffer, and is cut short with zero words as
-the interface describes. In overwrite mode the ring never runs out.
+than the slot that the part reserves. A part longer than the ring's room and
+the free slots together still runs into a full buffer, and is cut short with
+zero words as the interface describes. In overwrite mode the ring never runs
+out.
+
+The eth side takes the commands in order. A chunk write sends the command's
+header, the slot's words and zero words up to 64, in one burst into its row,
+and then returns the slot. A read sends its count and then the words read
+into the read-back FIFO. The eth side decides nothing about records,
+channels or the ring, so its paths end at the command FIFO's output register,
+the SDRAM sequencer and the chunk buffer's read port.
+
+The read-back path is the read request, which crosses from ``usb_clk`` to the
+trace domain as a toggle with its count held, and the read-back FIFO from
+``eth_clk`` to ``usb_clk``. A reset of the usb, trace or eth domain flushes
+both together, so a request never meets the answer to an earlier one, and
+the bridge answers a request that the reset cut with count 0.
 
 Loss of parts
 ~~~~~~~~~~~~~
@@ -402,22 +451,29 @@ Capture drops whole parts and never stalls the packer.
 
 * The scheduler replaces a part by one lost word when its trace buffer is too
   full, as derived above.
-* The eth side decides each part when the second word of its record arrives.
-  The part is admitted on the buffer's free slots and, in stop mode, the
-  ring's room, as derived above, and never on its own length. Parts that
+* The chunk builder decides each part when the second word of its record
+  arrives. The part is admitted on the buffer's free slots and, in stop mode,
+  the ring's room, as derived above, and never on its own length. Parts that
   start while a channel still owes zero words are dropped.
 * An admitted part that finds no free chunk later, which takes a part longer
   than the ring's room and the free slots in stop mode, is finished with zero
   words up to its record's length and counted as lost. A core reset ends the
-  parts in flight the same way.
-* In stop mode a full ring stops the writer, and parts are dropped at
+  parts in flight the same way, and so does a restart of the ring after an
+  eth reset.
+* In stop mode a full ring stops the hand-overs, and parts are dropped at
   admission until the host reads.
 
-Every lost part adds one to register 0x8005 and to its channel's loss record,
+Every lost part adds one to register 0xB005 and to its channel's loss record,
 with 16 bytes and its ``4 + R`` bytes zero-filled to a word. The loss record
 goes into the channel's stream just before its next admitted part, with the
-grant tag and frame of the first part lost and the core time, which reaches
-the eth side as a Gray count.
+grant tag and frame of the first part lost and the core time of the cycle in
+which that part is admitted.
+
+The core's reset is asserted without regard to ``core_clk``, so the trace
+port's word can change in the cycle in which the trace domain samples it. The
+builder registers the port once and takes the core's reset state through a
+two-flop synchronizer. A word taken in that cycle belongs to a part that the
+reset ends, so it can only reach a part that is counted as lost.
 
 Trace resources
 ~~~~~~~~~~~~~~~
@@ -1298,23 +1354,33 @@ eth        resets Ethernet transmit, MDIO and the trace. A PAUSE frame on the
            0xFFFF). An MDIO frame is cut, MDC stops low and MDIO is released.
            The link poll and 0x8034 clear, and the PHY reset holds keep their
            values, which belong to the control domain. TXC keeps running.
-           Capture stops, every stream ends, the chunk buffer and the trace
-           registers are cleared, and the trace FIFO and the read-back
-           crossing are flushed on both sides. The SDRAM controller runs the
-           power-up sequence again (103 us) and treats the SDRAM's content as
-           lost. A TRACE_READ meanwhile gets count 0, and one being answered
-           is finished with zero bytes. No loss record can name a part left
+           The SDRAM controller runs the power-up sequence again (103 us)
+           and treats the SDRAM's content as lost. The command and return
+           FIFOs and the read-back path are flushed on both sides, and the
+           flush restarts the ring in the trace domain as the interface
+           describes, with loss records for the parts that were open. A
+           TRACE_READ meanwhile gets count 0, and one being answered is
+           finished with zero bytes. No loss record can name a part left
            unfinished at the end of what the host read before the reset, so
            the host drops it.
 core       clears every flow, reservation, grant, table, timebase and
            counter of the core, flushes the core side of every crossing FIFO
            and rebuilds the free list. The MAC FIFOs are flushed on both sides.
-           Trace parts in flight are finished with zero words and named in
-           the next loss record of their channel.
+           The scheduler's trace buffer is cleared. The trace domain is not
+           reset, so capture goes on and its registers stay readable, and
+           the parts that the chunk builder had begun are finished with zero
+           words and named in the next loss record of their channel.
+trace      stops capture and clears the chunk builder, the ring, every
+           stream and the trace registers and counters. The command and
+           return FIFOs and the read-back path are flushed on both sides. A
+           chunk write that the eth side has begun is finished into the
+           SDRAM but returns no slot, and a TRACE_READ gets count 0 or is
+           finished with zero bytes. The trace port's words are dropped
+           while the domain is in reset, and the packer never waits for it.
 link       restarts the framer with training, drops the packet in flight and
            flushes the core-to-link FIFO on both sides.
 usb        restarts the command decoder, drops a command in progress and
-           flushes the command and refusal FIFOs and the read-back crossing
+           flushes the command and refusal FIFOs and the read-back path
            on both sides. The host
            asks for it with a self-clearing bit that holds the domain for
            1 us, and only after the write's acknowledge has left. A FLASH
