@@ -84,7 +84,7 @@ grant produces a GRANT_REFUSED response with the reason code and is counted.
 ====== ==================================================================
 Reason Check
 ====== ==================================================================
-1      channel enabled and out of reset
+1      channel enabled and out of reset, and its timebase has a start time
 2      start minislot below M and length at least 1
 3      release instant of the grant's first frame still in the future
 4      starts after the end of the channel's previous accepted grant
@@ -92,9 +92,13 @@ Reason Check
 6      ends at most 4096 frames after its first frame
 ====== ==================================================================
 
-When several checks fail, the lowest reason is given. Check 4 compares with
-the last grant accepted on the channel since the core's reset, also when the
-channel has been disabled and enabled again in between. The checks of a grant
+When several checks fail, the lowest reason is given. Check 1 reads the
+timebase's armed flag (bit 3 of channel register 0x008). A channel disabled
+and enabled again without a start time write in between starts no frame, so
+it refuses every grant with reason 1 until the host disables it, writes a
+start time and enables it again. Check 4 compares with the last grant
+accepted on the channel since the core's reset, also when the channel has
+been disabled and enabled again in between. The checks of a grant
 end 9 core cycles after the core takes it from the command FIFO, and only then
 do the channel's counters (0x009 and 0x00A) and the ACTIVATE check see it.
 
@@ -426,7 +430,7 @@ Target Domain     Content
 0x0    control    identity, resets, clock status, loss counters
 0x1    core       queue settings and counters, flow limits
 0x2-5  core       channel 0 to 3: geometry, timebase, banks, counters
-0x6-7  rx0, rx1   MAC settings and counters
+0x6-7  rx0, rx1   MAC settings and counters, kept through a lost ``RXC``
 0x8    eth        trace, SDRAM, Ethernet transmit, MDIO and PHY resets
 0x9    link       link control and counters
 0xA    usb        bridge counters
@@ -456,7 +460,8 @@ Control (0x0xxx)
 Address Access    Content
 ======= ========= ===========================================================
 0x0000  R         identity 0x0FD3A001
-0x0001  RW        domain reset bits, set to hold: 0 rx0, 1 rx1, 2 eth, 3 core,
+0x0001  RW        domain reset bits, set to hold: 0 rx0 with the port's
+                  registers, 1 rx1 with the port's registers, 2 eth, 3 core,
                   4 link. Bit 5 usb is self-clearing and reads 1 while its
                   reset is pending. 0 at reset.
 0x0002  R         domains in reset, same bit order, 5 usb
@@ -537,8 +542,8 @@ Offset  Access    Content
 0x007   RW        ACTIVATE: write the frame at which the shadow bank starts.
                   Reads the frame of the last accepted activation.
 0x008   R         0 active bank, 1 activation pending, 2 derivation running,
-                  31:16 current frame (start frame less 1 until the first
-                  frame starts)
+                  3 timebase armed, 31:16 current frame (start frame less 1
+                  until the first frame starts)
 0x009   R         grants accepted
 0x00A   R         grants refused
 0x00B   R         parts released
@@ -558,8 +563,9 @@ the timebase while the channel is disabled and then enables it.
   frame`` in the core cycle whose time holds the start time, and each later
   frame one period on.
 * Disabling the channel disarms the timebase. A channel enabled again
-  without a start time write in between starts no frame and releases no
-  part.
+  without a start time write in between starts no frame, releases no part
+  and refuses every grant with reason 1. Bit 3 of 0x008 reads 1 from the
+  first start time write after reset or after a disable, and 0 otherwise.
 * A start time already past when the channel is enabled makes the missed
   frames start, and their parts release, one after another within a core
   cycle or two each, until the timebase has caught up.
@@ -603,11 +609,27 @@ and a low mark above the high mark acts as the high mark. The FIFO's fill
 counts every word written and not yet read, the frame still arriving
 included, at 8 bytes a word.
 
-These registers belong to the port's receive domain. A reset of that domain,
-which a lost ``RXC`` also causes, returns them to their reset values and
-clears the counters, so the host writes its settings again once 0x0002 shows
-the domain out of reset. A default flow or maximum length written while a
-frame arrives may or may not apply to that frame.
+These registers run on the port's receive clock in a reset domain of their
+own (rx0 registers, rx1 registers), which only the control reset and the
+port's bit of 0x0001 reset. A lost ``RXC`` resets the receiver and the frame
+FIFO but not these registers.
+
+* While ``RXC`` is lost and until the port has rejoined, every access to the
+  port's registers ends at once with status 1 and changes nothing, as for a
+  domain in reset, and bit 0 or 1 of 0x0002 reads 1.
+* Once the port has rejoined, the settings (0x000, 0x001, 0x007, 0x008) read
+  back as they were last written and apply from the first frame after the
+  rejoin. The counters keep their values across the loss and count on from
+  them. The host writes nothing again.
+* A write that is under way when ``RXC`` stops ends with status 1 and may
+  still take effect when the clock returns.
+* Setting the port's bit of 0x0001 resets the receive domain and these
+  registers together. The settings return to their reset values and the
+  counters clear, so the host writes its settings again once 0x0002 shows the
+  domain out of reset.
+
+A default flow or maximum length written while a frame arrives may or may
+not apply to that frame.
 
 Link (0x9xxx)
 ~~~~~~~~~~~~~
@@ -999,6 +1021,10 @@ flow limit write against admissions          frames decided after the write see 
 PAUSE mark write while PAUSE is asked        the request follows the new marks from the next
                                              comparison
 MAC setting written while a frame arrives    the frame may see the old or the new value
+MAC register write as ``RXC`` stops          status 1, the write may land when the clock
+                                             returns
+grant on a channel enabled without a new     refused (reason 1) until the channel is
+start time                                   disabled, given a start time and enabled
 table write against a grant in flight        refused (reason 1) while the grant uses the bank
 ACTIVATE against grants already accepted     refused unless F is later than their last frame
 grant FIFO full                              grant refused (reason 5), later grants go on
@@ -1087,8 +1113,10 @@ Clocks and resets
 ========= ===== ============================ =====================================
 Clock     MHz   Source                       Logic
 ========= ===== ============================ =====================================
-rx0_clk   125   ``rgmii0_rxc``               port 0 receive, FIFO write side
-rx1_clk   125   ``rgmii1_rxc``               port 1 receive, FIFO write side
+rx0_clk   125   ``rgmii0_rxc``               port 0 receive, FIFO write side,
+                                             port 0 registers
+rx1_clk   125   ``rgmii1_rxc``               port 1 receive, FIFO write side,
+                                             port 1 registers
 eth_clk   125   PLL                          control domain, Ethernet transmit,
                                              MDIO, trace, SDRAM
 core_clk  50    PLL                          packer core
@@ -1110,7 +1138,8 @@ report is waived. A FIFO port whose far side is in reset reads as empty or
 full.
 
 A receive clock counts as lost after 2 us without an edge and as back after
-1 ms of edges. While lost, the port's domain is held in reset. The bridge's
+1 ms of edges. While lost, the port's receive domain is held in reset, and its
+register domain keeps its state with the clock stopped. The bridge's
 ``CLKOUT`` is watched in the same way, and while it is lost the usb domain is
 held in reset, so the bridge answers nothing until ``CLKOUT`` has run for
 1 ms. After power-on every receive clock and ``CLKOUT`` counts as lost until
