@@ -49,6 +49,7 @@ struct ChannelState {
   Timebase timebase;
   ChannelTables tables;
   std::vector<AcceptedGrant> grants;
+  bool armed = false;         // start time written since the last disable
   int64_t near_frame = 0;
   int64_t engine_free = 0;    // quarter core cycles
   int64_t planner_free = 0;   // core cycles
@@ -152,10 +153,20 @@ struct Model {
       }
       Timebase& timebase = channel.timebase;
       switch (offset) {
-      case 0: channel.geometry = decode_geometry(data); break;
+      case 0:
+        if (enabled && !(data & 1))
+          channel.armed = false;
+        channel.geometry = decode_geometry(data);
+        break;
       case 1: timebase.period = data & 0xFFFFFF; break;
-      case 2: timebase.start_time = (timebase.start_time & ~uint64_t(0xFFFFFFFF)) | data; break;
-      case 3: timebase.start_time = (timebase.start_time & 0xFFFFFFFF) | uint64_t(data & 0xFFFFFF) << 32; break;
+      case 2:
+        timebase.start_time = (timebase.start_time & ~uint64_t(0xFFFFFFFF)) | data;
+        channel.armed = true;
+        break;
+      case 3:
+        timebase.start_time = (timebase.start_time & 0xFFFFFFFF) | uint64_t(data & 0xFFFFFF) << 32;
+        channel.armed = true;
+        break;
       case 4: timebase.start_frame = uint16_t(data); break;
       case 5: timebase.lead = data & 0xFFFFF; break;
       case 6: timebase.window = data & 0xFFFFFF; break;
@@ -253,7 +264,7 @@ struct Model {
     int64_t first_minislot = grant.frame * minislots + grant.start;
     int64_t last_frame = grant.frame + (grant.start + grant.length - 1) / std::max(minislots, 1);
 
-    if (!spec.channels[grant.channel].present || !channel.geometry.enable)
+    if (!spec.channels[grant.channel].present || !channel.geometry.enable || !channel.armed)
       entry.refused = 1;
     else if (grant.start >= minislots || grant.length < 1)
       entry.refused = 2;
@@ -366,6 +377,7 @@ struct Model {
       const ChannelSetup& setup = spec.channels[number];
       channels[number].geometry = setup.geometry;
       channels[number].timebase = setup.timebase;
+      channels[number].armed = setup.present;
       channels[number].near_frame = setup.timebase.start_frame;
     }
 

@@ -403,6 +403,36 @@ TEST(grant_and_table_refusals)
   CHECK(result.notes.empty());
 }
 
+// Channel 0 runs from frame 100 at 200 us, 135 us a frame. At 300 us it is
+// disabled (0x1018) and at 310 us enabled again with no start time, so its
+// timebase stays disarmed and grant 2 is refused with reason 1. At 330 us it
+// is disabled, given a start time of 2,000 us (25,600,000 in 1/256 core
+// cycles) and enabled, and grant 3 is taken.
+TEST(grant_refused_until_start_time_after_enable)
+{
+  Case spec = parse_case_text(
+      "channel 0 q 8 symbols 6 minislots 16 cp 256 start 200 frame 100 lead 10 window 140\n"
+      "loading 0 1 5 0-15 10 0\n"
+      "codes 0 1 5 s 0 0 0\n"
+      "activate 0 100\n"
+      "grant 0 flow 1 iuc 5 start 0 length 1 frame 102 tag 1 at 20\n"
+      "register 0x2000 0x1018 at 300\n"
+      "register 0x2000 0x1019 at 310\n"
+      "grant 0 flow 1 iuc 5 start 0 length 1 frame 110 tag 2 at 320\n"
+      "register 0x2000 0x1018 at 330\n"
+      "register 0x2003 0 at 331\n"
+      "register 0x2002 25600000 at 332\n"
+      "register 0x2000 0x1019 at 340\n"
+      "grant 0 flow 1 iuc 5 start 0 length 1 frame 110 tag 3 at 350\n");
+  CaseResult result = run_case(spec);
+
+  std::vector<int> reasons;
+  for (const GrantResult& entry : result.grants)
+    reasons.push_back(entry.refused);
+  CHECK(reasons == std::vector<int>({0, 1, 0}));
+  CHECK(result.register_refusals.empty());
+}
+
 // The grant takes minislots 8 to 15 of frame 102 in bank 1 (3,840 bits) and
 // frames 103 and 104 in bank 0 (6,144 and 3,072 bits). N is 13,056, which
 // holds 11 short codewords (12,320 bits). Codewords 0 to 3 start in frame

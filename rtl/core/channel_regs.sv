@@ -28,6 +28,7 @@ module channel_regs (
   input  logic        activate_done,
   input  logic        activate_refused,
 
+  input  logic        armed,
   input  logic        active_bank,
   input  logic        activation_pending,
   input  logic        deriving,
@@ -123,7 +124,7 @@ module channel_regs (
       LEAD:        read_value = {12'd0, lead};
       WINDOW:      read_value = {8'd0, window};
       ACTIVATE:    read_value = {16'd0, activated_frame};
-      STATUS:      read_value = {current_frame, 13'd0, deriving, activation_pending, active_bank};
+      STATUS:      read_value = {current_frame, 12'd0, armed, deriving, activation_pending, active_bank};
       ACCEPTED:    read_value = accepted_count;
       REFUSED:     read_value = refused_count;
       RELEASED:    read_value = released_count;

@@ -5,6 +5,7 @@ module grant_intake import packer_pkg::*; #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        enable,
+  input  logic        armed,
   input  logic [8:0]  minislots,
 
   input  logic        command_valid,
@@ -105,7 +106,7 @@ module grant_intake import packer_pkg::*; #(
       reason = REFUSE_LATE;
     if ({1'b0, candidate.start} >= minislots || candidate.length == 12'd0)
       reason = REFUSE_RANGE;
-    if (!enable)
+    if (!enable || !armed)
       reason = REFUSE_DISABLED;
   end
 

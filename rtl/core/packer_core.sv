@@ -53,6 +53,7 @@ module packer_core
   logic [55:0] start_time [CHANNELS];
   logic [15:0] start_frame [CHANNELS];
   logic        arm [CHANNELS];
+  logic        armed [CHANNELS];
   logic [19:0] lead [CHANNELS];
   logic [23:0] window [CHANNELS];
 
@@ -229,6 +230,7 @@ module packer_core
       .lead (lead[c]), .window (window[c]),
       .activate_valid (activate_valid[c]), .activate_frame (activate_frame[c]),
       .activate_done (activate_done[c]), .activate_refused (activate_refused[c]),
+      .armed (armed[c]),
       .active_bank (active_bank[c]), .activation_pending (activation_pending[c]), .deriving (deriving[c]),
       .current_frame (current_frame[c]),
       .accepted_count (accepted_count[c]), .refused_count (refused_count[c]),
@@ -240,13 +242,13 @@ module packer_core
       .clk, .rst_n, .now,
       .enable (enable[c]), .period (period[c]), .start_time (start_time[c]), .start_frame (start_frame[c]),
       .arm (arm[c]), .lead (lead[c]), .window (window[c]),
-      .running (), .current_frame (current_frame[c]), .frame_tick (),
+      .armed (armed[c]), .running (), .current_frame (current_frame[c]), .frame_tick (),
       .release_tick (release_tick[c]), .release_frame (release_frame[c]),
       .deadline_query_frame (deadline_query_frame[c]), .deadline_answer (deadline_answer[c])
     );
 
     grant_intake #(.CHANNEL (c)) intake (
-      .clk, .rst_n, .enable (enable[c]), .minislots (minislots[c]),
+      .clk, .rst_n, .enable (enable[c]), .armed (armed[c]), .minislots (minislots[c]),
       .command_valid (intake_valid[c]), .command_grant (grant_t'(command.data)), .command_ready (intake_ready[c]),
       .refusal_valid (source_valid[2*c]), .refusal (source[2*c]), .refusal_ready (source_ready[2*c]),
       .grant_valid (grant_valid[c]), .grant (grant[c]), .grant_ready (grant_ready[c]),

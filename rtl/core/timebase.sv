@@ -12,6 +12,7 @@ module timebase (
   input  logic [19:0] lead,
   input  logic [23:0] window,
 
+  output logic        armed,            // start time written since the last disable
   output logic        running,
   output logic [15:0] current_frame,
   output logic        frame_tick,
@@ -23,7 +24,6 @@ module timebase (
 );
 
   // ARMING
-  logic armed;
   logic enabled;
   logic active;
 
