@@ -288,9 +288,9 @@ module link_scheduler
         deadline <= chosen.deadline;
         plan     <= chosen.plan;
         unpulled <= chosen.codeword.bytes;
-        if (chosen.ticketed)
-          next_ticket <= next_ticket + 16'd1;
       end
+
+      next_ticket <= ticket_after;
     end
 
   // OUTPUT REGISTER
@@ -530,9 +530,9 @@ module link_scheduler
         segment_left[stage_channel] <= segment_bytes;
         carried[stage_channel]      <= '0;
         carry[stage_channel]        <= '0;
-        second_due            <= admit;
-        second                <= '{channel: stage_channel, start: 1'b0, last: !stage_plan.segment, lost: 1'b0,
-                                   data: swap_bytes(plan_record[63:0])};
+        second_due                  <= admit;
+        second                      <= '{channel: stage_channel, start: 1'b0, last: !stage_plan.segment, lost: 1'b0,
+                                         data: swap_bytes(plan_record[63:0])};
       end else if (stage_emit && stage_body)
         second_due <= 1'b0;
 
