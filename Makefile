@@ -98,9 +98,10 @@ rate-drift:
 	BUILD=$(abspath $(BUILD))/drift tests/drift/run.sh
 
 # Both ports at full load against 2.1 Gb/s of grants (DR-4, DR-6, DR-10, R-1),
-# records in runs/rate-<name>.md.
+# records in runs/rate-<name>.md or in RECORDS, which may be relative to the
+# checkout because the run script changes into tests/rate.
 rate:
-	BUILD=$(abspath $(BUILD)) tests/rate/run.sh
+	BUILD=$(abspath $(BUILD)) $(if $(RECORDS),RECORDS=$(abspath $(RECORDS))) tests/rate/run.sh
 
 # RELEASE CHECKS
 # One short case of the top-level testbench on the synthesized netlist, which

@@ -32,7 +32,7 @@ commands() {
   case $1 in
     test)          echo "make test JOBS=$jobs" ;;
     seeds)         echo "make seeds" ;;
-    rate)          echo "make rate JOBS=$jobs RECORDS=$(pwd)/$record/rate" ;;
+    rate)          echo "make rate JOBS=$jobs RECORDS=$record/rate" ;;
     rate-drift)    echo "make rate-drift JOBS=$jobs" ;;
     sim-long)      echo "make sim-long JOBS=$jobs" ;;
     coverage)      echo "make coverage JOBS=$jobs" ;;

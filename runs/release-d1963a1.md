@@ -6,7 +6,7 @@ We ran `make release` (`SEED=3`, `WAIVE=eth_clk`) on commit d1963a1 from an empt
 |---|---|---|---|---|
 | test | `make test JOBS=12` | pass | 6 min 19 s | `build/release/test.log` |
 | seeds | `make seeds` | pass | 13 min 47 s | `build/pnr-1` to `build/pnr-4`, `build/release/seeds.log` |
-| rate | `make rate JOBS=12 RECORDS=/work/rel/build/release/rate` | pass | 11 min 39 s | `build/release/rate/rate-*.md` |
+| rate | `make rate JOBS=12 RECORDS=build/release/rate` | pass | 11 min 39 s | `build/release/rate/rate-*.md` |
 | rate-drift | `make rate-drift JOBS=12` | pass | 14 min 39 s | `build/release/rate-drift.log` |
 | sim-long | `make sim-long JOBS=12` | pass | 3 min 3 s | `build/release/sim-long.log` |
 | coverage | `make coverage JOBS=12` | pass | 2 min 23 s | `build/release/coverage.log` |
