@@ -165,6 +165,8 @@ Power-up
    the link framer starts with training.
 5. The rx0, rx1 and usb domains stay in reset until their loss detectors have
    seen their clock run for 1 ms, counted from the control domain's release.
+   The port register domains leave reset two edges after their receive clock
+   starts, since nothing but the control reset holds them at power-up.
    The bridge clock runs only once the host has opened the chip, so the usb
    domain can wait longer.
 6. The two sides of every crossing FIFO leave reset with the later of their
@@ -176,21 +178,24 @@ Power-up
 Sources and release
 ~~~~~~~~~~~~~~~~~~~
 
-========== ================ ================================================ =============================================
-Domain     Clock            Reset requested by                               Released when
-========== ================ ================================================ =============================================
-control    ``eth_clk``      PLL not locked, reset button                     two ``eth_clk`` edges after both end
-eth        ``eth_clk``      control reset, bit 2 of 0x0001                   32 cycles of hold have passed, no request
-                                                                             remains and every far port of its crossings
-                                                                             reports that it is in reset or has lost its
-                                                                             clock
-core       ``core_clk``     control reset, bit 3 of 0x0001                   as eth
-link       ``link_clk``     control reset, bit 4 of 0x0001, link clock start as eth, and the clock start has ended
-rx0, rx1   ``rx0_clk``,     control reset, bits 0 and 1 of 0x0001, clock     as eth, and the clock has run for 1 ms
-           ``rx1_clk``      loss
-usb        ``usb_clk``      control reset, the 1 us pulse that bit 5 of      as eth, and the clock has run for 1 ms
-                            0x0001 asks for, clock loss
-========== ================ ================================================ =============================================
+=================== ================ ================================================ =============================================
+Domain              Clock            Reset requested by                               Released when
+=================== ================ ================================================ =============================================
+control             ``eth_clk``      PLL not locked, reset button                     two ``eth_clk`` edges after both end
+eth                 ``eth_clk``      control reset, bit 2 of 0x0001                   32 cycles of hold have passed, no request
+                                                                                      remains and every far port of its crossings
+                                                                                      reports that it is in reset or has lost its
+                                                                                      clock
+core                ``core_clk``     control reset, bit 3 of 0x0001                   as eth
+link                ``link_clk``     control reset, bit 4 of 0x0001, link clock start as eth, and the clock start has ended
+rx0, rx1            ``rx0_clk``,     control reset, bits 0 and 1 of 0x0001, clock     as eth, and the clock has run for 1 ms
+                    ``rx1_clk``      loss
+rx0, rx1 registers  ``rx0_clk``,     control reset, bits 0 and 1 of 0x0001            two edges of its clock after the request ends,
+                    ``rx1_clk``                                                       with no hold count and no report, because the
+                                                                                      domain has no crossing port
+usb                 ``usb_clk``      control reset, the 1 us pulse that bit 5 of      as eth, and the clock has run for 1 ms
+                                     0x0001 asks for, clock loss
+=================== ================ ================================================ =============================================
 
 The twelve crossing ports, the two sides of six crossings, have resets of
 their own. A port is held while its own domain is in reset and while the
@@ -221,7 +226,11 @@ Stage                                           Clock       Source              
                                                             controller
 ``clocks.<domain>_domain.port_rst_n``           domain      domain reset, flush    the domain's side of each crossing FIFO
                                                             through ``flush_sync``
-``mac<n>.receiver_reset``, ``register_reset``   rx          rx domain reset        receiver, port registers
+``clocks.rx<n>_registers_domain.rst_n``         rx          register hold from the port register stage, target side of
+                                                            controller             the port's register crossing
+``mac<n>.receiver_reset``                       rx          rx domain reset        receiver, PAUSE level
+``mac<n>.register_reset``                       rx          port register domain   port registers
+                                                            reset
 ``mac<n>.fifo_write_reset``                     rx          FIFO write port reset  write side of the frame FIFO
 ``eth_registers_reset``, ``tx0_reset``,         ``eth_clk`` eth domain reset       eth register target, transmitters, MDIO
 ``tx1_reset``, ``management_reset``

@@ -271,3 +271,29 @@ record ``runs/rate-<name>.md``. The status of every test is in the README.
        run with it. A zero-delay simulation takes all bits of a register on
        one edge, so no test shows a torn pointer; the assertion checks the
        rule instead.
+   * - S-12
+     - The host disables a running channel and enables it again without
+       writing a start time. The timebase stays disarmed and starts no frame,
+       but grant check 1 read only the enable bit, so the channel accepted
+       grants whose parts were never released.
+     - high
+     - Check 1 also reads the timebase's armed flag, which channel register
+       0x008 shows in bit 3. Such a channel refuses grants with reason 1
+       until it is disabled, given a start time and enabled.
+     - Model unit test ``grant_refused_until_start_time_after_enable``, which
+       fails on the old rule.
+   * - S-13
+     - Port 0's RXC stops for 400 us. The loss detector holds the receive
+       domain in reset, which held the MAC registers too, so the port rejoined
+       with the default flow, maximum length and PAUSE marks at their reset
+       values, so its untagged frames went to flow 0 until the host wrote
+       its settings again.
+     - medium
+     - The MAC registers are a reset domain of their own on the receive
+       clock, held only by the control reset and the port's bit of 0x0001.
+       The register crossing reports the port in reset while its clock is
+       lost.
+     - ``tests/unit/clock_reset`` (a loss leaves the register domain running,
+       the reset bit holds it) and ``tests/unit/rgmii_mac`` (the default flow
+       and the committed count survive a receive reset), each seen to fail
+       on the old wiring.

@@ -1283,48 +1283,52 @@ its own clock. The reset controller, the receive-clock loss detectors and the
 control registers run on ``eth_clk`` in a control domain that only power-on
 and PLL lock reset, so a stopped clock elsewhere can never hold them.
 
-========== ===============================================================
-Domain     A reset of this domain alone
-========== ===============================================================
-rx0, rx1   drops the frame being received, flushes the port's frame FIFO on
-           both sides and aborts a frame that ``flow_queue`` had begun to
-           append. Queued frames of the port stay queued.
-eth        resets Ethernet transmit, MDIO and the trace. A PAUSE frame on the
-           wire is cut short and the partner drops it for its FCS. The
-           transmit registers return to their reset values, so PAUSE is off
-           until the host enables it again, and the first frame after that is
-           a zero-quanta frame unless a request is present. A partner paused
-           before the reset stays paused for at most its quanta (33.6 ms at
-           0xFFFF). An MDIO frame is cut, MDC stops low and MDIO is released.
-           The link poll and 0x8034 clear, and the PHY reset holds keep their
-           values, which belong to the control domain. TXC keeps running.
-           Capture stops, every stream ends, the chunk buffer and the trace
-           registers are cleared, and the trace FIFO and the read-back
-           crossing are flushed on both sides. The SDRAM controller runs the
-           power-up sequence again (103 us) and treats the SDRAM's content as
-           lost. A TRACE_READ meanwhile gets count 0, and one being answered
-           is finished with zero bytes. No loss record can name a part left
-           unfinished at the end of what the host read before the reset, so
-           the host drops it.
-core       clears every flow, reservation, grant, table, timebase and
-           counter of the core, flushes the core side of every crossing FIFO
-           and rebuilds the free list. The MAC FIFOs are flushed on both sides.
-           Trace parts in flight are finished with zero words and named in
-           the next loss record of their channel.
-link       restarts the framer with training, drops the packet in flight and
-           flushes the core-to-link FIFO on both sides.
-usb        restarts the command decoder, drops a command in progress and
-           flushes the command and refusal FIFOs and the read-back crossing
-           on both sides. The host
-           asks for it with a self-clearing bit that holds the domain for
-           1 us, and only after the write's acknowledge has left. A FLASH
-           transfer is cut: the reset sets the flash select high at once,
-           the flash clock stops low and ``USRMCLK`` releases its pin, and
-           the bytes read so far are dropped with their FLASH_DATA. A page
-           program or erase cut inside a byte is ignored by the flash (a).
-           The flash access needs no clearing, so the first FLASH command
-           after the reset is served once select has been high for 150 ns.
-========== ===============================================================
+=================== ===============================================================
+Domain              A reset of this domain alone
+=================== ===============================================================
+rx0, rx1            drops the frame being received, flushes the port's frame FIFO on
+                    both sides and aborts a frame that ``flow_queue`` had begun to
+                    append. Queued frames of the port stay queued. The port's MAC
+                    registers keep their values.
+rx0, rx1 registers  returns the port's MAC settings to their reset values and clears
+                    its counters. Only the port's bit of 0x0001 and the control reset
+                    reach this domain, and both reset the receive domain with it.
+eth                 resets Ethernet transmit, MDIO and the trace. A PAUSE frame on the
+                    wire is cut short and the partner drops it for its FCS. The
+                    transmit registers return to their reset values, so PAUSE is off
+                    until the host enables it again, and the first frame after that is
+                    a zero-quanta frame unless a request is present. A partner paused
+                    before the reset stays paused for at most its quanta (33.6 ms at
+                    0xFFFF). An MDIO frame is cut, MDC stops low and MDIO is released.
+                    The link poll and 0x8034 clear, and the PHY reset holds keep their
+                    values, which belong to the control domain. TXC keeps running.
+                    Capture stops, every stream ends, the chunk buffer and the trace
+                    registers are cleared, and the trace FIFO and the read-back
+                    crossing are flushed on both sides. The SDRAM controller runs the
+                    power-up sequence again (103 us) and treats the SDRAM's content as
+                    lost. A TRACE_READ meanwhile gets count 0, and one being answered
+                    is finished with zero bytes. No loss record can name a part left
+                    unfinished at the end of what the host read before the reset, so
+                    the host drops it.
+core                clears every flow, reservation, grant, table, timebase and
+                    counter of the core, flushes the core side of every crossing FIFO
+                    and rebuilds the free list. The MAC FIFOs are flushed on both sides.
+                    Trace parts in flight are finished with zero words and named in
+                    the next loss record of their channel.
+link                restarts the framer with training, drops the packet in flight and
+                    flushes the core-to-link FIFO on both sides.
+usb                 restarts the command decoder, drops a command in progress and
+                    flushes the command and refusal FIFOs and the read-back crossing
+                    on both sides. The host
+                    asks for it with a self-clearing bit that holds the domain for
+                    1 us, and only after the write's acknowledge has left. A FLASH
+                    transfer is cut: the reset sets the flash select high at once,
+                    the flash clock stops low and ``USRMCLK`` releases its pin, and
+                    the bytes read so far are dropped with their FLASH_DATA. A page
+                    program or erase cut inside a byte is ignored by the flash (a).
+                    The flash access needs no clearing, so the first FLASH command
+                    after the reset is served once select has been high for 150 ns.
+=================== ===============================================================
 
 A reset of either side of a crossing FIFO flushes both sides. The controller
 holds the far side's FIFO port in reset until that side reports on its own
@@ -1337,6 +1341,37 @@ pointers without a clock, and its report is waived. A core reset while a port
 is silent therefore ends, and the other port, the link and the registers keep
 running. When RXC has toggled for 1 ms, the port leaves reset and joins at the
 next preamble.
+
+The MAC registers (default flow, maximum length, PAUSE marks and the five
+frame counters) are a reset domain of their own on the port's receive clock,
+so a lost RXC leaves the host's settings in place. We keep them on the receive
+clock rather than move them to ``eth_clk``, because the receiver reads the
+settings and bumps the counters every cycle. On another clock the settings
+would need a handshake into the receiver and the counters five Gray-coded
+crossings out of it, or the target would split across two clocks. On the
+receive clock no signal changes clock, and the target lives in one clock and
+one reset domain, as every register target does.
+
+* The register domain's hold is a register of the control domain that copies
+  the port's bit of 0x0001 and is set by the control reset. It asserts the
+  domain's reset at once and is released through two registers on the
+  receive clock, like any domain's hold.
+* While RXC is stopped the registers simply keep their state. The register
+  crossing takes the receive domain's in-reset flag as its target's, so an
+  access ends with status 1 until the port has rejoined, and the host never
+  waits on a stopped clock.
+* A write whose target side had begun when RXC stopped completes when the
+  clock returns, about 1 ms before the port rejoins, and the crossing's
+  handshake returns to idle by then.
+* Two reset domains share the clock. The settings feed the receiver and the
+  PAUSE level, and the receiver's pulses feed the counters. A loss asserts the
+  receive domain's reset while the clock is stopped, so no edge samples a
+  half-reset source. The host's bit asserts both domains on the same
+  ``eth_clk`` edge. The register domain is released first, two receive edges
+  after the bit clears, and the receive domain only after its hold count and
+  acknowledges,
+  or 1 ms of clock after a loss, so 0x0002 shows the port out of reset only
+  once both domains run.
 
 Every signal that changes clock domain passes one of the crossings listed in
 the clock and reset plan, which gives each one's synchronizer and its bound

@@ -21,6 +21,8 @@ module clock_reset #(
   output logic        control_rst_n,
   output logic        rx0_rst_n,
   output logic        rx1_rst_n,
+  output logic        rx0_registers_rst_n,
+  output logic        rx1_registers_rst_n,
   output logic        eth_rst_n,
   output logic        core_rst_n,
   output logic        link_rst_n,
@@ -100,6 +102,7 @@ module clock_reset #(
 
   // CONTROLLER
   logic [5:0] hold;
+  logic [1:0] registers_hold;
   logic [5:0] domain_rst_n;
   logic [11:0] flush;
   logic [11:0] port_rst_n;
@@ -108,7 +111,7 @@ module clock_reset #(
     .clk(eth_clk), .rst_n(control_rst_n),
     .pll_locked, .rx0_present, .rx1_present, .usb_present,
     .rx0_lost_pulse, .rx1_lost_pulse, .usb_reset_ready,
-    .domain_rst_n, .port_rst_n, .hold, .flush, .in_reset, .in_reset_mirror,
+    .domain_rst_n, .port_rst_n, .hold, .registers_hold, .flush, .in_reset, .in_reset_mirror,
     .eclk_stop, .divider_reset,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_done, .reg_rdata, .reg_status
   );
@@ -122,6 +125,14 @@ module clock_reset #(
   clock_reset_domain #(.PORTS(1)) rx1_domain (
     .clk(rx1_clk), .hold(hold[1]), .flush(flush[2]),
     .rst_n(rx1_rst_n), .port_rst_n(port_rst_n[2])
+  );
+
+  clock_reset_release rx0_registers_domain (
+    .clk(rx0_clk), .hold(registers_hold[0]), .rst_n(rx0_registers_rst_n)
+  );
+
+  clock_reset_release rx1_registers_domain (
+    .clk(rx1_clk), .hold(registers_hold[1]), .rst_n(rx1_registers_rst_n)
   );
 
   clock_reset_domain #(.PORTS(2)) eth_domain (

@@ -17,6 +17,7 @@ module reset_controller #(
   input  logic [5:0]  domain_rst_n,     // any clock
   input  logic [11:0] port_rst_n,       // any clock
   output logic [5:0]  hold,
+  output logic [1:0]  registers_hold,   // MAC register domains, rx0 and rx1
   output logic [11:0] flush,
   output logic [5:0]  in_reset,
   output logic [5:0]  in_reset_mirror,  // same register twice, see below
@@ -135,6 +136,16 @@ module reset_controller #(
     request         = {usb_pulse, reset_bits} | clock_lost;
     request[LINK]   = request[LINK] || !link_clock_ready;
   end
+
+  // MAC REGISTER HOLDS
+  // Only the host's rx reset bits and the control reset hold the MAC
+  // registers. A lost receive clock holds the receive domain alone, so the
+  // settings are still there when the port rejoins.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      registers_hold <= '1;
+    else
+      registers_hold <= reset_bits[RX1:RX0];
 
   // DOMAIN STATES
   typedef enum logic [1:0] {RUN, HOLD, RELEASE} state_e;

@@ -6,6 +6,7 @@ module rgmii_mac
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
+  input  logic        registers_rst_n,  // rx_clk, not reset by a lost clock
   input  logic        fifo_wr_rst_n,
   input  logic        rgmii_rx_ctl,
   input  logic [3:0]  rgmii_rxd,
@@ -42,7 +43,7 @@ module rgmii_mac
   logic receiver_rst_n, register_rst_n, fifo_write_rst_n;
 
   reset_stage receiver_reset (.clk(rx_clk), .source_rst_n(rx_rst_n), .rst_n(receiver_rst_n));
-  reset_stage register_reset (.clk(rx_clk), .source_rst_n(rx_rst_n), .rst_n(register_rst_n));
+  reset_stage register_reset (.clk(rx_clk), .source_rst_n(registers_rst_n), .rst_n(register_rst_n));
   reset_stage fifo_write_reset (.clk(rx_clk), .source_rst_n(fifo_wr_rst_n), .rst_n(fifo_write_rst_n));
 
   // CAPTURE
@@ -211,12 +212,14 @@ module rgmii_mac
     end
 
   // PAUSE LEVEL
+  // The level follows the FIFO, so it clears with the receiver on a lost
+  // clock while the marks it reads keep their values.
   logic [14:0] fill_bytes;
 
   assign fill_bytes = {fill, 3'd0};
 
-  always_ff @(posedge rx_clk or negedge register_rst_n)
-    if (!register_rst_n)
+  always_ff @(posedge rx_clk or negedge receiver_rst_n)
+    if (!receiver_rst_n)
       pause_request <= 1'b0;
     else if (fill_bytes >= high_mark)
       pause_request <= 1'b1;

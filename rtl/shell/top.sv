@@ -62,6 +62,7 @@ module top
   // CLOCKS AND RESETS
   logic       eth_clk, core_clk, link_clk, link_eclk;
   logic       control_rst_n, rx0_rst_n, rx1_rst_n, eth_rst_n, core_rst_n, link_rst_n, usb_rst_n;
+  logic       rx0_registers_rst_n, rx1_registers_rst_n;
   logic [5:0] in_reset, in_reset_mirror;
   logic       mac0_fifo_wr_rst_n, mac0_fifo_rd_rst_n, mac1_fifo_wr_rst_n, mac1_fifo_rd_rst_n;
   logic       bridge_usb_fifo_rst_n, bridge_core_fifo_rst_n, link_core_fifo_rst_n, link_fifo_rst_n;
@@ -80,6 +81,7 @@ module top
     .rx0_clk(rgmii0_rxc), .rx1_clk(rgmii1_rxc), .usb_clk(usb_clkout), .usb_reset_ready,
     .eth_clk, .core_clk, .link_clk, .link_eclk,
     .control_rst_n, .rx0_rst_n, .rx1_rst_n, .eth_rst_n, .core_rst_n, .link_rst_n, .usb_rst_n,
+    .rx0_registers_rst_n, .rx1_registers_rst_n,
     .in_reset, .in_reset_mirror,
     .mac0_fifo_wr_rst_n, .mac0_fifo_rd_rst_n, .mac1_fifo_wr_rst_n, .mac1_fifo_rd_rst_n,
     .bridge_usb_fifo_rst_n, .bridge_core_fifo_rst_n, .link_core_fifo_rst_n, .link_fifo_rst_n,
@@ -102,7 +104,8 @@ module top
   logic [2:0]  mac0_status, mac1_status;
 
   rgmii_mac #(.PORT(0)) mac0 (
-    .rx_clk(rgmii0_rxc), .rx_rst_n(rx0_rst_n), .fifo_wr_rst_n(mac0_fifo_wr_rst_n),
+    .rx_clk(rgmii0_rxc), .rx_rst_n(rx0_rst_n), .registers_rst_n(rx0_registers_rst_n),
+    .fifo_wr_rst_n(mac0_fifo_wr_rst_n),
     .rgmii_rx_ctl(rgmii0_rx_ctl), .rgmii_rxd(rgmii0_rxd),
     .core_clk, .fifo_rd_rst_n(mac0_fifo_rd_rst_n),
     .port_valid(port_valid[0]), .port_word(port_word[0]), .port_ready(port_ready[0]),
@@ -112,7 +115,8 @@ module top
   );
 
   rgmii_mac #(.PORT(1)) mac1 (
-    .rx_clk(rgmii1_rxc), .rx_rst_n(rx1_rst_n), .fifo_wr_rst_n(mac1_fifo_wr_rst_n),
+    .rx_clk(rgmii1_rxc), .rx_rst_n(rx1_rst_n), .registers_rst_n(rx1_registers_rst_n),
+    .fifo_wr_rst_n(mac1_fifo_wr_rst_n),
     .rgmii_rx_ctl(rgmii1_rx_ctl), .rgmii_rxd(rgmii1_rxd),
     .core_clk, .fifo_rd_rst_n(mac1_fifo_rd_rst_n),
     .port_valid(port_valid[1]), .port_word(port_word[1]), .port_ready(port_ready[1]),
@@ -246,7 +250,7 @@ module top
   logic [2:0]         answer_status [TARGETS];
 
   assign target_clk      = {link_clk, eth_clk, rgmii1_rxc, rgmii0_rxc, core_clk, eth_clk};
-  assign target_rst_n    = {link_rst_n, eth_rst_n, rx1_rst_n, rx0_rst_n, core_rst_n, control_rst_n};
+  assign target_rst_n    = {link_rst_n, eth_rst_n, rx1_registers_rst_n, rx0_registers_rst_n, core_rst_n, control_rst_n};
   assign target_in_reset = {in_reset[4], in_reset[2], in_reset[1], in_reset[0], in_reset[3], !control_rst_n};
 
   for (genvar t = 0; t < TARGETS; t++) begin : crossing

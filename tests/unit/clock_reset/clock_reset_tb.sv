@@ -20,6 +20,7 @@ module clock_reset_tb;
 
   logic        eth_clk, core_clk, link_clk, link_eclk;
   logic        control_rst_n, rx0_rst_n, rx1_rst_n, eth_rst_n, core_rst_n, link_rst_n, usb_rst_n;
+  logic        rx0_registers_rst_n, rx1_registers_rst_n;
   logic [5:0]  in_reset, in_reset_mirror;
   logic        mac0_fifo_wr_rst_n, mac0_fifo_rd_rst_n, mac1_fifo_wr_rst_n, mac1_fifo_rd_rst_n;
   logic        bridge_usb_fifo_rst_n, bridge_core_fifo_rst_n, link_core_fifo_rst_n, link_fifo_rst_n;
@@ -98,6 +99,13 @@ module clock_reset_tb;
       if (!ports[p] && !ports[p ^ 1])
         partner_flushed[p] = 1'b1;
 
+  // A lost receive clock must leave the port's registers out of reset.
+  bit rx0_losing = 1'b0;
+
+  always @(negedge rx0_registers_rst_n)
+    if (rx0_losing)
+      fail("lost rx0 clock reset the port's registers");
+
   // The edge clock must be stopped when the divider leaves reset.
   always @(negedge dut.divider_reset)
     if (!dut.eclk_stop)
@@ -156,6 +164,8 @@ module clock_reset_tb;
     repeat (20) @(posedge eth_clk);
     if (domains[domain] !== 1'b0)
       fail($sformatf("domain %0d not in reset", domain));
+    if (domain < 2 && (domain == 0 ? rx0_registers_rst_n : rx1_registers_rst_n) !== 1'b0)
+      fail($sformatf("rx%0d reset bit left the port's registers running", domain));
     expect_read(12'h002, 32'(1 << domain), 3'd0);
     repeat (200) @(posedge eth_clk);
     write(12'h001, 32'h0, 3'd0);
@@ -245,6 +255,7 @@ module clock_reset_tb;
       fail("usb pulse repeated without a new write");
 
     // RECEIVE CLOCK LOSS
+    rx0_losing = 1'b1;
     rx0_running = 1'b0;
     #3000000;
     if (rx0_rst_n !== 1'b0 || port_flush[0] !== 1'b1 || core_rst_n !== 1'b1)
@@ -272,6 +283,7 @@ module clock_reset_tb;
       fail("rx0 port flush stuck");
     expect_read(12'h003, 32'h7, 3'd0);
     expect_read(12'h004, 32'h1, 3'd0);
+    rx0_losing = 1'b0;
 
     // BUTTON
     reset_button_n = 1'b0;

@@ -14,6 +14,7 @@ module rgmii_mac_tb;
   always #10000 core_clk = ~core_clk;
 
   logic        rx_rst_n = 1'b0;
+  logic        registers_rst_n = 1'b0;
   logic        fifo_wr_rst_n = 1'b0;
   logic        fifo_rd_rst_n = 1'b0;
   logic        rgmii_rx_ctl = 1'b0;
@@ -219,10 +220,11 @@ module rgmii_mac_tb;
   initial begin
     logic [5:0]   flow;
     bytes_t       bytes;
-    int           kind, length;
+    int           kind, length, committed_before;
 
     #50000;
     rx_rst_n = 1'b1;
+    registers_rst_n = 1'b1;
     fifo_wr_rst_n = 1'b1;
     fifo_rd_rst_n = 1'b1;
     #200000;
@@ -298,7 +300,10 @@ module rgmii_mac_tb;
 
     // FLUSH IN MID-FRAME
     // Both FIFO sides go into reset with the receive domain while a frame is
-    // on the wire, and everything sent after the flush must arrive.
+    // on the wire, as for a lost clock, and everything sent after the flush
+    // must arrive. The port's registers are not reset, so the default flow and
+    // the committed count carry on.
+    committed_before = received;
     fork
       send(make_frame(1518, -1, flow), 1'b0);
       begin
@@ -317,14 +322,14 @@ module rgmii_mac_tb;
       end
     join
     received = 0;
-    default_flow = 6'd0;
     for (int n = 0; n < 50; n++) begin
       bytes = make_frame($urandom_range(64, 1518), int'($urandom_range(0, 70)), flow);
       expected.push_back('{bytes: bytes, flow: flow});
       send(bytes, 1'b0);
     end
     #20000000;
-    expect_register(12'h002, 50, "committed after the flush");
+    expect_register(12'h002, committed_before + 50, "committed after the flush");
+    expect_register(12'h000, 9, "default flow after the flush");
     if (received != 50)
       fail($sformatf("%0d frames after the flush", received));
 

@@ -101,9 +101,12 @@ both receive clocks meet on all four seeds, and no routed margin fails on
 any of them. eth_clk misses on all four seeds, at 109.5, 115.9, 112.4 and
 97.7 MHz against 125; the release went past it only because `WAIVE` named
 it, and the known issues below give its cause and what was tried. The
-design's RTL (`rtl/`) is that of d1963a1; later commits change only
-documents and run records. A row below that names d1963a1 comes from that
-release run, and other rows name their own commit. The committed place and
+design's RTL (`rtl/`) is that of d1963a1 with the first release 2
+corrections: grant check 1 waits for the timebase's start time, the MAC
+registers keep their values through a lost receive clock, and the link
+scheduler takes its next ticket from the value its ticket tests use. The
+release runs have not been repeated on that RTL. A row below that names
+d1963a1 comes from that release run, and other rows name their own commit. The committed place and
 route seed is 3 (`SEED` in the `Makefile`).
 
 ### Release 1.0, commit d1963a1
@@ -197,6 +200,8 @@ release run on that commit (`runs/release-d1963a1.md`).
 | S-9 | fixed, pass | `early_free_whole_frames`, `tests/unit/flow_queue`, rate run `r1`, Murphi pipeline model |
 | S-10 | fixed; no case reaches the window | `activation_refused` and the short set run with the delay |
 | S-11 | fixed, pass; the assertion checks the rule, a zero-delay simulation cannot tear a pointer | assertion in `cdc_pointers` in every top-level simulation, `tests/unit/rgmii_mac`, `tests/unit/cdc_fifo` |
+| S-12 | fixed after d1963a1; no top-level case yet | model unit test `grant_refused_until_start_time_after_enable` |
+| S-13 | fixed after d1963a1; no top-level case covers the settings across a loss yet | `tests/unit/clock_reset`, `tests/unit/rgmii_mac` |
 
 ### Full place and route
 
