@@ -20,6 +20,14 @@ const GrantResult* find_grant(const CaseResult& result, uint16_t tag)
   return nullptr;
 }
 
+std::vector<int> refusal_reasons(const CaseResult& result)
+{
+  std::vector<int> reasons;
+  for (const GrantResult& entry : result.grants)
+    reasons.push_back(entry.refused);
+  return reasons;
+}
+
 std::vector<int> part_capacities(const GrantResult* entry)
 {
   std::vector<int> capacities;
@@ -380,10 +388,7 @@ TEST(grant_and_table_refusals)
       "table 0 1 0 0 1 at 250\n");
   CaseResult result = run_case(spec);
 
-  std::vector<int> reasons;
-  for (const GrantResult& entry : result.grants)
-    reasons.push_back(entry.refused);
-  CHECK(reasons == std::vector<int>({1, 2, 3, 0, 4, 0}));
+  CHECK(refusal_reasons(result) == std::vector<int>({1, 2, 3, 0, 4, 0}));
 
   // Bank 1 is pending at time 0, index 4096 is out of table 0, and a short
   // smax of 105 is out of range.
@@ -426,10 +431,7 @@ TEST(grant_refused_until_start_time_after_enable)
       "grant 0 flow 1 iuc 5 start 0 length 1 frame 110 tag 3 at 350\n");
   CaseResult result = run_case(spec);
 
-  std::vector<int> reasons;
-  for (const GrantResult& entry : result.grants)
-    reasons.push_back(entry.refused);
-  CHECK(reasons == std::vector<int>({0, 1, 0}));
+  CHECK(refusal_reasons(result) == std::vector<int>({0, 1, 0}));
   CHECK(result.register_refusals.empty());
 }
 

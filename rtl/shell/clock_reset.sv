@@ -127,12 +127,18 @@ module clock_reset #(
     .rst_n(rx1_rst_n), .port_rst_n(port_rst_n[2])
   );
 
-  clock_reset_release rx0_registers_domain (
-    .clk(rx0_clk), .hold(registers_hold[0]), .rst_n(rx0_registers_rst_n)
+  // The MAC register domains have no crossing port, so their flush is tied
+  // off and synthesis drops the port logic.
+  logic [1:0] registers_port_rst_n;
+
+  clock_reset_domain #(.PORTS(1)) rx0_registers_domain (
+    .clk(rx0_clk), .hold(registers_hold[0]), .flush(1'b0),
+    .rst_n(rx0_registers_rst_n), .port_rst_n(registers_port_rst_n[0])
   );
 
-  clock_reset_release rx1_registers_domain (
-    .clk(rx1_clk), .hold(registers_hold[1]), .rst_n(rx1_registers_rst_n)
+  clock_reset_domain #(.PORTS(1)) rx1_registers_domain (
+    .clk(rx1_clk), .hold(registers_hold[1]), .flush(1'b0),
+    .rst_n(rx1_registers_rst_n), .port_rst_n(registers_port_rst_n[1])
   );
 
   clock_reset_domain #(.PORTS(2)) eth_domain (
@@ -175,6 +181,6 @@ module clock_reset #(
   assign port_flush[1] = !mac1_fifo_rd_rst_n;
 
   logic unused;
-  assign unused = usb_lost_pulse;
+  assign unused = usb_lost_pulse ^ (^registers_port_rst_n);
 
 endmodule

@@ -2,7 +2,7 @@ ROOT  ?= ../../..
 BUILD ?= $(ROOT)/build/unit/clock_reset
 
 RTL = $(addprefix $(ROOT)/rtl/shell/, cdc_sync.sv reset_controller.sv clock_reset.sv clock_reset_pll.sv \
-        clock_reset_domain.sv clock_reset_monitor.sv clock_reset_release.sv)
+        clock_reset_domain.sv clock_reset_monitor.sv)
 SOURCES  = $(RTL) ecp5_clock_models.sv clock_reset_tb.sv
 VERILATE = verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -O2 --top-module clock_reset_tb
 
