@@ -620,7 +620,9 @@ FIFO but not these registers.
 * Once the port has rejoined, the settings (0x000, 0x001, 0x007, 0x008) read
   back as they were last written and apply from the first frame after the
   rejoin. The counters keep their values across the loss and count on from
-  them. The host writes nothing again.
+  them, so a frame committed before the loss and flushed from the frame FIFO
+  with it stays counted in 0x002, and the frame cut by the loss is counted
+  nowhere. The host writes nothing again.
 * A write that is under way when ``RXC`` stops ends with status 1 and may
   still take effect when the clock returns.
 * Setting the port's bit of 0x0001 resets the receive domain and these
