@@ -226,7 +226,7 @@ Stage                                           Clock       Source              
                                                             controller
 ``clocks.<domain>_domain.port_rst_n``           domain      domain reset, flush    the domain's side of each crossing FIFO
                                                             through ``flush_sync``
-``clocks.rx<n>_registers_domain.rst_n``         rx          register hold from the port register stage, target side of
+``clocks.rx<n>_registers_rst_n``                rx          register hold from the port register stage, target side of
                                                             controller             the port's register crossing
 ``mac<n>.receiver_reset``                       rx          rx domain reset        receiver, PAUSE level
 ``mac<n>.register_reset``                       rx          port register domain   port registers
