@@ -275,7 +275,10 @@ of four with no gain and was taken out again.
 
 - **eth_clk misses on every seed (waived in release 1.0).** The release run
   on commit d1963a1 reached 109.5, 115.9, 112.4 and 97.7 MHz against 125 on
-  seeds 1 to 4 (`runs/release-d1963a1.md`); earlier, the run on 6fdd84a reached 113.0,
+  seeds 1 to 4 (`runs/release-d1963a1.md`), and seed 3 alone reached 91.5 MHz
+  on 54bdee8, the first release 2 corrections, where the eth domain's reset
+  register also missed recovery by 0.254 ns (`runs/pnr-corrections-seed3.md`);
+  earlier, the run on 6fdd84a reached 113.0,
   109.5 and 114.6 MHz and the attempt on 7b23585 125.9 on seed 3 and 100.5 on
   seed 4. The other five clocks meet on every seed of the release, and every
   eth_clk reset meets recovery and removal. The worst eth_clk paths of the
