@@ -74,9 +74,12 @@ class CheckRegistersTest(unittest.TestCase):
         self.assertFails("0x9003 R in the RTL (rtl/shell/lvds_link.sv:", "but not in the document")
 
     def test_extra_control_register_in_rtl(self):
-        self.edit("rtl/shell/reset_controller.sv", "      12'h005: value = rx1_losses;\n",
-                  "      12'h005: value = rx1_losses;\n      12'h006: value = rx0_losses;\n")
-        self.assertFails("0x0006 R in the RTL (rtl/shell/reset_controller.sv:240)")
+        path = "rtl/shell/reset_controller.sv"
+        added = "      12'h006: value = rx0_losses;"
+        self.edit(path, "      12'h005: value = rx1_losses;\n", f"      12'h005: value = rx1_losses;\n{added}\n")
+        with open(os.path.join(self.root, path)) as handle:
+            line = handle.read().splitlines().index(added) + 1
+        self.assertFails(f"0x0006 R in the RTL ({path}:{line})")
 
     def test_link_decode_inconsistent(self):
         self.edit("rtl/shell/lvds_link.sv", "          12'h002: reg_rdata <= idles;\n",
