@@ -412,7 +412,8 @@ TEST(grant_and_table_refusals)
 // disabled (0x1018) and at 310 us enabled again with no start time, so its
 // timebase stays disarmed and grant 2 is refused with reason 1. At 330 us it
 // is disabled, given a start time of 2,000 us (25,600,000 in 1/256 core
-// cycles) and enabled, and grant 3 is taken.
+// cycles) and enabled, and grant 3 is taken. A check 1 that reads the enable
+// bit alone takes grant 2 and refuses grant 3 with reason 4 instead.
 TEST(grant_refused_until_start_time_after_enable)
 {
   Case spec = parse_case_text(
