@@ -20,6 +20,14 @@ const GrantResult* find_grant(const CaseResult& result, uint16_t tag)
   return nullptr;
 }
 
+std::vector<int> refusal_reasons(const CaseResult& result)
+{
+  std::vector<int> reasons;
+  for (const GrantResult& entry : result.grants)
+    reasons.push_back(entry.refused);
+  return reasons;
+}
+
 std::vector<int> part_capacities(const GrantResult* entry)
 {
   std::vector<int> capacities;
@@ -380,10 +388,7 @@ TEST(grant_and_table_refusals)
       "table 0 1 0 0 1 at 250\n");
   CaseResult result = run_case(spec);
 
-  std::vector<int> reasons;
-  for (const GrantResult& entry : result.grants)
-    reasons.push_back(entry.refused);
-  CHECK(reasons == std::vector<int>({1, 2, 3, 0, 4, 0}));
+  CHECK(refusal_reasons(result) == std::vector<int>({1, 2, 3, 0, 4, 0}));
 
   // Bank 1 is pending at time 0, index 4096 is out of table 0, and a short
   // smax of 105 is out of range.
@@ -401,6 +406,34 @@ TEST(grant_and_table_refusals)
   CHECK_EQUAL(result.register_refusals.size(), 2u);
   CHECK_EQUAL(result.grants[3].plan.bank, 1);
   CHECK(result.notes.empty());
+}
+
+// Channel 0 runs from frame 100 at 200 us, 135 us a frame. At 300 us it is
+// disabled (0x1018) and at 310 us enabled again with no start time, so its
+// timebase stays disarmed and grant 2 is refused with reason 1. At 330 us it
+// is disabled, given a start time of 2,000 us (25,600,000 in 1/256 core
+// cycles) and enabled, and grant 3 is taken. A check 1 that reads the enable
+// bit alone takes grant 2 and refuses grant 3 with reason 4 instead.
+TEST(grant_refused_until_start_time_after_enable)
+{
+  Case spec = parse_case_text(
+      "channel 0 q 8 symbols 6 minislots 16 cp 256 start 200 frame 100 lead 10 window 140\n"
+      "loading 0 1 5 0-15 10 0\n"
+      "codes 0 1 5 s 0 0 0\n"
+      "activate 0 100\n"
+      "grant 0 flow 1 iuc 5 start 0 length 1 frame 102 tag 1 at 20\n"
+      "register 0x2000 0x1018 at 300\n"
+      "register 0x2000 0x1019 at 310\n"
+      "grant 0 flow 1 iuc 5 start 0 length 1 frame 110 tag 2 at 320\n"
+      "register 0x2000 0x1018 at 330\n"
+      "register 0x2003 0 at 331\n"
+      "register 0x2002 25600000 at 332\n"
+      "register 0x2000 0x1019 at 340\n"
+      "grant 0 flow 1 iuc 5 start 0 length 1 frame 110 tag 3 at 350\n");
+  CaseResult result = run_case(spec);
+
+  CHECK(refusal_reasons(result) == std::vector<int>({0, 1, 0}));
+  CHECK(result.register_refusals.empty());
 }
 
 // The grant takes minislots 8 to 15 of frame 102 in bank 1 (3,840 bits) and

@@ -101,9 +101,12 @@ both receive clocks meet on all four seeds, and no routed margin fails on
 any of them. eth_clk misses on all four seeds, at 109.5, 115.9, 112.4 and
 97.7 MHz against 125; the release went past it only because `WAIVE` named
 it, and the known issues below give its cause and what was tried. The
-design's RTL (`rtl/`) is that of d1963a1; later commits change only
-documents and run records. A row below that names d1963a1 comes from that
-release run, and other rows name their own commit. The committed place and
+design's RTL (`rtl/`) is that of d1963a1 with the first release 2
+corrections: grant check 1 waits for the timebase's start time, the MAC
+registers keep their values through a lost receive clock, and the link
+scheduler takes its next ticket from the value its ticket tests use. The
+release runs have not been repeated on that RTL. A row below that names
+d1963a1 comes from that release run, and other rows name their own commit. The committed place and
 route seed is 3 (`SEED` in the `Makefile`).
 
 ### Release 1.0, commit d1963a1
@@ -197,6 +200,8 @@ release run on that commit (`runs/release-d1963a1.md`).
 | S-9 | fixed, pass | `early_free_whole_frames`, `tests/unit/flow_queue`, rate run `r1`, Murphi pipeline model |
 | S-10 | fixed; no case reaches the window | `activation_refused` and the short set run with the delay |
 | S-11 | fixed, pass; the assertion checks the rule, a zero-delay simulation cannot tear a pointer | assertion in `cdc_pointers` in every top-level simulation, `tests/unit/rgmii_mac`, `tests/unit/cdc_fifo` |
+| S-12 | fixed after d1963a1; no top-level case yet | model unit test `grant_refused_until_start_time_after_enable` |
+| S-13 | fixed after d1963a1; no top-level case covers the settings across a loss yet | `tests/unit/clock_reset`, `tests/unit/rgmii_mac` |
 
 ### Full place and route
 
@@ -270,7 +275,10 @@ of four with no gain and was taken out again.
 
 - **eth_clk misses on every seed (waived in release 1.0).** The release run
   on commit d1963a1 reached 109.5, 115.9, 112.4 and 97.7 MHz against 125 on
-  seeds 1 to 4 (`runs/release-d1963a1.md`); earlier, the run on 6fdd84a reached 113.0,
+  seeds 1 to 4 (`runs/release-d1963a1.md`), and seed 3 alone reached 91.5 MHz
+  on 54bdee8, the first release 2 corrections, where the eth domain's reset
+  register also missed recovery by 0.254 ns (`runs/pnr-corrections-seed3.md`);
+  earlier, the run on 6fdd84a reached 113.0,
   109.5 and 114.6 MHz and the attempt on 7b23585 125.9 on seed 3 and 100.5 on
   seed 4. The other five clocks meet on every seed of the release, and every
   eth_clk reset meets recovery and removal. The worst eth_clk paths of the
