@@ -55,20 +55,25 @@ Tables and activation
 =============== ===============================================================
 Line            Writes
 =============== ===============================================================
-``loading``     table 0 from ``<ch> <bank> <iuc> <minislots> <load> <pattern>``,
-                one write per IUC and minislot, both of which may be ranges
+``loading``     table 0 from ``<ch> <bank> <row> <minislots> <load> <pattern>``,
+                one write per row and minislot, both of which may be ranges
 ``exclusion``   table 1 from ``<ch> <bank> <minislots> <mask>``
 ``pilots``      table 2 from ``<ch> <bank> <pattern> <subcarriers> <cells>``
-``codes``       table 3 from ``<ch> <bank> <iuc> <set> <short> <medium> <long>``,
+``codes``       table 3 from ``<ch> <bank> <row> <set> <short> <medium> <long>``,
                 where the set is made of the letters ``l``, ``m`` and ``s`` or
                 is ``none``, followed by the smax of each code
+``rowmap``      table 4 from ``<ch> <bank> <iuc> <profile> <row>``, one write
+                per IUC, which may be a range, and ``none`` for the row clears
+                the entry
 ``table``       one raw write from ``<ch> <bank> <table> <index> <data>``
 ``activate``    the ACTIVATE register from ``<ch> <frame>``
 =============== ===============================================================
 
 The parser checks only field widths, so a case can carry writes that the
-design must refuse. At reset bank 0 is active and holds zeros, so a case
-writes its first tables to bank 1 and activates bank 1 at the start frame.
+design must refuse. At reset bank 0 is active and holds zeros, with the reset
+row map (row ``u`` for IUC ``u`` with profile 0), so a case writes its first
+tables to bank 1 and activates bank 1 at the start frame. A case that never
+writes the row map gives its rows the numbers of the IUCs.
 
 Registers
 ---------
@@ -110,10 +115,17 @@ starts at its time or when the port's previous line ends, whichever is later.
 Grants
 ------
 
-``grant <ch> flow <f> iuc <u> start <s> length <l> frame <n> tag <t>`` sends
-one GRANT. All six keywords are required. The frame number is the 16-bit
+``grant <ch> flow <f> iuc <u> start <s> length <l> frame <n> tag <t> [profile
+<p>]`` sends one GRANT. The six keywords before ``profile`` are required, and
+the profile is 0 if absent. The tag is 15 bits (0 to 0x7FFF) and the profile
+goes into bit 15 of the tag field, so the model, the link packets and the
+refusals see the tag as ``p * 0x8000 + t``. The frame number is the 16-bit
 value sent. The model unwraps it to the nearest frame of the channel's
 current frame or last grant.
+
+When the profile bit was added, the cases that set bit 15 of a grant tag
+(``tag_reuse`` and ``trace_tag_wrap``, written by ``tb/cases.py``) were
+changed in that bit only, so they still run on profile 0.
 
 Events
 ------
@@ -247,7 +259,8 @@ more reserves ``min(C_p - 4, queued bytes)`` at that instant.
 
 Where the interface leaves room, the model takes the following rules.
 
-* A grant uses the codeword parameters of the bank of its first frame.
+* A grant uses the codeword parameters of the row and bank of its first
+  frame.
 * The frame header count is the port's committed count before the frame, so
   the first frame after reset carries 0. Sequence numbers also start at 0.
 * An activation is pending until core time reaches the start of its frame.
@@ -296,7 +309,7 @@ Model output
 ------------
 
 ``packer_model plan <case>`` prints each grant with its frames and bits, N, C,
-the leftover bits, the bank whose codeword parameters applied, every codeword
+the leftover bits, the bank and row whose codeword parameters applied, every codeword
 (code, bytes, frame, bit offset) and every part. ``packer_model run <case>``
 prints the same grants, every part with its release, deadline, ticket,
 sequence and reserved bytes (and the hand-over cycle of a late part),

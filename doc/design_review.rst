@@ -271,3 +271,36 @@ record ``runs/rate-<name>.md``. The status of every test is in the README.
        run with it. A zero-delay simulation takes all bits of a register on
        one edge, so no test shows a torn pointer; the assertion checks the
        rule instead.
+
+Release 2
+---------
+
+The second profile per IUC was read in the same way before its RTL was
+written. The row below is the fault that concerns it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR2-5
+     - The new bank gives IUC 9 with profile 1 no row, and its activation is
+       at frame 1,000. A grant of that pair on frames 998 to 1,001, sent after
+       the ACTIVATE, finds a row in the old bank and is accepted, but frames
+       1,000 and 1,001 have no bit loading for it, so its bytes cannot equal
+       the profile's capacity.
+     - medium
+     - Grant check 7 refuses a grant unless its pair has a row in every bank
+       that its frames use.
+     - ``dr2_5_row_missing`` (that grant refused with reason 7, one of the
+       same pair ending at frame 999 accepted), ``profile_activation_span``,
+       ``profile_bank_refusals``, model unit tests
+
+The second profile's other cases are ``profile_two_grants`` (one IUC with
+both profiles on different rows), ``profile_all_channels``,
+``profile_seen`` (the profile bit in link packets, GRANT_REFUSED and the trace
+records) and the rate run ``profile-mix``.

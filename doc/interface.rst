@@ -68,8 +68,13 @@ Bits    Width   Field
 51:44   8       start minislot, below the channel's minislots per frame M
 43:32   12      length in minislots, 1 to 4095
 31:16   16      frame number of the start minislot
-15:0    16      grant tag, returned in every link packet of the grant
+15      1       profile, 0 or 1
+14:0    15      grant tag
 ======= ======= ============================================================
+
+Bits 15:0 together are the grant's tag field. Link packets, GRANT_REFUSED
+responses, trace plan and loss records and lost trace words carry the whole
+field, profile bit included, so the far end and the host see the profile.
 
 Minislot ``start + i`` of a grant lies in frame ``frame + (start + i) / M`` at
 minislot ``(start + i) mod M``. Frame numbers wrap at 2^16 and are compared as
@@ -90,9 +95,15 @@ Reason Check
 4      starts after the end of the channel's previous accepted grant
 5      room in the channel's grant FIFO (512 grants)
 6      ends at most 4096 frames after its first frame
+7      the grant's IUC and profile map to a row in every bank that its
+       frames use
 ====== ==================================================================
 
-When several checks fail, the lowest reason is given. Check 4 compares with
+When several checks fail, the lowest reason is given. Check 7 reads the row
+map (table 4) of the banks of the grant's first and last frames, chosen as
+the capacity engine chooses them. These are one bank, or both banks for a
+grant accepted after an ACTIVATE of frame F whose frames span F, and the
+pair must have a row in each. Check 4 compares with
 the last grant accepted on the channel since the core's reset, also when the
 channel has been disabled and enabled again in between. The checks of a grant
 end 9 core cycles after the core takes it from the command FIFO, and only then
@@ -105,22 +116,27 @@ Capacity
 ~~~~~~~~
 
 Each channel has Q subcarriers per minislot (8 at 50 kHz, 16 at 25 kHz), K
-symbols per frame (6 to 36 at 50 kHz, 6 to 18 at 25 kHz) and M minislots per frame (16 to 256). For an IUC
-``u`` and a minislot ``m`` of a frame whose tables are in bank ``b``:
+symbols per frame (6 to 36 at 50 kHz, 6 to 18 at 25 kHz) and M minislots per
+frame (16 to 256). For a grant of IUC ``u`` and profile ``p`` and a minislot
+``m`` of a frame whose tables are in bank ``b``:
 
-* ``pattern = P[b][u][m]`` and ``load = L[b][u][m]`` (bits per data cell, 0 to
+* ``r = row[b][p][u]`` is the row that the row map gives,
+* ``pattern = P[b][r][m]`` and ``load = L[b][r][m]`` (bits per data cell, 0 to
   12) come from the bit loading table,
-* ``D[b][u][m] = sum over s < Q, excluded[b][m][s] == 0, of (K - min(K, pilots[b][pattern][s]))``,
-* the minislot carries ``D[b][u][m] * load`` coded bits.
+* ``D[b][r][m] = sum over s < Q, excluded[b][m][s] == 0, of (K - min(K, pilots[b][pattern][s]))``,
+* the minislot carries ``D[b][r][m] * load`` coded bits.
 
-``table_update`` derives ``D`` for a bank when its activation is written. The
-capacity engine sums coded bits per frame. ``N`` is the grant's total.
+``table_update`` derives ``D`` for every row of a bank when its activation is
+written. The capacity engine sums coded bits per frame and takes the row
+afresh for every frame, so a grant that spans an activation can change rows.
+``N`` is the grant's total.
 
 Codeword plan
 ~~~~~~~~~~~~~
 
-The table set has three codes. The lengths are fixed, and the table holds
-which codes an IUC may use and how far each may be shortened.
+The table set has three codes. The lengths are fixed, and table 3 holds
+which codes a row may use and how far each may be shortened. A grant takes
+the codeword parameters of the row and bank of its first frame.
 
 ====== ================ ============= ============ ==========================
 Code   Value in packets n (bits)      k (bytes)    parity p = n - 8k (bits)
@@ -287,7 +303,7 @@ Bytes    Field
 1        7:6 channel, 5:4 code (0 none, 1 short, 2 medium, 3 long),
          3 first codeword of its part, 2 last codeword of its part,
          1 last codeword of the grant, 0 reserved
-2, 3     grant tag
+2, 3     grant tag field, profile in bit 15
 4, 5     frame number of the codeword's first bit
 6, 7     codeword index within the grant
 8, 9     payload byte count ``j`` (0 to 1800)
@@ -342,7 +358,7 @@ Opcode Name            Fields after the opcode
 ====== =============== ===============================================
 0xA0   REG_WRITE_ACK   address (2), status (1)
 0xA1   REG_READ_DATA   address (2), status (1), data (4)
-0xB1   GRANT_REFUSED   channel (1), grant tag (2), reason (1)
+0xB1   GRANT_REFUSED   channel (1), grant tag field (2), reason (1)
 0xB3   TABLE_REFUSED   select (1), index (2), reason (1)
 0xC0   TRACE_DATA      byte count (2), then the bytes
 0xC1   FLASH_DATA      byte count (2), then the bytes
@@ -371,34 +387,53 @@ once ``RXF#`` shows bytes from the host, reads them, and then goes on.
 Tables
 ~~~~~~
 
-TABLE_WRITE select byte: bits 7:6 channel, bit 5 bank, bit 4 profile (must
-be 0 in this release, kept for a second profile per IUC), bits 3:0 table.
+Each bank holds sixteen rows of bit loading, patterns and codeword
+parameters. The row map (table 4) gives each pair of IUC and profile a row
+or none, and every grant reads its rows through it. Several pairs may share
+a row, and a row that no pair names is unused.
+
+TABLE_WRITE select byte: bits 7:6 channel, bit 5 bank, bit 4 reserved, bits
+3:0 table. Bit 4 was kept for a profile bit. The profile is now chosen by
+the grant and mapped to a row by table 4, so the bit stays reserved and must
+be 0.
 
 ===== ======================== ================ ==============================
 Table Content                  Index            Data
 ===== ======================== ================ ==============================
-0     bit loading and pattern  IUC * 256 + m    3:0 load (0 to 12), 7:4 pattern
+0     bit loading and pattern  row * 256 + m    3:0 load (0 to 12), 7:4 pattern
 1     exclusion mask           m                15:0 excluded subcarriers
 2     pilot pattern            pattern * 16 + s 5:0 pilot cells on subcarrier s
-3     codeword parameters      IUC              see below
+3     codeword parameters      row              see below
+4     row map                  profile * 16     4 mapped, 3:0 row
+                               + IUC
 ===== ======================== ================ ==============================
 
 Codeword parameters: bits 2:0 enable short, medium and long, bits 10:4
 ``smax`` short (0 to 104), bits 20:11 ``smax`` medium (0 to 629), bits 31:21
-``smax`` long (0 to 1799). At reset every IUC has no code enabled.
+``smax`` long (0 to 1799). At reset every row has no code enabled.
 
-A write with the profile bit set, a table above 3 or an index past its table
-(4,095 for table 0, 255 for tables 1 and 2, 15 for table 3) is refused with
-reason 2. A load above 12 or an ``smax`` past its range gives reason 3. Both
-are given ahead of reason 1, whatever the bank's state. Data bits outside a
-table's fields, bit 3 of the codeword parameters among them, are ignored.
-For 2,048 core cycles after a core reset the tables are cleared, and a table
-write waits in the command FIFO with the commands behind it.
+A row map entry with bit 4 set maps its pair to the row in bits 3:0. With bit
+4 clear the pair has no row, and its grants are refused with reason 7. At
+reset the row map of both banks of every channel maps IUC ``u`` with profile
+0 to row ``u`` and gives profile 1 no row.
+
+A write with bit 4 of the select byte set, a table above 4 or an index past
+its table (4,095 for table 0, 255 for tables 1 and 2, 15 for table 3, 31 for
+table 4) is refused with reason 2. A load above 12 or an ``smax`` past its
+range gives reason 3. Both are given ahead of reason 1, whatever the bank's
+state. Data bits outside a table's fields, bit 3 of the codeword parameters
+and bits 31:5 of a row map entry among them, are ignored. For 2,048 core
+cycles after a core reset the tables are set to their reset values, and a
+table write waits in the command FIFO with the commands behind it.
+
+A host that never writes table 4 and sends every grant with the profile bit
+at 0 sees exactly the behaviour of release 1.0, because its grants then read
+row ``u`` for IUC ``u``, which is where release 1.0 kept that IUC's tables.
 
 Banks and activation
 ~~~~~~~~~~~~~~~~~~~~
 
-Each channel has two banks of all four tables. The host writes the shadow
+Each channel has two banks of all five tables. The host writes the shadow
 bank and then writes the channel's ACTIVATE register with a frame number F.
 From frame F on, the shadow bank is active. The capacity engine picks the
 bank for every frame it sums, so a grant that spans F uses both.
@@ -410,9 +445,11 @@ bank for every frame it sums, so a grant that spans F uses both.
   (143 us). The activation is pending until frame F has started and the
   derivation has ended, whichever comes later, and bit 0 of the channel's
   status register shows the new bank from then on.
-* A table write is refused (reason 1) to the active bank, to a bank named by a
-  pending activation, and to a bank that an accepted grant still uses.
-* A grant accepted after ACTIVATE uses the new bank for frames from F on.
+* A table write, a row map write included, is refused (reason 1) to the
+  active bank, to a bank named by a pending activation, and to a bank that an
+  accepted grant still uses.
+* A grant accepted after ACTIVATE uses the new bank, its row map included,
+  for frames from F on.
 
 Registers
 ---------
@@ -746,7 +783,7 @@ Bits      Width   Part plan record (kind 0x1)
 122       1       last part of its grant
 121       1       segment: ``C_p >= 4``, so the part has a sequence number
 120:109   12      sequence number of the segment, 0 without one
-108:93    16      grant tag
+108:93    16      grant tag field, profile in bit 15
 92:77     16      part frame number
 76:60     17      reserved flow bytes ``R``, 0 without a segment
 59:54     6       full long codewords in the part
@@ -772,7 +809,7 @@ Bits      Width   Loss record (kind 0x4)
 123:120   4       reserved, 0
 119:96    24      parts lost on this channel since the last record
 95:64     32      stream bytes lost (records and segment bytes)
-63:48     16      grant tag of the first part lost
+63:48     16      grant tag field of the first part lost
 47:32     16      part frame number of the first part lost
 31:0      32      core time when capture resumed, bits 31:0
 ========= ======= ==============================================================
@@ -1001,6 +1038,9 @@ PAUSE mark write while PAUSE is asked        the request follows the new marks f
 MAC setting written while a frame arrives    the frame may see the old or the new value
 table write against a grant in flight        refused (reason 1) while the grant uses the bank
 ACTIVATE against grants already accepted     refused unless F is later than their last frame
+row map write against check 7                never meet: a grant that can pass checks 1 to 6
+                                             uses only the active bank and a bank named by a
+                                             pending activation, which refuse writes
 grant FIFO full                              grant refused (reason 5), later grants go on
 core register access behind queued commands  waits until the core has taken them
 counter read behind grants just taken        a grant still in its checks (9 core cycles) may
@@ -1172,7 +1212,7 @@ record as two words (record bytes 0 to 7, then 8 to 15) and then the part's
 on the record's first word and a last flag on the part's last word. Words of
 different channels interleave, each word naming its channel. At most one word
 moves per core cycle. When the scheduler has no room for a part's trace, it
-sends one word flagged lost in its place, with the grant tag in bits 15:0, the
+sends one word flagged lost in its place, with the grant tag field in bits 15:0, the
 part frame number in bits 31:16 and the part's stream bytes in bits 63:32, and
 ``trace_capture`` counts it as a lost part. ``trace_capture`` drops whole parts
 when it has no room.

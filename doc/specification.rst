@@ -506,6 +506,8 @@ distributed RAM, with an asynchronous read as before:
 * The 32 codeword parameter words of ``channel_tables``. The sweep that clears
   the table RAMs after a reset also writes them with zeros, and no grant or
   table write is taken before it ends.
+* The row maps of ``channel_tables``, through ``ram_async``. The same sweep
+  writes their reset value.
 * The four frame record slots of ``capacity_engine``.
 * The held blocks, the last blocks and a copy of the record flows in
   ``flow_queue_reserve``, the copy for the lookups by reservation id. A walk
@@ -764,8 +766,8 @@ Codes and shortening
 We use the three upstream codes of the DOCSIS 3.1 Physical Layer
 Specification, section on forward error correction for the upstream: long
 (16200, 14400), medium (5940, 5040) and short (1120, 840). Their lengths are
-fixed. Per IUC, the codeword parameter table enables codes and sets the
-largest shortening ``smax`` of each in bytes. The selection and shortening
+fixed. Per table row, the codeword parameter table enables codes and sets
+the largest shortening ``smax`` of each in bytes. The selection and shortening
 rule, in whole bytes, is the one given in the interface note under "Codeword
 plan". It fills the grant with full codewords, largest enabled code first,
 and then places at most one shortened codeword of the first code that still
@@ -774,8 +776,9 @@ fits with at least ``k - smax`` bytes.
 Reference tables
 ~~~~~~~~~~~~~~~~
 
-Tests and the default host set-up use the following tables. Other values are
-legal within the ranges of the interface note.
+Tests and the default host set-up use the following tables, in the rows that
+the reset row map gives the IUCs with profile 0 (row ``u`` for IUC ``u``).
+Other values are legal within the ranges of the interface note.
 
 ========== ======================== ==========================================
 IUC        Bit loading (bits/cell)  Codes, smax long / medium / short (bytes)
@@ -801,20 +804,49 @@ Counting a minislot's bits
 
 A minislot is Q subcarriers by K symbols. Excluded subcarriers carry nothing
 in any symbol. A pilot cell carries nothing. Every other cell carries the
-IUC's bit loading. So a 50 kHz minislot of pattern 1 at K = 9 and 1024-QAM has
+row's bit loading. So a 50 kHz minislot of pattern 1 at K = 9 and 1024-QAM has
 ``8 x 9 - 4 = 68`` data cells and 680 coded bits. The interface note gives the
-formula, and ``table_update`` evaluates it for every IUC and minislot of a bank
+formula, and ``table_update`` evaluates it for every row and minislot of a bank
 when the bank is activated.
 
 Second profile
 ~~~~~~~~~~~~~~
 
-A later release adds a second profile per IUC. The data IUCs are seven (5, 6
-and 9 to 13) and each bank's tables have sixteen rows, so the second profiles
-take seven of the nine spare rows through a row map from IUC and profile to
-row. The tables do not grow. The engine gains the row map and the profile
-bit, far less than a tenth of it. The table select byte already has the
-profile bit, which this release refuses.
+Every grant names its profile in bit 15 of its tag field, and each bank of
+each channel has a row map (table 4) from IUC and profile to one of the
+bank's sixteen table rows. The data IUCs are seven (5, 6 and 9 to 13), so two
+profiles of each take 14 rows, and the bit loading, derived and codeword
+parameter tables keep their size. They are indexed by row where they were
+indexed by IUC. The map is banked with the other tables and obeys the same
+locks, and its reset value (row ``u`` for IUC ``u`` with profile 0, no row for
+profile 1) keeps a host that ignores the profile on release 1.0's behaviour.
+
+* ``channel_tables`` holds two copies of the map, written together. The
+  engine's copy is 64 entries of 5 bits (bank, profile, IUC). The checks'
+  copy keeps only the mapped bit, as two 32-entry RAMs, one per bank, read at
+  one address. Both are in distributed RAM through the ``ram_async``
+  wrapper, which the ASIC build maps to a register-file macro. The clearing
+  sweep after a core reset writes the reset map into both.
+* ``grant_intake`` makes check 7 in its decide cycle, from the banks of the
+  first and last frames (with the same bank choice as the engine) and the
+  two mapped bits of the grant's pair. The pair's entries are read from the
+  candidate register, so the check adds no cycle.
+* ``capacity_engine`` reads the map once for every frame that it sums: at
+  the grant's acceptance for the bank of the first frame, and while it walks a
+  frame for the bank of the next one. The row goes into the lane addresses
+  (bank, row, minislot row) and into the frame record. A window that runs on
+  into the next frame reads that frame's minislots with the next frame's row.
+* ``codeword_planner`` addresses the codeword parameters with the bank and
+  row of the grant's first frame record.
+* ``table_update`` derives all sixteen rows of a bank at activation, whether
+  a pair maps to them or not, as before.
+
+A grant whose pair has no row in a bank that its frames use is refused with
+reason 7, so the engine never meets an unmapped entry. A grant accepted after
+an ACTIVATE of frame F can span F, and then both banks must map its pair.
+Without that check a grant on frames 998 to 1,001 with activation at frame
+1,000 would be summed on the new bank's rows for frames 1,000 and 1,001
+whether or not its pair had one there.
 
 Capacity
 --------
