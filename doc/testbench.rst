@@ -557,7 +557,7 @@ Case                               Covers
                                    2.1 Gb/s (DR-10, short form)
 ``spanning_grant_rate``            each frame's part of a long grant reserves what
                                    has arrived by its own release
-``tag_reuse``                      four tags from 0xFFFE through 0x0001 for three
+``tag_reuse``                      four tags from 0x7FFE through 0x0001 for three
                                    grants a frame on two channels, each tag used
                                    again in the next frame, exact mode
 ``pad_tail``                       0 to 5 bytes left after the last frame, empty
@@ -632,7 +632,7 @@ Case                               Covers
 ``trace_loss_records``             8-chunk ring in stop mode read slowly, parts of
                                    one to four minislots on four channels, loss
                                    records at every position in a chunk (DR-5)
-``trace_tag_wrap``                 tags from 0xFFC0 through 0xFFFF to 0x003F and
+``trace_tag_wrap``                 tags from 0x7FC0 through 0x7FFF to 0x003F and
                                    again on four channels at full grant load, each
                                    part matched to its own grant's link packets
                                    (DR-10 after the tag wrap)
@@ -851,7 +851,9 @@ changed on purpose (bit 15 flipped), ``trace_tag_wrap`` fails with "part of
 tag 0xFFC0 frame 100 has a codeword that never came over the link". Without
 that check, a part whose packets are not found is passed over. ``tag_reuse`` with its third tag
 of every frame set to the first fails at its start with "ch0 tag 0xFFFE is
-used by two grants in frame 100".
+used by two grants in frame 100". These messages come from the cases as
+they were before the profile bit took bit 15 of the tag field, when their
+tags started at 0xFFFE and 0xFFC0.
 
 On commit c092e1f, with the checks for core resets, loss record times, laps
 and read pointers past the write pointer, the short set passes 61 of 63 with

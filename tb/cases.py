@@ -82,7 +82,7 @@ class Grants:
         self.lead_time = lead_time
         self.next_frame = channel.frame
         self.next_minislot = 0
-        self.first_tag, self.tag_count = (0x100 * (channel.number + 1), 0x10000) if tags is None else tags
+        self.first_tag, self.tag_count = (0x100 * (channel.number + 1), 0x8000) if tags is None else tags
         self.tag = self.first_tag
 
     def add(self, flow, iuc, length, frame=None, start=None, at=None, gap=0):
@@ -96,7 +96,7 @@ class Grants:
         frame, start = self.next_frame, self.next_minislot
         when = channel.release(frame) - self.lead_time if at is None else at
         self.lines.append(f"grant {channel.number} flow {flow} iuc {iuc} start {start} length {length} "
-                          f"frame {frame & 0xFFFF} tag 0x{self.tag & 0xFFFF:04X} at {max(when, 1.0):.3f}")
+                          f"frame {frame & 0xFFFF} tag 0x{self.tag & 0x7FFF:04X} at {max(when, 1.0):.3f}")
         self.tag = self.first_tag + (self.tag - self.first_tag + 1) % self.tag_count
         self.next_minislot = start + length
         while self.next_minislot >= channel.minislots:
@@ -431,7 +431,7 @@ def flow_limit():
 
 def tag_reuse():
     channels = [Channel(0), Channel(1, start=330)]
-    lines = ["# Four tags per channel from 0xFFFE through 0x0001 for three grants a frame, so each",
+    lines = ["# Four tags per channel from 0x7FFE through 0x0001 for three grants a frame, so each",
              "# tag comes back in the next frame. Every packet must be checked against its own grant."]
     lines += setup(channels, [13])
     lines += ["", "# TRAFFIC",
@@ -439,7 +439,7 @@ def tag_reuse():
               "traffic 1 length 500 vlan 5 count 12 seed 172 at 20",
               "", "# GRANTS"]
     for channel, flow in zip(channels, (3, 5)):
-        grants = Grants(channel, lines, tags=(0xFFFE, 4))
+        grants = Grants(channel, lines, tags=(0x7FFE, 4))
         for frame in range(channel.frame, channel.frame + 4):
             grants.add(flow, 13, 12, frame=frame)
             grants.add(flow, 13, 12, gap=4)
@@ -793,10 +793,10 @@ def trace_cases():
                 "over the whole ring and read back continuously. No part may be lost."],
                ["trace start stop"], pattern=((90, 2),))
     trace_load("trace_tag_wrap", 3,
-               ["Grant tags run from 0xFFC0 through 0xFFFF to 0x003F and start again, so every",
-                "channel reuses each tag a frame later, as a long run does once its 16-bit tags",
+               ["Grant tags run from 0x7FC0 through 0x7FFF to 0x003F and start again, so every",
+                "channel reuses each tag a frame later, as a long run does once its 15-bit tags",
                 "wrap. Each part must be matched to its own grant's codewords."],
-               ["trace start stop"], tags=(0xFFC0, 128))
+               ["trace start stop"], tags=(0x7FC0, 128))
     trace_load("trace_overwrite_interleaved", 3,
                ["A ring of 16 chunks read slowly while four channels send parts of 37 to 1,800",
                 "bytes. Frame 100 fills the ring in stop mode, so parts are lost behind loss",

@@ -15,6 +15,8 @@ constexpr int channel_count = 4;
 constexpr int flow_count = 64;
 constexpr int port_count = 2;
 constexpr int iuc_count = 16;
+constexpr int profile_count = 2;
+constexpr int row_count = 16;         // table rows per bank
 constexpr int pattern_count = 16;
 constexpr int max_minislots = 256;
 constexpr int block_count = 2048;
@@ -74,7 +76,8 @@ struct Grant {
   int start = 0;        // minislot
   int length = 1;       // minislots
   int64_t frame = 0;    // unwrapped frame number, low 16 bits on the wire
-  uint16_t tag = 0;
+  uint16_t tag = 0;     // the whole tag field, profile in bit 15
+  int profile() const { return tag >> 15; }
 };
 
 uint64_t encode_grant(const Grant& grant);
@@ -126,24 +129,32 @@ struct CodewordParameters {
 uint32_t encode_codeword_parameters(const CodewordParameters& parameters);
 CodewordParameters decode_codeword_parameters(uint32_t value);
 
-enum TableId : int { table_loading = 0, table_exclusion = 1, table_pilots = 2, table_codewords = 3 };
+enum TableId : int { table_loading = 0, table_exclusion = 1, table_pilots = 2, table_codewords = 3, table_rows = 4 };
+
+constexpr uint8_t row_mapped = 0x10;
+
+// Row map at reset: IUC u with profile 0 on row u, profile 1 without a row.
+std::array<uint8_t, profile_count * iuc_count> reset_row_map();
 
 struct Bank {
-  std::array<uint8_t, iuc_count * max_minislots> loading{};   // 3:0 load, 7:4 pattern
+  std::array<uint8_t, row_count * max_minislots> loading{};   // 3:0 load, 7:4 pattern
   std::array<uint16_t, max_minislots> exclusion{};
   std::array<uint8_t, pattern_count * 16> pilots{};           // pattern * 16 + s
-  std::array<uint32_t, iuc_count> codewords{};
+  std::array<uint32_t, row_count> codewords{};
+  std::array<uint8_t, profile_count * iuc_count> rows = reset_row_map();   // profile * 16 + IUC
 
   // Table refusal reason 2 or 3, or 0 for a legal write.
   static int check(int table, int index, uint32_t data);
   void write(int table, int index, uint32_t data);
-  int load(int iuc, int minislot) const { return loading[iuc * max_minislots + minislot] & 0x0F; }
-  int pattern(int iuc, int minislot) const { return loading[iuc * max_minislots + minislot] >> 4; }
-  CodewordParameters parameters(int iuc) const { return decode_codeword_parameters(codewords[iuc]); }
+  // Row of an IUC and profile, -1 without one.
+  int row(int iuc, int profile) const;
+  int load(int row, int minislot) const { return loading[row * max_minislots + minislot] & 0x0F; }
+  int pattern(int row, int minislot) const { return loading[row * max_minislots + minislot] >> 4; }
+  CodewordParameters parameters(int row) const { return decode_codeword_parameters(codewords[row]); }
 };
 
-// D[b][u][m], data cells of one minislot.
-int data_cells(const Bank& bank, const Geometry& geometry, int iuc, int minislot);
+// D[b][r][m], data cells of one minislot of a row.
+int data_cells(const Bank& bank, const Geometry& geometry, int row, int minislot);
 
 struct Activation {
   int64_t frame = 0;   // unwrapped
@@ -163,8 +174,12 @@ struct ChannelTables {
 struct FrameBits {
   int64_t frame = 0;
   int bank = 0;
+  int row = -1;          // -1 when the grant's pair has no row in the bank
   uint64_t bits = 0;
 };
+
+// Grant refusal reason 7: the grant's pair lacks a row in the bank of its first or last frame.
+bool rows_missing(const Grant& grant, int64_t last_frame, const ChannelTables& tables);
 
 // Coded bits of every frame the grant touches, zero-bit frames included.
 std::vector<FrameBits> frame_bits(const Grant& grant, const Geometry& geometry, const ChannelTables& tables);
@@ -196,6 +211,7 @@ struct Plan {
   uint64_t leftover = 0;    // bits that carry no payload
   uint64_t capacity = 0;    // C
   int bank = 0;             // bank whose codeword parameters were used
+  int row = -1;             // and their row
   std::vector<Codeword> codewords;
   std::vector<Part> parts;
 };
@@ -203,7 +219,7 @@ struct Plan {
 // The greedy rule on N bits, before frames are assigned.
 std::vector<Codeword> plan_codewords(uint64_t bits, const CodewordParameters& parameters);
 
-// Frames, codewords and parts. The codeword parameters come from the bank of the grant's first frame.
+// Frames, codewords and parts. The codeword parameters come from the row and bank of the grant's first frame.
 Plan plan_grant(const Grant& grant, const Geometry& geometry, const ChannelTables& tables);
 Plan plan_frames(const std::vector<FrameBits>& frames, const CodewordParameters& parameters, int64_t first_frame);
 

@@ -33,19 +33,29 @@ CodewordParameters decode_codeword_parameters(uint32_t value)
 }
 
 // TABLES
+std::array<uint8_t, profile_count * iuc_count> reset_row_map()
+{
+  std::array<uint8_t, profile_count * iuc_count> rows{};
+  for (int iuc = 0; iuc < iuc_count; iuc++)
+    rows[iuc] = uint8_t(row_mapped | iuc);
+  return rows;
+}
+
 int Bank::check(int table, int index, uint32_t data)
 {
   switch (table) {
   case table_loading:
-    if (index < 0 || index >= iuc_count * max_minislots)
+    if (index < 0 || index >= row_count * max_minislots)
       return 2;
     return (data & 0x0F) > 12 ? 3 : 0;
   case table_exclusion:
     return (index < 0 || index >= max_minislots) ? 2 : 0;
   case table_pilots:
     return (index < 0 || index >= pattern_count * 16) ? 2 : 0;
+  case table_rows:
+    return (index < 0 || index >= profile_count * iuc_count) ? 2 : 0;
   case table_codewords: {
-    if (index < 0 || index >= iuc_count)
+    if (index < 0 || index >= row_count)
       return 2;
     CodewordParameters parameters = decode_codeword_parameters(data);
     for (int code = code_short; code <= code_long; code++)
@@ -73,12 +83,21 @@ void Bank::write(int table, int index, uint32_t data)
   case table_codewords:
     codewords[index] = data;
     break;
+  case table_rows:
+    rows[index] = uint8_t(data & 0x1F);
+    break;
   }
 }
 
-int data_cells(const Bank& bank, const Geometry& geometry, int iuc, int minislot)
+int Bank::row(int iuc, int profile) const
 {
-  int pattern = bank.pattern(iuc, minislot);
+  uint8_t entry = rows[profile * iuc_count + iuc];
+  return (entry & row_mapped) ? entry & 0x0F : -1;
+}
+
+int data_cells(const Bank& bank, const Geometry& geometry, int row, int minislot)
+{
+  int pattern = bank.pattern(row, minislot);
   int cells = 0;
   for (int s = 0; s < geometry.subcarriers(); s++) {
     if (bank.exclusion[minislot] >> s & 1)
@@ -106,21 +125,33 @@ std::vector<FrameBits> frame_bits(const Grant& grant, const Geometry& geometry, 
   if (minislots <= 0 || grant.length <= 0)
     return frames;
 
+  // Each frame takes its row from its own bank's map.
   int last = grant.start + grant.length - 1;
   for (int offset = 0; offset <= last / minislots; offset++) {
     FrameBits entry;
     entry.frame = grant.frame + offset;
     entry.bank = tables.bank_for_frame(entry.frame);
+    entry.row = tables.banks[entry.bank].row(grant.iuc, grant.profile());
     frames.push_back(entry);
   }
 
   for (int slot = grant.start; slot <= last; slot++) {
     FrameBits& entry = frames[slot / minislots];
+    if (entry.row < 0)
+      continue;
     const Bank& bank = tables.banks[entry.bank];
     int minislot = slot % minislots;
-    entry.bits += uint64_t(data_cells(bank, geometry, grant.iuc, minislot)) * uint64_t(bank.load(grant.iuc, minislot));
+    entry.bits += uint64_t(data_cells(bank, geometry, entry.row, minislot)) * uint64_t(bank.load(entry.row, minislot));
   }
   return frames;
+}
+
+bool rows_missing(const Grant& grant, int64_t last_frame, const ChannelTables& tables)
+{
+  for (int64_t frame : {grant.frame, last_frame})
+    if (tables.bank(frame).row(grant.iuc, grant.profile()) < 0)
+      return true;
+  return false;
 }
 
 // PLAN
@@ -223,9 +254,11 @@ Plan plan_frames(const std::vector<FrameBits>& frames, const CodewordParameters&
 Plan plan_grant(const Grant& grant, const Geometry& geometry, const ChannelTables& tables)
 {
   int bank = tables.bank_for_frame(grant.frame);
-  CodewordParameters parameters = tables.banks[bank].parameters(grant.iuc);
+  int row = tables.banks[bank].row(grant.iuc, grant.profile());
+  CodewordParameters parameters = row < 0 ? CodewordParameters() : tables.banks[bank].parameters(row);
   Plan plan = plan_frames(frame_bits(grant, geometry, tables), parameters, grant.frame);
   plan.bank = bank;
+  plan.row = row;
   return plan;
 }
 

@@ -219,12 +219,13 @@ void parse_grant(Line& line, Item& item)
 {
   Grant& grant = item.grant;
   grant.channel = int(line.integer("channel", 0, channel_count - 1));
-  bool seen[6] = {};
-  static const char* keys[6] = {"flow", "iuc", "start", "length", "frame", "tag"};
+  bool seen[7] = {};
+  static const char* keys[7] = {"flow", "iuc", "start", "length", "frame", "tag", "profile"};
+  int profile = 0;
   while (!line.done() && line.peek() != "at") {
     std::string key = line.word("keyword");
-    int which = int(std::find(keys, keys + 6, key) - keys);
-    if (which == 6)
+    int which = int(std::find(keys, keys + 7, key) - keys);
+    if (which == 7)
       line.fail("unknown grant keyword '" + key + "'");
     seen[which] = true;
     switch (which) {
@@ -233,12 +234,14 @@ void parse_grant(Line& line, Item& item)
     case 2: grant.start = int(line.integer("start", 0, 255)); break;
     case 3: grant.length = int(line.integer("length", 0, 4095)); break;
     case 4: grant.frame = line.integer("frame", 0, 0xFFFF); break;
-    case 5: grant.tag = uint16_t(line.integer("tag", 0, 0xFFFF)); break;
+    case 5: grant.tag = uint16_t(line.integer("tag", 0, 0x7FFF)); break;
+    case 6: profile = int(line.integer("profile", 0, profile_count - 1)); break;
     }
   }
   for (int i = 0; i < 6; i++)
     if (!seen[i])
       line.fail(std::string("grant needs ") + keys[i]);
+  grant.tag = uint16_t(grant.tag | profile << 15);
 }
 
 void add_table(Case& spec, const Item& base, int channel, int bank, int table, int index, uint32_t data)
@@ -311,13 +314,13 @@ Case parse_case_text(const std::string& text, const std::string& name)
     } else if (keyword == "loading") {
       int channel = int(line.integer("channel", 0, 3));
       int bank = int(line.integer("bank", 0, 1));
-      std::pair<int, int> iucs = line.range("iuc", iuc_count - 1);
+      std::pair<int, int> rows = line.range("row", row_count - 1);
       std::pair<int, int> minislots = line.range("minislots", max_minislots - 1);
       int load = int(line.integer("load", 0, 15));
       int pattern = int(line.integer("pattern", 0, pattern_count - 1));
-      for (int iuc = iucs.first; iuc <= iucs.second; iuc++)
+      for (int row = rows.first; row <= rows.second; row++)
         for (int m = minislots.first; m <= minislots.second; m++)
-          add_table(spec, item, channel, bank, table_loading, iuc * max_minislots + m, uint32_t(pattern << 4 | load));
+          add_table(spec, item, channel, bank, table_loading, row * max_minislots + m, uint32_t(pattern << 4 | load));
     } else if (keyword == "exclusion") {
       int channel = int(line.integer("channel", 0, 3));
       int bank = int(line.integer("bank", 0, 1));
@@ -336,7 +339,7 @@ Case parse_case_text(const std::string& text, const std::string& name)
     } else if (keyword == "codes") {
       int channel = int(line.integer("channel", 0, 3));
       int bank = int(line.integer("bank", 0, 1));
-      int iuc = int(line.integer("iuc", 0, iuc_count - 1));
+      int row = int(line.integer("row", 0, row_count - 1));
       std::string set = line.word("codes");
       CodewordParameters parameters;
       if (set != "none") {
@@ -354,7 +357,19 @@ Case parse_case_text(const std::string& text, const std::string& name)
       parameters.shortening[code_short] = int(line.integer("short shortening", 0, 127));
       parameters.shortening[code_medium] = int(line.integer("medium shortening", 0, 1023));
       parameters.shortening[code_long] = int(line.integer("long shortening", 0, 2047));
-      add_table(spec, item, channel, bank, table_codewords, iuc, encode_codeword_parameters(parameters));
+      add_table(spec, item, channel, bank, table_codewords, row, encode_codeword_parameters(parameters));
+    } else if (keyword == "rowmap") {
+      int channel = int(line.integer("channel", 0, 3));
+      int bank = int(line.integer("bank", 0, 1));
+      std::pair<int, int> iucs = line.range("iuc", iuc_count - 1);
+      int profile = int(line.integer("profile", 0, profile_count - 1));
+      uint32_t entry = 0;
+      if (!line.done() && line.peek() == "none")
+        line.word("row");
+      else
+        entry = row_mapped | uint32_t(line.integer("row", 0, row_count - 1));
+      for (int iuc = iucs.first; iuc <= iucs.second; iuc++)
+        add_table(spec, item, channel, bank, table_rows, profile * iuc_count + iuc, entry);
     } else if (keyword == "table") {
       int channel = int(line.integer("channel", 0, 3));
       int bank = int(line.integer("bank", 0, 1));

@@ -29,8 +29,8 @@ void print_plan(const GrantResult& entry)
   std::printf("  frames");
   for (const FrameBits& frame : plan.frames)
     std::printf(" %lld:%llu", (long long)(frame.frame & 0xFFFF), (unsigned long long)frame.bits);
-  std::printf("\n  N %llu C %llu leftover %llu bank %d\n", (unsigned long long)plan.bits,
-              (unsigned long long)plan.capacity, (unsigned long long)plan.leftover, plan.bank);
+  std::printf("\n  N %llu C %llu leftover %llu bank %d row %d\n", (unsigned long long)plan.bits,
+              (unsigned long long)plan.capacity, (unsigned long long)plan.leftover, plan.bank, plan.row);
 
   for (const Codeword& codeword : plan.codewords)
     std::printf("  codeword %d %s %d bytes frame %lld offset %llu\n", codeword.index, code_name(codeword.code),

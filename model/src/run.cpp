@@ -263,6 +263,8 @@ struct Model {
       entry.refused = 4;
     else if (last_frame - grant.frame > 4096)
       entry.refused = 6;
+    else if (rows_missing(grant, last_frame, channel.tables))
+      entry.refused = 7;
 
     if (entry.refused) {
       result.grants.push_back(entry);

@@ -81,7 +81,9 @@ TEST(table_write_checks)
   CHECK_EQUAL(Bank::check(table_exclusion, 256, 0), 2);
   CHECK_EQUAL(Bank::check(table_pilots, 255, 63), 0);
   CHECK_EQUAL(Bank::check(table_codewords, 16, 0), 2);
-  CHECK_EQUAL(Bank::check(4, 0, 0), 2);
+  CHECK_EQUAL(Bank::check(table_rows, 31, 0xFFFFFFFF), 0);
+  CHECK_EQUAL(Bank::check(table_rows, 32, 0), 2);
+  CHECK_EQUAL(Bank::check(5, 0, 0), 2);
 
   // smax at their limits 104, 629 and 1799, then one past each
   CHECK_EQUAL(Bank::check(table_codewords, 0, 7u | 104u << 4 | 629u << 11 | 1799u << 21), 0);

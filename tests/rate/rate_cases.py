@@ -306,7 +306,7 @@ def write_case(run, path):
             for index, (_, begin, length, flow, iuc) in enumerate(group):
                 at = max(first + index * step, 40.0)
                 lines.append(f"grant {channel.number} flow {flow} iuc {iuc} start {begin} length {length} "
-                             f"frame {frame & 0xFFFF} tag 0x{tag & 0xFFFF:04X} at {at:.3f}")
+                             f"frame {frame & 0xFFFF} tag 0x{tag & 0x7FFF:04X} at {at:.3f}")
                 tag += 1
     with open(path, "w") as file:
         file.write("\n".join(lines) + "\n")
