@@ -821,12 +821,14 @@ indexed by IUC. The map is banked with the other tables and obeys the same
 locks, and its reset value (row ``u`` for IUC ``u`` with profile 0, no row for
 profile 1) keeps a host that ignores the profile on release 1.0's behaviour.
 
-* ``channel_tables`` holds two copies of the map, written together. The
-  engine's copy is 64 entries of 5 bits (bank, profile, IUC). The checks'
-  copy keeps only the mapped bit, as two 32-entry RAMs, one per bank, read at
-  one address. Both are in distributed RAM through the ``ram_async``
-  wrapper, which the ASIC build maps to a register-file macro. The clearing
-  sweep after a core reset writes the reset map into both.
+* ``channel_tables`` holds the map's 32 entries of 5 bits per bank in two
+  parts, written together. The engine's part holds the 4-bit rows of both
+  banks, 64 words addressed by bank, profile and IUC. The checks' part holds
+  the mapped bit as two 32-word RAMs, one per bank, read at one address, so
+  that check 7 sees both banks at once. Both are in distributed RAM through
+  the ``ram_async`` wrapper, which the ASIC build maps to a register-file
+  macro. The clearing sweep after a core reset writes the reset map into
+  both.
 * ``grant_intake`` makes check 7 in its decide cycle, from the banks of the
   first and last frames (with the same bank choice as the engine) and the
   two mapped bits of the grant's pair. The pair's entries are read from the

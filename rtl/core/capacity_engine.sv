@@ -23,6 +23,10 @@ module capacity_engine import packer_pkg::*; (
   output logic             use_bank,
   output logic [1:0]       claim,
 
+  // ROW MAP
+  output logic [5:0]       row_address,     // bank, profile, IUC
+  input  logic [3:0]       row_entry,
+
   // LANE RAMS
   output logic [3:0][10:0] lane_address,
   input  logic [3:0][17:0] lane_data,
@@ -40,11 +44,8 @@ module capacity_engine import packer_pkg::*; (
 
   localparam int SLOTS = 4;   // frame records buffered or in flight
 
-  // Frames before the latest activation frame keep the old bank.
   function automatic logic bank_for(input logic [15:0] number);
-    if (!split)
-      return active_bank;
-    return ($signed(number - split_frame) < 16'sd0) ? ~split_bank : split_bank;
+    return bank_of_frame(number, split, split_frame, split_bank, active_bank);
   endfunction
 
   // WALKER
@@ -57,6 +58,9 @@ module capacity_engine import packer_pkg::*; (
   logic [15:0] tag;
   logic [5:0]  flow;
   logic [3:0]  iuc;
+  logic        profile;
+  logic [3:0]  table_row;                  // row of the current frame
+  logic [3:0]  next_table_row;
 
   logic [8:0]  room;
   logic [2:0]  count;                      // minislots of the current frame
@@ -112,12 +116,19 @@ module capacity_engine import packer_pkg::*; (
   assign grant_bank = bank_for(grant.frame);
   assign next_bank  = bank_for(next_frame);
 
+  // ROW MAP
+  // The map is read for the first frame's bank at acceptance and for the next
+  // frame's bank while a frame is walked, so a grant that spans an activation
+  // sums each frame on its own bank's row.
+  assign row_address    = walking ? {next_bank, profile, iuc} : {grant_bank, grant.profile, grant.iuc};
+  assign next_table_row = row_entry;
+
   always_comb
     for (int lane = 0; lane < 4; lane++)
-      lane_address[lane] = (spans && spill_mask[lane] && !mask[lane]) ? {next_bank, iuc, 6'd0} :
-                                                                         {bank, iuc, row[lane]};
+      lane_address[lane] = (spans && spill_mask[lane] && !mask[lane]) ? {next_bank, next_table_row, 6'd0} :
+                                                                         {bank, table_row, row[lane]};
 
-  assign spare_address = {next_bank, iuc, 6'd0};
+  assign spare_address = {next_bank, next_table_row, 6'd0};
 
   assign grant_ready = run && !walking && !hold;
   assign grant_start = accept;
@@ -138,6 +149,8 @@ module capacity_engine import packer_pkg::*; (
       tag       <= '0;
       flow      <= '0;
       iuc       <= '0;
+      profile   <= 1'b0;
+      table_row <= '0;
     end else if (run) begin
       if (accept) begin
         walking   <= 1'b1;
@@ -146,19 +159,22 @@ module capacity_engine import packer_pkg::*; (
         remaining <= grant.length;
         bank      <= grant_bank;
         first     <= 1'b1;
-        tag       <= grant.tag;
+        tag       <= {grant.profile, grant.tag};
         flow      <= grant.flow;
         iuc       <= grant.iuc;
+        profile   <= grant.profile;
+        table_row <= row_entry;
       end else if (issue) begin
         remaining <= remaining - (spans ? 12'd4 : 12'(count));
         position  <= position + 8'(count);
         if (grant_end)
           walking <= 1'b0;
         else if (frame_end) begin
-          frame    <= next_frame;
-          position <= spans ? 8'(spill) : 8'd0;
-          bank     <= next_bank;
-          first    <= 1'b0;
+          frame     <= next_frame;
+          position  <= spans ? 8'(spill) : 8'd0;
+          bank      <= next_bank;
+          table_row <= next_table_row;
+          first     <= 1'b0;
         end
       end
     end
@@ -173,7 +189,7 @@ module capacity_engine import packer_pkg::*; (
     logic [15:0] frame;
     logic [15:0] tag;
     logic [5:0]  flow;
-    logic [3:0]  iuc;
+    logic [3:0]  row;
   } window_t;
 
   window_t    window;
@@ -192,7 +208,7 @@ module capacity_engine import packer_pkg::*; (
     window.frame    = frame;
     window.tag      = tag;
     window.flow     = flow;
-    window.iuc      = iuc;
+    window.row      = table_row;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -312,7 +328,7 @@ module capacity_engine import packer_pkg::*; (
   always_comb begin
     incoming.record.tag   = sum_window.tag;
     incoming.record.flow  = sum_window.flow;
-    incoming.record.iuc   = sum_window.iuc;
+    incoming.record.row   = sum_window.row;
     incoming.record.frame = sum_window.frame;
     incoming.record.bits  = total;
     incoming.record.first = sum_window.first;

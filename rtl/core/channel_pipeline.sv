@@ -20,6 +20,13 @@ module channel_pipeline import packer_pkg::*; #(
   output refusal_t    table_refusal,
   input  logic        table_refusal_ready,
 
+  // ROW CHECK
+  output logic        split,
+  output logic [15:0] split_frame,
+  output logic        split_bank,
+  input  logic [4:0]  pair,
+  output logic [1:0]  pair_mapped,
+
   input  logic        activate_valid,
   input  logic [15:0] activate_frame,
   output logic        activate_done,
@@ -66,14 +73,13 @@ module channel_pipeline import packer_pkg::*; #(
   );
 
   // TABLES
-  logic             split;
-  logic [15:0]      split_frame;
-  logic             split_bank;
   logic             grant_start;
   logic             use_valid;
   logic             use_bank;
   logic [1:0]       claim;
   logic             clearing;
+  logic [5:0]       row_address;
+  logic [3:0]       row_entry;
   logic [3:0][10:0] lane_address;
   logic [3:0][17:0] lane_data;
   logic             spare_free;
@@ -119,6 +125,10 @@ module channel_pipeline import packer_pkg::*; #(
     .use_bank,
     .claim,
     .grant_done,
+    .row_address,
+    .row_entry,
+    .pair,
+    .pair_mapped,
     .clearing,
     .lane_address,
     .lane_data,
@@ -180,6 +190,8 @@ module channel_pipeline import packer_pkg::*; #(
     .use_valid,
     .use_bank,
     .claim,
+    .row_address,
+    .row_entry,
     .lane_address,
     .lane_data,
     .spare_free,

@@ -35,6 +35,12 @@ module channel_tables import packer_pkg::*; #(
   input  logic [1:0]       claim,
   input  logic             grant_done,
 
+  // ROW MAP
+  input  logic [5:0]       row_address,     // bank, profile, IUC
+  output logic [3:0]       row_entry,
+  input  logic [4:0]       pair,            // profile, IUC of the grant in its checks
+  output logic [1:0]       pair_mapped,     // by bank
+
   // ENGINE LANES
   output logic             clearing,        // tables being cleared after reset
   input  logic [3:0][10:0] lane_address,
@@ -44,7 +50,7 @@ module channel_tables import packer_pkg::*; #(
   output logic [3:0][17:0] spare_data,
 
   // CODEWORD PARAMETERS
-  input  logic [4:0]       param_address,   // bank, IUC
+  input  logic [4:0]       param_address,   // bank, row
   output logic [31:0]      param_data,
 
   // TABLE UPDATE
@@ -197,6 +203,7 @@ module channel_tables import packer_pkg::*; #(
         bad_index = table_write.index > 12'd15;
         bad_value = smax_short > 7'd104 || smax_medium > 10'd629 || smax_long > 11'd1799;
       end
+      4'd4: bad_index = table_write.index > 12'(ROW_MAP - 1);
       default: bad_index = 1'b1;
     endcase
 
@@ -242,9 +249,10 @@ module channel_tables import packer_pkg::*; #(
 
   // LANE RAMS
   // Lane l holds the minislots m with m mod 4 == l, one word of D, pattern and
-  // load per bank, IUC and row m / 4. Port A only reads, for the engine. Port B
-  // takes host writes and the derivation, which never meet because every bank
-  // is locked while a derivation runs, and lends its idle cycles to the engine.
+  // load per bank, table row and minislot row m / 4. Port A only reads, for
+  // the engine. Port B takes host writes and the derivation, which never meet
+  // because every bank is locked while a derivation runs, and lends its idle
+  // cycles to the engine.
   logic [10:0] host_lane_address;
   logic [3:0]  host_lane_write;
   logic [10:0] port_b_address;
@@ -305,5 +313,38 @@ module channel_tables import packer_pkg::*; #(
       parameters[parameter_address] <= clearing ? 32'd0 : {write.data[31:4], 1'b0, write.data[2:0]};
 
   assign param_data = parameters[param_address];
+
+  // ROW MAP
+  // The engine reads rows by bank, and the grant checks read the mapped bit of
+  // both banks at once, so the map is kept as two copies written together.
+  // The clearing sweep writes the reset map, IUC u with profile 0 on row u and
+  // profile 1 without a row.
+  logic       map_write;
+  logic [5:0] map_address;
+  logic [4:0] map_entry;
+
+  assign map_write   = clearing || (write_valid && write.table_id == 4'd4);
+  assign map_address = clearing ? clear_address[5:0] : {write.bank, write.index[4:0]};
+  assign map_entry   = !clearing ? write.data[4:0] : clear_address[4] ? 5'd0 : {1'b1, clear_address[3:0]};
+
+  ram_async #(.WIDTH(4), .DEPTH(2 * ROW_MAP)) rows (
+    .clk,
+    .we    (map_write),
+    .waddr (map_address),
+    .wdata (map_entry[3:0]),
+    .raddr (row_address),
+    .rdata (row_entry)
+  );
+
+  for (genvar b = 0; b < 2; b++) begin : mapped
+    ram_async #(.WIDTH(1), .DEPTH(ROW_MAP)) bits (
+      .clk,
+      .we    (map_write && map_address[5] == 1'(b)),
+      .waddr (map_address[4:0]),
+      .wdata (map_entry[4]),
+      .raddr (pair),
+      .rdata (pair_mapped[b])
+    );
+  end
 
 endmodule

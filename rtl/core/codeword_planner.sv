@@ -13,7 +13,7 @@ module codeword_planner import packer_pkg::*; #(
   output logic        frame_ready,
 
   // CODEWORD PARAMETERS
-  output logic [4:0]  param_address,   // bank, IUC
+  output logic [4:0]  param_address,   // bank, row
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] param_data,      // bit 3 unused
   /* verilator lint_on UNUSEDSIGNAL */
@@ -70,7 +70,7 @@ module codeword_planner import packer_pkg::*; #(
   typedef struct packed {
     logic [15:0] tag;
     logic [5:0]  flow;
-    logic [3:0]  iuc;
+    logic [3:0]  row;                // table row of the first frame
     logic [15:0] frame;
     logic        bank;
     logic [24:0] bits;
@@ -121,11 +121,13 @@ module codeword_planner import packer_pkg::*; #(
   logic [8:0]  open_frames;
   logic [15:0] open_base;
   logic        open_bank;
+  logic [3:0]  open_row;
 
   logic        take;
   logic        nonzero;
   logic [15:0] base;
   logic        base_bank;
+  logic [3:0]  base_row;
   logic [24:0] bits_sum;
   logic [8:0]  frames_sum;
 
@@ -134,6 +136,7 @@ module codeword_planner import packer_pkg::*; #(
   assign nonzero     = frame_bits.bits != '0;
   assign base        = frame_bits.first ? frame_bits.frame : open_base;
   assign base_bank   = frame_bits.first ? frame_bank : open_bank;
+  assign base_row    = frame_bits.first ? frame_bits.row : open_row;
   assign bits_sum    = (frame_bits.first ? 25'd0 : open_bits) + frame_bits.bits;
   assign frames_sum  = (frame_bits.first ? 9'd0 : open_frames) + 9'(nonzero);
 
@@ -145,7 +148,7 @@ module codeword_planner import packer_pkg::*; #(
   always_comb begin
     arrival.tag    = frame_bits.tag;
     arrival.flow   = frame_bits.flow;
-    arrival.iuc    = frame_bits.iuc;
+    arrival.row    = base_row;
     arrival.frame  = base;
     arrival.bank   = base_bank;
     arrival.bits   = bits_sum;
@@ -159,6 +162,7 @@ module codeword_planner import packer_pkg::*; #(
       open_frames <= '0;
       open_base   <= '0;
       open_bank   <= 1'b0;
+      open_row    <= '0;
       queue       <= '0;
       queue_write <= 1'b0;
       queue_read  <= 1'b0;
@@ -170,6 +174,7 @@ module codeword_planner import packer_pkg::*; #(
         open_frames <= frames_sum;
         open_base   <= base;
         open_bank   <= base_bank;
+        open_row    <= base_row;
         if (frame_bits.last) begin
           queue[queue_write] <= arrival;
           queue_write        <= !queue_write;
@@ -243,7 +248,7 @@ module codeword_planner import packer_pkg::*; #(
   plan_t        handoff;
 
   assign queue_head    = queue[queue_read];
-  assign param_address = {queue_head.bank, queue_head.iuc};
+  assign param_address = {queue_head.bank, queue_head.row};
   assign queue_pop     = run && plan_state == PLAN_IDLE && queue_count != 2'd0;
   assign length        = length_of(code);
   assign reciprocal    = reciprocal_of(code);

@@ -22,6 +22,14 @@ module grant_intake import packer_pkg::*; #(
   output logic [15:0] last_grant_frame,
   output logic        grant_seen,
 
+  // ROW CHECK
+  input  logic        split,
+  input  logic [15:0] split_frame,
+  input  logic        split_bank,
+  input  logic        active_bank,
+  output logic [4:0]  pair,
+  input  logic [1:0]  pair_mapped,
+
   input  logic        part_valid,
   input  part_t       part,
   output logic        part_ready,
@@ -92,8 +100,21 @@ module grant_intake import packer_pkg::*; #(
   assign frame_after_release  = candidate.frame - release_frame;
   assign frame_after_previous = candidate.frame - last_grant_frame;
 
+  // ROW CHECK
+  // The first and last frames name every bank that the grant's frames use.
+  logic first_bank;
+  logic last_bank;
+  logic row_missing;
+
+  assign pair        = {candidate.profile, candidate.iuc};
+  assign first_bank  = bank_of_frame(candidate.frame, split, split_frame, split_bank, active_bank);
+  assign last_bank   = bank_of_frame(end_frame, split, split_frame, split_bank, active_bank);
+  assign row_missing = !pair_mapped[first_bank] || !pair_mapped[last_bank];
+
   always_comb begin
     reason = 8'd0;
+    if (row_missing)
+      reason = REFUSE_NO_ROW;
     if (quotient > 14'd4096)
       reason = REFUSE_SPAN;
     if (grant_entries == 10'(GRANT_DEPTH))
@@ -159,7 +180,7 @@ module grant_intake import packer_pkg::*; #(
             state               <= CHECK_IDLE;
           end else begin
             refusal_valid <= 1'b1;
-            refusal       <= '{is_table: 1'b0, select: 8'(CHANNEL), id: candidate.tag, reason: reason};
+            refusal       <= '{is_table: 1'b0, select: 8'(CHANNEL), id: {candidate.profile, candidate.tag}, reason: reason};
             refused_count <= refused_count + 32'd1;
             state         <= CHECK_REFUSE;
           end

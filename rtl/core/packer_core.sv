@@ -63,6 +63,11 @@ module packer_core
   logic        active_bank [CHANNELS];
   logic        activation_pending [CHANNELS];
   logic        deriving [CHANNELS];
+  logic        split [CHANNELS];
+  logic [15:0] split_frame [CHANNELS];
+  logic        split_bank [CHANNELS];
+  logic [4:0]  pair [CHANNELS];
+  logic [1:0]  pair_mapped [CHANNELS];
 
   logic [15:0] current_frame [CHANNELS];
   logic        release_tick [CHANNELS];
@@ -120,8 +125,8 @@ module packer_core
   logic        source_ready [SOURCES];
 
   // COMMAND DEMUX
-  // Table writes with the profile bit, an index past 4095 or an unknown table
-  // are refused here, so channel_tables only sees well-formed addresses.
+  // Table writes with the reserved select bit 4, an index past 4095 or a table
+  // above 4 are refused here, so channel_tables only sees well-formed addresses.
   logic [1:0]  command_channel;
   logic        command_is_grant;
   logic        table_malformed;
@@ -130,7 +135,7 @@ module packer_core
 
   assign command_channel  = command_is_grant ? command.data[63:62] : command.select[7:6];
   assign command_is_grant = command.kind == CMD_GRANT;
-  assign table_malformed  = command.select[4] || command.index[15:12] != 4'd0 || command.select[3:2] != 2'd0;
+  assign table_malformed  = command.select[4] || command.index[15:12] != 4'd0 || command.select[3:0] > 4'd4;
 
   assign table_write = '{bank: command.select[5], table_id: command.select[3:0],
                          index: command.index[11:0], data: command.data[31:0]};
@@ -251,6 +256,8 @@ module packer_core
       .refusal_valid (source_valid[2*c]), .refusal (source[2*c]), .refusal_ready (source_ready[2*c]),
       .grant_valid (grant_valid[c]), .grant (grant[c]), .grant_ready (grant_ready[c]),
       .last_grant_frame (last_grant_frame[c]), .grant_seen (grant_seen[c]),
+      .split (split[c]), .split_frame (split_frame[c]), .split_bank (split_bank[c]),
+      .active_bank (active_bank[c]), .pair (pair[c]), .pair_mapped (pair_mapped[c]),
       .part_valid (part_valid[c]), .part (part[c]), .part_ready (part_ready[c]),
       .release_tick (release_tick[c]), .release_frame (release_frame[c]),
       .due_valid (due_valid[c]), .due_part (due_part[c]), .due_ready (due_ready[c]),
@@ -264,6 +271,8 @@ module packer_core
       .table_valid (table_valid[c]), .table_write, .table_ready (table_ready[c]),
       .table_refusal_valid (source_valid[2*c+1]), .table_refusal (source[2*c+1]),
       .table_refusal_ready (source_ready[2*c+1]),
+      .split (split[c]), .split_frame (split_frame[c]), .split_bank (split_bank[c]),
+      .pair (pair[c]), .pair_mapped (pair_mapped[c]),
       .activate_valid (activate_valid[c]), .activate_frame (activate_frame[c]),
       .activate_done (activate_done[c]), .activate_refused (activate_refused[c]),
       .last_grant_frame (last_grant_frame[c]), .grant_seen (grant_seen[c]),

@@ -11,6 +11,7 @@ package packer_pkg;
   localparam int BLOCK_BYTES  = 64;
   localparam int QUEUE_WORDS  = 16384;
   localparam int RESERVATIONS = 16;   // in flight across all channels
+  localparam int ROW_MAP      = 32;   // entries per bank, profile * 16 + IUC
 
   // CODES
   localparam logic [1:0] CODE_NONE   = 2'd0;
@@ -34,13 +35,15 @@ package packer_pkg;
   localparam logic [7:0] REFUSE_ORDER     = 8'd4;
   localparam logic [7:0] REFUSE_FULL      = 8'd5;
   localparam logic [7:0] REFUSE_SPAN      = 8'd6;
+  localparam logic [7:0] REFUSE_NO_ROW    = 8'd7;
 
   // TABLE REFUSAL REASONS
   localparam logic [7:0] TABLE_LOCKED     = 8'd1;
   localparam logic [7:0] TABLE_BAD_INDEX  = 8'd2;
   localparam logic [7:0] TABLE_BAD_VALUE  = 8'd3;
 
-  // Same bit layout as the grant word.
+  // Same bit layout as the grant word. Profile and tag make up the tag field
+  // that parts, packets and refusals carry.
   typedef struct packed {
     logic [1:0]  channel;
     logic [5:0]  flow;
@@ -48,7 +51,8 @@ package packer_pkg;
     logic [7:0]  start;
     logic [11:0] length;
     logic [15:0] frame;
-    logic [15:0] tag;
+    logic        profile;
+    logic [14:0] tag;
   } grant_t;
 
   typedef enum logic [0:0] {
@@ -80,9 +84,9 @@ package packer_pkg;
 
   // Coded bits of one frame of a grant, in frame order.
   typedef struct packed {
-    logic [15:0] tag;
+    logic [15:0] tag;       // tag field, profile in bit 15
     logic [5:0]  flow;
-    logic [3:0]  iuc;
+    logic [3:0]  row;       // table row of this frame
     logic [15:0] frame;
     logic [24:0] bits;
     logic        first;     // first frame of the grant
@@ -194,6 +198,14 @@ package packer_pkg;
     logic        lost;
     logic [63:0] data;
   } trace_word_t;
+
+  // Bank of a frame: frames before the latest activation frame keep the old bank.
+  function automatic logic bank_of_frame(input logic [15:0] number, input logic split, input logic [15:0] split_frame,
+                                         input logic split_bank, input logic active_bank);
+    if (!split)
+      return active_bank;
+    return ($signed(number - split_frame) < 16'sd0) ? ~split_bank : split_bank;
+  endfunction
 
   // CRC-8, polynomial 0x07, zero start, MSB first
   function automatic logic [7:0] crc8_byte(input logic [7:0] crc, input logic [7:0] data);

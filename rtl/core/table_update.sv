@@ -10,7 +10,7 @@ module table_update (
   output logic             busy,
   output logic [9:0]       misc_address,    // exclusion and pilot RAM
   input  logic [15:0]      misc_data,
-  output logic [10:0]      lane_address,    // bank, IUC, minislot row
+  output logic [10:0]      lane_address,    // bank, table row, minislot row
   output logic             lane_write,
   output logic [3:0][17:0] lane_wdata,
   input  logic [3:0][17:0] lane_rdata
@@ -31,7 +31,7 @@ module table_update (
   logic                   wide;       // Q of the derivation is 16
   logic [7:0]             count;
   logic [5:0]             row;
-  logic [3:0]             iuc;
+  logic [3:0]             table_row;
   logic [14:0][5:0]       staging;
   logic [95:0]            head;       // pattern being summed
   logic [15:0]            carriers;   // subcarriers of the channel's Q
@@ -40,7 +40,7 @@ module table_update (
   // Both RAMs answer within one divided cycle, so the data for the address
   // set at an edge is sampled at the next edge.
   assign misc_address = (state == PILOTS) ? {1'b1, target, count} : {1'b0, target, row, count[1:0]};
-  assign lane_address = {target, iuc, row};
+  assign lane_address = {target, table_row, row};
   assign lane_write   = (state == WRITE);
   assign busy         = (state != IDLE);
 
@@ -68,25 +68,25 @@ module table_update (
   // DERIVATION
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state   <= IDLE;
-      target  <= 1'b0;
-      depth   <= '0;
-      wide    <= 1'b0;
-      count   <= '0;
-      row     <= '0;
-      iuc     <= '0;
-      staging <= '0;
+      state     <= IDLE;
+      target    <= 1'b0;
+      depth     <= '0;
+      wide      <= 1'b0;
+      count     <= '0;
+      row       <= '0;
+      table_row <= '0;
+      staging   <= '0;
     end else if (phase) begin
       case (state)
         IDLE:
           if (start) begin
-            target <= bank;
-            depth  <= symbols;
-            wide   <= q16;
-            count  <= '0;
-            row    <= '0;
-            iuc    <= '0;
-            state  <= PILOTS;
+            target    <= bank;
+            depth     <= symbols;
+            wide      <= q16;
+            count     <= '0;
+            row       <= '0;
+            table_row <= '0;
+            state     <= PILOTS;
           end
 
         // Pilot entries arrive in index order, pattern * 16 + subcarrier,
@@ -119,9 +119,9 @@ module table_update (
           state <= WRITE;
 
         WRITE: begin
-          iuc   <= iuc + 4'd1;
-          state <= READ;
-          if (iuc == 4'd15) begin
+          table_row <= table_row + 4'd1;
+          state     <= READ;
+          if (table_row == 4'd15) begin
             row   <= row + 6'd1;
             state <= EXCLUDE;
             if (row == 6'd63)
@@ -136,7 +136,7 @@ module table_update (
 
   // LANES
   // Each lane counts D for all sixteen patterns of its minislot, then writes
-  // the count of every IUC's pattern back with its load and pattern. The
+  // the count of every table row's pattern back with its load and pattern. The
   // counts have no reset, since a row's sums are all written before its reads.
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     logic [15:0]  usable;

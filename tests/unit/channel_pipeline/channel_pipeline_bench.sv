@@ -26,6 +26,12 @@ module channel_pipeline_bench import packer_pkg::*; #(
   output logic [15:0] refusal_id,
   output logic [7:0]  refusal_reason,
 
+  output logic        split,
+  output logic [15:0] split_frame,
+  output logic        split_bank,
+  input  logic [4:0]  pair,
+  output logic [1:0]  pair_mapped,
+
   input  logic        activate_valid,
   input  logic [15:0] activate_frame,
   output logic        activate_done,
@@ -67,7 +73,7 @@ module channel_pipeline_bench import packer_pkg::*; #(
   output logic        frame_ready,
   output logic [15:0] frame_tag,
   output logic [5:0]  frame_flow,
-  output logic [3:0]  frame_iuc,
+  output logic [3:0]  frame_row,
   output logic [15:0] frame_number,
   output logic [24:0] frame_count,
   output logic        frame_first,
@@ -97,6 +103,11 @@ module channel_pipeline_bench import packer_pkg::*; #(
     .table_refusal_valid,
     .table_refusal,
     .table_refusal_ready,
+    .split,
+    .split_frame,
+    .split_bank,
+    .pair,
+    .pair_mapped,
     .activate_valid,
     .activate_frame,
     .activate_done,
@@ -148,7 +159,7 @@ module channel_pipeline_bench import packer_pkg::*; #(
   assign frame_ready  = dut.frame_ready;
   assign frame_tag    = probe.tag;
   assign frame_flow   = probe.flow;
-  assign frame_iuc    = probe.iuc;
+  assign frame_row    = probe.row;
   assign frame_number = probe.frame;
   assign frame_count  = probe.bits;
   assign frame_first  = probe.first;

@@ -32,7 +32,7 @@ Checks checks;
 struct FrameRecord {
   uint16_t tag = 0;
   int flow = 0;
-  int iuc = 0;
+  int row = 0;
   uint16_t frame = 0;
   uint32_t bits = 0;
   bool first = false;
@@ -40,13 +40,13 @@ struct FrameRecord {
 
   bool operator==(const FrameRecord& other) const
   {
-    return tag == other.tag && flow == other.flow && iuc == other.iuc && frame == other.frame &&
+    return tag == other.tag && flow == other.flow && row == other.row && frame == other.frame &&
            bits == other.bits && first == other.first && last == other.last;
   }
   std::string text() const
   {
     char buffer[128];
-    std::snprintf(buffer, sizeof buffer, "tag %04x flow %d iuc %d frame %u bits %u first %d last %d", tag, flow, iuc,
+    std::snprintf(buffer, sizeof buffer, "tag %04x flow %d row %d frame %u bits %u first %d last %d", tag, flow, row,
                   frame, bits, first, last);
     return buffer;
   }
@@ -217,6 +217,11 @@ class Bench {
 
   // COVERAGE
   std::set<int> iucs;
+  uint64_t second_profile = 0;
+  uint64_t row_changes = 0;
+  uint64_t rows_refused = 0;
+  uint64_t map_checks = 0;
+  uint64_t map_quiet_from = 0;
   int longest_grant = 0;
   uint64_t spanning = 0;
   uint64_t both_banks = 0;
@@ -273,6 +278,7 @@ class Bench {
     dut->eval();
     dut->rst_n = 1;
     dut->eval();
+    map_quiet_from = cycle + 2048 + 2;
     quiet_until = cycle + settle_cycles;
     last_progress = cycle;
   }
@@ -292,6 +298,7 @@ class Bench {
     dut->table_refusal_ready = 1;
     dut->activate_valid = 0;
     dut->activate_frame = 0;
+    dut->pair = 0;
     dut->last_grant_frame = 0;
     dut->grant_seen = 0;
     dut->current_frame = uint16_t(now_frame);
@@ -354,7 +361,7 @@ class Bench {
       FrameRecord record;
       record.tag = grant.tag;
       record.flow = grant.flow;
-      record.iuc = grant.iuc;
+      record.row = plan.frames[i].row;
       record.frame = uint16_t(plan.frames[i].frame);
       record.bits = uint32_t(plan.frames[i].bits);
       record.first = i == 0;
@@ -411,6 +418,12 @@ class Bench {
     flights.push_back(flight);
 
     iucs.insert(grant.iuc);
+    second_profile += grant.profile();
+    for (const FrameBits& entry : plan.frames)
+      if (entry.row != plan.row) {
+        row_changes++;
+        break;
+      }
     longest_grant = std::max(longest_grant, grant.length);
     spanning += plan.frames.size() > 1;
     both_banks += flight.banks.size() > 1;
@@ -431,13 +444,20 @@ class Bench {
       checks.abandon("watchdog: %.1f s of wall clock in %s at cycle %lu", seconds(), name(), cycle);
 
     // INPUTS
+    // Grants whose pair lacks a row in a bank of their frames are refused by
+    // the intake, so they never reach the pipeline.
     if (!presenting && !grants.empty() && operation != activation_operation) {
-      presenting = true;
       const Grant& grant = grants.front();
       int64_t end = grant.frame + (grant.start + grant.length - 1) / geometry.minislots;
-      if (!seen || end > last_frame)
-        last_frame = end;
-      seen = true;
+      if (rows_missing(grant, end, mirror)) {
+        grants.pop_front();
+        rows_refused++;
+      } else {
+        presenting = true;
+        if (!seen || end > last_frame)
+          last_frame = end;
+        seen = true;
+      }
     }
     dut->grant_valid = presenting;
     dut->grant_word = presenting ? encode_grant(grants.front()) : 0;
@@ -449,6 +469,8 @@ class Bench {
     dut->table_refusal_ready = chance(refusal_ready_percent);
     dut->activate_valid = 0;
     dut->grant_done = 0;
+    int pair = int(random() % (profile_count * iuc_count));
+    dut->pair = pair;
 
     bool done_pulse = false;
     if (!flights.empty() && flights.front().finished &&
@@ -493,6 +515,16 @@ class Bench {
                    cycle, dut->activation_pending, pending());
       if (!derived_since_reset)
         checks.check(!deriving, "%s cycle %lu: derivation running without an activation", name(), cycle);
+    }
+
+    // Both banks' mapped bits of a random pair, once the last accepted write has landed
+    if (cycle >= map_quiet_from) {
+      int expected = 0;
+      for (int bank = 0; bank < 2; bank++)
+        expected |= (mirror.banks[bank].rows[pair] & row_mapped ? 1 : 0) << bank;
+      checks.check(dut->pair_mapped == expected, "%s cycle %lu: pair %d mapped in banks %d, expected %d", name(),
+                   cycle, pair, dut->pair_mapped, expected);
+      map_checks++;
     }
 
     if (frame_taken)
@@ -567,7 +599,7 @@ class Bench {
     FrameRecord got;
     got.tag = dut->frame_tag;
     got.flow = dut->frame_flow;
-    got.iuc = dut->frame_iuc;
+    got.row = dut->frame_row;
     got.frame = dut->frame_number;
     got.bits = dut->frame_count;
     got.first = dut->frame_first;
@@ -689,10 +721,12 @@ class Bench {
       refusal.reasons.insert(reason);
     if (locked(table.bank))
       refusal.reasons.insert(1);
-    if (refusal.reasons.empty())
+    if (refusal.reasons.empty()) {
       mirror.banks[table.bank].write(table.table, table.index, table.data);
-    else
+      map_quiet_from = std::max(map_quiet_from, cycle + 2);
+    } else {
       expected_refusals.push_back(refusal);
+    }
 
     const Activation* activation = pending_activation();
     if (refusal.reasons.empty())
@@ -824,12 +858,19 @@ class Bench {
 };
 
 // TABLE PROGRAMS
+// Most pairs have a row, profile 1 less often, and data bits above 4 are noise.
+uint32_t random_entry(std::mt19937_64& random, int profile)
+{
+  bool mapped = int(random() % 100) < (profile ? 75 : 90);
+  return uint32_t(random() & ~uint64_t(0x1F)) | (mapped ? row_mapped : 0u) | uint32_t(random() % row_count);
+}
+
 void fill_bank(std::deque<TableOperation>& program, int bank, std::mt19937_64& random, int symbols)
 {
   auto pick = [&](int low, int high) { return low + int(random() % uint64_t(high - low + 1)); };
-  for (int iuc = 0; iuc < iuc_count; iuc++)
+  for (int row = 0; row < row_count; row++)
     for (int m = 0; m < max_minislots; m++)
-      program.push_back({bank, table_loading, iuc * 256 + m, uint32_t(pick(0, 12) | pick(0, 3) << 4)});
+      program.push_back({bank, table_loading, row * 256 + m, uint32_t(pick(0, 12) | pick(0, 3) << 4)});
   for (int m = 0; m < max_minislots; m++)
     program.push_back({bank, table_exclusion, m, pick(0, 9) == 0 ? uint32_t(random() & 0xFFFF) : 0u});
   for (int pattern = 0; pattern < pattern_count; pattern++)
@@ -837,16 +878,18 @@ void fill_bank(std::deque<TableOperation>& program, int bank, std::mt19937_64& r
       int cells = pattern == 0 ? 0 : pick(0, 9) == 0 ? pick(0, 63) : pick(0, std::min(symbols, 4));
       program.push_back({bank, table_pilots, pattern * 16 + s, uint32_t(cells)});
     }
-  for (int iuc = 0; iuc < iuc_count; iuc++) {
+  for (int pair = 0; pair < profile_count * iuc_count; pair++)
+    program.push_back({bank, table_rows, pair, random_entry(random, pair / iuc_count)});
+  for (int row = 0; row < row_count; row++) {
     CodewordParameters parameters;
-    int set = iuc == 0 ? 0 : pick(1, 7);
+    int set = row == 0 ? 0 : pick(1, 7);
     parameters.enable[code_short] = set & 1;
     parameters.enable[code_medium] = set >> 1 & 1;
     parameters.enable[code_long] = set >> 2 & 1;
     parameters.shortening[code_short] = pick(0, 2) == 0 ? 104 : pick(0, 104);
     parameters.shortening[code_medium] = pick(0, 2) == 0 ? 629 : pick(0, 629);
     parameters.shortening[code_long] = pick(0, 2) == 0 ? 1799 : pick(0, 1799);
-    program.push_back({bank, table_codewords, iuc, encode_codeword_parameters(parameters)});
+    program.push_back({bank, table_codewords, row, encode_codeword_parameters(parameters)});
   }
 }
 
@@ -856,7 +899,7 @@ TableOperation random_write(int bank, std::mt19937_64& random, int symbols)
   TableOperation write;
   write.bank = bank;
   int kind = pick(0, 99);
-  if (kind < 55) {
+  if (kind < 50) {
     write.table = table_loading;
     write.index = pick(0, 4095);
     write.data = uint32_t(pick(0, 12) | pick(0, 3) << 4);
@@ -868,7 +911,7 @@ TableOperation random_write(int bank, std::mt19937_64& random, int symbols)
     write.table = table_pilots;
     write.index = pick(0, 255);
     write.data = uint32_t(pick(0, std::min(symbols + 2, 63)));
-  } else if (kind < 90) {
+  } else if (kind < 83) {
     write.table = table_codewords;
     write.index = pick(0, 15);
     CodewordParameters parameters;
@@ -880,12 +923,17 @@ TableOperation random_write(int bank, std::mt19937_64& random, int symbols)
     parameters.shortening[code_medium] = pick(0, 629);
     parameters.shortening[code_long] = pick(0, 1799);
     write.data = encode_codeword_parameters(parameters);
+  } else if (kind < 91) {
+    write.table = table_rows;
+    write.index = pick(0, profile_count * iuc_count - 1);
+    write.data = random_entry(random, write.index / iuc_count);
   } else {
     // Out of range: no such table, index past the table, load above 12, smax above k - 1
-    int bad = pick(0, 4);
-    write.table = bad == 0 ? pick(4, 15) : bad == 1 ? table_exclusion : bad == 2 ? table_codewords
-                : bad == 3 ? table_loading : table_codewords;
-    write.index = bad == 1 ? pick(256, 4095) : bad == 2 ? pick(16, 4095) : bad == 3 ? pick(0, 4095) : pick(0, 15);
+    int bad = pick(0, 5);
+    write.table = bad == 0 ? pick(5, 15) : bad == 1 ? table_exclusion : bad == 2 ? table_codewords
+                : bad == 3 ? table_loading : bad == 4 ? table_codewords : table_rows;
+    write.index = bad == 1 ? pick(256, 4095) : bad == 2 ? pick(16, 4095) : bad == 3 ? pick(0, 4095)
+                : bad == 5 ? pick(32, 4095) : pick(0, 15);
     write.data = bad == 3 ? uint32_t(pick(13, 15)) : bad == 4 ? uint32_t(pick(105, 127)) << 4 : 0u;
   }
   return write;
@@ -924,7 +972,7 @@ void random_session(Bench& bench, const Settings& settings)
   bool second_filled = false;
   uint64_t limit = 2000 * uint64_t(settings.grants);
   uint64_t end = bench.cycle + limit;
-  uint16_t tag = uint16_t(settings.seed << 8);
+  uint16_t tag = uint16_t(settings.seed << 8) & 0x7FFF;
 
   while (true) {
     if (bench.cycle >= end)
@@ -943,7 +991,7 @@ void random_session(Bench& bench, const Settings& settings)
         grant.iuc = pick(0, 15);
         grant.start = int(first % minislots);
         grant.frame = first / minislots;
-        grant.tag = tag++;
+        grant.tag = uint16_t((tag++ & 0x7FFF) | int(pick(0, 9) < 4) << 15);
         int shape = pick(0, 99);
         if (shape < settings.long_percent)
           grant.length = pick(1, settings.longest);
@@ -1445,6 +1493,9 @@ int main(int argc, char** argv)
               "%lu without a codeword, %lu across frame 65535\n",
               bench.iucs.size(), bench.longest_grant, bench.spanning, bench.both_banks, bench.without_codeword,
               bench.wrapped);
+  std::printf("coverage: %lu grants on profile 1, %lu changing rows between frames, %lu without a row held back, "
+              "%lu row map checks\n",
+              bench.second_profile, bench.row_changes, bench.rows_refused, bench.map_checks);
   std::printf("coverage: table writes %lu accepted, refused %lu active, %lu pending, %lu in use, %lu out of range; "
               "activations %lu accepted, %lu refused\n",
               bench.writes_accepted, bench.writes_active, bench.writes_pending, bench.writes_in_use,

@@ -25,12 +25,24 @@ for shape in "sdp 72 512 0 2 0" "sdp 72 512 1 2 0" "sdp 9 2048 0 1 0" "sdp 9 204
   fi
 done
 
+# The row map shape must stay in distributed RAM, four 16x4 cells for 64x4.
+log=$out/async_4x64.log
+yosys -q -l "$log" -p "read_slang $root/rtl/wrap/fpga/ram_async.sv --top ram_async -G WIDTH=4 -G DEPTH=64; synth_ecp5 -top ram_async; stat" > /dev/null
+cells=$(grep -E '^ +[0-9]+ +TRELLIS_DPR16X4$' "$log" | tail -1 | awk '{print $1}')
+found=$(grep -E '^ +[0-9]+ +DP16KD$' "$log" | tail -1 | awk '{print $1}')
+if [ "${cells:-0}" -ne 4 ] || [ "${found:-0}" -ne 0 ]; then
+  echo "ram_async 4x64: ${cells:-0} TRELLIS_DPR16X4 and ${found:-0} DP16KD, expected 4 and none"
+  status=1
+else
+  echo "ram_async 4x64: $cells TRELLIS_DPR16X4"
+fi
+
 yosys -q -l "$out/asic.log" -p "read_slang $root/rtl/wrap/asic/*.sv $root/tests/unit/wrap/wrap_lint.sv --top wrap_lint; synth -top wrap_lint -flatten; stat" > /dev/null
-macros=$(grep -cE '^ +1 +sram_(sdp|tdp)_macro$' "$out/asic.log" || true)
-if [ "$macros" -lt 2 ]; then
+macros=$(grep -cE '^ +1 +(sram_sdp|sram_tdp|regfile_async)_macro$' "$out/asic.log" || true)
+if [ "$macros" -lt 3 ]; then
   echo "asic: macros not kept as black boxes"
   status=1
 else
-  echo "asic: sram_sdp_macro and sram_tdp_macro kept as black boxes"
+  echo "asic: sram_sdp_macro, sram_tdp_macro and regfile_async_macro kept as black boxes"
 fi
 exit $status

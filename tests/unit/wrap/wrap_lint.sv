@@ -7,10 +7,15 @@ module wrap_lint (
   input  logic [9:0]  a_addr, b_addr,
   input  logic [17:0] a_wdata, b_wdata,
   output logic [17:0] a_rdata, b_rdata,
-  output logic        gated_clk, divided_clk, phase
+  output logic        gated_clk, divided_clk, phase,
+  input  logic [5:0]  file_waddr, file_raddr,
+  input  logic [4:0]  file_wdata,
+  output logic [4:0]  file_rdata
 );
   ram_sdp #(.WIDTH(72), .DEPTH(512)) sdp (.clk, .we, .waddr, .wdata, .re, .raddr, .rdata);
   ram_tdp #(.WIDTH(18), .DEPTH(1024)) tdp (.clk, .a_we, .a_addr, .a_wdata, .a_rdata, .b_we, .b_addr, .b_wdata, .b_rdata);
+  ram_async #(.WIDTH(5), .DEPTH(64)) file (.clk, .we, .waddr(file_waddr), .wdata(file_wdata), .raddr(file_raddr),
+                                          .rdata(file_rdata));
   clock_gate gate (.clk, .enable, .test_enable(1'b0), .gated_clk);
   clock_divider divider (.clk, .rst_n, .divided_clk, .phase);
 endmodule

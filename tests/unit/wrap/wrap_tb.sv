@@ -46,6 +46,17 @@ module wrap_tb;
   logic [17:0] a_expected, b_expected;
   logic        tdp_collided;
 
+  // ASYNCHRONOUS READ
+  logic       f_we;
+  logic [5:0] f_waddr, f_raddr;
+  logic [4:0] f_wdata, f_rdata;
+
+  ram_async #(.WIDTH(5), .DEPTH(64)) file (
+    .clk, .we(f_we), .waddr(f_waddr), .wdata(f_wdata), .raddr(f_raddr), .rdata(f_rdata)
+  );
+
+  logic [4:0] file_model [64];
+
   // CLOCK GATE
   logic enable;
   logic gated_clk;
@@ -98,8 +109,8 @@ module wrap_tb;
       sdp_model[i] = 'x;
     for (int i = 0; i < 64; i++)
       tdp_model[i] = 'x;
-    {we, re, a_we, b_we, enable} = '0;
-    {waddr, raddr, wdata, a_addr, b_addr, a_wdata, b_wdata} = '0;
+    {we, re, a_we, b_we, enable, f_we} = '0;
+    {waddr, raddr, wdata, a_addr, b_addr, a_wdata, b_wdata, f_waddr, f_raddr, f_wdata} = '0;
 
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
@@ -116,9 +127,14 @@ module wrap_tb;
       a_wdata = 18'($urandom);
       if (i < 64)
         tdp_model[i] = a_wdata;
+      f_we = i < 64;
+      f_waddr = 6'(i);
+      f_wdata = 5'($urandom);
+      if (i < 64)
+        file_model[i] = f_wdata;
     end
     @(negedge clk);
-    {we, a_we} = '0;
+    {we, a_we, f_we} = '0;
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
@@ -136,6 +152,17 @@ module wrap_tb;
       if (a_we && b_we && a_addr == b_addr)
         b_we = 1'b0;
       enable = 1'($urandom_range(0, 1));
+      f_we = 1'($urandom_range(0, 1));
+      f_waddr = 6'($urandom_range(0, 7));
+      f_raddr = 6'($urandom_range(0, 7));
+      f_wdata = 5'($urandom);
+
+      // The read is combinational and returns the old word until the write's edge.
+      #1;
+      if (f_rdata !== file_model[f_raddr]) begin
+        errors++;
+        $display("async: cycle %0d read %h expected %h before the edge", cycle, f_rdata, file_model[f_raddr]);
+      end
 
       if (re) begin
         sdp_expected = sdp_model[raddr];
@@ -157,8 +184,14 @@ module wrap_tb;
         tdp_model[a_addr] = a_wdata;
       if (b_we)
         tdp_model[b_addr] = b_wdata;
+      if (f_we)
+        file_model[f_waddr] = f_wdata;
 
       #1;
+      if (f_rdata !== file_model[f_raddr]) begin
+        errors++;
+        $display("async: cycle %0d read %h expected %h after the edge", cycle, f_rdata, file_model[f_raddr]);
+      end
       if (rdata_old !== sdp_expected) begin
         errors++;
         $display("sdp old: cycle %0d read %h expected %h", cycle, rdata_old, sdp_expected);
