@@ -158,6 +158,10 @@ struct Settings {
   int done_delay = 100;        // cycles after the last codeword, upper end
   int updates = 3;             // table programs and activations after the first two
   bool fill_disabled = false;  // first tables written with the channel disabled
+  bool idle_disabled = false;  // channel disabled whenever no grant waits
+  int crossing_percent = 33;   // grants made across the frame of a pending activation
+  int activation_odds = 300;   // one chance in this many per idle cycle to ask for an activation
+  bool cross_derived = false;  // a grant across the activation frame waits for the new bank's derivation
 };
 
 class Bench {
@@ -189,6 +193,9 @@ class Bench {
   int codeword_ready_percent = 100;
   int refusal_ready_percent = 100;
   bool done_without_settling = false;
+  bool idle_disabled = false;
+  uint64_t disabled_cycles = 0;
+  uint64_t hold_until = 0;             // the next grant waits until then
 
   // control operation under way
   enum Operation { idle, table_operation, activation_operation };
@@ -446,7 +453,7 @@ class Bench {
     // INPUTS
     // Grants whose pair lacks a row in a bank of their frames are refused by
     // the intake, so they never reach the pipeline.
-    if (!presenting && !grants.empty() && operation != activation_operation) {
+    if (!presenting && !grants.empty() && operation != activation_operation && cycle >= hold_until) {
       const Grant& grant = grants.front();
       int64_t end = grant.frame + (grant.start + grant.length - 1) / geometry.minislots;
       if (rows_missing(grant, end, mirror)) {
@@ -461,6 +468,19 @@ class Bench {
     }
     dut->grant_valid = presenting;
     dut->grant_word = presenting ? encode_grant(grants.front()) : 0;
+
+    // A disabled channel must still finish the grants it holds. A long grant
+    // takes about 1,100 cycles before its first record.
+    bool due = !expected_frames.empty() || !expected_parts.empty() || !expected_codewords.empty();
+    if (idle_disabled) {
+      dut->enable = presenting;
+      disabled_cycles += !presenting;
+      if (!presenting && due && cycle - last_progress > 2500)
+        checks.abandon("%s cycle %lu: no record for %lu cycles while the channel is disabled (%zu frames, %zu "
+                       "parts, %zu codewords due)",
+                       name(), cycle, cycle - last_progress, expected_frames.size(), expected_parts.size(),
+                       expected_codewords.size());
+    }
     dut->last_grant_frame = uint16_t(last_frame);
     dut->grant_seen = seen;
     dut->current_frame = uint16_t(now_frame);
@@ -965,6 +985,7 @@ void random_session(Bench& bench, const Settings& settings)
   bench.dut->enable = 1;
   bench.request_activation(settings.start_frame);
   bench.run_until_idle(1000);
+  bench.idle_disabled = settings.idle_disabled;
 
   int64_t next_minislot = settings.start_frame * minislots;
   int made = 0;
@@ -1005,11 +1026,18 @@ void random_session(Bench& bench, const Settings& settings)
         // Across the frame of a pending activation, so that one grant sums frames of both banks
         const Activation* activation = bench.pending_activation();
         int64_t split = activation ? activation->frame * minislots : 0;
-        if (activation && first < split && pick(0, 2) == 0)
+        if (activation && first < split && pick(0, 99) < settings.crossing_percent) {
           grant.length = int(std::min<int64_t>(settings.longest, split - first + pick(1, 2 * minislots)));
+          // Summed while the new bank is still derived, the engine stops at the
+          // activation frame and never reads across it in one window.
+          if (settings.cross_derived)
+            bench.hold_until = bench.cycle + 8000;
+        }
         next_minislot = first + grant.length;
         bench.grants.push_back(grant);
         made++;
+        if (settings.idle_disabled && pick(0, 9) == 0)
+          bench.hold_until = bench.cycle + 3000;
       }
     }
 
@@ -1035,7 +1063,7 @@ void random_session(Bench& bench, const Settings& settings)
           bench.program.push_back(random_write(pick(0, 19) == 0 ? bench.active() : bench.shadow(), random,
                                                settings.symbols));
         programs++;
-      } else if (programs > 0 && pick(0, 299) == 0) {
+      } else if (programs > 0 && pick(0, settings.activation_odds - 1) == 0) {
         int64_t base = std::max(bench.now_frame, bench.seen ? bench.last_frame : bench.now_frame);
         int64_t frame = base + 1 + pick(0, 3);
         if (bench.seen && pick(0, 5) == 0)
@@ -1061,6 +1089,8 @@ void random_session(Bench& bench, const Settings& settings)
   }
 
   bench.check_drained();
+  bench.idle_disabled = false;
+  bench.dut->enable = 1;
   bench.finish_flights(100000);
 
   // Every lock is gone: the shadow bank takes a write.
@@ -1459,6 +1489,7 @@ int main(int argc, char** argv)
     settings.refusal_ready_percent = 30;
     settings.done_delay = 3000;
     settings.fill_disabled = true;
+    settings.idle_disabled = true;
   }
   add("wide at 25 kHz", true, 18, 256, 65530, 250).updates = 4;
   add("deep frames", false, 36, 200, 30000, 150).long_percent = 8;
@@ -1466,6 +1497,19 @@ int main(int argc, char** argv)
     Settings& settings = add("narrow at 25 kHz", true, 6, 23, 500, 300);
     settings.codeword_ready_percent = 85;
     settings.done_delay = 10;
+  }
+  // Rows change at activations. A window across a frame end reads the next
+  // frame through the spare ports when M mod 4 is 2 and through port A when
+  // it is 0.
+  for (int minislots : {150, 148}) {
+    Settings& settings = add(minislots == 150 ? "rows across activations, spare port"
+                                              : "rows across activations, port A",
+                             false, 6, minislots, 700, 600);
+    settings.updates = 12;
+    settings.crossing_percent = 100;
+    settings.activation_odds = 20;
+    settings.cross_derived = true;
+    settings.long_percent = 0;
   }
   if (wanted("random"))
     for (const Settings& settings : sessions)
@@ -1494,8 +1538,8 @@ int main(int argc, char** argv)
               bench.iucs.size(), bench.longest_grant, bench.spanning, bench.both_banks, bench.without_codeword,
               bench.wrapped);
   std::printf("coverage: %lu grants on profile 1, %lu changing rows between frames, %lu without a row held back, "
-              "%lu row map checks\n",
-              bench.second_profile, bench.row_changes, bench.rows_refused, bench.map_checks);
+              "%lu row map checks, %lu cycles with the channel disabled\n",
+              bench.second_profile, bench.row_changes, bench.rows_refused, bench.map_checks, bench.disabled_cycles);
   std::printf("coverage: table writes %lu accepted, refused %lu active, %lu pending, %lu in use, %lu out of range; "
               "activations %lu accepted, %lu refused\n",
               bench.writes_accepted, bench.writes_active, bench.writes_pending, bench.writes_in_use,
