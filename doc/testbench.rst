@@ -426,8 +426,10 @@ A passing case also prints the least time any packet had to spare at the pins
 and the most segments the far end held ahead of a missing one, against the
 case's reorder depth.
 
-Grant tags are 16 bits, so a long run uses each tag again on the same
-channel, about 65,000 grants later in the rate runs. The model's packet that
+Grant tags are 15 bits, since bit 15 of the tag field is the profile, so a
+long run uses each tag again on the same channel, about 32,000 grants later in
+the rate runs, which keep every grant on profile 0. The scoreboard keys on the
+whole 16-bit field. The model's packet that
 a payload is compared with, and the link packets of a traced part, are
 therefore found by channel, tag, the frame of the codeword's first bit and
 codeword index, and plan records by channel, tag and part frame. A case may

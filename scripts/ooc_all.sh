@@ -7,7 +7,7 @@ seed=${2:-1}
 mkdir -p "$out"
 
 core="rtl/core/packer_pkg.sv rtl/core/link_pkg.sv"
-wrap="rtl/wrap/fpga/ram_sdp.sv rtl/wrap/fpga/ram_tdp.sv rtl/wrap/fpga/clock_gate.sv rtl/wrap/fpga/clock_divider.sv"
+wrap="rtl/wrap/fpga/ram_sdp.sv rtl/wrap/fpga/ram_tdp.sv rtl/wrap/fpga/ram_async.sv rtl/wrap/fpga/clock_gate.sv rtl/wrap/fpga/clock_divider.sv"
 
 # UNIT, MHZ, FILES
 units=(

@@ -17,13 +17,13 @@ Geometry plain_geometry()
   return geometry;
 }
 
-void fill_loading(Bank& bank, int iuc, int load)
+void fill_loading(Bank& bank, int row, int load)
 {
   for (int m = 0; m < max_minislots; m++)
-    bank.write(table_loading, iuc * max_minislots + m, uint32_t(load));
+    bank.write(table_loading, row * max_minislots + m, uint32_t(load));
 }
 
-void set_codes(Bank& bank, int iuc, bool use_short, bool use_medium, bool use_long, int short_smax, int medium_smax,
+void set_codes(Bank& bank, int row, bool use_short, bool use_medium, bool use_long, int short_smax, int medium_smax,
                int long_smax)
 {
   CodewordParameters parameters;
@@ -33,7 +33,7 @@ void set_codes(Bank& bank, int iuc, bool use_short, bool use_medium, bool use_lo
   parameters.shortening[code_short] = short_smax;
   parameters.shortening[code_medium] = medium_smax;
   parameters.shortening[code_long] = long_smax;
-  bank.write(table_codewords, iuc, encode_codeword_parameters(parameters));
+  bank.write(table_codewords, row, encode_codeword_parameters(parameters));
 }
 
 Grant make_grant(int iuc, int start, int length, int64_t frame)
@@ -354,4 +354,95 @@ TEST(zero_bit_frame_owns_no_bits)
   CHECK_EQUAL(plan.codewords.size(), 1u);
   CHECK_EQUAL(plan.codewords[0].frame, 51);
   CHECK_EQUAL(plan.parts[0].frame, 51);
+}
+
+// ROW MAP
+TEST(row_map_reset_value)
+{
+  Bank bank;
+  for (int iuc = 0; iuc < iuc_count; iuc++) {
+    CHECK_EQUAL(bank.row(iuc, 0), iuc);
+    CHECK_EQUAL(bank.row(iuc, 1), -1);
+  }
+
+  // Bits above 4 are ignored, and bit 4 clear leaves the pair without a row.
+  bank.write(table_rows, 16 + 9, 0xFFFFFFFE);
+  CHECK_EQUAL(bank.row(9, 1), 14);
+  bank.write(table_rows, 9, 0x0000000F);
+  CHECK_EQUAL(bank.row(9, 0), -1);
+}
+
+// Bank 0 maps IUC 9 with profile 1 to row 14 (load 4, 192 bits a minislot,
+// short codes only) and bank 1 to row 3 (load 10, 480 bits, long only). Row 9,
+// which profile 0 uses, has load 2 in both banks. Bank 1 is active from frame
+// 301. Start 10, length 12: frame 300 carries 6 * 192 = 1,152 bits on row 14
+// and frame 301 6 * 480 = 2,880 on row 3, so N = 4,032. The codes come from
+// row 14 of bank 0: three full shorts (3,360) and 672 bits left. Codewords at
+// 0 and 1,120 lie in frame 300 and the one at 2,240 in frame 301.
+TEST(row_per_frame_and_parameters_of_the_first)
+{
+  ChannelTables tables;
+  for (Bank& bank : tables.banks) {
+    fill_loading(bank, 9, 2);
+    set_codes(bank, 9, false, false, true, 0, 0, 0);
+  }
+  tables.banks[0].write(table_rows, 16 + 9, row_mapped | 14);
+  fill_loading(tables.banks[0], 14, 4);
+  set_codes(tables.banks[0], 14, true, false, false, 0, 0, 0);
+  tables.banks[1].write(table_rows, 16 + 9, row_mapped | 3);
+  fill_loading(tables.banks[1], 3, 10);
+  set_codes(tables.banks[1], 3, false, false, true, 0, 0, 0);
+  tables.activations.push_back({301, 1});
+
+  Grant grant;
+  grant.iuc = 9;
+  grant.start = 10;
+  grant.length = 12;
+  grant.frame = 300;
+  grant.tag = 0x8001;
+  CHECK_EQUAL(grant.profile(), 1);
+  CHECK(!rows_missing(grant, 301, tables));
+
+  Plan plan = plan_grant(grant, plain_geometry(), tables);
+  CHECK_EQUAL(plan.bank, 0);
+  CHECK_EQUAL(plan.row, 14);
+  CHECK_EQUAL(plan.frames.size(), 2u);
+  if (plan.frames.size() == 2) {
+    CHECK_EQUAL(plan.frames[0].row, 14);
+    CHECK_EQUAL(plan.frames[0].bits, 1152u);
+    CHECK_EQUAL(plan.frames[1].row, 3);
+    CHECK_EQUAL(plan.frames[1].bits, 2880u);
+  }
+  CHECK_EQUAL(plan.codewords.size(), 3u);
+  CHECK_EQUAL(plan.leftover, 672u);
+  CHECK_EQUAL(plan.capacity, 315u);
+  CHECK_EQUAL(plan.parts.size(), 2u);
+  if (plan.parts.size() == 2) {
+    CHECK_EQUAL(plan.parts[0].capacity, 210);
+    CHECK_EQUAL(plan.parts[1].frame, 301);
+  }
+
+  // The same grant on profile 0 reads row 9 in both frames.
+  grant.tag = 0x0001;
+  Plan other = plan_grant(grant, plain_geometry(), tables);
+  CHECK_EQUAL(other.row, 9);
+  CHECK_EQUAL(other.bits, 12u * 48 * 2);
+}
+
+TEST(rows_missing_in_either_bank)
+{
+  ChannelTables tables;
+  tables.banks[0].write(table_rows, 16 + 9, row_mapped | 2);
+  tables.activations.push_back({1000, 1});
+  Grant grant;
+  grant.iuc = 9;
+  grant.frame = 998;
+  grant.tag = 0x8000;
+  CHECK(rows_missing(grant, 1001, tables));
+  CHECK(!rows_missing(grant, 999, tables));
+  grant.frame = 1000;
+  CHECK(rows_missing(grant, 1000, tables));
+  grant.tag = 0;
+  grant.frame = 998;
+  CHECK(!rows_missing(grant, 1001, tables));
 }

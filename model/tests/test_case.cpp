@@ -539,3 +539,84 @@ TEST(reorder_bound_counts_parts_within_the_windows)
   Reassembler far_end;
   CHECK_EQUAL(far_end.reorder_limit, Reassembler::max_reorder);
 }
+
+// SECOND PROFILE
+TEST(parse_row_map_and_profile)
+{
+  Case spec = parse_case_text(
+      "rowmap 2 1 5-6 1 12\n"
+      "rowmap 2 0 9 0 none\n"
+      "grant 2 flow 1 iuc 5 start 0 length 1 frame 7 tag 0x7FFF profile 1\n"
+      "grant 2 flow 1 iuc 5 start 1 length 1 frame 7 tag 3\n");
+  CHECK_EQUAL(spec.items.size(), 5u);
+  if (spec.items.size() != 5)
+    return;
+  CHECK_EQUAL(spec.items[0].table.table, int(table_rows));
+  CHECK_EQUAL(spec.items[0].table.index, 21);
+  CHECK_EQUAL(spec.items[0].table.data, 0x1Cu);
+  CHECK_EQUAL(spec.items[1].table.index, 22);
+  CHECK_EQUAL(spec.items[2].table.bank, 0);
+  CHECK_EQUAL(spec.items[2].table.index, 9);
+  CHECK_EQUAL(spec.items[2].table.data, 0u);
+  CHECK_EQUAL(spec.items[3].grant.tag, 0xFFFF);
+  CHECK_EQUAL(spec.items[4].grant.tag, 0x0003);
+
+  bool refused = false;
+  try {
+    parse_case_text("grant 0 flow 1 iuc 5 start 0 length 1 frame 7 tag 0x8000\n");
+  } catch (const ParseError&) {
+    refused = true;
+  }
+  CHECK(refused);
+
+  // The row map goes out as table 4 in the select byte.
+  std::vector<HostCommand> commands = host_commands(spec);
+  CHECK(!commands.empty() && commands[0].bytes.size() == 8 && commands[0].bytes[1] == 0xA4);
+}
+
+// DR2-5. Frame 996 starts at 200 us and frame 996 + k at 200 + 135k us. Bank 1
+// maps IUC 9 with profile 1 to row 2 and turns active at frame 996. Bank 0
+// keeps the reset map, which gives the pair no row, and turns active again at
+// frame 1,000. The grant on frames 998 to 1,001 is refused with reason 7 and
+// the one on frames 998 and 999 is accepted with 2 * 16 * 480 bits. Row map
+// writes to the active bank and to the bank of the pending activation are
+// refused with reason 1, and index 32 with reason 2.
+TEST(dr2_5_row_missing)
+{
+  Case spec = parse_case_text(
+      "channel 0 q 8 symbols 6 minislots 16 cp 256 start 200 frame 996 lead 10 window 140\n"
+      "loading 0 1 2 0-15 10 0\n"
+      "codes 0 1 2 s 0 0 0\n"
+      "rowmap 0 1 9 1 2\n"
+      "activate 0 996\n"
+      "loading 0 0 2 0-15 10 0 at 205\n"
+      "codes 0 0 2 s 0 0 0\n"
+      "activate 0 1000 at 210\n"
+      "grant 0 flow 1 iuc 9 start 0 length 64 frame 998 tag 1 profile 1 at 215\n"
+      "grant 0 flow 1 iuc 9 start 0 length 32 frame 998 tag 2 profile 1\n"
+      "rowmap 0 1 9 1 3 at 230\n"
+      "rowmap 0 0 9 1 3\n"
+      "table 0 0 4 32 0x12\n");
+  CaseResult result = run_case(spec);
+
+  CHECK_EQUAL(result.grants.size(), 2u);
+  if (result.grants.size() != 2)
+    return;
+  CHECK_EQUAL(result.grants[0].refused, 7);
+  CHECK_EQUAL(result.grants[1].refused, 0);
+  CHECK_EQUAL(result.grants[1].grant.tag, 0x8002);
+  CHECK_EQUAL(result.grants[1].plan.row, 2);
+  CHECK_EQUAL(result.grants[1].plan.bits, 2u * 16 * 480);
+
+  // The far end sees the profile in every packet of the grant.
+  CHECK(!result.packets.empty());
+  for (const LinkPacket& packet : result.packets)
+    CHECK_EQUAL(packet.tag, 0x8002);
+
+  CHECK_EQUAL(result.table_refusals.size(), 3u);
+  if (result.table_refusals.size() == 3) {
+    CHECK(result.table_refusals[0].find("select 0x24 index 25 refused, reason 1") != std::string::npos);
+    CHECK(result.table_refusals[1].find("select 0x04 index 25 refused, reason 1") != std::string::npos);
+    CHECK(result.table_refusals[2].find("index 32 refused, reason 2") != std::string::npos);
+  }
+}
