@@ -275,8 +275,9 @@ record ``runs/rate-<name>.md``. The status of every test is in the README.
 Release 2
 ---------
 
-The second profile per IUC was read in the same way before its RTL was
-written. The row below is the fault that concerns it.
+The release 2 changes were read in the same way before their RTL was
+written. The row below is the fault that concerns the second profile per
+IUC.
 
 .. list-table::
    :header-rows: 1
