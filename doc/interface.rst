@@ -107,7 +107,9 @@ pair must have a row in each. Check 4 compares with
 the last grant accepted on the channel since the core's reset, also when the
 channel has been disabled and enabled again in between. The checks of a grant
 end 9 core cycles after the core takes it from the command FIFO, and only then
-do the channel's counters (0x009 and 0x00A) and the ACTIVATE check see it.
+do the channel's counters (0x009 and 0x00A) and the ACTIVATE check see it. A
+grant whose checks would end in the first 32 core cycles after a core reset
+waits until then, when the row map holds its reset value.
 
 A grant whose minislots lie in a bank that ``table_update`` is still deriving
 waits in the capacity engine until the derivation ends.

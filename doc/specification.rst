@@ -854,7 +854,11 @@ profile 1) keeps a host that ignores the profile on release 1.0's behaviour.
   that check 7 sees both banks at once. Both are in distributed RAM through
   the ``ram_async`` wrapper, which the ASIC build maps to a register-file
   macro. The clearing sweep after a core reset writes the reset map into
-  both.
+  both, the mapped bits of both banks together in its first 32 cycles, and a
+  grant's decision waits for them. A grant that meets the wait is refused
+  with reason 1 in any case, since a channel leaves a core reset disabled and
+  needs three register writes before it is enabled, but the wait keeps check
+  7 off whatever the RAM held before the reset.
 * ``grant_intake`` makes check 7 in its decide cycle, from the banks of the
   first and last frames (with the same bank choice as the engine) and the
   two mapped bits of the grant's pair. The pair's entries are read from the

@@ -26,6 +26,7 @@ module channel_pipeline import packer_pkg::*; #(
   output logic        split_bank,
   input  logic [4:0]  pair,
   output logic [1:0]  pair_mapped,
+  output logic        map_ready,
 
   input  logic        activate_valid,
   input  logic [15:0] activate_frame,
@@ -129,6 +130,7 @@ module channel_pipeline import packer_pkg::*; #(
     .row_entry,
     .pair,
     .pair_mapped,
+    .map_ready,
     .clearing,
     .lane_address,
     .lane_data,

@@ -40,6 +40,7 @@ module channel_tables import packer_pkg::*; #(
   output logic [3:0]       row_entry,
   input  logic [4:0]       pair,            // profile, IUC of the grant in its checks
   output logic [1:0]       pair_mapped,     // by bank
+  output logic             map_ready,       // mapped bits hold their reset value or later writes
 
   // ENGINE LANES
   output logic             clearing,        // tables being cleared after reset
@@ -318,7 +319,8 @@ module channel_tables import packer_pkg::*; #(
   // The engine reads rows by bank, and the grant checks read the mapped bit of
   // both banks at once, so the map is kept as two copies written together.
   // The clearing sweep writes the reset map, IUC u with profile 0 on row u and
-  // profile 1 without a row.
+  // profile 1 without a row. It writes the mapped bits of both banks at once,
+  // so grant checks need to wait only its first 32 cycles.
   logic       map_write;
   logic [5:0] map_address;
   logic [4:0] map_entry;
@@ -339,12 +341,14 @@ module channel_tables import packer_pkg::*; #(
   for (genvar b = 0; b < 2; b++) begin : mapped
     ram_async #(.WIDTH(1), .DEPTH(ROW_MAP)) bits (
       .clk,
-      .we    (map_write && map_address[5] == 1'(b)),
+      .we    (map_write && (clearing || map_address[5] == 1'(b))),
       .waddr (map_address[4:0]),
       .wdata (map_entry[4]),
       .raddr (pair),
       .rdata (pair_mapped[b])
     );
   end
+
+  assign map_ready = !clearing || clear_address >= 11'(ROW_MAP);
 
 endmodule

@@ -29,6 +29,7 @@ module grant_intake import packer_pkg::*; #(
   input  logic        active_bank,
   output logic [4:0]  pair,
   input  logic [1:0]  pair_mapped,
+  input  logic        map_ready,
 
   input  logic        part_valid,
   input  part_t       part,
@@ -133,7 +134,7 @@ module grant_intake import packer_pkg::*; #(
   logic grant_push;
 
   assign command_ready = state == CHECK_IDLE;
-  assign grant_push    = state == CHECK_DECIDE && reason == 8'd0;
+  assign grant_push    = state == CHECK_DECIDE && map_ready && reason == 8'd0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -171,16 +172,19 @@ module grant_intake import packer_pkg::*; #(
             state <= CHECK_DECIDE;
         end
 
+        // Just after a core reset the row map may still be on its way to its
+        // reset value, so the decision waits for it.
         CHECK_DECIDE:
-          if (reason == 8'd0) begin
+          if (map_ready && reason == 8'd0) begin
             last_grant_frame    <= end_frame;
             last_grant_minislot <= remainder[7:0];
             grant_seen          <= 1'b1;
             accepted_count      <= accepted_count + 32'd1;
             state               <= CHECK_IDLE;
-          end else begin
+          end else if (map_ready) begin
             refusal_valid <= 1'b1;
-            refusal       <= '{is_table: 1'b0, select: 8'(CHANNEL), id: {candidate.profile, candidate.tag}, reason: reason};
+            refusal       <= '{is_table: 1'b0, select: 8'(CHANNEL), id: {candidate.profile, candidate.tag},
+                               reason: reason};
             refused_count <= refused_count + 32'd1;
             state         <= CHECK_REFUSE;
           end

@@ -68,6 +68,7 @@ module packer_core
   logic        split_bank [CHANNELS];
   logic [4:0]  pair [CHANNELS];
   logic [1:0]  pair_mapped [CHANNELS];
+  logic        map_ready [CHANNELS];
 
   logic [15:0] current_frame [CHANNELS];
   logic        release_tick [CHANNELS];
@@ -257,7 +258,7 @@ module packer_core
       .grant_valid (grant_valid[c]), .grant (grant[c]), .grant_ready (grant_ready[c]),
       .last_grant_frame (last_grant_frame[c]), .grant_seen (grant_seen[c]),
       .split (split[c]), .split_frame (split_frame[c]), .split_bank (split_bank[c]),
-      .active_bank (active_bank[c]), .pair (pair[c]), .pair_mapped (pair_mapped[c]),
+      .active_bank (active_bank[c]), .pair (pair[c]), .pair_mapped (pair_mapped[c]), .map_ready (map_ready[c]),
       .part_valid (part_valid[c]), .part (part[c]), .part_ready (part_ready[c]),
       .release_tick (release_tick[c]), .release_frame (release_frame[c]),
       .due_valid (due_valid[c]), .due_part (due_part[c]), .due_ready (due_ready[c]),
@@ -272,7 +273,7 @@ module packer_core
       .table_refusal_valid (source_valid[2*c+1]), .table_refusal (source[2*c+1]),
       .table_refusal_ready (source_ready[2*c+1]),
       .split (split[c]), .split_frame (split_frame[c]), .split_bank (split_bank[c]),
-      .pair (pair[c]), .pair_mapped (pair_mapped[c]),
+      .pair (pair[c]), .pair_mapped (pair_mapped[c]), .map_ready (map_ready[c]),
       .activate_valid (activate_valid[c]), .activate_frame (activate_frame[c]),
       .activate_done (activate_done[c]), .activate_refused (activate_refused[c]),
       .last_grant_frame (last_grant_frame[c]), .grant_seen (grant_seen[c]),

@@ -31,6 +31,7 @@ module channel_pipeline_bench import packer_pkg::*; #(
   output logic        split_bank,
   input  logic [4:0]  pair,
   output logic [1:0]  pair_mapped,
+  output logic        map_ready,
 
   input  logic        activate_valid,
   input  logic [15:0] activate_frame,
@@ -108,6 +109,7 @@ module channel_pipeline_bench import packer_pkg::*; #(
     .split_bank,
     .pair,
     .pair_mapped,
+    .map_ready,
     .activate_valid,
     .activate_frame,
     .activate_done,

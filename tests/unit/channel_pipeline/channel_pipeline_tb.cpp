@@ -229,6 +229,7 @@ class Bench {
   uint64_t rows_refused = 0;
   uint64_t map_checks = 0;
   uint64_t map_quiet_from = 0;
+  uint64_t reset_cycle = 0;
   int longest_grant = 0;
   uint64_t spanning = 0;
   uint64_t both_banks = 0;
@@ -285,7 +286,8 @@ class Bench {
     dut->eval();
     dut->rst_n = 1;
     dut->eval();
-    map_quiet_from = cycle + 2048 + 2;
+    map_quiet_from = cycle;
+    reset_cycle = cycle;
     quiet_until = cycle + settle_cycles;
     last_progress = cycle;
   }
@@ -537,8 +539,11 @@ class Bench {
         checks.check(!deriving, "%s cycle %lu: derivation running without an activation", name(), cycle);
     }
 
-    // Both banks' mapped bits of a random pair, once the last accepted write has landed
-    if (cycle >= map_quiet_from) {
+    // Both banks' mapped bits of a random pair, from the end of their sweep
+    // after reset and once the last accepted write has landed
+    checks.check(dut->map_ready || cycle < reset_cycle + 33, "%s cycle %lu: row map not ready %lu cycles after reset",
+                 name(), cycle, cycle - reset_cycle);
+    if (dut->map_ready && cycle >= map_quiet_from) {
       int expected = 0;
       for (int bank = 0; bank < 2; bank++)
         expected |= (mirror.banks[bank].rows[pair] & row_mapped ? 1 : 0) << bank;
