@@ -540,7 +540,7 @@ The whole design of commit 1cad492 packs into 60,441 of the device's 83,640
 LUTs, 36,379 flip-flops, 697 distributed RAM cells and 181 EBRs, against
 67,032 LUTs, 50,829 flip-flops and 392 cells on commit 22ae756.
 
-The second profile (commit ac9b790) adds the row maps to ``channel_tables``,
+The second profile (commit 9f890d9) adds the row maps to ``channel_tables``,
 the row registers to the engine and the planner, and check 7 to
 ``grant_intake``. Commit 64ba937 gives the figures of 1cad492 above for the
 channel units, and the same synthesis of each unit alone gives, per channel:
@@ -549,20 +549,20 @@ channel units, and the same synthesis of each unit alone gives, per channel:
 Unit                                 LUT4s           Flip-flops      RAM cells  EBRs
 ==================================== =============== =============== ========== ====
 ``capacity_engine``                  934 to 959      404 to 408      18         0
-``channel_tables``                   427 to 459      232             16 to 24   9
+``channel_tables``                   427 to 468      232             16 to 24   9
 ``table_update``                     1,072           255             36         0
-engine and its tables, the three     2,433 to 2,490  891 to 895      70 to 78   9
+engine and its tables, the three     2,433 to 2,499  891 to 895      70 to 78   9
 ``codeword_planner``                 1,657 to 1,656  1,213 to 1,217  0          4
-``channel_pipeline``                 4,066 to 4,122  2,105 to 2,113  70 to 78   13
-``grant_intake``                     403 to 439      396             32         2
+``channel_pipeline``                 4,066 to 4,126  2,105 to 2,113  70 to 78   13
+``grant_intake``                     403 to 440      396             32         2
 ==================================== =============== =============== ========== ====
 
-The engine and its tables grow by 2.3% in LUTs, 0.4% in flip-flops and by no
+The engine and its tables grow by 2.7% in LUTs, 0.4% in flip-flops and by no
 EBR, inside the tenth that the requirements allow. The map's eight RAM cells
 (four for the engine's rows and two for each bank's mapped bits) are 11% more
 RAM cells. Counted at four LUTs each, as they pack, the engine and its tables
-grow by 89 of 2,713 LUTs, 3.3%.
-The whole design of commit ac9b790 packs into 60,852 LUTs, 36,490
+grow by 98 of 2,713 LUTs, 3.6%.
+The whole design of commit 9f890d9 packs into 60,905 LUTs, 36,490
 flip-flops, 733 distributed RAM cells and 181 EBRs, against 60,205, 36,458,
 701 and 181 on commit 64ba937.
 
