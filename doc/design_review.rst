@@ -368,3 +368,20 @@ cases and rate runs named here are in the short set and ``make rate``.
      - One command FIFO carries chunk writes and reads, and the eth side
        serves them in the order in which the ring issued them.
      - ``trace_ring_order_stop``, ``trace_ring_order_overwrite``
+   * - DR2-5
+     - The new bank gives IUC 9 with profile 1 no row, and its activation is
+       at frame 1,000. A grant of that pair on frames 998 to 1,001, sent after
+       the ACTIVATE, finds a row in the old bank and is accepted, but frames
+       1,000 and 1,001 have no bit loading for it, so its bytes cannot equal
+       the profile's capacity.
+     - medium
+     - Grant check 7 refuses a grant unless its pair has a row in every bank
+       that its frames use.
+     - ``dr2_5_row_missing`` (that grant refused with reason 7, one of the
+       same pair ending at frame 999 accepted), ``profile_activation_span``,
+       ``profile_bank_refusals``, model unit tests
+
+The second profile's other cases are ``profile_two_grants`` (one IUC with
+both profiles on different rows), ``profile_all_channels``,
+``profile_seen`` (the profile bit in link packets, GRANT_REFUSED and the trace
+records) and the rate run ``profile-mix``.

@@ -562,6 +562,8 @@ distributed RAM, with an asynchronous read as before:
 * The 32 codeword parameter words of ``channel_tables``. The sweep that clears
   the table RAMs after a reset also writes them with zeros, and no grant or
   table write is taken before it ends.
+* The row maps of ``channel_tables``, through ``ram_async``. The same sweep
+  writes their reset value.
 * The four frame record slots of ``capacity_engine``.
 * The held blocks, the last blocks and a copy of the record flows in
   ``flow_queue_reserve``, the copy for the lookups by reservation id. A walk
@@ -593,6 +595,32 @@ of which ``flow_queue_data``         850 to 642      362 to 356      0          
 The whole design of commit 1cad492 packs into 60,441 of the device's 83,640
 LUTs, 36,379 flip-flops, 697 distributed RAM cells and 181 EBRs, against
 67,032 LUTs, 50,829 flip-flops and 392 cells on commit 22ae756.
+
+The second profile (commit 9f890d9) adds the row maps to ``channel_tables``,
+the row registers to the engine and the planner, and check 7 to
+``grant_intake``. Commit 64ba937 gives the figures of 1cad492 above for the
+channel units, and the same synthesis of each unit alone gives, per channel:
+
+==================================== =============== =============== ========== ====
+Unit                                 LUT4s           Flip-flops      RAM cells  EBRs
+==================================== =============== =============== ========== ====
+``capacity_engine``                  934 to 959      404 to 408      18         0
+``channel_tables``                   427 to 468      232             16 to 24   9
+``table_update``                     1,072           255             36         0
+engine and its tables, the three     2,433 to 2,499  891 to 895      70 to 78   9
+``codeword_planner``                 1,657 to 1,656  1,213 to 1,217  0          4
+``channel_pipeline``                 4,066 to 4,126  2,105 to 2,113  70 to 78   13
+``grant_intake``                     403 to 440      396             32         2
+==================================== =============== =============== ========== ====
+
+The engine and its tables grow by 2.7% in LUTs, 0.4% in flip-flops and by no
+EBR, inside the tenth that the requirements allow. The map's eight RAM cells
+(four for the engine's rows and two for each bank's mapped bits) are 11% more
+RAM cells. Counted at four LUTs each, as they pack, the engine and its tables
+grow by 98 of 2,713 LUTs, 3.6%.
+The whole design of commit 9f890d9 packs into 60,905 LUTs, 36,490
+flip-flops, 733 distributed RAM cells and 181 EBRs, against 60,205, 36,458,
+701 and 181 on commit 64ba937.
 
 SDRAM
 -----
@@ -820,8 +848,8 @@ Codes and shortening
 We use the three upstream codes of the DOCSIS 3.1 Physical Layer
 Specification, section on forward error correction for the upstream: long
 (16200, 14400), medium (5940, 5040) and short (1120, 840). Their lengths are
-fixed. Per IUC, the codeword parameter table enables codes and sets the
-largest shortening ``smax`` of each in bytes. The selection and shortening
+fixed. Per table row, the codeword parameter table enables codes and sets
+the largest shortening ``smax`` of each in bytes. The selection and shortening
 rule, in whole bytes, is the one given in the interface note under "Codeword
 plan". It fills the grant with full codewords, largest enabled code first,
 and then places at most one shortened codeword of the first code that still
@@ -830,8 +858,9 @@ fits with at least ``k - smax`` bytes.
 Reference tables
 ~~~~~~~~~~~~~~~~
 
-Tests and the default host set-up use the following tables. Other values are
-legal within the ranges of the interface note.
+Tests and the default host set-up use the following tables, in the rows that
+the reset row map gives the IUCs with profile 0 (row ``u`` for IUC ``u``).
+Other values are legal within the ranges of the interface note.
 
 ========== ======================== ==========================================
 IUC        Bit loading (bits/cell)  Codes, smax long / medium / short (bytes)
@@ -857,20 +886,57 @@ Counting a minislot's bits
 
 A minislot is Q subcarriers by K symbols. Excluded subcarriers carry nothing
 in any symbol. A pilot cell carries nothing. Every other cell carries the
-IUC's bit loading. So a 50 kHz minislot of pattern 1 at K = 9 and 1024-QAM has
+row's bit loading. So a 50 kHz minislot of pattern 1 at K = 9 and 1024-QAM has
 ``8 x 9 - 4 = 68`` data cells and 680 coded bits. The interface note gives the
-formula, and ``table_update`` evaluates it for every IUC and minislot of a bank
+formula, and ``table_update`` evaluates it for every row and minislot of a bank
 when the bank is activated.
 
 Second profile
 ~~~~~~~~~~~~~~
 
-A later release adds a second profile per IUC. The data IUCs are seven (5, 6
-and 9 to 13) and each bank's tables have sixteen rows, so the second profiles
-take seven of the nine spare rows through a row map from IUC and profile to
-row. The tables do not grow. The engine gains the row map and the profile
-bit, far less than a tenth of it. The table select byte already has the
-profile bit, which this release refuses.
+Every grant names its profile in bit 15 of its tag field, and each bank of
+each channel has a row map (table 4) from IUC and profile to one of the
+bank's sixteen table rows. The data IUCs are seven (5, 6 and 9 to 13), so two
+profiles of each take 14 rows, and the bit loading, derived and codeword
+parameter tables keep their size. They are indexed by row where they were
+indexed by IUC. The map is banked with the other tables and obeys the same
+locks, and its reset value (row ``u`` for IUC ``u`` with profile 0, no row for
+profile 1) keeps a host that ignores the profile on release 1.0's behaviour.
+
+* ``channel_tables`` holds the map's 32 entries of 5 bits per bank in two
+  parts, written together. The engine's part holds the 4-bit rows of both
+  banks, 64 words addressed by bank, profile and IUC. The checks' part holds
+  the mapped bit as two 32-word RAMs, one per bank, read at one address, so
+  that check 7 sees both banks at once. Both are in distributed RAM through
+  the ``ram_async`` wrapper, which the ASIC build maps to a register-file
+  macro. The clearing sweep after a core reset writes the reset map into
+  both, the mapped bits of both banks together in its first 32 cycles, and a
+  grant's decision waits for them. A grant that meets the wait is refused
+  with reason 1 in any case, since a channel leaves a core reset disabled and
+  needs three register writes before it is enabled, but the wait keeps check
+  7 off whatever the RAM held before the reset.
+* ``grant_intake`` makes check 7 in its decide cycle, from the banks of the
+  first and last frames (with the same bank choice as the engine) and the
+  two mapped bits of the grant's pair. The pair's entries are read from the
+  candidate register, so the check adds no cycle.
+* ``capacity_engine`` reads the map once for every frame that it sums: at
+  the grant's acceptance for the bank of the first frame, and while it walks a
+  frame for the bank of the next one. The row goes into the lane addresses
+  (bank, row, minislot row) and into the frame record. A window that runs on
+  into the next frame reads that frame's minislots with the next frame's row.
+* ``codeword_planner`` addresses the codeword parameters with the bank and
+  row of the grant's first frame record.
+* ``table_update`` derives all sixteen rows of a bank at activation, whether
+  a pair maps to them or not, as before.
+
+The cost per channel is in the table under "Channel and queue resources".
+
+A grant whose pair has no row in a bank that its frames use is refused with
+reason 7, so the engine never meets an unmapped entry. A grant accepted after
+an ACTIVATE of frame F can span F, and then both banks must map its pair.
+Without that check a grant on frames 998 to 1,001 with activation at frame
+1,000 would be summed on the new bank's rows for frames 1,000 and 1,001
+whether or not its pair had one there.
 
 Capacity
 --------

@@ -426,8 +426,10 @@ A passing case also prints the least time any packet had to spare at the pins
 and the most segments the far end held ahead of a missing one, against the
 case's reorder depth.
 
-Grant tags are 16 bits, so a long run uses each tag again on the same
-channel, about 65,000 grants later in the rate runs. The model's packet that
+Grant tags are 15 bits, since bit 15 of the tag field is the profile, so a
+long run uses each tag again on the same channel, about 32,000 grants later in
+the rate runs, which keep every grant on profile 0. The scoreboard keys on the
+whole 16-bit field. The model's packet that
 a payload is compared with, and the link packets of a traced part, are
 therefore found by channel, tag, the frame of the codeword's first bit and
 codeword index, and plan records by channel, tag and part frame. A case may
@@ -557,7 +559,7 @@ Case                               Covers
                                    2.1 Gb/s (DR-10, short form)
 ``spanning_grant_rate``            each frame's part of a long grant reserves what
                                    has arrived by its own release
-``tag_reuse``                      four tags from 0xFFFE through 0x0001 for three
+``tag_reuse``                      four tags from 0x7FFE through 0x0001 for three
                                    grants a frame on two channels, each tag used
                                    again in the next frame, exact mode
 ``pad_tail``                       0 to 5 bytes left after the last frame, empty
@@ -632,7 +634,7 @@ Case                               Covers
 ``trace_loss_records``             8-chunk ring in stop mode read slowly, parts of
                                    one to four minislots on four channels, loss
                                    records at every position in a chunk (DR-5)
-``trace_tag_wrap``                 tags from 0xFFC0 through 0xFFFF to 0x003F and
+``trace_tag_wrap``                 tags from 0x7FC0 through 0x7FFF to 0x003F and
                                    again on four channels at full grant load, each
                                    part matched to its own grant's link packets
                                    (DR-10 after the tag wrap)
@@ -851,7 +853,9 @@ changed on purpose (bit 15 flipped), ``trace_tag_wrap`` fails with "part of
 tag 0xFFC0 frame 100 has a codeword that never came over the link". Without
 that check, a part whose packets are not found is passed over. ``tag_reuse`` with its third tag
 of every frame set to the first fails at its start with "ch0 tag 0xFFFE is
-used by two grants in frame 100".
+used by two grants in frame 100". These messages come from the cases as
+they were before the profile bit took bit 15 of the tag field, when their
+tags started at 0xFFFE and 0xFFC0.
 
 On commit c092e1f, with the checks for core resets, loss record times, laps
 and read pointers past the write pointer, the short set passes 61 of 63 with

@@ -32,7 +32,7 @@ Checks checks;
 struct FrameRecord {
   uint16_t tag = 0;
   int flow = 0;
-  int iuc = 0;
+  int row = 0;
   uint16_t frame = 0;
   uint32_t bits = 0;
   bool first = false;
@@ -40,13 +40,13 @@ struct FrameRecord {
 
   bool operator==(const FrameRecord& other) const
   {
-    return tag == other.tag && flow == other.flow && iuc == other.iuc && frame == other.frame &&
+    return tag == other.tag && flow == other.flow && row == other.row && frame == other.frame &&
            bits == other.bits && first == other.first && last == other.last;
   }
   std::string text() const
   {
     char buffer[128];
-    std::snprintf(buffer, sizeof buffer, "tag %04x flow %d iuc %d frame %u bits %u first %d last %d", tag, flow, iuc,
+    std::snprintf(buffer, sizeof buffer, "tag %04x flow %d row %d frame %u bits %u first %d last %d", tag, flow, row,
                   frame, bits, first, last);
     return buffer;
   }
@@ -158,6 +158,10 @@ struct Settings {
   int done_delay = 100;        // cycles after the last codeword, upper end
   int updates = 3;             // table programs and activations after the first two
   bool fill_disabled = false;  // first tables written with the channel disabled
+  bool idle_disabled = false;  // channel disabled whenever no grant waits
+  int crossing_percent = 33;   // grants made across the frame of a pending activation
+  int activation_odds = 300;   // one chance in this many per idle cycle to ask for an activation
+  bool cross_derived = false;  // a grant across the activation frame waits for the new bank's derivation
 };
 
 class Bench {
@@ -189,6 +193,9 @@ class Bench {
   int codeword_ready_percent = 100;
   int refusal_ready_percent = 100;
   bool done_without_settling = false;
+  bool idle_disabled = false;
+  uint64_t disabled_cycles = 0;
+  uint64_t hold_until = 0;             // the next grant waits until then
 
   // control operation under way
   enum Operation { idle, table_operation, activation_operation };
@@ -217,6 +224,12 @@ class Bench {
 
   // COVERAGE
   std::set<int> iucs;
+  uint64_t second_profile = 0;
+  uint64_t row_changes = 0;
+  uint64_t rows_refused = 0;
+  uint64_t map_checks = 0;
+  uint64_t map_quiet_from = 0;
+  uint64_t reset_cycle = 0;
   int longest_grant = 0;
   uint64_t spanning = 0;
   uint64_t both_banks = 0;
@@ -273,6 +286,8 @@ class Bench {
     dut->eval();
     dut->rst_n = 1;
     dut->eval();
+    map_quiet_from = cycle;
+    reset_cycle = cycle;
     quiet_until = cycle + settle_cycles;
     last_progress = cycle;
   }
@@ -292,6 +307,7 @@ class Bench {
     dut->table_refusal_ready = 1;
     dut->activate_valid = 0;
     dut->activate_frame = 0;
+    dut->pair = 0;
     dut->last_grant_frame = 0;
     dut->grant_seen = 0;
     dut->current_frame = uint16_t(now_frame);
@@ -354,7 +370,7 @@ class Bench {
       FrameRecord record;
       record.tag = grant.tag;
       record.flow = grant.flow;
-      record.iuc = grant.iuc;
+      record.row = plan.frames[i].row;
       record.frame = uint16_t(plan.frames[i].frame);
       record.bits = uint32_t(plan.frames[i].bits);
       record.first = i == 0;
@@ -411,6 +427,12 @@ class Bench {
     flights.push_back(flight);
 
     iucs.insert(grant.iuc);
+    second_profile += grant.profile();
+    for (const FrameBits& entry : plan.frames)
+      if (entry.row != plan.row) {
+        row_changes++;
+        break;
+      }
     longest_grant = std::max(longest_grant, grant.length);
     spanning += plan.frames.size() > 1;
     both_banks += flight.banks.size() > 1;
@@ -431,16 +453,36 @@ class Bench {
       checks.abandon("watchdog: %.1f s of wall clock in %s at cycle %lu", seconds(), name(), cycle);
 
     // INPUTS
-    if (!presenting && !grants.empty() && operation != activation_operation) {
-      presenting = true;
+    // Grants whose pair lacks a row in a bank of their frames are refused by
+    // the intake, so they never reach the pipeline.
+    if (!presenting && !grants.empty() && operation != activation_operation && cycle >= hold_until) {
       const Grant& grant = grants.front();
       int64_t end = grant.frame + (grant.start + grant.length - 1) / geometry.minislots;
-      if (!seen || end > last_frame)
-        last_frame = end;
-      seen = true;
+      if (rows_missing(grant, end, mirror)) {
+        grants.pop_front();
+        rows_refused++;
+      } else {
+        presenting = true;
+        if (!seen || end > last_frame)
+          last_frame = end;
+        seen = true;
+      }
     }
     dut->grant_valid = presenting;
     dut->grant_word = presenting ? encode_grant(grants.front()) : 0;
+
+    // A disabled channel must still finish the grants it holds. A long grant
+    // takes about 1,100 cycles before its first record.
+    bool due = !expected_frames.empty() || !expected_parts.empty() || !expected_codewords.empty();
+    if (idle_disabled) {
+      dut->enable = presenting;
+      disabled_cycles += !presenting;
+      if (!presenting && due && cycle - last_progress > 2500)
+        checks.abandon("%s cycle %lu: no record for %lu cycles while the channel is disabled (%zu frames, %zu "
+                       "parts, %zu codewords due)",
+                       name(), cycle, cycle - last_progress, expected_frames.size(), expected_parts.size(),
+                       expected_codewords.size());
+    }
     dut->last_grant_frame = uint16_t(last_frame);
     dut->grant_seen = seen;
     dut->current_frame = uint16_t(now_frame);
@@ -449,6 +491,8 @@ class Bench {
     dut->table_refusal_ready = chance(refusal_ready_percent);
     dut->activate_valid = 0;
     dut->grant_done = 0;
+    int pair = int(random() % (profile_count * iuc_count));
+    dut->pair = pair;
 
     bool done_pulse = false;
     if (!flights.empty() && flights.front().finished &&
@@ -493,6 +537,19 @@ class Bench {
                    cycle, dut->activation_pending, pending());
       if (!derived_since_reset)
         checks.check(!deriving, "%s cycle %lu: derivation running without an activation", name(), cycle);
+    }
+
+    // Both banks' mapped bits of a random pair, from the end of their sweep
+    // after reset and once the last accepted write has landed
+    checks.check(dut->map_ready || cycle < reset_cycle + 33, "%s cycle %lu: row map not ready %lu cycles after reset",
+                 name(), cycle, cycle - reset_cycle);
+    if (dut->map_ready && cycle >= map_quiet_from) {
+      int expected = 0;
+      for (int bank = 0; bank < 2; bank++)
+        expected |= (mirror.banks[bank].rows[pair] & row_mapped ? 1 : 0) << bank;
+      checks.check(dut->pair_mapped == expected, "%s cycle %lu: pair %d mapped in banks %d, expected %d", name(),
+                   cycle, pair, dut->pair_mapped, expected);
+      map_checks++;
     }
 
     if (frame_taken)
@@ -567,7 +624,7 @@ class Bench {
     FrameRecord got;
     got.tag = dut->frame_tag;
     got.flow = dut->frame_flow;
-    got.iuc = dut->frame_iuc;
+    got.row = dut->frame_row;
     got.frame = dut->frame_number;
     got.bits = dut->frame_count;
     got.first = dut->frame_first;
@@ -689,10 +746,12 @@ class Bench {
       refusal.reasons.insert(reason);
     if (locked(table.bank))
       refusal.reasons.insert(1);
-    if (refusal.reasons.empty())
+    if (refusal.reasons.empty()) {
       mirror.banks[table.bank].write(table.table, table.index, table.data);
-    else
+      map_quiet_from = std::max(map_quiet_from, cycle + 2);
+    } else {
       expected_refusals.push_back(refusal);
+    }
 
     const Activation* activation = pending_activation();
     if (refusal.reasons.empty())
@@ -824,12 +883,19 @@ class Bench {
 };
 
 // TABLE PROGRAMS
+// Most pairs have a row, profile 1 less often, and data bits above 4 are noise.
+uint32_t random_entry(std::mt19937_64& random, int profile)
+{
+  bool mapped = int(random() % 100) < (profile ? 75 : 90);
+  return uint32_t(random() & ~uint64_t(0x1F)) | (mapped ? row_mapped : 0u) | uint32_t(random() % row_count);
+}
+
 void fill_bank(std::deque<TableOperation>& program, int bank, std::mt19937_64& random, int symbols)
 {
   auto pick = [&](int low, int high) { return low + int(random() % uint64_t(high - low + 1)); };
-  for (int iuc = 0; iuc < iuc_count; iuc++)
+  for (int row = 0; row < row_count; row++)
     for (int m = 0; m < max_minislots; m++)
-      program.push_back({bank, table_loading, iuc * 256 + m, uint32_t(pick(0, 12) | pick(0, 3) << 4)});
+      program.push_back({bank, table_loading, row * 256 + m, uint32_t(pick(0, 12) | pick(0, 3) << 4)});
   for (int m = 0; m < max_minislots; m++)
     program.push_back({bank, table_exclusion, m, pick(0, 9) == 0 ? uint32_t(random() & 0xFFFF) : 0u});
   for (int pattern = 0; pattern < pattern_count; pattern++)
@@ -837,16 +903,18 @@ void fill_bank(std::deque<TableOperation>& program, int bank, std::mt19937_64& r
       int cells = pattern == 0 ? 0 : pick(0, 9) == 0 ? pick(0, 63) : pick(0, std::min(symbols, 4));
       program.push_back({bank, table_pilots, pattern * 16 + s, uint32_t(cells)});
     }
-  for (int iuc = 0; iuc < iuc_count; iuc++) {
+  for (int pair = 0; pair < profile_count * iuc_count; pair++)
+    program.push_back({bank, table_rows, pair, random_entry(random, pair / iuc_count)});
+  for (int row = 0; row < row_count; row++) {
     CodewordParameters parameters;
-    int set = iuc == 0 ? 0 : pick(1, 7);
+    int set = row == 0 ? 0 : pick(1, 7);
     parameters.enable[code_short] = set & 1;
     parameters.enable[code_medium] = set >> 1 & 1;
     parameters.enable[code_long] = set >> 2 & 1;
     parameters.shortening[code_short] = pick(0, 2) == 0 ? 104 : pick(0, 104);
     parameters.shortening[code_medium] = pick(0, 2) == 0 ? 629 : pick(0, 629);
     parameters.shortening[code_long] = pick(0, 2) == 0 ? 1799 : pick(0, 1799);
-    program.push_back({bank, table_codewords, iuc, encode_codeword_parameters(parameters)});
+    program.push_back({bank, table_codewords, row, encode_codeword_parameters(parameters)});
   }
 }
 
@@ -856,7 +924,7 @@ TableOperation random_write(int bank, std::mt19937_64& random, int symbols)
   TableOperation write;
   write.bank = bank;
   int kind = pick(0, 99);
-  if (kind < 55) {
+  if (kind < 50) {
     write.table = table_loading;
     write.index = pick(0, 4095);
     write.data = uint32_t(pick(0, 12) | pick(0, 3) << 4);
@@ -868,7 +936,7 @@ TableOperation random_write(int bank, std::mt19937_64& random, int symbols)
     write.table = table_pilots;
     write.index = pick(0, 255);
     write.data = uint32_t(pick(0, std::min(symbols + 2, 63)));
-  } else if (kind < 90) {
+  } else if (kind < 83) {
     write.table = table_codewords;
     write.index = pick(0, 15);
     CodewordParameters parameters;
@@ -880,12 +948,17 @@ TableOperation random_write(int bank, std::mt19937_64& random, int symbols)
     parameters.shortening[code_medium] = pick(0, 629);
     parameters.shortening[code_long] = pick(0, 1799);
     write.data = encode_codeword_parameters(parameters);
+  } else if (kind < 91) {
+    write.table = table_rows;
+    write.index = pick(0, profile_count * iuc_count - 1);
+    write.data = random_entry(random, write.index / iuc_count);
   } else {
     // Out of range: no such table, index past the table, load above 12, smax above k - 1
-    int bad = pick(0, 4);
-    write.table = bad == 0 ? pick(4, 15) : bad == 1 ? table_exclusion : bad == 2 ? table_codewords
-                : bad == 3 ? table_loading : table_codewords;
-    write.index = bad == 1 ? pick(256, 4095) : bad == 2 ? pick(16, 4095) : bad == 3 ? pick(0, 4095) : pick(0, 15);
+    int bad = pick(0, 5);
+    write.table = bad == 0 ? pick(5, 15) : bad == 1 ? table_exclusion : bad == 2 ? table_codewords
+                : bad == 3 ? table_loading : bad == 4 ? table_codewords : table_rows;
+    write.index = bad == 1 ? pick(256, 4095) : bad == 2 ? pick(16, 4095) : bad == 3 ? pick(0, 4095)
+                : bad == 5 ? pick(32, 4095) : pick(0, 15);
     write.data = bad == 3 ? uint32_t(pick(13, 15)) : bad == 4 ? uint32_t(pick(105, 127)) << 4 : 0u;
   }
   return write;
@@ -917,6 +990,7 @@ void random_session(Bench& bench, const Settings& settings)
   bench.dut->enable = 1;
   bench.request_activation(settings.start_frame);
   bench.run_until_idle(1000);
+  bench.idle_disabled = settings.idle_disabled;
 
   int64_t next_minislot = settings.start_frame * minislots;
   int made = 0;
@@ -924,7 +998,7 @@ void random_session(Bench& bench, const Settings& settings)
   bool second_filled = false;
   uint64_t limit = 2000 * uint64_t(settings.grants);
   uint64_t end = bench.cycle + limit;
-  uint16_t tag = uint16_t(settings.seed << 8);
+  uint16_t tag = uint16_t(settings.seed << 8) & 0x7FFF;
 
   while (true) {
     if (bench.cycle >= end)
@@ -943,7 +1017,7 @@ void random_session(Bench& bench, const Settings& settings)
         grant.iuc = pick(0, 15);
         grant.start = int(first % minislots);
         grant.frame = first / minislots;
-        grant.tag = tag++;
+        grant.tag = uint16_t((tag++ & 0x7FFF) | int(pick(0, 9) < 4) << 15);
         int shape = pick(0, 99);
         if (shape < settings.long_percent)
           grant.length = pick(1, settings.longest);
@@ -957,11 +1031,18 @@ void random_session(Bench& bench, const Settings& settings)
         // Across the frame of a pending activation, so that one grant sums frames of both banks
         const Activation* activation = bench.pending_activation();
         int64_t split = activation ? activation->frame * minislots : 0;
-        if (activation && first < split && pick(0, 2) == 0)
+        if (activation && first < split && pick(0, 99) < settings.crossing_percent) {
           grant.length = int(std::min<int64_t>(settings.longest, split - first + pick(1, 2 * minislots)));
+          // Summed while the new bank is still derived, the engine stops at the
+          // activation frame and never reads across it in one window.
+          if (settings.cross_derived)
+            bench.hold_until = bench.cycle + 8000;
+        }
         next_minislot = first + grant.length;
         bench.grants.push_back(grant);
         made++;
+        if (settings.idle_disabled && pick(0, 9) == 0)
+          bench.hold_until = bench.cycle + 3000;
       }
     }
 
@@ -987,7 +1068,7 @@ void random_session(Bench& bench, const Settings& settings)
           bench.program.push_back(random_write(pick(0, 19) == 0 ? bench.active() : bench.shadow(), random,
                                                settings.symbols));
         programs++;
-      } else if (programs > 0 && pick(0, 299) == 0) {
+      } else if (programs > 0 && pick(0, settings.activation_odds - 1) == 0) {
         int64_t base = std::max(bench.now_frame, bench.seen ? bench.last_frame : bench.now_frame);
         int64_t frame = base + 1 + pick(0, 3);
         if (bench.seen && pick(0, 5) == 0)
@@ -1013,6 +1094,8 @@ void random_session(Bench& bench, const Settings& settings)
   }
 
   bench.check_drained();
+  bench.idle_disabled = false;
+  bench.dut->enable = 1;
   bench.finish_flights(100000);
 
   // Every lock is gone: the shadow bank takes a write.
@@ -1411,6 +1494,7 @@ int main(int argc, char** argv)
     settings.refusal_ready_percent = 30;
     settings.done_delay = 3000;
     settings.fill_disabled = true;
+    settings.idle_disabled = true;
   }
   add("wide at 25 kHz", true, 18, 256, 65530, 250).updates = 4;
   add("deep frames", false, 36, 200, 30000, 150).long_percent = 8;
@@ -1418,6 +1502,19 @@ int main(int argc, char** argv)
     Settings& settings = add("narrow at 25 kHz", true, 6, 23, 500, 300);
     settings.codeword_ready_percent = 85;
     settings.done_delay = 10;
+  }
+  // Rows change at activations. A window across a frame end reads the next
+  // frame through the spare ports when M mod 4 is 2 and through port A when
+  // it is 0.
+  for (int minislots : {150, 148}) {
+    Settings& settings = add(minislots == 150 ? "rows across activations, spare port"
+                                              : "rows across activations, port A",
+                             false, 6, minislots, 700, 600);
+    settings.updates = 12;
+    settings.crossing_percent = 100;
+    settings.activation_odds = 20;
+    settings.cross_derived = true;
+    settings.long_percent = 0;
   }
   if (wanted("random"))
     for (const Settings& settings : sessions)
@@ -1445,6 +1542,9 @@ int main(int argc, char** argv)
               "%lu without a codeword, %lu across frame 65535\n",
               bench.iucs.size(), bench.longest_grant, bench.spanning, bench.both_banks, bench.without_codeword,
               bench.wrapped);
+  std::printf("coverage: %lu grants on profile 1, %lu changing rows between frames, %lu without a row held back, "
+              "%lu row map checks, %lu cycles with the channel disabled\n",
+              bench.second_profile, bench.row_changes, bench.rows_refused, bench.map_checks, bench.disabled_cycles);
   std::printf("coverage: table writes %lu accepted, refused %lu active, %lu pending, %lu in use, %lu out of range; "
               "activations %lu accepted, %lu refused\n",
               bench.writes_accepted, bench.writes_active, bench.writes_pending, bench.writes_in_use,
