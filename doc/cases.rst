@@ -340,6 +340,15 @@ File                                 Checks
                                      release instant and released at once
 ``trace_read_pair.case``             two TRACE_READs at once, the second
                                      counted in 0xA003
+``channel_reenable_no_start.case``   grants 0x0102 and 0x0103 refused with
+                                     reason 1 while the timebase is disarmed,
+                                     0x2009 and 0x200A at 2 each, then 5 and 2
+                                     with 5 parts released once frame 110 is
+                                     armed at 1,000 us
+``receive_clock_loss.case``          0x6000, 0x6001, 0x6007 and 0x6008 read 7,
+                                     1600, 12288 and 2048 before the loss and
+                                     after the rejoin, 0x6004 reads 1 after
+                                     the rejoin and 2 at the end
 ==================================== =========================================
 
 The expected figures of each case are worked by hand in its comments and in

@@ -309,8 +309,11 @@ the core leaves reset, and the receive clocks need 1 ms to count as present.
 The testbench therefore powers up, waits until register 0x0003 reports the
 PLL locked and both receive clocks present, and reads core time. Case time 0
 is placed 150 us after that read, and every start time written to a timebase
-moves by the same amount. Frame numbers and every instant relative to a frame
-start are unchanged. The read is taken somewhere between its request and its
+moves by the same amount, in the set-up and in a case's ``register`` lines of
+offsets 0x002 and 0x003 alike. Frame numbers and every instant relative to a
+frame start are unchanged. The two halves of a start time go out as separate
+writes, so a case whose moved low half would carry into the high half already
+written fails at its start. The read is taken somewhere between its request and its
 answer, and half that span is added to the allowance of every deadline check.
 
 Checks
@@ -450,7 +453,10 @@ clock loss by stopping the PHY model's RXC. A register of the domain is read
 every 2 us from the reset until 60 us after it ends. The reads must end with
 status 1 while the domain is held and with status 0 once it is back, without
 going back to 1, so the first access that the bridge can make after the
-release is checked. Frames on the wire from 50 us
+release is checked. A clock loss with a restart is polled in the same way on
+the port's maximum length register (0x6001 or 0x7001), from 10 us after RXC
+stops, which leaves room for the 2 us loss detection, until 60 us after the
+1 ms in which the clock counts as coming back. Frames on the wire from 50 us
 before an rx reset or clock stop until 20 us after the reset ends, or 1.05 ms
 after the clock restarts, may be lost. Frames outside those windows must be
 rebuilt, none twice or damaged. The ports and the grants keep running through
@@ -564,8 +570,17 @@ Case                               Covers
                                    flow segments of 7 and 13 bytes, C of 1
 ``grant_refusals``                 grant refusal reasons 1 to 4, table refusal
                                    reasons 1 to 3
-``receive_clock_loss``             RXC of port 0 stops mid-frame and returns after
-                                   1.2 ms (DR-1)
+``channel_reenable_no_start``      channel 0 disabled and enabled again without a
+                                   start time, two grants refused with reason 1
+                                   and bit 3 of 0x2008 clear, then given a new
+                                   start time and frame, and three grants served
+``receive_clock_loss``             RXC of port 0 stops mid-frame for 400 us and the
+                                   port rejoins 1 ms after it returns (DR-1). The
+                                   default flow, maximum length and FIFO marks
+                                   written before the loss read back after it,
+                                   untagged and 1,560-byte frames still go to
+                                   flow 7 and pass, and the too-long count goes
+                                   on from 1
 ``domain_resets``                  rx0, rx1, link and eth each reset alone in
                                    mid-traffic (DR-1)
 ``core_reset``                     core reset in mid-traffic and recovery

@@ -321,21 +321,56 @@ def line_rate(name, frames):
 def receive_clock_loss():
     channels = [Channel(0, minislots=256, start=300), Channel(1, minislots=256, start=320)]
     lines = ["# Port 0 loses RXC in the middle of a frame for 400 us. It must rejoin 1 ms after",
-             "# RXC returns, and its frames from then on must arrive."]
+             "# RXC returns, and its frames from then on must arrive.",
+             "# Before the loss the host gives port 0 settings other than the reset values. They",
+             "# must read back after the rejoin, and untagged frames must still go to flow 7 and",
+             "# 1,560-byte frames still pass, as they did before the loss. The too-long count",
+             "# must go on from the oversize frame before the loss. The FIFO marks are only read",
+             "# back, because PAUSE is off."]
     lines += setup(channels, [13])
-    lines += ["", "# TRAFFIC",
-              "traffic 0 length 512 vlan 3 count 280 gap 400 seed 101 at 20",
-              "traffic 1 length 700 vlan 4 count 200 gap 600 seed 102 at 20",
+    settings = [("0x6000", 7), ("0x6001", 1600), ("0x6007", 12288), ("0x6008", 2048)]
+    lines += ["", "# PORT 0 SETTINGS",
+              "default_flow 0 7 at 120", "max_length 0 1600", "register 0x6007 12288", "register 0x6008 2048"]
+    lines += [f"check {address} {value}" + (" at 140" if index == 0 else "") for index, (address, value) in enumerate(settings)]
+
+    # Port 0 sends back to back from 20 us. Each entry is the line, its frame
+    # length on the wire and its count.
+    port0 = [("length 512 vlan 3 count 20 gap 400 seed 101 at 20", 512, 20),
+             ("length oversize vlan 3 count 1 gap 400 seed 103 at 170", 1601, 1),
+             ("length 1560 vlan 3 count 1 gap 400 seed 104", 1560, 1),
+             ("length 512 count 4 gap 400 seed 105", 512, 4),
+             ("length 512 vlan 3 count 208 gap 400 seed 106", 512, 208),
+             ("length 512 count 30 gap 400 seed 107", 512, 30),
+             ("length 1560 vlan 3 count 3 gap 400 seed 108", 1560, 3),
+             ("length oversize vlan 3 count 1 gap 400 seed 109", 1601, 1),
+             ("length 512 vlan 3 count 5 gap 400 seed 110", 512, 5)]
+    stop, restart = 300.3, 700
+    time, starts = 20.0, []
+    for line, length, count in port0:
+        if " at " in line:
+            time = max(time, float(line.split(" at ")[1]))
+        for _ in range(count):
+            starts.append((time, time + (length + 8) * 0.008))
+            time += (length + 8 + 400) * 0.008
+    assert any(begin < stop < end for begin, end in starts), "the clock must stop inside a frame"
+    lines += ["", "# TRAFFIC"] + [f"traffic 0 {line}" for line, _, _ in port0]
+    lines += ["traffic 1 length 700 vlan 4 count 200 gap 600 seed 102 at 20",
               "", "# EVENTS",
-              "rxc 0 stop at 300.3",
-              "rxc 0 start at 700",
-              "", "# GRANTS"]
-    end = 2100
+              f"rxc 0 stop at {stop:g}",
+              f"rxc 0 start at {restart:g}",
+              "", "# AFTER THE REJOIN"]
+    rejoin = restart + 1060
+    lines += [f"check {address} {value}" + (f" at {rejoin:g}" if index == 0 else "") for index, (address, value) in enumerate(settings)]
+    lines += ["check 0x6004 1", f"check 0x6004 2 at {time + 20:.0f}", "", "# GRANTS"]
+
+    # Flow 7 takes the last 56 minislots of every frame on both channels.
+    end = 2250
     for channel, flow in zip(channels, (3, 4)):
         grants = Grants(channel, lines)
         frame = channel.frame
         while channel.frame_start(frame) < end + 150:
             grants.add(flow, 13, 200, frame=frame, start=0)
+            grants.add(7, 13, 56)
             frame += 1
     write("receive_clock_loss", lines)
 
@@ -489,6 +524,50 @@ def grant_refusals():
         "table 0 0 1 300 0 at 72",
         "loading 0 1 13 3 11 0 at 320"]
     write("grant_refusals", lines)
+
+
+def channel_reenable_no_start():
+    channel = Channel(0)
+    restart_frame, restart = 110, 1000.0
+    geometry = 6 << 2 | channel.minislots << 8
+    ticks = int(restart * 50 * 256)
+    lines = ["# Channel 0 serves frames 100 and 101, is disabled and enabled again without a start",
+             "# time, and must refuse grants with reason 1 while its timebase is disarmed. It is then",
+             f"# disabled, given frame {restart_frame} at {restart:g} us and enabled, and serves frames {restart_frame} to {restart_frame + 2}."]
+    lines += setup([channel], [13])
+    lines += ["", "# TRAFFIC",
+              "traffic 0 length 600 vlan 5 count 5 seed 401 at 20",
+              f"traffic 0 length 600 vlan 5 count 5 seed 402 at {restart - 350:g}",
+              "", "# ARMED", "check 0x2008 0x8 mask 0x8 at 100"]
+    grants = Grants(channel, lines)
+    for frame in (100, 101):
+        grants.add(5, 13, 24, frame=frame, start=0)
+
+    # Frames 106 and 107 lie ahead of the old grid, so an intake that ignores the
+    # armed flag takes them and never releases them.
+    lines += ["", "# ENABLED WITHOUT A START TIME",
+              f"register 0x2000 0x{geometry:04X} at 600",
+              "check 0x2008 0 mask 0x8 at 602",
+              f"register 0x2000 0x{geometry | 1:04X} at 610",
+              "check 0x2008 0 mask 0x8 at 612"]
+    grants.add(5, 13, 24, frame=106, start=0, at=620)
+    grants.add(5, 13, 24, frame=107, start=0, at=625)
+    lines += ["check 0x2009 2 at 640", "check 0x200A 2"]
+
+    lines += ["", "# NEW START TIME",
+              f"register 0x2000 0x{geometry:04X} at 650",
+              f"register 0x2004 {restart_frame}",
+              "register 0x2003 0",
+              f"register 0x2002 {ticks}",
+              "check 0x2008 0x8 mask 0x8 at 655",
+              f"register 0x2000 0x{geometry | 1:04X} at 660",
+              "check 0x2008 0x8 mask 0x8 at 662"]
+    channel.start, channel.frame = restart, restart_frame
+    for frame in range(restart_frame, restart_frame + 3):
+        grants.add(5, 13, 24, frame=frame, start=0)
+    lines += ["", "# COUNTS", f"check 0x2009 5 at {channel.frame_start(restart_frame + 3):g}", "check 0x200A 2",
+              "check 0x200B 5", "check 0x200C 0"]
+    write("channel_reenable_no_start", lines)
 
 
 # FLOW CONTROL, MDIO AND FLASH
@@ -917,6 +996,7 @@ def main():
     tag_reuse()
     pad_tail()
     grant_refusals()
+    channel_reenable_no_start()
     pause_overload("pause_overload", 0xFFFF, False)
     pause_overload("pause_receive_clock_lost", 0xFFFF, True)
     pause_both_ports()

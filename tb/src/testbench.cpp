@@ -549,12 +549,35 @@ void Testbench::schedule_items() {
   commands_ = packer::host_commands(spec_);
   size_t setup_count = std::min(commands_.size(), packer::setup_writes(spec_).size());
   commands_.erase(commands_.begin(), commands_.begin() + long(setup_count));
+  uint64_t case_start[packer::channel_count], high_written[packer::channel_count];
+  for (int channel = 0; channel < packer::channel_count; channel++) {
+    case_start[channel] = spec_.channels[channel].timebase.start_time;
+    high_written[channel] = (case_start[channel] + uint64_t(origin_cycles_) * 256) >> 32;
+  }
   for (const auto& command : commands_) {
     uint64_t time = case_time(command.time);
     const auto& bytes = command.bytes;
     if (bytes.size() == 7 && bytes[0] == 0x20) {
       uint16_t address = uint16_t(bytes[1] << 8 | bytes[2]);
       uint32_t data = uint32_t(bytes[3]) << 24 | uint32_t(bytes[4]) << 16 | uint32_t(bytes[5]) << 8 | bytes[6];
+
+      // A start time written by a case line moves with case time 0, as the
+      // set-up's does. Each half goes out on its own, so a low half whose move
+      // carries into the high half already written fails the case.
+      int target = address >> 12, offset = address & 0xFFF;
+      if (target >= 2 && target <= 5 && (offset == 0x002 || offset == 0x003)) {
+        uint64_t& start = case_start[target - 2];
+        if (offset == 0x002)
+          start = (start & ~0xFFFFFFFFull) | data;
+        else
+          start = (start & 0xFFFFFFFFull) | uint64_t(data & 0xFFFFFF) << 32;
+        uint64_t moved = start + uint64_t(origin_cycles_) * 256;
+        if (offset == 0x003)
+          high_written[target - 2] = moved >> 32;
+        else if (moved >> 32 != high_written[target - 2])
+          fail("start time written at " + std::to_string(command.time) + " us carries into its high half");
+        data = offset == 0x002 ? uint32_t(moved) : uint32_t(moved >> 32) & 0xFFFFFF;
+      }
       if (address == 0x8000)
         simulation_.at(time, [this, data] { trace_.control_sent(data); });
       usb_.register_write(time, address, data, [this, time, address, data](const UsbChip::Response& response) {
@@ -646,7 +669,7 @@ void Testbench::schedule_event(const packer::Item& item) {
           reach = std::max(reach, (channel.timebase.window + 2.0 * channel.timebase.period / 256.0) / 50.0 + 100);
       static const uint16_t probe[] = {0x6001, 0x7001, 0x8011, 0x1002, 0x9001};
       if (until != UINT64_MAX)
-        poll_during_reset(probe[bit], time, until, event.domain);
+        poll_during_reset(probe[bit], time, until, event.domain + " reset");
       if (event.domain == "eth") {
         // A transmit frame or an MDIO frame cut off by the reset is no fault.
         eth_resets_.emplace_back(time, until);
@@ -702,6 +725,13 @@ void Testbench::schedule_event(const packer::Item& item) {
           break;
         }
       scoreboard_.add_frame_loss(event.port, {time - microseconds(50), back});
+
+      // The port's registers answer status 1 from the loss until the port is
+      // back, 1 ms after RXC returns, and status 0 from then on. The first
+      // read leaves time for the 2 us loss detection.
+      if (restart != UINT64_MAX)
+        poll_during_reset(uint16_t(0x6001 + 0x1000 * event.port), time + microseconds(9.0),
+                          restart + microseconds(1000.0), "port " + std::to_string(event.port) + " clock loss");
       break;
     }
     case packer::event_rxc_start:
@@ -1483,7 +1513,7 @@ void Testbench::final_checks() {
       back = back || answer.second == 0;
     }
     if (!held || !back || relapse)
-      fail("register reads through the " + poll->domain + " reset gave " +
+      fail("register reads through the " + poll->domain + " gave " +
            std::string(!held ? "no status 1" : !back ? "no status 0 after it" : "status 1 after status 0"));
   }
   for (const auto& text : usb_.errors())
