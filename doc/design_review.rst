@@ -281,7 +281,8 @@ record ``runs/rate-<name>.md``. The status of every test is in the README.
        0x008 shows in bit 3. Such a channel refuses grants with reason 1
        until it is disabled, given a start time and enabled.
      - Model unit test ``grant_refused_until_start_time_after_enable``, which
-       fails on the old rule.
+       fails on the old rule, and ``channel_reenable_no_start``, which fails
+       on the RTL of 64ba937.
    * - S-13
      - Port 0's RXC stops for 400 us. The loss detector holds the receive
        domain in reset, which held the MAC registers too, so the port rejoined
@@ -296,4 +297,38 @@ record ``runs/rate-<name>.md``. The status of every test is in the README.
      - ``tests/unit/clock_reset`` (a loss leaves the register domain running,
        the reset bit holds it) and ``tests/unit/rgmii_mac`` (the default flow
        and the committed count survive a receive reset), each seen to fail
-       on the old wiring.
+       on the old wiring, and ``receive_clock_loss``, which fails on the RTL
+       of 64ba937.
+
+Release 2
+---------
+
+The second profile per IUC was read in the same way before its RTL was
+written. The row below is the fault that concerns it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR2-5
+     - The new bank gives IUC 9 with profile 1 no row, and its activation is
+       at frame 1,000. A grant of that pair on frames 998 to 1,001, sent after
+       the ACTIVATE, finds a row in the old bank and is accepted, but frames
+       1,000 and 1,001 have no bit loading for it, so its bytes cannot equal
+       the profile's capacity.
+     - medium
+     - Grant check 7 refuses a grant unless its pair has a row in every bank
+       that its frames use.
+     - ``dr2_5_row_missing`` (that grant refused with reason 7, one of the
+       same pair ending at frame 999 accepted), ``profile_activation_span``,
+       ``profile_bank_refusals``, model unit tests
+
+The second profile's other cases are ``profile_two_grants`` (one IUC with
+both profiles on different rows), ``profile_all_channels``,
+``profile_seen`` (the profile bit in link packets, GRANT_REFUSED and the trace
+records) and the rate run ``profile-mix``.
