@@ -358,6 +358,17 @@ File                                 Checks
                                      0x2009 and 0x200A at 2 each, then 5 and 2
                                      with 5 parts released once frame 110 is
                                      armed at 1,000 us
+``profile_two_grants.case``          per frame, C 1,152 on row 11 and 1,521
+                                     (channel 0) or 807 (channel 1) on row 4
+                                     of profile 1
+``profile_activation_span.case``     9,216 bits on row 3 of bank 1 and 6,336
+                                     on row 14 of bank 0, C 1,579 with row
+                                     3's codes
+``dr2_5_row_missing.case``           three grants of IUC 9 with profile 1
+                                     refused with reason 7, one on frames 998
+                                     and 999 accepted with N 23,040
+``profile_bank_refusals.case``       14 table writes refused with reason 1,
+                                     those after 965 us accepted
 ``receive_clock_loss.case``          0x6000, 0x6001, 0x6007 and 0x6008 read 7,
                                      1600, 12288 and 2048 before the loss and
                                      after the rejoin, 0x6004 reads 1 after

@@ -574,6 +574,27 @@ Case                               Covers
                                    start time, two grants refused with reason 1
                                    and bit 3 of 0x2008 clear, then given a new
                                    start time and frame, and three grants served
+``profile_two_grants``             IUC 11 on both profiles in every frame of two
+                                   channels, each pair of grants sharing its
+                                   15-bit tag, profile 1 on other rows with other
+                                   loads, pattern 1 and other codes, exact mode
+``profile_all_channels``           both profiles of IUCs 5, 6 and 9 to 13 on all
+                                   four channels in the same three frames, 56
+                                   grants a frame, exact mode
+``profile_activation_span``        a profile 1 grant sent after the ACTIVATE of
+                                   frame 103 spans it and is summed on row 3 of
+                                   bank 1 and row 14 of bank 0
+``dr2_5_row_missing``              bank 0 gives IUC 9 with profile 1 no row and is
+                                   activated at frame 1,000, grants of the pair on
+                                   frames 998 to 1,001 and from 1,000 refused with
+                                   reason 7, on 998 and 999 accepted (DR2-5)
+``profile_bank_refusals``          table and row map writes refused with reason 1
+                                   to the active bank, to the bank of a pending
+                                   activation and to a bank that a profile 1
+                                   grant still uses, accepted once it is free
+``profile_seen``                   tag fields up to 0xFFFF on two channels with the
+                                   trace on, profile 1 grants refused with reasons
+                                   7 and 2
 ``receive_clock_loss``             RXC of port 0 stops mid-frame for 400 us and the
                                    port rejoins 1 ms after it returns (DR-1). The
                                    default flow, maximum length and FIFO marks
@@ -1090,22 +1111,25 @@ Every run has the same load:
 * Each frame's grants leave the host spread over the frame period before its
   release.
 
-========== ====== ============================================== =========================================================
-Run        Review Frames                                         Grants and flows
-========== ====== ============================================== =========================================================
-dr6-50k    DR-6   224 of 446.25 us (50 kHz, K = 17, Ncp 640)     one grant per flow and frame at 256-QAM, parts of about
-                                                                 7.3 KB, 16 flows, four per channel
-dr6-25k    DR-6   360 of 277.5 us (25 kHz, K = 6, Ncp 640)       the same, parts of about 4.5 KB
-dr10       DR-10  444 of 225 us (50 kHz, K = 10, Ncp 256)        one-minislot grants at 1024-QAM and 4096-QAM in turn, parts
-                                                                 of 65 and 85 bytes, 74.8 on average, 16 flows
-dr4        DR-4   513 of 191.25 us (50 kHz, K = 9, Ncp 128)      4,095-minislot grants back to back on channel 0 from
-                                                                 minislot 128, each over 17 frames, carrying port 0's one
-                                                                 flow, and eight grants a frame on channels 1 to 3 for
-                                                                 port 1's eight flows
-r1         R-1    249 of 400 us (50 kHz, K = 16, Ncp 512)        grants of three whole frames back to back, one flow per
-                                                                 channel, M of 230 to 232 minislots to meet 2.1 Gb/s
-overload   none   40 of 135 us                                   grants at 90% of the arrivals, which must fail
-========== ====== ============================================== =========================================================
+=========== ====== ============================================== =========================================================
+Run         Review Frames                                         Grants and flows
+=========== ====== ============================================== =========================================================
+dr6-50k     DR-6   224 of 446.25 us (50 kHz, K = 17, Ncp 640)     one grant per flow and frame at 256-QAM, parts of about
+                                                                  7.3 KB, 16 flows, four per channel
+dr6-25k     DR-6   360 of 277.5 us (25 kHz, K = 6, Ncp 640)       the same, parts of about 4.5 KB
+dr10        DR-10  444 of 225 us (50 kHz, K = 10, Ncp 256)        one-minislot grants at 1024-QAM and 4096-QAM in turn, parts
+                                                                  of 65 and 85 bytes, 74.8 on average, 16 flows
+dr4         DR-4   513 of 191.25 us (50 kHz, K = 9, Ncp 128)      4,095-minislot grants back to back on channel 0 from
+                                                                  minislot 128, each over 17 frames, carrying port 0's one
+                                                                  flow, and eight grants a frame on channels 1 to 3 for
+                                                                  port 1's eight flows
+r1          R-1    249 of 400 us (50 kHz, K = 16, Ncp 512)        grants of three whole frames back to back, one flow per
+                                                                  channel, M of 230 to 232 minislots to meet 2.1 Gb/s
+profile-mix none   444 of 225 us (as ``dr10``)                    the ``dr10`` grants with IUCs 11 and 13 on profile 0 and
+                                                                  profile 1 in turn on every channel, profile 1 on rows 2
+                                                                  and 3 with pattern 1, parts of 65, 85, 79 and 69 bytes
+overload    none   40 of 135 us                                   grants at 90% of the arrivals, which must fail
+=========== ====== ============================================== =========================================================
 
 A run lasts about 100 ms of traffic, 191 to 513 frames. The queue fills
 within the first period, and its pattern repeats every frame (every 16 frames

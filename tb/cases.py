@@ -74,6 +74,18 @@ def reference_tables(channel, iucs, bank=1, at=None, minislots=None):
     return lines
 
 
+# Second profile rows, (IUC, row, load, pattern, codes) each, with their row map entries.
+def profile_rows(channel, rows, bank=1, at=None, minislots=None):
+    minislots = channel.minislots if minislots is None else minislots
+    when = f" at {at:g}" if at is not None else ""
+    lines = []
+    for iuc, row, load, pattern, codes in rows:
+        lines.append(f"loading {channel.number} {bank} {row} 0-{minislots - 1} {load} {pattern}{when}")
+        lines.append(f"codes {channel.number} {bank} {row} {codes}{when}")
+        lines.append(f"rowmap {channel.number} {bank} {iuc} 1 {row}{when}")
+    return lines
+
+
 # Grants of one channel in minislot order, each sent well before its release.
 class Grants:
     def __init__(self, channel, lines, lead_time=40.0, tags=None):
@@ -85,7 +97,7 @@ class Grants:
         self.first_tag, self.tag_count = (0x100 * (channel.number + 1), 0x8000) if tags is None else tags
         self.tag = self.first_tag
 
-    def add(self, flow, iuc, length, frame=None, start=None, at=None, gap=0):
+    def add(self, flow, iuc, length, frame=None, start=None, at=None, gap=0, profile=0):
         channel = self.channel
         if frame is not None:
             self.next_frame, self.next_minislot = frame, 0 if start is None else start
@@ -96,7 +108,8 @@ class Grants:
         frame, start = self.next_frame, self.next_minislot
         when = channel.release(frame) - self.lead_time if at is None else at
         self.lines.append(f"grant {channel.number} flow {flow} iuc {iuc} start {start} length {length} "
-                          f"frame {frame & 0xFFFF} tag 0x{self.tag & 0x7FFF:04X} at {max(when, 1.0):.3f}")
+                          f"frame {frame & 0xFFFF} tag 0x{self.tag & 0x7FFF:04X}"
+                          f"{f' profile {profile}' if profile else ''} at {max(when, 1.0):.3f}")
         self.tag = self.first_tag + (self.tag - self.first_tag + 1) % self.tag_count
         self.next_minislot = start + length
         while self.next_minislot >= channel.minislots:
@@ -570,6 +583,205 @@ def channel_reenable_no_start():
     write("channel_reenable_no_start", lines)
 
 
+# SECOND PROFILE
+# Profile 1 takes rows 0 to 4, 7 and 8 of every data IUC, with other loads,
+# pattern 1 (two pilot cells on subcarriers 0 and 4) and other codes.
+SECOND_PROFILE = {5: (0, 4, "s 60 0 0"), 6: (1, 2, "ms 104 300 0"), 9: (2, 8, "lms 50 300 900"),
+                  10: (3, 6, "ms 104 525 0"), 11: (4, 12, "lms 104 525 1170"), 12: (7, 9, "s 104 0 0"),
+                  13: (8, 10, "lm 0 200 600")}
+PATTERN_ONE = ["0 2", "4 2"]
+
+
+def second_profile(channel, iucs, bank=1, at=None):
+    rows = [(iuc, SECOND_PROFILE[iuc][0], SECOND_PROFILE[iuc][1], 1, SECOND_PROFILE[iuc][2]) for iuc in iucs]
+    when = f" at {at:g}" if at is not None else ""
+    lines = [f"pilots {channel.number} {bank} 1 {cells}{when}" for cells in PATTERN_ONE]
+    return lines + profile_rows(channel, rows, bank, at)
+
+
+def profile_two_grants():
+    channels = [Channel(0), Channel(1, start=330)]
+    lines = ["# IUC 11 on both profiles in every frame of two channels. Profile 0 reads row 11",
+             "# (1024-QAM, pattern 0, long, medium and short codes), profile 1 row 4: on channel 0",
+             "# 4096-QAM, pattern 1 (44 data cells a minislot) and short codes of smax 60, on",
+             "# channel 1 64-QAM, pattern 1, medium and short codes of smax 300 and 104. Each",
+             "# frame's two grants share their 15-bit tag and differ in the profile bit only.",
+             "# Profile 0: 24 minislots of 480 bits, N 11,520, one medium and five shorts, the",
+             "# last shortened to 102 bytes, C 1,152.",
+             "# Channel 0 profile 1: 31 minislots of 528 bits, N 16,368, fourteen shorts and one",
+             "# shortened to 51 bytes (688 bits left, 640 needed at smax 60), C 1,521.",
+             "# Channel 1 profile 1: 30 minislots of 264 bits, N 7,920, one medium, one short and",
+             "# one shortened to 72 bytes, C 807."]
+    rows = {0: [(11, 4, 12, 1, "s 60 0 0")], 1: [(11, 4, 6, 1, "ms 104 300 0")]}
+    lengths = {0: 31, 1: 30}
+    extra = []
+    for channel in channels:
+        extra += [f"pilots {channel.number} 1 1 {cells}" for cells in PATTERN_ONE]
+        extra += profile_rows(channel, rows[channel.number])
+    lines += setup(channels, [11], extra=extra)
+    lines += ["", "# TRAFFIC",
+              "traffic 0 length 700 vlan 5 count 12 seed 501 at 20",
+              "traffic 1 length 400 vlan 6 count 12 seed 502 at 20",
+              "", "# GRANTS"]
+    for channel, flows in zip(channels, ((5, 6), (6, 5))):
+        grants = Grants(channel, lines, tags=(0x100 * (channel.number + 1), 0x8000))
+        for frame in range(channel.frame, channel.frame + 3):
+            grants.add(flows[0], 11, 24, frame=frame, start=0)
+            grants.tag -= 1
+            grants.add(flows[1], 11, lengths[channel.number], profile=1)
+    write("profile_two_grants", lines)
+
+
+def profile_all_channels():
+    iucs = [5, 6, 9, 10, 11, 12, 13]
+    channels = [Channel(number, minislots=256, start=600 + 7 * number) for number in range(4)]
+    lines = ["# Both profiles of every data IUC on all four channels in the same frames, fourteen",
+             "# grants of 16 minislots a frame on each channel. Profile 1 reads rows 0 to 4, 7 and",
+             "# 8 with other loads, pattern 1 and other codes. The traffic is queued before the",
+             "# first release, so every payload is compared byte for byte.",
+             "# Each row's bit loading is written only on the 16 minislots of its grant, which",
+             "# keeps the table writes to 896 (7 KB through the bridge) instead of 14,336."]
+    extra = []
+    for channel in channels:
+        number = channel.number
+        extra += [f"pilots {number} 1 1 {cells}" for cells in PATTERN_ONE]
+        for index, iuc in enumerate(iucs):
+            row, load, codes = SECOND_PROFILE[iuc]
+            first = 32 * index
+            extra += [f"loading {number} 1 {iuc} {first}-{first + 15} {LOADING[iuc]} 0",
+                      f"codes {number} 1 {iuc} {CODES[iuc]}",
+                      f"loading {number} 1 {row} {first + 16}-{first + 31} {load} 1",
+                      f"codes {number} 1 {row} {codes}",
+                      f"rowmap {number} 1 {iuc} 1 {row}"]
+    lines += setup(channels, [], extra=extra)
+    lines += ["", "# TRAFFIC"]
+    for port in (0, 1):
+        for index, flow in enumerate(range(20 + 4 * port, 24 + 4 * port)):
+            at = " at 20" if index == 0 else ""
+            lines.append(f"traffic {port} length 500 vlan {flow} count 17 seed {600 + flow}{at}")
+    lines += ["", "# GRANTS"]
+    for channel in channels:
+        grants = Grants(channel, lines)
+        flows = (20 + 2 * channel.number, 21 + 2 * channel.number)
+        for frame in range(channel.frame, channel.frame + 3):
+            for index, iuc in enumerate(iucs):
+                for profile in (0, 1):
+                    first = index == 0 and profile == 0
+                    grants.add(flows[profile], iuc, 16, frame=frame if first else None, start=0 if first else None,
+                               profile=profile)
+    write("profile_all_channels", lines)
+
+
+def profile_activation_span():
+    channel = Channel(0)
+    lines = ["# Bank 1 maps IUC 10 with profile 1 to row 3 (256-QAM, pattern 0, long, medium and",
+             "# short codes). Bank 0 maps it to row 14 (64-QAM, pattern 1, medium and short codes)",
+             "# and is activated at frame 103. The grant on frames 102 and 103 is sent after the",
+             "# ACTIVATE, so its first 24 minislots are summed on row 3 of bank 1 (24 x 48 x 8 =",
+             "# 9,216 bits) and its last 24 on row 14 of bank 0 (24 x 44 x 6 = 6,336 bits), N",
+             "# 15,552 with the codes of row 3: two mediums in frame 102, three shorts and one of",
+             "# 4 bytes in frame 103, C 1,579. Grants of profile 1 wholly in frame 101 and wholly",
+             "# in frame 104 read one row each, and profile 0 keeps row 10."]
+    rows = [(10, 3, 8, 0, "lms 104 525 1170")]
+    lines += setup([channel], [10], extra=profile_rows(channel, rows))
+    after = channel.frame_start(channel.frame) + 5
+    lines += ["", "# SHADOW BANK", f"loading 0 0 10 0-63 8 0 at {after:g}", "codes 0 0 10 lms 104 525 1170"]
+    lines += [f"pilots 0 0 1 {cells}" for cells in PATTERN_ONE]
+    lines += profile_rows(channel, [(10, 14, 6, 1, "ms 104 525 0")], bank=0)
+    lines += [f"activate 0 103 at {after + 10:g}",
+              "", "# TRAFFIC", "traffic 0 length 800 vlan 2 count 10 seed 611 at 20",
+              "traffic 1 length 600 vlan 3 count 8 seed 612 at 20", "", "# GRANTS"]
+    grants = Grants(channel, lines)
+    grants.add(2, 10, 20, frame=100, start=0)
+    grants.add(3, 10, 30, frame=101, start=0, profile=1)
+    grants.add(2, 10, 20, frame=102, start=0, at=after + 20)
+    grants.add(3, 10, 48, frame=102, start=40, at=after + 20.2, profile=1)
+    grants.add(2, 10, 20, frame=104, start=0, at=after + 20.4)
+    grants.add(3, 10, 30, frame=104, start=30, at=after + 20.6, profile=1)
+    write("profile_activation_span", lines)
+
+
+def dr2_5_row_missing():
+    channel = Channel(0, minislots=32, frame=996)
+    lines = ["# DR2-5. Bank 1 maps IUC 9 with profile 1 to row 2 and is active from frame 996.",
+             "# Bank 0 gives the pair no row and is activated at frame 1,000. After that ACTIVATE",
+             "# a grant of the pair on frames 998 to 1,001 must be refused with reason 7, one",
+             "# ending at frame 999 accepted, one starting at frame 1,000 refused with reason 7,",
+             "# and a profile 0 grant across frames 999 and 1,000 accepted."]
+    rows = [(9, 2, 10, 0, "lms 104 525 1170")]
+    lines += setup([channel], [9], extra=profile_rows(channel, rows))
+    after = channel.frame_start(channel.frame) + 5
+    lines += ["", "# SHADOW BANK", f"loading 0 0 9 0-31 6 0 at {after:g}", "codes 0 0 9 lms 104 525 1170",
+              "loading 0 0 2 0-31 10 0", "codes 0 0 2 lms 104 525 1170", "rowmap 0 0 9 1 none",
+              f"activate 0 1000 at {after + 10:g}",
+              "", "# TRAFFIC", "traffic 0 length 900 vlan 4 count 8 seed 621 at 20",
+              "traffic 1 length 500 vlan 7 count 8 seed 622 at 20", "", "# GRANTS"]
+    grants = Grants(channel, lines)
+    at = after + 20
+    grants.add(4, 9, 128, frame=998, start=0, at=at, profile=1)
+    grants.add(4, 9, 48, frame=998, start=0, at=at + 0.2, profile=1)
+    grants.add(7, 9, 32, frame=999, start=16, at=at + 0.4)
+    grants.add(4, 9, 8, frame=1000, start=16, at=at + 0.6, profile=1)
+    grants.add(4, 9, 16, frame=1001, start=0, at=at + 0.8, profile=1)
+    write("dr2_5_row_missing", lines)
+
+
+def profile_bank_refusals():
+    channel = Channel(0)
+    lines = ["# Table and row map writes refused with reason 1: to the active bank 1 after frame",
+             "# 100 has started, to bank 0 while its activation at frame 103 is pending, and to",
+             "# bank 1 after frame 103 while the profile 1 grant on frames 102 to 105 still uses",
+             "# it. Frame 105 holds a codeword's first bit, so the grant's last part is released",
+             "# only at 825 us, and its deadline is 965 us. Bank 1 is written again after that."]
+    rows = [(11, 4, 8, 0, "lms 104 525 1170")]
+    lines += setup([channel], [11], extra=profile_rows(channel, rows))
+    lines += ["", "# ACTIVE BANK",
+              "rowmap 0 1 11 1 5 at 310", "loading 0 1 4 7 6 0", "codes 0 1 4 ms 104 525 0",
+              "", "# SHADOW BANK AND ACTIVATION", "loading 0 0 11 0-63 8 0 at 312",
+              "codes 0 0 11 lms 104 525 1170"]
+    lines += profile_rows(channel, [(11, 6, 6, 0, "ms 104 525 0")], bank=0)
+    lines += ["activate 0 103 at 320",
+              "", "# PENDING ACTIVATION",
+              "rowmap 0 0 11 1 7 at 330", "table 0 0 3 6 0x1", "loading 0 0 6 0-3 4 0",
+              "rowmap 0 1 11 1 5",
+              "", "# BANK 1 STILL USED",
+              "rowmap 0 1 11 1 5 at 760", "loading 0 1 4 0-1 6 0", "codes 0 1 4 s 104 0 0",
+              "", "# BANK 1 FREE AGAIN",
+              "rowmap 0 1 11 1 5 at 1000", "loading 0 1 5 0-63 6 0", "codes 0 1 5 s 104 0 0",
+              "", "# TRAFFIC", "traffic 0 length 1000 vlan 2 count 12 seed 631 at 20",
+              "", "# GRANTS"]
+    grants = Grants(channel, lines)
+    grants.add(2, 11, 30, frame=101, start=0, profile=1)
+    grants.add(2, 11, 190, frame=102, start=40, at=340, profile=1)
+    write("profile_bank_refusals", lines)
+
+
+def profile_seen():
+    channels = [Channel(0, minislots=64, start=300), Channel(1, minislots=64, start=310)]
+    lines = ["# The profile bit must reach the far end in every link packet, the host in every",
+             "# GRANT_REFUSED and the trace in every plan record. Both channels send grants of",
+             "# both profiles with tags up to 0x7FFF, so the tag field runs to 0xFFFF. Two",
+             "# profile 1 grants are refused, one with reason 7 (IUC 12 has no row for it) and",
+             "# one with reason 2."]
+    extra = []
+    for channel in channels:
+        extra += second_profile(channel, [13])
+    lines += setup(channels, [12, 13], extra=extra)
+    lines += ["", "# TRACE", "trace start stop at 10", "readback 512 every 20 at 12",
+              "", "# TRAFFIC", "traffic 0 length 600 vlan 8 count 12 seed 641 at 20",
+              "traffic 1 length 300 vlan 9 count 20 seed 642 at 20", "", "# GRANTS"]
+    for channel, flows in zip(channels, ((8, 9), (9, 8))):
+        grants = Grants(channel, lines, tags=(0x7FFC, 0x8000))
+        for frame in range(channel.frame, channel.frame + 3):
+            grants.add(flows[0], 13, 12, frame=frame, start=0)
+            grants.add(flows[1], 13, 20, profile=1)
+            grants.add(flows[0], 12, 12, profile=0)
+            grants.add(flows[1], 13, 16, profile=1)
+    lines += [f"grant 0 flow 8 iuc 12 start 0 length 4 frame 103 tag 0x7FF0 profile 1 at {channels[0].release(103) - 40:.3f}",
+              f"grant 1 flow 9 iuc 13 start 64 length 4 frame 103 tag 0x7FF1 profile 1 at {channels[1].release(103) - 40:.3f}"]
+    write("profile_seen", lines)
+
+
 # FLOW CONTROL, MDIO AND FLASH
 # The queue's low-free and resume marks are set well above their reset values
 # and the flow's block limit just above the low-free mark, so a station that
@@ -997,6 +1209,12 @@ def main():
     pad_tail()
     grant_refusals()
     channel_reenable_no_start()
+    profile_two_grants()
+    profile_all_channels()
+    profile_activation_span()
+    dr2_5_row_missing()
+    profile_bank_refusals()
+    profile_seen()
     pause_overload("pause_overload", 0xFFFF, False)
     pause_overload("pause_receive_clock_lost", 0xFFFF, True)
     pause_both_ports()

@@ -18,10 +18,24 @@ SHAPES = (("long", "l", 16200, 1800), ("medium", "m", 5940, 630), ("short", "s",
 # Twelve lengths from 64 to 1522 bytes, tag included, long and short mixed.
 LENGTHS = (64, 1522, 329, 1257, 594, 992, 197, 1389, 462, 1124, 727, 859)
 
+# Second profile rows of the profile-mix run, (row, load, codes) by IUC, all on
+# pattern 1, which has two pilot cells on subcarriers 0 and 4.
+SECOND_ROWS = {11: (2, 12, "s 104 0 0"), 13: (3, 11, "ms 104 525 0")}
+PATTERN_ONE = ((0, 2), (4, 2))
+
+
+# A grant kind is an IUC on profile 0 or a pair (IUC, 1).
+def kind_iuc(kind):
+    return kind[0] if isinstance(kind, tuple) else kind
+
+
+def kind_codes(kind):
+    return SECOND_ROWS[kind[0]][2] if isinstance(kind, tuple) else CODES[kind]
+
 
 # CAPACITY BY THE SPECIFICATION'S RULES
 def smax(iuc):
-    words = CODES[iuc].split()
+    words = kind_codes(iuc).split()
     return {"s": int(words[1]), "m": int(words[2]), "l": int(words[3])}, words[0]
 
 
@@ -81,6 +95,9 @@ class Run:
         self.grants[channel].append((frame, start, length, flow, iuc))
 
     def minislot_bits(self, channel, iuc):
+        if isinstance(iuc, tuple):
+            pilots = sum(min(cells, channel.symbols) for _, cells in PATTERN_ONE)
+            return (channel.q * channel.symbols - pilots) * SECOND_ROWS[iuc[0]][1]
         return channel.q * channel.symbols * LOADING[iuc]
 
     def grant_parts(self, channel, start, length, iuc):
@@ -163,6 +180,33 @@ def short_parts(frames, scale=1.0):
     return run
 
 
+def profile_mix(frames, scale=1.0):
+    """The dr10 load with IUCs 11 and 13 on both profiles in turn on every channel."""
+    channels = base_channels(q=8, symbols=10, cp=256, minislots=256)
+    kinds = (11, 13, (11, 1), (13, 1))
+    run = Run("profile-mix", channels, {c.number: [11, 13] for c in channels}, frames,
+              "Mean parts of 75 bytes on both profiles of IUCs 11 and 13 on every channel.")
+    for channel in channels:
+        flows = [16 + 2 * channel.number, 17 + 2 * channel.number, 24 + 2 * channel.number, 25 + 2 * channel.number]
+        run.flows[0] += flows[:2]
+        run.flows[1] += flows[2:]
+        budget = frame_budget(run, 0.25) * scale
+        plan = []
+        total = 0
+        while len(plan) < channel.minislots:
+            kind = kinds[(len(plan) // len(flows)) % len(kinds)]
+            size = sum(run.grant_parts(channel, 0, 1, kind))
+            if total + size > budget:
+                break
+            plan.append(kind)
+            total += size
+        for frame in range(channel.frame, channel.frame + frames):
+            shift = frame - channel.frame
+            for index, kind in enumerate(plan):
+                run.add(channel.number, frame, index, 1, flows[(index + shift) % len(flows)], kind)
+    return run
+
+
 def long_grants(grants):
     """4,095-minislot grants back to back on channel 0, each over 17 frames."""
     channels = base_channels(q=8, symbols=9, cp=128, minislots=256)
@@ -225,6 +269,7 @@ def runs(scale):
             "dr6-25k", "25 kHz, K = 6, Ncp 640: 277.5 us frames.",
             frames(277.5), 10, q=16, symbols=6, cp=640, minislots=256),
         "dr10": lambda: short_parts(frames(225.0)),
+        "profile-mix": lambda: profile_mix(frames(225.0)),
         "dr4": lambda: long_grants(max(2, frames(191.25) // 16)),
         "r1": lambda: three_frame_grants(max(3, frames(400.0) // 3)),
         # Grants at 90% of what the ports deliver: the queue must grow and the run must fail.
@@ -255,7 +300,9 @@ def write_case(run, path):
 
     # The table writes (8 bytes each) cross the bridge first, so the first
     # frame waits until they are in at about 40 bytes a microsecond.
-    table_writes = sum(channel.minislots * len(run.iucs[channel.number]) for channel in channels)
+    second = sorted({kind[0] for channel in channels for grant in run.grants[channel.number]
+                     for kind in [grant[4]] if isinstance(kind, tuple)})
+    table_writes = sum(channel.minislots * (len(run.iucs[channel.number]) + len(second)) for channel in channels)
     start = 2 * period + 150 + table_writes * 8 / 40
     for channel in channels:
         channel.start = start
@@ -266,6 +313,12 @@ def write_case(run, path):
     lines += ["", "# TABLES"]
     for channel in channels:
         lines += reference_tables(channel, run.iucs[channel.number])
+        if second:
+            lines += [f"pilots {channel.number} 1 1 {subcarrier} {cells}" for subcarrier, cells in PATTERN_ONE]
+        for iuc in second:
+            row, load, codes = SECOND_ROWS[iuc]
+            lines += [f"loading {channel.number} 1 {row} 0-{channel.minislots - 1} {load} 1",
+                      f"codes {channel.number} 1 {row} {codes}", f"rowmap {channel.number} 1 {iuc} 1 {row}"]
         lines.append(f"activate {channel.number} {channel.frame}")
     lines += ["", "# PAUSE ON BOTH PORTS, QUANTA 0xFFFF",
               "register 0x8010 0xFFFF0001", "register 0x8020 0xFFFF0001",
@@ -303,10 +356,11 @@ def write_case(run, path):
         for frame, group in sorted(by_frame.items()):
             first = channel.release(frame) - period - 30
             step = (period - 10) / len(group)
-            for index, (_, begin, length, flow, iuc) in enumerate(group):
+            for index, (_, begin, length, flow, kind) in enumerate(group):
                 at = max(first + index * step, 40.0)
-                lines.append(f"grant {channel.number} flow {flow} iuc {iuc} start {begin} length {length} "
-                             f"frame {frame & 0xFFFF} tag 0x{tag & 0x7FFF:04X} at {at:.3f}")
+                profile = " profile 1" if isinstance(kind, tuple) else ""
+                lines.append(f"grant {channel.number} flow {flow} iuc {kind_iuc(kind)} start {begin} length {length} "
+                             f"frame {frame & 0xFFFF} tag 0x{tag & 0x7FFF:04X}{profile} at {at:.3f}")
                 tag += 1
     with open(path, "w") as file:
         file.write("\n".join(lines) + "\n")

@@ -11,6 +11,7 @@ TITLES = {
     "dr6-50k": "DR-6 at 50 kHz, 446.25 us frames",
     "dr6-25k": "DR-6 at 25 kHz, K = 6, Ncp 640, 277.5 us frames",
     "dr10": "DR-10, mean parts of 75 bytes",
+    "profile-mix": "Second profile, the DR-10 load on both profiles of every channel",
     "dr4": "DR-4, 4,095-minislot grants over 17 frames",
     "r1": "R-1, grants of three whole 400 us frames",
     "overload": "Overload, grants at 90% of the arrivals",
