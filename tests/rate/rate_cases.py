@@ -154,38 +154,12 @@ def equal_share(name, comment, frames, iuc, grants_per_flow=1, scale=1.0, **geom
     return run
 
 
-def short_parts(frames, scale=1.0):
-    """Single-minislot grants of 65 and 85 bytes in turn, a mean part of 75."""
+def short_parts(frames, scale=1.0, name="dr10", kinds=(11, 13),
+                comment="Mean parts of 75 bytes, 4 bytes above the 71-byte break-even."):
+    """Single-minislot grants of the kinds in turn, four at a time, 65 and 85 bytes for dr10."""
     channels = base_channels(q=8, symbols=10, cp=256, minislots=256)
-    run = Run("dr10", channels, {c.number: [11, 13] for c in channels}, frames,
-              "Mean parts of 75 bytes, 4 bytes above the 71-byte break-even.")
-    for channel in channels:
-        flows = [16 + 2 * channel.number, 17 + 2 * channel.number, 24 + 2 * channel.number, 25 + 2 * channel.number]
-        run.flows[0] += flows[:2]
-        run.flows[1] += flows[2:]
-        budget = frame_budget(run, 0.25) * scale
-        plan = []
-        total = 0
-        while len(plan) < channel.minislots:
-            iuc = 11 if (len(plan) // len(flows)) % 2 == 0 else 13
-            size = sum(run.grant_parts(channel, 0, 1, iuc))
-            if total + size > budget:
-                break
-            plan.append(iuc)
-            total += size
-        for frame in range(channel.frame, channel.frame + frames):
-            shift = frame - channel.frame
-            for index, iuc in enumerate(plan):
-                run.add(channel.number, frame, index, 1, flows[(index + shift) % len(flows)], iuc)
-    return run
-
-
-def profile_mix(frames, scale=1.0):
-    """The dr10 load with IUCs 11 and 13 on both profiles in turn on every channel."""
-    channels = base_channels(q=8, symbols=10, cp=256, minislots=256)
-    kinds = (11, 13, (11, 1), (13, 1))
-    run = Run("profile-mix", channels, {c.number: [11, 13] for c in channels}, frames,
-              "Mean parts of 75 bytes on both profiles of IUCs 11 and 13 on every channel.")
+    run = Run(name, channels, {c.number: sorted({kind_iuc(kind) for kind in kinds}) for c in channels}, frames,
+              comment)
     for channel in channels:
         flows = [16 + 2 * channel.number, 17 + 2 * channel.number, 24 + 2 * channel.number, 25 + 2 * channel.number]
         run.flows[0] += flows[:2]
@@ -269,7 +243,9 @@ def runs(scale):
             "dr6-25k", "25 kHz, K = 6, Ncp 640: 277.5 us frames.",
             frames(277.5), 10, q=16, symbols=6, cp=640, minislots=256),
         "dr10": lambda: short_parts(frames(225.0)),
-        "profile-mix": lambda: profile_mix(frames(225.0)),
+        "profile-mix": lambda: short_parts(
+            frames(225.0), name="profile-mix", kinds=(11, 13, (11, 1), (13, 1)),
+            comment="Mean parts of 75 bytes on both profiles of IUCs 11 and 13 on every channel."),
         "dr4": lambda: long_grants(max(2, frames(191.25) // 16)),
         "r1": lambda: three_frame_grants(max(3, frames(400.0) // 3)),
         # Grants at 90% of what the ports deliver: the queue must grow and the run must fail.
