@@ -359,6 +359,9 @@ counters                         MAC, queue drop and grant counters equal the
 link                             training runs of 4096 words, nothing but idle
                                  words between packets, the packet counter
                                  equals the packets received
+profile bit                      in a case without resets or clock loss, the
+                                 receiver sees exactly as many packets with
+                                 bit 15 of the tag field set as the model sends
 bridge                           no RD# without OE#, no WR# while OE# is low,
                                  every register access answered in order
 host protocol                    at power-up a NOP gives nothing, an unknown

@@ -227,6 +227,7 @@ class Testbench {
   TraceHost trace_;
   TraceHost::Payloads payloads_;     // every packet's payload
   int64_t origin_cycles_ = 0;
+  uint64_t second_profile_packets_ = 0;   // link packets with bit 15 of the tag field set
   std::vector<packer::WireFrame> wire_[2];
   std::vector<packer::WireFrame> sent_;
   bool lossy_ = false;
@@ -371,6 +372,8 @@ Testbench::Testbench(int argc, char** argv, const Options& options, const packer
     scoreboard_.arrival(arrival);
     if (rate_)
       rate_->arrival(arrival, scoreboard_.origin());
+    if (arrival.packet.tag & 0x8000)
+      second_profile_packets_++;
     payloads_[{arrival.packet.channel, arrival.packet.tag, arrival.packet.frame, arrival.packet.index}] =
         TraceHost::LinkPayload{arrival.packet.payload, arrival.last};
   });
@@ -1466,6 +1469,16 @@ void Testbench::final_checks() {
 
   if (read(0x9001, data, status) && status == 0 && !lossy_ && data != receiver_.packets())
     fail("link counted " + std::to_string(data) + " packets, receiver " + std::to_string(receiver_.packets()));
+
+  // The profile bit in the tag field of every link packet
+  uint64_t second_profile = std::count_if(expected_.packets.begin(), expected_.packets.end(),
+                                          [](const packer::LinkPacket& packet) { return packet.tag & 0x8000; });
+  if (second_profile > 0)
+    std::printf("link: %llu packets of profile 1, model %llu\n", (unsigned long long)second_profile_packets_,
+                (unsigned long long)second_profile);
+  if (!lossy_ && second_profile_packets_ != second_profile)
+    fail("receiver saw " + std::to_string(second_profile_packets_) + " packets of profile 1, model " +
+         std::to_string(second_profile));
 
   if (!lossy_ && register_refusals_ != int(expected_.register_refusals.size()))
     fail(std::to_string(register_refusals_) + " register writes refused, model " +
