@@ -732,7 +732,8 @@ def profile_bank_refusals():
              "# 100 has started, to bank 0 while its activation at frame 103 is pending, and to",
              "# bank 1 after frame 103 while the profile 1 grant on frames 102 to 105 still uses",
              "# it. Frame 105 holds a codeword's first bit, so the grant's last part is released",
-             "# only at 825 us, and its deadline is 965 us. Bank 1 is written again after that."]
+             "# only at 825 us, and its deadline is 965 us. Bank 1 is written again after that.",
+             "# Row map index 32 and table 5 are refused with reason 2 on the free bank."]
     rows = [(11, 4, 8, 0, "lms 104 525 1170")]
     lines += setup([channel], [11], extra=profile_rows(channel, rows))
     lines += ["", "# ACTIVE BANK",
@@ -748,6 +749,8 @@ def profile_bank_refusals():
               "rowmap 0 1 11 1 5 at 760", "loading 0 1 4 0-1 6 0", "codes 0 1 4 s 104 0 0",
               "", "# BANK 1 FREE AGAIN",
               "rowmap 0 1 11 1 5 at 1000", "loading 0 1 5 0-63 6 0", "codes 0 1 5 s 104 0 0",
+              "", "# ROW MAP INDEX PAST THE TABLE AND A TABLE PAST THE ROW MAP, REASON 2",
+              "table 0 1 4 32 0x12 at 1005", "table 0 1 5 0 0",
               "", "# TRAFFIC", "traffic 0 length 1000 vlan 2 count 12 seed 631 at 20",
               "", "# GRANTS"]
     grants = Grants(channel, lines)
