@@ -1074,6 +1074,79 @@ to the old default flow, as the interface says it must. On the RTL of commit
 cd406eb the case fails with its traffic at 20 us and passes at 22, 25 and
 30 us. Its traffic now starts at 30 us.
 
+Corrections and the second profile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases for the two corrections were written from the interface note before
+their RTL was read. We ran them on the RTL of commit 64ba937 with the model and
+testbench of commit 7e39510, and both failed:
+
+* ``channel_reenable_no_start`` failed on 34 checks. Bit 3 of 0x2008 read 0
+  after the first start time, and grants 0x0102 and 0x0103 were accepted
+  (0x2009 read 4, 0x200A 0). Once frame 110 was armed at 1,000 us, their
+  frames 106 and 107 lay in the past, so their parts were released at once,
+  4 codewords were late and flow 5's sequence ran 2 ahead of the model.
+* ``receive_clock_loss`` failed on 8 checks. After the rejoin 0x6000, 0x6001,
+  0x6007 and 0x6008 read their reset values (0, 1522, 13312 and 4096), and
+  0x6004 read 0 instead of 1. 33 frames outside every loss window were never
+  rebuilt, because the 30 untagged frames went to flow 0 and the three
+  1,560-byte frames were dropped as too long (0x6004 read 4 at the end, not 2).
+
+With the corrections merged (commit b08429b) both cases pass. The poll of the
+port's registers through a clock loss was seen to fail in a copy of the
+testbench that started it 10 us before RXC stops. The first reads then return
+status 0, and the case failed with "register reads through the port 0 clock
+loss gave status 1 after status 0".
+
+The six cases of the second profile were written from the interface note and
+reference model of the profile branch (commits cec24d2 and 04a3da6) before
+its RTL existed. On the RTL without the profile each of them failed on
+codewords or tags that differ from the model. On commit cb6f2a9, with the
+profile RTL of ac9b790 merged, all six pass in exact mode in 8 to 12 s each,
+and the short set passes 74 of 74 with ``tb/run.sh --short`` three cases at a
+time.
+
+================================ ======== ================ =================
+Case                             Packets  Profile 1        Least margin at
+                                          packets          the pins
+================================ ======== ================ =================
+``profile_two_grants``           90       54               130.5 us
+``profile_all_channels``         516      276              84.8 us
+``profile_activation_span``      24       15               99.4 us
+``dr2_5_row_missing``            7        3                140.6 us
+``profile_bank_refusals``        12       12               81.1 us
+``profile_seen``                 36       12               99.7 us
+================================ ======== ================ =================
+
+We planted the faults below, one at a time, in copies of the RTL of commit
+cb6f2a9 and ran the six cases on each copy with its testbench. Every fault was
+caught. ``profile_bank_refusals`` ran in its first form, before its two
+writes refused with reason 2 were added.
+
+================================== ============================ ================================================
+Fault                              Cases that fail              First failure
+================================== ============================ ================================================
+the capacity engine drops the      all six                      ``profile_seen``: "packet for ch0 tag 0x7FFD
+profile bit from the part's tag                                 index 0 matches no open grant", then "receiver
+                                                                saw 0 packets of profile 1, model 12"
+GRANT_REFUSED carries bit 15 as 0  ``dr2_5_row_missing``,       ``profile_seen``: "grant ch0 tag 0x7FF0 refused
+                                   ``profile_seen``             with reason 7, model accepts it"
+check 7 reads only the first       ``dr2_5_row_missing``        "packet for ch0 tag 0x8100 index 0 matches no
+frame's bank                                                    open grant"
+the next frame's row is read from  ``profile_activation_span``, "ch0 tag 0x8103 codeword 1: code 1 bytes 105
+the current frame's bank           ``profile_bank_refusals``    frame 102 flags 000 flow 3, model code 2 bytes
+                                                                630"
+row map writes never locked        ``profile_bank_refusals``    packets of code 0 where the model has a long
+                                                                codeword, "7 table writes refused, model 14"
+the link packet header sends bit   all six                      "packet for ch0 tag 0x7FFD index 0 matches no
+15 as 0                                                         open grant" in ``profile_seen``
+the trace plan record sends bit 15 ``profile_seen``             "trace: channel 0: record of tag 0x7FFD frame
+as 0                                                            100 is not among the model's parts"
+================================== ============================ ================================================
+
+Only ``profile_seen`` runs the trace, so only it catches the last fault, and
+only ``dr2_5_row_missing`` has a grant whose last frame alone lacks a row.
+
 Full-load rate runs
 -------------------
 
@@ -1282,6 +1355,15 @@ commit 6447ff3 the check adds about 0.4 to 0.7 minutes and 50 to 110 MB. The
 other four runs were not run again with it, and their records are still
 those of commit 6447ff3.
 
+On commit cb6f2a9, with the second profile's RTL, ``profile-mix`` passes
+every check of its record at full length, alone in 13.9 minutes and 973 MB.
+Its grants carry 2.0955 Gb/s in parts of 74.4 bytes on average, 170,496 of
+its 351,648 link packets are of profile 1, both ports run at line rate with no
+drop and no PAUSE, the least margin at the pins is 20.2 us to the deadline and
+37.3 us to the derived bound, the queue peaks at 486 and 484 blocks in the two
+halves, no part is off its capacity and all 64,922 chunks written are checked.
+The trace captures every part through 63,248 laps.
+
 On commit 5964a58, without PAUSE transmit and before the late check used the
 derived bound, ``make rate`` took 13 minutes with six runs at once. ``dr6-50k``,
 ``dr6-25k``, ``dr10`` (full length) and ``dr4`` passed and ``r1`` dropped
@@ -1470,6 +1552,21 @@ the checks use a reduction instead.
 
 Not covered
 -----------
+
+* ``receive_clock_loss`` checks the FIFO marks after the rejoin by register
+  reads only, because PAUSE is off in the case, and the MAC counters' values
+  across the loss only on the too-long count. A MAC register write under way
+  when RXC stops, which the interface lets land when the clock returns, is
+  not driven.
+* A start time written by a case line is moved with case time 0 in two
+  separate writes, so a case whose low half carries into the high half cannot
+  be run. No case comes near it (2^32 / 256 core cycles is 335 ms).
+* ``profile_bank_refusals`` writes to the bank that a grant still uses well
+  before the grant's last part is released, because the design frees the bank
+  when the last codeword is handed over and the model at its deadline. The
+  instant at which the design frees the bank is not checked.
+* The select byte's reserved bit 4 cannot be set from a case line, so its
+  refusal with reason 2 is not driven.
 
 * The segmenter models of the ``link_scheduler`` unit bench offer nothing
   during reset. The bench checks instead that both readies stay low in
