@@ -1106,7 +1106,8 @@ its RTL existed. On the RTL without the profile each of them failed on
 codewords or tags that differ from the model. On commit cb6f2a9, with the
 profile RTL of ac9b790 merged, all six pass in exact mode in 8 to 12 s each,
 and the short set passes 74 of 74 with ``tb/run.sh --short`` three cases at a
-time.
+time. It passes 74 of 74 again on commit 451536e, with the later commits of
+both branches and of main merged, four cases at a time in about 7 minutes.
 
 ================================ ======== ================ =================
 Case                             Packets  Profile 1        Least margin at
