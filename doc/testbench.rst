@@ -309,8 +309,11 @@ the core leaves reset, and the receive clocks need 1 ms to count as present.
 The testbench therefore powers up, waits until register 0x0003 reports the
 PLL locked and both receive clocks present, and reads core time. Case time 0
 is placed 150 us after that read, and every start time written to a timebase
-moves by the same amount. Frame numbers and every instant relative to a frame
-start are unchanged. The read is taken somewhere between its request and its
+moves by the same amount, in the set-up and in a case's ``register`` lines of
+offsets 0x002 and 0x003 alike. Frame numbers and every instant relative to a
+frame start are unchanged. The two halves of a start time go out as separate
+writes, so a case whose moved low half would carry into the high half already
+written fails at its start. The read is taken somewhere between its request and its
 answer, and half that span is added to the allowance of every deadline check.
 
 Checks
@@ -356,6 +359,9 @@ counters                         MAC, queue drop and grant counters equal the
 link                             training runs of 4096 words, nothing but idle
                                  words between packets, the packet counter
                                  equals the packets received
+profile bit                      in a case without resets or clock loss, the
+                                 receiver sees exactly as many packets with
+                                 bit 15 of the tag field set as the model sends
 bridge                           no RD# without OE#, no WR# while OE# is low,
                                  every register access answered in order
 host protocol                    at power-up a NOP gives nothing, an unknown
@@ -452,7 +458,10 @@ clock loss by stopping the PHY model's RXC. A register of the domain is read
 every 2 us from the reset until 60 us after it ends. The reads must end with
 status 1 while the domain is held and with status 0 once it is back, without
 going back to 1, so the first access that the bridge can make after the
-release is checked. Frames on the wire from 50 us
+release is checked. A clock loss with a restart is polled in the same way on
+the port's maximum length register (0x6001 or 0x7001), from 10 us after RXC
+stops, which leaves room for the 2 us loss detection, until 60 us after the
+1 ms in which the clock counts as coming back. Frames on the wire from 50 us
 before an rx reset or clock stop until 20 us after the reset ends, or 1.05 ms
 after the clock restarts, may be lost. Frames outside those windows must be
 rebuilt, none twice or damaged. The ports and the grants keep running through
@@ -566,8 +575,38 @@ Case                               Covers
                                    flow segments of 7 and 13 bytes, C of 1
 ``grant_refusals``                 grant refusal reasons 1 to 4, table refusal
                                    reasons 1 to 3
-``receive_clock_loss``             RXC of port 0 stops mid-frame and returns after
-                                   1.2 ms (DR-1)
+``channel_reenable_no_start``      channel 0 disabled and enabled again without a
+                                   start time, two grants refused with reason 1
+                                   and bit 3 of 0x2008 clear, then given a new
+                                   start time and frame, and three grants served
+``profile_two_grants``             IUC 11 on both profiles in every frame of two
+                                   channels, each pair of grants sharing its
+                                   15-bit tag, profile 1 on other rows with other
+                                   loads, pattern 1 and other codes, exact mode
+``profile_all_channels``           both profiles of IUCs 5, 6 and 9 to 13 on all
+                                   four channels in the same three frames, 56
+                                   grants a frame, exact mode
+``profile_activation_span``        a profile 1 grant sent after the ACTIVATE of
+                                   frame 103 spans it and is summed on row 3 of
+                                   bank 1 and row 14 of bank 0
+``dr2_5_row_missing``              bank 0 gives IUC 9 with profile 1 no row and is
+                                   activated at frame 1,000, grants of the pair on
+                                   frames 998 to 1,001 and from 1,000 refused with
+                                   reason 7, on 998 and 999 accepted (DR2-5)
+``profile_bank_refusals``          table and row map writes refused with reason 1
+                                   to the active bank, to the bank of a pending
+                                   activation and to a bank that a profile 1
+                                   grant still uses, accepted once it is free
+``profile_seen``                   tag fields up to 0xFFFF on two channels with the
+                                   trace on, profile 1 grants refused with reasons
+                                   7 and 2
+``receive_clock_loss``             RXC of port 0 stops mid-frame for 400 us and the
+                                   port rejoins 1 ms after it returns (DR-1). The
+                                   default flow, maximum length and FIFO marks
+                                   written before the loss read back after it,
+                                   untagged and 1,560-byte frames still go to
+                                   flow 7 and pass, and the too-long count goes
+                                   on from 1
 ``domain_resets``                  rx0, rx1, link and eth each reset alone in
                                    mid-traffic (DR-1)
 ``core_reset``                     core reset in mid-traffic and recovery
@@ -1037,6 +1076,80 @@ to the old default flow, as the interface says it must. On the RTL of commit
 cd406eb the case fails with its traffic at 20 us and passes at 22, 25 and
 30 us. Its traffic now starts at 30 us.
 
+Corrections and the second profile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases for the two corrections were written from the interface note before
+their RTL was read. We ran them on the RTL of commit 64ba937 with the model and
+testbench of commit 7e39510, and both failed:
+
+* ``channel_reenable_no_start`` failed on 34 checks. Bit 3 of 0x2008 read 0
+  after the first start time, and grants 0x0102 and 0x0103 were accepted
+  (0x2009 read 4, 0x200A 0). Once frame 110 was armed at 1,000 us, their
+  frames 106 and 107 lay in the past, so their parts were released at once,
+  4 codewords were late and flow 5's sequence ran 2 ahead of the model.
+* ``receive_clock_loss`` failed on 8 checks. After the rejoin 0x6000, 0x6001,
+  0x6007 and 0x6008 read their reset values (0, 1522, 13312 and 4096), and
+  0x6004 read 0 instead of 1. 33 frames outside every loss window were never
+  rebuilt, because the 30 untagged frames went to flow 0 and the three
+  1,560-byte frames were dropped as too long (0x6004 read 4 at the end, not 2).
+
+With the corrections merged (commit b08429b) both cases pass. The poll of the
+port's registers through a clock loss was seen to fail in a copy of the
+testbench that started it 10 us before RXC stops. The first reads then return
+status 0, and the case failed with "register reads through the port 0 clock
+loss gave status 1 after status 0".
+
+The six cases of the second profile were written from the interface note and
+reference model of the profile branch (commits cec24d2 and 04a3da6) before
+its RTL existed. On the RTL without the profile each of them failed on
+codewords or tags that differ from the model. On commit cb6f2a9, with the
+profile RTL of ac9b790 merged, all six pass in exact mode in 8 to 12 s each,
+and the short set passes 74 of 74 with ``tb/run.sh --short`` three cases at a
+time. It passes 74 of 74 again on commit 451536e, with the later commits of
+both branches and of main merged, four cases at a time in about 7 minutes.
+
+================================ ======== ================ =================
+Case                             Packets  Profile 1        Least margin at
+                                          packets          the pins
+================================ ======== ================ =================
+``profile_two_grants``           90       54               130.5 us
+``profile_all_channels``         516      276              84.8 us
+``profile_activation_span``      24       15               99.4 us
+``dr2_5_row_missing``            7        3                140.6 us
+``profile_bank_refusals``        12       12               81.1 us
+``profile_seen``                 36       12               99.7 us
+================================ ======== ================ =================
+
+We planted the faults below, one at a time, in copies of the RTL of commit
+cb6f2a9 and ran the six cases on each copy with its testbench. Every fault was
+caught. ``profile_bank_refusals`` ran in its first form, before its two
+writes refused with reason 2 were added.
+
+================================== ============================ ================================================
+Fault                              Cases that fail              First failure
+================================== ============================ ================================================
+the capacity engine drops the      all six                      ``profile_seen``: "packet for ch0 tag 0x7FFD
+profile bit from the part's tag                                 index 0 matches no open grant", then "receiver
+                                                                saw 0 packets of profile 1, model 12"
+GRANT_REFUSED carries bit 15 as 0  ``dr2_5_row_missing``,       ``profile_seen``: "grant ch0 tag 0x7FF0 refused
+                                   ``profile_seen``             with reason 7, model accepts it"
+check 7 reads only the first       ``dr2_5_row_missing``        "packet for ch0 tag 0x8100 index 0 matches no
+frame's bank                                                    open grant"
+the next frame's row is read from  ``profile_activation_span``, "ch0 tag 0x8103 codeword 1: code 1 bytes 105
+the current frame's bank           ``profile_bank_refusals``    frame 102 flags 000 flow 3, model code 2 bytes
+                                                                630"
+row map writes never locked        ``profile_bank_refusals``    packets of code 0 where the model has a long
+                                                                codeword, "7 table writes refused, model 14"
+the link packet header sends bit   all six                      "packet for ch0 tag 0x7FFD index 0 matches no
+15 as 0                                                         open grant" in ``profile_seen``
+the trace plan record sends bit 15 ``profile_seen``             "trace: channel 0: record of tag 0x7FFD frame
+as 0                                                            100 is not among the model's parts"
+================================== ============================ ================================================
+
+Only ``profile_seen`` runs the trace, so only it catches the last fault, and
+only ``dr2_5_row_missing`` has a grant whose last frame alone lacks a row.
+
 Full-load rate runs
 -------------------
 
@@ -1077,22 +1190,25 @@ Every run has the same load:
 * Each frame's grants leave the host spread over the frame period before its
   release.
 
-========== ====== ============================================== =========================================================
-Run        Review Frames                                         Grants and flows
-========== ====== ============================================== =========================================================
-dr6-50k    DR-6   224 of 446.25 us (50 kHz, K = 17, Ncp 640)     one grant per flow and frame at 256-QAM, parts of about
-                                                                 7.3 KB, 16 flows, four per channel
-dr6-25k    DR-6   360 of 277.5 us (25 kHz, K = 6, Ncp 640)       the same, parts of about 4.5 KB
-dr10       DR-10  444 of 225 us (50 kHz, K = 10, Ncp 256)        one-minislot grants at 1024-QAM and 4096-QAM in turn, parts
-                                                                 of 65 and 85 bytes, 74.8 on average, 16 flows
-dr4        DR-4   513 of 191.25 us (50 kHz, K = 9, Ncp 128)      4,095-minislot grants back to back on channel 0 from
-                                                                 minislot 128, each over 17 frames, carrying port 0's one
-                                                                 flow, and eight grants a frame on channels 1 to 3 for
-                                                                 port 1's eight flows
-r1         R-1    249 of 400 us (50 kHz, K = 16, Ncp 512)        grants of three whole frames back to back, one flow per
-                                                                 channel, M of 230 to 232 minislots to meet 2.1 Gb/s
-overload   none   40 of 135 us                                   grants at 90% of the arrivals, which must fail
-========== ====== ============================================== =========================================================
+=========== ====== ============================================== =========================================================
+Run         Review Frames                                         Grants and flows
+=========== ====== ============================================== =========================================================
+dr6-50k     DR-6   224 of 446.25 us (50 kHz, K = 17, Ncp 640)     one grant per flow and frame at 256-QAM, parts of about
+                                                                  7.3 KB, 16 flows, four per channel
+dr6-25k     DR-6   360 of 277.5 us (25 kHz, K = 6, Ncp 640)       the same, parts of about 4.5 KB
+dr10        DR-10  444 of 225 us (50 kHz, K = 10, Ncp 256)        one-minislot grants at 1024-QAM and 4096-QAM in turn, parts
+                                                                  of 65 and 85 bytes, 74.8 on average, 16 flows
+dr4         DR-4   513 of 191.25 us (50 kHz, K = 9, Ncp 128)      4,095-minislot grants back to back on channel 0 from
+                                                                  minislot 128, each over 17 frames, carrying port 0's one
+                                                                  flow, and eight grants a frame on channels 1 to 3 for
+                                                                  port 1's eight flows
+r1          R-1    249 of 400 us (50 kHz, K = 16, Ncp 512)        grants of three whole frames back to back, one flow per
+                                                                  channel, M of 230 to 232 minislots to meet 2.1 Gb/s
+profile-mix none   444 of 225 us (as ``dr10``)                    the ``dr10`` grants with IUCs 11 and 13 on profile 0 and
+                                                                  profile 1 in turn on every channel, profile 1 on rows 2
+                                                                  and 3 with pattern 1, parts of 65, 85, 79 and 69 bytes
+overload    none   40 of 135 us                                   grants at 90% of the arrivals, which must fail
+=========== ====== ============================================== =========================================================
 
 A run lasts about 100 ms of traffic, 191 to 513 frames. The queue fills
 within the first period, and its pattern repeats every frame (every 16 frames
@@ -1241,6 +1357,15 @@ decodes 9,792 records from what the host reads. Against the records of
 commit 6447ff3 the check adds about 0.4 to 0.7 minutes and 50 to 110 MB. The
 other four runs were not run again with it, and their records are still
 those of commit 6447ff3.
+
+On commit cb6f2a9, with the second profile's RTL, ``profile-mix`` passes
+every check of its record at full length, alone in 13.9 minutes and 973 MB.
+Its grants carry 2.0955 Gb/s in parts of 74.4 bytes on average, 170,496 of
+its 351,648 link packets are of profile 1, both ports run at line rate with no
+drop and no PAUSE, the least margin at the pins is 20.2 us to the deadline and
+37.3 us to the derived bound, the queue peaks at 486 and 484 blocks in the two
+halves, no part is off its capacity and all 64,922 chunks written are checked.
+The trace captures every part through 63,248 laps.
 
 On commit 5964a58, without PAUSE transmit and before the late check used the
 derived bound, ``make rate`` took 13 minutes with six runs at once. ``dr6-50k``,
@@ -1430,6 +1555,21 @@ the checks use a reduction instead.
 
 Not covered
 -----------
+
+* ``receive_clock_loss`` checks the FIFO marks after the rejoin by register
+  reads only, because PAUSE is off in the case, and the MAC counters' values
+  across the loss only on the too-long count. A MAC register write under way
+  when RXC stops, which the interface lets land when the clock returns, is
+  not driven.
+* A start time written by a case line is moved with case time 0 in two
+  separate writes, so a case whose low half carries into the high half cannot
+  be run. No case comes near it (2^32 / 256 core cycles is 335 ms).
+* ``profile_bank_refusals`` writes to the bank that a grant still uses well
+  before the grant's last part is released, because the design frees the bank
+  when the last codeword is handed over and the model at its deadline. The
+  instant at which the design frees the bank is not checked.
+* The select byte's reserved bit 4 cannot be set from a case line, so its
+  refusal with reason 2 is not driven.
 
 * The segmenter models of the ``link_scheduler`` unit bench offer nothing
   during reset. The bench checks instead that both readies stay low in

@@ -74,6 +74,18 @@ def reference_tables(channel, iucs, bank=1, at=None, minislots=None):
     return lines
 
 
+# Second profile rows, (IUC, row, load, pattern, codes) each, with their row map entries.
+def profile_rows(channel, rows, bank=1, at=None, minislots=None):
+    minislots = channel.minislots if minislots is None else minislots
+    when = f" at {at:g}" if at is not None else ""
+    lines = []
+    for iuc, row, load, pattern, codes in rows:
+        lines.append(f"loading {channel.number} {bank} {row} 0-{minislots - 1} {load} {pattern}{when}")
+        lines.append(f"codes {channel.number} {bank} {row} {codes}{when}")
+        lines.append(f"rowmap {channel.number} {bank} {iuc} 1 {row}{when}")
+    return lines
+
+
 # Grants of one channel in minislot order, each sent well before its release.
 class Grants:
     def __init__(self, channel, lines, lead_time=40.0, tags=None):
@@ -85,7 +97,7 @@ class Grants:
         self.first_tag, self.tag_count = (0x100 * (channel.number + 1), 0x8000) if tags is None else tags
         self.tag = self.first_tag
 
-    def add(self, flow, iuc, length, frame=None, start=None, at=None, gap=0):
+    def add(self, flow, iuc, length, frame=None, start=None, at=None, gap=0, profile=0):
         channel = self.channel
         if frame is not None:
             self.next_frame, self.next_minislot = frame, 0 if start is None else start
@@ -96,7 +108,8 @@ class Grants:
         frame, start = self.next_frame, self.next_minislot
         when = channel.release(frame) - self.lead_time if at is None else at
         self.lines.append(f"grant {channel.number} flow {flow} iuc {iuc} start {start} length {length} "
-                          f"frame {frame & 0xFFFF} tag 0x{self.tag & 0x7FFF:04X} at {max(when, 1.0):.3f}")
+                          f"frame {frame & 0xFFFF} tag 0x{self.tag & 0x7FFF:04X}"
+                          f"{f' profile {profile}' if profile else ''} at {max(when, 1.0):.3f}")
         self.tag = self.first_tag + (self.tag - self.first_tag + 1) % self.tag_count
         self.next_minislot = start + length
         while self.next_minislot >= channel.minislots:
@@ -321,21 +334,56 @@ def line_rate(name, frames):
 def receive_clock_loss():
     channels = [Channel(0, minislots=256, start=300), Channel(1, minislots=256, start=320)]
     lines = ["# Port 0 loses RXC in the middle of a frame for 400 us. It must rejoin 1 ms after",
-             "# RXC returns, and its frames from then on must arrive."]
+             "# RXC returns, and its frames from then on must arrive.",
+             "# Before the loss the host gives port 0 settings other than the reset values. They",
+             "# must read back after the rejoin, and untagged frames must still go to flow 7 and",
+             "# 1,560-byte frames still pass, as they did before the loss. The too-long count",
+             "# must go on from the oversize frame before the loss. The FIFO marks are only read",
+             "# back, because PAUSE is off."]
     lines += setup(channels, [13])
-    lines += ["", "# TRAFFIC",
-              "traffic 0 length 512 vlan 3 count 280 gap 400 seed 101 at 20",
-              "traffic 1 length 700 vlan 4 count 200 gap 600 seed 102 at 20",
+    settings = [("0x6000", 7), ("0x6001", 1600), ("0x6007", 12288), ("0x6008", 2048)]
+    lines += ["", "# PORT 0 SETTINGS",
+              "default_flow 0 7 at 120", "max_length 0 1600", "register 0x6007 12288", "register 0x6008 2048"]
+    lines += [f"check {address} {value}" + (" at 140" if index == 0 else "") for index, (address, value) in enumerate(settings)]
+
+    # Port 0 sends back to back from 20 us. Each entry is the line, its frame
+    # length on the wire and its count.
+    port0 = [("length 512 vlan 3 count 20 gap 400 seed 101 at 20", 512, 20),
+             ("length oversize vlan 3 count 1 gap 400 seed 103 at 170", 1601, 1),
+             ("length 1560 vlan 3 count 1 gap 400 seed 104", 1560, 1),
+             ("length 512 count 4 gap 400 seed 105", 512, 4),
+             ("length 512 vlan 3 count 208 gap 400 seed 106", 512, 208),
+             ("length 512 count 30 gap 400 seed 107", 512, 30),
+             ("length 1560 vlan 3 count 3 gap 400 seed 108", 1560, 3),
+             ("length oversize vlan 3 count 1 gap 400 seed 109", 1601, 1),
+             ("length 512 vlan 3 count 5 gap 400 seed 110", 512, 5)]
+    stop, restart = 300.3, 700
+    time, starts = 20.0, []
+    for line, length, count in port0:
+        if " at " in line:
+            time = max(time, float(line.split(" at ")[1]))
+        for _ in range(count):
+            starts.append((time, time + (length + 8) * 0.008))
+            time += (length + 8 + 400) * 0.008
+    assert any(begin < stop < end for begin, end in starts), "the clock must stop inside a frame"
+    lines += ["", "# TRAFFIC"] + [f"traffic 0 {line}" for line, _, _ in port0]
+    lines += ["traffic 1 length 700 vlan 4 count 200 gap 600 seed 102 at 20",
               "", "# EVENTS",
-              "rxc 0 stop at 300.3",
-              "rxc 0 start at 700",
-              "", "# GRANTS"]
-    end = 2100
+              f"rxc 0 stop at {stop:g}",
+              f"rxc 0 start at {restart:g}",
+              "", "# AFTER THE REJOIN"]
+    rejoin = restart + 1060
+    lines += [f"check {address} {value}" + (f" at {rejoin:g}" if index == 0 else "") for index, (address, value) in enumerate(settings)]
+    lines += ["check 0x6004 1", f"check 0x6004 2 at {time + 20:.0f}", "", "# GRANTS"]
+
+    # Flow 7 takes the last 56 minislots of every frame on both channels.
+    end = 2250
     for channel, flow in zip(channels, (3, 4)):
         grants = Grants(channel, lines)
         frame = channel.frame
         while channel.frame_start(frame) < end + 150:
             grants.add(flow, 13, 200, frame=frame, start=0)
+            grants.add(7, 13, 56)
             frame += 1
     write("receive_clock_loss", lines)
 
@@ -489,6 +537,252 @@ def grant_refusals():
         "table 0 0 1 300 0 at 72",
         "loading 0 1 13 3 11 0 at 320"]
     write("grant_refusals", lines)
+
+
+def channel_reenable_no_start():
+    channel = Channel(0)
+    restart_frame, restart = 110, 1000.0
+    geometry = 6 << 2 | channel.minislots << 8
+    ticks = int(restart * 50 * 256)
+    lines = ["# Channel 0 serves frames 100 and 101, is disabled and enabled again without a start",
+             "# time, and must refuse grants with reason 1 while its timebase is disarmed. It is then",
+             f"# disabled, given frame {restart_frame} at {restart:g} us and enabled, and serves frames {restart_frame} to {restart_frame + 2}."]
+    lines += setup([channel], [13])
+    lines += ["", "# TRAFFIC",
+              "traffic 0 length 600 vlan 5 count 5 seed 401 at 20",
+              f"traffic 0 length 600 vlan 5 count 5 seed 402 at {restart - 350:g}",
+              "", "# ARMED", "check 0x2008 0x8 mask 0x8 at 100"]
+    grants = Grants(channel, lines)
+    for frame in (100, 101):
+        grants.add(5, 13, 24, frame=frame, start=0)
+
+    # Frames 106 and 107 lie ahead of the old grid, so an intake that ignores the
+    # armed flag takes them and never releases them.
+    lines += ["", "# ENABLED WITHOUT A START TIME",
+              f"register 0x2000 0x{geometry:04X} at 600",
+              "check 0x2008 0 mask 0x8 at 602",
+              f"register 0x2000 0x{geometry | 1:04X} at 610",
+              "check 0x2008 0 mask 0x8 at 612"]
+    grants.add(5, 13, 24, frame=106, start=0, at=620)
+    grants.add(5, 13, 24, frame=107, start=0, at=625)
+    lines += ["check 0x2009 2 at 640", "check 0x200A 2"]
+
+    lines += ["", "# NEW START TIME",
+              f"register 0x2000 0x{geometry:04X} at 650",
+              f"register 0x2004 {restart_frame}",
+              "register 0x2003 0",
+              f"register 0x2002 {ticks}",
+              "check 0x2008 0x8 mask 0x8 at 655",
+              f"register 0x2000 0x{geometry | 1:04X} at 660",
+              "check 0x2008 0x8 mask 0x8 at 662"]
+    channel.start, channel.frame = restart, restart_frame
+    for frame in range(restart_frame, restart_frame + 3):
+        grants.add(5, 13, 24, frame=frame, start=0)
+    lines += ["", "# COUNTS", f"check 0x2009 5 at {channel.frame_start(restart_frame + 3):g}", "check 0x200A 2",
+              "check 0x200B 5", "check 0x200C 0"]
+    write("channel_reenable_no_start", lines)
+
+
+# SECOND PROFILE
+# Profile 1 takes rows 0 to 4, 7 and 8 of every data IUC, with other loads,
+# pattern 1 (two pilot cells on subcarriers 0 and 4) and other codes.
+SECOND_PROFILE = {5: (0, 4, "s 60 0 0"), 6: (1, 2, "ms 104 300 0"), 9: (2, 8, "lms 50 300 900"),
+                  10: (3, 6, "ms 104 525 0"), 11: (4, 12, "lms 104 525 1170"), 12: (7, 9, "s 104 0 0"),
+                  13: (8, 10, "lm 0 200 600")}
+PATTERN_ONE = ["0 2", "4 2"]
+
+
+def second_profile(channel, iucs, bank=1, at=None):
+    rows = [(iuc, SECOND_PROFILE[iuc][0], SECOND_PROFILE[iuc][1], 1, SECOND_PROFILE[iuc][2]) for iuc in iucs]
+    when = f" at {at:g}" if at is not None else ""
+    lines = [f"pilots {channel.number} {bank} 1 {cells}{when}" for cells in PATTERN_ONE]
+    return lines + profile_rows(channel, rows, bank, at)
+
+
+def profile_two_grants():
+    channels = [Channel(0), Channel(1, start=330)]
+    lines = ["# IUC 11 on both profiles in every frame of two channels. Profile 0 reads row 11",
+             "# (1024-QAM, pattern 0, long, medium and short codes), profile 1 row 4: on channel 0",
+             "# 4096-QAM, pattern 1 (44 data cells a minislot) and short codes of smax 60, on",
+             "# channel 1 64-QAM, pattern 1, medium and short codes of smax 300 and 104. Each",
+             "# frame's two grants share their 15-bit tag and differ in the profile bit only.",
+             "# Profile 0: 24 minislots of 480 bits, N 11,520, one medium and five shorts, the",
+             "# last shortened to 102 bytes, C 1,152.",
+             "# Channel 0 profile 1: 31 minislots of 528 bits, N 16,368, fourteen shorts and one",
+             "# shortened to 51 bytes (688 bits left, 640 needed at smax 60), C 1,521.",
+             "# Channel 1 profile 1: 30 minislots of 264 bits, N 7,920, one medium, one short and",
+             "# one shortened to 72 bytes, C 807."]
+    rows = {0: [(11, 4, 12, 1, "s 60 0 0")], 1: [(11, 4, 6, 1, "ms 104 300 0")]}
+    lengths = {0: 31, 1: 30}
+    extra = []
+    for channel in channels:
+        extra += [f"pilots {channel.number} 1 1 {cells}" for cells in PATTERN_ONE]
+        extra += profile_rows(channel, rows[channel.number])
+    lines += setup(channels, [11], extra=extra)
+    lines += ["", "# TRAFFIC",
+              "traffic 0 length 700 vlan 5 count 12 seed 501 at 20",
+              "traffic 1 length 400 vlan 6 count 12 seed 502 at 20",
+              "", "# GRANTS"]
+    for channel, flows in zip(channels, ((5, 6), (6, 5))):
+        grants = Grants(channel, lines, tags=(0x100 * (channel.number + 1), 0x8000))
+        for frame in range(channel.frame, channel.frame + 3):
+            grants.add(flows[0], 11, 24, frame=frame, start=0)
+            grants.tag -= 1
+            grants.add(flows[1], 11, lengths[channel.number], profile=1)
+    write("profile_two_grants", lines)
+
+
+def profile_all_channels():
+    iucs = [5, 6, 9, 10, 11, 12, 13]
+    channels = [Channel(number, minislots=256, start=600 + 7 * number) for number in range(4)]
+    lines = ["# Both profiles of every data IUC on all four channels in the same frames, fourteen",
+             "# grants of 16 minislots a frame on each channel. Profile 1 reads rows 0 to 4, 7 and",
+             "# 8 with other loads, pattern 1 and other codes. The traffic is queued before the",
+             "# first release, so every payload is compared byte for byte.",
+             "# Each row's bit loading is written only on the 16 minislots of its grant, which",
+             "# keeps the table writes to 896 (7 KB through the bridge) instead of 14,336."]
+    extra = []
+    for channel in channels:
+        number = channel.number
+        extra += [f"pilots {number} 1 1 {cells}" for cells in PATTERN_ONE]
+        for index, iuc in enumerate(iucs):
+            row, load, codes = SECOND_PROFILE[iuc]
+            first = 32 * index
+            extra += [f"loading {number} 1 {iuc} {first}-{first + 15} {LOADING[iuc]} 0",
+                      f"codes {number} 1 {iuc} {CODES[iuc]}",
+                      f"loading {number} 1 {row} {first + 16}-{first + 31} {load} 1",
+                      f"codes {number} 1 {row} {codes}",
+                      f"rowmap {number} 1 {iuc} 1 {row}"]
+    lines += setup(channels, [], extra=extra)
+    lines += ["", "# TRAFFIC"]
+    for port in (0, 1):
+        for index, flow in enumerate(range(20 + 4 * port, 24 + 4 * port)):
+            at = " at 20" if index == 0 else ""
+            lines.append(f"traffic {port} length 500 vlan {flow} count 17 seed {600 + flow}{at}")
+    lines += ["", "# GRANTS"]
+    for channel in channels:
+        grants = Grants(channel, lines)
+        flows = (20 + 2 * channel.number, 21 + 2 * channel.number)
+        for frame in range(channel.frame, channel.frame + 3):
+            for index, iuc in enumerate(iucs):
+                for profile in (0, 1):
+                    first = index == 0 and profile == 0
+                    grants.add(flows[profile], iuc, 16, frame=frame if first else None, start=0 if first else None,
+                               profile=profile)
+    write("profile_all_channels", lines)
+
+
+def profile_activation_span():
+    channel = Channel(0)
+    lines = ["# Bank 1 maps IUC 10 with profile 1 to row 3 (256-QAM, pattern 0, long, medium and",
+             "# short codes). Bank 0 maps it to row 14 (64-QAM, pattern 1, medium and short codes)",
+             "# and is activated at frame 103. The grant on frames 102 and 103 is sent after the",
+             "# ACTIVATE, so its first 24 minislots are summed on row 3 of bank 1 (24 x 48 x 8 =",
+             "# 9,216 bits) and its last 24 on row 14 of bank 0 (24 x 44 x 6 = 6,336 bits), N",
+             "# 15,552 with the codes of row 3: two mediums in frame 102, three shorts and one of",
+             "# 4 bytes in frame 103, C 1,579. Grants of profile 1 wholly in frame 101 and wholly",
+             "# in frame 104 read one row each, and profile 0 keeps row 10."]
+    rows = [(10, 3, 8, 0, "lms 104 525 1170")]
+    lines += setup([channel], [10], extra=profile_rows(channel, rows))
+    after = channel.frame_start(channel.frame) + 5
+    lines += ["", "# SHADOW BANK", f"loading 0 0 10 0-63 8 0 at {after:g}", "codes 0 0 10 lms 104 525 1170"]
+    lines += [f"pilots 0 0 1 {cells}" for cells in PATTERN_ONE]
+    lines += profile_rows(channel, [(10, 14, 6, 1, "ms 104 525 0")], bank=0)
+    lines += [f"activate 0 103 at {after + 10:g}",
+              "", "# TRAFFIC", "traffic 0 length 800 vlan 2 count 10 seed 611 at 20",
+              "traffic 1 length 600 vlan 3 count 8 seed 612 at 20", "", "# GRANTS"]
+    grants = Grants(channel, lines)
+    grants.add(2, 10, 20, frame=100, start=0)
+    grants.add(3, 10, 30, frame=101, start=0, profile=1)
+    grants.add(2, 10, 20, frame=102, start=0, at=after + 20)
+    grants.add(3, 10, 48, frame=102, start=40, at=after + 20.2, profile=1)
+    grants.add(2, 10, 20, frame=104, start=0, at=after + 20.4)
+    grants.add(3, 10, 30, frame=104, start=30, at=after + 20.6, profile=1)
+    write("profile_activation_span", lines)
+
+
+def dr2_5_row_missing():
+    channel = Channel(0, minislots=32, frame=996)
+    lines = ["# DR2-5. Bank 1 maps IUC 9 with profile 1 to row 2 and is active from frame 996.",
+             "# Bank 0 gives the pair no row and is activated at frame 1,000. After that ACTIVATE",
+             "# a grant of the pair on frames 998 to 1,001 must be refused with reason 7, one",
+             "# ending at frame 999 accepted, one starting at frame 1,000 refused with reason 7,",
+             "# and a profile 0 grant across frames 999 and 1,000 accepted."]
+    rows = [(9, 2, 10, 0, "lms 104 525 1170")]
+    lines += setup([channel], [9], extra=profile_rows(channel, rows))
+    after = channel.frame_start(channel.frame) + 5
+    lines += ["", "# SHADOW BANK", f"loading 0 0 9 0-31 6 0 at {after:g}", "codes 0 0 9 lms 104 525 1170",
+              "loading 0 0 2 0-31 10 0", "codes 0 0 2 lms 104 525 1170", "rowmap 0 0 9 1 none",
+              f"activate 0 1000 at {after + 10:g}",
+              "", "# TRAFFIC", "traffic 0 length 900 vlan 4 count 8 seed 621 at 20",
+              "traffic 1 length 500 vlan 7 count 8 seed 622 at 20", "", "# GRANTS"]
+    grants = Grants(channel, lines)
+    at = after + 20
+    grants.add(4, 9, 128, frame=998, start=0, at=at, profile=1)
+    grants.add(4, 9, 48, frame=998, start=0, at=at + 0.2, profile=1)
+    grants.add(7, 9, 32, frame=999, start=16, at=at + 0.4)
+    grants.add(4, 9, 8, frame=1000, start=16, at=at + 0.6, profile=1)
+    grants.add(4, 9, 16, frame=1001, start=0, at=at + 0.8, profile=1)
+    write("dr2_5_row_missing", lines)
+
+
+def profile_bank_refusals():
+    channel = Channel(0)
+    lines = ["# Table and row map writes refused with reason 1: to the active bank 1 after frame",
+             "# 100 has started, to bank 0 while its activation at frame 103 is pending, and to",
+             "# bank 1 after frame 103 while the profile 1 grant on frames 102 to 105 still uses",
+             "# it. Frame 105 holds a codeword's first bit, so the grant's last part is released",
+             "# only at 825 us, and its deadline is 965 us. Bank 1 is written again after that.",
+             "# Row map index 32 and table 5 are refused with reason 2 on the free bank."]
+    rows = [(11, 4, 8, 0, "lms 104 525 1170")]
+    lines += setup([channel], [11], extra=profile_rows(channel, rows))
+    lines += ["", "# ACTIVE BANK",
+              "rowmap 0 1 11 1 5 at 310", "loading 0 1 4 7 6 0", "codes 0 1 4 ms 104 525 0",
+              "", "# SHADOW BANK AND ACTIVATION", "loading 0 0 11 0-63 8 0 at 312",
+              "codes 0 0 11 lms 104 525 1170"]
+    lines += profile_rows(channel, [(11, 6, 6, 0, "ms 104 525 0")], bank=0)
+    lines += ["activate 0 103 at 320",
+              "", "# PENDING ACTIVATION",
+              "rowmap 0 0 11 1 7 at 330", "table 0 0 3 6 0x1", "loading 0 0 6 0-3 4 0",
+              "rowmap 0 1 11 1 5",
+              "", "# BANK 1 STILL USED",
+              "rowmap 0 1 11 1 5 at 760", "loading 0 1 4 0-1 6 0", "codes 0 1 4 s 104 0 0",
+              "", "# BANK 1 FREE AGAIN",
+              "rowmap 0 1 11 1 5 at 1000", "loading 0 1 5 0-63 6 0", "codes 0 1 5 s 104 0 0",
+              "", "# ROW MAP INDEX PAST THE TABLE AND A TABLE PAST THE ROW MAP, REASON 2",
+              "table 0 1 4 32 0x12 at 1005", "table 0 1 5 0 0",
+              "", "# TRAFFIC", "traffic 0 length 1000 vlan 2 count 12 seed 631 at 20",
+              "", "# GRANTS"]
+    grants = Grants(channel, lines)
+    grants.add(2, 11, 30, frame=101, start=0, profile=1)
+    grants.add(2, 11, 190, frame=102, start=40, at=340, profile=1)
+    write("profile_bank_refusals", lines)
+
+
+def profile_seen():
+    channels = [Channel(0, minislots=64, start=300), Channel(1, minislots=64, start=310)]
+    lines = ["# The profile bit must reach the far end in every link packet, the host in every",
+             "# GRANT_REFUSED and the trace in every plan record. Both channels send grants of",
+             "# both profiles with tags up to 0x7FFF, so the tag field runs to 0xFFFF. Two",
+             "# profile 1 grants are refused, one with reason 7 (IUC 12 has no row for it) and",
+             "# one with reason 2."]
+    extra = []
+    for channel in channels:
+        extra += second_profile(channel, [13])
+    lines += setup(channels, [12, 13], extra=extra)
+    lines += ["", "# TRACE", "trace start stop at 10", "readback 512 every 20 at 12",
+              "", "# TRAFFIC", "traffic 0 length 600 vlan 8 count 12 seed 641 at 20",
+              "traffic 1 length 300 vlan 9 count 20 seed 642 at 20", "", "# GRANTS"]
+    for channel, flows in zip(channels, ((8, 9), (9, 8))):
+        grants = Grants(channel, lines, tags=(0x7FFC, 0x8000))
+        for frame in range(channel.frame, channel.frame + 3):
+            grants.add(flows[0], 13, 12, frame=frame, start=0)
+            grants.add(flows[1], 13, 20, profile=1)
+            grants.add(flows[0], 12, 12, profile=0)
+            grants.add(flows[1], 13, 16, profile=1)
+    lines += [f"grant 0 flow 8 iuc 12 start 0 length 4 frame 103 tag 0x7FF0 profile 1 at {channels[0].release(103) - 40:.3f}",
+              f"grant 1 flow 9 iuc 13 start 64 length 4 frame 103 tag 0x7FF1 profile 1 at {channels[1].release(103) - 40:.3f}"]
+    write("profile_seen", lines)
 
 
 # FLOW CONTROL, MDIO AND FLASH
@@ -917,6 +1211,13 @@ def main():
     tag_reuse()
     pad_tail()
     grant_refusals()
+    channel_reenable_no_start()
+    profile_two_grants()
+    profile_all_channels()
+    profile_activation_span()
+    dr2_5_row_missing()
+    profile_bank_refusals()
+    profile_seen()
     pause_overload("pause_overload", 0xFFFF, False)
     pause_overload("pause_receive_clock_lost", 0xFFFF, True)
     pause_both_ports()
