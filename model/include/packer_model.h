@@ -596,6 +596,24 @@ constexpr int trace_word_bytes = 8;
 constexpr uint8_t trace_chunk_mark = 0x7C;
 constexpr uint16_t trace_no_record = 0xFFFF;
 constexpr int trace_ring_chunks = 131072;
+
+// Trace registers, target 0xB in the trace domain
+constexpr uint16_t trace_control = 0xB000;
+constexpr uint16_t trace_ring_size = 0xB001;
+constexpr uint16_t trace_write_pointer = 0xB002;
+constexpr uint16_t trace_read_pointer = 0xB003;
+constexpr uint16_t trace_parts_captured = 0xB004;
+constexpr uint16_t trace_parts_lost = 0xB005;
+constexpr uint16_t trace_laps = 0xB006;
+constexpr uint16_t trace_status = 0xB007;
+constexpr uint16_t trace_restarts = 0xB008;
+constexpr int trace_reset_bit = 6;          // in 0x0001 and 0x0002
+
+// A channel's open chunk is closed after this many core cycles without a part.
+constexpr int64_t trace_idle_cycles = 32768;
+// The scheduler's trace buffer: a record waits at most one core cycle a word.
+constexpr int trace_buffer_words = 1024;
+constexpr int trace_admit_words = 1014;
 enum TraceKind : int { trace_fill = 0x0, trace_plan = 0x1, trace_loss = 0x4 };
 
 struct PlanRecord {

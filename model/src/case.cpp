@@ -397,8 +397,8 @@ Case parse_case_text(const std::string& text, const std::string& name)
       item.kind = item_event;
       item.event.kind = event_reset;
       item.event.domain = line.word("domain");
-      static const char* domains[6] = {"rx0", "rx1", "eth", "core", "link", "usb"};
-      if (std::find(domains, domains + 6, item.event.domain) == domains + 6)
+      static const char* domains[7] = {"rx0", "rx1", "eth", "core", "link", "usb", "trace"};
+      if (std::find(domains, domains + 7, item.event.domain) == domains + 7)
         line.fail("unknown domain '" + item.event.domain + "'");
       if (!line.done()) {
         if (line.word("keyword") != "for")
@@ -506,17 +506,17 @@ Case parse_case_text(const std::string& text, const std::string& name)
         trace_overwrite = name == "overwrite";
       };
       if (action == "ring") {
-        item.write.address = 0x8001;
+        item.write.address = trace_ring_size;
         item.write.data = uint32_t(line.integer("ring chunks", 0, 0xFFFFFFFF));
       } else if (action == "start" || action == "mode") {
         mode();
-        item.write.address = 0x8000;
+        item.write.address = trace_control;
         item.write.data = trace_overwrite ? 3u : 1u;
       } else if (action == "flush") {
-        item.write.address = 0x8000;
+        item.write.address = trace_control;
         item.write.data = (trace_overwrite ? 3u : 1u) | 4u;
       } else if (action == "off") {
-        item.write.address = 0x8000;
+        item.write.address = trace_control;
         item.write.data = 0;
       } else if (action == "skip") {
         item.kind = item_readback;

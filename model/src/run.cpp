@@ -115,18 +115,18 @@ struct Model {
 
     if (address >= 0x1100 && address < 0x1100 + flow_count) {
       result.queue.set_limit(address - 0x1100, int(data & 0xFFF));
-    } else if (address == 0x8000 || address == 0x8001 || address == 0x8003) {
+    } else if (address == trace_control || address == trace_ring_size || address == trace_read_pointer) {
       // The trace registers leave the packer's output alone. The ring size is
       // refused while capture is enabled, and a read pointer that is not a
       // multiple of 8 or lies outside the ring is refused.
-      bool refused = (address == 0x8001 && trace_enabled) ||
-                     (address == 0x8003 && (data % 8 != 0 || uint64_t(data) >= trace_ring * 512));
+      bool refused = (address == trace_ring_size && trace_enabled) ||
+                     (address == trace_read_pointer && (data % 8 != 0 || uint64_t(data) >= trace_ring * 512));
       if (refused) {
         std::snprintf(text, sizeof text, "line %d: register 0x%04x = %u refused", item.line, address, data);
         result.register_refusals.push_back(text);
-      } else if (address == 0x8000) {
+      } else if (address == trace_control) {
         trace_enabled = data & 1;
-      } else if (address == 0x8001) {
+      } else if (address == trace_ring_size) {
         trace_ring = data;
       }
     } else if (target == 6 || target == 7) {
@@ -504,6 +504,12 @@ struct Model {
     case item_readback:
       break;
     case item_event:
+      // A trace reset changes no packet, and it returns the trace registers
+      // to their reset values. An eth reset leaves them, capture included.
+      if (item.event.kind == event_reset && item.event.domain == "trace") {
+        trace_enabled = false;
+        trace_ring = trace_ring_chunks;
+      }
       std::snprintf(text, sizeof text, "line %d: event not modelled, packets assume it changes nothing", item.line);
       result.notes.push_back(text);
       break;

@@ -400,7 +400,7 @@ TEST(trace_case_lines)
   const uint32_t data[] = {16, 3, 7, 1, 0};
   for (int i = 0; i < 5; i++) {
     CHECK_EQUAL(spec.items[size_t(i)].kind, int(item_register));
-    CHECK_EQUAL(spec.items[size_t(i)].write.address, i == 0 ? 0x8001 : 0x8000);
+    CHECK_EQUAL(spec.items[size_t(i)].write.address, i == 0 ? 0xB001 : 0xB000);
     CHECK_EQUAL(spec.items[size_t(i)].write.data, data[i]);
   }
   CHECK_EQUAL(spec.items[5].kind, int(item_readback));
@@ -423,4 +423,21 @@ TEST(trace_case_lines)
     }
     CHECK(refused);
   }
+}
+
+// A trace reset returns the trace registers to their reset values, so a ring
+// size write after it is taken. An eth reset leaves capture enabled, and the
+// ring size write after it is refused.
+TEST(trace_registers_through_resets)
+{
+  Case spec = parse_case_text("trace ring 16 at 5\ntrace start stop at 6\nreset trace for 10 at 20\n"
+                              "trace ring 8 at 40\nregister 0xB003 4096 at 41\nregister 0xB003 8 at 42\n"
+                              "trace start overwrite at 50\nreset eth for 10 at 60\ntrace ring 32 at 80\n");
+  CaseResult result = run_case(spec);
+  CHECK_EQUAL(result.register_refusals.size(), 2u);
+  if (result.register_refusals.size() == 2u) {
+    CHECK(result.register_refusals[0].find("0xb003 = 4096") != std::string::npos);
+    CHECK(result.register_refusals[1].find("0xb001 = 32") != std::string::npos);
+  }
+  CHECK_EQUAL(spec.items[2].event.domain, std::string("trace"));
 }
