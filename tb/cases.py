@@ -362,7 +362,7 @@ def domain_resets():
     write("domain_resets", lines)
 
 
-def core_reset(name, silent_port, trace=False):
+def core_reset(name, silent_port, trace=False, reset_length=10, comment=(), during=()):
     channels = [Channel(0, minislots=256, start=300), Channel(1, minislots=256, start=320)]
     lines = ["# The core is reset in mid-traffic. The host sets the channels up again and later"
              " grants must be served."]
@@ -376,6 +376,7 @@ def core_reset(name, silent_port, trace=False):
                   "# part is missing from the trace uncounted. The records after the reset carry the",
                   "# new core time. Traffic is shorter than in core_reset, so that the ring is read",
                   "# back in a few milliseconds."]
+    lines += [f"# {line}" for line in comment]
     lines += setup(channels, [13])
     if trace:
         lines += ["# Read-back is paced, so that the host's set-up after the reset is not held behind it.",
@@ -388,7 +389,7 @@ def core_reset(name, silent_port, trace=False):
     if silent_port is not None:
         lines.append(f"rxc {silent_port} stop at 350.2")
         lines.append(f"rxc {silent_port} start at 700")
-    lines += ["reset core for 10 at 450.1", "", "# GRANTS"]
+    lines += [f"reset core for {reset_length:g} at 450.1"] + list(during) + ["", "# GRANTS"]
     for channel, flow in zip(channels, (3, 4)):
         grants = Grants(channel, lines)
         frame = channel.frame
@@ -665,11 +666,11 @@ def eth_reset_traffic():
 
 # TRACE
 def trace_load(name, frames, comment, trace, readback="readback 512", pattern=((2, 85),), channels=4,
-               flows_per_port=2, events=(), expect=(), idle_frames=(), traffic_frames=None, tags=None):
+               flows_per_port=2, events=(), expect=(), idle_frames=(), traffic_frames=None, tags=None, symbols=6):
     """Four channels at full grant load with the trace running. `pattern` gives
     (minislots, grants) pairs that repeat across each frame. Frames in
     `idle_frames` get no grants."""
-    channels = [Channel(number, minislots=256, start=400 + 7 * number) for number in range(channels)]
+    channels = [Channel(number, symbols=symbols, minislots=256, start=400 + 7 * number) for number in range(channels)]
     lines = [f"# {line}" for line in comment]
     lines += setup(channels, [13])
     lines += list(expect)
@@ -759,18 +760,20 @@ def trace_cases():
                 "the channel's next chunk. The gap between frames is far below the idle flush."],
                ["trace start stop"], pattern=((4, 20),), channels=2,
                events=("trace flush at 330",), expect=("expect fills 1",))
-    trace_load("trace_idle_flush", 8,
-               ["Frames 100 and 101 and then 106 and 107 carry grants. The channels idle for",
-                "about 600 us between them, longer than the 65,536 eth_clk cycles (524 us) after",
-                "which an open chunk is written zero-filled, but not between frames 100 and 101."],
-               ["trace start stop"], pattern=((4, 20),), channels=2, idle_frames=(2, 3, 4, 5),
-               expect=("expect fills 1",), traffic_frames=2)
+    trace_load("trace_idle_flush", 13,
+               ["Frames of 157.5 us. Frames 100 and 101, 105 and 106, and 111 and 112 carry grants.",
+                "The channels idle for about 600 us after frame 101, less than the 32,768 core_clk",
+                "cycles (655 us) after which an open chunk is written zero-filled, and for about",
+                "750 us after frame 106, which closes each channel's chunk once. The 130 us gaps",
+                "between two frames with grants close nothing."],
+               ["trace start stop"], pattern=((4, 20),), channels=2, idle_frames=(2, 3, 4, 7, 8, 9, 10),
+               expect=("expect fills 1",), traffic_frames=2, symbols=7)
     trace_load("trace_registers", 3,
                ["Trace registers while capture runs: a ring size write and two bad read pointers",
                 "are refused (status 4), and the host moves its read pointer two chunks on, which",
                 "the decoder crosses at the next chunk header."],
                ["trace start stop"], pattern=((4, 20),), channels=2,
-               events=("register 0x8001 64 at 100", "register 0x8003 12", "register 0x8003 67108864",
+               events=("register 0xB001 64 at 100", "register 0xB003 12", "register 0xB003 67108864",
                        "readback off at 300", "trace skip 2 at 340", "readback 512 at 341"))
     trace_load("trace_zero_fill", 5,
                ["Parts of about 11,600 bytes (23 chunks) into a 4-chunk ring in stop mode with",
@@ -808,6 +811,17 @@ def trace_cases():
                expect=("expect loss", "expect laps"))
     for mode in ("stop", "overwrite"):
         trace_pointer_ahead(mode)
+        trace_eth_reset_ring(mode)
+        trace_ring_order(mode)
+    trace_load("trace_reset", 4,
+               ["The trace domain is reset alone for 10 us while frame 101's parts are on the link.",
+                "The packer goes on, so every frame must be rebuilt and every packet counted. The",
+                "trace registers return to their reset values (the ring of 64 chunks to 131,072),",
+                "reads queued behind the release reach them in its first cycles, and capture",
+                "enabled again captures frames 102 and 103 whole."],
+               ["trace ring 64", "trace start stop"], pattern=((4, 20),), channels=2,
+               events=("reset trace for 10 at 395.1", "check 0xB004 0 at 407", "check 0xB005 0", "check 0xB000 0",
+                       "check 0xB007 0x1 mask 0x7", "check 0xB002 0", "trace start stop at 420"))
 
 
 def trace_pointer_ahead(mode):
@@ -823,6 +837,45 @@ def trace_pointer_ahead(mode):
                ["trace ring 16", "trace start stop"], pattern=((4, 8),), channels=2, traffic_frames=2,
                events=("trace off at 450", f"trace start {mode} at 700", "readback off at 700",
                        "trace ahead 4 at 797", "readback 512 at 800"))
+
+
+def trace_eth_reset_ring(mode):
+    name = f"trace_eth_reset_{mode}"
+    overwrite = mode == "overwrite"
+    check = 3 if overwrite else 1
+    trace_load(name, 5,
+               [f"The eth domain is reset for 10 us in {mode} mode while frame 101's parts are on the",
+                f"link and the ring of {8 if overwrite else 16} chunks holds chunks that the host has not read. The reset",
+                "ends the ring: both pointers return to 0, capture stays enabled and every stream",
+                "starts afresh, and each channel's next part follows a loss record that names the",
+                "part cut off by the reset and the parts lost while the SDRAM starts again. The",
+                "host reads without pause from just before the reset, so its TRACE_READs meet it,",
+                "and nothing written before the reset may be read after it."],
+               [f"trace ring {8 if overwrite else 16}", f"trace start {mode}"], readback="readback 512 every 30",
+               pattern=((4, 20),), channels=2,
+               events=("readback 512 at 380", "reset eth for 10 at 395.1",
+                       f"check 0xB000 {check} mask 3 at 410", "check 0xB002 0", "check 0xB003 0",
+                       "check 0xB007 0x4 mask 0x7", "check 0xB008 1", f"check 0xB000 {check} mask 3 at 700"),
+               expect=("expect loss",) + (("expect laps",) if overwrite else ()))
+
+
+def trace_ring_order(mode):
+    name = f"trace_ring_order_{mode}"
+    overwrite = mode == "overwrite"
+    comment = [f"A ring of 4 chunks in {mode} mode while four channels send parts of one to four",
+               "minislots, so chunks close on several channels within a few microseconds."]
+    if overwrite:
+        comment += ["The host reads whole chunks every 10 us, so the writer laps it and the chunk that",
+                    "a read asks for is often the next one handed over. The read must return the old",
+                    "chunk whole and the lap must be counted."]
+    else:
+        comment += ["The host reads whole chunks without pause, so the ring stays full and each read",
+                    "frees the chunk that the ring hands over next. The read must be served before that",
+                    "chunk's write, and no word may be written again before it has been read."]
+    trace_load(name, 3, comment, ["trace ring 4", f"trace start {mode}"],
+               readback="readback 512 every 10" if overwrite else "readback 512",
+               pattern=((4, 10), (1, 10), (3, 10)),
+               expect=("expect laps",) if overwrite else ("expect loss",))
 
 
 # HOST RULES
@@ -912,6 +965,13 @@ def main():
     core_reset("core_reset", None)
     core_reset("core_reset_port_silent", 1)
     core_reset("trace_core_reset", None, trace=True)
+    core_reset("trace_core_reset_capture", None, trace=True, reset_length=30,
+               comment=["The core reset lasts 30 us. The trace domain is not reset with the core, so capture",
+                        "goes on, its registers answer during the reset and the host reads back without",
+                        "pause while the core is held."],
+               during=["check 0xB000 1 mask 3 at 455", "check 0xB007 0x5 mask 0x7", "check 0xB001 131072",
+                       "readback 512 at 456", "check 0xB007 0x5 mask 0x7 at 470",
+                       "readback 512 every 40 at 476"])
     spanning_grant_rate()
     flow_limit()
     tag_reuse()

@@ -489,6 +489,8 @@ void SdramModel::schedule_read(uint64_t now) {
     error(now, "read of bank " + std::to_string(read_burst.bank) + " row " + std::to_string(read_burst.row) + " column " +
                    std::to_string(column) + ", a word written at " + microseconds_text(source.written_at[column]) +
                    ", before the restart at " + microseconds_text(written_after_));
+  if (read_listener_)
+    read_listener_(read_burst.bank, read_burst.row, column, now);
   counts_.read_words++;
   counts_.busy_edges++;
   if (!driving_)

@@ -89,6 +89,9 @@ class SdramModel {
   using WriteListener = std::function<void(int bank, int row, int column, uint32_t data, uint32_t mask, uint64_t time)>;
   void on_write(WriteListener listener) { write_listener_ = std::move(listener); }
   void on_content_lost(std::function<void(uint64_t time)> listener) { lost_listener_ = std::move(listener); }
+  // Every word that a READ puts on the bus, whole or in part.
+  using ReadListener = std::function<void(int bank, int row, int column, uint64_t time)>;
+  void on_read(ReadListener listener) { read_listener_ = std::move(listener); }
 
   // Contents, for a testbench that looks behind the host's reads. False for
   // a word with a byte never written.
@@ -216,5 +219,6 @@ class SdramModel {
   uint64_t error_count_ = 0;
   std::function<void(const std::string&)> listener_;
   WriteListener write_listener_;
+  ReadListener read_listener_;
   std::function<void(uint64_t time)> lost_listener_;
 };

@@ -49,13 +49,15 @@ struct Options {
   std::string trace_dump;            // file for every chunk read back
   int trace_damage = -1;             // part whose model record is damaged
   int64_t trace_write_flip = -1;     // chunk written whose first plan record reaches the check damaged
+  uint16_t trace_target = 0xB000;    // 0x8000 drives the first release's trace registers
 };
 
 constexpr uint64_t core_period = 20000;          // picoseconds
 constexpr double setup_margin = 150.0;           // microseconds between the anchor read and case time 0
 constexpr double receive_clock_wait = 3000.0;    // microseconds for both receive clocks to count as present
 
-const char* reset_domains[] = {"rx0", "rx1", "eth", "core", "link"};
+// Bits of 0x0001. The usb reset (bit 5) is a pulse of its own.
+const char* reset_domains[] = {"rx0", "rx1", "eth", "core", "link", "usb", "trace"};
 
 std::string hex_text(uint16_t value) {
   char text[8];
@@ -64,8 +66,8 @@ std::string hex_text(uint16_t value) {
 }
 
 int domain_bit(const std::string& domain) {
-  for (int bit = 0; bit < 5; bit++)
-    if (domain == reset_domains[bit])
+  for (int bit = 0; bit < 7; bit++)
+    if (bit != 5 && domain == reset_domains[bit])
       return bit;
   return -1;
 }
@@ -128,6 +130,8 @@ bool parse_options(int argc, char** argv, Options& options) {
       options.trace_write_flip = std::stoll(value("+trace_write_flip="));
     else if (arg.rfind("+trace_dump=", 0) == 0)
       options.trace_dump = value("+trace_dump=");
+    else if (arg.rfind("+trace_target=", 0) == 0)
+      options.trace_target = uint16_t(std::stoul(value("+trace_target="), nullptr, 0));
     else if (arg.rfind("+coverage=", 0) == 0)
       options.coverage = value("+coverage=");
     else if (arg.rfind("+pause_reaction_us=", 0) == 0)
@@ -176,6 +180,7 @@ class Testbench {
   bool anchor(double margin_us, int64_t& origin_cycles);
   void host_protocol();
   void poll_during_reset(uint16_t address, uint64_t from, uint64_t until, const std::string& domain);
+  void first_accesses(uint16_t address, uint32_t reset_value, uint64_t release, const std::string& domain);
   bool setup(int64_t origin_cycles, bool rearm);
   void schedule_items();
   void schedule_event(const packer::Item& item);
@@ -251,6 +256,7 @@ class Testbench {
     std::vector<std::pair<uint64_t, int>> statuses;   // time, status
   };
   std::vector<std::shared_ptr<ResetPoll>> polls_;
+  std::vector<std::shared_ptr<ResetPoll>> first_polls_;   // reads queued behind a release, one answer each
   std::chrono::steady_clock::time_point started_ = std::chrono::steady_clock::now();
 
   Operations mdio_operations_;
@@ -345,7 +351,12 @@ Testbench::Testbench(int argc, char** argv, const Options& options, const packer
     uint32_t address = uint32_t(row) << 11 | uint32_t(column >> 7) << 9 | uint32_t(bank) << 7 | uint32_t(column & 0x7F);
     trace_.word_written(address, data, mask, time);
   });
+  sdram_.on_read([this](int bank, int row, int column, uint64_t time) {
+    uint32_t address = uint32_t(row) << 11 | uint32_t(column >> 7) << 9 | uint32_t(bank) << 7 | uint32_t(column & 0x7F);
+    trace_.word_read(address, time);
+  });
   sdram_.on_content_lost([this](uint64_t) { trace_.content_lost(); });
+  set_trace_target(options.trace_target);
   if (options.trace_write_flip >= 0)
     trace_.damage_written(uint64_t(options.trace_write_flip));
 
@@ -402,7 +413,7 @@ struct Answer {
 
 bool Testbench::read(uint16_t address, uint32_t& data, int& status, double limit_us) {
   auto answer = std::make_shared<Answer>();
-  usb_.register_read(simulation_.now(), address, [answer](const UsbChip::Response& response) {
+  usb_.register_read(simulation_.now(), trace_register(address), [answer](const UsbChip::Response& response) {
     answer->done = true;
     answer->data = response.data;
     answer->status = response.status;
@@ -415,7 +426,7 @@ bool Testbench::read(uint16_t address, uint32_t& data, int& status, double limit
 
 bool Testbench::write(uint16_t address, uint32_t data, int& status, double limit_us) {
   auto answer = std::make_shared<Answer>();
-  usb_.register_write(simulation_.now(), address, data, [answer](const UsbChip::Response& response) {
+  usb_.register_write(simulation_.now(), trace_register(address), data, [answer](const UsbChip::Response& response) {
     answer->done = true;
     answer->status = response.status;
   });
@@ -463,7 +474,11 @@ void Testbench::host_protocol() {
   if (usb_.trace_data()[trace].count != 0)
     fail("TRACE_DATA carries bytes before capture was ever enabled");
 
-  static const uint16_t missing[] = {0x8040, 0xB000, 0x2FFF, 0x200D, 0x9003, 0x1007};
+  // The first release's trace registers 0x8000 to 0x8007 are gone.
+  static const uint16_t missing[] = {0x8040, 0xC000, 0xB009, 0x2FFF, 0x200D, 0x9003, 0x1007, 0x8000, 0x8001,
+                                     0x8002, 0x8003, 0x8004, 0x8005, 0x8006, 0x8007};
+  if (first_release_trace())
+    return;
   for (uint16_t address : missing) {
     uint32_t data = 0;
     int status = -1;
@@ -479,6 +494,13 @@ void Testbench::host_protocol() {
       fail(text);
     }
   }
+  uint32_t restarts = 0;
+  int status = -1;
+  if (!read(packer::trace_restarts, restarts, status) || status != 0 || restarts != 0)
+    fail("ring restarts register read at power-up gave status " + std::to_string(status) + " data " +
+         std::to_string(restarts));
+  if (!write(packer::trace_restarts, 1, status) || status != 4)
+    fail("write of the read-only ring restarts register gave status " + std::to_string(status));
 }
 
 // Reads a register of a domain every 2 us through its reset and after it.
@@ -490,8 +512,30 @@ void Testbench::poll_during_reset(uint16_t address, uint64_t from, uint64_t unti
   poll->release = until;
   polls_.push_back(poll);
   for (uint64_t time = from + microseconds(1.0); time < until + microseconds(60.0); time += microseconds(2.0))
-    usb_.register_read(time, address, [this, poll](const UsbChip::Response& response) {
+    usb_.register_read(time, trace_register(address), [this, poll](const UsbChip::Response& response) {
       poll->statuses.emplace_back(simulation_.now(), response.status);
+    });
+}
+
+// Reads queued in the bridge at once behind the write that releases a
+// domain, so that the bridge makes them back to back while the release
+// reaches the domain. The first read with status 0 reaches the target within
+// a read's turnaround of the first cycle in which the domain is out of reset,
+// and it must find the register at its reset value.
+void Testbench::first_accesses(uint16_t address, uint32_t reset_value, uint64_t release, const std::string& domain) {
+  auto poll = std::make_shared<ResetPoll>();
+  poll->domain = domain;
+  poll->release = release;
+  first_polls_.push_back(poll);
+  for (int i = 0; i < 32; i++)
+    usb_.register_read(release + 1, trace_register(address), [this, poll, reset_value, address](const UsbChip::Response& response) {
+      poll->statuses.emplace_back(simulation_.now(), response.status);
+      if (response.status == 0 && response.data != reset_value) {
+        char text[128];
+        std::snprintf(text, sizeof text, "first read of 0x%04X after the %s reset gave 0x%X, its reset value is 0x%X",
+                      address, poll->domain.c_str(), response.data, reset_value);
+        fail(text);
+      }
     });
 }
 
@@ -555,18 +599,18 @@ void Testbench::schedule_items() {
     if (bytes.size() == 7 && bytes[0] == 0x20) {
       uint16_t address = uint16_t(bytes[1] << 8 | bytes[2]);
       uint32_t data = uint32_t(bytes[3]) << 24 | uint32_t(bytes[4]) << 16 | uint32_t(bytes[5]) << 8 | bytes[6];
-      if (address == 0x8000)
+      if (address == packer::trace_control)
         simulation_.at(time, [this, data] { trace_.control_sent(data); });
-      usb_.register_write(time, address, data, [this, time, address, data](const UsbChip::Response& response) {
+      usb_.register_write(time, trace_register(address), data, [this, time, address, data](const UsbChip::Response& response) {
         // Capture restarts the ring, so from then on every word read back
         // must be one written after the enable was sent.
-        if (address == 0x8000 && response.status == 0 && (data & 1) && !trace_.enabled())
+        if (address == packer::trace_control && response.status == 0 && (data & 1) && !trace_.enabled())
           sdram_.require_written_after(time);
-        if (address == 0x8000 && response.status == 0)
+        if (address == packer::trace_control && response.status == 0)
           trace_.control_written(data);
-        else if (address == 0x8000)
+        else if (address == packer::trace_control)
           trace_.control_refused(data);
-        if (address == 0x8001 && response.status == 0)
+        if (address == packer::trace_ring_size && response.status == 0)
           trace_.ring_written(data);
         if (response.status == 4)
           register_refusals_++;
@@ -574,7 +618,7 @@ void Testbench::schedule_items() {
           bad_acks_.emplace_back(address, response.status);
       });
     } else if (bytes.size() == 3 && bytes[0] == 0x21) {
-      usb_.register_read(time, uint16_t(bytes[1] << 8 | bytes[2]), nullptr);
+      usb_.register_read(time, trace_register(uint16_t(bytes[1] << 8 | bytes[2])), nullptr);
     } else {
       usb_.write(time, bytes);
     }
@@ -629,8 +673,10 @@ void Testbench::schedule_event(const packer::Item& item) {
         fail("reset of domain " + event.domain + " cannot be driven from the registers");
         return;
       }
-      // Without a duration the domain stays held to the end.
-      lossy_ = true;
+      // Without a duration the domain stays held to the end. The trace reset
+      // leaves the packer's output alone, so the case stays exact.
+      if (event.domain != "trace")
+        lossy_ = true;
       if (event.duration <= 0) {
         until = UINT64_MAX;
         held_mask_ |= 1u << bit;
@@ -644,7 +690,7 @@ void Testbench::schedule_event(const packer::Item& item) {
       for (const auto& channel : spec_.channels)
         if (channel.present)
           reach = std::max(reach, (channel.timebase.window + 2.0 * channel.timebase.period / 256.0) / 50.0 + 100);
-      static const uint16_t probe[] = {0x6001, 0x7001, 0x8011, 0x1002, 0x9001};
+      static const uint16_t probe[] = {0x6001, 0x7001, 0x8011, 0x1002, 0x9001, 0, packer::trace_ring_size};
       if (until != UINT64_MAX)
         poll_during_reset(probe[bit], time, until, event.domain);
       if (event.domain == "eth") {
@@ -659,6 +705,13 @@ void Testbench::schedule_event(const packer::Item& item) {
             phys_[port]->set_source_address(source_address_[port]);
         });
         trace_.eth_reset(time, until);
+      }
+      if (event.domain == "trace") {
+        trace_.trace_reset(time, until);
+        if (until != UINT64_MAX)
+          first_accesses(packer::trace_ring_size, packer::trace_ring_chunks, until, "trace");
+      }
+      if (event.domain == "eth" || event.domain == "trace") {
         // A TRACE_READ every 2 us through the reset and after it: each is
         // answered, with no bytes while the domain is held.
         for (uint64_t at = time + microseconds(2.0); at < until + microseconds(60.0); at += microseconds(2.0))
@@ -859,7 +912,7 @@ void Testbench::schedule_board(const packer::Item& item) {
   uint64_t time = case_time(item.time);
   switch (action.kind) {
     case packer::board_check:
-      usb_.register_read(time, uint16_t(action.address), [this, action](const UsbChip::Response& response) {
+      usb_.register_read(time, trace_register(uint16_t(action.address)), [this, action](const UsbChip::Response& response) {
         if (response.status != 0 || (response.data & action.mask) != (action.value & action.mask)) {
           char text[128];
           std::snprintf(text, sizeof text, "check of 0x%04X read 0x%08X status %d, expected 0x%08X under mask 0x%08X",
@@ -1232,7 +1285,7 @@ void Testbench::trace_checks() {
   trace_.schedule(packer::Readback{0, 0}, simulation_.now());
   wait([&] { return trace_.reading_done(); }, 100.0);
   if (trace_.enabled()) {
-    if (!write(0x8000, 0, status) || status != 0) {
+    if (!write(packer::trace_control, 0, status) || status != 0) {
       fail("trace: capture could not be disabled, status " + std::to_string(status));
       return;
     }
@@ -1242,7 +1295,7 @@ void Testbench::trace_checks() {
   // host reads while it waits for capture to stop.
   uint64_t limit = simulation_.now() + microseconds(500.0);
   while (true) {
-    if (!read(0x8007, data, status) || status != 0) {
+    if (!read(packer::trace_status, data, status) || status != 0) {
       fail("trace: status register unreadable");
       return;
     }
@@ -1281,19 +1334,21 @@ void Testbench::trace_checks() {
     fail("trace: ring not read to its end in 100 ms");
 
   TraceHost::Counters counters;
-  int64_t* fields[] = {&counters.captured, &counters.lost, &counters.laps, &counters.write_pointer};
-  const uint16_t addresses[] = {0x8004, 0x8005, 0x8006, 0x8002};
-  for (int i = 0; i < 4; i++)
+  int64_t* fields[] = {&counters.captured, &counters.lost, &counters.laps, &counters.write_pointer,
+                       &counters.restarts};
+  const uint16_t addresses[] = {packer::trace_parts_captured, packer::trace_parts_lost, packer::trace_laps,
+                                packer::trace_write_pointer, packer::trace_restarts};
+  for (int i = 0; i < 5; i++)
     if (read(addresses[i], data, status) && status == 0)
       *fields[i] = data;
   for (const auto& text : trace_.check(spec_, expected_, scoreboard_.exact(), payloads_, !link_reset_ && !core_reset_,
                                        counters, scoreboard_.origin()))
     fail(text);
   std::printf("trace: %llu bytes read back, %llu records, %lld captured, %lld lost, %lld laps, write pointer "
-              "%lld, %llu answers dropped at an eth reset\n",
+              "%lld, %lld ring restarts, %llu answers dropped at an eth or trace reset\n",
               (unsigned long long)trace_.bytes_read(), (unsigned long long)trace_.records(),
               (long long)counters.captured, (long long)counters.lost, (long long)counters.laps,
-              (long long)counters.write_pointer, (unsigned long long)trace_.discarded());
+              (long long)counters.write_pointer, (long long)counters.restarts, (unsigned long long)trace_.discarded());
 }
 
 void Testbench::final_checks() {
@@ -1485,6 +1540,27 @@ void Testbench::final_checks() {
     if (!held || !back || relapse)
       fail("register reads through the " + poll->domain + " reset gave " +
            std::string(!held ? "no status 1" : !back ? "no status 0 after it" : "status 1 after status 0"));
+  }
+  for (const auto& poll : first_polls_) {
+    uint64_t last_held = 0, first_back = 0;
+    bool relapse = false;
+    for (const auto& answer : poll->statuses) {
+      if (answer.second == 1 && first_back)
+        relapse = true;
+      if (answer.second == 1)
+        last_held = answer.first;
+      else if (answer.second == 0 && !first_back)
+        first_back = answer.first;
+    }
+    if (!first_back || relapse || poll->statuses.size() != 32)
+      fail("reads queued behind the " + poll->domain + " release gave " +
+           std::string(poll->statuses.size() != 32 ? std::to_string(poll->statuses.size()) + " of 32 answers"
+                       : !first_back ? "no status 0" : "status 1 after status 0"));
+    else
+      std::printf("%s release: first read with status 0 answered %.3f us after the last with status 1, %.3f us "
+                  "after the release was sent\n", poll->domain.c_str(),
+                  last_held ? double(first_back - last_held) / picoseconds_per_microsecond : 0.0,
+                  double(first_back - poll->release) / picoseconds_per_microsecond);
   }
   for (const auto& text : usb_.errors())
     fail("bridge: " + text);
@@ -1680,8 +1756,10 @@ int main(int argc, char** argv) {
   // Payloads are compared byte for byte unless timing decides which frames a
   // reservation takes: an event, or a frame reaching the queue near a release.
   if (options.exact < 0) {
-    bool timed = std::any_of(spec.items.begin(), spec.items.end(),
-                             [](const packer::Item& item) { return item.kind == packer::item_event; });
+    bool timed = std::any_of(spec.items.begin(), spec.items.end(), [](const packer::Item& item) {
+      return item.kind == packer::item_event &&
+             !(item.event.kind == packer::event_reset && item.event.domain == "trace");
+    });
     for (const auto& note : expected.notes)
       if (note.find("reaches the queue within") != std::string::npos)
         timed = true;

@@ -8,10 +8,14 @@ namespace {
 
 constexpr double start_margin = 5.0;   // microseconds between enabling capture and a release that it must see
 
-// Longest time from the scheduler's start of a part to its record on the eth
-// side: 1,022 words in the trace buffer at one a core cycle (20.44 us) and 512
-// in the trace FIFO at two in three eth_clk cycles (6.14 us), rounded up.
-constexpr double trace_latency = 27.0;
+// Longest time from the scheduler's start of a part to its decision in the
+// chunk builder: the trace buffer's words at one a core cycle.
+constexpr double trace_latency = packer::trace_buffer_words * 0.02;
+
+// A read pointer write is answered at once, as a plain register write is.
+constexpr double pointer_answer_limit = 5.0;
+
+uint16_t trace_base = 0xB000;
 
 std::string hex(uint32_t value) {
   char text[16];
@@ -49,8 +53,20 @@ std::string difference(const packer::PlanRecord& got, const packer::PlanRecord& 
 
 }  // namespace
 
+void set_trace_target(uint16_t base) { trace_base = base; }
+
+uint16_t trace_register(uint16_t address) {
+  return (address & 0xF000) == 0xB000 ? uint16_t(trace_base | (address & 0x0FFF)) : address;
+}
+
+bool first_release_trace() { return trace_base != 0xB000; }
+
 TraceHost::TraceHost(Simulation& simulation, UsbChip& usb) : simulation_(simulation), usb_(usb) {
   usb_.on_trace_data([this](const UsbChip::Response& response) { data(response); });
+  read_.follow([this](size_t capture, int channel, uint32_t count) {
+    auto found = last_count_written_.find({capture, channel});
+    return found != last_count_written_.end() && found->second > count;
+  });
 }
 
 // READ-BACK PACE
@@ -118,19 +134,36 @@ void TraceHost::skip() {
   uint64_t pointer = (chunk * packer::trace_chunk_bytes) % ring;
   skip_chunks_ = 0;
   moving_ = true;
-  usb_.register_write(simulation_.now(), 0x8003, uint32_t(pointer), [this, pointer](const UsbChip::Response& response) {
+  uint64_t sent = simulation_.now();
+  usb_.register_write(sent, trace_register(packer::trace_read_pointer), uint32_t(pointer),
+                      [this, pointer, sent](const UsbChip::Response& response) {
     moving_ = false;
+    pointer_answered(sent);
     if (response.status != 0) {
       errors_.push_back("read pointer write of " + std::to_string(pointer) + " ended with status " +
                         std::to_string(response.status));
     } else {
       skips_++;
+      stop_checked_ = false;
       offset_ = pointer;
       chunk_.clear();
     }
     if (asked_.empty())
       issue();
   });
+}
+
+// A read pointer write applies between two hand-overs of the ring and is
+// answered at once, never held behind chunk writes.
+void TraceHost::pointer_answered(uint64_t sent) {
+  uint64_t took = simulation_.now() - sent;
+  pointer_answer_ = std::max(pointer_answer_, took);
+  if (took > microseconds(pointer_answer_limit)) {
+    char text[128];
+    std::snprintf(text, sizeof text, "read pointer write answered %.3f us after it was sent, more than %.0f us",
+                  double(took) / picoseconds_per_microsecond, pointer_answer_limit);
+    errors_.push_back(text);
+  }
 }
 
 // The host asks for its read pointer at the start of a chunk past the write
@@ -142,7 +175,7 @@ void TraceHost::move_ahead() {
   int chunks = ahead_chunks_;
   ahead_chunks_ = 0;
   moving_ = true;
-  usb_.register_read(simulation_.now(), 0x8002, [this, chunks](const UsbChip::Response& read) {
+  usb_.register_read(simulation_.now(), trace_register(packer::trace_write_pointer), [this, chunks](const UsbChip::Response& read) {
     uint64_t write = read.data;
     uint64_t chunk = write + uint64_t(chunks);
     if (read.status != 0 || chunk >= ring_chunks_) {
@@ -155,8 +188,10 @@ void TraceHost::move_ahead() {
       return;
     }
     uint64_t pointer = chunk * packer::trace_chunk_bytes;
-    auto answered = [this, write, chunk, pointer](const UsbChip::Response& response) {
+    uint64_t sent = simulation_.now();
+    auto answered = [this, write, chunk, pointer, sent](const UsbChip::Response& response) {
       moving_ = false;
+      pointer_answered(sent);
       if (response.status == 4) {
         aheads_refused_++;
       } else {
@@ -165,6 +200,7 @@ void TraceHost::move_ahead() {
                           std::to_string(response.status) + " instead of 4");
         if (response.status == 0) {
           skips_++;
+          stop_checked_ = false;
           offset_ = pointer;
           chunk_.clear();
         }
@@ -172,7 +208,7 @@ void TraceHost::move_ahead() {
       if (asked_.empty())
         issue();
     };
-    usb_.register_write(simulation_.now(), 0x8003, uint32_t(pointer), answered);
+    usb_.register_write(sent, trace_register(packer::trace_read_pointer), uint32_t(pointer), answered);
   });
 }
 
@@ -230,6 +266,7 @@ void TraceHost::data(const UsbChip::Response& response) {
       if (!dump_path_.empty())
         std::ofstream(dump_path_, std::ios::app | std::ios::binary)
             .write(reinterpret_cast<const char*>(chunk_.data()), long(chunk_.size()));
+      compare_with_written(chunk_.data());
       read_.chunk(chunk_.data(), simulation_.now());
       chunk_.clear();
     }
@@ -259,6 +296,13 @@ void TraceHost::control_written(uint32_t value) {
       errors_.push_back("capture enabled again with " + std::to_string(chunk_.size()) + " bytes of a chunk unread");
     chunk_.clear();
   }
+  // The stop mode check holds from a fresh capture in stop mode until the
+  // mode turns to overwrite or the host moves its read pointer.
+  overwrite_ = value & 2;
+  if (fresh)
+    stop_checked_ = !overwrite_;
+  else if (overwrite_)
+    stop_checked_ = false;
   enabled_ = enable;
   if (enable)
     enables_in_flight_ = std::max(enables_in_flight_ - 1, 0);
@@ -271,12 +315,40 @@ void TraceHost::control_refused(uint32_t value) {
   release_held(false);
 }
 
+// The eth reset loses the SDRAM's content, and its flush ends the ring. The
+// trace domain restarts the ring with both pointers at 0 and every stream
+// afresh, and capture stays enabled, so from the reset on the host reads a
+// new ring from offset 0.
 void TraceHost::eth_reset(uint64_t from, uint64_t until) {
   resets_.emplace_back(from, until);
   simulation_.at(from, [this] {
     read_.eth_reset(enabled_);
     cut_pending_ = cut_pending_ || enabled_;
+    restarts_++;
+    if (enabled_)
+      read_.start(simulation_.now(), true);
+    offset_ = 0;
+    chunk_.clear();
+  });
+}
+
+// The trace reset stops capture and clears the ring and the trace registers,
+// counters included. The SDRAM keeps its content, and a chunk write already
+// begun is finished into it.
+void TraceHost::trace_reset(uint64_t from, uint64_t until) {
+  resets_.emplace_back(from, until);
+  simulation_.at(from, [this] {
+    read_.eth_reset(enabled_);
+    read_.clear_counts();
+    written_.eth_reset(enabled_);
+    written_.clear_counts();
+    restarts_ = 0;
     enabled_ = false;
+    overwrite_ = false;
+    stop_checked_ = false;
+    ring_chunks_ = packer::trace_ring_chunks;
+    written_ring_ = packer::trace_ring_chunks;
+    offset_ = 0;
     chunk_.clear();
   });
 }
@@ -302,8 +374,7 @@ int64_t TraceHost::origin_at(uint64_t time) const {
 }
 
 // A core reset clears the parts that the core has not started and drops the
-// trace words still in the scheduler's trace buffer and the trace FIFO, none
-// of them counted. A part may be missing for that reason when it never
+// trace words still in the scheduler's trace buffer, none of them counted. A part may be missing for that reason when it never
 // started on the link and its grant was sent before the host had set the core
 // up again, or when it started later than the trace latency before the reset.
 bool TraceHost::dropped_by_reset(uint64_t grant_sent, const LinkPayload* first) const {
@@ -345,9 +416,10 @@ void TraceStreams::compare_chunks(int epoch) {
       end = i + 1;
     }
     const std::vector<uint32_t>& counts = stream_counts_[size_t(channel)];
+    bool lapped_after = later_ && !counts.empty() && later_(size_t(epoch), channel, counts.back());
     for (size_t run = 0; run < starts.size(); run++) {
-      bool closed = run + 1 == starts.size();
-      size_t until = closed ? end : starts[run + 1];
+      bool last = run + 1 == starts.size();
+      size_t until = last ? end : starts[run + 1];
       size_t first_chunk = 0, end_chunk = counts.size();
       while (first_chunk < counts.size() && counts[first_chunk] != entries[starts[run]].chunk)
         first_chunk++;
@@ -356,6 +428,8 @@ void TraceStreams::compare_chunks(int epoch) {
           end_chunk = chunk;
           break;
         }
+      // The last run is whole only if no gap and no lapped chunk follows it.
+      bool closed = last && end_chunk == counts.size() && !lapped_after;
       if (first_chunk < counts.size())
         compare_run(channel, epoch, starts[run], until, first_chunk, end_chunk, closed);
     }
@@ -442,13 +516,13 @@ uint64_t TraceStreams::records() const {
 }
 
 // STREAMS
-void TraceStreams::start(uint64_t time) {
+void TraceStreams::start(uint64_t time, bool restart) {
   if (!captures_.empty() && !captures_.back().cut)
     compare_chunks(int(captures_.size()));
   stream_chunks_ = {};
   stream_counts_ = {};
   decoder_.restart();
-  captures_.push_back(Capture{time, false, 0});
+  captures_.push_back(Capture{time, false, restart, 0});
 }
 
 void TraceStreams::eth_reset(bool capturing) {
@@ -484,7 +558,7 @@ void TraceStreams::finish() {
 // channel in the order that the link scheduler starts them.
 TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Case& spec,
                                   const packer::CaseResult& expected, bool exact, const Payloads& payloads,
-                                  bool link_whole, uint64_t case_origin, bool damaged,
+                                  bool link_whole, uint64_t case_origin, bool read_side,
                                   const std::function<void(const std::string&)>& fail) {
   std::map<int, double> grant_times;
   for (const auto& item : spec.items)
@@ -496,15 +570,13 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
   };
   int64_t slack = int64_t(uncertainty_ / 20000) + 50;   // anchor and synchronizer, core cycles
 
-  // The counters clear only at an eth reset, so they cover the captures since
-  // the last one. A part cut short by zero words counts as lost, not captured.
-  size_t counted = 0;
+  // The counters clear only at a trace reset, so they cover the captures
+  // since the last one. A part cut short by zero words counts as lost, not
+  // captured.
+  size_t counted = streams.counted_from();
   const std::vector<TraceStreams::Capture>& captures = streams.captures();
-  for (size_t epoch = 0; epoch < captures.size(); epoch++)
-    if (captures[epoch].cut)
-      counted = epoch + 1;
   uint64_t plans = 0, examined = 0, cut_parts = 0, loss_records = 0, loss_parts = 0, trailing = 0, lapped = 0;
-  uint64_t times_checked = 0, reset_dropped = 0;
+  uint64_t times_checked = 0, reset_dropped = 0, restart_excused = 0;
   for (int channel = 0; channel < packer::channel_count; channel++) {
     std::vector<const packer::PartResult*> parts = packer::channel_parts(expected, channel);
     std::vector<packer::PlanRecord> records;
@@ -528,7 +600,7 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
       firsts.push_back(first);
       excused.push_back(dropped_by_reset(case_origin + microseconds(grant_times[grant.line]), first));
     }
-    if (damaged && damaged_part_ >= 0 && size_t(damaged_part_) < records.size()) {
+    if (read_side && damaged_part_ >= 0 && size_t(damaged_part_) < records.size()) {
       records[size_t(damaged_part_)].deadline ^= 1;
       damaged_part_ = -1;
     }
@@ -538,13 +610,26 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
       return "tag " + hex(records[size_t(i)].tag) + " frame " + std::to_string(records[size_t(i)].frame);
     };
 
+    int64_t carried = -1;                   // next part at the end of the capture before
     for (size_t epoch = 0; epoch < captures.size(); epoch++) {
       const TraceStreams::Capture& span = captures[epoch];
       bool last = epoch + 1 == captures.size();
       bool counts = epoch >= counted;
       bool strict_start = !parts.empty() && span.start + microseconds(start_margin) < releases[0];
       bool strict_end = last && !span.cut;
-      int64_t next = -1;                    // model part after the last one matched
+      // Every part released once capture has run for a while must be there.
+      int64_t first_after = 0;
+      while (first_after < int64_t(parts.size()) &&
+             releases[size_t(first_after)] <= span.start + microseconds(start_margin))
+        first_after++;
+      // A ring restarted by an eth reset goes on from the parts of the
+      // capture before. The parts between the last one seen there and the
+      // first one named by the new stream's loss record were in chunks that
+      // the reset discarded, or lost behind a loss record discarded with
+      // them, and nothing names them. From the named part on every part
+      // counts.
+      bool restart_window = span.restart;
+      int64_t next = span.restart ? carried : -1;   // model part after the last one matched
       const packer::TraceEntry* loss = nullptr;
       int64_t damaged = -1;                 // part whose bytes ran out, named by the next loss record
       int64_t maybe_cut = -1;               // part ending in zero words past what the link carried
@@ -575,7 +660,19 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
           continue;
         }
         int64_t at = int64_t(found->second);
-        int64_t from = next >= 0 ? next : strict_start ? 0 : at;
+        int64_t from = next >= 0 ? next : strict_start ? 0 : std::min(at, first_after);
+        if (restart_window) {
+          int64_t named = at;
+          for (int64_t i = from; loss && i < at; i++)
+            if (loss->loss.tag == records[size_t(i)].tag && loss->loss.frame == records[size_t(i)].frame) {
+              named = i;
+              break;
+            }
+          if (counts)
+            restart_excused += uint64_t(named - from);
+          from = named;
+          restart_window = false;
+        }
         int64_t must = 0, may = 0, first_must = at;
         for (int64_t i = from; i < at; i++) {
           if (excused[size_t(i)]) {
@@ -631,10 +728,10 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
           }
 
           // LOSS TIME
-          // The eth side takes the core time when it decides the part
-          // behind the record, which is after the part's release and at
-          // most the trace latency after its first codeword reached the
-          // pins, and before the host read the record.
+          // The chunk builder takes the core time in the cycle in which it
+          // admits the part behind the record, which is after the part's
+          // release and at most the trace latency after its first codeword
+          // reached the pins, and before the host read the record.
           uint64_t latest_time = streams.seen_at(channel, size_t(loss - entries.data()));
           if (firsts[size_t(at)])
             latest_time = std::min(latest_time, firsts[size_t(at)]->arrival + microseconds(trace_latency));
@@ -753,8 +850,13 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
       if (damaged >= 0)
         fail(name + "part of " + part_name(damaged) + " was cut short and no loss record names it");
       if (strict_end && next < int64_t(parts.size())) {
-        int64_t from = next >= 0 ? next : strict_start ? 0 : int64_t(parts.size());
-        if (from < int64_t(parts.size())) {
+        int64_t from = next >= 0 ? next : strict_start ? 0 : first_after;
+        if (restart_window && from < int64_t(parts.size())) {
+          if (counts)
+            restart_excused += uint64_t(int64_t(parts.size()) - from);
+        } else if (from < int64_t(parts.size()) && read_side && spec.expect_laps) {
+          lapped += uint64_t(int64_t(parts.size()) - from);
+        } else if (from < int64_t(parts.size())) {
           if (spec.expect_loss)
             trailing += uint64_t(int64_t(parts.size()) - from);
           else
@@ -762,9 +864,11 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
                  " never reached the trace");
         }
       }
+      carried = next >= 0 ? next : strict_start ? 0 : -1;
     }
   }
-  return Tally{plans, examined, cut_parts, loss_records, loss_parts, trailing, lapped, times_checked, reset_dropped};
+  return Tally{plans,         examined,      cut_parts,     loss_records, loss_parts, trailing,
+               lapped,        times_checked, reset_dropped, restart_excused};
 }
 
 // CHECKS
@@ -800,12 +904,15 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
          " parts counted lost where none may be");
   if (spec.expect_loss && tally.loss_records == 0)
     fail("no loss record where the case expects loss");
-  // A lap can overwrite loss records before the host reads them.
+  // A lap can overwrite loss records before the host reads them. A part
+  // that an eth reset's restart took without a record can be lost or
+  // captured, and the two registers together count every one of them.
+  uint64_t named = tally.loss_parts + tally.trailing, spread = tally.restart_excused;
   if (spec.expect_loss && lost >= 0 &&
-      (spec.expect_laps ? uint64_t(lost) < tally.loss_parts + tally.trailing
-                        : uint64_t(lost) != tally.loss_parts + tally.trailing))
+      (spec.expect_laps ? uint64_t(lost) < named : uint64_t(lost) < named || uint64_t(lost) > named + spread))
     fail("parts lost register " + std::to_string(lost) + ", loss records name " + std::to_string(tally.loss_parts) +
-         " and " + std::to_string(tally.trailing) + " more never reached the trace");
+         " and " + std::to_string(tally.trailing) + " more never reached the trace" +
+         (spread ? ", " + std::to_string(spread) + " more went with a restarted ring" : ""));
   if (spec.expect_laps) {
     if (laps <= 0 || read_.decoder().gaps() == 0)
       fail("the writer was to lap the read pointer: laps register " + std::to_string(laps) + ", " +
@@ -826,10 +933,18 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
     if (laps != 0 || read_.decoder().gaps() != 0 || tally.lapped != 0)
       fail("laps register " + std::to_string(laps) + ", " + std::to_string(read_.decoder().gaps()) +
            " gaps in the chunk counts where the ring may not lap");
-    if (captured >= 0 && uint64_t(captured) != tally.plans - tally.cut_parts)
+    uint64_t whole = tally.plans - tally.cut_parts;
+    if (captured >= 0 && (uint64_t(captured) < whole || uint64_t(captured) > whole + spread))
       fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(tally.plans) +
-           " plan records read back, " + std::to_string(tally.cut_parts) + " of them cut short");
+           " plan records read back, " + std::to_string(tally.cut_parts) + " of them cut short" +
+           (spread ? ", " + std::to_string(spread) + " more went with a restarted ring" : ""));
+    else if (captured >= 0 && lost >= 0 && spread && uint64_t(captured + lost) != whole + named + spread)
+      fail("parts captured and lost registers " + std::to_string(captured) + " and " + std::to_string(lost) +
+           ", the read-back accounts for " + std::to_string(whole + named + spread) + " parts");
   }
+  if (!first_release_trace() && counters.restarts != restarts_)
+    fail("ring restarts register " + std::to_string(counters.restarts) + ", " + std::to_string(restarts_) +
+         " eth resets since the last trace reset");
   // Every chunk written is read back or lapped once, so in one capture the
   // chunks read and the laps add up to the write pointer, modulo the ring.
   const std::vector<TraceStreams::Capture>& captures = read_.captures();
@@ -841,6 +956,11 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
     fail("trace counters unreadable");
   if (aheads_refused_ > 0)
     std::printf("trace: %d read pointer writes past the write pointer refused\n", aheads_refused_);
+  if (pointer_answer_ > 0)
+    std::printf("trace: read pointer writes answered within %.3f us\n",
+                double(pointer_answer_) / picoseconds_per_microsecond);
+  std::printf("trace: %llu chunks read back equal the chunks written with their counts, %llu parts went with a "
+              "restarted ring\n", (unsigned long long)chunks_matched_, (unsigned long long)spread);
 
   check_fills(read_, spec, fail);
 
@@ -895,6 +1015,16 @@ void TraceHost::word_written(uint32_t address, uint32_t data, uint32_t mask, uin
   if (assembly_.written[word])
     error("word " + std::to_string(word) + " of ring chunk " + std::to_string(index) + " written twice");
   assembly_.written.set(word);
+
+  // STOP MODE
+  if (stop_checked_ && enables_in_flight_ == 0) {
+    size_t capture = written_.captures().size();
+    auto found = words_.find(address);
+    if (found != words_.end() && found->second.capture == capture && !found->second.read && overwritten_++ == 0)
+      error("stop mode: word " + std::to_string(word) + " of ring chunk " + std::to_string(index) +
+            " written again before it was read");
+    words_[address] = WordState{capture, false};
+  }
   assembly_.words[word] = data;
   if (!assembly_.written.all())
     return;
@@ -904,6 +1034,8 @@ void TraceHost::word_written(uint32_t address, uint32_t data, uint32_t mask, uin
     bytes[i] = uint8_t(assembly_.words[i / 4] >> (8 * (i % 4)));
   assembly_ = Assembly();
   uint64_t number = chunks_written_++;
+
+  std::vector<uint8_t> clean = bytes;
 
   // PLANTED FAULT
   packer::ChunkHeader header;
@@ -918,9 +1050,9 @@ void TraceHost::word_written(uint32_t address, uint32_t data, uint32_t mask, uin
   }
 
   if (enables_in_flight_ > 0)
-    held_.push_back(Held{index, std::move(bytes), time});
+    held_.push_back(Held{index, std::move(bytes), std::move(clean), time});
   else
-    chunk_written(index, bytes.data(), time);
+    chunk_written(index, bytes.data(), clean, time);
 }
 
 // The eth reset as the SDRAM sees it: CKE falls, a chunk being written is
@@ -932,16 +1064,70 @@ void TraceHost::content_lost() {
   assembly_ = Assembly();
   written_.eth_reset(cut_pending_);
   cut_pending_ = false;
-  written_ring_ = packer::trace_ring_chunks;
+  words_.clear();
+  if (enabled_)
+    written_.start(simulation_.now(), true);
+}
+
+// A word that a READ takes counts as read for the stop mode check.
+void TraceHost::word_read(uint32_t address, uint64_t) {
+  auto found = words_.find(address);
+  if (found != words_.end())
+    found->second.read = true;
+}
+
+// A chunk read back must be, byte for byte, the chunk written with its
+// capture, channel and chunk count. A read that the eth side served out of
+// the ring's order returns another lap's bytes, whole or in part.
+void TraceHost::compare_with_written(const uint8_t* bytes) {
+  packer::ChunkHeader header;
+  if (!packer::decode_chunk_header(bytes, header))
+    return;
+  auto found = chunks_by_count_.find({read_.captures().size(), header.channel, header.count});
+  if (found == chunks_by_count_.end()) {
+    if (errors_.size() < 20)
+      errors_.push_back("channel " + std::to_string(header.channel) + " chunk " + std::to_string(header.count) +
+                        " read back, no chunk with that count was written in this capture");
+    return;
+  }
+  const std::vector<uint8_t>& written = found->second;
+  size_t at = 0;
+  while (at < written.size() && written[at] == bytes[at])
+    at++;
+  if (at < written.size()) {
+    if (errors_.size() < 20)
+      errors_.push_back("channel " + std::to_string(header.channel) + " chunk " + std::to_string(header.count) +
+                        " read back differs from the chunk written at byte " + std::to_string(at) + ": " +
+                        hex(bytes[at]) + ", written " + hex(written[at]));
+    return;
+  }
+  chunks_matched_++;
 }
 
 // The writer takes the ring's chunks in turn from chunk 0 of each capture.
-void TraceHost::chunk_written(uint32_t index, const uint8_t* bytes, uint64_t time) {
+void TraceHost::chunk_written(uint32_t index, const uint8_t* bytes, const std::vector<uint8_t>& clean,
+                              uint64_t time) {
   if (written_.captures().empty()) {
     if (write_errors_.size() < 20)
       write_errors_.push_back("ring chunk " + std::to_string(index) + " written before capture was enabled");
     return;
   }
+
+  // CHUNKS BY COUNT
+  // Kept as written, before any planted fault, for the read-back's comparison.
+  packer::ChunkHeader header;
+  if (packer::decode_chunk_header(clean.data(), header)) {
+    auto key = std::make_tuple(written_.captures().size(), int(header.channel), header.count);
+    chunks_by_count_[key] = clean;
+    uint32_t& last = last_count_written_[{written_.captures().size(), int(header.channel)}];
+    last = std::max(last, header.count);
+    chunk_order_.push_back(key);
+    while (chunk_order_.size() > 2 * written_ring_ + 64) {
+      chunks_by_count_.erase(chunk_order_.front());
+      chunk_order_.pop_front();
+    }
+  }
+
   uint64_t pointer = written_.captures().back().chunks % written_ring_;
   if (index != pointer && misplaced_capture_ != written_.captures().size() && write_errors_.size() < 20) {
     misplaced_capture_ = written_.captures().size();
@@ -962,11 +1148,11 @@ void TraceHost::release_held(bool restart) {
     if (held[i].index == 0)
       first_new = i;
   for (size_t i = 0; i < first_new; i++)
-    chunk_written(held[i].index, held[i].bytes.data(), held[i].time);
+    chunk_written(held[i].index, held[i].bytes.data(), held[i].clean, held[i].time);
   if (restart)
     written_.start(simulation_.now());
   for (size_t i = first_new; i < held.size(); i++)
-    chunk_written(held[i].index, held[i].bytes.data(), held[i].time);
+    chunk_written(held[i].index, held[i].bytes.data(), held[i].clean, held[i].time);
 }
 
 // Every chunk written is in the streams, so no chunk count may be missing,
@@ -998,13 +1184,24 @@ void TraceHost::check_written(const packer::Case& spec, const packer::CaseResult
   int64_t captured = counters.captured, lost = counters.lost;
   if (tally.loss_records > 0 && !spec.expect_loss)
     fail(std::to_string(tally.loss_records) + " loss records written where none may be");
-  if (captured >= 0 && uint64_t(captured) != tally.plans - tally.cut_parts)
+  // Across a restarted ring the parts that nothing names are either
+  // captured or lost, so only the sum of the two registers is exact.
+  uint64_t whole = tally.plans - tally.cut_parts, named = tally.loss_parts + tally.trailing;
+  uint64_t spread = tally.restart_excused;
+  if (captured >= 0 && (uint64_t(captured) < whole || uint64_t(captured) > whole + spread))
     fail("parts captured register " + std::to_string(captured) + ", " + std::to_string(tally.plans) +
-         " plan records written, " + std::to_string(tally.cut_parts) + " of them cut short");
-  if (lost >= 0 && uint64_t(lost) != tally.loss_parts + tally.trailing)
+         " plan records written, " + std::to_string(tally.cut_parts) + " of them cut short" +
+         (spread ? ", " + std::to_string(spread) + " more went with a restarted ring" : ""));
+  if (lost >= 0 && (uint64_t(lost) < named || uint64_t(lost) > named + spread))
     fail("parts lost register " + std::to_string(lost) + ", loss records written name " +
          std::to_string(tally.loss_parts) + " and " + std::to_string(tally.trailing) +
-         " more never reached the trace");
+         " more never reached the trace" +
+         (spread ? ", " + std::to_string(spread) + " more went with a restarted ring" : ""));
+  if (captured >= 0 && lost >= 0 && spread && uint64_t(captured + lost) != whole + named + spread)
+    fail("parts captured and lost registers " + std::to_string(captured) + " and " + std::to_string(lost) +
+         ", the chunks written account for " + std::to_string(whole + named + spread) + " parts");
+  if (overwritten_ > 0)
+    fail(std::to_string(overwritten_) + " words written again in stop mode before they were read");
   const std::vector<TraceStreams::Capture>& captures = written_.captures();
   if (!captures.empty() && !captures.back().cut && counters.write_pointer >= 0 &&
       captures.back().chunks % written_ring_ != uint64_t(counters.write_pointer))
@@ -1016,8 +1213,9 @@ void TraceHost::check_written(const packer::Case& spec, const packer::CaseResult
   written_figures_ = Written{chunks_written_, written_.chunks_compared(), tally.plans_compared, tally.loss_records,
                              count};
   std::printf("trace as written: %llu chunks, %llu compared with the records cut into chunks again, %llu plan "
-              "records and %llu loss records checked, %llu cut off by an eth reset, %llu failures\n",
+              "records and %llu loss records checked, %llu cut off by an eth reset, %llu parts went with a restarted "
+              "ring, %zu words checked in stop mode, %llu failures\n",
               (unsigned long long)chunks_written_, (unsigned long long)written_.chunks_compared(),
               (unsigned long long)tally.plans_compared, (unsigned long long)tally.loss_records,
-              (unsigned long long)partial_chunks_, (unsigned long long)count);
+              (unsigned long long)partial_chunks_, (unsigned long long)spread, words_.size(), (unsigned long long)count);
 }

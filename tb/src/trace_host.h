@@ -8,11 +8,18 @@
 #include <map>
 #include <string>
 #include <tuple>
+#include <unordered_map>
 #include <vector>
 
 #include "packer_model.h"
 #include "simulation.h"
 #include "usb_chip.h"
+
+// Trace registers are named by their 0xBxxx addresses. A run against the
+// first release's RTL (+trace_target=0x8000) moves them to 0x8xxx.
+void set_trace_target(uint16_t base);
+uint16_t trace_register(uint16_t address);
+bool first_release_trace();
 
 // Trace chunks as one side sees them, decoded per channel by the model's
 // decoder and kept, so that the records can be cut into chunks again and
@@ -24,16 +31,24 @@ class TraceStreams {
   explicit TraceStreams(const char* side) : side_(side) {}
 
   struct Capture {
-    uint64_t start = 0;         // answer to the write that enabled capture
-    bool cut = false;           // ended by an eth reset
+    uint64_t start = 0;         // answer to the write that enabled capture, or the eth reset
+    bool cut = false;           // ended by an eth or trace reset
+    bool restart = false;       // begun by an eth reset that restarted the ring
     uint64_t chunks = 0;        // whole chunks seen
   };
 
-  // Capture enabled: the chunks of the capture before it are compared and
-  // every stream starts afresh.
-  void start(uint64_t time);
-  // An eth reset ends every stream, and the capture if it was running.
+  // Capture enabled, or the ring restarted by an eth reset: the chunks of
+  // the capture before it are compared and every stream starts afresh.
+  void start(uint64_t time, bool restart = false);
+  // An eth or trace reset ends every stream, and the capture if it was running.
   void eth_reset(bool capturing);
+  // Whether the other side saw a chunk of the channel after this count, in
+  // which case the last run read back may be cut off by a lap after it.
+  using Later = std::function<bool(size_t capture, int channel, uint32_t count)>;
+  void follow(Later later) { later_ = std::move(later); }
+  // A trace reset clears the counters, so they cover the captures from the next one on.
+  void clear_counts() { counted_from_ = captures_.size(); }
+  size_t counted_from() const { return counted_from_; }
   void chunk(const uint8_t* bytes, uint64_t time);
   // A record left open is reported and the last capture is compared.
   void finish();
@@ -63,6 +78,8 @@ class TraceStreams {
   std::array<std::vector<uint64_t>, packer::channel_count> seen_{};
   std::vector<std::string> errors_;
   uint64_t chunks_compared_ = 0;
+  size_t counted_from_ = 0;
+  Later later_;
 };
 
 // The host's side of the trace: TRACE_READ at the pace a case asks for,
@@ -98,9 +115,12 @@ class TraceHost {
     ring_chunks_ = chunks;
     written_ring_ = chunks;
   }
-  // The eth domain's reset: capture stops and its registers clear.
+  // The eth domain's reset ends the ring: capture stays enabled, and the
+  // ring and every stream start again from 0.
   void eth_reset(uint64_t from, uint64_t until);
-  // A core reset: parts not yet through the trace FIFO are dropped uncounted,
+  // The trace domain's reset: capture stops and the trace registers clear.
+  void trace_reset(uint64_t from, uint64_t until);
+  // A core reset: parts still in the scheduler's trace buffer are dropped uncounted,
   // and core time starts again, so records of parts released after it carry
   // deadlines and times from the origin that `rebase` gives once the host
   // has read the new core time and set the core up again.
@@ -110,6 +130,8 @@ class TraceHost {
   // A word that the SDRAM took in a WRITE, at its 32-bit word address, with
   // the bytes that DQM let through.
   void word_written(uint32_t address, uint32_t data, uint32_t mask, uint64_t time);
+  // A word that a READ put on the bus.
+  void word_read(uint32_t address, uint64_t time);
   // CKE has fallen: the eth reset as the SDRAM sees it.
   void content_lost();
   uint64_t chunks_written() const { return chunks_written_; }
@@ -150,6 +172,7 @@ class TraceHost {
     int64_t lost = -1;
     int64_t laps = -1;
     int64_t write_pointer = -1;
+    int64_t restarts = -1;
   };
 
   // Checks after the last TRACE_DATA. `link_whole` says that no reset could
@@ -195,6 +218,7 @@ class TraceHost {
     uint64_t lapped = 0;
     uint64_t times_checked = 0;
     uint64_t reset_dropped = 0;
+    uint64_t restart_excused = 0;   // parts missing where an eth reset restarted the ring, named by no record
   };
 
   void issue();
@@ -203,24 +227,29 @@ class TraceHost {
   void skip();
   void move_ahead();
   void data(const UsbChip::Response& response);
+  void pointer_answered(uint64_t sent);
+  void compare_with_written(const uint8_t* bytes);
   int64_t origin_at(uint64_t time) const;
   bool dropped_by_reset(uint64_t grant_sent, const LinkPayload* first) const;
   Tally match(const TraceStreams& streams, const packer::Case& spec, const packer::CaseResult& expected, bool exact,
-              const Payloads& payloads, bool link_whole, uint64_t case_origin, bool damaged,
+              const Payloads& payloads, bool link_whole, uint64_t case_origin, bool read_side,
               const std::function<void(const std::string&)>& fail);
   void check_fills(const TraceStreams& streams, const packer::Case& spec,
                    const std::function<void(const std::string&)>& fail) const;
   void check_written(const packer::Case& spec, const packer::CaseResult& expected, bool exact,
                      const Payloads& payloads, bool link_whole, const Counters& counters, uint64_t case_origin,
                      std::vector<std::string>& failures);
-  void chunk_written(uint32_t index, const uint8_t* bytes, uint64_t time);
+  void chunk_written(uint32_t index, const uint8_t* bytes, const std::vector<uint8_t>& clean, uint64_t time);
   void release_held(bool restart);
 
   Simulation& simulation_;
   UsbChip& usb_;
   TraceStreams read_{"read back"};
   std::vector<uint8_t> chunk_;
-  std::vector<std::pair<uint64_t, uint64_t>> resets_;
+  std::vector<std::pair<uint64_t, uint64_t>> resets_;   // eth and trace resets, which cut TRACE_READs
+  int64_t restarts_ = 0;         // eth resets since the last trace reset
+  bool overwrite_ = false;       // mode of the last control write taken
+  uint64_t pointer_answer_ = 0;  // longest time from a read pointer write to its answer
   struct Asked {
     uint64_t time = 0;
     bool pair = false;          // first read of a pair
@@ -262,6 +291,7 @@ class TraceHost {
   struct Held {
     uint32_t index = 0;
     std::vector<uint8_t> bytes;
+    std::vector<uint8_t> clean;  // as written, before a planted fault
     uint64_t time = 0;
   };
   TraceStreams written_{"written"};
@@ -278,4 +308,23 @@ class TraceHost {
   size_t misplaced_capture_ = 0;   // capture whose first chunk out of place has been reported
   int64_t flip_chunk_ = -1;
   Written written_figures_;
+
+  // Every chunk written, by capture, channel and chunk count, so that a chunk
+  // read back can be compared with the one written, oldest dropped first.
+  std::map<std::tuple<size_t, int, uint32_t>, std::vector<uint8_t>> chunks_by_count_;
+  std::deque<std::tuple<size_t, int, uint32_t>> chunk_order_;
+  std::map<std::pair<size_t, int>, uint32_t> last_count_written_;   // by capture and channel
+  uint64_t chunks_matched_ = 0;
+
+  // STOP MODE
+  // In stop mode no word of the capture may be written again before a READ
+  // has taken it, while the host reads the ring in order. Each word's capture
+  // and whether it has been read since its last write.
+  struct WordState {
+    size_t capture = 0;
+    bool read = false;
+  };
+  std::unordered_map<uint32_t, WordState> words_;
+  bool stop_checked_ = false;    // the current capture is in stop mode and read in order
+  uint64_t overwritten_ = 0;
 };
