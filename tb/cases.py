@@ -861,21 +861,22 @@ def trace_eth_reset_ring(mode):
 
 def trace_ring_order(mode):
     name = f"trace_ring_order_{mode}"
-    overwrite = mode == "overwrite"
-    comment = [f"A ring of 4 chunks in {mode} mode while four channels send parts of one to four",
-               "minislots, so chunks close on several channels within a few microseconds."]
-    if overwrite:
-        comment += ["The host reads whole chunks every 10 us, so the writer laps it and the chunk that",
-                    "a read asks for is often the next one handed over. The read must return the old",
-                    "chunk whole and the lap must be counted."]
-    else:
-        comment += ["The host reads whole chunks without pause, so the ring stays full and each read",
-                    "frees the chunk that the ring hands over next. The read must be served before that",
-                    "chunk's write, and no word may be written again before it has been read."]
-    trace_load(name, 3, comment, ["trace ring 4", f"trace start {mode}"],
-               readback="readback 512 every 10" if overwrite else "readback 512",
-               pattern=((4, 10), (1, 10), (3, 10)),
-               expect=("expect laps",) if overwrite else ("expect loss",))
+    if mode == "overwrite":
+        comment = ["A ring of 4 chunks in overwrite mode while four channels send parts of one to four",
+                   "minislots, so chunks close on several channels within a few microseconds. The host",
+                   "reads whole chunks every 10 us, so the writer laps it and the chunk that a read asks",
+                   "for is often the next one handed over. The read must return the old chunk whole",
+                   "and the lap must be counted."]
+        trace_load(name, 3, comment, ["trace ring 4", "trace start overwrite"], readback="readback 512 every 10",
+                   pattern=((4, 10), (1, 10), (3, 10)), expect=("expect laps",))
+        return
+    comment = ["A ring of 4 chunks in stop mode while two channels send a part of 60 minislots",
+               "(about 4.3 KB, 9 chunks) in frames 100 to 103 and 105, so chunks close on both channels and wait in the",
+               "chunk buffer while the ring is full. The host reads whole chunks without pause, and",
+               "each read frees the ring chunk that the ring hands over next. The read must be served",
+               "before that chunk's write, and no word may be written again before it has been read."]
+    trace_load(name, 6, comment, ["trace ring 4", "trace start stop"], readback="readback 512",
+               pattern=((60, 1),), channels=2, expect=("expect loss",), idle_frames=(4,), traffic_frames=1)
 
 
 # HOST RULES

@@ -50,6 +50,8 @@ struct Options {
   int trace_damage = -1;             // part whose model record is damaged
   int64_t trace_write_flip = -1;     // chunk written whose first plan record reaches the check damaged
   uint16_t trace_target = 0xB000;    // 0x8000 drives the first release's trace registers
+  int64_t trace_read_flip = -1;      // chunk read back that reaches the comparison with the written one damaged
+  int64_t trace_unread = -1;         // chunk written whose ring chunk's READs the stop mode check does not see
 };
 
 constexpr uint64_t core_period = 20000;          // picoseconds
@@ -130,6 +132,10 @@ bool parse_options(int argc, char** argv, Options& options) {
       options.trace_write_flip = std::stoll(value("+trace_write_flip="));
     else if (arg.rfind("+trace_dump=", 0) == 0)
       options.trace_dump = value("+trace_dump=");
+    else if (arg.rfind("+trace_read_flip=", 0) == 0)
+      options.trace_read_flip = std::stoll(value("+trace_read_flip="));
+    else if (arg.rfind("+trace_unread=", 0) == 0)
+      options.trace_unread = std::stoll(value("+trace_unread="));
     else if (arg.rfind("+trace_target=", 0) == 0)
       options.trace_target = uint16_t(std::stoul(value("+trace_target="), nullptr, 0));
     else if (arg.rfind("+coverage=", 0) == 0)
@@ -359,6 +365,10 @@ Testbench::Testbench(int argc, char** argv, const Options& options, const packer
   set_trace_target(options.trace_target);
   if (options.trace_write_flip >= 0)
     trace_.damage_written(uint64_t(options.trace_write_flip));
+  if (options.trace_read_flip >= 0)
+    trace_.damage_read(uint64_t(options.trace_read_flip));
+  if (options.trace_unread >= 0)
+    trace_.hide_reads(uint64_t(options.trace_unread));
 
   usb_.set_gaps(options.usb_gap_bytes, options.usb_gap_cycles);
   if (!options.trace_dump.empty())

@@ -1034,6 +1034,11 @@ void TraceHost::word_written(uint32_t address, uint32_t data, uint32_t mask, uin
     bytes[i] = uint8_t(assembly_.words[i / 4] >> (8 * (i % 4)));
   assembly_ = Assembly();
   uint64_t number = chunks_written_++;
+  if (int64_t(number) == hidden_chunk_) {
+    hidden_index_ = index;
+    std::printf("trace: READs of ring chunk %u hidden from the stop mode check from chunk %llu written on\n", index,
+                (unsigned long long)number);
+  }
 
   std::vector<uint8_t> clean = bytes;
 
@@ -1071,6 +1076,8 @@ void TraceHost::content_lost() {
 
 // A word that a READ takes counts as read for the stop mode check.
 void TraceHost::word_read(uint32_t address, uint64_t) {
+  if (int64_t(address / (packer::trace_chunk_bytes / 4)) == hidden_index_)
+    return;
   auto found = words_.find(address);
   if (found != words_.end())
     found->second.read = true;
@@ -1079,10 +1086,16 @@ void TraceHost::word_read(uint32_t address, uint64_t) {
 // A chunk read back must be, byte for byte, the chunk written with its
 // capture, channel and chunk count. A read that the eth side served out of
 // the ring's order returns another lap's bytes, whole or in part.
-void TraceHost::compare_with_written(const uint8_t* bytes) {
+void TraceHost::compare_with_written(const uint8_t* read) {
   packer::ChunkHeader header;
-  if (!packer::decode_chunk_header(bytes, header))
+  if (!packer::decode_chunk_header(read, header))
     return;
+  std::vector<uint8_t> bytes(read, read + packer::trace_chunk_bytes);
+  if (int64_t(chunks_read_++) == read_flip_) {
+    bytes[100] ^= 0xFF;
+    std::printf("trace: byte 100 of chunk %llu read back inverted for the comparison with the chunk written\n",
+                (unsigned long long)(chunks_read_ - 1));
+  }
   auto found = chunks_by_count_.find({read_.captures().size(), header.channel, header.count});
   if (found == chunks_by_count_.end()) {
     if (errors_.size() < 20)

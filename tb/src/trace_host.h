@@ -151,6 +151,11 @@ class TraceHost {
   // chunk written, or in a later one, reaches the check with bit 0 of its
   // deadline inverted.
   void damage_written(uint64_t chunk) { flip_chunk_ = int64_t(chunk); }
+  // Self-tests of the ring order checks: the chunk read back with this number
+  // reaches the comparison with the chunk written with byte 100 inverted, and
+  // the READs of the ring chunk written with this number are not seen.
+  void damage_read(uint64_t chunk) { read_flip_ = int64_t(chunk); }
+  void hide_reads(uint64_t chunk) { hidden_chunk_ = int64_t(chunk); }
   bool used() const { return used_; }
   bool enabled() const { return enabled_; }
   bool reading_done() const { return asked_.empty(); }
@@ -327,4 +332,8 @@ class TraceHost {
   std::unordered_map<uint32_t, WordState> words_;
   bool stop_checked_ = false;    // the current capture is in stop mode and read in order
   uint64_t overwritten_ = 0;
+  int64_t read_flip_ = -1;
+  uint64_t chunks_read_ = 0;
+  int64_t hidden_chunk_ = -1;
+  int64_t hidden_index_ = -1;    // ring chunk whose READs are not seen
 };
