@@ -19,7 +19,7 @@ ifeq ($(NETLIST),1)
   CELLS   := $(shell yosys-config --datdir)/ecp5
   DESIGN  := $(sort $(wildcard netlist/*.sv)) $(CELLS)/cells_sim.v $(abspath $(NETLIST_FILE))
   OBJECTS := $(BUILD)/netlist-obj
-  NETLIST_FLAGS := -Wno-MODDUP +define+NO_INCLUDES +incdir+$(CELLS)
+  NETLIST_FLAGS := -Wno-MODDUP +define+NO_INCLUDES +define+NETLIST +incdir+$(CELLS)
 else ifeq ($(COVERAGE),1)
   OBJECTS := $(BUILD)/coverage-obj
 else

@@ -60,7 +60,10 @@ module harness (
 
   // IDLE INTERFACES
   output logic        idle_outputs_quiet, // the bridge's SIWU# at its idle level
-  output logic [3:0]  led
+  output logic [3:0]  led,
+
+  // PROBES
+  output logic [10:0] trace_buffer_words  // the link scheduler's trace buffer, 0 in a netlist build
 );
 
   wire [7:0]  usb_data;
@@ -100,6 +103,14 @@ module harness (
   assign sdram_bank         = sdram_ba;
   assign sdram_address      = sdram_a;
   assign sdram_mask         = sdram_dqm;
+
+  // The rate runs report the trace buffer's fill, which no pin shows. A
+  // netlist has no such signal, so its build ties the probe to 0.
+`ifdef NETLIST
+  assign trace_buffer_words = '0;
+`else
+  assign trace_buffer_words = fpga.core.scheduler.buffer_count;
+`endif
 
   top fpga (
     .clk_25m        (oscillator),

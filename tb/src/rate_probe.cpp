@@ -30,6 +30,10 @@ void RateProbe::observe() {
       edge(ports_[port], valid[port]);
     ports_[port].clock = clocks[port];
   }
+  if (pins.trace_buffer_words > buffer_peak_) {
+    buffer_peak_ = pins.trace_buffer_words;
+    buffer_peak_at_ = simulation_.now();
+  }
 }
 
 void RateProbe::edge(Port& port, bool valid) {
@@ -222,9 +226,11 @@ void RateProbe::report(const std::string& name, const Scoreboard& scoreboard, co
   std::printf("pause_frames_counted %u\n", pause_sent);
   std::printf("paused_us %.3f\n", double(paused_) / picoseconds_per_microsecond);
 
-  std::printf("trace_parts_captured %u\n", value(0x8004));
-  std::printf("trace_parts_lost %u\n", value(0x8005));
-  std::printf("trace_laps %u\n", value(0x8006));
+  std::printf("trace_parts_captured %u\n", value(packer::trace_parts_captured));
+  std::printf("trace_parts_lost %u\n", value(packer::trace_parts_lost));
+  std::printf("trace_laps %u\n", value(packer::trace_laps));
+  std::printf("trace_buffer_peak_words %u\n", buffer_peak_);
+  std::printf("trace_buffer_peak_at_us %.3f\n", double(buffer_peak_at_) / picoseconds_per_microsecond);
   std::printf("trace_bytes_read %llu\n", (unsigned long long)trace_bytes_);
   std::printf("trace_chunks_written %llu\n", (unsigned long long)written_.chunks);
   std::printf("trace_chunks_compared %llu\n", (unsigned long long)written_.compared);

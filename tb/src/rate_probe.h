@@ -80,6 +80,8 @@ class RateProbe {
   struct {
     uint64_t chunks = 0, compared = 0, records = 0, failures = 0;
   } written_;
+  uint32_t buffer_peak_ = 0;             // words in the scheduler's trace buffer
+  uint64_t buffer_peak_at_ = 0;
   uint64_t pause_frames_ = 0;
   uint64_t zero_frames_ = 0;
   uint64_t paused_ = 0;                  // picoseconds

@@ -163,6 +163,23 @@ def short_parts(frames, scale=1.0):
     return run
 
 
+def one_codeword_parts(name, comment, frames, iuc, **geometry):
+    """Single-minislot grants that each carry one codeword, as many as 2.1 Gb/s allows."""
+    channels = base_channels(**geometry)
+    run = Run(name, channels, {c.number: [iuc] for c in channels}, frames, comment)
+    for channel in channels:
+        flows = [16 + 2 * channel.number, 17 + 2 * channel.number, 24 + 2 * channel.number, 25 + 2 * channel.number]
+        run.flows[0] += flows[:2]
+        run.flows[1] += flows[2:]
+        size = sum(run.grant_parts(channel, 0, 1, iuc))
+        count = min(channel.minislots, int(frame_budget(run, 0.25) // size))
+        for frame in range(channel.frame, channel.frame + frames):
+            shift = frame - channel.frame
+            for index in range(count):
+                run.add(channel.number, frame, index, 1, flows[(index + shift) % len(flows)], iuc)
+    return run
+
+
 def long_grants(grants):
     """4,095-minislot grants back to back on channel 0, each over 17 frames."""
     channels = base_channels(q=8, symbols=9, cp=128, minislots=256)
@@ -227,6 +244,17 @@ def runs(scale):
         "dr10": lambda: short_parts(frames(225.0)),
         "dr4": lambda: long_grants(max(2, frames(191.25) // 16)),
         "r1": lambda: three_frame_grants(max(3, frames(400.0) // 3)),
+        # DR2-1: a frame's parts are released at once and each part's trace is a word
+        # longer than its scheduler words, so the trace buffer builds up while the link
+        # FIFO fills. 1,280 coded bits make one short codeword of 105 bytes, and 880
+        # make one of 75 bytes. A channel carries at most 256 parts a frame, so 75-byte
+        # parts reach 2.1 Gb/s only in frames of 292.6 us or less, here 288.75 us.
+        "trace-105": lambda: one_codeword_parts(
+            "trace-105", "50 kHz, K = 16, Ncp 512: 400 us frames of 250 parts of 105 bytes per channel.",
+            frames(400.0), 11, q=8, symbols=16, cp=512, minislots=256),
+        "trace-75": lambda: one_codeword_parts(
+            "trace-75", "50 kHz, K = 11, Ncp 640: 288.75 us frames of 252 parts of 75 bytes per channel.",
+            frames(288.75), 11, q=8, symbols=11, cp=640, minislots=256),
         # Grants at 90% of what the ports deliver: the queue must grow and the run must fail.
         "overload": lambda: equal_share(
             "overload", "Grants carry 90% of the arrivals, so the queue grows.",

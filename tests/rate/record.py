@@ -6,6 +6,7 @@ import sys
 GRANT_CEILING = 2.1           # Gb/s of payload capacity
 QUEUE_BLOCKS = 1984           # free blocks of an empty queue
 GROWTH_BLOCKS = 128           # 8 KiB, the queue margin of the specification
+ADMIT_WORDS = 1014            # the trace buffer's admission limit
 
 TITLES = {
     "dr6-50k": "DR-6 at 50 kHz, 446.25 us frames",
@@ -14,6 +15,8 @@ TITLES = {
     "dr4": "DR-4, 4,095-minislot grants over 17 frames",
     "r1": "R-1, grants of three whole 400 us frames",
     "overload": "Overload, grants at 90% of the arrivals",
+    "trace-105": "DR2-1, 105-byte one-codeword parts, 1,000 released at once",
+    "trace-75": "DR2-1, 75-byte one-codeword parts, 1,010 released at once",
 }
 
 # Keys the testbench must print. A missing one fails the run.
@@ -22,7 +25,7 @@ KEYS = ("port0_frame_gbps port1_frame_gbps port0_queue_gbps port1_queue_gbps por
         "queue_polls queue_samples queue_poll_errors queue_peak_blocks queue_peak_bytes queue_peak_at_us "
         "queue_mean_blocks queue_peak_tenths queue_peak_early_blocks queue_peak_late_blocks port0_committed port1_committed "
         "trace_parts_captured trace_parts_lost trace_laps trace_bytes_read trace_chunks_written trace_chunks_compared "
-        "trace_records_checked trace_write_failures mac_drops queue_drops pause_frames pause_frames_counted paused_us parts_released parts_model late_codewords deadline_margin_min_us "
+        "trace_records_checked trace_write_failures trace_buffer_peak_words trace_buffer_peak_at_us mac_drops queue_drops pause_frames pause_frames_counted paused_us parts_released parts_model late_codewords deadline_margin_min_us "
         "deadline_margin_packet pin_bound_margin_min_us reorder_most_ahead reorder_limit parts_checked parts_off_capacity codewords_late_at_pins scoreboard_failures "
         "frames_rebuilt read_errors").split()
 
@@ -77,6 +80,9 @@ def checks(values, result):
                  values["trace_write_failures"] == "0" and number("trace_chunks_written") > 0
                  and values["trace_chunks_compared"] == values["trace_chunks_written"]
                  and number("trace_records_checked") >= number("trace_parts_captured")))
+    rows.append(("trace buffer below its admission limit", f"peak {values['trace_buffer_peak_words']} words "
+                 f"at {float(values['trace_buffer_peak_at_us']):.1f} us, limit {ADMIT_WORDS}",
+                 0 < number("trace_buffer_peak_words") < ADMIT_WORDS))
     rows.append(("no PAUSE", f"{values['pause_frames']} frames at the stations, {values['pause_frames_counted']} "
                  f"counted", values["pause_frames"] == "0" and values["pause_frames_counted"] == "0"))
     return rows
@@ -149,6 +155,7 @@ def main():
         ("Trace parts captured, lost", None), ("Trace bytes read back", "trace_bytes_read"),
         ("Trace chunks written, compared with the records cut into chunks again", None),
         ("Trace records checked as written, failures", None),
+        ("Trace buffer peak, words", "trace_buffer_peak_words"),
     ]
     for label, key in shown:
         if label.startswith("Peak in the first"):
