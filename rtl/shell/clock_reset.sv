@@ -25,8 +25,9 @@ module clock_reset #(
   output logic        core_rst_n,
   output logic        link_rst_n,
   output logic        usb_rst_n,
-  output logic [5:0]  in_reset,         // rx0, rx1, eth, core, link, usb
-  output logic [5:0]  in_reset_mirror,  // same, for logic that samples it
+  output logic        trace_rst_n,
+  output logic [6:0]  in_reset,         // rx0, rx1, eth, core, link, usb, trace
+  output logic [6:0]  in_reset_mirror,  // same, for logic that samples it
 
   // CROSSING PORT RESETS
   output logic        mac0_fifo_wr_rst_n,
@@ -37,10 +38,11 @@ module clock_reset #(
   output logic        bridge_core_fifo_rst_n,
   output logic        link_core_fifo_rst_n,
   output logic        link_fifo_rst_n,
-  output logic        trace_core_fifo_rst_n,
+  output logic        trace_fifo_rst_n,
   output logic        trace_eth_fifo_rst_n,
   output logic        readback_eth_rst_n,
   output logic        readback_usb_rst_n,
+  output logic        readback_trace_rst_n,
   output logic        port_flush [2],   // core_clk
 
   // CONTROL REGISTERS (eth_clk)
@@ -99,10 +101,10 @@ module clock_reset #(
   );
 
   // CONTROLLER
-  logic [5:0] hold;
-  logic [5:0] domain_rst_n;
-  logic [11:0] flush;
-  logic [11:0] port_rst_n;
+  logic [6:0]  hold;
+  logic [6:0]  domain_rst_n;
+  logic [12:0] flush;
+  logic [12:0] port_rst_n;
 
   reset_controller #(.HOLD_CYCLES(HOLD_CYCLES), .PULSE_CYCLES(PULSE_CYCLES)) controller (
     .clk(eth_clk), .rst_n(control_rst_n),
@@ -129,10 +131,15 @@ module clock_reset #(
     .rst_n(eth_rst_n), .port_rst_n({port_rst_n[10], port_rst_n[9]})
   );
 
-  clock_reset_domain #(.PORTS(5)) core_domain (
-    .clk(core_clk), .hold(hold[3]), .flush({flush[8], flush[6], flush[5], flush[3], flush[1]}),
+  clock_reset_domain #(.PORTS(4)) core_domain (
+    .clk(core_clk), .hold(hold[3]), .flush({flush[6], flush[5], flush[3], flush[1]}),
     .rst_n(core_rst_n),
-    .port_rst_n({port_rst_n[8], port_rst_n[6], port_rst_n[5], port_rst_n[3], port_rst_n[1]})
+    .port_rst_n({port_rst_n[6], port_rst_n[5], port_rst_n[3], port_rst_n[1]})
+  );
+
+  clock_reset_domain #(.PORTS(2)) trace_domain (
+    .clk(core_clk), .hold(hold[6]), .flush({flush[12], flush[8]}),
+    .rst_n(trace_rst_n), .port_rst_n({port_rst_n[12], port_rst_n[8]})
   );
 
   clock_reset_domain #(.PORTS(1)) link_domain (
@@ -145,7 +152,7 @@ module clock_reset #(
     .rst_n(usb_rst_n), .port_rst_n({port_rst_n[11], port_rst_n[4]})
   );
 
-  assign domain_rst_n = {usb_rst_n, link_rst_n, core_rst_n, eth_rst_n, rx1_rst_n, rx0_rst_n};
+  assign domain_rst_n = {trace_rst_n, usb_rst_n, link_rst_n, core_rst_n, eth_rst_n, rx1_rst_n, rx0_rst_n};
 
   assign mac0_fifo_wr_rst_n     = port_rst_n[0];
   assign mac0_fifo_rd_rst_n     = port_rst_n[1];
@@ -155,10 +162,11 @@ module clock_reset #(
   assign bridge_core_fifo_rst_n = port_rst_n[5];
   assign link_core_fifo_rst_n   = port_rst_n[6];
   assign link_fifo_rst_n        = port_rst_n[7];
-  assign trace_core_fifo_rst_n  = port_rst_n[8];
+  assign trace_fifo_rst_n       = port_rst_n[8];
   assign trace_eth_fifo_rst_n   = port_rst_n[9];
   assign readback_eth_rst_n     = port_rst_n[10];
   assign readback_usb_rst_n     = port_rst_n[11];
+  assign readback_trace_rst_n   = port_rst_n[12];
 
   assign port_flush[0] = !mac0_fifo_rd_rst_n;
   assign port_flush[1] = !mac1_fifo_rd_rst_n;

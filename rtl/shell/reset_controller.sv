@@ -14,12 +14,12 @@ module reset_controller #(
   input  logic        rx1_lost_pulse,
   input  logic        usb_reset_ready,  // usb_clk
 
-  input  logic [5:0]  domain_rst_n,     // any clock
-  input  logic [11:0] port_rst_n,       // any clock
-  output logic [5:0]  hold,
-  output logic [11:0] flush,
-  output logic [5:0]  in_reset,
-  output logic [5:0]  in_reset_mirror,  // same register twice, see below
+  input  logic [6:0]  domain_rst_n,     // any clock
+  input  logic [12:0] port_rst_n,       // any clock
+  output logic [6:0]  hold,
+  output logic [12:0] flush,
+  output logic [6:0]  in_reset,
+  output logic [6:0]  in_reset_mirror,  // same register twice, see below
 
   output logic        eclk_stop,
   output logic        divider_reset,
@@ -34,18 +34,22 @@ module reset_controller #(
 );
 
   // DOMAINS AND PORTS
-  // Domains in the order of the reset register bits, then usb.
-  localparam int RX0  = 0;
-  localparam int RX1  = 1;
-  localparam int ETH  = 2;
-  localparam int CORE = 3;
-  localparam int LINK = 4;
-  localparam int USB  = 5;
+  // Domains in the order of the reset register bits
+  localparam int RX0     = 0;
+  localparam int RX1     = 1;
+  localparam int ETH     = 2;
+  localparam int CORE    = 3;
+  localparam int LINK    = 4;
+  localparam int USB     = 5;
+  localparam int TRACE   = 6;
+  localparam int DOMAINS = 7;
+  localparam int PORTS   = 13;
 
-  // Ports come in pairs, the two sides of one crossing FIFO: port 2k writes
-  // and port 2k+1 reads. The MAC FIFOs, the bridge FIFOs (usb side first),
-  // the link packet FIFO, the trace FIFO and the trace read-back crossing
-  // (eth side first).
+  // Each port is one domain's side of a crossing, and the ports of one
+  // crossing are flushed together. The MAC FIFOs (write side first), the
+  // bridge FIFOs (usb side first), the link packet FIFO (core side first),
+  // the trace's command and return FIFOs (trace side first) and the trace
+  // read-back path, whose three ports are eth, usb and trace.
   function automatic int port_domain(input int port);
     case (port)
       0:       return RX0;
@@ -53,19 +57,24 @@ module reset_controller #(
       4, 11:   return USB;
       7:       return LINK;
       9, 10:   return ETH;
+      8, 12:   return TRACE;
       default: return CORE;
     endcase
+  endfunction
+
+  function automatic int port_crossing(input int port);
+    return port >= 10 ? 5 : port / 2;
   endfunction
 
   localparam logic [31:0] IDENTITY = 32'h0FD3_A001;
 
   // REPORTS
-  logic [5:0] domain_up;
-  logic [11:0] port_up;
+  logic [DOMAINS-1:0] domain_up;
+  logic [PORTS-1:0]   port_up;
   logic       locked;
 
-  cdc_sync #(.WIDTH(6)) domain_sync (.clk, .rst_n, .d(domain_rst_n), .q(domain_up));
-  cdc_sync #(.WIDTH(12)) port_sync (.clk, .rst_n, .d(port_rst_n), .q(port_up));
+  cdc_sync #(.WIDTH(DOMAINS)) domain_sync (.clk, .rst_n, .d(domain_rst_n), .q(domain_up));
+  cdc_sync #(.WIDTH(PORTS)) port_sync (.clk, .rst_n, .d(port_rst_n), .q(port_up));
   cdc_sync lock_sync (.clk, .rst_n, .d(pll_locked), .q(locked));
 
   // LINK EDGE CLOCK START
@@ -123,34 +132,36 @@ module reset_controller #(
     end
 
   // REQUESTS
-  logic [4:0] reset_bits;
-  logic [5:0] request;
-  logic [5:0] clock_lost;
+  logic [5:0]         reset_bits;       // bits 6 and 4:0 of 0x0001
+  logic [DOMAINS-1:0] request;
+  logic [DOMAINS-1:0] clock_lost;
 
   always_comb begin
     clock_lost      = '0;
     clock_lost[RX0] = !rx0_present;
     clock_lost[RX1] = !rx1_present;
     clock_lost[USB] = !usb_present;
-    request         = {usb_pulse, reset_bits} | clock_lost;
+    request         = {reset_bits[5], usb_pulse, reset_bits[4:0]} | clock_lost;
     request[LINK]   = request[LINK] || !link_clock_ready;
   end
 
   // DOMAIN STATES
   typedef enum logic [1:0] {RUN, HOLD, RELEASE} state_e;
 
-  state_e     state [6];
-  logic [5:0] timer [6];
-  logic [5:0] acknowledged;
+  state_e             state [DOMAINS];
+  logic [5:0]         timer [DOMAINS];
+  logic [DOMAINS-1:0] acknowledged;
 
   // A domain may leave reset once every far port of its crossings reports
   // that it is in reset, or its clock is lost.
   always_comb
-    for (int d = 0; d < 6; d++) begin
+    for (int d = 0; d < DOMAINS; d++) begin
       acknowledged[d] = 1'b1;
-      for (int p = 0; p < 12; p++)
-        if (port_domain(p) == d && port_up[p ^ 1] && !clock_lost[port_domain(p ^ 1)])
-          acknowledged[d] = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        for (int q = 0; q < PORTS; q++)
+          if (port_domain(p) == d && q != p && port_crossing(q) == port_crossing(p) &&
+              port_up[q] && !clock_lost[port_domain(q)])
+            acknowledged[d] = 1'b0;
     end
 
   // Flushes are their own registers, because hold is an asynchronous reset
@@ -159,14 +170,18 @@ module reset_controller #(
     if (!rst_n)
       flush <= '1;
     else
-      for (int p = 0; p < 12; p++)
-        flush[p] <= hold[port_domain(p ^ 1)];
+      for (int p = 0; p < PORTS; p++) begin
+        flush[p] <= 1'b0;
+        for (int q = 0; q < PORTS; q++)
+          if (q != p && port_crossing(q) == port_crossing(p) && hold[port_domain(q)])
+            flush[p] <= 1'b1;
+      end
 
   // HOLD lasts long enough that a report left over from an earlier flush has
   // cleared before it is trusted.
   // in_reset_mirror repeats in_reset in a register of its own, because some
   // receivers use in_reset as an asynchronous set and others sample it.
-  for (genvar d = 0; d < 6; d++) begin : domain
+  for (genvar d = 0; d < DOMAINS; d++) begin : domain
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         state[d]           <= HOLD;
@@ -221,7 +236,7 @@ module reset_controller #(
   logic        writable;
   logic        unused;
 
-  assign unused = ^reg_wdata[31:6];
+  assign unused = ^reg_wdata[31:7];
 
   always_comb begin
     value    = '0;
@@ -230,10 +245,10 @@ module reset_controller #(
     case (reg_addr)
       12'h000: value = IDENTITY;
       12'h001: begin
-        value    = {26'd0, usb_armed || usb_pulse, reset_bits};
+        value    = {25'd0, reset_bits[5], usb_armed || usb_pulse, reset_bits[4:0]};
         writable = 1'b1;
       end
-      12'h002: value = {26'd0, in_reset};
+      12'h002: value = {25'd0, in_reset};
       12'h003: value = {29'd0, rx1_present, rx0_present, locked};
       12'h004: value = rx0_losses;
       12'h005: value = rx1_losses;
@@ -255,7 +270,7 @@ module reset_controller #(
         reg_rdata  <= reg_write ? '0 : value;
         reg_status <= status;
         if (reg_write && reg_addr == 12'h001)
-          reset_bits <= reg_wdata[4:0];
+          reset_bits <= {reg_wdata[TRACE], reg_wdata[4:0]};
       end
     end
 

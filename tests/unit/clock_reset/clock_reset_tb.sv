@@ -19,11 +19,11 @@ module clock_reset_tb;
   always #8333 usb_clk = ~usb_clk;
 
   logic        eth_clk, core_clk, link_clk, link_eclk;
-  logic        control_rst_n, rx0_rst_n, rx1_rst_n, eth_rst_n, core_rst_n, link_rst_n, usb_rst_n;
-  logic [5:0]  in_reset, in_reset_mirror;
+  logic        control_rst_n, rx0_rst_n, rx1_rst_n, eth_rst_n, core_rst_n, link_rst_n, usb_rst_n, trace_rst_n;
+  logic [6:0]  in_reset, in_reset_mirror;
   logic        mac0_fifo_wr_rst_n, mac0_fifo_rd_rst_n, mac1_fifo_wr_rst_n, mac1_fifo_rd_rst_n;
   logic        bridge_usb_fifo_rst_n, bridge_core_fifo_rst_n, link_core_fifo_rst_n, link_fifo_rst_n;
-  logic        trace_core_fifo_rst_n, trace_eth_fifo_rst_n, readback_eth_rst_n, readback_usb_rst_n;
+  logic        trace_fifo_rst_n, trace_eth_fifo_rst_n, readback_eth_rst_n, readback_usb_rst_n, readback_trace_rst_n;
   logic        port_flush [2];
   logic        usb_reset_ready;
   logic        reg_valid = 1'b0, reg_write = 1'b0;
@@ -55,31 +55,46 @@ module clock_reset_tb;
 
   // FLUSH RULE
   // A crossing port that enters reset may leave it only after its partner
-  // port has been in reset too.
-  logic [11:0] ports, previous = '0;
-  bit   [11:0] waiting = '0;
+  // ports have been in reset too. The read-back path has three ports.
+  logic [12:0] ports, previous = '0;
+  bit   [12:0] waiting [13];
 
-  assign ports = {readback_usb_rst_n, readback_eth_rst_n, trace_eth_fifo_rst_n, trace_core_fifo_rst_n,
-                  link_fifo_rst_n, link_core_fifo_rst_n, bridge_core_fifo_rst_n, bridge_usb_fifo_rst_n,
-                  mac1_fifo_rd_rst_n, mac1_fifo_wr_rst_n, mac0_fifo_rd_rst_n, mac0_fifo_wr_rst_n};
+  assign ports = {readback_trace_rst_n, readback_usb_rst_n, readback_eth_rst_n, trace_eth_fifo_rst_n,
+                  trace_fifo_rst_n, link_fifo_rst_n, link_core_fifo_rst_n, bridge_core_fifo_rst_n,
+                  bridge_usb_fifo_rst_n, mac1_fifo_rd_rst_n, mac1_fifo_wr_rst_n, mac0_fifo_rd_rst_n,
+                  mac0_fifo_wr_rst_n};
+
+  function automatic int crossing(input int port);
+    return port >= 10 ? 5 : port / 2;
+  endfunction
+
+  initial
+    for (int p = 0; p < 13; p++)
+      waiting[p] = '0;
 
   always @(ports) begin
-    for (int p = 0; p < 12; p++) begin
-      if (previous[p] && !ports[p])
-        waiting[p] = 1'b1;
-      if (!ports[p ^ 1])
-        waiting[p] = 1'b0;
-      if (!previous[p] && ports[p] && waiting[p])
-        fail($sformatf("port %0d left reset before its partner was flushed", p));
+    for (int p = 0; p < 13; p++) begin
+      for (int q = 0; q < 13; q++)
+        if (q != p && crossing(q) == crossing(p)) begin
+          if (previous[p] && !ports[p])
+            waiting[p][q] = 1'b1;
+          if (!ports[q])
+            waiting[p][q] = 1'b0;
+        end
+      if (!previous[p] && ports[p] && waiting[p] != '0)
+        fail($sformatf("port %0d left reset before its partners were flushed", p));
     end
     previous = ports;
   end
 
   // Each port also stays in reset while its own domain is.
   always @(posedge core_clk)
-    if (!core_rst_n && (mac0_fifo_rd_rst_n || mac1_fifo_rd_rst_n || bridge_core_fifo_rst_n || link_core_fifo_rst_n ||
-                        trace_core_fifo_rst_n))
+    if (!core_rst_n && (mac0_fifo_rd_rst_n || mac1_fifo_rd_rst_n || bridge_core_fifo_rst_n || link_core_fifo_rst_n))
       fail("core port out of reset with the core in reset");
+
+  always @(posedge core_clk)
+    if (!trace_rst_n && (trace_fifo_rst_n || readback_trace_rst_n))
+      fail("trace port out of reset with the trace in reset");
 
   always @(posedge eth_clk)
     if (!eth_rst_n && (trace_eth_fifo_rst_n || readback_eth_rst_n))
@@ -91,12 +106,13 @@ module clock_reset_tb;
 
   // Each crossing must be seen flushed on both sides by the domain resets
   // after power-on.
-  bit [11:0] partner_flushed = '0;
+  bit [12:0] partner_flushed = '0;
 
   always @(ports)
-    for (int p = 0; p < 12; p++)
-      if (!ports[p] && !ports[p ^ 1])
-        partner_flushed[p] = 1'b1;
+    for (int p = 0; p < 13; p++)
+      for (int q = 0; q < 13; q++)
+        if (q != p && crossing(q) == crossing(p) && !ports[p] && !ports[q])
+          partner_flushed[p] = 1'b1;
 
   // The edge clock must be stopped when the divider leaves reset.
   always @(negedge dut.divider_reset)
@@ -137,21 +153,21 @@ module clock_reset_tb;
 
   task automatic wait_out_of_reset(input int limit_us);
     int waited = 0;
-    while (in_reset !== 6'b0 && waited < limit_us * 125) begin
+    while (in_reset !== 7'b0 && waited < limit_us * 125) begin
       @(posedge eth_clk);
       waited++;
     end
-    if (in_reset !== 6'b0)
+    if (in_reset !== 7'b0)
       fail($sformatf("domains still in reset: %b", in_reset));
   endtask
 
   // A domain reset alone leaves every other domain running.
-  logic [5:0] domains;
-  assign domains = {usb_rst_n, link_rst_n, core_rst_n, eth_rst_n, rx1_rst_n, rx0_rst_n};
+  logic [6:0] domains;
+  assign domains = {trace_rst_n, usb_rst_n, link_rst_n, core_rst_n, eth_rst_n, rx1_rst_n, rx0_rst_n};
 
   task automatic reset_alone(input int domain);
-    logic [5:0] others;
-    others = ~(6'b1 << domain);
+    logic [6:0] others;
+    others = ~(7'b1 << domain);
     write(12'h001, 32'(1 << domain), 3'd0);
     repeat (20) @(posedge eth_clk);
     if (domains[domain] !== 1'b0)
@@ -189,6 +205,7 @@ module clock_reset_tb;
     partner_flushed = '0;
     for (int d = 0; d < 5; d++)
       reset_alone(d);
+    reset_alone(6);
 
     // USB RESET PULSE
     // The usb bit arms a pulse that waits for the bridge's report, resets
@@ -222,7 +239,7 @@ module clock_reset_tb;
         begin
           while (usb_rst_n !== 1'b1) begin
             @(posedge eth_clk);
-            if ((domains & 6'b011111) !== 6'b011111)
+            if ((domains & 7'b1011111) !== 7'b1011111)
               fail($sformatf("usb reset took others with it: %b", domains));
           end
         end
@@ -276,7 +293,7 @@ module clock_reset_tb;
     // BUTTON
     reset_button_n = 1'b0;
     #1000000;
-    if (domains !== 6'b0 || control_rst_n !== 1'b0)
+    if (domains !== 7'b0 || control_rst_n !== 1'b0)
       fail("button did not reset every domain");
     reset_button_n = 1'b1;
     wait (control_rst_n === 1'b1);
