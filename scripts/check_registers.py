@@ -237,8 +237,8 @@ def bridge_registers(root):
 # The top level routes bits 15:12 to one crossing per domain. A change of
 # that map needs a change here too, so it is checked rather than read.
 TOP_TARGETS = {0x0: "CONTROL", 0x1: "CORE", 0x2: "CORE", 0x3: "CORE", 0x4: "CORE", 0x5: "CORE",
-               0x6: "RX0", 0x7: "RX1", 0x8: "ETH", 0x9: "LINK"}
-ETH_UNITS = {"trace_capture": trace_registers, "rgmii_tx": transmit_registers, "mdio_master": management_registers}
+               0x6: "RX0", 0x7: "RX1", 0x8: "ETH", 0x9: "LINK", 0xB: "TRACE"}
+ETH_UNITS = {"rgmii_tx": transmit_registers, "mdio_master": management_registers}
 
 
 def rtl_registers(root):
@@ -261,6 +261,7 @@ def rtl_registers(root):
     registers.update(mac_registers(root, 0x6000))
     registers.update(mac_registers(root, 0x7000))
     registers.update(link_registers(root, 0x9000))
+    registers.update(trace_registers(root, 0xB000))
 
     eth = Source(root, "rtl/shell/eth_target.sv")
     eth.search(r"assign selected = reg_addr\[5:4\];", "the eth sub-target decode")

@@ -184,9 +184,12 @@ module host_bridge_decoder
       local_status = 3'd4;
   end
 
-  // Targets above the bridge's own have no domain and answer here.
+  // The trace's target lies above the bridge's own. Targets above it have no
+  // domain and answer here.
+  localparam logic [3:0] TRACE_TARGET = 4'hB;
+
   logic external;
-  assign external    = address[15:12] < LOCAL_TARGET;
+  assign external    = address[15:12] < LOCAL_TARGET || address[15:12] == TRACE_TARGET;
   assign core_target = address[15:12] >= 4'h1 && address[15:12] <= 4'h5;
 
   logic local_refusal;

@@ -61,11 +61,11 @@ module top
 
   // CLOCKS AND RESETS
   logic       eth_clk, core_clk, link_clk, link_eclk;
-  logic       control_rst_n, rx0_rst_n, rx1_rst_n, eth_rst_n, core_rst_n, link_rst_n, usb_rst_n;
-  logic [5:0] in_reset, in_reset_mirror;
+  logic       control_rst_n, rx0_rst_n, rx1_rst_n, eth_rst_n, core_rst_n, link_rst_n, usb_rst_n, trace_rst_n;
+  logic [6:0] in_reset, in_reset_mirror;
   logic       mac0_fifo_wr_rst_n, mac0_fifo_rd_rst_n, mac1_fifo_wr_rst_n, mac1_fifo_rd_rst_n;
   logic       bridge_usb_fifo_rst_n, bridge_core_fifo_rst_n, link_core_fifo_rst_n, link_fifo_rst_n;
-  logic       trace_core_fifo_rst_n, trace_eth_fifo_rst_n, readback_eth_rst_n, readback_usb_rst_n;
+  logic       trace_fifo_rst_n, trace_eth_fifo_rst_n, readback_eth_rst_n, readback_usb_rst_n, readback_trace_rst_n;
   logic       port_flush [2];
 
   logic        control_valid, control_write, control_done;
@@ -79,11 +79,11 @@ module top
     .osc_clk(clk_25m), .reset_button_n,
     .rx0_clk(rgmii0_rxc), .rx1_clk(rgmii1_rxc), .usb_clk(usb_clkout), .usb_reset_ready,
     .eth_clk, .core_clk, .link_clk, .link_eclk,
-    .control_rst_n, .rx0_rst_n, .rx1_rst_n, .eth_rst_n, .core_rst_n, .link_rst_n, .usb_rst_n,
+    .control_rst_n, .rx0_rst_n, .rx1_rst_n, .eth_rst_n, .core_rst_n, .link_rst_n, .usb_rst_n, .trace_rst_n,
     .in_reset, .in_reset_mirror,
     .mac0_fifo_wr_rst_n, .mac0_fifo_rd_rst_n, .mac1_fifo_wr_rst_n, .mac1_fifo_rd_rst_n,
     .bridge_usb_fifo_rst_n, .bridge_core_fifo_rst_n, .link_core_fifo_rst_n, .link_fifo_rst_n,
-    .trace_core_fifo_rst_n, .trace_eth_fifo_rst_n, .readback_eth_rst_n, .readback_usb_rst_n,
+    .trace_fifo_rst_n, .trace_eth_fifo_rst_n, .readback_eth_rst_n, .readback_usb_rst_n, .readback_trace_rst_n,
     .port_flush,
     .reg_valid(control_valid), .reg_write(control_write), .reg_addr(control_addr[11:0]),
     .reg_wdata(control_wdata), .reg_done(control_done), .reg_rdata(control_rdata),
@@ -210,14 +210,15 @@ module top
 
   // REGISTER TARGETS
   // Bits 15:12 of the address pick the target: control, core and channels,
-  // rx0, rx1, eth and link, each behind its own crossing.
-  localparam int TARGETS = 6;
+  // rx0, rx1, eth, link and trace, each behind its own crossing.
+  localparam int TARGETS = 7;
   localparam int CONTROL = 0;
   localparam int CORE    = 1;
   localparam int RX0     = 2;
   localparam int RX1     = 3;
   localparam int ETH     = 4;
   localparam int LINK    = 5;
+  localparam int TRACE   = 6;
 
   logic [2:0] selected;
   logic       known;
@@ -232,6 +233,7 @@ module top
       4'h7:                      selected = 3'(RX1);
       4'h8:                      selected = 3'(ETH);
       4'h9:                      selected = 3'(LINK);
+      4'hB:                      selected = 3'(TRACE);
       default:                   known = 1'b0;
     endcase
   end
@@ -245,9 +247,10 @@ module top
   logic [31:0]        request_wdata [TARGETS], answer_rdata [TARGETS];
   logic [2:0]         answer_status [TARGETS];
 
-  assign target_clk      = {link_clk, eth_clk, rgmii1_rxc, rgmii0_rxc, core_clk, eth_clk};
-  assign target_rst_n    = {link_rst_n, eth_rst_n, rx1_rst_n, rx0_rst_n, core_rst_n, control_rst_n};
-  assign target_in_reset = {in_reset[4], in_reset[2], in_reset[1], in_reset[0], in_reset[3], !control_rst_n};
+  assign target_clk      = {core_clk, link_clk, eth_clk, rgmii1_rxc, rgmii0_rxc, core_clk, eth_clk};
+  assign target_rst_n    = {trace_rst_n, link_rst_n, eth_rst_n, rx1_rst_n, rx0_rst_n, core_rst_n, control_rst_n};
+  assign target_in_reset = {in_reset[6], in_reset[4], in_reset[2], in_reset[1], in_reset[0], in_reset[3],
+                            !control_rst_n};
 
   for (genvar t = 0; t < TARGETS; t++) begin : crossing
     logic picked;
@@ -323,7 +326,7 @@ module top
   logic [31:0] eth_sub_wdata, eth_sub_rdata [4];
   logic [2:0]  eth_sub_status [4];
 
-  eth_target #(.PRESENT(4'b1111)) eth_registers (
+  eth_target #(.PRESENT(4'b1110)) eth_registers (
     .clk(eth_clk), .rst_n(eth_registers_rst_n),
     .reg_valid(request_valid[ETH]), .reg_write(request_write[ETH]), .reg_addr(request_addr[ETH]),
     .reg_wdata(request_wdata[ETH]), .reg_done(answer_done[ETH]), .reg_rdata(answer_rdata[ETH]),
@@ -332,6 +335,11 @@ module top
     .sub_wdata(eth_sub_wdata), .sub_done(eth_sub_done), .sub_rdata(eth_sub_rdata),
     .sub_status(eth_sub_status)
   );
+
+  // Offsets 0x000-0x00F held the trace in the first release and answer at once.
+  assign eth_sub_done[0]   = 1'b0;
+  assign eth_sub_rdata[0]  = '0;
+  assign eth_sub_status[0] = '0;
 
   // ETHERNET TRANSMIT
   rgmii_tx #(.RESET_ADDRESS(48'h02_00_00_00_00_01)) tx0 (
@@ -366,7 +374,7 @@ module top
     .phy0_reset_n, .phy1_reset_n
   );
 
-  // Targets above 0x9 answer at once.
+  // Targets without registers answer at once.
   logic unknown_done;
 
   always_ff @(posedge usb_clkout or negedge usb_rst_n)
@@ -423,15 +431,17 @@ module top
   logic [31:0] sdram_write_data, sdram_read_data;
 
   trace_capture trace (
-    .core_clk, .core_fifo_rst_n(trace_core_fifo_rst_n), .trace_valid, .trace_word, .core_time,
+    .core_clk, .trace_rst_n, .trace_fifo_rst_n, .readback_trace_rst_n, .core_in_reset(in_reset_mirror[3]),
+    .trace_valid, .trace_word, .core_time,
+    .reg_valid(request_valid[TRACE]), .reg_write(request_write[TRACE]), .reg_addr(request_addr[TRACE][7:0]),
+    .reg_wdata(request_wdata[TRACE]), .reg_done(answer_done[TRACE]), .reg_rdata(answer_rdata[TRACE]),
+    .reg_status(answer_status[TRACE]),
     .eth_clk, .eth_rst_n, .eth_fifo_rst_n(trace_eth_fifo_rst_n), .eth_readback_rst_n(readback_eth_rst_n),
-    .reg_valid(eth_sub_valid[0]), .reg_write(eth_sub_write), .reg_addr(eth_sub_addr),
-    .reg_wdata(eth_sub_wdata), .reg_done(eth_sub_done[0]), .reg_rdata(eth_sub_rdata[0]),
-    .reg_status(eth_sub_status[0]),
     .sdram_request_valid, .sdram_request_ready, .sdram_request_write, .sdram_request_address,
     .sdram_request_length, .sdram_write_next, .sdram_write_data, .sdram_read_valid, .sdram_read_data,
     .sdram_ready,
-    .usb_clk(usb_clkout), .usb_rst_n, .usb_readback_rst_n(readback_usb_rst_n), .eth_in_reset(in_reset_mirror[2]),
+    .usb_clk(usb_clkout), .usb_rst_n, .usb_readback_rst_n(readback_usb_rst_n),
+    .eth_in_reset(in_reset_mirror[2]), .trace_in_reset(in_reset_mirror[6]),
     .readback_request_valid, .readback_request_count, .readback_request_ready,
     .readback_valid, .readback_data, .readback_ready
   );
@@ -454,7 +464,7 @@ module top
   assign led = {!in_reset_mirror[3], !in_reset_mirror[1], !in_reset_mirror[0], control_rst_n};
 
   logic unused;
-  assign unused = in_reset[5] ^ (^in_reset_mirror[5:4]) ^
+  assign unused = in_reset[5] ^ (^in_reset_mirror[5:4]) ^ (^request_addr[TRACE][15:8]) ^ eth_sub_valid[0] ^
                   (^control_addr[15:12]) ^ (^mac0_addr[15:12]) ^
                   (^mac1_addr[15:12]) ^ (^link_reg_addr[15:12]) ^ (^eth_sub_addr[7:4]);
 

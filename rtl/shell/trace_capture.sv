@@ -1,19 +1,16 @@
-// Trace capture: the core's trace port into SDRAM chunks, and their read-back for the bridge.
+// Trace capture: chunks built on core_clk, written to SDRAM on eth_clk, read back for the bridge.
 module trace_capture
   import packer_pkg::*;
 (
-  // CORE SIDE
+  // TRACE DOMAIN
   input  logic        core_clk,
-  input  logic        core_fifo_rst_n,      // core port of the trace FIFO
+  input  logic        trace_rst_n,
+  input  logic        trace_fifo_rst_n,     // trace port of the command and return FIFOs
+  input  logic        readback_trace_rst_n, // trace port of the read-back path
+  input  logic        core_in_reset,        // any clock
   input  logic        trace_valid,
   input  trace_word_t trace_word,
   input  logic [47:0] core_time,
-
-  // ETH SIDE
-  input  logic        eth_clk,
-  input  logic        eth_rst_n,
-  input  logic        eth_fifo_rst_n,       // eth port of the trace FIFO
-  input  logic        eth_readback_rst_n,   // eth port of the read-back crossing
 
   input  logic        reg_valid,
   input  logic        reg_write,
@@ -22,6 +19,12 @@ module trace_capture
   output logic        reg_done,
   output logic [31:0] reg_rdata,
   output logic [2:0]  reg_status,
+
+  // ETH SIDE
+  input  logic        eth_clk,
+  input  logic        eth_rst_n,
+  input  logic        eth_fifo_rst_n,       // eth port of the command and return FIFOs
+  input  logic        eth_readback_rst_n,   // eth port of the read-back path
 
   output logic        sdram_request_valid,
   input  logic        sdram_request_ready,
@@ -37,8 +40,9 @@ module trace_capture
   // BRIDGE SIDE
   input  logic        usb_clk,
   input  logic        usb_rst_n,
-  input  logic        usb_readback_rst_n,   // usb port of the read-back crossing
+  input  logic        usb_readback_rst_n,   // usb port of the read-back path
   input  logic        eth_in_reset,         // any clock
+  input  logic        trace_in_reset,       // any clock
   input  logic        readback_request_valid,
   input  logic [15:0] readback_request_count,
   output logic        readback_request_ready,
@@ -47,97 +51,59 @@ module trace_capture
   input  logic        readback_ready
 );
 
-  // ETH RESET
-  // The chunk builder, the ring and the rest of the eth side each take their
-  // reset through a stage of their own beside them, so the reset net from the
-  // controller ends at three registers and no stage drives across the unit.
-  logic eth_local_rst_n, chunks_rst_n, ring_rst_n;
+  // LOCAL RESETS
+  logic chunks_rst_n, ring_rst_n, writer_rst_n;
 
-  reset_stage eth_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(eth_local_rst_n));
-  reset_stage chunks_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(chunks_rst_n));
-  reset_stage ring_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(ring_rst_n));
-
-  // The read-back crossing's eth port reset comes from the controller on the
-  // far side of the die, so it too passes a stage beside the trace.
-  logic readback_rst_n;
-
-  reset_stage readback_reset (.clk(eth_clk), .source_rst_n(eth_readback_rst_n), .rst_n(readback_rst_n));
-
-  // CORE SIDE
-  // Words go into the crossing whole parts at a time. The FIFO covers the
-  // bursts in which the eth side takes words more slowly than the core writes
-  // them, so it refuses a word only while one of its ports is in reset, and
-  // the rest of that part is then left out.
-  logic        fifo_write;
-  logic        fifo_ready;
-  logic [3:0]  forwarding;
-  logic [31:0] time_gray;
-
-  assign fifo_write = trace_valid && (trace_word.start || forwarding[trace_word.channel]);
-
-  always_ff @(posedge core_clk or negedge core_fifo_rst_n)
-    if (!core_fifo_rst_n) begin
-      forwarding <= '0;
-      time_gray  <= '0;
-    end else begin
-      if (trace_valid)
-        forwarding[trace_word.channel] <= fifo_write && fifo_ready && !trace_word.last;
-      time_gray <= core_time[31:0] ^ (core_time[31:0] >> 1);
-    end
-
-  logic unused_time;
-  assign unused_time = ^core_time[47:32];
+  reset_stage chunks_reset (.clk(core_clk), .source_rst_n(trace_rst_n), .rst_n(chunks_rst_n));
+  reset_stage ring_reset (.clk(core_clk), .source_rst_n(trace_rst_n), .rst_n(ring_rst_n));
+  reset_stage writer_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(writer_rst_n));
 
   // CROSSINGS
-  logic        word_valid, word_ready;
-  trace_word_t word;
+  logic        ready_seen, toggle_seen;
+  logic        request_toggle;
+  logic [15:3] request_held;
 
-  cdc_fifo #(.WIDTH($bits(trace_word_t)), .DEPTH_LOG2(9), .USE_EBR(1)) trace_fifo (
+  cdc_sync ready_sync (.clk(core_clk), .rst_n(ring_rst_n), .d(sdram_ready), .q(ready_seen));
+  cdc_sync toggle_sync (.clk(core_clk), .rst_n(readback_trace_rst_n), .d(request_toggle), .q(toggle_seen));
+
+  logic        command_valid, command_ready, command_out_valid, command_out_ready;
+  logic [77:0] command, command_out;
+
+  cdc_fifo #(.WIDTH(78), .DEPTH_LOG2(5), .USE_EBR(0)) command_fifo (
     .wr_clk   (core_clk),
-    .wr_rst_n (core_fifo_rst_n),
-    .wr_valid (fifo_write),
-    .wr_data  (trace_word),
-    .wr_ready (fifo_ready),
+    .wr_rst_n (trace_fifo_rst_n),
+    .wr_valid (command_valid),
+    .wr_data  (command),
+    .wr_ready (command_ready),
     .rd_clk   (eth_clk),
     .rd_rst_n (eth_fifo_rst_n),
-    .rd_valid (word_valid),
-    .rd_data  (word),
-    .rd_ready (word_ready)
+    .rd_valid (command_out_valid),
+    .rd_data  (command_out),
+    .rd_ready (command_out_ready)
   );
 
-  // Core time for loss records, as a Gray count that moves one bit a cycle
-  logic [31:0] time_seen, core_time_eth;
+  logic       slot_return, slot_back;
+  logic [3:0] returned_slot, slot_back_index;
 
-  cdc_sync #(.WIDTH(32)) time_sync (.clk(eth_clk), .rst_n(eth_local_rst_n), .d(time_gray), .q(time_seen));
-
-  always_ff @(posedge eth_clk or negedge eth_local_rst_n)
-    if (!eth_local_rst_n)
-      core_time_eth <= '0;
-    else
-      for (int i = 0; i < 32; i++)
-        core_time_eth[i] <= ^(time_seen >> i);
-
-  // Read requests: a toggle, with the count held until the answer comes
-  logic        request_toggle, toggle_seen, toggle_last;
-  logic [15:3] request_held;
-  logic        read_request;
-
-  cdc_sync toggle_sync (.clk(eth_clk), .rst_n(readback_rst_n), .d(request_toggle), .q(toggle_seen));
-
-  always_ff @(posedge eth_clk or negedge readback_rst_n)
-    if (!readback_rst_n)
-      toggle_last <= 1'b0;
-    else
-      toggle_last <= toggle_seen;
-
-  assign read_request = toggle_seen != toggle_last;
+  cdc_fifo #(.WIDTH(4), .DEPTH_LOG2(5), .USE_EBR(0)) return_fifo (
+    .wr_clk   (eth_clk),
+    .wr_rst_n (eth_fifo_rst_n),
+    .wr_valid (slot_return),
+    .wr_data  (returned_slot),
+    .wr_ready (),
+    .rd_clk   (core_clk),
+    .rd_rst_n (trace_fifo_rst_n),
+    .rd_valid (slot_back),
+    .rd_data  (slot_back_index),
+    .rd_ready (1'b1)
+  );
 
   logic        out_valid, entry_valid, entry_ready;
   logic [32:0] out_data, entry;
 
   cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(8), .USE_EBR(1)) readback_fifo (
     .wr_clk   (eth_clk),
-    .wr_rst_n (readback_rst_n),
+    .wr_rst_n (eth_readback_rst_n),
     .wr_valid (out_valid),
     .wr_data  (out_data),
     .wr_ready (),
@@ -148,49 +114,84 @@ module trace_capture
     .rd_ready (entry_ready)
   );
 
-  // ETH SIDE
-  logic        capture, clear, flush, flush_pending, busy, part_captured;
-  logic [2:0]  parts_lost;
-  logic        chunk_valid, chunk_taken, slot_return;
-  logic [3:0]  chunk_slot, returned_slot;
-  logic [4:0]  ring_space;
-  logic [63:0] chunk_header, read_data;
-  logic [6:0]  chunk_used;
-  logic [9:0]  read_address;
+  // CHUNK BUFFER
+  // Two banks, written on core_clk and read on eth_clk. A slot's words are
+  // read only after its hand-over command has crossed, and written again
+  // only after the slot has come back.
+  logic [1:0]  bank_write;
+  logic [8:0]  bank_address [2];
+  logic [63:0] bank_data [2];
+  logic [8:0]  buffer_address;
+  logic [63:0] buffer_data [2];
+
+  for (genvar b = 0; b < 2; b++) begin : buffer
+    (* ram_style = "block" *) logic [63:0] memory [512];
+
+    always_ff @(posedge core_clk)
+      if (bank_write[b])
+        memory[bank_address[b]] <= bank_data[b];
+
+    always_ff @(posedge eth_clk)
+      buffer_data[b] <= memory[buffer_address];
+  end
+
+  // TRACE DOMAIN
+  logic        capture, clear, overwrite, flush, flush_pending, busy;
+  logic [1:0]  parts_captured;
+  logic [3:0]  parts_lost;
+  logic [4:0]  ring_room;
+  logic        chunk_valid;
+  logic [3:0]  chunk_slot;
+  logic [1:0]  chunk_channel;
+  logic [15:0] chunk_offset;
+  logic [31:0] chunk_number;
+  logic [5:0]  chunk_used;
 
   trace_capture_chunks chunks (
-    .clk (eth_clk), .rst_n (chunks_rst_n),
-    .word_valid, .word, .word_ready, .word_flush (!eth_fifo_rst_n),
-    .core_time (core_time_eth), .capture, .clear, .flush, .flush_pending, .busy,
-    .part_captured, .parts_lost,
-    .chunk_valid, .chunk_slot, .chunk_header, .chunk_used, .chunk_taken, .ring_space,
-    .read_address, .read_data, .slot_return, .returned_slot
+    .clk (core_clk), .rst_n (chunks_rst_n),
+    .trace_valid, .trace_word, .core_in_reset, .core_time (core_time[31:0]),
+    .capture, .clear, .restart (!trace_fifo_rst_n), .overwrite, .ring_room, .flush, .flush_pending, .busy,
+    .parts_captured, .parts_lost,
+    .chunk_valid, .chunk_slot, .chunk_channel, .chunk_offset, .chunk_number, .chunk_used,
+    .slot_return (slot_back), .returned_slot (slot_back_index),
+    .bank_write, .bank_address, .bank_data
   );
 
   trace_capture_ring ring (
-    .clk (eth_clk), .rst_n (ring_rst_n),
+    .clk (core_clk), .rst_n (ring_rst_n),
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_done, .reg_rdata, .reg_status,
-    .capture, .clear, .flush, .flush_pending, .busy, .part_captured, .parts_lost,
-    .chunk_valid, .chunk_slot, .chunk_header, .chunk_used, .chunk_taken, .ring_space,
-    .read_address, .read_data, .slot_return, .returned_slot,
-    .readback_rst_n (readback_rst_n), .read_request, .read_count (request_held),
-    .out_valid, .out_data,
+    .capture, .clear, .overwrite, .flush, .ring_room, .flush_pending, .busy, .parts_captured, .parts_lost,
+    .chunk_valid, .chunk_slot, .chunk_channel, .chunk_offset, .chunk_number, .chunk_used,
+    .fifo_rst_n (trace_fifo_rst_n), .sdram_ready (ready_seen),
+    .command_valid, .command, .command_ready, .slot_return (slot_back),
+    .read_rst_n (readback_trace_rst_n), .read_toggle (toggle_seen), .read_count (request_held)
+  );
+
+  logic unused_time;
+  assign unused_time = ^core_time[47:32];
+
+  // ETH SIDE
+  trace_capture_writer writer (
+    .clk (eth_clk), .rst_n (writer_rst_n), .fifo_rst_n (eth_fifo_rst_n),
+    .command_valid (command_out_valid), .command (command_out), .command_ready (command_out_ready),
+    .slot_return, .returned_slot,
+    .buffer_address, .buffer_data,
+    .read_rst_n (eth_readback_rst_n), .out_valid, .out_data,
     .request_valid (sdram_request_valid), .request_ready (sdram_request_ready),
     .request_write (sdram_request_write), .request_address (sdram_request_address),
     .request_length (sdram_request_length), .write_next (sdram_write_next),
-    .write_data (sdram_write_data), .read_valid (sdram_read_valid), .read_word (sdram_read_data),
-    .sdram_ready
+    .write_data (sdram_write_data), .read_valid (sdram_read_valid), .read_word (sdram_read_data)
   );
 
   // BRIDGE SIDE
-  logic eth_reset_seen;
+  logic [1:0] reset_seen;
 
-  cdc_sync #(.RESET_VALUE(1'b1)) eth_reset_sync (
-    .clk (usb_clk), .rst_n (usb_rst_n), .d (eth_in_reset), .q (eth_reset_seen)
+  cdc_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) reset_sync (
+    .clk (usb_clk), .rst_n (usb_rst_n), .d ({trace_in_reset, eth_in_reset}), .q (reset_seen)
   );
 
   trace_capture_readback readback (
-    .clk (usb_clk), .rst_n (usb_rst_n), .port_rst_n (usb_readback_rst_n), .eth_in_reset (eth_reset_seen),
+    .clk (usb_clk), .rst_n (usb_rst_n), .port_rst_n (usb_readback_rst_n), .far_in_reset (reset_seen != '0),
     .request_valid (readback_request_valid), .request_count (readback_request_count),
     .request_ready (readback_request_ready),
     .byte_valid (readback_valid), .byte_data (readback_data), .byte_ready (readback_ready),

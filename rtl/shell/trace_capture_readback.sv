@@ -3,7 +3,7 @@ module trace_capture_readback (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,         // usb port of the read-back crossing
-  input  logic        eth_in_reset,       // synchronized
+  input  logic        far_in_reset,       // eth or trace, synchronized
 
   // BRIDGE
   input  logic        request_valid,
@@ -35,9 +35,9 @@ module trace_capture_readback (
   logic [1:0]  lane;
   logic        flushed;
 
-  // Either side of the crossing in reset ends the read here: a count not yet
-  // received becomes 0, and bytes not yet received are sent as zeros.
-  assign flushed       = !port_rst_n || eth_in_reset;
+  // A reset of any domain on the read-back path ends the read here: a count
+  // not yet received becomes 0, and bytes not yet received are sent as zeros.
+  assign flushed       = !port_rst_n || far_in_reset;
   assign request_ready = state == IDLE;
 
   always_comb begin

@@ -1,4 +1,4 @@
-// Trace ring in SDRAM: chunk writer, host read-back, pointers and registers 0x8000-0x8007.
+// Trace ring on core_clk: pointers, hand-overs, read commands and registers 0xB000-0xB008.
 module trace_capture_ring (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,100 +15,77 @@ module trace_capture_ring (
   // CHUNK BUILDER
   output logic        capture,
   output logic        clear,
+  output logic        overwrite,
   output logic        flush,
+  output logic [4:0]  ring_room,          // chunks free, 31 meaning 31 or more
   input  logic        flush_pending,
   input  logic        busy,
-  input  logic        part_captured,
-  input  logic [2:0]  parts_lost,
+  input  logic [1:0]  parts_captured,
+  input  logic [3:0]  parts_lost,
   input  logic        chunk_valid,
   input  logic [3:0]  chunk_slot,
-  input  logic [63:0] chunk_header,
-  input  logic [6:0]  chunk_used,
-  output logic        chunk_taken,
-  output logic [4:0]  ring_space,         // free ring chunks, 31 meaning 31 or more
-  output logic [9:0]  read_address,
-  input  logic [63:0] read_data,
-  output logic        slot_return,
-  output logic [3:0]  returned_slot,
+  input  logic [1:0]  chunk_channel,
+  input  logic [15:0] chunk_offset,
+  input  logic [31:0] chunk_number,
+  input  logic [5:0]  chunk_used,
 
-  // READ-BACK
-  input  logic        readback_rst_n,     // eth port of the read-back crossing
-  input  logic        read_request,       // pulse
-  input  logic [15:3] read_count,     // bytes asked, whole words
-  output logic        out_valid,
-  output logic [32:0] out_data,           // 32 count, else ring bytes 0 to 3 in 7:0 to 31:24
-
-  // SDRAM PORT
-  output logic        request_valid,
-  input  logic        request_ready,
-  output logic        request_write,
-  output logic [23:0] request_address,
-  output logic [7:0]  request_length,
-  input  logic        write_next,
-  output logic [31:0] write_data,
-  input  logic        read_valid,
-  input  logic [31:0] read_word,
-  input  logic        sdram_ready
+  // CROSSINGS
+  input  logic        fifo_rst_n,         // trace port of the command and return FIFOs
+  input  logic        sdram_ready,        // synchronized
+  output logic        command_valid,
+  output logic [77:0] command,
+  input  logic        command_ready,
+  input  logic        slot_return,
+  input  logic        read_rst_n,         // trace port of the read-back path
+  input  logic        read_toggle,        // synchronized
+  input  logic [15:3] read_count          // held by the bridge side
 );
 
   localparam logic [17:0] RING_MAX = 18'd131072;
   localparam logic [17:0] RING_MIN = 18'd4;
+  localparam int          SLOTS    = 16;
 
   // REGISTER STATE
   logic        enable;
-  logic        overwrite;
   logic [17:0] ring_size;
   logic [31:0] captured;
   logic [31:0] lost;
   logic [31:0] laps;
+  logic [31:0] restarts;
 
   // RING POINTERS
-  // filled counts the written chunks that still hold unread bytes, the one
-  // under the read pointer included, so a full ring and an empty one differ
-  // although both have the read pointer in the write pointer's chunk.
-  logic [16:0] write_chunk;
+  // handed counts the chunks from the read pointer's to the next one to be
+  // handed over, the one under the read pointer included, so a full ring
+  // and an empty one differ. Chunks handed over and not yet back from the
+  // eth side are in flight, and only the chunks before them can be read.
+  logic [16:0] hand_chunk;            // next chunk to be handed over
+  logic [16:0] write_chunk;           // next chunk to be written
   logic [16:0] read_chunk;
   logic [8:0]  read_offset;
-  logic [17:0] filled;
-  logic        halted;
+  logic [17:0] handed;
+  logic [4:0]  in_flight;
   logic        full;
-  logic [16:0] write_after;
-  logic [16:0] read_after;
-  logic [17:0] filled_more;
-  logic [17:0] filled_less;
+  logic        halted;
+  logic        wrapped;               // the write pointer has passed the ring's end since enable
 
+  assign full   = handed == ring_size;
   assign halted = !overwrite && full;
 
-  // Room for admission. Overwrite mode never runs out. A chunk counts as
-  // filled from its request on, before its slot comes back, so the room is
-  // low by one while a chunk is written.
+  function automatic logic [16:0] after(input logic [16:0] chunk, input logic [17:0] size);
+    return 18'(chunk) + 18'd1 == size ? '0 : chunk + 17'd1;
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      ring_space <= '1;
+      ring_room <= '1;
     else if (overwrite)
-      ring_space <= '1;
+      ring_room <= '1;
     else
-      ring_space <= ring_size - filled > 18'd31 ? 5'd31 : 5'(ring_size - filled);
+      ring_room <= ring_size - handed > 18'd31 ? 5'd31 : 5'(ring_size - handed);
 
-  // The chunks after the pointers, the fill count's neighbours and the full
-  // ring are worked out a cycle ahead. The pointers and the fill count never
-  // change in two cycles running: a chunk write or a read takes many cycles,
-  // one starts only after the other ends, and the writer starts no chunk in
-  // the cycle after a read pointer write.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      full        <= 1'b0;
-      write_after <= '0;
-      read_after  <= '0;
-      filled_more <= '0;
-      filled_less <= '0;
-    end else begin
-      full        <= filled == ring_size;
-      filled_more <= filled + 18'd1;
-      filled_less <= filled - 18'd1;
-      write_after <= 18'(write_chunk) + 18'd1 == ring_size ? '0 : write_chunk + 17'd1;
-      read_after  <= 18'(read_chunk) + 18'd1 == ring_size ? '0 : read_chunk + 17'd1;
-    end
+  logic restart;
+
+  assign restart = !fifo_rst_n;
 
   // CAPTURE STATE
   typedef enum logic [1:0] {
@@ -121,218 +98,102 @@ module trace_capture_ring (
 
   assign capture = state == RUNNING;
 
-  // WRITER AND READER STATES
-  typedef enum logic [1:0] {
-    WRITER_IDLE,
-    WRITER_REQUEST,
-    WRITER_DATA
-  } writer_e;
+  // CLOSED CHUNKS
+  // Every slot is open, queued, in flight or free once, so the queue of
+  // closed chunks cannot overflow.
+  logic [59:0] queue [SLOTS];
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
+  logic [4:0]  queue_count;
+  logic [59:0] head;
 
-  typedef enum logic [2:0] {
-    READER_IDLE,
-    READER_WAIT,
-    READER_COUNT,
-    READER_REQUEST,
-    READER_DATA
-  } reader_e;
-
-  writer_e     writer;
-  reader_e     reader;
-  logic        pointer_write;       // a host read pointer write applies this cycle
-  logic        pointer_written;
-  logic        writer_start;
-  logic        chunk_requested;     // the SDRAM takes the chunk's write
-  logic        writer_wants;
-  logic        writer_was_idle;
-  logic        reader_was_idle;
-
-  assign writer_wants = chunk_valid && sdram_ready && !halted;
-  assign writer_start = writer == WRITER_IDLE && writer_wants && !pointer_write && !pointer_written &&
-                        (reader == READER_IDLE || reader == READER_WAIT);
-
-  // WRITER
-  // write_next announces that write_data is taken in the next cycle, so the
-  // word moves on one cycle after write_next.
-  logic [3:0]  write_slot;
-  logic [6:0]  write_used;
-  logic [6:0]  write_index;          // 32-bit word on write_data
-  logic        taken;
-  logic [31:0] pair_high;            // upper half of the 64-bit word on write_data
-  logic [5:0]  fetch;                // slot word after it
-  logic        fetch_used;           // fetch is below write_used
-
-  assign read_address = {write_slot, fetch};
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      writer      <= WRITER_IDLE;
-      write_index <= '0;
-      taken       <= 1'b0;
-      fetch       <= '0;
-      fetch_used  <= 1'b0;
-      slot_return <= 1'b0;
-      chunk_taken <= 1'b0;
-    end else begin
-      taken       <= write_next && writer == WRITER_DATA;
-      slot_return <= 1'b0;
-      chunk_taken <= writer_start;
-
-      case (writer)
-        WRITER_IDLE:
-          if (writer_start) begin
-            writer      <= WRITER_REQUEST;
-            write_index <= '0;
-            fetch       <= 6'd1;
-            fetch_used  <= 1'b1;
-          end
-
-        WRITER_REQUEST:
-          if (request_ready)
-            writer <= WRITER_DATA;
-
-        default:
-          if (taken) begin
-            write_index <= write_index + 7'd1;
-            if (write_index[0]) begin
-              fetch      <= fetch + 6'd1;
-              fetch_used <= 7'(fetch) + 7'd1 < write_used;
-            end
-            if (write_index == 7'd127) begin
-              writer      <= WRITER_IDLE;
-              slot_return <= 1'b1;
-            end
-          end
-      endcase
-    end
-
-  // The chunk's fields and words are read only while the writer has it. They
-  // load on the registered take, a cycle after the start and still before
-  // the SDRAM asks for the first word, so their enables come from registers
-  // and not from the start decision, because the placer puts these registers
-  // by the chunk buffer's block RAM, away from the writer's control.
   always_ff @(posedge clk)
-    if (chunk_taken) begin
-      write_slot <= chunk_slot;
-      write_used <= chunk_used;
-      write_data <= chunk_header[31:0];
-      pair_high  <= chunk_header[63:32];
-    end else if (writer == WRITER_DATA && taken) begin
-      if (!write_index[0])
-        write_data <= pair_high;
-      else begin
-        pair_high  <= fetch_used ? read_data[63:32] : '0;
-        write_data <= fetch_used ? read_data[31:0] : '0;
-      end
-      if (write_index == 7'd127)
-        returned_slot <= write_slot;
-    end
+    if (chunk_valid)
+      queue[queue_write] <= {chunk_slot, chunk_channel, chunk_offset, chunk_number, chunk_used};
 
-  assign chunk_requested = writer == WRITER_REQUEST && request_ready;
+  assign head = queue[queue_read];
 
-  // READER
-  // A count is sent whatever the FIFO's state. If the bridge side is being
-  // flushed the whole crossing is, this reader with it, and the bridge
-  // answers the read itself.
-  logic        reader_rst_n;
-  logic [15:3] reader_count;        // bytes asked, whole words
-  logic [9:0]  reader_bytes;
-  logic [7:0]  reader_left;
+  // COMMANDS
+  // A chunk write carries the slot, the header's fields and the chunk's
+  // address. A read carries its word address, its byte count and the
+  // read-back path's epoch, so that the eth side drops a read that a flush
+  // of that path has cut.
+  logic        pointer_write;         // a host read pointer write applies this cycle
+  logic        hand_over;
+  logic        read_issue;
+  logic        read_wanted;
+  logic        toggle_seen;
   logic [9:0]  readable;
-  logic        reader_ends_chunk;
+  logic [9:0]  read_bytes;
+  logic        read_ends_chunk;
+  logic        read_epoch;
 
-  assign reader_rst_n = rst_n && readback_rst_n;
+  assign hand_over  = queue_count != '0 && sdram_ready && !halted && command_ready && !pointer_write &&
+                      !restart && !read_wanted;
+  assign read_issue = read_wanted && command_ready && !pointer_write && !restart;
 
-  // The readable bytes are a cycle old, and a read waits out the cycle after
-  // a read pointer write.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      readable <= '0;
-    else
-      readable <= filled == '0 ? 10'd0 : 10'd512 - 10'(read_offset);
-
-  always_ff @(posedge clk or negedge reader_rst_n)
-    if (!reader_rst_n) begin
-      reader       <= READER_IDLE;
-      reader_count <= '0;
-      reader_bytes <= '0;
-      reader_left  <= '0;
-      reader_ends_chunk <= 1'b0;
-    end else
-      case (reader)
-        READER_IDLE:
-          if (read_request) begin
-            reader       <= READER_WAIT;
-            reader_count <= read_count;
-          end
-
-        // Capture goes first on the SDRAM.
-        READER_WAIT:
-          if (writer == WRITER_IDLE && !writer_wants && !pointer_written) begin
-            logic [15:0] asked;
-            asked        = {reader_count, 3'd0};
-            reader_bytes <= asked > 16'(readable) ? readable : 10'(asked);
-            reader       <= READER_COUNT;
-          end
-
-        READER_COUNT: begin
-          reader_left       <= 8'(reader_bytes >> 2);
-          reader_ends_chunk <= 10'(read_offset) + reader_bytes == 10'd512;
-          reader      <= reader_bytes == '0 ? READER_IDLE : READER_REQUEST;
-        end
-
-        READER_REQUEST:
-          if (request_ready && !request_write)
-            reader <= READER_DATA;
-
-        default:
-          if (read_valid) begin
-            reader_left <= reader_left - 8'd1;
-            if (reader_left == 8'd1)
-              reader <= READER_IDLE;
-          end
-      endcase
-
-  assign out_valid = reader == READER_COUNT || (reader == READER_DATA && read_valid);
-  assign out_data  = reader == READER_COUNT ? {1'b1, 22'd0, reader_bytes} : {1'b0, read_word};
-
-  // SDRAM REQUESTS
   always_comb begin
-    request_valid   = 1'b0;
-    request_write   = 1'b0;
-    request_address = '0;
-    request_length  = '0;
-    if (writer == WRITER_REQUEST) begin
-      request_valid   = 1'b1;
-      request_write   = 1'b1;
-      request_address = {write_chunk, 7'd0};
-      request_length  = 8'd128;
-    end else if (reader == READER_REQUEST) begin
-      request_valid   = 1'b1;
-      request_address = {read_chunk, read_offset[8:2]};
-      request_length  = reader_left;
-    end
+    logic [15:0] asked;
+    asked           = {read_count, 3'd0};
+    readable        = 18'(in_flight) < handed ? 10'd512 - 10'(read_offset) : 10'd0;
+    read_bytes      = asked > 16'(readable) ? readable : 10'(asked);
+    read_ends_chunk = 10'(read_offset) + read_bytes == 10'd512;
   end
 
+  always_comb begin
+    command_valid = hand_over || read_issue;
+    if (read_issue)
+      command = {1'b1, 42'd0, read_epoch, {read_chunk, read_offset[8:2]}, read_bytes};
+    else
+      command = {1'b0, hand_chunk, head};
+  end
+
+  // READ REQUESTS
+  always_ff @(posedge clk or negedge read_rst_n)
+    if (!read_rst_n) begin
+      toggle_seen <= 1'b0;
+      read_wanted <= 1'b0;
+    end else begin
+      if (read_toggle != toggle_seen) begin
+        toggle_seen <= read_toggle;
+        read_wanted <= 1'b1;
+      end
+      if (read_issue)
+        read_wanted <= 1'b0;
+    end
+
+  // The epoch turns when a flush of the read-back path starts, on both sides
+  // alike, and starts again from 0 with the command FIFO.
+  logic read_up, read_up_before;
+
+  always_ff @(posedge clk or negedge read_rst_n)
+    if (!read_rst_n)
+      read_up <= 1'b0;
+    else
+      read_up <= 1'b1;
+
+  always_ff @(posedge clk or negedge fifo_rst_n)
+    if (!fifo_rst_n) begin
+      read_epoch     <= 1'b0;
+      read_up_before <= 1'b0;
+    end else begin
+      read_up_before <= read_up;
+      if (read_up_before && !read_up)
+        read_epoch <= !read_epoch;
+    end
+
   // REGISTER ACCESS
-  // An access is decoded in the cycle after it arrives and answered in the
-  // next. A read pointer write waits until no read-back is in progress, so it
-  // applies after the pending TRACE_DATA.
+  // Decoded in the cycle after the access arrives and answered in the next.
   logic        access;
   logic        access_write;
   logic [7:0]  access_addr;
   logic [31:0] access_data;
-  logic        decoded;
-  logic [31:0] decoded_value;
-  logic [2:0]  decoded_status;
-  logic        decoded_pointer;     // an accepted read pointer write
   logic [31:0] value;
   logic [2:0]  status;
   logic        writable;
   logic        refused;
-  logic        answer;
   logic [16:0] pointer_chunk;
-  logic [17:0] distance;            // from the write pointer a cycle ago
-  logic        wrapped;             // the writer has passed the ring's end since enable
+  logic [17:0] distance;              // from the new read pointer to the write pointer
 
   always_comb begin
     value    = '0;
@@ -360,62 +221,32 @@ module trace_capture_ring (
       8'h05: value = lost;
       8'h06: value = laps;
       8'h07: value = {28'd0, flush_pending, state != STOPPED, halted, sdram_ready};
+      8'h08: value = restarts;
       default: status = 3'd3;
     endcase
     if (access_write && status == 3'd0 && (!writable || refused))
       status = 3'd4;
 
-    pointer_write = decoded_pointer && reader == READER_IDLE && reader_was_idle &&
-                    writer == WRITER_IDLE && writer_was_idle;
-    answer        = decoded && (!decoded_pointer || pointer_write);
-
     pointer_chunk = access_data[25:9];
+    distance      = write_chunk >= pointer_chunk ? 18'(write_chunk - pointer_chunk)
+                                                 : 18'(write_chunk) + ring_size - 18'(pointer_chunk);
+    pointer_write = access && access_write && access_addr == 8'h03 && status == 3'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      distance        <= '0;
-      writer_was_idle <= 1'b0;
-      reader_was_idle <= 1'b0;
-      pointer_written <= 1'b0;
+      access   <= 1'b0;
+      reg_done <= 1'b0;
     end else begin
-      distance        <= write_chunk >= pointer_chunk ? 18'(write_chunk - pointer_chunk)
-                                                      : 18'(write_chunk) + ring_size - 18'(pointer_chunk);
-      writer_was_idle <= writer == WRITER_IDLE;
-      reader_was_idle <= reader == READER_IDLE;
-      pointer_written <= pointer_write;
-    end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      access          <= 1'b0;
-      decoded         <= 1'b0;
-      decoded_pointer <= 1'b0;
-      reg_done        <= 1'b0;
-    end else begin
-      reg_done <= answer;
-      if (access && !decoded) begin
-        decoded         <= 1'b1;
-        decoded_pointer <= access_write && access_addr == 8'h03 && status == 3'd0;
-      end
-      if (answer) begin
-        access          <= 1'b0;
-        decoded         <= 1'b0;
-        decoded_pointer <= 1'b0;
-      end
-      if (reg_valid)
-        access <= 1'b1;
+      reg_done <= access;
+      access   <= reg_valid;
     end
 
   // Fields and answers are read only behind the flags above.
   always_ff @(posedge clk) begin
-    if (access && !decoded) begin
-      decoded_value  <= value;
-      decoded_status <= status;
-    end
-    if (answer) begin
-      reg_rdata  <= access_write ? '0 : decoded_value;
-      reg_status <= decoded_status;
+    if (access) begin
+      reg_rdata  <= access_write ? '0 : value;
+      reg_status <= status;
     end
     if (reg_valid) begin
       access_write <= reg_write;
@@ -425,29 +256,39 @@ module trace_capture_ring (
   end
 
   // CONTROL, POINTERS AND COUNTERS
+  logic restart_before;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      enable      <= 1'b0;
-      overwrite   <= 1'b0;
-      ring_size   <= RING_MAX;
-      captured    <= '0;
-      lost        <= '0;
-      laps        <= '0;
-      state       <= STOPPED;
-      clear       <= 1'b0;
-      flush       <= 1'b0;
-      write_chunk <= '0;
-      read_chunk  <= '0;
-      read_offset <= '0;
-      filled      <= '0;
-      wrapped     <= 1'b0;
+      enable         <= 1'b0;
+      overwrite      <= 1'b0;
+      ring_size      <= RING_MAX;
+      captured       <= '0;
+      lost           <= '0;
+      laps           <= '0;
+      restarts       <= '0;
+      state          <= STOPPED;
+      clear          <= 1'b0;
+      flush          <= 1'b0;
+      hand_chunk     <= '0;
+      write_chunk    <= '0;
+      read_chunk     <= '0;
+      read_offset    <= '0;
+      handed         <= '0;
+      in_flight      <= '0;
+      wrapped        <= 1'b0;
+      queue_write    <= '0;
+      queue_read     <= '0;
+      queue_count    <= '0;
+      restart_before <= 1'b0;
     end else begin
-      clear    <= 1'b0;
-      flush    <= 1'b0;
-      captured <= captured + 32'(part_captured);
-      lost     <= lost + 32'(parts_lost);
+      clear          <= 1'b0;
+      flush          <= 1'b0;
+      captured       <= captured + 32'(parts_captured);
+      lost           <= lost + 32'(parts_lost);
+      restart_before <= restart;
 
-      if (answer && access_write && decoded_status == 3'd0)
+      if (access && access_write && status == 3'd0)
         case (access_addr)
           8'h00: begin
             enable    <= access_data[0];
@@ -458,53 +299,88 @@ module trace_capture_ring (
           default: ;
         endcase
 
+      // Closed chunks
+      if (chunk_valid)
+        queue_write <= queue_write + 4'd1;
+      if (hand_over)
+        queue_read <= queue_read + 4'd1;
+      queue_count <= queue_count + 5'(chunk_valid) - 5'(hand_over);
+
       case (state)
         STOPPED:
           if (enable) begin
             state       <= RUNNING;
             clear       <= 1'b1;
+            hand_chunk  <= '0;
             write_chunk <= '0;
             read_chunk  <= '0;
             read_offset <= '0;
-            filled      <= '0;
+            handed      <= '0;
             wrapped     <= 1'b0;
           end
         RUNNING:
           if (!enable)
             state <= DRAINING;
         default:
-          if (!busy && writer == WRITER_IDLE && !chunk_valid)
+          if (!busy && queue_count == '0 && !chunk_valid && in_flight == '0)
             state <= STOPPED;
       endcase
 
-      // A chunk counts as written from its request on, because a read
-      // request can only follow it.
-      if (chunk_requested) begin
-        write_chunk <= write_after;
-        if (write_after == '0)
-          wrapped <= 1'b1;
+      // Hand-over. In overwrite mode a full ring moves the read pointer on.
+      if (hand_over) begin
+        hand_chunk <= after(hand_chunk, ring_size);
         if (full) begin
-          read_chunk  <= write_after;
+          read_chunk  <= after(read_chunk, ring_size);
           read_offset <= '0;
           laps        <= laps + 32'd1;
         end else
-          filled <= filled_more;
+          handed <= handed + 18'd1;
       end
 
-      if (reader == READER_DATA && read_valid && reader_left == 8'd1) begin
-        if (reader_ends_chunk) begin
-          read_chunk  <= read_after;
+      // Written chunks come back in the order they were handed over.
+      in_flight <= in_flight + 5'(hand_over) - 5'(slot_return);
+      if (slot_return) begin
+        write_chunk <= after(write_chunk, ring_size);
+        if (after(write_chunk, ring_size) == '0)
+          wrapped <= 1'b1;
+      end
+
+      if (read_issue) begin
+        if (read_ends_chunk) begin
+          read_chunk  <= after(read_chunk, ring_size);
           read_offset <= '0;
-          filled      <= filled_less;
+          handed      <= handed - 18'd1;
         end else
-          read_offset <= read_offset + 9'(reader_bytes);
+          read_offset <= read_offset + 9'(read_bytes);
       end
 
+      // A taken read pointer counts the chunks from it to the write pointer
+      // as unread, and those in flight after them.
       if (pointer_write) begin
+        logic [17:0] unread;
+        unread      = distance == '0 ? (18'(in_flight) < handed && full ? ring_size : '0) : distance;
         read_chunk  <= pointer_chunk;
         read_offset <= access_data[8:0];
-        filled      <= distance == '0 ? (full ? ring_size : '0) : distance;
+        handed      <= unread + 18'(in_flight) > ring_size ? ring_size : unread + 18'(in_flight);
       end
+
+      // The eth side was reset: the ring and every stream start again.
+      if (restart) begin
+        hand_chunk  <= '0;
+        write_chunk <= '0;
+        read_chunk  <= '0;
+        read_offset <= '0;
+        handed      <= '0;
+        in_flight   <= '0;
+        wrapped     <= 1'b0;
+        queue_write <= '0;
+        queue_read  <= '0;
+        queue_count <= '0;
+        if (state == DRAINING)
+          state <= STOPPED;
+      end
+      if (restart && !restart_before)
+        restarts <= restarts + 32'd1;
     end
 
 endmodule

@@ -463,7 +463,7 @@ void Testbench::host_protocol() {
   if (usb_.trace_data()[trace].count != 0)
     fail("TRACE_DATA carries bytes before capture was ever enabled");
 
-  static const uint16_t missing[] = {0x8040, 0xB000, 0x2FFF, 0x200D, 0x9003, 0x1007};
+  static const uint16_t missing[] = {0x8040, 0xC000, 0x2FFF, 0x200D, 0x9003, 0x1007};
   for (uint16_t address : missing) {
     uint32_t data = 0;
     int status = -1;

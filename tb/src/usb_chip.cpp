@@ -40,8 +40,15 @@ void UsbChip::write(uint64_t time, const std::vector<uint8_t>& bytes) {
   scheduled_.emplace(time, std::move(chunk));
 }
 
+// The trace registers moved from 0x8000-0x8007 to 0xB000-0xB007, and the
+// model and the cases still name the old addresses.
+static uint16_t trace_moved(uint16_t address) {
+  return address >= 0x8000 && address <= 0x8007 ? uint16_t(0xB000 | (address & 0xF)) : address;
+}
+
 void UsbChip::register_write(uint64_t time, uint16_t address, uint32_t data,
                              std::function<void(const Response&)> done) {
+  address = trace_moved(address);
   Chunk chunk;
   chunk.bytes = {0x20, uint8_t(address >> 8), uint8_t(address), uint8_t(data >> 24), uint8_t(data >> 16),
                  uint8_t(data >> 8), uint8_t(data)};
@@ -51,6 +58,7 @@ void UsbChip::register_write(uint64_t time, uint16_t address, uint32_t data,
 }
 
 void UsbChip::register_read(uint64_t time, uint16_t address, std::function<void(const Response&)> done) {
+  address = trace_moved(address);
   Chunk chunk;
   chunk.bytes = {0x21, uint8_t(address >> 8), uint8_t(address)};
   chunk.answered = true;
