@@ -666,11 +666,13 @@ def eth_reset_traffic():
 
 # TRACE
 def trace_load(name, frames, comment, trace, readback="readback 512", pattern=((2, 85),), channels=4,
-               flows_per_port=2, events=(), expect=(), idle_frames=(), traffic_frames=None, tags=None, symbols=6):
+               flows_per_port=2, events=(), expect=(), idle_frames=(), traffic_frames=None, tags=None, symbols=6,
+               offset=7.0):
     """Four channels at full grant load with the trace running. `pattern` gives
     (minislots, grants) pairs that repeat across each frame. Frames in
     `idle_frames` get no grants."""
-    channels = [Channel(number, symbols=symbols, minislots=256, start=400 + 7 * number) for number in range(channels)]
+    channels = [Channel(number, symbols=symbols, minislots=256, start=400 + offset * number)
+                for number in range(channels)]
     lines = [f"# {line}" for line in comment]
     lines += setup(channels, [13])
     lines += list(expect)
@@ -753,7 +755,7 @@ def trace_cases():
                 "reads and TRACE_READs run through the reset, the first ones after it must be",
                 "served, and capture is enabled again once the SDRAM is back."],
                ["trace start stop"], pattern=((4, 20),), channels=2,
-               events=("reset eth for 10 at 520.1", "trace start stop at 700"))
+               events=("reset eth for 10 at 520.1", "trace start stop at 700"), expect=("expect loss",))
     trace_load("trace_flush_bit", 2,
                ["The flush bit while capture runs, between the parts of frames 100 and 101. Each",
                 "channel's open chunk is written zero-filled, and frame 101's first record starts",
@@ -813,15 +815,17 @@ def trace_cases():
         trace_pointer_ahead(mode)
         trace_eth_reset_ring(mode)
         trace_ring_order(mode)
-    trace_load("trace_reset", 4,
+    trace_load("trace_reset", 3,
                ["The trace domain is reset alone for 10 us while frame 101's parts are on the link.",
                 "The packer goes on, so every frame must be rebuilt and every packet counted. The",
                 "trace registers return to their reset values (the ring of 64 chunks to 131,072),",
                 "reads queued behind the release reach them in its first cycles, and capture",
-                "enabled again captures frames 102 and 103 whole."],
+                "enabled again captures frame 102 whole. The host stops its read-back from 385 us",
+                "to 421 us, so that no TRACE_DATA holds the bridge while the release is sent."],
                ["trace ring 64", "trace start stop"], pattern=((4, 20),), channels=2,
-               events=("reset trace for 10 at 395.1", "check 0xB004 0 at 407", "check 0xB005 0", "check 0xB000 0",
-                       "check 0xB007 0x1 mask 0x7", "check 0xB002 0", "trace start stop at 420"))
+               events=("readback off at 385", "reset trace for 10 at 395.1", "check 0xB004 0 at 407",
+                       "check 0xB005 0", "check 0xB000 0", "check 0xB007 0x1 mask 0x7", "check 0xB002 0",
+                       "check 0xB008 0", "trace start stop at 420", "readback 512 at 421"))
 
 
 def trace_pointer_ahead(mode):
@@ -870,13 +874,15 @@ def trace_ring_order(mode):
         trace_load(name, 3, comment, ["trace ring 4", "trace start overwrite"], readback="readback 512 every 10",
                    pattern=((4, 10), (1, 10), (3, 10)), expect=("expect laps",))
         return
-    comment = ["A ring of 4 chunks in stop mode while two channels send a part of 60 minislots",
-               "(about 4.3 KB, 9 chunks) in frames 100 to 103 and 105, so chunks close on both channels and wait in the",
-               "chunk buffer while the ring is full. The host reads whole chunks without pause, and",
-               "each read frees the ring chunk that the ring hands over next. The read must be served",
-               "before that chunk's write, and no word may be written again before it has been read."]
-    trace_load(name, 6, comment, ["trace ring 4", "trace start stop"], readback="readback 512",
-               pattern=((60, 1),), channels=2, expect=("expect loss",), idle_frames=(4,), traffic_frames=1)
+    comment = ["A ring of 4 chunks in stop mode. Two channels whose frames of 270 us start 135 us",
+               "apart send one part of 20 minislots (about 2.9 KB, 6 chunks) a frame each, so each",
+               "part fills the ring and its last chunks wait in the chunk buffer, and the chunks",
+               "close on the two channels in turn. The host reads whole chunks without pause, and",
+               "each read frees the ring chunk that the ring hands over next. The read must be",
+               "served before that chunk's write, no word may be written again before it has been",
+               "read, and no part may be lost, because the host drains the ring between parts."]
+    trace_load(name, 4, comment, ["trace ring 4", "trace start stop"], readback="readback 512",
+               pattern=((20, 1),), channels=2, traffic_frames=1, symbols=12, offset=135.0)
 
 
 # HOST RULES

@@ -63,7 +63,11 @@ module harness (
   output logic [3:0]  led,
 
   // PROBES
-  output logic [10:0] trace_buffer_words  // the link scheduler's trace buffer, 0 in a netlist build
+  output logic [10:0] trace_buffer_words, // the link scheduler's trace buffer, 0 in a netlist build
+  output logic        core_clock,
+  output logic        trace_reset_n,
+  output logic        trace_in_reset,      // the trace domain as register accesses see it
+  output logic        trace_register_valid // a register access presented to the trace target
 );
 
   wire [7:0]  usb_data;
@@ -104,12 +108,21 @@ module harness (
   assign sdram_address      = sdram_a;
   assign sdram_mask         = sdram_dqm;
 
-  // The rate runs report the trace buffer's fill, which no pin shows. A
-  // netlist has no such signal, so its build ties the probe to 0.
+  // The rate runs report the trace buffer's fill, and the trace reset cases
+  // time the first register access after the release, which no pin shows. A
+  // netlist has no such signals, so its build ties the probes to 0.
 `ifdef NETLIST
-  assign trace_buffer_words = '0;
+  assign trace_buffer_words   = '0;
+  assign core_clock           = 1'b0;
+  assign trace_reset_n        = 1'b0;
+  assign trace_in_reset       = 1'b0;
+  assign trace_register_valid = 1'b0;
 `else
-  assign trace_buffer_words = fpga.core.scheduler.buffer_count;
+  assign trace_buffer_words   = fpga.core.scheduler.buffer_count;
+  assign core_clock           = fpga.core_clk;
+  assign trace_reset_n        = fpga.trace_rst_n;
+  assign trace_in_reset       = fpga.in_reset[6];
+  assign trace_register_valid = fpga.request_valid[6];
 `endif
 
   top fpga (

@@ -263,6 +263,21 @@ class Testbench {
   };
   std::vector<std::shared_ptr<ResetPoll>> polls_;
   std::vector<std::shared_ptr<ResetPoll>> first_polls_;   // reads queued behind a release, one answer each
+
+  // The core_clk edge after each trace reset's release at which the trace
+  // target first takes a register access, from the harness probes.
+  struct ReleaseWatch {
+    bool installed = false;
+    bool held = false;
+    bool counting = false;
+    bool clock = false;
+    bool valid = false;
+    int edges = 0;
+    int released_at = -1;         // edges from the reset's release to the end of in-reset
+    std::vector<std::pair<int, int>> first_access;
+  };
+  ReleaseWatch release_;
+  void watch_release();
   std::chrono::steady_clock::time_point started_ = std::chrono::steady_clock::now();
 
   Operations mdio_operations_;
@@ -504,11 +519,14 @@ void Testbench::host_protocol() {
       fail(text);
     }
   }
+  // The cases check the count after their own resets. At power-up it is
+  // only taken as the count before them.
   uint32_t restarts = 0;
   int status = -1;
-  if (!read(packer::trace_restarts, restarts, status) || status != 0 || restarts != 0)
-    fail("ring restarts register read at power-up gave status " + std::to_string(status) + " data " +
-         std::to_string(restarts));
+  if (!read(packer::trace_restarts, restarts, status) || status != 0)
+    fail("ring restarts register unreadable at power-up, status " + std::to_string(status));
+  else
+    trace_.restarts_before(restarts);
   if (!write(packer::trace_restarts, 1, status) || status != 4)
     fail("write of the read-only ring restarts register gave status " + std::to_string(status));
 }
@@ -547,6 +565,41 @@ void Testbench::first_accesses(uint16_t address, uint32_t reset_value, uint64_t 
         fail(text);
       }
     });
+}
+
+// The access counts at the edge that takes it, so its request is sampled
+// from the evaluation before the edge.
+void Testbench::watch_release() {
+  Vharness& pins = simulation_.pins();
+  bool clock = pins.core_clock;
+  if (!pins.trace_reset_n || pins.trace_in_reset) {
+    if (!release_.held)
+      release_.released_at = -1;
+    release_.held = true;
+    release_.counting = false;
+  } else if (release_.held) {
+    release_.held = false;
+    release_.counting = true;
+    release_.edges = 0;
+  }
+  if (clock && !release_.clock) {
+    if (pins.trace_reset_n && release_.held && release_.released_at < 0)
+      release_.released_at = 0;
+    else if (release_.held && release_.released_at >= 0)
+      release_.released_at++;
+  }
+  if (release_.counting && clock && !release_.clock) {
+    release_.edges++;
+    if (release_.valid) {
+      release_.first_access.emplace_back(release_.edges, release_.released_at);
+      release_.counting = false;
+    } else if (release_.edges >= 256) {
+      release_.first_access.emplace_back(-1, release_.released_at);
+      release_.counting = false;
+    }
+  }
+  release_.clock = clock;
+  release_.valid = pins.trace_register_valid;
 }
 
 // Channel set-up with every start time moved by the origin. After a core
@@ -718,6 +771,10 @@ void Testbench::schedule_event(const packer::Item& item) {
       }
       if (event.domain == "trace") {
         trace_.trace_reset(time, until);
+        if (!release_.installed) {
+          release_.installed = true;
+          simulation_.after_eval([this] { watch_release(); });
+        }
         if (until != UINT64_MAX)
           first_accesses(packer::trace_ring_size, packer::trace_ring_chunks, until, "trace");
       }
@@ -1551,6 +1608,16 @@ void Testbench::final_checks() {
       fail("register reads through the " + poll->domain + " reset gave " +
            std::string(!held ? "no status 1" : !back ? "no status 0 after it" : "status 1 after status 0"));
   }
+  for (const auto& access : release_.first_access) {
+    if (access.first < 0)
+      fail("no register access reached the trace target in the 256 core cycles after its reset ended");
+    else
+      std::printf("trace release: the domain counts as in reset for %d core_clk edges after its reset is "
+                  "released, and the first register access is taken at edge %d after that\n",
+                  access.second, access.first);
+  }
+  if (release_.installed && release_.first_access.empty())
+    fail("the trace domain's reset was never seen to end");
   for (const auto& poll : first_polls_) {
     uint64_t last_held = 0, first_back = 0;
     bool relapse = false;

@@ -340,7 +340,7 @@ void TraceHost::trace_reset(uint64_t from, uint64_t until) {
   simulation_.at(from, [this] {
     read_.eth_reset(enabled_);
     read_.clear_counts();
-    written_.eth_reset(enabled_);
+    written_.eth_reset(enabled_, false);
     written_.clear_counts();
     restarts_ = 0;
     enabled_ = false;
@@ -525,10 +525,11 @@ void TraceStreams::start(uint64_t time, bool restart) {
   captures_.push_back(Capture{time, false, restart, 0});
 }
 
-void TraceStreams::eth_reset(bool capturing) {
+void TraceStreams::eth_reset(bool capturing, bool end_streams) {
   if (capturing && !captures_.empty())
     captures_.back().cut = true;
-  decoder_.end_streams();
+  if (end_streams)
+    decoder_.end_streams();
 }
 
 void TraceStreams::chunk(const uint8_t* bytes, uint64_t time) {
@@ -902,7 +903,9 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
   if (!spec.expect_loss && (tally.loss_records > 0 || lost != 0))
     fail(std::to_string(tally.loss_records) + " loss records and " + std::to_string(lost) +
          " parts counted lost where none may be");
-  if (spec.expect_loss && tally.loss_records == 0)
+  // A lap can overwrite every loss record before the host reads it, and the
+  // write side then has to show the loss.
+  if (spec.expect_loss && tally.loss_records == 0 && !(spec.expect_laps && laps > 0))
     fail("no loss record where the case expects loss");
   // A lap can overwrite loss records before the host reads them. A part
   // that an eth reset's restart took without a record can be lost or
@@ -1197,6 +1200,8 @@ void TraceHost::check_written(const packer::Case& spec, const packer::CaseResult
   int64_t captured = counters.captured, lost = counters.lost;
   if (tally.loss_records > 0 && !spec.expect_loss)
     fail(std::to_string(tally.loss_records) + " loss records written where none may be");
+  if (spec.expect_loss && tally.loss_records == 0)
+    fail("no loss record written where the case expects loss");
   // Across a restarted ring the parts that nothing names are either
   // captured or lost, so only the sum of the two registers is exact.
   uint64_t whole = tally.plans - tally.cut_parts, named = tally.loss_parts + tally.trailing;

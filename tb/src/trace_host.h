@@ -40,8 +40,10 @@ class TraceStreams {
   // Capture enabled, or the ring restarted by an eth reset: the chunks of
   // the capture before it are compared and every stream starts afresh.
   void start(uint64_t time, bool restart = false);
-  // An eth or trace reset ends every stream, and the capture if it was running.
-  void eth_reset(bool capturing);
+  // An eth or trace reset ends every stream, and the capture if it was
+  // running. The write side of a trace reset ends the streams only with the
+  // next capture, because a chunk write already begun is finished.
+  void eth_reset(bool capturing, bool end_streams = true);
   // Whether the other side saw a chunk of the channel after this count, in
   // which case the last run read back may be cut off by a lap after it.
   using Later = std::function<bool(size_t capture, int channel, uint32_t count)>;
@@ -118,6 +120,8 @@ class TraceHost {
   // The eth domain's reset ends the ring: capture stays enabled, and the
   // ring and every stream start again from 0.
   void eth_reset(uint64_t from, uint64_t until);
+  // Ring restarts counted before the case's own resets.
+  void restarts_before(uint32_t count) { restarts_ = count; }
   // The trace domain's reset: capture stops and the trace registers clear.
   void trace_reset(uint64_t from, uint64_t until);
   // A core reset: parts still in the scheduler's trace buffer are dropped uncounted,
