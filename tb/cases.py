@@ -866,13 +866,13 @@ def trace_eth_reset_ring(mode):
 def trace_ring_order(mode):
     name = f"trace_ring_order_{mode}"
     if mode == "overwrite":
-        comment = ["A ring of 4 chunks in overwrite mode while four channels send parts of one to four",
-                   "minislots, so chunks close on several channels within a few microseconds. The host",
-                   "reads whole chunks every 10 us, so the writer laps it and the chunk that a read asks",
-                   "for is often the next one handed over. The read must return the old chunk whole",
-                   "and the lap must be counted."]
-        trace_load(name, 3, comment, ["trace ring 4", "trace start overwrite"], readback="readback 512 every 10",
-                   pattern=((4, 10), (1, 10), (3, 10)), expect=("expect laps",))
+        comment = ["A ring of 4 chunks in overwrite mode while four channels send 105-byte parts at",
+                   "full grant load, so a chunk closes on one channel or another every 2 us or so. The",
+                   "host reads whole chunks without pause, so the writer laps it and the chunk that a",
+                   "read asks for is the next one handed over. The read must return the old chunk",
+                   "whole, the chunks read back must follow the ring's order and the laps must be",
+                   "counted."]
+        trace_load(name, 2, comment, ["trace ring 4", "trace start overwrite"], expect=("expect laps",))
         return
     comment = ["A ring of 4 chunks in stop mode. Two channels whose frames of 270 us start 135 us",
                "apart send one part of 20 minislots (about 2.9 KB, 6 chunks) a frame each, so each",

@@ -145,6 +145,7 @@ void TraceHost::skip() {
     } else {
       skips_++;
       stop_checked_ = false;
+      order_checked_capture_ = false;
       offset_ = pointer;
       chunk_.clear();
     }
@@ -201,6 +202,7 @@ void TraceHost::move_ahead() {
         if (response.status == 0) {
           skips_++;
           stop_checked_ = false;
+          order_checked_capture_ = false;
           offset_ = pointer;
           chunk_.clear();
         }
@@ -300,6 +302,8 @@ void TraceHost::control_written(uint32_t value) {
   // mode turns to overwrite or the host moves its read pointer.
   overwrite_ = value & 2;
   if (fresh)
+    order_checked_capture_ = true;
+  if (fresh)
     stop_checked_ = !overwrite_;
   else if (overwrite_)
     stop_checked_ = false;
@@ -327,6 +331,7 @@ void TraceHost::eth_reset(uint64_t from, uint64_t until) {
     restarts_++;
     if (enabled_)
       read_.start(simulation_.now(), true);
+    order_checked_capture_ = enabled_;
     offset_ = 0;
     chunk_.clear();
   });
@@ -346,6 +351,7 @@ void TraceHost::trace_reset(uint64_t from, uint64_t until) {
     enabled_ = false;
     overwrite_ = false;
     stop_checked_ = false;
+    order_checked_capture_ = false;
     ring_chunks_ = packer::trace_ring_chunks;
     written_ring_ = packer::trace_ring_chunks;
     offset_ = 0;
@@ -962,8 +968,9 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
   if (pointer_answer_ > 0)
     std::printf("trace: read pointer writes answered within %.3f us\n",
                 double(pointer_answer_) / picoseconds_per_microsecond);
-  std::printf("trace: %llu chunks read back equal the chunks written with their counts, %llu parts went with a "
-              "restarted ring\n", (unsigned long long)chunks_matched_, (unsigned long long)spread);
+  std::printf("trace: %llu chunks read back equal the chunks written with their counts, %llu READs of a chunk's "
+              "first word checked for ring order, %llu parts went with a restarted ring\n",
+              (unsigned long long)chunks_matched_, (unsigned long long)order_checked_, (unsigned long long)spread);
 
   check_fills(read_, spec, fail);
 
@@ -1018,6 +1025,24 @@ void TraceHost::word_written(uint32_t address, uint32_t data, uint32_t mask, uin
   if (assembly_.written[word])
     error("word " + std::to_string(word) + " of ring chunk " + std::to_string(index) + " written twice");
   assembly_.written.set(word);
+
+  // RING ORDER
+  // The chunk being written takes the next number of the capture, and the
+  // chunk that it replaces leaves the SDRAM.
+  if (word == 0 && !written_.captures().empty()) {
+    if (written_.captures().size() != order_capture_ || enables_in_flight_ > 0)
+      order_reset(enables_in_flight_ > 0 ? 0 : written_.captures().size());
+    auto old = number_at_.find(index);
+    if (old != number_at_.end()) {
+      present_.erase(old->second);
+      number_at_.erase(old);
+    }
+    if (order_capture_ != 0) {
+      int64_t number = int64_t(written_.captures().back().chunks);
+      present_[number] = index;
+      number_at_[index] = number;
+    }
+  }
 
   // STOP MODE
   if (stop_checked_ && enables_in_flight_ == 0) {
@@ -1075,11 +1100,38 @@ void TraceHost::content_lost() {
   words_.clear();
   if (enabled_)
     written_.start(simulation_.now(), true);
+  order_reset(0);
 }
 
 // A word that a READ takes counts as read for the stop mode check.
-void TraceHost::word_read(uint32_t address, uint64_t) {
-  if (int64_t(address / (packer::trace_chunk_bytes / 4)) == hidden_index_)
+void TraceHost::order_reset(size_t capture) {
+  present_.clear();
+  number_at_.clear();
+  order_capture_ = capture;
+  last_taken_ = -1;
+}
+
+void TraceHost::word_read(uint32_t address, uint64_t time) {
+  const uint32_t words = packer::trace_chunk_bytes / 4;
+  uint32_t index = address / words;
+  if (address % words == 0 && order_capture_ != 0 && order_checked_capture_ &&
+      order_capture_ == read_.captures().size()) {
+    auto at = number_at_.find(index);
+    if (at != number_at_.end()) {
+      auto oldest = present_.upper_bound(last_taken_);
+      order_checked_++;
+      if (oldest != present_.end() && oldest->first < at->second && order_failures_++ < 3 && errors_.size() < 20) {
+        char text[200];
+        std::snprintf(text, sizeof text, "ring chunk %u read at %.3f us holds chunk %lld of the capture, while ring "
+                      "chunk %u holds the older chunk %lld that no read has taken",
+                      index, double(time) / picoseconds_per_microsecond, (long long)at->second, oldest->second,
+                      (long long)oldest->first);
+        errors_.push_back(text);
+      }
+      last_taken_ = std::max(last_taken_, at->second);
+    }
+  }
+  if (int64_t(index) == hidden_index_)
     return;
   auto found = words_.find(address);
   if (found != words_.end())
@@ -1106,7 +1158,16 @@ void TraceHost::compare_with_written(const uint8_t* read) {
                         " read back, no chunk with that count was written in this capture");
     return;
   }
-  const std::vector<uint8_t>& written = found->second;
+  // Reads follow the ring, so within a capture every chunk read back was
+  // written after the one read before it.
+  size_t capture = read_.captures().size();
+  int64_t number = int64_t(found->second.number);
+  if (last_read_number_.first == capture && number <= last_read_number_.second && errors_.size() < 20)
+    errors_.push_back("channel " + std::to_string(header.channel) + " chunk " + std::to_string(header.count) +
+                      " read back out of ring order: it was chunk " + std::to_string(number) +
+                      " written in the capture, after chunk " + std::to_string(last_read_number_.second));
+  last_read_number_ = {capture, number};
+  const std::vector<uint8_t>& written = found->second.bytes;
   size_t at = 0;
   while (at < written.size() && written[at] == bytes[at])
     at++;
@@ -1134,7 +1195,7 @@ void TraceHost::chunk_written(uint32_t index, const uint8_t* bytes, const std::v
   packer::ChunkHeader header;
   if (packer::decode_chunk_header(clean.data(), header)) {
     auto key = std::make_tuple(written_.captures().size(), int(header.channel), header.count);
-    chunks_by_count_[key] = clean;
+    chunks_by_count_[key] = Kept{written_.captures().back().chunks, clean};
     uint32_t& last = last_count_written_[{written_.captures().size(), int(header.channel)}];
     last = std::max(last, header.count);
     chunk_order_.push_back(key);

@@ -320,7 +320,12 @@ class TraceHost {
 
   // Every chunk written, by capture, channel and chunk count, so that a chunk
   // read back can be compared with the one written, oldest dropped first.
-  std::map<std::tuple<size_t, int, uint32_t>, std::vector<uint8_t>> chunks_by_count_;
+  struct Kept {
+    uint64_t number = 0;         // chunks written before it in its capture
+    std::vector<uint8_t> bytes;
+  };
+  std::map<std::tuple<size_t, int, uint32_t>, Kept> chunks_by_count_;
+  std::pair<size_t, int64_t> last_read_number_{0, -1};   // capture and number of the last chunk read back
   std::deque<std::tuple<size_t, int, uint32_t>> chunk_order_;
   std::map<std::pair<size_t, int>, uint32_t> last_count_written_;   // by capture and channel
   uint64_t chunks_matched_ = 0;
@@ -336,6 +341,20 @@ class TraceHost {
   std::unordered_map<uint32_t, WordState> words_;
   bool stop_checked_ = false;    // the current capture is in stop mode and read in order
   uint64_t overwritten_ = 0;
+  // RING ORDER AT THE SDRAM
+  // The chunk that each READ of a chunk's first word takes must be the oldest
+  // chunk of the capture in the SDRAM that no READ has taken yet, while the
+  // host reads in order. Chunks present by their number in the capture, the
+  // number at each ring chunk, and the last number read.
+  std::map<int64_t, uint32_t> present_;
+  std::unordered_map<uint32_t, int64_t> number_at_;
+  size_t order_capture_ = 0;
+  int64_t last_taken_ = -1;
+  uint64_t order_checked_ = 0;
+  uint64_t order_failures_ = 0;
+  bool order_checked_capture_ = false;   // no read pointer move since the enable
+  void order_reset(size_t capture);
+
   int64_t read_flip_ = -1;
   uint64_t chunks_read_ = 0;
   int64_t hidden_chunk_ = -1;
