@@ -67,7 +67,11 @@ module harness (
   output logic        core_clock,
   output logic        trace_reset_n,
   output logic        trace_in_reset,      // the trace domain as register accesses see it
-  output logic        trace_register_valid // a register access presented to the trace target
+  output logic        trace_register_valid, // a register access presented to the trace target
+  output logic        trace_port_valid,   // the link scheduler's trace port
+  output logic [4:0]  trace_port_head,    // channel, start, last, lost
+  output logic [63:0] trace_port_data,
+  output logic [31:0] core_time_low
 );
 
   wire [7:0]  usb_data;
@@ -108,8 +112,10 @@ module harness (
   assign sdram_address      = sdram_a;
   assign sdram_mask         = sdram_dqm;
 
-  // The rate runs report the trace buffer's fill, and the trace reset cases
-  // time the first register access after the release, which no pin shows. A
+  // The rate runs report the trace buffer's fill, the trace reset cases time
+  // the first register access after the release, and the loss record times
+  // are held to the core time at which each record left the link scheduler,
+  // none of which a pin shows. A
   // netlist has no such signals, so its build ties the probes to 0.
 `ifdef NETLIST
   assign trace_buffer_words   = '0;
@@ -117,12 +123,20 @@ module harness (
   assign trace_reset_n        = 1'b0;
   assign trace_in_reset       = 1'b0;
   assign trace_register_valid = 1'b0;
+  assign trace_port_valid     = 1'b0;
+  assign trace_port_head      = '0;
+  assign trace_port_data      = '0;
+  assign core_time_low        = '0;
 `else
   assign trace_buffer_words   = fpga.core.scheduler.buffer_count;
   assign core_clock           = fpga.core_clk;
   assign trace_reset_n        = fpga.trace_rst_n;
   assign trace_in_reset       = fpga.in_reset[6];
   assign trace_register_valid = fpga.request_valid[6];
+  assign trace_port_valid     = fpga.trace_valid;
+  assign trace_port_head      = fpga.trace_word[68:64];
+  assign trace_port_data      = fpga.trace_word.data;
+  assign core_time_low        = fpga.core_time[31:0];
 `endif
 
   top fpga (

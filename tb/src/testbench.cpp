@@ -278,6 +278,12 @@ class Testbench {
   };
   ReleaseWatch release_;
   void watch_release();
+  bool port_clock_ = false;
+  bool port_valid_ = false;
+  uint8_t port_head_ = 0;        // channel, start, last, lost
+  uint64_t port_data_ = 0;
+  uint32_t port_time_ = 0;
+  void watch_trace_port();
   std::chrono::steady_clock::time_point started_ = std::chrono::steady_clock::now();
 
   Operations mdio_operations_;
@@ -378,6 +384,7 @@ Testbench::Testbench(int argc, char** argv, const Options& options, const packer
   });
   sdram_.on_content_lost([this](uint64_t) { trace_.content_lost(); });
   set_trace_target(options.trace_target);
+  simulation_.after_eval([this] { watch_trace_port(); });
   if (options.trace_write_flip >= 0)
     trace_.damage_written(uint64_t(options.trace_write_flip));
   if (options.trace_read_flip >= 0)
@@ -600,6 +607,22 @@ void Testbench::watch_release() {
   }
   release_.clock = clock;
   release_.valid = pins.trace_register_valid;
+}
+
+// The trace port as the chunk builder takes it at a core_clk edge: the
+// values of the evaluation before the edge.
+void Testbench::watch_trace_port() {
+  Vharness& pins = simulation_.pins();
+  bool clock = pins.core_clock;
+  if (clock && !port_clock_ && port_valid_ && (port_head_ & 0x5) == 0x4) {
+    uint64_t record = __builtin_bswap64(port_data_);
+    trace_.record_started(int(port_head_ >> 3), uint16_t(record >> 29), uint16_t(record >> 13), port_time_);
+  }
+  port_clock_ = clock;
+  port_valid_ = pins.trace_port_valid;
+  port_head_ = pins.trace_port_head;
+  port_data_ = pins.trace_port_data;
+  port_time_ = pins.core_time_low;
 }
 
 // Channel set-up with every start time moved by the origin. After a core

@@ -12,6 +12,12 @@ constexpr double start_margin = 5.0;   // microseconds between enabling capture 
 // chunk builder: the trace buffer's words at one a core cycle.
 constexpr double trace_latency = packer::trace_buffer_words * 0.02;
 
+// The chunk builder takes a record's first word a cycle after the scheduler
+// sends it and decides the part in the cycle after its second word, so the
+// loss record's time follows the first word's by 2 cycles. A few more allow
+// for the port register.
+constexpr int64_t admission_cycles_max = 8;
+
 // A read pointer write is answered at once, as a plain register write is.
 constexpr double pointer_answer_limit = 5.0;
 
@@ -583,7 +589,7 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
   size_t counted = streams.counted_from();
   const std::vector<TraceStreams::Capture>& captures = streams.captures();
   uint64_t plans = 0, examined = 0, cut_parts = 0, loss_records = 0, loss_parts = 0, trailing = 0, lapped = 0;
-  uint64_t times_checked = 0, reset_dropped = 0, restart_excused = 0;
+  uint64_t times_checked = 0, reset_dropped = 0, restart_excused = 0, times_exact = 0;
   for (int channel = 0; channel < packer::channel_count; channel++) {
     std::vector<const packer::PartResult*> parts = packer::channel_parts(expected, channel);
     std::vector<packer::PlanRecord> records;
@@ -749,6 +755,18 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
             fail(name + "loss record before tag " + hex(entry.plan.tag) + " gives core time " +
                  std::to_string(loss->loss.time) + ", the part was decided between " +
                  std::to_string(earliest + slack) + " and " + std::to_string(latest - slack));
+
+          // ADMISSION CYCLE
+          auto start = record_starts_.find({channel, entry.plan.tag, entry.plan.frame});
+          if (start != record_starts_.end()) {
+            times_exact++;
+            uint32_t after = loss->loss.time - start->second;
+            admission_most_ = std::max(admission_most_, int64_t(after));
+            if (after > uint32_t(admission_cycles_max))
+              fail(name + "loss record before tag " + hex(entry.plan.tag) + " gives core time " +
+                   std::to_string(loss->loss.time) + ", the part's record left the scheduler at " +
+                   std::to_string(start->second));
+          }
           loss = nullptr;
           damaged = -1;
         } else if (damaged >= 0) {
@@ -875,7 +893,7 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
     }
   }
   return Tally{plans,         examined,      cut_parts,     loss_records, loss_parts, trailing,
-               lapped,        times_checked, reset_dropped, restart_excused};
+               lapped,        times_checked, reset_dropped, restart_excused, times_exact};
 }
 
 // CHECKS
@@ -899,9 +917,10 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
   }
 
   Tally tally = match(read_, spec, expected, exact, payloads, link_whole, case_origin, true, fail);
-  std::printf("trace: %llu loss record times checked, %llu parts cut short, %llu dropped uncounted by a core reset, "
-              "%llu chunks missing from the counts\n",
-              (unsigned long long)tally.times_checked, (unsigned long long)tally.cut_parts,
+  std::printf("trace: %llu loss record times checked, %llu of them against the admission cycle (at most %lld "
+              "cycles after the record left the scheduler), %llu parts cut short, %llu dropped uncounted by a core reset, %llu chunks missing from the counts\n",
+              (unsigned long long)tally.times_checked, (unsigned long long)tally.times_exact,
+              (long long)admission_most_, (unsigned long long)tally.cut_parts,
               (unsigned long long)tally.reset_dropped, (unsigned long long)read_.decoder().skipped());
 
   // COUNTERS AND EXPECTATIONS

@@ -134,6 +134,10 @@ class TraceHost {
   // A word that the SDRAM took in a WRITE, at its 32-bit word address, with
   // the bytes that DQM let through.
   void word_written(uint32_t address, uint32_t data, uint32_t mask, uint64_t time);
+  // A part's first record word left the link scheduler at this core time.
+  void record_started(int channel, uint16_t tag, uint16_t frame, uint32_t core_time) {
+    record_starts_[std::make_tuple(channel, tag, frame)] = core_time;
+  }
   // A word that a READ put on the bus.
   void word_read(uint32_t address, uint64_t time);
   // CKE has fallen: the eth reset as the SDRAM sees it.
@@ -228,6 +232,7 @@ class TraceHost {
     uint64_t times_checked = 0;
     uint64_t reset_dropped = 0;
     uint64_t restart_excused = 0;   // parts missing where an eth reset restarted the ring, named by no record
+    uint64_t times_exact = 0;       // loss record times held to the record's start at the scheduler
   };
 
   void issue();
@@ -354,6 +359,9 @@ class TraceHost {
   uint64_t order_failures_ = 0;
   bool order_checked_capture_ = false;   // no read pointer move since the enable
   void order_reset(size_t capture);
+
+  std::map<std::tuple<int, uint16_t, uint16_t>, uint32_t> record_starts_;
+  int64_t admission_most_ = -1;
 
   int64_t read_flip_ = -1;
   uint64_t chunks_read_ = 0;
