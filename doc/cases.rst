@@ -122,8 +122,8 @@ Events
 Line                                Event
 =================================== =========================================
 ``reset <domain> [for <time>]``     hold the reset bit of a domain (rx0, rx1,
-                                    eth, core or link), or ask for the usb
-                                    reset, which takes no time
+                                    eth, core, link or trace), or ask for the
+                                    usb reset, which takes no time
 ``rxc <port> stop``                 stop the receive clock of a port
 ``rxc <port> start``                start it again
 ``stall host for <time>``           the host stops reading the bridge
@@ -131,7 +131,10 @@ Line                                Event
 
 The model does not follow events. It notes each one and gives the output of
 the same case without it, so a case with events is checked by the far-end
-reassembler and by the design's counters rather than packet by packet.
+reassembler and by the design's counters rather than packet by packet. A trace
+reset changes no packet, so it does not by itself take a case out of exact
+mode, and the model returns the trace registers to their reset values at it
+for its refusals.
 
 A usb reset is asked for with the self-clearing bit of 0x0001 and runs in
 turn with the flash actions below, so that the flash action after it goes out
@@ -172,7 +175,7 @@ action started.
 Trace
 -----
 
-The trace lines write the trace registers (0x8000 and 0x8001) through the
+The trace lines write the trace registers (0xB000 and 0xB001) through the
 bridge, except ``readback`` and ``expect``, which only the testbench acts on.
 
 ===================================== ========================================

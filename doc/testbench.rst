@@ -174,7 +174,7 @@ decoder follows every channel's chunk counts, checks each chunk header's
 pointer to its first record, reads plan records, stored segment bytes, loss
 records and fill, and after a gap in the counts finds its place again at the
 first record that the next chunk header points to. Capture restarts the
-streams whenever the host enables it.
+streams whenever the host enables it, and so does an eth reset.
 
 The host keeps at most one TRACE_READ of its own pace outstanding. A
 ``trace skip`` line moves the read pointer to the start of a chunk further on
@@ -187,7 +187,7 @@ the rule of one read on purpose. Two reads go out at once when none is in
 flight, both answers are read in order, and the pace goes on after them.
 
 At the end of a case the host disables capture and reads while it waits for
-bits 2 and 3 of 0x8007 to clear, because in stop mode with a full ring the
+bits 2 and 3 of 0xB007 to clear, because in stop mode with a full ring the
 flushed chunks wait for room. It gives up 500 us after the last TRACE_DATA
 that carried bytes. Then it reads until two TRACE_READs come back empty, and
 each channel's records are matched with the model's parts of that channel in
@@ -209,15 +209,18 @@ the order that the link scheduler starts them:
   lost register, or at most that where the case also laps, since a lap can
   overwrite loss records,
 * a loss record's core time lies between the release of the part behind it
-  and 27 us after that part's first codeword reached the pins, the trace
-  latency of the interface note, and not after the host read the record. The
-  uncertainty of the core time anchor and 1 us are added on both sides,
+  and 20.48 us (1,024 core cycles, the trace buffer at a word a cycle) after
+  that part's first codeword reached the pins, and not after the host read
+  the record. The uncertainty of the core time anchor and 1 us are added on
+  both sides,
 * a part whose stored bytes end in zero words where the link carried data was
   cut short, counts as lost and must be named by the next loss record,
 * capture that was enabled before the first release holds the channel's first
-  part, and the last capture holds every part to the channel's last,
+  part, a capture enabled later holds every part released more than 5 us
+  after the enable was answered, and the last capture holds every part to the
+  channel's last,
 * the parts captured and parts lost registers agree with what was read in the
-  captures since the last eth reset, which clears them, and after a
+  captures since the last trace reset, which alone clears them, and after a
   ``trace skip`` the laps register stays 0,
 * in a case that laps, the laps register is at least the number of chunk
   counts missing from the channels' streams. In one capture the chunks read
@@ -231,11 +234,16 @@ the order that the link scheduler starts them:
   byte for byte, header offset and chunk count included. Each run of records
   that the decoder read without losing its place is compared on its own, from
   the record at which it found its place after a gap, and a run that a gap
-  cuts off is compared up to the end of its last whole record.
+  cuts off is compared up to the end of its last whole record. So is the last
+  run when the write side saw a later chunk of the channel, which a lap took,
+* every chunk read back equals, byte for byte, the chunk that the write side
+  saw written with the same capture, channel and chunk count. A read that the
+  eth side served after a later hand-over to the same ring chunk returns
+  another lap's bytes, whole or in part, and fails here.
 
-A core reset ends the parts that the eth side has begun with zero words and a
-loss record, and drops uncounted the parts whose trace words were still in the
-core, as the interface note says. A part may therefore be missing without a
+A core reset ends the parts that the chunk builder has begun with zero words
+and a loss record, and drops uncounted the parts whose trace words were still
+in the scheduler's trace buffer, as the interface note says. A part may therefore be missing without a
 loss record when none of its codewords came over the link and its grant was
 sent before the host had set the core up again, or when its first codeword
 reached the pins during the reset or less than the trace latency before it.
@@ -247,12 +255,34 @@ Records of parts released after the reset carry deadlines in the core time
 that the host reads once the core is back, and so do the times of loss
 records behind them.
 
-An eth reset ends every stream. The answer to a TRACE_READ sent before the
-reset and finished after it may have been cut into zero bytes, so the host
-drops it, and the decoder drops a record left open, which is the part left
-unfinished at the end of what the host read before the reset. TRACE_READs sent
-while the eth domain is held in reset must carry no bytes. The bytes read back
-can be written to a file with ``+trace_dump``.
+An eth reset ends the ring. Capture stays enabled, both pointers return to 0,
+and the host reads the new ring from offset 0 as a new capture, whose streams
+start at chunk count 0. The answer to a TRACE_READ sent before the reset and
+finished after it may have been cut into zero bytes, so the host drops it, and
+the decoder drops a record left open. TRACE_READs sent while the eth domain is
+held in reset must carry no bytes, and the SDRAM model fails a read of
+anything written before the reset. Each channel's records go on from the
+parts of the capture before:
+
+* the parts after the last one seen before the reset and before the one that
+  the new stream's first loss record names were in chunks that the reset
+  discarded, or were lost behind a loss record discarded with them, and
+  nothing names them,
+* from the named part on the usual rules hold, so the loss record counts
+  exactly the parts from it to the part behind it, and its time is checked as
+  any other,
+* every part that nothing names is either captured or lost, so the parts
+  captured and parts lost registers each lie between the parts that the
+  records account for and that plus those unnamed parts, and their sum is
+  exact,
+* the ring restarts register 0xB008 equals the eth resets since the last
+  trace reset, counted from its value at power-up.
+
+A trace reset stops capture and clears the trace registers. The host treats
+it as an eth reset for its TRACE_READs, except that the streams do not go on,
+and the write side ends its streams only when capture is enabled again,
+because the chunk write that the reset finds begun is still finished into the
+SDRAM. The bytes read back can be written to a file with ``+trace_dump``.
 
 Trace as written
 ~~~~~~~~~~~~~~~~
@@ -279,27 +309,57 @@ byte. The writer's order leaves no gap, so the write side asks for more:
 * the parts captured register equals the plan records written less those cut
   short, and the parts lost register equals the parts that the loss records
   name plus those missing after each channel's last record, whether or not
-  the ring lapped,
+  the ring lapped, and across an eth reset the registers follow the rules of
+  the read-back above,
 * every word of a chunk is written once with no byte masked, a chunk is left
   unfinished only by an eth reset, and no chunk is written before capture is
-  first enabled.
+  first enabled,
+* in stop mode no word of the capture is written again before a READ has
+  taken it from the SDRAM, from the enable on until the host moves its read
+  pointer or the mode turns to overwrite. The SDRAM model hands every word
+  that a READ puts on the bus to the trace host for this.
 
 A wrong, missing, duplicated or extra record anywhere in the run therefore
 fails the case, lapped or not. A capture starts on the write side when the
 write that enables it is answered, as for the host. Chunks that finish while
 such a write is in flight are held back, and those before the first one at
 ring chunk 0 go to the capture before, as its flush. The write side takes an
-eth reset at the fall of CKE, where a chunk still being written is dropped.
+eth reset at the fall of CKE, where a chunk still being written is dropped,
+and starts the restarted ring's capture there.
 
 The check runs in every case that enables capture, so in all trace cases of
 the short set and in every rate run, and a case that never enables capture
 fails if a chunk is written. Each case prints the chunks written, those
 compared again, the plan and loss records checked, the chunks cut off by an
-eth reset and the failures on one line, which starts with "trace as written"
-as the failures do. The write side does not compare
-the bytes that the host reads with those written. Both are compared with the
-model, and the SDRAM model fails a read of a word that the current capture
-did not write.
+eth reset, the parts that went with a restarted ring, the words followed in
+stop mode and the failures on one line, which starts with "trace as written"
+as the failures do.
+
+Rules changed by the trace in the core clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second release moved every trace decision into ``core_clk``, and these
+checks changed with it on purpose:
+
+* The trace registers are at 0xB000 to 0xB008, and the host probes 0x8000 to
+  0x8007 and 0xB009 for status 3 at power-up and 0xB008 for status 4 on a
+  write. Bit 6 of 0x0001 resets the trace domain.
+* An eth reset restarts the ring instead of ending capture: capture stays
+  enabled, both pointers return to 0, every stream starts afresh, the parts
+  that were open end in loss records, the counters keep their values and
+  0xB008 counts the restart. Nothing written before it may be read after it.
+* The counters 0xB004 to 0xB006 and 0xB008 are cleared by the trace reset
+  alone. A core reset clears none of them, and the trace registers answer
+  during it.
+* A loss record's time is the core time of the cycle in which the part behind
+  it is admitted, at most 20.48 us after the scheduler starts the part,
+  against 27 us before.
+* A channel's open chunk is closed after 32,768 ``core_clk`` cycles (655 us)
+  without a part, against 65,536 ``eth_clk`` cycles (524 us) before.
+* A read pointer write is answered at once. The testbench allows 5 us.
+* Chunk writes and TRACE_READs are served in the order in which the ring
+  issued them, which the comparison of each chunk read back with the chunk
+  written and the stop mode check of every word show.
 
 Case time
 ---------
@@ -457,6 +517,19 @@ rebuilt, none twice or damaged. The ports and the grants keep running through
 every reset, so the first cycle after a domain leaves reset already carries a
 transfer.
 
+The trace reset leaves the packer alone, so a case with it stays exact and
+keeps every counter comparison. Behind the write that releases the trace
+domain the host queues 32 reads of 0xB001, which the bridge makes back to
+back. Every read must end with status 1 until the domain is back and with
+status 0 after it, and the first with status 0 must find the ring size at its
+reset value, 131,072. Harness probes of the trace domain's reset, its
+in-reset state and the trace target's request count the ``core_clk`` edges
+from the end of the reset to the first access that the target takes, and the
+case fails if none comes within 256 edges. The bridge turns one read round in
+about 15 ``usb_clk`` cycles, so the first access lands up to about 30 core
+cycles after the release, never in a chosen cycle. The netlist build ties
+these probes to 0.
+
 After a core reset the testbench waits until register 0x0002 shows the core
 out of reset and a core register answers, reads core time, sets the channels
 up again with each timebase armed at a frame start of the case's grid, writes
@@ -511,9 +584,15 @@ Argument                    Effect
                             record that begins in chunk n written or a later
                             one, as the write side's check receives it
 ``+trace_dump=<file>``      write every chunk read back to a file
+``+trace_read_flip=<n>``    invert byte 100 of the n-th chunk read back, as
+                            its comparison with the chunk written receives it
+``+trace_unread=<n>``       hide the READs of the ring chunk that the n-th
+                            chunk written went to from the stop mode check
+``+trace_target=<address>`` drive the trace registers at 0x8000 instead of
+                            0xB000, for a run on the first release's RTL
 =========================== ===================================================
 
-The short set has five damaged cases, marked ``expect-fail`` in
+The short set has seven damaged cases, marked ``expect-fail`` in
 ``tb/short.list``, which the runner counts as passed only if the testbench
 fails them. With ``expect-fail=<text>`` the first failure must also contain
 the text, which names the check that has to catch it. ``short_frames`` with ``+corrupt=3`` shows that the scoreboard sees
@@ -523,7 +602,11 @@ station that goes on sending under PAUSE loses frames at the flow limit.
 sees a wrong record. ``trace_overwrite_lap`` with ``+trace_write_flip=20``
 must fail with "written:", and does with "trace as written: channel 0: record
 of tag 0x118 frame 101: deadline 84081, model 84080". The bit is flipped only
-at the write side's input, so the read-back cannot see it. ``line_rate_short_grants`` with ``+pin_delay_us=68``
+at the write side's input, so the read-back cannot see it.
+``trace_ring_order_overwrite`` with ``+trace_read_flip=3`` must fail with
+"differs", the comparison of a chunk read back with the chunk written, and
+``trace_ring_order_stop`` with ``+trace_unread=5`` with "again", the stop
+mode check of every word. ``line_rate_short_grants`` with ``+pin_delay_us=68``
 shows that the late check at the pins sees a slow link path. That case passes
 with 62.608 us to spare, so 63 us already fails it (late by 0.048 us at its
 first packet), and the listed 68 us leaves room for small changes of the
@@ -613,13 +696,15 @@ Case                               Covers
                                    no grant refused or late (DR-8)
 ``trace_eth_reset``                eth reset alone with capture and SDRAM busy,
                                    register reads and TRACE_READs through it,
-                                   capture enabled again afterwards and frame
-                                   104 captured whole
+                                   loss records for the parts it cut, and the
+                                   enable written again afterwards changes
+                                   nothing
 ``trace_flush_bit``                flush bit between two frames, one early chunk
                                    end per channel
-``trace_idle_flush``               a channel idle for about 600 us, one early
-                                   chunk end per channel from the idle flush and
-                                   none from the 110 us gaps between frames
+``trace_idle_flush``               157.5 us frames, the channels idle for about
+                                   606 us (no close) and 764 us (one early
+                                   chunk end per channel), none from the 130 us
+                                   gaps between frames
 ``trace_registers``                ring size write and two bad read pointers
                                    refused while capture runs, a read pointer
                                    moved two chunks on
@@ -666,6 +751,31 @@ Case                               Covers
 ``trace_read_pair``                two TRACE_READs at once with unread chunks in
                                    the ring, the second counted in 0xA003 and
                                    answered after the first
+``trace_eth_reset_stop``           eth reset for 10 us while frame 101's parts
+                                   are on the link and a 16-chunk ring in stop
+                                   mode holds unread chunks, TRACE_READs without
+                                   pause through it, pointers 0 and capture on
+                                   after it, 0xB008 1, loss records checked
+                                   (DR2-2)
+``trace_eth_reset_overwrite``      the same on an 8-chunk ring in overwrite mode
+                                   that the writer laps (DR2-2)
+``trace_core_reset_capture``       ``trace_core_reset`` with a 30 us core reset,
+                                   the trace registers read and the ring read
+                                   without pause during it (DR2-3)
+``trace_reset``                    trace reset alone for 10 us in mid-traffic,
+                                   every frame rebuilt, registers at their reset
+                                   values, 32 reads queued behind the release,
+                                   capture enabled again and frame 102 captured
+                                   whole (DR2-3)
+``trace_ring_order_stop``          4-chunk ring in stop mode, two channels 135 us
+                                   apart with 6-chunk parts that fill it, each
+                                   read racing the next hand-over, no part lost,
+                                   no word written again before it is read
+                                   (DR2-4)
+``trace_ring_order_overwrite``     4-chunk ring in overwrite mode, four channels
+                                   of one- to four-minislot parts read every
+                                   10 us, laps, every chunk read back equal to
+                                   the one written with its count (DR2-4)
 ================================== ===============================================
 
 ``reorder_long_frames`` failed before commit 80b7405 with 27, 29 and 38 late
@@ -1088,7 +1198,22 @@ dr4        DR-4   513 of 191.25 us (50 kHz, K = 9, Ncp 128)      4,095-minislot 
 r1         R-1    249 of 400 us (50 kHz, K = 16, Ncp 512)        grants of three whole frames back to back, one flow per
                                                                  channel, M of 230 to 232 minislots to meet 2.1 Gb/s
 overload   none   40 of 135 us                                   grants at 90% of the arrivals, which must fail
+trace-105  DR2-1  250 of 400 us (50 kHz, K = 16, Ncp 512)        250 one-minislot grants a channel and frame at 1024-QAM,
+                                                                 one short codeword of 105 bytes each, 1,000 parts released
+                                                                 at once, 16 flows
+trace-75   DR2-1  346 of 288.75 us (50 kHz, K = 11, Ncp 640)     252 one-minislot grants a channel and frame at 1024-QAM,
+                                                                 one shortened codeword of 75 bytes each, 1,008 parts
+                                                                 released at once, 16 flows
 ========== ====== ============================================== =========================================================
+
+The DR2-1 row of the design review asks for 75-byte parts in the longest
+full-load frame, 450 us. A channel carries at most 256 parts a frame (one a
+minislot), so 2.1 Gb/s of 75-byte parts needs frames of at most 4 x 256 x 75
+x 8 / 2.1 Gb/s = 292.6 us, and a 450 us frame can carry only 1.37 Gb/s of them.
+``trace-75`` therefore takes the longest numerology below that bound, 288.75
+us, which still releases 1,008 parts at once, more than the 412 that build
+the trace buffer's peak. ``trace-105`` releases the review's 1,000 parts a
+400 us frame.
 
 A run lasts about 100 ms of traffic, 191 to 513 frames. The queue fills
 within the first period, and its pattern repeats every frame (every 16 frames
@@ -1117,7 +1242,7 @@ queue occupancy                   1,984 less the free blocks, largest overall, i
                                   in each half after the fill
 frames dropped                    MAC counters 0x003 to 0x006 of both ports, queue counters
                                   0x1003 and 0x1004
-trace                             parts captured and lost and laps (0x8004 to 0x8006), bytes the
+trace                             parts captured and lost and laps (0xB004 to 0xB006), bytes the
                                   host read back
 trace as written                  chunks written, chunks compared with the records cut into chunks
                                   again, plan and loss records checked, failures of that check
@@ -1144,6 +1269,9 @@ stopped without the block fails the run.
 * The trace check as written failed nowhere, compared every chunk written
   again and checked at least as many records as the parts captured register
   counts.
+* The link scheduler's trace buffer peaked above 0 and below its admission
+  limit of 1,014 words. A harness probe reads its count at every evaluation,
+  and the netlist build, which has no such signal, ties it to 0.
 * The largest occupancy of the second half is at most 128 blocks (8 KiB, the
   specification's margin) above that of the first.
 
@@ -1447,13 +1575,16 @@ Not covered
   from the host instead of the specification's assumed 35 MB/s.
   ``trace_readback_grant_rate`` therefore shows grants and read-back sharing
   the bridge, but not the read-back squeezed to what 35 MB/s leaves.
-* ``trace_core_reset`` drops uncounted only parts whose grants the reset
-  cleared. No case catches a part whose record is still in the scheduler's
-  trace buffer or the trace FIFO at a core reset, so that half of the rule
-  for dropped parts is not exercised.
+* ``trace_core_reset`` and ``trace_core_reset_capture`` drop uncounted only
+  parts whose grants the reset cleared. No case catches a part whose record is
+  still in the scheduler's trace buffer at a core reset, so that half of the
+  rule for dropped parts is not exercised.
 * The access after a reset ends is the first that the bridge makes once the
   register crossing reports the domain back (reads every 2 us), not one timed
-  to the first ``eth_clk`` cycle.
+  to the first ``eth_clk`` cycle. After a trace reset the reads queued behind
+  the release reach the target 27 ``core_clk`` edges after the domain leaves
+  reset in ``trace_reset``, which the probes measure, but the bridge cannot
+  place an access in a chosen cycle.
 * A read pointer past the write pointer is driven only before the writer's
   first pass round the ring, where it must be refused. A move ahead of the
   writer after that pass, which the interface allows, is not driven.
@@ -1470,17 +1601,29 @@ Not covered
   the laps register. The read-back's write pointer check holds only for a
   case with one capture, the write side's for the last capture of any case
   unless an eth reset ends it.
-* The bytes that the host reads are not compared with the chunk written at
-  the same place, only each of them with the model.
+* A chunk read back is compared with the chunk written with the same
+  capture, channel and count, not with what the ring chunk held when the
+  read was issued. The ring order check at the SDRAM covers that, but only
+  for READs that start at a chunk's first word and only until the host moves
+  its read pointer, and the stop mode check likewise ends at a pointer move.
+* The ring restarts register counts the flush of the crossings at power-up
+  (it reads 1 before any eth reset on the merged RTL), so the testbench takes
+  its power-up value as the count before the case's own resets. Only the
+  ``check`` lines of the eth and trace reset cases hold it to the interface's
+  count from 0.
+* A read pointer write must be answered within 5 us. The first release's RTL,
+  which held the answer while chunk writes ran, answered within 0.53 us in
+  every short case, so the bound shows a held answer only when the writer
+  runs chunk after chunk.
 * The write side tells a new capture's chunks from the flush of the capture
   before by the enable write in flight and ring chunk 0. A flush still being
   written when the next enable is sent, which no case does, would be counted
   to the new capture and fail it.
 * A loss record's core time is checked against a window from its part's
   release to the trace latency after the part's first codeword reached the
-  pins, 1,400 to 3,600 core cycles (28 to 72 us) wide in the planted fault
-  runs. A time taken from another part of the same frame can fall inside it,
-  as the stale time fault does in ``trace_overwrite_interleaved``.
+  pins, and, from the harness probes, to at most 8 cycles after the part's
+  first record word left the scheduler. The netlist smoke test has only the
+  window, which a time 1,100 cycles late still passes.
 * A core reset recovery re-creates one activation per channel. A case with
   several activations before a core reset is not supported.
 * The full-length rate runs are ``make rate`` and the 100,000-frame timebase
