@@ -1,10 +1,10 @@
 # Rate run dr6-25k: DR-6 at 25 kHz, K = 6, Ncp 640, 277.5 us frames
 
-We ran `make rate` (dr6-25k, scale 1) on commit 6447ff3 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 360 frames of 277.5 us on four channels, 99.7 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 4,546.5 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.059 times its arrivals.
+We ran `make rate` (dr6-25k, scale 1) on commit 3786e7b in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 360 frames of 277.5 us on four channels, 99.7 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 4,546.5 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.059 times its arrivals.
 
-The run took 10.5 minutes of wall time and 433 MB of memory. The testbench said:
+The run took 13.7 minutes of wall time and 486 MB of memory. The testbench said:
 
-    PASS dr6-25k: 119.477 ms in 627 s, checked, 37440 packets, 26187840 payload bytes, 30554 frames rebuilt, 67.404 us to spare at the pins, 0 of 1 segments ahead
+    PASS dr6-25k: 120.016 ms in 819 s, checked, 37440 packets, 26187840 payload bytes, 30554 frames rebuilt, 67.424 us to spare at the pins, 0 of 1 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -19,13 +19,13 @@ The run took 10.5 minutes of wall time and 433 MB of memory. The testbench said:
 | Largest queue occupancy, blocks | 1058 |
 | Largest queue occupancy, bytes | 67712 |
 | Mean queue occupancy, blocks | 758.9 |
-| Peak in each tenth of the run, blocks | 1035 1050 1049 1052 1058 1058 1058 1053 1052 1050 |
+| Peak in each tenth of the run, blocks | 1035 1050 1049 1052 1058 1058 1058 1053 1052 1051 |
 | Peak in the first and second half after the fill, blocks | 1058, 1058 |
 | Frames committed, ports 0 and 1 | 15277, 15277 |
 | Frames dropped, MACs and queue | 0, 0 |
 | Late codewords (registers) | 0 |
-| Smallest margin to a deadline at the pins, us | 50.204 |
-| Smallest margin to the derived bound at the pins, us | 67.404 |
+| Smallest margin to a deadline at the pins, us | 50.224 |
+| Smallest margin to the derived bound at the pins, us | 67.424 |
 | Far end's reorder depth used, limit | 0, 1 |
 | Parts checked, off capacity | 5760, 0 |
 | Frames rebuilt by the far end | 30554 |
@@ -33,11 +33,14 @@ The run took 10.5 minutes of wall time and 433 MB of memory. The testbench said:
 | PAUSE frames at the stations (zero quanta not counted) | 0 |
 | Time the stations were paused, us | 0.000 |
 | Trace parts captured, lost | 5760, 0 |
-| Trace bytes read back | 2223104 |
+| Trace bytes read back | 2223616 |
+| Trace chunks written, compared with the records cut into chunks again | 48708, 48708 |
+| Trace records checked as written, failures | 5760, 0 |
+| Trace buffer peak, words | 4 |
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS dr6-25k: 119.477 ms in 627 s, checked, 37440 packets, 26187840 payload bytes, 30554 frames rebuilt, 67.404 us to spare at the pins, 0 of 1 segments ahead | yes |
+| testbench result | PASS dr6-25k: 120.016 ms in 819 s, checked, 37440 packets, 26187840 payload bytes, 30554 frames rebuilt, 67.424 us to spare at the pins, 0 of 1 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |
@@ -49,7 +52,9 @@ The run took 10.5 minutes of wall time and 433 MB of memory. The testbench said:
 | queue polls answered | 10014 of 10014 | yes |
 | queue steady | peak 1058 then 1058 blocks | yes |
 | register reads | 0 failed | yes |
-| trace without loss | 5760 parts captured, 0 lost, 44366 laps | yes |
+| trace without loss | 5760 parts captured, 0 lost, 44365 laps | yes |
+| trace checked as written | 48708 chunks, 48708 compared again, 5760 records, 0 failures | yes |
+| trace buffer below its admission limit | peak 4 words at 1807.1 us, limit 1014 | yes |
 | no PAUSE | 0 frames at the stations, 0 counted | yes |
 
 Every check held.

@@ -1,10 +1,10 @@
 # Rate run r1: R-1, grants of three whole 400 us frames
 
-We ran `make rate` (r1, scale 1) on commit 6447ff3 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 249 frames of 400 us on four channels, 99.1 ms of traffic. The generator planned 2.0998 Gb/s of payload capacity in mean parts of 26,247.5 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.063 times its arrivals.
+We ran `make rate` (r1, scale 1) on commit 3786e7b in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 249 frames of 400 us on four channels, 99.1 ms of traffic. The generator planned 2.0998 Gb/s of payload capacity in mean parts of 26,247.5 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.063 times its arrivals.
 
-The run took 10.2 minutes of wall time and 390 MB of memory. The testbench said:
+The run took 13.5 minutes of wall time and 441 MB of memory. The testbench said:
 
-    PASS r1: 119.134 ms in 611 s, checked, 15687 packets, 26142510 payload bytes, 30380 frames rebuilt, 106.088 us to spare at the pins, 0 of 1 segments ahead
+    PASS r1: 119.667 ms in 805 s, checked, 15687 packets, 26142510 payload bytes, 30380 frames rebuilt, 106.084 us to spare at the pins, 0 of 1 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -24,8 +24,8 @@ The run took 10.2 minutes of wall time and 390 MB of memory. The testbench said:
 | Frames committed, ports 0 and 1 | 15190, 15190 |
 | Frames dropped, MACs and queue | 0, 0 |
 | Late codewords (registers) | 0 |
-| Smallest margin to a deadline at the pins, us | 91.240 |
-| Smallest margin to the derived bound at the pins, us | 106.088 |
+| Smallest margin to a deadline at the pins, us | 91.236 |
+| Smallest margin to the derived bound at the pins, us | 106.084 |
 | Far end's reorder depth used, limit | 0, 1 |
 | Parts checked, off capacity | 996, 0 |
 | Frames rebuilt by the far end | 30380 |
@@ -34,10 +34,13 @@ The run took 10.2 minutes of wall time and 390 MB of memory. The testbench said:
 | Time the stations were paused, us | 0.000 |
 | Trace parts captured, lost | 996, 0 |
 | Trace bytes read back | 2213888 |
+| Trace chunks written, compared with the records cut into chunks again | 48209, 48209 |
+| Trace records checked as written, failures | 996, 0 |
+| Trace buffer peak, words | 4 |
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS r1: 119.134 ms in 611 s, checked, 15687 packets, 26142510 payload bytes, 30380 frames rebuilt, 106.088 us to spare at the pins, 0 of 1 segments ahead | yes |
+| testbench result | PASS r1: 119.667 ms in 805 s, checked, 15687 packets, 26142510 payload bytes, 30380 frames rebuilt, 106.084 us to spare at the pins, 0 of 1 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |
@@ -50,6 +53,8 @@ The run took 10.2 minutes of wall time and 390 MB of memory. The testbench said:
 | queue steady | peak 1574 then 1577 blocks | yes |
 | register reads | 0 failed | yes |
 | trace without loss | 996 parts captured, 0 lost, 43885 laps | yes |
+| trace checked as written | 48209 chunks, 48209 compared again, 996 records, 0 failures | yes |
+| trace buffer below its admission limit | peak 4 words at 1922.9 us, limit 1014 | yes |
 | no PAUSE | 0 frames at the stations, 0 counted | yes |
 
 Every check held.
