@@ -1143,6 +1143,77 @@ to the old default flow, as the interface says it must. On the RTL of commit
 cd406eb the case fails with its traffic at 20 us and passes at 22, 25 and
 30 us. Its traffic now starts at 30 us.
 
+Trace in the core clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the testbench of commit ba00916 on the merged trace RTL of commit
+7a49693, the short set passes 72 of 75 with ``tb/run.sh --short`` five cases
+at a time in about 4 minutes, the seven damaged cases caught. The three misses
+are one fault of the RTL: the ring restarts register 0xB008 reads 1 at
+power-up and after a trace reset, where the interface counts only eth resets,
+so ``trace_eth_reset_stop`` and ``trace_eth_reset_overwrite`` read 2 after
+their one eth reset and ``trace_reset`` reads 1 after its trace reset. The
+ring itself restarts as it must in both eth reset cases, which pass every other
+check. The long set passes 12 of 12 on the same commits and ``make
+model-test`` passes.
+
+================================= ======= ========= ========= ================
+Case                              Chunks  Loss      Parts     Ring order
+                                  written records   with the  checks at the
+                                          written   restart   SDRAM
+================================= ======= ========= ========= ================
+``trace_eth_reset_stop``          47      12        8         35
+``trace_eth_reset_overwrite``     78      2         4         30
+``trace_reset``                   43      0         0         27
+``trace_ring_order_stop``         42      0         0         42
+``trace_ring_order_overwrite``    176     0         0         17
+``trace_core_reset_capture``      243     2         0         243
+================================= ======= ========= ========= ================
+
+The parts with the restart are those between the last part written before an
+eth reset and the part that the new stream's first loss record names, on the
+write side.
+
+Every loss record time in the short set follows its part's first record word
+at the scheduler by at most 2 core cycles. The reads queued behind the trace
+reset's release reach the trace target 27 ``core_clk`` edges after the domain
+leaves reset.
+
+We ran the cases on the first release's RTL (commit aed0dba) with
+``+trace_target=0x8000``, and planted faults in copies of the merged RTL.
+
+========================================== =================================== ===============================================
+RTL                                        Cases run, result                   First failure
+========================================== =================================== ===============================================
+first release                              ``trace_eth_reset_stop`` and        "check of 0xB000 read 0x00000000", capture
+                                           ``_overwrite`` fail                 stopped by the eth reset
+first release                              ``trace_reset`` fails               "first read of 0xB001 after the trace reset gave
+                                                                               0x40", no trace domain to reset
+first release                              ``trace_eth_reset`` fails           "no loss record where the case expects loss"
+first release                              ``trace_idle_flush`` fails          "channel 0: 2 chunks closed early inside the
+                                                                               stream", the 606 us idle closes at 524 us
+first release                              ``trace_core_reset_capture`` and    (the trace lived in the eth domain there)
+                                           both ring order cases pass
+eth reset keeps the read pointer and its   all three eth reset cases fail      "check of 0xB002 read 0x00000002", then reads
+unread count                                                                   of words the SDRAM lost
+trace domain also reset by the core reset  ``trace_core_reset_capture`` fails  "check of 0xB000 read 0x00000000 status 2"
+a read waits behind the next hand-over     both ring order cases fail          "ring chunk 0 read at 1497.900 us holds chunk
+(the eth side serving writes first)                                            40 of the capture, while ring chunk 1 holds the
+                                                                               older chunk 37"
+loss record time taken 1,100 cycles late   ``trace_loss_records`` and          "loss record before tag 0x11D gives core time
+                                           ``trace_stop_loss`` fail            73890, the part's record left the scheduler
+                                                                               at 72788"
+========================================== =================================== ===============================================
+
+Before the ring order check at the SDRAM, the read-behind-hand-over fault
+passed ``trace_ring_order_overwrite``. Every read returned a whole chunk that
+the writer had written, and the ring counted the overwritten chunk as read
+rather than lapped, so the laps and the write pointer still added up. The
+late loss time passes the window check at the pins, whose upper end allows
+for the link path, and only the admission cycle check catches it. The first
+fault of the core reset run did not show because its copy had not been
+rebuilt. After a rebuild it failed as the table says.
+
 Full-load rate runs
 -------------------
 
@@ -1363,8 +1434,37 @@ Every chunk written was also compared with the records cut into chunks again,
 and the parts captured register equals the plan records in both. ``dr10``
 decodes 9,792 records from what the host reads. Against the records of
 commit 6447ff3 the check adds about 0.4 to 0.7 minutes and 50 to 110 MB. The
-other four runs were not run again with it, and their records are still
-those of commit 6447ff3.
+other four runs were run with it on commit 3786e7b, below.
+
+On commit 3786e7b, the merged trace RTL of 7a49693, all eight runs ran at full
+length four at a time in about 28 minutes, and every one of them checked
+every chunk written. Seven pass (the overload run failing as it must), and
+``trace-105`` fails on 109 grants refused with reason 3 behind the 10 us
+queue polls, a fault of the bridge that the first release's RTL shares
+(``runs/trace-105-refusals.md``). Its trace checks all hold.
+
+========== ======= ========= ====== ========= ======== ============ ==================
+Run        Chunks  Bytes     Laps   Plan      Failures Trace buffer Wall time, memory
+           written read back        records   written  peak, words
+========== ======= ========= ====== ========= ======== ============ ==================
+trace-105  61,680  1,324,032 59,094 249,891   26       391          14.2 min, 842 MB
+trace-75   65,712  884,224   63,985 348,768   0        406          13.8 min, 991 MB
+dr10       65,845  873,984   64,138 349,872   0        337          14.0 min, 975 MB
+dr6-50k    48,460  2,215,936 44,132 3,584     0        4            13.5 min, 478 MB
+dr6-25k    48,708  2,223,616 44,365 5,760     0        4            13.7 min, 486 MB
+dr4        48,212  2,144,256 44,024 12,856    0        4            13.7 min, 473 MB
+r1         48,209  2,213,888 43,885 996       0        4            13.5 min, 441 MB
+overload   2,396   616,448   1,192  640       0        4            1.9 min, 34 MB
+========== ======= ========= ====== ========= ======== ============ ==================
+
+The specification derives trace buffer peaks of 400 words at 105-byte parts
+and 412 at 75-byte parts. The runs measure 391 and 406, and no run loses a
+trace part. The 26 write-side failures of ``trace-105`` are the parts of its
+refused grants, which the link never carried. The records of these runs use
+the testbench of commit 3786e7b, before the ring order check at the SDRAM
+and the admission cycle check of loss record times. The rate runs lose no
+part, so the second has nothing to check there, and the first was not run on
+them.
 
 On commit 5964a58, without PAUSE transmit and before the late check used the
 derived bound, ``make rate`` took 13 minutes with six runs at once. ``dr6-50k``,

@@ -405,21 +405,30 @@ of four with no gain and was taken out again.
   `reorder_bound_breach`, `flash_grant_lead` and `trace_read_pair` each break
   one rule and state the counts they expect.
 - **Trace checks still open.** Every chunk that the SDRAM controller writes
-  is now checked against the model in every case that captures, so the rate
-  runs no longer rest on the loss counter, although DR-10 reads back only
-  1,707 of its 65,845 chunks. Still open: a case that laps reads whole chunks,
-  and the read-back, unlike the write side, trusts the first record offset of
-  the chunk where it finds its place after a lap. The bytes read are compared
-  with the model, not with the chunk written at that place. A loss record's
-  core time is checked only within a window of 28 to 72 us. A part whose
-  record a core reset catches in the trace buffer or the trace FIFO is allowed
-  for but not driven, and neither is a read pointer moved ahead of the writer
-  after its first pass round the ring. DR-6 at 277.5 us, DR-4, R-1 and the
-  overload run have not been run with the write side's check. The write
-  side's planted fault damages a record at the check's input, and no RTL
-  fault that only a lapped chunk would show has been planted. The testbench's
-  bridge chip has no USB-side limit (about 54 MB/s against the
-  specification's assumed 35 MB/s).
+  is checked against the model in every case that captures and in all eight
+  rate runs (records of commit 3786e7b), and every chunk read back is
+  compared with the chunk written with the same count. DR-10 still reads back
+  only 1,707 of its 65,845 chunks. Still open: a case that laps reads whole
+  chunks, and the read-back, unlike the write side, trusts the first record
+  offset of the chunk where it finds its place after a lap. A loss record's
+  time is held to its admission cycle only through harness probes, so the
+  netlist smoke test keeps the window alone. A part whose record a core reset
+  catches in the trace buffer is allowed for but not driven, and neither is a
+  read pointer moved ahead of the writer after its first pass round the ring.
+  The testbench's bridge chip has no USB-side limit (about 54 MB/s against
+  the specification's assumed 35 MB/s).
+- **Ring restarts counted at power-up.** Register 0xB008 of the merged
+  trace RTL (7a49693) reads 1 at power-up and counts a trace reset's own
+  flush as a restart, where the interface counts only eth resets. The
+  testbench takes the power-up value as its base, and
+  `trace_eth_reset_stop`, `trace_eth_reset_overwrite` and `trace_reset`
+  fail on their `check` of 0xB008 and on nothing else.
+- **Grants held behind a TRACE_DATA.** The rate run `trace-105` refuses 109
+  grants with reason 3 (`runs/trace-105-refusals.md`). A register read that
+  arrives while a TRACE_DATA waits for its bytes holds the bridge decoder,
+  and the grants behind it, until that answer has gone. The first release's
+  RTL does the same, and with the queue polled every 1 ms instead of every
+  10 us the run passes every check.
 - **Grant tags in the testbench.** The testbench tells grants of one channel
   that share a tag apart by frame (`runs/trace-tag-wrap.md`), so a case must
   not use a tag twice in one frame of a channel. A GRANT_REFUSED names only
