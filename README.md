@@ -424,9 +424,10 @@ of four with no gain and was taken out again.
   `trace_eth_reset_stop`, `trace_eth_reset_overwrite` and `trace_reset`
   fail on their `check` of 0xB008 and on nothing else.
 - **Grants held behind a TRACE_DATA.** The rate run `trace-105` refuses 109
-  grants with reason 3 (`runs/trace-105-refusals.md`). A register read that
-  arrives while a TRACE_DATA waits for its bytes holds the bridge decoder,
-  and the grants behind it, until that answer has gone. The first release's
+  grants with reason 3 (`runs/trace-105-refusals.md`). As read from the
+  decoder, a register read that arrives while a TRACE_DATA waits for its
+  bytes holds the bridge decoder, and the grants behind it, until that
+  answer has gone. The first release's
   RTL does the same, and with the queue polled every 1 ms instead of every
   10 us the run passes every check.
 - **Grant tags in the testbench.** The testbench tells grants of one channel

@@ -19,9 +19,10 @@ grants waited more than 40 us in the bridge. Frames 41 apart are 16.4 ms
 apart, which is 400 read-back intervals of 41.0 us, so the TRACE_READs meet
 the frame at the same phase every 41 frames.
 
-The rate probe reads register 0x1002 every 10 us. The bridge decoder answers
-a register read only when the encoder takes its response, and the encoder is
-busy while a TRACE_DATA waits for its bytes. During the release of 1,000
+The rate probe reads register 0x1002 every 10 us. Reading the decoder, we
+take the cause to be this: the bridge decoder answers a register read only
+when the encoder takes its response, and the encoder is busy while a
+TRACE_DATA waits for its bytes. During the release of 1,000
 parts the eth side serves a TRACE_READ only after the chunk writes queued
 ahead of it, so a queue poll that arrives then holds the decoder, and every
 grant behind it, until the TRACE_DATA has gone out. We ran the same case
@@ -35,7 +36,8 @@ twice more to tell the trace RTL from the bridge and the poll:
 
 The first release's RTL, run with `+trace_target=0x8000`, refuses the same
 grants, so the trace in the core clock did not bring the fault. With polls a
-millisecond apart the merged RTL passes every check of the testbench.
+millisecond apart the merged RTL passes every check of the testbench, which
+agrees with the cause above. No waveform of a refused grant was looked at.
 
 No fix was made. Either the bridge lets a register read's answer pass a
 TRACE_DATA that waits for its bytes, or the rate runs poll the queue less
