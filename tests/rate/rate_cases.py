@@ -77,6 +77,13 @@ class Run:
     def period(self):
         return self.channels[0].period
 
+    def shared_flows(self, channel):
+        """Two flows of each port for one channel."""
+        flows = [16 + 2 * channel.number, 17 + 2 * channel.number, 24 + 2 * channel.number, 25 + 2 * channel.number]
+        self.flows[0] += flows[:2]
+        self.flows[1] += flows[2:]
+        return flows
+
     def add(self, channel, frame, start, length, flow, iuc):
         self.grants[channel].append((frame, start, length, flow, iuc))
 
@@ -124,9 +131,7 @@ def equal_share(name, comment, frames, iuc, grants_per_flow=1, scale=1.0, **geom
     channels = base_channels(**geometry)
     run = Run(name, channels, {c.number: [iuc] for c in channels}, frames, comment)
     for channel in channels:
-        flows = [16 + 2 * channel.number, 17 + 2 * channel.number, 24 + 2 * channel.number, 25 + 2 * channel.number]
-        run.flows[0] += flows[:2]
-        run.flows[1] += flows[2:]
+        flows = run.shared_flows(channel)
         count = len(flows) * grants_per_flow
         lengths = fill(run, channel, iuc, count, frame_budget(run, 0.25) * scale)
         for frame in range(channel.frame, channel.frame + frames):
@@ -143,9 +148,7 @@ def short_parts(frames, scale=1.0):
     run = Run("dr10", channels, {c.number: [11, 13] for c in channels}, frames,
               "Mean parts of 75 bytes, 4 bytes above the 71-byte break-even.")
     for channel in channels:
-        flows = [16 + 2 * channel.number, 17 + 2 * channel.number, 24 + 2 * channel.number, 25 + 2 * channel.number]
-        run.flows[0] += flows[:2]
-        run.flows[1] += flows[2:]
+        flows = run.shared_flows(channel)
         budget = frame_budget(run, 0.25) * scale
         plan = []
         total = 0
@@ -168,9 +171,7 @@ def one_codeword_parts(name, comment, frames, iuc, **geometry):
     channels = base_channels(**geometry)
     run = Run(name, channels, {c.number: [iuc] for c in channels}, frames, comment)
     for channel in channels:
-        flows = [16 + 2 * channel.number, 17 + 2 * channel.number, 24 + 2 * channel.number, 25 + 2 * channel.number]
-        run.flows[0] += flows[:2]
-        run.flows[1] += flows[2:]
+        flows = run.shared_flows(channel)
         size = sum(run.grant_parts(channel, 0, 1, iuc))
         count = min(channel.minislots, int(frame_budget(run, 0.25) // size))
         for frame in range(channel.frame, channel.frame + frames):
