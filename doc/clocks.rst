@@ -1,7 +1,8 @@
 Clocks and resets
 =================
 
-The design has six clock domains and one edge clock. A PLL in the lower-left
+The design has six clocks, one edge clock and seven reset domains, because
+the trace has a reset of its own on ``core_clk``. A PLL in the lower-left
 corner makes ``eth_clk``, ``core_clk`` and the link's edge clock from the
 25 MHz oscillator, and the link clock is the edge clock divided by two. The
 two RGMII receive clocks and the bridge's clock come in on PCLK pins. Each
@@ -19,9 +20,10 @@ Clock            MHz   Source                             Tolerance       Units
 ================ ===== ================================== =============== ==============================================
 ``clk_25m``      25    oscillator on P3, PLL reference    50 ppm (a)      PLL only
 ``eth_clk``      125   PLL ``CLKOS``                      as the          control domain, reset controller, Ethernet
-                                                          oscillator      transmit, MDIO, SDRAM, trace write side
-``core_clk``     50    PLL ``CLKOS2``                     as the          packer core, link scheduler, register targets
-                                                          oscillator
+                                                          oscillator      transmit, MDIO, SDRAM, trace chunk writes
+                                                                          and reads
+``core_clk``     50    PLL ``CLKOS2``                     as the          packer core, link scheduler, register targets,
+                                                          oscillator      trace domain
 ``link_eclk``    250   PLL ``CLKOP`` through              as the          ``ODDRX2F`` gearing of the seven pairs
                        ``ECLKSYNCB``                      oscillator
 ``link_clk``     125   ``CLKDIVF`` of ``link_eclk``       as the          link framer, read side of the packet FIFO
@@ -159,10 +161,10 @@ Power-up
    counts 64 cycles for the link clock start: the edge clock stops from
    cycle 16 to 31, the divider leaves reset at cycle 24 and the link domain
    may go from cycle 48.
-4. The eth and core domains leave reset once the 32 cycles have passed, and
-   the link domain after the clock start. The SDRAM controller then runs its
-   power-up sequence (specification, SDRAM section Power-up and reset), and
-   the link framer starts with training.
+4. The eth, core and trace domains leave reset once the 32 cycles have
+   passed, and the link domain after the clock start. The SDRAM controller
+   then runs its power-up sequence (specification, SDRAM section Power-up
+   and reset), and the link framer starts with training.
 5. The rx0, rx1 and usb domains stay in reset until their loss detectors have
    seen their clock run for 1 ms, counted from the control domain's release.
    The bridge clock runs only once the host has opened the chip, so the usb
@@ -185,6 +187,7 @@ eth        ``eth_clk``      control reset, bit 2 of 0x0001                   32 
                                                                              reports that it is in reset or has lost its
                                                                              clock
 core       ``core_clk``     control reset, bit 3 of 0x0001                   as eth
+trace      ``core_clk``     control reset, bit 6 of 0x0001                   as eth
 link       ``link_clk``     control reset, bit 4 of 0x0001, link clock start as eth, and the clock start has ended
 rx0, rx1   ``rx0_clk``,     control reset, bits 0 and 1 of 0x0001, clock     as eth, and the clock has run for 1 ms
            ``rx1_clk``      loss
@@ -192,9 +195,10 @@ usb        ``usb_clk``      control reset, the 1 us pulse that bit 5 of      as 
                             0x0001 asks for, clock loss
 ========== ================ ================================================ =============================================
 
-The twelve crossing ports, the two sides of six crossings, have resets of
-their own. A port is held while its own domain is in reset and while the
-domain on the far side of its crossing is held. The controller registers the
+The thirteen crossing ports of six crossings have resets of their own. Five
+crossings have two ports, and the trace's read-back path has three (usb,
+trace and eth). A port is held while its own domain is in reset and while
+any other domain of its crossing is held. The controller registers the
 far domain's hold as the port's flush, and the port's domain takes it through
 a synchronizer and a register, so a port leaves reset one ``eth_clk`` cycle
 and three edges of its own clock after the far domain is let go. The controller releases a domain only
@@ -212,29 +216,27 @@ kept through synthesis), so no reset net from the controller has to cross
 the die. A stage holds its reset high-true and drives the reset pins straight
 from its register, with no inverting LUT between them.
 
-=============================================== =========== ====================== ========================================
-Stage                                           Clock       Source                 Feeds
-=============================================== =========== ====================== ========================================
-``clocks.control_settle``, ``control_rst_n``    ``eth_clk`` PLL lock and button,   reset controller, loss detectors,
-                                                            asynchronous           control register target, PHY reset holds
-``clocks.<domain>_domain.settle``, ``rst_n``    domain      hold from the          the domain, directly for core and usb
-                                                            controller
-``clocks.<domain>_domain.port_rst_n``           domain      domain reset, flush    the domain's side of each crossing FIFO
-                                                            through ``flush_sync``
-``mac<n>.receiver_reset``, ``register_reset``   rx          rx domain reset        receiver, port registers
-``mac<n>.fifo_write_reset``                     rx          FIFO write port reset  write side of the frame FIFO
-``eth_registers_reset``, ``tx0_reset``,         ``eth_clk`` eth domain reset       eth register target, transmitters, MDIO
+=============================================== ============ ====================== ========================================
+Stage                                           Clock        Source                 Feeds
+=============================================== ============ ====================== ========================================
+``clocks.control_settle``, ``control_rst_n``    ``eth_clk``  PLL lock and button,   reset controller, loss detectors,
+                                                             asynchronous           control register target, PHY reset holds
+``clocks.<domain>_domain.settle``, ``rst_n``    domain       hold from the          the domain, directly for core and usb
+                                                             controller
+``clocks.<domain>_domain.port_rst_n``           domain       domain reset, flush    the domain's side of each crossing FIFO
+                                                             through ``flush_sync``
+``mac<n>.receiver_reset``, ``register_reset``   rx           rx domain reset        receiver, port registers
+``mac<n>.fifo_write_reset``                     rx           FIFO write port reset  write side of the frame FIFO
+``eth_registers_reset``, ``tx0_reset``,         ``eth_clk``  eth domain reset       eth register target, transmitters, MDIO
 ``tx1_reset``, ``management_reset``
-``trace.eth_reset``, ``chunks_reset``,          ``eth_clk`` eth domain reset       trace eth side, chunk builder, ring
-``ring_reset``
-``trace.readback_reset``                        ``eth_clk`` read-back eth port     eth side of the read-back crossing,
-                                                            reset                  ring reader, read request toggle
-``sdram.controller_reset``                      ``eth_clk`` eth domain reset       SDRAM sequencer
-``sdram.pins_reset``                            ``eth_clk`` eth domain reset       SDRAM control, mask and DQ pin registers
-``link.framer_reset``                           link        link domain reset      framer
-``link.fifo_read_reset``                        link        FIFO read port reset   read side of the packet FIFO
-``link.packet_reset``                           link        either of the two      packet state
-=============================================== =========== ====================== ========================================
+``trace.chunks_reset``, ``ring_reset``          ``core_clk`` trace domain reset     chunk builder, ring and trace registers
+``trace.writer_reset``                          ``eth_clk``  eth domain reset       chunk writer and read-back reader
+``sdram.controller_reset``                      ``eth_clk``  eth domain reset       SDRAM sequencer
+``sdram.pins_reset``                            ``eth_clk``  eth domain reset       SDRAM control, mask and DQ pin registers
+``link.framer_reset``                           link         link domain reset      framer
+``link.fifo_read_reset``                        link         FIFO read port reset   read side of the packet FIFO
+``link.packet_reset``                           link         either of the two      packet state
+=============================================== ============ ====================== ========================================
 
 The MDIO master's PHY reset holds take ``control_rst_n``, so an eth reset
 leaves them as they are.
@@ -258,9 +260,10 @@ synchronizer. These are left without a reset by rule:
 * the request fields of ``reg_crossing``, because a usb reset that drops a
   request must leave the fields as they were while the target may still be
   taking them,
-* the fields of the trace chunk builder and ring that are read only in the
-  mode or state that wrote them (input words, part and chunk fields, the
-  loss event pipeline, the chunk being written, register access fields), and
+* the fields of the trace chunk builder, ring and writer that are read only
+  in the mode or count that wrote them (queued and held words, loss record
+  copies, closed chunk fields, the command being served, register access
+  fields), and
   the fields of the register stages in the transmitters and the MDIO master,
 * the SDRAM address and bank pin registers, which load the sequencer's reset
   values on the first edge. A DQ pin's output, tristate and input registers
@@ -381,28 +384,43 @@ netlist.
      - control to link
      - static after power-on, released before the link domain
      - none
-   * - trace FIFO
-     - core to eth
-     - ``cdc_fifo`` of 32 words, Gray pointers
-     - ``trace.trace_fifo.pointers``
-   * - core time for loss records
-     - core to eth
-     - 32-bit Gray count through ``cdc_sync``
-     - ``trace.time_sync``
+   * - trace command FIFO
+     - trace to eth
+     - ``cdc_fifo`` of 32 entries in LUT RAM, Gray pointers
+     - ``trace.command_fifo.pointers``
+   * - trace return FIFO
+     - eth to trace
+     - ``cdc_fifo`` of 32 entries in LUT RAM, Gray pointers
+     - ``trace.return_fifo.pointers``
+   * - trace chunk buffer
+     - trace to eth
+     - two block RAM banks, written on ``core_clk`` and read on ``eth_clk``.
+       A slot is read only after its hand-over has crossed the command FIFO
+       and written again only after it has crossed back through the return
+       FIFO.
+     - ``trace.command_fifo.pointers``, ``trace.return_fifo.pointers``
+   * - SDRAM ready
+     - eth to trace
+     - a register level through ``cdc_sync``
+     - ``trace.ready_sync``
+   * - core reset state
+     - control to trace
+     - a register level through ``cdc_sync``
+     - ``trace.chunks.core_reset_sync``
    * - trace read request
-     - usb to eth
+     - usb to trace
      - toggle through ``cdc_sync``. The byte count is held from the toggle
-       until the answer arrives, so it has settled for two ``eth_clk`` cycles
-       when it is taken.
+       until the answer arrives, so it has settled for two ``core_clk``
+       cycles when it is taken.
      - ``trace.toggle_sync``
    * - read-back FIFO
      - eth to usb
      - ``cdc_fifo`` of 256 words, Gray pointers
      - ``trace.readback_fifo.pointers``
-   * - eth domain in reset
+   * - eth and trace domains in reset
      - control to usb
-     - two-flop synchronizer, for the TRACE_READ answer during a reset
-     - ``trace.eth_reset_sync``
+     - two-flop synchronizers, for the TRACE_READ answer during a reset
+     - ``trace.reset_sync``
    * - fallback power-on reset
      - oscillator to usb, fallback image only
      - asserted at once, released through ``clock_reset_domain`` on
@@ -433,7 +451,9 @@ crossing.
 * The block RAM FIFOs have no routed path between their ports. Each block is
   written no later than the edge that moves its write pointer and read two
   or more read cycles later, and the check requires every block with ports
-  on two clocks to be one of them.
+  on two clocks to be one of them. The trace's chunk buffer is bounded in
+  the same way, with the command FIFO's write pointer in place of its own
+  and the return FIFO's write pointer in place of its read pointer.
 
 These stay unbounded: the hold side of crossing data, which rests on the
 handshake holding the fields until the answer arrives, the timing between

@@ -74,11 +74,14 @@ CROSSINGS = [
     ("queue pause level", r"^tx[01]\.queue_sync\.", [], ()),
     ("domain in reset", r"^(crossing\[\d+\]\.register_crossing\.reset_meta|bridge\.core_reset_meta)$", [], ()),
     ("edge clock stop, divider reset", None, [], ()),
-    ("trace FIFO", r"^trace\.trace_fifo\.", [], ("trace.trace_fifo.",)),
-    ("core time for loss records", r"^trace\.time_sync\.", [], ()),
+    ("trace command FIFO", r"^trace\.command_fifo\.", [("FIFO RAM in LUTs", "core_clk", "eth_clk")], ()),
+    ("trace return FIFO", r"^trace\.return_fifo\.", [("FIFO RAM in LUTs", "eth_clk", "core_clk")], ()),
+    ("trace chunk buffer", None, [], ("trace.buffer",)),
+    ("SDRAM ready", r"^trace\.ready_sync\.", [], ()),
+    ("core reset state", r"^trace\.chunks\.core_reset_sync\.", [], ()),
     ("trace read request", r"^trace\.toggle_sync\.", [("trace read count", None, None)], ()),
     ("read-back FIFO", r"^trace\.readback_fifo\.", [], ("trace.readback_fifo.",)),
-    ("eth domain in reset", r"^trace\.eth_reset_sync\.", [], ()),
+    ("eth and trace domains in reset", r"^trace\.reset_sync\.", [], ()),
 ]
 
 

@@ -56,9 +56,16 @@ CROSSING_FIELDS = [
     ("trace read count", "trace_capture_ring.sv", "trace_capture_readback.sv", 2),
     ("FIFO RAM in LUTs", "ram_data", ".distributed.memory", 2),
 ]
+# Each block RAM between two clocks names the Gray pointers that publish its
+# words to the reader and its free words to the writer, as (FIFO, pointer):
+# its own by default. The trace's chunk buffer publishes a slot by the
+# command FIFO's write pointer and frees it by the return FIFO's.
+OWN_POINTERS = ((None, "write"), (None, "read"))
 BLOCK_RAM_FIFOS = [
-    ("cdc_fifo block RAM", re.compile(r"^(.+)\.block\.memory")),
-    ("MAC frame FIFO lane", re.compile(r"^(mac[01]\.fifo)\.lanes\[\d+\]\.memory")),
+    ("cdc_fifo block RAM", re.compile(r"^(.+)\.block\.memory"), OWN_POINTERS),
+    ("MAC frame FIFO lane", re.compile(r"^(mac[01]\.fifo)\.lanes\[\d+\]\.memory"), OWN_POINTERS),
+    ("trace chunk buffer", re.compile(r"^(trace\.buffer)\[\d+\]\.memory"),
+     (("trace.command_fifo", "write"), ("trace.return_fifo", "write"))),
 ]
 
 # BLOCK RAM PORTS
@@ -798,20 +805,22 @@ def block_ram_ports(sdf, arrivals, database, periods):
             one_clock[clock] = (count + 1, min(worst, margin))
             continue
 
-        rule = next(((name, pattern.match(instance).group(1)) for name, pattern in BLOCK_RAM_FIFOS
-                     if pattern.match(instance)), None)
+        rule = next(((name, pattern.match(instance).group(1), pointers) for name, pattern, pointers
+                     in BLOCK_RAM_FIFOS if pattern.match(instance)), None)
         if rule is None:
             errors.append(f"{instance} ({' and '.join(sorted(clocks))}) is not a listed crossing")
             continue
-        name, prefix = rule
-        read_clock = stage_clock(prefix, "write")
-        write_clock = stage_clock(prefix, "read")
+        name, prefix, ((written_by, written_side), (freed_by, freed_side)) = rule
+        written_by = written_by or prefix
+        freed_by = freed_by or prefix
+        read_clock = stage_clock(written_by, written_side)
+        write_clock = stage_clock(freed_by, freed_side)
         if sorted([str(read_clock), str(write_clock)]) != sorted(clocks):
             errors.append(f"{instance} has no pointer synchronizers of {prefix} between its clocks")
             continue
         read_out = max((most for clock, most in outputs if clock == read_clock), default=None)
-        write_pointer = published(prefix, "write", write_clock)
-        read_pointer = published(prefix, "read", read_clock)
+        write_pointer = published(written_by, written_side, write_clock)
+        read_pointer = published(freed_by, freed_side, read_clock)
         if read_out is None or write_pointer is None or read_pointer is None:
             errors.append(f"{instance} has no read output or no pointer path of {prefix} in the SDF")
             continue
@@ -823,7 +832,7 @@ def block_ram_ports(sdf, arrivals, database, periods):
             margins = (min(old[6], margins[0]), min(old[7], margins[1]))
         fifos[prefix] = (name, write_clock, read_clock, (old[3] if old else 0) + 1, write_read, read_write, *margins)
     found = {row[0] for row in fifos.values()}
-    for name, _ in BLOCK_RAM_FIFOS:
+    for name, _, _ in BLOCK_RAM_FIFOS:
         if name not in found:
             errors.append(f"no block RAM found for {name}")
     return one_clock, fifos, errors

@@ -28,14 +28,15 @@ STAGES = [
     "crossing[4].register_crossing.request_meta", "clocks.core_domain.flush_sync.meta",
     "clocks.controller.port_sync.meta", "clocks.rx0_monitor.beat_sync.meta", "clocks.controller.lock_sync.meta",
     "clocks.controller.ready_sync.meta", "tx0.fifo_sync.meta", "tx1.queue_sync.meta",
-    "crossing[2].register_crossing.reset_meta", "trace.trace_fifo.pointers.read_pointer_sync.meta",
-    "trace.time_sync.meta", "trace.toggle_sync.meta", "trace.readback_fifo.pointers.write_pointer_sync.meta",
-    "trace.eth_reset_sync.meta",
+    "crossing[2].register_crossing.reset_meta", "trace.command_fifo.pointers.read_pointer_sync.meta",
+    "trace.return_fifo.pointers.write_pointer_sync.meta", "trace.ready_sync.meta",
+    "trace.chunks.core_reset_sync.meta", "trace.toggle_sync.meta",
+    "trace.readback_fifo.pointers.write_pointer_sync.meta", "trace.reset_sync.meta",
 ]
 # one register in each region of scripts/regions.py, inside its box
 REGION_CELLS = [
     ("link.framer.state", 10, 20), ("mac0.receiver.state", 10, 60), ("clocks.controller.state", 10, 90),
-    ("tx0.state", 12, 90), ("core.scheduler.pick", 40, 20), ("trace.ring.state", 60, 10),
+    ("tx0.state", 12, 90), ("core.scheduler.pick", 40, 20), ("trace.writer.state", 60, 10),
     ("flash.access.flash_clock", 3, 90), ("bridge.decoder.state", 110, 40),
 ]
 MARGINS = """INPUT CAPTURES
@@ -44,23 +45,23 @@ RGMII receive  rgmii0_rx_ctl    IDDRX1F 68    2.676  2.726     0.669    0.679  o
 
 RESETS
 reset register                                           clock       sinks recovery ns removal ns  result
-trace.ring_reset.rst_n_TRELLIS_FF_Q                      eth_clk       499      -0.270      1.126  FAIL negative margin
+trace.writer_reset.rst_n_TRELLIS_FF_Q                    eth_clk       499      -0.270      1.126  FAIL negative margin
 clocks.core_domain.rst_n_TRELLIS_FF_Q                    core_clk    20670       7.492      1.717  ok
 clocks.core_domain.rst_n_TRELLIS_FF_Q                    core_clk    released from eth_clk by clocks.core_domain.hold_TRELLIS_FF_Q: reset synchronizer
 
 CROSSING DATA
 crossing                 from        to          bits  most ns margin ns  result
 register access fields   usb_clkout  eth_clk       64    2.884    12.285  ok
-trace read count         usb_clkout  eth_clk       13    1.859    13.310  ok
+trace read count         usb_clkout  core_clk      13    1.859    37.310  ok
 FIFO RAM in LUTs         core_clk    usb_clkout    33    0.835    31.667  ok
-trace.trace_fifo.block.memory.0.0        core_clk and eth_clk         cdc_fifo block RAM, written no later than its pointer moves
+trace.buffer[0].memory.0.0               core_clk and eth_clk         trace chunk buffer, written no later than its pointer moves
 management.mdio_sample_TRELLIS_FF_Q/M    pin mdio_buffer, 2.211 ns of routing, not a listed capture
 
 BLOCK RAM PORTS
 clock       blocks margin ns  result
 core_clk       152    15.437  ok
 FIFO                     write       read        blocks to read ns margin ns to write ns margin ns  result
-trace.trace_fifo         core_clk    eth_clk          2     15.937    12.253      59.937    55.674  ok
+trace.buffer             core_clk    eth_clk          2     15.937    12.253      59.937    55.674  ok
 
 worst margins in ns: input setup 0.669, input hold 0.679, reset recovery -0.270, reset removal 1.126, crossing data 12.285; 1 failed
 """
@@ -183,10 +184,10 @@ class TablesTest(unittest.TestCase):
         self.assertRegex(clocks, r"link_eclk +link_eclk +EHXPLLL CLKOP, ECLKSYNCB +bank 7 ECLK0")
         self.assertRegex(clocks, r"rx0_clk +rgmii0_rxc +pin G2 +global 2")
         resets = (self.output / "resets.rst").read_text()
-        self.assertIn("``trace.ring_reset.rst_n_TRELLIS_FF_Q eth_clk 499 -0.270 1.126 FAIL negative margin``", resets)
+        self.assertIn("``trace.writer_reset.rst_n_TRELLIS_FF_Q eth_clk 499 -0.270 1.126 FAIL negative margin``", resets)
         self.assertRegex(resets, r"core_clk +8 +0 +0 +1 +9")
         crossings = (self.output / "crossings.rst").read_text()
-        self.assertRegex(crossings, r"trace read request +trace read count +usb_clk +eth_clk +13")
+        self.assertRegex(crossings, r"trace read request +trace read count +usb_clk +core_clk +13")
         floorplan = (self.output / "floorplan.rst").read_text()
         self.assertRegex(floorplan, r"bridge +X98-125 Y26-56 +bridge, bridge_pins, flash +0 +1 +0 +0 +0")
 
@@ -197,10 +198,10 @@ class TablesTest(unittest.TestCase):
         self.assertIn("sections missing: RESETS", output)
 
     def test_unparsed_crossing_line(self):
-        text = Run().crossings().replace("trace.time_sync.meta ", "trace.time_sync.meta ?? ")
+        text = Run().crossings().replace("trace.ready_sync.meta ", "trace.ready_sync.meta ?? ")
         status, output = self.generate(Run().write(self.folder, **{"crossings.txt": text}))
         self.assertEqual(status, 1, output)
-        self.assertIn("unparsed line: trace.time_sync.meta", output)
+        self.assertIn("unparsed line: trace.ready_sync.meta", output)
 
     def test_unlisted_synchronizer(self):
         text = Run().crossings(STAGES + ["core.spare_sync.meta"])

@@ -73,8 +73,8 @@ class Design:
                  "crossing[4].register_crossing.reg_addr_TRELLIS_FF_Q/M", 1600)
         self.register("trace.readback.request_held_TRELLIS_FF_Q", "usb_clkout",
                       "rtl/shell/trace_capture_readback.sv:72.3")
-        self.register("trace.ring.reader_count_TRELLIS_FF_Q", "eth_clk", "rtl/shell/trace_capture_ring.sv:238.3")
-        self.arc("trace.readback.request_held_TRELLIS_FF_Q/Q", "trace.ring.reader_count_TRELLIS_FF_Q/M", 1200)
+        self.register("trace.ring.read_asked_TRELLIS_FF_Q", "core_clk", "rtl/shell/trace_capture_ring.sv:152.3")
+        self.arc("trace.readback.request_held_TRELLIS_FF_Q/Q", "trace.ring.read_asked_TRELLIS_FF_Q/M", 1200)
         memory = "bridge.refusal_fifo.distributed.memory.0.0$DPRAM_COMB0"
         self.cell(memory, "TRELLIS_COMB", ["(IOPATH A F (153:166:180) (153:166:180))",
                                            "(SETUPHOLD (posedge WD) (posedge WCK) (0:0:0) (169:196:224))"])
@@ -84,9 +84,10 @@ class Design:
         self.register("bridge.refusal_fifo.pointers.write_pointer_sync.meta_TRELLIS_FF_Q", "usb_clkout")
         self.arc("core_clk_logic.state_TRELLIS_FF_Q/Q",
                  "bridge.refusal_fifo.pointers.write_pointer_sync.meta_TRELLIS_FF_Q/M", 900)
-        self.fifo("trace.trace_fifo", "trace.trace_fifo.block.memory.0.0", "core_clk", "eth_clk")
+        self.fifo("link.packet_fifo", "link.packet_fifo.block.memory.0.0", "core_clk", "link_clk")
         self.fifo("mac0.fifo", "mac0.fifo.lanes[0].memory.0.0", "rgmii0_rxc", "core_clk")
         self.block("core.buffer.memory.0.0", "core_clk", "core_clk")
+        self.handover("trace", "trace.buffer[1].memory.0.0", "core_clk", "eth_clk")
 
         self.pad("phy_mdc", "LVCMOS25")
         self.register("phy_mdc_TRELLIS_FF_Q", "eth_clk")
@@ -164,6 +165,16 @@ class Design:
             self.arc(f"{prefix}.{side}_gray_TRELLIS_FF_Q/Q", f"{prefix}.pointers.{side}_pointer_sync.meta_TRELLIS_FF_Q/M",
                      700)
 
+    def handover(self, prefix, block, write, read):
+        # A buffer whose words are published by a command FIFO's write
+        # pointer and freed by a return FIFO's write pointer.
+        self.block(block, write, read)
+        for fifo, launch, capture in (("command_fifo", write, read), ("return_fifo", read, write)):
+            self.register(f"{prefix}.{fifo}.write_gray_TRELLIS_FF_Q", launch)
+            self.register(f"{prefix}.{fifo}.pointers.write_pointer_sync.meta_TRELLIS_FF_Q", capture)
+            self.arc(f"{prefix}.{fifo}.write_gray_TRELLIS_FF_Q/Q",
+                     f"{prefix}.{fifo}.pointers.write_pointer_sync.meta_TRELLIS_FF_Q/M", 700)
+
     def sdf(self):
         escape = lambda name: "".join(f"\\{c}" if c in "[]$" else c for c in name)
         lines = ['(DELAYFILE', '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")',
@@ -215,8 +226,9 @@ class MarginTest(unittest.TestCase):
                                  r" +from clocks\.core_domain\.settle_TRELLIS_FF_Q/Q\n"
                                  r" +to +clocks\.core_domain\.rst_n_TRELLIS_FF_Q/M")
         self.assertRegex(output, r"eth_clk +33 +0\.364 +0\.800 +0\.231 +0\.633 +0\.633  ok")
-        self.assertRegex(output, r"trace\.trace_fifo +core_clk +eth_clk +1 +16\.198 +12\.514 +60\.198 +55\.935  ok")
+        self.assertRegex(output, r"link\.packet_fifo +core_clk +link_clk +1 +16\.198 +12\.514 +60\.198 +55\.935  ok")
         self.assertRegex(output, r"mac0\.fifo +rgmii0_rxc +core_clk +1 +40\.198 +36\.514 +24\.198 +19\.935  ok")
+        self.assertRegex(output, r"trace\.buffer +core_clk +eth_clk +1 +16\.198 +12\.514 +60\.198 +55\.935  ok")
         self.assertRegex(output, r"core_clk +1 +15\.437  ok")
         self.assertIn("outside the check:     1 x TRELLIS_IO/I, output to a pin", output)
         self.assertNotIn("not a listed capture", output)
@@ -369,12 +381,12 @@ class MarginTest(unittest.TestCase):
 
     def test_fifo_block_read_slower_than_the_writer(self):
         design = Design()
-        design.cells.pop("trace.trace_fifo.block.memory.0.0")
-        design.json_cells.pop("trace.trace_fifo.block.memory.0.0")
-        design.block("trace.trace_fifo.block.memory.0.0", "core_clk", "eth_clk", read_out=61000)
+        design.cells.pop("link.packet_fifo.block.memory.0.0")
+        design.json_cells.pop("link.packet_fifo.block.memory.0.0")
+        design.block("link.packet_fifo.block.memory.0.0", "core_clk", "link_clk", read_out=61000)
         status, output = run(design)
         self.assertEqual(status, 1, output)
-        self.assertRegex(output, r"trace\.trace_fifo +core_clk +eth_clk +\d+ +16\.198 +12\.514 +60\.198 +-0\.802  "
+        self.assertRegex(output, r"link\.packet_fifo +core_clk +link_clk +\d+ +16\.198 +12\.514 +60\.198 +-0\.802  "
                                  r"FAIL negative margin")
 
     def test_fifo_block_without_its_pointers(self):
@@ -387,6 +399,16 @@ class MarginTest(unittest.TestCase):
         self.assertEqual(status, 1, output)
         self.assertIn("FAIL mac0.fifo.lanes[0].memory.0.0 has no pointer synchronizers of mac0.fifo", output)
         self.assertIn("FAIL no block RAM found for MAC frame FIFO lane", output)
+
+    def test_chunk_buffer_without_its_return_pointer(self):
+        design = Design()
+        stage = "trace.return_fifo.pointers.write_pointer_sync.meta_TRELLIS_FF_Q"
+        design.cells.pop(stage)
+        design.json_cells.pop(stage)
+        design.arcs = [arc for arc in design.arcs if not arc[1].startswith(stage)]
+        status, output = run(design)
+        self.assertEqual(status, 1, output)
+        self.assertIn("trace.buffer[1].memory.0.0 has no pointer synchronizers of trace.buffer", output)
 
     def test_mdc_routed_past_the_sample(self):
         status, output = run(Design(mdc_route=95000))
