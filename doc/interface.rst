@@ -1101,6 +1101,9 @@ eth reset while capture runs                 the ring restarts with both pointer
                                              rises, capture stays enabled
 eth or trace reset during a TRACE_READ       count 0, or the TRACE_DATA already begun is
                                              finished with zero bytes
+usb reset during a TRACE_READ                count 0 as above. A read that the ring had issued
+                                             has moved the read pointer on by its count, so the
+                                             host reads the read pointer again after the reset
 trace reset while capture runs               capture, ring, streams and trace registers
                                              return to reset, chunks not yet written are
                                              dropped, the packer is not held

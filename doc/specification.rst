@@ -411,7 +411,10 @@ can hold about 97 KB (193 chunks) and moves to SDRAM while it arrives.
 A part is admitted while at least three of the sixteen slots are free and not
 reserved. It reserves one slot when its record words, with a loss record if
 one is due, do not fit in its channel's open chunk, and takes the rest of its
-slots as it goes. The other channels' parts hold at most three reservations,
+slots as it goes. The builder compares with the open chunk's room of the
+cycle before, less the two words that a cycle can write, so a part near the
+end of a chunk can reserve a slot that it does not use, and the slot comes
+back when the part ends. The other channels' parts hold at most three reservations,
 so while the SDRAM takes chunks at least 16 - 10 - 3 = 3 slots are free and
 unreserved, and no part is refused. A part that runs past its reservation
 finds a free slot, because at most 10 + 4 = 14 slots are busy or reserved.
@@ -455,6 +458,13 @@ Capture drops whole parts and never stalls the packer.
   arrives. The part is admitted on the buffer's free slots and, in stop mode,
   the ring's room, as derived above, and never on its own length. Parts that
   start while a channel still owes zero words are dropped.
+* A part is also dropped when words of its channel's previous part still
+  wait for a bank at its decision, so that each channel has at most one
+  admitted part in the builder. The previous part's last word reaches the
+  port two cycles before the decision and is written in the next cycle unless
+  another channel's loss record or record words hold both banks, so this
+  needs two parts of one channel back to back behind another channel's
+  decision.
 * An admitted part that finds no free chunk later, which takes a part longer
   than the ring's room and the free slots in stop mode, is finished with zero
   words up to its record's length and counted as lost. A core reset ends the
