@@ -88,7 +88,7 @@ module trace_capture_chunks
     if (!rst_n) begin
       port_valid        <= 1'b0;
       core_reset_before <= 1'b0;
-      restart_before    <= 1'b0;
+      restart_before    <= 1'b1;
     end else begin
       port_valid        <= trace_valid;
       core_reset_before <= core_reset_seen;
@@ -106,24 +106,31 @@ module trace_capture_chunks
   logic [63:0] held [4];
   logic [3:0]  doomed;                 // started while zero words were owed
   logic [15:0] whole [4];              // words of the admitted part with its record
-  logic [15:0] remain [4];             // of those, not yet in the buffer
+  logic [31:0] admitted_name [4];      // its tag and frame
+  logic [3:0]  active;                 // an admitted part has words to write
+  logic [15:0] arriving [4];           // its words still to come from the port
   logic [1:0]  loss_due [4];           // loss record words still to write
   logic [2:0]  ahead [4];              // queued words of the last part before record word 0
   logic [3:0]  held_queued;            // record word 0 of an undecided part is queued
   logic [63:0] queue [4][QUEUE];
   logic [3:0]  queue_start [4];        // the queued word begins a record
+  logic [3:0]  queue_last [4];         // the queued word ends its part
   logic [1:0]  queue_head [4];
   logic [2:0]  queue_count [4];
   logic [15:0] owed [4];               // zero words owed after a cut
+  logic [3:0]  owing;                  // owed is not zero
+  logic [3:0]  owing_more;             // owed is more than one
   logic [3:0]  open;
   logic [3:0]  slot [4];
   logic [5:0]  position [4];           // next stream word of the open chunk
+  logic [3:0]  at_last;                // position is the chunk's last word
+  logic [3:0]  near_last;              // position is the word before it
   logic [3:0]  bank;                   // bank of the channel's next word
   logic [31:0] number [4];             // chunk count of the stream
   logic [3:0]  first_valid;
   logic [5:0]  first [4];              // stream word of the first record start
   logic [14:0] quiet [4];              // cycles since the channel's last write
-  logic [1:0]  reserve [4];            // slots reserved by admitted parts
+  logic [3:0]  reserve;                // a slot reserved by the channel's part
   logic [3:0]  flushing;
 
   // LOSS ACCUMULATORS
@@ -141,7 +148,8 @@ module trace_capture_chunks
   // CLOSED CHUNKS WAITING FOR THE RING
   logic [3:0]  closed;
   logic [3:0]  closed_slot [4];
-  logic [15:0] closed_offset [4];
+  logic [3:0]  closed_started;         // a record begins in the chunk
+  logic [5:0]  closed_first [4];       // at this stream word
   logic [31:0] closed_number [4];
   logic [5:0]  closed_used [4];
 
@@ -149,7 +157,8 @@ module trace_capture_chunks
   logic [SLOTS-1:0] free;
   logic [3:0]       free_slot;
   logic [4:0]       unreserved;          // free slots that no part has reserved
-  logic             spare;
+  logic             spare;               // unreserved is not zero
+  logic             reserving;           // a reservation made last cycle
 
   always_comb begin
     free_slot = '0;
@@ -158,7 +167,6 @@ module trace_capture_chunks
         free_slot = 4'(s);
   end
 
-  assign spare = unreserved != '0;
 
   // ITEMS
   // A channel writes its queued words in order, with an admitted part's loss
@@ -170,6 +178,22 @@ module trace_capture_chunks
   logic [63:0] item_data [4][2];
   logic        item_start [4][2];      // a record begins with the word
   logic        item_part [4][2];       // a word of a part, not of a loss record
+  logic        item_last [4][2];       // the last word of its part
+
+  // The counts after a write are worked out beside the write choice, which
+  // then only picks one of them.
+  logic [15:0] owed_less [4][2];
+  logic [5:0]  position_more [4][2];
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      owing[c]            = |owed[c];
+      owing_more[c]       = |owed[c][15:1];
+      owed_less[c][0]     = owed[c] - 16'd1;
+      owed_less[c][1]     = owed[c] - 16'd2;
+      position_more[c][0] = position[c] + 6'd1;
+      position_more[c][1] = position[c] + 6'd2;
+    end
 
   always_comb
     for (int c = 0; c < 4; c++) begin
@@ -179,38 +203,45 @@ module trace_capture_chunks
       item[c][1] = NONE;
       if (loss_due[c] != '0 && ahead[c] == '0) begin
         item[c][0] = loss_due[c] == 2'd2 ? LOSS_FIRST : LOSS_SECOND;
-        item[c][1] = loss_due[c] == 2'd2 ? LOSS_SECOND : usable != '0 ? QUEUED_FIRST : owed[c] != '0 ? ZERO : NONE;
+        item[c][1] = loss_due[c] == 2'd2 ? LOSS_SECOND : usable != '0 ? QUEUED_FIRST : owing[c] ? ZERO : NONE;
       end else if (loss_due[c] != '0 && ahead[c] == 3'd1) begin
         item[c][0] = QUEUED_FIRST;
         item[c][1] = LOSS_FIRST;
       end else if (usable != '0) begin
         item[c][0] = QUEUED_FIRST;
         item[c][1] = usable > 3'd1 ? QUEUED_SECOND : NONE;
-      end else if (owed[c] != '0) begin
+      end else if (owing[c]) begin
         item[c][0] = ZERO;
-        item[c][1] = owed[c] > 16'd1 ? ZERO : NONE;
+        item[c][1] = owing_more[c] ? ZERO : NONE;
       end
       offered[c] = item[c][1] != NONE ? 2'd2 : item[c][0] != NONE ? 2'd1 : 2'd0;
 
       for (int i = 0; i < 2; i++) begin
         logic [1:0] index;
-        index = queue_head[c] + 2'(item[c][i] == QUEUED_SECOND);
+        index = queue_head[c] + 2'(i);
         case (item[c][i])
-          LOSS_FIRST:                  item_data[c][i] = swap_bytes({8'h40, record_parts[c], record_bytes[c]});
-          LOSS_SECOND:                 item_data[c][i] = swap_bytes({record_name[c], record_time[c]});
-          QUEUED_FIRST, QUEUED_SECOND: item_data[c][i] = queue[c][index];
-          default:                     item_data[c][i] = '0;
+          LOSS_FIRST:    item_data[c][i] = swap_bytes({8'h40, record_parts[c], record_bytes[c]});
+          LOSS_SECOND:   item_data[c][i] = swap_bytes({record_name[c], record_time[c]});
+          QUEUED_FIRST:  item_data[c][i] = queue[c][queue_head[c]];
+          QUEUED_SECOND: item_data[c][i] = queue[c][index];
+          default:       item_data[c][i] = '0;
         endcase
         item_start[c][i] = item[c][i] == LOSS_FIRST ||
-                           (item[c][i] == QUEUED_FIRST || item[c][i] == QUEUED_SECOND) && queue_start[c][index];
+                           item[c][i] == QUEUED_FIRST && queue_start[c][queue_head[c]] ||
+                           item[c][i] == QUEUED_SECOND && queue_start[c][index];
         item_part[c][i]  = item[c][i] == QUEUED_FIRST || item[c][i] == QUEUED_SECOND;
+        item_last[c][i]  = item[c][i] == QUEUED_FIRST && queue_last[c][queue_head[c]] ||
+                           item[c][i] == QUEUED_SECOND && queue_last[c][index];
       end
     end
 
   // WRITES
-  // Each bank takes one word a cycle and one slot is opened a cycle. Channels
-  // that can write two words are served first, so a loss record and a
-  // record's first words never wait long behind single words.
+  // Each bank takes one word a cycle and one slot is opened a cycle. The
+  // lowest channel that can write two words takes both banks, because a
+  // loss record and a record's first words must not wait behind single
+  // words. Otherwise each bank takes the lowest channel whose next word
+  // lies in it. Each choice is a priority encoder of its own, so no channel
+  // waits on the choice for another.
   logic [1:0]  written [4];            // words each channel writes
   logic [3:0]  opening;                // the channel opens a slot
   logic [3:0]  cut;                    // the part runs out of slots
@@ -219,155 +250,236 @@ module trace_capture_chunks
   logic [3:0]  stalled;                // the chunk would close while its last close waits
   logic [3:0]  single;                 // only one word may be written
   logic [3:0]  has_slot;               // a slot may be opened for the channel
+  logic [3:0]  pair_ready;
+  logic [3:0]  word_ready [2];         // per bank
+  logic [1:0]  chosen [2];             // lowest ready channel of each bank
+  logic [1:0]  found;
+  logic [1:0]  pair;                   // lowest channel ready to write two words
+  logic [1:0]  writing;                // per bank
+  logic [1:0]  writer [2];             // the channel that writes the bank
+  logic [1:0]  second;                 // and the word is its second
+  logic [8:0]  word_address [4][2];
 
   always_comb begin
-    logic [1:0] bank_taken;
-    logic       slot_taken;
-
-    bank_taken = '0;
-    slot_taken = 1'b0;
-    opening    = '0;
-    cut        = '0;
     for (int c = 0; c < 4; c++) begin
-      written[c]      = '0;
+      logic running;
+      running         = !core_flush && !restart;
       alloc_first[c]  = !open[c];
-      alloc_second[c] = open[c] && position[c] == 6'(LAST);
-      stalled[c]      = open[c] && position[c] == 6'(LAST) && closed[c];
-      single[c]       = open[c] && position[c] == 6'(LAST - 1) && closed[c];
-      has_slot[c]     = reserve[c] != '0 && item[c][0] != ZERO || spare;
+      alloc_second[c] = open[c] && at_last[c];
+      stalled[c]      = open[c] && at_last[c] && closed[c];
+      single[c]       = open[c] && near_last[c] && closed[c];
+      has_slot[c]     = reserve[c] || spare;
+      pair_ready[c]   = running && offered[c] == 2'd2 && !stalled[c] && !single[c] &&
+                        (!alloc_first[c] && !alloc_second[c] || has_slot[c]);
+      for (int b = 0; b < 2; b++)
+        word_ready[b][c] = running && offered[c] != '0 && !stalled[c] && bank[c] == 1'(b) &&
+                           (!alloc_first[c] || has_slot[c]);
+
+      // A part word that needs a slot when none is reserved or spare cuts
+      // the part short. Zero words and loss records wait instead.
+      cut[c] = running && !reserve[c] && !spare && item_part[c][0] && alloc_first[c];
     end
 
-    for (int pass = 0; pass < 2; pass++)
-      for (int c = 0; c < 4; c++)
-        if ((pass == 0) == (offered[c] == 2'd2) && offered[c] != '0 && !stalled[c] && !core_flush && !restart) begin
-          if (!bank_taken[bank[c]] && (!alloc_first[c] || has_slot[c] && !slot_taken)) begin
-            written[c]          = 2'd1;
-            bank_taken[bank[c]] = 1'b1;
-            if (alloc_first[c]) begin
-              slot_taken = 1'b1;
-              opening[c] = 1'b1;
-            end
-            if (offered[c] == 2'd2 && !single[c] && !bank_taken[!bank[c]] &&
-                (!alloc_second[c] || has_slot[c] && !slot_taken)) begin
-              written[c]           = 2'd2;
-              bank_taken[!bank[c]] = 1'b1;
-              if (alloc_second[c]) begin
-                slot_taken = 1'b1;
-                opening[c] = 1'b1;
-              end
-            end
-          end
-        end
+    for (int b = 0; b < 2; b++) begin
+      chosen[b] = '0;
+      found[b]  = word_ready[b] != '0;
+      for (int c = 3; c >= 0; c--)
+        if (word_ready[b][c])
+          chosen[b] = 2'(c);
+    end
 
-    // A part word that needs a slot when none is reserved or spare cuts the
-    // part short. Zero words and loss records wait instead.
-    for (int c = 0; c < 4; c++)
-      if (reserve[c] == '0 && !spare && !core_flush && !restart) begin
-        if (written[c] == '0 && item_part[c][0] && alloc_first[c])
-          cut[c] = 1'b1;
-        if (written[c] == 2'd1 && item_part[c][1] && alloc_second[c])
-          cut[c] = 1'b1;
+    pair = '0;
+    for (int c = 3; c >= 0; c--)
+      if (pair_ready[c])
+        pair = 2'(c);
+
+    for (int b = 0; b < 2; b++) begin
+      if (pair_ready != '0) begin
+        writing[b] = 1'b1;
+        writer[b]  = pair;
+        second[b]  = bank[pair] != 1'(b);
+      end else begin
+        // Only one slot opens a cycle, so bank 1 waits when both would.
+        writing[b] = found[b] && !(b == 1 && found[0] && alloc_first[chosen[0]] && alloc_first[chosen[1]]);
+        writer[b]  = chosen[b];
+        second[b]  = 1'b0;
       end
+    end
+
+    for (int c = 0; c < 4; c++)
+      written[c] = 2'(writing[0] && writer[0] == 2'(c)) + 2'(writing[1] && writer[1] == 2'(c));
+
+    for (int c = 0; c < 4; c++)
+      opening[c] = written[c] != '0 && (alloc_first[c] || written[c] == 2'd2 && alloc_second[c]);
   end
 
   // Bank ports, registered so that the block RAM is written from registers
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      logic [5:0] second_position;
+      second_position    = alloc_first[c] ? 6'd1 : alloc_second[c] ? 6'd0 : position[c] + 6'd1;
+      word_address[c][0] = alloc_first[c] ? {free_slot, 5'd0} : {slot[c], position[c][5:1]};
+      word_address[c][1] = {alloc_first[c] || alloc_second[c] ? free_slot : slot[c], 5'(second_position >> 1)};
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       bank_write <= '0;
-    else begin
-      bank_write <= '0;
-      for (int c = 0; c < 4; c++)
-        for (int i = 0; i < 2; i++)
-          if (written[c] > 2'(i))
-            bank_write[bank[c] ^ 1'(i)] <= 1'b1;
-    end
+    else
+      bank_write <= writing;
 
   always_ff @(posedge clk)
-    for (int c = 0; c < 4; c++)
-      for (int i = 0; i < 2; i++)
-        if (written[c] > 2'(i)) begin
-          logic [5:0] word_position;
-          logic [3:0] word_slot;
-          if (i == 0) begin
-            word_position = alloc_first[c] ? 6'd0 : position[c];
-            word_slot     = alloc_first[c] ? free_slot : slot[c];
-          end else begin
-            word_position = alloc_first[c] ? 6'd1 : alloc_second[c] ? 6'd0 : position[c] + 6'd1;
-            word_slot     = alloc_first[c] || alloc_second[c] ? free_slot : slot[c];
-          end
-          bank_address[bank[c] ^ 1'(i)] <= {word_slot, 5'(word_position >> 1)};
-          bank_data[bank[c] ^ 1'(i)]    <= item_data[c][i];
-        end
+    for (int b = 0; b < 2; b++)
+      if (writing[b]) begin
+        bank_address[b] <= word_address[writer[b]][second[b]];
+        bank_data[b]    <= item_data[writer[b]][second[b]];
+      end
 
   // PORT WORDS
   // A part is decided in the cycle in which its record word 1 arrives. It is
   // admitted while enough slots are free and unreserved and, in stop mode,
   // the ring has room beyond the slots in use, and only once the channel's
   // last part is in the buffer. It reserves one slot when its words, with a
-  // loss record if one is due, do not fit in what is left of its channel's
+  // loss record if one is due, may not fit in what is left of its channel's
   // open chunk.
-  logic [1:0]  channel;
-  logic        deciding;
-  logic [15:0] part_words;             // with the record
-  logic [15:0] needed_words;           // with a loss record if due
-  logic [6:0]  chunk_left;
-  logic        need;
-  logic        admitted;
-  logic [2:0]  popped [4];             // queued words written
+  logic [1:0]        channel;
+  logic              deciding;
+  logic [16:0]       reserved_bytes;     // R of the part
+  logic [15:0]       part_words;         // with the record
+  logic signed [11:0] fit_limit [4];     // largest R that fits, less one
+  logic [3:0]        short_needs;        // a part without a segment needs a slot
+  logic              need;
+  logic              ring_fits [2];      // with no reservation and with one
+  logic              admitted;
+  logic [2:0]        popped [4];         // queued words written
 
   assign channel  = port_word.channel;
   assign deciding = port_valid && !core_reset_seen && !port_word.lost && !port_word.start &&
                     mode[channel] == HELD;
 
+  // The open chunk's room is taken a cycle early, less the two words that
+  // the cycle can write and the two of a loss record whether one is due or
+  // not, so the fit is a compare of R with a register. A part with a segment
+  // takes (R + 27) / 8 words with its record, and it fits in w words when
+  // R + 27 < 8 (w + 1).
+  always_ff @(posedge clk)
+    for (int c = 0; c < 4; c++) begin
+      logic signed [8:0] room;
+      room           = (open[c] ? 9'(LAST + 1) - 9'(position[c]) : 9'd0) - 9'sd4;
+      short_needs[c] <= room < 9'sd2;
+      fit_limit[c]   <= 12'(room) * 12'sd8 - 12'sd19;
+    end
+
   always_comb begin
-    logic [16:0] reserved_bytes;
     reserved_bytes = {held[channel][52:48], held[channel][63:56], port_word.data[7:4]};
     part_words     = held[channel][1] ? 16'((18'(reserved_bytes) + 18'd27) >> 3) : 16'd2;
-    needed_words   = part_words + (loss_pending[channel] ? 16'd2 : 16'd0);
-    chunk_left     = open[channel] ? 7'(LAST + 1) - 7'(position[channel]) : 7'd0;
-    need           = needed_words > 16'(chunk_left);
-    admitted       = !doomed[channel] && owed[channel] == '0 && ahead[channel] == '0 && !cut[channel] &&
-                     !restart && unreserved >= 5'(ADMIT_FREE) &&
-                     (overwrite || 6'(ring_room) + 6'(unreserved) > 6'(SLOTS) + 6'(need));
+    need           = held[channel][1] ? $signed({1'b0, reserved_bytes}) >= 18'(fit_limit[channel])
+                                      : short_needs[channel];
+    ring_fits[0]   = 6'(ring_room) + 6'(unreserved) > 6'(SLOTS);
+    ring_fits[1]   = 6'(ring_room) + 6'(unreserved) > 6'(SLOTS + 1);
+    admitted       = !doomed[channel] && !owing[channel] && ahead[channel] == '0 && !cut[channel] &&
+                     !restart && unreserved >= 5'(ADMIT_FREE) && (overwrite || ring_fits[need]);
+  end
+
+  logic [1:0] zeros [4];               // zero words written
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      popped[c] = 3'(written[c] >= 2'd1 && item_part[c][0]) + 3'(written[c] == 2'd2 && item_part[c][1]);
+      zeros[c]  = 2'(written[c] >= 2'd1 && item[c][0] == ZERO) + 2'(written[c] == 2'd2 && item[c][1] == ZERO);
+    end
+
+  // SLOT COUNT
+  // A slot opened without a reservation leaves the unreserved count, and a
+  // reservation that its part did not use, because the part ended or a core
+  // reset cut it, comes back.
+  logic [3:0] opening_spare;
+  logic [3:0] released;
+  logic [3:0] ending;                  // the admitted part's last word is written
+  logic [15:0] unwritten [4];          // words of the admitted part not in the buffer
+
+  // The unreserved count after the slots that come back and leave outside
+  // the write choice, and then after one slot taken to four given back
+  logic [4:0] unreserved_after [6];
+
+  always_comb begin
+    logic [4:0] base;
+    base = unreserved + 5'(slot_return) - 5'(reserving);
+    for (int k = 0; k < 6; k++)
+      unreserved_after[k] = base + 5'(k) - 5'd1;
   end
 
   always_comb
-    for (int c = 0; c < 4; c++)
-      popped[c] = 3'(written[c] >= 2'd1 && item_part[c][0]) + 3'(written[c] == 2'd2 && item_part[c][1]);
+    for (int c = 0; c < 4; c++) begin
+      opening_spare[c] = opening[c] && !reserve[c];
+      unwritten[c]     = 16'(queue_count[c]) - 16'(held_queued[c]) + arriving[c];
+      ending[c]        = written[c] >= 2'd1 && item_last[c][0] || written[c] == 2'd2 && item_last[c][1];
+      released[c]      = reserve[c] && (core_flush && active[c] || ending[c] && !opening[c]);
+    end
 
   // LOSSES OF THE CYCLE
-  // A channel can lose its current part (refused, cut short or ended by a
-  // reset) and take a lost word for a later part in one cycle.
-  logic [3:0]  lose_current;
-  logic [31:0] current_bytes [4];
+  // In one cycle a channel can lose its admitted part (cut short or ended by
+  // a reset), the part behind it (refused, or ended by a reset after its
+  // record word 0) and a later part given as a lost word.
+  logic [3:0]  lose_admitted;
+  logic [3:0]  lose_next;
+  logic [31:0] next_bytes [4];
   logic [3:0]  lose_word;
   logic [3:0]  restore;                // a loss record not yet written goes back
 
   always_comb
     for (int c = 0; c < 4; c++) begin
-      lose_current[c]  = 1'b0;
-      current_bytes[c] = '0;
+      lose_admitted[c] = cut[c] || (core_flush || restart_start) && active[c];
+      lose_next[c]     = deciding && channel == 2'(c) && !admitted ||
+                         (core_flush || restart_start) && mode[c] == HELD;
+      next_bytes[c]    = deciding && channel == 2'(c) ? {13'd0, part_words, 3'd0} : 32'd16;
       lose_word[c]     = port_valid && !core_reset_seen && port_word.lost && channel == 2'(c) && capture;
       restore[c]       = restart_start && loss_due[c] != '0;
-      if (deciding && channel == 2'(c) && !admitted) begin
-        lose_current[c]  = 1'b1;
-        current_bytes[c] = {13'd0, part_words, 3'd0};
-      end
-      if (cut[c] || (core_flush && mode[c] == PASS) || (restart_start && remain[c] != '0)) begin
-        lose_current[c]  = 1'b1;
-        current_bytes[c] = {13'd0, whole[c], 3'd0};
-      end
-      if ((core_flush || restart_start) && mode[c] == HELD) begin
-        lose_current[c]  = 1'b1;
-        current_bytes[c] = 32'd16;
-      end
     end
 
-  always_comb begin
-    parts_lost = '0;
-    for (int c = 0; c < 4; c++)
-      parts_lost = parts_lost + 4'(lose_current[c]) + 4'(lose_word[c]);
-  end
+  // The part behind the admitted one is counted apart, because whether it
+  // is lost is known only late in the cycle of its decision.
+  logic [23:0] event_parts [4];        // besides the part behind
+  logic [31:0] event_bytes [4];
+  logic [3:0]  event_next;             // the part behind was lost
+  logic [31:0] event_next_bytes [4];
+  logic [31:0] event_name [4];         // first part lost among them
+  logic [3:0]  event_restore;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      event_parts   <= '{default: '0};
+      event_next    <= '0;
+      event_restore <= '0;
+    end else
+      for (int c = 0; c < 4; c++) begin
+        event_parts[c]   <= 24'(lose_admitted[c]) + 24'(lose_word[c]) + (restore[c] ? record_parts[c] : 24'd0);
+        event_next[c]    <= lose_next[c];
+        event_restore[c] <= restore[c];
+      end
+
+  // Read only behind the counts above
+  always_ff @(posedge clk)
+    for (int c = 0; c < 4; c++) begin
+      event_bytes[c]      <= (lose_admitted[c] ? {13'd0, whole[c], 3'd0} : 32'd0) +
+                             (lose_word[c] ? port_word.data[63:32] : 32'd0) +
+                             (restore[c] ? record_bytes[c] : 32'd0);
+      event_next_bytes[c] <= next_bytes[c];
+      event_name[c]       <= restore[c] ? record_name[c] : lose_admitted[c] ? admitted_name[c] :
+                             lose_next[c] ? part_name(held[c]) : {port_word.data[15:0], port_word.data[31:16]};
+    end
+
+  // Counted a cycle late, to keep the count out of the decision's path
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      parts_lost <= '0;
+    else begin
+      logic [3:0] count;
+      count = '0;
+      for (int c = 0; c < 4; c++)
+        count = count + 4'(lose_admitted[c]) + 4'(lose_next[c]) + 4'(lose_word[c]);
+      parts_lost <= count;
+    end
 
   // CHUNK STATE
   always_comb begin
@@ -391,7 +503,7 @@ module trace_capture_chunks
   assign chunk_valid   = closed != '0;
   assign chunk_slot    = closed_slot[leaving];
   assign chunk_channel = leaving;
-  assign chunk_offset  = closed_offset[leaving];
+  assign chunk_offset  = closed_started[leaving] ? {7'd0, closed_first[leaving] + 6'd1, 3'd0} : 16'hFFFF;
   assign chunk_number  = closed_number[leaving];
   assign chunk_used    = closed_used[leaving];
 
@@ -399,7 +511,8 @@ module trace_capture_chunks
     if (!rst_n) begin
       mode           <= '{default: IDLE};
       doomed         <= '0;
-      remain         <= '{default: '0};
+      active         <= '0;
+      arriving       <= '{default: '0};
       loss_due       <= '{default: '0};
       ahead          <= '{default: '0};
       held_queued    <= '0;
@@ -407,11 +520,13 @@ module trace_capture_chunks
       queue_count    <= '{default: '0};
       owed           <= '{default: '0};
       open           <= '0;
+      at_last        <= '0;
+      near_last      <= '0;
       bank           <= '0;
       number         <= '{default: '0};
       first_valid    <= '0;
       quiet          <= '{default: '0};
-      reserve        <= '{default: '0};
+      reserve        <= '0;
       flushing       <= '0;
       loss_pending   <= '0;
       loss_parts     <= '{default: '0};
@@ -419,14 +534,12 @@ module trace_capture_chunks
       closed         <= '0;
       free           <= '1;
       unreserved     <= 5'(SLOTS);
+      spare          <= 1'b1;
+      reserving      <= 1'b0;
       parts_captured <= '0;
     end else begin
-      logic [4:0] returned;
-      logic [4:0] taken;
       logic [1:0] finished;
 
-      returned = 5'(slot_return);
-      taken    = '0;
       finished = '0;
 
       // Slots
@@ -439,7 +552,6 @@ module trace_capture_chunks
         closed[leaving] <= 1'b0;
 
       for (int c = 0; c < 4; c++) begin
-        logic [1:0] part_written;
         logic       close_full;
         logic [5:0] position_first;
         logic [5:0] start_position;
@@ -447,22 +559,24 @@ module trace_capture_chunks
         logic       pushed;
 
         // Queue and loss record
-        part_written = 2'(popped[c]);
         pushed       = port_valid && !core_reset_seen && !port_word.lost && channel == 2'(c) && !cut[c] &&
-                       (port_word.start ? capture && owed[c] == '0 : mode[c] == PASS || deciding && admitted);
+                       (port_word.start ? capture && !owing[c] : mode[c] == PASS || deciding && admitted);
         loss_due[c]    <= loss_due[c] - 2'(written[c] >= 2'd1 && item[c][0] inside {LOSS_FIRST, LOSS_SECOND}) -
                           2'(written[c] == 2'd2 && item[c][1] inside {LOSS_FIRST, LOSS_SECOND});
         queue_head[c]  <= queue_head[c] + 2'(popped[c]);
         queue_count[c] <= queue_count[c] - popped[c] + 3'(pushed);
         ahead[c]       <= ahead[c] > popped[c] ? ahead[c] - popped[c] : 3'd0;
-        if (item[c][0] == ZERO)
-          owed[c] <= owed[c] - 16'(written[c]);
+        owed[c] <= zeros[c] == 2'd2 ? owed_less[c][1] : zeros[c] == 2'd1 ? owed_less[c][0] : owed[c];
 
-        if (remain[c] != '0 && part_written != '0) begin
-          remain[c] <= remain[c] - 16'(part_written);
-          if (remain[c] == 16'(part_written))
-            finished += 2'd1;
+        // A reservation that the part did not use comes back when it ends.
+        if (ending[c]) begin
+          active[c] <= 1'b0;
+          finished  += 2'd1;
+          if (!opening[c])
+            reserve[c] <= 1'b0;
         end
+        if (pushed && !port_word.start && mode[c] == PASS)
+          arriving[c] <= arriving[c] - 16'd1;
 
         // Chunk position. A word at the last position fills the chunk.
         position_first = alloc_first[c] ? 6'd0 : position[c];
@@ -473,17 +587,13 @@ module trace_capture_chunks
         if (written[c] != '0 && item_start[c][0])
           start_seen = 1'b1;
         else if (written[c] == 2'd2 && item_start[c][1] && !alloc_second[c]) begin
-          start_position = position_first + 6'd1;
+          start_position = alloc_first[c] ? 6'd1 : position_more[c][0];
           start_seen     = 1'b1;
         end
 
         if (written[c] != '0) begin
-          if (opening[c]) begin
-            if (reserve[c] != '0 && item[c][0] != ZERO)
-              reserve[c] <= reserve[c] - 2'd1;
-            else
-              taken += 5'd1;
-          end
+          if (opening[c])
+            reserve[c] <= 1'b0;
           quiet[c] <= '0;
           bank[c]  <= bank[c] ^ written[c][0];
         end else if (open[c] && quiet[c] != '1)
@@ -494,13 +604,15 @@ module trace_capture_chunks
           closed_slot[c]   <= slot[c];
           closed_number[c] <= number[c];
           closed_used[c]   <= 6'(LAST + 1);
-          closed_offset[c] <= first_valid[c] ? {7'd0, first[c] + 6'd1, 3'd0} :
-                              start_seen ? {7'd0, start_position + 6'd1, 3'd0} : 16'hFFFF;
+          closed_started[c] <= first_valid[c] || start_seen;
+          closed_first[c]   <= first_valid[c] ? first[c] : start_position;
           number[c]        <= number[c] + 32'd1;
           if (alloc_second[c] && written[c] == 2'd2) begin
             // The second word opens the next chunk.
             slot[c]        <= free_slot;
             position[c]    <= 6'd1;
+            at_last[c]     <= 1'b0;
+            near_last[c]   <= 1'b0;
             first_valid[c] <= item_start[c][1];
             first[c]       <= '0;
           end else begin
@@ -508,8 +620,10 @@ module trace_capture_chunks
             first_valid[c] <= 1'b0;
           end
         end else if (written[c] != '0) begin
-          open[c]     <= 1'b1;
-          position[c] <= position_first + 6'(written[c]);
+          open[c]      <= 1'b1;
+          position[c]  <= alloc_first[c] ? 6'(written[c]) : position_more[c][written[c] == 2'd2];
+          at_last[c]   <= !alloc_first[c] && (written[c] == 2'd2 ? position[c] == 6'(LAST - 2) : near_last[c]);
+          near_last[c] <= !alloc_first[c] && position[c] == (written[c] == 2'd2 ? 6'(LAST - 3) : 6'(LAST - 2));
           if (alloc_first[c]) begin
             slot[c]        <= free_slot;
             first_valid[c] <= start_seen;
@@ -527,7 +641,8 @@ module trace_capture_chunks
           closed_slot[c]   <= slot[c];
           closed_number[c] <= number[c];
           closed_used[c]   <= position[c];
-          closed_offset[c] <= first_valid[c] ? {7'd0, first[c] + 6'd1, 3'd0} : 16'hFFFF;
+          closed_started[c] <= first_valid[c];
+          closed_first[c]   <= first[c];
           number[c]        <= number[c] + 32'd1;
           open[c]          <= 1'b0;
           first_valid[c]   <= 1'b0;
@@ -538,10 +653,11 @@ module trace_capture_chunks
           flushing[c] <= 1'b0;
 
         // Cut short: the part's words still to write become zero words, and
-        // an undecided part behind it is dropped.
+        // an undecided part behind it is dropped. A channel that is cut
+        // writes nothing in that cycle.
         if (cut[c]) begin
-          owed[c]        <= remain[c] - 16'(part_written);
-          remain[c]      <= '0;
+          owed[c]        <= unwritten[c];
+          active[c]      <= 1'b0;
           queue_count[c] <= '0;
           held_queued[c] <= 1'b0;
           doomed[c]      <= 1'b1;
@@ -554,8 +670,8 @@ module trace_capture_chunks
       if (port_valid && !core_reset_seen && !port_word.lost) begin
         if (port_word.start) begin
           mode[channel]        <= capture ? HELD : IGNORE;
-          doomed[channel]      <= owed[channel] != '0 || cut[channel];
-          held_queued[channel] <= capture && owed[channel] == '0 && !cut[channel];
+          doomed[channel]      <= owing[channel] || cut[channel];
+          held_queued[channel] <= capture && !owing[channel] && !cut[channel];
           ahead[channel]       <= queue_count[channel] - popped[channel];
         end else
           case (mode[channel])
@@ -563,11 +679,12 @@ module trace_capture_chunks
               held_queued[channel] <= 1'b0;
               if (admitted) begin
                 mode[channel]     <= port_word.last ? IDLE : PASS;
-                whole[channel]    <= part_words;
-                remain[channel]   <= part_words;
+                whole[channel]         <= part_words;
+                admitted_name[channel] <= part_name(held[channel]);
+                active[channel]   <= 1'b1;
+                arriving[channel] <= part_words - 16'd2;
                 loss_due[channel] <= loss_pending[channel] ? 2'd2 : 2'd0;
-                reserve[channel]  <= reserve[channel] + 2'(need);
-                taken             += 5'(need);
+                reserve[channel]  <= need;
                 if (loss_pending[channel]) begin
                   record_parts[channel] <= loss_parts[channel];
                   record_bytes[channel] <= loss_bytes[channel];
@@ -587,46 +704,49 @@ module trace_capture_chunks
           endcase
       end
 
-      // Losses reach the accumulators in their cycle. An admitted part's loss
-      // record takes them, and one that a restart leaves unwritten is given
-      // back.
+      // Losses reach the accumulators a cycle after their event. A channel
+      // decides no part in the cycle after a loss of its own, because a part
+      // needs two port words and a cut or a restart refuses the next one. An
+      // admitted part's loss record takes the accumulators, and one that a
+      // restart leaves unwritten is given back.
       for (int c = 0; c < 4; c++) begin
-        logic [23:0] parts;
-        logic [31:0] bytes;
-        parts = 24'(lose_current[c]) + 24'(lose_word[c]);
-        bytes = current_bytes[c] + (lose_word[c] ? port_word.data[63:32] : 32'd0);
         if (deciding && channel == 2'(c) && admitted) begin
           loss_pending[c] <= 1'b0;
           loss_parts[c]   <= '0;
           loss_bytes[c]   <= '0;
-        end else if (parts != '0 || restore[c]) begin
+        end else if (event_parts[c] != '0 || event_next[c] || event_restore[c]) begin
           loss_pending[c] <= 1'b1;
-          loss_parts[c]   <= loss_parts[c] + parts + (restore[c] ? record_parts[c] : 24'd0);
-          loss_bytes[c]   <= loss_bytes[c] + bytes + (restore[c] ? record_bytes[c] : 32'd0);
-          if (restore[c])
-            loss_name[c] <= record_name[c];
-          else if (!loss_pending[c])
-            loss_name[c] <= lose_current[c] ? part_name(held[c]) : {port_word.data[15:0], port_word.data[31:16]};
+          loss_parts[c]   <= loss_parts[c] + event_parts[c] + 24'(event_next[c]);
+          loss_bytes[c]   <= loss_bytes[c] + event_bytes[c] + (event_next[c] ? event_next_bytes[c] : 32'd0);
+          if (event_restore[c] || !loss_pending[c])
+            loss_name[c] <= event_name[c];
         end
       end
 
       // Core reset: parts in flight end and owe their words as zeros
       if (core_flush)
         for (int c = 0; c < 4; c++) begin
-          if (mode[c] == PASS) begin
-            owed[c]        <= remain[c];
-            remain[c]      <= '0;
+          if (active[c]) begin
+            owed[c]        <= unwritten[c];
+            active[c]      <= 1'b0;
             queue_count[c] <= '0;
-            returned       += 5'(reserve[c]);
-            reserve[c]     <= '0;
-          end
-          if (mode[c] == HELD && held_queued[c])
+            reserve[c]     <= 1'b0;
+          end else if (mode[c] == HELD && held_queued[c])
             queue_count[c] <= queue_count[c] - 3'd1;
           held_queued[c] <= 1'b0;
           mode[c]        <= IDLE;
         end
 
-      unreserved     <= unreserved + returned - taken;
+      // A reservation leaves the count a cycle late. Decisions are two or
+      // more cycles apart and leave at least two slots unreserved, so the
+      // cycle in between can take only a slot that is really spare.
+      reserving      <= deciding && admitted && need;
+      begin
+        logic [4:0] count;
+        count = unreserved_after[3'($countones(released)) - 3'(opening_spare != '0) + 3'd1];
+        unreserved <= count;
+        spare      <= count != '0;
+      end
       parts_captured <= finished;
 
       if (flush)
@@ -647,11 +767,12 @@ module trace_capture_chunks
       if (restart) begin
         free        <= '1;
         unreserved  <= 5'(SLOTS);
+        spare       <= 1'b1;
         closed      <= '0;
         open        <= '0;
         first_valid <= '0;
-        reserve     <= '{default: '0};
-        remain      <= '{default: '0};
+        reserve     <= '0;
+        active      <= '0;
         loss_due    <= '{default: '0};
         ahead       <= '{default: '0};
         held_queued <= '0;
@@ -674,6 +795,7 @@ module trace_capture_chunks
           held[c] <= port_word.data;
         queue[c][queue_head[c] + 2'(queue_count[c])]       <= port_word.data;
         queue_start[c][queue_head[c] + 2'(queue_count[c])] <= port_word.start;
+        queue_last[c][queue_head[c] + 2'(queue_count[c])]  <= port_word.last;
       end
 
 `ifndef SYNTHESIS

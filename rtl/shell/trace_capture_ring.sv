@@ -123,6 +123,7 @@ module trace_capture_ring (
   logic        read_issue;
   logic        read_wanted;
   logic        toggle_seen;
+  logic [15:3] read_asked;            // taken from the bridge side's held count
   logic [9:0]  readable;
   logic [9:0]  read_bytes;
   logic        read_ends_chunk;
@@ -134,7 +135,7 @@ module trace_capture_ring (
 
   always_comb begin
     logic [15:0] asked;
-    asked           = {read_count, 3'd0};
+    asked           = {read_asked, 3'd0};
     readable        = 18'(in_flight) < handed ? 10'd512 - 10'(read_offset) : 10'd0;
     read_bytes      = asked > 16'(readable) ? readable : 10'(asked);
     read_ends_chunk = 10'(read_offset) + read_bytes == 10'd512;
@@ -149,6 +150,12 @@ module trace_capture_ring (
   end
 
   // READ REQUESTS
+  // The bridge side holds the count from its toggle until the answer, so it
+  // has settled for two cycles when the synchronized toggle is seen.
+  always_ff @(posedge clk)
+    if (read_toggle != toggle_seen)
+      read_asked <= read_count;
+
   always_ff @(posedge clk or negedge read_rst_n)
     if (!read_rst_n) begin
       toggle_seen <= 1'b0;
@@ -280,7 +287,7 @@ module trace_capture_ring (
       queue_write    <= '0;
       queue_read     <= '0;
       queue_count    <= '0;
-      restart_before <= 1'b0;
+      restart_before <= 1'b1;
     end else begin
       clear          <= 1'b0;
       flush          <= 1'b0;
@@ -379,6 +386,8 @@ module trace_capture_ring (
         if (state == DRAINING)
           state <= STOPPED;
       end
+      // The command FIFO's trace port also waits for the eth side after a
+      // trace reset, so only a flush that starts after it counts.
       if (restart && !restart_before)
         restarts <= restarts + 32'd1;
     end

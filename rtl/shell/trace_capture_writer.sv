@@ -87,6 +87,31 @@ module trace_capture_writer (
         read_epoch <= !read_epoch;
     end
 
+  // A flush of the FIFO ports during a chunk write lets the write finish
+  // into SDRAM but returns no slot, because the trace side has given up every
+  // slot. A flush of the read-back path during a read drops the rest of it.
+  logic write_cut, read_cut, fifo_up;
+
+  always_ff @(posedge clk or negedge fifo_rst_n)
+    if (!fifo_rst_n)
+      fifo_up <= 1'b0;
+    else
+      fifo_up <= 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_cut <= 1'b0;
+      read_cut  <= 1'b0;
+    end else if (state == IDLE) begin
+      write_cut <= 1'b0;
+      read_cut  <= 1'b0;
+    end else begin
+      if (!fifo_up)
+        write_cut <= 1'b1;
+      if (!read_up)
+        read_cut <= 1'b1;
+    end
+
   // WRITER
   // write_next announces that write_data is taken in the next cycle, so the
   // word moves on one cycle after write_next. Each read of the buffer gives
@@ -136,12 +161,12 @@ module trace_capture_writer (
               fetch <= fetch + 5'd1;
             if (index == 7'd127) begin
               state       <= IDLE;
-              slot_return <= 1'b1;
+              slot_return <= !write_cut && fifo_up;
             end
           end
 
         READ_COUNT: begin
-          out_valid <= 1'b1;
+          out_valid <= !read_cut && read_up;
           state     <= read_bytes == '0 ? IDLE : READ_REQUEST;
           left      <= 8'(read_bytes >> 2);
         end
@@ -152,7 +177,7 @@ module trace_capture_writer (
 
         default:
           if (read_valid) begin
-            out_valid <= 1'b1;
+            out_valid <= !read_cut && read_up;
             left      <= left - 8'd1;
             if (left == 8'd1)
               state <= IDLE;
