@@ -526,14 +526,11 @@ void Testbench::host_protocol() {
       fail(text);
     }
   }
-  // The cases check the count after their own resets. At power-up it is
-  // only taken as the count before them.
   uint32_t restarts = 0;
   int status = -1;
-  if (!read(packer::trace_restarts, restarts, status) || status != 0)
-    fail("ring restarts register unreadable at power-up, status " + std::to_string(status));
-  else
-    trace_.restarts_before(restarts);
+  if (!read(packer::trace_restarts, restarts, status) || status != 0 || restarts != 0)
+    fail("ring restarts register read at power-up gave status " + std::to_string(status) + " data " +
+         std::to_string(restarts));
   if (!write(packer::trace_restarts, 1, status) || status != 4)
     fail("write of the read-only ring restarts register gave status " + std::to_string(status));
 }

@@ -120,8 +120,6 @@ class TraceHost {
   // The eth domain's reset ends the ring: capture stays enabled, and the
   // ring and every stream start again from 0.
   void eth_reset(uint64_t from, uint64_t until);
-  // Ring restarts counted before the case's own resets.
-  void restarts_before(uint32_t count) { restarts_ = count; }
   // The trace domain's reset: capture stops and the trace registers clear.
   void trace_reset(uint64_t from, uint64_t until);
   // A core reset: parts still in the scheduler's trace buffer are dropped uncounted,
