@@ -276,7 +276,7 @@ parts of the capture before:
   records account for and that plus those unnamed parts, and their sum is
   exact,
 * the ring restarts register 0xB008 equals the eth resets since the last
-  trace reset, counted from its value at power-up.
+  trace reset, and it reads 0 at power-up.
 
 A trace reset stops capture and clears the trace registers. The host treats
 it as an eth reset for its TRACE_READs, except that the streams do not go on,
@@ -1155,7 +1155,10 @@ so ``trace_eth_reset_stop`` and ``trace_eth_reset_overwrite`` read 2 after
 their one eth reset and ``trace_reset`` reads 1 after its trace reset. The
 ring itself restarts as it must in both eth reset cases, which pass every other
 check. The long set passes 12 of 12 on the same commits and ``make
-model-test`` passes.
+model-test`` passes. The trace RTL of commit ae839df counts only the flushes
+that start after a trace reset. With it merged (commit b3f8ac6) and the
+power-up check of 0xB008 held to 0 again (commit 296326a), the short set
+passes 75 of 75 six cases at a time in 3 min 40 s.
 
 ================================= ======= ========= ========= ================
 Case                              Chunks  Loss      Parts     Ring order
@@ -1180,7 +1183,10 @@ reset's release reach the trace target 27 ``core_clk`` edges after the domain
 leaves reset.
 
 We ran the cases on the first release's RTL (commit aed0dba) with
-``+trace_target=0x8000``, and planted faults in copies of the merged RTL.
+``+trace_target=0x8000``, and planted faults in copies of the merged RTL,
+once on the trace RTL of 7a49693 and again on that of ae839df with the
+testbench of 296326a. Both copies of each fault failed with the same first
+failure.
 
 ========================================== =================================== ===============================================
 RTL                                        Cases run, result                   First failure
@@ -1706,11 +1712,6 @@ Not covered
   read was issued. The ring order check at the SDRAM covers that, but only
   for READs that start at a chunk's first word and only until the host moves
   its read pointer, and the stop mode check likewise ends at a pointer move.
-* The ring restarts register counts the flush of the crossings at power-up
-  (it reads 1 before any eth reset on the merged RTL), so the testbench takes
-  its power-up value as the count before the case's own resets. Only the
-  ``check`` lines of the eth and trace reset cases hold it to the interface's
-  count from 0.
 * A read pointer write must be answered within 5 us. The first release's RTL,
   which held the answer while chunk writes ran, answered within 0.53 us in
   every short case, so the bound shows a held answer only when the writer

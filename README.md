@@ -417,12 +417,6 @@ of four with no gain and was taken out again.
   read pointer moved ahead of the writer after its first pass round the ring.
   The testbench's bridge chip has no USB-side limit (about 54 MB/s against
   the specification's assumed 35 MB/s).
-- **Ring restarts counted at power-up.** Register 0xB008 of the merged
-  trace RTL (7a49693) reads 1 at power-up and counts a trace reset's own
-  flush as a restart, where the interface counts only eth resets. The
-  testbench takes the power-up value as its base, and
-  `trace_eth_reset_stop`, `trace_eth_reset_overwrite` and `trace_reset`
-  fail on their `check` of 0xB008 and on nothing else.
 - **Grants held behind a TRACE_DATA.** The rate run `trace-105` refuses 109
   grants with reason 3 (`runs/trace-105-refusals.md`). As read from the
   decoder, a register read that arrives while a TRACE_DATA waits for its
