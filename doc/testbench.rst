@@ -1217,8 +1217,12 @@ the writer had written, and the ring counted the overwritten chunk as read
 rather than lapped, so the laps and the write pointer still added up. The
 late loss time passes the window check at the pins, whose upper end allows
 for the link path, and only the admission cycle check catches it. The first
-fault of the core reset run did not show because its copy had not been
-rebuilt. After a rebuild it failed as the table says.
+runs of the core reset and late loss time faults passed, because
+``tb/run.sh`` of the worktree rebuilt their copies' testbench from the
+worktree's RTL, whose testbench sources were newer. Built and run from their
+own copies they failed as the table says. On the first release's RTL without
+``+trace_target`` every case fails at power-up on the probe of the old trace
+addresses ("read of missing register 0x8000 gave status 0").
 
 Full-load rate runs
 -------------------
