@@ -16,7 +16,7 @@ TITLES = {
     "r1": "R-1, grants of three whole 400 us frames",
     "overload": "Overload, grants at 90% of the arrivals",
     "trace-105": "DR2-1, 105-byte one-codeword parts, 1,000 released at once",
-    "trace-75": "DR2-1, 75-byte one-codeword parts, 1,010 released at once",
+    "trace-75": "DR2-1, 75-byte one-codeword parts, 1,008 released at once",
 }
 
 # Keys the testbench must print. A missing one fails the run.

@@ -1,10 +1,10 @@
 # Rate run trace-105: DR2-1, 105-byte one-codeword parts, 1,000 released at once
 
-We ran `make rate` (trace-105, scale 1) on commit 3786e7b in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 250 frames of 400 us on four channels, 99.5 ms of traffic. The generator planned 2.1000 Gb/s of payload capacity in mean parts of 105.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.028 times its arrivals.
+We ran `make rate` (trace-105, scale 1) on commit 296326a in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 250 frames of 400 us on four channels, 99.5 ms of traffic. The generator planned 2.1000 Gb/s of payload capacity in mean parts of 105.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.028 times its arrivals.
 
-The run took 14.2 minutes of wall time and 842 MB of memory. The testbench said:
+The run took 11.9 minutes of wall time and 856 MB of memory. The testbench said:
 
-    FAIL trace-105: trace: channel 1: 1 parts from tag 0xF03B frame 345 missing without a loss record (251 failures, 120.601 ms in 841 s)
+    FAIL trace-105: trace: channel 1: 1 parts from tag 0xF03B frame 345 missing without a loss record (251 failures, 120.601 ms in 702 s)
     trace: channel 2: 1 parts from tag 0xF03B frame 345 missing without a loss record
     trace: channel 3: 1 parts from tag 0xF03B frame 345 missing without a loss record
     trace as written: channel 0: 6 parts from tag 0x241C frame 136 missing without a loss record
@@ -45,7 +45,7 @@ The run took 14.2 minutes of wall time and 842 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | FAIL trace-105: trace: channel 1: 1 parts from tag 0xF03B frame 345 missing without a loss record (251 failures, 120.601 ms in 841 s) | no |
+| testbench result | FAIL trace-105: trace: channel 1: 1 parts from tag 0xF03B frame 345 missing without a loss record (251 failures, 120.601 ms in 702 s) | no |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |

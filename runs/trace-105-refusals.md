@@ -39,6 +39,9 @@ grants, so the trace in the core clock did not bring the fault. With polls a
 millisecond apart the merged RTL passes every check of the testbench, which
 agrees with the cause above. No waveform of a refused grant was looked at.
 
+On commit 296326a, with the trace RTL of ae839df, the run refuses the same
+109 grants and every other figure of its record is the same.
+
 No fix was made. Either the bridge lets a register read's answer pass a
 TRACE_DATA that waits for its bytes, or the rate runs poll the queue less
 often than every 10 us while the trace is read back. The record stays a
