@@ -1209,6 +1209,8 @@ a read waits behind the next hand-over     both ring order cases fail          "
 loss record time taken 1,100 cycles late   ``trace_loss_records`` and          "loss record before tag 0x11D gives core time
                                            ``trace_stop_loss`` fail            73890, the part's record left the scheduler
                                                                                at 72788"
+read pointer write answered 400 cycles     ``trace_registers`` fails           "read pointer write answered 8.740 us after it
+late (ae839df only)                                                            was sent, more than 5 us"
 ========================================== =================================== ===============================================
 
 Before the ring order check at the SDRAM, the read-behind-hand-over fault
@@ -1720,7 +1722,8 @@ Not covered
 * A read pointer write must be answered within 5 us. The first release's RTL,
   which held the answer while chunk writes ran, answered within 0.53 us in
   every short case, so the bound shows a held answer only when the writer
-  runs chunk after chunk.
+  runs chunk after chunk or, as a planted fault shows, when the answer is
+  held for 400 cycles.
 * The write side tells a new capture's chunks from the flush of the capture
   before by the enable write in flight and ring chunk 0. A flush still being
   written when the next enable is sent, which no case does, would be counted
