@@ -145,6 +145,14 @@ module trace_capture_chunks
   logic [31:0] record_name [4];
   logic [31:0] record_time [4];
 
+  // THE LAST CYCLE'S WRITES
+  logic [1:0]  recorded [4];           // words written
+  logic [3:0]  recorded_alloc_first;
+  logic [3:0]  recorded_alloc_second;
+  logic [5:0]  recorded_position [4];  // position before the write
+  logic [3:0]  recorded_slot [4];      // slot before the write
+  logic [1:0]  recorded_start [4];     // the words begin records
+
   // CLOSED CHUNKS WAITING FOR THE RING
   logic [3:0]  closed;
   logic [3:0]  closed_slot [4];
@@ -313,6 +321,23 @@ module trace_capture_chunks
       opening[c] = written[c] != '0 && (alloc_first[c] || written[c] == 2'd2 && alloc_second[c]);
   end
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      recorded <= '{default: '0};
+    else
+      for (int c = 0; c < 4; c++)
+        recorded[c] <= restart ? 2'd0 : written[c];
+
+  // Read only behind recorded
+  always_ff @(posedge clk)
+    for (int c = 0; c < 4; c++) begin
+      recorded_alloc_first[c]  <= alloc_first[c];
+      recorded_alloc_second[c] <= alloc_second[c];
+      recorded_position[c]     <= position[c];
+      recorded_slot[c]         <= slot[c];
+      recorded_start[c]        <= {item_start[c][1], item_start[c][0]};
+    end
+
   // Bank ports, registered so that the block RAM is written from registers
   always_comb
     for (int c = 0; c < 4; c++) begin
@@ -398,16 +423,13 @@ module trace_capture_chunks
   logic [3:0] ending;                  // the admitted part's last word is written
   logic [15:0] unwritten [4];          // words of the admitted part not in the buffer
 
-  // The unreserved count after the slots that come back and leave outside
-  // the write choice, and then after one slot taken to four given back
-  logic [4:0] unreserved_after [6];
+  // The unreserved count without the slot that the write choice may take.
+  // Reservations and unused reservations reach it a cycle late, which only
+  // leaves it low for that cycle.
+  logic [2:0] released_count;          // unused reservations of the last cycle
+  logic [4:0] unreserved_kept;
 
-  always_comb begin
-    logic [4:0] base;
-    base = unreserved + 5'(slot_return) - 5'(reserving);
-    for (int k = 0; k < 6; k++)
-      unreserved_after[k] = base + 5'(k) - 5'd1;
-  end
+  assign unreserved_kept = unreserved + 5'(slot_return) + 5'(released_count) - 5'(reserving);
 
   always_comb
     for (int c = 0; c < 4; c++) begin
@@ -485,7 +507,7 @@ module trace_capture_chunks
   always_comb begin
     busy = free != '1 || closed != '0;
     for (int c = 0; c < 4; c++)
-      busy |= mode[c] != IDLE || offered[c] != '0 || queue_count[c] != '0;
+      busy |= mode[c] != IDLE || offered[c] != '0 || queue_count[c] != '0 || recorded[c] != '0;
   end
 
   assign flush_pending = flushing != '0;
@@ -536,6 +558,7 @@ module trace_capture_chunks
       unreserved     <= 5'(SLOTS);
       spare          <= 1'b1;
       reserving      <= 1'b0;
+      released_count <= '0;
       parts_captured <= '0;
     end else begin
       logic [1:0] finished;
@@ -552,10 +575,6 @@ module trace_capture_chunks
         closed[leaving] <= 1'b0;
 
       for (int c = 0; c < 4; c++) begin
-        logic       close_full;
-        logic [5:0] position_first;
-        logic [5:0] start_position;
-        logic       start_seen;
         logic       pushed;
 
         // Queue and loss record
@@ -578,64 +597,76 @@ module trace_capture_chunks
         if (pushed && !port_word.start && mode[c] == PASS)
           arriving[c] <= arriving[c] - 16'd1;
 
-        // Chunk position. A word at the last position fills the chunk.
-        position_first = alloc_first[c] ? 6'd0 : position[c];
-        close_full     = written[c] != '0 && !alloc_first[c] &&
-                         (position[c] == 6'(LAST) || written[c] == 2'd2 && position[c] == 6'(LAST - 1));
-        start_position = position_first;
-        start_seen     = 1'b0;
-        if (written[c] != '0 && item_start[c][0])
-          start_seen = 1'b1;
-        else if (written[c] == 2'd2 && item_start[c][1] && !alloc_second[c]) begin
-          start_position = alloc_first[c] ? 6'd1 : position_more[c][0];
-          start_seen     = 1'b1;
-        end
-
+        // Chunk position. A word at the last position fills the chunk. Its
+        // record and first record start are kept a cycle later, from the
+        // write's own registers, to keep them off the write choice.
         if (written[c] != '0) begin
           if (opening[c])
             reserve[c] <= 1'b0;
           quiet[c] <= '0;
           bank[c]  <= bank[c] ^ written[c][0];
+          if (alloc_first[c])
+            slot[c] <= free_slot;
+          if (!alloc_first[c] && (at_last[c] || written[c] == 2'd2 && near_last[c])) begin
+            if (alloc_second[c] && written[c] == 2'd2) begin
+              // The second word opens the next chunk.
+              slot[c]      <= free_slot;
+              position[c]  <= 6'd1;
+              at_last[c]   <= 1'b0;
+              near_last[c] <= 1'b0;
+            end else
+              open[c] <= 1'b0;
+          end else begin
+            open[c]      <= 1'b1;
+            position[c]  <= alloc_first[c] ? 6'(written[c]) : position_more[c][written[c] == 2'd2];
+            at_last[c]   <= !alloc_first[c] && (written[c] == 2'd2 ? position[c] == 6'(LAST - 2) : near_last[c]);
+            near_last[c] <= !alloc_first[c] && position[c] == (written[c] == 2'd2 ? 6'(LAST - 3) : 6'(LAST - 2));
+          end
         end else if (open[c] && quiet[c] != '1)
           quiet[c] <= quiet[c] + 15'd1;
 
-        if (close_full) begin
-          closed[c]        <= 1'b1;
-          closed_slot[c]   <= slot[c];
-          closed_number[c] <= number[c];
-          closed_used[c]   <= 6'(LAST + 1);
-          closed_started[c] <= first_valid[c] || start_seen;
-          closed_first[c]   <= first_valid[c] ? first[c] : start_position;
-          number[c]        <= number[c] + 32'd1;
-          if (alloc_second[c] && written[c] == 2'd2) begin
-            // The second word opens the next chunk.
-            slot[c]        <= free_slot;
-            position[c]    <= 6'd1;
-            at_last[c]     <= 1'b0;
-            near_last[c]   <= 1'b0;
-            first_valid[c] <= item_start[c][1];
-            first[c]       <= '0;
-          end else begin
-            open[c]        <= 1'b0;
-            first_valid[c] <= 1'b0;
+        begin
+          logic       close_full;
+          logic [5:0] position_first;
+          logic [5:0] start_position;
+          logic       start_seen;
+          position_first = recorded_alloc_first[c] ? 6'd0 : recorded_position[c];
+          close_full     = recorded[c] != '0 && !recorded_alloc_first[c] &&
+                           (recorded_position[c] == 6'(LAST) ||
+                            recorded[c] == 2'd2 && recorded_position[c] == 6'(LAST - 1));
+          start_position = position_first;
+          start_seen     = 1'b0;
+          if (recorded[c] != '0 && recorded_start[c][0])
+            start_seen = 1'b1;
+          else if (recorded[c] == 2'd2 && recorded_start[c][1] && !recorded_alloc_second[c]) begin
+            start_position = position_first + 6'd1;
+            start_seen     = 1'b1;
           end
-        end else if (written[c] != '0) begin
-          open[c]      <= 1'b1;
-          position[c]  <= alloc_first[c] ? 6'(written[c]) : position_more[c][written[c] == 2'd2];
-          at_last[c]   <= !alloc_first[c] && (written[c] == 2'd2 ? position[c] == 6'(LAST - 2) : near_last[c]);
-          near_last[c] <= !alloc_first[c] && position[c] == (written[c] == 2'd2 ? 6'(LAST - 3) : 6'(LAST - 2));
-          if (alloc_first[c]) begin
-            slot[c]        <= free_slot;
-            first_valid[c] <= start_seen;
-            first[c]       <= start_position;
-          end else if (!first_valid[c] && start_seen) begin
-            first_valid[c] <= 1'b1;
-            first[c]       <= start_position;
+
+          if (close_full) begin
+            closed[c]         <= 1'b1;
+            closed_slot[c]    <= recorded_slot[c];
+            closed_number[c]  <= number[c];
+            closed_used[c]    <= 6'(LAST + 1);
+            closed_started[c] <= first_valid[c] || start_seen;
+            closed_first[c]   <= first_valid[c] ? first[c] : start_position;
+            number[c]         <= number[c] + 32'd1;
+            first_valid[c]    <= recorded_alloc_second[c] && recorded[c] == 2'd2 && recorded_start[c][1];
+            first[c]          <= '0;
+          end else if (recorded[c] != '0) begin
+            if (recorded_alloc_first[c]) begin
+              first_valid[c] <= start_seen;
+              first[c]       <= start_position;
+            end else if (!first_valid[c] && start_seen) begin
+              first_valid[c] <= 1'b1;
+              first[c]       <= start_position;
+            end
           end
         end
 
-        // Early close at a part boundary: flush, idle channel or capture off
-        if (open[c] && written[c] == '0 && !closed[c] && offered[c] == '0 && mode[c] == IDLE &&
+        // Early close at a part boundary: flush, idle channel or capture off.
+        // It waits out the cycle in which the last write is kept.
+        if (open[c] && !closed[c] && recorded[c] == '0 && offered[c] == '0 && mode[c] == IDLE &&
             (flushing[c] || !capture || quiet[c] == '1)) begin
           closed[c]        <= 1'b1;
           closed_slot[c]   <= slot[c];
@@ -740,13 +771,11 @@ module trace_capture_chunks
       // A reservation leaves the count a cycle late. Decisions are two or
       // more cycles apart and leave at least two slots unreserved, so the
       // cycle in between can take only a slot that is really spare.
+      // Unused reservations come back a cycle late too.
       reserving      <= deciding && admitted && need;
-      begin
-        logic [4:0] count;
-        count = unreserved_after[3'($countones(released)) - 3'(opening_spare != '0) + 3'd1];
-        unreserved <= count;
-        spare      <= count != '0;
-      end
+      released_count <= 3'($countones(released));
+      unreserved     <= opening_spare != '0 ? unreserved_kept - 5'd1 : unreserved_kept;
+      spare          <= opening_spare != '0 ? unreserved_kept > 5'd1 : unreserved_kept != '0;
       parts_captured <= finished;
 
       if (flush)
@@ -766,8 +795,9 @@ module trace_capture_chunks
       end
       if (restart) begin
         free        <= '1;
-        unreserved  <= 5'(SLOTS);
-        spare       <= 1'b1;
+        unreserved     <= 5'(SLOTS);
+        spare          <= 1'b1;
+        released_count <= '0;
         closed      <= '0;
         open        <= '0;
         first_valid <= '0;
