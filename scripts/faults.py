@@ -37,10 +37,15 @@ CHECKS = [
     ("rtl/shell/mdio_master.sv", "make -C tests/unit/mdio_master test"),
     ("rtl/shell/flash_access.sv", "make -C tests/unit/flash_access test"),
     ("rtl/shell/sdram_ctrl_sequencer.sv", "make -C tests/unit/sdram_ctrl test"),
+    ("rtl/shell/trace_capture*.sv", "JOBS=2 tb/run.sh --list $PWD/tests/faults/trace.list"),
 ]
 CONSTRAINT_FILES = ("constraints/*.lpf", "scripts/pins.py")
 
 CHECK_TIMEOUT = 180
+
+# A check that builds the top-level testbench takes longer than a unit bench.
+# The run gives it the larger of this and --timeout.
+LONG_CHECKS = {"JOBS=2 tb/run.sh --list $PWD/tests/faults/trace.list": 1500}
 BUILD_ERROR = "%Error: Exiting due to"
 
 
@@ -706,6 +711,10 @@ def table_problems(rows):
     return problems
 
 
+def timeout_for(command, arguments):
+    return max(arguments.timeout, LONG_CHECKS.get(command, 0))
+
+
 def run(arguments):
     start = time.monotonic()
     rows = read_table()
@@ -735,10 +744,10 @@ def run(arguments):
     commands = sorted({row["check"] for row in rows if row["id"] in places})
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         baselines = {command: pool.submit(baseline_job, command, build / f"baseline-{number}",
-                                          build / f"baseline-{number}.log", arguments.timeout)
+                                          build / f"baseline-{number}.log", timeout_for(command, arguments))
                      for number, command in enumerate(commands, 1)}
         jobs = {row["id"]: pool.submit(fault_job, row, places[row["id"]], build / row["id"],
-                                       build / f"{row['id']}.log", arguments.timeout)
+                                       build / f"{row['id']}.log", timeout_for(row["check"], arguments))
                 for row in rows if row["id"] in places}
 
         for number, command in enumerate(commands, 1):
@@ -751,7 +760,7 @@ def run(arguments):
             if row["id"] not in jobs:
                 continue
             result = jobs[row["id"]].result()
-            verdict, detail = judge(baselines[row["check"]].result(), result, arguments.timeout)
+            verdict, detail = judge(baselines[row["check"]].result(), result, timeout_for(row["check"], arguments))
             file, index, replacement, ratio = places[row["id"]]
             followed = "" if ratio is None else f", followed its line ({ratio:.2f})"
             print(f"row {row['id']}: {file}:{index + 1} {row['operator']}: {verdict.upper()}, "
