@@ -870,7 +870,9 @@ TraceHost::Tally TraceHost::match(const TraceStreams& streams, const packer::Cas
           maybe_cut = at;
         }
       }
-      if (loss)
+      // A reset that ends the capture can discard the chunk that holds the
+      // part behind the last loss record, and the restart accounts for them.
+      if (loss && !span.cut)
         fail(name + "loss record with no part after it");
       if (damaged >= 0)
         fail(name + "part of " + part_name(damaged) + " was cut short and no loss record names it");
