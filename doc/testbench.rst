@@ -1158,7 +1158,13 @@ check. The long set passes 12 of 12 on the same commits and ``make
 model-test`` passes. The trace RTL of commit ae839df counts only the flushes
 that start after a trace reset. With it merged (commit b3f8ac6) and the
 power-up check of 0xB008 held to 0 again (commit 296326a), the short set
-passes 75 of 75 six cases at a time in 3 min 40 s.
+passes 75 of 75 six cases at a time in 3 min 40 s. The chunk builder of
+commit 19bc284 (merged in faf6a82) puts a loss record at the end of a chunk
+that ``trace_eth_reset_stop``'s reset writes, while the part behind it goes
+with a chunk that the reset discards. The write side took that for a loss
+record without its part. A capture that a reset ends may now close on such a
+record, whose parts the restart accounts for, and with that (commit 5299d4f)
+the short set passes 75 of 75 again.
 
 ================================= ======= ========= ========= ================
 Case                              Chunks  Loss      Parts     Ring order
