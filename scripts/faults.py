@@ -37,6 +37,8 @@ CHECKS = [
     ("rtl/shell/mdio_master.sv", "make -C tests/unit/mdio_master test"),
     ("rtl/shell/flash_access.sv", "make -C tests/unit/flash_access test"),
     ("rtl/shell/sdram_ctrl_sequencer.sv", "make -C tests/unit/sdram_ctrl test"),
+    ("rtl/shell/trace_capture_ring.sv",
+     "make -C tests/unit/trace_ring test && JOBS=2 tb/run.sh --list $PWD/tests/faults/trace.list"),
     ("rtl/shell/trace_capture*.sv", "JOBS=2 tb/run.sh --list $PWD/tests/faults/trace.list"),
 ]
 CONSTRAINT_FILES = ("constraints/*.lpf", "scripts/pins.py")
@@ -45,7 +47,8 @@ CHECK_TIMEOUT = 180
 
 # A check that builds the top-level testbench takes longer than a unit bench.
 # The run gives it the larger of this and --timeout.
-LONG_CHECKS = {"JOBS=2 tb/run.sh --list $PWD/tests/faults/trace.list": 1500}
+LONG_CHECKS = {"JOBS=2 tb/run.sh --list $PWD/tests/faults/trace.list": 1500,
+               "make -C tests/unit/trace_ring test && JOBS=2 tb/run.sh --list $PWD/tests/faults/trace.list": 1500}
 BUILD_ERROR = "%Error: Exiting due to"
 
 

@@ -161,7 +161,7 @@ module host_bridge_tb;
       automatic logic [15:0] address = reg_addr;
       automatic logic        write = reg_write;
       accesses++;
-      if (address[15:12] >= 4'hA) fail("local register sent to the master port");
+      if (address[15:12] == 4'hA || address[15:12] > 4'hB) fail("local register sent to the master port");
       else if (access_commands.size() == 0) fail("register access not sent");
       else begin
         if (commands_seen + commands_flushed < access_commands[0])
@@ -333,7 +333,7 @@ module host_bridge_tb;
           bytes = {8'h21, 8'hA0, 8'h00};
           value = 32'(known_commands);
         end
-      end else if (address[15:12] > 4'hA) begin
+      end else if (address[15:12] > 4'hB) begin
         status = 3'd3;
         value = 0;
       end else begin
@@ -343,7 +343,7 @@ module host_bridge_tb;
       end
       expect_response({8'hA1, bytes[1], bytes[2], 8'(status), value[31:24], value[23:16], value[15:8], value[7:0]},
                       ordered(address, commands_sent));
-      if (address[15:12] < 4'hA) access_commands.push_back(ordered(address, commands_sent));
+      if (address[15:12] != 4'hA && address[15:12] <= 4'hB) access_commands.push_back(ordered(address, commands_sent));
     end else if (kind < 93) begin
       bytes = trace_read(16'($urandom_range(0, 700)));
     end else if (kind < 97) begin
