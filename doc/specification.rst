@@ -488,43 +488,52 @@ reset ends, so it can only reach a part that is counted as lost.
 Trace resources
 ~~~~~~~~~~~~~~~
 
-Synthesis gives the following, of commit 294d698 for the scheduler, of
-commit eba655d for the ring and of commit 9004ef0 for the chunk builder and
-the whole of ``trace_capture``. LUT4 counts include two for every carry cell.
+Synthesis with the project's settings (``synth_ecp5 -nowidelut``) gives the
+following for the whole of ``trace_capture`` and for ``sdram_ctrl``, of
+commit aed0dba (decisions on ``eth_clk``) and of commit 19bc284 (decisions
+on ``core_clk``), and for the blocks of 19bc284 each synthesized alone. LUT4
+counts include two for every carry cell, and distributed RAM is counted in
+``TRELLIS_DPR16X4`` cells.
 
-====================================== ======== ============ ====
-Block                                  LUT4s    Flip-flops   EBRs
-====================================== ======== ============ ====
-``trace_capture``                      5,515    3,286        7
-of which ``trace_capture_chunks``      4,060    2,404        4
-of which ``trace_capture_ring``        1,105    530          0
-``link_scheduler``, with trace         3,767    765          4
-``link_scheduler`` before the trace    1,180    282          0
-====================================== ======== ============ ====
+======================================= ======== ============ ===== ===============
+Block                                   LUT4s    Flip-flops   EBRs  Distributed RAM
+======================================= ======== ============ ===== ===============
+``trace_capture``, aed0dba              5,120    3,598        7     20
+``trace_capture``, 19bc284              10,382   4,933        5     57
+of which ``trace_capture_chunks``       8,372    3,710        0     0
+of which ``trace_capture_ring``         1,157    350          0     15
+of which ``trace_capture_writer``       442      277          0     0
+``sdram_ctrl``, both commits            187      298          0     0
+======================================= ======== ============ ===== ===============
 
-``trace_capture`` also takes 16 distributed RAM cells for its chunk queue.
-With ``sdram_ctrl`` (188 LUT4s, no EBR) and the scheduler's growth (2,587
-LUT4s, 4 EBRs) the trace comes to about 8,300 LUT4s and 11 EBRs, against the
+The chunk buffer's two banks take 4 EBRs and the read-back FIFO 1, and the
+512-word trace FIFO's 2 EBRs are gone. The command FIFO takes 40 of the
+distributed RAM cells, the return FIFO 2 and the ring's queue of closed
+chunks 15. With the scheduler's growth (2,587 LUT4s and 4 EBRs, of commit
+294d698) the trace comes to about 13,200 LUT4s and 9 EBRs, against the
 requirements' estimate of 3,500 LUTs and 8 RAMs for the SDRAM controller and
 trace capture. The estimate did not foresee three things:
 
 * The trace is four streams, each with its own open chunk, part admission,
-  loss record and counters. The eth side keeps that state in registers, four
-  held record words and four loss accumulators among it, and the choice of
-  channel takes wide multiplexers. To shorten its paths the chunk builder also
-  keeps per-channel copies of what it decides on (slots needed, fit, one-hot
-  modes) and registers its operation a cycle ahead, which took it from 1,605
-  to 2,404 flip-flops.
+  loss record and counters. The chunk builder keeps that state in registers:
+  per channel a queue of four port words, the held record word, the loss
+  accumulators and a copy of the loss record taken at admission. To write up
+  to two words a cycle it picks each bank's word from eight candidates of 64
+  bits, and to close at ``core_clk`` with decisions from registers it keeps
+  the counts after a write beside the choice and a full chunk's record a
+  cycle later. That makes it twice the size of the first release's builder
+  on ``eth_clk``.
 * The scheduler gathers each part's segment bytes into whole words across
   codewords that start at any byte, for four interleaved channels, which takes
   a byte shifter and four carried partial words.
 * A part's trace can be longer than its link packets, so the scheduler needs
-  a burst buffer of 1,024 words, and short parts need a trace FIFO of 512
-  words. These take 6 of the 11 EBRs.
+  a burst buffer of 1,024 words.
 
-The whole design of commit 294d698 packs into 61,221 of the device's 83,640
-LUTs and 180 of its 208 EBRs, so the device keeps room for both. Keeping the
-per-channel state in distributed RAM would save LUTs and is not done.
+The whole design of commit 294d698 packed into 61,221 of the device's 83,640
+LUTs and 180 of its 208 EBRs, and the trace grows by about 5,300 LUT4s and
+gives back 2 EBRs, so the device keeps room for it. Keeping the per-channel
+queues and loss record copies in distributed RAM would save LUTs and is not
+done.
 
 Host bridge
 ~~~~~~~~~~~

@@ -1,0 +1,77 @@
+# Out-of-context timing of the trace with its decisions on core_clk
+
+The trace now decides everything on `core_clk`: the chunk builder and the ring form its core side, and the eth side keeps the chunk writer with the read-back reader and the SDRAM sequencer. Both sides were run out of context with `scripts/ooc.sh` on seeds 1 to 4, eight nextpnr runs side by side, against the targets of a core unit (66.7 MHz) and of a 125 MHz unit plus a third (166.7 MHz). The two tops are in `scripts/ooc_trace.sv` and join the blocks as `trace_capture` does:
+
+```
+FREQ=66.7 SEED=n scripts/ooc.sh OUT trace_core_side rtl/core/packer_pkg.sv rtl/shell/cdc_sync.sv \
+  rtl/shell/trace_capture_chunks.sv rtl/shell/trace_capture_ring.sv scripts/ooc_trace.sv
+FREQ=166.7 SEED=n scripts/ooc.sh OUT trace_eth_side rtl/core/packer_pkg.sv rtl/shell/cdc_sync.sv \
+  rtl/shell/trace_capture_chunks.sv rtl/shell/trace_capture_ring.sv rtl/shell/trace_capture_writer.sv \
+  rtl/shell/sdram_ctrl_sequencer.sv scripts/ooc_trace.sv
+```
+
+## Result
+
+Figures are nextpnr's after routing, of commit 19bc284.
+
+| Top | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `trace_core_side` (builder and ring) | 66.7 | 70.48 | 68.93 | 69.79 | 70.09 |
+| `trace_eth_side` (writer, reader, sequencer) | 166.7 | 192.68 | 191.57 | 186.50 | 202.84 |
+
+Worst path of each run:
+
+| Run | Logic ns | Routing ns | From and to |
+|---|---|---|---|
+| core, seed 1 | 3.10 | 11.09 | builder state to builder state through the bank choice, 15 LUTs |
+| core, seed 2 | 3.10 | 11.41 | the same, 15 LUTs |
+| core, seed 3 | 2.91 | 11.41 | the same, 14 LUTs |
+| core, seed 4 | 3.10 | 11.17 | the same, 15 LUTs |
+| eth, seed 1 | 1.29 | 3.89 | inside the SDRAM sequencer's state register, 5 LUTs |
+| eth, seed 2 | 1.67 | 3.55 | writer's command to its pair register through the used-word compare (`fetch_used`) |
+| eth, seed 3 | 1.67 | 3.69 | the same |
+| eth, seed 4 | 1.67 | 3.26 | the same |
+
+```
+Info: Max frequency for clock 'clk': 68.93 MHz (PASS at 66.70 MHz)
+Info: 3.10 ns logic, 11.41 ns routing
+```
+
+## Before and after
+
+| Block | Clock | Commit | Seeds | MHz | Target |
+|---|---|---|---|---|---|
+| `trace_capture_chunks` on `eth_clk` (runs/ooc-trace.md) | eth | d59010c | 1, 2 | 173.0, 171.8 | 166 |
+| `trace_capture_ring` on `eth_clk` (runs/ooc-trace.md) | eth | ea935f2 | 1, 2 | 195.6, 193.1 | 166 |
+| `trace_core_side`, first version | core | 78323ab | 1, 2 | 41.0, 38.7 | 66.7 |
+| `trace_core_side` | core | 19bc284 | 1 to 4 | 68.9 to 70.5 | 66.7 |
+| `trace_eth_side` | eth | 19bc284 | 1 to 4 | 186.5 to 202.8 | 166.7 |
+
+Out of context the first release's builder met its 166 MHz only after eight rounds, and in the full device it missed 125 MHz. The new eth side has no decision left and holds 166.7 MHz with 12% to 22% in hand. The core side meets 66.7 MHz by 3% to 6%, which is less room than the other core units have.
+
+## Causes and fixes
+
+The first core-side builder chose the writes of both banks in one loop over the channels, each channel's choice waiting on the banks and the slot that the channels before it had taken, and every count after a write (queued words, owed zero words, reserved slots, the loss accumulators) was an adder behind that choice. Its worst path ran through about 50 LUTs, 26 ns. The rounds, each on seeds 1 to 4 unless said (after routing, MHz):
+
+| Round | Change | Seeds 1 to 4 |
+|---|---|---|
+| 1 (78323ab) | first version | 41.0, 38.7 (seeds 1, 2) |
+| 2 | each bank takes the lowest channel whose next word lies in it, a channel with two words takes both, each by a priority encoder of its own | 53.6, 49.1, 49.4, 50.4 |
+| 3 | the fit a cycle early from registers, the reservation leaves the count a cycle late | 37.8, 39.1, 39.7, 39.2 |
+| 4 | released and taken slots counted in parallel instead of summed through the channel loop, which round 3 had lengthened | 57.4, 56.3, 57.2, 60.1 |
+| 5 | bank data picked by the bank's writer and word instead of a chain of conditional assignments | 60.7, 60.7, 60.9, 62.7 |
+| 6, 7 | owed flags from reductions, part end from a last-word flag instead of a word count | 58.1 to 62.1 |
+| 8 | loss events reach the accumulators a cycle late, the first record offset added at the output | 61.3, 64.5, 61.8, 62.4 |
+| 9 | chunk end flags instead of position compares, counts after a write worked out beside the choice | 64.6, 64.9, 66.1, 65.7 |
+| 10 | the part refused in a cycle counted apart, because its loss is known only at the end of the cycle | 63.3, 65.0, 68.1, 69.2 |
+| 11 | spare slots registered, bank 1 waits when both banks would open a slot | 67.5, 66.3, 66.6, 66.7 |
+| 12 | a full chunk's record and first record start kept a cycle later from the write's own registers | 61.2, 62.9, 67.0, 66.6 |
+| 13 (19bc284) | unused reservations come back a cycle late, so spare follows from the count without the slot that the write may take | 70.5, 68.9, 69.8, 70.1 |
+
+Round 12 alone moved the worst path onto the spare-slot count, which ran from the write choice through the count of unused reservations and a six-way choice of the new count; round 13 took that count out of the cycle.
+
+Rounds 3, 8 and 13 shift bookkeeping by a cycle. The specification (Capture buffers, Loss of parts) states what that changes: a reservation may be taken near the end of a chunk and come back unused, and a part is refused while its channel's previous part still waits for a bank.
+
+## What was not run
+
+The core side was not run inside the full device in this round, so its margin with the rest of `core_clk` is not known. A full place and route of seed 3 was started on 19bc284 for the hand-off tables; its result is in the README only once it has been recorded. The nextpnr names of the worst paths are those of abc's merged LUTs, so the paths above are named by the source lines of their end registers.
