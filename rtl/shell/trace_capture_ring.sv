@@ -169,25 +169,9 @@ module trace_capture_ring (
         read_wanted <= 1'b0;
     end
 
-  // The epoch turns when a flush of the read-back path starts, on both sides
-  // alike, and starts again from 0 with the command FIFO.
-  logic read_up, read_up_before;
-
-  always_ff @(posedge clk or negedge read_rst_n)
-    if (!read_rst_n)
-      read_up <= 1'b0;
-    else
-      read_up <= 1'b1;
-
-  always_ff @(posedge clk or negedge fifo_rst_n)
-    if (!fifo_rst_n) begin
-      read_epoch     <= 1'b0;
-      read_up_before <= 1'b0;
-    end else begin
-      read_up_before <= read_up;
-      if (read_up_before && !read_up)
-        read_epoch <= !read_epoch;
-    end
+  trace_capture_epoch read_epoch_count (
+    .clk, .fifo_rst_n, .read_rst_n, .fifo_up (), .read_up (), .epoch (read_epoch)
+  );
 
   // REGISTER ACCESS
   // Decoded in the cycle after the access arrives and answered in the next.

@@ -67,36 +67,14 @@ module trace_capture_writer (
 
   assign command_ready = state == IDLE;
 
-  // The read-back path's epoch turns when a flush of it starts, as on the
-  // trace side, and starts again from 0 with the command FIFO.
-  logic read_up, read_up_before;
+  logic read_up, fifo_up;
 
-  always_ff @(posedge clk or negedge read_rst_n)
-    if (!read_rst_n)
-      read_up <= 1'b0;
-    else
-      read_up <= 1'b1;
-
-  always_ff @(posedge clk or negedge fifo_rst_n)
-    if (!fifo_rst_n) begin
-      read_epoch     <= 1'b0;
-      read_up_before <= 1'b0;
-    end else begin
-      read_up_before <= read_up;
-      if (read_up_before && !read_up)
-        read_epoch <= !read_epoch;
-    end
+  trace_capture_epoch read_epoch_count (.clk, .fifo_rst_n, .read_rst_n, .fifo_up, .read_up, .epoch (read_epoch));
 
   // A flush of the FIFO ports during a chunk write lets the write finish
   // into SDRAM but returns no slot, because the trace side has given up every
   // slot. A flush of the read-back path during a read drops the rest of it.
-  logic write_cut, read_cut, fifo_up;
-
-  always_ff @(posedge clk or negedge fifo_rst_n)
-    if (!fifo_rst_n)
-      fifo_up <= 1'b0;
-    else
-      fifo_up <= 1'b1;
+  logic write_cut, read_cut;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -1,7 +1,7 @@
 ROOT  ?= ../../..
 BUILD ?= $(ROOT)/build/unit/trace_ring
 
-SOURCES = $(ROOT)/rtl/shell/trace_capture_ring.sv trace_ring_tb.sv
+SOURCES = $(ROOT)/rtl/shell/trace_capture_epoch.sv $(ROOT)/rtl/shell/trace_capture_ring.sv trace_ring_tb.sv
 VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module trace_ring_tb \
   -I$(abspath ..)
 

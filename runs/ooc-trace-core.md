@@ -10,6 +10,8 @@ FREQ=166.7 SEED=n scripts/ooc.sh OUT trace_eth_side rtl/core/packer_pkg.sv rtl/s
   rtl/shell/sdram_ctrl_sequencer.sv scripts/ooc_trace.sv
 ```
 
+After 19bc284 the read-back epoch of the ring and the writer became a module of its own, so both commands now also take `rtl/shell/trace_capture_epoch.sv`. That change moves no logic, and the figures below are of 19bc284.
+
 ## Result
 
 Figures are nextpnr's after routing, of commit 19bc284.
