@@ -1555,15 +1555,21 @@ to output, 4.263 ns at most) (a).
   the RTL and not a routed figure. The closest write and read of one word
   are therefore a period apart, less the skew, which must cover the larger
   of the two times.
-* Between clocks, the blocks are those of ``cdc_fifo`` and the MAC frame
-  FIFO. The Gray write pointer that publishes a word leaves its register no
-  earlier than the edge that writes the word, and the reader reads the word
-  on the edge after its second synchronizer stage. The read follows the
-  write by at least the pointer's least path to the first stage, less that
-  stage's hold and the skew on either side, plus two read periods. A word is
-  written again only three or more write edges after the first stage on the
-  write side takes the read pointer, which moves on the edge that reads the
-  word.
+* Between clocks, the blocks are those of ``cdc_fifo``, the MAC frame FIFO
+  and the trace's chunk buffer. The Gray write pointer that publishes a word
+  leaves its register no earlier than the edge that writes the word, and the
+  reader reads the word on the edge after its second synchronizer stage. The
+  read follows the write by at least the pointer's least path to the first
+  stage, less that stage's hold and the skew on either side, plus two read
+  periods. A word is written again only three or more write edges after the
+  first stage on the write side takes the read pointer, which moves on the
+  edge that reads the word. The chunk buffer has no pointers of its own. A
+  slot is published by the command FIFO's write pointer, which moves three
+  ``core_clk`` edges after the slot's last write, and freed by the return
+  FIFO's write pointer, which moves two or more ``eth_clk`` edges after the
+  last read of the slot whose data the writer uses, so the same bound holds
+  with those two pointers. The writer's read port keeps reading the last
+  slot's addresses until the next command, and those words are not used.
 
 The check fails on a block with ports on two clocks that is not one of these
 FIFOs or whose pointer synchronizers it does not find. On the routed SDF of
