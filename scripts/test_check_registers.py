@@ -76,7 +76,7 @@ class CheckRegistersTest(unittest.TestCase):
     def test_extra_control_register_in_rtl(self):
         self.edit("rtl/shell/reset_controller.sv", "      12'h005: value = rx1_losses;\n",
                   "      12'h005: value = rx1_losses;\n      12'h006: value = rx0_losses;\n")
-        self.assertFails("0x0006 R in the RTL (rtl/shell/reset_controller.sv:240)")
+        self.assertFails("0x0006 R in the RTL (rtl/shell/reset_controller.sv:255)")
 
     def test_link_decode_inconsistent(self):
         self.edit("rtl/shell/lvds_link.sv", "          12'h002: reg_rdata <= idles;\n",
@@ -103,14 +103,15 @@ class CheckRegistersTest(unittest.TestCase):
 
     def test_write_enable_removed_in_rtl(self):
         self.edit("rtl/shell/reset_controller.sv",
-                  "        value    = {26'd0, usb_armed || usb_pulse, reset_bits};\n        writable = 1'b1;\n",
-                  "        value    = {26'd0, usb_armed || usb_pulse, reset_bits};\n")
+                  "        value    = {25'd0, reset_bits[5], usb_armed || usb_pulse, reset_bits[4:0]};\n"
+                  "        writable = 1'b1;\n",
+                  "        value    = {25'd0, reset_bits[5], usb_armed || usb_pulse, reset_bits[4:0]};\n")
         self.assertFails("0x0001 is R in the RTL")
 
     # UNPARSABLE INPUT
     def test_unparsable_access(self):
-        self.edit("doc/interface.rst", "0x8002  R         write pointer", "0x8002  RO        write pointer")
-        self.assertFails("unparsed register line: 0x8002 RO")
+        self.edit("doc/interface.rst", "0xB002  R         write pointer", "0xB002  RO        write pointer")
+        self.assertFails("unparsed register line: 0xB002 RO")
 
     def test_unparsable_address(self):
         self.edit("doc/interface.rst", "0x1100-0x113F RW", "0x1100+       RW")
@@ -138,8 +139,8 @@ class CheckRegistersTest(unittest.TestCase):
         self.assertFails("unknown case label SPARE")
 
     def test_target_decode_changed(self):
-        self.edit("rtl/shell/top.sv", "      4'h9:                      selected = 3'(LINK);",
-                  "      4'h9, 4'hB:                selected = 3'(LINK);")
+        self.edit("rtl/shell/top.sv", "      4'hB:                      selected = 3'(TRACE);",
+                  "      4'hB, 4'hC:                selected = 3'(TRACE);")
         self.assertFails("register target decode is not the one this script knows")
 
     # PORTS
