@@ -1164,7 +1164,12 @@ that ``trace_eth_reset_stop``'s reset writes, while the part behind it goes
 with a chunk that the reset discards. The write side took that for a loss
 record without its part. A capture that a reset ends may now close on such a
 record, whose parts the restart accounts for, and with that (commit 5299d4f)
-the short set passes 75 of 75 again.
+the short set passes 75 of 75 again, and so it does on commit a0f097c,
+which merges the read-back epoch module of the trace RTL. Fault row 25 of
+``tests/faults/table.csv`` (0xB008 counting every cycle that is not a
+restart's first), which the trace cases of the RTL's branch missed, fails
+every case of this testbench at power-up ("ring restarts register read at
+power-up gave status 0 data 51555").
 
 ================================= ======= ========= ========= ================
 Case                              Chunks  Loss      Parts     Ring order
