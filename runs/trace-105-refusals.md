@@ -19,10 +19,11 @@ grants waited more than 40 us in the bridge. Frames 41 apart are 16.4 ms
 apart, which is 400 read-back intervals of 41.0 us, so the TRACE_READs meet
 the frame at the same phase every 41 frames.
 
-The rate probe reads register 0x1002 every 10 us. Reading the decoder, we
-take the cause to be this: the bridge decoder answers a register read only
-when the encoder takes its response, and the encoder is busy while a
-TRACE_DATA waits for its bytes. During the release of 1,000
+The rate probe reads register 0x1002 every 10 us. Reading the bridge, we
+take the cause to be this: the decoder answers a register read only when the
+encoder takes its response (`response_ready`), and the encoder is not idle
+from a TRACE_DATA's request to its last byte, also while it waits for the
+count and the bytes. During the release of 1,000
 parts the eth side serves a TRACE_READ only after the chunk writes queued
 ahead of it, so a queue poll that arrives then holds the decoder, and every
 grant behind it, until the TRACE_DATA has gone out. We ran the same case
