@@ -1465,26 +1465,28 @@ every chunk written. Seven pass (the overload run failing as it must), and
 ``trace-105`` fails on 109 grants refused with reason 3 behind the 10 us
 queue polls, a fault of the bridge that the first release's RTL shares
 (``runs/trace-105-refusals.md``). Its trace checks all hold. On commit
-296326a, with the trace RTL of ae839df and the ring order check at the SDRAM,
-every figure below came out the same, and the records are of that commit.
+296326a (trace RTL of ae839df, ring order check at the SDRAM) every figure
+came out the same. On commit 5299d4f (chunk builder of 19bc284) the seven
+pass again with the same trace figures, and ``trace-105`` refuses 137
+grants. The records and the table are of 5299d4f.
 
 ========== ======= ========= ====== ========= ======== ============ ==================
 Run        Chunks  Bytes     Laps   Plan      Failures Trace buffer Wall time, memory
-           written read back        records   written  peak, words  (296326a)
+           written read back        records   written  peak, words
 ========== ======= ========= ====== ========= ======== ============ ==================
-trace-105  61,680  1,324,032 59,094 249,891   26       391          11.9 min, 856 MB
-trace-75   65,712  884,224   63,985 348,768   0        406          11.9 min, 1003 MB
-dr10       65,845  873,984   64,138 349,872   0        337          11.6 min, 985 MB
-dr6-50k    48,460  2,215,936 44,132 3,584     0        4            11.1 min, 479 MB
-dr6-25k    48,708  2,223,616 44,365 5,760     0        4            12.0 min, 486 MB
-dr4        48,212  2,144,256 44,024 12,856    0        4            12.0 min, 475 MB
-r1         48,209  2,213,888 43,885 996       0        4            11.7 min, 441 MB
-overload   2,396   616,448   1,192  640       0        4            1.9 min, 35 MB
+trace-105  61,679  1,324,032 59,093 249,863   32       391          13.3 min, 856 MB
+trace-75   65,712  884,224   63,985 348,768   0        406          13.0 min, 1003 MB
+dr10       65,845  873,984   64,138 349,872   0        337          12.8 min, 985 MB
+dr6-50k    48,460  2,215,936 44,132 3,584     0        4            12.1 min, 478 MB
+dr6-25k    48,708  2,223,616 44,365 5,760     0        4            10.8 min, 487 MB
+dr4        48,212  2,144,768 44,023 12,856    0        4            10.6 min, 475 MB
+r1         48,209  2,213,888 43,885 996       0        4            10.6 min, 442 MB
+overload   2,396   616,448   1,192  640       0        4            2.1 min, 35 MB
 ========== ======= ========= ====== ========= ======== ============ ==================
 
 The specification derives trace buffer peaks of 400 words at 105-byte parts
 and 412 at 75-byte parts. The runs measure 391 and 406, and no run loses a
-trace part. The 26 write-side failures of ``trace-105`` are the parts of its
+trace part. The write-side failures of ``trace-105`` are the parts of its
 refused grants, which the link never carried. Every chunk read back equals
 the chunk written with its count and passes the ring order check, 1,204 to
 4,343 chunks a run. The rate runs lose no part, so the admission cycle check

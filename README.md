@@ -406,7 +406,7 @@ of four with no gain and was taken out again.
   one rule and state the counts they expect.
 - **Trace checks still open.** Every chunk that the SDRAM controller writes
   is checked against the model in every case that captures and in all eight
-  rate runs (records of commit 3786e7b), and every chunk read back is
+  rate runs (records of commit 5299d4f), and every chunk read back is
   compared with the chunk written with the same count. DR-10 still reads back
   only 1,707 of its 65,845 chunks. Still open: a case that laps reads whole
   chunks, and the read-back, unlike the write side, trusts the first record
@@ -418,7 +418,7 @@ of four with no gain and was taken out again.
   The testbench's bridge chip has no USB-side limit (about 54 MB/s against
   the specification's assumed 35 MB/s).
 - **Grants held behind a TRACE_DATA.** The rate run `trace-105` refuses 109
-  grants with reason 3 (`runs/trace-105-refusals.md`). As read from the
+  to 137 grants with reason 3 (`runs/trace-105-refusals.md`). As read from the
   decoder, a register read that arrives while a TRACE_DATA waits for its
   bytes holds the bridge decoder, and the grants behind it, until that
   answer has gone. The first release's

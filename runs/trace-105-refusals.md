@@ -41,7 +41,10 @@ millisecond apart the merged RTL passes every check of the testbench, which
 agrees with the cause above. No waveform of a refused grant was looked at.
 
 On commit 296326a, with the trace RTL of ae839df, the run refuses the same
-109 grants and every other figure of its record is the same.
+109 grants and every other figure of its record is the same. On commit
+5299d4f, with the chunk builder of 19bc284, it refuses 137, which shows how
+much the count depends on where each TRACE_DATA falls; its trace figures
+are those of the others.
 
 No fix was made. Either the bridge lets a register read's answer pass a
 TRACE_DATA that waits for its bytes, or the rate runs poll the queue less
