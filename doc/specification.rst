@@ -412,9 +412,10 @@ A part is admitted while at least three of the sixteen slots are free and not
 reserved. It reserves one slot when its record words, with a loss record if
 one is due, do not fit in its channel's open chunk, and takes the rest of its
 slots as it goes. The builder compares with the open chunk's room of the
-cycle before, less the two words that a cycle can write, so a part near the
-end of a chunk can reserve a slot that it does not use, and the slot comes
-back when the part ends. The other channels' parts hold at most three reservations,
+cycle before, less the two words that a cycle can write and the two of a
+loss record whether one is due or not, so a part near the end of a chunk can
+reserve a slot that it does not use, and the slot comes back a cycle after
+the part ends. The other channels' parts hold at most three reservations,
 so while the SDRAM takes chunks at least 16 - 10 - 3 = 3 slots are free and
 unreserved, and no part is refused. A part that runs past its reservation
 finds a free slot, because at most 10 + 4 = 14 slots are busy or reserved.
