@@ -76,4 +76,11 @@ Rounds 3, 8 and 13 shift bookkeeping by a cycle. The specification (Capture buff
 
 ## What was not run
 
-The core side was not run inside the full device in this round, so its margin with the rest of `core_clk` is not known. A full place and route of seed 3 was started on 19bc284 for the hand-off tables; its result is in the README only once it has been recorded. The nextpnr names of the worst paths are those of abc's merged LUTs, so the paths above are named by the source lines of their end registers.
+The core side was not timed inside the full device. A full place and route of seed 3 (`make pnr SEED=3`, the tree of commit 0c76f0e) placed with the regions of `scripts/regions.py`, which now keep only the eth side of the trace in the SDRAM strip (`region sdram: 598 TRELLIS_COMB, 444 TRELLIS_FF`, 772 cells left free). Its router did not converge: overuse fell to 812 wires at iteration 20 and then rose again, to 7,048 at iteration 52, when this record was written, 35 minutes into the run.
+
+```
+Info:     iter=20 wires=1274248 overused=812 overuse=813 archfail=NA
+Info:     iter=52 wires=1309620 overused=6956 overuse=7048 archfail=NA
+```
+
+The freely placed core side adds about 5,300 LUT4s to the middle of the die, and that is the likely cause, but no run has shown it. So the hand-off tables in `doc/generated` are still those of release 1.0, `make docs` fails on their crossing names, and whether `core_clk` still meets 50 MHz with the trace added is open. The nextpnr names of the worst paths above are those of abc's merged LUTs, so the paths are named by the source lines of their end registers.
