@@ -19,10 +19,11 @@ grants waited more than 40 us in the bridge. Frames 41 apart are 16.4 ms
 apart, which is 400 read-back intervals of 41.0 us, so the TRACE_READs meet
 the frame at the same phase every 41 frames.
 
-The rate probe reads register 0x1002 every 10 us. Reading the decoder, we
-take the cause to be this: the bridge decoder answers a register read only
-when the encoder takes its response, and the encoder is busy while a
-TRACE_DATA waits for its bytes. During the release of 1,000
+The rate probe reads register 0x1002 every 10 us. Reading the bridge, we
+take the cause to be this: the decoder answers a register read only when the
+encoder takes its response (`response_ready`), and the encoder is not idle
+from a TRACE_DATA's request to its last byte, also while it waits for the
+count and the bytes. During the release of 1,000
 parts the eth side serves a TRACE_READ only after the chunk writes queued
 ahead of it, so a queue poll that arrives then holds the decoder, and every
 grant behind it, until the TRACE_DATA has gone out. We ran the same case
@@ -40,7 +41,10 @@ millisecond apart the merged RTL passes every check of the testbench, which
 agrees with the cause above. No waveform of a refused grant was looked at.
 
 On commit 296326a, with the trace RTL of ae839df, the run refuses the same
-109 grants and every other figure of its record is the same.
+109 grants and every other figure of its record is the same. On commit
+5299d4f, with the chunk builder of 19bc284, it refuses 137, which shows how
+much the count depends on where each TRACE_DATA falls; its trace figures
+are those of the others.
 
 No fix was made. Either the bridge lets a register read's answer pass a
 TRACE_DATA that waits for its bytes, or the rate runs poll the queue less
