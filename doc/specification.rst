@@ -333,9 +333,13 @@ Part                       Scheduler Trace      Framer        Link FIFO     Peak
 ========================== ========= ========== ============= ============= ========== =========
 
 The peak is the number of parts that fill the link FIFO, one trace word each.
-The longest frame at full load (450 us) releases 2.1 Gb/s of grants at once,
-1,575 parts of 75 bytes or 1,125 of 105 bytes, so a frame reaches the peak
-but the peak does not grow with the frame. The four channel pipelines
+A channel carries at most 256 parts a frame, one per minislot, so 2.1 Gb/s
+of 75-byte parts needs frames of at most 1,024 x 75 x 8 / 2.1 Gb/s =
+292.6 us, shorter than the longest full-load frame of 450 us, which carries
+at most 1.37 Gb/s of them. The longest such frame in the table set (50 kHz,
+K = 11, Ncp 640, 288.75 us) releases 1,008 parts of 75 bytes at once, and a
+400 us frame 1,000 parts of 105 bytes, so a frame reaches the peak, and the
+peak does not grow with the frame. The four channel pipelines
 together add a part at most every 3 core cycles, and the core holds about 150
 parts ahead of the scheduler in its release queues and segmenter outputs (an
 estimate from their depths), so the scheduler is never starved while it
