@@ -3,15 +3,16 @@
 # to 41 and bank 6 (RGMII, oscillator) at rows 47 to 92. The SDRAM banks 0 and
 # 1 run along the top edge. Block RAM rows are at y 22, 46, 70 and 82, so each
 # region holds at least one of them for its units' FIFOs.
-# The bridge pins lie on the right edge at rows 35 to 44. The trace's eth
-# side (the chunk writer and read-back reader) shares the SDRAM strip with
-# the sequencer, because it drives the sequencer's request port every cycle.
-# Its core side builds chunks and keeps the ring on core_clk and is left
-# free, so the placer puts it between the scheduler that feeds it and the
-# chunk buffer, and its 20 ns paths never cross the die to the strip. A box
-# for the whole eth side of the first release (x 40 to 100) left the router
-# with its overuse rising again on seed 1, and a box for the SDRAM sequencer
-# and the trace ring near the command pins did the same on all four seeds.
+# The bridge pins lie on the right edge at rows 35 to 44. The whole trace
+# shares the SDRAM strip with the sequencer. Its eth side drives the
+# sequencer's request port every cycle and reads the chunk buffer, whose
+# block RAMs the strip's row at y 22 holds. Its core side was left free once
+# and went mid-die among the channel pipelines, where the router's overuse
+# rose again on three seeds of four and the chunk buffer's read port pulled
+# eth_clk paths across the die (80 MHz estimated after placement). A box for
+# the whole eth side of the first release (x 40 to 100) left the router with
+# its overuse rising again on seed 1, and a box for the SDRAM sequencer and
+# the trace ring near the command pins did the same on all four seeds.
 # The transmitters and the MDIO master sit with the RGMII pins below the
 # receivers. The link scheduler gets a box beside the link, because left free
 # its holding registers spread toward the four segmenters and its pick routed
@@ -23,7 +24,7 @@ REGIONS = [
     ("resets", 1, 43, 30, 94, ("clocks.",)),
     ("ethernet", 1, 43, 30, 94, ("tx0.", "tx1.", "management.")),
     ("scheduler", 27, 8, 56, 42, ("core.scheduler.",)),
-    ("sdram", 4, 1, 122, 24, ("sdram.", "trace.writer.")),
+    ("sdram", 4, 1, 122, 24, ("sdram.", "trace.")),
     ("flash_clock", 1, 88, 6, 94, ("flash.access.flash_clock",)),
     ("bridge", 98, 26, 125, 56, ("bridge.", "bridge_pins.", "flash.")),
 ]
