@@ -58,25 +58,37 @@ module trace_capture
   reset_stage ring_reset (.clk(core_clk), .source_rst_n(trace_rst_n), .rst_n(ring_rst_n));
   reset_stage writer_reset (.clk(eth_clk), .source_rst_n(eth_rst_n), .rst_n(writer_rst_n));
 
+  // The crossing port resets come from the controller across the die and are
+  // also read as levels (the ring's restart, the read-back epoch), so each
+  // passes a stage beside the trace before it reaches logic.
+  logic trace_port_rst_n, eth_port_rst_n, readback_trace_port_rst_n, readback_eth_port_rst_n;
+
+  reset_stage trace_port_reset (.clk(core_clk), .source_rst_n(trace_fifo_rst_n), .rst_n(trace_port_rst_n));
+  reset_stage eth_port_reset (.clk(eth_clk), .source_rst_n(eth_fifo_rst_n), .rst_n(eth_port_rst_n));
+  reset_stage readback_trace_reset (.clk(core_clk), .source_rst_n(readback_trace_rst_n),
+                                    .rst_n(readback_trace_port_rst_n));
+  reset_stage readback_eth_reset (.clk(eth_clk), .source_rst_n(eth_readback_rst_n),
+                                  .rst_n(readback_eth_port_rst_n));
+
   // CROSSINGS
   logic        ready_seen, toggle_seen;
   logic        request_toggle;
   logic [15:3] request_held;
 
   cdc_sync ready_sync (.clk(core_clk), .rst_n(ring_rst_n), .d(sdram_ready), .q(ready_seen));
-  cdc_sync toggle_sync (.clk(core_clk), .rst_n(readback_trace_rst_n), .d(request_toggle), .q(toggle_seen));
+  cdc_sync toggle_sync (.clk(core_clk), .rst_n(readback_trace_port_rst_n), .d(request_toggle), .q(toggle_seen));
 
   logic        command_valid, command_ready, command_out_valid, command_out_ready;
   logic [77:0] command, command_out;
 
   cdc_fifo #(.WIDTH(78), .DEPTH_LOG2(5), .USE_EBR(0)) command_fifo (
     .wr_clk   (core_clk),
-    .wr_rst_n (trace_fifo_rst_n),
+    .wr_rst_n (trace_port_rst_n),
     .wr_valid (command_valid),
     .wr_data  (command),
     .wr_ready (command_ready),
     .rd_clk   (eth_clk),
-    .rd_rst_n (eth_fifo_rst_n),
+    .rd_rst_n (eth_port_rst_n),
     .rd_valid (command_out_valid),
     .rd_data  (command_out),
     .rd_ready (command_out_ready)
@@ -87,12 +99,12 @@ module trace_capture
 
   cdc_fifo #(.WIDTH(4), .DEPTH_LOG2(5), .USE_EBR(0)) return_fifo (
     .wr_clk   (eth_clk),
-    .wr_rst_n (eth_fifo_rst_n),
+    .wr_rst_n (eth_port_rst_n),
     .wr_valid (slot_return),
     .wr_data  (returned_slot),
     .wr_ready (),
     .rd_clk   (core_clk),
-    .rd_rst_n (trace_fifo_rst_n),
+    .rd_rst_n (trace_port_rst_n),
     .rd_valid (slot_back),
     .rd_data  (slot_back_index),
     .rd_ready (1'b1)
@@ -103,7 +115,7 @@ module trace_capture
 
   cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(8), .USE_EBR(1)) readback_fifo (
     .wr_clk   (eth_clk),
-    .wr_rst_n (eth_readback_rst_n),
+    .wr_rst_n (readback_eth_port_rst_n),
     .wr_valid (out_valid),
     .wr_data  (out_data),
     .wr_ready (),
@@ -150,7 +162,7 @@ module trace_capture
   trace_capture_chunks chunks (
     .clk (core_clk), .rst_n (chunks_rst_n),
     .trace_valid, .trace_word, .core_in_reset, .core_time (core_time[31:0]),
-    .capture, .clear, .restart (!trace_fifo_rst_n), .overwrite, .ring_room, .flush, .flush_pending, .busy,
+    .capture, .clear, .restart (!trace_port_rst_n), .overwrite, .ring_room, .flush, .flush_pending, .busy,
     .parts_captured, .parts_lost,
     .chunk_valid, .chunk_slot, .chunk_channel, .chunk_offset, .chunk_number, .chunk_used,
     .slot_return (slot_back), .returned_slot (slot_back_index),
@@ -162,9 +174,9 @@ module trace_capture
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_done, .reg_rdata, .reg_status,
     .capture, .clear, .overwrite, .flush, .ring_room, .flush_pending, .busy, .parts_captured, .parts_lost,
     .chunk_valid, .chunk_slot, .chunk_channel, .chunk_offset, .chunk_number, .chunk_used,
-    .fifo_rst_n (trace_fifo_rst_n), .sdram_ready (ready_seen),
+    .fifo_rst_n (trace_port_rst_n), .sdram_ready (ready_seen),
     .command_valid, .command, .command_ready, .slot_return (slot_back),
-    .read_rst_n (readback_trace_rst_n), .read_toggle (toggle_seen), .read_count (request_held)
+    .read_rst_n (readback_trace_port_rst_n), .read_toggle (toggle_seen), .read_count (request_held)
   );
 
   logic unused_time;
@@ -172,11 +184,11 @@ module trace_capture
 
   // ETH SIDE
   trace_capture_writer writer (
-    .clk (eth_clk), .rst_n (writer_rst_n), .fifo_rst_n (eth_fifo_rst_n),
+    .clk (eth_clk), .rst_n (writer_rst_n), .fifo_rst_n (eth_port_rst_n),
     .command_valid (command_out_valid), .command (command_out), .command_ready (command_out_ready),
     .slot_return, .returned_slot,
     .buffer_address, .buffer_data,
-    .read_rst_n (eth_readback_rst_n), .out_valid, .out_data,
+    .read_rst_n (readback_eth_port_rst_n), .out_valid, .out_data,
     .request_valid (sdram_request_valid), .request_ready (sdram_request_ready),
     .request_write (sdram_request_write), .request_address (sdram_request_address),
     .request_length (sdram_request_length), .write_next (sdram_write_next),
