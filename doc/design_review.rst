@@ -299,6 +299,22 @@ record ``runs/rate-<name>.md``. The status of every test is in the README.
        the reset bit holds it) and ``tests/unit/rgmii_mac`` (the default flow
        and the committed count survive a receive reset), each seen to fail
        on the old wiring.
+   * - S-14
+     - Both ports at line rate, 2.1 Gb/s of grants in 105-byte parts, trace
+       read-back running and register 0x1002 read every 10 us. A REG_READ
+       behind a TRACE_READ waited in the decoder until the TRACE_DATA had
+       left, and the TRACE_DATA took 40 to 60 us behind the grants and the
+       chunk writes queued ahead of the read. The grants behind the REG_READ
+       waited as long, and 109 to 137 of them (the last of a frame, every
+       41 frames) were refused with reason 3. The first release's RTL
+       refused 133 in the same run.
+     - high
+     - The decoder carries out register accesses behind a pending TRACE_DATA
+       at once and keeps their answers in an answer queue of eight, which
+       the encoder sends after the TRACE_DATA in command order. Only a full
+       queue, a TRACE_READ or a FLASH makes a command wait.
+     - Rate run ``trace-105``, the case ``trace_read_register_poll`` and
+       ``tests/unit/host_bridge``, which fails on the old decoder.
 
 Release 2
 ---------

@@ -381,10 +381,12 @@ BAD_COMMAND and the refusals it makes while the core is in reset) leave in
 the order their commands were decoded. A refusal from the core leaves as soon
 as it reaches the bridge, ahead of a decoder response that waits at the same
 time but never inside one, so it can follow the responses to later commands.
-The decoder holds one response at a time. A command with a response waits
-until the response before it has left, and the commands behind it wait too.
-Grants and table writes have no decoder response while the core runs, so
-they go on while a TRACE_DATA leaves.
+The decoder holds one response at a time and, while a TRACE_DATA is being
+sent, an answer queue of eight short responses behind it, as described under
+TRACE_READ. Outside that case a command with a response waits until the
+response before it has left, and the commands behind it wait too. Grants and
+table writes have no decoder response while the core runs, so they go on
+while a TRACE_DATA leaves.
 
 Host-to-device traffic has priority at the pins. The bridge writes responses
 in bursts of at most 512 bytes and ends a burst after the byte in progress
@@ -975,10 +977,28 @@ the bytes that follow, which are the ring's bytes in address order. Host to
 device traffic goes first: a TRACE_DATA waits while the chip has commands for
 the bridge, and the host asks for at most 512 bytes at a time.
 
-The host keeps at most one TRACE_READ outstanding. A command with a response
-that follows a TRACE_READ, a second TRACE_READ among them, waits in the
-decoder until the TRACE_DATA has left, and holds the grants behind it for as
-long.
+The host keeps at most one TRACE_READ outstanding. While its TRACE_DATA is
+being sent, the decoder carries out every later command at once except a
+TRACE_READ or FLASH. The short responses of those commands (REG_WRITE_ACK,
+REG_READ_DATA, BAD_COMMAND and the bridge's own refusals) go into an answer
+queue of eight entries, and the encoder sends them after the TRACE_DATA in
+command order. A REG_READ answered this way returns the register's value at
+the time it was carried out, so its order against the TRACE_DATA's bytes is
+free. Grants and table writes behind these commands go on to the core.
+
+A command with a response waits in the decoder, with the commands behind it,
+only in two cases:
+
+* its answer finds the queue full, and then it waits until the first queued
+  answer has left (the access itself has been carried out),
+* it is a TRACE_READ or FLASH, and then it waits until the TRACE_DATA and the
+  queued answers have left, as any response waits for the one before it.
+
+Core refusals keep their rule and can go out between queued answers, never
+inside one. A usb reset drops the queued answers with the other unsent
+responses. A command with a response that meets no TRACE_DATA being sent and
+an empty queue is answered exactly as described above for the decoder's
+responses.
 
 The bridge counts such a second read in register 0xA003. A TRACE_DATA is
 being sent from the moment the decoder hands it to the encoder until its last
@@ -1113,8 +1133,11 @@ counter read as the counter moves            the read returns the value before o
                                              count, the order is free
 core refusal against a decoder response      the refusal goes first unless the response has
                                              begun, and never splits one
-command with a response after TRACE_READ     waits until the TRACE_DATA has left, with the
-                                             commands behind it
+command with a response after TRACE_READ     carried out at once and its answer queued
+                                             behind the TRACE_DATA, the commands behind it go
+                                             on; it waits only for a full queue of eight
+register read behind a pending TRACE_DATA    the value at the time it was carried out, its
+                                             order against the TRACE_DATA's bytes is free
 TRACE_READ while a TRACE_DATA is being sent  answered after it and counted in 0xA003, the
                                              commands behind it wait for the earlier answer
 host bytes while a response is written       the bridge ends its burst after the byte in
@@ -1130,7 +1153,8 @@ core reset with commands in the FIFO         they are dropped without a refusal,
                                              not yet sent are dropped
 usb reset during a register access           no answer, the target may still complete the
                                              access
-usb reset during a response                  the response is cut off where it stands
+usb reset during a response                  the response is cut off where it stands, and
+                                             queued answers are dropped
 usb reset asked while one is pending         one reset, a write of bit 5 as 0 cancels nothing
 retrain written while a packet is sent       the packet ends first, then 4096 training words
 trace capture against host read-back         chunk writes and reads are served in the order

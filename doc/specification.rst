@@ -548,6 +548,28 @@ burst stops at 512 bytes (15 us), so a grant waits at most one burst behind a
 read. A FLASH command holds the decoder for up to 223 us, and the flash
 section below gives the lead that grants need around it.
 
+Register accesses behind a TRACE_READ do not hold grants while their answers
+fit in the decoder's answer queue of eight. A grant therefore waits behind a
+TRACE_READ only if the host sends nine commands with a response before the
+TRACE_DATA has been written, and then only from the ninth until the
+TRACE_DATA and the first queued answer have left. The TRACE_DATA takes its
+518 bytes at what the grants leave of the bridge.
+
+* With 105-byte grants at 2.1 Gb/s, grants take 2.1e9 / 8 / 105 x 9 = 22.5
+  MB/s. A poll of register 0x1002 every 10 us (3 bytes of command, 8 of answer) takes 1.1
+  MB/s, so the TRACE_DATA needs 518 / 11.4 MB/s = 45 us of bridge time and
+  more while the eth side serves the chunk writes queued ahead of the read.
+  Eight answers cover 80 us of polls, so the queue fills only if the
+  TRACE_DATA takes longer than that.
+* With 75-byte grants the bridge leaves 3.5 MB/s. A poll every 25 us takes
+  0.44 MB/s of it, and the TRACE_DATA then takes 518 / 3.06 MB/s = 169 us,
+  less than the 200 us of eight polls.
+
+A host that polls registers every ``P`` while a TRACE_DATA takes ``T``
+therefore holds no grant behind the read as long as ``8 P`` exceeds ``T``.
+Past that a grant waits up to ``T - 8 P`` and one answer longer, on top of
+the one burst above.
+
 The one-burst limit holds only while the host keeps one TRACE_READ
 outstanding, since a second read makes the decoder wait in its response state
 until the first TRACE_DATA has been sent. The decoder checks this when it
