@@ -87,6 +87,11 @@ module host_bridge_decoder
   logic [31:0] commands, bad_commands, refusals, trace_overlaps;
   logic        trace_overlap;
 
+  logic        reply_valid;      // the decoder's own response register
+  logic [63:0] reply;
+  logic [3:0]  reply_length;
+  logic        reply_trace;
+
   logic [15:0] address;
   logic        core_target;
   logic [31:0] write_data;
@@ -97,6 +102,47 @@ module host_bridge_decoder
   assign write_data = fields[31:0];
   assign select     = fields[55:48];
   assign index      = fields[47:32];
+
+  // ANSWER QUEUE
+  // A short answer that meets a TRACE_DATA being sent is queued, so the
+  // commands behind it go on while the read-back waits for its bytes. The
+  // queue goes out ahead of the response register, which keeps command order.
+  localparam int QUEUE_DEPTH = 8;
+
+  logic [67:0] queue_memory [QUEUE_DEPTH];  // length, response
+  logic [2:0]  queue_write, queue_read;
+  logic [3:0]  queue_count;
+  logic [67:0] queue_head;
+  logic        queued, queue_full, queue_push, queue_pop, reply_ready;
+
+  assign queued      = queue_count != 4'd0;
+  assign queue_full  = queue_count == 4'(QUEUE_DEPTH);
+  assign queue_head  = queue_memory[queue_read];
+  assign queue_pop   = queued && response_ready;
+  assign queue_push  = state == RESPOND && !reply_trace && (trace_sending || queued) && !queue_full;
+  assign reply_ready = response_ready && !queued;
+
+  assign response_valid  = queued || reply_valid;
+  assign response        = queued ? queue_head[63:0] : reply;
+  assign response_length = queued ? queue_head[67:64] : reply_length;
+  assign response_trace  = !queued && reply_trace;
+
+  always_ff @(posedge clk)
+    if (queue_push)
+      queue_memory[queue_write] <= {reply_length, reply};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push)
+        queue_write <= queue_write + 3'd1;
+      if (queue_pop)
+        queue_read <= queue_read + 3'd1;
+      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+    end
 
   function automatic logic [3:0] field_bytes(input logic [7:0] code);
     case (code)
@@ -143,7 +189,7 @@ module host_bridge_decoder
   assign flash_read_count  = flash_read_field[9:0];
   assign flash_write_valid = state == FLASH_TRANSFER && rx_valid;
   assign flash_write_data  = rx_data;
-  assign flash_read_ready  = state == FLASH_DATA && flash_left != 10'd0 && !response_valid;
+  assign flash_read_ready  = state == FLASH_DATA && flash_left != 10'd0 && !reply_valid;
   assign response_hold     = state == FLASH_DATA;
 
   // COMMAND STREAM
@@ -209,10 +255,10 @@ module host_bridge_decoder
       refusals        <= '0;
       trace_overlaps  <= '0;
       trace_overlap   <= 1'b0;
-      response_valid  <= 1'b0;
-      response        <= '0;
-      response_length <= '0;
-      response_trace  <= 1'b0;
+      reply_valid     <= 1'b0;
+      reply           <= '0;
+      reply_length    <= '0;
+      reply_trace     <= 1'b0;
       reg_valid       <= 1'b0;
       reg_write       <= 1'b0;
       reg_addr        <= '0;
@@ -236,9 +282,9 @@ module host_bridge_decoder
             needed <= field_bytes(rx_data);
             if (!known(rx_data)) begin
               bad_commands    <= bad_commands + 32'd1;
-              response        <= {RESPONSE_BAD_COMMAND, rx_data, 48'd0};
-              response_length <= 4'd2;
-              response_valid  <= 1'b1;
+              reply        <= {RESPONSE_BAD_COMMAND, rx_data, 48'd0};
+              reply_length <= 4'd2;
+              reply_valid  <= 1'b1;
               state           <= RESPOND;
             end else begin
               if (rx_data != COMMAND_FLASH)
@@ -264,14 +310,14 @@ module host_bridge_decoder
               if (core_in_reset) begin
                 // The core cannot take it, so it is refused here as the core
                 // would refuse a grant on a channel in reset.
-                response_length <= 4'd5;
-                response_valid  <= 1'b1;
+                reply_length <= 4'd5;
+                reply_valid  <= 1'b1;
                 state           <= RESPOND;
                 if (opcode == COMMAND_GRANT)
-                  response <= {RESPONSE_GRANT_REFUSED, 6'd0, fields[63:62], fields[15:0],
+                  reply <= {RESPONSE_GRANT_REFUSED, 6'd0, fields[63:62], fields[15:0],
                                REFUSE_DISABLED, 24'd0};
                 else
-                  response <= {RESPONSE_TABLE_REFUSED, select, index, TABLE_LOCKED, 24'd0};
+                  reply <= {RESPONSE_TABLE_REFUSED, select, index, TABLE_LOCKED, 24'd0};
               end else if (command_ready)
                 state <= OPCODE;
 
@@ -290,14 +336,14 @@ module host_bridge_decoder
                   reg_valid <= 1'b1;
                   state     <= ACCESS;
                 end else begin
-                  response_valid <= 1'b1;
+                  reply_valid <= 1'b1;
                   state          <= RESPOND;
                   if (opcode == COMMAND_REG_WRITE) begin
-                    response        <= {RESPONSE_WRITE_ACK, address, 5'd0, local_status, 32'd0};
-                    response_length <= 4'd4;
+                    reply        <= {RESPONSE_WRITE_ACK, address, 5'd0, local_status, 32'd0};
+                    reply_length <= 4'd4;
                   end else begin
-                    response        <= {RESPONSE_READ_DATA, address, 5'd0, local_status, local_data};
-                    response_length <= 4'd8;
+                    reply        <= {RESPONSE_READ_DATA, address, 5'd0, local_status, local_data};
+                    reply_length <= 4'd8;
                   end
                 end
               end
@@ -308,9 +354,9 @@ module host_bridge_decoder
               if (!flash_counts_ok) begin
                 bad_commands    <= bad_commands + 32'd1;
                 discard_left    <= flash_write_field;
-                response        <= {RESPONSE_BAD_COMMAND, COMMAND_FLASH, 48'd0};
-                response_length <= 4'd2;
-                response_valid  <= 1'b1;
+                reply        <= {RESPONSE_BAD_COMMAND, COMMAND_FLASH, 48'd0};
+                reply_length <= 4'd2;
+                reply_valid  <= 1'b1;
                 state           <= RESPOND;
               end else if (flash_start_ready) begin
                 commands <= commands + 32'd1;
@@ -319,10 +365,10 @@ module host_bridge_decoder
 
             // The encoder sends the opcode and then the count and bytes of the read-back.
             default: begin
-              response        <= {RESPONSE_TRACE_DATA, fields[15:0], 40'd0};
-              response_length <= 4'd1;
-              response_trace  <= 1'b1;
-              response_valid  <= 1'b1;
+              reply        <= {RESPONSE_TRACE_DATA, fields[15:0], 40'd0};
+              reply_length <= 4'd1;
+              reply_trace  <= 1'b1;
+              reply_valid  <= 1'b1;
               state           <= RESPOND;
             end
           endcase
@@ -335,23 +381,23 @@ module host_bridge_decoder
             status = reg_done ? reg_status : 3'd2;
             data   = reg_done && reg_status == 3'd0 ? reg_rdata : 32'd0;
             reg_abort      <= !reg_done;
-            response_valid <= 1'b1;
+            reply_valid <= 1'b1;
             state          <= RESPOND;
             if (reg_write) begin
-              response        <= {RESPONSE_WRITE_ACK, reg_addr, 5'd0, status, 32'd0};
-              response_length <= 4'd4;
+              reply        <= {RESPONSE_WRITE_ACK, reg_addr, 5'd0, status, 32'd0};
+              reply_length <= 4'd4;
             end else begin
-              response        <= {RESPONSE_READ_DATA, reg_addr, 5'd0, status, data};
-              response_length <= 4'd8;
+              reply        <= {RESPONSE_READ_DATA, reg_addr, 5'd0, status, data};
+              reply_length <= 4'd8;
             end
           end
         end
 
         RESPOND:
-          if (response_ready) begin
-            response_valid <= 1'b0;
-            response_trace <= 1'b0;
-            state          <= discard_left != 16'd0 ? DISCARD : OPCODE;
+          if (reply_ready || queue_push) begin
+            reply_valid <= 1'b0;
+            reply_trace <= 1'b0;
+            state       <= discard_left != 16'd0 ? DISCARD : OPCODE;
           end
 
         DISCARD:
@@ -363,23 +409,23 @@ module host_bridge_decoder
 
         FLASH_TRANSFER:
           if (flash_done) begin
-            response        <= {RESPONSE_FLASH_DATA, 6'd0, flash_read_count, 40'd0};
-            response_length <= 4'd3;
-            response_valid  <= 1'b1;
+            reply        <= {RESPONSE_FLASH_DATA, 6'd0, flash_read_count, 40'd0};
+            reply_length <= 4'd3;
+            reply_valid  <= 1'b1;
             flash_left      <= flash_read_count;
             state           <= FLASH_DATA;
           end
 
         FLASH_DATA:
-          if (response_ready)
-            response_valid <= 1'b0;
-          else if (!response_valid) begin
+          if (reply_ready)
+            reply_valid <= 1'b0;
+          else if (!reply_valid) begin
             if (flash_left == 10'd0)
               state <= OPCODE;
             else if (flash_read_valid) begin
-              response        <= {flash_read_data, 56'd0};
-              response_length <= 4'd1;
-              response_valid  <= 1'b1;
+              reply        <= {flash_read_data, 56'd0};
+              reply_length <= 4'd1;
+              reply_valid  <= 1'b1;
               flash_left      <= flash_left - 10'd1;
             end
           end
