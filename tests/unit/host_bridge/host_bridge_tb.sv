@@ -184,8 +184,10 @@ module host_bridge_tb;
   // READ-BACK SOURCE
   // Stands in for the trace's read-back FIFO: each request gets two count
   // bytes, the count rounded down to 8 and capped at 512, then that many bytes
-  // of a running sequence, with random gaps on both handshakes.
+  // of a running sequence, with random gaps on both handshakes. The holds
+  // stop the request or the bytes, as chunk writes queued ahead of a read do.
   int          readback_requests = 0, readback_bytes = 0;
+  bit          request_hold = 0, bytes_hold = 0;
   logic [7:0]  readback_sequence = 0;
   bytes_t      readback_queue;
 
@@ -194,8 +196,8 @@ module host_bridge_tb;
   endfunction
 
   always @(negedge usb_clk) begin
-    readback_request_ready = $urandom_range(99) < 70;
-    if (readback_queue.size() == 0 || $urandom_range(99) < 20)
+    readback_request_ready = !request_hold && $urandom_range(99) < 70;
+    if (readback_queue.size() == 0 || bytes_hold || $urandom_range(99) < 20)
       readback_valid = 0;
     else begin
       readback_valid = 1;
@@ -269,6 +271,23 @@ module host_bridge_tb;
     expect_response({8'hA1, 8'hA0 | 8'(offset[11:8]), offset[7:0], 8'd0, value[31:24], value[23:16], value[15:8],
                      value[7:0]});
     return {8'h21, 8'hA0 | 8'(offset[11:8]), offset[7:0]};
+  endfunction
+
+  function automatic bytes_t read_register(input logic [15:0] address);
+    logic [31:0] value = register_value(address);
+    sent_commands++;
+    known_commands++;
+    expect_response({8'hA1, address[15:8], address[7:0], 8'd0, value[31:24], value[23:16], value[15:8], value[7:0]});
+    access_commands.push_back(0);
+    return {8'h21, address[15:8], address[7:0]};
+  endfunction
+
+  function automatic bytes_t write_register(input logic [15:0] address, input logic [31:0] data);
+    sent_commands++;
+    known_commands++;
+    expect_response({8'hA0, address[15:8], address[7:0], 8'd0});
+    access_commands.push_back(0);
+    return {8'h20, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]};
   endfunction
 
   function automatic bytes_t make_command(input bit core_down, input int chosen = -1);
@@ -514,6 +533,62 @@ module host_bridge_tb;
     settle(20000);
     to_device = {to_device, read_local(12'h003, 3)};
     settle(20000);
+
+    // Register accesses behind a TRACE_READ whose bytes wait are carried out
+    // at once and their answers queued, and the grants behind them go on.
+    // The ninth answer finds the queue full and holds the grants behind it
+    // until the TRACE_DATA has left.
+    begin
+      automatic int commands_before = commands_seen, accesses_before = accesses;
+      automatic int responses_before = responses_seen;
+      bytes_hold = 1;
+      to_device = {to_device, trace_read(512)};
+      repeat (200) @(posedge usb_clk);
+      for (int i = 0; i < 10; i++) begin
+        to_device = {to_device, i % 4 == 1 ? read_local(12'h000, 32'(known_commands + 1)) :
+                                i % 4 == 3 ? write_register(16'h6100 | 16'(i), $urandom) :
+                                read_register(16'h6000 | 16'(i))};
+        to_device = {to_device, make_command(0, 0)};
+      end
+      repeat (3000) @(posedge usb_clk);
+      if (responses_seen != responses_before)
+        fail($sformatf("%0d responses passed a TRACE_DATA that waits", responses_seen - responses_before));
+      if (accesses - accesses_before != 7)
+        fail($sformatf("%0d of 7 external accesses carried out behind a waiting TRACE_DATA",
+                       accesses - accesses_before));
+      if (commands_seen - commands_before != 8)
+        fail($sformatf("%0d of 8 grants taken behind a waiting TRACE_DATA", commands_seen - commands_before));
+      bytes_hold = 0;
+      settle(20000);
+    end
+
+    // A usb reset drops the queued answers, and the bridge answers normally
+    // after it.
+    begin
+      automatic logic [7:0] sequence_before = expected_sequence;
+      automatic int         accesses_before = accesses;
+      request_hold = 1;
+      to_device = {to_device, trace_read(64)};
+      for (int i = 0; i < 4; i++)
+        to_device = {to_device, read_register(16'h7000 | 16'(i))};
+      repeat (1000) @(posedge usb_clk);
+      if (accesses - accesses_before != 4)
+        fail($sformatf("%0d of 4 accesses carried out behind a waiting TRACE_READ", accesses - accesses_before));
+      @(negedge usb_clk);
+      usb_rst_n = 0;
+      repeat (3) @(negedge usb_clk);
+      usb_rst_n = 1;
+      request_hold = 0;
+      expected_responses = {};
+      from_device = {};
+      expected_sequence = sequence_before;
+      known_commands = 0;
+      bad_commands = 0;
+      local_refusals = 0;
+      refusals_seen = 0;
+      to_device = {to_device, read_register(16'h7000), read_local(12'h000, 2)};
+      settle(20000);
+    end
 
     // mixed commands, TXE# pulses, core stalls and refusals from the core
     txe_high_percent = 20;
