@@ -986,13 +986,14 @@ command order. A REG_READ answered this way returns the register's value at
 the time it was carried out, so its order against the TRACE_DATA's bytes is
 free. Grants and table writes behind these commands go on to the core.
 
-A command with a response waits in the decoder, with the commands behind it,
-only in two cases:
+On account of the read-back, a command with a response waits in the decoder,
+with the commands behind it, only in two cases:
 
 * its answer finds the queue full, and then it waits until the first queued
   answer has left (the access itself has been carried out),
-* it is a TRACE_READ or FLASH, and then it waits until the TRACE_DATA and the
-  queued answers have left, as any response waits for the one before it.
+* it is a TRACE_READ or FLASH, whose response waits until the TRACE_DATA and
+  the queued answers have left, as any response waits for the one before it
+  (a FLASH command's SPI transfer starts at once).
 
 Core refusals keep their rule and can go out between queued answers, never
 inside one. A usb reset drops the queued answers with the other unsent
@@ -1000,7 +1001,7 @@ responses. A command with a response that meets no TRACE_DATA being sent and
 an empty queue is answered exactly as described above for the decoder's
 responses.
 
-The bridge counts such a second read in register 0xA003. A TRACE_DATA is
+The bridge counts a second TRACE_READ in register 0xA003. A TRACE_DATA is
 being sent from the moment the decoder hands it to the encoder until its last
 byte has been written to the chip. A TRACE_READ whose opcode the decoder takes
 in that time is counted once, and it is still answered, after the earlier
