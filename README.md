@@ -202,6 +202,7 @@ release run on that commit (`runs/release-d1963a1.md`).
 | S-11 | fixed, pass; the assertion checks the rule, a zero-delay simulation cannot tear a pointer | assertion in `cdc_pointers` in every top-level simulation, `tests/unit/rgmii_mac`, `tests/unit/cdc_fifo` |
 | S-12 | fixed after d1963a1; no top-level case yet | model unit test `grant_refused_until_start_time_after_enable` |
 | S-13 | fixed after d1963a1; no top-level case covers the settings across a loss yet | `tests/unit/clock_reset`, `tests/unit/rgmii_mac` |
+| S-14 | fixed on 15162f1, rate run `trace-105` passes; `trace_read_register_poll` not yet written | rate run `trace-105`, `tests/unit/host_bridge` |
 
 ### Full place and route
 
@@ -425,13 +426,16 @@ of four with no gain and was taken out again.
   read pointer moved ahead of the writer after its first pass round the ring.
   The testbench's bridge chip has no USB-side limit (about 54 MB/s against
   the specification's assumed 35 MB/s).
-- **Grants held behind a TRACE_DATA.** The rate run `trace-105` refuses 109
-  to 137 grants with reason 3 (`runs/trace-105-refusals.md`). As read from the
-  decoder, a register read that arrives while a TRACE_DATA waits for its
-  bytes holds the bridge decoder, and the grants behind it, until that
-  answer has gone. The first release's
-  RTL does the same, and with the queue polled every 1 ms instead of every
-  10 us the run passes every check.
+- **Register answers behind a TRACE_DATA.** Since 15162f1 the bridge queues
+  up to eight answers behind a TRACE_DATA, and `trace-105` passes
+  (`runs/trace-105-refusals.md`). A ninth command with a response still
+  holds the grants behind it until the TRACE_DATA has left, which the
+  specification's bridge budget bounds. `trace_core_reset` fails on 15162f1
+  and passes on the commit before it. The testbench takes a register read
+  as sampled halfway between asking and the answer, which no longer holds
+  behind a TRACE_DATA, and the frames that the case misses were not traced.
+  The rate probe likewise dates each queue poll by its answer. No planted
+  fault row covers the bridge.
 - **Grant tags in the testbench.** The testbench tells grants of one channel
   that share a tag apart by frame (`runs/trace-tag-wrap.md`), so a case must
   not use a tag twice in one frame of a channel. A GRANT_REFUSED names only

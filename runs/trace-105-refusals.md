@@ -46,9 +46,73 @@ On commit 296326a, with the trace RTL of ae839df, the run refuses the same
 much the count depends on where each TRACE_DATA falls; its trace figures
 are those of the others.
 
-No fix was made. Either the bridge lets a register read's answer pass a
-TRACE_DATA that waits for its bytes, or the rate runs poll the queue less
-often than every 10 us while the trace is read back. The record stays a
-failure until one of them is chosen. The 1 ms run polled the queue only 101
-times, too few for the record's queue checks, and was not recorded by
-`make rate`.
+The 1 ms run polled the queue only 101 times, too few for the record's
+queue checks, and was not recorded by `make rate`.
+
+## Fix
+
+We kept the 10 us polls and changed the bridge (design review S-14). The
+decoder of commit 15162f1 carries out a register access that meets a
+TRACE_DATA being sent at once and puts its answer in an answer queue of
+eight entries, which the encoder sends after the TRACE_DATA in command
+order. BAD_COMMAND and the bridge's own refusals take the same queue. Only a
+full queue, a TRACE_READ or a FLASH now makes a command wait, so the grants
+behind the polls go on to the core. The queue is 68 bits by 8 in
+distributed RAM.
+
+We ran `tests/rate/run.sh trace-105` alone on commit 15162f1, with the
+testbench unchanged:
+
+    PASS trace-105: 120.471 ms in 755 s, checked, 250000 packets, 26250000 payload bytes, 30502 frames rebuilt, 72.300 us to spare at the pins, 0 of 125 segments ahead
+
+| RTL | Queue polls | Result | Grants refused | Queue polls answered | Trace buffer peak |
+|---|---|---|---|---|---|
+| merged trace RTL (3786e7b) | every 10 us | fail | 109 | | 391 words |
+| chunk builder of 19bc284 (5299d4f) | every 10 us | fail | 137 | | 391 words |
+| answer queue (15162f1) | every 10 us | pass, 61,685 chunks checked | 0 | 10,030 of 10,030 | 391 words |
+
+The run's record is `runs/rate-trace-105.md`. The smallest margin to a
+deadline at the pins was 55.2 us and 0xA003 read 0 at the end. We did not
+log how deep the answer queue went in this run.
+
+The unit testbench `tests/unit/host_bridge` holds a TRACE_DATA's bytes back
+and sends ten register accesses with a grant behind each. On the decoder of
+5fb9e54 it fails with one of seven external accesses carried out and none
+of eight grants taken, and on 15162f1 it passes.
+
+The short set on 15162f1 passed 81 of 82 entries. `trace_core_reset`
+fails ("flow 3 port 0 frame sent at 1972.520 us never rebuilt", 3 frames
+outside every loss window), and it passes on 5fb9e54 with the same
+testbench. The link packets of the two runs carry the same tags and byte
+counts, and after the core reset those of 15162f1 leave 8.5 us later. The
+host's core time read after the reset is what changed: on 5fb9e54 the read
+of 0x1000 waited behind a TRACE_DATA and was answered 17.3 us after it was
+asked, while on 15162f1 the testbench's polls of 0x1002 during the reset
+were answered sooner, the recovery began 19 us earlier and 0x1000 was
+answered in 0.3 us. The testbench takes the core time as sampled halfway
+between asking and the answer, which is exact only when the read is
+answered at once. We did not find which frames the core dropped, so the
+case stays a miss.
+
+## Out of context
+
+`host_bridge` with `packer_pkg.sv`, `cdc_sync.sv`, `cdc_pointers.sv`,
+`cdc_fifo.sv` and the four `host_bridge*.sv` files other than
+`host_bridge_pins.sv`, at 80 MHz (`scripts/ooc.sh`, which has no bridge
+entry in `scripts/ooc_all.sh`):
+
+| RTL | Clock | Seed 1, MHz | Seed 2, MHz |
+|---|---|---|---|
+| 5fb9e54 | usb_clk | 128.8 | 131.3 |
+| 5fb9e54 | core_clk | 186.3 | 174.0 |
+| 15162f1 | usb_clk | 131.5 | 127.6 |
+| 15162f1 | core_clk | 192.0 | 187.2 |
+
+| RTL | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD |
+|---|---|---|---|---|---|
+| 5fb9e54 | 840 | 135 | 1,048 | 11 | 3 |
+| 15162f1 | 849 | 135 | 1,058 | 28 | 3 |
+
+The worst usb_clk path of seed 1 still starts at the read pointer of the
+port's receive FIFO. The full device was not placed and routed with the
+change.
