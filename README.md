@@ -433,7 +433,9 @@ of four with no gain and was taken out again.
   specification's bridge budget bounds. `trace_core_reset` fails on 15162f1
   and passes on the commit before it. The testbench takes a register read
   as sampled halfway between asking and the answer, which no longer holds
-  behind a TRACE_DATA, and the frames that the case misses were not traced.
+  behind a TRACE_DATA. The case misses the last three frames of flow 3,
+  19.7 us of them on the wire, and the host's set-up after the reset now
+  comes 19.4 us earlier. The mechanism was not found.
   The rate probe likewise dates each queue poll by its answer. No planted
   fault row covers the bridge.
 - **Grant tags in the testbench.** The testbench tells grants of one channel

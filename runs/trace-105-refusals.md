@@ -91,8 +91,18 @@ asked, while on 15162f1 the testbench's polls of 0x1002 during the reset
 were answered sooner, the recovery began 19 us earlier and 0x1000 was
 answered in 0.3 us. The testbench takes the core time as sampled halfway
 between asking and the answer, which is exact only when the read is
-answered at once. We did not find which frames the core dropped, so the
-case stays a miss.
+answered at once, so on 5fb9e54 it armed the timebases 8.6 us early and on
+15162f1 it did not.
+
+A scoreboard print added in a copy of the tree (not committed) names the
+three missing frames: flow 3 on port 0, sent at 1972.5, 1979.1 and 1985.6
+us, 6.56 us apart. Three such frames take
+19.7 us on the wire, which matches the 19.4 us by which the recovery came
+earlier and suggests that the frames lost follow the time of the host's
+set-up after the reset. We did not find the mechanism. Flow limits return to
+2,048 blocks at a core reset, so the set-up does not open the flow's queue,
+and we did not follow the model's queue through the recovery. The case
+stays a miss until the testbench or the case allows for it.
 
 ## Out of context
 
