@@ -282,9 +282,9 @@ module host_bridge_decoder
             needed <= field_bytes(rx_data);
             if (!known(rx_data)) begin
               bad_commands    <= bad_commands + 32'd1;
-              reply        <= {RESPONSE_BAD_COMMAND, rx_data, 48'd0};
-              reply_length <= 4'd2;
-              reply_valid  <= 1'b1;
+              reply           <= {RESPONSE_BAD_COMMAND, rx_data, 48'd0};
+              reply_length    <= 4'd2;
+              reply_valid     <= 1'b1;
               state           <= RESPOND;
             end else begin
               if (rx_data != COMMAND_FLASH)
@@ -310,12 +310,12 @@ module host_bridge_decoder
               if (core_in_reset) begin
                 // The core cannot take it, so it is refused here as the core
                 // would refuse a grant on a channel in reset.
-                reply_length <= 4'd5;
-                reply_valid  <= 1'b1;
+                reply_length    <= 4'd5;
+                reply_valid     <= 1'b1;
                 state           <= RESPOND;
                 if (opcode == COMMAND_GRANT)
                   reply <= {RESPONSE_GRANT_REFUSED, 6'd0, fields[63:62], fields[15:0],
-                               REFUSE_DISABLED, 24'd0};
+                            REFUSE_DISABLED, 24'd0};
                 else
                   reply <= {RESPONSE_TABLE_REFUSED, select, index, TABLE_LOCKED, 24'd0};
               end else if (command_ready)
@@ -337,7 +337,7 @@ module host_bridge_decoder
                   state     <= ACCESS;
                 end else begin
                   reply_valid <= 1'b1;
-                  state          <= RESPOND;
+                  state       <= RESPOND;
                   if (opcode == COMMAND_REG_WRITE) begin
                     reply        <= {RESPONSE_WRITE_ACK, address, 5'd0, local_status, 32'd0};
                     reply_length <= 4'd4;
@@ -354,9 +354,9 @@ module host_bridge_decoder
               if (!flash_counts_ok) begin
                 bad_commands    <= bad_commands + 32'd1;
                 discard_left    <= flash_write_field;
-                reply        <= {RESPONSE_BAD_COMMAND, COMMAND_FLASH, 48'd0};
-                reply_length <= 4'd2;
-                reply_valid  <= 1'b1;
+                reply           <= {RESPONSE_BAD_COMMAND, COMMAND_FLASH, 48'd0};
+                reply_length    <= 4'd2;
+                reply_valid     <= 1'b1;
                 state           <= RESPOND;
               end else if (flash_start_ready) begin
                 commands <= commands + 32'd1;
@@ -365,10 +365,10 @@ module host_bridge_decoder
 
             // The encoder sends the opcode and then the count and bytes of the read-back.
             default: begin
-              reply        <= {RESPONSE_TRACE_DATA, fields[15:0], 40'd0};
-              reply_length <= 4'd1;
-              reply_trace  <= 1'b1;
-              reply_valid  <= 1'b1;
+              reply           <= {RESPONSE_TRACE_DATA, fields[15:0], 40'd0};
+              reply_length    <= 4'd1;
+              reply_trace     <= 1'b1;
+              reply_valid     <= 1'b1;
               state           <= RESPOND;
             end
           endcase
@@ -380,9 +380,9 @@ module host_bridge_decoder
             logic [31:0] data;
             status = reg_done ? reg_status : 3'd2;
             data   = reg_done && reg_status == 3'd0 ? reg_rdata : 32'd0;
-            reg_abort      <= !reg_done;
+            reg_abort   <= !reg_done;
             reply_valid <= 1'b1;
-            state          <= RESPOND;
+            state       <= RESPOND;
             if (reg_write) begin
               reply        <= {RESPONSE_WRITE_ACK, reg_addr, 5'd0, status, 32'd0};
               reply_length <= 4'd4;
@@ -409,9 +409,9 @@ module host_bridge_decoder
 
         FLASH_TRANSFER:
           if (flash_done) begin
-            reply        <= {RESPONSE_FLASH_DATA, 6'd0, flash_read_count, 40'd0};
-            reply_length <= 4'd3;
-            reply_valid  <= 1'b1;
+            reply           <= {RESPONSE_FLASH_DATA, 6'd0, flash_read_count, 40'd0};
+            reply_length    <= 4'd3;
+            reply_valid     <= 1'b1;
             flash_left      <= flash_read_count;
             state           <= FLASH_DATA;
           end
@@ -423,9 +423,9 @@ module host_bridge_decoder
             if (flash_left == 10'd0)
               state <= OPCODE;
             else if (flash_read_valid) begin
-              reply        <= {flash_read_data, 56'd0};
-              reply_length <= 4'd1;
-              reply_valid  <= 1'b1;
+              reply           <= {flash_read_data, 56'd0};
+              reply_length    <= 4'd1;
+              reply_valid     <= 1'b1;
               flash_left      <= flash_left - 10'd1;
             end
           end
