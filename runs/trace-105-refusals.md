@@ -102,7 +102,10 @@ earlier and suggests that the frames lost follow the time of the host's
 set-up after the reset. We did not find the mechanism. Flow limits return to
 2,048 blocks at a core reset, so the set-up does not open the flow's queue,
 and we did not follow the model's queue through the recovery. The case
-stays a miss until the testbench or the case allows for it.
+stays a miss until the testbench or the case allows for it. It is also in
+`tests/faults/trace.list`, so `scripts/faults.py run` on 15162f1 started
+each trace row from one failure. All 18 rows that were run were caught
+(the rest are marked equivalent), and none of them is in the bridge.
 
 ## Out of context
 
