@@ -1704,6 +1704,12 @@ void Testbench::final_checks() {
   }
   for (const auto& text : usb_.errors())
     fail("bridge: " + text);
+  if (usb_.answers_awaited() > 0)
+    fail("bridge: " + std::to_string(usb_.answers_awaited()) + " register accesses never answered");
+  char behind[128];
+  std::snprintf(behind, sizeof behind, ", at most %d register accesses behind one TRACE_READ, which waited at most %.1f us",
+                usb_.most_accesses_behind_trace(), double(usb_.longest_trace_wait()) / picoseconds_per_microsecond);
+  host_counts_ += behind;
   for (const auto& text : receiver_.errors())
     if (!link_reset_ && !core_reset_)
       fail("link: " + text);

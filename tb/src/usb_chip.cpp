@@ -1,5 +1,6 @@
 #include "usb_chip.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace {
@@ -132,8 +133,13 @@ void UsbChip::update_outputs() {
     Chunk& chunk = scheduled_.begin()->second;
     for (uint8_t byte : chunk.bytes)
       buffer_.push_back(byte);
-    if (chunk.answered)
+    count_trace_reads(chunk.bytes);
+    if (chunk.answered) {
+      chunk.expected.trace_reads = trace_reads_sent_;
+      if (trace_reads_sent_ > trace_answers_)
+        most_behind_trace_ = std::max(most_behind_trace_, ++behind_trace_);
       expected_.push_back(std::move(chunk.expected));
+    }
     scheduled_.erase(scheduled_.begin());
   }
   bool stall = stalled(now);
@@ -144,6 +150,31 @@ void UsbChip::update_outputs() {
   pins.usb_rxf_n = rxf_n_;
   pins.usb_txe_n = txe_n_;
   pins.chip_data = buffer_.empty() ? 0 : buffer_.front();
+}
+
+// Host chunks hold whole commands, so the TRACE_READs among them are found
+// by walking the opcodes.
+void UsbChip::count_trace_reads(const std::vector<uint8_t>& bytes) {
+  size_t at = 0;
+  while (at < bytes.size()) {
+    uint8_t opcode = bytes[at];
+    size_t length = 1;
+    switch (opcode) {
+      case 0x10: length = 9; break;
+      case 0x20: length = 7; break;
+      case 0x21: length = 3; break;
+      case 0x30: length = 8; break;
+      case 0x40: length = 3; break;
+      case 0x50: length = at + 2 < bytes.size() ? 5 + (size_t(bytes[at + 1]) << 8 | bytes[at + 2]) : 5; break;
+    }
+    if (opcode == 0x40) {
+      if (trace_reads_sent_ == trace_answers_)
+        behind_trace_ = 0;
+      trace_reads_sent_++;
+      trace_reads_waiting_.push_back(simulation_.now());
+    }
+    at += length;
+  }
 }
 
 void UsbChip::receive(uint8_t byte) {
@@ -181,6 +212,19 @@ void UsbChip::receive(uint8_t byte) {
       refusals_.push_back(response);
       break;
     case 0xC0:
+      // Decoder responses leave in command order, so every register access
+      // sent ahead of this TRACE_DATA's read must have been answered.
+      trace_answers_++;
+      if (!trace_reads_waiting_.empty()) {
+        longest_trace_wait_ = std::max(longest_trace_wait_, simulation_.now() - trace_reads_waiting_.front());
+        trace_reads_waiting_.pop_front();
+      }
+      if (!expected_.empty() && expected_.front().trace_reads < trace_answers_) {
+        char text[128];
+        std::snprintf(text, sizeof text, "TRACE_DATA %llu ahead of the answer to 0x%04X sent before its TRACE_READ",
+                      (unsigned long long)trace_answers_, expected_.front().address);
+        error(text);
+      }
       response.bytes.assign(b.begin() + 3, b.end());
       response.count = uint16_t(response.bytes.size());
       if (trace_listener_)
@@ -228,6 +272,12 @@ void UsbChip::receive(uint8_t byte) {
       std::snprintf(text, sizeof text, "unexpected register response 0x%02X for 0x%04X", opcode, response.address);
       error(text);
       return;
+    }
+    if (expected_.front().trace_reads > trace_answers_) {
+      char text[128];
+      std::snprintf(text, sizeof text, "answer to 0x%04X ahead of TRACE_DATA %llu, whose TRACE_READ went before it",
+                    response.address, (unsigned long long)(trace_answers_ + 1));
+      error(text);
     }
     auto done = std::move(expected_.front().done);
     expected_.pop_front();

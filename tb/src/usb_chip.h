@@ -63,12 +63,17 @@ class UsbChip {
   const std::vector<Response>& trace_data() const { return trace_data_; }
   const std::vector<Response>& flash_data() const { return flash_data_; }
   const std::vector<std::string>& errors() const { return errors_; }
+  size_t answers_awaited() const { return expected_.size(); }
+  // Most register accesses sent while one TRACE_DATA was awaited.
+  int most_accesses_behind_trace() const { return most_behind_trace_; }
+  uint64_t longest_trace_wait() const { return longest_trace_wait_; }
 
  private:
   struct Expected {
     uint8_t opcode;
     uint16_t address;
     std::function<void(const Response&)> done;
+    uint64_t trace_reads = 0;    // TRACE_READs sent ahead of the access
   };
 
   // Bytes offered at one time, and the register answer they call for.
@@ -81,6 +86,7 @@ class UsbChip {
   void edge(bool rising);
   void update_outputs();
   void receive(uint8_t byte);
+  void count_trace_reads(const std::vector<uint8_t>& bytes);
   bool stalled(uint64_t time) const;
   void error(const std::string& text);
 
@@ -104,6 +110,12 @@ class UsbChip {
   size_t flash_lost_ = 0;
   std::vector<std::string> errors_;
   std::function<void(const Response&)> trace_listener_;
+  uint64_t trace_reads_sent_ = 0;
+  uint64_t trace_answers_ = 0;
+  int behind_trace_ = 0;
+  int most_behind_trace_ = 0;
+  std::deque<uint64_t> trace_reads_waiting_;   // times the TRACE_READs went to the chip
+  uint64_t longest_trace_wait_ = 0;            // picoseconds to the TRACE_DATA's last byte
   int gap_bytes_ = 0;
   int gap_cycles_ = 0;
   int gap_left_ = 0;
