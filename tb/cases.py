@@ -1246,6 +1246,25 @@ def trace_read_pair():
                        "check 0xA003 1 at 500"))
 
 
+def trace_read_register_poll():
+    # A TRACE_READ sent during a frame's release waits up to about 98 us for
+    # its TRACE_DATA here, so polls 15 us apart put at most seven answers in
+    # the answer queue (8 P above T). The two registers differ in value class:
+    # 0x1002 counts free blocks (below 2,048), 0x2001 holds channel 0's period.
+    polls = []
+    for index, at in enumerate(range(100, 640, 15)):
+        poll = "check 0x1002 0 mask 0xFFFFF800" if index % 2 == 0 else "check 0x2001 0x1A5E00"
+        polls.append(f"{poll} at {at}")
+    trace_load("trace_read_register_poll", 3,
+               ["The host reads the trace back without pause while four channels send 75-byte parts",
+                "at full grant load, so a TRACE_READ sent during a frame's release waits behind the",
+                "chunk writes of that release. It polls 0x1002 and 0x2001 in turn every 15 us.",
+                "Each frame's last grants go out 20 us before their release, which covers one",
+                "read-back burst, so no grant may be refused or late, and every answer must come",
+                "after the TRACE_DATA of the read sent before it, in the order sent."],
+               ["trace start stop"], pattern=SMALLEST, events=polls)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     short_frames()
@@ -1298,6 +1317,7 @@ def main():
     reorder_bound_breach()
     flash_grant_lead()
     trace_read_pair()
+    trace_read_register_poll()
 
 
 if __name__ == "__main__":
