@@ -179,6 +179,9 @@ Line                                     Action
 ``flash raw <bytes> read <count>``       any command bytes, then a read
 ======================================== =====================================
 
+A ``check`` goes out at its own time, whatever else the host waits for, so a
+run of them polls a register, behind a TRACE_READ as well.
+
 A flash line other than erase and program can end in ``nowait``, so the next
 flash action goes out before its answer comes, and any flash line can end in
 ``after <time>``, which holds it until that long after the previous flash
@@ -356,6 +359,8 @@ File                                 Checks
                                      release instant and released at once
 ``trace_read_pair.case``             two TRACE_READs at once, the second
                                      counted in 0xA003
+``trace_read_register_poll.case``    36 polls, 0x1002 below 2,048 and 0x2001
+                                     at 0x1A5E00, no grant refused
 ``channel_reenable_no_start.case``   grants 0x0102 and 0x0103 refused with
                                      reason 1 while the timebase is disarmed,
                                      0x2009 and 0x200A at 2 each, then 5 and 2

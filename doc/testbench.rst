@@ -423,7 +423,10 @@ profile bit                      in a case without resets or clock loss, the
                                  receiver sees exactly as many packets with
                                  bit 15 of the tag field set as the model sends
 bridge                           no RD# without OE#, no WR# while OE# is low,
-                                 every register access answered in order
+                                 every register access answered in order,
+                                 after the TRACE_DATA of every TRACE_READ
+                                 sent before it and ahead of the TRACE_DATA
+                                 of every one sent after it
 host protocol                    at power-up a NOP gives nothing, an unknown
                                  opcode gives BAD_COMMAND with that opcode,
                                  TRACE_READ gives TRACE_DATA of count 0, and
@@ -792,6 +795,11 @@ Case                               Covers
 ``trace_read_pair``                two TRACE_READs at once with unread chunks in
                                    the ring, the second counted in 0xA003 and
                                    answered after the first
+``trace_read_register_poll``       register polls every 15 us while the host
+                                   reads back without pause at full grant load
+                                   with 75-byte parts, each frame's last grants
+                                   20 us before their release, no grant refused
+                                   or late, every answer after its TRACE_DATA
 ``trace_eth_reset_stop``           eth reset for 10 us while frame 101's parts
                                    are on the link and a 16-chunk ring in stop
                                    mode holds unread chunks, TRACE_READs without
@@ -1354,6 +1362,80 @@ own copies they failed as the table says. On the first release's RTL without
 ``+trace_target`` every case fails at power-up on the probe of the old trace
 addresses ("read of missing register 0x8000 gave status 0").
 
+Register polls behind a TRACE_READ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``trace_read_register_poll`` drives the bridge's answer queue. The host reads
+the trace back without pause under the grant load of
+``trace_readback_grant_rate`` (75-byte parts on four channels) for three
+frames, 1,440 grants, and polls 0x1002 and 0x2001 in turn every 15 us from
+100 us to 625 us, 36 polls in all. A TRACE_READ sent during a frame's release
+waits behind the chunk writes of that release, 74 to 98 us in a run with polls
+13 us apart on the merged RTL and 80 to 87 us on ``int`` without polls, while
+each frame's last grants go out 20 us before their release. That lead covers
+the specification's one read-back burst, and 8 P (120 us) is above T, so the
+queue never fills. A grant that waits until the TRACE_DATA has left is
+refused with reason 3, however.
+
+Each poll is a ``check`` line, which the host sends at its own time whatever
+else it waits for. 0x1002 must read below 2,048 and 0x2001 must read channel
+0's period (0x1A5E00), so an answer taken for the wrong register fails its
+check even where the addresses would agree. The bridge chip model now checks
+the order of the decoder's answers. Each register access notes the TRACE_READs
+sent ahead of it, its answer must come after their TRACE_DATA, and a
+TRACE_DATA must come after the answers to every access sent before its read.
+An access left unanswered at the end fails the case. The host rules line
+gives the most register accesses sent while one TRACE_DATA was awaited and
+the longest wait, from the read reaching the chip to the TRACE_DATA's last
+byte.
+
+With the testbench of commit 8cbea4b, one case at a time:
+
+=============================== ======= ============ ========== ================
+RTL                             Result  Grants       Accesses   Trace read back
+                                        refused      behind one
+                                        (reason 3)   read
+=============================== ======= ============ ========== ================
+``int`` (546df06)               fail    238          7          parts of the
+                                                                refused grants
+                                                                missing
+``int`` with ``bridge``         pass    0            6          1,440 parts, 280
+(659e931) merged                                                chunks compared
+=============================== ======= ============ ========== ================
+
+On ``int`` the refusals are 58, 59, 54 and 67 on channels 0 to 3, 40 of them
+for frame 101 and 198 for frame 102, whose grants are sent during the
+previous frame's release. The first failure is "channel 0: 10 parts from tag
+0x1E6 frame 101 missing without a loss record", behind "grant ch0 tag 0x01E6
+refused with reason 3, model accepts it". With the bridge merged no codeword
+is late (49.420 us to spare at the pins) and the longest wait, 146.5 us,
+is that of the first read at 12 us, which waits for the SDRAM's power-up and
+returns no bytes.
+
+To see the order checks fail, we damaged a copy of the chip model for one run
+each on the ``int`` RTL. An answer held back until after the next TRACE_DATA
+failed with "TRACE_DATA 14 ahead of the answer to 0x1002 sent before its
+TRACE_READ", a TRACE_DATA held back until after the next answer with "answer
+to 0x200C ahead of TRACE_DATA 30, whose TRACE_READ went before it", and a
+dropped answer with "28 register accesses never answered", since the later
+reads of the testbench then stalled as well.
+
+The poll period was chosen from the waits. Polls every 5 us put up to 31
+accesses behind one read on ``int``, and every 13 us put 8 behind one read on
+the merged RTL, which fills the queue. At 15 us at most 7 fit the longest wait
+of 98 us. A ninth access behind a TRACE_READ, which waits for a free entry,
+is driven only by the bridge's unit testbench.
+
+Commit b3cc2ac merged with ``bridge`` (659e931) passes the short set 82 of
+83 with ``tb/run.sh --short`` four cases at a time in 5 min 4 s, the damaged
+cases caught. ``trace_core_reset`` fails with "flow 3 port 0 frame sent at
+1972.520 us never rebuilt" and "3 frames outside every loss window never
+rebuilt". It passes on ``int`` with the same testbench, so the miss comes
+with the bridge RTL. Its cause was not looked into. Its host puts up to 13
+register accesses behind one TRACE_READ during the core reset (18 on
+``int``), the reads every 2 us of the reset poll, so there the answer queue
+fills.
+
 Full-load rate runs
 -------------------
 
@@ -1845,6 +1927,9 @@ Not covered
   from the host instead of the specification's assumed 35 MB/s.
   ``trace_readback_grant_rate`` therefore shows grants and read-back sharing
   the bridge, but not the read-back squeezed to what 35 MB/s leaves.
+* A register read behind a pending TRACE_DATA may take its value before or
+  after the TRACE_DATA's bytes, so ``trace_read_register_poll`` checks only
+  the value class of each poll, not the value at a given instant.
 * ``trace_core_reset`` and ``trace_core_reset_capture`` drop uncounted only
   parts whose grants the reset cleared. No case catches a part whose record is
   still in the scheduler's trace buffer at a core reset, so that half of the
