@@ -462,12 +462,44 @@ void Scoreboard::finish(const std::vector<SentFrame>& sent) {
   // outside every loss window must still arrive.
   if (lossy) {
     std::set<std::vector<uint8_t>> arrived;
-    for (const auto& frame : delivered)
+    std::map<int, uint64_t> last_arrived;
+    for (const auto& frame : delivered) {
       arrived.insert(frame.bytes);
+      auto found = sent_by_bytes.find(frame.bytes);
+      if (found != sent_by_bytes.end())
+        last_arrived[frame.flow] = std::max(last_arrived[frame.flow], found->second->end);
+    }
+
+    // The model knows nothing of a reset's queue flush, so it spends its
+    // grants on frames that the core dropped and reaches later frames than
+    // the core can. A frame that the core still holds at the end is not lost.
+    // Only the newest frames of a flow, after its last one rebuilt, are taken
+    // as held, and only as many bytes as the flow's queued count shows. The
+    // oldest of them may be split, its first segment sent and the rest queued.
+    std::map<int, uint64_t> held;
+    std::set<std::vector<uint8_t>> still_queued;
+    std::vector<const packer::DeliveredFrame*> newest;
+    for (const auto& frame : model_far_end.frames()) {
+      auto found = sent_by_bytes.find(frame.bytes);
+      if (found != sent_by_bytes.end() && !arrived.count(frame.bytes) &&
+          found->second->start >= last_arrived[frame.flow])
+        newest.push_back(&frame);
+    }
+    for (auto it = newest.rbegin(); it != newest.rend(); ++it) {
+      const auto* frame = *it;
+      uint64_t bytes = frame->bytes.size() + packer::frame_header_bytes;
+      auto queued = still_queued_.find(frame->flow);
+      if (queued == still_queued_.end() || held[frame->flow] >= queued->second)
+        continue;
+      held[frame->flow] = std::min(queued->second, held[frame->flow] + bytes);
+      still_queued.insert(frame->bytes);
+    }
+    frames_still_queued_ = still_queued.size();
+
     size_t missing = 0;
     for (const auto& frame : model_far_end.frames()) {
       auto found = sent_by_bytes.find(frame.bytes);
-      if (found == sent_by_bytes.end() || arrived.count(frame.bytes))
+      if (found == sent_by_bytes.end() || arrived.count(frame.bytes) || still_queued.count(frame.bytes))
         continue;
       const SentFrame& wire = *found->second;
       bool excused = false;

@@ -43,6 +43,11 @@ class Scoreboard {
   // Frames of a port (-1 for both) on the wire inside a window may be lost.
   void add_frame_loss(int port, Window window) { frame_windows_.push_back({port, window}); }
 
+  // Bytes of a flow still queued in the core at the end (0x1140 + f), frame
+  // headers included.
+  void set_still_queued(int flow, uint64_t bytes) { still_queued_[flow] = bytes; }
+  size_t frames_still_queued() const { return frames_still_queued_; }
+
   // A core reset: sequence numbers start again at 0. A link reset: segments
   // are lost, so each flow's next sequence number may be any.
   void restart(bool any_sequence);
@@ -117,6 +122,8 @@ class Scoreboard {
   std::map<std::tuple<int, uint16_t, uint16_t, uint16_t>, const packer::LinkPacket*> model_packets_;
   std::vector<Window> windows_;
   std::vector<std::pair<int, Window>> frame_windows_;
+  std::map<int, uint64_t> still_queued_;
+  size_t frames_still_queued_ = 0;
   std::vector<packer::DeliveredFrame> delivered_;
   std::set<std::pair<int, uint16_t>> refused_seen_;
   packer::Reassembler reassembler_;
