@@ -58,11 +58,19 @@ void RateProbe::poll_queue(UsbChip& usb, uint64_t from, uint64_t until, uint64_t
   poll_until_ = until;
   for (uint64_t time = from; time < until; time += step) {
     polls_asked_++;
-    usb.register_read(time, 0x1002, [this](const UsbChip::Response& response) {
-      if (response.status != 0)
-        poll_errors_++;
-      else
-        samples_.push_back(Sample{simulation_.now(), response.data});
+
+    // A poll answered behind a TRACE_DATA was carried out at once, so it is
+    // timed when it was asked rather than when its answer arrived.
+    simulation_.at(time, [this, &usb, time] {
+      size_t trace_answers = usb.trace_data().size();
+      usb.register_read(time, 0x1002, [this, &usb, time, trace_answers](const UsbChip::Response& response) {
+        if (response.status != 0) {
+          poll_errors_++;
+          return;
+        }
+        uint64_t sampled = usb.trace_data().size() != trace_answers ? time : simulation_.now();
+        samples_.push_back(Sample{sampled, response.data});
+      });
     });
   }
 }

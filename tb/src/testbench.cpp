@@ -184,6 +184,7 @@ class Testbench {
   uint64_t case_time(double microseconds_from_zero) const {
     return scoreboard_.origin() + microseconds(microseconds_from_zero);
   }
+  bool read_core_time(int64_t& cycles, uint64_t& sampled, uint64_t& uncertainty);
   bool anchor(double margin_us, int64_t& origin_cycles);
   void host_protocol();
   void poll_during_reset(uint16_t address, uint64_t from, uint64_t until, const std::string& domain);
@@ -471,26 +472,48 @@ bool Testbench::write(uint16_t address, uint32_t data, int& status, double limit
   return done;
 }
 
-// Reads core time and maps case time 0 to a core cycle `margin_us` later. The
-// read is taken somewhere between the request and the answer, and that span
-// is kept as the uncertainty of every deadline.
-bool Testbench::anchor(double margin_us, int64_t& origin_cycles) {
+// Reads the core time and the simulated time at which it was sampled. A read
+// that meets a TRACE_DATA being sent is carried out at once but answered only
+// after it, so the midpoint of ask and answer is then late by up to half the
+// wait. The read is therefore asked between TRACE_READs, and asked again if a
+// TRACE_DATA still came in between. With read-back too dense for that, the
+// last read is taken with its whole span as the uncertainty.
+bool Testbench::read_core_time(int64_t& cycles, uint64_t& sampled, uint64_t& uncertainty) {
   uint32_t low = 0, high = 0;
   int status = -1;
-  uint64_t asked = simulation_.now();
-  if (!read(0x1000, low, status) || status != 0) {
-    fail("core time read failed, status " + std::to_string(status));
-    return false;
+  for (int attempt = 0; attempt < 8; attempt++) {
+    wait([this] { return trace_.reading_done(); }, 200.0);
+    size_t trace_answers = usb_.trace_data().size();
+    uint64_t asked = simulation_.now();
+    if (!read(0x1000, low, status) || status != 0) {
+      fail("core time read failed, status " + std::to_string(status));
+      return false;
+    }
+    uint64_t answered = simulation_.now();
+    bool behind_trace = usb_.trace_data().size() != trace_answers;
+    if (behind_trace && attempt < 7)
+      continue;
+    if (!read(0x1001, high, status) || status != 0) {
+      fail("core time high read failed, status " + std::to_string(status));
+      return false;
+    }
+    cycles = int64_t(uint64_t(high & 0xFFFF) << 32 | low);
+    sampled = behind_trace ? asked : (asked + answered) / 2;
+    uncertainty = behind_trace ? answered - asked : (answered - asked) / 2;
+    return true;
   }
-  uint64_t answered = simulation_.now();
-  if (!read(0x1001, high, status) || status != 0) {
-    fail("core time high read failed");
+  return false;
+}
+
+// Maps case time 0 to a core cycle `margin_us` after the core time read. The
+// read's uncertainty is kept as the uncertainty of every deadline.
+bool Testbench::anchor(double margin_us, int64_t& origin_cycles) {
+  int64_t now_cycles = 0;
+  uint64_t sampled = 0, uncertainty = 0;
+  if (!read_core_time(now_cycles, sampled, uncertainty))
     return false;
-  }
-  int64_t now_cycles = int64_t(uint64_t(high & 0xFFFF) << 32 | low);
-  uint64_t sampled = (asked + answered) / 2;
   origin_cycles = now_cycles + int64_t(margin_us * 50.0);
-  scoreboard_.set_origin(sampled + uint64_t(origin_cycles - now_cycles) * core_period, (answered - asked) / 2);
+  scoreboard_.set_origin(sampled + uint64_t(origin_cycles - now_cycles) * core_period, uncertainty);
   return true;
 }
 
@@ -913,14 +936,10 @@ bool Testbench::recover_core() {
     simulation_.run_until(simulation_.now() + microseconds(2.0));
   }
 
-  uint32_t low = 0, high = 0;
-  uint64_t asked = simulation_.now();
-  if (!read(0x1000, low, status) || status != 0 || !read(0x1001, high, status) || status != 0) {
-    fail("core time unreadable after the core reset");
+  int64_t now_cycles = 0;
+  uint64_t sampled = 0, uncertainty = 0;
+  if (!read_core_time(now_cycles, sampled, uncertainty))
     return false;
-  }
-  uint64_t sampled = (asked + simulation_.now()) / 2;
-  int64_t now_cycles = int64_t(uint64_t(high & 0xFFFF) << 32 | low);
   int64_t origin_cycles = now_cycles - int64_t((sampled - scoreboard_.origin()) / core_period);
   scoreboard_.restart(false);
 
@@ -947,7 +966,7 @@ bool Testbench::recover_core() {
     }
   }
   scoreboard_.add_loss_window({0, simulation_.now() + microseconds(setup_margin)});
-  trace_.rebase(origin_cycles, (sampled - asked));
+  trace_.rebase(origin_cycles, uncertainty);
   return true;
 }
 
