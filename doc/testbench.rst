@@ -373,8 +373,19 @@ moves by the same amount, in the set-up and in a case's ``register`` lines of
 offsets 0x002 and 0x003 alike. Frame numbers and every instant relative to a
 frame start are unchanged. The two halves of a start time go out as separate
 writes, so a case whose moved low half would carry into the high half already
-written fails at its start. The read is taken somewhere between its request and its
+written fails at its start.
+
+The read of 0x1000 is taken as sampled halfway between its request and its
 answer, and half that span is added to the allowance of every deadline check.
+This holds only for a read that meets no TRACE_DATA. A register read behind a
+TRACE_DATA being sent is carried out at once but answered after the TRACE_DATA,
+so its answer can come tens of microseconds after the sample. The host
+therefore reads the core time only while no TRACE_READ is outstanding, and it
+reads again if a TRACE_DATA still arrived between its request and the answer.
+After eight such reads it takes the request time as the sample, with the whole
+span as the allowance. The core recovery after a core reset uses the same
+read. The rate probe's polls of 0x1002 are dated by their answer, or by their
+request when a TRACE_DATA arrived in between.
 
 Checks
 ------
@@ -512,6 +523,17 @@ takes: a case with events, or one in which the model notes a frame reaching
 the queue within its settle time of a release of that flow. In that mode the
 payloads are checked through the far end instead of byte for byte, and the
 frames of a flow rebuilt so far must be the first frames of the model's queue.
+
+With loss windows, every frame that the model's far end rebuilds and that
+was on the wire outside every window must arrive. The model knows nothing of
+a reset's queue flush, so it spends its grants on frames that the core
+dropped and can reach later frames than the core does. At the end of a case
+with a reset or a clock loss the testbench therefore reads the queued bytes
+of every flow (0x1140 + f). The newest frames of a flow that were not rebuilt,
+sent after the last frame of the flow that was, count as still queued up to
+that byte count, frame headers included, and the oldest of them may be split
+by a reservation. The log says how many frames outside every loss window
+were excused as still queued.
 
 Resets and clock loss
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1431,7 +1453,8 @@ Commit b3cc2ac merged with ``bridge`` (659e931) passes the short set 82 of
 cases caught. ``trace_core_reset`` fails with "flow 3 port 0 frame sent at
 1972.520 us never rebuilt" and "3 frames outside every loss window never
 rebuilt". It passes on ``int`` with the same testbench, so the miss comes
-with the bridge RTL. Its cause was not looked into. Its host puts up to 13
+with the bridge RTL. The cause is in the testbench and is recorded in
+``runs/trace-105-refusals.md``. Its host puts up to 13
 register accesses behind one TRACE_READ during the core reset (18 on
 ``int``), the reads every 2 us of the reset poll, so there the answer queue
 fills.

@@ -494,12 +494,11 @@ void Scoreboard::finish(const std::vector<SentFrame>& sent) {
       held[frame->flow] = std::min(queued->second, held[frame->flow] + bytes);
       still_queued.insert(frame->bytes);
     }
-    frames_still_queued_ = still_queued.size();
 
     size_t missing = 0;
     for (const auto& frame : model_far_end.frames()) {
       auto found = sent_by_bytes.find(frame.bytes);
-      if (found == sent_by_bytes.end() || arrived.count(frame.bytes) || still_queued.count(frame.bytes))
+      if (found == sent_by_bytes.end() || arrived.count(frame.bytes))
         continue;
       const SentFrame& wire = *found->second;
       bool excused = false;
@@ -509,6 +508,10 @@ void Scoreboard::finish(const std::vector<SentFrame>& sent) {
           excused = true;
       if (excused)
         continue;
+      if (still_queued.count(frame.bytes)) {
+        frames_still_queued_++;
+        continue;
+      }
       if (missing++ == 0) {
         std::snprintf(text, sizeof text, "flow %d port %d frame sent at %.3f us never rebuilt", frame.flow,
                       frame.port, double(wire.start) / picoseconds_per_microsecond);

@@ -46,7 +46,7 @@ class Scoreboard {
   // Bytes of a flow still queued in the core at the end (0x1140 + f), frame
   // headers included.
   void set_still_queued(int flow, uint64_t bytes) { still_queued_[flow] = bytes; }
-  size_t frames_still_queued() const { return frames_still_queued_; }
+  size_t frames_still_queued() const { return frames_still_queued_; }   // outside every loss window
 
   // A core reset: sequence numbers start again at 0. A link reset: segments
   // are lost, so each flow's next sequence number may be any.

@@ -1770,7 +1770,7 @@ void Testbench::final_checks() {
   }
   scoreboard_.finish(sent);
   if (scoreboard_.frames_still_queued() > 0)
-    std::printf("queue: %zu frames the model rebuilds are still queued in the core at the end\n",
+    std::printf("queue: frames that the model rebuilds and the core still holds at the end: %zu\n",
                 scoreboard_.frames_still_queued());
 
   transmit_checks();

@@ -430,14 +430,15 @@ of four with no gain and was taken out again.
   up to eight answers behind a TRACE_DATA, and `trace-105` passes
   (`runs/trace-105-refusals.md`). A ninth command with a response still
   holds the grants behind it until the TRACE_DATA has left, which the
-  specification's bridge budget bounds. `trace_core_reset` fails on 15162f1
-  and passes on the commit before it. The testbench takes a register read
-  as sampled halfway between asking and the answer, which no longer holds
-  behind a TRACE_DATA. The case misses the last three frames of flow 3,
-  19.7 us of them on the wire, and the host's set-up after the reset now
-  comes 19.4 us earlier. The mechanism was not found.
-  The rate probe likewise dates each queue poll by its answer. No planted
-  fault row covers the bridge.
+  specification's bridge budget bounds. `trace_core_reset` failed on
+  15162f1 because the core reset now ends when it is asked, the core keeps
+  four more frames of flow 3 after it, and the last three stay queued with
+  no grant to take them, while the scoreboard wanted every frame that the
+  model, which does not flush its queue at a reset, rebuilds. The scoreboard
+  now counts frames still queued at the end (0x1140 + f), and the case
+  passes (`runs/trace-105-refusals.md`). The core time and the rate probe's
+  queue polls are no longer dated by an answer that waited behind a
+  TRACE_DATA. No planted fault row covers the bridge.
 - **Grant tags in the testbench.** The testbench tells grants of one channel
   that share a tag apart by frame (`runs/trace-tag-wrap.md`), so a case must
   not use a tag twice in one frame of a channel. A GRANT_REFUSED names only

@@ -107,6 +107,65 @@ stays a miss until the testbench or the case allows for it. It is also in
 each trace row from one failure. All 18 rows that were run were caught
 (the rest are marked equivalent), and none of them is in the bridge.
 
+## trace_core_reset after the answer queue
+
+The set-up after the reset is not what moved. We printed the testbench's
+times in a copy of the tree (not committed) on `int` (f77245a, with the
+answer queue) and on the same tree with the RTL of 5fb9e54. The core time
+read after the reset met no TRACE_DATA on `int`: 0x1000 and 0x1001 were
+asked at 1700.000 us and both answered by 1702.000 us, so the timebases
+were armed within 1 us. What moved is the end of the core reset itself. The
+write of 0x0001 that ends it meets a TRACE_DATA on both RTLs:
+
+| RTL | Reset end asked | Acknowledged | First flow 3 frame rebuilt after it | Flow 3 frames rebuilt after it |
+|---|---|---|---|---|
+| 5fb9e54, decoder waits | 1645.100 us | 1671.652 us | sent at 1677.320 us | 48, the last sent at 1985.640 us |
+| f77245a, answer queue | 1645.100 us | 1659.603 us | sent at 1651.080 us | 49, the last sent at 1965.960 us |
+
+The old decoder carried the write out only when its answer could go, about
+26 us late, so the core stayed in reset and dropped four more frames of
+flow 3. The answer queue carries it out at once. Both are allowed, and the
+frames that the later end drops are inside the case's loss window. After the
+reset, flow 3 gets only the grants for frames 106 and 107, released at case
+time 960 and 1095 us, after its traffic has ended. Their bytes are the same
+on both RTLs, so with four more frames queued the last three no longer fit
+and stay in the queue. At the end 0x1143 reads 1434 bytes, two whole frames
+of 518 bytes with header and the rest of the third, whose first segment left.
+
+The frames are not lost. The model does not flush its queue at the reset:
+it still releases the cleared grant for frame 104 at case time 690 us and
+rebuilds flow 3's frames from before the reset, so it reaches the last three.
+The scoreboard required every frame that the model rebuilds outside the loss
+windows, which no RTL can meet when it keeps more frames after a reset than
+the model leaves room for. The interface requires nothing of frames that no
+grant takes.
+
+## Fix in the testbench
+
+After a case with a reset or a clock loss the testbench now reads 0x1140 + f
+for every flow. The newest frames of a flow, sent after the last one rebuilt,
+count as still queued up to that byte count, and the oldest of them may be
+split. The core time read waits for no TRACE_READ to be outstanding and
+repeats if a TRACE_DATA arrived between request and answer, for the anchor
+and for the recovery alike, and the rate probe dates a 0x1002 poll answered
+behind a TRACE_DATA by its request. Neither timing change was needed for
+this case, but both readings were wrong whenever a read met a TRACE_DATA.
+
+    PASS trace_core_reset: 6.540 ms in 23 s, checked, 85 packets, 121995 payload bytes, 171 frames rebuilt, 57.892 us to spare at the pins, 0 of 1 segments ahead
+    queue: frames that the model rebuilds and the core still holds at the end: 3
+
+| Tree | trace_core_reset |
+|---|---|
+| f77245a | fail, 3 frames never rebuilt |
+| queued bytes counted, whole frames only | fail, 1 frame never rebuilt (the split one) |
+| queued bytes counted, oldest frame may be split | pass, 3 frames still queued |
+| the same with 0x1143 taken 1000 bytes low (planted) | fail, 2 frames never rebuilt |
+
+The RTL of 5fb9e54 was run with the scoreboard change alone (c261703) and
+passes with 167 frames rebuilt. No RTL fault was found. The model still does not flush its queue at
+a core reset, so a frame that the core drops for the reset and the model
+rebuilds is excused only by the loss window.
+
 ## Out of context
 
 `host_bridge` with `packer_pkg.sv`, `cdc_sync.sv`, `cdc_pointers.sv`,
