@@ -161,6 +161,12 @@ this case, but both readings were wrong whenever a read met a TRACE_DATA.
 | queued bytes counted, oldest frame may be split | pass, 3 frames still queued |
 | the same with 0x1143 taken 1000 bytes low (planted) | fail, 2 frames never rebuilt |
 
+On ceedc7a the short set (`tb/run.sh --short`, four cases at a time) passes
+83 of 83 entries with the damaged cases caught, and only `trace_core_reset`
+has frames outside the loss windows excused as still queued. Whether a case
+of the short set took the core time read's second try was not logged, and the rate
+runs, where 0x1002 polls meet TRACE_DATAs, were not run with the change.
+
 The RTL of 5fb9e54 was run with the scoreboard change alone (c261703) and
 passes with 167 frames rebuilt. No RTL fault was found. The model still does not flush its queue at
 a core reset, so a frame that the core drops for the reset and the model
