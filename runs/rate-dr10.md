@@ -1,10 +1,10 @@
 # Rate run dr10: DR-10, mean parts of 75 bytes
 
-We ran `make rate` (dr10, scale 1) on commit 5299d4f in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.0 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 74.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.010 times its arrivals.
+We ran `make rate` (dr10, scale 1) on commit f77245a in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.0 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 74.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.010 times its arrivals.
 
-The run took 12.8 minutes of wall time and 985 MB of memory. The testbench said:
+The run took 11.7 minutes of wall time and 982 MB of memory. The testbench said:
 
-    PASS dr10: 120.457 ms in 755 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 35.244 us to spare at the pins, 0 of 98 segments ahead
+    PASS dr10: 120.457 ms in 689 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 35.244 us to spare at the pins, 0 of 98 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -18,9 +18,9 @@ The run took 12.8 minutes of wall time and 985 MB of memory. The testbench said:
 | Link packets | 349872 |
 | Largest queue occupancy, blocks | 798 |
 | Largest queue occupancy, bytes | 51072 |
-| Mean queue occupancy, blocks | 374.3 |
-| Peak in each tenth of the run, blocks | 798 495 481 483 487 478 486 481 480 481 |
-| Peak in the first and second half after the fill, blocks | 487, 486 |
+| Mean queue occupancy, blocks | 374.7 |
+| Peak in each tenth of the run, blocks | 798 498 483 483 486 479 486 481 480 484 |
+| Peak in the first and second half after the fill, blocks | 486, 486 |
 | Frames committed, ports 0 and 1 | 15292, 15292 |
 | Frames dropped, MACs and queue | 0, 0 |
 | Late codewords (registers) | 0 |
@@ -40,7 +40,7 @@ The run took 12.8 minutes of wall time and 985 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS dr10: 120.457 ms in 755 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 35.244 us to spare at the pins, 0 of 98 segments ahead | yes |
+| testbench result | PASS dr10: 120.457 ms in 689 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 35.244 us to spare at the pins, 0 of 98 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |
@@ -50,7 +50,7 @@ The run took 12.8 minutes of wall time and 985 MB of memory. The testbench said:
 | parts off capacity | 0 of 349872 | yes |
 | scoreboard failures | 0 | yes |
 | queue polls answered | 10041 of 10041 | yes |
-| queue steady | peak 487 then 486 blocks | yes |
+| queue steady | peak 486 then 486 blocks | yes |
 | register reads | 0 failed | yes |
 | trace without loss | 349872 parts captured, 0 lost, 64138 laps | yes |
 | trace checked as written | 65845 chunks, 65845 compared again, 349872 records, 0 failures | yes |

@@ -1,10 +1,10 @@
 # Rate run dr6-50k: DR-6 at 50 kHz, 446.25 us frames
 
-We ran `make rate` (dr6-50k, scale 1) on commit 5299d4f in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 224 frames of 446.25 us on four channels, 99.4 ms of traffic. The generator planned 2.0941 Gb/s of payload capacity in mean parts of 7,300.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.054 times its arrivals.
+We ran `make rate` (dr6-50k, scale 1) on commit f77245a in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 224 frames of 446.25 us on four channels, 99.4 ms of traffic. The generator planned 2.0941 Gb/s of payload capacity in mean parts of 7,300.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.054 times its arrivals.
 
-The run took 12.1 minutes of wall time and 478 MB of memory. The testbench said:
+The run took 10.8 minutes of wall time and 478 MB of memory. The testbench said:
 
-    PASS dr6-50k: 119.945 ms in 722 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.620 us to spare at the pins, 0 of 1 segments ahead
+    PASS dr6-50k: 119.945 ms in 643 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.620 us to spare at the pins, 0 of 1 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -18,7 +18,7 @@ The run took 12.1 minutes of wall time and 478 MB of memory. The testbench said:
 | Link packets | 20608 |
 | Largest queue occupancy, blocks | 1649 |
 | Largest queue occupancy, bytes | 105536 |
-| Mean queue occupancy, blocks | 1188.1 |
+| Mean queue occupancy, blocks | 1188.2 |
 | Peak in each tenth of the run, blocks | 1649 1587 1589 1524 1556 1544 1562 1567 1569 1591 |
 | Peak in the first and second half after the fill, blocks | 1589, 1591 |
 | Frames committed, ports 0 and 1 | 15231, 15231 |
@@ -40,7 +40,7 @@ The run took 12.1 minutes of wall time and 478 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS dr6-50k: 119.945 ms in 722 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.620 us to spare at the pins, 0 of 1 segments ahead | yes |
+| testbench result | PASS dr6-50k: 119.945 ms in 643 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.620 us to spare at the pins, 0 of 1 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |

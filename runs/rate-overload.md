@@ -1,10 +1,10 @@
 # Rate run overload: Overload, grants at 90% of the arrivals
 
-We ran `make rate` (overload, scale 1) on commit 5299d4f in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 40 frames of 135 us on four channels, 5.5 ms of traffic. The generator planned 1.7673 Gb/s of payload capacity in mean parts of 1,864.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 0.891 times its arrivals.
+We ran `make rate` (overload, scale 1) on commit f77245a in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 40 frames of 135 us on four channels, 5.5 ms of traffic. The generator planned 1.7673 Gb/s of payload capacity in mean parts of 1,864.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 0.891 times its arrivals.
 
-The run took 2.1 minutes of wall time and 35 MB of memory. The testbench said:
+The run took 1.6 minutes of wall time and 35 MB of memory. The testbench said:
 
-    FAIL overload: flow 16 port 0 frame due at 6321.744 us was dropped or never rebuilt (2 failures, 25.618 ms in 123 s)
+    FAIL overload: flow 16 port 0 frame due at 6321.744 us was dropped or never rebuilt (2 failures, 25.624 ms in 98 s)
     100 frames sent under PAUSE never rebuilt
 
 | Figure | Value |
@@ -19,8 +19,8 @@ The run took 2.1 minutes of wall time and 35 MB of memory. The testbench said:
 | Link packets | 1280 |
 | Largest queue occupancy, blocks | 1816 |
 | Largest queue occupancy, bytes | 116224 |
-| Mean queue occupancy, blocks | 1139.3 |
-| Peak in each tenth of the run, blocks | 450 638 916 1116 1375 1570 1764 1788 1816 1797 |
+| Mean queue occupancy, blocks | 1139.8 |
+| Peak in each tenth of the run, blocks | 450 637 914 1158 1376 1570 1785 1806 1816 1789 |
 | Peak in the first and second half after the fill, blocks | 1570, 1816 |
 | Frames committed, ports 0 and 1 | 792, 792 |
 | Frames dropped, MACs and queue | 0, 0 |
@@ -34,14 +34,14 @@ The run took 2.1 minutes of wall time and 35 MB of memory. The testbench said:
 | PAUSE frames at the stations (zero quanta not counted) | 18 |
 | Time the stations were paused, us | 369.825 |
 | Trace parts captured, lost | 640, 0 |
-| Trace bytes read back | 616448 |
+| Trace bytes read back | 617472 |
 | Trace chunks written, compared with the records cut into chunks again | 2396, 2396 |
 | Trace records checked as written, failures | 640, 0 |
 | Trace buffer peak, words | 4 |
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | FAIL overload: flow 16 port 0 frame due at 6321.744 us was dropped or never rebuilt (2 failures, 25.618 ms in 123 s) | no |
+| testbench result | FAIL overload: flow 16 port 0 frame due at 6321.744 us was dropped or never rebuilt (2 failures, 25.624 ms in 98 s) | no |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 0.96512 of the line | no |
 | port 1 at line rate | 0.96512 of the line | no |
@@ -53,7 +53,7 @@ The run took 2.1 minutes of wall time and 35 MB of memory. The testbench said:
 | queue polls answered | 567 of 567 | yes |
 | queue steady | peak 1570 then 1816 blocks | no |
 | register reads | 0 failed | yes |
-| trace without loss | 640 parts captured, 0 lost, 1192 laps | yes |
+| trace without loss | 640 parts captured, 0 lost, 1190 laps | yes |
 | trace checked as written | 2396 chunks, 2396 compared again, 640 records, 0 failures | yes |
 | trace buffer below its admission limit | peak 4 words at 1664.6 us, limit 1014 | yes |
 | no PAUSE | 18 frames at the stations, 18 counted | no |

@@ -1,10 +1,10 @@
 # Rate run profile-mix: Second profile, the DR-10 load on both profiles of every channel
 
-We ran `make rate` (profile-mix, scale 1) on commit cb6f2a9 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.4 ms of traffic. The generator planned 2.0955 Gb/s of payload capacity in mean parts of 74.4 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.009 times its arrivals.
+We ran `make rate` (profile-mix, scale 1) on commit f77245a in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.4 ms of traffic. The generator planned 2.0955 Gb/s of payload capacity in mean parts of 74.4 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.009 times its arrivals.
 
-The run took 13.9 minutes of wall time and 973 MB of memory. The testbench said:
+The run took 11.5 minutes of wall time and 988 MB of memory. The testbench said:
 
-    PASS profile-mix: 120.294 ms in 819 s, checked, 351648 packets, 26167584 payload bytes, 30584 frames rebuilt, 37.308 us to spare at the pins, 0 of 99 segments ahead
+    PASS profile-mix: 120.866 ms in 677 s, checked, 351648 packets, 26167584 payload bytes, 30584 frames rebuilt, 37.308 us to spare at the pins, 0 of 99 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -18,9 +18,9 @@ The run took 13.9 minutes of wall time and 973 MB of memory. The testbench said:
 | Link packets | 351648 |
 | Largest queue occupancy, blocks | 798 |
 | Largest queue occupancy, bytes | 51072 |
-| Mean queue occupancy, blocks | 376.9 |
-| Peak in each tenth of the run, blocks | 798 515 480 486 477 486 484 483 483 478 |
-| Peak in the first and second half after the fill, blocks | 486, 484 |
+| Mean queue occupancy, blocks | 377.4 |
+| Peak in each tenth of the run, blocks | 798 515 483 486 486 485 481 485 477 490 |
+| Peak in the first and second half after the fill, blocks | 486, 490 |
 | Frames committed, ports 0 and 1 | 15292, 15292 |
 | Frames dropped, MACs and queue | 0, 0 |
 | Late codewords (registers) | 0 |
@@ -33,13 +33,14 @@ The run took 13.9 minutes of wall time and 973 MB of memory. The testbench said:
 | PAUSE frames at the stations (zero quanta not counted) | 0 |
 | Time the stations were paused, us | 0.000 |
 | Trace parts captured, lost | 351648, 0 |
-| Trace bytes read back | 857088 |
-| Trace chunks written, compared with the records cut into chunks again | 64922, 64922 |
+| Trace bytes read back | 858112 |
+| Trace chunks written, compared with the records cut into chunks again | 64924, 64924 |
 | Trace records checked as written, failures | 351648, 0 |
+| Trace buffer peak, words | 175 |
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS profile-mix: 120.294 ms in 819 s, checked, 351648 packets, 26167584 payload bytes, 30584 frames rebuilt, 37.308 us to spare at the pins, 0 of 99 segments ahead | yes |
+| testbench result | PASS profile-mix: 120.866 ms in 677 s, checked, 351648 packets, 26167584 payload bytes, 30584 frames rebuilt, 37.308 us to spare at the pins, 0 of 99 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |
@@ -49,10 +50,11 @@ The run took 13.9 minutes of wall time and 973 MB of memory. The testbench said:
 | parts off capacity | 0 of 351648 | yes |
 | scoreboard failures | 0 | yes |
 | queue polls answered | 10082 of 10082 | yes |
-| queue steady | peak 486 then 484 blocks | yes |
+| queue steady | peak 486 then 490 blocks | yes |
 | register reads | 0 failed | yes |
 | trace without loss | 351648 parts captured, 0 lost, 63248 laps | yes |
-| trace checked as written | 64922 chunks, 64922 compared again, 351648 records, 0 failures | yes |
+| trace checked as written | 64924 chunks, 64924 compared again, 351648 records, 0 failures | yes |
+| trace buffer below its admission limit | peak 175 words at 7463.3 us, limit 1014 | yes |
 | no PAUSE | 0 frames at the stations, 0 counted | yes |
 
 Every check held.

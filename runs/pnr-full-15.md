@@ -1,0 +1,101 @@
+# Full place and route with the trace's decisions on core_clk
+
+These runs place and route the complete design after the trace's chunk
+builder and ring moved to `core_clk` and the second profile, the two
+corrections and the bridge's answer queue were added. Each ran `make seeds`
+(seeds 1 to 4 side by side, `--placer static`, router2, the 45-minute limit
+of `scripts/pnr.sh`). They are the run that the timing bar asks for and its
+follow-up. The bar is every clock met on the committed seed and one other.
+
+## Run 1, commit 546df06: trace core side left free
+
+`scripts/regions.py` kept only the trace's eth side (`trace.writer.`) in the
+SDRAM strip and left the chunk builder and the ring free. We stopped the
+four seeds after 25 minutes, because router2's overuse was rising on three of
+them and the placer's estimates missed three clocks on all of them:
+
+| Seed | core_clk est. | eth_clk est. | link_clk est. | Router2 when stopped |
+|---|---|---|---|---|
+| 1 | 44.9 | 81.1 | 106.2 | 1,112 overused at iteration 17 |
+| 2 | none | none | none | still in the placer's refinement (iteration 591) |
+| 3 | 48.9 | 79.9 | 135.7 | 878 at iteration 110, from 75 at 82 |
+| 4 | 50.3 | 80.3 | 131.2 | 683 at iteration 58 |
+
+The core side went mid-die among the channel pipelines, and the chunk
+buffer's block RAMs went with it, away from the writer that reads them on
+`eth_clk`. The fix was to put the whole trace back into the SDRAM strip, as
+in release 1.0 (commit 0387cf5).
+
+## Run 2, commit 0387cf5: the whole trace in the SDRAM strip
+
+Seeds 2 and 4 routed, in 5 and 6 minutes of router2. Seeds 1 and 3 did not
+converge (5,589 overused wires at iteration 38, 890 at iteration 289) and
+were stopped when the follow-up started.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | none | 42.26, missed | none | 47.16, missed |
+| eth_clk | 125 | none | 113.01, missed | none | 103.99, missed |
+| usb_clk | 60 | none | 61.15 | none | 60.82 |
+| rx0_clk | 125 | none | 147.06 | none | 162.44 |
+| rx1_clk | 125 | none | 132.47 | none | 158.25 |
+| link_clk | 125 | none | 149.21 | none | 136.15 |
+
+```
+seed 2: worst margins in ns: input setup 0.669, input hold 0.679, reset recovery -1.149, reset removal 0.272, crossing data 11.959, hold inside clocks 0.059, block RAM ports 12.104; 2 failed
+seed 4: worst margins in ns: input setup 0.669, input hold 0.679, reset recovery -0.228, reset removal 0.437, crossing data 12.818, hold inside clocks 0.017, block RAM ports 12.104; 2 failed
+clocks.trace_eth_fifo_rst_n_TRELLIS_FF_Q                 eth_clk        60      -1.149      5.859  FAIL negative margin
+clocks.readback_eth_rst_n_TRELLIS_FF_Q                   eth_clk        48      -0.851      5.655  FAIL negative margin
+```
+
+Utilization on seed 2: 66,480 of 83,640 LUTs (79%), 38,027 flip-flops, 179
+EBRs, 770 RAM cells, 28 multipliers, 116 I/O. Release 1.0 placed 60,205 LUTs
+and 181 EBRs on its seed 3 (`runs/release-d1963a1.md`).
+
+Critical paths:
+
+- core_clk, seed 2 (23.7 ns, 2.19 ns of logic): from the controller's
+  register of the trace's command FIFO port reset (`clocks.trace_fifo_rst_n`,
+  at x 29, y 51) 6.0 ns across the die to the chunk builder, where the level
+  is the ring's restart, then through the builder's slot choice to an
+  allocation register.
+- core_clk, seed 4 (21.2 ns, 2.91 ns of logic, 15 LUTs): from the trace port
+  register beside the scheduler (x 7) through the builder's bank choice and
+  position to an allocation register at x 76 to 88.
+- eth_clk, seed 2 (8.9 ns): from the controller's register of the command
+  FIFO's eth port reset (`clocks.trace_eth_fifo_rst_n`, x 24, y 52) 6.2 ns to
+  the FIFO's read side and the writer at x 120. The two failing recoveries are
+  the same nets.
+- eth_clk, seed 4 (9.6 ns, 1.65 ns of logic, 7 LUTs): the writer's command
+  handshake into the SDRAM sequencer's address enable, 8 ns of wire along
+  the strip.
+- usb_clk, seeds 2 and 4 (16.4 ns, 2.38 ns of logic): the bridge's register
+  address through the request logic of the register crossings to the
+  encoder's refusal ready, 14 ns of wire, part of it through LUTs that the
+  region of the trace holds in the SDRAM strip (x 71 to 93, y 24).
+
+The fix for the follow-up (commit faae72e) acts on the two paths that start
+at a port reset: the command, return and read-back port resets now pass a
+`reset_stage` beside the trace before they reach the FIFOs or logic, so the
+net from the controller ends at one register and the restart level starts
+beside the builder.
+
+## Run 3, commit f77245a: port reset stages beside the trace
+
+This is the follow-up, on the final RTL of the change (the port reset stages
+of faae72e, the bridge's answer queue and the cases merged). The placer's
+estimates improved on every clock but link_clk on seed 3, and core_clk
+passed on all four seeds, but router2 diverged on all four, and we stopped
+them at 24 minutes:
+
+| Seed | core_clk est. | eth_clk est. | usb_clk est. | link_clk est. | Router2 when stopped |
+|---|---|---|---|---|---|
+| 1 | 52.3 | 120.5 | 65.6 | 141.5 | 6,914 overused at iteration 95 |
+| 2 | 53.4 | 115.3 | 63.0 | 136.7 | 5,482 at iteration 121, from 259 at 91 |
+| 3 | 54.1 | 96.1 | 64.0 | 119.6 | 6,006 at iteration 63 |
+| 4 | 52.8 | 107.6 | 65.6 | 135.6 | 8,311 at iteration 52 |
+
+Run 2 on the same regions routed two seeds of four, so the strip is at the
+edge of what router2 can route. Its region now holds 9,631 LUTs and 4,687
+flip-flops of the trace and the SDRAM controller (run 2's region report),
+where the first release's trace and controller were about 5,700 LUTs.
