@@ -94,22 +94,45 @@ Every other failure stops the release. `DRY_RUN=1` prints the commands, and
 
 ## Status
 
-Release 1.0 is commit d1963a1. `make release WAIVE=eth_clk` ran on it from a
-clean checkout and passed every step (`runs/release-d1963a1.md`, placement
-picture `runs/release-d1963a1-seed3.png`). core_clk, usb_clk, link_clk and
-both receive clocks meet on all four seeds, and no routed margin fails on
-any of them. eth_clk misses on all four seeds, at 109.5, 115.9, 112.4 and
-97.7 MHz against 125; the release went past it only because `WAIVE` named
-it, and the known issues below give its cause and what was tried. The
-design's RTL (`rtl/`) is that of d1963a1 with the first release 2
-corrections: grant check 1 waits for the timebase's start time, the MAC
-registers keep their values through a lost receive clock, and the link
-scheduler takes its next ticket from the value its ticket tests use. The
-release runs have not been repeated on that RTL. A row below that names
-d1963a1 comes from that release run, and other rows name their own commit. The committed place and
-route seed is 3 (`SEED` in the `Makefile`).
+Release 1.0 is commit d1963a1, and it is still the latest release.
+`make release WAIVE=eth_clk` ran on it from a clean checkout and passed
+every step (`runs/release-d1963a1.md`, placement picture
+`runs/release-d1963a1-seed3.png`). Every clock but eth_clk met on all four
+seeds, and eth_clk missed at 109.5, 115.9, 112.4 and 97.7 MHz against 125.
 
-### Release 1.0, commit d1963a1
+Main has since moved on to release 2, and its RTL differs from release
+1.0. The trace makes every decision on `core_clk` in a reset domain of its
+own with register target 0xB, and the eth side only writes chunks and
+serves reads in the ring's order. Every grant names one of two profiles per
+IUC through a banked row map. A re-enabled channel refuses grants until it
+has a start time, the MAC settings survive a lost receive clock, and the
+bridge queues register answers behind a pending TRACE_DATA so that the
+grants behind them go on. Every simulation figure of that RTL below passes.
+The complete design does not yet meet its clocks with it: no seed of the
+final RTL routed, and the seeds that routed one commit earlier missed
+core_clk and eth_clk (known issues). Release 2.0 has therefore not been run.
+The committed place and route seed is 3 (`SEED` in the `Makefile`).
+
+### Main, release 2 RTL
+
+The RTL of commit f77245a is the final RTL of these changes. Later commits
+change the testbench, documents and run records only. The rows name the
+commit each ran on.
+
+| Item | Figure | From |
+|---|---|---|
+| Top-level testbench, short set | 83 passed, 0 failed, among them the damaged cases that must be caught | `tb/run.sh --short` on 120f431 (RTL of f77245a) |
+| Full-length rate runs, both ports at line rate, grants at 2.1 Gb/s, trace capturing with read-back | dr6-50k, dr6-25k, dr10, profile-mix, dr4, r1, trace-105 and trace-75 pass every check, and every chunk written is checked against the model in all of them; overload fails as it must | `make rate` on f77245a, `runs/rate-*.md` |
+| DR2-1, trace buffer peak with the builder taking a part of w words in w cycles | 391 words at 105-byte parts (derived 400) and 406 at 75-byte parts (derived 412), admission limit 1,014, no trace part lost | rate runs `trace-105` and `trace-75` on f77245a |
+| Second profile on every channel | profile-mix: 351,648 parts, half of the grants on profile 1, no drop, no PAUSE, no late codeword, no part off capacity, 64,924 chunks checked | `make rate` on f77245a |
+| Growth of the capacity engines and their tables | 2.7% LUTs, 0.4% flip-flops, no EBR, 11% distributed RAM cells (3.6% counting a cell as four LUTs) | `runs/ooc-profile.md`, commit 9f890d9 |
+| Changed core units out of context at 66.7 MHz | `channel_pipeline` 88.5 to 91.5 MHz, `grant_intake` 105.6 to 109.6 MHz, seeds 1 to 4 | `runs/ooc-profile.md`, commit 9f890d9 |
+| Trace out of context | core side 68.9 to 70.5 MHz against 66.7, eth side 186.5 to 202.8 MHz against 166.7, seeds 1 to 4 | `runs/ooc-trace-core.md`, commit 19bc284 |
+| Bridge out of context at 80 MHz | usb_clk 131.5 and 127.6 MHz, seeds 1 and 2 | `runs/trace-105-refusals.md`, commit 15162f1 |
+| Trace size | 10,382 LUT4s, 4,933 flip-flops, 5 EBRs, 57 RAM cells, against 5,120, 3,598, 7 and 20 before | specification, Trace resources (commits aed0dba and 19bc284) |
+| Whole design placed (run 2) | 66,480 LUTs (79%), 38,027 flip-flops, 179 EBRs, 770 RAM cells, 28 multipliers, 116 I/O | `runs/pnr-full-15.md`, seed 2 of 0387cf5 |
+
+### Release 1.0, commit d1963a1 (the latest release)
 
 | Step | Result | Figure |
 |---|---|---|
@@ -167,9 +190,12 @@ Rows that name an earlier commit than d1963a1 were not repeated on its RTL.
 
 ### Design review rows
 
-Every row of the design review (`doc/design_review.rst`) with its state on
-commit d1963a1. "Pass" means that every test the row names passed in the
-release run on that commit (`runs/release-d1963a1.md`).
+Every row of the design review (`doc/design_review.rst`) with its state.
+Rows DR-1 to S-11 were found before release 1.0, and "pass" there means that
+every test the row names passed in the release run on commit d1963a1
+(`runs/release-d1963a1.md`). Rows S-12 to S-14 and DR2-1 to DR2-5 belong to
+release 2, and "pass" there means that the tests passed on the RTL of
+f77245a, in the short set on 120f431 and the rate runs on f77245a.
 
 | Row | State | Tests and runs |
 |---|---|---|
@@ -200,11 +226,36 @@ release run on that commit (`runs/release-d1963a1.md`).
 | S-9 | fixed, pass | `early_free_whole_frames`, `tests/unit/flow_queue`, rate run `r1`, Murphi pipeline model |
 | S-10 | fixed; no case reaches the window | `activation_refused` and the short set run with the delay |
 | S-11 | fixed, pass; the assertion checks the rule, a zero-delay simulation cannot tear a pointer | assertion in `cdc_pointers` in every top-level simulation, `tests/unit/rgmii_mac`, `tests/unit/cdc_fifo` |
-| S-12 | fixed after d1963a1; no top-level case yet | model unit test `grant_refused_until_start_time_after_enable` |
-| S-13 | fixed after d1963a1; no top-level case covers the settings across a loss yet | `tests/unit/clock_reset`, `tests/unit/rgmii_mac` |
-| S-14 | fixed on 15162f1, rate run `trace-105` passes; `trace_read_register_poll` not yet written | rate run `trace-105`, `tests/unit/host_bridge` |
+| S-12 | fixed, pass | `channel_reenable_no_start`, model unit test `grant_refused_until_start_time_after_enable` |
+| S-13 | fixed, pass | `receive_clock_loss` (reads the settings back after the rejoin), `tests/unit/clock_reset`, `tests/unit/rgmii_mac` |
+| S-14 | fixed, pass | rate run `trace-105`, `trace_read_register_poll`, `tests/unit/host_bridge` |
+| DR2-1 | fixed, pass; the 75-byte run uses the longest frame that carries 2.1 Gb/s of such parts (288.75 us), because a channel carries at most 256 parts a frame | rate runs `trace-105` and `trace-75` |
+| DR2-2 | fixed, pass | `trace_eth_reset_stop`, `trace_eth_reset_overwrite` |
+| DR2-3 | fixed, pass | `trace_core_reset_capture`, `trace_reset` |
+| DR2-4 | fixed, pass | `trace_ring_order_stop`, `trace_ring_order_overwrite` |
+| DR2-5 | fixed, pass | `dr2_5_row_missing`, with `profile_two_grants`, `profile_all_channels`, `profile_activation_span`, `profile_bank_refusals` and `profile_seen` |
 
 ### Full place and route
+
+Release 2 RTL (`runs/pnr-full-15.md`, placement picture
+`runs/pnr-full-15-seed2.png`). Run 1 on 546df06 left the trace's core side
+free and was stopped with router2 diverging. Run 2 on 0387cf5 put the whole
+trace into the SDRAM strip, as in release 1.0, and routed seeds 2 and 4.
+Run 3 on f77245a, the follow-up with the trace's port resets staged beside
+it, improved every placement estimate but diverged in router2 on all four
+seeds. The hand-off tables (`doc/generated/`) come from seed 2 of run 2.
+
+| Clock | Target MHz | Run 2 seed 2 | Run 2 seed 4 | Run 3, best placement estimate |
+|---|---|---|---|---|
+| core_clk | 50 | 42.3, missed | 47.2, missed | 54.1 (seed 3), not routed |
+| eth_clk | 125 | 113.0, missed | 104.0, missed | 120.5 (seed 1), not routed |
+| usb_clk | 60 | 61.2 | 60.8 | 65.6, not routed |
+| rx0_clk | 125 | 147.1 | 162.4 | not routed |
+| rx1_clk | 125 | 132.5 | 158.3 | not routed |
+| link_clk | 125 | 149.2 | 136.2 | 141.5, not routed |
+| reset recovery, worst (ns) | | -1.149 | -0.228 | not routed |
+
+Release 1.0:
 
 The release run on commit d1963a1 (`runs/release-d1963a1.md`, placement
 picture `runs/release-d1963a1-seed3.png`). All four seeds routed, in
@@ -346,11 +397,14 @@ of four with no gain and was taken out again.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
   while the device still has room: the whole design places 60,205 LUTs
   (release run on d1963a1, seed 3) against the table's 51,100 and 181 EBRs
-  against 126. The queue manager's
+  against 126, and 66,480 LUTs and 179 EBRs with the release 2 RTL (run 2 of
+  `runs/pnr-full-15.md`). The queue manager's
   memory is twice the table's (derived in the specification), the trace is
   four streams with their own state and a 1,024-word buffer in the link
-  scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8, derived in
-  the specification's trace resources), and the early free grew
+  scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8 in release
+  1.0, and a core side that writes two words a cycle has doubled it to
+  10,382 LUT4s in `trace_capture`, as the specification's trace resources
+  give), and the early free grew
   `flow_queue` by about 1,040 LUT4s. Moving register files into distributed
   RAM grew the generic ASIC synthesis of the core from 117,201 to 131,020
   cells, mostly the read multiplexer of `table_update`'s pattern file
@@ -361,9 +415,9 @@ of four with no gain and was taken out again.
   PAUSE (peak 1,649 blocks against the mark at 1,760), 111 blocks clear.
 - **Figures from earlier RTL:** the out-of-context figures come from the
   commits their records name, and the committed rate records
-  (`runs/rate-*.md`) from commits 6447ff3 and f24d829; the rate runs of
-  the release on d1963a1 left their records in its build folder, and their
-  results are in `runs/release-d1963a1.md`.
+  (`runs/rate-*.md`) from commit f77245a; the rate runs of the release on
+  d1963a1 left their records in its build folder, and their results are in
+  `runs/release-d1963a1.md`.
 - **Retirement of a merged record** is not caught by the Murphi pipeline
   model when its rules are broken: four candidate faults went uncaught and
   were replaced (`runs/murphi.md`). Only the `flow_queue` unit testbench
@@ -474,11 +528,21 @@ of four with no gain and was taken out again.
   0bc1d28). A zero-delay simulation cannot show a torn pointer, so the fix
   rests on the assertion in `cdc_pointers` that every pointer moves at most
   one bit per edge.
-- **Weaknesses found by reading, not mended:** a channel enabled again
-  without a new start time accepts grants that are never released; the MAC
-  settings are lost when a receive clock drops out; cells outside every box
+- **Weaknesses found by reading, not mended:** cells outside every box
   are not shown by region in the hand-off tables; the oscillator and bridge
-  clock tolerances are assumed.
+  clock tolerances are assumed. A grant accepted before an ACTIVATE that
+  still waits in its grant FIFO when frame F starts could be summed on the
+  new bank once the old one unlocks; the gap is older than the second
+  profile and now covers the row map too, and no case drives it. Of the
+  core's register files only the new row map goes through the RAM wrapper;
+  the codeword parameters, the pattern file and the frame slots are plain
+  arrays, so the ASIC build has no macro for them. The reference model does
+  not flush its queue at a core reset, which the scoreboard allows for only
+  by counting the frames still queued at the end. The trace's core side
+  meets 66.7 MHz out of context by 3 to 6%, less room than the other core
+  units have. A MAC register write in flight when a receive clock stops may
+  still land when the clock returns, as the interface says, and a receive
+  clock that slows rather than stops has not been analysed.
 - **Repeated code not mended:** the near-identical input and output register
   models in `tb/primitives`, the SDRAM model self-test's repeated timing
   cases, the region code of `scripts/handoff_tables.py`, which repeats
