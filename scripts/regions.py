@@ -6,7 +6,10 @@
 # The bridge pins lie on the right edge at rows 35 to 44. The whole trace
 # shares the SDRAM strip with the sequencer. Its eth side drives the
 # sequencer's request port every cycle and reads the chunk buffer, whose
-# block RAMs the strip's row at y 22 holds. Its core side was left free once
+# block RAMs the strip's row at y 22 holds. With the trace's core side in
+# it too (about 10,900 LUTs and 5,100 flip-flops with the controller), a
+# strip up to y 24 left router2 diverging on all four seeds of one run and
+# two of four of another, and the strip now reaches y 32. Its core side was left free once
 # and went mid-die among the channel pipelines, where the router's overuse
 # rose again on three seeds of four and the chunk buffer's read port pulled
 # eth_clk paths across the die (80 MHz estimated after placement). A box for
@@ -24,7 +27,7 @@ REGIONS = [
     ("resets", 1, 43, 30, 94, ("clocks.",)),
     ("ethernet", 1, 43, 30, 94, ("tx0.", "tx1.", "management.")),
     ("scheduler", 27, 8, 56, 42, ("core.scheduler.",)),
-    ("sdram", 4, 1, 122, 24, ("sdram.", "trace.")),
+    ("sdram", 4, 1, 122, 32, ("sdram.", "trace.")),
     ("flash_clock", 1, 88, 6, 94, ("flash.access.flash_clock",)),
     ("bridge", 98, 26, 125, 56, ("bridge.", "bridge_pins.", "flash.")),
 ]

@@ -50,11 +50,24 @@ module mdio_master #(
   // MDC rises at phase 0 and falls at phase HALF_PERIOD. The master changes
   // MDIO at the falling edge and samples it at the rising edge, where a PHY's
   // read data has had a whole period less 100 ns.
+  // The strobes are registered a cycle ahead (high while the phase is
+  // HALF_PERIOD - 1 and 2 * HALF_PERIOD - 1, as the comparisons would be),
+  // so the frame logic starts from flip-flops and not from the counter.
   logic [$clog2(2 * HALF_PERIOD)-1:0] phase;
   logic                               falling, rising;
 
-  assign falling = phase == ($bits(phase))'(HALF_PERIOD - 1);
-  assign rising  = phase == ($bits(phase))'(2 * HALF_PERIOD - 1);
+  if (HALF_PERIOD < 2) begin : half_period_check
+    $error("mdio_master: the registered strobes need HALF_PERIOD of 2 or more");
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      falling <= 1'b0;
+      rising  <= 1'b0;
+    end else begin
+      falling <= phase == ($bits(phase))'(HALF_PERIOD - 2);
+      rising  <= phase == ($bits(phase))'(2 * HALF_PERIOD - 2);
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -123,7 +136,13 @@ module mdio_master #(
 
   logic take_command;
 
-  assign take_command = access && access_write && status == 3'd0 && access_addr == 4'h0;
+  // A write to 0 is refused only while busy, and writes to 2 and 3 are never
+  // refused, so the write enables leave out the status decode.
+  logic write_poll, write_reset;
+
+  assign take_command = access && access_write && access_addr == 4'h0 && !busy;
+  assign write_poll   = access && access_write && access_addr == 4'h3;
+  assign write_reset  = access && access_write && access_addr == 4'h2;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -157,7 +176,7 @@ module mdio_master #(
         read_data <= host_data;
       end
 
-      if (access && access_write && status == 3'd0 && access_addr == 4'h3) begin
+      if (write_poll) begin
         poll_enable     <= access_data[0];
         poll_address[0] <= access_data[12:8];
         poll_address[1] <= access_data[20:16];
@@ -172,7 +191,7 @@ module mdio_master #(
       phy0_reset_n <= 1'b0;
       phy1_reset_n <= 1'b0;
     end else begin
-      if (access && access_write && status == 3'd0 && access_addr == 4'h2)
+      if (write_reset)
         reset_hold <= access_data[1:0];
       phy0_reset_n <= !reset_hold[0];
       phy1_reset_n <= !reset_hold[1];

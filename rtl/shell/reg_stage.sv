@@ -22,11 +22,21 @@ module reg_stage #(
     else
       access <= reg_valid;
 
-  // The fields are read only with access.
+  // The fields are read only with access. They are kept, because the stages
+  // of several consumers take the same bus, and synthesis would otherwise
+  // merge them into one copy placed between the consumers.
+  (* keep *) logic                  write_copy;
+  (* keep *) logic [ADDR_WIDTH-1:0] addr_copy;
+  (* keep *) logic [31:0]           data_copy;
+
+  assign access_write = write_copy;
+  assign access_addr  = addr_copy;
+  assign access_data  = data_copy;
+
   always_ff @(posedge clk) begin
-    access_write <= reg_write;
-    access_addr  <= reg_addr;
-    access_data  <= reg_wdata;
+    write_copy <= reg_write;
+    addr_copy  <= reg_addr;
+    data_copy  <= reg_wdata;
   end
 
 endmodule

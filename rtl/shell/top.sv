@@ -388,17 +388,29 @@ module top
     else
       unknown_done <= host_valid && !known;
 
+  // The answer is the OR of the answers qualified by their done pulses, so
+  // the address does not lie on the path from a crossing's done register to
+  // the decoder. Only the picked crossing gets a request, a crossing raises
+  // done only for a request it holds, and the decoder has one access out at
+  // a time, so at most one done is high in a cycle (asserted below). The
+  // decoder reads the data and status only in that cycle.
   always_comb begin
     host_done   = unknown_done;
     host_rdata  = '0;
-    host_status = 3'd3;
-    for (int t = 0; t < TARGETS; t++)
-      if (known && selected == 3'(t)) begin
-        host_done   = crossing_done[t];
-        host_rdata  = crossing_rdata[t];
-        host_status = crossing_status[t];
-      end
+    host_status = unknown_done ? 3'd3 : 3'd0;
+    for (int t = 0; t < TARGETS; t++) begin
+      host_done   = host_done | crossing_done[t];
+      host_rdata  = host_rdata | (crossing_done[t] ? crossing_rdata[t] : 32'd0);
+      host_status = host_status | (crossing_done[t] ? crossing_status[t] : 3'd0);
+    end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge usb_clkout or negedge usb_rst_n)
+    if (usb_rst_n)
+      assert ($onehot0({unknown_done, crossing_done}))
+        else $error("top: more than one register answer in one cycle: %b", {unknown_done, crossing_done});
+`endif
 
   // USB RESET
   // A usb reset must not cut off the acknowledge of the write that asked for
