@@ -41,7 +41,7 @@ Region          Box              Units                            Why there
                                                                   holding registers spread toward the four
                                                                   segmenters and its pick routed 16 ns of its
                                                                   20 ns cycle
-``sdram``       X4-122, Y1-24    ``sdram``, ``trace``             the strip under the SDRAM pins, with the
+``sdram``       X4-122, Y1-32    ``sdram``, ``trace``             the strip under the SDRAM pins, with the
                                                                   block RAM row at Y 22 for the trace buffers
 ``flash_clock`` X1-6, Y88-94     ``flash.access.flash_clock``     beside ``USRMCLK``, because the route from
                                                                   this register adds to the clock's delay at
@@ -65,7 +65,10 @@ exceptions.
 The trace shares the SDRAM strip. A box of its own (X 40 to 100) left the
 router with its overuse rising again, and so did a box for the SDRAM
 sequencer and the trace ring near the command pins (``runs/pnr-full-8.md``,
-``runs/pnr-full-11.md``). The script fails when a region matches no cell, so
+``runs/pnr-full-11.md``). With the trace's core side in the strip as well,
+a strip up to Y 24 left router2 diverging on all four seeds of one run and
+on two of four of another, and it now reaches Y 32 (``runs/pnr-full-15.md``,
+runs 3 and 4). The script fails when a region matches no cell, so
 a renamed unit cannot leave its box empty without notice.
 
 Utilization

@@ -99,3 +99,77 @@ Run 2 on the same regions routed two seeds of four, so the strip is at the
 edge of what router2 can route. Its region now holds 9,631 LUTs and 4,687
 flip-flops of the trace and the SDRAM controller (run 2's region report),
 where the first release's trace and controller were about 5,700 LUTs.
+
+## Run 4, RTL of f77245a on commit 390c8d8: the strip up to y 32
+
+The follow-up of run 3 gave the SDRAM strip eight more rows (y 1 to 32,
+committed in 7fc55d8), because router2 had diverged on all four seeds with
+the strip up to y 24. The region now holds 10,863 LUTs, 5,118 flip-flops,
+57 RAM cells and 5 EBRs. `scripts/pnr.sh` ran with `--router2-heatmap`
+added, which writes router2's congestion per iteration and does not change
+the result. Seeds 1 and 3 routed. Seed 2 diverged (95 overused wires at
+iteration 89, 5,865 at 124) and seed 4 too (3,827 at iteration 38); both were
+stopped.
+
+| Clock | Target MHz | Seed 1 | Seed 3 |
+|---|---|---|---|
+| core_clk | 50 | 54.1 | 54.9 |
+| eth_clk | 125 | 113.0, missed | 118.6, missed |
+| usb_clk | 60 | 59.0, missed | 69.0 |
+| rx0_clk | 125 | 144.7 | 128.6 |
+| rx1_clk | 125 | 153.0 | 139.1 |
+| link_clk | 125 | 164.0 | 154.8 |
+
+```
+seed 1: worst margins in ns: input setup 0.669, input hold 0.679, reset recovery 0.591, reset removal 0.272, crossing data 12.102, hold inside clocks 0.059, block RAM ports 12.104; 0 failed
+seed 3: worst margins in ns: input setup 0.669, input hold 0.679, reset recovery 0.513, reset removal 0.427, crossing data 12.558, hold inside clocks -0.037, block RAM ports 12.104; 4 failed
+core_clk     79871     0.329    0.201    0.267    -0.037    -0.037  FAIL negative margin
+    from trace.command_fifo.ram_write_address_TRELLIS_FF_Q_1/Q
+    to   trace.command_fifo.distributed.memory.0.36$DPRAM_COMB1/WAD2
+```
+
+Utilization on both: 66,683 of 83,640 LUTs (80%), 38,041 flip-flops, 179
+EBRs, 28 multipliers, 116 I/O. The port reset stages of faae72e hold
+recovery on both seeds. Seed 3 fails the hold check inside core_clk by
+37 ps: the write address register of the trace's command FIFO sits beside
+its LUT RAM, and 0.201 ns of route with 0.329 ns of clock to output does not
+cover the RAM's 0.267 ns address hold and the assumed 0.30 ns of clock skew.
+
+Critical paths:
+
+- eth_clk, seed 1 (8.85 ns, 1.48 ns of logic, 7 LUTs, 7.37 ns of wire): from
+  the MDIO master's register stage address through the register decode,
+  partly in a LUT named for `tx0`, to the enable of the PHY reset hold
+  register. Synthesis had merged the register stages of both transmitters
+  and of the MDIO master into one copy, since they take the same bus, so
+  the stage sat between the three units.
+- eth_clk, seed 3 (8.44 ns, 1.84 ns of logic, 8 LUTs): from the MDIO
+  master's MDC phase through the rising and falling strobes' comparisons and
+  the frame start to the enable of `mdio_out`, in the corner at x 2 to 16,
+  y 85 to 93. No worst eth_clk path is in the trace on either seed.
+- usb_clk, seed 1 (16.95 ns, 2.56 ns of logic, 14.40 ns of wire): from the
+  bridge decoder's register address (x 117) through the target select and
+  the answer multiplexer of the seven register crossings, a chain of LUTs at
+  x 72, y 48 to 51 outside the bridge's box, back to the decoder's reply
+  enable.
+- core_clk, seed 1 (18.5 ns, 3.10 ns of logic): inside the trace's chunk
+  builder, from a chunk number register to an allocation register, with
+  3.3 and 2.4 ns hops along the strip. Seed 3 (18.2 ns, 3.08 ns of logic):
+  from channel 3's part FIFO through the deadline query (4.2 ns of wire) to
+  the release arbiter.
+
+Router2's congestion on seed 2 at iteration 124 lies at x 17 to 40, y 40 to
+67, beside the scheduler's box and the receivers. The net with the most
+overused wires is the core's reset as the flip-flops take it: an inverting
+LUT after the core domain's reset register drives the reset pins of 21,045
+flip-flops through the general routing (171 overused wires, against 70 for
+the next net, a scheduler pick bit).
+
+The fixes for run 5 (commit 7fc55d8) act on the paths above: the MDIO
+master's strobes are registered a cycle ahead of the phase they mark and its
+write enables leave out the status decode, which does not change them
+(`mdio_master` out of context at 166.7 MHz: 230.7, 251.6, 241.3 and
+230.7 MHz on seeds 1 to 4, against 209.3, 196.0, 208.2 and 196.3 before); the
+register stage fields are kept, so each consumer has its own copy; and the
+answer to the bridge is the OR of the crossings' answers qualified by their
+done pulses, which takes the register address off the usb_clk path.
