@@ -80,8 +80,11 @@ the ``ODDRX2F`` cells need between their ``ECLK`` and ``SCLK``.
 Clock networks
 ~~~~~~~~~~~~~~
 
-Every clock that reaches the fabric has a global network of its own, and the
-edge clock stays on bank 7's edge clock tree, which reaches only the seven
+Every clock that reaches the fabric has a global network of its own, and so
+has the core's reset (``core_reset``, below), which reaches about 21,000
+flip-flops and in the general routing was the net with the most overused
+wires when router2 diverged (``runs/pnr-full-15.md``, run 4). The edge clock
+stays on bank 7's edge clock tree, which reaches only the seven
 ``ODDRX2F`` cells and the divider. nextpnr picks the global numbers and the
 buffer sites, so they can change from run to run. The loads count the cells
 on each network, and the reached frequency is nextpnr's after routing.
@@ -226,7 +229,7 @@ Stage                                           Clock        Source             
 =============================================== ============ ====================== ========================================
 ``clocks.control_settle``, ``control_rst_n``    ``eth_clk``  PLL lock and button,   reset controller, loss detectors,
                                                              asynchronous           control register target, PHY reset holds
-``clocks.<domain>_domain.settle``, ``rst_n``    domain       hold from the          the domain, directly for core and usb
+``clocks.<domain>_domain.settle``, ``rst_n``    domain       hold from the          the domain, directly for usb
                                                              controller
 ``clocks.<domain>_domain.port_rst_n``           domain       domain reset, flush    the domain's side of each crossing FIFO
                                                              through ``flush_sync``
@@ -238,6 +241,9 @@ Stage                                           Clock        Source             
 ``mac<n>.fifo_write_reset``                     rx           FIFO write port reset  write side of the frame FIFO
 ``eth_registers_reset``, ``tx0_reset``,         ``eth_clk``  eth domain reset       eth register target, transmitters, MDIO
 ``tx1_reset``, ``management_reset``
+``core_reset``                                  ``core_clk`` core domain reset      the packer core and the target side of
+                                                                                    its register crossing, on a global
+                                                                                    network through a ``DCCA``
 ``trace.chunks_reset``, ``ring_reset``          ``core_clk`` trace domain reset     chunk builder, ring and trace registers
 ``trace.writer_reset``                          ``eth_clk``  eth domain reset       chunk writer and read-back reader
 ``sdram.controller_reset``                      ``eth_clk``  eth domain reset       SDRAM sequencer
@@ -246,6 +252,13 @@ Stage                                           Clock        Source             
 ``link.fifo_read_reset``                        link         FIFO read port reset   read side of the packet FIFO
 ``link.packet_reset``                           link         either of the two      packet state
 =============================================== ============ ====================== ========================================
+
+``core_reset`` (``reset_global``) is the one stage on a global network. Its
+register drives the buffer high-true, and synthesis folds the inversion
+after the buffer into the reset polarity of the flip-flops, so the global
+reaches the reset pins with no LUT. Its routed recovery and removal are
+checked from the register through the buffer, with nextpnr's 0 ns for the
+global network, as for the clocks.
 
 The MDIO master's PHY reset holds take ``control_rst_n``, so an eth reset
 leaves them as they are.

@@ -338,8 +338,11 @@ class Routed:
                             self.driver[bit] = (name, port)
                         else:
                             self.sinks[bit].append((name, port))
-        self.clock_nets = {}
+        self.clock_nets, self.net_names = {}, {}
         for name, net in netnames.items():
+            for bit in net.get("bits", []):
+                if isinstance(bit, int) and not net.get("hide_name"):
+                    self.net_names.setdefault(bit, name)
             if name.startswith("$glbnet$") or "$eclk" in name:
                 for bit in net.get("bits", []):
                     self.clock_nets[bit] = name
@@ -370,6 +373,19 @@ def clock_tables(routed, constraints, edges, globals_, fmax):
         if routed.cells[driver]["type"] == "ECLKSYNCB":
             through = ", ECLKSYNCB"
             driver, port = routed.driver.get(routed.net(driver, "ECLKI"), (driver, port))
+        if kind == "DCCA" and routed.cells[driver]["type"] == "TRELLIS_FF":
+            # A reset on a global network: its register, network and loads,
+            # with no clock target.
+            net = routed.net_names.get(output_bit)
+            if net is None or net not in globals_:
+                raise Failure(f"nextpnr.log: no global routing for the reset buffer {name}")
+            loads = collections.Counter(routed.cells[sink]["type"] for sink, _ in routed.sinks[output_bit])
+            load_text = ", ".join(f"{count} {'reset pins' if label == 'TRELLIS_FF' else label}"
+                                  for label, count in sorted(loads.items(), key=lambda item: -item[1]))
+            x, y, bel = routed.places[name]
+            rows.append(("reset", net, f"TRELLIS_FF {strip_ff(driver)}", f"global {globals_[net]}",
+                         f"X{x}/Y{y}/{bel}", load_text, "", ""))
+            continue
         if routed.cells[driver]["type"] == "TRELLIS_IO":
             source = f"pin {routed.cells[driver]['attributes'].get('LOC', '?')}"
         else:

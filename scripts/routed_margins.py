@@ -209,6 +209,19 @@ class Sdf:
         if not any(kind == "TRELLIS_FF" for kind in self.kinds.values()):
             raise Failure(f"{path}: no registers")
 
+    def reset_buffers(self):
+        # A global buffer fed by a flip-flop carries a reset, not a clock: its
+        # path from the reset register to the reset pins is timed like any
+        # other, with the buffer's own delay from the SDF.
+        buffers = set()
+        for instance, kind in self.kinds.items():
+            if kind != "DCCA":
+                continue
+            sources = self.into.get(f"{instance}/CLKI", [])
+            if len(sources) == 1 and self.kinds.get(sources[0][0].rsplit("/", 1)[0]) == "TRELLIS_FF":
+                buffers.add(instance)
+        return buffers
+
     def driver(self, pin):
         sources = self.into.get(pin, [])
         if len(sources) != 1:
@@ -323,9 +336,12 @@ def clock_name(driver):
 class Arrivals:
     def __init__(self, sdf, database):
         self.sdf = sdf
+        self.reset_buffers = sdf.reset_buffers()
         self.clock_of = {}
         for sink, sources in sdf.into.items():
             instance, _, pin = sources[0][0].rpartition("/")
+            if instance in self.reset_buffers:
+                continue
             if sdf.kinds.get(instance) in CLOCK_CELLS and pin in CLOCK_OUTPUTS:
                 self.clock_of[sink] = clock_name(sources[0][0])
 
@@ -363,7 +379,7 @@ class Arrivals:
                     self.next[source].append((sink, least, most))
         self.through = set()
         for instance, paths in sdf.paths.items():
-            if sdf.kinds[instance] in CLOCK_CELLS:
+            if sdf.kinds[instance] in CLOCK_CELLS and instance not in self.reset_buffers:
                 continue
             for (start, end), (least, most) in paths.items():
                 if not CLOCK_PINS.match(start):

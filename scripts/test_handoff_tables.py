@@ -191,6 +191,35 @@ class TablesTest(unittest.TestCase):
         floorplan = (self.output / "floorplan.rst").read_text()
         self.assertRegex(floorplan, r"bridge +X98-125 Y26-56 +bridge, bridge_pins, flash +0 +1 +0 +0 +0")
 
+    def reset_on_global(self, routed_in_log=True):
+        # The core's reset register drives a global buffer, which drives the
+        # reset pins of the core's registers.
+        design = Run()
+        design.register("core_reset.reset", 40, 40, "core_clk")
+        design.cell("core_reset.buffer", "DCCA", "X4/Y46/LDCC0", {"CLKI": "input", "CLKO": "output"})
+        design.connect("core_reset.reset_TRELLIS_FF_Q", "Q", "core_reset.buffer", "CLKI")
+        design.bit += 1
+        design.cells["core_reset.buffer"]["connections"]["CLKO"] = [design.bit]
+        design.nets["core_reset.reset_on_global"] = {"bits": [design.bit]}
+        design.register("core.state", 60, 50, "core_clk")
+        design.cells["core.state_TRELLIS_FF_Q"]["connections"]["LSR"] = [design.bit]
+        log = design.log().replace("Info: Program finished",
+                                   "Info:     routing clock net core_reset.reset_on_global using global 6\n"
+                                   "Info: Program finished" if routed_in_log else "Info: Program finished")
+        return self.generate(design.write(self.folder, **{"nextpnr.log": log}))
+
+    def test_reset_on_a_global_network(self):
+        status, output = self.reset_on_global()
+        self.assertEqual(status, 0, output)
+        clocks = (self.output / "clocks.rst").read_text()
+        self.assertRegex(clocks, r"reset +core_reset\.reset_on_global +TRELLIS_FF core_reset\.reset +global 6 +"
+                                 r"X4/Y46/LDCC0 +1 reset pins")
+
+    def test_reset_on_a_global_network_not_routed(self):
+        status, output = self.reset_on_global(routed_in_log=False)
+        self.assertEqual(status, 1, output)
+        self.assertIn("no global routing for the reset buffer core_reset.buffer", output)
+
     def test_margins_without_reset_section(self):
         text = MARGINS.split("RESETS")[0] + "CROSSING DATA" + MARGINS.split("CROSSING DATA")[1]
         status, output = self.generate(Run().write(self.folder, **{"margins.txt": text}))

@@ -142,8 +142,14 @@ module top
   logic [31:0] core_wdata, core_rdata;
   logic [2:0]  core_status;
 
+  // The core's reset reaches about 21,000 flip-flops, so it takes a global
+  // network instead of the general routing.
+  logic core_global_rst_n;
+
+  reset_global core_reset (.clk(core_clk), .source_rst_n(core_rst_n), .rst_n(core_global_rst_n));
+
   packer_core core (
-    .clk(core_clk), .rst_n(core_rst_n),
+    .clk(core_clk), .rst_n(core_global_rst_n),
     .port_valid, .port_word, .port_ready, .port_flush,
     .command_valid, .command, .command_ready,
     .refusal_valid, .refusal, .refusal_ready,
@@ -252,7 +258,7 @@ module top
   logic [2:0]         answer_status [TARGETS];
 
   assign target_clk      = {core_clk, link_clk, eth_clk, rgmii1_rxc, rgmii0_rxc, core_clk, eth_clk};
-  assign target_rst_n    = {trace_rst_n, link_rst_n, eth_rst_n, rx1_registers_rst_n, rx0_registers_rst_n, core_rst_n,
+  assign target_rst_n    = {trace_rst_n, link_rst_n, eth_rst_n, rx1_registers_rst_n, rx0_registers_rst_n, core_global_rst_n,
                             control_rst_n};
   assign target_in_reset = {in_reset[6], in_reset[4], in_reset[2], in_reset[1], in_reset[0], in_reset[3],
                             !control_rst_n};

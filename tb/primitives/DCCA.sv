@@ -1,0 +1,8 @@
+// Behavioural model of the ECP5 global clock buffer with its enable.
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+  assign CLKO = CLKI & CE;
+endmodule
