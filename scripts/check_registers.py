@@ -208,7 +208,7 @@ def management_registers(root, base):
     source = Source(root, "rtl/shell/mdio_master.sv")
     reads = source.case_items("access_addr", after=r"// REGISTERS")
     writable = [int(match.group(1), 16) for match in
-                source.find_all(r"access_write && status == 3'd0 && access_addr == 4'h([0-9A-F])", "MDIO writes")]
+                source.find_all(r"access_write && (?:status == 3'd0 && )?access_addr == 4'h([0-9A-F])", "MDIO writes")]
     return decoded(source, reads, {}, base, writable=writable)
 
 

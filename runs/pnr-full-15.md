@@ -173,3 +173,69 @@ write enables leave out the status decode, which does not change them
 register stage fields are kept, so each consumer has its own copy; and the
 answer to the bridge is the OR of the crossings' answers qualified by their
 done pulses, which takes the register address off the usb_clk path.
+
+## Run 5, commit 7fc55d8: the MDIO master, the kept register stages and the register answer
+
+Seed 1 routed. Seeds 2, 3 and 4 did not converge in router2 (5,343 overused
+wires at iteration 55, 1,498 at 229 and 2,673 at 65) and were stopped
+while diverging, to free their cores for run 6.
+
+| Clock | Target MHz | Seed 1 |
+|---|---|---|
+| core_clk | 50 | 52.3 |
+| eth_clk | 125 | 118.9, missed |
+| usb_clk | 60 | 79.0 |
+| rx0_clk | 125 | 155.8 |
+| rx1_clk | 125 | 172.3 |
+| link_clk | 125 | 150.9 |
+
+```
+seed 1: worst margins in ns: input setup 0.669, input hold 0.679, reset recovery 0.844, reset removal 0.449, crossing data 12.662, hold inside clocks 0.017, block RAM ports 12.104; 0 failed
+```
+
+66,644 LUTs, 38,117 flip-flops, 179 EBRs. usb_clk rose from 59.0 to 79.0 MHz
+and no MDIO path is among the worst. The worst eth_clk path (8.41 ns, 7
+LUTs) runs from the read pointer of the trace's command FIFO through its
+empty test to the enable of the FIFO's 78-bit read register, 2.95 ns of it
+on that enable's fan-out. The worst core_clk path (19.1 ns, 2.38 ns of
+logic) runs inside the chunk builder, with 7.5 ns of one hop from x 66 to
+x 8 along the strip.
+
+## Run 6, commit feb4883: the core's reset on a global network
+
+The core's reset reached its 21,045 flip-flops through an inverting LUT and
+the general routing, and that net led router2's congestion in run 4. A kept
+high-true register (`core_reset`) now drives a `DCCA`, and nextpnr routes it
+on global 6; synthesis folds the inversion into the flip-flops' reset
+polarity, so no LUT comes between the global and the reset pins. All four
+seeds routed, in 15 to 20 minutes each, side by side:
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 53.2 | 55.5 | 54.9 | 55.2 |
+| eth_clk | 125 | 120.3, missed | 126.1 | 121.2, missed | 125.5 |
+| usb_clk | 60 | 79.1 | 79.6 | 66.3 | 86.2 |
+| rx0_clk | 125 | 158.6 | 154.8 | 144.2 | 125.7 |
+| rx1_clk | 125 | 161.6 | 145.5 | 164.3 | 148.4 |
+| link_clk | 125 | 155.8 | 152.8 | 148.5 | 146.1 |
+| reset recovery, worst (ns) | | -0.580 | 1.239 | 0.777 | -0.035 |
+
+```
+seed 1: ... reset recovery -0.580 ...; 1 failed
+sdram.controller_reset.reset_TRELLIS_FF_Q                eth_clk       176      -0.580      1.083  FAIL negative margin
+seed 2: worst margins in ns: input setup 0.669, input hold 0.679, reset recovery 1.239, reset removal 0.272, crossing data 12.375, hold inside clocks 0.059, block RAM ports 12.104; 0 failed
+seed 3: worst margins in ns: input setup 0.669, input hold 0.679, reset recovery 0.777, reset removal 0.445, crossing data 12.312, hold inside clocks 0.017, block RAM ports 12.104; 0 failed
+seed 4: ... reset recovery -0.035 ...; 1 failed
+trace.eth_port_reset.reset_TRELLIS_FF_Q                  eth_clk        60      -0.035      4.702  FAIL negative margin
+core_reset.reset_TRELLIS_FF_Q                            core_clk    21045      17.240      1.558  ok   (seed 2)
+```
+
+66,834 LUTs (80%), 38,118 flip-flops, 179 EBRs on every seed. Seed 2 meets
+every clock, eth_clk included, with no routed margin failing; seed 4 meets
+every clock but fails one eth_clk recovery by 35 ps. The worst eth_clk
+paths of the two seeds that miss are in the trace's chunk writer: seed 1
+(8.31 ns, 1.67 ns of logic) from the writer's fetch count through the
+comparison with the chunk's used words (a carry chain) and 3.5 ns of wire
+to the pair register; seed 3 (8.25 ns) from the chunk buffer's read port,
+4.26 ns of clock to output with no output register, through three LUTs to
+`write_data`.
