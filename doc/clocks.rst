@@ -246,6 +246,11 @@ Stage                                           Clock        Source             
                                                                                     network through a ``DCCA``
 ``trace.chunks_reset``, ``ring_reset``          ``core_clk`` trace domain reset     chunk builder, ring and trace registers
 ``trace.writer_reset``                          ``eth_clk``  eth domain reset       chunk writer and read-back reader
+``trace.trace_port_reset``,                     ``core_clk`` the trace's port       trace side of the command and return
+``readback_trace_reset``                                     resets                 FIFOs and of the read-back path
+``trace.eth_port_reset``,                       ``eth_clk``  the eth port resets    eth side of the command and return
+``readback_eth_reset``                                       of the trace           FIFOs with the writer's flush watch,
+                                                                                    and of the read-back FIFO
 ``sdram.controller_reset``                      ``eth_clk``  eth domain reset       SDRAM sequencer
 ``sdram.pins_reset``                            ``eth_clk``  eth domain reset       SDRAM control, mask and DQ pin registers
 ``link.framer_reset``                           link         link domain reset      framer

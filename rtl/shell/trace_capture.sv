@@ -64,13 +64,7 @@ module trace_capture
   logic trace_port_rst_n, eth_port_rst_n, readback_trace_port_rst_n, readback_eth_port_rst_n;
 
   reset_stage trace_port_reset (.clk(core_clk), .source_rst_n(trace_fifo_rst_n), .rst_n(trace_port_rst_n));
-  // The eth port has two stages, one for the command FIFO's read side and one
-  // for the return FIFO's write side and the writer, because one stage for
-  // all 60 of them missed recovery by 35 ps on one seed (runs/pnr-full-15.md).
-  logic eth_return_port_rst_n;
-
   reset_stage eth_port_reset (.clk(eth_clk), .source_rst_n(eth_fifo_rst_n), .rst_n(eth_port_rst_n));
-  reset_stage eth_return_port_reset (.clk(eth_clk), .source_rst_n(eth_fifo_rst_n), .rst_n(eth_return_port_rst_n));
   reset_stage readback_trace_reset (.clk(core_clk), .source_rst_n(readback_trace_rst_n),
                                     .rst_n(readback_trace_port_rst_n));
   reset_stage readback_eth_reset (.clk(eth_clk), .source_rst_n(eth_readback_rst_n),
@@ -105,7 +99,7 @@ module trace_capture
 
   cdc_fifo #(.WIDTH(4), .DEPTH_LOG2(5), .USE_EBR(0)) return_fifo (
     .wr_clk   (eth_clk),
-    .wr_rst_n (eth_return_port_rst_n),
+    .wr_rst_n (eth_port_rst_n),
     .wr_valid (slot_return),
     .wr_data  (returned_slot),
     .wr_ready (),
@@ -190,7 +184,7 @@ module trace_capture
 
   // ETH SIDE
   trace_capture_writer writer (
-    .clk (eth_clk), .rst_n (writer_rst_n), .fifo_rst_n (eth_return_port_rst_n),
+    .clk (eth_clk), .rst_n (writer_rst_n), .fifo_rst_n (eth_port_rst_n),
     .command_valid (command_out_valid), .command (command_out), .command_ready (command_out_ready),
     .slot_return, .returned_slot,
     .buffer_address, .buffer_data,

@@ -99,11 +99,9 @@ module trace_capture_writer (
   logic         moved;
   logic [127:0] pair;                // words of the last buffer read, low half first
   logic [4:0]   fetch;               // buffer address of the next pair
-  logic [4:0]   fetch_after;
-  logic [1:0]   fetch_used;          // the pair's words are below used, registered for the current fetch
+  logic         fetch_used [2];      // the pair's words are below used
 
   assign buffer_address = {slot, fetch};
-  assign fetch_after    = fetch + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -138,7 +136,7 @@ module trace_capture_writer (
           if (moved) begin
             index <= index + 7'd1;
             if (index[1:0] == 2'd1)
-              fetch <= fetch_after;
+              fetch <= fetch + 5'd1;
             if (index == 7'd127) begin
               state       <= IDLE;
               slot_return <= !write_cut && fifo_up;
@@ -192,15 +190,10 @@ module trace_capture_writer (
     out_data <= state == READ_COUNT ? {1'b1, 22'd0, read_bytes} : {1'b0, read_word};
   end
 
-  // The comparisons are made when fetch is loaded: fetch is 0 throughout
-  // WRITE_REQUEST, with the command taken, and moves only on the pair's
-  // last word. So the words of the buffer read pass no comparison on their
-  // way to write_data and pair.
-  always_ff @(posedge clk)
-    if (state == WRITE_REQUEST)
-      fetch_used <= {6'd1 < used, 6'd0 < used};
-    else if (state == WRITE_DATA && moved && index[1:0] == 2'd1)
-      fetch_used <= {{fetch_after, 1'b1} < used, {fetch_after, 1'b0} < used};
+  always_comb begin
+    fetch_used[0] = {fetch, 1'b0} < used;
+    fetch_used[1] = {fetch, 1'b1} < used;
+  end
 
   // SDRAM REQUESTS
   always_comb begin

@@ -45,7 +45,7 @@ the core generically with the ASIC wrappers, and plants the faults of
 
 | Target | Does |
 |---|---|
-| `make pnr SEED=n`, `make seeds` | full place and route on one seed (3 unless given), or on seeds 1 to 4 side by side, each with its routed delay checks |
+| `make pnr SEED=n`, `make seeds` | full place and route on one seed (2 unless given), or on seeds 1 to 4 side by side, each with its routed delay checks |
 | `make ooc` | out-of-context timing of the core units |
 | `make sim-long` | the long testbench set |
 | `make coverage` | RTL line coverage of the short set |
@@ -107,11 +107,12 @@ serves reads in the ring's order. Every grant names one of two profiles per
 IUC through a banked row map. A re-enabled channel refuses grants until it
 has a start time, the MAC settings survive a lost receive clock, and the
 bridge queues register answers behind a pending TRACE_DATA so that the
-grants behind them go on. Every simulation figure of that RTL below passes.
-The complete design does not yet meet its clocks with it: no seed of the
-final RTL routed, and the seeds that routed one commit earlier missed
-core_clk and eth_clk (known issues). Release 2.0 has therefore not been run.
-The committed place and route seed is 3 (`SEED` in the `Makefile`).
+grants behind them go on. The core's reset reaches its flip-flops on a
+global network. Commit feb4883's RTL met every clock on seed 2 of four with
+no routed margin failing, and eth_clk missed on two of the other seeds
+(known issues).
+The committed place and route seed is 2 (`SEED` in the `Makefile`), the
+seed of run 6 that meets every clock; it was 3 up to release 1.0.
 
 ### Main, release 2 RTL
 
@@ -325,52 +326,41 @@ of four with no gain and was taken out again.
 
 ### Known issues
 
-- **eth_clk misses on every seed (waived in release 1.0).** The release run
-  on commit d1963a1 reached 109.5, 115.9, 112.4 and 97.7 MHz against 125 on
-  seeds 1 to 4 (`runs/release-d1963a1.md`), and seed 3 alone reached 91.5 MHz
-  on 54bdee8, the first release 2 corrections, where the eth domain's reset
-  register also missed recovery by 0.254 ns (`runs/pnr-corrections-seed3.md`);
-  earlier, the run on 6fdd84a reached 113.0,
-  109.5 and 114.6 MHz and the attempt on 7b23585 125.9 on seed 3 and 100.5 on
-  seed 4. The other five clocks meet on every seed of the release, and every
-  eth_clk reset meets recovery and removal. The worst eth_clk paths of the
-  release are the trace chunk builder's operation choice (seeds 1 and 2: from
-  the sequence's step through whether the sequence consumes its word, the
-  choice and the one-hot operation registers, nine LUTs and 6.5 to 7 ns of
-  wire), the Gray decode of the core time after its synchronizer (seed 3, a
-  chain of ten LUTs) and the eth register bus from its crossing through the
-  target decode to the trace (seed 4, 2.2 and 2.3 ns on two nets). Earlier
-  runs found paths of 1.5 to 2 ns of logic and 7 to 8 ns of wire inside and
-  between the trace chunk builder, the trace ring's fetch and the SDRAM
-  sequencer, which share the SDRAM strip along the top edge
-  (`runs/pnr-full-14.md`, section Critical paths of eth_clk). What was tried,
-  each with its record: local reset stages for every eth unit
-  (`pnr-full-8.md`, `pnr-full-9.md`); a box of its own for the trace and one
-  for the SDRAM sequencer and ring, taken out again because router2's
-  overuse rose (`pnr-full-8.md`, `pnr-full-11.md`); the transmitters and the
-  MDIO master beside their pins (`pnr-full-10.md`); registered decisions that
-  left no path deeper than nine LUTs, taken out again (`pnr-full-12.md`);
-  reset stages driving their pins from a high-true flip-flop, no reset on
-  data registers (the chunk builder's reset net from 2,257 to 675
-  flip-flops, the ring's from 499 to 312), registered hand-over between the
-  chunk queue and the ring, and register stages on the eth register bus
-  beside each consumer (`pnr-full-13.md`); the ring's words loaded on the
-  registered take and a registered fetch count (`pnr-full-14.md`,
-  `release-attempts.md`); on d1963a1, a two-stage Gray decode, a registered
-  eth register target and the sequence's consume in a register of its own,
-  each removing its path while the next chunk builder path of eight or nine
-  LUTs took its place at 106.8 to 119.6 MHz, so they were not committed
-  (`runs/eth-trace-stages.md`). The chunk builder's operation choice and
-  write decisions need to be split over two cycles as a whole. The trace
-  chunk builder met 171.8 to 175.7 MHz out of context. A global network for a reset was not needed once the resets
-  met. A slower clock for the trace's eth side and the SDRAM is outside the
-  clock plan and was not tried.
-- **The placer or router stalls on some seeds.** On about one seed in four
-  the placer's refinement or router2 runs on without converging (seed 2 of
-  `pnr-full-13.md`, seeds 1 and 4 of the second try in
-  `release-attempts.md`, seed 2 of the release run on 6fdd84a, seeds 1 and 2
-  of the release attempt on 7b23585, seeds 1 and 3 of both trees in
-  `runs/eth-trace-stages.md`; none in the release run on d1963a1). `scripts/pnr.sh` stops a seed after 45
+- **eth_clk misses on two seeds of four (waived).** With the release 2 RTL
+  and the core's reset on a global network (run 6 of `runs/pnr-full-15.md`,
+  commit feb4883) eth_clk reaches 120.3, 126.1, 121.2 and 125.5 MHz on seeds
+  1 to 4 against 125. Seed 2, the committed seed, meets every clock with no
+  routed margin failing. Seed 4 meets every clock but fails one eth_clk
+  reset recovery by 0.035 ns (`trace.eth_port_reset`, 60 pins), and seed 1
+  also fails the SDRAM sequencer's reset recovery by 0.580 ns
+  (`sdram.controller_reset`, 176 pins). The worst eth_clk paths of seeds 1
+  and 3 are in the trace's chunk writer: the comparison of the fetch address
+  with the chunk's used words (a carry chain) and 3.5 ns of wire into the
+  pair register, and the chunk buffer's read port, which has no output
+  register (4.26 ns from clock to output), through three LUTs to the write
+  data. What was tried for release 2, each in `runs/pnr-full-15.md`: the
+  whole trace in the SDRAM strip (run 2), reset stages for the trace's port
+  resets (run 3), a strip eight rows taller (run 4), registered MDC strobes,
+  kept register stages and a register answer off the address (run 5), the
+  core's reset on a global network (run 6), and the writer's comparison
+  registered with the eth port reset split in two (run 7, which met eth_clk
+  on both seeds that routed but missed core_clk on them, and was taken out).
+  Next: an output register on the chunk buffer's read port with the writer
+  reading a cycle ahead, and separate reset stages for the SDRAM sequencer's
+  groups. In release 1.0 (commit d1963a1) eth_clk missed on all four seeds,
+  at 109.5, 115.9, 112.4 and 97.7 MHz, on paths inside the trace that then
+  ran on eth_clk (`runs/release-d1963a1.md`, `runs/eth-trace-stages.md`). A
+  slower clock for the trace's eth side and the SDRAM is outside the clock
+  plan and was not tried.
+- **The placer or router stalls on some seeds.** Router2 diverged on two
+  seeds of four or more in runs 1 to 5 and 7 of `runs/pnr-full-15.md`, and
+  earlier on about one seed in four (seed 2 of `pnr-full-13.md`, seeds 1
+  and 4 of the second try in `release-attempts.md`, seed 2 of the release
+  run on 6fdd84a, seeds 1 and 2 of the release attempt on 7b23585, seeds 1
+  and 3 of both trees in `runs/eth-trace-stages.md`). The core's reset on
+  its 21,045 flip-flops led the congestion (run 4); with it on a global
+  network all four seeds of run 6 routed, in 15 to 20 minutes, but two of
+  four still diverged in run 7. `scripts/pnr.sh` stops a seed after 45
   minutes (`PNR_TIMEOUT`), and the seed counts as failed.
 - **nextpnr's hold count says nothing, and hold rests partly on assumed
   figures.** nextpnr 0.11.1 runs a hold analysis on the ECP5 but applies the

@@ -239,3 +239,28 @@ comparison with the chunk's used words (a carry chain) and 3.5 ns of wire
 to the pair register; seed 3 (8.25 ns) from the chunk buffer's read port,
 4.26 ns of clock to output with no output register, through three LUTs to
 `write_data`.
+
+## Run 7, commit 35556ba: the writer's comparison registered and the eth port reset split
+
+Seeds 2 and 4 routed. They met eth_clk (133.5 and 129.0 MHz) but missed
+core_clk (49.2 and 48.8 MHz), and seeds 1 and 3 did not converge in
+router2 (1,634 overused wires at iteration 230, 4,882 at 76) and were
+stopped.
+
+| Clock | Target MHz | Seed 2 | Seed 4 |
+|---|---|---|---|
+| core_clk | 50 | 49.2, missed | 48.8, missed |
+| eth_clk | 125 | 133.5 | 129.0 |
+| usb_clk | 60 | 79.3 | 83.0 |
+| rx0_clk | 125 | 153.3 | 127.9 |
+| rx1_clk | 125 | 146.0 | 154.9 |
+| link_clk | 125 | 158.5 | 145.8 |
+| reset recovery, worst (ns) | | 0.745 | 1.107 |
+
+66,740 LUTs. No routed margin failed on either seed. The worst core_clk
+paths (20.3 and 20.5 ns, 3.0 ns of logic on seed 2) run inside the trace's chunk builder
+from a channel register to the allocation logic, with 3.5 ns of one hop
+across the strip. The two changes are exact rewrites with no gain over run 6
+across the four seeds, and the placement they led to loses core_clk and two
+seeds' routing, so they were taken out again: the release RTL is that of
+run 6 (commit feb4883), and the register map check's fix stays.
