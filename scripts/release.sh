@@ -11,6 +11,12 @@ record=$build/release
 all_steps="test seeds rate rate-drift sim-long coverage netlist-smoke four-state model flash-image"
 steps=${STEPS:-$all_steps}
 
+# The steps take the committed seed only where their commands name it. Left
+# in the environment, SEED also set the seed of the unit testbenches under
+# make test, unlike CI, and a planted fault that the channel pipeline bench
+# catches with its own seed 1 went uncaught with seed 2.
+unset SEED
+
 for step in $steps; do
   [[ " $all_steps " == *" $step "* ]] || { echo "release: no step $step (steps: $all_steps)"; exit 1; }
 done

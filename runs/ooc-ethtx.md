@@ -52,3 +52,21 @@ The PAUSE compares went into the register blocks of `rgmii_mac` and `flow_queue`
 * The `ODDRX1F` cells, the `BB` of MDIO and the pins are not in the runs.
 * The two pause levels cross into `eth_clk` through `cdc_sync`. Their routed delays are to be bounded in the full design with the other crossings.
 * The whole design was not placed and routed with these units.
+
+## MDIO master with registered MDC strobes, commit 7fc55d8
+
+Runs 4 and 5 of `runs/pnr-full-15.md` found the MDIO master on the worst
+eth_clk paths of the whole design. Commit 7fc55d8 registers the MDC strobes
+a cycle ahead and leaves the status decode out of the write enables. Both
+versions ran on seeds 1 to 4 at 166.7 MHz with the register stage:
+
+```
+FREQ=166.7 SEED=n scripts/ooc.sh <out> mdio_master rtl/shell/reg_stage.sv rtl/shell/mdio_master.sv
+```
+
+| Version | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| before (commit 390c8d8) | 209.3 | 196.0 | 208.2 | 196.3 | 232 | 264 |
+| after (7fc55d8) | 231.3 | 251.6 | 241.3 | 230.7 | 234 | 266 |
+
+The LUT4 and flip-flop counts are synthesis's, from `stat`.

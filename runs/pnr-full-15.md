@@ -168,7 +168,7 @@ the next net, a scheduler pick bit).
 The fixes for run 5 (commit 7fc55d8) act on the paths above: the MDIO
 master's strobes are registered a cycle ahead of the phase they mark and its
 write enables leave out the status decode, which does not change them
-(`mdio_master` out of context at 166.7 MHz: 230.7, 251.6, 241.3 and
+(`mdio_master` out of context at 166.7 MHz: 231.3, 251.6, 241.3 and
 230.7 MHz on seeds 1 to 4, against 209.3, 196.0, 208.2 and 196.3 before); the
 register stage fields are kept, so each consumer has its own copy; and the
 answer to the bridge is the OR of the crossings' answers qualified by their
