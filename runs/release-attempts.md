@@ -71,3 +71,18 @@ environment, and the variable was written in front of the command that
 `scripts/stage` runs as a list of words, where the shell does not read it
 as an assignment. The change had been tried with `env` in front and was
 edited afterwards without a run. Commit 7b23585 puts `env` back.
+
+## Release 2.0 attempt on commit f01f27d
+
+`make release WAIVE=eth_clk` from a clean checkout failed at `make test`
+after 7 min 45 s (`runs/release-f01f27d.md`, written by
+`scripts/release_summary.py`). Every part of the test passed but the
+planted faults: row 20 (`codeword_planner.sv`, `plan_empty` compared the
+wrong way) was missed, 0 failures against the expected failures, where CI on
+35556ba had caught it (1 failure in the channel pipeline bench's stall
+check). The release script passed `SEED=2` in the environment of every step,
+and the channel pipeline bench takes its random seed from `SEED`, so under
+the release it ran with seed 2 instead of its own seed 1. Commit 621bdf6
+unsets `SEED` in the release script after reading it. That row 20 is caught
+with one seed of the bench and not with another is listed in the README's
+known issues.
