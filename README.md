@@ -94,46 +94,62 @@ Every other failure stops the release. `DRY_RUN=1` prints the commands, and
 
 ## Status
 
-Release 1.0 is commit d1963a1, and it is still the latest release.
-`make release WAIVE=eth_clk` ran on it from a clean checkout and passed
-every step (`runs/release-d1963a1.md`, placement picture
-`runs/release-d1963a1-seed3.png`). Every clock but eth_clk met on all four
-seeds, and eth_clk missed at 109.5, 115.9, 112.4 and 97.7 MHz against 125.
+Release 2.0 is commit 1768805, the latest release. `make release
+WAIVE=eth_clk` ran on it from a clean checkout and passed every step in
+1 h 31 min (`runs/release-1768805.md`, placement picture
+`runs/release-1768805-seed2.png`). The committed seed 2 meets every clock,
+eth_clk at 126.1 MHz, with no routed margin failing. eth_clk also meets on
+seed 4 (125.5 MHz), where one eth_clk reset recovery fails by 0.035 ns, and
+misses on seeds 1 and 3 (120.3 and 121.2 MHz), so it stays waived and in the
+known issues. Every other clock meets on all four seeds.
 
-Main has since moved on to release 2, and its RTL differs from release
-1.0. The trace makes every decision on `core_clk` in a reset domain of its
-own with register target 0xB, and the eth side only writes chunks and
-serves reads in the ring's order. Every grant names one of two profiles per
-IUC through a banked row map. A re-enabled channel refuses grants until it
-has a start time, the MAC settings survive a lost receive clock, and the
-bridge queues register answers behind a pending TRACE_DATA so that the
-grants behind them go on. The core's reset reaches its flip-flops on a
-global network. Commit feb4883's RTL met every clock on seed 2 of four with
-no routed margin failing, and eth_clk missed on two of the other seeds
-(known issues).
-The committed place and route seed is 2 (`SEED` in the `Makefile`), the
-seed of run 6 that meets every clock; it was 3 up to release 1.0.
+Release 2 moves every decision of the trace onto `core_clk`, in a reset
+domain of its own with register target 0xB, and leaves the eth side only
+writing chunks and serving reads in the ring's order. Every grant names one
+of two profiles per IUC through a banked row map. A re-enabled channel
+refuses grants until it has a start time, the MAC settings survive a lost
+receive clock, the bridge queues register answers behind a pending
+TRACE_DATA so that the grants behind them go on, and the core's reset
+reaches its flip-flops on a global network. The committed place and route
+seed is 2 (`SEED` in the `Makefile`); it was 3 up to release 1.0. Release
+1.0 (commit d1963a1) is the previous release.
 
-### Main, release 2 RTL
+### Release 2.0, commit 1768805 (the latest release)
 
-The RTL of commit f77245a is the final RTL of these changes. Later commits
-change the testbench, documents and run records only. The rows name the
-commit each ran on.
+| Step | Result | Figure |
+|---|---|---|
+| `make test` | pass | documents 9, model unit tests 85, register map 248 addresses and 116 port bits, planted faults 18 active rows caught (10 more recorded as equivalent), short set 83, unit testbenches 16, all passed |
+| `make seeds` | pass, eth_clk waived | seed 2 (committed) meets every clock with no routed margin failing; core_clk 53.2, 55.5, 54.9 and 55.2 MHz on seeds 1 to 4; eth_clk 120.3 (missed), 126.1, 121.2 (missed) and 125.5 MHz; eth_clk reset recovery fails on seed 1 (-0.580 ns) and seed 4 (-0.035 ns) |
+| `make rate` | pass | dr6-50k, dr6-25k, dr10, profile-mix, dr4, r1, trace-105 and trace-75 pass every check, every chunk written checked against the model; the overload run fails as it must |
+| DR2-1, trace buffer peak | pass | 391 words at 105-byte parts (derived 400) and 406 at 75-byte parts (derived 412), admission limit 1,014, no trace part lost (`trace-105`, `trace-75`) |
+| `make rate-drift` | pass | spread 0.70 core cycles over 100,002 frames; a skewed period is caught |
+| `make sim-long` | pass | 12 of 12 |
+| `make coverage` | pass | 96.5% (5,045 of 5,227 lines), bar 90% |
+| `make netlist-smoke` | pass | `short_frames` on the netlist with the RTL's figures (130.460 us to spare at the pins) |
+| `make four-state` | pass | no control output unknown for 60 us after reset, 15,076 checks, 4 frames per port, 25 host response bytes |
+| `make model` | pass | 19,996,990 and 953,277 states without error, 13 planted faults caught |
+| `make flash-image SEED=2` | pass | main image, fallback and its copy at 0x000000, 0x300000 and 0x600000, jump command at 0xFFFF00; the layout check passes |
+
+Utilization on seed 2: 66,834 of 83,640 LUTs (80%), 38,118 flip-flops,
+179 of 208 EBRs, 28 multipliers, 116 I/O, against 60,205 LUTs and 181 EBRs
+in release 1.0. The hand-off tables (`doc/generated/`) come from seed 2 of
+this run. The rate records stayed in the release's build folder; the
+committed `runs/rate-*.md` are those of commit f77245a, whose RTL differs
+only in the changes of runs 5 and 6 of `runs/pnr-full-15.md`.
+
+Release 2 figures outside the release run:
 
 | Item | Figure | From |
 |---|---|---|
-| Top-level testbench, short set | 83 passed, 0 failed, among them the damaged cases that must be caught | `tb/run.sh --short` on 120f431 (RTL of f77245a) |
-| Full-length rate runs, both ports at line rate, grants at 2.1 Gb/s, trace capturing with read-back | dr6-50k, dr6-25k, dr10, profile-mix, dr4, r1, trace-105 and trace-75 pass every check, and every chunk written is checked against the model in all of them; overload fails as it must | `make rate` on f77245a, `runs/rate-*.md` |
-| DR2-1, trace buffer peak with the builder taking a part of w words in w cycles | 391 words at 105-byte parts (derived 400) and 406 at 75-byte parts (derived 412), admission limit 1,014, no trace part lost | rate runs `trace-105` and `trace-75` on f77245a |
-| Second profile on every channel | profile-mix: 351,648 parts, half of the grants on profile 1, no drop, no PAUSE, no late codeword, no part off capacity, 64,924 chunks checked | `make rate` on f77245a |
-| Growth of the capacity engines and their tables | 2.7% LUTs, 0.4% flip-flops, no EBR, 11% distributed RAM cells (3.6% counting a cell as four LUTs) | `runs/ooc-profile.md`, commit 9f890d9 |
+| Growth of the capacity engines and their tables with the second profile | 2.7% LUTs, 0.4% flip-flops, no EBR, 11% distributed RAM cells (3.6% counting a cell as four LUTs) | `runs/ooc-profile.md`, commit 9f890d9 |
 | Changed core units out of context at 66.7 MHz | `channel_pipeline` 88.5 to 91.5 MHz, `grant_intake` 105.6 to 109.6 MHz, seeds 1 to 4 | `runs/ooc-profile.md`, commit 9f890d9 |
 | Trace out of context | core side 68.9 to 70.5 MHz against 66.7, eth side 186.5 to 202.8 MHz against 166.7, seeds 1 to 4 | `runs/ooc-trace-core.md`, commit 19bc284 |
+| MDIO master out of context at 166.7 MHz | 230.7 to 251.6 MHz, seeds 1 to 4 (196.0 to 209.3 before) | `runs/ooc-ethtx.md`, commit 7fc55d8 |
 | Bridge out of context at 80 MHz | usb_clk 131.5 and 127.6 MHz, seeds 1 and 2 | `runs/trace-105-refusals.md`, commit 15162f1 |
 | Trace size | 10,382 LUT4s, 4,933 flip-flops, 5 EBRs, 57 RAM cells, against 5,120, 3,598, 7 and 20 before | specification, Trace resources (commits aed0dba and 19bc284) |
-| Whole design placed (run 2) | 66,480 LUTs (79%), 38,027 flip-flops, 179 EBRs, 770 RAM cells, 28 multipliers, 116 I/O | `runs/pnr-full-15.md`, seed 2 of 0387cf5 |
+| CI on a clean clone with an empty HOME | passed in 8 min 31 s | `.ci/run` on commit 35556ba |
 
-### Release 1.0, commit d1963a1 (the latest release)
+### Release 1.0, commit d1963a1 (the previous release)
 
 | Step | Result | Figure |
 |---|---|---|
@@ -156,7 +172,10 @@ of the pick and its trace gather a cycle behind the packet state
 
 ### Met
 
-Rows that name an earlier commit than d1963a1 were not repeated on its RTL.
+The rows below are release 1.0's. The release 2.0 run on 1768805 repeated
+every row that names the release run on d1963a1, with the figures of the
+Release 2.0 table. Rows that name an earlier commit than d1963a1 were not
+repeated on its RTL.
 
 | Item | Figure | From |
 |---|---|---|
@@ -195,8 +214,8 @@ Every row of the design review (`doc/design_review.rst`) with its state.
 Rows DR-1 to S-11 were found before release 1.0, and "pass" there means that
 every test the row names passed in the release run on commit d1963a1
 (`runs/release-d1963a1.md`). Rows S-12 to S-14 and DR2-1 to DR2-5 belong to
-release 2, and "pass" there means that the tests passed on the RTL of
-f77245a, in the short set on 120f431 and the rate runs on f77245a.
+release 2, and "pass" there means that the tests passed in the release run
+on commit 1768805 (`runs/release-1768805.md`).
 
 | Row | State | Tests and runs |
 |---|---|---|
@@ -238,13 +257,35 @@ f77245a, in the short set on 120f431 and the rate runs on f77245a.
 
 ### Full place and route
 
-Release 2 RTL (`runs/pnr-full-15.md`, placement picture
-`runs/pnr-full-15-seed2.png`). Run 1 on 546df06 left the trace's core side
-free and was stopped with router2 diverging. Run 2 on 0387cf5 put the whole
-trace into the SDRAM strip, as in release 1.0, and routed seeds 2 and 4.
-Run 3 on f77245a, the follow-up with the trace's port resets staged beside
-it, improved every placement estimate but diverged in router2 on all four
-seeds. The hand-off tables (`doc/generated/`) come from seed 2 of run 2.
+Release 2.0, the release run on commit 1768805 (`runs/release-1768805.md`,
+placement picture `runs/release-1768805-seed2.png`). All four seeds routed,
+in 17 min 32 s side by side, with the same figures as run 6 of
+`runs/pnr-full-15.md` on the same RTL. The hand-off tables
+(`doc/generated/`) come from seed 2.
+
+| Clock | Target MHz | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 53.2 | 55.5 | 54.9 | 55.2 |
+| eth_clk | 125 | 120.3, missed | 126.1 | 121.2, missed | 125.5 |
+| usb_clk | 60 | 79.1 | 79.6 | 66.3 | 86.2 |
+| rx0_clk | 125 | 158.6 | 154.8 | 144.2 | 125.7 |
+| rx1_clk | 125 | 161.6 | 145.5 | 164.3 | 148.4 |
+| link_clk | 125 | 155.8 | 152.8 | 148.5 | 146.1 |
+| reset recovery, worst (ns) | | -0.580 | 1.239 | 0.777 | -0.035 |
+
+Against release 1.0 (`runs/release-d1963a1.md`): core_clk 53.2 to 55.5 MHz
+against 53.5 to 61.8, eth_clk 120.3 to 126.1 against 97.7 to 115.9, usb_clk
+66.3 to 86.2 against 70.3 to 74.2.
+
+The runs before the release (`runs/pnr-full-15.md`): run 1 on 546df06 left
+the trace's core side free and was stopped with router2 diverging; run 2 on
+0387cf5 put the whole trace into the SDRAM strip and routed seeds 2 and 4;
+run 3 on f77245a, with the trace's port resets staged, diverged on all
+four seeds; run 4 (strip up to y 32) routed seeds 1 and 3; run 5 on 7fc55d8
+(MDIO master, kept register stages, register answer) routed seed 1; run 6
+on feb4883 (the core's reset on a global network) routed all four; run 7 on
+35556ba met eth_clk on its two routed seeds but missed core_clk and was
+taken out again.
 
 | Clock | Target MHz | Run 2 seed 2 | Run 2 seed 4 | Run 3, best placement estimate |
 |---|---|---|---|---|
@@ -352,6 +393,13 @@ of four with no gain and was taken out again.
   ran on eth_clk (`runs/release-d1963a1.md`, `runs/eth-trace-stages.md`). A
   slower clock for the trace's eth side and the SDRAM is outside the clock
   plan and was not tried.
+- **Planted fault row 20 is caught with one seed of its bench only.** The
+  channel pipeline bench catches `plan_empty` compared the wrong way with
+  its default seed 1 (one stall failure) and misses it with seed 2, which
+  the release script passed to it until commit 621bdf6
+  (`runs/release-attempts.md`). The fault table's checks run with each
+  bench's default seed, as in CI; no other row has been run with a second
+  seed.
 - **The placer or router stalls on some seeds.** Router2 diverged on two
   seeds of four or more in runs 1 to 5 and 7 of `runs/pnr-full-15.md`, and
   earlier on about one seed in four (seed 2 of `pnr-full-13.md`, seeds 1
@@ -371,8 +419,9 @@ of four with no gain and was taken out again.
   `scripts/routed_margins.py` bounds the input captures against the pin
   plan's budgets, the MDIO read sample, reset recovery and removal, the data
   of every crossing, the hold of every path inside each clock and the time
-  between the two ports of every block RAM. In the release run none of them
-  fails on any seed. Hold inside a clock keeps only 0.017 ns, and
+  between the two ports of every block RAM. In the release 2.0 run none of
+  them fails on the committed seed 2; seeds 1 and 4 each fail one eth_clk
+  reset recovery (known issue above). Hold inside a clock keeps only 0.017 ns, and
   all of it rests on the assumed 0.30 ns of skew on a global clock, whose insertion
   nextpnr gives as 0 ns. The block RAM bound assumes that a write is
   complete one least EBR cycle (3.684 ns) after its edge and a read once its
@@ -387,8 +436,8 @@ of four with no gain and was taken out again.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
   while the device still has room: the whole design places 60,205 LUTs
   (release run on d1963a1, seed 3) against the table's 51,100 and 181 EBRs
-  against 126, and 66,480 LUTs and 179 EBRs with the release 2 RTL (run 2 of
-  `runs/pnr-full-15.md`). The queue manager's
+  against 126, and 66,834 LUTs and 179 EBRs in release 2.0 (release run on
+  1768805, seed 2). The queue manager's
   memory is twice the table's (derived in the specification), the trace is
   four streams with their own state and a 1,024-word buffer in the link
   scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8 in release
