@@ -444,11 +444,14 @@ header, the slot's words and zero words up to 64, in one burst into its row,
 and then returns the slot. A read sends its count and then the words read
 into the read-back FIFO. The eth side decides nothing about records,
 channels or the ring, so its paths end at the command FIFO's output register,
-the SDRAM sequencer and the chunk buffer's read port. The read port has a
-second register after the block's own, so a word reaches the writer two
-cycles after its address. The writer moves its buffer address on the SDRAM
-word that takes a pair, at least four cycles before it takes the next pair,
-so the extra cycle costs the write burst nothing.
+the SDRAM sequencer and the chunk buffer's read port. The read port
+registers its address beside each bank and its data after the block's own
+register, so a word reaches the writer three cycles after its address. The
+writer moves its buffer address on the SDRAM word that takes a pair, at
+least four cycles before it takes the next pair, so the two extra cycles
+cost the write burst nothing. The writer decides a cycle ahead which of its
+word registers loads, so the decision crosses from the SDRAM side to the
+word registers beside the buffer in a register of its own.
 
 The read-back path is the read request, which crosses from ``usb_clk`` to the
 trace domain as a toggle with its count held, and the read-back FIFO from

@@ -143,9 +143,15 @@ module trace_capture
   // output (4.3 ns) left no room for the writer's word selection in one
   // eth_clk cycle. Synthesis maps the block with REGMODE NOREG, so the
   // second register is a row of flip-flops fed by the data outputs alone.
-  // The writer addresses a pair at least four cycles before it takes it.
+  // Each bank also registers the address beside its blocks, because the
+  // builder that fills the banks and the SDRAM port that the writer serves
+  // pull them apart, and an unregistered address crossed that distance and
+  // the block's address setup in one eth_clk cycle. The writer addresses a
+  // pair at least four cycles before it takes it, which covers the three
+  // registers.
   for (genvar b = 0; b < 2; b++) begin : buffer
     (* ram_style = "block" *) logic [63:0] memory [512];
+    logic [8:0]  read_address;
     logic [63:0] read_word;
 
     always_ff @(posedge core_clk)
@@ -153,7 +159,8 @@ module trace_capture
         memory[bank_address[b]] <= bank_data[b];
 
     always_ff @(posedge eth_clk) begin
-      read_word      <= memory[buffer_address];
+      read_address   <= buffer_address;
+      read_word      <= memory[read_address];
       buffer_data[b] <= read_word;
     end
   end

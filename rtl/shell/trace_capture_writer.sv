@@ -11,7 +11,7 @@ module trace_capture_writer (
   output logic        slot_return,
   output logic [3:0]  returned_slot,
 
-  // CHUNK BUFFER READ PORT, BOTH BANKS AT ONE ADDRESS, TWO CYCLES TO DATA
+  // CHUNK BUFFER READ PORT, BOTH BANKS AT ONE ADDRESS, THREE CYCLES TO DATA
   output logic [8:0]  buffer_address,
   input  logic [63:0] buffer_data [2],
 
@@ -96,7 +96,7 @@ module trace_capture_writer (
   // two stream words, which go out as four SDRAM words after the header.
   // fetch moves on the move that takes a pair, so it holds for at least
   // four cycles before the next pair is taken, and the first pair is taken
-  // no sooner than four cycles after the command. The buffer's two-cycle
+  // no sooner than four cycles after the command. The buffer's three-cycle
   // read and the registered compare below both fit in that lead.
   logic [6:0]   index;               // 32-bit word on write_data
   logic [7:0]   left;                // read words still to come
@@ -105,6 +105,19 @@ module trace_capture_writer (
   logic [4:0]   fetch;               // buffer address of the next pair
   logic [1:0]   fetch_used;          // the pair's words are below used
 
+  // The word registers take their load from three registered decisions
+  // made a cycle ahead from the state, write_next and index. The pair and
+  // word registers sit by the chunk buffer's 128 data outputs, and the
+  // state and write_next by the SDRAM sequencer, so the distance between
+  // them is crossed by a register of its own rather than by the decision
+  // logic and the word selection in one cycle.
+  logic         load_header;         // state is WRITE_REQUEST
+  logic         take;                // a move that takes the next pair
+  logic         shift;               // any other move
+  logic [1:0]   index_after;         // index[1:0] after this cycle's move
+
+  assign index_after = index[1:0] + 2'(moved);
+
   assign buffer_address = {slot, fetch};
 
   always_ff @(posedge clk or negedge rst_n)
@@ -112,12 +125,18 @@ module trace_capture_writer (
       state       <= IDLE;
       index       <= '0;
       moved       <= 1'b0;
+      load_header <= 1'b0;
+      take        <= 1'b0;
+      shift       <= 1'b0;
       fetch       <= '0;
       left        <= '0;
       slot_return <= 1'b0;
       out_valid   <= 1'b0;
     end else begin
       moved       <= write_next && state == WRITE_DATA;
+      load_header <= state == IDLE ? command_valid && !command[77] : state == WRITE_REQUEST && !request_ready;
+      take        <= write_next && state == WRITE_DATA && index_after == 2'd1;
+      shift       <= write_next && state == WRITE_DATA && index_after != 2'd1;
       slot_return <= 1'b0;
       out_valid   <= 1'b0;
 
@@ -171,11 +190,11 @@ module trace_capture_writer (
   always_ff @(posedge clk) begin
     if (state == IDLE && command_valid)
       taken <= command[76:0];
-    if (state == WRITE_REQUEST) begin
+    if (load_header) begin
       write_data <= header[31:0];
       pair       <= {64'd0, header[63:32], 32'd0};
-    end else if (state == WRITE_DATA && moved) begin
-      if (index[1:0] == 2'd1) begin
+    end else if (take || shift) begin
+      if (take) begin
         // Stream words 2k and 2k+1 of the pair just read
         logic [63:0] even, next;
         even = odd ? buffer_data[1] : buffer_data[0];
@@ -201,18 +220,28 @@ module trace_capture_writer (
   end
 
 `ifndef SYNTHESIS
+  // The registered decisions must match the state, move and index they
+  // stand for, in reset too, where all of them are low.
+  always_ff @(posedge clk)
+    assert (load_header == (state == WRITE_REQUEST)
+            && take == (state == WRITE_DATA && moved && index[1:0] == 2'd1)
+            && shift == (state == WRITE_DATA && moved && index[1:0] != 2'd1))
+      else $error("trace writer: word load %b%b%b in state %0d, moved %b, index %0d",
+                  load_header, take, shift, state, moved, index);
+
   // The pair taken must come from the current fetch address, through the
-  // buffer's two read registers, and the compare must be of that address.
-  logic [8:0] address_read [2];
+  // buffer's three read registers, and the compare must be of that address.
+  logic [8:0] address_read [3];
   logic [4:0] fetch_compared;
 
   always_ff @(posedge clk) begin
     address_read[0] <= buffer_address;
     address_read[1] <= address_read[0];
+    address_read[2] <= address_read[1];
     fetch_compared  <= fetch;
     if (state == WRITE_DATA && moved && index[1:0] == 2'd1)
-      assert (address_read[1] == buffer_address && fetch_compared == fetch)
-        else $error("trace writer: pair taken at %h from a read of %h", buffer_address, address_read[1]);
+      assert (address_read[2] == buffer_address && fetch_compared == fetch)
+        else $error("trace writer: pair taken at %h from a read of %h", buffer_address, address_read[2]);
   end
 `endif
 
