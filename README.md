@@ -45,7 +45,7 @@ the core generically with the ASIC wrappers, and plants the faults of
 
 | Target | Does |
 |---|---|
-| `make pnr SEED=n`, `make seeds` | full place and route on one seed (2 unless given), or on seeds 1 to 4 side by side, each with its routed delay checks |
+| `make pnr SEED=n`, `make seeds` | full place and route on one seed (1, the committed seed, unless given), or on seeds 1 to 4 side by side, each with its routed delay checks |
 | `make ooc` | out-of-context timing of the core units |
 | `make sim-long` | the long testbench set |
 | `make coverage` | RTL line coverage of the short set |
