@@ -405,8 +405,9 @@ records) and the rate run ``profile-mix``.
 After release 2.0
 -----------------
 
-A reading of release 2.0 against the requirements found the gaps below in the
-design and in its checks. Each row names the case or run that now covers it.
+A reading of release 2.0 against the requirements found rows S-15 to S-20 in
+the design and in its checks, and its place and route runs found rows S-21
+and S-22. Each row names the case or run that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -510,3 +511,20 @@ design and in its checks. Each row names the case or run that now covers it.
      - Two stages for each group, each in a region beside its flip-flops,
        and ``reset_global`` built on ``reset_stage``.
      - routed reset recovery and removal of every seed
+   * - S-22
+     - On run 10 A, the trace writer's decision to load its word registers
+       was made beside the SDRAM sequencer at x 100 and reached the pair
+       register beside the chunk buffer at x 36 through 3.59 ns of wire and
+       four LUTs, and the buffer's read address left the writer
+       unregistered, so eth_clk missed at 107 to 112 MHz.
+     - medium
+     - The buffer registers its read address beside each bank, and the
+       writer decides a cycle ahead, in registers of their own, whether its
+       word registers load the header, take the next pair or shift. The
+       writer's four-cycle lead covers the third read register.
+     - Two assertions in the writer: the pair taken comes from a read of
+       the current address through three registers (seen to fail with the
+       address moved a word late), and each registered load matches the
+       state, move and index it stands for (seen to fail on planted fault
+       row 23). The short set, and routed eth_clk on run 15 of
+       ``runs/pnr-full-17.md``.
