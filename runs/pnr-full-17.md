@@ -47,7 +47,9 @@ beside the chunk buffer's 128 data outputs. 1.29 ns of logic and 7.98 ns of
 wire. The writer's control and its word registers are pulled apart by the
 sequencer on one side and the buffer on the other.
 
-Router2's heat map of A's seed 4 (iterations 10 to 41) put half of the
+Router2's heat map was taken on A's seed 4 only; the seeds of M, of run 14
+S and of run 16 B that diverged have their overuse counts above and no map.
+The heat map of A's seed 4 (iterations 10 to 41) put half of the
 overuse in x 36 to 51, y 32 to 47, at the bottom of the scheduler's box, on
 general wires of every span. The nets with most overuse were the scheduler's
 `gather_state` and the four segmenters' builder outputs into it
