@@ -26,6 +26,20 @@ Run 15 is the RTL of commit f2a4e56 on release 2.0's floorplan with the
 reset stage boxes, which is what commit 8a69854 releases with seed 1
 committed.
 
+Every seed of every run, as eth_clk and core_clk in MHz and the worst reset
+recovery in ns where it routed, or why it stopped:
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 13 A | 107.9 missed, 57.7, -0.749 | 112.2 missed, 55.9, -0.552 | 107.3 missed, 54.3, -0.688 | diverged, 974 at iteration 41 |
+| 13 M | 130.2, 55.1, 0.022 | diverged, 1,235 at 54 | diverged, 1,999 at 31 | diverged, 2,317 at 60 |
+| 14 R | stopped in the placer | stopped in the legaliser | stopped in the placer | stopped in the placer |
+| 14 S | diverged, 2,441 at 29 | diverged, 2,045 at 49 | 35 overused at 144, time limit | diverged, 1,852 at 54 |
+| 15 M | 136.7, 51.8, 0.506 | 122.4 missed, 49.2 missed, -0.182 | 116.8 missed, 55.3, -0.356 | 116.6 missed, 55.6, 0.007 |
+| 15 S | stopped in routing, 1,102 at 37 | stopped, 254 at 51 | stopped, 2,304 at 24 | stopped, 1,502 at 60 |
+| 16 B | 122.2 missed, 56.4, 0.514 | diverged, 3,811 at 71 | 819 overused at 160, stopped | diverged, 3,340 at 70 |
+| 16 C | legaliser did not finish | legaliser did not finish | legaliser did not finish | legaliser did not finish |
+
 ## Run 13, commit e1ace5a: run 10 A again, and release 2.0's floorplan
 
 The RTL of run 10 (b312a5a) with a comment changed.
@@ -119,7 +133,7 @@ faster than the LUTs that replace it. The four seeds were stopped in
 routing, and the option is not used.
 
 Utilization on seed 1: 66,306 of 83,640 LUTs, 38,295 flip-flops, 179 of 208
-block RAMs. Placement picture: `runs/pnr-full-17-run15-seed1.png`.
+block RAMs. The release run on 8a69854 placed the same netlist the same way, and its picture `runs/release-8a69854-seed1.png` is this seed's.
 
 ## Run 16: reset relays, and a smaller `resets` box
 
@@ -143,8 +157,11 @@ Two changes on run 15, each acting on its recovery failures:
 Run 15 M is the only floorplan and RTL of these runs with two seeds that
 meet the bar with eth_clk waived: seed 1 meets every clock with no routed
 margin failing, and seed 4 meets every clock but eth_clk with no routed
-margin failing. Commit 8a69854 makes seed 1 the committed seed, and the
-release runs `make release WAIVE=eth_clk` on it.
+margin failing. Seed 3 meets it too, because the waiver passes over
+eth_clk's routed margin failures as well. Commit 8a69854 makes seed 1 the
+committed seed, and `make release WAIVE=eth_clk` ran on it
+(`runs/release-8a69854.md`). Its synthesis gave a netlist byte for byte
+equal to run 15's, and its four seeds gave run 15's figures.
 
 What stops the bar without a waiver:
 
