@@ -94,14 +94,35 @@ Every other failure stops the release. `DRY_RUN=1` prints the commands, and
 
 ## Status
 
-Release 2.0 is commit 1768805, the latest release. `make release
+Release 2.1 is commit 8a69854, the latest release. `make release
 WAIVE=eth_clk` ran on it from a clean checkout and passed every step in
-1 h 31 min (`runs/release-1768805.md`, placement picture
-`runs/release-1768805-seed2.png`). The committed seed 2 meets every clock,
-eth_clk at 126.1 MHz, with no routed margin failing. eth_clk also meets on
-seed 4 (125.5 MHz), where one eth_clk reset recovery fails by 0.035 ns, and
-misses on seeds 1 and 3 (120.3 and 121.2 MHz), so it stays waived and in the
-known issues. Every other clock meets on all four seeds.
+3 h 39 min (`runs/release-8a69854.md`, placement picture
+`runs/release-8a69854-seed1.png`). The committed seed 1 meets every clock,
+eth_clk at 136.7 MHz and core_clk at 51.8 MHz, with no routed margin
+failing. Seed 4 meets every clock but eth_clk (116.6 MHz), with no routed
+margin failing. Seed 2 misses eth_clk (122.4 MHz) and core_clk (49.2 MHz)
+and fails the eth domain reset's recovery by 0.182 ns, and seed 3 misses
+eth_clk (116.8 MHz) and fails the control reset's recovery by 0.356 ns.
+With eth_clk waived, which passes over its routed margin failures too,
+seeds 3 and 4 meet the release bar beside seed 1. The bar without a waiver,
+every clock met with no routed margin failing on the committed seed and on
+one other, is not met: eth_clk stays waived and in the known issues, with
+what limits it.
+
+Release 2.1 adds to release 2.0 every memory of the core behind a wrapper,
+the chunk buffer's output and address registers, the trace writer's word
+loads decided a cycle ahead, and the SDRAM sequencer's and the trace's eth
+port resets split into two stages each beside their flip-flops. In the
+checks it adds the testbench's bridge chip at the specification's 35 MB/s,
+the reference model's flush at a core reset, the check of every chunk's
+first record offset read back after a lap, and a seed-independent drain
+session in the channel pipeline bench (design review rows S-15 to S-22). The committed place and route seed is 1 (`SEED` in the `Makefile`),
+picked from run 15 of `runs/pnr-full-17.md`; it was 2 in release 2.0 and 3
+up to release 1.0. The release's steps took about twice as long as
+release 2.0's (1 h 31 min) with the same commands, the netlist smoke test
+most of all (1 h 7 min against 27 min). `.ci/run` on a clean clone of
+1b70272 with an empty HOME, whose code is that of the release commit,
+passed in 20 min 27 s while the release's rate runs shared the machine.
 
 Release 2 moves every decision of the trace onto `core_clk`, in a reset
 domain of its own with register target 0xB, and leaves the eth side only
@@ -110,33 +131,31 @@ of two profiles per IUC through a banked row map. A re-enabled channel
 refuses grants until it has a start time, the MAC settings survive a lost
 receive clock, the bridge queues register answers behind a pending
 TRACE_DATA so that the grants behind them go on, and the core's reset
-reaches its flip-flops on a global network. The committed place and route
-seed is 2 (`SEED` in the `Makefile`); it was 3 up to release 1.0. Release
-1.0 (commit d1963a1) is the previous release.
+reaches its flip-flops on a global network. Release 2.0 (commit 1768805) is
+the previous release and release 1.0 (commit d1963a1) the one before.
 
-Main has moved on from release 2.0 (commit b2d21ee and later). Every memory
-of the core goes through a wrapper, the testbench's bridge chip runs at the
-specification's 35 MB/s, the reference model clears its queues at a core
-reset, the read-back checks every chunk's first record offset after a lap,
-the channel pipeline bench catches planted fault row 20 on any seed, the
-chunk buffer's read port has an output register, and the SDRAM sequencer's
-and the trace's eth port resets have a stage per group of flip-flops
-(design review rows S-15 to S-21). `make test` passes on 4efb78c, whose
-successor b2d21ee adds only a run record (short set 90, unit testbenches
-16, planted faults 18 caught). On b2d21ee, from a clean clone, the long set
-passes 12 of 12, and every rate run passes with the
-bridge chip at 35 MB/s (the overload run fails as it must): DR-10 checks
-all 65,845 chunks written and 349,872 records with 35.248 us to spare at the
-pins, trace-105 and trace-75 lose no part, and `runs/rate-*.md` are these
-runs' records. No
-release has been made of it: in runs 8 to 12 (`runs/pnr-full-16.md`)
-eth_clk met at 127.6 MHz with every reset in hand on the one seed of run 8
-that routed, but router2 diverged on most seeds of every floorplan tried, so
-no floorplan gave two seeds that meet every clock (known issues). The
-hand-off tables in `doc/generated/` are still those of release 2.0 and name
-its single SDRAM and eth port reset stages.
+### Release 2.1, commit 8a69854 (the latest release)
 
-### Release 2.0, commit 1768805 (the latest release)
+| Step | Result | Figure |
+|---|---|---|
+| `make test` | pass | documents 9, model unit tests 86, register map 248 addresses and 116 port bits, planted faults 18 active rows caught (10 more recorded as equivalent), short set 90, unit testbenches 16, all passed |
+| `make seeds` | pass, eth_clk waived | seed 1 (committed) meets every clock with no routed margin failing; core_clk 51.8, 49.2 (missed), 55.3 and 55.6 MHz on seeds 1 to 4; eth_clk 136.7, 122.4 (missed), 116.8 (missed) and 116.6 (missed) MHz; reset recovery fails on seed 2 (`clocks.eth_domain.rst_n`, -0.182 ns) and seed 3 (`clocks.control_rst_n`, -0.356 ns) |
+| `make rate` | pass | dr6-50k, dr6-25k, dr10, profile-mix, dr4, r1, trace-105 and trace-75 pass every check with the bridge chip at 35 MB/s, every chunk written checked against the model (dr10: 65,845 chunks, 349,872 records, 35.248 us to spare at the pins); the overload run fails as it must |
+| DR2-1, trace buffer peak | pass | 391 words at 105-byte parts and 406 at 75-byte parts, admission limit 1,014, no trace part lost (`trace-105`, `trace-75`) |
+| `make rate-drift` | pass | spread 0.70 core cycles over 100,002 frames; a skewed period is caught |
+| `make sim-long` | pass | 12 of 12 |
+| `make coverage` | pass | 96.5% (5,054 of 5,237 lines), bar 90% |
+| `make netlist-smoke` | pass | `short_frames` on the netlist with the RTL's figures (130.460 us to spare at the pins) |
+| `make four-state` | pass | no control output unknown for 60 us after reset, 15,076 checks, 4 frames per port, 25 host response bytes |
+| `make model` | pass | 19,996,990 and 953,277 states without error, 13 planted faults caught |
+| `make flash-image SEED=1` | pass | main image, fallback and its copy at 0x000000, 0x300000 and 0x600000, jump command at 0xFFFF00; the layout check passes |
+
+Utilization on seed 1: 66,306 of 83,640 LUTs (79%), 38,295 flip-flops,
+179 of 208 EBRs, 28 multipliers, 116 I/O. The hand-off tables
+(`doc/generated/`) come from seed 1 of this run, and the committed rate
+records (`runs/rate-*.md`) are this run's.
+
+### Release 2.0, commit 1768805 (the previous release)
 
 | Step | Result | Figure |
 |---|---|---|
@@ -154,9 +173,9 @@ its single SDRAM and eth port reset stages.
 
 Utilization on seed 2: 66,834 of 83,640 LUTs (80%), 38,118 flip-flops,
 179 of 208 EBRs, 28 multipliers, 116 I/O, against 60,205 LUTs and 181 EBRs
-in release 1.0. The hand-off tables (`doc/generated/`) come from seed 2 of
-this run. The rate records stayed in the release's build folder; the
-committed `runs/rate-*.md` are now those of commit b2d21ee (below).
+in release 1.0. The hand-off tables (`doc/generated/`) came from seed 2 of
+this run until release 2.1. The rate records stayed in the release's build
+folder.
 
 Release 2 figures outside the release run:
 
@@ -176,7 +195,7 @@ Release 2 figures outside the release run:
 | CI on a clean clone with an empty HOME | passed in 7 min 17 s | `.ci/run` on commit 139be75 |
 | CI on a clean clone with an empty HOME, after the release | passed in 8 min 23 s | `.ci/run` on commit a8cee65 |
 
-### Release 1.0, commit d1963a1 (the previous release)
+### Release 1.0, commit d1963a1
 
 | Step | Result | Figure |
 |---|---|---|
@@ -199,9 +218,9 @@ of the pick and its trace gather a cycle behind the packet state
 
 ### Met
 
-The rows below are release 1.0's. The release 2.0 run on 1768805 repeated
-every row that names the release run on d1963a1, with the figures of the
-Release 2.0 table. Rows that name an earlier commit than d1963a1 were not
+The rows below are release 1.0's. The release 2.0 run on 1768805 and the
+release 2.1 run on 8a69854 each repeated every row that names the release
+run on d1963a1, with the figures of their tables above. Rows that name an earlier commit than d1963a1 were not
 repeated on its RTL.
 
 | Item | Figure | From |
@@ -242,10 +261,10 @@ Rows DR-1 to S-11 were found before release 1.0, and "pass" there means that
 every test the row names passed in the release run on commit d1963a1
 (`runs/release-d1963a1.md`). Rows S-12 to S-14 and DR2-1 to DR2-5 belong to
 release 2, and "pass" there means that the tests passed in the release run
-on commit 1768805 (`runs/release-1768805.md`). Rows S-15 to S-21 were found
-after release 2.0. Their cases and unit testbenches passed in `make test` on
-4efb78c, and the long set and every rate run at 35 MB/s on b2d21ee, which
-no release has run yet.
+on commit 1768805 (`runs/release-1768805.md`). Rows S-15 to S-22 were found
+after release 2.0, and "pass" there means that the tests the row names
+passed in the release run on commit 8a69854 (`runs/release-8a69854.md`),
+except where the row says otherwise.
 
 | Row | State | Tests and runs |
 |---|---|---|
@@ -284,15 +303,38 @@ no release has run yet.
 | DR2-3 | fixed, pass | `trace_core_reset_capture`, `trace_reset` |
 | DR2-4 | fixed, pass | `trace_ring_order_stop`, `trace_ring_order_overwrite` |
 | DR2-5 | fixed, pass | `dr2_5_row_missing`, with `profile_two_grants`, `profile_all_channels`, `profile_activation_span`, `profile_bank_refusals` and `profile_seen` |
-| S-15 | no fault; the case is the proof | `bank_queued_activation` (short set), `bank_late_queue_activation` (by hand, late by construction) |
-| S-16 | fixed in the testbench and the specification's bridge budget | short and long sets, host-rule cases and every rate run at 35 MB/s (`runs/bridge-rate.md`) |
-| S-17 | fixed | `make lint`, `tests/unit/wrap`, `make asic-synth` with its macro checks |
-| S-18 | fixed | `core_reset`, `core_reset_port_silent`, `trace_core_reset`, `trace_core_reset_capture`, model unit test |
-| S-19 | fixed in the testbench; the design needed no change | `trace_lap_read_overwrite`, `trace_lap_read_stop`, `trace_pointer_lapped_stop`, `trace_pointer_lapped_overwrite`, `trace_core_reset_buffer` |
-| S-20 | fixed | `tests/unit/channel_pipeline`, `runs/fault-seeds.md` |
-| S-21 | fixed; recovery 2.9 to 5.2 ns in hand on seed 1 of run 8 | routed reset margins (`runs/pnr-full-16.md`) |
+| S-15 | no fault; the case is the proof, pass | `bank_queued_activation` (short set); `bank_late_queue_activation` is late by construction, run by hand and not run on 8a69854 |
+| S-16 | fixed in the testbench and the specification's bridge budget, pass | short and long sets, host-rule cases and every rate run at 35 MB/s (`runs/bridge-rate.md`) |
+| S-17 | fixed, pass | `make lint`, `tests/unit/wrap`, `make asic-synth` with its macro checks |
+| S-18 | fixed, pass | `core_reset`, `core_reset_port_silent`, `trace_core_reset`, `trace_core_reset_capture`, model unit test |
+| S-19 | fixed in the testbench, pass; the design needed no change | `trace_lap_read_overwrite`, `trace_lap_read_stop`, `trace_pointer_lapped_stop`, `trace_pointer_lapped_overwrite`, `trace_core_reset_buffer` |
+| S-20 | fixed, pass with the bench's own seed; seeds 1 to 4 were run on dc4aff5, not on 8a69854 | `tests/unit/channel_pipeline`, `runs/fault-seeds.md` |
+| S-21 | fixed; the four split stages hold recovery by 2.889 to 5.409 ns on all four seeds of the release run, where other reset recoveries fail on seeds 2 and 3 (known issues) | routed reset margins |
+| S-22 | fixed; eth_clk meets at 136.7 MHz on the committed seed and misses on seeds 2 to 4 on paths in other units (known issues) | the writer's two assertions in every top-level simulation, planted fault row 23, routed eth_clk (`runs/pnr-full-17.md`) |
 
 ### Full place and route
+
+Release 2.1, the release run on commit 8a69854 (`runs/release-8a69854.md`,
+placement picture `runs/release-8a69854-seed1.png`). All four seeds routed,
+in 36 min 55 s side by side, with the same figures as run 15 of
+`runs/pnr-full-17.md`, from the same netlist. The hand-off tables
+(`doc/generated/`) come from seed 1.
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 51.8 | 49.2, missed | 55.3 | 55.6 |
+| eth_clk | 125 | 136.7 | 122.4, missed | 116.8, missed | 116.6, missed |
+| usb_clk | 60 | 85.7 | 91.0 | 78.4 | 81.3 |
+| rx0_clk | 125 | 134.1 | 158.8 | 158.8 | 152.4 |
+| rx1_clk | 125 | 157.8 | 163.6 | 161.0 | 146.6 |
+| link_clk | 125 | 156.5 | 149.3 | 137.6 | 148.7 |
+| reset recovery, worst (ns) | | 0.506 | -0.182 | -0.356 | 0.007 |
+
+Against release 2.0: eth_clk 116.6 to 136.7 MHz against 120.3 to 126.1,
+core_clk 49.2 to 55.6 against 53.2 to 55.5. The runs before the release
+(`runs/pnr-full-16.md`, runs 8 to 12, and `runs/pnr-full-17.md`, runs 13 to
+16) tried eight floorplans and six rounds of RTL or synthesis changes; only run 15, released here,
+routed all four seeds.
 
 Release 2.0, the release run on commit 1768805 (`runs/release-1768805.md`,
 placement picture `runs/release-1768805-seed2.png`). All four seeds routed,
@@ -404,36 +446,41 @@ of four with no gain and was taken out again.
 
 ### Known issues
 
-- **eth_clk misses, and no floorplan on main meets every clock on two
-  seeds.** In release 2.0
-  (commit 1768805, `runs/release-1768805.md`) eth_clk reached 120.3, 126.1,
-  121.2 and 125.5 MHz on seeds 1 to 4 against 125, and reset recovery failed
-  on seeds 1 (`sdram.controller_reset`, 0.580 ns) and 4
-  (`trace.eth_port_reset`, 0.035 ns), so it was released with
-  `WAIVE=eth_clk`. Since then the chunk buffer's read port has an output
-  register, the writer's used-word compare is registered, and each of those
-  resets has two stages beside their flip-flops. On seed 1 of run 8 of
-  `runs/pnr-full-16.md` (commit 8afaf59) every clock met, eth_clk at 127.6
-  MHz and core_clk at 54.9 MHz, with the new stages 2.9 to 5.2 ns in hand,
-  but router2 diverged on the other three seeds. With the core memories
-  behind wrappers and the chunk builder's rounds 14 and 15 (runs 9 and 10)
-  it diverged on all four, its overuse at the link scheduler's box, which
-  overlaps the strip that holds the trace. The box moved above the strip
-  routed three seeds, but eth_clk fell to 107.3 to 112.2 MHz on paths
-  stretched along the strip and reset recovery failed on each (run 10 A);
-  no box and a box of the trace's own diverged on every seed (runs 10 B and
-  11). The trace's eth side in a box of its own beside the
-  SDRAM command pins, with the scheduler's box above the strip, diverged on
-  all four seeds and lowered the placer's estimates (run 12). The floorplan
-  of release 2.0 is still the one in `scripts/regions.py`. Next: a heat map
-  of run 10 A's diverging seed, the scheduler's box placed from it, and the
-  reset controller's eth and link stages beside their flip-flops
-  (`runs/pnr-full-16.md`, runs 10 to 12).
-  Earlier, in release 1.0, eth_clk missed on all four seeds at 97.7 to
-  115.9 MHz (`runs/release-d1963a1.md`); what was tried for release 2 is in
-  `runs/pnr-full-15.md`, and why core_clk moved in its run 7 is in
-  `runs/pnr-full-16.md`. A slower clock for the trace's eth side and the
-  SDRAM is outside the clock plan and was not tried.
+- **eth_clk misses, and the bar without a waiver is not met.** In release
+  2.1 (commit 8a69854, `runs/release-8a69854.md`) the committed seed 1
+  meets every clock, eth_clk at 136.7 MHz, with no routed margin failing,
+  but no other seed does: eth_clk reaches 122.4, 116.8 and 116.6 MHz on
+  seeds 2 to 4 against 125, seed 2 also misses core_clk (49.2 MHz) and
+  fails `clocks.eth_domain.rst_n` recovery by 0.182 ns, and seed 3 fails
+  `clocks.control_rst_n` recovery by 0.356 ns. So it was released with
+  `WAIVE=eth_clk`, which passes over eth_clk's routed margin failures too,
+  and seeds 3 and 4 meet the bar with it. What limits it
+  (`runs/pnr-full-17.md`):
+  - The eth_clk paths that miss lie in a different unit on each seed: the
+    MDIO master and the transmitter `tx0` in the `ethernet` box (seeds 2
+    and 4), the trace's command FIFO by the SDRAM command pins (seed 3),
+    and in run 16 the SDRAM sequencer's command decision. Each is short in
+    logic and takes 6 to 8 ns of wire in a crowded corner, so no one RTL
+    change removes the miss.
+  - Router2 runs short where the four channels' builder outputs converge
+    on the link scheduler's gather state, wherever its box goes, and every
+    change of RTL moves that congestion from seed to seed: the reset relays
+    of run 16, two flip-flops more than release 2.1, routed one seed of
+    four.
+  - The reset controller's registers go to the bottom rows of the `resets`
+    box on some seeds, 80 to 120 tiles from the eth domain's far sinks, and
+    a box small enough to stop that left the placer's legaliser stuck.
+
+  Tried since release 2.0, in runs 8 to 16: the chunk buffer's output and
+  address registers, the writer's registered compare and word loads, reset
+  stages per group, the scheduler's box moved out of the strip or taken
+  away, the trace in a box of its own or its eth side in one, relays for
+  the far corner's resets, a smaller `resets` box and `-cmp2softlogic`
+  (`runs/pnr-full-16.md`, `runs/pnr-full-17.md`). A slower clock for the
+  trace's eth side and the SDRAM is outside the clock plan and was not
+  tried. Next: narrow the scheduler's gather of the four channels, which
+  the heat maps name, and register the eth_clk paths of the MDIO master,
+  the transmitters and the command FIFO's output.
 - **The trace's core side has less room out of context than the other core
   units.** It reaches 75.4 to 76.6 MHz at a 66.7 MHz target on seeds 1 to 4
   (round 15 of `runs/ooc-trace-core.md`), against 81 MHz or more for every
@@ -452,7 +499,11 @@ of four with no gain and was taken out again.
   four still diverged in run 7. After release 2.0 it diverged on 23 of the
   28 seeds started in runs 8 to 12 of `runs/pnr-full-16.md`, where 4 routed
   and one was stopped in the placer, and the heat maps are summarized
-  there. `scripts/pnr.sh` stops a seed after 45 minutes
+  there. In runs 13 to 16 of `runs/pnr-full-17.md` 9 of 32 seeds routed,
+  among them all four of run 15, which release 2.1 repeats; 12 diverged,
+  three held tens to hundreds of overused wires until they were stopped,
+  and 8 were stopped before routing, four of them (run 16 C) in a
+  legaliser that had not finished in 20 minutes. `scripts/pnr.sh` stops a seed after 45 minutes
   (`PNR_TIMEOUT`), and the seed counts as failed.
 - **nextpnr's hold count says nothing, and hold rests partly on assumed
   figures.** nextpnr 0.11.1 runs a hold analysis on the ECP5 but applies the
@@ -463,9 +514,9 @@ of four with no gain and was taken out again.
   `scripts/routed_margins.py` bounds the input captures against the pin
   plan's budgets, the MDIO read sample, reset recovery and removal, the data
   of every crossing, the hold of every path inside each clock and the time
-  between the two ports of every block RAM. In the release 2.0 run none of
-  them fails on the committed seed 2; seeds 1 and 4 each fail one eth_clk
-  reset recovery (known issue above). Hold inside a clock keeps only 0.017 ns, and
+  between the two ports of every block RAM. In the release 2.1 run none of
+  them fails on the committed seed 1 or on seed 4; seeds 2 and 3 each fail
+  one eth_clk reset recovery (known issue above). Hold inside a clock keeps only 0.017 ns, and
   all of it rests on the assumed 0.30 ns of skew on a global clock, whose insertion
   nextpnr gives as 0 ns. The block RAM bound assumes that a write is
   complete one least EBR cycle (3.684 ns) after its edge and a read once its
@@ -480,8 +531,9 @@ of four with no gain and was taken out again.
 - **Per-unit budgets are exceeded** where the requirements' table sets them,
   while the device still has room: the whole design places 60,205 LUTs
   (release run on d1963a1, seed 3) against the table's 51,100 and 181 EBRs
-  against 126, and 66,834 LUTs and 179 EBRs in release 2.0 (release run on
-  1768805, seed 2). The queue manager's
+  against 126, 66,834 LUTs and 179 EBRs in release 2.0 (release run on
+  1768805, seed 2), and 66,306 LUTs and 179 EBRs in release 2.1 (release
+  run on 8a69854, seed 1). The queue manager's
   memory is twice the table's (derived in the specification), the trace is
   four streams with their own state and a 1,024-word buffer in the link
   scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8 in release
@@ -500,11 +552,11 @@ of four with no gain and was taken out again.
   full load is specified up to 454 us frames. DR-6 at 446.25 us ran without
   PAUSE (peak 1,649 blocks against the mark at 1,760), 111 blocks clear.
 - **Figures from earlier RTL:** the out-of-context figures come from the
-  commits their records name, and the committed rate records
-  (`runs/rate-*.md`) from commit b2d21ee, which no release has run; the
-  rate runs of the releases on d1963a1 and 1768805 left their records in
-  their build folders, and their results are in `runs/release-d1963a1.md`
-  and `runs/release-1768805.md`.
+  commits their records name. The committed rate records
+  (`runs/rate-*.md`) are those of the release run on 8a69854; the rate runs
+  of the releases on d1963a1 and 1768805 left their records in their build
+  folders, and their results are in `runs/release-d1963a1.md` and
+  `runs/release-1768805.md`.
 - **Retirement of a merged record** is not caught by the Murphi pipeline
   model when its rules are broken: four candidate faults went uncaught and
   were replaced (`runs/murphi.md`). Only the `flow_queue` unit testbench
