@@ -19,7 +19,8 @@ A frame is queued from its destination address to its FCS, both included.
 The MAC drops frames shorter than 64 bytes, longer than the port's maximum
 length register (1522 at reset, at most 2000), with a bad FCS, with an error
 symbol, or that would overflow the port's frame FIFO. Each drop reason is
-counted.
+counted. A frame with several reasons is counted once, under the first of
+runt, too long, bad FCS or error symbol, and frame FIFO full.
 
 Frame header
 ~~~~~~~~~~~~
@@ -99,11 +100,12 @@ Reason Check
        frames use
 ====== ==================================================================
 
-When several checks fail, the lowest reason is given. Check 1 reads the
-timebase's armed flag (bit 3 of channel register 0x008). A channel disabled
-and enabled again without a start time write in between starts no frame, so
-it refuses every grant with reason 1 until the host disables it, writes a
-start time and enables it again. Check 7 reads the row
+When several checks fail, the lowest reason is given. Frames before the
+start frame count as released, so a grant for one is refused with reason 3.
+Check 1 reads the timebase's armed flag (bit 3 of channel register 0x008). A
+channel disabled and enabled again without a start time write in between
+starts no frame, so it refuses every grant with reason 1 until the host
+disables it, writes a start time and enables it again. Check 7 reads the row
 map (table 4) of the banks of the grant's first and last frames, chosen as
 the capacity engine chooses them. These are one bank, or both banks for a
 grant accepted after an ACTIVATE of frame F whose frames span F, and the
@@ -200,13 +202,19 @@ codewords' payload bytes, so the parts' capacities add up to ``C``.
 Release and reservation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``release_arbiter`` takes due parts of all four channels in deadline order,
-ties going to the lower channel. For a part with ``C_p >= 4`` it issues the
-next ticket and asks ``flow_queue`` to reserve ``min(C_p - 4, queued bytes)``
-of the flow, where queued bytes count whole committed frames not yet
-reserved. The reservation returns the next sequence number of the flow. A part
-with ``C_p < 4`` takes no ticket, no reservation and no sequence number, and
-its payload is all zero.
+The ``release_arbiter`` takes, in deadline order, the due parts of the
+channels that can take another part, ties going to the lower channel. A
+channel can take one while fewer than two of its parts wait between the
+arbiter and its segmenter. A part competes only once its deadline has come
+back from the timebase, at most 10 core cycles after it reaches the head of
+its channel's queue. While a channel cannot take a part, the due parts of the
+other channels go on, so a later deadline can take a ticket before an earlier
+one. For a part with ``C_p >= 4`` the arbiter issues the next ticket and asks
+``flow_queue`` to reserve ``min(C_p - 4, queued bytes)`` of the flow, where
+queued bytes count whole committed frames not yet reserved. The reservation
+returns the next sequence number of the flow. A part with ``C_p < 4`` takes
+no ticket, no reservation and no sequence number, and its payload is all
+zero.
 
 Two reservations of one flow may be read at the same time. A block returns to
 the free list, and to the count of register 0x1002, once every reservation
@@ -391,6 +399,9 @@ while a TRACE_DATA leaves.
 Host-to-device traffic has priority at the pins. The bridge writes responses
 in bursts of at most 512 bytes and ends a burst after the byte in progress
 once ``RXF#`` shows bytes from the host, reads them, and then goes on.
+The bridge decides each write from ``TXE#`` as registered a cycle earlier, so
+``WR#`` can be low in a cycle in which ``TXE#`` is high. The chip then takes
+no byte, and the bridge writes the same byte again.
 
 Tables
 ~~~~~~
@@ -457,7 +468,9 @@ bank for every frame it sums, so a grant that spans F uses both.
   active bank, to a bank named by a pending activation, and to a bank that an
   accepted grant still uses.
 * A grant accepted after ACTIVATE uses the new bank, its row map included,
-  for frames from F on.
+  for frames from F on. A frame numbered before F (after a re-arm with lower
+  frame numbers, or 32,768 frames after F) uses the old bank while an
+  accepted grant still uses it, and the active bank after that.
 
 Registers
 ---------
@@ -714,7 +727,8 @@ Address Access    Content
                   25:21 PHY address, 20:16 register, 15:0 write data.
                   Reads back the whole word last accepted, 0 at reset.
 0x8031  R         MDIO result: 31 busy, 16 no answer, 15:0 read data (0
-                  after a write frame). A write to 0x8030 clears 16 and 15:0.
+                  after a write frame, not defined when bit 16 is set). A
+                  write to 0x8030 clears 16 and 15:0.
 0x8032  RW        PHY resets: 0 hold PHY 0 in reset, 1 hold PHY 1 in reset,
                   0 after a control domain reset
 0x8033  RW        link poll: 0 enable, 12:8 PHY 0 address, 20:16 PHY 1
@@ -964,7 +978,10 @@ moves it on by the count returned.
   the writer then stops before the read pointer's chunk, and in overwrite mode
   it goes on and laps the read pointer when it reaches that chunk. A read
   pointer in the write pointer's chunk leaves nothing to read until that chunk
-  is written, unless the ring is full, which it then stays.
+  is written, unless the ring is full, which it then stays. The ring counts as
+  full while every chunk has been handed over and none has been read, which
+  in overwrite mode holds from a lap until the host reads to the end of a
+  chunk.
 
 The SDRAM holds 131,072 chunks (64 MiB). The ring starts on every enable, so
 data left from an earlier capture is never read as new.
@@ -1130,6 +1147,8 @@ grant FIFO full                              grant refused (reason 5), later gra
 core register access behind queued commands  waits until the core has taken them
 counter read behind grants just taken        a grant still in its checks (9 core cycles) may
                                              not be counted yet
+core register write during a grant's checks  the grant may see the value before or after the
+                                             write, the order is free
 counter read as the counter moves            the read returns the value before or after the
                                              count, the order is free
 core refusal against a decoder response      the refusal goes first unless the response has
@@ -1287,6 +1306,11 @@ frame words          MAC FIFO           ``flow_queue``     ``queue_word_t``
 codeword packets     segmenter          link scheduler     ``link_desc_t``
 trace words          link scheduler     ``trace_capture``  ``trace_word_t``
 ==================== ================== ================== ===================
+
+The register port of ``packer_core`` has no ready. ``reg_valid`` is high for
+one cycle per access, with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held
+until ``reg_done``, which is high for one cycle with ``reg_rdata`` and
+``reg_status``. One access is outstanding at a time.
 
 Between the segmenters and the link scheduler both readies come from
 registers, so neither depends on a valid in the same cycle:

@@ -788,12 +788,14 @@ Power-up and reset
 ~~~~~~~~~~~~~~~~~~
 
 The controller takes ``eth_rst_n`` through a local reset stage, which
-releases it a cycle later. It then raises CKE and holds COMMAND INHIBIT for
-12,800 cycles (102.4 us, the part's 100 us with 2% for the oscillator),
-issues PRECHARGE ALL, waits tRP, issues 8 AUTO REFRESH commands tRFC apart
-and sets the mode register. ``ready`` rises with the mode register set,
-12,875 cycles (103.0 us) after ``eth_rst_n`` is released, and the first ACTIVE
-comes at least tMRD later. DQM stays high until then.
+releases it a cycle later. It then raises CKE, and at the pins PRECHARGE ALL
+follows 12,799 cycles of COMMAND INHIBIT with CKE high (102.39 us, above the
+part's 100 us of 12,500 cycles). The sequencer's count of 12,800 starts one
+cycle before CKE rises. The controller then waits tRP, issues 8 AUTO
+REFRESH commands tRFC apart and sets the mode register. ``ready`` rises with
+the mode register set, 12,875 cycles (103.0 us) after ``eth_rst_n`` is
+released, and the first ACTIVE comes at least tMRD later. DQM stays high
+until the LOAD MODE REGISTER command, with which it falls.
 
 An eth reset stops the controller at once. CKE falls, the command pins show
 COMMAND INHIBIT, DQ is released and ``ready`` falls, while the SDRAM clock
@@ -1245,14 +1247,15 @@ starts a transfer. The flash is selected, and each bit takes one ``usb_clk``
 cycle with the clock low and one with it high, which gives 30 MHz in mode 0,
 most significant bit first. The ``write count`` bytes come straight from the
 bridge chip as they are needed, so the host's page data never waits in the
-FPGA. The ``read count`` bytes follow with MOSI low and are stored in a
-512-byte buffer (one EBR). Select rises one cycle after the last falling clock
-edge. Only then does the decoder send FLASH_DATA, as one burst from the
-buffer, and the encoder holds core refusals back until its last byte is on
-its way. Select stays high for at least 9 cycles (150 ns) between transfers.
-The buffer is read ahead into a four-byte queue that the decoder empties, so
-the decoder's ready reaches neither the buffer's read enable nor its
-counters, and the queue still delivers one byte a cycle.
+FPGA. While the next write byte has not come from the chip, select stays low
+and the flash clock waits low. The ``read count`` bytes follow with MOSI low
+and are stored in a 512-byte buffer (one EBR). Select rises one cycle after
+the last falling clock edge. Only then does the decoder send FLASH_DATA, as
+one burst from the buffer, and the encoder holds core refusals back until its
+last byte is on its way. Select stays high for at least 9 cycles (150 ns)
+between transfers. The buffer is read ahead into a four-byte queue that the
+decoder empties, so the decoder's ready reaches neither the buffer's read
+enable nor its counters, and the queue still delivers one byte a cycle.
 
 The decoder holds later commands from the FLASH opcode until FLASH_DATA has
 left it. That takes 16 cycles per byte shifted, two cycles per FLASH_DATA
@@ -1519,6 +1522,10 @@ core                clears every flow, reservation, grant, table, timebase and
                     reset, so capture goes on and its registers stay readable, and
                     the parts that the chunk builder had begun are finished with zero
                     words and named in the next loss record of their channel.
+                    The link ends the packet in flight where it stands and goes on
+                    with idle words, so the far end sees that packet fail its
+                    CRC-32, or its header CRC-8 when the cut falls inside the
+                    header.
 trace               stops capture and clears the chunk builder, the ring, every
                     stream and the trace registers and counters. The command and
                     return FIFOs and the read-back path are flushed on both sides. A
