@@ -282,7 +282,13 @@ Where the interface leaves room, the model takes the following rules.
   model cannot see, so it takes the latest time at which that codeword is on
   time.
 * Grant check 4 accepts a grant that starts at the minislot after the end of
-  the previous one.
+  the previous one. It and the ACTIVATE check compare unwrapped frames, so a
+  grant or an activation on a channel armed again any number of frames past
+  its last grant is taken.
+* A channel that is disabled, or enabled again without a start time, releases
+  no part. The enable that arms it again gives every part not yet released
+  the deadline and release instant of the new timebase, and a part whose
+  release instant has passed is released at once.
 * While a channel is enabled, a write to its geometry register is accepted
   only when it changes the enable bit alone.
 * A flow's blocks are counted over its unreserved bytes, from the block of
@@ -368,6 +374,21 @@ File                                 Checks
                                      0x2009 and 0x200A at 2 each, then 5 and 2
                                      with 5 parts released once frame 110 is
                                      armed at 1,000 us
+``check4_after_idle.case``           a grant on frame 32,870, the start frame
+                                     of channel 0 armed again 32,768 frames
+                                     after its grant on frame 102, accepted
+                                     and sent, 0x2009 at 2 and 0x200A at 0
+``activate_after_idle.case``         ACTIVATE 40,103 taken 40,001 frames
+                                     after the last grant, 0x2007 reading
+                                     it, bank 0 active from it and the grant
+                                     on frame 40,104 summed there with C 25
+``rearm_deadlines.case``             twelve parts of frame 12 held while
+                                     channels 0 and 1 are enabled without a
+                                     start time, then released at once by a
+                                     timebase that starts frame 12 at 52,655
+                                     core cycles, every plan record with
+                                     deadline 51,755 and 0x200C and 0x300C
+                                     at 0
 ``profile_two_grants.case``          per frame, C 1,152 on row 11 and 1,521
                                      (channel 0) or 807 (channel 1) on row 4
                                      of profile 1
@@ -396,6 +417,11 @@ File                                 Checks
                                      1600, 12288 and 2048 before the loss and
                                      after the rejoin, 0x6004 reads 1 after
                                      the rejoin and 2 at the end
+``trace_stop_ring_full.case``        bit 1 of 0xB007 clear at 350 us (0xB002
+                                     1, 0xB005 0), set at 620 us (0xB002 2,
+                                     0xB005 13) and at 2,200 us (0xB002 3,
+                                     0xB005 109), clear once a read of 512
+                                     bytes has moved 0xB003 to 512
 ==================================== =========================================
 
 The expected figures of each case are worked by hand in its comments and in

@@ -528,3 +528,62 @@ and S-22. Each row names the case or run that now covers it.
        state, move and index it stands for (seen to fail on planted fault
        row 23). The short set, and routed eth_clk on run 15 of
        ``runs/pnr-full-17.md``.
+
+After release 2.1
+-----------------
+
+A reading of release 2.1's RTL found rows S-23 to S-27. Each failing case
+failed on that RTL and passes on the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S-23
+     - A channel without a grant for 32,768 frames or more refused every
+       grant with reason 4, and every ACTIVATE, for the next 32,768 frames
+       (4.1 to 31 s), because check 4 compared with the last grant since the
+       core's reset as a signed 16-bit difference.
+     - high
+     - The last grant stops counting for check 4 and ACTIVATE once the
+       running timebase has released its last frame, when check 3 refuses
+       every frame that check 4 would.
+     - ``check4_after_idle``, ``activate_after_idle``
+   * - S-24
+     - The core's ``command_ready`` was high while ``rst_n`` was low, so a
+       core used on its own took and lost every command offered during a
+       reset.
+     - medium
+     - ``command_ready`` and the demux's valids are gated by a flag that the
+       reset clears and the first edge after it sets.
+     - ``tests/unit/core_reset``
+   * - S-25
+     - In stop mode the ring stops taking parts once N - 1 chunks wait for the host,
+       but bit 1 of 0xB007 rose only with all N handed over, so it never
+       showed while parts were lost for lack of ring room.
+     - medium
+     - Bit 1 also reads 1 while a part that needs a new chunk would be lost
+       for lack of ring room.
+     - ``trace_stop_ring_full``
+   * - S-26
+     - The frame header's count lived in the receive domain, so a lost
+       ``RXC`` restarted it at 0 while register 0x002 kept its count.
+     - low
+     - The header takes the low 8 bits of the committed counter, which lives
+       in the port's register domain.
+     - ``tests/unit/rgmii_mac``
+   * - S-27
+     - Parts due while their channel was disabled, or in the cycles after a
+       re-arm, were taken with a deadline from the old or a half-written
+       timebase, and counted late against it.
+     - medium
+     - The timebase marks a deadline answer fresh only when its product
+       began and ended while the timebase ran, and the release arbiter takes
+       a part only on a fresh answer. The model holds a disabled channel's
+       parts and times them by the new timebase.
+     - ``rearm_deadlines``

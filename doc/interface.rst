@@ -36,7 +36,9 @@ Byte   Bits      Field
 1      7:6       reserved, 0
 1      5:0       flow
 2, 3   15:0      frame length in bytes, DA to FCS
-4      7:0       frame count, low 8 bits of the port's committed count
+4      7:0       frame count: low 8 bits of the frames that the port
+                 committed before this one (MAC register 0x002), which
+                 a lost ``RXC`` leaves as they are
 5      7:0       CRC-8 of bytes 0 to 4
 ====== ========= =================================================
 
@@ -110,8 +112,13 @@ map (table 4) of the banks of the grant's first and last frames, chosen as
 the capacity engine chooses them. These are one bank, or both banks for a
 grant accepted after an ACTIVATE of frame F whose frames span F, and the
 pair must have a row in each. Check 4 compares with the last grant
-accepted on the channel since the core's reset, also when the channel has
-been disabled and enabled again in between. The checks of a grant
+accepted on the channel until the channel's timebase, while enabled and
+armed, has released that grant's last frame. From then on check 3 refuses
+every frame that check 4 would, so the last grant no longer counts,
+however long the channel then stays idle or whatever start frame a re-arm
+gives it. A grant whose frames have not all been released when the channel
+is disabled keeps counting after a re-arm until the new timebase releases
+its last frame. The checks of a grant
 end 9 core cycles after the core takes it from the command FIFO, and only then
 do the channel's counters (0x009 and 0x00A) and the ACTIVATE check see it. A
 grant whose checks would end in the first 32 core cycles after a core reset
@@ -135,7 +142,11 @@ frame (16 to 256). For a grant of IUC ``u`` and profile ``p`` and a minislot
 * the minislot carries ``D[b][r][m] * load`` coded bits.
 
 ``table_update`` derives ``D`` for every row of a bank when its activation is
-written. The capacity engine sums coded bits per frame and takes the row
+written, with the channel's K and Q of that moment. A later change of K or Q
+therefore reaches ``D`` only with the next activation, and a change of M
+applies to grants already in the grant FIFO, so the host changes the
+geometry only while the channel has no grant waiting and then activates a
+bank. The capacity engine sums coded bits per frame and takes the row
 afresh for every frame, so a grant that spans an activation can change rows.
 ``N`` is the grant's total.
 
@@ -179,7 +190,9 @@ of release, reservation and segmenting. Its capacity ``C_p`` is the sum of its
 codewords' payload bytes, so the parts' capacities add up to ``C``.
 
 * The deadline of a codeword is the start of its frame less the channel's
-  modulator lead. Every codeword of a part has the part's deadline.
+  modulator lead. Every codeword of a part has the part's deadline, taken
+  from the timebase that releases the part, so a part that waits through a
+  re-arm has the new timebase's deadline.
 * A part is released at its deadline less the channel's release window. The
   window is at least one frame period.
 * A part that reaches the channel's release queue after its release instant
@@ -207,7 +220,8 @@ channels that can take another part, ties going to the lower channel. A
 channel can take one while fewer than two of its parts wait between the
 arbiter and its segmenter. A part competes only once its deadline has come
 back from the timebase, at most 10 core cycles after it reaches the head of
-its channel's queue. While a channel cannot take a part, the due parts of the
+its channel's queue, and only with an answer that the timebase began after
+it was last enabled and armed, at most 20 core cycles after that. While a channel cannot take a part, the due parts of the
 other channels go on, so a later deadline can take a ticket before an earlier
 one. For a part with ``C_p >= 4`` the arbiter issues the next ticket and asks
 ``flow_queue`` to reserve ``min(C_p - 4, queued bytes)`` of the flow, where
@@ -458,7 +472,7 @@ From frame F on, the shadow bank is active. The capacity engine picks the
 bank for every frame it sums, so a grant that spans F uses both.
 
 * ACTIVATE is refused (status 4) unless F is later than the last frame of
-  every grant already accepted on the channel, no activation is pending and
+  the channel's last grant that check 4 still counts, no activation is pending and
   no accepted grant still uses the shadow bank. An accepted ACTIVATE starts
   the derivation of the new bank at once, which takes about 7,170 core cycles
   (143 us). The activation is pending until frame F has started and the
@@ -621,6 +635,10 @@ the timebase while the channel is disabled and then enables it.
   without a start time write in between starts no frame, releases no part
   and refuses every grant with reason 1. Bit 3 of 0x008 reads 1 from the
   first start time write after reset or after a disable, and 0 otherwise.
+* Frame numbers are compared as signed 16-bit differences. A re-arm must
+  give a start frame within 32,767 frames of the parts, grants and pending
+  ACTIVATE that still wait on the channel, or these wait until the frame
+  numbers come round again.
 * A start time already past when the channel is enabled makes the missed
   frames start, and their parts release, one after another within a core
   cycle or two each, until the timebase has caught up.
@@ -785,8 +803,8 @@ Address Access    Content
 0xB004  R         parts captured
 0xB005  R         parts lost
 0xB006  R         laps: times the writer passed the read pointer
-0xB007  R         0 SDRAM ready, 1 ring full (stop mode halted),
-                  2 capture running, 3 flush pending
+0xB007  R         0 SDRAM ready, 1 ring full (stop mode, no ring room
+                  for a new chunk), 2 capture running, 3 flush pending
 0xB008  R         ring restarts: times an eth reset ended the ring
 ======= ========= ===========================================================
 
@@ -936,10 +954,17 @@ moves it on by the count returned.
 * A TRACE_READ returns at most 512 bytes, never crosses a chunk boundary and
   never reaches into a chunk that is not yet written. Its count is rounded
   down to a multiple of 8. When nothing is readable, TRACE_DATA has count 0.
-* In stop mode the ring holds a full chunk back while the next chunk to be
-  handed over is the one that holds the read pointer and the ring holds
-  unread chunks, so nothing unread is overwritten. The buffer then fills and parts
-  are lost, with loss records.
+* In stop mode nothing unread is overwritten. A part is admitted only while
+  the ring's chunks that are neither unread nor handed over outnumber the
+  capture buffer's chunks in use or reserved, by two when the part needs a
+  new chunk. A ring of N chunks so takes at most N - 1 chunks while capture runs,
+  and after that every part is lost, with a loss record, until the host
+  reads. Bit 1 of 0xB007 reads 1 while a part that needs a new chunk would
+  be lost for lack of ring room, which includes every moment at which N - 1
+  or N chunks wait for the host. A flush or the end of capture hands over
+  the open chunks too and can fill the ring to N, and the ring holds a
+  closed chunk back while the next chunk to be handed over is the one that
+  holds the read pointer and the ring holds unread chunks.
 * In overwrite mode the ring goes on. When it hands over the chunk that
   holds the read pointer, the read pointer moves to the start of the next
   chunk and the lap count rises. A TRACE_READ issued before that hand-over
@@ -981,7 +1006,8 @@ moves it on by the count returned.
   is written, unless the ring is full, which it then stays. The ring counts as
   full while every chunk has been handed over and none has been read, which
   in overwrite mode holds from a lap until the host reads to the end of a
-  chunk.
+  chunk. A read pointer written into the write pointer's chunk of a full ring
+  then leaves the whole ring to read again, from that chunk's old bytes on.
 
 The SDRAM holds 131,072 chunks (64 MiB). The ring starts on every enable, so
 data left from an earlier capture is never read as new.
@@ -1139,7 +1165,8 @@ MAC register write as ``RXC`` stops          status 1, the write may land when t
 grant on a channel enabled without a new     refused (reason 1) until the channel is
 start time                                   disabled, given a start time and enabled
 table write against a grant in flight        refused (reason 1) while the grant uses the bank
-ACTIVATE against grants already accepted     refused unless F is later than their last frame
+ACTIVATE against grants already accepted     refused unless F is later than the last frame
+                                             of the last grant that check 4 counts
 row map write against check 7                never meet: a grant that can pass checks 1 to 6
                                              uses only the active bank and a bank named by a
                                              pending activation, which refuse writes
@@ -1273,7 +1300,9 @@ holds the far side's FIFO port in reset until that side reports, on its own
 clock, that its pointers are clear. Only then does it release the near side.
 A far side whose receive clock is lost is held in asynchronous reset and its
 report is waived. A FIFO port whose far side is in reset reads as empty or
-full.
+full from at most three cycles of its own clock after that reset begins,
+through a synchronizer, and a word written in between is flushed with the
+near side.
 
 A receive clock counts as lost after 2 us without an edge and as back after
 1 ms of edges. While lost, the port's receive domain is held in reset, and its
@@ -1288,6 +1317,9 @@ Internal interfaces
 
 Unit boundaries use valid and ready handshakes, a transfer taking place in a
 cycle where both are high. The record types are in ``rtl/core/packer_pkg.sv``.
+At the core's boundary ``command_ready`` and ``port_ready`` are low while
+``rst_n`` is low, so nothing offered during a core reset is taken, and
+``command_ready`` rises at the earliest in the first cycle after the reset.
 
 ==================== ================== ================== ===================
 Stream               From               To                 Record

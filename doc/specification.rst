@@ -1079,9 +1079,11 @@ Bank changes
 Capacity is computed as soon as a grant arrives, a release window or more
 ahead. The capacity engine therefore chooses the bank for each frame it sums.
 An activation is refused unless its frame is later than the last frame of
-every grant already accepted on the channel, because those grants were
-computed on the old bank. A bank stays locked until no accepted grant that
-has not left the link uses it.
+every grant already accepted on the channel whose frames are not all
+released, because those grants were computed on the old bank. A grant on a
+released frame is refused by check 3, so once the channel's last grant is
+released nothing more can be computed for its frames. A bank stays locked
+until no accepted grant that has not left the link uses it.
 
 Deadlines
 ~~~~~~~~~
@@ -1596,7 +1598,8 @@ the clock and reset plan, which gives each one's synchronizer and its bound
 in the routed delays.
 
 No port accepts a transfer while the logic behind it is in reset. A FIFO
-whose far side is in reset reads as full or empty, a register access to a
+whose far side is in reset reads as full or empty once the reset has crossed
+its synchronizer, a register access to a
 domain in reset ends with status 1, and ``flow_queue`` counts as in reset while
 it rebuilds its free list.
 

@@ -571,7 +571,10 @@ The specification counts a codeword late when the link scheduler hands it
 over, so the pins may see it later by the crossing into the link clock, the
 framer, the serializer and the packets queued ahead of it. The late check adds
 exactly the bound that the specification derives for the packet's payload
-(14.348 to 16.756 us) and the anchor read's uncertainty, nothing more.
+(14.348 to 16.756 us) and the anchor read's uncertainty, nothing more. The
+deadline is the one that the model gives the codeword's part, so a channel
+armed again with a new start time or start frame is held to its new timebase
+at the pins and in the plan records.
 
 A passing case also prints the least time any packet had to spare at the pins
 and the most segments the far end held ahead of a missing one, against the
@@ -639,6 +642,24 @@ case fails if none comes within 256 edges. The bridge turns one read round in
 about 15 ``usb_clk`` cycles, so the first access lands up to about 30 core
 cycles after the release, never in a chosen cycle. The netlist build ties
 these probes to 0.
+
+Two unit testbenches check resets at a unit's own boundary, where the top
+level cannot place them:
+
+* ``tests/unit/core_reset`` holds ``packer_core`` in reset for 12 cycles,
+  from between two clock edges, while ``command_valid`` is high in every
+  cycle. It does so three times with grants and three times with table writes
+  that set the reserved select bit. ``command_ready`` and both ``port_ready``
+  must be low at every clock edge with ``rst_n`` low, and no refusal may be
+  handed over. The command on offer when the reset began must be taken within
+  8 cycles of the release and then refused, with reason 1 for a grant on a
+  disabled channel and reason 2 for the table write. Every command taken after
+  a reset must be refused.
+* ``tests/unit/rgmii_mac`` stops RXC for 5 us after three 100-byte frames and
+  holds the receive domain and the FIFO in reset as the loss detector does,
+  from 2 us after the last edge until the clock has run for 1 ms. Register
+  0x002 must still read 3, and the next frame's header must carry count 3.
+  After the mid-frame flush the header count must also go on from 0x002.
 
 After a core reset the testbench waits until register 0x0002 shows the core
 out of reset and a core register answers, reads core time, sets the channels
@@ -799,6 +820,16 @@ Case                               Covers
                                    start time, two grants refused with reason 1
                                    and bit 3 of 0x2008 clear, then given a new
                                    start time and frame, and three grants served
+``check4_after_idle``              channel 0 armed again 32,768 frames after its
+                                   last grant, a grant on the new start frame
+                                   accepted and sent
+``activate_after_idle``            the same 40,000 frames on, ACTIVATE of the
+                                   next frame taken and a grant summed on the
+                                   new bank
+``rearm_deadlines``                parts held on two channels enabled without a
+                                   start time and released at once by a new
+                                   timebase, armed at the parts' frame and one
+                                   frame after it, deadlines of the new timebase
 ``profile_two_grants``             IUC 11 on both profiles in every frame of two
                                    channels, each pair of grants sharing its
                                    15-bit tag, profile 1 on other rows with other
@@ -993,6 +1024,11 @@ Case                               Covers
                                    counted nor named (with
                                    ``+trace_buffered=32``), read-back stopped
                                    while the host sets the core up again
+``trace_stop_ring_full``           4-chunk ring in stop mode that the host does
+                                   not read, one channel of 4-minislot parts.
+                                   Bit 1 of 0xB007 clear with one chunk written,
+                                   set while parts are lost for lack of ring
+                                   room, clear again once one chunk is read
 ================================== ===============================================
 
 ``reorder_long_frames`` failed before commit 80b7405 with 27, 29 and 38 late
@@ -2147,6 +2183,11 @@ Not covered
   across the loss only on the too-long count. A MAC register write under way
   when RXC stops, which the interface lets land when the clock returns, is
   not driven.
+* Register writes to one channel reached the core 16 to 20 core cycles
+  apart when we moved the writes of ``rearm_deadlines`` over 24 instants
+  20 ns apart, so a start time written closer to the enable, which a core
+  driven without the bridge allows, is not driven. ``rearm_deadlines`` reaches a timebase taken between its writes
+  through parts that lie before the new start frame instead.
 * A start time written by a case line is moved with case time 0 in two
   separate writes, so a case whose low half carries into the high half cannot
   be run. No case comes near it (2^32 / 256 core cycles is 335 ms).
@@ -2155,7 +2196,8 @@ Not covered
   when the last codeword is handed over and the model at its deadline. The
   instant at which the design frees the bank is not checked.
 * The select byte's reserved bit 4 cannot be set from a case line, so its
-  refusal with reason 2 is not driven.
+  refusal with reason 2 is driven only at the core's boundary, by the
+  ``core_reset`` unit testbench.
 
 * The segmenter models of the ``link_scheduler`` unit bench offer nothing
   during reset. The bench checks instead that both readies stay low in

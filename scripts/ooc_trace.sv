@@ -33,6 +33,7 @@ module trace_core_side
   logic        capture, clear, overwrite, flush, flush_pending, busy;
   logic [1:0]  parts_captured;
   logic [3:0]  parts_lost;
+  logic        ring_short;
   logic [4:0]  ring_room;
   logic        chunk_valid;
   logic [3:0]  chunk_slot;
@@ -44,7 +45,7 @@ module trace_core_side
   trace_capture_chunks chunks (
     .clk, .rst_n, .trace_valid, .trace_word, .core_in_reset, .core_time,
     .capture, .clear, .restart (!fifo_rst_n), .overwrite, .ring_room, .flush, .flush_pending, .busy,
-    .parts_captured, .parts_lost,
+    .parts_captured, .parts_lost, .ring_short,
     .chunk_valid, .chunk_slot, .chunk_channel, .chunk_offset, .chunk_number, .chunk_used,
     .slot_return, .returned_slot, .bank_write, .bank_address, .bank_data
   );
@@ -52,7 +53,7 @@ module trace_core_side
   trace_capture_ring ring (
     .clk, .rst_n,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_done, .reg_rdata, .reg_status,
-    .capture, .clear, .overwrite, .flush, .ring_room, .flush_pending, .busy, .parts_captured, .parts_lost,
+    .capture, .clear, .overwrite, .flush, .ring_room, .flush_pending, .busy, .parts_captured, .parts_lost, .ring_short,
     .chunk_valid, .chunk_slot, .chunk_channel, .chunk_offset, .chunk_number, .chunk_used,
     .fifo_rst_n, .sdram_ready, .command_valid, .command, .command_ready, .slot_return,
     .read_rst_n, .read_toggle, .read_count

@@ -586,6 +586,117 @@ def channel_reenable_no_start():
     write("channel_reenable_no_start", lines)
 
 
+# IDLE CHANNEL AND RE-ARM
+# A start frame far past the channel's last grant leaves the intake as that
+# many idle frames would. The start time is 20,000 core cycles (400 us) ahead.
+def rearm_lines(channel, geometry, frame, write_at, enable_at):
+    restart = write_at + 400.0
+    lines = [f"register 0x2000 0x{geometry:04X} at {write_at - 5:g}",
+             f"register 0x2004 {frame & 0xFFFF} at {write_at:g}",
+             "register 0x2003 0",
+             f"register 0x2002 {int(restart * 50 * 256)}",
+             f"register 0x2000 0x{geometry | 1:04X} at {enable_at:g}",
+             f"check 0x2008 0x8 mask 0x8 at {enable_at + 2:g}"]
+    channel.start, channel.frame = restart, frame
+    return lines
+
+
+def check4_after_idle():
+    channel = Channel(0, minislots=16)
+    gap = 32768
+    geometry = channel.symbols << 2 | channel.minislots << 8
+    lines = ["# Channel 0 serves one minislot of frame 102 and is re-armed at frame 102 + 32,768,",
+             "# half the frame number space on. The first grant was sent long before, so a grant",
+             "# on the new start frame must be accepted and sent, not refused with reason 4 as a",
+             "# signed 16-bit comparison with the old grant would have it."]
+    lines += setup([channel], [13])
+    lines += ["", "# FIRST GRANT"]
+    grants = Grants(channel, lines)
+    grants.add(5, 13, 1, frame=102, start=0)
+    lines += ["", f"# RE-ARMED {gap:,} FRAMES ON"]
+    lines += rearm_lines(channel, geometry, 102 + gap, 605, 610)
+    grants.add(5, 13, 1, frame=channel.frame, start=0)
+    lines += ["", "# COUNTS", f"check 0x2009 2 at {channel.frame_start(channel.frame) + 5:g}", "check 0x200A 0",
+              "check 0x200B 2", "check 0x200C 0"]
+    write("check4_after_idle", lines)
+
+
+def activate_after_idle():
+    channel = Channel(0, minislots=16)
+    gap = 40000
+    geometry = channel.symbols << 2 | channel.minislots << 8
+    lines = ["# Channel 0 serves one minislot of frame 102 and is re-armed at frame 102 + 40,000",
+             "# with no grant in between. ACTIVATE of the frame after the new start frame must be",
+             "# taken, since every frame of the old grant was sent long before. Bank 0 loads 10",
+             "# bits a cell, so the grant after the activation carries C 25 instead of bank 1's 37."]
+    lines += setup([channel], [13])
+    lines += ["", "# FIRST GRANT"]
+    grants = Grants(channel, lines)
+    grants.add(5, 13, 1, frame=102, start=0)
+    lines += ["", f"# RE-ARMED {gap:,} FRAMES ON"]
+    lines += rearm_lines(channel, geometry, 102 + gap, 605, 610)
+    activation = channel.frame + 1
+    lines += ["", "# ACTIVATION",
+              f"loading 0 0 13 0-{channel.minislots - 1} 10 0 at 615",
+              f"codes 0 0 13 {CODES[13]}",
+              f"activate 0 {activation & 0xFFFF} at 620",
+              f"check 0x2007 {activation & 0xFFFF} at 625"]
+    grants.add(5, 13, 1, frame=activation + 1, start=0)
+    lines += [f"check 0x2008 0 mask 0x3 at {channel.frame_start(activation) + 5:g}",
+              "", "# COUNTS", f"check 0x2009 2 at {channel.frame_start(activation + 1) + 5:g}",
+              "check 0x200A 0", "check 0x200B 2", "check 0x200C 0"]
+    write("activate_after_idle", lines)
+
+
+# Frame 12 of the old timebase started at 42,924 core cycles and of the new
+# one at 52,655, so every part must carry 52,655 - 900 = 51,755. Channel 1 is
+# armed at frame 13, which puts its waiting parts before the new start frame.
+# A timebase that took its registers before the enable would make them due as
+# soon as the start frame lands, between the writes of the new timebase.
+def rearm_deadlines():
+    channels = [Channel(number, minislots=32, cp=128, start=603.48, frame=10, lead=18, extra_window=0)
+                for number in (0, 1)]
+    geometry = channels[0].symbols << 2 | channels[0].minislots << 8
+    new_start = 52655
+    lines = ["# Six parts of frame 12 wait on each channel while it is enabled without a start time,",
+             "# past their release instants. Channel 0 is then armed with frame 12 at 1,053.1 us",
+             "# (52,655 core cycles) and channel 1 with frame 13 one period later, and each is",
+             "# enabled with its start frame and start time written just before. The twelve parts",
+             "# leave at once, and each must carry the deadline of frame 12 by the new timebase,",
+             "# 1,035.1 us (51,755), in its plan record and on the link, and none may be late."]
+    lines += setup(channels, [13])
+    lines += ["", "# TRACE", "trace start stop at 10", "readback 512 at 12",
+              "", "# TRAFFIC", "traffic 0 length 150 vlan 5 count 4 seed 501 at 20",
+              "traffic 0 length 150 vlan 6 count 4 seed 502", "", "# GRANTS"]
+    for channel, flow in zip(channels, (5, 6)):
+        grants = Grants(channel, lines)
+        for index in range(6):
+            at = 100 + 10 * channel.number + index
+            grants.add(flow, 13, 2, frame=12 if index == 0 else None, start=0 if index == 0 else None, at=at)
+
+    for channel, frame, at in zip(channels, (12, 13), (933.0, 940.0)):
+        base = 0x2000 + 0x1000 * channel.number
+        start = new_start + (frame - 12) * 6375
+        lines += ["", f"# CHANNEL {channel.number} ENABLED WITHOUT A START TIME",
+                  f"register 0x{base:04X} 0x{geometry:04X} at {650 + channel.number:g}",
+                  f"register 0x{base:04X} 0x{geometry | 1:04X} at {660 + channel.number:g}",
+                  f"check 0x{base + 8:04X} 0 mask 0x8 at {662 + channel.number:g}",
+                  f"check 0x{base + 11:04X} 0 at 850",
+                  "", f"# CHANNEL {channel.number} RE-ARMED AT FRAME {frame}",
+                  f"register 0x{base:04X} 0x{geometry:04X} at {at:g}",
+                  f"register 0x{base + 4:04X} {frame} at {at + 0.2:g}",
+                  f"register 0x{base + 2:04X} {start * 256}",
+                  f"register 0x{base:04X} 0x{geometry | 1:04X}",
+                  f"check 0x{base + 8:04X} 0x8 mask 0x8 at {at + 2:g}"]
+
+    lines += ["", "# COUNTS"]
+    for channel in channels:
+        base = 0x2000 + 0x1000 * channel.number
+        lines += [f"check 0x{base + 9:04X} 6 at 1040", f"check 0x{base + 10:04X} 0",
+                  f"check 0x{base + 11:04X} 6", f"check 0x{base + 12:04X} 0"]
+    write("rearm_deadlines", lines)
+
+
 # SECOND PROFILE
 # Profile 1 takes rows 0 to 4, 7 and 8 of every data IUC, with other loads,
 # pattern 1 (two pilot cells on subcarriers 0 and 4) and other codes.
@@ -1442,6 +1553,40 @@ def trace_read_pair():
                        "check 0xA003 1 at 500"))
 
 
+def trace_stop_ring_full():
+    channel = Channel(0, minislots=32, start=400)
+    last_frame = 114
+    lines = ["# A ring of 4 chunks in stop mode that the host does not read. Sixteen 1,400-byte",
+             "# frames of one flow go out in parts of 4 minislots (C 210, R 206), 232 stream bytes",
+             "# each. Frame 100 carries three parts, so chunk 0 is written and bit 1 of 0xB007 reads",
+             "# 0. Frame 101's first three parts close chunk 1 and leave chunk 2 open with 384 bytes.",
+             "# With 2 chunks unread and 1 open, the ring has no room for a part that needs another",
+             "# chunk, so frame 101's last five parts and every later part are lost (13 by frame",
+             "# 103's release, 109 of 115 in all), and bit 1 must read 1. The idle flush writes",
+             "# chunk 2 near 1,045 us, which leaves the ring still full. Bit 1 must read 0 again",
+             "# once the host has read chunk 0."]
+    lines += setup([channel], [13])
+    lines += ["expect loss", "", "# TRACE", "trace ring 4 at 10", "trace start stop",
+              "", "# TRAFFIC", "traffic 0 length 1400 vlan 10 count 16 at 20"]
+    first_check = channel.release(101) - 35
+    lost_check = channel.release(103) - 35
+    last_check = channel.release(last_frame) + 60
+    lines += ["", "# ONE CHUNK WRITTEN", f"check 0xB002 1 at {first_check:g}", "check 0xB005 0",
+              "check 0xB007 0x5 mask 0x7",
+              "", "# RING FULL", f"check 0xB002 2 at {lost_check:g}", "check 0xB005 13",
+              "check 0xB007 0x7 mask 0x7",
+              f"check 0xB002 3 at {last_check:g}", "check 0xB005 109", "check 0xB007 0x7 mask 0x7",
+              "", "# ONE CHUNK READ", f"readback 512 every 1000 at {last_check + 10:g}",
+              f"readback off at {last_check + 20:g}",
+              f"check 0xB003 512 at {last_check + 40:g}", "check 0xB007 0x5 mask 0x7"]
+    lines += ["", "# GRANTS"]
+    grants = Grants(channel, lines)
+    for frame in range(channel.frame, last_frame + 1):
+        for index in range(3 if frame == channel.frame else 8):
+            grants.add(10, 13, 4, frame=frame if index == 0 else None, start=0 if index == 0 else None)
+    write("trace_stop_ring_full", lines)
+
+
 def trace_read_register_poll():
     # A TRACE_READ sent during a frame's release waits up to about 98 us for
     # its TRACE_DATA here, so polls 15 us apart put at most seven answers in
@@ -1496,6 +1641,9 @@ def main():
     pad_tail()
     grant_refusals()
     channel_reenable_no_start()
+    check4_after_idle()
+    activate_after_idle()
+    rearm_deadlines()
     profile_two_grants()
     profile_all_channels()
     profile_activation_span()
@@ -1518,6 +1666,7 @@ def main():
     flash_grant_lead()
     trace_read_pair()
     trace_read_register_poll()
+    trace_stop_ring_full()
 
 
 if __name__ == "__main__":

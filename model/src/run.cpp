@@ -41,6 +41,7 @@ struct Step {
 };
 
 struct AcceptedGrant {
+  int number = 0;           // index into CaseResult::grants
   int64_t last_frame = 0;
   int64_t end_minislot = 0;
   std::set<int> banks;
@@ -161,6 +162,8 @@ struct Model {
         if (enabled && !(data & 1))
           channel.armed = false;
         channel.geometry = decode_geometry(data);
+        if (!enabled && channel.geometry.enable && channel.armed)
+          retime(target - 2, now);
         break;
       case 1: timebase.period = data & 0xFFFFFF; break;
       case 2:
@@ -291,6 +294,7 @@ struct Model {
     result.grants.push_back(entry);
 
     AcceptedGrant accepted;
+    accepted.number = number;
     accepted.last_frame = last_frame;
     accepted.end_minislot = first_minislot + grant.length;
     for (const FrameBits& frame : entry.plan.frames)
@@ -321,6 +325,7 @@ struct Model {
       }
       accepted.held_until = record.deadline * cycle_time;
       result.parts.push_back(record);
+      due.push_back(record.release * cycle_time);
       schedule(record.release * cycle_time, stage_release, record.deadline, int64_t(grant.channel) << 40 | serial++,
                int(result.parts.size() - 1));
     }
@@ -329,6 +334,35 @@ struct Model {
   }
 
   // RELEASE
+  // A channel that is disabled, or enabled again without a start time, starts
+  // no frame, so its parts wait. The enable that arms it again times every
+  // part not yet released by the new timebase, and a part whose release
+  // instant has passed then leaves at once.
+  std::vector<int64_t> due;   // picoseconds of each part's release step, -1 once released
+
+  void retime(int number, int64_t now)
+  {
+    ChannelState& channel = channels[number];
+    int64_t earliest = (now + cycle_time - 1) / cycle_time;
+    for (size_t index = 0; index < result.parts.size(); index++) {
+      PartResult& record = result.parts[index];
+      const GrantResult& entry = result.grants[record.grant];
+      if (due[index] < 0 || entry.grant.channel != number || record.grant < cleared_grants)
+        continue;
+      record.deadline = frame_deadline(channel.timebase, entry.plan.parts[record.part].frame);
+      record.release = std::max(record.deadline - int64_t(channel.timebase.window), earliest);
+      record.late = record.handed >= record.release;
+      if (record.late)
+        record.release = record.handed;
+      due[index] = record.release * cycle_time;
+      schedule(due[index], stage_release, record.deadline, int64_t(number) << 40 | serial++, int(index));
+    }
+    for (AcceptedGrant& accepted : channel.grants)
+      for (const PartResult& record : result.parts)
+        if (record.grant == accepted.number)
+          accepted.held_until = record.deadline * cycle_time;
+  }
+
   void release(int index, int64_t now)
   {
     PartResult& record = result.parts[index];
@@ -339,6 +373,14 @@ struct Model {
       record.cleared = true;
       return;
     }
+    if (due[index] != now)
+      return;
+    const ChannelState& channel = channels[grant.channel];
+    if (!channel.geometry.enable || !channel.armed) {
+      due[index] = INT64_MAX;
+      return;
+    }
+    due[index] = -1;
 
     if (part.capacity >= segment_header_bytes) {
       record.ticketed = true;
@@ -428,6 +470,9 @@ struct Model {
     cleared_grants = int(result.grants.size());
     for (ChannelState& channel : channels)
       channel.grants.clear();
+    for (size_t index = 0; index < result.parts.size(); index++)
+      if (due[index] == INT64_MAX)
+        result.parts[index].cleared = true;
 
     char text[160];
     std::snprintf(text, sizeof text, "line %d: core reset from %.3f us, queue and grants cleared, frames dropped "

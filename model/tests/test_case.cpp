@@ -436,6 +436,39 @@ TEST(grant_refused_until_start_time_after_enable)
   CHECK(result.register_refusals.empty());
 }
 
+// Channel 0 runs 6,375 cycles a frame (K 6, Ncp 128) with frame 10 at 30,174,
+// so frame 12 would start at 42,924 and its parts be released at 35,649. The
+// channel is disabled at 650 us and enabled at 660 us without a start time,
+// so the parts wait. At 933.2 us (46,660) it is disabled, given frame 12 at
+// 52,655 and enabled. The release instant, 52,655 - 900 - 6,375 = 45,380, has
+// passed, so both parts leave at once with deadline 51,755. Deadlines taken
+// when the grants were accepted would be 42,024.
+TEST(parts_wait_for_the_new_timebase)
+{
+  Case spec = parse_case_text(
+      "channel 0 q 8 symbols 6 minislots 32 cp 128 start 603.48 frame 10 lead 18 window 127.5\n"
+      "loading 0 1 13 0-31 12 0\n"
+      "codes 0 1 13 lms 104 525 1170\n"
+      "activate 0 10\n"
+      "grant 0 flow 5 iuc 13 start 0 length 2 frame 12 tag 1 at 100\n"
+      "grant 0 flow 5 iuc 13 start 2 length 2 frame 12 tag 2 at 101\n"
+      "register 0x2000 0x2018 at 650\n"
+      "register 0x2000 0x2019 at 660\n"
+      "register 0x2000 0x2018 at 933.2\n"
+      "register 0x2004 12\n"
+      "register 0x2002 13479680\n"
+      "register 0x2000 0x2019\n");
+  CaseResult result = run_case(spec);
+  CHECK(refusal_reasons(result) == std::vector<int>({0, 0}));
+  CHECK(result.register_refusals.empty());
+  CHECK_EQUAL(result.parts.size(), 2u);
+  for (const PartResult& part : result.parts) {
+    CHECK_EQUAL(part.deadline, 51755);
+    CHECK_EQUAL(part.release, 46660);
+  }
+  CHECK_EQUAL(result.packets.size(), 2u);
+}
+
 // The grant takes minislots 8 to 15 of frame 102 in bank 1 (3,840 bits) and
 // frames 103 and 104 in bank 0 (6,144 and 3,072 bits). N is 13,056, which
 // holds 11 short codewords (12,320 bits). Codewords 0 to 3 start in frame

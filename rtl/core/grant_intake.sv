@@ -102,6 +102,15 @@ module grant_intake import packer_pkg::*; #(
   assign frame_after_release  = candidate.frame - release_frame;
   assign frame_after_previous = candidate.frame - last_grant_frame;
 
+  // LAST GRANT
+  // The last grant stops counting once the running timebase has released its
+  // last frame, because check 3 then refuses every frame that check 4 would.
+  // Frames released while the channel is stopped do not count, so a start
+  // frame written before a re-arm cannot free the last grant.
+  logic last_released;
+
+  assign last_released = enable && armed && $signed(release_frame - last_grant_frame) >= 0;
+
   // ROW CHECK
   // The first and last frames name every bank that the grant's frames use.
   logic first_bank;
@@ -153,6 +162,9 @@ module grant_intake import packer_pkg::*; #(
       accepted_count      <= '0;
       refused_count       <= '0;
     end else begin
+      if (last_released)
+        grant_seen <= 1'b0;
+
       case (state)
         CHECK_IDLE:
           if (command_valid) begin

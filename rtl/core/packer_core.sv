@@ -76,6 +76,7 @@ module packer_core
   logic [15:0] release_frame [CHANNELS];
   logic [15:0] deadline_query_frame [CHANNELS];
   logic [31:0] deadline_answer [CHANNELS];
+  logic        deadline_fresh [CHANNELS];
 
   logic        intake_valid [CHANNELS];
   logic        intake_ready [CHANNELS];
@@ -142,15 +143,26 @@ module packer_core
   assign table_write = '{bank: command.select[5], table_id: command.select[3:0],
                          index: command.index[11:0], data: command.data[31:0]};
 
+  // The reset leaves the intakes idle and ready, so the port opens only at
+  // the first edge after it.
+  logic command_open;
+  logic command_offered;
+
+  assign command_offered = command_valid && command_open;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) command_open <= 1'b0;
+    else        command_open <= 1'b1;
+
   always_comb begin
     command_ready = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
-      intake_valid[c] = command_valid && command_is_grant && command_channel == 2'(c);
-      table_valid[c]  = command_valid && !command_is_grant && !table_malformed && command_channel == 2'(c);
+      intake_valid[c] = command_offered && command_is_grant && command_channel == 2'(c);
+      table_valid[c]  = command_offered && !command_is_grant && !table_malformed && command_channel == 2'(c);
       if (command_channel == 2'(c))
-        command_ready = command_is_grant ? intake_ready[c]
-                      : table_malformed  ? !demux_refusal_valid
-                      :                    table_ready[c];
+        command_ready = command_open && (command_is_grant ? intake_ready[c]
+                                       : table_malformed  ? !demux_refusal_valid
+                                       :                    table_ready[c]);
     end
   end
 
@@ -158,7 +170,7 @@ module packer_core
     if (!rst_n) begin
       demux_refusal_valid <= 1'b0;
       demux_refusal       <= '0;
-    end else if (command_valid && !command_is_grant && table_malformed && !demux_refusal_valid) begin
+    end else if (command_offered && !command_is_grant && table_malformed && !demux_refusal_valid) begin
       demux_refusal_valid <= 1'b1;
       demux_refusal       <= '{is_table: 1'b1, select: command.select, id: command.index,
                                reason: TABLE_BAD_INDEX};
@@ -250,7 +262,8 @@ module packer_core
       .arm (arm[c]), .lead (lead[c]), .window (window[c]),
       .armed (armed[c]), .running (), .current_frame (current_frame[c]), .frame_tick (),
       .release_tick (release_tick[c]), .release_frame (release_frame[c]),
-      .deadline_query_frame (deadline_query_frame[c]), .deadline_answer (deadline_answer[c])
+      .deadline_query_frame (deadline_query_frame[c]), .deadline_answer (deadline_answer[c]),
+      .deadline_fresh (deadline_fresh[c])
     );
 
     grant_intake #(.CHANNEL (c)) intake (
@@ -307,7 +320,7 @@ module packer_core
   release_arbiter arbiter (
     .clk, .rst_n,
     .due_valid, .due_part, .due_ready,
-    .deadline_query_frame, .deadline_answer,
+    .deadline_query_frame, .deadline_answer, .deadline_fresh,
     .reserve_valid, .reserve_req, .reserve_ready,
     .reservation_valid, .reservation,
     .release_valid, .release_record, .release_ready

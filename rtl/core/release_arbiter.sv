@@ -9,6 +9,7 @@ module release_arbiter import packer_pkg::*; (
 
   output logic [15:0]  deadline_query_frame [CHANNELS],
   input  logic [31:0]  deadline_answer [CHANNELS],
+  input  logic         deadline_fresh [CHANNELS],
 
   output logic         reserve_valid,
   output reserve_req_t reserve_req,
@@ -37,17 +38,19 @@ module release_arbiter import packer_pkg::*; (
   } pending_t;
 
   // DEADLINES
-  // A head whose frame has just changed waits until the timebase answer for it has settled.
+  // A head whose frame has just changed waits until the timebase answer for it has settled,
+  // and every head waits for an answer begun after its timebase was last armed.
   logic [15:0]         queried [CHANNELS];
   logic [3:0]          settle [CHANNELS];
   logic [31:0]         deadline [CHANNELS];
+  logic                fresh [CHANNELS];
   logic [CHANNELS-1:0] earlier [CHANNELS];   // row channel's deadline is before column channel's
   logic                settled [CHANNELS];
 
   always_comb
     for (int channel = 0; channel < CHANNELS; channel++) begin
       deadline_query_frame[channel] = due_part[channel].frame;
-      settled[channel] = settle[channel] == 4'd0 && queried[channel] == due_part[channel].frame;
+      settled[channel] = settle[channel] == 4'd0 && queried[channel] == due_part[channel].frame && fresh[channel];
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -55,11 +58,13 @@ module release_arbiter import packer_pkg::*; (
       queried  <= '{default: '0};
       settle   <= '{default: 4'(SETTLE)};
       deadline <= '{default: '0};
+      fresh    <= '{default: 1'b0};
       earlier  <= '{default: '0};
     end else
       for (int channel = 0; channel < CHANNELS; channel++) begin
         queried[channel]  <= due_part[channel].frame;
         deadline[channel] <= deadline_answer[channel];
+        fresh[channel]    <= deadline_fresh[channel];
         if (queried[channel] != due_part[channel].frame)
           settle[channel] <= 4'(SETTLE);
         else if (settle[channel] != 4'd0)

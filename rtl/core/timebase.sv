@@ -20,7 +20,8 @@ module timebase (
   output logic [15:0] release_frame,
 
   input  logic [15:0] deadline_query_frame,
-  output logic [31:0] deadline_answer
+  output logic [31:0] deadline_answer,
+  output logic        deadline_fresh     // answer begun while the timebase ran, so from its values
 );
 
   // ARMING
@@ -119,6 +120,8 @@ module timebase (
   // The offset times the period is formed two bits a cycle, most significant digit first, and
   // the product restarts whenever the query changes. A query held from cycle t is answered in
   // cycle t + 9, and the answer is refreshed every nine cycles while the query holds.
+  // Start time, start frame, period and lead change only while the timebase is
+  // stopped, so an answer is fresh when its product began and ended while it ran.
   logic [39:0] multiple [4];
   logic [15:0] asked;
   logic [15:0] digits;
@@ -127,6 +130,7 @@ module timebase (
   logic [39:0] base;
   logic [15:0] offset;
   logic        restart;
+  logic        product_fresh;
 
   assign offset  = deadline_query_frame - release_next;
   assign restart = deadline_query_frame != asked || step == 3'd0;
@@ -149,19 +153,29 @@ module timebase (
       product         <= '0;
       base            <= '0;
       deadline_answer <= '0;
-    end else if (restart) begin
-      if (step == 3'd0)
-        deadline_answer <= 32'((base + product) >> 8);
-      asked   <= deadline_query_frame;
-      digits  <= offset << 2;
-      product <= multiple[offset[15:14]];
-      // The sign bit weighs -2^15 rather than 2^15, so 2^16 periods come off the base.
-      base    <= release_start[39:0] - {12'd0, lead, 8'd0} - (offset[15] ? {period, 16'd0} : 40'd0);
-      step    <= 3'd7;
+      product_fresh   <= 1'b0;
+      deadline_fresh  <= 1'b0;
     end else begin
-      digits  <= digits << 2;
-      product <= (product << 2) + multiple[digits[15:14]];
-      step    <= step - 3'd1;
+      if (restart) begin
+        if (step == 3'd0) begin
+          deadline_answer <= 32'((base + product) >> 8);
+          deadline_fresh  <= product_fresh;
+        end
+        product_fresh <= active;
+        asked         <= deadline_query_frame;
+        digits        <= offset << 2;
+        product       <= multiple[offset[15:14]];
+        // The sign bit weighs -2^15 rather than 2^15, so 2^16 periods come off the base.
+        base          <= release_start[39:0] - {12'd0, lead, 8'd0} - (offset[15] ? {period, 16'd0} : 40'd0);
+        step          <= 3'd7;
+      end else begin
+        digits        <= digits << 2;
+        product       <= (product << 2) + multiple[digits[15:14]];
+        step          <= step - 3'd1;
+        product_fresh <= product_fresh && active;
+      end
+      if (!active)
+        deadline_fresh <= 1'b0;
     end
 
 endmodule

@@ -61,10 +61,13 @@ module rgmii_mac
   logic [63:0] append_data, header_data;
   logic        committed_pulse, runt_pulse, long_pulse, bad_pulse, full_pulse;
 
+  // The header's count is the committed counter's, which a lost RXC leaves as it is.
+  logic [31:0] committed;
+
   rgmii_mac_receiver #(.TYPE(TYPE)) receiver (
     .clk(rx_clk), .rst_n(receiver_rst_n),
     .rx_valid, .rx_error, .rx_data,
-    .default_flow, .max_length,
+    .default_flow, .max_length, .frame_count (committed[7:0]),
     .start_frame, .append, .append_data, .append_last, .header, .header_data,
     .commit, .rewind, .room,
     .committed_pulse, .runt_pulse, .long_pulse, .bad_pulse, .full_pulse
@@ -82,7 +85,7 @@ module rgmii_mac
   );
 
   // COUNTERS
-  logic [31:0] committed, runts, too_long, bad, full;
+  logic [31:0] runts, too_long, bad, full;
 
   always_ff @(posedge rx_clk or negedge register_rst_n)
     if (!register_rst_n) begin

@@ -11,6 +11,7 @@ module rgmii_mac_receiver #(
 
   input  logic [5:0]  default_flow,
   input  logic [10:0] max_length,
+  input  logic [7:0]  frame_count,     // frames committed, from the register domain
 
   output logic        start_frame,
   output logic        append,
@@ -80,7 +81,6 @@ module rgmii_mac_receiver #(
   logic [2:0]  lane;
   logic [63:0] pending;          // last whole word, held until the frame's end is known
   logic        pending_valid;
-  logic [7:0]  frame_count;
   logic        first_word;       // bytes 0 and 1 still to come
   logic        runt;             // shorter than 64 bytes, found at the frame's end
   logic        crc_bad;          // FCS residue wrong, found at the frame's end
@@ -160,7 +160,6 @@ module rgmii_mac_receiver #(
       lane            <= '0;
       pending         <= '0;
       pending_valid   <= 1'b0;
-      frame_count     <= '0;
       first_word      <= 1'b0;
       runt            <= 1'b0;
       crc_bad         <= 1'b0;
@@ -188,11 +187,6 @@ module rgmii_mac_receiver #(
       long_pulse      <= 1'b0;
       bad_pulse       <= 1'b0;
       full_pulse      <= 1'b0;
-
-      // The header word is written from these registers in the cycle after
-      // CLOSE_HEADER, so the count moves on only then.
-      if (header)
-        frame_count <= frame_count + 1'b1;
 
       // The FIFO takes the word only with append, so the word is loaded in
       // every cycle and the drop decision stays off its enable.

@@ -169,6 +169,7 @@ module trace_capture
   logic        capture, clear, overwrite, flush, flush_pending, busy;
   logic [1:0]  parts_captured;
   logic [3:0]  parts_lost;
+  logic        ring_short;
   logic [4:0]  ring_room;
   logic        chunk_valid;
   logic [3:0]  chunk_slot;
@@ -181,7 +182,7 @@ module trace_capture
     .clk (core_clk), .rst_n (chunks_rst_n),
     .trace_valid, .trace_word, .core_in_reset, .core_time (core_time[31:0]),
     .capture, .clear, .restart (!trace_port_rst_n), .overwrite, .ring_room, .flush, .flush_pending, .busy,
-    .parts_captured, .parts_lost,
+    .parts_captured, .parts_lost, .ring_short,
     .chunk_valid, .chunk_slot, .chunk_channel, .chunk_offset, .chunk_number, .chunk_used,
     .slot_return (slot_back), .returned_slot (slot_back_index),
     .bank_write, .bank_address, .bank_data
@@ -190,7 +191,7 @@ module trace_capture
   trace_capture_ring ring (
     .clk (core_clk), .rst_n (ring_rst_n),
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_done, .reg_rdata, .reg_status,
-    .capture, .clear, .overwrite, .flush, .ring_room, .flush_pending, .busy, .parts_captured, .parts_lost,
+    .capture, .clear, .overwrite, .flush, .ring_room, .flush_pending, .busy, .parts_captured, .parts_lost, .ring_short,
     .chunk_valid, .chunk_slot, .chunk_channel, .chunk_offset, .chunk_number, .chunk_used,
     .fifo_rst_n (trace_port_rst_n), .sdram_ready (ready_seen),
     .command_valid, .command, .command_ready, .slot_return (slot_back),

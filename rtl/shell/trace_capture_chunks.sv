@@ -22,6 +22,7 @@ module trace_capture_chunks
   output logic        busy,
   output logic [1:0]  parts_captured,
   output logic [3:0]  parts_lost,
+  output logic        ring_short,         // stop mode, no ring room for a new chunk
 
   // CLOSED CHUNKS
   output logic        chunk_valid,
@@ -505,14 +506,16 @@ module trace_capture_chunks
 
   // Counted a cycle late, to keep the count out of the decision's path
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       parts_lost <= '0;
-    else begin
+      ring_short <= 1'b0;
+    end else begin
       logic [3:0] count;
       count = '0;
       for (int c = 0; c < 4; c++)
         count = count + 4'(lose_admitted[c]) + 4'(lose_next[c]) + 4'(lose_word[c]);
       parts_lost <= count;
+      ring_short <= !overwrite && !ring_fits[1];
     end
 
   // CHUNK STATE

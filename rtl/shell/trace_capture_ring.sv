@@ -22,6 +22,7 @@ module trace_capture_ring (
   input  logic        busy,
   input  logic [1:0]  parts_captured,
   input  logic [3:0]  parts_lost,
+  input  logic        ring_short,
   input  logic        chunk_valid,
   input  logic [3:0]  chunk_slot,
   input  logic [1:0]  chunk_channel,
@@ -211,7 +212,7 @@ module trace_capture_ring (
       8'h04: value = captured;
       8'h05: value = lost;
       8'h06: value = laps;
-      8'h07: value = {28'd0, flush_pending, state != STOPPED, halted, sdram_ready};
+      8'h07: value = {28'd0, flush_pending, state != STOPPED, halted || ring_short, sdram_ready};
       8'h08: value = restarts;
       default: status = 3'd3;
     endcase

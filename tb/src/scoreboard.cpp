@@ -31,6 +31,10 @@ Scoreboard::Scoreboard(const packer::Case& spec, const packer::CaseResult& expec
              .second)
       fail(grant_name(packet.channel, packet.tag) + " is used by two grants in frame " +
            std::to_string(packet.frame) + ", which the checks cannot tell apart");
+  for (const auto& part : expected_.parts) {
+    const packer::GrantResult& result = expected_.grants[size_t(part.grant)];
+    deadlines_[{&result, result.plan.parts[size_t(part.part)].frame}] = part.deadline;
+  }
   reorder_limit_ = packer::reorder_bound(spec_, expected_);
   reassembler_.reorder_limit = reorder_limit_;
 }
@@ -40,6 +44,15 @@ void Scoreboard::fail(const std::string& text) {
     failures_.push_back(text);
   else
     suppressed_++;
+}
+
+// A channel armed again takes a new timebase, and the model times the parts
+// that it had not yet released by that one, so deadlines come from its parts.
+int64_t Scoreboard::deadline(const packer::GrantResult& result, int64_t frame) const {
+  auto found = deadlines_.find({&result, frame});
+  if (found != deadlines_.end())
+    return found->second;
+  return packer::frame_deadline(spec_.channels[result.grant.channel].timebase, frame);
 }
 
 bool Scoreboard::in_window(uint64_t time) const {
@@ -72,11 +85,10 @@ uint64_t Scoreboard::last_deadline() const {
   int64_t last = 0;
   for (const auto& entry : grants_)
     for (const auto& state : entry.second) {
-      const auto& timebase = spec_.channels[state.result->grant.channel].timebase;
       for (const auto& part : state.result->plan.parts)
-        last = std::max(last, packer::frame_deadline(timebase, part.frame));
+        last = std::max(last, deadline(*state.result, part.frame));
       if (state.result->plan.parts.empty())
-        last = std::max(last, packer::frame_deadline(timebase, state.result->grant.frame));
+        last = std::max(last, deadline(*state.result, state.result->grant.frame));
     }
   return cycle_time(last);
 }
@@ -146,7 +158,6 @@ void Scoreboard::arrival(const LinkReceiver::Arrival& arrival) {
   }
   const packer::GrantResult& result = *grant->result;
   const packer::Plan& plan = result.plan;
-  const auto& timebase = spec_.channels[packet.channel].timebase;
 
   // PLAN
   int64_t frame = result.grant.frame;
@@ -198,8 +209,8 @@ void Scoreboard::arrival(const LinkReceiver::Arrival& arrival) {
   // DEADLINE
   // The design counts a codeword late at the hand-over, so the pins may see
   // it up to the link path's latency after its deadline.
-  uint64_t deadline = cycle_time(packer::frame_deadline(timebase, frame));
-  uint64_t latest = deadline + LinkReceiver::pin_latency(packet.payload.size()) + uncertainty_;
+  uint64_t latest =
+      cycle_time(deadline(result, frame)) + LinkReceiver::pin_latency(packet.payload.size()) + uncertainty_;
   pin_margin_ = std::min(pin_margin_, int64_t(latest) - int64_t(arrival.last));
   if (arrival.last > latest) {
     late_++;
@@ -357,9 +368,7 @@ void Scoreboard::finish(const std::vector<SentFrame>& sent) {
       int want = expected_packets(state.result->plan);
       if (state.packets >= want)
         continue;
-      const auto& timebase = spec_.channels[state.result->grant.channel].timebase;
-      uint64_t deadline = cycle_time(packer::frame_deadline(timebase, state.result->grant.frame));
-      if (state.lost || in_window(deadline))
+      if (state.lost || in_window(cycle_time(deadline(*state.result, state.result->grant.frame))))
         continue;
       std::snprintf(text, sizeof text, "grant %s sent %d of %d packets",
                     grant_name(entry.first.first, entry.first.second).c_str(), state.packets, want);

@@ -109,6 +109,7 @@ class Scoreboard {
   };
 
   bool in_window(uint64_t time) const;
+  int64_t deadline(const packer::GrantResult& result, int64_t frame) const;
   GrantState* find(int channel, uint16_t tag);
   void check_start(GrantState& grant, uint64_t time);
   void check_part(GrantState& grant, const packer::Part& part);
@@ -118,6 +119,7 @@ class Scoreboard {
   std::map<std::pair<int, uint16_t>, std::vector<GrantState>> grants_;
   // By channel, tag, frame and index, so grants that share a tag stay apart.
   std::map<std::tuple<int, uint16_t, uint16_t, uint16_t>, const packer::LinkPacket*> model_packets_;
+  std::map<std::pair<const packer::GrantResult*, int64_t>, int64_t> deadlines_;   // by grant and part frame
   std::vector<Window> windows_;
   std::vector<std::pair<int, Window>> frame_windows_;
   std::vector<packer::DeliveredFrame> delivered_;

@@ -9,8 +9,9 @@ module rgmii_mac_tb;
   logic rx_clk = 1'b0;
   logic core_clk = 1'b0;
   real  rx_half = 4000.0;
+  bit   rx_stopped = 1'b0;
 
-  always #(rx_half) rx_clk = ~rx_clk;
+  always #(rx_half) rx_clk = rx_stopped ? 1'b0 : ~rx_clk;
   always #10000 core_clk = ~core_clk;
 
   logic        rx_rst_n = 1'b0;
@@ -301,8 +302,8 @@ module rgmii_mac_tb;
     // FLUSH IN MID-FRAME
     // Both FIFO sides go into reset with the receive domain while a frame is
     // on the wire, as for a lost clock, and everything sent after the flush
-    // must arrive. The port's registers are not reset, so the default flow and
-    // the committed count carry on.
+    // must arrive. The port's registers are not reset, so the default flow,
+    // the committed count and the headers' frame count carry on.
     committed_before = received;
     fork
       send(make_frame(1518, -1, flow), 1'b0);
@@ -315,7 +316,7 @@ module rgmii_mac_tb;
         expected.delete();
         stream.delete();
         in_frame = 1'b0;
-        next_count = '0;
+        next_count = 8'(committed_before);
         rx_rst_n = 1'b1;
         fifo_wr_rst_n = 1'b1;
         fifo_rd_rst_n = 1'b1;
@@ -333,8 +334,65 @@ module rgmii_mac_tb;
     if (received != 50)
       fail($sformatf("%0d frames after the flush", received));
 
+    // RECEIVE CLOCK LOSS
+    // The port's bit of 0x0001 clears the counters and the frame count. RXC
+    // then stops for 5 us, and the receive domain and the FIFO are held in
+    // reset as the loss detector holds them, from 2 us after the last edge
+    // until RXC has run for 1 ms. The header count must go on from 0x002.
+    #100000;
+    rx_rst_n = 1'b0;
+    registers_rst_n = 1'b0;
+    fifo_wr_rst_n = 1'b0;
+    fifo_rd_rst_n = 1'b0;
+    #100000;
+    rx_rst_n = 1'b1;
+    registers_rst_n = 1'b1;
+    fifo_wr_rst_n = 1'b1;
+    fifo_rd_rst_n = 1'b1;
+    expected.delete();
+    stream.delete();
+    in_frame = 1'b0;
+    next_count = '0;
+    default_flow = 6'd0;
+    received = 0;
+    #200000;
+    expect_register(12'h002, 0, "committed after a register reset");
+
+    for (int n = 0; n < 3; n++) begin
+      bytes = make_frame(100, -1, flow);
+      expected.push_back('{bytes: bytes, flow: flow});
+      send(bytes, 1'b0);
+    end
+    #10000000;
+    expect_register(12'h002, 3, "committed before the clock loss");
+    if (received != 3)
+      fail($sformatf("%0d frames before the clock loss", received));
+
+    @(negedge rx_clk);
+    rx_stopped = 1'b1;
+    #2000000;
+    rx_rst_n = 1'b0;
+    fifo_wr_rst_n = 1'b0;
+    fifo_rd_rst_n = 1'b0;
+    #3000000;
+    rx_stopped = 1'b0;
+    #1000000000;
+    rx_rst_n = 1'b1;
+    fifo_wr_rst_n = 1'b1;
+    fifo_rd_rst_n = 1'b1;
+    #100000000;
+    expect_register(12'h002, 3, "committed after the clock loss");
+
+    bytes = make_frame(100, -1, flow);
+    expected.push_back('{bytes: bytes, flow: flow});
+    send(bytes, 1'b0);
+    #10000000;
+    expect_register(12'h002, 4, "committed after the frame behind the clock loss");
+    if (received != 4)
+      fail($sformatf("%0d frames across the clock loss, expected 4", received));
+
     if (errors == 0)
-      $display("rgmii_mac: %0d frames, line rate and flush, 1 passed, 0 failed", FRAMES + 250);
+      $display("rgmii_mac: %0d frames, line rate, flush and clock loss, 1 passed, 0 failed", FRAMES + 254);
     else
       $display("rgmii_mac: %0d errors, 0 passed, 1 failed", errors);
     $finish;

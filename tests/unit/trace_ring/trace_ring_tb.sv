@@ -18,6 +18,7 @@ module trace_ring_tb;
   logic        flush_pending = 0, busy = 0;
   logic [1:0]  parts_captured = 0;
   logic [3:0]  parts_lost = 0;
+  logic        ring_short = 0;
   logic        chunk_valid = 0;
   logic [3:0]  chunk_slot = 0;
   logic [1:0]  chunk_channel = 0;

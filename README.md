@@ -37,7 +37,7 @@ runs the reference model's unit tests, the tests of the timing
 parser, of the routed margin check, of the hand-off table writer and of the
 release summary writer, and the hold probe, lints the core in the FPGA and
 ASIC builds and the whole top
-level, runs fifteen unit testbenches
+level, runs seventeen unit testbenches
 and the short top-level set in Verilator against the reference model,
 synthesizes and packs the whole design and the fallback image, synthesizes
 the core generically with the ASIC wrappers, and plants the faults of
