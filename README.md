@@ -45,7 +45,7 @@ the core generically with the ASIC wrappers, and plants the faults of
 
 | Target | Does |
 |---|---|
-| `make pnr SEED=n`, `make seeds` | full place and route on one seed (1, the committed seed, unless given), or on seeds 1 to 4 side by side, each with its routed delay checks |
+| `make pnr SEED=n`, `make seeds` | full place and route on one seed (4, the committed seed, unless given), or on seeds 1 to 4 side by side, each with its routed delay checks |
 | `make ooc` | out-of-context timing of the core units |
 | `make sim-long` | the long testbench set |
 | `make coverage` | RTL line coverage of the short set |
@@ -94,35 +94,44 @@ Every other failure stops the release. `DRY_RUN=1` prints the commands, and
 
 ## Status
 
-Release 2.1 is commit 8a69854, the latest release. `make release
+Release 2.2 is commit f57d280, the latest release. `make release
 WAIVE=eth_clk` ran on it from a clean checkout and passed every step in
-3 h 39 min (`runs/release-8a69854.md`, placement picture
-`runs/release-8a69854-seed1.png`). The committed seed 1 meets every clock,
-eth_clk at 136.7 MHz and core_clk at 51.8 MHz, with no routed margin
-failing. Seed 4 meets every clock but eth_clk (116.6 MHz), with no routed
-margin failing. Seed 2 misses eth_clk (122.4 MHz) and core_clk (49.2 MHz)
-and fails the eth domain reset's recovery by 0.182 ns, and seed 3 misses
-eth_clk (116.8 MHz) and fails the control reset's recovery by 0.356 ns.
-With eth_clk waived, which passes over its routed margin failures too,
-seeds 3 and 4 meet the release bar beside seed 1. The bar without a waiver,
-every clock met with no routed margin failing on the committed seed and on
-one other, is not met: eth_clk stays waived and in the known issues, with
-what limits it.
+2 h 23 min (`runs/release-f57d280.md`, placement picture
+`runs/release-f57d280-seed4.png`). The committed seed 4 meets every clock,
+eth_clk at 132.9 MHz and core_clk at 59.2 MHz, with no routed margin
+failing. Seed 3 meets every clock, eth_clk at 125.2 MHz, but fails the eth
+domain reset's recovery by 0.285 ns, so it meets the release bar beside
+seed 4 only with eth_clk waived. Seeds 1 and 2 diverged in the router, as
+they had in run 18 on the same netlist, and were stopped by hand while
+their overuse grew, before the script's 45-minute limit. The bar without a waiver, every clock met with no routed
+margin failing on the committed seed and on one other, is not met, so
+eth_clk stays waived and in the known issues.
 
-Release 2.1 adds to release 2.0 every memory of the core behind a wrapper,
-the chunk buffer's output and address registers, the trace writer's word
-loads decided a cycle ahead, and the SDRAM sequencer's and the trace's eth
-port resets split into two stages each beside their flip-flops. In the
-checks it adds the testbench's bridge chip at the specification's 35 MB/s,
-the reference model's flush at a core reset, the check of every chunk's
-first record offset read back after a lap, and a seed-independent drain
-session in the channel pipeline bench (design review rows S-15 to S-22). The committed place and route seed is 1 (`SEED` in the `Makefile`),
-picked from run 15 of `runs/pnr-full-17.md`; it was 2 in release 2.0 and 3
-up to release 1.0. The release's steps took about twice as long as
-release 2.0's (1 h 31 min) with the same commands, the netlist smoke test
-most of all (1 h 7 min against 27 min). `.ci/run` on a clean clone of
-1b70272 with an empty HOME, whose code is that of the release commit,
-passed in 20 min 27 s while the release's rate runs shared the machine.
+Release 2.2 mends five faults of release 2.1's RTL, each with a test that
+fails on the old RTL (design review rows S-23 to S-27,
+`runs/design-faults-f90fa9d.md`). A channel that had no grant for 32,768
+frames no longer refuses every grant and ACTIVATE for the next 32,768, the
+core's command port takes nothing in reset, bit 1 of 0xB007 shows a
+stop-mode ring that can take no more parts, the frame header's count
+survives a lost receive clock, and a part that waits through a re-arm
+takes the new timebase's deadline. The design was placed and routed anew
+for them, so there is no ECO script or patch. The documents also state the core's
+register handshake and twelve other points that they had left open. The
+committed place and route seed is 4 (`SEED` in the `Makefile`), picked from
+run 18 of `runs/pnr-full-18.md`, where seeds 4, 5 and 8 of eight met every
+clock with no routed margin failing. It was 1 in release 2.1, 2 in
+release 2.0 and 3 up to release 1.0. `.ci/run` on a clean clone of f57d280
+with an empty HOME passed in 13 min 54 s while the release ran beside it.
+
+Release 2.1 (commit 8a69854) is the previous release. It added to release
+2.0 every memory of the core behind a wrapper, the chunk buffer's output and
+address registers, the trace writer's word loads decided a cycle ahead, and
+the SDRAM sequencer's and the trace's eth port resets split into two stages
+each beside their flip-flops. In the checks it added the testbench's bridge
+chip at the specification's 35 MB/s, the reference model's flush at a core
+reset, the check of every chunk's first record offset read back after a
+lap, and a seed-independent drain session in the channel pipeline bench
+(design review rows S-15 to S-22).
 
 Release 2 moves every decision of the trace onto `core_clk`, in a reset
 domain of its own with register target 0xB, and leaves the eth side only
@@ -131,10 +140,31 @@ of two profiles per IUC through a banked row map. A re-enabled channel
 refuses grants until it has a start time, the MAC settings survive a lost
 receive clock, the bridge queues register answers behind a pending
 TRACE_DATA so that the grants behind them go on, and the core's reset
-reaches its flip-flops on a global network. Release 2.0 (commit 1768805) is
-the previous release and release 1.0 (commit d1963a1) the one before.
+reaches its flip-flops on a global network. Release 2.0 (commit 1768805)
+and release 1.0 (commit d1963a1) came before release 2.1.
 
-### Release 2.1, commit 8a69854 (the latest release)
+### Release 2.2, commit f57d280 (the latest release)
+
+| Step | Result | Figure |
+|---|---|---|
+| `make test` | pass | documents 9, model unit tests 87, register map 248 addresses and 116 port bits, planted faults 18 active rows caught (10 more recorded as equivalent), short set 94, unit testbenches 17, all passed |
+| `make seeds` | pass, eth_clk waived | seed 4 (committed) meets every clock with no routed margin failing; core_clk 53.2 and 59.2 MHz and eth_clk 125.2 and 132.9 MHz on seeds 3 and 4; seed 3 fails `clocks.eth_domain.rst_n` recovery by 0.285 ns; seeds 1 and 2 diverged in the router and were stopped by hand |
+| `make rate` | pass | dr6-50k, dr6-25k, dr10, profile-mix, dr4, r1, trace-105 and trace-75 pass every check with the bridge chip at 35 MB/s, every chunk written checked against the model (dr10: 65,845 chunks, 349,872 records, 35.248 us to spare at the pins); the overload run fails as it must |
+| DR2-1, trace buffer peak | pass | 391 words at 105-byte parts and 406 at 75-byte parts, admission limit 1,014, no trace part lost (`trace-105`, `trace-75`) |
+| `make rate-drift` | pass | spread 0.70 core cycles over 100,002 frames; a skewed period is caught |
+| `make sim-long` | pass | 12 of 12 |
+| `make coverage` | pass | 96.5% (5,066 of 5,249 lines), bar 90% |
+| `make netlist-smoke` | pass | `short_frames` on the netlist with the RTL's figures (130.460 us to spare at the pins) |
+| `make four-state` | pass | no control output unknown for 60 us after reset, 15,076 checks, 4 frames per port, 25 host response bytes |
+| `make model` | pass | 19,996,990 and 953,277 states without error, 13 planted faults caught |
+| `make flash-image SEED=4` | pass | main image, fallback and its copy at 0x000000, 0x300000 and 0x600000, jump command at 0xFFFF00; the layout check passes |
+
+Utilization on seed 4: 66,427 of 83,640 LUTs (79%), 38,293 flip-flops,
+179 of 208 EBRs, 28 multipliers, 116 I/O. The hand-off tables
+(`doc/generated/`) come from seed 4 of this run, and the committed rate
+records (`runs/rate-*.md`) are this run's.
+
+### Release 2.1, commit 8a69854 (the previous release)
 
 | Step | Result | Figure |
 |---|---|---|
@@ -152,10 +182,10 @@ the previous release and release 1.0 (commit d1963a1) the one before.
 
 Utilization on seed 1: 66,306 of 83,640 LUTs (79%), 38,295 flip-flops,
 179 of 208 EBRs, 28 multipliers, 116 I/O. The hand-off tables
-(`doc/generated/`) come from seed 1 of this run, and the committed rate
-records (`runs/rate-*.md`) are this run's.
+(`doc/generated/`) and the committed rate records (`runs/rate-*.md`) came
+from this run until release 2.2.
 
-### Release 2.0, commit 1768805 (the previous release)
+### Release 2.0, commit 1768805
 
 | Step | Result | Figure |
 |---|---|---|
@@ -218,9 +248,10 @@ of the pick and its trace gather a cycle behind the packet state
 
 ### Met
 
-The rows below are release 1.0's. The release 2.0 run on 1768805 and the
-release 2.1 run on 8a69854 each repeated every row that names the release
-run on d1963a1, with the figures of their tables above. Rows that name an earlier commit than d1963a1 were not
+The rows below are release 1.0's. The release 2.0 run on 1768805, the
+release 2.1 run on 8a69854 and the release 2.2 run on f57d280 each repeated
+every row that names the release run on d1963a1, with the figures of their
+tables above. Rows that name an earlier commit than d1963a1 were not
 repeated on its RTL.
 
 | Item | Figure | From |
@@ -264,7 +295,10 @@ release 2, and "pass" there means that the tests passed in the release run
 on commit 1768805 (`runs/release-1768805.md`). Rows S-15 to S-22 were found
 after release 2.0, and "pass" there means that the tests the row names
 passed in the release run on commit 8a69854 (`runs/release-8a69854.md`),
-except where the row says otherwise.
+except where the row says otherwise. Rows S-23 to S-27 were found in
+release 2.1's RTL, and "pass" there means that the tests the row names
+failed on that RTL and passed in the release run on commit f57d280
+(`runs/design-faults-f90fa9d.md`, `runs/release-f57d280.md`).
 
 | Row | State | Tests and runs |
 |---|---|---|
@@ -311,14 +345,41 @@ except where the row says otherwise.
 | S-20 | fixed, pass with the bench's own seed; seeds 1 to 4 were run on dc4aff5, not on 8a69854 | `tests/unit/channel_pipeline`, `runs/fault-seeds.md` |
 | S-21 | fixed; the four split stages hold recovery by 2.889 to 5.409 ns on all four seeds of the release run, where other reset recoveries fail on seeds 2 and 3 (known issues) | routed reset margins |
 | S-22 | fixed; eth_clk meets at 136.7 MHz on the committed seed and misses on seeds 2 to 4 on paths in other units (known issues) | the writer's two assertions in every top-level simulation, planted fault row 23, routed eth_clk (`runs/pnr-full-17.md`) |
+| S-23 | fixed, pass | `check4_after_idle`, `activate_after_idle` |
+| S-24 | fixed, pass | `tests/unit/core_reset` |
+| S-25 | fixed, pass; with a small ring bit 1 can also read 1 while chunks are in flight (known issues) | `trace_stop_ring_full` |
+| S-26 | fixed, pass | `tests/unit/rgmii_mac` |
+| S-27 | fixed, pass; the fault's own sequence passes on the old RTL too, and the case fails there on its second channel | `rearm_deadlines`, model unit test `parts_wait_for_the_new_timebase` |
 
 ### Full place and route
+
+Release 2.2, the release run on commit f57d280 (`runs/release-f57d280.md`,
+placement picture `runs/release-f57d280-seed4.png`). Seeds 3 and 4 routed
+with the same figures as run 18 of `runs/pnr-full-18.md`, from the same
+netlist, and seeds 1 and 2 diverged in the router as they had there. The
+hand-off tables (`doc/generated/`) come from seed 4.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 (committed) |
+|---|---|---|---|---|---|
+| core_clk | 50 | diverged | diverged | 53.2 | 59.2 |
+| eth_clk | 125 | diverged | diverged | 125.2 | 132.9 |
+| usb_clk | 60 | diverged | diverged | 76.8 | 83.3 |
+| rx0_clk | 125 | diverged | diverged | 152.0 | 144.2 |
+| rx1_clk | 125 | diverged | diverged | 150.0 | 132.2 |
+| link_clk | 125 | diverged | diverged | 150.8 | 156.0 |
+| reset recovery, worst (ns) | | | | -0.285 | 0.547 |
+
+Run 18 also routed seeds 5, 6 and 8 of the same netlist. Seeds 5 and 8 meet
+every clock with no routed margin failing (eth_clk 133.9 and 130.4 MHz),
+and seed 6 misses eth_clk at 114.5 MHz on a path from the eth domain's
+reset register. Against release 2.1, eth_clk met on four of the five seeds
+that routed in run 18, where it had met on one of four.
 
 Release 2.1, the release run on commit 8a69854 (`runs/release-8a69854.md`,
 placement picture `runs/release-8a69854-seed1.png`). All four seeds routed,
 in 36 min 55 s side by side, with the same figures as run 15 of
-`runs/pnr-full-17.md`, from the same netlist. The hand-off tables
-(`doc/generated/`) come from seed 1.
+`runs/pnr-full-17.md`, from the same netlist. The hand-off tables came from
+seed 1 until release 2.2.
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -447,18 +508,21 @@ of four with no gain and was taken out again.
 ### Known issues
 
 - **eth_clk misses, and the bar without a waiver is not met.** In release
-  2.1 (commit 8a69854, `runs/release-8a69854.md`) the committed seed 1
-  meets every clock, eth_clk at 136.7 MHz, with no routed margin failing,
-  but no other seed does: eth_clk reaches 122.4, 116.8 and 116.6 MHz on
-  seeds 2 to 4 against 125, seed 2 also misses core_clk (49.2 MHz) and
-  fails `clocks.eth_domain.rst_n` recovery by 0.182 ns, and seed 3 fails
-  `clocks.control_rst_n` recovery by 0.356 ns. So it was released with
-  `WAIVE=eth_clk`, which passes over eth_clk's routed margin failures too,
-  and seeds 3 and 4 meet the bar with it. What limits it
-  (`runs/pnr-full-17.md`):
-  - The eth_clk paths that miss lie in a different unit on each seed: the
-    MDIO master and the transmitter `tx0` in the `ethernet` box (seeds 2
-    and 4), the trace's command FIFO by the SDRAM command pins (seed 3),
+  2.2 (commit f57d280, `runs/release-f57d280.md`) the committed seed 4
+  meets every clock, eth_clk at 132.9 MHz, with no routed margin failing,
+  and so do seeds 5 and 8 of run 18 (`runs/pnr-full-18.md`). Of the
+  release's other seeds, seed 3 meets every clock but fails
+  `clocks.eth_domain.rst_n` recovery by 0.285 ns, and seeds 1 and 2 diverge
+  in the router. Seed 6 of run 18 misses eth_clk at 114.5 MHz on a path
+  from the same reset register, which the placer put at the bottom of the
+  `resets` box (x 20, y 85). So release 2.2 was made with `WAIVE=eth_clk`,
+  which passes over eth_clk's routed margin failures too, and seed 3 meets
+  the bar with it. In release 2.1 (commit 8a69854) eth_clk had met on the
+  committed seed alone. What limits it (`runs/pnr-full-17.md`):
+  - On release 2.1's seeds that missed, the eth_clk paths lay in a
+    different unit on each seed: the MDIO master and the transmitter `tx0`
+    in the `ethernet` box (seeds 2 and 4), the trace's command FIFO by the
+    SDRAM command pins (seed 3),
     and in run 16 the SDRAM sequencer's command decision. Each is short in
     logic and takes 6 to 8 ns of wire in a crowded corner, so no one RTL
     change removes the miss.
@@ -503,7 +567,10 @@ of four with no gain and was taken out again.
   among them all four of run 15, which release 2.1 repeats; 12 diverged,
   three held tens to hundreds of overused wires until they were stopped,
   and 8 were stopped before routing, four of them (run 16 C) in a
-  legaliser that had not finished in 20 minutes. `scripts/pnr.sh` stops a seed after 45 minutes
+  legaliser that had not finished in 20 minutes. In run 18 on the RTL of
+  release 2.2, 3 of 8 seeds diverged (1, 2 and 7), and the release run's
+  seeds 1 and 2 diverged the same way and were stopped by hand.
+  `scripts/pnr.sh` stops a seed after 45 minutes
   (`PNR_TIMEOUT`), and the seed counts as failed.
 - **nextpnr's hold count says nothing, and hold rests partly on assumed
   figures.** nextpnr 0.11.1 runs a hold analysis on the ECP5 but applies the
@@ -514,9 +581,9 @@ of four with no gain and was taken out again.
   `scripts/routed_margins.py` bounds the input captures against the pin
   plan's budgets, the MDIO read sample, reset recovery and removal, the data
   of every crossing, the hold of every path inside each clock and the time
-  between the two ports of every block RAM. In the release 2.1 run none of
-  them fails on the committed seed 1 or on seed 4; seeds 2 and 3 each fail
-  one eth_clk reset recovery (known issue above). Hold inside a clock keeps only 0.017 ns, and
+  between the two ports of every block RAM. In the release 2.2 run none of
+  them fails on the committed seed 4, and seed 3 fails one eth_clk reset
+  recovery (known issue above). Hold inside a clock keeps only 0.017 ns, and
   all of it rests on the assumed 0.30 ns of skew on a global clock, whose insertion
   nextpnr gives as 0 ns. The block RAM bound assumes that a write is
   complete one least EBR cycle (3.684 ns) after its edge and a read once its
@@ -532,8 +599,9 @@ of four with no gain and was taken out again.
   while the device still has room: the whole design places 60,205 LUTs
   (release run on d1963a1, seed 3) against the table's 51,100 and 181 EBRs
   against 126, 66,834 LUTs and 179 EBRs in release 2.0 (release run on
-  1768805, seed 2), and 66,306 LUTs and 179 EBRs in release 2.1 (release
-  run on 8a69854, seed 1). The queue manager's
+  1768805, seed 2), 66,306 LUTs and 179 EBRs in release 2.1 (release
+  run on 8a69854, seed 1), and 66,427 LUTs and 179 EBRs in release 2.2
+  (release run on f57d280, seed 4). The queue manager's
   memory is twice the table's (derived in the specification), the trace is
   four streams with their own state and a 1,024-word buffer in the link
   scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8 in release
@@ -552,11 +620,11 @@ of four with no gain and was taken out again.
   full load is specified up to 454 us frames. DR-6 at 446.25 us ran without
   PAUSE (peak 1,649 blocks against the mark at 1,760), 111 blocks clear.
 - **Figures from earlier RTL:** the out-of-context figures come from the
-  commits their records name. The committed rate records
-  (`runs/rate-*.md`) are those of the release run on 8a69854; the rate runs
-  of the releases on d1963a1 and 1768805 left their records in their build
-  folders, and their results are in `runs/release-d1963a1.md` and
-  `runs/release-1768805.md`.
+  commits their records name, and none was taken again on the RTL of
+  release 2.2. The committed rate records (`runs/rate-*.md`) are those of
+  the release run on f57d280; the rate runs of the releases on d1963a1 and
+  1768805 left their records in their build folders, and their results are
+  in `runs/release-d1963a1.md` and `runs/release-1768805.md`.
 - **Retirement of a merged record** is not caught by the Murphi pipeline
   model when its rules are broken: four candidate faults went uncaught and
   were replaced (`runs/murphi.md`). Only the `flow_queue` unit testbench
@@ -660,7 +728,26 @@ of four with no gain and was taken out again.
   0bc1d28). A zero-delay simulation cannot show a torn pointer, so the fix
   rests on the assertion in `cdc_pointers` that every pointer moves at most
   one bit per edge.
-- **Weaknesses found by reading or by the checks, not mended:** cells
+- **Host rules that the design does not check.** Frame numbers are 16 bits
+  and compared as signed differences, so a re-arm that moves the start
+  frame 32,768 frames or more from parts, grants or an ACTIVATE still
+  waiting on the channel leaves them waiting until the numbers come round,
+  and a grant accepted while the old bank is still held can then get the
+  wrong bank. A change of K or Q reaches the bank's derived D only with the
+  next activation, where the reference model uses the current K and Q, and
+  a change of M applies to grants already queued. The interface makes the
+  host avoid all of these, but the design refuses none of them and no test
+  drives one (`runs/design-faults-f90fa9d.md`).
+- **Stop mode takes fewer chunks while chunks are being written.** Stop-mode
+  admission counts a chunk that is being written both as handed over and as
+  a busy slot, so with a small ring a part that needs a new chunk is lost,
+  and bit 1 of 0xB007 reads 1, while the chunks before it are in flight,
+  although the ring still has room. A ring of N chunks takes at most N - 1.
+- **Weaknesses found by reading or by the checks, not mended:** the
+  command readies of the trace writer and the read-back path and the
+  refusal ready of the bridge encoder read 1 while their own units are in
+  reset, which no transfer meets in the top level because their producers
+  share those resets. Cells
   outside every box are not shown by region in the hand-off tables, and the
   oscillator and bridge clock tolerances are assumed. A MAC register write
   in flight when a receive clock stops may still land when the clock
