@@ -588,33 +588,35 @@ def channel_reenable_no_start():
 
 # IDLE CHANNEL AND RE-ARM
 # A start frame far past the channel's last grant leaves the intake as that
-# many idle frames would. The start time is 20,000 core cycles (400 us) ahead.
-def rearm_lines(channel, geometry, frame, write_at, enable_at):
-    restart = write_at + 400.0
-    lines = [f"register 0x2000 0x{geometry:04X} at {write_at - 5:g}",
-             f"register 0x2004 {frame & 0xFFFF} at {write_at:g}",
-             "register 0x2003 0",
-             f"register 0x2002 {int(restart * 50 * 256)}",
-             f"register 0x2000 0x{geometry | 1:04X} at {enable_at:g}",
-             f"check 0x2008 0x8 mask 0x8 at {enable_at + 2:g}"]
-    channel.start, channel.frame = restart, frame
-    return lines
-
-
-def check4_after_idle():
+# many idle frames would. Channel 0 serves one minislot of frame 102 and is
+# armed again at frame 102 + gap, with the start time 20,000 core cycles
+# (400 us) ahead.
+def idle_rearm(gap, comment):
     channel = Channel(0, minislots=16)
-    gap = 32768
     geometry = channel.symbols << 2 | channel.minislots << 8
-    lines = ["# Channel 0 serves one minislot of frame 102 and is re-armed at frame 102 + 32,768,",
-             "# half the frame number space on. The first grant was sent long before, so a grant",
-             "# on the new start frame must be accepted and sent, not refused with reason 4 as a",
-             "# signed 16-bit comparison with the old grant would have it."]
-    lines += setup([channel], [13])
+    lines = comment + setup([channel], [13])
     lines += ["", "# FIRST GRANT"]
     grants = Grants(channel, lines)
     grants.add(5, 13, 1, frame=102, start=0)
-    lines += ["", f"# RE-ARMED {gap:,} FRAMES ON"]
-    lines += rearm_lines(channel, geometry, 102 + gap, 605, 610)
+    frame, write_at, enable_at = 102 + gap, 605, 610
+    restart = write_at + 400.0
+    lines += ["", f"# RE-ARMED {gap:,} FRAMES ON",
+              f"register 0x2000 0x{geometry:04X} at {write_at - 5:g}",
+              f"register 0x2004 {frame & 0xFFFF} at {write_at:g}",
+              "register 0x2003 0",
+              f"register 0x2002 {int(restart * 50 * 256)}",
+              f"register 0x2000 0x{geometry | 1:04X} at {enable_at:g}",
+              f"check 0x2008 0x8 mask 0x8 at {enable_at + 2:g}"]
+    channel.start, channel.frame = restart, frame
+    return channel, lines, grants
+
+
+def check4_after_idle():
+    channel, lines, grants = idle_rearm(32768, [
+        "# Channel 0 serves one minislot of frame 102 and is re-armed at frame 102 + 32,768,",
+        "# half the frame number space on. The first grant was sent long before, so a grant",
+        "# on the new start frame must be accepted and sent, not refused with reason 4 as a",
+        "# signed 16-bit comparison with the old grant would have it."])
     grants.add(5, 13, 1, frame=channel.frame, start=0)
     lines += ["", "# COUNTS", f"check 0x2009 2 at {channel.frame_start(channel.frame) + 5:g}", "check 0x200A 0",
               "check 0x200B 2", "check 0x200C 0"]
@@ -622,19 +624,11 @@ def check4_after_idle():
 
 
 def activate_after_idle():
-    channel = Channel(0, minislots=16)
-    gap = 40000
-    geometry = channel.symbols << 2 | channel.minislots << 8
-    lines = ["# Channel 0 serves one minislot of frame 102 and is re-armed at frame 102 + 40,000",
-             "# with no grant in between. ACTIVATE of the frame after the new start frame must be",
-             "# taken, since every frame of the old grant was sent long before. Bank 0 loads 10",
-             "# bits a cell, so the grant after the activation carries C 25 instead of bank 1's 37."]
-    lines += setup([channel], [13])
-    lines += ["", "# FIRST GRANT"]
-    grants = Grants(channel, lines)
-    grants.add(5, 13, 1, frame=102, start=0)
-    lines += ["", f"# RE-ARMED {gap:,} FRAMES ON"]
-    lines += rearm_lines(channel, geometry, 102 + gap, 605, 610)
+    channel, lines, grants = idle_rearm(40000, [
+        "# Channel 0 serves one minislot of frame 102 and is re-armed at frame 102 + 40,000",
+        "# with no grant in between. ACTIVATE of the frame after the new start frame must be",
+        "# taken, since every frame of the old grant was sent long before. Bank 0 loads 10",
+        "# bits a cell, so the grant after the activation carries C 25 instead of bank 1's 37."])
     activation = channel.frame + 1
     lines += ["", "# ACTIVATION",
               f"loading 0 0 13 0-{channel.minislots - 1} 10 0 at 615",

@@ -772,6 +772,5 @@ of four with no gain and was taken out again.
   `scripts/check_registers.py`, which share one shape, and the write and read
   pointer assertions of `cdc_pointers`, the FPGA and ASIC bodies of `ram_regfile`, which the two builds
   choose between by file, the case generators of `tb/cases.py` for the
-  trace lap and reset cases and for the two cases of a channel armed again
-  after an idle time, and the drain checks of the channel pipeline
+  trace lap and reset cases, and the drain checks of the channel pipeline
   bench, which share their shape with its stall checks.
