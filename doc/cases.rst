@@ -221,6 +221,10 @@ Line                                  Meaning
                                       pace before
 ``readback off``                      the host stops reading
 ``expect loss``                       the trace must lose parts and say so
+``expect loss trailing``              the trace must lose parts, all of them
+                                      after the channel's last captured
+                                      part, so no loss record may be read
+                                      back or written
 ``expect laps``                       the writer must lap the read pointer
 ``expect fills <n>``                  each channel's stream must hold n chunks
                                       closed early by a flush or an idle
@@ -421,8 +425,16 @@ File                                 Checks
                                      1, 0xB005 0), set at 620 us (0xB002 2,
                                      0xB005 13) and at 2,200 us (0xB002 3,
                                      0xB005 109), clear once a read of 512
-                                     bytes has moved 0xB003 to 512
+                                     bytes has moved 0xB003 to 512, and no
+                                     loss record (``expect loss trailing``)
 ==================================== =========================================
+
+``trace_stop_chunks_in_flight.case`` and its ``_8`` twin send eight parts of
+232 stream bytes per frame into rings of 4 and 8 chunks that the host does not
+read. The rings must take 6 and 15 parts, and every later part is lost with no
+loss record (``expect loss trailing``). 0xB002 must read 2 and 6 until the
+idle flush and 3 and 7 after it, bit 1 of 0xB007 must be set from 350 us and
+485 us on, and 0xB005 must read 58 and 49 at 1,295 us.
 
 The expected figures of each case are worked by hand in its comments and in
 the model's unit tests.

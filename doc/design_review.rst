@@ -587,3 +587,31 @@ failed on that RTL and passes on the fix.
        a part only on a fresh answer. The model holds a disabled channel's
        parts and times them by the new timebase.
      - ``rearm_deadlines``
+
+After release 2.2
+-----------------
+
+A reading of release 2.2's RTL found row S-28. Its failing cases failed on
+that RTL and pass on the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S-28
+     - Stop-mode admission counted a chunk handed over and not yet written
+       both against the ring's room and as a busy capture buffer slot. A
+       small ring lost parts while its first chunks were in flight and then
+       admitted later parts behind loss records, before it had taken N - 1
+       chunks.
+     - medium
+     - The ring's room leaves out the chunks in flight, which count as busy
+       slots until their writes return, and falls at the edge at which a
+       slot comes back.
+     - ``trace_stop_chunks_in_flight``, ``trace_stop_chunks_in_flight_8``,
+       ``trace_stop_ring_full``

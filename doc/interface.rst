@@ -955,16 +955,17 @@ moves it on by the count returned.
   never reaches into a chunk that is not yet written. Its count is rounded
   down to a multiple of 8. When nothing is readable, TRACE_DATA has count 0.
 * In stop mode nothing unread is overwritten. A part is admitted only while
-  the ring's chunks that are neither unread nor handed over outnumber the
-  capture buffer's chunks in use or reserved, by two when the part needs a
-  new chunk. A ring of N chunks so takes at most N - 1 chunks while capture runs,
-  and after that every part is lost, with a loss record, until the host
-  reads. Bit 1 of 0xB007 reads 1 while a part that needs a new chunk would
-  be lost for lack of ring room, which includes every moment at which N - 1
-  or N chunks wait for the host. A flush or the end of capture hands over
-  the open chunks too and can fill the ring to N, and the ring holds a
-  closed chunk back while the next chunk to be handed over is the one that
-  holds the read pointer and the ring holds unread chunks.
+  the ring's chunks that hold nothing unread outnumber the capture buffer's
+  chunks in use or reserved, by two when the part needs a new chunk. A chunk
+  being written counts once, in the capture buffer, until the eth side
+  reports it written. A ring of N chunks so takes at most N - 1 chunks while
+  capture runs, and after that every part is lost, with a loss record, until
+  the host reads. Bit 1 of 0xB007 reads 1 while a part that needs a new
+  chunk would be lost for lack of ring room, which includes every moment at
+  which N - 1 or N chunks wait for the host. A flush or the end of capture
+  hands over the open chunks too and can fill the ring to N, and the ring
+  holds a closed chunk back while the next chunk to be handed over is the
+  one that holds the read pointer and the ring holds unread chunks.
 * In overwrite mode the ring goes on. When it hands over the chunk that
   holds the read pointer, the read pointer moves to the start of the next
   chunk and the lap count rises. A TRACE_READ issued before that hand-over

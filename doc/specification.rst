@@ -432,12 +432,14 @@ only for the one TRACE_READ that the bridge lets through at a time, so at most
 FIFO. Both FIFOs have 32 entries, and neither can fill.
 
 In stop mode the SDRAM takes nothing once the ring is full. The ring's room
-is the ring size less the chunks handed over and not yet read, and a part is
+is the ring size less the chunks written and not yet read, and a part is
 admitted only while it exceeds the slots that are busy or reserved by more
-than the slot that the part reserves. A part longer than the ring's room and
-the free slots together still runs into a full buffer, and is cut short with
-zero words as the interface describes. In overwrite mode the ring never runs
-out.
+than the slot that the part reserves. A chunk handed over keeps its slot
+until its write returns, so it counts as a busy slot and not against the
+room, and the room falls at the edge at which the slot comes back. A part
+longer than the ring's room and the free slots together still runs into a
+full buffer, and is cut short with zero words as the interface describes. In
+overwrite mode the ring never runs out.
 
 The eth side takes the commands in order. A chunk write sends the command's
 header, the slot's words and zero words up to 64, in one burst into its row,

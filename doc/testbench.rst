@@ -263,6 +263,10 @@ the order that the link scheduler starts them:
   parts missing after a channel's last record make up the rest of the parts
   lost register, or at most that where the case also laps, since a lap can
   overwrite loss records,
+* in a case that expects trailing loss, the parts lost register is above 0
+  and no loss record is read back or found in the chunks written, because a
+  loss record only goes out with a captured part and no part may be captured
+  after the first one lost,
 * a loss record's core time lies between the release of the part behind it
   and 20.48 us (1,024 core cycles, the trace buffer at a word a cycle) after
   that part's first codeword reached the pins, and not after the host read

@@ -1560,7 +1560,7 @@ def trace_stop_ring_full():
              "# chunk 2 near 1,045 us, which leaves the ring still full. Bit 1 must read 0 again",
              "# once the host has read chunk 0."]
     lines += setup([channel], [13])
-    lines += ["expect loss", "", "# TRACE", "trace ring 4 at 10", "trace start stop",
+    lines += ["expect loss trailing", "", "# TRACE", "trace ring 4 at 10", "trace start stop",
               "", "# TRAFFIC", "traffic 0 length 1400 vlan 10 count 16 at 20"]
     first_check = channel.release(101) - 35
     lost_check = channel.release(103) - 35
@@ -1579,6 +1579,54 @@ def trace_stop_ring_full():
         for index in range(3 if frame == channel.frame else 8):
             grants.add(10, 13, 4, frame=frame if index == 0 else None, start=0 if index == 0 else None)
     write("trace_stop_ring_full", lines)
+
+
+def trace_stop_chunks_in_flight(name, ring):
+    channel = Channel(0, minislots=32, start=400)
+    last_frame = 107
+    part_bytes, chunk_bytes = 232, 504
+    admitted = (ring - 1) * chunk_bytes // part_bytes
+    open_bytes = admitted * part_bytes - (ring - 2) * chunk_bytes
+    total = 8 * (last_frame - channel.frame + 1)
+    first_lost = channel.frame + admitted // 8
+    flush = channel.release(channel.frame + (admitted - 1) // 8) + 655.36
+    closed = f"chunks 0 {'and' if ring == 4 else 'to'} {ring - 3}"
+    lines = [f"# A ring of {ring} chunks in stop mode that the host does not read. Frames of 1,400 bytes",
+             "# reach one flow on both ports, and eight parts of 4 minislots (C 210, R 206, 232 stream",
+             f"# bytes each) fill each of frames 100 to {last_frame}. A frame's parts reach the trace back",
+             "# to back, so a part often arrives while the chunk closed by the part before it is",
+             "# still being written.",
+             f"# The first {admitted} parts fill {closed} and leave chunk {ring - 2} open with {open_bytes} bytes,",
+             f"# and part {admitted + 1}, in frame {first_lost}, is the first that needs chunk {ring - 1}. "
+             "No part may be lost",
+             "# before it, and none admitted after it, so the chunks hold no loss record while",
+             f"# 0xB005 reaches {total - admitted}. The write pointer rises to {admitted * part_bytes // chunk_bytes} "
+             f"and, after the idle flush near {flush:,.0f} us,",
+             f"# to {ring - 1}, where it stays. Bit 1 of 0xB007 reads 0 until chunk {ring - 2} is open and 1 after."]
+    lines += setup([channel], [13])
+    lines += ["expect loss trailing", "", "# TRACE", f"trace ring {ring} at 10", "trace start stop",
+              "", "# TRAFFIC", "traffic 0 length 1400 vlan 10 count 6 at 20",
+              "traffic 1 length 1400 vlan 10 count 6 at 20"]
+
+    # A check within 60 us of the idle flush could see either write pointer.
+    lines += ["", "# RING STATUS", f"check 0xB002 0 at {channel.release(channel.frame) - 10:g}",
+              "check 0xB005 0", "check 0xB007 0x5 mask 0x7"]
+    times = [channel.release(frame) - 35 for frame in range(channel.frame + 1, last_frame + 2)]
+    for at in times:
+        if abs(at - flush) < 60:
+            continue
+        decided = min(8 * round((at + 35 - channel.release(channel.frame)) / channel.period), total)
+        written = ring - 1 if at > flush else min(decided, admitted) * part_bytes // chunk_bytes
+        full = written >= ring - 2
+        lines += [f"check 0xB002 {written} at {at:g}", f"check 0xB004 {min(decided, admitted)}",
+                  f"check 0xB005 {max(decided - admitted, 0)}", f"check 0xB007 {0x7 if full else 0x5:#x} mask 0x7"]
+
+    lines += ["", "# GRANTS"]
+    grants = Grants(channel, lines)
+    for frame in range(channel.frame, last_frame + 1):
+        for index in range(8):
+            grants.add(10, 13, 4, frame=frame if index == 0 else None, start=0 if index == 0 else None)
+    write(name, lines)
 
 
 def trace_read_register_poll():
@@ -1661,6 +1709,8 @@ def main():
     trace_read_pair()
     trace_read_register_poll()
     trace_stop_ring_full()
+    trace_stop_chunks_in_flight("trace_stop_chunks_in_flight", 4)
+    trace_stop_chunks_in_flight("trace_stop_chunks_in_flight_8", 8)
 
 
 if __name__ == "__main__":

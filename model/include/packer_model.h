@@ -524,6 +524,7 @@ struct Case {
   double settle = 10.0;      // microseconds a frame needs between its last byte and a release
   double end = 0;            // microseconds, 0 when the case leaves it to the testbench
   bool expect_loss = false;  // the trace must lose parts and say so in loss records
+  bool expect_trailing_loss = false;  // parts must be lost, none of them before a captured part
   bool expect_laps = false;  // the trace writer must lap the host's read pointer
   int expect_fills = 0;      // zero-filled chunk ends inside each channel's stream
   bool expect_bridge_full = false;  // the bridge runs at its USB-side limit

@@ -564,9 +564,14 @@ Case parse_case_text(const std::string& text, const std::string& name)
       spec.items.push_back(item);
     } else if (keyword == "expect") {
       std::string what = line.word("expectation");
-      if (what == "loss")
+      if (what == "loss") {
         spec.expect_loss = true;
-      else if (what == "laps")
+        if (!line.done()) {
+          if (line.word("trailing") != "trailing")
+            line.fail("expected 'expect loss' or 'expect loss trailing'");
+          spec.expect_trailing_loss = true;
+        }
+      } else if (what == "laps")
         spec.expect_laps = true;
       else if (what == "fills")
         spec.expect_fills = int(line.integer("fills", 1, 1000));
@@ -575,7 +580,7 @@ Case parse_case_text(const std::string& text, const std::string& name)
       else if (what == "bridge_full")
         spec.expect_bridge_full = true;
       else
-        line.fail("expect takes loss, laps, fills, misorder or bridge_full");
+        line.fail("expect takes loss, loss trailing, laps, fills, misorder or bridge_full");
     } else if (keyword == "stall") {
       item.kind = item_event;
       item.event.kind = event_host_stall;

@@ -393,7 +393,8 @@ TEST(trace_case_lines)
   Case spec = parse_case_text("trace ring 16 at 5\ntrace start overwrite\ntrace flush at 6\ntrace mode stop\n"
                               "trace off at 7\nreadback 512 every 20 at 8\nreadback off at 9\nexpect loss\n"
                               "expect laps\ntrace ahead 3 at 10\n");
-  CHECK(spec.expect_loss && spec.expect_laps);
+  CHECK(spec.expect_loss && spec.expect_laps && !spec.expect_trailing_loss);
+  CHECK(parse_case_text("expect loss trailing\n").expect_trailing_loss);
   CHECK_EQUAL(spec.items.size(), 8u);
   if (spec.items.size() != 8u)
     return;
@@ -413,7 +414,8 @@ TEST(trace_case_lines)
 
   const char* broken[] = {"trace start fast\n", "trace rewind\n", "readback 12\n", "readback 1024\n",
                           "readback 64 each 3\n", "expect silence\n", "trace ahead 0\n", "readback 256 twice\n",
-                          "readback pair\n", "expect misorders\n"};
+                          "readback pair\n", "expect misorders\n", "expect loss early\n",
+                          "expect loss trailing now\n"};
   for (const char* text : broken) {
     bool refused = false;
     try {

@@ -16,7 +16,7 @@ module trace_capture_chunks
   input  logic        clear,              // restart every stream
   input  logic        restart,            // the eth side was reset, level
   input  logic        overwrite,
-  input  logic [4:0]  ring_room,          // chunks free in the ring, 31 meaning 31 or more
+  input  logic [4:0]  ring_room,          // ring less chunks written and unread, 31 meaning 31 or more
   input  logic        flush,              // close open chunks at part boundaries
   output logic        flush_pending,
   output logic        busy,

@@ -17,7 +17,7 @@ module trace_capture_ring (
   output logic        clear,
   output logic        overwrite,
   output logic        flush,
-  output logic [4:0]  ring_room,          // chunks free, 31 meaning 31 or more
+  output logic [4:0]  ring_room,          // ring less chunks written and unread, 31 meaning 31 or more
   input  logic        flush_pending,
   input  logic        busy,
   input  logic [1:0]  parts_captured,
@@ -75,14 +75,6 @@ module trace_capture_ring (
   function automatic logic [16:0] after(input logic [16:0] chunk, input logic [17:0] size);
     return 18'(chunk) + 18'd1 == size ? '0 : chunk + 17'd1;
   endfunction
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      ring_room <= '1;
-    else if (overwrite)
-      ring_room <= '1;
-    else
-      ring_room <= ring_size - handed > 18'd31 ? 5'd31 : 5'(ring_size - handed);
 
   logic restart;
 
@@ -246,6 +238,46 @@ module trace_capture_ring (
       access_data  <= reg_wdata;
     end
   end
+
+  // RING ROOM
+  // A chunk in flight keeps its capture buffer slot until its write returns,
+  // and the chunk builder counts it there, so the room leaves out only the
+  // chunks written and not read. A returned slot reaches the builder's count
+  // at the same edge, so the room takes the return a cycle early. A read
+  // pointer write reaches the room at the same edge as the pointer, and a
+  // read or a restart a cycle late, which only leaves the room low for that
+  // cycle.
+  logic [17:0] pointer_wrapped;       // the new read pointer's chunk plus the ring size
+  logic [17:0] pointer_room;          // ring less the unread chunks after a pointer write
+
+  always_ff @(posedge clk)
+    if (reg_valid)
+      pointer_wrapped <= ring_size + 18'(reg_wdata[25:9]);
+
+  always_comb begin
+    logic [18:0] ahead;
+    ahead = 19'(pointer_chunk) - 19'(write_chunk);
+    if (ahead[18])
+      pointer_room = pointer_wrapped - 18'(write_chunk);
+    else if (ahead != '0)
+      pointer_room = 18'(ahead);
+    else
+      pointer_room = 18'(in_flight) < handed && full ? '0 : ring_size;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      ring_room <= '1;
+    else begin
+      logic [5:0]  near;
+      logic [5:0]  most;
+      logic [19:0] room;
+      near = |pointer_room[17:6] ? 6'd63 : pointer_room[5:0];
+      most = near > 6'(in_flight) ? near : 6'(in_flight);
+      room = pointer_write ? 20'(most - 6'(slot_return))
+                           : 20'(ring_size) - 20'(handed) + 20'(6'(in_flight) - 6'(slot_return));
+      ring_room <= room[19] ? '0 : |room[18:5] ? 5'd31 : room[4:0];
+    end
 
   // CONTROL, POINTERS AND COUNTERS
   logic restart_before;

@@ -1036,8 +1036,15 @@ std::vector<std::string> TraceHost::check(const packer::Case& spec, const packer
          " parts counted lost where none may be");
   // A lap can overwrite every loss record before the host reads it, and the
   // write side then has to show the loss.
-  if (spec.expect_loss && tally.loss_records == 0 && !(spec.expect_laps && laps > 0))
+  if (spec.expect_loss && !spec.expect_trailing_loss && tally.loss_records == 0 && !(spec.expect_laps && laps > 0))
     fail("no loss record where the case expects loss");
+  // A loss record only goes out with a captured part, so with every loss
+  // behind the last captured part none may be read back.
+  if (spec.expect_trailing_loss && tally.loss_records > 0)
+    fail(std::to_string(tally.loss_records) + " loss records read back, where parts may only be lost after the "
+         "last part captured");
+  if (spec.expect_trailing_loss && lost == 0)
+    fail("parts lost register 0 where the case expects loss");
   // A lap can overwrite loss records before the host reads them. A part
   // that an eth reset's restart took without a record can be lost or
   // captured, and the two registers together count every one of them.
@@ -1449,8 +1456,13 @@ void TraceHost::check_written(const packer::Case& spec, const packer::CaseResult
   int64_t captured = counters.captured, lost = counters.lost;
   if (tally.loss_records > 0 && !spec.expect_loss)
     fail(std::to_string(tally.loss_records) + " loss records written where none may be");
-  if (spec.expect_loss && tally.loss_records == 0)
+  if (spec.expect_loss && !spec.expect_trailing_loss && tally.loss_records == 0)
     fail("no loss record written where the case expects loss");
+  if (spec.expect_trailing_loss && tally.loss_records > 0)
+    fail(std::to_string(tally.loss_records) + " loss records written, where parts may only be lost after the "
+         "last part captured");
+  if (spec.expect_trailing_loss && lost == 0)
+    fail("parts lost register 0 where the case expects loss");
   // Across a restarted ring the parts that nothing names are either
   // captured or lost, so only the sum of the two registers is exact.
   uint64_t whole = tally.plans - tally.cut_parts, named = tally.loss_parts + tally.trailing;

@@ -347,7 +347,7 @@ failed on that RTL and passed in the release run on commit f57d280
 | S-22 | fixed; eth_clk meets at 136.7 MHz on the committed seed and misses on seeds 2 to 4 on paths in other units (known issues) | the writer's two assertions in every top-level simulation, planted fault row 23, routed eth_clk (`runs/pnr-full-17.md`) |
 | S-23 | fixed, pass | `check4_after_idle`, `activate_after_idle` |
 | S-24 | fixed, pass | `tests/unit/core_reset` |
-| S-25 | fixed, pass; with a small ring bit 1 can also read 1 while chunks are in flight (known issues) | `trace_stop_ring_full` |
+| S-25 | fixed, pass | `trace_stop_ring_full` |
 | S-26 | fixed, pass | `tests/unit/rgmii_mac` |
 | S-27 | fixed, pass; the fault's own sequence passes on the old RTL too, and the case fails there on its second channel | `rearm_deadlines`, model unit test `parts_wait_for_the_new_timebase` |
 
@@ -738,11 +738,6 @@ of four with no gain and was taken out again.
   a change of M applies to grants already queued. The interface makes the
   host avoid all of these, but the design refuses none of them and no test
   drives one (`runs/design-faults-f90fa9d.md`).
-- **Stop mode takes fewer chunks while chunks are being written.** Stop-mode
-  admission counts a chunk that is being written both as handed over and as
-  a busy slot, so with a small ring a part that needs a new chunk is lost,
-  and bit 1 of 0xB007 reads 1, while the chunks before it are in flight,
-  although the ring still has room. A ring of N chunks takes at most N - 1.
 - **Weaknesses found by reading or by the checks, not mended:** the
   command readies of the trace writer and the read-back path and the
   refusal ready of the bridge encoder read 1 while their own units are in
