@@ -34,7 +34,7 @@ module trace_ring_tb;
 
   trace_capture_ring dut (.*);
 
-  localparam int STEPS = 8;
+  localparam int STEPS = 13;
 
   int errors = 0, passed = 0;
 
@@ -59,6 +59,43 @@ module trace_ring_tb;
   always @(posedge clk)
     if (command_valid && command_ready)
       commands.push_back(command);
+
+  task automatic expect_room(input logic [4:0] want, input string when);
+    if (ring_room != want)
+      error($sformatf("ring room %0d %s, not %0d", ring_room, when, want));
+  endtask
+
+  // One closed chunk from the builder, handed over within a few cycles, with
+  // the room checked in every cycle of it.
+  task automatic hand_chunk(input int chunk, input logic [4:0] room);
+    int commands_seen;
+    commands_seen = commands.size();
+    @(negedge clk);
+    chunk_valid = 1; chunk_slot = 4'(chunk); chunk_channel = 2'd0; chunk_offset = 16'd0;
+    chunk_number = 32'(chunk); chunk_used = 6'd63;
+    @(negedge clk) chunk_valid = 0;
+    expect_room(room, $sformatf("as chunk %0d is handed over", chunk));
+    repeat (6) begin
+      @(negedge clk);
+      expect_room(room, $sformatf("with chunk %0d in flight", chunk));
+    end
+    if (commands.size() != commands_seen + 1)
+      error($sformatf("%0d commands after the hand-over of chunk %0d", commands.size() - commands_seen, chunk));
+    else if (commands[commands_seen][77] || commands[commands_seen][76:60] != 17'(chunk))
+      error($sformatf("hand-over command %h for chunk %0d", commands[commands_seen], chunk));
+  endtask
+
+  // A slot back from the eth side must show in the room seen in the next cycle.
+  task automatic return_slot(input logic [4:0] room_before, input logic [4:0] room_after);
+    @(negedge clk) slot_return = 1;
+    expect_room(room_before, "in the cycle of a slot return");
+    @(negedge clk) slot_return = 0;
+    expect_room(room_after, "in the cycle after a slot return");
+    repeat (3) begin
+      @(negedge clk);
+      expect_room(room_after, "after a slot return");
+    end
+  endtask
 
   task automatic step(input string name, input int errors_before);
     if (errors == errors_before) begin
@@ -182,6 +219,80 @@ module trace_ring_tb;
     expect_register(4'h8, 0);
     expect_register(4'h0, 0);
     step("trace reset", errors_then);
+
+    // STOP-MODE RING ROOM
+    // Ring of 4 chunks. The room is the ring size less the chunks written
+    // and not read, and a chunk in flight is left out of it because the
+    // builder counts its capture buffer slot instead.
+    errors_then = errors;
+    commands = {};
+    write_register(4'h1, 4);
+    write_register(4'h0, 1);
+    repeat (2) @(negedge clk);
+    expect_room(4, "after enable");
+    for (int chunk = 0; chunk < 3; chunk++)
+      hand_chunk(chunk, 4);
+    step("room with chunks in flight", errors_then);
+
+    // SLOT RETURNS
+    errors_then = errors;
+    return_slot(4, 3);
+    return_slot(3, 2);
+    return_slot(2, 1);
+    expect_register(4'h2, 3);
+    step("room at slot returns", errors_then);
+
+    // CHUNK READ IN FULL
+    // The room may take the read one cycle after the read command's edge.
+    errors_then = errors;
+    commands = {};
+    @(negedge clk) read_count = 13'(512 / 8); read_toggle = !read_toggle;
+    for (int waited = 0; waited < 10 && commands.size() == 0; waited++) begin
+      expect_room(1, "before the read command");
+      @(negedge clk);
+    end
+    if (commands.size() != 1 || !commands[0][77] || commands[0][33:0] != {17'd0, 7'd0, 10'd512})
+      error($sformatf("read command %h, %0d commands", commands.size() ? commands[0] : '0, commands.size()));
+    if (ring_room != 1 && ring_room != 2)
+      error($sformatf("ring room %0d in the cycle after the read command, not 1 or 2", ring_room));
+    @(negedge clk);
+    expect_room(2, "a cycle after the read command");
+    repeat (3) begin
+      @(negedge clk);
+      expect_room(2, "after a chunk was read");
+    end
+    expect_register(4'h3, 512);
+    step("room after a chunk read", errors_then);
+
+    // READ POINTER BACK TO CHUNK 0
+    // The write applies at the edge that answers it, so the room must show
+    // chunks 0 to 2 as unread when the answer is seen.
+    errors_then = errors;
+    expect_room(2, "before the read pointer write");
+    write_register(4'h3, 0);
+    expect_room(1, "in the cycle after the read pointer write");
+    repeat (3) begin
+      @(negedge clk);
+      expect_room(1, "after the read pointer write");
+    end
+    step("room after a read pointer write", errors_then);
+
+    // POINTER WRITE OVER A CHUNK IN FLIGHT
+    // Chunk 3 goes out, then the pointer moves to chunk 2. Only chunk 2 is
+    // written and unread until chunk 3 comes back.
+    errors_then = errors;
+    commands = {};
+    hand_chunk(3, 1);
+    write_register(4'h3, 2 * 512);
+    expect_room(3, "in the cycle after a read pointer write with chunk 3 in flight");
+    repeat (3) begin
+      @(negedge clk);
+      expect_room(3, "with chunk 3 in flight after a read pointer write");
+    end
+    return_slot(3, 2);
+    expect_register(4'h2, 0);
+    expect_register(4'h3, 2 * 512);
+    step("room with a read pointer write over a chunk in flight", errors_then);
 
     $display("%0d passed, %0d failed", passed, STEPS - passed);
     if (passed != STEPS)
