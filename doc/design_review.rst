@@ -614,4 +614,4 @@ that RTL and pass on the fix.
        slots until their writes return, and falls at the edge at which a
        slot comes back.
      - ``trace_stop_chunks_in_flight``, ``trace_stop_chunks_in_flight_8``,
-       ``trace_stop_ring_full``
+       ``trace_stop_ring_full``, ``tests/unit/trace_ring``
