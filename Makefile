@@ -2,7 +2,7 @@
 BUILD    := build
 STAGE    := STAGE_STAMPS=$(BUILD)/stamps scripts/stage
 DEVICE   := --85k --package CABGA381 --speed 8
-SEED     ?= 4
+SEED     ?= 2
 JOBS     ?= 12
 
 PACKAGES  := rtl/core/packer_pkg.sv rtl/core/link_pkg.sv

@@ -12,10 +12,12 @@ mkdir -p "$out"
 # A placement that has not finished in PNR_TIMEOUT seconds (45 minutes unless
 # set) is stopped: one seed's simulated annealing refinement has been seen to
 # stop making progress, and a release run must not wait on it for ever.
+# Router1 routes here because router2 came within a few wires of a legal
+# routing on this design and then diverged, on most seeds.
 timeout "${PNR_TIMEOUT:-2700}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$build/synth/top.json" --lpf constraints/top.lpf \
   --pre-place scripts/regions.py \
-  --placer static --router router2 --seed "$seed" \
+  --placer static --router router1 --seed "$seed" \
   --textcfg "$out/top.config" --report "$out/report.json" --write "$out/routed.json" \
   --sdf "$out/top.sdf" \
   --log "$out/nextpnr.log" > "$out/stdout.log" 2>&1

@@ -3,7 +3,7 @@
 # usage: scripts/release.sh  (SEED, JOBS, WAIVE, FORCE, DRY_RUN and STEPS from the environment)
 set -u
 cd "$(dirname "$0")/.."
-seed=${SEED:-4}
+seed=${SEED:-2}
 jobs=${JOBS:-12}
 waive=${WAIVE:-}
 build=build

@@ -40,8 +40,8 @@ def waived_clocks(text):
     return [name for name in text.split(",") if name]
 
 
-def check_waiver(names):
-    readme = read(ROOT / "README.md")
+def check_waiver(names, readme_path):
+    readme = read(Path(readme_path))
     known = readme.split("### Known issues", 1)
     if len(known) != 2:
         raise Unparsed("README.md has no Known issues section")
@@ -392,6 +392,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     waiver = commands.add_parser("waiver", help="check that every waived clock is a listed miss")
     waiver.add_argument("--waive", default="")
+    waiver.add_argument("--readme", default=str(ROOT / "README.md"))
     seeds = commands.add_parser("seeds", help="judge the release bar on the routed seeds")
     seeds.add_argument("--build", default="build")
     seeds.add_argument("--seed", type=int, required=True)
@@ -407,7 +408,7 @@ def main():
 
     try:
         if arguments.command == "waiver":
-            check_waiver(waived_clocks(arguments.waive))
+            check_waiver(waived_clocks(arguments.waive), arguments.readme)
         elif arguments.command == "seeds":
             if arguments.seed not in SEEDS:
                 raise Unparsed(f"seed {arguments.seed} is not one of {SEEDS}")

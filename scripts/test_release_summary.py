@@ -118,8 +118,13 @@ with tempfile.TemporaryDirectory() as scratch:
     expect("usb_clkout miss on the committed seed fails with the waiver", seeds(usb, "eth_clk") == 1)
     alone = make_build(Path(scratch) / "alone", eth=(120.0, 120.0, 126.0, 120.0), recovery=0.4)
     expect("committed seed alone fails", seeds(alone) == 1)
-    expect("unlisted waiver refused", run("waiver", "--waive", "usb_clkout").returncode == 2)
-    expect("listed waiver accepted", run("waiver", "--waive", "eth_clk").returncode == 0)
+    readme = Path(scratch) / "README.md"
+    readme.write_text("### Known issues\n\n- **eth_clk misses on two seeds.**\n")
+    expect("unlisted waiver refused", run("waiver", "--waive", "usb_clkout", "--readme", str(readme)).returncode == 2)
+    expect("listed waiver accepted", run("waiver", "--waive", "eth_clk", "--readme", str(readme)).returncode == 0)
+    readme.write_text("### Known issues\n\n- **usb_clk misses on one seed.**\n")
+    expect("waiver refused once the README drops it", run("waiver", "--waive", "eth_clk", "--readme",
+                                                          str(readme)).returncode == 2)
 
     # SUMMARY
     result, text = write(eth, "eth_clk")
