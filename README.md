@@ -45,7 +45,7 @@ the core generically with the ASIC wrappers, and plants the faults of
 
 | Target | Does |
 |---|---|
-| `make pnr SEED=n`, `make seeds` | full place and route on one seed (4, the committed seed, unless given), or on seeds 1 to 4 side by side, each with its routed delay checks |
+| `make pnr SEED=n`, `make seeds` | full place and route on one seed (2, the committed seed, unless given), or on seeds 1 to 4 side by side, each with its routed delay checks |
 | `make ooc` | out-of-context timing of the core units |
 | `make sim-long` | the long testbench set |
 | `make coverage` | RTL line coverage of the short set |
@@ -85,29 +85,41 @@ outputs, among them a damaged copy of each.
 
 A checkout with local changes is refused unless `FORCE=1` is given, and the
 summary then names the commit "plus local changes". A clock that the known
-issues below list as missed fails the release unless it is waived by name,
-as in `make release WAIVE=eth_clk`, which also passes over that clock's
-routed margin failures. The summary then states the miss with its figures.
+issues below list as missed fails the release unless it is waived by name
+(`WAIVE=<clock>`, as releases 1.0 to 2.2 waived eth_clk), which also passes
+over that clock's routed margin failures. A clock that the known issues do
+not list cannot be waived. The summary then states the miss with its
+figures.
 Every other failure stops the release. `DRY_RUN=1` prints the commands, and
 `STEPS="test four-state"` runs a subset, whose summary goes to
 `build/release/summary.md` because it is no release.
 
 ## Status
 
-Release 2.2 is commit f57d280, the latest release. `make release
-WAIVE=eth_clk` ran on it from a clean checkout and passed every step in
-2 h 23 min (`runs/release-f57d280.md`, placement picture
-`runs/release-f57d280-seed4.png`). The committed seed 4 meets every clock,
-eth_clk at 132.9 MHz and core_clk at 59.2 MHz, with no routed margin
-failing. Seed 3 meets every clock, eth_clk at 125.2 MHz, but fails the eth
-domain reset's recovery by 0.285 ns, so it meets the release bar beside
-seed 4 only with eth_clk waived. Seeds 1 and 2 diverged in the router, as
-they had in run 18 on the same netlist, and were stopped by hand while
-their overuse grew, before the script's 45-minute limit. The bar without a waiver, every clock met with no routed
-margin failing on the committed seed and on one other, is not met, so
-eth_clk stays waived and in the known issues.
+Release 2.3 is commit 4f789b7, the latest release. `make release` ran on it
+from a clean checkout, with no clock waived, and passed every step in
+2 h 6 min (`runs/release-4f789b7.md`, placement picture
+`runs/release-4f789b7-seed2.png`). Every clock meets on all four seeds. The
+committed seed 2 and seeds 1 and 3 have no routed margin failing, with
+eth_clk at 152.6, 130.7 and 143.0 MHz and core_clk at 65.4, 68.4 and 64.0
+MHz. Seed 4 fails the eth domain reset's recovery by 0.129 ns. The release
+bar without a waiver is met, which no earlier release did.
 
-Release 2.2 mends five faults of release 2.1's RTL, each with a test that
+Release 2.3 mends the stop-mode trace admission, which counted a chunk being
+written both against the ring's room and as a busy slot of the capture
+buffer (design review row S-28, `runs/design-fault-abfc8ff.md`). A
+stop-mode ring of N chunks now takes N - 1 chunks before it loses a part,
+with no part lost early. The design was placed and routed anew, so there is
+no ECO script or patch. On the new netlist router2 diverged on seven of
+eight seeds, so `scripts/pnr.sh` now routes with router1, which routed the
+same placements of seeds 1 to 4 in 8 to 10 minutes each
+(`runs/pnr-full-19.md`). The committed seed is 2 (`SEED` in the
+`Makefile`). It was 4 in release 2.2, 1 in release 2.1, 2 in release 2.0
+and 3 up to release 1.0. `.ci/run` on a clean clone of 4f789b7 with an empty
+HOME passed in 10 min 40 s while the release ran beside it.
+
+Release 2.2 (commit f57d280) is the previous release, made with eth_clk
+waived. It mended five faults of release 2.1's RTL, each with a test that
 fails on the old RTL (design review rows S-23 to S-27,
 `runs/design-faults-f90fa9d.md`). A channel that had no grant for 32,768
 frames no longer refuses every grant and ACTIVATE for the next 32,768, the
@@ -116,14 +128,9 @@ stop-mode ring that can take no more parts, the frame header's count
 survives a lost receive clock, and a part that waits through a re-arm
 takes the new timebase's deadline. The design was placed and routed anew
 for them, so there is no ECO script or patch. The documents also state the core's
-register handshake and twelve other points that they had left open. The
-committed place and route seed is 4 (`SEED` in the `Makefile`), picked from
-run 18 of `runs/pnr-full-18.md`, where seeds 4, 5 and 8 of eight met every
-clock with no routed margin failing. It was 1 in release 2.1, 2 in
-release 2.0 and 3 up to release 1.0. `.ci/run` on a clean clone of f57d280
-with an empty HOME passed in 13 min 54 s while the release ran beside it.
+register handshake and twelve other points that they had left open.
 
-Release 2.1 (commit 8a69854) is the previous release. It added to release
+Release 2.1 (commit 8a69854) added to release
 2.0 every memory of the core behind a wrapper, the chunk buffer's output and
 address registers, the trace writer's word loads decided a cycle ahead, and
 the SDRAM sequencer's and the trace's eth port resets split into two stages
@@ -143,7 +150,28 @@ TRACE_DATA so that the grants behind them go on, and the core's reset
 reaches its flip-flops on a global network. Release 2.0 (commit 1768805)
 and release 1.0 (commit d1963a1) came before release 2.1.
 
-### Release 2.2, commit f57d280 (the latest release)
+### Release 2.3, commit 4f789b7 (the latest release)
+
+| Step | Result | Figure |
+|---|---|---|
+| `make test` | pass | documents 9, model unit tests 87, register map 248 addresses and 116 port bits, planted faults 18 active rows caught (10 more recorded as equivalent), short set 96, unit testbenches 17, all passed |
+| `make seeds` | pass, no clock waived | every clock met on seeds 1 to 4; seed 2 (committed) and seeds 1 and 3 with no routed margin failing; core_clk 64.0 to 69.1 MHz, eth_clk 126.4 to 152.6 MHz; seed 4 fails `clocks.eth_domain.rst_n` recovery by 0.129 ns |
+| `make rate` | pass | dr6-50k, dr6-25k, dr10, profile-mix, dr4, r1, trace-105 and trace-75 pass every check with the bridge chip at 35 MB/s, every chunk written checked against the model (dr10: 65,845 chunks, 349,872 records, 35.248 us to spare at the pins); the overload run fails as it must |
+| DR2-1, trace buffer peak | pass | 391 words at 105-byte parts and 406 at 75-byte parts, admission limit 1,014, no trace part lost (`trace-105`, `trace-75`) |
+| `make rate-drift` | pass | spread 0.70 core cycles over 100,002 frames; a skewed period is caught |
+| `make sim-long` | pass | 12 of 12 |
+| `make coverage` | pass | 96.5% (5,083 of 5,266 lines), bar 90% |
+| `make netlist-smoke` | pass | `short_frames` on the netlist with the RTL's figures (130.460 us to spare at the pins) |
+| `make four-state` | pass | no control output unknown for 60 us after reset, 15,076 checks, 4 frames per port, 25 host response bytes |
+| `make model` | pass | 19,996,990 and 953,277 states without error, 13 planted faults caught |
+| `make flash-image SEED=2` | pass | main image, fallback and its copy at 0x000000, 0x300000 and 0x600000, jump command at 0xFFFF00; the layout check passes |
+
+Utilization on seed 2: 66,577 of 83,640 LUTs (80%), 38,311 flip-flops,
+179 of 208 EBRs, 28 multipliers, 116 I/O. The hand-off tables
+(`doc/generated/`) come from seed 2 of this run, and the committed rate
+records (`runs/rate-*.md`) are this run's.
+
+### Release 2.2, commit f57d280 (the previous release)
 
 | Step | Result | Figure |
 |---|---|---|
@@ -160,11 +188,10 @@ and release 1.0 (commit d1963a1) came before release 2.1.
 | `make flash-image SEED=4` | pass | main image, fallback and its copy at 0x000000, 0x300000 and 0x600000, jump command at 0xFFFF00; the layout check passes |
 
 Utilization on seed 4: 66,427 of 83,640 LUTs (79%), 38,293 flip-flops,
-179 of 208 EBRs, 28 multipliers, 116 I/O. The hand-off tables
-(`doc/generated/`) come from seed 4 of this run, and the committed rate
-records (`runs/rate-*.md`) are this run's.
+179 of 208 EBRs, 28 multipliers, 116 I/O. The hand-off tables and the
+committed rate records were this run's until release 2.3.
 
-### Release 2.1, commit 8a69854 (the previous release)
+### Release 2.1, commit 8a69854
 
 | Step | Result | Figure |
 |---|---|---|
@@ -249,7 +276,8 @@ of the pick and its trace gather a cycle behind the packet state
 ### Met
 
 The rows below are release 1.0's. The release 2.0 run on 1768805, the
-release 2.1 run on 8a69854 and the release 2.2 run on f57d280 each repeated
+release 2.1 run on 8a69854, the release 2.2 run on f57d280 and the release
+2.3 run on 4f789b7 each repeated
 every row that names the release run on d1963a1, with the figures of their
 tables above. Rows that name an earlier commit than d1963a1 were not
 repeated on its RTL.
@@ -298,7 +326,10 @@ passed in the release run on commit 8a69854 (`runs/release-8a69854.md`),
 except where the row says otherwise. Rows S-23 to S-27 were found in
 release 2.1's RTL, and "pass" there means that the tests the row names
 failed on that RTL and passed in the release run on commit f57d280
-(`runs/design-faults-f90fa9d.md`, `runs/release-f57d280.md`).
+(`runs/design-faults-f90fa9d.md`, `runs/release-f57d280.md`). Row S-28 was
+found in release 2.2's RTL, and "pass" there means that the tests it names
+failed on that RTL and passed in the release run on commit 4f789b7
+(`runs/design-fault-abfc8ff.md`, `runs/release-4f789b7.md`).
 
 | Row | State | Tests and runs |
 |---|---|---|
@@ -350,14 +381,37 @@ failed on that RTL and passed in the release run on commit f57d280
 | S-25 | fixed, pass | `trace_stop_ring_full` |
 | S-26 | fixed, pass | `tests/unit/rgmii_mac` |
 | S-27 | fixed, pass; the fault's own sequence passes on the old RTL too, and the case fails there on its second channel | `rearm_deadlines`, model unit test `parts_wait_for_the_new_timebase` |
+| S-28 | fixed, pass | `trace_stop_chunks_in_flight`, `trace_stop_chunks_in_flight_8`, `trace_stop_ring_full`, `tests/unit/trace_ring` |
 
 ### Full place and route
+
+Release 2.3, the release run on commit 4f789b7 (`runs/release-4f789b7.md`,
+placement picture `runs/release-4f789b7-seed2.png`), routed with router1.
+Its synthesis is byte for byte that of runs 19 to 21 of
+`runs/pnr-full-19.md`, and its four seeds gave run 21's figures. They
+routed in 23 minutes side by side. The hand-off tables (`doc/generated/`)
+come from seed 2.
+
+| Clock | Target MHz | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 68.4 | 65.4 | 64.0 | 69.1 |
+| eth_clk | 125 | 130.7 | 152.6 | 143.0 | 126.4 |
+| usb_clk | 60 | 95.5 | 98.0 | 88.9 | 87.7 |
+| rx0_clk | 125 | 189.1 | 166.5 | 184.6 | 185.6 |
+| rx1_clk | 125 | 188.6 | 179.6 | 178.0 | 179.3 |
+| link_clk | 125 | 172.7 | 186.5 | 185.8 | 183.5 |
+| reset recovery, worst (ns) | | 0.049 | 1.149 | 0.966 | -0.129 |
+
+With router2, run 19 on the same netlist routed only seed 5 of eight, which
+missed eth_clk at 118.9 MHz, and two scheduler boxes tried in run 20
+routed no seed. Release 2.2's two routed seeds had core_clk at 53.2 and 59.2
+MHz and eth_clk at 125.2 and 132.9 MHz.
 
 Release 2.2, the release run on commit f57d280 (`runs/release-f57d280.md`,
 placement picture `runs/release-f57d280-seed4.png`). Seeds 3 and 4 routed
 with the same figures as run 18 of `runs/pnr-full-18.md`, from the same
 netlist, and seeds 1 and 2 diverged in the router as they had there. The
-hand-off tables (`doc/generated/`) come from seed 4.
+hand-off tables came from seed 4 until release 2.3.
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 (committed) |
 |---|---|---|---|---|---|
@@ -507,47 +561,27 @@ of four with no gain and was taken out again.
 
 ### Known issues
 
-- **eth_clk misses, and the bar without a waiver is not met.** In release
-  2.2 (commit f57d280, `runs/release-f57d280.md`) the committed seed 4
-  meets every clock, eth_clk at 132.9 MHz, with no routed margin failing,
-  and so do seeds 5 and 8 of run 18 (`runs/pnr-full-18.md`). Of the
-  release's other seeds, seed 3 meets every clock but fails
-  `clocks.eth_domain.rst_n` recovery by 0.285 ns, and seeds 1 and 2 diverge
-  in the router. Seed 6 of run 18 misses eth_clk at 114.5 MHz on a path
-  from the same reset register, which the placer put at the bottom of the
-  `resets` box (x 20, y 85). So release 2.2 was made with `WAIVE=eth_clk`,
-  which passes over eth_clk's routed margin failures too, and seed 3 meets
-  the bar with it. In release 2.1 (commit 8a69854) eth_clk had met on the
-  committed seed alone. What limits it (`runs/pnr-full-17.md`):
-  - On release 2.1's seeds that missed, the eth_clk paths lay in a
-    different unit on each seed: the MDIO master and the transmitter `tx0`
-    in the `ethernet` box (seeds 2 and 4), the trace's command FIFO by the
-    SDRAM command pins (seed 3),
-    and in run 16 the SDRAM sequencer's command decision. Each is short in
-    logic and takes 6 to 8 ns of wire in a crowded corner, so no one RTL
-    change removes the miss.
-  - Router2 runs short where the four channels' builder outputs converge
-    on the link scheduler's gather state, wherever its box goes, and every
-    change of RTL moves that congestion from seed to seed: the reset relays
-    of run 16, two flip-flops more than release 2.1, routed one seed of
-    four.
-  - The reset controller's registers go to the bottom rows of the `resets`
-    box on some seeds, 80 to 120 tiles from the eth domain's far sinks, and
-    a box small enough to stop that left the placer's legaliser stuck.
-
-  Tried since release 2.0, in runs 8 to 16: the chunk buffer's output and
-  address registers, the writer's registered compare and word loads, reset
-  stages per group, the scheduler's box moved out of the strip or taken
-  away, the trace in a box of its own or its eth side in one, relays for
-  the far corner's resets, a smaller `resets` box and `-cmp2softlogic`
-  (`runs/pnr-full-16.md`, `runs/pnr-full-17.md`). A slower clock for the
-  trace's eth side and the SDRAM is outside the clock plan and was not
-  tried. Next: narrow the scheduler's gather of the four channels, which
-  the heat maps name, and register the eth_clk paths of the MDIO master,
-  the transmitters and the command FIFO's output.
+- **The eth domain's reset recovery fails on one seed of four.** In release
+  2.3 every clock meets on all four seeds, but seed 4 fails
+  `clocks.eth_domain.rst_n` recovery by 0.129 ns, as seed 3 of release 2.2
+  (0.285 ns) and seed 5 of run 19 (0.262 ns) did. The reset controller's
+  registers can go to the bottom rows of the `resets` box, 80 to 120 tiles
+  from the eth domain's far sinks, and a box small enough to stop that left
+  the placer's legaliser stuck (`runs/pnr-full-17.md`). eth_clk itself
+  missed on most seeds of releases 1.0 to 2.2, which routed with router2,
+  on paths in a different unit on each seed. Routed with router1, it holds
+  1.4 to 27.6 MHz in hand on release 2.3's seeds. Tried for eth_clk since
+  release 2.0, in runs 8 to 16: the chunk buffer's output and address
+  registers, the writer's registered compare and word loads, reset stages
+  per group, the scheduler's box moved out of the strip or taken away, the
+  trace in a box of its own or its eth side in one, relays for the far
+  corner's resets, a smaller `resets` box and `-cmp2softlogic`
+  (`runs/pnr-full-16.md`, `runs/pnr-full-17.md`). Next: a reset stage for
+  the eth domain's far sinks, and a narrower gather of the four channels in
+  the link scheduler, where the heat maps put the router's congestion.
 - **The trace's core side has less room out of context than the other core
-  units.** It reaches 75.4 to 76.6 MHz at a 66.7 MHz target on seeds 1 to 4
-  (round 15 of `runs/ooc-trace-core.md`), against 81 MHz or more for every
+  units.** It reaches 74.0 to 79.4 MHz at a 66.7 MHz target on seeds 1 to 6
+  (commit abfc8ff, `runs/design-fault-abfc8ff.md`), against 81 MHz or more for every
   other core unit. Its worst paths are still 15 LUTs deep, and the gain of
   rounds 14 and 15 came from wire. Next: the counts after a write as
   candidates picked by the bank grants, the lost-part count off admission,
@@ -569,9 +603,15 @@ of four with no gain and was taken out again.
   and 8 were stopped before routing, four of them (run 16 C) in a
   legaliser that had not finished in 20 minutes. In run 18 on the RTL of
   release 2.2, 3 of 8 seeds diverged (1, 2 and 7), and the release run's
-  seeds 1 and 2 diverged the same way and were stopped by hand.
-  `scripts/pnr.sh` stops a seed after 45 minutes
-  (`PNR_TIMEOUT`), and the seed counts as failed.
+  seeds 1 and 2 diverged the same way and were stopped by hand. On the RTL
+  of release 2.3 router2 diverged on 7 of 8 seeds of run 19, after seeds 3
+  and 6 had come within 4 and 8 overused wires, and on all 6 seeds of run 20
+  that reached the router (`runs/pnr-full-19.md`). `scripts/pnr.sh` now
+  routes with router1, which routed all four seeds of run 21 in 8 to 10
+  minutes. Router1 has been run on this one netlist only, so whether it
+  routes later netlists as well is not known, and the congestion at the
+  scheduler's gather is still there. `scripts/pnr.sh` stops a seed after
+  45 minutes (`PNR_TIMEOUT`), and the seed counts as failed.
 - **nextpnr's hold count says nothing, and hold rests partly on assumed
   figures.** nextpnr 0.11.1 runs a hold analysis on the ECP5 but applies the
   clock offset with the wrong sign between related clocks and has no clock
@@ -581,14 +621,13 @@ of four with no gain and was taken out again.
   `scripts/routed_margins.py` bounds the input captures against the pin
   plan's budgets, the MDIO read sample, reset recovery and removal, the data
   of every crossing, the hold of every path inside each clock and the time
-  between the two ports of every block RAM. In the release 2.2 run none of
-  them fails on the committed seed 4, and seed 3 fails one eth_clk reset
-  recovery (known issue above). Hold inside a clock keeps only 0.017 ns, and
+  between the two ports of every block RAM. In the release 2.3 run none of
+  them fails on the committed seed 2 or on seeds 1 and 3, and seed 4 fails
+  one eth_clk reset recovery (known issue above). Hold inside a clock keeps only 0.017 ns, and
   all of it rests on the assumed 0.30 ns of skew on a global clock, whose insertion
   nextpnr gives as 0 ns. The block RAM bound assumes that a write is
   complete one least EBR cycle (3.684 ns) after its edge and a read once its
   output is valid, because no cross-port time is given for the block.
-  `make pnr` fails while eth_clk misses, unless `WAIVE=eth_clk` is given.
 - **The bridge decoder can spread outside its box.** Cells that share a LUT
   and flip-flop pair with another unit are left free of regions
   (`scripts/regions.py`, 768 cells on the netlist of commit 92f14cc). Some
@@ -600,8 +639,9 @@ of four with no gain and was taken out again.
   (release run on d1963a1, seed 3) against the table's 51,100 and 181 EBRs
   against 126, 66,834 LUTs and 179 EBRs in release 2.0 (release run on
   1768805, seed 2), 66,306 LUTs and 179 EBRs in release 2.1 (release
-  run on 8a69854, seed 1), and 66,427 LUTs and 179 EBRs in release 2.2
-  (release run on f57d280, seed 4). The queue manager's
+  run on 8a69854, seed 1), 66,427 LUTs and 179 EBRs in release 2.2
+  (release run on f57d280, seed 4), and 66,577 LUTs and 179 EBRs in release
+  2.3 (release run on 4f789b7, seed 2). The queue manager's
   memory is twice the table's (derived in the specification), the trace is
   four streams with their own state and a 1,024-word buffer in the link
   scheduler (about 8,300 LUT4s and 11 EBRs against 3,500 and 8 in release
@@ -620,9 +660,9 @@ of four with no gain and was taken out again.
   full load is specified up to 454 us frames. DR-6 at 446.25 us ran without
   PAUSE (peak 1,649 blocks against the mark at 1,760), 111 blocks clear.
 - **Figures from earlier RTL:** the out-of-context figures come from the
-  commits their records name, and none was taken again on the RTL of
-  release 2.2. The committed rate records (`runs/rate-*.md`) are those of
-  the release run on f57d280; the rate runs of the releases on d1963a1 and
+  commits their records name, and of the core units only the trace's core
+  side was taken again on the RTL of release 2.3. The committed rate
+  records (`runs/rate-*.md`) are those of the release run on 4f789b7; the rate runs of the releases on d1963a1 and
   1768805 left their records in their build folders, and their results are
   in `runs/release-d1963a1.md` and `runs/release-1768805.md`.
 - **Retirement of a merged record** is not caught by the Murphi pipeline

@@ -1,10 +1,10 @@
 # Rate run dr10: DR-10, mean parts of 75 bytes
 
-We ran `make rate` (dr10, scale 1) on commit f57d280 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.1 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 74.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.010 times its arrivals.
+We ran `make rate` (dr10, scale 1) on commit 4f789b7 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.1 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 74.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.010 times its arrivals.
 
-The run took 18.8 minutes of wall time and 1030 MB of memory. The testbench said:
+The run took 18.1 minutes of wall time and 1029 MB of memory. The testbench said:
 
-    PASS dr10: 120.531 ms in 1110 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 35.248 us to spare at the pins, 0 of 98 segments ahead
+    PASS dr10: 120.531 ms in 1073 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 35.248 us to spare at the pins, 0 of 98 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -40,7 +40,7 @@ The run took 18.8 minutes of wall time and 1030 MB of memory. The testbench said
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS dr10: 120.531 ms in 1110 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 35.248 us to spare at the pins, 0 of 98 segments ahead | yes |
+| testbench result | PASS dr10: 120.531 ms in 1073 s, checked, 349872 packets, 26187120 payload bytes, 30584 frames rebuilt, 35.248 us to spare at the pins, 0 of 98 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |

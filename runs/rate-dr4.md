@@ -1,10 +1,10 @@
 # Rate run dr4: DR-4, 4,095-minislot grants over 17 frames
 
-We ran `make rate` (dr4, scale 1) on commit f57d280 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 513 frames of 191.25 us on four channels, 98.1 ms of traffic. The generator planned 2.0959 Gb/s of payload capacity in mean parts of 1,999.4 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.043 times its arrivals.
+We ran `make rate` (dr4, scale 1) on commit 4f789b7 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 513 frames of 191.25 us on four channels, 98.1 ms of traffic. The generator planned 2.0959 Gb/s of payload capacity in mean parts of 1,999.4 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.043 times its arrivals.
 
-The run took 18.4 minutes of wall time and 477 MB of memory. The testbench said:
+The run took 17.5 minutes of wall time and 477 MB of memory. The testbench said:
 
-    PASS dr4: 118.231 ms in 1097 s, checked, 76295 packets, 25704115 payload bytes, 30052 frames rebuilt, 20.704 us to spare at the pins, 1 of 7 segments ahead
+    PASS dr4: 118.231 ms in 1045 s, checked, 76295 packets, 25704115 payload bytes, 30052 frames rebuilt, 20.704 us to spare at the pins, 1 of 7 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -40,7 +40,7 @@ The run took 18.4 minutes of wall time and 477 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS dr4: 118.231 ms in 1097 s, checked, 76295 packets, 25704115 payload bytes, 30052 frames rebuilt, 20.704 us to spare at the pins, 1 of 7 segments ahead | yes |
+| testbench result | PASS dr4: 118.231 ms in 1045 s, checked, 76295 packets, 25704115 payload bytes, 30052 frames rebuilt, 20.704 us to spare at the pins, 1 of 7 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |

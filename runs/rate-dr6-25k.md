@@ -1,10 +1,10 @@
 # Rate run dr6-25k: DR-6 at 25 kHz, K = 6, Ncp 640, 277.5 us frames
 
-We ran `make rate` (dr6-25k, scale 1) on commit f57d280 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 360 frames of 277.5 us on four channels, 99.7 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 4,546.5 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.059 times its arrivals.
+We ran `make rate` (dr6-25k, scale 1) on commit 4f789b7 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 360 frames of 277.5 us on four channels, 99.7 ms of traffic. The generator planned 2.0971 Gb/s of payload capacity in mean parts of 4,546.5 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.059 times its arrivals.
 
-The run took 18.1 minutes of wall time and 488 MB of memory. The testbench said:
+The run took 17.3 minutes of wall time and 488 MB of memory. The testbench said:
 
-    PASS dr6-25k: 120.088 ms in 1084 s, checked, 37440 packets, 26187840 payload bytes, 30554 frames rebuilt, 67.424 us to spare at the pins, 0 of 1 segments ahead
+    PASS dr6-25k: 120.088 ms in 1036 s, checked, 37440 packets, 26187840 payload bytes, 30554 frames rebuilt, 67.424 us to spare at the pins, 0 of 1 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -40,7 +40,7 @@ The run took 18.1 minutes of wall time and 488 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS dr6-25k: 120.088 ms in 1084 s, checked, 37440 packets, 26187840 payload bytes, 30554 frames rebuilt, 67.424 us to spare at the pins, 0 of 1 segments ahead | yes |
+| testbench result | PASS dr6-25k: 120.088 ms in 1036 s, checked, 37440 packets, 26187840 payload bytes, 30554 frames rebuilt, 67.424 us to spare at the pins, 0 of 1 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |

@@ -1,10 +1,10 @@
 # Rate run dr6-50k: DR-6 at 50 kHz, 446.25 us frames
 
-We ran `make rate` (dr6-50k, scale 1) on commit f57d280 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 224 frames of 446.25 us on four channels, 99.4 ms of traffic. The generator planned 2.0941 Gb/s of payload capacity in mean parts of 7,300.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.054 times its arrivals.
+We ran `make rate` (dr6-50k, scale 1) on commit 4f789b7 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 224 frames of 446.25 us on four channels, 99.4 ms of traffic. The generator planned 2.0941 Gb/s of payload capacity in mean parts of 7,300.8 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.054 times its arrivals.
 
-The run took 17.9 minutes of wall time and 480 MB of memory. The testbench said:
+The run took 17.6 minutes of wall time and 480 MB of memory. The testbench said:
 
-    PASS dr6-50k: 120.052 ms in 1072 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.620 us to spare at the pins, 0 of 1 segments ahead
+    PASS dr6-50k: 120.052 ms in 1051 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.620 us to spare at the pins, 0 of 1 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -40,7 +40,7 @@ The run took 17.9 minutes of wall time and 480 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS dr6-50k: 120.052 ms in 1072 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.620 us to spare at the pins, 0 of 1 segments ahead | yes |
+| testbench result | PASS dr6-50k: 120.052 ms in 1051 s, checked, 20608 packets, 26165888 payload bytes, 30462 frames rebuilt, 109.620 us to spare at the pins, 0 of 1 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |

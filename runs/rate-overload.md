@@ -1,10 +1,10 @@
 # Rate run overload: Overload, grants at 90% of the arrivals
 
-We ran `make rate` (overload, scale 1) on commit f57d280 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 40 frames of 135 us on four channels, 5.5 ms of traffic. The generator planned 1.7673 Gb/s of payload capacity in mean parts of 1,864.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 0.891 times its arrivals.
+We ran `make rate` (overload, scale 1) on commit 4f789b7 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 40 frames of 135 us on four channels, 5.5 ms of traffic. The generator planned 1.7673 Gb/s of payload capacity in mean parts of 1,864.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 0.891 times its arrivals.
 
-The run took 3.1 minutes of wall time and 35 MB of memory. The testbench said:
+The run took 2.7 minutes of wall time and 35 MB of memory. The testbench said:
 
-    FAIL overload: flow 16 port 0 frame due at 6358.596 us was dropped or never rebuilt (2 failures, 25.660 ms in 188 s)
+    FAIL overload: flow 16 port 0 frame due at 6358.596 us was dropped or never rebuilt (2 failures, 25.660 ms in 161 s)
     100 frames sent under PAUSE never rebuilt
 
 | Figure | Value |
@@ -41,7 +41,7 @@ The run took 3.1 minutes of wall time and 35 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | FAIL overload: flow 16 port 0 frame due at 6358.596 us was dropped or never rebuilt (2 failures, 25.660 ms in 188 s) | no |
+| testbench result | FAIL overload: flow 16 port 0 frame due at 6358.596 us was dropped or never rebuilt (2 failures, 25.660 ms in 161 s) | no |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 0.96513 of the line | no |
 | port 1 at line rate | 0.96512 of the line | no |

@@ -1,10 +1,10 @@
 # Rate run profile-mix: Second profile, the DR-10 load on both profiles of every channel
 
-We ran `make rate` (profile-mix, scale 1) on commit f57d280 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.6 ms of traffic. The generator planned 2.0955 Gb/s of payload capacity in mean parts of 74.4 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.009 times its arrivals.
+We ran `make rate` (profile-mix, scale 1) on commit 4f789b7 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 444 frames of 225 us on four channels, 100.6 ms of traffic. The generator planned 2.0955 Gb/s of payload capacity in mean parts of 74.4 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.009 times its arrivals.
 
-The run took 18.9 minutes of wall time and 1035 MB of memory. The testbench said:
+The run took 18.2 minutes of wall time and 1035 MB of memory. The testbench said:
 
-    PASS profile-mix: 120.995 ms in 1115 s, checked, 351648 packets, 26167584 payload bytes, 30584 frames rebuilt, 37.308 us to spare at the pins, 0 of 99 segments ahead
+    PASS profile-mix: 120.995 ms in 1079 s, checked, 351648 packets, 26167584 payload bytes, 30584 frames rebuilt, 37.308 us to spare at the pins, 0 of 99 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -40,7 +40,7 @@ The run took 18.9 minutes of wall time and 1035 MB of memory. The testbench said
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS profile-mix: 120.995 ms in 1115 s, checked, 351648 packets, 26167584 payload bytes, 30584 frames rebuilt, 37.308 us to spare at the pins, 0 of 99 segments ahead | yes |
+| testbench result | PASS profile-mix: 120.995 ms in 1079 s, checked, 351648 packets, 26167584 payload bytes, 30584 frames rebuilt, 37.308 us to spare at the pins, 0 of 99 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |

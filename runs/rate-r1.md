@@ -1,10 +1,10 @@
 # Rate run r1: R-1, grants of three whole 400 us frames
 
-We ran `make rate` (r1, scale 1) on commit f57d280 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 249 frames of 400 us on four channels, 99.2 ms of traffic. The generator planned 2.0998 Gb/s of payload capacity in mean parts of 26,247.5 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.063 times its arrivals.
+We ran `make rate` (r1, scale 1) on commit 4f789b7 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 249 frames of 400 us on four channels, 99.2 ms of traffic. The generator planned 2.0998 Gb/s of payload capacity in mean parts of 26,247.5 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.063 times its arrivals.
 
-The run took 18.2 minutes of wall time and 442 MB of memory. The testbench said:
+The run took 17.8 minutes of wall time and 442 MB of memory. The testbench said:
 
-    PASS r1: 119.761 ms in 1088 s, checked, 15687 packets, 26142510 payload bytes, 30380 frames rebuilt, 106.084 us to spare at the pins, 0 of 1 segments ahead
+    PASS r1: 119.761 ms in 1063 s, checked, 15687 packets, 26142510 payload bytes, 30380 frames rebuilt, 106.084 us to spare at the pins, 0 of 1 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -40,7 +40,7 @@ The run took 18.2 minutes of wall time and 442 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS r1: 119.761 ms in 1088 s, checked, 15687 packets, 26142510 payload bytes, 30380 frames rebuilt, 106.084 us to spare at the pins, 0 of 1 segments ahead | yes |
+| testbench result | PASS r1: 119.761 ms in 1063 s, checked, 15687 packets, 26142510 payload bytes, 30380 frames rebuilt, 106.084 us to spare at the pins, 0 of 1 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |

@@ -1,10 +1,10 @@
 # Rate run trace-105: DR2-1, 105-byte one-codeword parts, 1,000 released at once
 
-We ran `make rate` (trace-105, scale 1) on commit f57d280 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 250 frames of 400 us on four channels, 99.6 ms of traffic. The generator planned 2.1000 Gb/s of payload capacity in mean parts of 105.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.028 times its arrivals.
+We ran `make rate` (trace-105, scale 1) on commit 4f789b7 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 250 frames of 400 us on four channels, 99.6 ms of traffic. The generator planned 2.1000 Gb/s of payload capacity in mean parts of 105.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.028 times its arrivals.
 
-The run took 18.8 minutes of wall time and 880 MB of memory. The testbench said:
+The run took 18.1 minutes of wall time and 880 MB of memory. The testbench said:
 
-    PASS trace-105: 120.511 ms in 1107 s, checked, 250000 packets, 26250000 payload bytes, 30502 frames rebuilt, 72.300 us to spare at the pins, 0 of 125 segments ahead
+    PASS trace-105: 120.511 ms in 1070 s, checked, 250000 packets, 26250000 payload bytes, 30502 frames rebuilt, 72.300 us to spare at the pins, 0 of 125 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -40,7 +40,7 @@ The run took 18.8 minutes of wall time and 880 MB of memory. The testbench said:
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS trace-105: 120.511 ms in 1107 s, checked, 250000 packets, 26250000 payload bytes, 30502 frames rebuilt, 72.300 us to spare at the pins, 0 of 125 segments ahead | yes |
+| testbench result | PASS trace-105: 120.511 ms in 1070 s, checked, 250000 packets, 26250000 payload bytes, 30502 frames rebuilt, 72.300 us to spare at the pins, 0 of 125 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |

@@ -1,10 +1,10 @@
 # Rate run trace-75: DR2-1, 75-byte one-codeword parts, 1,008 released at once
 
-We ran `make rate` (trace-75, scale 1) on commit f57d280 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 346 frames of 288.75 us on four channels, 99.7 ms of traffic. The generator planned 2.0945 Gb/s of payload capacity in mean parts of 75.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.009 times its arrivals.
+We ran `make rate` (trace-75, scale 1) on commit 4f789b7 in Verilator: both ports back to back with frames of 64 to 1,522 bytes with the VLAN tag and PAUSE enabled, PHY 0 at +100 ppm, PHY 1 and the link receiver at -100 and +100 ppm, and 346 frames of 288.75 us on four channels, 99.7 ms of traffic. The generator planned 2.0945 Gb/s of payload capacity in mean parts of 75.0 bytes against 1.9656 Gb/s of arrivals, and its tightest flow is granted 1.009 times its arrivals.
 
-The run took 18.7 minutes of wall time and 1044 MB of memory. The testbench said:
+The run took 18.2 minutes of wall time and 1044 MB of memory. The testbench said:
 
-    PASS trace-75: 120.360 ms in 1102 s, checked, 348768 packets, 26157600 payload bytes, 30552 frames rebuilt, 31.012 us to spare at the pins, 0 of 125 segments ahead
+    PASS trace-75: 120.360 ms in 1074 s, checked, 348768 packets, 26157600 payload bytes, 30552 frames rebuilt, 31.012 us to spare at the pins, 0 of 125 segments ahead
 
 | Figure | Value |
 |---|---|
@@ -40,7 +40,7 @@ The run took 18.7 minutes of wall time and 1044 MB of memory. The testbench said
 
 | Check | Figure | Holds |
 |---|---|---|
-| testbench result | PASS trace-75: 120.360 ms in 1102 s, checked, 348768 packets, 26157600 payload bytes, 30552 frames rebuilt, 31.012 us to spare at the pins, 0 of 125 segments ahead | yes |
+| testbench result | PASS trace-75: 120.360 ms in 1074 s, checked, 348768 packets, 26157600 payload bytes, 30552 frames rebuilt, 31.012 us to spare at the pins, 0 of 125 segments ahead | yes |
 | summary block complete | all keys | yes |
 | port 0 at line rate | 1.00000 of the line | yes |
 | port 1 at line rate | 0.99990 of the line | yes |
