@@ -65,6 +65,13 @@ module trace_ring_tb;
       error($sformatf("ring room %0d %s, not %0d", ring_room, when, want));
   endtask
 
+  task automatic hold_room(input int cycles, input logic [4:0] want, input string when);
+    repeat (cycles) begin
+      @(negedge clk);
+      expect_room(want, when);
+    end
+  endtask
+
   // One closed chunk from the builder, handed over within a few cycles, with
   // the room checked in every cycle of it.
   task automatic hand_chunk(input int chunk, input logic [4:0] room);
@@ -75,10 +82,7 @@ module trace_ring_tb;
     chunk_number = 32'(chunk); chunk_used = 6'd63;
     @(negedge clk) chunk_valid = 0;
     expect_room(room, $sformatf("as chunk %0d is handed over", chunk));
-    repeat (6) begin
-      @(negedge clk);
-      expect_room(room, $sformatf("with chunk %0d in flight", chunk));
-    end
+    hold_room(6, room, $sformatf("with chunk %0d in flight", chunk));
     if (commands.size() != commands_seen + 1)
       error($sformatf("%0d commands after the hand-over of chunk %0d", commands.size() - commands_seen, chunk));
     else if (commands[commands_seen][77] || commands[commands_seen][76:60] != 17'(chunk))
@@ -91,10 +95,7 @@ module trace_ring_tb;
     expect_room(room_before, "in the cycle of a slot return");
     @(negedge clk) slot_return = 0;
     expect_room(room_after, "in the cycle after a slot return");
-    repeat (3) begin
-      @(negedge clk);
-      expect_room(room_after, "after a slot return");
-    end
+    hold_room(3, room_after, "after a slot return");
   endtask
 
   task automatic step(input string name, input int errors_before);
@@ -257,10 +258,7 @@ module trace_ring_tb;
       error($sformatf("ring room %0d in the cycle after the read command, not 1 or 2", ring_room));
     @(negedge clk);
     expect_room(2, "a cycle after the read command");
-    repeat (3) begin
-      @(negedge clk);
-      expect_room(2, "after a chunk was read");
-    end
+    hold_room(3, 2, "after a chunk was read");
     expect_register(4'h3, 512);
     step("room after a chunk read", errors_then);
 
@@ -271,10 +269,7 @@ module trace_ring_tb;
     expect_room(2, "before the read pointer write");
     write_register(4'h3, 0);
     expect_room(1, "in the cycle after the read pointer write");
-    repeat (3) begin
-      @(negedge clk);
-      expect_room(1, "after the read pointer write");
-    end
+    hold_room(3, 1, "after the read pointer write");
     step("room after a read pointer write", errors_then);
 
     // POINTER WRITE OVER A CHUNK IN FLIGHT
@@ -285,10 +280,7 @@ module trace_ring_tb;
     hand_chunk(3, 1);
     write_register(4'h3, 2 * 512);
     expect_room(3, "in the cycle after a read pointer write with chunk 3 in flight");
-    repeat (3) begin
-      @(negedge clk);
-      expect_room(3, "with chunk 3 in flight after a read pointer write");
-    end
+    hold_room(3, 3, "with chunk 3 in flight after a read pointer write");
     return_slot(3, 2);
     expect_register(4'h2, 0);
     expect_register(4'h3, 2 * 512);
